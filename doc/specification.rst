@@ -1,0 +1,675 @@
+Corer-SMX specification
+=======================
+
+Corer-SMX computes softmax, log-sum-exp and the softmax gradient over jagged
+segments of BF16 values. It sits in a strip between the embedding gather
+engine (west) and the feature-interaction array (east), takes one 288-bit beat
+per cycle from the west and sends 272-bit result beats east. The design is
+built in ASAP7 and runs at 1.125 GHz, so every timing figure in this document
+uses a clock period of 0.888 ns.
+
+The engine is one top level, ``smx_top``, and four copies of one hardened
+tile, ``smx_tile`` (``u_tile0`` to ``u_tile3``, west to east). Ports and
+registers are listed in the Interface document. This document is the plan:
+operation, number formats, units, memories, buses, clocks, resets, test and
+floorplan.
+
+Operation
+---------
+
+Windows and passes
+~~~~~~~~~~~~~~~~~~
+
+A window is a run of 1 to 1,024 segments. You send it four times, once for
+each pass, in this order:
+
+========== ============================ ========================================== ====================
+Pass       Input row                    Result                                     Output beat
+========== ============================ ========================================== ====================
+statistics one BF16 value               FP32 log-sum-exp of each segment, kept     none
+normalize  one BF16 value               softmax output of each value               16 BF16 values
+backward   value and gradient (a pair)  FP32 dot of output and gradient, kept      none
+gradient   value and gradient (a pair)  softmax input gradient of each pair        8 BF16 values
+========== ============================ ========================================== ====================
+
+Every pass repeats the same header beats and the same values. The backward
+and gradient passes read the log-sum-exp of the last statistics pass, and the
+gradient pass reads the dot of the last backward pass. Results stay in the
+result banks until the next statistics or backward pass overwrites them, and
+you can read them through the control port.
+
+Beats
+~~~~~
+
+Each input beat is either a header beat or a data beat. ``in_data[256]``
+tells them apart and ``in_data[258:257]`` gives the pass (0 statistics,
+1 normalize, 2 backward, 3 gradient).
+
+A header beat carries up to eight 32-bit row offsets in ``in_data[255:0]``
+(offset ``i`` in bits ``32*i+31:32*i``). ``in_data[262:260]`` holds the number
+of valid offsets minus one, and ``in_data[259]`` marks the last header beat of
+the pass. Offsets count rows. Offset 0 of a window must be 0, offsets never
+decrease, and the last valid offset of the last header beat is the end of the
+window. A window of ``N`` segments therefore has ``N + 1`` offsets, and
+segment ``k`` holds rows ``off[k]`` to ``off[k+1] - 1``. A segment with
+``off[k+1] = off[k]`` is empty.
+
+A data beat holds 16 rows in the statistics and normalize passes (row ``i`` in
+``in_data[16*i+15:16*i]``) and 8 rows in the backward and gradient passes (the
+value of row ``i`` in ``in_data[32*i+15:32*i]`` and its gradient in
+``in_data[32*i+31:32*i+16]``). Data beat ``j`` of a pass holds rows ``16*j``
+or ``8*j`` onwards. Rows of the last beat beyond the end of the window are
+ignored. ``in_data[287:263]`` and, on data beats, ``in_data[262:259]`` must be
+zero.
+
+Header rules
+~~~~~~~~~~~~
+
+These rules bind the sender:
+
+* Each header beat must arrive before the first data beat that holds a start
+  of one of its segments, and the last header beat of a pass before the data
+  beat that holds the last row.
+* At most four header beats may be outstanding. A header beat is outstanding
+  from its acceptance until the decoder has folded all of its offsets into
+  the beats that they fall in.
+
+Offsets that fall at or before the row where the next data beat ends are
+folded at once, with any run of empty segments among them, so a run of empty
+segments never needs more than the headers that hold it. A header that
+arrives while four are outstanding is flagged in ``STATUS.header_overflow``
+and dropped, so that the input never deadlocks.
+
+The engine accepts a data beat in every cycle within a pass while segments
+are four rows or longer, the headers lead as stated under Flow control, and
+the window's header beats fit the four outstanding beats ahead of the first
+data beat. Header beats that fall between data beats take input cycles of
+their own, so a window of more than 31 segments reaches less than 16 values a
+cycle on average. This limit is listed in the design review.
+
+Output
+~~~~~~
+
+Every data beat of the normalize and gradient passes gives one output beat,
+exactly 20 cycles after its input beat. If the input beat is accepted at
+rising edge ``n``, ``out_valid`` is high after edge ``n + 19`` and the
+neighbour samples the output beat at edge ``n + 20``. The output stream
+therefore repeats the gaps of the input stream. ``out_data[255:0]`` holds 16
+BF16 results in normalize and 8 in ``out_data[127:0]`` in gradient, with the
+rest zero, and ``out_data[271:256]`` marks the rows that hold a result. Rows
+beyond the end of the window are zero. ``out_valid`` has no ready, because
+the neighbour never stalls.
+
+Number formats
+--------------
+
+The engine works in base two with integer arithmetic. Every step below is
+exact as written, so the reference model and the RTL agree bit for bit.
+``>>`` is an arithmetic right shift (floor) of a two's complement value, and a
+shift count of 63 or more gives 0 or -1. ``bitlen(a)`` is the position of the
+highest one bit of ``a > 0`` plus one. RNE rounds to nearest, ties to even.
+
+BF16 inputs
+~~~~~~~~~~~
+
+A BF16 value with exponent field 0 is taken as zero, so subnormal inputs are
+flushed. An exponent field of 255 (infinity or NaN) is taken as the largest
+finite value of the same sign. The supported input range is ``|x| < 256``.
+Values beyond it saturate as described below.
+
+Scaling into base two
+~~~~~~~~~~~~~~~~~~~~~
+
+A value ``x`` (sign ``s``, exponent field ``e``, mantissa ``m``) becomes
+``y = x * log2(e)`` as a 26-bit signed fixed-point number with 16 fraction
+bits:
+
+* ``P = (128 + m) * 47274`` (47274 is ``log2(e) * 2^15`` rounded).
+* ``e = 0`` gives ``y = 0``.
+* ``e - 127 >= 8`` gives a magnitude of ``2^25 - 1``.
+* otherwise the magnitude is ``P << (e - 133)`` when ``e >= 133``, and
+  ``P >> (133 - e)`` when ``e < 133``.
+* ``y`` is the magnitude with the sign ``s`` applied.
+
+exp2 of a fraction
+~~~~~~~~~~~~~~~~~~
+
+``exp2frac(f)`` for a 16-bit fraction ``f`` gives a 16-bit value in
+``[2^15, 2^16)`` that stands for ``2^(f / 2^16)`` with 15 fraction bits. It
+interpolates a 65-entry table ``T[i] = round(2^(i/64) * 2^15)``:
+
+* ``i = f >> 10`` and ``r = f & 1023``
+* ``exp2frac(f) = T[i] + (((T[i+1] - T[i]) * r) >> 10)``
+
+The worst error against ``2^(f / 2^16)`` is about ``2^-15`` relative.
+
+Terms and partial sums
+~~~~~~~~~~~~~~~~~~~~~~
+
+A sum of exponentials or of products is kept as a pair ``(E, S)`` that stands
+for ``S * 2^(E - 24)``. ``E`` is a signed base-2 exponent and ``S`` a signed
+integer. Each row gives one term:
+
+* statistics: ``E = y >> 16`` and ``S = exp2frac(y & 65535) << 9``.
+* backward: with ``p`` as in Normalize below (``di``, ``pv``) and the
+  gradient ``g`` (sign ``gs``, significand ``gm = 128 + mantissa``, unbiased
+  exponent ``ge``), ``E = di + ge`` and ``S = (pv * gm) << 2``, negated when
+  ``gs`` is set. The term is zero when ``g`` is zero or ``p`` is flushed.
+
+A zero term is ``(-512, 0)``. Two partial sums combine as
+
+``(E1, S1) + (E2, S2) = (E, (S1 >> (E - E1)) + (S2 >> (E - E2)))`` with
+``E = max(E1, E2)``.
+
+Because the shifts truncate, the order of combining matters, and the order is
+part of the format:
+
+#. The terms of one segment within one slice (see Blocks and slices) are
+   summed at once, each term shifted by ``E - E_term``, where ``E`` is the
+   largest exponent among them. The integer sum does not depend on order.
+#. A tile combines the slices of a segment in row order into the fragment
+   store, starting from the first slice's sum.
+#. The merge combines the fragments of a segment from left to right in stream
+   order, starting from the first fragment.
+
+Inside a tile ``S`` is 54 bits. Sums stay exact for segments of up to
+``2^27 - 1`` rows, which is the supported segment length.
+
+Fragments
+~~~~~~~~~
+
+A tile sends each finished partial sum to the merge as a fragment of an
+11-bit exponent and a 29-bit signed significand. If ``S`` lies in
+``[-2^28, 2^28)`` the fragment is ``(E, S)``. Otherwise the smallest ``r`` for
+which ``S >> r`` lies in that range gives the fragment ``(E + r, S >> r)``.
+
+Finalizing log-sum-exp
+~~~~~~~~~~~~~~~~~~~~~~
+
+A segment's joined sum ``(E, S)`` has ``S > 0``. With ``q = bitlen(S) - 1``
+the 16 bits below the leading one are ``f = (S >> (q - 16)) & 65535`` when
+``q >= 16`` and ``f = (S << (16 - q)) & 65535`` otherwise. The base-2
+logarithm of the fraction uses a second table,
+``LG[i] = round(log2(1 + i/64) * 2^16)`` for ``i`` from 0 to 64, interpolated
+in the same way as ``exp2frac``:
+
+``lg = LG[f >> 10] + (((LG[(f >> 10) + 1] - LG[f >> 10]) * (f & 1023)) >> 10)``
+
+The base-2 log-sum-exp is ``L = (E - 24 + q) * 2^16 + lg``, a signed
+fixed-point number with 16 fraction bits. The result is ``L * ln(2)`` in FP32:
+
+* ``P = |L| * 11629080`` (``ln(2) * 2^24`` rounded), standing for
+  ``P * 2^-40``.
+* ``P = 0`` gives ``+0.0``.
+* otherwise ``P`` is rounded RNE to 24 significant bits (a carry out of the
+  rounding moves the exponent up by one), the biased exponent is
+  ``bitlen(P) - 1 - 40 + 127``, and the sign is that of ``L``.
+
+An empty segment's log-sum-exp is minus infinity (``0xFF800000``).
+
+Finalizing the dot
+~~~~~~~~~~~~~~~~~~
+
+The joined sum ``(E, S)`` stands for ``S * 2^(E - 24)``. ``S = 0`` and empty
+segments give ``+0.0``. Otherwise ``|S|`` is rounded RNE to 24 significant
+bits, the biased exponent is ``bitlen(|S|) - 1 + E - 24 + 127`` (after a
+rounding carry), and the sign is that of ``S``. An exponent of 0 or less gives
+``+0.0``, and one of 255 or more gives infinity of that sign.
+
+Statistics in a tile
+~~~~~~~~~~~~~~~~~~~~
+
+A tile receives FP32 values and turns each into the form that its lanes use,
+once per segment:
+
+* log-sum-exp: ``m24`` is the significand with its hidden bit and ``e`` the
+  unbiased exponent. The magnitude of ``L`` is ``(m24 * 1549082005) >> (37 -
+  e)`` (1549082005 is ``log2(e) * 2^30`` rounded; a negative count shifts
+  left), and the sign is the value's. Zero, subnormal and infinite values give
+  ``L = 0``, and lanes never read them.
+* dot: sign ``Ds``, 24-bit significand ``Dm`` (0 for zero and subnormal
+  values) and unbiased exponent ``De``. Infinity is taken as the largest
+  finite value of its sign.
+
+Normalize
+~~~~~~~~~
+
+For a value with scaled input ``y`` and its segment's ``L``:
+
+* ``d = y - L``, ``di = d >> 16`` (at most 127) and
+  ``pv = exp2frac(d & 65535)``, so that ``p = pv * 2^(di - 15)``.
+* ``di < -126`` flushes ``p`` to zero, and the output is ``0x0000``.
+* ``pv`` is rounded RNE to 8 significant bits ``m8`` (a carry gives
+  ``m8 = 128`` and raises ``di`` by one).
+* The biased exponent is ``127 + di``. 255 or more gives ``0x7F7F``.
+* The output is ``{1'b0, exponent[7:0], m8[6:0]}``.
+
+Gradient
+~~~~~~~~
+
+For a pair with value ``x``, gradient ``g`` and the segment's dot ``D``, the
+output is ``p * (g - D)``:
+
+* ``p`` (``di``, ``pv``) as in Normalize. A flushed ``p`` gives ``0x0000``.
+* ``G = gm << 16``. ``emax`` is the larger exponent of ``g`` and ``D``,
+  leaving out a zero operand. ``A = G >> min(emax - ge, 31)`` and
+  ``B = Dm >> min(emax - De, 31)``, both as magnitudes.
+* ``c = (gs ? -A : A) - (Ds ? -B : B)``. ``c = 0`` gives ``0x0000``.
+* ``M = pv * |c|``, rounded RNE to 8 significant bits ``m8``, with
+  ``q = bitlen(M) - 1`` (raised by one on a rounding carry).
+* The biased exponent is ``q + di + emax - 38 + 127``. 0 or less gives
+  ``0x0000``, and 255 or more gives the largest finite value of the sign of
+  ``c``.
+* The output is ``{sign(c), exponent[7:0], m8[6:0]}``.
+
+Error against exact arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model (``model/smx_model.py``) also computes every result in
+double precision. The test cases in ``tests/cases`` record the largest
+difference, which the model's ``--report`` option prints. The main sources
+are the input scaling (16 fraction bits), the interpolated tables (about
+``2^-15``), the truncated alignment shifts and the final rounding to BF16.
+
+Blocks, slices and local indices
+--------------------------------
+
+Blocks
+~~~~~~
+
+A block is 64 consecutive rows in every pass: four data beats of values or
+eight beats of pairs. Block ``b`` goes to tile ``b mod 4``, whatever the
+segment boundaries, so the same rows reach the same tile in all four passes.
+The input bus carries every beat past every tile, and each tile captures the
+beats whose one-hot tag is meant for it.
+
+Slices
+~~~~~~
+
+A tile's lanes take the rows of its blocks in order, up to LANES rows (a
+slice) in a cycle. A slice starts at the next unprocessed row ``r`` and holds
+as many rows as possible up to LANES, never past the end of its input beat or
+of the window, and with at most one segment start after row ``r``. A slice
+therefore touches at most two segments: ``A``, which holds row ``r``, and
+``B``, which starts inside the slice. With segments of four rows or more
+every slice of a full beat holds LANES rows.
+
+Local indices
+~~~~~~~~~~~~~
+
+Each tile numbers the segments that its rows touch in order of first touch,
+from 0 at the first data beat of each pass. A row opens a new local index
+when it is a segment start, or when it is the first row of a block and a
+segment start has passed on the input bus since the tile's previous block.
+The local index modulo 256 addresses the fragment store and the statistics
+cache. Because blocks go to the same tiles in every pass, a segment has the
+same local index in all four passes. ``T`` denotes a tile's number of local
+indices in a window, counted in the statistics pass.
+
+Fragments and stream order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the statistics and backward passes a tile sends exactly one fragment for
+each local index, in local order. It sends a fragment once the segment has
+ended and its own rows of the segment are combined. A segment ends at the
+next segment start on the input bus or at the last row of the window.
+
+A segment ``k`` with rows in blocks ``b0`` to ``b1`` is touched by
+``c = min(4, b1 - b0 + 1)`` tiles, starting with tile ``b0 mod 4``. Its stream
+order is that tile and then the next ``c - 1`` tiles in turn, and the merge
+combines their fragments in that order.
+
+Units
+-----
+
+The top level holds the units that see the whole stream, and each tile holds
+LANES lanes and the stores behind them. LANES is 4 (see Sizing).
+
+================== ===== ==================================================
+Unit               Level Function
+================== ===== ==================================================
+input stage        top   west port register, registered ``in_ready``
+offset decoder     top   header FIFO, start masks, rows, tile tags, segment
+                         descriptors, touch counts and in_ready holds
+merge              top   per-tile fragment FIFOs, stream-order join,
+                         four finalizers
+result banks       top   four 256x64 banks with the log-sum-exp and dot of
+                         1,024 segments
+statistics sender  top   results back to the touching tiles, refills from
+                         the result banks in later passes
+output stage       top   east port register for ``out_valid`` and
+                         ``out_data``
+control port       top   cfg_clk register port and the request/acknowledge
+                         bridge into the clk domain
+reset and clock    top   reset synchronizers, tile resets, test clock mux
+block buffer       tile  captures the tile's beats and issues slices
+lanes              tile  LANES copies of the four-stage lane pipeline
+segmented          tile  per-slice sums of segments ``A`` and ``B``
+reduction
+fragment store     tile  read-modify-write of partial sums with
+                         same-segment forwarding
+statistics cache   tile  log-sum-exp and dot of the touched segments, with
+                         a prefetch queue
+output buffer      tile  holds result beats until their slot, ORs them into
+                         the output chain
+stations           tile  one register stage on the statistics bus and one
+                         on the fragment bus
+================== ===== ==================================================
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+An element's path from the west pin to the east pin is 20 cycles in normalize
+and gradient, the same on every lane and in every tile. The input bus and the
+output chain cross the tiles without a register.
+
+================================================ ============== ======
+Step                                             Register       Cycles
+================================================ ============== ======
+West port register                               input stage    1
+Input bus to the target tile                     none           0
+Capture into the block buffer                    tile           1
+Wait for the lanes, worst row of a block         block buffer   12
+Lane pipeline (scale and subtract, exp2,         S1 to S4       4
+multiply, round)
+Output buffer slot register                      tile           1
+Output chain to the east region                  none           0
+East port register                               output stage   1
+Total                                                           20
+================================================ ============== ======
+
+A block of values arrives in four cycles and the lanes take sixteen, so its
+last beat waits twelve. In gradient a block of eight beats takes sixteen lane
+cycles and a beat waits at most eight. The output buffer holds each finished
+beat until exactly 18 cycles after its acceptance and then loads it into the
+slot register. Row 0 of a block enters S1 in the cycle after its beat is
+captured, so its statistics must already be in the prefetch queue.
+
+The lane stages are:
+
+===== ============================================================
+Stage Work
+===== ============================================================
+S1    scale into base two, subtract ``L`` (normalize, backward,
+      gradient), align ``g`` and ``D`` (gradient)
+S2    exp2 of the fraction, ``g - D`` (gradient)
+S3    multiply (backward ``pv * gm``, gradient ``pv * |c|``)
+S4    round to BF16, or form the term
+===== ============================================================
+
+In the statistics and backward passes the terms leave S4 for the segmented
+reduction and the fragment store, which have no latency target.
+
+Memories
+--------
+
+================= ================== ===== ==================================
+Memory            Macro              Count Use
+================= ================== ===== ==================================
+fragment store    fakeregfile_128x64 2     even and odd local index, word
+                                           ``(local mod 256) >> 1``
+statistics cache  fakeram_256x64     1     words 0 to 127 hold log-sum-exp
+                                           pairs, 128 to 255 dot pairs
+result banks      fakeram_256x64     4     banks 0 and 1 log-sum-exp, 2 and
+                                           3 dot
+================= ================== ===== ==================================
+
+Every macro stands behind a wrapper (``smx_regfile_128x64``,
+``smx_ram_256x64``) with the project's own behavioural model, because the
+kit's models have the wrong ports or merge writes. Both macros read
+synchronously: data appear after the rising edge that samples the address. A
+fakeram_256x64 does one read or one write a cycle. The fragment store writes
+and reads in the same cycle, and a read of the word being written returns the
+old data.
+
+Fragment store
+~~~~~~~~~~~~~~
+
+A fragment store word holds ``E`` in bits 63:54 and ``S`` in bits 53:0. A
+slice reads the words of ``A`` and ``B`` (one in each bank, because their
+local indices differ by one), combines its sums and writes them back a cycle
+later. A slice that follows a slice of the same segment takes the partial sum
+from the forwarding path, because the write is still in flight. The first
+touch of a local index in a pass starts from the slice's own sum and ignores
+the old word. The loop from the read data or forwarding register through the
+exponent compare, the two alignment shifts and the 54-bit add back to the
+forwarding register is one of the critical paths.
+
+Statistics cache
+~~~~~~~~~~~~~~~~
+
+Local index ``j`` has its log-sum-exp in word ``(j mod 256) >> 1`` and its
+dot in word ``128 + ((j mod 256) >> 1)``, the even index in bits 31:0. Values
+arrive one at a time and a word is written once both halves are known. At the
+end of a pass any half pair is written with minus infinity or zero in the
+other half.
+
+================= ================================ ===========================
+Pass              Values that arrive               Source of each lane value
+================= ================================ ===========================
+statistics        log-sum-exp of locals 0 to       none
+                  ``min(T, 256) - 1``, as results
+normalize         log-sum-exp refills of 256 to    cache below 256, refill
+                  ``T - 1``                        stream above
+backward          dot of locals 0 to               log-sum-exp from cache
+                  ``min(T, 256) - 1``, as results; when ``R <= j < 256``,
+                  log-sum-exp refills of 0 to      else refill stream
+                  ``R - 1`` and 256 to ``T - 1``
+gradient          log-sum-exp refills as in        log-sum-exp as in
+                  backward, dot refills of 256 to  backward, dot from cache
+                  ``T - 1``                        below 256, else refill
+================= ================================ ===========================
+
+``R`` is ``T - 256`` rounded up to an even number, or 0 when ``T <= 256``. It
+covers the entries that the previous pass overwrote with later local indices.
+The prefetch queue runs ahead of the lanes in local order. It reads the cache
+word of a local index that the cache holds, and takes a refilled value
+straight from the refill stream, which it also writes into the cache for the
+next pass. A refilled value is therefore usable as soon as it arrives, and a
+refill never waits for its pair. In normalize the cache takes at most ten
+reads a block, and in gradient at most twelve in a 32-cycle block, so writes
+find free cycles.
+
+Result banks
+~~~~~~~~~~~~
+
+Segment ``k`` has its log-sum-exp in bank ``(k >> 1) & 1`` and its dot in bank
+``2 + ((k >> 1) & 1)``, word ``k >> 2``, the even segment in bits 31:0. The
+merge writes up to two pairs a cycle, always to different banks. The
+statistics sender reads them for refills. A control-port read waits for a
+cycle in which its bank is neither written nor read by the sender.
+
+Buses along the strip
+---------------------
+
+Every bus crosses each tile through its own ports, and each bit's east pin
+lies at the same height as its west pin. The top joins neighbouring tiles with
+straight wires across the channels.
+
+================ =============== ======= =================== ==================
+Bus              Direction       Width   Stations in a tile  Tile ports
+================ =============== ======= =================== ==================
+input bus        west to east    286     none, repeaters     ibus_w, ibus_e
+output chain     west to east    273     none, one OR level  obus_w, obus_e
+statistics bus   west to east    179 in, one                 sbus_w, sbus_e
+                                 144 out
+fragment bus     east to west    168 in, one                 fbus_e, fbus_w
+                                 209 out
+scan             west to east    8       the tile's chains   scan_in, scan_out
+================ =============== ======= =================== ==================
+
+Input bus
+~~~~~~~~~
+
+========= =====================================================================
+Bits      Field
+========= =====================================================================
+255:0     data, as on ``in_data``
+271:256   starts: row ``i`` begins a non-empty segment
+276:272   rows: number of valid rows in the beat (1 to 16)
+278:277   pass
+279       first data beat of the pass
+280       last data beat of the pass
+284:281   tag, one-hot: bit 0 is for this tile
+285       valid
+========= =====================================================================
+
+A tile captures a beat when ``valid`` and ``tag[0]`` are set, and drives
+``ibus_e`` with the same fields and ``tag`` shifted down by one place. Every
+tile watches ``starts``, ``last`` and ``valid`` of all beats to find where its
+open segment ends.
+
+Output chain
+~~~~~~~~~~~~
+
+``obus`` is ``{out_valid, out_data}``. A tile drives its slot register with a
+result beat in the cycle that the beat is due and with zeros otherwise, and
+``obus_e = obus_w | slot``. Only one tile has a beat due in any cycle.
+
+Statistics bus
+~~~~~~~~~~~~~~
+
+The bus has four private slots of 35 bits (slot ``i`` for the ``i``-th tile
+east of here) and one shared slot of 39 bits:
+
+========= ================================================
+Bits      Private slot field
+========= ================================================
+31:0      value (FP32)
+32        kind: 0 log-sum-exp, 1 dot
+33        end of pass
+34        valid
+========= ================================================
+
+The shared slot adds a one-hot tag in bits 38:35. ``sbus_w`` is
+``{shared, slot3, slot2, slot1, slot0}``. A tile takes slot 0 and the shared
+slot when its tag bit 0 is set, and its station registers
+``{shared, slot3, slot2, slot1}`` onto ``sbus_e`` with the shared slot's tag
+shifted down (and cleared once taken). When a tile takes values from both in
+one cycle, the shared slot's value comes first in local order. The end bit
+may be set without a value. The sender sends it to all four tiles after
+the last value of each pass, and a tile then writes its pending half pair.
+
+Fragment bus
+~~~~~~~~~~~~
+
+========= ================================================
+Bits      Private slot field
+========= ================================================
+28:0      significand (signed)
+39:29     exponent (signed)
+40        valid
+========= ================================================
+
+``fbus_w`` is ``{shared, slot3, slot2, slot1, slot0}`` with slot 0 the tile's
+own fragment, and ``fbus_e`` is ``{shared, slot2, slot1, slot0}`` from the
+tile to the east. The station registers ``fbus_w`` with the east slots moved
+up by one. The shared slot (45 bits) adds a one-hot tag in bits 44:41. A tile
+with a second fragment in one cycle puts it on the shared slot when the slot
+passes empty, with the tag ``0001``, and each tile shifts the tag up by one
+place, so that at the top the tag names the source tile. A tile's own slot
+always holds the earlier of its two fragments. The east tile's ``fbus_e`` is
+tied to zero.
+
+Flow control
+------------
+
+``in_ready`` is registered and falls a cycle before any hold. The offset
+decoder computes it so that every accepted data beat reaches the input bus a
+fixed number of cycles later, because a data beat that waited would break the
+20-cycle latency. Header beats go straight into the header FIFO. The decoder
+holds ``in_ready`` low:
+
+* during reset and for the first cycle after it,
+* before the first data beat of a pass that reads statistics, until every
+  result of the previous pass has reached every tile that needs it (reported
+  as ``pass_switch_cycles``),
+* while a tile's lanes have more than 12 cycles of work queued, which happens
+  only with segments shorter than four rows,
+* while the merge FIFOs or the sender queues could overflow,
+* before the first beat of a block whose refills have not all been sent
+  ``REFILL_LEAD`` cycles ahead, and, in a pass with refills, after each
+  header beat until it is decoded.
+
+A header beat must lead the first data beat that holds one of its segment
+starts by 24 cycles for full rate when a tile's local indices pass 256, so
+that its refills reach the tile in time.
+
+Clocks, resets and modes
+------------------------
+
+======= ============================== ============ ========================
+Clock   Period                         Source       Reaches
+======= ============================== ============ ========================
+clk     0.888 ns in func, 10 ns in     west edge    top and tiles
+        shift and capture
+cfg_clk 4.0 ns, asynchronous to clk    north edge   control port, replaced
+                                                    by clk in test_mode
+======= ============================== ============ ========================
+
+======== =========== ========= ==============================
+Mode     test_mode   scan_en   Clocks
+======== =========== ========= ==============================
+func     0           0         clk 0.888 ns, cfg_clk 4.0 ns
+shift    1           1         clk 10 ns
+capture  1           0         clk 10 ns
+======== =========== ========= ==============================
+
+The tile has the modes func and shift. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on every clock, with 5% derates.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the clk domain and ``cfg_rst_n`` the cfg_clk domain. Each is
+asserted asynchronously at its pin and released through a two-flop
+synchronizer. Every other register resets synchronously, because ASAP7 has no
+scan flip-flop with an asynchronous reset. The top gives each tile a
+registered reset. ``in_ready`` and ``cfg_ack`` are ANDed with the
+asynchronously asserted output of their domain's synchronizer, so no transfer
+completes at the edge after a reset asserts.
+
+``rst_n`` alone clears every valid bit, counter and state machine of the clk
+domain and the tiles, drops any window in flight and holds ``in_ready`` low.
+It does not clear the macros, so results read before the next statistics pass
+are undefined. The control port keeps working. A control access that needs
+the clk domain while it is in reset completes with read data 0 and no write.
+
+``cfg_rst_n`` alone clears the control port's registers and the cfg_clk side
+of the bridge. An access in flight is dropped. The clk domain keeps running.
+After either reset the bridge starts a new request only once both sides have
+seen the handshake return to idle.
+
+The minimum lengths follow from what each reset must clear. ``rst_n`` must be
+low for 16 clk cycles (14.2 ns): two for the synchronizer, two for the tile
+reset registers and the rest for the cfg_clk side to see the reset through
+its own two-flop synchronizer (three cfg_clk cycles, 12 ns). ``cfg_rst_n``
+must be low for 4 cfg_clk cycles (16 ns): two for its synchronizer, one for
+the registers and one for the clk side to see the request fall.
+
+Test
+----
+
+Every functional flip-flop is scanned, except the reset synchronizers. The
+top has eight balanced chains and each tile has eight. Chain ``i`` runs from
+``scan_in[i]`` on the west edge through the top's west region, through chain
+``i`` of tiles 0 to 3, and through the east region to ``scan_out[i]``. Clock
+gates take ``scan_en`` as their test enable. The RTL declares the scan ports,
+and a tile's ``scan_out`` is tied low until the flow stitches its chains. The
+scan flip-flop (SDFHx1) has only an inverted output, so chains invert.
+
+Sizing
+------
+
+The cell counts of the first synthesis of both levels and the choice of
+LANES are recorded here and in runs/.
+
+Floorplan
+---------
+
+The die is a strip of about 6:1. The tile's outline follows from 48%
+utilization on M1 to M5. Its macros lie in one row along the south edge (the
+statistics cache turned with its pins north, the two fragment banks stacked
+pin to pin with the store logic between them), and leave a band for the bus
+crossings. The outline, pin plan and derivations are filled in from the first
+synthesis.
