@@ -1,0 +1,278 @@
+#!/usr/bin/env python3
+# Corer-SMX test case generator
+
+import argparse
+import random
+import struct
+import sys
+from pathlib import Path
+
+import smx_model as model
+
+
+def bf16_of(value):
+    """Truncate a float to BF16 bits, so values stay inside their range."""
+    return struct.unpack("<I", struct.pack("<f", value))[0] >> 16
+
+
+def random_value(rng, large):
+    pick = rng.random()
+    if pick < 0.05:
+        return rng.choice((0x0000, 0x8000))
+    if pick < 0.05 + large:
+        return bf16_of(rng.uniform(-200.0, 200.0))
+    return bf16_of(rng.uniform(-8.0, 8.0))
+
+
+def random_gradient(rng):
+    if rng.random() < 0.05:
+        return 0x0000
+    return bf16_of(rng.uniform(-1.0, 1.0))
+
+
+def make_window(rng, lengths, fill_padding=False, large=0.02):
+    offsets = [0]
+    for length in lengths:
+        offsets.append(offsets[-1] + length)
+    rows = offsets[-1]
+    values = [random_value(rng, large) for _ in range(rows)]
+    gradients = [random_gradient(rng) for _ in range(rows)]
+    return model.Window(offsets, values, gradients, fill_padding)
+
+
+def touched_counts(lengths):
+    window = make_window(random.Random(0), lengths)
+    return [len(segments) for segments in model.local_indices(window)]
+
+
+# Case windows
+
+def workload(rng):
+    return [make_window(rng, [rng.randint(4, 300) for _ in range(31)])]
+
+
+def aligned_four(rng):
+    return [make_window(rng, [4] * 256)]
+
+
+def unaligned_four(rng):
+    return [make_window(rng, [6] + [4] * 255)]
+
+
+def one_block(rng):
+    return [make_window(rng, [64], large=0.0)]
+
+
+def blocks_4k1(rng):
+    return [make_window(rng, [150, 4, 60, 300, 62])]
+
+
+def long_segment(rng):
+    return [make_window(rng, [2000], large=0.0)]
+
+
+def odd_count(rng):
+    while True:
+        lengths = [rng.randint(4, 90) for _ in range(21)]
+        if all(count % 2 for count in touched_counts(lengths)):
+            return [make_window(rng, lengths)]
+
+
+def cross_tiles(rng):
+    return [make_window(rng, [40, 64, 24, 256, 129, 63, 1, 200])]
+
+
+def empty_runs(rng):
+    first = [0] * 40 + [rng.randint(4, 100) for _ in range(6)]
+    first += [0] * 40 + [rng.randint(4, 100) for _ in range(5)]
+    second = [1] + [0] * 40
+    return [make_window(rng, first), make_window(rng, second)]
+
+
+def short_segments(rng):
+    return [make_window(rng, [rng.randint(1, 3) for _ in range(400)])]
+
+
+def refill_1024(rng):
+    return [make_window(rng, [5] * 1024)]
+
+
+def refill_split_pair(rng):
+    # Lead with a 20-row segment, which makes locals 262 and 263 of tile 2
+    # segments 999 and 1000, the last of one header beat and the first of the next.
+    lengths = [20] + [5] * 1023
+    touched = model.local_indices(make_window(random.Random(0), lengths))[2]
+    if touched[262:264] != [999, 1000]:
+        raise AssertionError("refill_split_pair lost its split pair")
+    return [make_window(rng, lengths)]
+
+
+def last_empty(rng):
+    return [make_window(rng, [256, 0])]
+
+
+def random_small(rng):
+    windows = []
+    for _ in range(4):
+        while True:
+            lengths = [rng.randint(0, 200) if rng.random() < 0.8 else 0
+                       for _ in range(rng.randint(1, 40))]
+            if sum(lengths):
+                break
+        window = make_window(rng, lengths, fill_padding=True)
+
+        # Add subnormal and negative zero inputs
+        for _ in range(4):
+            row = rng.randrange(window.row_count)
+            window.values[row] = rng.choice((0x8000, 0x0001, 0x807F, 0x0040))
+        windows.append(window)
+    return windows
+
+
+CASES = {
+    "workload": (workload, 1, "31 segments of 4 to 300 rows behind four header beats, at full rate"),
+    "aligned_four": (aligned_four, 2, "256 segments of four rows, 16 segments a block"),
+    "unaligned_four": (unaligned_four, 3, "one six-row segment and 255 of four rows, 17 segments a block"),
+    "one_block": (one_block, 4, "one segment of 64 rows"),
+    "blocks_4k1": (blocks_4k1, 5, "nine blocks, so tile 0 takes one block more than the others"),
+    "long_segment": (long_segment, 6, "one segment of 2,000 rows over 32 blocks"),
+    "odd_count": (odd_count, 7, "21 segments with an odd number of local indices in every tile"),
+    "cross_tiles": (cross_tiles, 8, "segments that cross block and tile boundaries"),
+    "empty_runs": (empty_runs, 9, "runs of 40 empty segments at the start and in the middle, "
+                   "and a one-row segment followed by 40 empty ones"),
+    "short_segments": (short_segments, 10, "400 segments of one to three rows"),
+    "refill_1024": (refill_1024, 11, "1,024 segments of five rows, 272 local indices in every tile"),
+    "refill_split_pair": (refill_split_pair, 12, "local indices 262 and 263 of tile 2 split across "
+                          "two header beats"),
+    "last_empty": (last_empty, 13, "one 256-row segment followed by an empty segment"),
+    "random_small": (random_small, 14, "four windows of random lengths from 0 to 200 rows, "
+                     "with subnormal inputs and filler rows"),
+}
+
+
+# Case list
+
+README_HEAD = """\
+Test cases
+==========
+
+The files in this folder are generated by ``python3 model/gen_cases.py``,
+which you run from the checkout root. Do not edit them by hand. You check a
+case against the reference model and print its errors against double
+precision with ``python3 model/smx_model.py --report NAME``.
+
+Files
+-----
+
+Every value is a lower-case hexadecimal number without a prefix, one to a
+line, most significant digit first.
+
+================ ====== =======================================================
+File             Digits Line
+================ ====== =======================================================
+``NAME.in.hex``  72     one input beat (``in_data[287:0]``) in the order that
+                        the source sends it, all four passes of each window
+``NAME.out.hex`` 68     one expected output beat (``out_data[271:0]``), the
+                        normalize beats and then the gradient beats of each
+                        window
+``NAME.res.hex`` 16     ``{DOT[k], LSE[k]}`` of segment ``k`` as the result
+                        banks hold it after the backward pass
+``NAME.cnt.hex`` 8      the number of input beats, of output beats and of
+                        segments, in that order
+================ ====== =======================================================
+
+A case with several windows lists them one after another in every file. The
+segment count of each window is the number of offsets in its statistics
+header beats minus one, and its results in ``NAME.res.hex`` are valid from
+its backward pass until the statistics pass of the next window.
+
+Source order
+------------
+
+A header beat holds eight offsets, except the last beat of a pass, which
+holds the rest. In each pass the source sends, ahead of data beat ``j``, every
+header beat ``h`` not yet sent for which ``h < 4`` or every offset of header
+beat ``h - 4`` lies at or before the last row of data beat ``j``. An offset
+equal to the end of the window counts as lying in the last data beat. This
+sends each header beat as early as the four outstanding header beats allow,
+and the testbench uses the same order.
+
+Rows beyond the end of the window in the last data beat are zero, except in
+``random_small``, where they hold filler that the engine must ignore.
+
+Cases
+-----
+
+"""
+
+README_ERRORS = """
+Errors
+------
+
+The table gives the largest difference between the engine's results and
+double-precision arithmetic on the same BF16 inputs. The log-sum-exp and dot
+errors are absolute. The normalize error is in units in the last place (ULP)
+of the exact result in BF16, with 2^-126 as the least unit because the
+engine flushes smaller results to zero. The gradient error is in ULP of
+``p * max(|g|, sum of p|g| over the segment)`` instead of the result,
+because ``g - dot`` can cancel and leave a result far smaller than the error
+of the dot. The last column gives the gradient error as an absolute value.
+
+"""
+
+
+def rst_table(headings, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(headings, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Corer-SMX test cases")
+    parser.add_argument("--out", type=Path, default=model.CASE_DIR, help="case folder")
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    arguments.out.mkdir(parents=True, exist_ok=True)
+
+    content_rows = []
+    case_rows = []
+    error_rows = []
+    for name in names:
+        builder, seed, content = CASES[name]
+        windows = builder(random.Random(seed))
+
+        # Write the case files
+        counts = model.write_case(arguments.out, name, windows)
+        touched = max(max(len(s) for s in model.local_indices(window)) for window in windows)
+        rows = sum(window.row_count for window in windows)
+        print(f"{name}: {len(windows)} window(s), {counts[2]} segments, {rows} rows, "
+              f"{counts[0]} input beats, {counts[1]} output beats, {touched} local indices at most")
+        content_rows.append((name, content))
+        case_rows.append((name, len(windows), counts[2], rows, counts[0], counts[1], touched))
+
+        # Measure errors
+        report = model.error_report(windows)
+        error_rows.append((name, f"{report.lse:.2e}", f"{report.dot:.2e}", f"{report.normalize:.2f}",
+                           f"{report.gradient:.2f}", f"{report.gradient_absolute:.2e}"))
+
+    # Write the case list
+    if not arguments.names:
+        text = README_HEAD
+        text += rst_table(("Case", "Content"), content_rows)
+        text += "\n"
+        text += rst_table(("Case", "Windows", "Segments", "Rows", "Input beats", "Output beats",
+                           "Most local indices"), case_rows)
+        text += README_ERRORS
+        text += rst_table(("Case", "LSE", "Dot", "Normalize (ULP)", "Gradient (ULP)", "Gradient (absolute)"), error_rows)
+        (arguments.out / "README.rst").write_text(text)
+        print(f"wrote {len(names)} cases and README.rst to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
