@@ -53,6 +53,14 @@ class Tables(unittest.TestCase):
                 self.assertEqual(table[i], int((exact + Decimal("0.5")).to_integral_value(rounding="ROUND_FLOOR")))
                 self.assertGreater(abs(exact - int(exact) - Decimal("0.5")), Decimal("1e-6"), f"near tie at {i}")
 
+    def test_interpolation_error(self):
+        exp2_error = max(abs(model.exp2frac(f) / 32768 / 2.0 ** (f / 65536) - 1) for f in range(65536))
+        log2_error = max(abs(model.log2frac(f) / 65536 - math.log2(1 + f / 65536)) for f in range(65536))
+        print(f"\n  exp2frac {exp2_error * 2 ** 15:.2f} * 2^-15 relative, "
+              f"log2 {log2_error * 2 ** 16:.2f} * 2^-16 absolute", end=" ")
+        self.assertLess(exp2_error, 1.5 * 2.0 ** -15)
+        self.assertLess(log2_error, 5 * 2.0 ** -16)
+
     def test_table_ends(self):
         self.assertEqual(model.EXP2_TABLE[0], 32768)
         self.assertEqual(model.EXP2_TABLE[64], 65536)
@@ -204,14 +212,19 @@ class StoredCases(unittest.TestCase):
         self.assertTrue(names, f"no cases in {CASE_DIR}")
         for name in names:
             inputs = model.read_hex(CASE_DIR / f"{name}.in.hex", model.IN_BEAT_DIGITS)
-            stored = (
-                model.read_hex(CASE_DIR / f"{name}.out.hex", model.OUT_BEAT_DIGITS),
-                model.read_hex(CASE_DIR / f"{name}.res.hex", model.RESULT_DIGITS),
-                model.read_hex(CASE_DIR / f"{name}.cnt.hex", model.COUNT_DIGITS),
-            )
             built = model.build_case(model.parse_beats(inputs))
-            self.assertEqual(built[0], inputs, name)
-            self.assertEqual(built[1:], stored, name)
+            files = (
+                ("in", model.IN_BEAT_DIGITS, built[0]),
+                ("out", model.OUT_BEAT_DIGITS, built[1]),
+                ("res", model.RESULT_DIGITS, built[2]),
+                ("cnt", model.COUNT_DIGITS, built[3]),
+            )
+            for suffix, digits, expected in files:
+                stored = model.read_hex(CASE_DIR / f"{name}.{suffix}.hex", digits)
+                if stored != expected:
+                    line = next((i for i, pair in enumerate(zip(stored, expected)) if pair[0] != pair[1]),
+                                min(len(stored), len(expected)))
+                    self.fail(f"{name}.{suffix}.hex differs from the model at line {line + 1}")
             print(f"\n  {name}: {len(inputs)} input beats match", end=" ")
 
 
