@@ -132,7 +132,8 @@ def random_small(rng):
 CASES = {
     "workload": (workload, 1, "31 segments of 4 to 300 rows behind four header beats, at full rate"),
     "aligned_four": (aligned_four, 2, "256 segments of four rows, 16 segments a block"),
-    "unaligned_four": (unaligned_four, 3, "one six-row segment and 255 of four rows, 17 segments a block"),
+    "unaligned_four": (unaligned_four, 3, "one six-row segment and 255 of four rows, 17 segments in "
+                       "every block after the first"),
     "one_block": (one_block, 4, "one segment of 64 rows"),
     "blocks_4k1": (blocks_4k1, 5, "nine blocks, so tile 0 takes one block more than the others"),
     "long_segment": (long_segment, 6, "one segment of 2,000 rows over 32 blocks"),
