@@ -172,7 +172,8 @@ part of the format:
 #. The merge combines the fragments of a segment from left to right in stream
    order, starting from the first fragment.
 
-Inside a tile ``S`` is 54 bits. Sums stay exact for segments of up to
+The merge does not compress the joined sum, which needs 31 bits for four
+fragments. Inside a tile ``S`` is 54 bits. Sums stay exact for segments of up to
 ``2^27 - 1`` rows, which is the supported segment length.
 
 Fragments
@@ -225,7 +226,8 @@ once per segment:
 * log-sum-exp: ``m24`` is the significand with its hidden bit and ``e`` the
   unbiased exponent. The magnitude of ``L`` is ``(m24 * 1549082005) >> (37 -
   e)`` (1549082005 is ``log2(e) * 2^30`` rounded; a negative count shifts
-  left), and the sign is the value's. Zero, subnormal and infinite values give
+  left). For a negative value ``L`` is the negated magnitude, so the shift
+  truncates towards zero. Zero, subnormal and infinite values give
   ``L = 0``, and lanes never read them.
 * dot: sign ``Ds``, 24-bit significand ``Dm`` (0 for zero and subnormal
   values) and unbiased exponent ``De``. Infinity is taken as the largest
@@ -236,8 +238,8 @@ Normalize
 
 For a value with scaled input ``y`` and its segment's ``L``:
 
-* ``d = y - L``, ``di = d >> 16`` (at most 127) and
-  ``pv = exp2frac(d & 65535)``, so that ``p = pv * 2^(di - 15)``.
+* ``d = y - L``, ``di = d >> 16`` and ``pv = exp2frac(d & 65535)``, so that
+  ``p = pv * 2^(di - 15)``. A larger ``d >> 16`` than 127 gives ``di = 127``.
 * ``di < -126`` flushes ``p`` to zero, and the output is ``0x0000``.
 * ``pv`` is rounded RNE to 8 significant bits ``m8`` (a carry gives
   ``m8 = 128`` and raises ``di`` by one).
@@ -252,7 +254,8 @@ output is ``p * (g - D)``:
 
 * ``p`` (``di``, ``pv``) as in Normalize. A flushed ``p`` gives ``0x0000``.
 * ``G = gm << 16``. ``emax`` is the larger exponent of ``g`` and ``D``,
-  leaving out a zero operand. ``A = G >> min(emax - ge, 31)`` and
+  leaving out a zero operand. A zero ``g`` gives ``G = 0`` and takes no part
+  in ``emax``. ``A = G >> min(emax - ge, 31)`` and
   ``B = Dm >> min(emax - De, 31)``, both as magnitudes.
 * ``c = (gs ? -A : A) - (Ds ? -B : B)``. ``c = 0`` gives ``0x0000``.
 * ``M = pv * |c|``, rounded RNE to 8 significant bits ``m8``, with
@@ -303,7 +306,8 @@ when it is a segment start, or when it is the first row of a block and a
 segment start has passed on the input bus since the tile's previous block.
 The local index modulo 256 addresses the fragment store and the statistics
 cache. Because blocks go to the same tiles in every pass, a segment has the
-same local index in all four passes. ``T`` denotes a tile's number of local
+same local index in all four passes. A start inside the tile's previous block
+does not count, and the tile's first row in a pass always opens local index 0. ``T`` denotes a tile's number of local
 indices in a window, counted in the statistics pass.
 
 Fragments and stream order
