@@ -1,0 +1,438 @@
+// Block buffer
+
+module smx_block_buffer #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  input  logic [285:0]           ibus,
+
+  output logic                   capture_valid,
+  output logic [2:0]             capture_index,
+  output logic [4:0]             capture_rows,
+  output logic [1:0]             capture_pass,
+
+  input  logic [2:0]             stats_available,
+  output logic [1:0]             stats_advance,
+  output logic                   stats_select_next,
+
+  output logic                   pass_finished,
+  output logic [10:0]            local_total,
+
+  output logic                   slice_valid,
+  output logic [1:0]             slice_pass,
+  output logic                   slice_pass_start,
+  output logic [7:0]             slice_local_a,
+  output logic                   slice_first_a,
+  output logic                   slice_final_a,
+  output logic                   slice_has_b,
+  output logic [7:0]             slice_local_b,
+  output logic                   slice_final_b,
+  output logic [LANES-1:0]       lane_valid,
+  output logic [LANES-1:0]       lane_b,
+  output logic [LANES-1:0][15:0] lane_value,
+  output logic [LANES-1:0][15:0] lane_grad,
+  output logic [LANES-1:0][5:0]  lane_slot
+);
+
+  import smx_pkg::*;
+
+  localparam int DEPTH = 8;
+
+  logic               bus_valid;
+  logic               bus_own;
+  logic [1:0]         bus_pass;
+  logic               bus_first;
+  logic               bus_last;
+  logic [4:0]         bus_rows;
+  logic [15:0]        bus_row_mask;
+  logic [15:0]        bus_starts;
+  logic               bus_has_start;
+  logic               end_event;
+  logic               close_event;
+  logic               capture_tile_first;
+  logic               capture_new_row0;
+
+  logic [255:0]       beat_data [DEPTH];
+  logic [15:0]        beat_starts [DEPTH];
+  logic [4:0]         beat_rows [DEPTH];
+  logic [1:0]         beat_pass [DEPTH];
+  logic [DEPTH-1:0]   beat_tile_first;
+  logic [DEPTH-1:0]   beat_new_row0;
+  logic [DEPTH-1:0]   beat_end;
+  logic [1:0]         beat_close [DEPTH];
+
+  logic [2:0]         write_index;
+  logic [2:0]         read_index;
+  logic [2:0]         latest_index;
+  logic [3:0]         occupancy;
+  logic [3:0]         row;
+  logic               start_between;
+  logic               pass_fresh;
+  logic               flush_pending;
+  logic [1:0]         close_pending;
+  logic [1:0]         finish_pass;
+  logic               open;
+  logic [1:0]         open_pass;
+  logic [10:0]        local_count;
+
+  logic               head_valid;
+  logic [255:0]       head_data;
+  logic [15:0]        head_starts;
+  logic [4:0]         head_rows;
+  logic [1:0]         head_pass;
+  logic               head_tile_first;
+  logic               head_new_row0;
+  logic               head_end;
+  logic [1:0]         head_close;
+
+  logic [LANES:0]     in_rows;
+  logic [LANES:0]     start_at;
+  logic               row_zero;
+  logic               restart;
+  logic               opens;
+  logic               merge;
+  logic               split;
+  logic [2:0]         split_at;
+  logic [2:0]         length;
+  logic               stopped;
+  logic               stop_start;
+  logic               seen;
+  logic               last_final;
+  logic               beat_done;
+  logic               first_a;
+  logic [7:0]         local_a;
+  logic [1:0]         needed;
+  logic               needs_stats;
+  logic               stats_ok;
+  logic               issue_merge;
+  logic               issue_flush;
+  logic               issue_slice;
+  logic               retire;
+  logic               remain;
+  logic               open_next;
+  logic [10:0]        slice_count;
+  logic               complete_beat;
+  logic               complete_pending;
+  logic [1:0]         close_added;
+  logic               complete;
+  logic [1:0]         complete_pass;
+  logic [10:0]        complete_total;
+
+  // decode the passing beat
+  assign bus_valid = ibus[IBUS_VALID];
+  assign bus_own = bus_valid && ibus[IBUS_TAG];
+  assign bus_pass = ibus[IBUS_PASS +: 2];
+  assign bus_first = ibus[IBUS_FIRST];
+  assign bus_last = ibus[IBUS_LAST];
+  assign bus_rows = ibus[IBUS_ROWS +: 5];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      bus_row_mask[i] = 5'(i) < bus_rows;
+    end
+  end
+
+  assign bus_starts = ibus[IBUS_STARTS +: 16] & bus_row_mask;
+  assign bus_has_start = |bus_starts;
+
+  // find where the open segment ends
+  assign end_event = bus_own ? bus_starts[0] : bus_valid && (bus_has_start || bus_last);
+  assign close_event = bus_valid && !bus_own && bus_last;
+
+  assign capture_tile_first = bus_first || pass_fresh;
+  assign capture_new_row0 = bus_starts[0] || start_between || capture_tile_first;
+
+  // store the beats
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] data;
+    logic [15:0]  starts;
+    logic [4:0]   rows;
+    logic [1:0]   pass;
+    logic         tile_first;
+    logic         new_row0;
+
+    smx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bus_own && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= ibus[255:0];
+      starts <= bus_starts;
+      rows <= bus_rows;
+      pass <= bus_pass;
+      tile_first <= capture_tile_first;
+      new_row0 <= capture_new_row0;
+    end
+
+    assign beat_data[i] = data;
+    assign beat_starts[i] = starts;
+    assign beat_rows[i] = rows;
+    assign beat_pass[i] = pass;
+    assign beat_tile_first[i] = tile_first;
+    assign beat_new_row0[i] = new_row0;
+  end
+
+  // select the head beat
+  assign head_valid = occupancy != 4'd0;
+  assign head_data = beat_data[read_index];
+  assign head_starts = beat_starts[read_index];
+  assign head_rows = beat_rows[read_index];
+  assign head_pass = beat_pass[read_index];
+  assign head_tile_first = beat_tile_first[read_index];
+  assign head_new_row0 = beat_new_row0[read_index];
+  assign head_end = beat_end[read_index];
+  assign head_close = beat_close[read_index];
+
+  // look at the rows from the next one on
+  always_comb begin
+    for (int k = 0; k <= LANES; k++) begin
+      logic [4:0] index;
+      index = {1'b0, row} + 5'(k);
+      in_rows[k] = index < head_rows;
+      start_at[k] = in_rows[k] && head_starts[index[3:0]];
+    end
+  end
+
+  assign row_zero = row == 4'd0;
+  assign restart = row_zero && head_tile_first;
+  assign opens = row_zero ? head_new_row0 : start_at[0];
+
+  // An ended segment whose flush is still due closes in the slice that opens
+  // the next one, to avoid spending a lane cycle on the flush.
+  assign merge = flush_pending && head_valid && row_zero && head_new_row0 && !head_tile_first;
+
+  // form the slice
+  always_comb begin
+    seen = merge;
+    split = merge;
+    split_at = 3'd0;
+    length = 3'(LANES);
+    stopped = 1'b0;
+    stop_start = 1'b0;
+    for (int k = 1; k < LANES; k++) begin
+      if (!stopped) begin
+        if (!in_rows[k]) begin
+          stopped = 1'b1;
+          length = 3'(k);
+        end else if (start_at[k]) begin
+          if (seen) begin
+            stopped = 1'b1;
+            stop_start = 1'b1;
+            length = 3'(k);
+          end else begin
+            seen = 1'b1;
+            split = 1'b1;
+            split_at = 3'(k);
+          end
+        end
+      end
+    end
+
+    if (stop_start) begin
+      last_final = 1'b1;
+    end else if (stopped) begin
+      last_final = head_end;
+    end else if (in_rows[LANES]) begin
+      last_final = start_at[LANES];
+    end else begin
+      last_final = head_end;
+    end
+
+    beat_done = (stopped && !stop_start) || (!stopped && !in_rows[LANES]);
+  end
+
+  assign first_a = !merge && opens;
+
+  always_comb begin
+    if (restart) begin
+      local_a = 8'd0;
+    end else if (first_a) begin
+      local_a = local_count[7:0];
+    end else begin
+      local_a = local_count[7:0] - 8'd1;
+    end
+  end
+
+  // wait for the statistics of new segments
+  assign needed = {1'b0, first_a} + {1'b0, split};
+  assign needs_stats = head_pass != PASS_STATISTICS;
+  assign stats_ok = !needs_stats || stats_available >= {1'b0, needed};
+
+  assign issue_merge = merge && stats_ok;
+  assign issue_flush = flush_pending && !issue_merge;
+  assign issue_slice = head_valid && stats_ok && (!flush_pending || issue_merge);
+  assign retire = issue_slice && beat_done;
+
+  assign stats_advance = (issue_slice && needs_stats) ? needed : 2'd0;
+  assign stats_select_next = first_a;
+
+  // drive the slice
+  always_comb begin
+    slice_valid = issue_slice || issue_flush;
+    slice_pass = issue_slice ? head_pass : open_pass;
+    slice_pass_start = issue_slice && restart;
+    slice_local_a = issue_slice ? local_a : local_count[7:0] - 8'd1;
+    slice_first_a = issue_slice && first_a;
+    slice_final_a = issue_slice ? (split || last_final) : 1'b1;
+    slice_has_b = issue_slice && split;
+    slice_local_b = local_a + 8'd1;
+    slice_final_b = issue_slice && split && last_final;
+    for (int k = 0; k < LANES; k++) begin
+      logic [3:0] index;
+      index = row + 4'(k);
+      lane_valid[k] = issue_slice && 3'(k) < length;
+      lane_b[k] = split && 3'(k) >= split_at;
+      if (head_pass[1]) begin
+        lane_value[k] = head_data[32*index[2:0] +: 16];
+        lane_grad[k] = head_data[32*index[2:0]+16 +: 16];
+        lane_slot[k] = {read_index, index[2:0]};
+      end else begin
+        lane_value[k] = head_data[16*index +: 16];
+        lane_grad[k] = 16'd0;
+        lane_slot[k] = {read_index[1:0], index};
+      end
+    end
+  end
+
+  // track the open segment
+  assign latest_index = write_index - 3'd1;
+  assign remain = (occupancy - {3'd0, retire}) != 4'd0;
+
+  always_comb begin
+    if (issue_slice) begin
+      open_next = !last_final;
+    end else if (issue_flush) begin
+      open_next = 1'b0;
+    end else begin
+      open_next = open;
+    end
+  end
+
+  // count local indices and finish passes
+  assign slice_count = (restart ? 11'd0 : local_count) + {10'd0, first_a} + {10'd0, split};
+  assign complete_beat = retire && head_close != 2'd0;
+  assign complete_pending = close_pending != 2'd0 && (!flush_pending || issue_flush) && !complete_beat;
+  assign complete = complete_beat || complete_pending;
+  assign complete_pass = complete_beat ? head_pass : finish_pass;
+  assign complete_total = complete_beat ? slice_count : local_count;
+
+  // A pass in which this tile had no rows can end while older beats wait, so
+  // its close is counted on the latest beat and finished after that beat.
+  always_comb begin
+    close_added = 2'd0;
+    if (complete_beat) begin
+      close_added = head_close - 2'd1;
+    end
+    if (close_event && !remain) begin
+      close_added = close_added + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index <= 3'd0;
+      read_index <= 3'd0;
+      occupancy <= 4'd0;
+      row <= 4'd0;
+      beat_end <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        beat_close[i] <= 2'd0;
+      end
+      start_between <= 1'b0;
+      pass_fresh <= 1'b0;
+      flush_pending <= 1'b0;
+      close_pending <= 2'd0;
+      finish_pass <= PASS_STATISTICS;
+      open <= 1'b0;
+      open_pass <= PASS_STATISTICS;
+      local_count <= 11'd0;
+      local_total <= 11'd0;
+      pass_finished <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      occupancy <= occupancy + {3'd0, bus_own} - {3'd0, retire};
+
+      // capture a beat of this tile
+      if (bus_own) begin
+        write_index <= write_index + 3'd1;
+        beat_end[write_index] <= bus_last;
+        beat_close[write_index] <= {1'b0, bus_last};
+        start_between <= 1'b0;
+        pass_fresh <= 1'b0;
+      end else if (bus_valid) begin
+        start_between <= start_between || bus_has_start;
+        pass_fresh <= pass_fresh || bus_first;
+      end
+
+      // advance through the head beat
+      if (issue_slice) begin
+        open_pass <= head_pass;
+        if (retire) begin
+          read_index <= read_index + 3'd1;
+          row <= 4'd0;
+        end else begin
+          row <= row + 4'(length);
+        end
+      end
+      open <= open_next;
+
+      // mark the end of the open segment
+      if (issue_flush || issue_merge) begin
+        flush_pending <= 1'b0;
+      end
+      if (end_event) begin
+        if (remain) begin
+          beat_end[latest_index] <= 1'b1;
+        end else if (open_next) begin
+          flush_pending <= 1'b1;
+        end
+      end
+      close_pending <= close_pending + close_added - {1'b0, complete_pending};
+      if (close_event && remain) begin
+        beat_close[latest_index] <= beat_close[latest_index] + 2'd1;
+      end
+
+      // count local indices
+      if (issue_slice) begin
+        local_count <= slice_count;
+      end
+      if (complete && !(issue_slice && restart)) begin
+        local_count <= 11'd0;
+      end
+
+      // report a finished pass
+      pass_finished <= complete;
+      if (complete) begin
+        finish_pass <= complete_pass + 2'd1;
+      end
+      if (complete && complete_pass == PASS_STATISTICS) begin
+        local_total <= complete_total;
+      end
+
+      capture_valid <= bus_own;
+    end
+  end
+
+  // report captures to the output buffer
+  always_ff @(posedge clk) begin
+    capture_index <= write_index;
+    capture_rows <= bus_rows;
+    capture_pass <= bus_pass;
+  end
+
+  // check the buffer
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(bus_own && occupancy == 4'(DEPTH) && !retire))
+        else $error("block buffer overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,519 @@
+// Statistics cache
+
+module smx_stats_cache (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               first_valid,
+  input  logic               first_kind,
+  input  logic [31:0]        first_value,
+  input  logic               second_valid,
+  input  logic               second_kind,
+  input  logic [31:0]        second_value,
+  input  logic               pass_end,
+
+  input  logic               pass_finished,
+  input  logic [10:0]        local_total,
+
+  input  logic [1:0]         advance,
+  input  logic               select_next,
+  output logic [2:0]         available,
+
+  output logic signed [26:0] lse_a,
+  output logic               dot_a_sign,
+  output logic [23:0]        dot_a_mant,
+  output logic signed [8:0]  dot_a_exp,
+  output logic signed [26:0] lse_b,
+  output logic               dot_b_sign,
+  output logic [23:0]        dot_b_mant,
+  output logic signed [8:0]  dot_b_exp
+);
+
+  import smx_pkg::*;
+
+  localparam int QUEUE_DEPTH = 6;
+  localparam int REFILL_DEPTH = 16;
+  localparam int ENTRY_WIDTH = 61;
+
+  // window size
+  logic [10:0]                   refill_split;
+  logic [10:0]                   upper_count;
+
+  // arrivals
+  logic [1:0]                    arrival_pass;
+  logic [1:0][10:0]              arrival_count;
+  logic [1:0]                    half_valid;
+  logic [1:0][31:0]              half_value;
+  logic [1:0][7:0]               half_word;
+  logic [1:0][10:0]              arrival_count_next;
+  logic [1:0]                    half_valid_next;
+  logic [1:0][31:0]              half_value_next;
+  logic [1:0][7:0]               half_word_next;
+  logic [1:0][1:0]               word_push;
+  logic [1:0][1:0][7:0]          word_push_address;
+  logic [1:0][1:0][63:0]         word_push_data;
+  logic [1:0][1:0]               word_push_check;
+  logic [1:0][1:0]               word_push_result;
+  logic [1:0][1:0]               refill_push;
+  logic [1:0][1:0][31:0]         refill_push_value;
+
+  // pair writes
+  logic [1:0][1:0]               write_valid;
+  logic [1:0][1:0][7:0]          write_address;
+  logic [1:0][1:0][63:0]         write_data;
+  logic [1:0][1:0]               write_check;
+  logic                          write_busy;
+  logic                          write_kind;
+  logic                          write_turn;
+  logic [1:0]                    write_pop;
+  logic [7:0]                    lse_words;
+  logic [7:0]                    dot_words;
+
+  // refill queues
+  logic [31:0]                   refill_value [2][REFILL_DEPTH];
+  logic [1:0][3:0]               refill_head;
+  logic [1:0][4:0]               refill_count;
+  logic [1:0][1:0]               refill_pop;
+
+  // memory port
+  logic                          ram_enable;
+  logic                          ram_write;
+  logic [7:0]                    ram_address;
+  logic [63:0]                   ram_write_data;
+  logic [63:0]                   ram_read_data;
+
+  // pass sequence
+  logic [2:0]                    marker_count;
+  logic [2:0]                    finished_count;
+  logic [2:0]                    fetched_count;
+  logic                          pass_switch;
+
+  // prefetch
+  logic [1:0]                    fetch_pass;
+  logic [9:0]                    fetch_pair;
+  logic                          fetch_dot_part;
+  logic [10:0]                   pair_local;
+  logic                          pair_in_range;
+  logic [1:0]                    pair_count;
+  logic                          lse_cached;
+  logic                          dot_cached;
+  logic                          with_dot;
+  logic                          part_dot;
+  logic                          part_cached;
+  logic                          part_last;
+  logic                          pair_room;
+  logic                          fetching;
+  logic                          read_request;
+  logic                          part_go;
+  logic                          fetch_valid;
+  logic                          fetch_dot;
+  logic                          fetch_cached;
+  logic                          fetch_last;
+  logic [1:0]                    fetch_count;
+  logic [63:0]                   fetch_refill;
+  logic [63:0]                   raw_lse;
+  logic [63:0]                   raw_dot;
+  logic                          raw_valid;
+  logic [1:0]                    raw_count;
+  logic [1:0][ENTRY_WIDTH-1:0]   converted;
+  logic [ENTRY_WIDTH-1:0]        queue [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0]        current;
+  logic [2:0]                    queue_count;
+  logic [3:0]                    reserved;
+  logic [1:0]                    push_count;
+
+  // split the refills into the low run and the run from 256 on
+  assign upper_count = local_total > 11'd256 ? local_total - 11'd256 + 11'd1 : 11'd0;
+  assign refill_split = upper_count > 11'd256 ? 11'd256 : {upper_count[10:1], 1'b0};
+
+  // take arriving values in local order
+  always_comb begin
+    arrival_count_next = arrival_count;
+    half_valid_next = half_valid;
+    half_value_next = half_value;
+    half_word_next = half_word;
+    word_push = '0;
+    word_push_address = '0;
+    word_push_data = '0;
+    word_push_check = '0;
+    word_push_result = '0;
+    refill_push = '0;
+    refill_push_value = '0;
+
+    for (int v = 0; v < 2; v++) begin
+      logic        valid;
+      logic        kind;
+      logic [31:0] value;
+      logic [10:0] count;
+      logic [10:0] local_index;
+      logic        result;
+      logic [7:0]  word;
+      valid = v == 0 ? first_valid : second_valid;
+      kind = v == 0 ? first_kind : second_kind;
+      value = v == 0 ? first_value : second_value;
+      count = arrival_count_next[kind];
+
+      if (!kind) begin
+        result = arrival_pass == PASS_STATISTICS;
+        if (arrival_pass == PASS_STATISTICS) begin
+          local_index = count;
+        end else if (arrival_pass == PASS_NORMALIZE) begin
+          local_index = count + 11'd256;
+        end else if (count < refill_split) begin
+          local_index = count;
+        end else begin
+          local_index = count - refill_split + 11'd256;
+        end
+      end else begin
+        result = arrival_pass == PASS_BACKWARD;
+        local_index = result ? count : count + 11'd256;
+      end
+      word = {kind, local_index[7:1]};
+
+      if (valid) begin
+        arrival_count_next[kind] = count + 11'd1;
+
+        // queue a refill for the prefetch
+        if (!result) begin
+          refill_push_value[kind][refill_push[kind][0]] = value;
+          refill_push[kind] = {refill_push[kind][0], 1'b1};
+        end
+
+        // pair the value with its neighbour
+        if (!local_index[0]) begin
+          half_valid_next[kind] = 1'b1;
+          half_value_next[kind] = value;
+          half_word_next[kind] = word;
+        end else begin
+          word_push_address[kind][word_push[kind][0]] = word;
+          word_push_data[kind][word_push[kind][0]] = {value, half_value_next[kind]};
+          word_push_result[kind][word_push[kind][0]] = result;
+          word_push_check[kind][word_push[kind][0]] = kind ? arrival_pass == PASS_GRADIENT : arrival_pass == PASS_NORMALIZE;
+          word_push[kind] = {word_push[kind][0], 1'b1};
+          half_valid_next[kind] = 1'b0;
+        end
+      end
+    end
+
+    // write a half pair at the end of the pass
+    if (pass_end) begin
+      for (int k = 0; k < 2; k++) begin
+        if (half_valid_next[k]) begin
+          word_push_address[k][word_push[k][0]] = half_word_next[k];
+          word_push_data[k][word_push[k][0]] = {k == 0 ? FP32_MINUS_INF : 32'd0, half_value_next[k]};
+          word_push_result[k][word_push[k][0]] = k == 0 ? arrival_pass == PASS_STATISTICS : arrival_pass == PASS_BACKWARD;
+          word_push_check[k][word_push[k][0]] = 1'b0;
+          word_push[k] = {word_push[k][0], 1'b1};
+        end
+        half_valid_next[k] = 1'b0;
+        arrival_count_next[k] = 11'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_value <= half_value_next;
+    half_word <= half_word_next;
+    if (rst) begin
+      arrival_pass <= PASS_STATISTICS;
+      arrival_count <= '0;
+      half_valid <= '0;
+      marker_count <= 3'd0;
+    end else begin
+      arrival_count <= arrival_count_next;
+      half_valid <= half_valid_next;
+      if (pass_end) begin
+        arrival_pass <= arrival_pass + 2'd1;
+        marker_count <= marker_count + 3'd1;
+      end
+    end
+  end
+
+  // queue pair writes, two a kind
+  assign write_busy = |write_valid[0] || |write_valid[1];
+
+  always_comb begin
+    if (write_valid[0][0] && write_valid[1][0]) begin
+      write_kind = write_turn;
+    end else begin
+      write_kind = !write_valid[0][0];
+    end
+    write_pop = '0;
+    write_pop[write_kind] = write_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [3:0]       valid;
+      logic [3:0][7:0]  address;
+      logic [3:0][63:0] data;
+      logic [3:0]       check;
+      logic [2:0]       fill;
+      fill = 3'd0;
+      valid = '0;
+      address = '0;
+      data = '0;
+      check = '0;
+      for (int i = 0; i < 2; i++) begin
+        if (write_valid[k][i] && !(write_pop[k] && i == 0)) begin
+          valid[fill[1:0]] = 1'b1;
+          address[fill[1:0]] = write_address[k][i];
+          data[fill[1:0]] = write_data[k][i];
+          check[fill[1:0]] = write_check[k][i];
+          fill = fill + 3'd1;
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (word_push[k][i]) begin
+          valid[fill[1:0]] = 1'b1;
+          address[fill[1:0]] = word_push_address[k][i];
+          data[fill[1:0]] = word_push_data[k][i];
+          check[fill[1:0]] = word_push_check[k][i];
+          fill = fill + 3'd1;
+        end
+      end
+      write_address[k] <= address[1:0];
+      write_data[k] <= data[1:0];
+      write_check[k] <= check[1:0];
+      if (rst) begin
+        write_valid[k] <= '0;
+      end else begin
+        write_valid[k] <= valid[1:0];
+      end
+      if (!rst) begin
+        assert (!valid[2]) else $error("statistics write queue overflow");
+      end
+    end
+    if (rst) begin
+      write_turn <= 1'b0;
+    end else if (write_busy) begin
+      write_turn <= !write_kind;
+    end
+  end
+
+  // count result words written in this window
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lse_words <= 8'd0;
+      dot_words <= 8'd0;
+    end else begin
+      if (pass_switch && fetch_pass == PASS_GRADIENT) begin
+        lse_words <= 8'd0;
+      end else begin
+        lse_words <= lse_words + 8'(word_push[0][0] && word_push_result[0][0]) + 8'(word_push[0][1] && word_push_result[0][1]);
+      end
+      if (pass_switch && fetch_pass == PASS_NORMALIZE) begin
+        dot_words <= 8'd0;
+      end else begin
+        dot_words <= dot_words + 8'(word_push[1][0] && word_push_result[1][0]) + 8'(word_push[1][1] && word_push_result[1][1]);
+      end
+    end
+  end
+
+  // keep refills for the prefetch
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [3:0] tail;
+      tail = refill_head[k] + refill_count[k][3:0];
+      for (int i = 0; i < 2; i++) begin
+        if (refill_push[k][i]) begin
+          refill_value[k][tail + 4'(i)] <= refill_push_value[k][i];
+        end
+      end
+      if (rst) begin
+        refill_head[k] <= 4'd0;
+        refill_count[k] <= 5'd0;
+      end else begin
+        refill_head[k] <= refill_head[k] + 4'(refill_pop[k]);
+        refill_count[k] <= refill_count[k] + 5'(refill_push[k][0]) + 5'(refill_push[k][1]) - 5'(refill_pop[k]);
+        assert (refill_count[k] + 5'(refill_push[k][0]) + 5'(refill_push[k][1]) - 5'(refill_pop[k]) <= 5'(REFILL_DEPTH))
+          else $error("refill queue overflow");
+      end
+    end
+  end
+
+  // run the pass sequence
+  assign pass_switch = finished_count != fetched_count && marker_count != fetched_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished_count <= 3'd0;
+      fetched_count <= 3'd0;
+    end else begin
+      finished_count <= finished_count + 3'(pass_finished);
+      fetched_count <= fetched_count + 3'(pass_switch);
+    end
+  end
+
+  // choose the source of the next pair
+  assign pair_local = {fetch_pair, 1'b0};
+  assign pair_in_range = pair_local < local_total;
+  assign pair_count = pair_local + 11'd1 < local_total ? 2'd2 : 2'd1;
+  assign lse_cached = pair_local < 11'd256 && (fetch_pass == PASS_NORMALIZE || pair_local >= refill_split);
+  assign dot_cached = pair_local < 11'd256;
+  assign with_dot = fetch_pass == PASS_GRADIENT;
+  assign part_dot = with_dot && fetch_dot_part;
+  assign part_cached = part_dot ? dot_cached : lse_cached;
+  assign part_last = !with_dot || fetch_dot_part;
+  assign pair_room = fetch_dot_part || reserved + 4'd2 <= 4'(QUEUE_DEPTH);
+  assign fetching = fetch_pass != PASS_STATISTICS && pair_in_range && pair_room && !pass_switch;
+  assign read_request = fetching && part_cached;
+
+  // Writes go first, so a read never sees a word that is still queued.
+  always_comb begin
+    if (part_cached) begin
+      part_go = read_request && !write_busy;
+    end else begin
+      part_go = fetching && refill_count[part_dot] >= 5'(pair_count);
+    end
+    refill_pop = '0;
+    if (part_go && !part_cached) begin
+      refill_pop[part_dot] = pair_count;
+    end
+  end
+
+  // drive the memory port
+  assign ram_enable = write_busy || read_request;
+  assign ram_write = write_busy;
+  assign ram_address = write_busy ? write_address[write_kind][0] : {part_dot, fetch_pair[6:0]};
+  assign ram_write_data = write_data[write_kind][0];
+
+  smx_ram_256x64 u_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+  // step the prefetch pointer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_pass <= PASS_STATISTICS;
+      fetch_pair <= 10'd0;
+      fetch_dot_part <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else if (pass_switch) begin
+      fetch_pass <= fetch_pass + 2'd1;
+      fetch_pair <= 10'd0;
+      fetch_dot_part <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= part_go;
+      if (part_go) begin
+        fetch_dot_part <= !part_last;
+        if (part_last) begin
+          fetch_pair <= fetch_pair + 10'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_dot <= part_dot;
+    fetch_cached <= part_cached;
+    fetch_last <= part_last;
+    fetch_count <= pair_count;
+    fetch_refill[31:0] <= refill_value[part_dot][refill_head[part_dot]];
+    fetch_refill[63:32] <= pair_count == 2'd2 ? refill_value[part_dot][refill_head[part_dot] + 4'd1] : 32'd0;
+  end
+
+  // collect the raw pair
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      if (fetch_dot) begin
+        raw_dot <= fetch_cached ? ram_read_data : fetch_refill;
+      end else begin
+        raw_lse <= fetch_cached ? ram_read_data : fetch_refill;
+      end
+      raw_count <= fetch_count;
+    end
+    if (rst || pass_switch) begin
+      raw_valid <= 1'b0;
+    end else begin
+      raw_valid <= fetch_valid && fetch_last;
+    end
+  end
+
+  // convert both halves
+  for (genvar h = 0; h < 2; h++) begin : g_convert
+    logic signed [26:0] lse_fix;
+    logic               dot_sign;
+    logic [23:0]        dot_mant;
+    logic signed [8:0]  dot_exp;
+
+    smx_stat_convert u_convert (
+      .lse_fp32 (raw_lse[32*h +: 32]),
+      .lse_fix  (lse_fix),
+      .dot_fp32 (raw_dot[32*h +: 32]),
+      .dot_sign (dot_sign),
+      .dot_mant (dot_mant),
+      .dot_exp  (dot_exp)
+    );
+
+    assign converted[h] = {lse_fix, dot_sign, dot_mant, dot_exp};
+  end
+
+  assign push_count = raw_valid ? raw_count : 2'd0;
+
+  // shift the queue by the values taken and append the new ones
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic [3:0] source;
+      logic [3:0] offset;
+      source = 4'(i) + 4'(advance);
+      offset = source - 4'(queue_count);
+      if (source < 4'(queue_count)) begin
+        queue[i] <= queue[source[2:0]];
+      end else if (offset < 4'(push_count)) begin
+        queue[i] <= converted[offset[0]];
+      end
+    end
+    if (advance == 2'd1) begin
+      current <= queue[0];
+    end else if (advance == 2'd2) begin
+      current <= queue[1];
+    end
+    if (rst || pass_switch) begin
+      queue_count <= 3'd0;
+      reserved <= 4'd0;
+    end else begin
+      queue_count <= queue_count + 3'(push_count) - 3'(advance);
+      reserved <= reserved + ((part_go && !fetch_dot_part) ? 4'(pair_count) : 4'd0) - 4'(advance);
+    end
+  end
+
+  assign available = queue_count;
+
+  // hand segments A and B to the lanes
+  always_comb begin
+    logic [ENTRY_WIDTH-1:0] entry_a;
+    logic [ENTRY_WIDTH-1:0] entry_b;
+    entry_a = select_next ? queue[0] : current;
+    entry_b = select_next ? queue[1] : queue[0];
+    {lse_a, dot_a_sign, dot_a_mant, dot_a_exp} = entry_a;
+    {lse_b, dot_b_sign, dot_b_mant, dot_b_exp} = entry_b;
+  end
+
+  // check the prefetch against what the window has written
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ({1'b0, advance} <= queue_count)
+        else $error("lanes took statistics that were not fetched");
+      if (part_go && part_cached) begin
+        assert (part_dot ? fetch_pair < {2'b0, dot_words} : fetch_pair < {2'b0, lse_words})
+          else $error("statistics read before written, pair %0d", fetch_pair);
+      end
+      if (write_busy && write_check[write_kind][0]) begin
+        assert (fetch_pass == (write_kind ? PASS_GRADIENT : PASS_NORMALIZE) && fetch_pair > {3'b0, write_address[write_kind][0][6:0]})
+          else $error("refill overwrote a word before it was fetched");
+      end
+      if (pass_switch) begin
+        assert (!fetch_valid && !raw_valid && queue_count == 3'd0)
+          else $error("statistics left over at the end of a pass");
+      end
+    end
+  end
+
+endmodule

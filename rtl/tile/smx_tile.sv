@@ -1,0 +1,354 @@
+// Softmax tile
+
+module smx_tile #(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out,
+  input  logic [285:0] ibus_w,
+  output logic [285:0] ibus_e,
+  input  logic [272:0] obus_w,
+  output logic [272:0] obus_e,
+  input  logic [178:0] sbus_w,
+  output logic [143:0] sbus_e,
+  input  logic [167:0] fbus_e,
+  output logic [208:0] fbus_w
+);
+
+  import smx_pkg::*;
+
+  localparam int INFO_WIDTH = 7;
+  localparam int LANE_STAGES = 4;
+  localparam int REDUCE_STAGES = 2;
+
+  logic                          tile_rst;
+
+  logic                          first_valid;
+  logic                          first_kind;
+  logic [31:0]                   first_value;
+  logic                          second_valid;
+  logic                          second_kind;
+  logic [31:0]                   second_value;
+  logic                          pass_end;
+
+  logic                          capture_valid;
+  logic [2:0]                    capture_index;
+  logic [4:0]                    capture_rows;
+  logic [1:0]                    capture_pass;
+  logic [2:0]                    stats_available;
+  logic [1:0]                    stats_advance;
+  logic                          stats_select_next;
+  logic                          pass_finished;
+  logic [10:0]                   local_total;
+
+  logic                          slice_valid;
+  logic [1:0]                    slice_pass;
+  logic                          slice_pass_start;
+  logic [7:0]                    slice_local_a;
+  logic                          slice_first_a;
+  logic                          slice_final_a;
+  logic                          slice_has_b;
+  logic [7:0]                    slice_local_b;
+  logic                          slice_final_b;
+  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0]              lane_b;
+  logic [LANES-1:0][15:0]        lane_value;
+  logic [LANES-1:0][15:0]        lane_grad;
+  logic [LANES-1:0][5:0]         lane_slot;
+
+  logic signed [26:0]            lse_a;
+  logic                          dot_a_sign;
+  logic [23:0]                   dot_a_mant;
+  logic signed [8:0]             dot_a_exp;
+  logic signed [26:0]            lse_b;
+  logic                          dot_b_sign;
+  logic [23:0]                   dot_b_mant;
+  logic signed [8:0]             dot_b_exp;
+
+  logic [LANES-1:0]              result_valid;
+  logic [LANES-1:0][15:0]        result_value;
+  logic [LANES-1:0][9:0]         term_exp;
+  logic [LANES-1:0][26:0]        term_sum;
+  logic [LANES-1:0]              result_b;
+  logic [LANES-1:0][5:0]         result_slot;
+
+  logic [LANE_STAGES-1:0]        delay_valid;
+  logic [LANE_STAGES-1:0][1:0]   delay_pass;
+  logic [LANE_STAGES-1:0]        delay_pass_start;
+  logic [LANE_STAGES-1:0][7:0]   delay_local_a;
+  logic [LANE_STAGES-1:0]        delay_first_a;
+  logic [LANE_STAGES-1:0]        delay_final_a;
+  logic [LANE_STAGES-1:0]        delay_has_b;
+  logic [LANE_STAGES-1:0][7:0]   delay_local_b;
+  logic [LANE_STAGES-1:0]        delay_final_b;
+  logic                          result_enable;
+
+  logic                          reduce_valid;
+  logic [1:0]                    reduce_pass;
+  logic [7:0]                    reduce_local_a;
+  logic                          reduce_first_a;
+  logic                          reduce_final_a;
+  logic                          reduce_has_b;
+  logic [7:0]                    reduce_local_b;
+  logic                          reduce_final_b;
+  logic [63:0]                   reduce_sum_a;
+  logic [63:0]                   reduce_sum_b;
+  logic [REDUCE_STAGES-1:0]      start_valid;
+  logic [REDUCE_STAGES-1:0]      start_marker;
+  logic                          reduce_pass_start;
+
+  logic                          frag0_valid;
+  logic [39:0]                   frag0;
+  logic                          frag1_valid;
+  logic [39:0]                   frag1;
+  logic                          frag0_ready;
+  logic                          frag1_ready;
+  logic [4:0]                    fragment_queue_free;
+
+  // register the reset once more
+  always_ff @(posedge clk) begin
+    tile_rst <= rst;
+  end
+
+  // Scan chains are stitched by the flow, so the ports stay idle here.
+  assign scan_out = 8'd0;
+
+  // pass the input bus on with the tag shifted
+  assign ibus_e = {ibus_w[IBUS_VALID], 1'b0, ibus_w[IBUS_TAG+1 +: 3], ibus_w[IBUS_LAST:0]};
+
+  // statistics bus station
+  smx_sbus_station u_sbus_station (
+    .clk          (clk),
+    .rst          (tile_rst),
+    .sbus_w       (sbus_w),
+    .sbus_e       (sbus_e),
+    .first_valid  (first_valid),
+    .first_kind   (first_kind),
+    .first_value  (first_value),
+    .second_valid (second_valid),
+    .second_kind  (second_kind),
+    .second_value (second_value),
+    .pass_end     (pass_end)
+  );
+
+  // block buffer
+  smx_block_buffer #(
+    .LANES (LANES)
+  ) u_block_buffer (
+    .clk               (clk),
+    .rst               (tile_rst),
+    .scan_en           (scan_en),
+    .ibus              (ibus_w),
+    .capture_valid     (capture_valid),
+    .capture_index     (capture_index),
+    .capture_rows      (capture_rows),
+    .capture_pass      (capture_pass),
+    .stats_available   (stats_available),
+    .stats_advance     (stats_advance),
+    .stats_select_next (stats_select_next),
+    .pass_finished     (pass_finished),
+    .local_total       (local_total),
+    .slice_valid       (slice_valid),
+    .slice_pass        (slice_pass),
+    .slice_pass_start  (slice_pass_start),
+    .slice_local_a     (slice_local_a),
+    .slice_first_a     (slice_first_a),
+    .slice_final_a     (slice_final_a),
+    .slice_has_b       (slice_has_b),
+    .slice_local_b     (slice_local_b),
+    .slice_final_b     (slice_final_b),
+    .lane_valid        (lane_valid),
+    .lane_b            (lane_b),
+    .lane_value        (lane_value),
+    .lane_grad         (lane_grad),
+    .lane_slot         (lane_slot)
+  );
+
+  // statistics cache
+  smx_stats_cache u_stats_cache (
+    .clk           (clk),
+    .rst           (tile_rst),
+    .first_valid   (first_valid),
+    .first_kind    (first_kind),
+    .first_value   (first_value),
+    .second_valid  (second_valid),
+    .second_kind   (second_kind),
+    .second_value  (second_value),
+    .pass_end      (pass_end),
+    .pass_finished (pass_finished),
+    .local_total   (local_total),
+    .advance       (stats_advance),
+    .select_next   (stats_select_next),
+    .available     (stats_available),
+    .lse_a         (lse_a),
+    .dot_a_sign    (dot_a_sign),
+    .dot_a_mant    (dot_a_mant),
+    .dot_a_exp     (dot_a_exp),
+    .lse_b         (lse_b),
+    .dot_b_sign    (dot_b_sign),
+    .dot_b_mant    (dot_b_mant),
+    .dot_b_exp     (dot_b_exp)
+  );
+
+  // lanes
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic signed [9:0]       lane_term_exp;
+    logic signed [26:0]      lane_term_sum;
+    logic [INFO_WIDTH-1:0]   lane_info;
+
+    smx_lane #(
+      .INFO_WIDTH (INFO_WIDTH)
+    ) u_lane (
+      .clk          (clk),
+      .in_valid     (lane_valid[k]),
+      .in_pass      (slice_pass),
+      .in_value     (lane_value[k]),
+      .in_grad      (lane_grad[k]),
+      .in_lse       (lane_b[k] ? lse_b : lse_a),
+      .in_dot_sign  (lane_b[k] ? dot_b_sign : dot_a_sign),
+      .in_dot_mant  (lane_b[k] ? dot_b_mant : dot_a_mant),
+      .in_dot_exp   (lane_b[k] ? dot_b_exp : dot_a_exp),
+      .in_info      ({lane_b[k], lane_slot[k]}),
+      .out_valid    (result_valid[k]),
+      .out_result   (result_value[k]),
+      .out_term_exp (lane_term_exp),
+      .out_term_sum (lane_term_sum),
+      .out_info     (lane_info)
+    );
+
+    assign term_exp[k] = lane_term_exp;
+    assign term_sum[k] = lane_term_sum;
+    assign result_b[k] = lane_info[6];
+    assign result_slot[k] = lane_info[5:0];
+  end
+
+  // carry the slice fields beside the lanes
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[LANE_STAGES-2:0], slice_valid};
+    end
+    delay_pass <= {delay_pass[LANE_STAGES-2:0], slice_pass};
+    delay_pass_start <= {delay_pass_start[LANE_STAGES-2:0], slice_pass_start};
+    delay_local_a <= {delay_local_a[LANE_STAGES-2:0], slice_local_a};
+    delay_first_a <= {delay_first_a[LANE_STAGES-2:0], slice_first_a};
+    delay_final_a <= {delay_final_a[LANE_STAGES-2:0], slice_final_a};
+    delay_has_b <= {delay_has_b[LANE_STAGES-2:0], slice_has_b};
+    delay_local_b <= {delay_local_b[LANE_STAGES-2:0], slice_local_b};
+    delay_final_b <= {delay_final_b[LANE_STAGES-2:0], slice_final_b};
+  end
+
+  // segmented reduction
+  smx_segment_reduce #(
+    .LANES (LANES)
+  ) u_segment_reduce (
+    .clk         (clk),
+    .rst         (tile_rst),
+    .lane_valid  (result_valid),
+    .lane_b      (result_b),
+    .term_exp    (term_exp),
+    .term_sum    (term_sum),
+    .slice_valid (delay_valid[LANE_STAGES-1]),
+    .slice_pass  (delay_pass[LANE_STAGES-1]),
+    .local_a     (delay_local_a[LANE_STAGES-1]),
+    .first_a     (delay_first_a[LANE_STAGES-1]),
+    .final_a     (delay_final_a[LANE_STAGES-1]),
+    .has_b       (delay_has_b[LANE_STAGES-1]),
+    .local_b     (delay_local_b[LANE_STAGES-1]),
+    .final_b     (delay_final_b[LANE_STAGES-1]),
+    .out_valid   (reduce_valid),
+    .out_pass    (reduce_pass),
+    .out_local_a (reduce_local_a),
+    .out_first_a (reduce_first_a),
+    .out_final_a (reduce_final_a),
+    .out_has_b   (reduce_has_b),
+    .out_local_b (reduce_local_b),
+    .out_final_b (reduce_final_b),
+    .sum_a       (reduce_sum_a),
+    .sum_b       (reduce_sum_b)
+  );
+
+  // carry the pass start past the reduction
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      start_valid <= '0;
+    end else begin
+      start_valid <= {start_valid[REDUCE_STAGES-2:0], delay_valid[LANE_STAGES-1]};
+    end
+    start_marker <= {start_marker[REDUCE_STAGES-2:0], delay_pass_start[LANE_STAGES-1]};
+  end
+
+  assign reduce_pass_start = reduce_valid && start_marker[REDUCE_STAGES-1];
+
+  // The pass start line assumes the reduction's latency, so check it.
+  always_ff @(posedge clk) begin
+    if (!tile_rst) begin
+      assert (start_valid[REDUCE_STAGES-1] == reduce_valid)
+        else $error("reduction latency differs from the pass start line");
+    end
+  end
+
+  // fragment store
+  smx_fragment_store u_fragment_store (
+    .clk         (clk),
+    .rst         (tile_rst),
+    .pass_start  (reduce_pass_start),
+    .slice_valid (reduce_valid),
+    .slice_pass  (reduce_pass),
+    .local_a     (reduce_local_a),
+    .first_a     (reduce_first_a),
+    .final_a     (reduce_final_a),
+    .has_b       (reduce_has_b),
+    .local_b     (reduce_local_b),
+    .final_b     (reduce_final_b),
+    .sum_a       (reduce_sum_a),
+    .sum_b       (reduce_sum_b),
+    .frag0_valid (frag0_valid),
+    .frag0       (frag0),
+    .frag1_valid (frag1_valid),
+    .frag1       (frag1),
+    .frag0_ready (frag0_ready),
+    .frag1_ready (frag1_ready),
+    .queue_free  (fragment_queue_free)
+  );
+
+  // fragment bus station
+  smx_fbus_station u_fbus_station (
+    .clk         (clk),
+    .rst         (tile_rst),
+    .fbus_e      (fbus_e),
+    .fbus_w      (fbus_w),
+    .frag0_valid (frag0_valid),
+    .frag0       (frag0),
+    .frag1_valid (frag1_valid),
+    .frag1       (frag1),
+    .frag0_ready (frag0_ready),
+    .frag1_ready (frag1_ready)
+  );
+
+  // output buffer
+  assign result_enable = delay_valid[LANE_STAGES-1] && delay_pass[LANE_STAGES-1][0];
+
+  smx_output_buffer #(
+    .LANES (LANES)
+  ) u_output_buffer (
+    .clk           (clk),
+    .rst           (tile_rst),
+    .scan_en       (scan_en),
+    .capture_valid (capture_valid),
+    .capture_index (capture_index),
+    .capture_rows  (capture_rows),
+    .capture_pass  (capture_pass),
+    .result_enable (result_enable),
+    .result_valid  (result_valid),
+    .result_value  (result_value),
+    .result_slot   (result_slot),
+    .obus_w        (obus_w),
+    .obus_e        (obus_e)
+  );
+
+endmodule
