@@ -1,0 +1,100 @@
+// Merge fragment FIFO
+
+module smx_fragment_fifo #(
+  parameter int WIDTH      = 40,
+  parameter int BANK_DEPTH = 12
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  first_valid,
+  input  logic [WIDTH-1:0]      first_data,
+  input  logic                  second_valid,
+  input  logic [WIDTH-1:0]      second_data,
+  input  logic [2:0]            pop_count,
+  output logic [3:0][WIDTH-1:0] head_data,
+  output logic [5:0]            count
+);
+
+  localparam int DEPTH         = 4 * BANK_DEPTH;
+  localparam int POINTER_WIDTH = $clog2(BANK_DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(BANK_DEPTH - 1);
+
+  logic [1:0]             push_count;
+  logic [WIDTH-1:0]       push_early;
+  logic [1:0]             head_bank;
+  logic [1:0]             tail_bank;
+  logic [3:0]             write_enable;
+  logic [3:0][WIDTH-1:0]  write_word;
+  logic [3:0]             pop_enable;
+  logic [3:0][WIDTH-1:0]  bank_head;
+
+  // order the pushes
+  assign push_count = 2'(first_valid) + 2'(second_valid);
+  assign push_early = first_valid ? first_data : second_data;
+
+  // interleave entries over four banks
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [WIDTH-1:0]         storage [BANK_DEPTH];
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [1:0]               tail_offset;
+    logic [1:0]               head_offset;
+
+    assign tail_offset = 2'(bank) - tail_bank;
+    assign head_offset = 2'(bank) - head_bank;
+    assign write_enable[bank] = (tail_offset == 2'd0 && push_count != 2'd0) ||
+                                (tail_offset == 2'd1 && push_count == 2'd2);
+    assign write_word[bank] = (tail_offset == 2'd0) ? push_early : second_data;
+    assign pop_enable[bank] = 3'(head_offset) < pop_count;
+    assign bank_head[bank] = storage[read_pointer];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_pointer  <= '0;
+        write_pointer <= '0;
+      end else begin
+        if (pop_enable[bank]) begin
+          read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+        end
+        if (write_enable[bank]) begin
+          write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_enable[bank]) begin
+        storage[write_pointer] <= write_word[bank];
+      end
+    end
+  end
+
+  // present the four oldest entries
+  for (genvar position = 0; position < 4; position++) begin : g_head
+    assign head_data[position] = bank_head[2'(head_bank + 2'(position))];
+  end
+
+  // track the occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_bank <= '0;
+      tail_bank <= '0;
+      count     <= '0;
+    end else begin
+      head_bank <= head_bank + pop_count[1:0];
+      tail_bank <= tail_bank + push_count;
+      count     <= count + 6'(push_count) - 6'(pop_count);
+    end
+  end
+
+  // check the depth
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (7'(count) + 7'(push_count) <= 7'(DEPTH) + 7'(pop_count))
+        else $error("fragment FIFO overflow");
+      assert (6'(pop_count) <= count)
+        else $error("fragment FIFO underflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,313 @@
+// Fragment merge
+
+module smx_merge (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [208:0]     fbus,
+
+  input  logic [3:0]       desc_valid,
+  input  logic [3:0][9:0]  desc_segment,
+  input  logic [3:0]       desc_empty,
+  input  logic [3:0][1:0]  desc_first_tile,
+  input  logic [3:0][2:0]  desc_count,
+  input  logic [3:0]       desc_last,
+  input  logic [1:0]       desc_pass,
+  output logic [5:0]       merge_desc_space,
+
+  output logic [3:0]       result_valid,
+  output logic [3:0][9:0]  result_segment,
+  output logic [3:0][31:0] result_value,
+  output logic             result_kind,
+  output logic [3:0][1:0]  result_first_tile,
+  output logic [3:0][2:0]  result_count,
+  output logic [3:0]       result_last,
+  input  logic             result_ready,
+
+  output logic             merge_hold,
+  output logic             merge_idle
+);
+
+  import smx_pkg::*;
+
+  localparam int FRAGMENT_WIDTH = FRAG_EXP_WIDTH + FRAG_SIG_WIDTH;
+  localparam int BANK_DEPTH     = 12;
+
+  // A tile can still deliver about a block of fragments after the decoder
+  // stops the input, so the hold leaves half of each FIFO free.
+  localparam logic [5:0] HOLD_LEVEL = 6'd24;
+
+  // Issue, five join stages and eight finalizer stages.
+  localparam int JOIN_LATENCY  = 5;
+  localparam int FINAL_LATENCY = 8;
+  localparam int DEPTH         = 1 + JOIN_LATENCY + FINAL_LATENCY;
+
+  // descriptor entry: kind, last, empty, first tile, count - 1
+  localparam int DESC_WIDTH = 7;
+
+  logic                            advance;
+
+  logic [3:0]                      slot_valid;
+  logic [3:0][FRAGMENT_WIDTH-1:0]  slot_fragment;
+  logic                            shared_valid;
+  logic [3:0]                      shared_tag;
+  logic [FRAGMENT_WIDTH-1:0]       shared_fragment;
+
+  logic [3:0][5:0]                 fragment_count;
+  logic [3:0][3:0][FRAGMENT_WIDTH-1:0] fragment_head;
+  logic [3:0][2:0]                 pop_count;
+
+  logic                            push_kind;
+  logic                            push_enable;
+  logic [2:0]                      push_count;
+  logic [3:0][DESC_WIDTH-1:0]      push_entry;
+  logic [9:0]                      push_segment;
+
+  logic [3:0][DESC_WIDTH-1:0]      window;
+  logic [2:0]                      window_count;
+  logic [3:0]                      window_kind;
+  logic [3:0]                      window_last;
+  logic [3:0]                      window_empty;
+  logic [3:0][1:0]                 window_first;
+  logic [3:0][1:0]                 window_extra;
+  logic                            descriptors_empty;
+
+  logic [2:0]                      issue_count;
+  logic [3:0][3:0][FRAGMENT_WIDTH-1:0] segment_fragment;
+  logic [3:0][3:0][FRAGMENT_WIDTH-1:0] issue_fragment;
+
+  logic [DEPTH-1:0][3:0]           pipe_valid;
+  logic [DEPTH-1:0][3:0]           pipe_last;
+  logic [DEPTH-1:0][3:0][1:0]      pipe_first;
+  logic [DEPTH-1:0][3:0][2:0]      pipe_count;
+  logic [DEPTH-1:0]                pipe_kind;
+
+  logic [3:0][10:0]                sum_exponent;
+  logic [3:0][31:0]                sum_significand;
+
+  logic [9:0]                      segment_base;
+  logic [3:0]                      hold_tile;
+  logic [3:0]                      tile_empty;
+
+  // The whole pipeline stalls while the receivers hold a group.
+  assign advance = result_ready || result_valid == 4'd0;
+
+  // register the fragment bus
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid   <= '0;
+      shared_valid <= 1'b0;
+    end else begin
+      for (int tile = 0; tile < 4; tile++) begin
+        slot_valid[tile] <= fbus[FSLOT_WIDTH * tile + FSLOT_WIDTH - 1];
+      end
+      shared_valid <= fbus[4 * FSLOT_WIDTH + FSLOT_WIDTH - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tile = 0; tile < 4; tile++) begin
+      slot_fragment[tile] <= fbus[FSLOT_WIDTH * tile +: FRAGMENT_WIDTH];
+    end
+    shared_fragment <= fbus[4 * FSLOT_WIDTH +: FRAGMENT_WIDTH];
+    shared_tag      <= fbus[4 * FSLOT_WIDTH + FSLOT_WIDTH +: 4];
+  end
+
+  // queue each tile's fragments, the own slot ahead of the shared slot
+  for (genvar tile = 0; tile < 4; tile++) begin : g_fifo
+    smx_fragment_fifo #(
+      .WIDTH      (FRAGMENT_WIDTH),
+      .BANK_DEPTH (BANK_DEPTH)
+    ) u_fifo (
+      .clk          (clk),
+      .rst          (rst),
+      .first_valid  (slot_valid[tile]),
+      .first_data   (slot_fragment[tile]),
+      .second_valid (shared_valid && shared_tag[tile]),
+      .second_data  (shared_fragment),
+      .pop_count    (pop_count[tile]),
+      .head_data    (fragment_head[tile]),
+      .count        (fragment_count[tile])
+    );
+  end
+
+  // keep the descriptors of the statistics and backward passes
+  assign push_kind = desc_pass == PASS_BACKWARD;
+  assign push_enable = desc_pass == PASS_STATISTICS || desc_pass == PASS_BACKWARD;
+  assign push_count = push_enable ?
+      3'(desc_valid[0]) + 3'(desc_valid[1]) + 3'(desc_valid[2]) + 3'(desc_valid[3]) : 3'd0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_push
+    logic [1:0] extra;
+    assign extra = desc_empty[lane] ? 2'd0 : 2'(desc_count[lane] - 3'd1);
+    assign push_entry[lane] = {push_kind, desc_last[lane], desc_empty[lane], desc_first_tile[lane], extra};
+  end
+
+  smx_descriptor_fifo #(
+    .WIDTH      (DESC_WIDTH),
+    .BANK_DEPTH (32)
+  ) u_descriptors (
+    .clk        (clk),
+    .rst        (rst),
+    .push_count (push_count),
+    .push_data  (push_entry),
+    .pop_count  (issue_count),
+    .head_data  (window),
+    .head_count (window_count),
+    .space      (merge_desc_space),
+    .empty      (descriptors_empty)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_window
+    assign {window_kind[lane], window_last[lane], window_empty[lane], window_first[lane],
+            window_extra[lane]} = window[lane];
+  end
+
+  // pick the segments whose fragments have all arrived
+  smx_merge_schedule #(
+    .WIDTH (FRAGMENT_WIDTH)
+  ) u_schedule (
+    .enable           (advance),
+    .window_count     (window_count),
+    .window_last      (window_last),
+    .window_empty     (window_empty),
+    .window_first     (window_first),
+    .window_extra     (window_extra),
+    .fragment_count   (fragment_count),
+    .fragment_head    (fragment_head),
+    .issue_count      (issue_count),
+    .pop_count        (pop_count),
+    .segment_fragment (segment_fragment)
+  );
+
+  // issue stage
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      issue_fragment <= segment_fragment;
+    end
+  end
+
+  // carry each group's control fields down the pipeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_valid <= '0;
+    end else if (advance) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        pipe_valid[0][lane] <= 3'(lane) < issue_count;
+      end
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        pipe_valid[stage] <= pipe_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        pipe_last[0][lane]  <= window_last[lane];
+        pipe_first[0][lane] <= window_first[lane];
+        pipe_count[0][lane] <= window_empty[lane] ? 3'd0 : 3'(window_extra[lane]) + 3'd1;
+      end
+      pipe_kind[0] <= window_kind[0];
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        pipe_last[stage]  <= pipe_last[stage - 1];
+        pipe_first[stage] <= pipe_first[stage - 1];
+        pipe_count[stage] <= pipe_count[stage - 1];
+        pipe_kind[stage]  <= pipe_kind[stage - 1];
+      end
+    end
+  end
+
+  // join and finalize each lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    smx_merge_join u_join (
+      .clk             (clk),
+      .enable          (advance),
+      .fragment        (issue_fragment[lane]),
+      .sum_exponent    (sum_exponent[lane]),
+      .sum_significand (sum_significand[lane])
+    );
+
+    smx_finalize u_finalize (
+      .clk         (clk),
+      .enable      (advance),
+      .kind        (pipe_kind[JOIN_LATENCY]),
+      .empty       (pipe_count[JOIN_LATENCY][lane] == 3'd0),
+      .exponent    (sum_exponent[lane]),
+      .significand (sum_significand[lane]),
+      .value       (result_value[lane])
+    );
+  end
+
+  // present the group
+  assign result_valid      = pipe_valid[DEPTH-1];
+  assign result_last       = pipe_last[DEPTH-1] & pipe_valid[DEPTH-1];
+  assign result_first_tile = pipe_first[DEPTH-1];
+  assign result_count      = pipe_count[DEPTH-1];
+  assign result_kind       = pipe_kind[DEPTH-1];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_segment
+    assign result_segment[lane] = segment_base + 10'(lane);
+  end
+
+  // number the results of each window from zero
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_base <= '0;
+    end else if (result_ready && result_valid != 4'd0) begin
+      if (result_last != 4'd0) begin
+        segment_base <= '0;
+      end else begin
+        segment_base <= segment_base + 10'(result_valid[0]) + 10'(result_valid[1]) +
+                        10'(result_valid[2]) + 10'(result_valid[3]);
+      end
+    end
+  end
+
+  // flow control towards the decoder
+  for (genvar tile = 0; tile < 4; tile++) begin : g_hold
+    assign hold_tile[tile] = fragment_count[tile] >= HOLD_LEVEL;
+    assign tile_empty[tile] = fragment_count[tile] == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_hold <= 1'b0;
+      merge_idle <= 1'b0;
+    end else begin
+      merge_hold <= hold_tile != 4'd0;
+      merge_idle <= descriptors_empty && &tile_empty && slot_valid == 4'd0 && !shared_valid &&
+                    pipe_valid == '0;
+    end
+  end
+
+  // check the descriptor stream
+  always_ff @(posedge clk) begin
+    if (!rst && push_enable) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (desc_valid[lane]) begin
+          assert (desc_segment[lane] == push_segment + 10'(lane))
+            else $error("descriptor segment out of order");
+          assert (desc_empty[lane] == (desc_count[lane] == 3'd0) && desc_count[lane] <= 3'd4)
+            else $error("descriptor count out of range");
+        end
+      end
+      assert (desc_valid == 4'd0 || desc_valid == 4'd1 || desc_valid == 4'd3 ||
+              desc_valid == 4'd7 || desc_valid == 4'd15)
+        else $error("descriptor valid is not a prefix");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_segment <= '0;
+    end else if (push_count != 3'd0) begin
+      if ((desc_last & desc_valid) != 4'd0) begin
+        push_segment <= '0;
+      end else begin
+        push_segment <= push_segment + 10'(push_count);
+      end
+    end
+  end
+
+endmodule
