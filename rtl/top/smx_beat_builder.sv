@@ -1,0 +1,378 @@
+// Input bus fields of coming data beats
+
+module smx_beat_builder (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  window_start,
+  input  logic                  wide_beats,
+
+  input  logic [3:0]            entry_valid,
+  input  logic [3:0][7:0][31:0] entry_offsets,
+  input  logic [3:0][2:0]       entry_count,
+  input  logic [3:0]            entry_last,
+  output logic [1:0]            slot,
+  output logic [2:0]            index,
+  output logic                  entry_finished,
+  output logic [1:0]            entry_finished_slot,
+
+  input  logic                  end_known,
+  input  logic                  end_pending,
+  input  logic                  end_zero,
+  input  logic [28:0]           end_beat,
+  input  logic [4:0]            end_rows,
+  input  logic                  header_pending,
+  input  logic                  rewind,
+
+  input  logic                  pop,
+  output logic [28:0]           head_beat,
+  output logic [3:0]            beat_valid,
+  output logic [3:0][15:0]      beat_starts,
+  output logic [3:0][4:0]       beat_rows,
+  output logic [3:0]            beat_first,
+  output logic [3:0]            beat_last,
+  output logic [3:0][1:0]       beat_tile,
+  output logic [3:0][3:0]       beat_slices,
+  output logic [3:0][10:0]      beat_local,
+
+  output logic                  done,
+  output logic                  late_offset
+);
+
+  typedef struct packed {
+    logic [28:0] beat;
+    logic [15:0] starts;
+    logic [4:0]  rows;
+    logic        last;
+    logic        open;
+  } record_t;
+
+  typedef struct packed {
+    logic [15:0]      starts;
+    logic [4:0]       rows;
+    logic             first;
+    logic             last;
+    logic [1:0]       tile;
+    logic [3:0]       slices;
+    logic [10:0]      local_index;
+    logic             open;
+    logic [3:0][10:0] saved_count;
+    logic [3:0]       saved_seen;
+  } entry_t;
+
+  // folder state
+  logic [28:0]      frontier;
+  logic [15:0]      mask;
+  logic             beats_done;
+  logic             end_folded;
+  logic             no_beats;
+
+  // offsets in view
+  logic [4:0][31:0] offset;
+  logic [4:0]       available;
+  logic [4:0]       takeable;
+  logic [4:0]       is_end;
+  logic [2:0]       take;
+  logic [1:0]       next_slot;
+  logic [2:0]       next_index;
+  logic             finished;
+  logic [4:0]       in_frontier;
+  logic [4:0]       here;
+  logic [15:0]      mask_next;
+  logic             late_next;
+  logic             end_taken;
+
+  // closing the frontier beat
+  logic             pending;
+  logic             beyond;
+  logic             exhausted;
+  logic             close_known;
+  logic             close_open;
+  logic             emit;
+  logic             frontier_last;
+  logic [4:0]       frontier_rows;
+  logic [15:0]      row_mask;
+
+  // record register and local index state
+  record_t          record;
+  logic             record_valid;
+  logic             record_moves;
+  logic [1:0]       record_tile;
+  logic             record_block_first;
+  logic [4:0]       record_opens;
+  logic [3:0]       record_slices;
+  logic [3:0][10:0] local_count;
+  logic [3:0]       start_seen;
+
+  // queue
+  entry_t [3:0]     queue;
+  logic [2:0]       queue_used;
+  logic [2:0]       queue_kept;
+  logic             rewind_queue;
+  logic [1:0]       rewind_position;
+  logic             rewind_record;
+
+  smx_offset_window #(.SIZE(5)) u_window (
+    .entry_valid   (entry_valid),
+    .entry_offsets (entry_offsets),
+    .entry_count   (entry_count),
+    .entry_last    (entry_last),
+    .slot          (slot),
+    .index         (index),
+    .offset        (offset),
+    .available     (available),
+    .takeable      (takeable),
+    .is_end        (is_end),
+    .take          (take),
+    .next_slot     (next_slot),
+    .next_index    (next_index),
+    .finished      (finished)
+  );
+
+  // place each offset against the frontier beat
+  always_comb begin
+    for (int p = 0; p < 5; p++) begin
+      logic [28:0] offset_beat;
+      offset_beat = wide_beats ? {1'b0, offset[p][31:4]} : offset[p][31:3];
+      in_frontier[p]   = available[p] & (offset_beat <= frontier);
+      here[p]     = offset_beat == frontier;
+    end
+  end
+
+  // Take the offsets that fall in the frontier beat. Once the beats are
+  // done, the offsets that remain (empty segments at the end) are
+  // taken without a beat.
+  always_comb begin
+    logic stop;
+    take      = '0;
+    stop      = 1'b0;
+    mask_next = mask;
+    late_next = 1'b0;
+    end_taken = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
+        take = 3'(p + 1);
+        if (!no_beats && here[p]) begin
+          mask_next[wide_beats ? offset[p][3:0] : {1'b0, offset[p][2:0]}] = 1'b1;
+        end
+        if (!no_beats && !here[p]) begin
+          late_next = 1'b1;
+        end
+        if (is_end[p]) begin
+          end_taken = 1'b1;
+          stop      = 1'b1;
+        end
+      end else begin
+        stop = 1'b1;
+      end
+    end
+  end
+
+  assign entry_finished      = finished & (take != 3'd0);
+  assign entry_finished_slot = slot;
+
+  // decide whether the frontier beat is complete
+  assign pending   = available[take] & in_frontier[take] & !end_taken;
+  assign beyond    = available[take] & !in_frontier[take];
+  assign exhausted = !available[take] | end_taken;
+
+  assign frontier_last = end_known & (frontier == end_beat);
+  assign frontier_rows = frontier_last ? end_rows : (wide_beats ? 5'd16 : 5'd8);
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      row_mask[r] = 5'(r) < frontier_rows;
+    end
+  end
+
+  // A beat with no further offset known is sent open. A header that
+  // arrives later can still add starts to it, so open beats are rebuilt
+  // when the header is written.
+  assign no_beats    = beats_done | (end_known & (end_zero | (frontier > end_beat)));
+  assign close_known = !no_beats & !pending & !end_pending &
+                       (beyond | (exhausted & end_known));
+  assign close_open  = !no_beats & !pending & !end_pending & exhausted &
+                       !end_known & !header_pending;
+  assign emit        = (close_known | close_open) & !rewind &
+                       (!record_valid | record_moves);
+
+  // find the oldest open beat for a rewind
+  always_comb begin
+    rewind_queue    = 1'b0;
+    rewind_position = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (3'(i) < queue_used && queue[i].open) begin
+        rewind_queue    = 1'b1;
+        rewind_position = 2'(i);
+      end
+    end
+    rewind_record = !rewind_queue & record_valid & record.open;
+  end
+
+  // fold offsets and close beats
+  always_ff @(posedge clk) begin
+    if (rst || window_start) begin
+      frontier   <= '0;
+      mask       <= '0;
+      beats_done <= 1'b0;
+      end_folded <= 1'b0;
+    end else if (rewind && rewind_queue) begin
+      frontier <= head_beat + 29'(rewind_position);
+      mask     <= queue[rewind_position].starts;
+    end else if (rewind && rewind_record) begin
+      frontier <= record.beat;
+      mask     <= record.starts;
+    end else begin
+      if (end_taken) begin
+        end_folded <= 1'b1;
+      end
+      if (no_beats) begin
+        beats_done <= 1'b1;
+      end
+      if (emit) begin
+        frontier <= frontier + 29'd1;
+        mask     <= '0;
+        if (frontier_last) begin
+          beats_done <= 1'b1;
+        end
+      end else begin
+        mask <= mask_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot  <= '0;
+      index <= '0;
+    end else if (take != 3'd0) begin
+      slot  <= next_slot;
+      index <= next_index;
+    end
+  end
+
+  assign done        = beats_done & end_folded & !record_valid;
+  assign late_offset = late_next & (take != 3'd0);
+
+  // hold the closed beat for the local index stage
+  always_ff @(posedge clk) begin
+    if (rst || window_start || (rewind && (rewind_queue || rewind_record))) begin
+      record_valid <= 1'b0;
+    end else if (emit) begin
+      record_valid <= 1'b1;
+    end else if (record_moves) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      record.beat   <= frontier;
+      record.starts <= mask_next & row_mask;
+      record.rows   <= frontier_rows;
+      record.last   <= frontier_last;
+      record.open   <= close_open;
+    end
+  end
+
+  // count local indices as the tiles will
+  assign record_tile        = wide_beats ? record.beat[3:2] : record.beat[4:3];
+  assign record_block_first = wide_beats ? (record.beat[1:0] == 2'd0) : (record.beat[2:0] == 3'd0);
+
+  always_comb begin
+    record_opens = '0;
+    for (int r = 0; r < 16; r++) begin
+      record_opens = record_opens + {4'd0, record.starts[r]};
+    end
+    if (record_block_first && start_seen[record_tile] && !record.starts[0]) begin
+      record_opens = record_opens + 5'd1;
+    end
+  end
+
+  smx_slice_count u_slice_count (
+    .starts (record.starts),
+    .rows   (record.rows),
+    .slices (record_slices)
+  );
+
+  assign queue_kept   = queue_used - {2'b00, pop};
+  assign record_moves = record_valid & !rewind & (queue_kept < 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (rst || window_start) begin
+      local_count <= '0;
+      start_seen  <= '0;
+    end else if (rewind && rewind_queue) begin
+      local_count <= queue[rewind_position].saved_count;
+      start_seen  <= queue[rewind_position].saved_seen;
+    end else if (record_moves) begin
+      local_count[record_tile] <= local_count[record_tile] + 11'(record_opens);
+      for (int t = 0; t < 4; t++) begin
+        if (2'(t) == record_tile) begin
+          if (record_block_first) begin
+            start_seen[t] <= 1'b0;
+          end
+        end else if (record.starts != '0) begin
+          start_seen[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // keep up to four finished beats in order
+  always_ff @(posedge clk) begin
+    if (rst || window_start) begin
+      queue_used <= '0;
+      head_beat  <= '0;
+    end else if (rewind && rewind_queue) begin
+      queue_used <= {1'b0, rewind_position};
+    end else begin
+      queue_used <= queue_kept + {2'b00, record_moves};
+      if (pop) begin
+        head_beat <= head_beat + 29'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_t incoming;
+    incoming.starts      = record.starts;
+    incoming.rows        = record.rows;
+    incoming.first       = record.beat == '0;
+    incoming.last        = record.last;
+    incoming.tile        = record_tile;
+    incoming.slices      = record_slices;
+    incoming.local_index = local_count[record_tile] + 11'(record_opens) - 11'd1;
+    incoming.open        = record.open;
+    incoming.saved_count = local_count;
+    incoming.saved_seen  = start_seen;
+    for (int i = 0; i < 4; i++) begin
+      if (record_moves && 3'(i) == queue_kept) begin
+        queue[i] <= incoming;
+      end else if (pop && i < 3) begin
+        queue[i] <= queue[i + 1];
+      end
+    end
+  end
+
+  // present the queue
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      beat_valid[i]  = 3'(i) < queue_used;
+      beat_starts[i] = queue[i].starts;
+      beat_rows[i]   = queue[i].rows;
+      beat_first[i]  = queue[i].first;
+      beat_last[i]   = queue[i].last;
+      beat_tile[i]   = queue[i].tile;
+      beat_slices[i] = queue[i].slices;
+      beat_local[i]  = queue[i].local_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(rewind && pop))
+        else $error("beat queue rewound while a beat leaves");
+    end
+  end
+
+endmodule

@@ -1,0 +1,172 @@
+// Segment descriptor emitter
+
+module smx_descriptor_emitter (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  window_start,
+  input  logic [1:0]            window_pass,
+
+  input  logic [3:0]            entry_valid,
+  input  logic [3:0][7:0][31:0] entry_offsets,
+  input  logic [3:0][2:0]       entry_count,
+  input  logic [3:0]            entry_last,
+  output logic [1:0]            slot,
+  output logic [2:0]            index,
+  output logic                  entry_finished,
+  output logic [1:0]            entry_finished_slot,
+
+  input  logic [5:0]            merge_desc_space,
+  input  logic [5:0]            sender_desc_space,
+
+  output logic [3:0]            desc_valid,
+  output logic [3:0][9:0]       desc_segment,
+  output logic [3:0]            desc_empty,
+  output logic [3:0][1:0]       desc_first_tile,
+  output logic [3:0][2:0]       desc_count,
+  output logic [3:0]            desc_last,
+  output logic [1:0]            desc_pass,
+
+  output logic                  done,
+  output logic [10:0]           segment_count,
+  output logic                  too_many
+);
+
+  logic [3:0][31:0] offset;
+  logic [3:0]       available;
+  logic [3:0]       takeable;
+  logic [3:0]       is_end;
+  logic [2:0]       take;
+  logic [1:0]       next_slot;
+  logic [2:0]       next_index;
+  logic             finished;
+
+  logic             have_previous;
+  logic [31:0]      previous;
+  logic [10:0]      segment;
+  logic [2:0]       in_flight;
+  logic             room;
+
+  smx_offset_window #(.SIZE(4)) u_window (
+    .entry_valid   (entry_valid),
+    .entry_offsets (entry_offsets),
+    .entry_count   (entry_count),
+    .entry_last    (entry_last),
+    .slot          (slot),
+    .index         (index),
+    .offset        (offset),
+    .available     (available),
+    .takeable      (takeable),
+    .is_end        (is_end),
+    .take          (take),
+    .next_slot     (next_slot),
+    .next_index    (next_index),
+    .finished      (finished)
+  );
+
+  // count the group still waiting to be pushed
+  always_comb begin
+    in_flight = '0;
+    for (int i = 0; i < 4; i++) begin
+      in_flight = in_flight + {2'b00, desc_valid[i]};
+    end
+  end
+
+  // Ask for room for the group on the outputs as well as the next one,
+  // because the receivers count a push only after they take it.
+  assign room = ({1'b0, merge_desc_space} >= 7'(in_flight) + 7'd4) &&
+                ({1'b0, sender_desc_space} >= 7'(in_flight) + 7'd4);
+
+  // take offsets up to the end of the window
+  always_comb begin
+    logic stop;
+    take = '0;
+    stop = done | (have_previous & !room);
+    for (int p = 0; p < 4; p++) begin
+      if (!stop && takeable[p]) begin
+        take = 3'(p + 1);
+        stop = is_end[p] | !have_previous;
+      end else begin
+        stop = 1'b1;
+      end
+    end
+  end
+
+  assign entry_finished      = finished & (take != 3'd0);
+  assign entry_finished_slot = slot;
+
+  // walk the pointer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot  <= '0;
+      index <= '0;
+    end else if (take != 3'd0) begin
+      slot  <= next_slot;
+      index <= next_index;
+    end
+  end
+
+  // form one descriptor per offset after the first
+  always_ff @(posedge clk) begin
+    if (rst || window_start) begin
+      desc_valid    <= '0;
+      have_previous <= 1'b0;
+      segment       <= '0;
+      done          <= 1'b0;
+      too_many      <= 1'b0;
+    end else begin
+      too_many <= 1'b0;
+      if (take == 3'd0) begin
+        desc_valid <= '0;
+      end else if (!have_previous) begin
+        desc_valid    <= '0;
+        have_previous <= 1'b1;
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          desc_valid[i] <= 3'(i) < take;
+        end
+        segment <= segment + 11'(take);
+        if (segment + 11'(take) > 11'd1024) begin
+          too_many <= 1'b1;
+        end
+      end
+      if (take != 3'd0 && is_end[2'(take - 3'd1)]) begin
+        done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take != 3'd0) begin
+      previous <= offset[2'(take - 3'd1)];
+    end
+  end
+
+  // fill in the descriptor fields
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] start;
+      logic [25:0] first_block;
+      logic [25:0] last_block;
+      logic [25:0] span;
+      start          = (i == 0) ? previous : offset[i - 1];
+      first_block    = start[31:6];
+      last_block     = 26'((offset[i] - 32'd1) >> 6);
+      span           = last_block - first_block;
+      desc_segment[i]    <= segment[9:0] + 10'(i);
+      desc_empty[i]      <= offset[i] == start;
+      desc_first_tile[i] <= first_block[1:0];
+      desc_last[i]       <= is_end[i];
+      if (offset[i] == start) begin
+        desc_count[i] <= 3'd0;
+      end else if (span >= 26'd3) begin
+        desc_count[i] <= 3'd4;
+      end else begin
+        desc_count[i] <= 3'(span) + 3'd1;
+      end
+    end
+    desc_pass <= window_pass;
+  end
+
+  assign segment_count = segment;
+
+endmodule

@@ -1,0 +1,90 @@
+// Header beat FIFO
+
+module smx_header_fifo (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  write,
+  input  logic [7:0][31:0]      write_offsets,
+  input  logic [2:0]            write_count,
+  input  logic                  write_last,
+
+  output logic [3:0]            entry_valid,
+  output logic [3:0][7:0][31:0] entry_offsets,
+  output logic [3:0][2:0]       entry_count,
+  output logic [3:0]            entry_last,
+  output logic [1:0]            head,
+  output logic                  full,
+  output logic                  empty,
+  output logic                  head_folded,
+  output logic                  head_described,
+  output logic                  freeing,
+
+  input  logic                  fold_finished,
+  input  logic [1:0]            fold_slot,
+  input  logic                  describe_finished,
+  input  logic [1:0]            describe_slot
+);
+
+  logic [1:0] tail;
+  logic [2:0] used;
+  logic [3:0] folded;
+  logic [3:0] described;
+
+  assign full           = used == 3'd4;
+  assign empty          = used == 3'd0;
+  assign head_folded    = folded[head];
+  assign head_described = described[head];
+
+  // free the head once both readers are past it
+  assign freeing = entry_valid[head] & folded[head] & described[head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      folded      <= '0;
+      described   <= '0;
+      head        <= '0;
+      tail        <= '0;
+      used        <= '0;
+    end else begin
+      if (fold_finished) begin
+        folded[fold_slot] <= 1'b1;
+      end
+      if (describe_finished) begin
+        described[describe_slot] <= 1'b1;
+      end
+
+      if (freeing) begin
+        entry_valid[head] <= 1'b0;
+        head              <= head + 2'd1;
+      end
+
+      if (write) begin
+        entry_valid[tail] <= 1'b1;
+        folded[tail]      <= 1'b0;
+        described[tail]   <= 1'b0;
+        tail              <= tail + 2'd1;
+      end
+
+      used <= used + {2'b00, write} - {2'b00, freeing};
+    end
+  end
+
+  // store the beat
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry_offsets[tail] <= write_offsets;
+      entry_count[tail]   <= write_count;
+      entry_last[tail]    <= write_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(write && full && !freeing))
+        else $error("header FIFO written while full");
+    end
+  end
+
+endmodule

@@ -1,0 +1,499 @@
+// Offset decoder
+
+module smx_offset_decoder
+  import smx_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             port_header,
+  input  logic             port_data_accept,
+  input  logic             port_data_drop,
+  input  logic [287:0]     port_data,
+
+  output logic             ready_idle,
+  output logic             ready_data,
+  output logic             expect_data,
+  output logic [1:0]       expect_pass,
+  output logic [28:0]      bus_fields,
+
+  output logic [3:0]       desc_valid,
+  output logic [3:0][9:0]  desc_segment,
+  output logic [3:0]       desc_empty,
+  output logic [3:0][1:0]  desc_first_tile,
+  output logic [3:0][2:0]  desc_count,
+  output logic [3:0]       desc_last,
+  output logic [1:0]       desc_pass,
+  input  logic [5:0]       merge_desc_space,
+  input  logic [5:0]       sender_desc_space,
+
+  input  logic             merge_hold,
+  input  logic             sender_hold,
+  input  logic             sender_done,
+  input  logic [3:0][10:0] sender_ready_through,
+
+  input  logic             clear,
+  output logic             header_overflow,
+  output logic             illegal_input,
+  output logic [1:0]       current_pass,
+  output logic [10:0]      segment_count,
+  output logic             busy,
+  output logic [15:0]      pass_switch_cycles
+);
+
+  localparam int SLICE_LIMIT = 13;
+  localparam int SWITCH_SETTLE = 4;
+  localparam int SWITCH_MARGIN = 16;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    OPEN,
+    SWITCH
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  window_pass;
+  logic        wide_beats;
+  logic        previous_valid;
+  logic [1:0]  previous_pass;
+  logic        last_header_seen;
+  logic [31:0] last_offset;
+
+  // header beat in the port register
+  logic [7:0][31:0] header_raw;
+  logic [7:0][31:0] header_clean;
+  logic [1:0]       header_pass;
+  logic [2:0]       header_count;
+  logic             header_last;
+  logic             header_reserved;
+  logic             header_opens;
+  logic             header_extends;
+  logic             header_overflows;
+  logic             header_write;
+  logic             header_bad_offset;
+  logic             window_start;
+
+  // window end
+  logic [31:0] end_offset;
+  logic        end_pending;
+  logic        end_known;
+  logic        end_zero;
+  logic [28:0] end_beat;
+  logic [4:0]  end_rows;
+
+  // header FIFO
+  logic [3:0]            entry_valid;
+  logic [3:0][7:0][31:0] entry_offsets;
+  logic [3:0][2:0]       entry_count;
+  logic [3:0]            entry_last;
+  logic [1:0]            fifo_head;
+  logic                  fifo_full;
+  logic                  fifo_empty;
+  logic                  fifo_freeing;
+  logic                  head_folded;
+  logic                  head_described;
+  logic [1:0]            fold_slot;
+  logic [2:0]            fold_index;
+  logic                  fold_finished;
+  logic [1:0]            fold_finished_slot;
+  logic [1:0]            describe_slot;
+  logic [2:0]            describe_index;
+  logic                  describe_finished;
+  logic [1:0]            describe_finished_slot;
+
+  // beat queue
+  logic [28:0]      head_beat;
+  logic [3:0]       beat_valid;
+  logic [3:0][15:0] beat_starts;
+  logic [3:0][4:0]  beat_rows;
+  logic [3:0]       beat_first;
+  logic [3:0]       beat_last;
+  logic [3:0][1:0]  beat_tile;
+  logic [3:0][3:0]  beat_slices;
+  logic [3:0][10:0] beat_local;
+  logic [3:0]       beat_final;
+  logic [3:0]       beat_supplied;
+  logic             builder_done;
+  logic             late_offset;
+
+  // descriptors
+  logic        describe_done;
+  logic        too_many;
+
+  // beat on the input bus
+  logic [3:0]  bus_slices;
+  logic [1:0]  bus_tile;
+
+  // lane backlog
+  logic [3:0][4:0] backlog;
+  logic [3:0][4:0] backlog_next;
+  logic            backlog_idle_ok;
+  logic            backlog_data_ok;
+
+  // in_ready terms
+  logic        accepted;
+  logic        hold_common;
+  logic        describe_behind;
+  logic [2:0]  switch_settle;
+  logic [4:0]  switch_margin;
+  logic        switch_done_seen;
+
+  // status
+  logic        data_reserved;
+
+  assign wide_beats = !window_pass[1];
+
+  // unpack the header beat
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      header_raw[i] = port_data[32 * i +: 32];
+    end
+  end
+
+  assign header_pass     = port_data[IN_PASS_LSB +: 2];
+  assign header_last     = port_data[IN_LAST];
+  assign header_count    = port_data[IN_COUNT_LSB +: 3];
+  assign header_reserved = |port_data[287:263];
+
+  // accept headers of the open window or the next pass
+  assign header_opens   = (state == IDLE) &&
+                          (header_pass == PASS_STATISTICS ||
+                           (previous_valid && header_pass == previous_pass + 2'd1));
+  assign header_extends = (state == OPEN) && header_pass == window_pass && !last_header_seen;
+
+  assign header_overflows = port_header & header_extends & fifo_full & !fifo_freeing;
+  assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
+  assign window_start     = port_header & header_opens;
+
+  // Replace a bad offset by the offset previous_offset it, so that the tiles and
+  // the merge still see the same segments.
+  always_comb begin
+    header_bad_offset = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] previous_offset;
+      if (i == 0) begin
+        previous_offset = header_opens ? 32'd0 : last_offset;
+      end else begin
+        previous_offset = header_raw[i - 1];
+      end
+      header_clean[i] = header_raw[i];
+      if (i == 0 && header_opens) begin
+        header_clean[i] = 32'd0;
+        if (header_raw[i] != 32'd0) begin
+          header_bad_offset = 1'b1;
+        end
+      end else if (3'(i) <= header_count && header_raw[i] < previous_offset) begin
+        header_clean[i]   = previous_offset;
+        header_bad_offset = 1'b1;
+      end
+    end
+  end
+
+  smx_header_fifo u_header_fifo (
+    .clk               (clk),
+    .rst               (rst),
+    .write             (header_write),
+    .write_offsets     (header_clean),
+    .write_count       (header_count),
+    .write_last        (header_last),
+    .entry_valid       (entry_valid),
+    .entry_offsets     (entry_offsets),
+    .entry_count       (entry_count),
+    .entry_last        (entry_last),
+    .head              (fifo_head),
+    .full              (fifo_full),
+    .empty             (fifo_empty),
+    .head_folded       (head_folded),
+    .head_described    (head_described),
+    .freeing           (fifo_freeing),
+    .fold_finished     (fold_finished),
+    .fold_slot         (fold_finished_slot),
+    .describe_finished (describe_finished),
+    .describe_slot     (describe_finished_slot)
+  );
+
+  // track the window and its end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_pass      <= PASS_STATISTICS;
+      last_header_seen <= 1'b0;
+      end_pending      <= 1'b0;
+      end_known        <= 1'b0;
+    end else begin
+      if (window_start) begin
+        window_pass      <= header_pass;
+        last_header_seen <= 1'b0;
+        end_known        <= 1'b0;
+      end
+      end_pending <= 1'b0;
+      if (header_write && header_last) begin
+        last_header_seen <= 1'b1;
+        end_pending      <= 1'b1;
+      end
+      if (end_pending) begin
+        end_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_write) begin
+      last_offset <= header_clean[header_count];
+    end
+    if (header_write && header_last) begin
+      end_offset <= header_clean[header_count];
+    end
+    if (end_pending) begin
+      logic [31:0] final_row;
+      final_row = end_offset - 32'd1;
+      end_zero <= end_offset == 32'd0;
+      if (wide_beats) begin
+        end_beat <= {1'b0, final_row[31:4]};
+        end_rows <= {1'b0, final_row[3:0]} + 5'd1;
+      end else begin
+        end_beat <= final_row[31:3];
+        end_rows <= {2'b00, final_row[2:0]} + 5'd1;
+      end
+    end
+  end
+
+  smx_beat_builder u_beat_builder (
+    .clk                 (clk),
+    .rst                 (rst),
+    .window_start        (window_start),
+    .wide_beats          (wide_beats),
+    .entry_valid         (entry_valid),
+    .entry_offsets       (entry_offsets),
+    .entry_count         (entry_count),
+    .entry_last          (entry_last),
+    .slot                (fold_slot),
+    .index               (fold_index),
+    .entry_finished      (fold_finished),
+    .entry_finished_slot (fold_finished_slot),
+    .end_known           (end_known),
+    .end_pending         (end_pending),
+    .end_zero            (end_zero),
+    .end_beat            (end_beat),
+    .end_rows            (end_rows),
+    .header_pending      (port_header),
+    .rewind              (header_write),
+    .pop                 (port_data_accept),
+    .head_beat           (head_beat),
+    .beat_valid          (beat_valid),
+    .beat_starts         (beat_starts),
+    .beat_rows           (beat_rows),
+    .beat_first          (beat_first),
+    .beat_last           (beat_last),
+    .beat_tile           (beat_tile),
+    .beat_slices         (beat_slices),
+    .beat_local          (beat_local),
+    .done                (builder_done),
+    .late_offset         (late_offset)
+  );
+
+  smx_descriptor_emitter u_descriptor_emitter (
+    .clk                 (clk),
+    .rst                 (rst),
+    .window_start        (window_start),
+    .window_pass         (window_pass),
+    .entry_valid         (entry_valid),
+    .entry_offsets       (entry_offsets),
+    .entry_count         (entry_count),
+    .entry_last          (entry_last),
+    .slot                (describe_slot),
+    .index               (describe_index),
+    .entry_finished      (describe_finished),
+    .entry_finished_slot (describe_finished_slot),
+    .merge_desc_space    (merge_desc_space),
+    .sender_desc_space   (sender_desc_space),
+    .desc_valid          (desc_valid),
+    .desc_segment        (desc_segment),
+    .desc_empty          (desc_empty),
+    .desc_first_tile     (desc_first_tile),
+    .desc_count          (desc_count),
+    .desc_last           (desc_last),
+    .desc_pass           (desc_pass),
+    .done                (describe_done),
+    .segment_count       (segment_count),
+    .too_many            (too_many)
+  );
+
+  // A beat can be closed previous_offset the last header beat arrives, so its
+  // last flag is completed here from the window end.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      beat_final[i] = beat_last[i] | (end_known & (head_beat + 29'(i) == end_beat));
+    end
+  end
+
+  // check that the refills of each queued beat have been sent
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      beat_supplied[i] = (window_pass == PASS_STATISTICS) ||
+                         ($signed({1'b0, beat_local[i]}) <=
+                          $signed({sender_ready_through[beat_tile[i]][10], sender_ready_through[beat_tile[i]]}));
+    end
+  end
+
+  // load the fields of the beat accepted at this edge
+  always_ff @(posedge clk) begin
+    logic [1:0] position;
+    position = {1'b0, port_data_accept};
+    bus_fields[15:0]  <= beat_starts[position];
+    bus_fields[20:16] <= beat_rows[position];
+    bus_fields[22:21] <= window_pass;
+    bus_fields[23]    <= beat_first[position];
+    bus_fields[24]    <= beat_final[position];
+    bus_fields[28:25] <= 4'b0001 << beat_tile[position];
+    bus_slices        <= beat_slices[position];
+    bus_tile          <= beat_tile[position];
+  end
+
+  // Model each tile's queue of slices not yet in S1. A beat accepted at
+  // edge n has its last slice in S1 by edge n + 14 only while the queue
+  // holds at most 13 slices after its capture.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      backlog_next[t] = (backlog[t] == '0) ? 5'd0 : backlog[t] - 5'd1;
+      if (port_data_accept && bus_tile == 2'(t)) begin
+        backlog_next[t] = backlog_next[t] + {1'b0, bus_slices};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog <= '0;
+    end else begin
+      backlog <= backlog_next;
+    end
+  end
+
+  // check the next beat with and without a beat accepted at this edge
+  always_comb begin
+    logic [1:0] next;
+    logic [1:0] after;
+    logic [4:0] idle_queue;
+    logic [4:0] data_queue;
+    logic [5:0] idle_total;
+    logic [5:0] data_total;
+    next  = {1'b0, port_data_accept};
+    after = next + 2'd1;
+
+    idle_queue = backlog_next[beat_tile[next]];
+    idle_queue = (idle_queue < 5'd2) ? 5'd0 : idle_queue - 5'd2;
+    idle_total = {1'b0, idle_queue} + {2'b00, beat_slices[next]};
+    backlog_idle_ok = idle_total <= 6'(SLICE_LIMIT);
+
+    data_queue = backlog_next[beat_tile[after]];
+    data_queue = (data_queue == '0) ? 5'd0 : data_queue - 5'd1;
+    if (beat_tile[after] == beat_tile[next]) begin
+      data_queue = data_queue + {1'b0, beat_slices[next]};
+    end
+    data_queue = (data_queue == '0) ? 5'd0 : data_queue - 5'd1;
+    data_total = {1'b0, data_queue} + {2'b00, beat_slices[after]};
+    backlog_data_ok = data_total <= 6'(SLICE_LIMIT);
+  end
+
+  // Hold while the descriptors lag behind the folded headers and the
+  // FIFO is full, because the sender may count the head as free.
+  assign describe_behind = fifo_full & head_folded & !head_described;
+
+  assign hold_common = merge_hold | sender_hold | port_header | describe_behind |
+                       (state == SWITCH);
+
+  always_comb begin
+    logic [1:0] next;
+    logic [1:0] after;
+    next  = {1'b0, port_data_accept};
+    after = next + 2'd1;
+    if (state == OPEN) begin
+      ready_idle = !hold_common & beat_valid[next] & beat_supplied[next] &
+                   backlog_idle_ok;
+      ready_data = !hold_common & !beat_final[next] & beat_valid[after] &
+                   beat_supplied[after] & backlog_data_ok;
+    end else begin
+      ready_idle = !hold_common;
+      ready_data = !hold_common;
+    end
+  end
+
+  assign expect_data = state == OPEN;
+  assign expect_pass = window_pass;
+
+  // pass state machine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state              <= IDLE;
+      previous_valid     <= 1'b0;
+      previous_pass      <= PASS_STATISTICS;
+      switch_settle      <= '0;
+      switch_margin      <= '0;
+      switch_done_seen   <= 1'b0;
+      pass_switch_cycles <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (window_start) begin
+            state <= OPEN;
+          end
+        end
+        OPEN: begin
+          if (builder_done && describe_done && !beat_valid[0] && fifo_empty &&
+              desc_valid == '0 && !port_data_accept) begin
+            state              <= SWITCH;
+            previous_valid     <= 1'b1;
+            previous_pass      <= window_pass;
+            switch_settle      <= 3'(SWITCH_SETTLE);
+            switch_margin      <= 5'(SWITCH_MARGIN);
+            switch_done_seen   <= 1'b0;
+            pass_switch_cycles <= '0;
+          end
+        end
+        default: begin
+          if (pass_switch_cycles != 16'hFFFF) begin
+            pass_switch_cycles <= pass_switch_cycles + 16'd1;
+          end
+          // give the sender time to see the last descriptor
+          if (switch_settle != '0) begin
+            switch_settle <= switch_settle - 3'd1;
+          end else if (!switch_done_seen) begin
+            switch_done_seen <= sender_done;
+          end else if (switch_margin != '0) begin
+            switch_margin <= switch_margin - 5'd1;
+          end else begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // sticky error flags
+  assign data_reserved = (port_data_accept | port_data_drop) & (|port_data[287:259]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_overflow <= 1'b0;
+      illegal_input   <= 1'b0;
+    end else begin
+      if (clear) begin
+        header_overflow <= 1'b0;
+        illegal_input   <= 1'b0;
+      end
+      if (header_overflows) begin
+        header_overflow <= 1'b1;
+      end
+      if ((port_header && !header_opens && !header_extends) ||
+          (port_header && header_reserved) ||
+          (header_write && header_bad_offset) ||
+          port_data_drop || data_reserved || late_offset || too_many) begin
+        illegal_input <= 1'b1;
+      end
+    end
+  end
+
+  assign current_pass = window_pass;
+  assign busy         = (state != IDLE) | !fifo_empty;
+
+endmodule
