@@ -14,7 +14,7 @@ module smx_block_buffer #(
   output logic [4:0]             capture_rows,
   output logic [1:0]             capture_pass,
 
-  input  logic [2:0]             stats_available,
+  input  logic [3:0]             stats_available,
   output logic [1:0]             stats_advance,
   output logic                   stats_select_next,
 
@@ -263,7 +263,7 @@ module smx_block_buffer #(
   // wait for the statistics of new segments
   assign needed = {1'b0, first_a} + {1'b0, split};
   assign needs_stats = head_pass != PASS_STATISTICS;
-  assign stats_ok = !needs_stats || stats_available >= {1'b0, needed};
+  assign stats_ok = !needs_stats || stats_available >= {2'b0, needed};
 
   assign issue_merge = merge && stats_ok;
   assign issue_flush = flush_pending && !issue_merge;

@@ -17,7 +17,7 @@ module smx_stats_cache (
 
   input  logic [1:0]         advance,
   input  logic               select_next,
-  output logic [2:0]         available,
+  output logic [3:0]         available,
 
   output logic signed [26:0] lse_a,
   output logic               dot_a_sign,
@@ -31,8 +31,8 @@ module smx_stats_cache (
 
   import smx_pkg::*;
 
-  localparam int QUEUE_DEPTH = 6;
-  localparam int REFILL_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int REFILL_DEPTH = 32;
   localparam int ENTRY_WIDTH = 61;
 
   // window size
@@ -71,8 +71,8 @@ module smx_stats_cache (
 
   // refill queues
   logic [31:0]                   refill_value [2][REFILL_DEPTH];
-  logic [1:0][3:0]               refill_head;
-  logic [1:0][4:0]               refill_count;
+  logic [1:0][4:0]               refill_head;
+  logic [1:0][5:0]               refill_count;
   logic [1:0][1:0]               refill_pop;
 
   // memory port
@@ -90,11 +90,12 @@ module smx_stats_cache (
 
   // prefetch
   logic [1:0]                    fetch_pass;
-  logic [9:0]                    fetch_pair;
+  logic [10:0]                   fetch_local;
   logic                          fetch_dot_part;
-  logic [10:0]                   pair_local;
-  logic                          pair_in_range;
-  logic [1:0]                    pair_count;
+  logic [1:0]                    group_count;
+  logic                          local_in_range;
+  logic                          pair_second;
+  logic [1:0]                    part_count;
   logic                          lse_cached;
   logic                          dot_cached;
   logic                          with_dot;
@@ -110,15 +111,17 @@ module smx_stats_cache (
   logic                          fetch_cached;
   logic                          fetch_last;
   logic [1:0]                    fetch_count;
+  logic                          fetch_odd;
   logic [63:0]                   fetch_refill;
   logic [63:0]                   raw_lse;
   logic [63:0]                   raw_dot;
   logic                          raw_valid;
   logic [1:0]                    raw_count;
+  logic                          raw_odd;
   logic [1:0][ENTRY_WIDTH-1:0]   converted;
   logic [ENTRY_WIDTH-1:0]        queue [QUEUE_DEPTH];
   logic [ENTRY_WIDTH-1:0]        current;
-  logic [2:0]                    queue_count;
+  logic [3:0]                    queue_count;
   logic [3:0]                    reserved;
   logic [1:0]                    push_count;
 
@@ -313,20 +316,20 @@ module smx_stats_cache (
   // keep refills for the prefetch
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      logic [3:0] tail;
-      tail = refill_head[k] + refill_count[k][3:0];
+      logic [4:0] tail;
+      tail = refill_head[k] + refill_count[k][4:0];
       for (int i = 0; i < 2; i++) begin
         if (refill_push[k][i]) begin
-          refill_value[k][tail + 4'(i)] <= refill_push_value[k][i];
+          refill_value[k][tail + 5'(i)] <= refill_push_value[k][i];
         end
       end
       if (rst) begin
-        refill_head[k] <= 4'd0;
-        refill_count[k] <= 5'd0;
+        refill_head[k] <= 5'd0;
+        refill_count[k] <= 6'd0;
       end else begin
-        refill_head[k] <= refill_head[k] + 4'(refill_pop[k]);
-        refill_count[k] <= refill_count[k] + 5'(refill_push[k][0]) + 5'(refill_push[k][1]) - 5'(refill_pop[k]);
-        assert (refill_count[k] + 5'(refill_push[k][0]) + 5'(refill_push[k][1]) - 5'(refill_pop[k]) <= 5'(REFILL_DEPTH))
+        refill_head[k] <= refill_head[k] + 5'(refill_pop[k]);
+        refill_count[k] <= refill_count[k] + 6'(refill_push[k][0]) + 6'(refill_push[k][1]) - 6'(refill_pop[k]);
+        assert (refill_count[k] + 6'(refill_push[k][0]) + 6'(refill_push[k][1]) - 6'(refill_pop[k]) <= 6'(REFILL_DEPTH))
           else $error("refill queue overflow");
       end
     end
@@ -345,37 +348,47 @@ module smx_stats_cache (
     end
   end
 
-  // choose the source of the next pair
-  assign pair_local = {fetch_pair, 1'b0};
-  assign pair_in_range = pair_local < local_total;
-  assign pair_count = pair_local + 11'd1 < local_total ? 2'd2 : 2'd1;
-  assign lse_cached = pair_local < 11'd256 && (fetch_pass == PASS_NORMALIZE || pair_local >= refill_split);
-  assign dot_cached = pair_local < 11'd256;
+  // choose the source of the next local indices
+  assign local_in_range = fetch_local < local_total;
+  assign pair_second = !fetch_local[0] && fetch_local + 11'd1 < local_total;
+  assign lse_cached = fetch_local < 11'd256 && (fetch_pass == PASS_NORMALIZE || fetch_local >= refill_split);
+  assign dot_cached = fetch_local < 11'd256;
   assign with_dot = fetch_pass == PASS_GRADIENT;
   assign part_dot = with_dot && fetch_dot_part;
   assign part_cached = part_dot ? dot_cached : lse_cached;
   assign part_last = !with_dot || fetch_dot_part;
   assign pair_room = fetch_dot_part || reserved + 4'd2 <= 4'(QUEUE_DEPTH);
-  assign fetching = fetch_pass != PASS_STATISTICS && pair_in_range && pair_room && !pass_switch;
+  assign fetching = fetch_pass != PASS_STATISTICS && local_in_range && pair_room && !pass_switch;
   assign read_request = fetching && part_cached;
+
+  // A refill is taken alone when its pair has not arrived yet.
+  always_comb begin
+    if (fetch_dot_part) begin
+      part_count = group_count;
+    end else if (pair_second && (part_cached || refill_count[0] >= 6'd2)) begin
+      part_count = 2'd2;
+    end else begin
+      part_count = 2'd1;
+    end
+  end
 
   // Writes go first, so a read never sees a word that is still queued.
   always_comb begin
     if (part_cached) begin
       part_go = read_request && !write_busy;
     end else begin
-      part_go = fetching && refill_count[part_dot] >= 5'(pair_count);
+      part_go = fetching && refill_count[part_dot] >= 6'(part_count);
     end
     refill_pop = '0;
     if (part_go && !part_cached) begin
-      refill_pop[part_dot] = pair_count;
+      refill_pop[part_dot] = part_count;
     end
   end
 
   // drive the memory port
   assign ram_enable = write_busy || read_request;
   assign ram_write = write_busy;
-  assign ram_address = write_busy ? write_address[write_kind][0] : {part_dot, fetch_pair[6:0]};
+  assign ram_address = write_busy ? write_address[write_kind][0] : {part_dot, fetch_local[7:1]};
   assign ram_write_data = write_data[write_kind][0];
 
   smx_ram_256x64 u_ram (
@@ -391,12 +404,12 @@ module smx_stats_cache (
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_pass <= PASS_STATISTICS;
-      fetch_pair <= 10'd0;
+      fetch_local <= 11'd0;
       fetch_dot_part <= 1'b0;
       fetch_valid <= 1'b0;
     end else if (pass_switch) begin
       fetch_pass <= fetch_pass + 2'd1;
-      fetch_pair <= 10'd0;
+      fetch_local <= 11'd0;
       fetch_dot_part <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
@@ -404,19 +417,28 @@ module smx_stats_cache (
       if (part_go) begin
         fetch_dot_part <= !part_last;
         if (part_last) begin
-          fetch_pair <= fetch_pair + 10'd1;
+          fetch_local <= fetch_local + 11'(part_count);
         end
       end
     end
   end
 
+  // place refills at the half of their local index
   always_ff @(posedge clk) begin
+    if (part_go && !fetch_dot_part) begin
+      group_count <= part_count;
+    end
     fetch_dot <= part_dot;
     fetch_cached <= part_cached;
     fetch_last <= part_last;
-    fetch_count <= pair_count;
-    fetch_refill[31:0] <= refill_value[part_dot][refill_head[part_dot]];
-    fetch_refill[63:32] <= pair_count == 2'd2 ? refill_value[part_dot][refill_head[part_dot] + 4'd1] : 32'd0;
+    fetch_count <= part_count;
+    fetch_odd <= fetch_local[0];
+    if (fetch_local[0]) begin
+      fetch_refill <= {refill_value[part_dot][refill_head[part_dot]], 32'd0};
+    end else begin
+      fetch_refill[31:0] <= refill_value[part_dot][refill_head[part_dot]];
+      fetch_refill[63:32] <= refill_value[part_dot][refill_head[part_dot] + 5'd1];
+    end
   end
 
   // collect the raw pair
@@ -428,6 +450,7 @@ module smx_stats_cache (
         raw_lse <= fetch_cached ? ram_read_data : fetch_refill;
       end
       raw_count <= fetch_count;
+      raw_odd <= fetch_odd;
     end
     if (rst || pass_switch) begin
       raw_valid <= 1'b0;
@@ -463,11 +486,11 @@ module smx_stats_cache (
       logic [3:0] source;
       logic [3:0] offset;
       source = 4'(i) + 4'(advance);
-      offset = source - 4'(queue_count);
-      if (source < 4'(queue_count)) begin
+      offset = source - queue_count;
+      if (source < queue_count) begin
         queue[i] <= queue[source[2:0]];
       end else if (offset < 4'(push_count)) begin
-        queue[i] <= converted[offset[0]];
+        queue[i] <= converted[offset[0] | raw_odd];
       end
     end
     if (advance == 2'd1) begin
@@ -476,11 +499,11 @@ module smx_stats_cache (
       current <= queue[1];
     end
     if (rst || pass_switch) begin
-      queue_count <= 3'd0;
+      queue_count <= 4'd0;
       reserved <= 4'd0;
     end else begin
-      queue_count <= queue_count + 3'(push_count) - 3'(advance);
-      reserved <= reserved + ((part_go && !fetch_dot_part) ? 4'(pair_count) : 4'd0) - 4'(advance);
+      queue_count <= queue_count + 4'(push_count) - 4'(advance);
+      reserved <= reserved + ((part_go && !fetch_dot_part) ? 4'(part_count) : 4'd0) - 4'(advance);
     end
   end
 
@@ -499,18 +522,18 @@ module smx_stats_cache (
   // check the prefetch against what the window has written
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ({1'b0, advance} <= queue_count)
+      assert ({2'b0, advance} <= queue_count)
         else $error("lanes took statistics that were not fetched");
       if (part_go && part_cached) begin
-        assert (part_dot ? fetch_pair < {2'b0, dot_words} : fetch_pair < {2'b0, lse_words})
-          else $error("statistics read before written, pair %0d", fetch_pair);
+        assert (part_dot ? fetch_local[10:1] < {2'b0, dot_words} : fetch_local[10:1] < {2'b0, lse_words})
+          else $error("statistics read before written, local %0d", fetch_local);
       end
       if (write_busy && write_check[write_kind][0]) begin
-        assert (fetch_pass == (write_kind ? PASS_GRADIENT : PASS_NORMALIZE) && fetch_pair > {3'b0, write_address[write_kind][0][6:0]})
+        assert (fetch_pass == (write_kind ? PASS_GRADIENT : PASS_NORMALIZE) && fetch_local[10:1] > {3'b0, write_address[write_kind][0][6:0]})
           else $error("refill overwrote a word before it was fetched");
       end
       if (pass_switch) begin
-        assert (!fetch_valid && !raw_valid && queue_count == 3'd0)
+        assert (!fetch_valid && !raw_valid && queue_count == 4'd0)
           else $error("statistics left over at the end of a pass");
       end
     end

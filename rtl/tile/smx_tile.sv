@@ -38,7 +38,7 @@ module smx_tile #(
   logic [2:0]                    capture_index;
   logic [4:0]                    capture_rows;
   logic [1:0]                    capture_pass;
-  logic [2:0]                    stats_available;
+  logic [3:0]                    stats_available;
   logic [1:0]                    stats_advance;
   logic                          stats_select_next;
   logic                          pass_finished;
