@@ -31,7 +31,7 @@ module smx_stats_cache (
 
   import smx_pkg::*;
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 10;
   localparam int REFILL_DEPTH = 32;
   localparam int ENTRY_WIDTH = 61;
 
@@ -488,7 +488,7 @@ module smx_stats_cache (
       source = 4'(i) + 4'(advance);
       offset = source - queue_count;
       if (source < queue_count) begin
-        queue[i] <= queue[source[2:0]];
+        queue[i] <= queue[source];
       end else if (offset < 4'(push_count)) begin
         queue[i] <= converted[offset[0] | raw_odd];
       end
