@@ -92,6 +92,12 @@ module smx_offset_decoder
   logic                  fifo_freeing;
   logic                  head_folded;
   logic                  head_described;
+  logic [3:0]            entry_outstanding;
+  logic [2:0]            outstanding;
+  logic [31:0]           header_top;
+  logic [3:0]            tracked_valid;
+  logic [3:0][28:0]      tracked_top;
+  logic [1:0]            tracked_free;
   logic [1:0]            fold_slot;
   logic [2:0]            fold_index;
   logic                  fold_finished;
@@ -133,7 +139,7 @@ module smx_offset_decoder
   // in_ready terms
   logic        accepted;
   logic        hold_common;
-  logic        describe_behind;
+  logic        fifo_blocked;
   logic [2:0]  switch_settle;
   logic [4:0]  switch_margin;
   logic        switch_done_seen;
@@ -161,7 +167,55 @@ module smx_offset_decoder
                            (previous_valid && header_pass == previous_pass + 2'd1));
   assign header_extends = (state == OPEN) && header_pass == window_pass && !last_header_seen;
 
-  assign header_overflows = port_header & header_extends & fifo_full & !fifo_freeing;
+  // A header beat stays outstanding while its last offset lies beyond the
+  // next data beat. The decoder often folds and frees it earlier, so the
+  // limit of four is counted on the header tops, not on the FIFO.
+  always_comb begin
+    outstanding = '0;
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] top;
+      logic [28:0] top_beat;
+      top      = entry_offsets[s][entry_count[s]];
+      top_beat = wide_beats ? {1'b0, top[31:4]} : top[31:3];
+      entry_outstanding[s] = entry_valid[s] & (top_beat > head_beat);
+      outstanding = outstanding + {2'b00, tracked_valid[s] & (tracked_top[s] > head_beat)};
+    end
+  end
+
+  assign header_overflows = port_header & header_extends &
+                            ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
+
+  // track the tops of the headers written
+  always_comb begin
+    header_top = header_clean[header_count];
+    tracked_free = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (window_start || !(tracked_valid[s] && tracked_top[s] > head_beat)) begin
+        tracked_free = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracked_valid <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (window_start || tracked_top[s] <= head_beat) begin
+          tracked_valid[s] <= 1'b0;
+        end
+      end
+      if (header_write) begin
+        tracked_valid[tracked_free] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_write) begin
+      tracked_top[tracked_free] <= wide_beats ? {1'b0, header_top[31:4]} : header_top[31:3];
+    end
+  end
   assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
   assign window_start     = port_header & header_opens;
 
@@ -395,11 +449,11 @@ module smx_offset_decoder
     backlog_data_ok = data_total <= 6'(SLICE_LIMIT);
   end
 
-  // Hold while the descriptors lag behind the folded headers and the
-  // FIFO is full, because the sender may count the head as free.
-  assign describe_behind = fifo_full & head_folded & !head_described;
+  // Hold while the FIFO is full but its head no longer counts as
+  // outstanding, because the sender may then send another header beat.
+  assign fifo_blocked = fifo_full & !entry_outstanding[fifo_head];
 
-  assign hold_common = merge_hold | sender_hold | port_header | describe_behind |
+  assign hold_common = merge_hold | sender_hold | port_header | fifo_blocked |
                        (state == SWITCH);
 
   always_comb begin
