@@ -1,0 +1,1436 @@
+// Corer-SMX top-level testbench
+
+`timescale 1ns / 1ps
+
+module smx_tb;
+
+  localparam int LATENCY = 20;
+  localparam int MAX_IN_BEATS = 65536;
+  localparam int MAX_OUT_BEATS = 32768;
+  localparam int MAX_SEGMENTS = 1024;
+  localparam int ERROR_LIMIT = 20;
+  localparam int CFG_TIMEOUT = 400;
+  localparam int HOLD_LIMIT = 40000;
+  localparam real WATCHDOG_NS = 1500000.0;
+
+  localparam logic [31:0] ID_VALUE = 32'h534D5801;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0001;
+  localparam logic [15:0] ADDR_CLEAR = 16'h0002;
+  localparam logic [15:0] ADDR_SEGMENTS = 16'h0003;
+  localparam logic [15:0] ADDR_PASS_SWITCH = 16'h0004;
+  localparam logic [15:0] ADDR_LSE = 16'h1000;
+  localparam logic [15:0] ADDR_DOT = 16'h2000;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_HEADER_OVERFLOW = 1;
+  localparam int STATUS_ILLEGAL_INPUT = 2;
+  localparam int STATUS_IN_RESET = 8;
+
+  localparam int PASS_STATISTICS = 0;
+  localparam int PASS_NORMALIZE = 1;
+  localparam int PASS_BACKWARD = 2;
+  localparam int PASS_GRADIENT = 3;
+
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_WAIT = 1;
+  localparam int SOURCE_OFFER = 2;
+
+  localparam int CFG_IDLE = 0;
+  localparam int CFG_WAIT = 1;
+  localparam int CFG_REQUEST = 2;
+
+  // Ports of the design
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         in_valid = 1'b0;
+  logic [287:0] in_data = '0;
+  logic         in_ready;
+  logic         out_valid;
+  logic [271:0] out_data;
+  logic         cfg_clk = 1'b0;
+  logic         cfg_rst_n = 1'b1;
+  logic         cfg_req = 1'b0;
+  logic         cfg_we = 1'b0;
+  logic [15:0]  cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  smx_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .in_ready  (in_ready),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  // Run options
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  int unsigned seed = 1;
+  real clk_period = 0.888;
+  real cfg_period = 4.0;
+
+  // Error accounting
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL stopped after %0d errors in run %s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(string message);
+    error_count++;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    abort_run("watchdog expired");
+  end
+
+  // Random numbers
+  int unsigned random_state = 32'h2545F491;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic logic [287:0] random_beat();
+    logic [287:0] beat;
+    for (int i = 0; i < 9; i++)
+      beat[32*i +: 32] = random_next();
+    return beat;
+  endfunction
+
+  // Clocks
+  longint clk_edge = 0;
+  longint cfg_edge = 0;
+  event clk_sample;
+  event cfg_sample;
+
+  // Sample 1 ps ahead of every rising edge, so that the bench sees the
+  // values that the edge captures, including an asynchronous reset that fell
+  // earlier in the cycle.
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period))
+      $display("clk period %0.3f ns", clk_period);
+    forever begin
+      #(clk_period / 2.0 - 0.001);
+      -> clk_sample;
+      #0.001;
+      clk = 1'b1;
+      clk_edge++;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #(cfg_period / 2.0 - 0.001);
+      -> cfg_sample;
+      #0.001;
+      cfg_clk = 1'b1;
+      cfg_edge++;
+      #(cfg_period / 2.0);
+      cfg_clk = 1'b0;
+    end
+  end
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic cfg_cycles(int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  // Bench-side changes happen a quarter cycle after an edge, away from the
+  // sample point and from the drivers at the falling edge.
+  task automatic clk_mid();
+    @(posedge clk);
+    #(clk_period * 0.25);
+  endtask
+
+  task automatic cfg_mid();
+    @(posedge cfg_clk);
+    #(cfg_period * 0.25);
+  endtask
+
+  // Input beats
+  typedef struct {
+    logic [287:0] data;
+    logic [271:0] expect_out;
+    bit           has_out;
+    bit           check;
+    int           gap;
+    int           window;
+    int           rows;
+    bit           first_data;
+    bit           last_data;
+    bit           last_of_window;
+  } beat_t;
+
+  typedef struct {
+    logic [271:0] data;
+    longint       edge_index;
+    int           pass;
+    int           window;
+  } expect_t;
+
+  beat_t   source_queue[$];
+  beat_t   source_beat;
+  expect_t expect_queue[$];
+  int      source_state = SOURCE_IDLE;
+  int      source_wait = 0;
+  bit      source_junk = 1'b0;
+  bit      ignore_stray = 1'b0;
+
+  // Drive the source at the falling edge
+  always @(negedge clk) begin
+    if (source_state == SOURCE_IDLE && source_queue.size() > 0) begin
+      source_beat = source_queue.pop_front();
+      source_wait = source_beat.gap;
+      source_state = SOURCE_WAIT;
+    end
+    if (source_state == SOURCE_WAIT) begin
+      if (source_wait > 0)
+        source_wait--;
+      else
+        source_state = SOURCE_OFFER;
+    end
+    in_valid = (source_state == SOURCE_OFFER);
+    if (source_state == SOURCE_OFFER)
+      in_data = source_beat.data;
+    else if (source_junk)
+      in_data = random_beat();
+    else
+      in_data = '0;
+  end
+
+  task automatic source_restart();
+    source_queue.delete();
+    source_state = SOURCE_IDLE;
+  endtask
+
+  function automatic bit source_empty();
+    return source_queue.size() == 0 && source_state == SOURCE_IDLE;
+  endfunction
+
+  // Measurements of the clk domain
+  longint accepted_beats = 0;
+  longint checked_outputs = 0;
+  longint stall_edges = 0;
+  longint held_edges = 0;
+  int     latency_min = 1000000;
+  int     latency_max = 0;
+  int     pass_switch_max = 0;
+  longint pass_first_edge [4];
+  longint pass_rows [4];
+  real    pass_rate [4];
+  bit     pass_measured [4];
+  longint lane_checks [4][16];
+  int     window_finished = -1;
+  int     pass_started_window [4] = '{-1, -1, -1, -1};
+
+  // Reset tracking of both domains
+  int clk_reset_edges = 0;
+  int clk_release_edges = 1000;
+  int cfg_reset_edges = 0;
+  int cfg_release_edges = 1000;
+  bit monitors_on = 1'b0;
+
+  function automatic string lane_diff(logic [271:0] expected, logic [271:0] actual, int pass);
+    int lanes = (pass == PASS_NORMALIZE) ? 16 : 8;
+    if (expected[271:256] !== actual[271:256])
+      return $sformatf("row mask %04h, expected %04h", actual[271:256], expected[271:256]);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (expected[16*lane +: 16] !== actual[16*lane +: 16]) begin
+        if (lane >= lanes)
+          return $sformatf("lane %0d is %04h beyond the pass's %0d lanes", lane, actual[16*lane +: 16], lanes);
+        return $sformatf("lane %0d is %04h, expected %04h", lane, actual[16*lane +: 16], expected[16*lane +: 16]);
+      end
+    end
+    return "no difference";
+  endfunction
+
+  // Account for one accepted input beat
+  task automatic note_accept(beat_t beat, longint edge_now);
+    int pass;
+    expect_t entry;
+    accepted_beats++;
+    if (beat.last_of_window)
+      window_finished = beat.window;
+    if (beat.data[256])
+      return;
+    pass = int'(beat.data[258:257]);
+    if (beat.first_data) begin
+      pass_first_edge[pass] = edge_now;
+      pass_rows[pass] = 0;
+      pass_started_window[pass] = beat.window;
+      if (beat.check && stall_edges > longint'(pass_switch_max))
+        pass_switch_max = int'(stall_edges);
+    end
+    pass_rows[pass] += longint'(beat.rows);
+    if (beat.last_data) begin
+      pass_rate[pass] = real'(pass_rows[pass]) / real'(edge_now - pass_first_edge[pass] + 1);
+      pass_measured[pass] = 1'b1;
+    end
+    stall_edges = 0;
+    if (beat.has_out && beat.check) begin
+      entry.data = beat.expect_out;
+      entry.edge_index = edge_now;
+      entry.pass = pass;
+      entry.window = beat.window;
+      expect_queue.push_back(entry);
+    end
+  endtask
+
+  // Check one output beat
+  task automatic note_output(longint edge_now);
+    expect_t entry;
+    int latency;
+    if (expect_queue.size() == 0 || (ignore_stray && expect_queue[0].edge_index + longint'(LATENCY) != edge_now)) begin
+      if (!ignore_stray)
+        fail($sformatf("output beat at edge %0d with no input beat waiting for it", edge_now));
+      return;
+    end
+    entry = expect_queue.pop_front();
+    latency = int'(edge_now - entry.edge_index);
+    checked_outputs++;
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency != LATENCY)
+      fail($sformatf("window %0d pass %0d: output at edge %0d has latency %0d (input accepted at edge %0d)",
+                     entry.window, entry.pass, edge_now, latency, entry.edge_index));
+    if (out_data !== entry.data) begin
+      fail($sformatf("window %0d pass %0d: output at edge %0d differs, %s",
+                     entry.window, entry.pass, edge_now, lane_diff(entry.data, out_data, entry.pass)));
+    end else if (latency == LATENCY) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (entry.data[256 + lane])
+          lane_checks[entry.pass][lane]++;
+    end
+  endtask
+
+  // Sample the clk domain
+  always @(clk_sample) begin
+    longint edge_now;
+    edge_now = clk_edge + 1;
+    if (!rst_n) begin
+      if (clk_reset_edges == 0)
+        expect_queue.delete();
+      clk_reset_edges++;
+      clk_release_edges = 0;
+    end else begin
+      clk_reset_edges = 0;
+      if (clk_release_edges < 1000)
+        clk_release_edges++;
+    end
+
+    // Check the reset rules
+    if (monitors_on && in_ready && (!rst_n || clk_release_edges <= 3))
+      fail($sformatf("in_ready high at edge %0d while the clk domain is in reset", edge_now));
+    if (monitors_on && out_valid && !rst_n && clk_reset_edges > 3)
+      fail($sformatf("out_valid high at edge %0d after %0d cycles of reset", edge_now, clk_reset_edges));
+
+    // Take the input beat
+    if (in_valid && in_ready) begin
+      note_accept(source_beat, edge_now);
+      source_state = SOURCE_IDLE;
+      held_edges = 0;
+    end else if (in_valid) begin
+      stall_edges++;
+      held_edges++;
+      if (held_edges == longint'(HOLD_LIMIT) && rst_n)
+        abort_run($sformatf("in_ready held low for %0d cycles at edge %0d", HOLD_LIMIT, edge_now));
+    end
+
+    // Check the output beat
+    if (out_valid && rst_n && clk_release_edges > 0 && monitors_on) begin
+      note_output(edge_now);
+    end else if (rst_n && expect_queue.size() > 0 && expect_queue[0].edge_index + longint'(LATENCY) == edge_now) begin
+      fail($sformatf("window %0d pass %0d: no output at edge %0d for the input beat accepted at edge %0d",
+                     expect_queue[0].window, expect_queue[0].pass, edge_now, expect_queue[0].edge_index));
+    end
+  end
+
+  // Control port master
+  typedef struct {
+    bit          we;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    int          gap;
+  } cfg_op_t;
+
+  cfg_op_t     cfg_queue[$];
+  cfg_op_t     cfg_op;
+  int          cfg_state = CFG_IDLE;
+  int          cfg_wait = 0;
+  int          cfg_request_edges = 0;
+  int          cfg_issued = 0;
+  int          cfg_completed = 0;
+  bit          cfg_drop_on_reset = 1'b1;
+  int          cfg_gap_max = 0;
+  logic [31:0] cfg_results [int];
+  bit          cfg_dropped [int];
+
+  // Drive the control port at the falling edge
+  always @(negedge cfg_clk) begin
+    if (cfg_state == CFG_IDLE && cfg_queue.size() > 0) begin
+      cfg_op = cfg_queue.pop_front();
+      cfg_wait = cfg_op.gap;
+      cfg_state = CFG_WAIT;
+    end
+    if (cfg_state == CFG_WAIT) begin
+      if (cfg_wait > 0) begin
+        cfg_wait--;
+      end else begin
+        cfg_state = CFG_REQUEST;
+        cfg_request_edges = 0;
+      end
+    end
+    cfg_req = (cfg_state == CFG_REQUEST);
+    if (cfg_state == CFG_REQUEST) begin
+      cfg_we = cfg_op.we;
+      cfg_addr = cfg_op.addr;
+      cfg_wdata = cfg_op.wdata;
+    end else begin
+      cfg_we = 1'b0;
+      cfg_addr = '0;
+      cfg_wdata = '0;
+    end
+  end
+
+  // The master shares the port's reset, so its accesses end with it
+  function automatic void cfg_drop_one();
+    cfg_completed++;
+    cfg_results[cfg_completed] = '0;
+    cfg_dropped[cfg_completed] = 1'b1;
+  endfunction
+
+  // Sample the cfg_clk domain
+  always @(cfg_sample) begin
+    longint edge_now;
+    edge_now = cfg_edge + 1;
+    if (!cfg_rst_n) begin
+      cfg_reset_edges++;
+      cfg_release_edges = 0;
+    end else begin
+      cfg_reset_edges = 0;
+      if (cfg_release_edges < 1000)
+        cfg_release_edges++;
+    end
+
+    if (monitors_on && cfg_ack && (!cfg_rst_n || cfg_release_edges <= 2))
+      fail($sformatf("cfg_ack high at cfg_clk edge %0d while the cfg_clk domain is in reset", edge_now));
+    if (monitors_on && cfg_ack && !cfg_req)
+      fail($sformatf("cfg_ack high at cfg_clk edge %0d with no request", edge_now));
+
+    if (cfg_req && cfg_ack) begin
+      cfg_completed++;
+      cfg_results[cfg_completed] = cfg_rdata;
+      cfg_dropped[cfg_completed] = 1'b0;
+      cfg_state = CFG_IDLE;
+    end else if (!cfg_rst_n && cfg_drop_on_reset && (cfg_state != CFG_IDLE || cfg_queue.size() > 0)) begin
+      if (cfg_state != CFG_IDLE)
+        cfg_drop_one();
+      while (cfg_queue.size() > 0) begin
+        void'(cfg_queue.pop_front());
+        cfg_drop_one();
+      end
+      cfg_state = CFG_IDLE;
+    end else if (cfg_req && cfg_rst_n) begin
+      cfg_request_edges++;
+      if (cfg_request_edges == CFG_TIMEOUT)
+        abort_run($sformatf("no cfg_ack for address %04h after %0d cfg_clk cycles", cfg_addr, CFG_TIMEOUT));
+    end
+  end
+
+  // Queue one access and return its ticket
+  function automatic int cfg_post(bit we, logic [15:0] addr, logic [31:0] wdata);
+    cfg_op_t op;
+    op.we = we;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.gap = (cfg_gap_max > 0) ? random_range(0, cfg_gap_max) : 0;
+    cfg_queue.push_back(op);
+    cfg_issued++;
+    return cfg_issued;
+  endfunction
+
+  task automatic cfg_wait_for(int ticket);
+    while (cfg_completed < ticket)
+      @(posedge cfg_clk);
+  endtask
+
+  task automatic cfg_read(logic [15:0] addr, output logic [31:0] data);
+    int ticket;
+    ticket = cfg_post(1'b0, addr, '0);
+    cfg_wait_for(ticket);
+    data = cfg_results[ticket];
+  endtask
+
+  task automatic cfg_write(logic [15:0] addr, logic [31:0] data);
+    int ticket;
+    ticket = cfg_post(1'b1, addr, data);
+    cfg_wait_for(ticket);
+  endtask
+
+  // Case files
+  localparam int MAX_RESULTS = 8192;
+
+  typedef struct {
+    int first_beat;
+    int beat_count;
+    int first_output;
+    int output_count;
+    int first_result;
+    int segments;
+  } span_t;
+
+  logic [287:0] file_in [MAX_IN_BEATS];
+  logic [271:0] file_out [MAX_OUT_BEATS];
+  logic [63:0]  file_results [MAX_RESULTS];
+  logic [31:0]  file_counts [3];
+  span_t        case_spans [$];
+  string        case_name = "";
+
+  int          window_count = 0;
+  int          expected_segments = 0;
+  int          last_segments = 0;
+  logic [63:0] expected_results [MAX_SEGMENTS];
+
+  function automatic void note(string message);
+    $display("[%10.3f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Load a case and split it into windows
+  task automatic load_case(string name);
+    string stem;
+    int in_count;
+    int out_count;
+    int result_count;
+    int previous_pass;
+    int pass;
+    int outputs_seen;
+    int results_seen;
+    span_t span;
+
+    stem = {case_dir, "/", name};
+    if (!file_exists({stem, ".cnt.hex"}) || !file_exists({stem, ".in.hex"}) ||
+        !file_exists({stem, ".out.hex"}) || !file_exists({stem, ".res.hex"}))
+      abort_run($sformatf("case %s is missing from %s", name, case_dir));
+    file_counts[0] = '0;
+    file_counts[1] = '0;
+    file_counts[2] = '0;
+    $readmemh({stem, ".cnt.hex"}, file_counts);
+    in_count = int'(file_counts[0]);
+    out_count = int'(file_counts[1]);
+    result_count = int'(file_counts[2]);
+    if (in_count < 1 || in_count > MAX_IN_BEATS || out_count > MAX_OUT_BEATS || result_count < 1 ||
+        result_count > MAX_RESULTS)
+      abort_run($sformatf("case %s has counts %0d %0d %0d out of range", name, in_count, out_count,
+                          result_count));
+    $readmemh({stem, ".in.hex"}, file_in, 0, in_count - 1);
+    if (out_count > 0)
+      $readmemh({stem, ".out.hex"}, file_out, 0, out_count - 1);
+    $readmemh({stem, ".res.hex"}, file_results, 0, result_count - 1);
+
+    // Start a window at every statistics beat that follows a gradient beat
+    case_spans.delete();
+    previous_pass = PASS_GRADIENT;
+    outputs_seen = 0;
+    span = '{default: 0};
+    for (int i = 0; i < in_count; i++) begin
+      pass = int'(file_in[i][258:257]);
+      if (pass == PASS_STATISTICS && previous_pass == PASS_GRADIENT) begin
+        if (i > 0)
+          case_spans.push_back(span);
+        span.first_beat = i;
+        span.beat_count = 0;
+        span.first_output = outputs_seen;
+        span.output_count = 0;
+        span.first_result = results_seen;
+        span.segments = -1;
+      end
+      span.beat_count++;
+      if (!file_in[i][256] && (pass == PASS_NORMALIZE || pass == PASS_GRADIENT)) begin
+        span.output_count++;
+        outputs_seen++;
+      end
+      if (file_in[i][256] && pass == PASS_STATISTICS)
+        span.segments += int'(file_in[i][262:260]) + 1;
+      previous_pass = pass;
+    end
+    case_spans.push_back(span);
+    results_seen = 0;
+    foreach (case_spans[w]) begin
+      case_spans[w].first_result = results_seen;
+      results_seen += case_spans[w].segments;
+    end
+    if (outputs_seen != out_count || results_seen != result_count)
+      abort_run($sformatf("case %s: beats give %0d outputs and %0d segments, counts say %0d and %0d", name,
+                          outputs_seen, results_seen, out_count, result_count));
+    case_name = name;
+    note($sformatf("case %s loaded: %0d windows, %0d input beats, %0d output beats, %0d segments", name,
+                   case_spans.size(), in_count, out_count, result_count));
+  endtask
+
+  // Queue the beats of one window on the source
+  task automatic queue_beats(ref logic [287:0] beats [$], ref logic [271:0] outputs [$], input int gap_max,
+                             input bit check);
+    longint pass_end [4];
+    int pass_beats [4];
+    int data_index [4];
+    int out_index;
+    beat_t beat;
+    int pass;
+    int count;
+    int rows_per_beat;
+
+    // Find the end of each pass
+    for (int p = 0; p < 4; p++) begin
+      pass_end[p] = 0;
+      pass_beats[p] = 0;
+      data_index[p] = 0;
+    end
+    foreach (beats[i]) begin
+      pass = int'(beats[i][258:257]);
+      if (!beats[i][256]) begin
+        pass_beats[pass]++;
+      end else if (beats[i][259]) begin
+        count = int'(beats[i][262:260]) + 1;
+        pass_end[pass] = longint'(beats[i][32*(count-1) +: 32]);
+      end
+    end
+
+    // Mark rows, first and last data beats
+    out_index = 0;
+    foreach (beats[i]) begin
+      beat.data = beats[i];
+      beat.expect_out = '0;
+      beat.has_out = 1'b0;
+      beat.check = check;
+      beat.gap = (gap_max > 0 && random_range(0, 2) == 0) ? random_range(1, gap_max) : 0;
+      beat.window = window_count;
+      beat.rows = 0;
+      beat.first_data = 1'b0;
+      beat.last_data = 1'b0;
+      beat.last_of_window = (i == beats.size() - 1);
+      if (!beats[i][256]) begin
+        pass = int'(beats[i][258:257]);
+        rows_per_beat = (pass < PASS_BACKWARD) ? 16 : 8;
+        beat.rows = int'(pass_end[pass]) - rows_per_beat * data_index[pass];
+        if (beat.rows > rows_per_beat)
+          beat.rows = rows_per_beat;
+        beat.first_data = (data_index[pass] == 0);
+        beat.last_data = (data_index[pass] == pass_beats[pass] - 1);
+        data_index[pass]++;
+        if (pass == PASS_NORMALIZE || pass == PASS_GRADIENT) begin
+          beat.has_out = 1'b1;
+          if (out_index < outputs.size())
+            beat.expect_out = outputs[out_index];
+          out_index++;
+        end
+      end
+      source_queue.push_back(beat);
+    end
+    if (check && out_index != outputs.size())
+      fail($sformatf("window %0d has %0d output beats but %0d expected ones", window_count, out_index,
+                     outputs.size()));
+    window_count++;
+  endtask
+
+  // Queue window w of the loaded case
+  task automatic queue_window(int w, int gap_max, output int window);
+    logic [287:0] beats [$];
+    logic [271:0] outputs [$];
+    span_t span;
+
+    span = case_spans[w];
+    for (int i = 0; i < span.beat_count; i++)
+      beats.push_back(file_in[span.first_beat + i]);
+    for (int i = 0; i < span.output_count; i++)
+      outputs.push_back(file_out[span.first_output + i]);
+    expected_segments = span.segments;
+    for (int k = 0; k < span.segments; k++)
+      expected_results[k] = file_results[span.first_result + k];
+    window = window_count;
+    note($sformatf("window %0d: %s part %0d, %0d beats, %0d output beats, %0d segments", window, case_name, w,
+                   span.beat_count, span.output_count, span.segments));
+    queue_beats(beats, outputs, gap_max, 1'b1);
+  endtask
+
+  // Synthetic stimulus
+  function automatic logic [15:0] random_bf16();
+    logic [31:0] bits;
+    bits = random_next();
+    return {bits[15], 8'(8'd122 + bits[10:8]), bits[6:0]};
+  endfunction
+
+  function automatic logic [287:0] header_beat(int pass, int offsets [$], int header, int header_count);
+    logic [287:0] beat;
+    int count;
+    beat = '0;
+    count = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (8 * header + i < offsets.size()) begin
+        beat[32*i +: 32] = offsets[8 * header + i];
+        count++;
+      end
+    end
+    beat[256] = 1'b1;
+    beat[258:257] = 2'(pass);
+    beat[259] = (header == header_count - 1);
+    beat[262:260] = 3'(count - 1);
+    return beat;
+  endfunction
+
+  function automatic logic [287:0] data_beat(int pass, int index, int end_row);
+    logic [287:0] beat;
+    int rows_per_beat;
+    int row;
+    beat = '0;
+    rows_per_beat = (pass < PASS_BACKWARD) ? 16 : 8;
+    for (int lane = 0; lane < rows_per_beat; lane++) begin
+      row = rows_per_beat * index + lane;
+      if (row < end_row) begin
+        if (rows_per_beat == 16) begin
+          beat[16*lane +: 16] = random_bf16();
+        end else begin
+          beat[32*lane +: 16] = random_bf16();
+          beat[32*lane + 16 +: 16] = random_bf16();
+        end
+      end
+    end
+    beat[258:257] = 2'(pass);
+    return beat;
+  endfunction
+
+  // Build the passes of a window from its offsets
+  task automatic build_window(int offsets [$], int passes [$], bit headers_first, ref logic [287:0] beats [$]);
+    int end_row;
+    int header_count;
+    int next_header;
+    int rows_per_beat;
+    int data_beats;
+    int first_offset;
+
+    end_row = offsets[offsets.size() - 1];
+    header_count = (offsets.size() + 7) / 8;
+    foreach (passes[n]) begin
+      rows_per_beat = (passes[n] < PASS_BACKWARD) ? 16 : 8;
+      data_beats = (end_row + rows_per_beat - 1) / rows_per_beat;
+      next_header = 0;
+      while (headers_first && next_header < header_count) begin
+        beats.push_back(header_beat(passes[n], offsets, next_header, header_count));
+        next_header++;
+      end
+      for (int j = 0; j < data_beats; j++) begin
+        while (next_header < header_count) begin
+          first_offset = offsets[8 * next_header];
+          if (first_offset > end_row - 1)
+            first_offset = end_row - 1;
+          if (first_offset > rows_per_beat * j + rows_per_beat - 1)
+            break;
+          beats.push_back(header_beat(passes[n], offsets, next_header, header_count));
+          next_header++;
+        end
+        beats.push_back(data_beat(passes[n], j, end_row));
+      end
+      while (next_header < header_count) begin
+        beats.push_back(header_beat(passes[n], offsets, next_header, header_count));
+        next_header++;
+      end
+    end
+  endtask
+
+  task automatic queue_unchecked(ref logic [287:0] beats [$], input int gap_max);
+    logic [271:0] outputs [$];
+    note($sformatf("window %0d: %0d unchecked beats", window_count, beats.size()));
+    queue_beats(beats, outputs, gap_max, 1'b0);
+  endtask
+
+  // Waits
+  task automatic wait_idle(string what);
+    int waited;
+    waited = 0;
+    while (!source_empty() || expect_queue.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100000)
+        abort_run($sformatf("%s did not finish", what));
+    end
+    clk_cycles(64);
+  endtask
+
+  task automatic wait_pass_start(int window, int pass);
+    while (pass_started_window[pass] < window && window_finished < window)
+      @(posedge clk);
+  endtask
+
+  // Results become readable once the gradient pass has started, because
+  // the engine holds the first gradient beat until every dot has landed.
+  task automatic wait_results(int window);
+    wait_pass_start(window, PASS_GRADIENT);
+    if (pass_started_window[PASS_GRADIENT] < window)
+      clk_cycles(400);
+  endtask
+
+  // Register checks
+  task automatic check_register(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] data;
+    cfg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, data, expected, mask));
+  endtask
+
+  task automatic check_idle_status(int segments);
+    logic [31:0] data;
+    check_register(ADDR_STATUS, 32'h0000_0030, 32'h0000_0137, "STATUS after a window");
+    check_register(ADDR_SEGMENTS, 32'(segments), 32'hFFFF_FFFF, "SEGMENTS");
+    cfg_read(ADDR_PASS_SWITCH, data);
+    note($sformatf("STATUS and SEGMENTS %0d checked, PASS_SWITCH reads %0d", segments, data));
+    last_segments = segments;
+  endtask
+
+  // Read every LSE and DOT of the last queued window
+  task automatic check_results();
+    int first_ticket;
+    int last_ticket;
+    int mismatches;
+    logic [31:0] lse;
+    logic [31:0] dot;
+
+    first_ticket = cfg_issued + 1;
+    for (int k = 0; k < expected_segments; k++) begin
+      last_ticket = cfg_post(1'b0, ADDR_LSE + 16'(k), '0);
+      last_ticket = cfg_post(1'b0, ADDR_DOT + 16'(k), '0);
+    end
+    cfg_wait_for(last_ticket);
+    mismatches = 0;
+    for (int k = 0; k < expected_segments; k++) begin
+      lse = cfg_results[first_ticket + 2 * k];
+      dot = cfg_results[first_ticket + 2 * k + 1];
+      if (lse !== expected_results[k][31:0]) begin
+        mismatches++;
+        fail($sformatf("segment %0d: LSE reads %08h, expected %08h", k, lse, expected_results[k][31:0]));
+      end
+      if (dot !== expected_results[k][63:32]) begin
+        mismatches++;
+        fail($sformatf("segment %0d: DOT reads %08h, expected %08h", k, dot, expected_results[k][63:32]));
+      end
+    end
+    for (int t = first_ticket; t <= last_ticket; t++) begin
+      cfg_results.delete(t);
+      cfg_dropped.delete(t);
+    end
+    note($sformatf("read back LSE and DOT of %0d segments, %0d mismatches", expected_segments, mismatches));
+  endtask
+
+  // Run every window of a case, one after another
+  task automatic run_case(string name, int gap_max);
+    int window;
+    load_case(name);
+    foreach (case_spans[w]) begin
+      queue_window(w, gap_max, window);
+      wait_results(window);
+      check_results();
+      wait_idle($sformatf("window %0d", window));
+      check_idle_status(expected_segments);
+    end
+  endtask
+
+  // Run cases with no pause between windows
+  task automatic run_back_to_back(string names [$]);
+    int window;
+    foreach (names[n]) begin
+      load_case(names[n]);
+      foreach (case_spans[w])
+        queue_window(w, 0, window);
+    end
+    wait_results(window);
+    check_results();
+    wait_idle("back-to-back windows");
+    check_idle_status(expected_segments);
+  endtask
+
+  // Resets
+  task automatic power_on();
+    #0.2;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    clk_cycles(4);
+    monitors_on = 1'b1;
+    clk_cycles(20);
+    cfg_mid();
+    cfg_rst_n = 1'b1;
+    clk_mid();
+    rst_n = 1'b1;
+    note("resets released");
+    clk_cycles(8);
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_register(ADDR_STATUS, 32'h0, 32'h0000_0107, "STATUS after reset");
+  endtask
+
+  task automatic clk_reset_start(real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+    rst_n = 1'b0;
+  endtask
+
+  // Release rst_n and offer a new window in the first cycle after it
+  task automatic clk_reset_release(string next_case, output int window);
+    window = -1;
+    rst_n = 1'b1;
+    source_restart();
+    if (next_case.len() > 0) begin
+      load_case(next_case);
+      queue_window(0, 0, window);
+    end
+  endtask
+
+  task automatic check_in_clk_reset();
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in clk reset");
+    check_register(ADDR_STATUS, 32'h1 << STATUS_IN_RESET, 32'hFFFF_FFFF, "STATUS in clk reset");
+    check_register(ADDR_LSE, 32'h0, 32'hFFFF_FFFF, "LSE[0] in clk reset");
+  endtask
+
+  // Finish the window in flight and check it
+  task automatic finish_window(int window);
+    wait_results(window);
+    check_results();
+    wait_idle($sformatf("window %0d", window));
+    check_idle_status(expected_segments);
+  endtask
+
+  // Reset scenarios
+  task automatic expect_segments_read(int ticket, int choices [$], string when);
+    logic [31:0] data;
+    bit match;
+    cfg_wait_for(ticket);
+    if (cfg_dropped[ticket])
+      return;
+    data = cfg_results[ticket];
+    match = 1'b0;
+    foreach (choices[i])
+      if (data == 32'(choices[i]))
+        match = 1'b1;
+    if (!match)
+      fail($sformatf("SEGMENTS read %s returns %0d", when, data));
+  endtask
+
+  task automatic reset_clk_in_traffic();
+    int window;
+    logic [31:0] status;
+    load_case("odd_count");
+    queue_window(0, 0, window);
+    wait_pass_start(window, PASS_NORMALIZE);
+    clk_cycles(random_range(1, 20));
+    clk_reset_start(0.3);
+    note("rst_n asserted in the normalize pass");
+    clk_cycles(20);
+    check_in_clk_reset();
+    clk_mid();
+    clk_reset_release("one_block", window);
+    note("rst_n released with a beat and a control access waiting");
+    cfg_read(ADDR_STATUS, status);
+    if (status[STATUS_ILLEGAL_INPUT] || status[STATUS_HEADER_OVERFLOW])
+      fail($sformatf("STATUS reads %08h in the first access after rst_n", status));
+    finish_window(window);
+  endtask
+
+  task automatic reset_cfg_in_traffic();
+    int window;
+    int ticket;
+    load_case("odd_count");
+    queue_window(0, 0, window);
+    wait_pass_start(window, PASS_NORMALIZE);
+    ticket = cfg_post(1'b0, ADDR_SEGMENTS, '0);
+    cfg_cycles(random_range(1, 3));
+    @(posedge cfg_clk);
+    #(cfg_period * 0.4);
+    cfg_rst_n = 1'b0;
+    note("cfg_rst_n asserted in the normalize pass with an access in flight");
+    #(cfg_period * 5.0);
+    cfg_rst_n = 1'b1;
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first access after cfg_rst_n");
+    check_register(ADDR_STATUS, 32'h0, 32'h0000_0106, "STATUS after cfg_rst_n");
+    expect_segments_read(ticket, '{last_segments, expected_segments}, "around cfg_rst_n");
+    finish_window(window);
+  endtask
+
+  // A transfer is due at the next edge when the reset falls
+  task automatic reset_during_input_transfer();
+    int window;
+    int tries;
+    load_case("one_block");
+    queue_window(0, 0, window);
+    tries = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      tries++;
+    end while (!(in_valid && in_ready) && tries < 1000);
+    if (!(in_valid && in_ready))
+      fail("found no input transfer to reset");
+    rst_n = 1'b0;
+    note("rst_n asserted with an input transfer due at the next edge");
+    #(clk_period * 16.0);
+    clk_reset_release("one_block", window);
+    finish_window(window);
+  endtask
+
+  task automatic reset_during_cfg_transfer(bit drop);
+    int tickets [$];
+    int tries;
+    logic [31:0] data;
+    cfg_drop_on_reset = drop;
+    repeat (6)
+      tickets.push_back(cfg_post(1'b0, ADDR_SEGMENTS, '0));
+    tries = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(cfg_period * 0.3);
+      tries++;
+    end while (!(cfg_req && cfg_ack) && tries < 1000);
+    if (!(cfg_req && cfg_ack))
+      fail("found no control transfer to reset");
+    cfg_rst_n = 1'b0;
+    if (drop)
+      note("cfg_rst_n asserted with cfg_ack high, request dropped");
+    else
+      note("cfg_rst_n asserted with cfg_ack high, request held");
+    #(cfg_period * 4.0);
+    cfg_rst_n = 1'b1;
+    foreach (tickets[i])
+      expect_segments_read(tickets[i], '{last_segments}, "across cfg_rst_n");
+    cfg_drop_on_reset = 1'b1;
+    check_register(ADDR_SEGMENTS, 32'(last_segments), 32'hFFFF_FFFF, "SEGMENTS after cfg_rst_n");
+  endtask
+
+  // Both resets at their minimum lengths, alone or together
+  task automatic reset_minimum(bit clk_domain, bit cfg_domain);
+    int window;
+    int ticket;
+    int previous;
+    load_case("odd_count");
+    queue_window(0, 0, window);
+    previous = last_segments;
+    wait_pass_start(window, PASS_NORMALIZE);
+    clk_cycles(random_range(1, 30));
+    ticket = cfg_post(1'b0, ADDR_SEGMENTS, '0);
+    clk_cycles(random_range(0, 8));
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = !clk_domain;
+    cfg_rst_n = !cfg_domain;
+    if (clk_domain && cfg_domain)
+      note("both resets asserted at their minimum lengths");
+    else if (clk_domain)
+      note("rst_n asserted at its minimum length");
+    else
+      note("cfg_rst_n asserted at its minimum length");
+    if (clk_domain) begin
+      #(clk_period * 16.0);
+      clk_reset_release("one_block", window);
+    end
+    if (cfg_domain) begin
+      #(16.0 - (clk_domain ? clk_period * 16.0 : 0.0));
+      cfg_rst_n = 1'b1;
+    end
+    expect_segments_read(ticket, '{0, previous, 21}, "around a minimum-length reset");
+    finish_window(window);
+  endtask
+
+  // Random traffic and accesses, then both resets in random order
+  task automatic reset_from_random_state();
+    logic [287:0] beats [$];
+    logic [15:0] addr;
+    int window;
+    int last_ticket;
+    int gap;
+    ignore_stray = 1'b1;
+    source_junk = 1'b1;
+    repeat (random_range(40, 160))
+      beats.push_back(random_beat());
+    queue_unchecked(beats, 3);
+    last_ticket = cfg_issued;
+    repeat (random_range(4, 12)) begin
+      case (random_range(0, 3))
+        0: addr = 16'(random_range(0, 7));
+        1: addr = ADDR_LSE + 16'(random_range(0, 1023));
+        2: addr = ADDR_DOT + 16'(random_range(0, 1023));
+        default: addr = 16'(random_next());
+      endcase
+      last_ticket = cfg_post(1'(random_next()), addr, random_next());
+    end
+    clk_cycles(random_range(30, 300));
+    @(posedge clk);
+    #(clk_period * (0.1 + 0.8 * real'(random_range(0, 100)) / 100.0));
+    gap = random_range(0, 12);
+    if (random_range(0, 1) == 0) begin
+      rst_n = 1'b0;
+      #(real'(gap));
+      cfg_rst_n = 1'b0;
+    end else begin
+      cfg_rst_n = 1'b0;
+      #(real'(gap));
+      rst_n = 1'b0;
+    end
+    note($sformatf("both resets asserted from random traffic, %0d ns apart", gap));
+    #(16.0 + real'(random_range(0, 20)));
+    source_junk = 1'b0;
+    clk_reset_release("one_block", window);
+    ignore_stray = 1'b0;
+    #(real'(random_range(0, 10)));
+    cfg_rst_n = 1'b1;
+    cfg_wait_for(last_ticket);
+    finish_window(window);
+  endtask
+
+  // Return just after the falling edge that raises cfg_req
+  task automatic wait_request_rise();
+    do begin
+      @(negedge cfg_clk);
+      #(cfg_period * 0.1);
+    end while (!cfg_req);
+  endtask
+
+  // Reset each domain at every cycle of a bridge transfer
+  task automatic reset_sweep();
+    longint start_edge;
+    logic [31:0] data;
+    int transfer_cfg;
+    int transfer_clk;
+    int ticket;
+    int window;
+
+    start_edge = cfg_edge;
+    cfg_read(ADDR_SEGMENTS, data);
+    transfer_cfg = int'(cfg_edge - start_edge);
+    transfer_clk = int'(real'(transfer_cfg) * cfg_period / clk_period) + 1;
+    note($sformatf("a bridge read takes %0d cfg_clk cycles, about %0d clk cycles", transfer_cfg, transfer_clk));
+
+    for (int offset = 0; offset <= transfer_clk; offset++) begin
+      ticket = cfg_post(1'b0, ADDR_SEGMENTS, '0);
+      wait_request_rise();
+      #(clk_period * real'(offset) + 0.05);
+      rst_n = 1'b0;
+      #(clk_period * 16.0);
+      clk_reset_release("one_block", window);
+      expect_segments_read(ticket, '{0, last_segments}, $sformatf("with rst_n at clk cycle %0d", offset));
+      finish_window(window);
+    end
+    note($sformatf("rst_n swept over %0d clk cycles of a transfer", transfer_clk + 1));
+
+    for (int offset = 0; offset <= transfer_cfg; offset++) begin
+      ticket = cfg_post(1'b0, ADDR_SEGMENTS, '0);
+      wait_request_rise();
+      #(cfg_period * (real'(offset) + 0.15));
+      cfg_rst_n = 1'b0;
+      #(cfg_period * 4.0);
+      cfg_rst_n = 1'b1;
+      expect_segments_read(ticket, '{last_segments}, $sformatf("with cfg_rst_n at cfg_clk cycle %0d", offset));
+      check_register(ADDR_SEGMENTS, 32'(last_segments), 32'hFFFF_FFFF, "SEGMENTS after cfg_rst_n");
+      check_register(ADDR_LSE, expected_results[0][31:0], 32'hFFFF_FFFF, "LSE[0] after cfg_rst_n");
+      run_case("one_block", 0);
+    end
+    note($sformatf("cfg_rst_n swept over %0d cfg_clk cycles of a transfer", transfer_cfg + 1));
+  endtask
+
+  // Illegal inputs
+  task automatic expect_flag(int position, string what);
+    logic [31:0] status;
+    cfg_read(ADDR_STATUS, status);
+    if (!status[position])
+      fail($sformatf("STATUS reads %08h, bit %0d not set after %s", status, position, what));
+    else
+      note($sformatf("STATUS bit %0d set after %s", position, what));
+  endtask
+
+  task automatic clear_flags(logic [31:0] bits, logic [31:0] expected, string what);
+    cfg_write(ADDR_CLEAR, bits);
+    check_register(ADDR_STATUS, expected, 32'h0000_0006, what);
+  endtask
+
+  task automatic run_unchecked(ref logic [287:0] beats [$], input string what);
+    ignore_stray = 1'b1;
+    note(what);
+    queue_unchecked(beats, 0);
+    wait_idle(what);
+  endtask
+
+  // Runs
+  task automatic print_latency_figures();
+    if (checked_outputs == 0) begin
+      fail("no output beat was checked");
+      return;
+    end
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    $display("FIGURE latency_min_cycles %0d", latency_min);
+  endtask
+
+  task automatic run_workload();
+    int window;
+    logic [31:0] status;
+    real start_ns;
+    real end_ns;
+    power_on();
+    load_case("workload");
+    queue_window(0, 0, window);
+    wait_pass_start(window, PASS_STATISTICS);
+    start_ns = $realtime;
+    cfg_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY] || status[5:4] != 2'd0)
+      fail($sformatf("STATUS reads %08h in the statistics pass", status));
+    wait_results(window);
+    check_results();
+    while (window_finished < window)
+      @(posedge clk);
+    end_ns = $realtime;
+    wait_idle("workload");
+    check_idle_status(expected_segments);
+    for (int p = 0; p < 4; p++)
+      if (!pass_measured[p])
+        fail($sformatf("pass %0d was not measured", p));
+    $display("FIGURE stats_elements_per_cycle %0.3f", pass_rate[PASS_STATISTICS]);
+    $display("FIGURE normalize_elements_per_cycle %0.3f", pass_rate[PASS_NORMALIZE]);
+    $display("FIGURE backward_pairs_per_cycle %0.3f", pass_rate[PASS_BACKWARD]);
+    $display("FIGURE gradient_pairs_per_cycle %0.3f", pass_rate[PASS_GRADIENT]);
+    print_latency_figures();
+    $display("FIGURE pass_switch_cycles %0d", pass_switch_max);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+  endtask
+
+  task automatic run_latency(string names [$]);
+    string missing;
+    power_on();
+    foreach (names[n])
+      run_case(names[n], 0);
+    missing = "";
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane_checks[PASS_NORMALIZE][lane] == 0)
+        missing = {missing, $sformatf(" normalize %0d", lane)};
+      if (lane < 8 && lane_checks[PASS_GRADIENT][lane] == 0)
+        missing = {missing, $sformatf(" gradient %0d", lane)};
+      note($sformatf("lane %2d: %0d normalize and %0d gradient results at latency %0d", lane,
+                     lane_checks[PASS_NORMALIZE][lane], lane_checks[PASS_GRADIENT][lane], LATENCY));
+    end
+    if (missing.len() > 0)
+      fail({"lanes without a checked result:", missing});
+    print_latency_figures();
+  endtask
+
+  task automatic run_review(string names [$]);
+    power_on();
+    if ($test$plusargs("back_to_back")) begin
+      run_back_to_back(names);
+    end else begin
+      foreach (names[n])
+        run_case(names[n], 0);
+    end
+    print_latency_figures();
+  endtask
+
+  task automatic run_stalls(string names [$]);
+    power_on();
+    source_junk = 1'b1;
+    cfg_gap_max = 6;
+    foreach (names[n])
+      run_case(names[n], 5);
+    print_latency_figures();
+  endtask
+
+  task automatic run_resets();
+    power_on();
+    run_case("one_block", 0);
+    reset_clk_in_traffic();
+    reset_cfg_in_traffic();
+    reset_during_input_transfer();
+    reset_during_cfg_transfer(1'b1);
+    reset_during_cfg_transfer(1'b0);
+    reset_minimum(1'b1, 1'b0);
+    reset_minimum(1'b0, 1'b1);
+    reset_minimum(1'b1, 1'b1);
+    reset_from_random_state();
+    reset_sweep();
+    print_latency_figures();
+  endtask
+
+  task automatic run_illegal();
+    logic [287:0] beats [$];
+    int offsets [$];
+    int passes [$];
+    int window;
+    power_on();
+    run_case("one_block", 0);
+
+    // Data beat with no window
+    beats.push_back(data_beat(PASS_STATISTICS, 0, 16));
+    run_unchecked(beats, "a data beat with no window");
+    expect_flag(STATUS_ILLEGAL_INPUT, "a data beat with no window");
+    clear_flags(32'h2, 32'h4, "STATUS after clearing bit 1 alone");
+    clear_flags(32'h4, 32'h0, "STATUS after clearing bit 2");
+    ignore_stray = 1'b0;
+    run_case("one_block", 0);
+
+    // Decreasing offset
+    beats.delete();
+    offsets = '{0, 40, 24, 64};
+    passes = '{0, 1, 2, 3};
+    build_window(offsets, passes, 1'b0, beats);
+    run_unchecked(beats, "a window with a decreasing offset");
+    expect_flag(STATUS_ILLEGAL_INPUT, "a decreasing offset");
+    clear_flags(32'h6, 32'h0, "STATUS after CLEAR");
+    ignore_stray = 1'b0;
+    run_case("one_block", 0);
+
+    // Pass out of order
+    beats.delete();
+    load_case("one_block");
+    for (int i = 0; i < case_spans[0].beat_count; i++)
+      if (file_in[i][258:257] == 2'(PASS_STATISTICS) || file_in[i][258:257] == 2'(PASS_BACKWARD))
+        beats.push_back(file_in[i]);
+    run_unchecked(beats, "a backward pass right after statistics");
+    expect_flag(STATUS_ILLEGAL_INPUT, "a pass out of order");
+    clear_flags(32'h6, 32'h0, "STATUS after CLEAR");
+    ignore_stray = 1'b0;
+    run_case("cross_tiles", 0);
+
+    // Fifth outstanding header
+    beats.delete();
+    offsets.delete();
+    for (int k = 0; k <= 48; k++)
+      offsets.push_back(16 * k);
+    passes = '{0};
+    build_window(offsets, passes, 1'b1, beats);
+    run_unchecked(beats, "seven header beats ahead of the first data beat");
+    expect_flag(STATUS_HEADER_OVERFLOW, "a fifth outstanding header");
+    clear_flags(32'h2, 32'h0, "STATUS after clearing bit 1");
+    ignore_stray = 1'b0;
+
+    // The broken window is left to a reset
+    clk_reset_start(0.3);
+    #(clk_period * 16.0);
+    clk_reset_release("one_block", window);
+    finish_window(window);
+    print_latency_figures();
+  endtask
+
+  function automatic void split_list(string text, ref string items [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start)
+          items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Main sequence
+  initial begin
+    string list;
+    string names [$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    random_state = random_state ^ (seed * 32'h9E3779B9);
+    if (random_state == 0)
+      random_state = 32'h2545F491;
+    if ($value$plusargs("cases=%s", list))
+      split_list(list, names);
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    case (test_name)
+      "workload": begin
+        run_workload();
+      end
+      "latency": begin
+        if (names.size() == 0)
+          names = '{"one_block", "long_segment", "random_small"};
+        run_latency(names);
+      end
+      "review": begin
+        if (names.size() == 0)
+          abort_run("review needs +cases=");
+        run_review(names);
+      end
+      "stalls": begin
+        if (names.size() == 0)
+          names = '{"random_small", "unaligned_four"};
+        run_stalls(names);
+      end
+      "resets": begin
+        run_resets();
+      end
+      "illegal": begin
+        run_illegal();
+      end
+      default: begin
+        abort_run({"unknown test ", test_name});
+      end
+    endcase
+    note($sformatf("%0d input beats accepted, %0d output beats checked", accepted_beats, checked_outputs));
+    finish_run();
+  end
+
+endmodule
