@@ -578,26 +578,127 @@ tied to zero.
 Flow control
 ------------
 
-``in_ready`` is registered and falls a cycle before any hold. The offset
-decoder computes it so that every accepted data beat reaches the input bus a
-fixed number of cycles later, because a data beat that waited would break the
-20-cycle latency. Header beats go straight into the header FIFO. The decoder
-holds ``in_ready`` low:
+A data beat never waits after it is accepted. It sits in the west port
+register in the cycle after its acceptance edge and drives the input bus in
+that cycle, with its start mask, rows, pass, flags and tile tag taken from
+registers that the offset decoder filled ahead of time. ``in_ready`` is
+registered, so the decoder decides it a cycle early. In each cycle it gives
+two answers, one for a data beat accepted at the coming edge and one for no
+data beat, and the input stage registers the answer that applies. The
+decoder builds the fields of up to four data beats ahead of the input, and it
+folds up to four offsets a cycle into them.
 
-* during reset and for the first cycle after it,
-* before the first data beat of a pass that reads statistics, until every
-  result of the previous pass has reached every tile that needs it (reported
-  as ``pass_switch_cycles``),
-* while a tile's lanes have more than 12 cycles of work queued, which happens
-  only with segments shorter than four rows,
-* while the merge FIFOs or the sender queues could overflow,
-* before the first beat of a block whose refills have not all been sent
-  ``REFILL_LEAD`` cycles ahead, and, in a pass with refills, after each
-  header beat until it is decoded.
+==================================== ========================================
+Condition                            ``in_ready``
+==================================== ========================================
+reset                                low during reset and the first cycle
+                                     after
+header beat accepted at edge ``n``   low at edges ``n + 1`` and ``n + 2``
+next data beat not built             low until the decoder has built its
+                                     fields
+lanes busy                           low while the next data beat would leave
+                                     more than 13 slices queued in its tile
+refill not sent                      low while a local index that the next
+                                     data beat needs was not refilled
+                                     ``REFILL_LEAD`` cycles ago
+header FIFO full                     low while the oldest of four stored
+                                     header beats is no longer outstanding
+                                     but not yet released
+merge or sender full                 low while ``merge_hold`` or
+                                     ``sender_hold`` is set
+pass switch                          low from the end of a pass until the
+                                     statistics sender is done, plus 16
+                                     cycles
+==================================== ========================================
 
-A header beat must lead the first data beat that holds one of its segment
-starts by 24 cycles for full rate when a tile's local indices pass 256, so
-that its refills reach the tile in time.
+Header beats
+~~~~~~~~~~~~
+
+A header beat is written into the header FIFO in the cycle after its
+acceptance, and the beats that it changes are rebuilt. If it is accepted at
+edge ``n``, a data beat that holds one of its starts can be accepted at edge
+``n + 5`` at the earliest, and a data beat that it does not change at edge
+``n + 3``. You therefore keep full rate when each header beat leads the first
+data beat that holds one of its starts by five cycles, and when the window's
+first four header beats come ahead of its first data beat. In the passes with
+refills, a header beat must lead by 24 cycles for full rate when a tile's
+local indices pass 256, so that its refills reach the tile in time.
+
+The decoder counts a header beat as outstanding while its last offset lies
+beyond the row where the next data beat ends, as the header rules state. It
+often folds a header beat earlier and frees its FIFO entry, but the limit of
+four follows the count of the rules.
+
+Lane backlog
+~~~~~~~~~~~~
+
+The decoder keeps a copy of each tile's queue of slices that have not yet
+entered S1. It counts the slices of every data beat by the slice rule, and
+each queue loses one slice a cycle. A beat accepted at edge ``n`` is captured
+at edge ``n + 1``, its first slice can enter S1 at edge ``n + 2``, and its last
+slice must be in S1 by edge ``n + 14``. The decoder therefore accepts a beat
+only if its tile's queue holds at most 13 slices after the capture. Flushes
+are not counted, because a tile marks the last queued slice of an ending
+segment instead, and a flush without a queued slice finds the lanes idle.
+
+Refills
+~~~~~~~
+
+In the normalize, backward and gradient passes the decoder finds the highest
+local index that each data beat's rows need in their tile. It counts local
+indices from the start masks that it sends, exactly as the tiles do, and
+holds the beat until the statistics sender reports that every local index up
+to that one is either not a refill or was sent ``REFILL_LEAD`` cycles ago.
+Because a refill needs its segment's end offset, you must send each header
+beat before the data beat that holds the last start of the header beat
+before it whenever a tile's local indices pass 256. Otherwise ``in_ready``
+can stay low for good.
+
+Passes
+~~~~~~
+
+The first header beat of a pass opens its window. A window can start with a
+statistics pass after any pass, and the other passes must follow their
+predecessor. Once the last data beat of a pass is on the input bus, and every
+offset is decoded and every descriptor sent, the decoder waits four cycles
+for the statistics sender to take the last descriptor. It then waits until
+the sender reports that every value of the pass and the end marker have left,
+and for 16 more cycles. ``in_ready`` is low all this time, also for the
+header beats of the next pass, and the number of cycles is kept in
+``PASS_SWITCH``. The first pass after a reset does not wait.
+
+Illegal input
+~~~~~~~~~~~~~
+
+The decoder sets ``STATUS.illegal_input`` or ``STATUS.header_overflow`` for
+input that breaks the rules, and both stay set until you clear them through
+``CLEAR``. Where it can, it keeps the window consistent and the input
+flowing.
+
+============================================= ===============================
+Input                                         Outcome
+============================================= ===============================
+data beat with no open window                 dropped, ``illegal_input``
+data beat after the last one of its pass      dropped, ``illegal_input``
+data or header beat of a pass out of order    dropped, ``illegal_input``
+header beat after the last one of its pass    dropped, ``illegal_input``
+header beat while four are outstanding        dropped, ``header_overflow``
+nonzero reserved bits                         beat used with the bits
+                                              ignored, ``illegal_input``
+offset 0 not zero                             taken as 0, ``illegal_input``
+offset below the one before it                replaced by the offset before
+                                              it, ``illegal_input``
+more than 1,024 segments                      segment numbers wrap at 1,024,
+                                              ``illegal_input``
+header beat after a data beat with its start  start not sent,
+                                              ``illegal_input``
+============================================= ===============================
+
+A dropped data beat does not reach the input bus, and the next data beat of
+the window takes its place. The last two kinds of input leave the window's
+results undefined, and after a late header beat the pass may not end until
+a reset. A reserved bit or a replaced offset does no harm beyond the flag,
+because the tiles and the merge still see the same segments.
 
 Clocks, resets and modes
 ------------------------

@@ -300,7 +300,7 @@ module smx_beat_builder (
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
       local_count <= '0;
-      start_seen  <= '0;
+      start_seen  <= '1;
     end else if (rewind && rewind_queue) begin
       local_count <= queue[rewind_position].saved_count;
       start_seen  <= queue[rewind_position].saved_seen;
