@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Four-state control output check in Icarus
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+
+design=designs/smx_top.json
+work=build/xcheck
+mkdir -p "$work"
+
+# Collect the RTL and the macro models
+if [ -f "$design" ]; then
+  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+else
+  rtl="rtl/common/smx_pkg.sv $(ls rtl/common/*.sv | grep -v smx_pkg.sv) $(ls rtl/tile/*.sv) $(ls rtl/top/*.sv)"
+fi
+models=$(ls rtl/models/*.sv)
+
+echo "xcheck: compiling smx_top with Icarus"
+iverilog -g2012 -s smx_xcheck_tb -o "$work/smx_xcheck.vvp" $rtl $models tb/xcheck/smx_xcheck_tb.sv
+
+echo "xcheck: simulating 200 cycles after reset"
+vvp -n "$work/smx_xcheck.vvp" | tee "$work/smx_xcheck.log"
+grep -q "^XCHECK PASS" "$work/smx_xcheck.log"
