@@ -190,7 +190,7 @@ module smx_block_buffer #(
   assign head_end = beat_end[read_index];
   assign head_close = beat_close[read_index];
 
-  // look at the rows from the next one on
+  // check the rows of the slice window
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
       logic [4:0] index;

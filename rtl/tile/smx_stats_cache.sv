@@ -300,16 +300,12 @@ module smx_stats_cache (
       lse_words <= 8'd0;
       dot_words <= 8'd0;
     end else begin
-      if (pass_switch && fetch_pass == PASS_GRADIENT) begin
-        lse_words <= 8'd0;
-      end else begin
-        lse_words <= lse_words + 8'(word_push[0][0] && word_push_result[0][0]) + 8'(word_push[0][1] && word_push_result[0][1]);
-      end
-      if (pass_switch && fetch_pass == PASS_NORMALIZE) begin
-        dot_words <= 8'd0;
-      end else begin
-        dot_words <= dot_words + 8'(word_push[1][0] && word_push_result[1][0]) + 8'(word_push[1][1] && word_push_result[1][1]);
-      end
+      lse_words <= (pass_switch && fetch_pass == PASS_GRADIENT ? 8'd0 : lse_words)
+                   + 8'(word_push[0][0] && word_push_result[0][0])
+                   + 8'(word_push[0][1] && word_push_result[0][1]);
+      dot_words <= (pass_switch && fetch_pass == PASS_NORMALIZE ? 8'd0 : dot_words)
+                   + 8'(word_push[1][0] && word_push_result[1][0])
+                   + 8'(word_push[1][1] && word_push_result[1][1]);
     end
   end
 
