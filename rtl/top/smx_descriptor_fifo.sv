@@ -6,6 +6,7 @@ module smx_descriptor_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic [2:0]            push_count,
   input  logic [3:0][WIDTH-1:0] push_data,
   input  logic [2:0]            pop_count,
@@ -17,6 +18,7 @@ module smx_descriptor_fifo #(
 
   localparam int DEPTH         = 4 * BANK_DEPTH;
   localparam int POINTER_WIDTH = $clog2(BANK_DEPTH);
+  localparam int STORED_WIDTH  = POINTER_WIDTH + 1;
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
   logic [1:0]             head_bank;
@@ -31,13 +33,13 @@ module smx_descriptor_fifo #(
   logic [3:0]             head_valid;
   logic [3:0][WIDTH-1:0]  head_word;
 
-  // Each bank keeps its oldest entry in a register, so that the scheduler
-  // loop sees flops rather than a read multiplexer.
+  // Each bank keeps its oldest entry in a register, so that the issue loop
+  // starts from flops rather than from a read multiplexer.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [WIDTH-1:0]         storage [BANK_DEPTH];
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [POINTER_WIDTH:0]   stored;
+    logic [STORED_WIDTH-1:0]  stored;
     logic [1:0]               tail_offset;
     logic [1:0]               head_offset;
     logic                     refill;
@@ -73,7 +75,7 @@ module smx_descriptor_fifo #(
         if (store) begin
           write_pointer <= write_pointer + 1'b1;
         end
-        stored <= stored + (POINTER_WIDTH + 1)'(store) - (POINTER_WIDTH + 1)'(take_stored);
+        stored <= stored + STORED_WIDTH'(store) - STORED_WIDTH'(take_stored);
       end
     end
 
@@ -83,9 +85,25 @@ module smx_descriptor_fifo #(
       end else if (bypass) begin
         head_word[bank] <= write_word[bank];
       end
-      if (store) begin
-        storage[write_pointer] <= write_word[bank];
+    end
+
+    // gate the clock of each entry
+    for (genvar entry = 0; entry < BANK_DEPTH; entry++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] word;
+
+      smx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store && write_pointer == POINTER_WIDTH'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= write_word[bank];
       end
+
+      assign storage[entry] = word;
     end
   end
 

@@ -2,10 +2,11 @@
 
 module smx_fragment_fifo #(
   parameter int WIDTH      = 40,
-  parameter int BANK_DEPTH = 12
+  parameter int BANK_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  first_valid,
   input  logic [WIDTH-1:0]      first_data,
   input  logic                  second_valid,
@@ -19,14 +20,14 @@ module smx_fragment_fifo #(
   localparam int POINTER_WIDTH = $clog2(BANK_DEPTH);
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(BANK_DEPTH - 1);
 
-  logic [1:0]             push_count;
-  logic [WIDTH-1:0]       push_early;
-  logic [1:0]             head_bank;
-  logic [1:0]             tail_bank;
-  logic [3:0]             write_enable;
-  logic [3:0][WIDTH-1:0]  write_word;
-  logic [3:0]             pop_enable;
-  logic [3:0][WIDTH-1:0]  bank_head;
+  logic [1:0]            push_count;
+  logic [WIDTH-1:0]      push_early;
+  logic [1:0]            head_bank;
+  logic [1:0]            tail_bank;
+  logic [3:0]            write_enable;
+  logic [3:0][WIDTH-1:0] write_word;
+  logic [3:0]            pop_enable;
+  logic [3:0][WIDTH-1:0] bank_head;
 
   // order the pushes
   assign push_count = 2'(first_valid) + 2'(second_valid);
@@ -62,10 +63,24 @@ module smx_fragment_fifo #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_enable[bank]) begin
-        storage[write_pointer] <= write_word[bank];
+    // Gate each entry's clock instead of recirculating it, which keeps the
+    // storage to one flop a bit.
+    for (genvar entry = 0; entry < BANK_DEPTH; entry++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] word;
+
+      smx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_enable[bank] && write_pointer == POINTER_WIDTH'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= write_word[bank];
       end
+
+      assign storage[entry] = word;
     end
   end
 

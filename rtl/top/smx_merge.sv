@@ -3,6 +3,7 @@
 module smx_merge (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic [208:0]     fbus,
 
@@ -31,66 +32,77 @@ module smx_merge (
   import smx_pkg::*;
 
   localparam int FRAGMENT_WIDTH = FRAG_EXP_WIDTH + FRAG_SIG_WIDTH;
-  localparam int BANK_DEPTH     = 12;
+  localparam int BANK_DEPTH     = 8;
 
-  // A tile can still deliver about a block of fragments after the decoder
-  // stops the input, so the hold leaves half of each FIFO free.
-  localparam logic [5:0] HOLD_LEVEL = 6'd24;
+  // Hold the input once a FIFO is half full. Segments of four rows fill a
+  // FIFO to about 14 while the merge waits for the previous tile's block.
+  localparam logic [5:0] HOLD_LEVEL = 6'(2 * BANK_DEPTH);
 
-  // Issue, five join stages and eight finalizer stages.
-  localparam int JOIN_LATENCY  = 5;
-  localparam int FINAL_LATENCY = 8;
+  // Issue, two join stages and six finalizer stages.
+  localparam int JOIN_LATENCY  = 2;
+  localparam int FINAL_LATENCY = 6;
   localparam int DEPTH         = 1 + JOIN_LATENCY + FINAL_LATENCY;
 
   // descriptor entry: kind, last, empty, first tile, count - 1
   localparam int DESC_WIDTH = 7;
 
-  logic                            advance;
+  logic                                advance;
+  logic                                pipe_clk;
 
-  logic [3:0]                      slot_valid;
-  logic [3:0][FRAGMENT_WIDTH-1:0]  slot_fragment;
-  logic                            shared_valid;
-  logic [3:0]                      shared_tag;
-  logic [FRAGMENT_WIDTH-1:0]       shared_fragment;
+  logic [3:0]                          slot_valid;
+  logic [3:0][FRAGMENT_WIDTH-1:0]      slot_fragment;
+  logic                                shared_valid;
+  logic [3:0]                          shared_tag;
+  logic [FRAGMENT_WIDTH-1:0]           shared_fragment;
 
-  logic [3:0][5:0]                 fragment_count;
+  logic [3:0][5:0]                     fragment_count;
   logic [3:0][3:0][FRAGMENT_WIDTH-1:0] fragment_head;
-  logic [3:0][2:0]                 pop_count;
+  logic [3:0][2:0]                     pop_count;
 
-  logic                            push_kind;
-  logic                            push_enable;
-  logic [2:0]                      push_count;
-  logic [3:0][DESC_WIDTH-1:0]      push_entry;
-  logic [9:0]                      push_segment;
+  logic                                push_kind;
+  logic                                push_enable;
+  logic [2:0]                          push_count;
+  logic [3:0][DESC_WIDTH-1:0]          push_entry;
+  logic [9:0]                          push_segment;
 
-  logic [3:0][DESC_WIDTH-1:0]      window;
-  logic [2:0]                      window_count;
-  logic [3:0]                      window_kind;
-  logic [3:0]                      window_last;
-  logic [3:0]                      window_empty;
-  logic [3:0][1:0]                 window_first;
-  logic [3:0][1:0]                 window_extra;
-  logic                            descriptors_empty;
+  logic [3:0][DESC_WIDTH-1:0]          window;
+  logic [2:0]                          window_count;
+  logic [3:0]                          window_kind;
+  logic [3:0]                          window_last;
+  logic [3:0]                          window_empty;
+  logic [3:0][1:0]                     window_first;
+  logic [3:0][1:0]                     window_extra;
+  logic                                descriptors_empty;
 
-  logic [2:0]                      issue_count;
-  logic [3:0][3:0][FRAGMENT_WIDTH-1:0] segment_fragment;
-  logic [3:0][3:0][FRAGMENT_WIDTH-1:0] issue_fragment;
+  logic [2:0]                          issue_count;
+  logic [3:0]                          issue_valid;
+  logic                                issue_carry;
+  logic [3:0][1:0][FRAGMENT_WIDTH-1:0] lane_fragment;
+  logic [3:0][1:0][FRAGMENT_WIDTH-1:0] issue_fragment;
+  logic                                issue_carry_q;
 
-  logic [DEPTH-1:0][3:0]           pipe_valid;
-  logic [DEPTH-1:0][3:0]           pipe_last;
-  logic [DEPTH-1:0][3:0][1:0]      pipe_first;
-  logic [DEPTH-1:0][3:0][2:0]      pipe_count;
-  logic [DEPTH-1:0]                pipe_kind;
+  logic [DEPTH-1:0][3:0]               pipe_valid;
+  logic [DEPTH-1:0][3:0]               pipe_last;
+  logic [DEPTH-1:0][3:0][1:0]          pipe_first;
+  logic [DEPTH-1:0][3:0][2:0]          pipe_count;
+  logic [DEPTH-1:0]                    pipe_kind;
 
-  logic [3:0][10:0]                sum_exponent;
-  logic [3:0][31:0]                sum_significand;
+  logic [3:0][10:0]                    sum_exponent;
+  logic [3:0][31:0]                    sum_significand;
 
-  logic [9:0]                      segment_base;
-  logic [3:0]                      hold_tile;
-  logic [3:0]                      tile_empty;
+  logic [9:0]                          segment_base;
+  logic [3:0]                          hold_tile;
+  logic [3:0]                          tile_empty;
 
   // The whole pipeline stalls while the receivers hold a group.
   assign advance = result_ready || result_valid == 4'd0;
+
+  smx_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
 
   // register the fragment bus
   always_ff @(posedge clk) begin
@@ -121,6 +133,7 @@ module smx_merge (
     ) u_fifo (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .first_valid  (slot_valid[tile]),
       .first_data   (slot_fragment[tile]),
       .second_valid (shared_valid && shared_tag[tile]),
@@ -149,6 +162,7 @@ module smx_merge (
   ) u_descriptors (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_count (push_count),
     .push_data  (push_entry),
     .pop_count  (issue_count),
@@ -167,24 +181,27 @@ module smx_merge (
   smx_merge_schedule #(
     .WIDTH (FRAGMENT_WIDTH)
   ) u_schedule (
-    .enable           (advance),
-    .window_count     (window_count),
-    .window_last      (window_last),
-    .window_empty     (window_empty),
-    .window_first     (window_first),
-    .window_extra     (window_extra),
-    .fragment_count   (fragment_count),
-    .fragment_head    (fragment_head),
-    .issue_count      (issue_count),
-    .pop_count        (pop_count),
-    .segment_fragment (segment_fragment)
+    .clk            (clk),
+    .rst            (rst),
+    .advance        (advance),
+    .window_count   (window_count),
+    .window_last    (window_last),
+    .window_empty   (window_empty),
+    .window_first   (window_first),
+    .window_extra   (window_extra),
+    .fragment_count (fragment_count),
+    .fragment_head  (fragment_head),
+    .issue_count    (issue_count),
+    .issue_valid    (issue_valid),
+    .issue_carry    (issue_carry),
+    .pop_count      (pop_count),
+    .lane_fragment  (lane_fragment)
   );
 
   // issue stage
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      issue_fragment <= segment_fragment;
-    end
+  always_ff @(posedge pipe_clk) begin
+    issue_fragment <= lane_fragment;
+    issue_carry_q  <= issue_carry;
   end
 
   // carry each group's control fields down the pipeline
@@ -192,45 +209,40 @@ module smx_merge (
     if (rst) begin
       pipe_valid <= '0;
     end else if (advance) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        pipe_valid[0][lane] <= 3'(lane) < issue_count;
-      end
-      for (int stage = 1; stage < DEPTH; stage++) begin
-        pipe_valid[stage] <= pipe_valid[stage - 1];
-      end
+      pipe_valid <= {pipe_valid[DEPTH-2:0], issue_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        pipe_last[0][lane]  <= window_last[lane];
-        pipe_first[0][lane] <= window_first[lane];
-        pipe_count[0][lane] <= window_empty[lane] ? 3'd0 : 3'(window_extra[lane]) + 3'd1;
-      end
-      pipe_kind[0] <= window_kind[0];
-      for (int stage = 1; stage < DEPTH; stage++) begin
-        pipe_last[stage]  <= pipe_last[stage - 1];
-        pipe_first[stage] <= pipe_first[stage - 1];
-        pipe_count[stage] <= pipe_count[stage - 1];
-        pipe_kind[stage]  <= pipe_kind[stage - 1];
-      end
+  always_ff @(posedge pipe_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      pipe_last[0][lane]  <= window_last[lane];
+      pipe_first[0][lane] <= window_first[lane];
+      pipe_count[0][lane] <= window_empty[lane] ? 3'd0 : 3'(window_extra[lane]) + 3'd1;
+    end
+    pipe_kind[0] <= window_kind[0];
+    for (int stage = 1; stage < DEPTH; stage++) begin
+      pipe_last[stage]  <= pipe_last[stage - 1];
+      pipe_first[stage] <= pipe_first[stage - 1];
+      pipe_count[stage] <= pipe_count[stage - 1];
+      pipe_kind[stage]  <= pipe_kind[stage - 1];
     end
   end
 
   // join and finalize each lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    smx_merge_join u_join (
-      .clk             (clk),
-      .enable          (advance),
-      .fragment        (issue_fragment[lane]),
+    smx_merge_join #(
+      .CARRY (lane == 0)
+    ) u_join (
+      .clk             (pipe_clk),
+      .carry           (issue_carry_q),
+      .first           (issue_fragment[lane][0]),
+      .second          (issue_fragment[lane][1]),
       .sum_exponent    (sum_exponent[lane]),
       .sum_significand (sum_significand[lane])
     );
 
     smx_finalize u_finalize (
-      .clk         (clk),
-      .enable      (advance),
+      .clk         (pipe_clk),
       .kind        (pipe_kind[JOIN_LATENCY]),
       .empty       (pipe_count[JOIN_LATENCY][lane] == 3'd0),
       .exponent    (sum_exponent[lane]),
