@@ -1279,14 +1279,12 @@ module smx_tb;
     print_latency_figures();
   endtask
 
-  task automatic run_review(string names [$]);
+  task automatic run_review(string chained [$], string names [$]);
     power_on();
-    if ($test$plusargs("back_to_back")) begin
-      run_back_to_back(names);
-    end else begin
-      foreach (names[n])
-        run_case(names[n], 0);
-    end
+    if (chained.size() > 0)
+      run_back_to_back(chained);
+    foreach (names[n])
+      run_case(names[n], 0);
     print_latency_figures();
   endtask
 
@@ -1362,6 +1360,11 @@ module smx_tb;
       offsets.push_back(16 * k);
     passes = '{0};
     build_window(offsets, passes, 1'b1, beats);
+
+    // Send only data beats that the first four header beats cover, because
+    // the decoder cannot build a beat whose offsets were dropped.
+    while (beats.size() > 11)
+      void'(beats.pop_back());
     run_unchecked(beats, "seven header beats ahead of the first data beat");
     expect_flag(STATUS_HEADER_OVERFLOW, "a fifth outstanding header");
     clear_flags(32'h2, 32'h0, "STATUS after clearing bit 1");
@@ -1391,6 +1394,7 @@ module smx_tb;
   initial begin
     string list;
     string names [$];
+    string chained [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case_dir=%s", case_dir));
@@ -1410,13 +1414,29 @@ module smx_tb;
         run_latency(names);
       end
       "review": begin
+        if (names.size() > 0 && $test$plusargs("back_to_back")) begin
+          chained = names;
+          names.delete();
+        end else if (names.size() == 0 && seed == 1) begin
+          names = '{"cross_tiles", "odd_count", "aligned_four", "unaligned_four"};
+        end else if (names.size() == 0 && seed == 2) begin
+          chained = '{"one_block", "blocks_4k1", "long_segment"};
+          names = '{"empty_runs", "last_empty", "short_segments"};
+        end else if (names.size() == 0) begin
+          abort_run($sformatf("review has no case group for seed %0d", seed));
+        end
+        run_review(chained, names);
+      end
+      "refill": begin
         if (names.size() == 0)
-          abort_run("review needs +cases=");
-        run_review(names);
+          names = '{"refill_1024", "refill_split_pair"};
+        run_review(chained, names);
       end
       "stalls": begin
-        if (names.size() == 0)
+        if (names.size() == 0 && seed % 2 == 1)
           names = '{"random_small", "unaligned_four"};
+        else if (names.size() == 0)
+          names = '{"short_segments", "refill_split_pair"};
         run_stalls(names);
       end
       "resets": begin

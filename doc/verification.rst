@@ -1,0 +1,254 @@
+Corer-SMX verification
+======================
+
+The top-level testbench ``tb/smx_tb.sv`` drives ``smx_top`` (instance
+``dut``) through its ports only. It was written from the Specification and the
+Interface document, without the RTL. It sends the input beats of the
+reference model's case files, checks every output beat and its latency,
+reads every result through the control port and checks the ``STATUS``
+register. Separate runs cover stalls, resets and illegal input.
+
+Testbench
+---------
+
+The bench has four parts, all in one module:
+
+================= ============================================================
+Part              Function
+================= ============================================================
+source            offers the beats of a window in order, holds a beat until
+                  ``in_valid`` and ``in_ready`` are both high at a rising
+                  edge, and records the edge index of every accepted beat
+output checker    pairs each output beat with the normalize or gradient beat
+                  that caused it, in order, and compares data and latency
+control master    issues ``cfg_req`` accesses on ``cfg_clk``, back to back or
+                  with gaps, and returns the read data
+sequencer         loads the case files, runs the windows, applies resets and
+                  illegal input, and prints the figures
+================= ============================================================
+
+Both clocks are generated in the bench. ``clk`` takes its period from
+``+period_ns`` and ``cfg_clk`` runs at 4.0 ns from an unrelated phase. The
+bench samples every port 1 ps before each rising edge and changes its inputs
+at the falling edge, so the result does not depend on how a simulator orders
+events at the edge. An asynchronous reset that falls earlier in a cycle is
+therefore seen at the next edge.
+
+Edges are counted from the start of the run. A beat accepted at edge ``n``
+must give its output beat at edge ``n + 20``, which is the edge at which the
+checker finds ``out_valid`` high. A late, early or missing beat fails the
+run, and so does any difference in ``out_data``, including the row mask in
+bits 271:256 and the zero lanes beyond the pass's rows.
+
+After the backward pass of each window the bench reads ``LSE[k]`` and
+``DOT[k]`` of every segment, at addresses ``0x1000 + k`` and ``0x2000 + k``,
+and compares them with ``NAME.res.hex``. The reads start when the first
+gradient data beat is accepted, so they compete with the statistics sender
+for the result banks. When the window has ended, the bench checks that
+``STATUS`` shows no flag, the gradient pass and no busy state, and that
+``SEGMENTS`` holds the window's segment count. It prints ``PASS_SWITCH``.
+
+Running the bench
+-----------------
+
+The bench is built by Verilator and runs from the checkout root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 --top-module smx_tb \
+       <files of designs/smx_top.json> tb/smx_tb.sv -o smx_tb
+   obj_dir/smx_tb +test=workload +period_ns=0.888
+
+Every run prints its progress, one line per window, check and reset. The last
+line is ``BENCH PASS`` when every check passed and ``BENCH FAIL`` with a
+reason otherwise. A run stops at the twentieth error, when ``in_ready`` stays
+low for 40,000 cycles while a beat is offered, when an access gets no
+``cfg_ack`` for 400 ``cfg_clk`` cycles, or when the watchdog expires after
+1.5 ms of simulated time.
+
+You can select cases with ``+cases=NAME,NAME`` in the review, refill, latency
+and stalls runs, and chain them without pauses with ``+back_to_back``. The
+option ``+case_dir=PATH`` reads the case files from another folder.
+
+Case files
+----------
+
+The cases come from ``model/gen_cases.py`` and are listed in
+``tests/cases/README.rst``. For each case ``NAME`` the bench reads the four
+files below. A case may hold several windows, which the bench separates at
+each statistics beat that follows a gradient beat.
+
+================ =============================================================
+File             Use in the bench
+================ =============================================================
+``NAME.in.hex``  input beats in source order, ``in_data[256]`` set on header
+                 beats
+``NAME.out.hex`` expected output beats, matched in order to the normalize and
+                 gradient data beats
+``NAME.res.hex`` expected ``{DOT[k], LSE[k]}`` of each window's segments
+``NAME.cnt.hex`` beat, output and segment counts, checked against the files
+================ =============================================================
+
+Runs
+----
+
+============================ ==================================================== ==============================
+Run                          What it checks                                       Cases
+============================ ==================================================== ==============================
+``+test=workload``           one window through all four passes at full rate,     workload
+                             outputs, latency, results, ``STATUS.busy`` during
+                             the statistics pass, rates and pass switch figures
+``+test=latency``            latency 20 and correct data on each of the 16
+                             normalize and 8 gradient lanes, filler rows and      one_block, long_segment,
+                             subnormal inputs                                     random_small
+``+test=review +seed=1``     segments across block and tile boundaries, odd      cross_tiles, odd_count,
+                             local counts, aligned and unaligned four-row         aligned_four, unaligned_four
+                             segments (17 segments a block)
+``+test=review +seed=2``     three windows back to back with no pause, then      one_block, blocks_4k1,
+                             empty-segment runs, an empty last segment and        long_segment, empty_runs,
+                             one- to three-row segments                           last_empty, short_segments
+``+test=refill``             1,024-segment windows with 272 local indices a       refill_1024,
+                             tile and a refill pair split over header beats       refill_split_pair
+``+test=resets``             every reset scenario listed below                    one_block, odd_count
+``+test=stalls``             random gaps in the source, random data while         random_small, unaligned_four
+                             ``in_valid`` is low, control accesses with gaps
+``+test=illegal``            illegal input and header overflow, each followed by  one_block, cross_tiles
+                             ``CLEAR`` and a fresh window
+============================ ==================================================== ==============================
+
+The stalls run takes ``+seed=2`` for short_segments and refill_split_pair. In
+every run the output checker is active, so every run also checks latency 20
+and prints the two latency figures.
+
+Figures
+-------
+
+The workload run prints the figures below. The latency figures come from
+every output beat of the run, and the other runs print them too.
+
+================================ ==============================================
+Figure                           Meaning
+================================ ==============================================
+``stats_elements_per_cycle``     rows of the statistics pass divided by the
+                                 cycles from its first accepted data beat to
+                                 its last, both included
+``normalize_elements_per_cycle`` the same in normalize
+``backward_pairs_per_cycle``     the same in backward, in pairs
+``gradient_pairs_per_cycle``     the same in gradient
+``latency_max_cycles``           longest latency of any output beat
+``latency_min_cycles``           shortest latency of any output beat
+``pass_switch_cycles``           largest number of edges at which a beat was
+                                 offered and refused between the last data
+                                 beat of a pass and the first of the next
+``workload_start_ns``            time of the first statistics data beat
+``workload_end_ns``              time of the last gradient data beat
+================================ ==============================================
+
+Note that ``pass_switch_cycles`` also counts the two cycles that each header
+beat of the next pass holds ``in_ready`` low, so it can exceed
+``PASS_SWITCH``. The last two figures bound the sustained part of the run for
+the power analysis.
+
+Resets
+------
+
+The monitors check two rules in every run. ``in_ready`` must be low at every
+edge at which ``rst_n`` is low and at the first three edges after its release
+(two synchronizer stages and the first cycle after reset). ``cfg_ack`` must
+be low at every ``cfg_clk`` edge at which ``cfg_rst_n`` is low and at the
+first two edges after its release. The reset run adds the scenarios below,
+and each is followed by a window whose outputs and results are checked.
+
+=========================================== ===================================================
+Scenario                                    Check
+=========================================== ===================================================
+``rst_n`` alone in the normalize pass       no output after the third edge in reset, ``ID``
+                                            reads correctly, ``STATUS`` reads ``0x100`` and
+                                            ``LSE[0]`` reads 0 during the reset
+first cycle after ``rst_n``                 a beat and a ``STATUS`` read are waiting when the
+                                            reset ends, and the new window is correct
+``cfg_rst_n`` alone in the normalize pass   the running window finishes with correct outputs
+                                            and results, and ``ID`` and ``STATUS`` read
+                                            correctly in the first cycle after the reset
+``rst_n`` with a transfer due               the reset falls 0.3 cycles after an edge at which
+                                            ``in_valid`` and ``in_ready`` are high, and no beat
+                                            is taken at the next edge
+``cfg_rst_n`` with ``cfg_ack`` high         the same for the control port, once with the
+                                            request dropped and once held through the reset
+minimum lengths                             ``rst_n`` for 16 ``clk`` cycles, ``cfg_rst_n`` for
+                                            16 ns, alone and together, in mid-traffic with an
+                                            access in flight
+random start                                random beats and accesses, then both resets in a
+                                            random order up to 12 ns apart
+sweep over a transfer                       ``rst_n`` at every ``clk`` cycle and ``cfg_rst_n``
+                                            at every ``cfg_clk`` cycle of a ``SEGMENTS`` read
+                                            through the bridge
+=========================================== ===================================================
+
+A read that crosses a ``rst_n`` assertion may return 0 or the old value, and
+one that crosses ``cfg_rst_n`` may be dropped. The bench accepts both, and
+then checks that the next reads are correct.
+
+Illegal input
+-------------
+
+============================== ====================================== ===============================
+Input                          Expected                               Recovery
+============================== ====================================== ===============================
+data beat with no window       ``STATUS.illegal_input``               ``CLEAR`` of bit 1 alone leaves
+                                                                      bit 2 set, ``CLEAR`` of bit 2
+                                                                      clears it, then a fresh window
+decreasing offset              ``STATUS.illegal_input``               ``CLEAR``, fresh window
+backward pass after statistics ``STATUS.illegal_input``               ``CLEAR``, fresh window
+seven header beats ahead of    ``STATUS.header_overflow``, every      ``CLEAR``, ``rst_n``, fresh
+the first data beat            header beat accepted                   window
+============================== ====================================== ===============================
+
+Outputs of the illegal windows are not checked, because the model gives no
+expected values for them. The header overflow is followed by a reset because
+a dropped header beat can leave its pass open.
+
+Review findings
+---------------
+
+================ ==================================================================
+Item             Where it is checked
+================ ==================================================================
+R1               ``+test=review +seed=1`` (cross_tiles)
+R2               ``+test=workload`` (full-rate merge), ``+test=review +seed=1``
+R3               ``+test=review +seed=1`` (unaligned_four)
+R4               ``+test=review +seed=2`` (one_block, blocks_4k1 and long_segment
+                 back to back)
+R5               ``+test=review +seed=1`` (odd_count, last LSE and DOT read back)
+R6, S1           ``+test=refill``
+R7, S5           ``+test=latency``, and the latency check of every run
+R8               ``+test=resets``
+R11              ``+test=illegal``
+S2               ``+test=refill`` (refill_split_pair)
+S3               ``+test=review +seed=2`` (empty_runs)
+S4               ``+test=workload`` prints the rates
+S6               ``+test=review +seed=2`` (last_empty)
+================ ==================================================================
+
+Four-state check
+----------------
+
+``tb/xcheck/run.sh`` builds ``smx_top`` with Icarus and runs
+``tb/xcheck/smx_xcheck_tb.sv``. The bench holds both resets for 24 cycles,
+releases them and then checks for 200 cycles with idle inputs that
+``in_ready``, ``out_valid``, ``cfg_ack`` and ``scan_out`` are neither X nor Z.
+It prints ``XCHECK PASS`` or ``XCHECK FAIL`` and the script exits with a
+nonzero status on failure.
+
+Known misses
+------------
+
+* The bench never sets ``test_mode`` or ``scan_en``, so the test clock
+  multiplexer and the scan ports are not exercised.
+* Outputs of illegal windows and of windows cut by a reset are not compared.
+* ``PASS_SWITCH`` is printed but not compared, because the bench's count
+  also includes the holds after header beats.
+* ``STATUS.busy`` is checked only during the workload's statistics pass and
+  after each window.
+* Windows of more than 1,024 segments, nonzero reserved bits, a late header
+  beat and an offset 0 that is not zero are not sent.
