@@ -68,14 +68,25 @@ module smx_output_buffer #(
     end
   end
 
-  // route lane results to their rows
+  // A slice fills consecutive rows of one beat, so lane results are rotated
+  // to the row positions of the first lane and then enabled per beat.
   always_comb begin
+    logic [1:0] base_entry;
+    logic [3:0] base_row;
+    base_entry = result_slot[0][5:4];
+    base_row = result_slot[0][3:0];
     row_write = '0;
     row_write_value = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (result_enable && result_valid[k]) begin
-        row_write[result_slot[k]] = 1'b1;
-        row_write_value[result_slot[k]] = result_value[k];
+    for (int j = 0; j < 16; j++) begin
+      logic [3:0] offset;
+      offset = 4'(j) - base_row;
+      for (int k = 0; k < LANES; k++) begin
+        if (offset == 4'(k)) begin
+          for (int e = 0; e < 4; e++) begin
+            row_write[16*e+j] = result_enable && result_valid[k] && base_entry == 2'(e);
+            row_write_value[16*e+j] = result_value[k];
+          end
+        end
       end
     end
   end
