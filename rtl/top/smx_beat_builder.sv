@@ -55,8 +55,8 @@ module smx_beat_builder (
     logic [3:0]       slices;
     logic [10:0]      local_index;
     logic             open;
-    logic [3:0][10:0] saved_count;
-    logic [3:0]       saved_seen;
+    logic             block_first;
+    logic [4:0]       opens;
   } entry_t;
 
   // folder state
@@ -70,6 +70,7 @@ module smx_beat_builder (
   logic [4:0][31:0] offset;
   logic [4:0]       available;
   logic [4:0]       takeable;
+  logic [4:0]       blocked;
   logic [4:0]       is_end;
   logic [2:0]       take;
   logic [1:0]       next_slot;
@@ -102,6 +103,9 @@ module smx_beat_builder (
   logic [3:0]       record_slices;
   logic [3:0][10:0] local_count;
   logic [3:0]       start_seen;
+  logic [3:0][10:0] saved_count;
+  logic [3:0]       saved_seen;
+  logic             open_kept;
 
   // queue
   entry_t [3:0]     queue;
@@ -121,6 +125,7 @@ module smx_beat_builder (
     .offset        (offset),
     .available     (available),
     .takeable      (takeable),
+    .blocked       (blocked),
     .is_end        (is_end),
     .take          (take),
     .next_slot     (next_slot),
@@ -171,9 +176,9 @@ module smx_beat_builder (
   assign entry_finished_slot = slot;
 
   // decide whether the frontier beat is complete
-  assign pending   = available[take] & in_frontier[take] & !end_taken;
+  assign pending   = ((available[take] & in_frontier[take]) | blocked[take]) & !end_taken;
   assign beyond    = available[take] & !in_frontier[take];
-  assign exhausted = !available[take] | end_taken;
+  assign exhausted = (!available[take] & !blocked[take]) | end_taken;
 
   assign frontier_last = end_known & (frontier == end_beat);
   assign frontier_rows = frontier_last ? end_rows : (wide_beats ? 5'd16 : 5'd8);
@@ -302,8 +307,8 @@ module smx_beat_builder (
       local_count <= '0;
       start_seen  <= '1;
     end else if (rewind && rewind_queue) begin
-      local_count <= queue[rewind_position].saved_count;
-      start_seen  <= queue[rewind_position].saved_seen;
+      local_count <= saved_count;
+      start_seen  <= saved_seen;
     end else if (record_moves) begin
       local_count[record_tile] <= local_count[record_tile] + 11'(record_opens);
       for (int t = 0; t < 4; t++) begin
@@ -313,6 +318,29 @@ module smx_beat_builder (
           end
         end else if (record.starts != '0) begin
           start_seen[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Keep the local index state from before the oldest open beat, for a
+  // rewind. Open beats are always the newest, so one copy is enough. When
+  // the oldest open beat leaves, its own counts move into the copy.
+  assign open_kept = (queue_used > {2'b00, pop}) & queue[2'(queue_used - 3'd1)].open;
+
+  always_ff @(posedge clk) begin
+    if (record_moves && record.open && !open_kept) begin
+      saved_count <= local_count;
+      saved_seen  <= start_seen;
+    end else if (pop && queue[0].open) begin
+      saved_count[queue[0].tile] <= saved_count[queue[0].tile] + 11'(queue[0].opens);
+      for (int t = 0; t < 4; t++) begin
+        if (2'(t) == queue[0].tile) begin
+          if (queue[0].block_first) begin
+            saved_seen[t] <= 1'b0;
+          end
+        end else if (queue[0].starts != '0) begin
+          saved_seen[t] <= 1'b1;
         end
       end
     end
@@ -343,8 +371,8 @@ module smx_beat_builder (
     incoming.slices      = record_slices;
     incoming.local_index = local_count[record_tile] + 11'(record_opens) - 11'd1;
     incoming.open        = record.open;
-    incoming.saved_count = local_count;
-    incoming.saved_seen  = start_seen;
+    incoming.block_first = record_block_first;
+    incoming.opens       = record_opens;
     for (int i = 0; i < 4; i++) begin
       if (record_moves && 3'(i) == queue_kept) begin
         queue[i] <= incoming;

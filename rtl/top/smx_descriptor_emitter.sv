@@ -31,14 +31,25 @@ module smx_descriptor_emitter (
   output logic                  too_many
 );
 
-  logic [3:0][31:0] offset;
-  logic [3:0]       available;
-  logic [3:0]       takeable;
-  logic [3:0]       is_end;
+  // Two descriptors a cycle keep up with header beats, which bring eight
+  // offsets each but take three input cycles with their hold.
+  localparam int PER_CYCLE = 2;
+
+  logic [PER_CYCLE-1:0][31:0] offset;
+  logic [PER_CYCLE-1:0]       available;
+  logic [PER_CYCLE-1:0]       takeable;
+  logic [PER_CYCLE-1:0]       blocked;
+  logic [PER_CYCLE-1:0]       is_end;
   logic [2:0]       take;
   logic [1:0]       next_slot;
   logic [2:0]       next_index;
   logic             finished;
+
+  logic [PER_CYCLE-1:0][9:0]  field_segment;
+  logic [PER_CYCLE-1:0]       field_empty;
+  logic [PER_CYCLE-1:0][1:0]  field_first_tile;
+  logic [PER_CYCLE-1:0][2:0]  field_count;
+  logic [PER_CYCLE-1:0]       field_last;
 
   logic             have_previous;
   logic [31:0]      previous;
@@ -46,7 +57,7 @@ module smx_descriptor_emitter (
   logic [2:0]       in_flight;
   logic             room;
 
-  smx_offset_window #(.SIZE(4)) u_window (
+  smx_offset_window #(.SIZE(PER_CYCLE)) u_window (
     .entry_valid   (entry_valid),
     .entry_offsets (entry_offsets),
     .entry_count   (entry_count),
@@ -56,6 +67,7 @@ module smx_descriptor_emitter (
     .offset        (offset),
     .available     (available),
     .takeable      (takeable),
+    .blocked       (blocked),
     .is_end        (is_end),
     .take          (take),
     .next_slot     (next_slot),
@@ -81,7 +93,7 @@ module smx_descriptor_emitter (
     logic stop;
     take = '0;
     stop = done | (have_previous & !room);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < PER_CYCLE; p++) begin
       if (!stop && takeable[p]) begin
         take = 3'(p + 1);
         stop = is_end[p] | !have_previous;
@@ -129,7 +141,7 @@ module smx_descriptor_emitter (
           too_many <= 1'b1;
         end
       end
-      if (take != 3'd0 && is_end[2'(take - 3'd1)]) begin
+      if (take != 3'd0 && is_end[1'(take - 3'd1)]) begin
         done <= 1'b1;
       end
     end
@@ -137,13 +149,13 @@ module smx_descriptor_emitter (
 
   always_ff @(posedge clk) begin
     if (take != 3'd0) begin
-      previous <= offset[2'(take - 3'd1)];
+      previous <= offset[1'(take - 3'd1)];
     end
   end
 
   // fill in the descriptor fields
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < PER_CYCLE; i++) begin
       logic [31:0] start;
       logic [25:0] first_block;
       logic [25:0] last_block;
@@ -152,19 +164,35 @@ module smx_descriptor_emitter (
       first_block    = start[31:6];
       last_block     = 26'((offset[i] - 32'd1) >> 6);
       span           = last_block - first_block;
-      desc_segment[i]    <= segment[9:0] + 10'(i);
-      desc_empty[i]      <= offset[i] == start;
-      desc_first_tile[i] <= first_block[1:0];
-      desc_last[i]       <= is_end[i];
+      field_segment[i]    <= segment[9:0] + 10'(i);
+      field_empty[i]      <= offset[i] == start;
+      field_first_tile[i] <= first_block[1:0];
+      field_last[i]       <= is_end[i];
       if (offset[i] == start) begin
-        desc_count[i] <= 3'd0;
+        field_count[i] <= 3'd0;
       end else if (span >= 26'd3) begin
-        desc_count[i] <= 3'd4;
+        field_count[i] <= 3'd4;
       end else begin
-        desc_count[i] <= 3'(span) + 3'd1;
+        field_count[i] <= 3'(span) + 3'd1;
       end
     end
     desc_pass <= window_pass;
+  end
+
+  // widen to the four lanes of the interface
+  always_comb begin
+    desc_segment    = '0;
+    desc_empty      = '0;
+    desc_first_tile = '0;
+    desc_count      = '0;
+    desc_last       = '0;
+    for (int i = 0; i < PER_CYCLE; i++) begin
+      desc_segment[i]    = field_segment[i];
+      desc_empty[i]      = field_empty[i];
+      desc_first_tile[i] = field_first_tile[i];
+      desc_count[i]      = field_count[i];
+      desc_last[i]       = field_last[i];
+    end
   end
 
   assign segment_count = segment;

@@ -3,6 +3,7 @@
 module smx_header_fifo (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  write,
   input  logic [7:0][31:0]      write_offsets,
@@ -16,8 +17,6 @@ module smx_header_fifo (
   output logic [1:0]            head,
   output logic                  full,
   output logic                  empty,
-  output logic                  head_folded,
-  output logic                  head_described,
   output logic                  freeing,
 
   input  logic                  fold_finished,
@@ -33,8 +32,6 @@ module smx_header_fifo (
 
   assign full           = used == 3'd4;
   assign empty          = used == 3'd0;
-  assign head_folded    = folded[head];
-  assign head_described = described[head];
 
   // free the head once both readers are past it
   assign freeing = entry_valid[head] & folded[head] & described[head];
@@ -71,13 +68,30 @@ module smx_header_fifo (
     end
   end
 
-  // store the beat
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry_offsets[tail] <= write_offsets;
-      entry_count[tail]   <= write_count;
-      entry_last[tail]    <= write_last;
+  // Store each beat behind its own clock gate, because the wide entries
+  // load rarely and enable muxes would double their cell count.
+  for (genvar s = 0; s < 4; s++) begin : g_entry
+    logic             entry_clk;
+    logic [7:0][31:0] stored_offsets;
+    logic [2:0]       stored_count;
+    logic             stored_last;
+
+    smx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && tail == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_offsets <= write_offsets;
+      stored_count   <= write_count;
+      stored_last    <= write_last;
     end
+
+    assign entry_offsets[s] = stored_offsets;
+    assign entry_count[s]   = stored_count;
+    assign entry_last[s]    = stored_last;
   end
 
   always_ff @(posedge clk) begin

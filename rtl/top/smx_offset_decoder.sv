@@ -5,6 +5,7 @@ module smx_offset_decoder
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             port_header,
   input  logic             port_data_accept,
@@ -90,9 +91,6 @@ module smx_offset_decoder
   logic                  fifo_full;
   logic                  fifo_empty;
   logic                  fifo_freeing;
-  logic                  head_folded;
-  logic                  head_described;
-  logic [3:0]            entry_outstanding;
   logic [2:0]            outstanding;
   logic [31:0]           header_top;
   logic [3:0]            tracked_valid;
@@ -118,6 +116,7 @@ module smx_offset_decoder
   logic [3:0][3:0]  beat_slices;
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
+  logic [28:0]      end_distance;
   logic [3:0]       beat_supplied;
   logic             builder_done;
   logic             late_offset;
@@ -173,11 +172,6 @@ module smx_offset_decoder
   always_comb begin
     outstanding = '0;
     for (int s = 0; s < 4; s++) begin
-      logic [31:0] top;
-      logic [28:0] top_beat;
-      top      = entry_offsets[s][entry_count[s]];
-      top_beat = wide_beats ? {1'b0, top[31:4]} : top[31:3];
-      entry_outstanding[s] = entry_valid[s] & (top_beat > head_beat);
       outstanding = outstanding + {2'b00, tracked_valid[s] & (tracked_top[s] > head_beat)};
     end
   end
@@ -213,7 +207,7 @@ module smx_offset_decoder
 
   always_ff @(posedge clk) begin
     if (header_write) begin
-      tracked_top[tracked_free] <= wide_beats ? {1'b0, header_top[31:4]} : header_top[31:3];
+      tracked_top[tracked_free] <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
     end
   end
   assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
@@ -246,6 +240,7 @@ module smx_offset_decoder
   smx_header_fifo u_header_fifo (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .write             (header_write),
     .write_offsets     (header_clean),
     .write_count       (header_count),
@@ -257,8 +252,6 @@ module smx_offset_decoder
     .head              (fifo_head),
     .full              (fifo_full),
     .empty             (fifo_empty),
-    .head_folded       (head_folded),
-    .head_described    (head_described),
     .freeing           (fifo_freeing),
     .fold_finished     (fold_finished),
     .fold_slot         (fold_finished_slot),
@@ -374,9 +367,11 @@ module smx_offset_decoder
 
   // A beat can be closed previous_offset the last header beat arrives, so its
   // last flag is completed here from the window end.
+  assign end_distance = end_beat - head_beat;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      beat_final[i] = beat_last[i] | (end_known & (head_beat + 29'(i) == end_beat));
+      beat_final[i] = beat_last[i] | (end_known & (end_distance == 29'(i)));
     end
   end
 
@@ -451,7 +446,7 @@ module smx_offset_decoder
 
   // Hold while the FIFO is full but its head no longer counts as
   // outstanding, because the sender may then send another header beat.
-  assign fifo_blocked = fifo_full & !entry_outstanding[fifo_head];
+  assign fifo_blocked = fifo_full & (outstanding != 3'd4);
 
   assign hold_common = merge_hold | sender_hold | port_header | fifo_blocked |
                        (state == SWITCH);
