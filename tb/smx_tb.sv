@@ -924,7 +924,7 @@ module smx_tb;
     clk_mid();
     rst_n = 1'b1;
     note("resets released");
-    clk_cycles(8);
+    clk_cycles(24);
     check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     check_register(ADDR_STATUS, 32'h0, 32'h0000_0107, "STATUS after reset");
   endtask
@@ -1390,11 +1390,25 @@ module smx_tb;
     end
   endfunction
 
+  // Clear the measurements, which a gate-level run may start with random values
+  function automatic void clear_measurements();
+    for (int p = 0; p < 4; p++) begin
+      pass_first_edge[p] = 0;
+      pass_rows[p] = 0;
+      pass_rate[p] = 0.0;
+      pass_measured[p] = 1'b0;
+      pass_started_window[p] = -1;
+      for (int lane = 0; lane < 16; lane++)
+        lane_checks[p][lane] = 0;
+    end
+  endfunction
+
   // Main sequence
   initial begin
     string list;
     string names [$];
     string chained [$];
+    clear_measurements();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case_dir=%s", case_dir));
