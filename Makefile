@@ -1,0 +1,5 @@
+# Corer-SMX build
+
+.DEFAULT_GOAL := place
+
+include flow/Makefile

@@ -1,0 +1,195 @@
+# Physical flow for smx_tile and smx_top
+
+FLOW_DIR := flow
+BUILD_DIR := build
+THREADS ?= 4
+
+export FLOW_DIR
+export THREADS
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_COPY := $(BUILD_DIR)/platform
+
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SET_RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_FILE := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export LCU_MAP_FILE := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Liberty copies, unpacked once for Yosys and ABC
+cell_libs = $(patsubst %.gz,%,$(addprefix $(PLATFORM_COPY)/lib/,$(notdir \
+  $(foreach vt,$(1),$(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_2[12]*.lib*)))))
+ALL_VTS := RVT LVT SLVT
+export LIBS_SLOW := $(call cell_libs,$(ALL_VTS),SS)
+export LIBS_FAST := $(call cell_libs,$(ALL_VTS),FF)
+export MACRO_LIBS := $(PLATFORM_LIB_DIR)/fakeram_256x64.lib $(PLATFORM_LIB_DIR)/fakeregfile_128x64.lib
+
+$(PLATFORM_COPY)/lib/%.lib: $(PLATFORM_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(PLATFORM_COPY)/lib/%.lib: $(PLATFORM_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis settings
+SYNTH_VTS ?= LVT
+export SYNTH_LIBS := $(call cell_libs,$(SYNTH_VTS),SS)
+export SYNTH_SEQ_LIBS := $(filter %_SEQ_$(firstword $(SYNTH_VTS))_SS_nldm_220123.lib,$(SYNTH_LIBS))
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF := 3.898
+export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L
+export FEEDTHROUGH_BUFFER := BUFx2_ASAP7_75t_L A Y
+export NOSCAN_MODULES := smx_sync smx_reset_sync
+export CLOCK_PERIOD_PS := 888
+
+# Constraints and mode
+export SIGNOFF_MODE := func
+SDC_smx_tile ?= constraints/smx_tile.sdc
+SDC_smx_top ?= constraints/smx_top.sdc
+
+# RTL of each level
+RTL_COMMON := rtl/common/smx_pkg.sv $(filter-out rtl/common/smx_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_smx_tile ?= $(RTL_COMMON) $(RTL_TILE)
+RTL_smx_top ?= $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
+HARD_smx_tile :=
+HARD_smx_top := smx_tile
+
+# Tools
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -no_init -no_splash -python -exit
+YOSYS := yosys -q
+STAMP := $(FLOW_DIR)/stamp.py
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# Tile views used by the top
+TILE_VIEWS := $(BUILD_DIR)/smx_tile/views/smx_tile.lef \
+  $(BUILD_DIR)/smx_tile/views/smx_tile_slow.lib \
+  $(BUILD_DIR)/smx_tile/views/smx_tile_fast.lib
+
+# Stages of one level
+define level_rules
+
+$(1)_DIR := $(BUILD_DIR)/$(1)
+$(1)_ENV = DESIGN=$(1) OUT=$(BUILD_DIR)/$(1) SDC_FILE=$$(SDC_$(1)) \
+  RTL_FILES="$$(RTL_$(1))" HARD_MODULES="$$(HARD_$(1))" \
+  EXTRA_LEFS="$$(EXTRA_LEFS_$(1))" EXTRA_LIBS_SLOW="$$(EXTRA_SLOW_$(1))" EXTRA_LIBS_FAST="$$(EXTRA_FAST_$(1))"
+
+$(BUILD_DIR)/$(1)/1_synth.stamp: FORCE
+	@STAMP_SETTINGS="$$(SYNTH_VTS) $$(DONT_USE_CELLS)" $(STAMP) $$@ $$(RTL_$(1)) $(FLOW_DIR)/synth.tcl \
+	  $(FLOW_DIR)/smx_clock_gate_map.v $(FLOW_DIR)/abc.script $(FLOW_DIR)/sizing.py
+
+$(BUILD_DIR)/$(1)/1_synth.v: $(BUILD_DIR)/$(1)/1_synth.stamp $$(LIBS_SLOW)
+	@echo "== $(1): synthesis"
+	@mkdir -p $$(@D)
+	$$($(1)_ENV) $(YOSYS) -l $(BUILD_DIR)/$(1)/1_synth.log -c $(FLOW_DIR)/synth.tcl
+	python3 $(FLOW_DIR)/sizing.py $(1) $(BUILD_DIR)/$(1)/synth_stat.json runs/sizing_$(1).csv
+
+$(BUILD_DIR)/$(1)/2_scan.stamp: $(BUILD_DIR)/$(1)/1_synth.v FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/1_synth.v $(FLOW_DIR)/scan.py $$(EXTRA_LEFS_$(1))
+
+$(BUILD_DIR)/$(1)/2_scan.odb: $(BUILD_DIR)/$(1)/2_scan.stamp
+	@echo "== $(1): scan flop replacement"
+	$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scan.py replace > $(BUILD_DIR)/$(1)/2_scan.log 2>&1 || \
+	  (grep -E "ERROR|Error|Traceback|SystemExit|^[a-z]+:" $(BUILD_DIR)/$(1)/2_scan.log | tail -5; exit 1)
+	@tail -4 $(BUILD_DIR)/$(1)/2_scan.log
+
+$(BUILD_DIR)/$(1)/3_floorplan.stamp: $(BUILD_DIR)/$(1)/2_scan.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/2_scan.odb $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pins.py
+
+$(BUILD_DIR)/$(1)/3_floorplan.odb: $(BUILD_DIR)/$(1)/3_floorplan.stamp
+	@echo "== $(1): floorplan"
+	$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py > $(BUILD_DIR)/$(1)/3_floorplan.log 2>&1 || \
+	  (grep -E "ERROR|Error|Traceback|SystemExit|^[a-z]+:" $(BUILD_DIR)/$(1)/3_floorplan.log | tail -5; exit 1)
+	@grep -E "^(cells|band|core|outline|pins|utilization):" $(BUILD_DIR)/$(1)/3_floorplan.log
+
+$(BUILD_DIR)/$(1)/4_pdn.stamp: $(BUILD_DIR)/$(1)/3_floorplan.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/3_floorplan.odb $(FLOW_DIR)/pdn_$(1).tcl
+
+$(BUILD_DIR)/$(1)/4_pdn.odb: $(BUILD_DIR)/$(1)/4_pdn.stamp
+	@echo "== $(1): power grid"
+	$$($(1)_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_$(1).tcl > $(BUILD_DIR)/$(1)/4_pdn.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/4_pdn.log | tail -5; exit 1)
+
+$(BUILD_DIR)/$(1)/5_1_global_place.stamp: $(BUILD_DIR)/$(1)/4_pdn.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/4_pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan.py \
+	  $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1))
+
+$(BUILD_DIR)/$(1)/5_1_global_place.odb: $(BUILD_DIR)/$(1)/5_1_global_place.stamp $$(LIBS_SLOW)
+	@echo "== $(1): global placement"
+	$$($(1)_ENV) $(OPENROAD) $(FLOW_DIR)/global_place.tcl > $(BUILD_DIR)/$(1)/5_1_global_place.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/5_1_global_place.log | tail -5; exit 1)
+	@echo "== $(1): scan stitching"
+	$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scan.py stitch > $(BUILD_DIR)/$(1)/5_1_scan_stitch.log 2>&1 || \
+	  (grep -E "ERROR|Error|Traceback|SystemExit|^[a-z]+:" $(BUILD_DIR)/$(1)/5_1_scan_stitch.log | tail -5; exit 1)
+	@tail -3 $(BUILD_DIR)/$(1)/5_1_scan_stitch.log
+	@echo "== $(1): placement checks"
+	$$($(1)_ENV) CHECK_STAGE=5_1_global_place $(OPENROAD) $(FLOW_DIR)/checks.tcl > $(BUILD_DIR)/$(1)/5_1_checks.log 2>&1 || \
+	  (grep "^check:" $(BUILD_DIR)/$(1)/5_1_checks.log; exit 1)
+	@grep "^check:" $(BUILD_DIR)/$(1)/5_1_checks.log
+
+$(BUILD_DIR)/$(1)/5_2_place.stamp: $(BUILD_DIR)/$(1)/5_1_global_place.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/libraries.tcl \
+	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1))
+
+$(BUILD_DIR)/$(1)/5_2_place.odb: $(BUILD_DIR)/$(1)/5_2_place.stamp $$(LIBS_FAST)
+	@echo "== $(1): repair and detailed placement"
+	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/$(1)/5_2_place.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/5_2_place.log | tail -5; exit 1)
+	@grep -E "^(wns|tns|utilization|slvt):" $(BUILD_DIR)/$(1)/5_2_place.log
+	python3 $(FLOW_DIR)/record.py $(1) $(BUILD_DIR)/$(1) runs/runs.csv
+
+runs/$(1)_place.png: $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/picture.py
+	@echo "== $(1): layout picture"
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(BUILD_DIR)/$(1)/5_2_place.def $$@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$(EXTRA_LEFS_$(1))
+
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place
+$(1)-synth: $(BUILD_DIR)/$(1)/1_synth.v
+$(1)-scan: $(BUILD_DIR)/$(1)/2_scan.odb
+$(1)-floorplan: $(BUILD_DIR)/$(1)/3_floorplan.odb
+$(1)-pdn: $(BUILD_DIR)/$(1)/4_pdn.odb
+$(1)-global-place: $(BUILD_DIR)/$(1)/5_1_global_place.odb
+$(1)-place: $(BUILD_DIR)/$(1)/5_2_place.odb runs/$(1)_place.png
+
+endef
+
+EXTRA_LEFS_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile.lef
+EXTRA_SLOW_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_slow.lib
+EXTRA_FAST_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_fast.lib
+EXTRA_STAMP_smx_top := $(TILE_VIEWS)
+
+$(eval $(call level_rules,smx_tile))
+$(eval $(call level_rules,smx_top))
+
+# Tile views for the top
+$(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/5_2_place.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/5_2_place.odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
+
+$(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp
+	@echo "== smx_tile: abstract and timing views"
+	@mkdir -p $(BUILD_DIR)/smx_tile/views
+	$(smx_tile_ENV) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
+	$(smx_tile_ENV) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/fast.log 2>&1
+
+$(BUILD_DIR)/smx_top/2_scan.stamp: $(TILE_VIEWS)
+
+.PHONY: place ci-flow flow-check views FORCE
+FORCE:
+
+views: $(TILE_VIEWS)
+
+place: smx_tile-place smx_top-place
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/smx_tile/5_2_place.odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/smx_top/5_2_place.odb
+
+# Tile through global placement, held to its checks
+ci-flow: $(BUILD_DIR)/smx_tile/5_1_global_place.odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/smx_tile/5_1_global_place.odb --global

@@ -1,0 +1,212 @@
+# Floorplan and scan check
+
+import os
+import re
+import sys
+import tomllib
+
+import odb
+import openroad
+
+UTILIZATION = 0.48
+UTILIZATION_TOLERANCE = 0.06
+HALO = 2.0
+CHAINS = 8
+TILE_BUSES = [("ibus_w", "ibus_e"), ("obus_w", "obus_e"), ("sbus_w", "sbus_e"), ("fbus_e", "fbus_w"),
+              ("scan_in", "scan_out")]
+TOP_SIDES = {"west": ("in_", "clk", "rst_n", "test_mode", "scan_en", "scan_in"),
+             "east": ("out_", "scan_out"),
+             "north": ("cfg_",)}
+
+database = sys.argv[1]
+legalized = "--global" not in sys.argv[2:]
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"check_floorplan: FAIL {message}")
+
+
+def note(message):
+    print(f"check_floorplan: {message}")
+
+
+def split_name(name):
+    match = re.match(r"(\w+)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def pin_box(bterm):
+    pins = bterm.getBPins()
+    if not pins or not pins[0].getBoxes():
+        return None
+    return pins[0].getBoxes()[0]
+
+
+def pin_side(box, die):
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    if box.yMax() >= die.yMax():
+        return "north"
+    if box.yMin() <= die.yMin():
+        return "south"
+    return "inside"
+
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(database)
+block = design.getBlock()
+level = block.getName()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+note(f"{level} from {database}")
+
+# Check the routing layers against the locked limits and the flow
+with open(f"signoff/{level}.limits.toml", "rb") as handle:
+    top_layer = tomllib.load(handle)["routing"]["top_layer"]
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "layers.tcl")) as handle:
+    layer_settings = handle.read()
+flow_top = re.findall(r"set top_layer (M\d)", layer_settings)
+expected = flow_top[0] if level == "smx_tile" else flow_top[-1]
+if expected != top_layer:
+    fail(f"the flow routes {level} up to {expected}, the limit is {top_layer}")
+top_level = block.getDb().getTech().findLayer(top_layer).getRoutingLevel()
+for bterm in block.getBTerms():
+    box = pin_box(bterm)
+    if bterm.getSigType() in ("POWER", "GROUND") or box is None:
+        continue
+    layer = bterm.getBPins()[0].getBoxes()[0].getTechLayer()
+    if layer.getRoutingLevel() > top_level:
+        fail(f"pin {bterm.getName()} is on {layer.getName()}, above {top_layer}")
+note(f"routing layers up to {top_layer}")
+
+# Check utilization of cells and macros over the core
+insts = list(block.getInsts())
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+core_area = core.dx() * core.dy()
+utilization = used / core_area
+if level == "smx_tile":
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"utilization is {utilization:.1%}, the target is {UTILIZATION:.0%}")
+note(f"utilization {utilization:.1%} of {core_area / dbu / dbu:.0f} um2")
+
+# Check macro keep-outs: a blockage around each RAM and no cell inside it
+macros = [inst for inst in insts if inst.getMaster().isBlock() and inst.getMaster().getName().startswith("fake")]
+blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+halo = round(HALO * dbu)
+for macro in macros:
+    box = macro.getBBox()
+    covered = any(b.xMin() <= box.xMin() - halo and b.xMax() >= box.xMax() + halo and
+                  b.yMin() <= box.yMin() and b.yMax() >= box.yMax() for b in blockages)
+    if not covered:
+        fail(f"macro {macro.getName()} has no keep-out")
+    for inst in insts if legalized else []:
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        if cell.xMax() > box.xMin() - halo // 2 and cell.xMin() < box.xMax() + halo // 2 and \
+                cell.yMax() > box.yMin() - halo // 2 and cell.yMin() < box.yMax() + halo // 2:
+            if inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP"):
+                fail(f"cell {inst.getName()} sits in the keep-out of {macro.getName()}")
+                break
+note(f"{len(macros)} macros with keep-outs")
+
+# Check that each macro faces its pins to the logic: north in the south row, south in the north row
+for macro in macros:
+    box = macro.getBBox()
+    pins = [iterm.getBBox() for iterm in macro.getITerms() if iterm.getNet() and iterm.isInputSignal()]
+    if not pins:
+        continue
+    pin_y = sum((pin.yMin() + pin.yMax()) // 2 for pin in pins) / len(pins)
+    middle = (box.yMin() + box.yMax()) / 2
+    in_south_half = middle < (core.yMin() + core.yMax()) / 2
+    facing = "north" if pin_y > middle else "south"
+    wanted = "north" if in_south_half else "south"
+    name = macro.getMaster().getName()
+    if level == "smx_tile" and name == "fakeram_256x64" and facing != "north":
+        fail(f"statistics cache {macro.getName()} has its pins {facing}")
+    elif facing != wanted and name == "fakeram_256x64":
+        fail(f"{macro.getName()} faces its pins {facing}, away from the logic")
+    note(f"{macro.getName()} {macro.getOrient()} pins {facing}")
+
+# Check pin sides, and that each tile bus bit crosses at one height
+terms = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
+for name, bterm in terms.items():
+    box = pin_box(bterm)
+    if box is None:
+        fail(f"pin {name} is not placed")
+        continue
+    side = pin_side(box, die)
+    if level == "smx_tile":
+        base = split_name(name)[0]
+        wanted = "west" if base.endswith("_w") or base in ("scan_in", "clk", "rst", "scan_en") else "east"
+    else:
+        wanted = next((side_name for side_name, prefixes in TOP_SIDES.items()
+                       if name.startswith(prefixes) or name in prefixes), "none")
+    if side != wanted:
+        fail(f"pin {name} is on the {side} edge, not the {wanted}")
+if level == "smx_tile":
+    pairs = 0
+    for west, east in TILE_BUSES:
+        for name, bterm in terms.items():
+            base, bit = split_name(name)
+            if base != west or f"{east}[{bit}]" not in terms:
+                continue
+            west_box = pin_box(bterm)
+            east_box = pin_box(terms[f"{east}[{bit}]"])
+            if west_box and east_box and west_box.yMin() + west_box.yMax() != east_box.yMin() + east_box.yMax():
+                fail(f"{name} and {east}[{bit}] lie at different heights")
+            pairs += 1
+    note(f"{pairs} bus bits cross at one height")
+else:
+    tiles = sorted((inst for inst in insts if inst.getMaster().getName() == "smx_tile"),
+                   key=lambda inst: inst.getBBox().xMin())
+    for left, right in zip(tiles, tiles[1:]):
+        channel = (right.getBBox().xMin() - left.getBBox().xMax()) / dbu
+        if channel > 12.0:
+            fail(f"the channel between {left.getName()} and {right.getName()} is {channel:.1f} um")
+        if left.getBBox().yMin() != right.getBBox().yMin() or left.getOrient() != right.getOrient():
+            fail(f"{left.getName()} and {right.getName()} do not line up their bus pins")
+    note(f"{len(tiles)} tiles in a row")
+note(f"{len(terms)} pins on their edges")
+
+# Trace the scan chains from scan_in to scan_out
+flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDFH")]
+stitched = any(inst.findITerm("SI").getNet() for inst in flops)
+if flops and stitched:
+    lengths = []
+    for index in range(CHAINS):
+        net = terms[f"scan_in[{index}]"].getNet()
+        length = 0
+        seen = set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
+            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+                break
+            follower = next((iterm for iterm in net.getITerms()
+                             if iterm.getMTerm().getName() in ("SI", f"scan_in[{index}]")), None)
+            if follower is None:
+                fail(f"chain {index} stops after {length} flops")
+                break
+            inst = follower.getInst()
+            if inst.getMaster().getName().startswith("SDFH"):
+                length += 1
+                net = inst.findITerm("QN").getNet()
+            else:
+                net = inst.findITerm(f"scan_out[{index}]").getNet()
+        lengths.append(length)
+    if sum(lengths) != len(flops):
+        fail(f"the chains hold {sum(lengths)} of {len(flops)} scan flops")
+    if max(lengths) - min(lengths) > 1:
+        fail(f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
+    note(f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops")
+else:
+    note(f"{len(flops)} scan flops, chains not stitched yet")
+
+print(f"check_floorplan: {level} {'FAILED' if failures else 'passed'} with {len(failures)} failures")
+sys.exit(1 if failures else 0)

@@ -1,0 +1,249 @@
+# Floorplan of smx_tile and smx_top
+
+import math
+import os
+import sys
+
+import odb
+import openroad
+
+sys.path.insert(0, os.environ["FLOW_DIR"])
+import pins  # noqa: E402
+
+level = os.environ["DESIGN"]
+out = os.environ["OUT"]
+
+UTILIZATION = 0.48
+GROWTH = 1.12
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+CORE_MARGIN = 1.08
+HALO = 2.0
+PIN_PITCH = 0.064
+
+# Tile macro row
+CACHE_X = 12.0
+STORE_GAP = 8.1
+ROW_GAP = 8.0
+
+# Tile M5 straps, which must land on the turned macros' M4 supply bars
+STRAP_OFFSET = 1.2
+BAR_PERIOD = 0.768
+BAR_VSS = 0.048
+
+# Top strip
+CHANNEL = 8.0
+WEST_MIN = 100.0
+EAST_WIDTH = 16.2
+TOP_MARGIN = 3.24
+TOP_UTILIZATION = 0.55
+BANK_X = 8.0
+BANK_GAP = 6.0
+
+
+def snap(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def on_straps(x):
+    """Move a turned macro east until its supply bars lie under the core's straps."""
+    strap = CORE_MARGIN + STRAP_OFFSET - BAR_VSS
+    shift = (strap - x) % BAR_PERIOD
+    return round(x + shift, 3)
+
+
+def microns(value, block):
+    return round(value * block.getDbUnitsPerMicron())
+
+
+def area_of(insts, block):
+    dbu = block.getDbUnitsPerMicron()
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu / dbu
+
+
+def master_size(master, block):
+    dbu = block.getDbUnitsPerMicron()
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+def place(inst, block, x, y, orient):
+    inst.setOrient(orient)
+    inst.setLocation(microns(x, block), microns(y, block))
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    print(f"macro: {inst.getName()} ({inst.getMaster().getName()}) {orient} at "
+          f"{box.xMin() / 1000:.2f} {box.yMin() / 1000:.2f} to {box.xMax() / 1000:.2f} {box.yMax() / 1000:.2f}")
+
+
+def keep_out(block, inst, halo):
+    box = inst.getBBox()
+    margin = microns(halo, block)
+    odb.dbBlockage_create(block, box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+
+
+def initialize(design, width, height):
+    die = f"0 0 {width:.3f} {height:.3f}"
+    core = f"{CORE_MARGIN} {CORE_MARGIN} {width - CORE_MARGIN:.3f} {height - CORE_MARGIN:.3f}"
+    design.evalTclString(f"initialize_floorplan -die_area {{{die}}} -core_area {{{core}}} -site asap7sc7p5t")
+    design.evalTclString(f"source {os.environ['TRACKS_FILE']}")
+    print(f"outline: {width:.3f} x {height:.3f} um")
+
+
+def insert_taps(design):
+    design.evalTclString(f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R "
+                         f"-endcap_master TAPCELL_ASAP7_75t_R -halo_width_x {HALO} -halo_width_y {HALO}")
+
+
+def floorplan_tile(design, block):
+    insts = list(block.getInsts())
+    macros = [inst for inst in insts if inst.getMaster().isBlock()]
+    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    cache = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
+    banks = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeregfile_128x64"),
+                   key=lambda inst: inst.getName())
+    if len(cache) != 1 or len(banks) != 2:
+        raise SystemExit(f"floorplan: expected one cache and two fragment banks, found {len(cache)} and {len(banks)}")
+    cache = cache[0]
+
+    # Derive the outline from the cell area and the pin band
+    cell_area = area_of(cells, block)
+    macro_area = area_of(macros, block)
+    core_area = (cell_area * GROWTH + macro_area) / UTILIZATION
+    cache_width, cache_height = master_size(cache.getMaster(), block)
+    bank_width, bank_height = master_size(banks[0].getMaster(), block)
+    cache_row = cache_width
+    stack_height = 2 * bank_width + STORE_GAP
+    macro_row_height = max(cache_width, stack_height)
+    macro_row_width = CACHE_X + cache_height + ROW_GAP + bank_height
+    pin_rows = len(pins.tile_rows(block))
+    band = pin_rows * PIN_PITCH
+    core_height = snap(max(cache_row, stack_height) + HALO + band, ROW_HEIGHT)
+    core_width = snap(max(core_area / core_height, macro_row_width + 2 * HALO), SITE_WIDTH)
+    width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH)
+    height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
+    print(f"cells: {len(cells)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
+    print(f"band: {pin_rows} pin heights need {band:.1f} um above a macro row of {macro_row_height:.1f} um")
+    print(f"core: {core_width:.3f} x {core_height:.3f} um for {core_area:.0f} um2 at {UTILIZATION:.0%} "
+          f"with {GROWTH - 1:.0%} growth in placement")
+    initialize(design, width, height)
+
+    # Turn the cache so its pins face north, flush with the south edge
+    place(cache, block, on_straps(CORE_MARGIN + CACHE_X), CORE_MARGIN, "R270")
+
+    # Stack the fragment banks pin to pin with the store logic between them
+    store_x = on_straps(CORE_MARGIN + CACHE_X + cache_height + ROW_GAP)
+    place(banks[0], block, store_x, CORE_MARGIN, "R270")
+    place(banks[1], block, store_x, CORE_MARGIN + bank_width + STORE_GAP, "MXR90")
+
+    # Keep cells out of the halos, but not between the banks
+    keep_out(block, cache, HALO)
+    for bank in banks:
+        box = bank.getBBox()
+        margin = microns(HALO, block)
+        if bank is banks[0]:
+            odb.dbBlockage_create(block, box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax())
+        else:
+            odb.dbBlockage_create(block, box.xMin() - margin, box.yMin(), box.xMax() + margin, box.yMax() + margin)
+    insert_taps(design)
+
+    # Put the bus pins in the band above the macro row
+    die = block.getDieArea()
+    bottom = microns(CORE_MARGIN + macro_row_height + HALO, block)
+    pins.place_tile_pins(block, bottom, die.yMax() - microns(CORE_MARGIN, block))
+    return cell_area + macro_area, core_width * core_height
+
+
+def floorplan_top(design, block):
+    insts = list(block.getInsts())
+    tiles = sorted((inst for inst in insts if inst.getMaster().getName() == "smx_tile"), key=lambda inst: inst.getName())
+    banks = sorted((inst for inst in insts if inst.getMaster().getName() == "fakeram_256x64"),
+                   key=lambda inst: inst.getName())
+    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    if len(tiles) != 4 or len(banks) != 4:
+        raise SystemExit(f"floorplan: expected four tiles and four result banks, found {len(tiles)} and {len(banks)}")
+
+    # Size the west region for the top's own cells and the banks
+    tile_width, tile_height = master_size(tiles[0].getMaster(), block)
+    bank_width, bank_height = master_size(banks[0].getMaster(), block)
+    cell_area = area_of(cells, block)
+    macro_area = area_of(banks, block)
+    core_height = snap(tile_height + 2 * TOP_MARGIN, ROW_HEIGHT)
+    west_area = (cell_area + macro_area) / TOP_UTILIZATION - EAST_WIDTH * core_height
+    west = snap(max(WEST_MIN, west_area / core_height, BANK_X + 2 * bank_height + BANK_GAP + HALO), SITE_WIDTH)
+    core_width = snap(west + 4 * tile_width + 4 * CHANNEL + EAST_WIDTH, SITE_WIDTH)
+    width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH)
+    height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
+    print(f"cells: {len(cells)} cells of {cell_area:.0f} um2, four banks of {macro_area:.0f} um2")
+    print(f"core: {core_width:.3f} x {core_height:.3f} um, west region {west:.2f} um, aspect {width / height:.1f}:1")
+    initialize(design, width, height)
+
+    # Place the tiles in a row, each bus pin facing its neighbour's
+    tile_y = snap(CORE_MARGIN + TOP_MARGIN, ROW_HEIGHT)
+    for index, tile in enumerate(tiles):
+        tile_x = snap(CORE_MARGIN + west + index * (tile_width + CHANNEL), SITE_WIDTH)
+        place(tile, block, tile_x, tile_y, "R0")
+
+    # Put two result banks south and two north of the middle band, pins facing it
+    die_top = height - CORE_MARGIN
+    for index, bank in enumerate(banks):
+        bank_x = CORE_MARGIN + BANK_X + (index // 2) * (bank_height + BANK_GAP)
+        if index % 2 == 0:
+            place(bank, block, bank_x, CORE_MARGIN, "R270")
+        else:
+            place(bank, block, bank_x, die_top - bank_width, "R90")
+        keep_out(block, bank, HALO)
+    for tile in tiles:
+        keep_out(block, tile, 0.54)
+    insert_taps(design)
+    place_top_pins(block, tiles, bank_width)
+    return cell_area + macro_area + area_of(tiles, block), core_width * core_height
+
+
+def place_top_pins(block, tiles, bank_width):
+    die = block.getDieArea()
+    names = [bterm.getName() for bterm in block.getBTerms()]
+
+    # Line the east pins up with the last tile's output chain
+    east_tile = tiles[-1]
+    east = [name for name in names if name.startswith(("out_", "scan_out"))]
+    for name in east:
+        base, bit = pins.split_name(name)
+        source = {"out_data": f"obus_e[{bit}]", "out_valid": "obus_e[272]", "scan_out": f"scan_out[{bit}]"}[base]
+        box = east_tile.findITerm(source).getBBox()
+        pins.side_pin(block, name, "east", (box.yMin() + box.yMax()) // 2)
+
+    # Spread the west pins over the middle band between the banks
+    west = [name for name in names if name.startswith("scan_in")]
+    west += [name for name in ("clk", "rst_n", "test_mode", "scan_en", "in_valid", "in_ready") if name in names]
+    west += sorted((name for name in names if name.startswith("in_data")), key=lambda n: pins.split_name(n)[1])
+    margin = round((bank_width + 2 * HALO + CORE_MARGIN) * block.getDbUnitsPerMicron())
+    heights = pins.track_heights(block, die.yMin() + margin, die.yMax() - margin, len(west))
+    for name, height in zip(west, heights):
+        pins.side_pin(block, name, "west", height)
+
+    # Put the control port on the north edge near the west end
+    north = [name for name in names if name.startswith("cfg_")]
+    dbu = block.getDbUnitsPerMicron()
+    for index, name in enumerate(north):
+        x = round((CORE_MARGIN + 4.0) * dbu) + index * round(4 * 0.048 * dbu) + round(0.012 * dbu)
+        pins.north_pin(block, name, x)
+
+    placed = len(east) + len(west) + len(north)
+    if placed != len(names):
+        left = set(names) - set(east) - set(west) - set(north)
+        raise SystemExit(f"pins: no side for {sorted(left)}")
+    print(f"pins: {len(west)} west, {len(east)} east, {len(north)} north")
+
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(os.path.join(out, "2_scan.odb"))
+block = design.getBlock()
+
+if level == "smx_tile":
+    used, core = floorplan_tile(design, block)
+else:
+    used, core = floorplan_top(design, block)
+print(f"utilization: {used / core:.1%} of the core before placement")
+
+design.writeDb(os.path.join(out, "3_floorplan.odb"))

@@ -1,0 +1,11 @@
+# Routing layers and placement density
+
+if {$::env(DESIGN) eq "smx_tile"} {
+  set top_layer M5
+  set placement_density 0.62
+} else {
+  set top_layer M7
+  set placement_density 0.60
+}
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25

@@ -1,0 +1,29 @@
+# Tile abstract and timing views
+
+set corner $::env(VIEW_CORNER)
+set views $::env(OUT)/views
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(OUT)/5_2_place.odb
+source $::env(SET_RC_FILE)
+
+# Drop the clock port's driving cell, which write_timing_model would count into every arc
+set source [open $::env(SDC_FILE)]
+set sdc_lines [split [read $source] "\n"]
+close $source
+set sdc_file $views/smx_tile_views.sdc
+set target [open $sdc_file w]
+foreach line $sdc_lines {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $target
+read_sdc $sdc_file
+
+# Write one corner's timing model, and the abstract once
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name smx_tile_$corner $views/smx_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/smx_tile.lef
+}
+puts "views: wrote the $corner view"
