@@ -1,0 +1,326 @@
+// Fragment store
+
+module smx_fragment_store #(
+  parameter int DEPTH = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  // Left unused, because first_a already marks each first touch of a pass.
+  input  logic                   pass_start,
+  input  logic                   slice_valid,
+  input  logic [1:0]             slice_pass,
+  input  logic [7:0]             local_a,
+  input  logic                   first_a,
+  input  logic                   final_a,
+  input  logic                   has_b,
+  input  logic [7:0]             local_b,
+  input  logic                   final_b,
+  input  logic [63:0]            sum_a,
+  input  logic [63:0]            sum_b,
+  output logic                   frag0_valid,
+  output logic [39:0]            frag0,
+  output logic                   frag1_valid,
+  output logic [39:0]            frag1,
+  input  logic                   frag0_ready,
+  input  logic                   frag1_ready,
+  output logic [$clog2(DEPTH):0] queue_free
+);
+
+  import smx_pkg::*;
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  logic [1:0]  read_enable;
+  logic [6:0]  read_address;
+  logic [63:0] read_data [2];
+  logic [1:0]  write_enable;
+  logic [6:0]  write_address [2];
+  logic [63:0] write_data [2];
+
+  // even and odd banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    smx_regfile_128x64 u_bank (
+      .clk           (clk),
+      .read_enable   (read_enable[b]),
+      .read_address  (read_address),
+      .read_data     (read_data[b]),
+      .write_enable  (write_enable[b]),
+      .write_address (write_address[b]),
+      .write_data    (write_data[b])
+    );
+  end
+
+  // F1: read the word of segment A
+
+  logic accept;
+
+  // The store only sums in the statistics and backward passes.
+  assign accept = slice_valid && !slice_pass[0];
+
+  // A segment B always starts in its slice, so only A needs the old word.
+  assign read_enable[0] = accept && !first_a && !local_a[0];
+  assign read_enable[1] = accept && !first_a && local_a[0];
+  assign read_address = local_a[7:1];
+
+  logic        f2_valid;
+  logic [7:0]  f2_local_a;
+  logic        f2_first_a;
+  logic        f2_final_a;
+  logic        f2_has_b;
+  logic [7:0]  f2_local_b;
+  logic        f2_final_b;
+  logic [63:0] f2_sum_a;
+  logic [63:0] f2_sum_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f2_valid <= 1'b0;
+    end else begin
+      f2_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f2_local_a <= local_a;
+    f2_first_a <= first_a;
+    f2_final_a <= final_a;
+    f2_has_b <= has_b;
+    f2_local_b <= local_b;
+    f2_final_b <= final_b;
+    f2_sum_a <= sum_a;
+    f2_sum_b <= sum_b;
+  end
+
+  // F2: pick the old word and precompute the alignment
+
+  logic        f3_valid;
+  logic [7:0]  f3_local_a;
+  logic        f3_first_a;
+  logic        f3_final_a;
+  logic        f3_has_b;
+  logic [7:0]  f3_local_b;
+  logic        f3_final_b;
+  logic [53:0] f3_new_sum;
+  logic [63:0] f3_sum_b;
+  logic [53:0] f3_old_sum;
+  logic        f3_near;
+  logic [5:0]  f3_old_count;
+  logic [5:0]  f3_new_count;
+  logic [9:0]  f3_result_exp;
+
+  logic        f4_valid;
+  logic [7:0]  f4_local_a;
+  logic        f4_final_a;
+  logic        f4_has_b;
+  logic [7:0]  f4_local_b;
+  logic        f4_final_b;
+  logic [63:0] f4_result_a;
+  logic [63:0] f4_sum_b;
+
+  logic [7:0]  f3_last_local;
+  logic [9:0]  f3_last_exp;
+  logic [7:0]  f4_last_local;
+  logic [63:0] f4_last_word;
+  logic        near;
+  logic        far;
+  logic [63:0] old_word;
+  logic signed [9:0]  old_exp;
+  logic signed [9:0]  new_exp;
+  logic signed [10:0] old_lead;
+  logic signed [10:0] new_lead;
+  logic [5:0]  old_count;
+  logic [5:0]  new_count;
+  logic [9:0]  result_exp;
+
+  // Compare with the open segments of the two slices ahead, because their
+  // results are not yet in the bank when this slice's read was made.
+  assign f3_last_local = f3_has_b ? f3_local_b : f3_local_a;
+  assign f3_last_exp = f3_has_b ? f3_sum_b[63:54] : f3_result_exp;
+  assign f4_last_local = f4_has_b ? f4_local_b : f4_local_a;
+  assign f4_last_word = f4_has_b ? f4_sum_b : f4_result_a;
+  assign near = f3_valid && (f3_last_local == f2_local_a);
+  assign far = f4_valid && (f4_last_local == f2_local_a);
+
+  // take the old word from the slice two ahead or the bank
+  assign old_word = far ? f4_last_word : read_data[f2_local_a[0]];
+  assign old_exp = near ? f3_last_exp : old_word[63:54];
+  assign new_exp = f2_sum_a[63:54];
+
+  // compare the exponents both ways
+  assign old_lead = 11'(old_exp) - 11'(new_exp);
+  assign new_lead = 11'(new_exp) - 11'(old_exp);
+
+  // Count up to 63 only, because a 54-bit sum is all sign bits by then.
+  always_comb begin
+    if (f2_first_a) begin
+      result_exp = new_exp;
+      old_count = '0;
+      new_count = '0;
+    end else if (!old_lead[10]) begin
+      result_exp = old_exp;
+      old_count = '0;
+      new_count = (old_lead < 11'sd63) ? old_lead[5:0] : 6'd63;
+    end else begin
+      result_exp = new_exp;
+      old_count = (new_lead < 11'sd63) ? new_lead[5:0] : 6'd63;
+      new_count = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f3_valid <= 1'b0;
+    end else begin
+      f3_valid <= f2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f3_local_a <= f2_local_a;
+    f3_first_a <= f2_first_a;
+    f3_final_a <= f2_final_a;
+    f3_has_b <= f2_has_b;
+    f3_local_b <= f2_local_b;
+    f3_final_b <= f2_final_b;
+    f3_new_sum <= f2_sum_a[53:0];
+    f3_sum_b <= f2_sum_b;
+    f3_old_sum <= old_word[53:0];
+    f3_near <= near;
+    f3_old_count <= old_count;
+    f3_new_count <= new_count;
+    f3_result_exp <= result_exp;
+  end
+
+  // F3: combine and write back
+
+  logic signed [53:0] old_sum;
+  logic signed [53:0] result_sum;
+
+  // This add closes the loop through the forwarding registers.
+  assign old_sum = f3_first_a ? '0 : (f3_near ? f4_last_word[53:0] : f3_old_sum);
+  assign result_sum = (old_sum >>> f3_old_count) + ($signed(f3_new_sum) >>> f3_new_count);
+
+  // write the open partial sums back
+  always_comb begin
+    write_enable = '0;
+    write_address[0] = '0;
+    write_address[1] = '0;
+    write_data[0] = '0;
+    write_data[1] = '0;
+    if (f3_valid && !f3_final_a) begin
+      write_enable[f3_local_a[0]] = 1'b1;
+      write_address[f3_local_a[0]] = f3_local_a[7:1];
+      write_data[f3_local_a[0]] = {f3_result_exp, result_sum};
+    end
+    if (f3_valid && f3_has_b && !f3_final_b) begin
+      write_enable[f3_local_b[0]] = 1'b1;
+      write_address[f3_local_b[0]] = f3_local_b[7:1];
+      write_data[f3_local_b[0]] = f3_sum_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f4_valid <= 1'b0;
+    end else begin
+      f4_valid <= f3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f4_local_a <= f3_local_a;
+    f4_final_a <= f3_final_a;
+    f4_has_b <= f3_has_b;
+    f4_local_b <= f3_local_b;
+    f4_final_b <= f3_final_b;
+    f4_result_a <= {f3_result_exp, result_sum};
+    f4_sum_b <= f3_sum_b;
+  end
+
+  // F4: compress the finished sums into fragments
+
+  function automatic logic [39:0] compress(input logic [63:0] word);
+    logic [24:0] spill;
+    logic [4:0]  shift;
+    logic signed [53:0] sum;
+    logic signed [53:0] shifted;
+    logic signed [10:0] exponent;
+    sum = word[53:0];
+    spill = word[52:28] ^ {25{word[53]}};
+    shift = '0;
+    for (int i = 0; i < 25; i++) begin
+      if (spill[i]) begin
+        shift = 5'(i + 1);
+      end
+    end
+    shifted = sum >>> shift;
+    exponent = 11'($signed(word[63:54])) + 11'(shift);
+    return {exponent, shifted[28:0]};
+  endfunction
+
+  logic        push_a;
+  logic        push_b;
+  logic [39:0] fragment_a;
+  logic [39:0] fragment_b;
+
+  assign push_a = f4_valid && f4_final_a;
+  assign push_b = f4_valid && f4_has_b && f4_final_b;
+  assign fragment_a = compress(f4_result_a);
+  assign fragment_b = compress(f4_sum_b);
+
+  // Fragment queue
+
+  logic [39:0]              queue [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   queue_count;
+  logic [1:0]               push_count;
+  logic [1:0]               pop_count;
+  logic [POINTER_WIDTH-1:0] next_read;
+
+  assign push_count = 2'(push_a) + 2'(push_b);
+  assign pop_count = (frag0_valid && frag0_ready) ? 2'd1 + 2'(frag1_valid && frag1_ready) : 2'd0;
+
+  // store the fragments in local order
+  always_ff @(posedge clk) begin
+    if (push_a) begin
+      queue[write_pointer] <= fragment_a;
+    end
+    if (push_b) begin
+      queue[write_pointer + POINTER_WIDTH'(push_a)] <= fragment_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_WIDTH'(push_count);
+      read_pointer <= read_pointer + POINTER_WIDTH'(pop_count);
+      queue_count <= queue_count + (POINTER_WIDTH + 1)'(push_count) - (POINTER_WIDTH + 1)'(pop_count);
+    end
+  end
+
+  // offer the two oldest fragments
+  assign next_read = read_pointer + 1'b1;
+  assign frag0_valid = queue_count != '0;
+  assign frag1_valid = queue_count > (POINTER_WIDTH + 1)'(1);
+  assign frag0 = queue[read_pointer];
+  assign frag1 = queue[next_read];
+  assign queue_free = (POINTER_WIDTH + 1)'(DEPTH) - queue_count;
+
+  // check the queue and the bank writes
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (32'(queue_count) + 32'(push_count) <= DEPTH + 32'(pop_count))
+        else $error("fragment queue overflow");
+      assert (!(frag1_ready && !frag0_ready))
+        else $error("second fragment taken without the first");
+      assert (!(f3_valid && f3_has_b && !f3_final_a))
+        else $error("segment A open after segment B started");
+    end
+  end
+
+endmodule

@@ -1,0 +1,402 @@
+// Lane pipeline
+
+module smx_lane #(
+  parameter int INFO_WIDTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  in_valid,
+  input  logic [1:0]            in_pass,
+  input  logic [15:0]           in_value,
+  input  logic [15:0]           in_grad,
+  input  logic signed [26:0]    in_lse,
+  input  logic                  in_dot_sign,
+  input  logic [23:0]           in_dot_mant,
+  input  logic signed [8:0]     in_dot_exp,
+  input  logic [INFO_WIDTH-1:0] in_info,
+  output logic                  out_valid,
+  output logic [15:0]           out_result,
+  output logic signed [9:0]     out_term_exp,
+  output logic signed [26:0]    out_term_sum,
+  output logic [INFO_WIDTH-1:0] out_info
+);
+
+  import smx_pkg::*;
+
+  // S1: scale, subtract and align
+
+  typedef logic [23:0] scale_table_t [128];
+
+  // Build (128 + m) * 47274 as a table, because a lookup is shallower
+  // than the constant multiply.
+  function automatic scale_table_t scale_table();
+    for (int m = 0; m < 128; m++) begin
+      scale_table[m] = 24'((128 + m) * 47274);
+    end
+  endfunction
+
+  localparam scale_table_t SCALE = scale_table();
+
+  logic        value_sign;
+  logic [7:0]  value_field;
+  logic [24:0] value_doubled;
+  logic [4:0]  value_count;
+  logic [24:0] value_magnitude;
+  logic [27:0] lse_negated;
+  logic [28:0] difference_wide;
+  logic [27:0] difference;
+
+  assign value_sign = in_value[15];
+  assign value_field = in_value[14:7];
+
+  // scale the significand by log2(e)
+  assign value_doubled = {SCALE[in_value[6:0]], 1'b0};
+
+  // Count the right shift of the doubled product modulo 32, because
+  // 134 - e equals 6 - e in five bits for every field that reaches the shifter.
+  assign value_count = 5'd6 - value_field[4:0];
+
+  // align the product to 16 fraction bits
+  always_comb begin
+    if (value_field >= 8'd135) begin
+      value_magnitude = {25{1'b1}};
+    end else if (value_field < 8'd110) begin
+      value_magnitude = '0;
+    end else begin
+      value_magnitude = value_doubled >> value_count;
+    end
+  end
+
+  // Negate L beside the table, so that one add with the sign as carry
+  // in gives (s ? ~m + 1 : m) - L.
+  assign lse_negated = (in_pass == PASS_STATISTICS) ? '0 : -{in_lse[26], in_lse};
+  assign difference_wide = {{3'd0, value_magnitude} ^ {28{value_sign}}, 1'b1} + {lse_negated, value_sign};
+  assign difference = difference_wide[28:1];
+
+  logic        grad_sign;
+  logic [7:0]  grad_field;
+  logic        grad_zero;
+  logic [7:0]  grad_mant;
+  logic signed [8:0] grad_exp;
+  logic        dot_zero;
+  logic signed [9:0] grad_lead;
+  logic signed [9:0] dot_lead;
+  logic        grad_larger;
+  logic [4:0]  grad_count;
+  logic [4:0]  dot_count;
+  logic signed [8:0] exp_max;
+
+  // decode the gradient
+  assign grad_sign = in_grad[15];
+  assign grad_field = in_grad[14:7];
+  assign grad_zero = grad_field == 8'd0;
+  assign grad_mant = grad_zero ? 8'd0 : ((grad_field == 8'd255) ? 8'hFF : {1'b1, in_grad[6:0]});
+  assign grad_exp = (grad_field == 8'd255) ? 9'sd127 : $signed({1'b0, grad_field}) - 9'sd127;
+  assign dot_zero = in_dot_mant == 24'd0;
+
+  // compare the exponents both ways
+  assign grad_lead = 10'(grad_exp) - 10'(in_dot_exp);
+  assign dot_lead = 10'(in_dot_exp) - 10'(grad_exp);
+  assign grad_larger = !grad_zero && (dot_zero || !grad_lead[9]);
+
+  // limit the alignment shifts to 31
+  assign dot_count = (grad_lead > 10'sd31) ? 5'd31 : grad_lead[4:0];
+  assign grad_count = (dot_lead > 10'sd31) ? 5'd31 : dot_lead[4:0];
+  assign exp_max = grad_larger ? grad_exp : in_dot_exp;
+
+  logic                  s1_valid;
+  logic [1:0]            s1_pass;
+  logic [INFO_WIDTH-1:0] s1_info;
+  logic [27:0]           s1_difference;
+  logic [23:0]           s1_grad_aligned;
+  logic [23:0]           s1_dot_aligned;
+  logic                  s1_grad_sign;
+  logic                  s1_grad_zero;
+  logic [7:0]            s1_grad_mant;
+  logic signed [8:0]     s1_grad_exp;
+  logic                  s1_dot_sign;
+  logic signed [8:0]     s1_exp_max;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= in_valid;
+    s1_pass <= in_pass;
+    s1_info <= in_info;
+    s1_difference <= difference;
+    s1_grad_aligned <= grad_larger ? {grad_mant, 16'd0} : ({grad_mant, 16'd0} >> grad_count);
+    s1_dot_aligned <= grad_larger ? (in_dot_mant >> dot_count) : in_dot_mant;
+    s1_grad_sign <= grad_sign;
+    s1_grad_zero <= grad_zero;
+    s1_grad_mant <= grad_mant;
+    s1_grad_exp <= grad_exp;
+    s1_dot_sign <= in_dot_sign;
+    s1_exp_max <= exp_max;
+  end
+
+  // S2: exp2 of the fraction and g - D
+
+  logic [15:0]        fraction_exp;
+  logic signed [11:0] whole;
+  logic               flush;
+  logic signed [7:0]  whole_limited;
+
+  smx_exp2_frac u_exp2 (
+    .fraction (s1_difference[15:0]),
+    .value    (fraction_exp)
+  );
+
+  // split off the integer part
+  assign whole = s1_difference[27:16];
+  assign flush = whole < -12'sd126;
+  assign whole_limited = (whole > 12'sd127) ? 8'sd127 : whole[7:0];
+
+  logic [24:0] grad_minus_dot;
+  logic [24:0] dot_minus_grad;
+  logic [24:0] grad_plus_dot;
+  logic        same_sign;
+  logic [24:0] change_magnitude;
+  logic        change_sign;
+  logic [24:0] change_lead;
+  logic [4:0]  change_zeros;
+  logic [24:0] change_normal;
+
+  // form |c| and its sign from both differences and the sum
+  assign grad_minus_dot = {1'b0, s1_grad_aligned} - {1'b0, s1_dot_aligned};
+  assign dot_minus_grad = {1'b0, s1_dot_aligned} - {1'b0, s1_grad_aligned};
+  assign grad_plus_dot = {1'b0, s1_grad_aligned} + {1'b0, s1_dot_aligned};
+  assign same_sign = s1_grad_sign == s1_dot_sign;
+  assign change_magnitude = !same_sign ? grad_plus_dot : (grad_minus_dot[24] ? dot_minus_grad : grad_minus_dot);
+  assign change_sign = same_sign ? (s1_grad_sign ^ grad_minus_dot[24]) : s1_grad_sign;
+
+  // mark the leading one of |c| and count the zeros above it
+  always_comb begin
+    change_zeros = '0;
+    for (int i = 0; i < 25; i++) begin
+      change_lead[i] = change_magnitude[i] && !(|(change_magnitude >> (i + 1)));
+      if (change_lead[i]) begin
+        change_zeros = change_zeros | 5'(24 - i);
+      end
+    end
+  end
+
+  // normalize |c| to a leading one at bit 24
+  assign change_normal = change_magnitude << change_zeros;
+
+  logic [24:0]        operand;
+  logic [4:0]         operand_zeros;
+  logic               result_sign;
+  logic               result_zero;
+  logic signed [9:0]  term_exp;
+  logic               term_zero;
+  logic signed [10:0] exp_base;
+
+  // The operand puts the product's leading one at bit 39 or 40 in the
+  // normalize and gradient passes, and gives the term in the others.
+  always_comb begin
+    case (s1_pass)
+      PASS_STATISTICS: operand = 25'd512;
+      PASS_NORMALIZE:  operand = 25'h1000000;
+      PASS_BACKWARD:   operand = {15'd0, s1_grad_mant, 2'b00};
+      default:         operand = change_normal;
+    endcase
+  end
+
+  // choose the sign, term exponent and result exponent base
+  assign operand_zeros = (s1_pass == PASS_GRADIENT) ? change_zeros : 5'd0;
+  assign result_sign = (s1_pass == PASS_NORMALIZE) ? 1'b0 : ((s1_pass == PASS_BACKWARD) ? s1_grad_sign : change_sign);
+  assign result_zero = flush || ((s1_pass == PASS_GRADIENT) && (change_magnitude == 25'd0));
+  assign term_exp = (s1_pass == PASS_STATISTICS) ? whole[9:0] : 10'(whole_limited) + 10'(s1_grad_exp);
+  assign term_zero = (s1_pass != PASS_STATISTICS) && (flush || s1_grad_zero);
+  assign exp_base = (s1_pass == PASS_NORMALIZE) ? 11'(whole_limited) + 11'sd127 : 11'(whole_limited) + 11'(s1_exp_max) + 11'sd128;
+
+  logic                  s2_valid;
+  logic [1:0]            s2_pass;
+  logic [INFO_WIDTH-1:0] s2_info;
+  logic [15:0]           s2_fraction_exp;
+  logic [24:0]           s2_operand;
+  logic [4:0]            s2_operand_zeros;
+  logic                  s2_sign;
+  logic                  s2_zero;
+  logic signed [9:0]     s2_term_exp;
+  logic                  s2_term_zero;
+  logic signed [10:0]    s2_exp_base;
+
+  always_ff @(posedge clk) begin
+    s2_valid <= s1_valid;
+    s2_pass <= s1_pass;
+    s2_info <= s1_info;
+    s2_fraction_exp <= fraction_exp;
+    s2_operand <= operand;
+    s2_operand_zeros <= operand_zeros;
+    s2_sign <= result_sign;
+    s2_zero <= result_zero;
+    s2_term_exp <= term_exp;
+    s2_term_zero <= term_zero;
+    s2_exp_base <= exp_base;
+  end
+
+  // S3: multiply into carry-save form
+
+  logic [2:0]  digit [9];
+  logic [40:0] row [9];
+  logic [18:0] fraction_padded;
+
+  // Recode the exp2 value in radix 4, so that nine rows of the operand
+  // times -2 to 2 form the product.
+  assign fraction_padded = {2'b00, s2_fraction_exp, 1'b0};
+
+  always_comb begin
+    for (int j = 0; j < 9; j++) begin
+      logic [25:0] multiple;
+      logic        negative;
+      digit[j] = fraction_padded[2*j +: 3];
+      negative = digit[j][2] && (digit[j][1:0] != 2'b11);
+      case (digit[j])
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {1'b0, s2_operand};
+        3'b011, 3'b100:                 multiple = {s2_operand, 1'b0};
+        default:                        multiple = '0;
+      endcase
+      row[j] = (41'({negative, multiple ^ {26{negative}}}) ^ {{14{negative}}, 27'd0}) << (2 * j);
+      if (j > 0) begin
+        row[j][2*j-2] = fraction_padded[2*j-1] && (fraction_padded[2*j-2 +: 3] != 3'b111);
+      end
+    end
+  end
+
+  function automatic logic [81:0] carry_save(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
+    logic [40:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[39:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [40:0] level1 [6];
+  logic [40:0] level2 [4];
+  logic [40:0] level3 [3];
+  logic [40:0] level4 [2];
+
+  // reduce nine rows to two
+  assign {level1[1], level1[0]} = carry_save(row[0], row[1], row[2]);
+  assign {level1[3], level1[2]} = carry_save(row[3], row[4], row[5]);
+  assign {level1[5], level1[4]} = carry_save(row[6], row[7], row[8]);
+  assign {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
+  assign {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
+  assign level3[2] = level2[3];
+  assign {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+
+  logic [3:0] fraction_trailing;
+  logic [4:0] operand_trailing;
+  logic [5:0] product_trailing;
+
+  // Count the product's trailing zeros from its factors, so that the
+  // sticky bit is known before the product.
+  always_comb begin
+    fraction_trailing = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (s2_fraction_exp[i] && ((s2_fraction_exp & ((16'd1 << i) - 16'd1)) == 16'd0)) begin
+        fraction_trailing = fraction_trailing | 4'(i);
+      end
+    end
+    operand_trailing = '0;
+    for (int i = 0; i < 25; i++) begin
+      if (s2_operand[i] && ((s2_operand & ((25'd1 << i) - 25'd1)) == 25'd0)) begin
+        operand_trailing = operand_trailing | 5'(i);
+      end
+    end
+  end
+
+  assign product_trailing = 6'(fraction_trailing) + 6'(operand_trailing);
+
+  logic [7:0] exp_option [3];
+  logic [2:0] exp_low;
+  logic [2:0] exp_high;
+
+  // prepare the exponent for a rise of 0, 1 or 2
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic signed [10:0] candidate;
+      candidate = s2_exp_base + 11'(j) - 11'(s2_operand_zeros);
+      exp_option[j] = candidate[7:0];
+      exp_low[j] = candidate <= 11'sd0;
+      exp_high[j] = candidate >= 11'sd255;
+    end
+  end
+
+  logic                  s3_valid;
+  logic [1:0]            s3_pass;
+  logic [INFO_WIDTH-1:0] s3_info;
+  logic [40:0]           s3_partial [2];
+  logic                  s3_sticky_low;
+  logic                  s3_sticky_high;
+  logic [7:0]            s3_exp_option [3];
+  logic [2:0]            s3_exp_low;
+  logic [2:0]            s3_exp_high;
+  logic                  s3_zero;
+  logic                  s3_sign;
+  logic signed [9:0]     s3_term_exp;
+  logic                  s3_term_zero;
+
+  always_ff @(posedge clk) begin
+    s3_valid <= s2_valid;
+    s3_pass <= s2_pass;
+    s3_info <= s2_info;
+    s3_partial <= level4;
+    s3_sticky_low <= product_trailing < 6'd31;
+    s3_sticky_high <= product_trailing < 6'd32;
+    s3_exp_option <= exp_option;
+    s3_exp_low <= exp_low;
+    s3_exp_high <= exp_high;
+    s3_zero <= s2_zero;
+    s3_sign <= s2_sign;
+    s3_term_exp <= s2_term_exp;
+    s3_term_zero <= s2_term_zero;
+  end
+
+  // S4: round to BF16 or form the term
+
+  logic [40:0] product;
+  logic        product_top;
+  logic [7:0]  kept;
+  logic        guard;
+  logic        sticky;
+  logic        round_up;
+  logic [8:0]  rounded;
+  logic [1:0]  rise;
+  logic [15:0] result;
+
+  assign product = s3_partial[0] + s3_partial[1];
+
+  // take eight bits below the leading one at bit 40 or 39
+  assign product_top = product[40];
+  assign kept = product_top ? product[40:33] : product[39:32];
+  assign guard = product_top ? product[32] : product[31];
+  assign sticky = product_top ? s3_sticky_high : s3_sticky_low;
+
+  // round to nearest even
+  assign round_up = guard && (sticky || kept[0]);
+  assign rounded = {1'b0, kept} + 9'(round_up);
+  assign rise = 2'(product_top) + 2'(rounded[8]);
+
+  // saturate or flush the exponent
+  always_comb begin
+    if (s3_zero || s3_exp_low[rise]) begin
+      result = 16'h0000;
+    end else if (s3_exp_high[rise]) begin
+      result = {s3_sign, 15'h7F7F};
+    end else begin
+      result = {s3_sign, s3_exp_option[rise], rounded[6:0]};
+    end
+  end
+
+  logic signed [26:0] term_sum;
+
+  // sign the term
+  assign term_sum = (s3_pass == PASS_BACKWARD && s3_sign) ? -$signed({1'b0, product[25:0]}) : $signed({1'b0, product[25:0]});
+
+  always_ff @(posedge clk) begin
+    out_valid <= s3_valid;
+    out_info <= s3_info;
+    out_result <= result;
+    out_term_exp <= s3_term_zero ? EXP_ZERO : s3_term_exp;
+    out_term_sum <= s3_term_zero ? '0 : term_sum;
+  end
+
+endmodule
