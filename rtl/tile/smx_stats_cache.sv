@@ -3,6 +3,7 @@
 module smx_stats_cache (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               first_valid,
   input  logic               first_kind,
@@ -73,6 +74,7 @@ module smx_stats_cache (
   logic [31:0]                   refill_value [2][REFILL_DEPTH];
   logic [1:0][4:0]               refill_head;
   logic [1:0][5:0]               refill_count;
+  logic [1:0][4:0]               refill_tail;
   logic [1:0][1:0]               refill_pop;
 
   // memory port
@@ -309,16 +311,34 @@ module smx_stats_cache (
     end
   end
 
-  // keep refills for the prefetch
+  // keep refills for the prefetch, each entry behind its own clock gate
+  for (genvar k = 0; k < 2; k++) begin : g_refill
+    assign refill_tail[k] = refill_head[k] + refill_count[k][4:0];
+
+    for (genvar e = 0; e < REFILL_DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic        second;
+      logic [31:0] value;
+
+      assign second = refill_push[k][1] && refill_tail[k] + 5'd1 == 5'(e);
+
+      smx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (second || (refill_push[k][0] && refill_tail[k] == 5'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= second ? refill_push_value[k][1] : refill_push_value[k][0];
+      end
+
+      assign refill_value[k][e] = value;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      logic [4:0] tail;
-      tail = refill_head[k] + refill_count[k][4:0];
-      for (int i = 0; i < 2; i++) begin
-        if (refill_push[k][i]) begin
-          refill_value[k][tail + 5'(i)] <= refill_push_value[k][i];
-        end
-      end
       if (rst) begin
         refill_head[k] <= 5'd0;
         refill_count[k] <= 6'd0;

@@ -171,6 +171,7 @@ module smx_tile #(
   smx_stats_cache u_stats_cache (
     .clk           (clk),
     .rst           (tile_rst),
+    .scan_en       (scan_en),
     .first_valid   (first_valid),
     .first_kind    (first_kind),
     .first_value   (first_value),
