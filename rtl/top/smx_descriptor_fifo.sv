@@ -18,72 +18,45 @@ module smx_descriptor_fifo #(
 
   localparam int DEPTH         = 4 * BANK_DEPTH;
   localparam int POINTER_WIDTH = $clog2(BANK_DEPTH);
-  localparam int STORED_WIDTH  = POINTER_WIDTH + 1;
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
-  logic [1:0]             head_bank;
-  logic [1:0]             tail_bank;
-  logic [COUNT_WIDTH-1:0] total;
-  logic [COUNT_WIDTH-1:0] total_next;
-  logic [COUNT_WIDTH-1:0] free;
-  logic [COUNT_WIDTH-1:0] free_next;
-  logic [3:0]             write_enable;
-  logic [3:0][WIDTH-1:0]  write_word;
-  logic [3:0]             pop_enable;
-  logic [3:0]             head_valid;
-  logic [3:0][WIDTH-1:0]  head_word;
+  logic [1:0]                  head_bank;
+  logic [1:0]                  tail_bank;
+  logic [COUNT_WIDTH-1:0]      total;
+  logic [COUNT_WIDTH-1:0]      total_pushed;
+  logic [4:0][COUNT_WIDTH-1:0] total_after;
+  logic [4:0][5:0]             space_after;
+  logic [3:0]                  write_enable;
+  logic [3:0][WIDTH-1:0]       write_word;
+  logic [3:0]                  pop_enable;
+  logic [3:0][WIDTH-1:0]       bank_head;
 
-  // Each bank keeps its oldest entry in a register, so that the issue loop
-  // starts from flops rather than from a read multiplexer.
+  // interleave entries over four banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [WIDTH-1:0]         storage [BANK_DEPTH];
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [STORED_WIDTH-1:0]  stored;
     logic [1:0]               tail_offset;
     logic [1:0]               head_offset;
-    logic                     refill;
-    logic                     take_stored;
-    logic                     bypass;
-    logic                     store;
 
     assign tail_offset = 2'(bank) - tail_bank;
     assign head_offset = 2'(bank) - head_bank;
     assign write_enable[bank] = 3'(tail_offset) < push_count;
     assign write_word[bank] = push_data[tail_offset];
     assign pop_enable[bank] = 3'(head_offset) < pop_count;
-
-    // refill the head register
-    assign refill = !head_valid[bank] || pop_enable[bank];
-    assign take_stored = refill && stored != '0;
-    assign bypass = refill && stored == '0 && write_enable[bank];
-    assign store = write_enable[bank] && !bypass;
+    assign bank_head[bank] = storage[read_pointer];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        head_valid[bank] <= 1'b0;
-        read_pointer     <= '0;
-        write_pointer    <= '0;
-        stored           <= '0;
+        read_pointer  <= '0;
+        write_pointer <= '0;
       end else begin
-        if (refill) begin
-          head_valid[bank] <= take_stored || bypass;
-        end
-        if (take_stored) begin
+        if (pop_enable[bank]) begin
           read_pointer <= read_pointer + 1'b1;
         end
-        if (store) begin
+        if (write_enable[bank]) begin
           write_pointer <= write_pointer + 1'b1;
         end
-        stored <= stored + STORED_WIDTH'(store) - STORED_WIDTH'(take_stored);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (take_stored) begin
-        head_word[bank] <= storage[read_pointer];
-      end else if (bypass) begin
-        head_word[bank] <= write_word[bank];
       end
     end
 
@@ -94,7 +67,7 @@ module smx_descriptor_fifo #(
 
       smx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (store && write_pointer == POINTER_WIDTH'(entry)),
+        .enable      (write_enable[bank] && write_pointer == POINTER_WIDTH'(entry)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -109,17 +82,22 @@ module smx_descriptor_fifo #(
 
   // present the four oldest entries
   for (genvar position = 0; position < 4; position++) begin : g_head
-    assign head_data[position] = head_word[2'(head_bank + 2'(position))];
+    assign head_data[position] = bank_head[2'(head_bank + 2'(position))];
   end
 
-  // The valid heads always follow head_bank without a gap.
-  assign head_count = 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]) + 3'(head_valid[3]);
+  assign head_count = (total > COUNT_WIDTH'(4)) ? 3'd4 : 3'(total);
+  assign empty = total == '0;
+
+  // The pop count arrives late, so every outcome is prepared beforehand.
+  assign total_pushed = total + COUNT_WIDTH'(push_count);
+  for (genvar popped = 0; popped <= 4; popped++) begin : g_after
+    logic [COUNT_WIDTH-1:0] free;
+    assign total_after[popped] = total_pushed - COUNT_WIDTH'(popped);
+    assign free = COUNT_WIDTH'(DEPTH) - total_after[popped];
+    assign space_after[popped] = (free > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free);
+  end
 
   // track the occupancy
-  assign total_next = total + COUNT_WIDTH'(push_count) - COUNT_WIDTH'(pop_count);
-  assign free = COUNT_WIDTH'(DEPTH) - total;
-  assign free_next = COUNT_WIDTH'(DEPTH) - total_next;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       head_bank <= '0;
@@ -129,17 +107,15 @@ module smx_descriptor_fifo #(
     end else begin
       head_bank <= head_bank + pop_count[1:0];
       tail_bank <= tail_bank + push_count[1:0];
-      total     <= total_next;
-      space     <= (free_next > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free_next);
+      total     <= total_after[pop_count];
+      space     <= space_after[pop_count];
     end
   end
-
-  assign empty = total == '0;
 
   // check the depth
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (COUNT_WIDTH'(push_count) <= free + COUNT_WIDTH'(pop_count))
+      assert (total_pushed <= COUNT_WIDTH'(DEPTH) + COUNT_WIDTH'(pop_count))
         else $error("descriptor FIFO overflow");
       assert (pop_count <= head_count)
         else $error("descriptor FIFO underflow");

@@ -12,8 +12,8 @@ module smx_finalize (
   // ln(2) * 2^24, rounded
   localparam logic [23:0] LN2 = 24'd11629080;
 
-  logic [5:1]         kind_pipe;
-  logic [5:1]         empty_pipe;
+  logic [7:1]         kind_pipe;
+  logic [7:1]         empty_pipe;
 
   logic [30:0]        stage1_magnitude;
   logic               stage1_negative;
@@ -37,31 +37,38 @@ module smx_finalize (
   logic [11:0]        stage3_upper;
   logic               stage3_below;
   logic               stage3_whole;
-  logic [31:0]        stage3_dot;
 
   logic [20:0]        interpolation;
-  logic [10:0]        rise;
+  logic [10:0]        stage4_rise;
+  logic [16:0]        stage4_addend;
+  logic [11:0]        stage4_upper;
+  logic               stage4_below;
+  logic               stage4_whole;
+
   logic [16:0]        fraction_sum;
-  logic [26:0]        stage4_magnitude;
-  logic               stage4_negative;
-  logic [31:0]        stage4_dot;
+  logic [26:0]        stage5_magnitude;
+  logic               stage5_negative;
 
   logic [4:0]         magnitude_zeros;
-  logic [50:0]        stage5_product;
-  logic [4:0]         stage5_zeros;
-  logic               stage5_zero;
-  logic               stage5_negative;
-  logic [31:0]        stage5_dot;
+  logic [50:0]        stage6_product;
+  logic [4:0]         stage6_zeros;
+  logic               stage6_zero;
+  logic               stage6_negative;
 
   logic [50:0]        shifted;
   logic [50:0]        product_normalized;
-  logic signed [12:0] product_exponent;
+  logic [25:0]        stage7_mantissa;
+  logic signed [12:0] stage7_exponent;
+  logic               stage7_zero;
+  logic               stage7_negative;
+
+  logic [31:0]        dot_pipe [3:7];
   logic [31:0]        lse_value;
 
   // carry the kind and the empty flag
   always_ff @(posedge clk) begin
-    kind_pipe  <= {kind_pipe[4:1], kind};
-    empty_pipe <= {empty_pipe[4:1], empty};
+    kind_pipe  <= {kind_pipe[6:1], kind};
+    empty_pipe <= {empty_pipe[6:1], empty};
   end
 
   // stage 1: magnitude of the sum
@@ -115,56 +122,78 @@ module smx_finalize (
     stage3_upper     <= below ? ~scale : scale;
     stage3_below     <= below;
     stage3_whole     <= below && stage2_normalized[29:14] == '0;
-    stage3_dot       <= dot_value;
   end
 
-  // stage 4: interpolate and form the magnitude of the base-2 value
+  // delay the dot to the log-sum-exp latency
+  always_ff @(posedge clk) begin
+    dot_pipe[3] <= dot_value;
+    for (int stage = 4; stage <= 7; stage++) begin
+      dot_pipe[stage] <= dot_pipe[stage - 1];
+    end
+  end
+
+  // stage 4: interpolation step
   assign interpolation = stage3_step * stage3_remainder;
-  assign rise = interpolation[20:10];
-  assign fraction_sum = stage3_addend + (stage3_below ? ~17'(rise) : 17'(rise)) + 17'(stage3_below);
 
   always_ff @(posedge clk) begin
-    stage4_magnitude <= {11'(stage3_upper + 12'(stage3_whole)), fraction_sum[15:0]};
-    stage4_negative  <= stage3_below;
-    stage4_dot       <= stage3_dot;
+    stage4_rise   <= interpolation[20:10];
+    stage4_addend <= stage3_addend;
+    stage4_upper  <= stage3_upper;
+    stage4_below  <= stage3_below;
+    stage4_whole  <= stage3_whole;
   end
 
-  // stage 5: scale to the natural logarithm
+  // stage 5: magnitude of the base-2 value
+  assign fraction_sum = stage4_addend + (stage4_below ? ~17'(stage4_rise) : 17'(stage4_rise)) +
+                        17'(stage4_below);
+
+  always_ff @(posedge clk) begin
+    stage5_magnitude <= {11'(stage4_upper + 12'(stage4_whole)), fraction_sum[15:0]};
+    stage5_negative  <= stage4_below;
+  end
+
+  // stage 6: scale to the natural logarithm
   always_comb begin
     magnitude_zeros = 5'd27;
     for (int bit_index = 0; bit_index < 27; bit_index++) begin
-      if (stage4_magnitude[bit_index]) begin
+      if (stage5_magnitude[bit_index]) begin
         magnitude_zeros = 5'(26 - bit_index);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage5_product  <= 51'(stage4_magnitude) * 51'(LN2);
-    stage5_zeros    <= magnitude_zeros;
-    stage5_zero     <= stage4_magnitude == '0;
-    stage5_negative <= stage4_negative;
-    stage5_dot      <= stage4_dot;
+    stage6_product  <= 51'(stage5_magnitude) * 51'(LN2);
+    stage6_zeros    <= magnitude_zeros;
+    stage6_zero     <= stage5_magnitude == '0;
+    stage6_negative <= stage5_negative;
   end
 
-  // stage 6: normalize, round and pick the result
-  assign shifted = stage5_product << stage5_zeros;
+  // stage 7: normalize the product
+  assign shifted = stage6_product << stage6_zeros;
   assign product_normalized = shifted[50] ? shifted : shifted << 1;
-  assign product_exponent = 13'sd137 - 13'(stage5_zeros) - 13'(!shifted[50]);
 
+  always_ff @(posedge clk) begin
+    stage7_mantissa <= {product_normalized[50:26], |product_normalized[25:0]};
+    stage7_exponent <= 13'sd137 - 13'(stage6_zeros) - 13'(!shifted[50]);
+    stage7_zero     <= stage6_zero;
+    stage7_negative <= stage6_negative;
+  end
+
+  // stage 8: round and pick the result
   smx_round_fp32 u_round_lse (
-    .mantissa ({product_normalized[50:26], |product_normalized[25:0]}),
-    .exponent (product_exponent),
-    .negative (stage5_negative),
-    .zero     (stage5_zero),
+    .mantissa (stage7_mantissa),
+    .exponent (stage7_exponent),
+    .negative (stage7_negative),
+    .zero     (stage7_zero),
     .value    (lse_value)
   );
 
   always_ff @(posedge clk) begin
-    if (empty_pipe[5]) begin
-      value <= kind_pipe[5] ? 32'h00000000 : smx_pkg::FP32_MINUS_INF;
+    if (empty_pipe[7]) begin
+      value <= kind_pipe[7] ? 32'h00000000 : smx_pkg::FP32_MINUS_INF;
     end else begin
-      value <= kind_pipe[5] ? stage5_dot : lse_value;
+      value <= kind_pipe[7] ? dot_pipe[7] : lse_value;
     end
   end
 

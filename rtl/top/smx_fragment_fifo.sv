@@ -13,7 +13,8 @@ module smx_fragment_fifo #(
   input  logic [WIDTH-1:0]      second_data,
   input  logic [2:0]            pop_count,
   output logic [3:0][WIDTH-1:0] head_data,
-  output logic [5:0]            count
+  output logic [5:0]            count,
+  output logic [3:0]            ready
 );
 
   localparam int DEPTH         = 4 * BANK_DEPTH;
@@ -28,6 +29,9 @@ module smx_fragment_fifo #(
   logic [3:0][WIDTH-1:0] write_word;
   logic [3:0]            pop_enable;
   logic [3:0][WIDTH-1:0] bank_head;
+  logic [5:0]            count_pushed;
+  logic [4:0][5:0]       count_after;
+  logic [4:0][3:0]       ready_after;
 
   // order the pushes
   assign push_count = 2'(first_valid) + 2'(second_valid);
@@ -89,23 +93,34 @@ module smx_fragment_fifo #(
     assign head_data[position] = bank_head[2'(head_bank + 2'(position))];
   end
 
-  // track the occupancy
+  // The pop count arrives late, so every outcome is prepared beforehand.
+  assign count_pushed = count + 6'(push_count);
+  for (genvar popped = 0; popped <= 4; popped++) begin : g_after
+    assign count_after[popped] = count_pushed - 6'(popped);
+    for (genvar level = 0; level < 4; level++) begin : g_ready
+      assign ready_after[popped][level] = count_after[popped] > 6'(level);
+    end
+  end
+
+  // track the occupancy, with a thermometer of the first four entries
   always_ff @(posedge clk) begin
     if (rst) begin
       head_bank <= '0;
       tail_bank <= '0;
       count     <= '0;
+      ready     <= '0;
     end else begin
       head_bank <= head_bank + pop_count[1:0];
       tail_bank <= tail_bank + push_count;
-      count     <= count + 6'(push_count) - 6'(pop_count);
+      count     <= count_after[pop_count];
+      ready     <= ready_after[pop_count];
     end
   end
 
   // check the depth
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (7'(count) + 7'(push_count) <= 7'(DEPTH) + 7'(pop_count))
+      assert (7'(count_pushed) <= 7'(DEPTH) + 7'(pop_count))
         else $error("fragment FIFO overflow");
       assert (6'(pop_count) <= count)
         else $error("fragment FIFO underflow");

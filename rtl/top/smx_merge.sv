@@ -38,9 +38,9 @@ module smx_merge (
   // FIFO to about 14 while the merge waits for the previous tile's block.
   localparam logic [5:0] HOLD_LEVEL = 6'(2 * BANK_DEPTH);
 
-  // Issue, two join stages and six finalizer stages.
+  // Issue, two join stages and eight finalizer stages.
   localparam int JOIN_LATENCY  = 2;
-  localparam int FINAL_LATENCY = 6;
+  localparam int FINAL_LATENCY = 8;
   localparam int DEPTH         = 1 + JOIN_LATENCY + FINAL_LATENCY;
 
   // descriptor entry: kind, last, empty, first tile, count - 1
@@ -56,6 +56,7 @@ module smx_merge (
   logic [FRAGMENT_WIDTH-1:0]           shared_fragment;
 
   logic [3:0][5:0]                     fragment_count;
+  logic [3:0][3:0]                     fragment_ready;
   logic [3:0][3:0][FRAGMENT_WIDTH-1:0] fragment_head;
   logic [3:0][2:0]                     pop_count;
 
@@ -65,18 +66,18 @@ module smx_merge (
   logic [3:0][DESC_WIDTH-1:0]          push_entry;
   logic [9:0]                          push_segment;
 
-  logic [3:0][DESC_WIDTH-1:0]          window;
-  logic [2:0]                          window_count;
-  logic [3:0]                          window_kind;
-  logic [3:0]                          window_last;
-  logic [3:0]                          window_empty;
-  logic [3:0][1:0]                     window_first;
-  logic [3:0][1:0]                     window_extra;
+  logic [3:0][DESC_WIDTH-1:0]          stored_entry;
+  logic [2:0]                          stored_count;
+  logic [2:0]                          stored_pop;
   logic                                descriptors_empty;
+  logic                                window_empty;
 
-  logic [2:0]                          issue_count;
   logic [3:0]                          issue_valid;
   logic                                issue_carry;
+  logic                                issue_kind;
+  logic [3:0]                          issue_last;
+  logic [3:0][1:0]                     issue_first;
+  logic [3:0][2:0]                     issue_tiles;
   logic [3:0][1:0][FRAGMENT_WIDTH-1:0] lane_fragment;
   logic [3:0][1:0][FRAGMENT_WIDTH-1:0] issue_fragment;
   logic                                issue_carry_q;
@@ -140,7 +141,8 @@ module smx_merge (
       .second_data  (shared_fragment),
       .pop_count    (pop_count[tile]),
       .head_data    (fragment_head[tile]),
-      .count        (fragment_count[tile])
+      .count        (fragment_count[tile]),
+      .ready        (fragment_ready[tile])
     );
   end
 
@@ -165,17 +167,12 @@ module smx_merge (
     .scan_en    (scan_en),
     .push_count (push_count),
     .push_data  (push_entry),
-    .pop_count  (issue_count),
-    .head_data  (window),
-    .head_count (window_count),
+    .pop_count  (stored_pop),
+    .head_data  (stored_entry),
+    .head_count (stored_count),
     .space      (merge_desc_space),
     .empty      (descriptors_empty)
   );
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_window
-    assign {window_kind[lane], window_last[lane], window_empty[lane], window_first[lane],
-            window_extra[lane]} = window[lane];
-  end
 
   // pick the segments whose fragments have all arrived
   smx_merge_schedule #(
@@ -184,18 +181,20 @@ module smx_merge (
     .clk            (clk),
     .rst            (rst),
     .advance        (advance),
-    .window_count   (window_count),
-    .window_last    (window_last),
-    .window_empty   (window_empty),
-    .window_first   (window_first),
-    .window_extra   (window_extra),
-    .fragment_count (fragment_count),
+    .stored_entry   (stored_entry),
+    .stored_count   (stored_count),
+    .stored_pop     (stored_pop),
+    .fragment_ready (fragment_ready),
     .fragment_head  (fragment_head),
-    .issue_count    (issue_count),
+    .pop_count      (pop_count),
     .issue_valid    (issue_valid),
     .issue_carry    (issue_carry),
-    .pop_count      (pop_count),
-    .lane_fragment  (lane_fragment)
+    .issue_kind     (issue_kind),
+    .issue_last     (issue_last),
+    .issue_first    (issue_first),
+    .issue_tiles    (issue_tiles),
+    .lane_fragment  (lane_fragment),
+    .window_empty   (window_empty)
   );
 
   // issue stage
@@ -214,12 +213,10 @@ module smx_merge (
   end
 
   always_ff @(posedge pipe_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      pipe_last[0][lane]  <= window_last[lane];
-      pipe_first[0][lane] <= window_first[lane];
-      pipe_count[0][lane] <= window_empty[lane] ? 3'd0 : 3'(window_extra[lane]) + 3'd1;
-    end
-    pipe_kind[0] <= window_kind[0];
+    pipe_last[0]  <= issue_last;
+    pipe_first[0] <= issue_first;
+    pipe_count[0] <= issue_tiles;
+    pipe_kind[0]  <= issue_kind;
     for (int stage = 1; stage < DEPTH; stage++) begin
       pipe_last[stage]  <= pipe_last[stage - 1];
       pipe_first[stage] <= pipe_first[stage - 1];
@@ -288,7 +285,7 @@ module smx_merge (
       merge_idle <= 1'b0;
     end else begin
       merge_hold <= hold_tile != 4'd0;
-      merge_idle <= descriptors_empty && &tile_empty && slot_valid == 4'd0 && !shared_valid &&
+      merge_idle <= descriptors_empty && window_empty && &tile_empty && slot_valid == 4'd0 && !shared_valid &&
                     pipe_valid == '0;
     end
   end

@@ -20,8 +20,8 @@ module smx_merge_join #(
   logic signed [10:0] align_exponent;
   logic signed [31:0] align_first;
   logic signed [28:0] align_second;
-  logic        [4:0]  align_first_shift;
-  logic        [4:0]  align_second_shift;
+  logic        [4:0]  first_shift;
+  logic        [4:0]  second_shift;
 
   // A long segment adds its next fragment to the sum of the previous step.
   if (CARRY) begin : g_carry
@@ -35,32 +35,26 @@ module smx_merge_join #(
   assign second_exponent    = second[39:29];
   assign second_significand = second[28:0];
 
-  // stage 1: compare exponents
-  assign difference = 12'(first_exponent) - 12'(second_exponent);
-
   // Clamp the shifts at 31 because no sum reaches 31 bits.
   function automatic logic [4:0] clamp(input logic signed [11:0] distance);
     return (distance > 12'sd31) ? 5'd31 : distance[4:0];
   endfunction
 
+  // stage 1: compare exponents and align both operands
+  assign difference = 12'(first_exponent) - 12'(second_exponent);
+  assign first_shift = difference < 0 ? clamp(-difference) : 5'd0;
+  assign second_shift = difference < 0 ? 5'd0 : clamp(difference);
+
   always_ff @(posedge clk) begin
-    align_first  <= first_significand;
-    align_second <= second_significand;
-    if (difference >= 0) begin
-      align_exponent     <= first_exponent;
-      align_first_shift  <= 5'd0;
-      align_second_shift <= clamp(difference);
-    end else begin
-      align_exponent     <= second_exponent;
-      align_first_shift  <= clamp(-difference);
-      align_second_shift <= 5'd0;
-    end
+    align_exponent <= (difference < 0) ? second_exponent : first_exponent;
+    align_first    <= first_significand >>> first_shift;
+    align_second   <= second_significand >>> second_shift;
   end
 
-  // stage 2: align and add
+  // stage 2: add
   always_ff @(posedge clk) begin
     sum_exponent    <= align_exponent;
-    sum_significand <= (align_first >>> align_first_shift) + 32'(align_second >>> align_second_shift);
+    sum_significand <= align_first + 32'(align_second);
   end
 
 endmodule

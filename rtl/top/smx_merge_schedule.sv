@@ -6,65 +6,124 @@ module smx_merge_schedule #(
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       advance,
-  input  logic [2:0]                 window_count,
-  input  logic [3:0]                 window_last,
-  input  logic [3:0]                 window_empty,
-  input  logic [3:0][1:0]            window_first,
-  input  logic [3:0][1:0]            window_extra,
-  input  logic [3:0][5:0]            fragment_count,
+
+  input  logic [3:0][6:0]            stored_entry,
+  input  logic [2:0]                 stored_count,
+  output logic [2:0]                 stored_pop,
+
+  input  logic [3:0][3:0]            fragment_ready,
   input  logic [3:0][3:0][WIDTH-1:0] fragment_head,
-  output logic [2:0]                 issue_count,
+  output logic [3:0][2:0]            pop_count,
+
   output logic [3:0]                 issue_valid,
   output logic                       issue_carry,
-  output logic [3:0][2:0]            pop_count,
-  output logic [3:0][1:0][WIDTH-1:0] lane_fragment
+  output logic                       issue_kind,
+  output logic [3:0]                 issue_last,
+  output logic [3:0][1:0]            issue_first,
+  output logic [3:0][2:0]            issue_tiles,
+  output logic [3:0][1:0][WIDTH-1:0] lane_fragment,
+  output logic                       window_empty
 );
 
   // A missing fragment is the smallest exponent with a zero significand,
   // which leaves any partial sum unchanged.
   localparam logic [WIDTH-1:0] UNUSED = {1'b1, (WIDTH - 1)'(0)};
 
+  // descriptor as held in the window
+  typedef struct packed {
+    logic       kind;
+    logic       last;
+    logic       empty;
+    logic [1:0] first;
+    logic [1:0] extra;
+    logic [3:0] uses;
+  } slot_t;
+
+  slot_t [3:0]          window;
+  logic [3:0]           window_valid;
+  slot_t [3:0]          stored_slot;
+  slot_t [4:0][3:0]     next_window;
+  logic [4:0][3:0]      next_valid;
+  logic [4:0][2:0]      next_taken;
+
   logic [1:0]           carry_step;
   logic                 carry_wait;
 
-  logic [3:0][2:0]      available;
-  logic [3:0][3:0]      uses;
-  logic [3:0]           uses_all;
+  logic [3:0][3:0]      uses_all;
   logic [4:0][3:0][2:0] prior;
-  logic [3:0]           long;
+  logic                 long_head;
   logic [3:0]           fits;
+  logic [4:0]           group;
   logic [2:0]           group_count;
   logic                 grouping;
   logic                 continuing;
   logic                 start_long;
   logic [1:0]           continue_tile;
   logic                 continue_final;
+  logic [2:0]           issue_count;
 
-  // cap each tile's count at one group
-  for (genvar tile = 0; tile < 4; tile++) begin : g_available
-    assign available[tile] = (fragment_count[tile] > 6'd4) ? 3'd4 : fragment_count[tile][2:0];
+  // Mark the first two tiles of a segment, the ones that a lane joins.
+  function automatic slot_t decode(input logic [6:0] entry);
+    slot_t slot;
+    slot.kind  = entry[6];
+    slot.last  = entry[5];
+    slot.empty = entry[4];
+    slot.first = entry[3:2];
+    slot.extra = entry[1:0];
+    for (int tile = 0; tile < 4; tile++) begin
+      logic [1:0] distance;
+      distance = 2'(tile) - slot.first;
+      slot.uses[tile] = !slot.empty && distance <= slot.extra && distance <= 2'd1;
+    end
+    return slot;
+  endfunction
+
+  for (genvar position = 0; position < 4; position++) begin : g_stored
+    assign stored_slot[position] = decode(stored_entry[position]);
   end
 
-  // mark the first two tiles of each segment
-  for (genvar segment = 0; segment < 4; segment++) begin : g_uses
-    assign long[segment] = !window_empty[segment] && window_extra[segment] >= 2'd2;
-
-    for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-      logic [1:0] distance;
-      assign distance = 2'(tile) - window_first[segment];
-      assign uses[segment][tile] = !window_empty[segment] && distance <= window_extra[segment] &&
-                                   distance <= 2'd1;
-      if (segment == 0) begin : g_head
-        assign uses_all[tile] = !window_empty[0] && distance <= window_extra[0];
+  // prepare the window that follows each possible issue count
+  always_comb begin
+    for (int issued = 0; issued <= 4; issued++) begin
+      int kept;
+      kept = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (slot + issued < 4 && window_valid[slot + issued]) begin
+          kept++;
+        end
       end
+      for (int slot = 0; slot < 4; slot++) begin
+        next_window[issued][slot] = stored_slot[0];
+        next_valid[issued][slot] = 1'b0;
+        if (slot < kept) begin
+          next_window[issued][slot] = window[slot + issued];
+          next_valid[issued][slot] = 1'b1;
+        end else if (3'(slot - kept) < stored_count) begin
+          next_window[issued][slot] = stored_slot[slot - kept];
+          next_valid[issued][slot] = 1'b1;
+        end
+      end
+      next_taken[issued] = 3'(4 - kept) < stored_count ? 3'(4 - kept) : stored_count;
     end
   end
+
+  // all tiles of the head segment
+  for (genvar tile = 0; tile < 4; tile++) begin : g_uses_all
+    logic [1:0] distance;
+    assign distance = 2'(tile) - window[0].first;
+    assign uses_all[0][tile] = !window[0].empty && distance <= window[0].extra;
+    assign uses_all[1][tile] = window[1].uses[tile];
+    assign uses_all[2][tile] = window[2].uses[tile];
+    assign uses_all[3][tile] = window[3].uses[tile];
+  end
+
+  assign long_head = !window[0].empty && window[0].extra >= 2'd2;
 
   // count the earlier segments on each tile
   assign prior[0] = '0;
   for (genvar segment = 0; segment < 4; segment++) begin : g_prior
     for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-      assign prior[segment + 1][tile] = prior[segment][tile] + 3'(uses[segment][tile]);
+      assign prior[segment + 1][tile] = prior[segment][tile] + 3'(window[segment].uses[tile]);
     end
   end
 
@@ -75,44 +134,31 @@ module smx_merge_schedule #(
     logic       shape_fits;
 
     for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-      if (segment == 0) begin : g_head
-        assign tile_fits[tile] = !uses_all[tile] || available[tile] != 3'd0;
-      end else begin : g_later
-        assign tile_fits[tile] = !uses[segment][tile] || prior[segment][tile] < available[tile];
-      end
+      assign tile_fits[tile] = !uses_all[segment][tile] || fragment_ready[tile][prior[segment][tile][1:0]];
     end
 
     if (segment == 0) begin : g_head
       assign shape_fits = 1'b1;
     end else begin : g_later
-      assign shape_fits = !window_last[segment - 1] && !long[0] && !long[segment];
+      assign shape_fits = !window[segment - 1].last && !long_head && !(window[segment].extra[1] &&
+                          !window[segment].empty);
     end
 
-    assign fits[segment] = 3'(segment) < window_count && shape_fits && &tile_fits;
+    assign fits[segment] = window_valid[segment] && shape_fits && &tile_fits;
   end
 
-  always_comb begin
-    group_count = 3'd0;
-    if (fits[0]) begin
-      group_count = 3'd1;
-      if (fits[1]) begin
-        group_count = 3'd2;
-        if (fits[2]) begin
-          group_count = 3'd3;
-          if (fits[3]) begin
-            group_count = 3'd4;
-          end
-        end
-      end
-    end
+  assign group[0] = 1'b1;
+  for (genvar segment = 0; segment < 4; segment++) begin : g_group
+    assign group[segment + 1] = group[segment] && fits[segment];
   end
+  assign group_count = 3'(group[1]) + 3'(group[2]) + 3'(group[3]) + 3'(group[4]);
 
   // pick the kind of issue
   assign grouping = advance && !carry_wait && carry_step == 2'd0;
   assign continuing = advance && !carry_wait && carry_step != 2'd0;
-  assign start_long = grouping && fits[0] && long[0];
-  assign continue_tile = window_first[0] + carry_step + 2'd1;
-  assign continue_final = carry_step == 2'd2 || window_extra[0] == 2'd2;
+  assign start_long = grouping && fits[0] && long_head;
+  assign continue_tile = window[0].first + carry_step + 2'd1;
+  assign continue_final = carry_step == 2'd2 || window[0].extra == 2'd2;
 
   always_comb begin
     issue_count = 3'd0;
@@ -123,8 +169,11 @@ module smx_merge_schedule #(
       pop_count = prior[1];
     end else if (grouping) begin
       issue_count = group_count;
-      issue_valid = 4'((5'd1 << group_count) - 5'd1);
-      pop_count   = prior[group_count];
+      issue_valid = group[4:1];
+      for (int tile = 0; tile < 4; tile++) begin
+        pop_count[tile] = 3'(group[1] && window[0].uses[tile]) + 3'(group[2] && window[1].uses[tile]) +
+                          3'(group[3] && window[2].uses[tile]) + 3'(group[4] && window[3].uses[tile]);
+      end
     end else if (continuing) begin
       issue_count = 3'(continue_final);
       issue_valid = {3'd0, continue_final};
@@ -132,6 +181,23 @@ module smx_merge_schedule #(
       pop_count[continue_tile] = 3'd1;
     end
   end
+
+  // move the window on
+  assign stored_pop = next_taken[issue_count];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid <= '0;
+    end else begin
+      window_valid <= next_valid[issue_count];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= next_window[issue_count];
+  end
+
+  assign window_empty = !window_valid[0];
 
   // step through a long segment with one bubble between steps
   always_ff @(posedge clk) begin
@@ -151,10 +217,18 @@ module smx_merge_schedule #(
     end
   end
 
+  // describe the issued lanes
+  assign issue_kind = window[0].kind;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_describe
+    assign issue_last[lane]  = window[lane].last;
+    assign issue_first[lane] = window[lane].first;
+    assign issue_tiles[lane] = window[lane].empty ? 3'd0 : 3'(window[lane].extra) + 3'd1;
+  end
+
   // route lane 0, whose second fragment also serves the later steps
-  assign lane_fragment[0][0] = window_empty[0] ? UNUSED : fragment_head[window_first[0]][0];
-  assign lane_fragment[0][1] = (carry_step != 2'd0 || (!window_empty[0] && window_extra[0] != 2'd0)) ?
-                               fragment_head[2'(window_first[0] + carry_step + 2'd1)][0] : UNUSED;
+  assign lane_fragment[0][0] = window[0].empty ? UNUSED : fragment_head[window[0].first][0];
+  assign lane_fragment[0][1] = (carry_step != 2'd0 || (!window[0].empty && window[0].extra != 2'd0)) ?
+                               fragment_head[2'(window[0].first + carry_step + 2'd1)][0] : UNUSED;
 
   // route the other lanes into stream order
   for (genvar segment = 1; segment < 4; segment++) begin : g_route
@@ -163,12 +237,12 @@ module smx_merge_schedule #(
       logic [2:0] position;
       logic       used;
 
-      assign tile = window_first[segment] + 2'(order);
+      assign tile = window[segment].first + 2'(order);
       assign position = prior[segment][tile];
       if (order == 0) begin : g_first
-        assign used = !window_empty[segment];
+        assign used = !window[segment].empty;
       end else begin : g_second
-        assign used = !window_empty[segment] && window_extra[segment] != 2'd0;
+        assign used = !window[segment].empty && window[segment].extra != 2'd0;
       end
       assign lane_fragment[segment][order] = used ? fragment_head[tile][position[1:0]] : UNUSED;
     end
@@ -177,7 +251,7 @@ module smx_merge_schedule #(
   // check that a long segment's later fragments are in
   always_ff @(posedge clk) begin
     if (!rst && continuing) begin
-      assert (fragment_count[continue_tile] != 6'd0)
+      assert (fragment_ready[continue_tile][0])
         else $error("long segment step without its fragment");
     end
   end
