@@ -22,6 +22,7 @@ module smx_beat_builder (
   input  logic [4:0]            end_rows,
   input  logic                  header_pending,
   input  logic                  rewind,
+  input  logic                  end_settle,
 
   input  logic                  pop,
   output logic [28:0]           head_beat,
@@ -34,8 +35,7 @@ module smx_beat_builder (
   output logic [3:0][3:0]       beat_slices,
   output logic [3:0][10:0]      beat_local,
 
-  output logic                  done,
-  output logic                  late_offset
+  output logic                  done
 );
 
   typedef struct packed {
@@ -77,9 +77,7 @@ module smx_beat_builder (
   logic [2:0]       next_index;
   logic             finished;
   logic [4:0]       in_frontier;
-  logic [4:0]       here;
   logic [15:0]      mask_next;
-  logic             late_next;
   logic             end_taken;
 
   // closing the frontier beat
@@ -111,6 +109,7 @@ module smx_beat_builder (
   entry_t [3:0]     queue;
   logic [2:0]       queue_used;
   logic [2:0]       queue_kept;
+  logic [28:0]      end_distance;
   logic             rewind_queue;
   logic [1:0]       rewind_position;
   logic             rewind_record;
@@ -133,13 +132,13 @@ module smx_beat_builder (
     .finished      (finished)
   );
 
-  // place each offset against the frontier beat
+  // Place each offset against the frontier beat. Offsets not yet taken
+  // never lie below the frontier beat, so an equal beat index is enough.
   always_comb begin
     for (int p = 0; p < 5; p++) begin
       logic [28:0] offset_beat;
-      offset_beat = wide_beats ? {1'b0, offset[p][31:4]} : offset[p][31:3];
-      in_frontier[p]   = available[p] & (offset_beat <= frontier);
-      here[p]     = offset_beat == frontier;
+      offset_beat    = wide_beats ? {1'b0, offset[p][31:4]} : offset[p][31:3];
+      in_frontier[p] = available[p] & (offset_beat == frontier);
     end
   end
 
@@ -151,16 +150,12 @@ module smx_beat_builder (
     take      = '0;
     stop      = 1'b0;
     mask_next = mask;
-    late_next = 1'b0;
     end_taken = 1'b0;
     for (int p = 0; p < 4; p++) begin
       if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
         take = 3'(p + 1);
-        if (!no_beats && here[p]) begin
+        if (!no_beats) begin
           mask_next[wide_beats ? offset[p][3:0] : {1'b0, offset[p][2:0]}] = 1'b1;
-        end
-        if (!no_beats && !here[p]) begin
-          late_next = 1'b1;
         end
         if (is_end[p]) begin
           end_taken = 1'b1;
@@ -255,8 +250,7 @@ module smx_beat_builder (
     end
   end
 
-  assign done        = beats_done & end_folded & !record_valid;
-  assign late_offset = late_next & (take != 3'd0);
+  assign done = beats_done & end_folded & !record_valid;
 
   // hold the closed beat for the local index stage
   always_ff @(posedge clk) begin
@@ -269,6 +263,10 @@ module smx_beat_builder (
     end
   end
 
+  // A beat closed before the last header beat arrived learns here that
+  // it is the last one. No beat is accepted in this cycle.
+  assign end_distance = end_beat - head_beat;
+
   always_ff @(posedge clk) begin
     if (emit) begin
       record.beat   <= frontier;
@@ -276,6 +274,8 @@ module smx_beat_builder (
       record.rows   <= frontier_rows;
       record.last   <= frontier_last;
       record.open   <= close_open;
+    end else if (end_settle && record.beat == end_beat) begin
+      record.last <= 1'b1;
     end
   end
 
@@ -378,6 +378,8 @@ module smx_beat_builder (
         queue[i] <= incoming;
       end else if (pop && i < 3) begin
         queue[i] <= queue[i + 1];
+      end else if (end_settle && end_distance == 29'(i)) begin
+        queue[i].last <= 1'b1;
       end
     end
   end
@@ -400,6 +402,8 @@ module smx_beat_builder (
     if (!rst) begin
       assert (!(rewind && pop))
         else $error("beat queue rewound while a beat leaves");
+      assert (!(end_settle && pop))
+        else $error("beat queue settled the window end while a beat leaves");
     end
   end
 

@@ -51,6 +51,12 @@ module smx_descriptor_emitter (
   logic [PER_CYCLE-1:0][2:0]  field_count;
   logic [PER_CYCLE-1:0]       field_last;
 
+  logic [PER_CYCLE-1:0]        stage_valid;
+  logic [PER_CYCLE-1:0][31:0]  stage_start;
+  logic [PER_CYCLE-1:0][31:0]  stage_end;
+  logic [PER_CYCLE-1:0]        stage_last;
+  logic [9:0]                  stage_segment;
+
   logic             have_previous;
   logic [31:0]      previous;
   logic [10:0]      segment;
@@ -75,15 +81,18 @@ module smx_descriptor_emitter (
     .finished      (finished)
   );
 
-  // count the group still waiting to be pushed
+  // count the descriptors still on their way to the receivers
   always_comb begin
     in_flight = '0;
     for (int i = 0; i < 4; i++) begin
       in_flight = in_flight + {2'b00, desc_valid[i]};
     end
+    for (int i = 0; i < PER_CYCLE; i++) begin
+      in_flight = in_flight + {2'b00, stage_valid[i]};
+    end
   end
 
-  // Ask for room for the group on the outputs as well as the next one,
+  // Ask for room for the descriptors on their way as well as four more,
   // because the receivers count a push only after they take it.
   assign room = ({1'b0, merge_desc_space} >= 7'(in_flight) + 7'd4) &&
                 ({1'b0, sender_desc_space} >= 7'(in_flight) + 7'd4);
@@ -117,29 +126,28 @@ module smx_descriptor_emitter (
     end
   end
 
-  // form one descriptor per offset after the first
+  // hold the taken offsets for a cycle
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      desc_valid    <= '0;
+      stage_valid   <= '0;
       have_previous <= 1'b0;
       segment       <= '0;
       done          <= 1'b0;
       too_many      <= 1'b0;
     end else begin
-      too_many <= 1'b0;
-      if (take == 3'd0) begin
-        desc_valid <= '0;
-      end else if (!have_previous) begin
-        desc_valid    <= '0;
-        have_previous <= 1'b1;
-      end else begin
-        for (int i = 0; i < 4; i++) begin
-          desc_valid[i] <= 3'(i) < take;
+      too_many    <= 1'b0;
+      stage_valid <= '0;
+      if (take != 3'd0 && have_previous) begin
+        for (int i = 0; i < PER_CYCLE; i++) begin
+          stage_valid[i] <= 3'(i) < take;
         end
         segment <= segment + 11'(take);
         if (segment + 11'(take) > 11'd1024) begin
           too_many <= 1'b1;
         end
+      end
+      if (take != 3'd0) begin
+        have_previous <= 1'b1;
       end
       if (take != 3'd0 && is_end[1'(take - 3'd1)]) begin
         done <= 1'b1;
@@ -151,24 +159,36 @@ module smx_descriptor_emitter (
     if (take != 3'd0) begin
       previous <= offset[1'(take - 3'd1)];
     end
+    for (int i = 0; i < PER_CYCLE; i++) begin
+      stage_start[i] <= (i == 0) ? previous : offset[i - 1];
+      stage_end[i]   <= offset[i];
+      stage_last[i]  <= is_end[i];
+    end
+    stage_segment <= segment[9:0];
   end
 
-  // fill in the descriptor fields
+  // form one descriptor per offset after the first
+  always_ff @(posedge clk) begin
+    if (rst || window_start) begin
+      desc_valid <= '0;
+    end else begin
+      desc_valid <= 4'(stage_valid);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < PER_CYCLE; i++) begin
-      logic [31:0] start;
       logic [25:0] first_block;
       logic [25:0] last_block;
       logic [25:0] span;
-      start          = (i == 0) ? previous : offset[i - 1];
-      first_block    = start[31:6];
-      last_block     = 26'((offset[i] - 32'd1) >> 6);
-      span           = last_block - first_block;
-      field_segment[i]    <= segment[9:0] + 10'(i);
-      field_empty[i]      <= offset[i] == start;
+      first_block = stage_start[i][31:6];
+      last_block  = 26'((stage_end[i] - 32'd1) >> 6);
+      span        = last_block - first_block;
+      field_segment[i]    <= stage_segment + 10'(i);
+      field_empty[i]      <= stage_end[i] == stage_start[i];
       field_first_tile[i] <= first_block[1:0];
-      field_last[i]       <= is_end[i];
-      if (offset[i] == start) begin
+      field_last[i]       <= stage_last[i];
+      if (stage_end[i] == stage_start[i]) begin
         field_count[i] <= 3'd0;
       end else if (span >= 26'd3) begin
         field_count[i] <= 3'd4;

@@ -77,6 +77,7 @@ module smx_offset_decoder
   // window end
   logic [31:0] end_offset;
   logic        end_pending;
+  logic        end_settle;
   logic        end_known;
   logic        end_zero;
   logic [28:0] end_beat;
@@ -96,6 +97,7 @@ module smx_offset_decoder
   logic [3:0]            tracked_valid;
   logic [3:0][28:0]      tracked_top;
   logic [1:0]            tracked_free;
+  logic [28:0]           head_next;
   logic [1:0]            fold_slot;
   logic [2:0]            fold_index;
   logic                  fold_finished;
@@ -116,10 +118,9 @@ module smx_offset_decoder
   logic [3:0][3:0]  beat_slices;
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
-  logic [28:0]      end_distance;
   logic [3:0]       beat_supplied;
   logic             builder_done;
-  logic             late_offset;
+  logic             header_late;
 
   // descriptors
   logic        describe_done;
@@ -172,19 +173,28 @@ module smx_offset_decoder
   always_comb begin
     outstanding = '0;
     for (int s = 0; s < 4; s++) begin
-      outstanding = outstanding + {2'b00, tracked_valid[s] & (tracked_top[s] > head_beat)};
+      outstanding = outstanding + {2'b00, tracked_valid[s]};
     end
   end
+
+  // A header beat is late when its first offset lies in a data beat that
+  // has already been accepted.
+  assign header_late = header_extends &&
+                       (header_pass[1] ? header_clean[0][31:3] : {1'b0, header_clean[0][31:4]}) < head_beat;
 
   assign header_overflows = port_header & header_extends &
                             ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
 
-  // track the tops of the headers written
+  // Track the tops of the headers written. A new header counts as
+  // outstanding for its first cycle, which is harmless because the next
+  // header beat comes two cycles later at the earliest.
+  assign head_next = head_beat + {28'd0, port_data_accept};
+
   always_comb begin
-    header_top = header_clean[header_count];
+    header_top   = header_clean[header_count];
     tracked_free = '0;
     for (int s = 3; s >= 0; s--) begin
-      if (window_start || !(tracked_valid[s] && tracked_top[s] > head_beat)) begin
+      if (window_start || !tracked_valid[s]) begin
         tracked_free = 2'(s);
       end
     end
@@ -195,7 +205,7 @@ module smx_offset_decoder
       tracked_valid <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (window_start || tracked_top[s] <= head_beat) begin
+        if (window_start || tracked_top[s] <= head_next) begin
           tracked_valid[s] <= 1'b0;
         end
       end
@@ -213,7 +223,7 @@ module smx_offset_decoder
   assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
   assign window_start     = port_header & header_opens;
 
-  // Replace a bad offset by the offset previous_offset it, so that the tiles and
+  // Replace a bad offset by the offset before it, so that the tiles and
   // the merge still see the same segments.
   always_comb begin
     header_bad_offset = 1'b0;
@@ -265,6 +275,7 @@ module smx_offset_decoder
       window_pass      <= PASS_STATISTICS;
       last_header_seen <= 1'b0;
       end_pending      <= 1'b0;
+      end_settle       <= 1'b0;
       end_known        <= 1'b0;
     end else begin
       if (window_start) begin
@@ -273,6 +284,7 @@ module smx_offset_decoder
         end_known        <= 1'b0;
       end
       end_pending <= 1'b0;
+      end_settle  <= end_pending;
       if (header_write && header_last) begin
         last_header_seen <= 1'b1;
         end_pending      <= 1'b1;
@@ -323,7 +335,8 @@ module smx_offset_decoder
     .end_beat            (end_beat),
     .end_rows            (end_rows),
     .header_pending      (port_header),
-    .rewind              (header_write),
+    .rewind              (port_header),
+    .end_settle          (end_settle),
     .pop                 (port_data_accept),
     .head_beat           (head_beat),
     .beat_valid          (beat_valid),
@@ -334,8 +347,7 @@ module smx_offset_decoder
     .beat_tile           (beat_tile),
     .beat_slices         (beat_slices),
     .beat_local          (beat_local),
-    .done                (builder_done),
-    .late_offset         (late_offset)
+    .done                (builder_done)
   );
 
   smx_descriptor_emitter u_descriptor_emitter (
@@ -365,15 +377,7 @@ module smx_offset_decoder
     .too_many            (too_many)
   );
 
-  // A beat can be closed previous_offset the last header beat arrives, so its
-  // last flag is completed here from the window end.
-  assign end_distance = end_beat - head_beat;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      beat_final[i] = beat_last[i] | (end_known & (end_distance == 29'(i)));
-    end
-  end
+  assign beat_final = beat_last;
 
   // check that the refills of each queued beat have been sent
   always_comb begin
@@ -448,7 +452,9 @@ module smx_offset_decoder
   // outstanding, because the sender may then send another header beat.
   assign fifo_blocked = fifo_full & (outstanding != 3'd4);
 
-  assign hold_common = merge_hold | sender_hold | port_header | fifo_blocked |
+  // Hold for a cycle while the window end is worked out, because a queued
+  // beat may still learn that it is the last one.
+  assign hold_common = merge_hold | sender_hold | port_header | fifo_blocked | end_pending |
                        (state == SWITCH);
 
   always_comb begin
@@ -536,7 +542,8 @@ module smx_offset_decoder
       if ((port_header && !header_opens && !header_extends) ||
           (port_header && header_reserved) ||
           (header_write && header_bad_offset) ||
-          port_data_drop || data_reserved || late_offset || too_many) begin
+          (header_write && header_late) ||
+          port_data_drop || data_reserved || too_many) begin
         illegal_input <= 1'b1;
       end
     end
