@@ -154,7 +154,6 @@ module smx_lane #(
   logic        same_sign;
   logic [24:0] change_magnitude;
   logic        change_sign;
-  logic [24:0] change_lead;
   logic [4:0]  change_zeros;
   logic [24:0] change_normal;
 
@@ -166,15 +165,24 @@ module smx_lane #(
   assign change_magnitude = !same_sign ? grad_plus_dot : (grad_minus_dot[24] ? dot_minus_grad : grad_minus_dot);
   assign change_sign = same_sign ? (s1_grad_sign ^ grad_minus_dot[24]) : s1_grad_sign;
 
-  // mark the leading one of |c| and count the zeros above it
+  // Count the leading zeros of |c| in a tree of halves, padded to 32
+  // bits with ones so that a zero |c| counts 25.
   always_comb begin
-    change_zeros = '0;
-    for (int i = 0; i < 25; i++) begin
-      change_lead[i] = change_magnitude[i] && !(|(change_magnitude >> (i + 1)));
-      if (change_lead[i]) begin
-        change_zeros = change_zeros | 5'(24 - i);
-      end
-    end
+    logic [31:0] padded;
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  sixteenth;
+    padded = {change_magnitude, 7'h7F};
+    change_zeros[4] = padded[31:16] == 16'd0;
+    half = change_zeros[4] ? padded[15:0] : padded[31:16];
+    change_zeros[3] = half[15:8] == 8'd0;
+    quarter = change_zeros[3] ? half[7:0] : half[15:8];
+    change_zeros[2] = quarter[7:4] == 4'd0;
+    eighth = change_zeros[2] ? quarter[3:0] : quarter[7:4];
+    change_zeros[1] = eighth[3:2] == 2'd0;
+    sixteenth = change_zeros[1] ? eighth[1:0] : eighth[3:2];
+    change_zeros[0] = !sixteenth[1];
   end
 
   // normalize |c| to a leading one at bit 24
@@ -256,7 +264,7 @@ module smx_lane #(
       endcase
       row[j] = (41'({negative, multiple ^ {26{negative}}}) ^ {{14{negative}}, 27'd0}) << (2 * j);
       if (j > 0) begin
-        row[j][2*j-2] = fraction_padded[2*j-1] && (fraction_padded[2*j-2 +: 3] != 3'b111);
+        row[j][2*j-2] = fraction_padded[2*j] && (fraction_padded[2*j-2 +: 3] != 3'b111);
       end
     end
   end

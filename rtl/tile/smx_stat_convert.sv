@@ -49,7 +49,7 @@ module smx_stat_convert (
   always_comb begin
     if (dot_field == 8'd0) begin
       dot_mant = '0;
-      dot_exp = -9'sd127;
+      dot_exp = '0;
     end else if (dot_field == 8'd255) begin
       dot_mant = {24{1'b1}};
       dot_exp = 9'sd127;
