@@ -87,6 +87,7 @@ module smx_stat_sender (
   state_t            state;
   logic [1:0]        current_pass;
   logic [1:0]        newest_pass;
+  logic [1:0]        finished_pass;
   logic              descriptors_done;
   logic              results_done;
   logic [3:0]        end_lead;
@@ -176,6 +177,8 @@ module smx_stat_sender (
   logic [3:0]        start_seen;
   issue_t            issue_delay [ISSUE_DELAY];
   logic [3:0][10:0]  issued;
+  logic [1:0]        issued_pass;
+  logic [3:0][11:0]  credit_limit;
 
   // refill lead
   logic [3:0][10:0]  unsent;
@@ -446,8 +449,12 @@ module smx_stat_sender (
   // earlier refill out of its 32-entry queue.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
+      credit_limit[t] = 12'(REFILL_WINDOW);
+      if (issued_pass == current_pass) begin
+        credit_limit[t] = 12'(issued[t]) + 12'(REFILL_WINDOW);
+      end
       refill_head[t] = refill_fifo[t][refill_read_pointer[t]];
-      refill_ok[t] = refill_occupancy[t] != 4'd0 && (12'(refill_head[t].local_index) < 12'(issued[t]) + 12'(REFILL_WINDOW));
+      refill_ok[t] = refill_occupancy[t] != 4'd0 && 12'(refill_head[t].local_index) < credit_limit[t];
     end
   end
 
@@ -580,6 +587,7 @@ module smx_stat_sender (
       processed <= '0;
       received <= '0;
       tile_segments <= '0;
+      finished_pass <= PASS_STATISTICS;
     end else begin
       if (end_lead != 4'(REFILL_LEAD)) begin
         end_lead <= end_lead + 4'd1;
@@ -591,7 +599,6 @@ module smx_stat_sender (
             current_pass <= head[0].pass;
             descriptors_done <= 1'b0;
             results_done <= 1'b0;
-            processed <= '0;
             received <= '0;
           end
         end
@@ -608,13 +615,16 @@ module smx_stat_sender (
           end
           if (descriptors_done && (results_done || current_pass[0])
               && request_count == 2'd0 && !data_valid
-              && refill_occupancy == '0 && result_occupancy == '0) begin
+              && refill_occupancy == '0 && result_occupancy == '0
+              && since_send == {4{4'(REFILL_LEAD)}}) begin
             state <= FINISH;
           end
         end
         FINISH: begin
           state <= IDLE;
           end_lead <= 4'd0;
+          processed <= '0;
+          finished_pass <= current_pass;
           if (current_pass == PASS_STATISTICS) begin
             tile_segments <= processed;
           end
@@ -693,9 +703,11 @@ module smx_stat_sender (
   always_ff @(posedge clk) begin
     if (rst) begin
       issued <= '0;
-    end else if (state == IDLE) begin
-      issued <= '0;
-    end else if (issue_delay[ISSUE_DELAY-1].valid && issue_delay[ISSUE_DELAY-1].pass == current_pass) begin
+      issued_pass <= PASS_STATISTICS;
+    end else if (issue_delay[ISSUE_DELAY-1].valid) begin
+      if (issue_delay[ISSUE_DELAY-1].first) begin
+        issued_pass <= issue_delay[ISSUE_DELAY-1].pass;
+      end
       for (int t = 0; t < 4; t++) begin
         if (issue_delay[ISSUE_DELAY-1].tile == 2'(t)) begin
           if (issue_delay[ISSUE_DELAY-1].first) begin
@@ -738,7 +750,7 @@ module smx_stat_sender (
         unsent_history[k] <= '0;
       end
     end else begin
-      unsent_history[0] <= unsent;
+      unsent_history[0] <= state == RUN ? unsent : '0;
       for (int k = 1; k < REFILL_LEAD; k++) begin
         unsent_history[k] <= unsent_history[k-1];
       end
@@ -759,20 +771,26 @@ module smx_stat_sender (
     end
   end
 
+  // Report every local index as ready between passes, because the
+  // decoder may still be issuing the rows of the pass that just ended.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       sender_ready_through[t] = unsent[t];
       if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[REFILL_LEAD-1][t] < unsent[t]) begin
         sender_ready_through[t] = unsent_history[REFILL_LEAD-1][t];
       end
+      if (state != RUN) begin
+        sender_ready_through[t] = 11'h7FF;
+      end
     end
   end
 
   // report progress to the decoder
   always_comb begin
-    logic same_pass;
-    same_pass = state == RUN && current_pass == newest_pass && !(desc_valid[0] && desc_pass != current_pass);
-    sender_done = end_lead == 4'(REFILL_LEAD) && (state == IDLE || same_pass);
+    logic [1:0] working_pass;
+    working_pass = state == RUN ? current_pass : finished_pass;
+    sender_done = end_lead == 4'(REFILL_LEAD) && state != FINISH && working_pass == newest_pass
+                  && !(desc_valid[0] && desc_pass != working_pass);
     sender_idle = state == IDLE && desc_occupancy == 6'd0;
   end
 
