@@ -1,0 +1,97 @@
+// Lane testbench
+
+`include "counts.svh"
+
+module smx_lane_tb;
+
+  logic               clk;
+  logic [147:0]       vectors [`LANE_COUNT];
+  logic               in_valid;
+  logic [1:0]         in_pass;
+  logic [15:0]        in_value;
+  logic [15:0]        in_grad;
+  logic signed [26:0] in_lse;
+  logic               in_dot_sign;
+  logic [23:0]        in_dot_mant;
+  logic signed [8:0]  in_dot_exp;
+  logic [19:0]        in_info;
+  logic               out_valid;
+  logic [15:0]        out_result;
+  logic signed [9:0]  out_term_exp;
+  logic signed [26:0] out_term_sum;
+  logic [19:0]        out_info;
+  int                 checked;
+  int                 errors;
+
+  smx_lane #(
+    .INFO_WIDTH (20)
+  ) dut (
+    .clk          (clk),
+    .in_valid     (in_valid),
+    .in_pass      (in_pass),
+    .in_value     (in_value),
+    .in_grad      (in_grad),
+    .in_lse       (in_lse),
+    .in_dot_sign  (in_dot_sign),
+    .in_dot_mant  (in_dot_mant),
+    .in_dot_exp   (in_dot_exp),
+    .in_info      (in_info),
+    .out_valid    (out_valid),
+    .out_result   (out_result),
+    .out_term_exp (out_term_exp),
+    .out_term_sum (out_term_sum),
+    .out_info     (out_info)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = !clk;
+  end
+
+  // drive one vector a cycle, with the index as info
+  initial begin
+    checked = 0;
+    errors = 0;
+    in_valid = 1'b0;
+    $readmemh("lane.hex", vectors);
+    for (int i = 0; i < `LANE_COUNT + 6; i++) begin
+      @(negedge clk);
+      in_valid = i < `LANE_COUNT;
+      if (in_valid) begin
+        {in_pass, in_value, in_grad, in_lse, in_dot_sign, in_dot_mant, in_dot_exp} = vectors[i][147:53];
+        in_info = 20'(i);
+      end
+      if (i % 50000 == 0) begin
+        $display("lane: %0d vectors sent", i);
+      end
+    end
+    $display("lane: %0d vectors checked", checked);
+    $display("lane: %0d passed, %0d failed", checked - errors, errors);
+    $finish;
+  end
+
+  // Check the result in the normalize and gradient passes and the term in
+  // the other two.
+  always @(posedge clk) begin
+    if (out_valid) begin
+      logic [147:0] vector;
+      logic         wrong;
+      vector = vectors[out_info];
+      if (vector[146]) begin
+        wrong = out_result !== vector[52:37];
+      end else begin
+        wrong = {out_term_exp, out_term_sum} !== vector[36:0];
+      end
+      checked++;
+      if (wrong) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("lane: vector %0d pass %0d gives %h (%0d, %0d), expected %h (%0d, %0d)", out_info,
+                   vector[147:146], out_result, out_term_exp, out_term_sum, vector[52:37],
+                   $signed(vector[36:27]), $signed(vector[26:0]));
+        end
+      end
+    end
+  end
+
+endmodule
