@@ -86,8 +86,8 @@ module smx_stat_sender (
 
   state_t            state;
   logic [1:0]        current_pass;
-  logic [1:0]        newest_pass;
-  logic [1:0]        finished_pass;
+  logic              last_beat_seen;
+  logic [1:0]        last_beat_pass;
   logic              descriptors_done;
   logic              results_done;
   logic [3:0]        end_lead;
@@ -213,14 +213,10 @@ module smx_stat_sender (
       desc_write_pointer <= '0;
       desc_read_pointer <= '0;
       desc_occupancy <= '0;
-      newest_pass <= PASS_STATISTICS;
     end else begin
       desc_write_pointer <= desc_write_pointer + 5'(desc_push_count);
       desc_read_pointer <= desc_read_pointer + 5'(desc_pop_count);
       desc_occupancy <= desc_occupancy + 6'(desc_push_count) - 6'(desc_pop_count);
-      if (desc_valid[0]) begin
-        newest_pass <= desc_pass;
-      end
     end
   end
 
@@ -587,7 +583,6 @@ module smx_stat_sender (
       processed <= '0;
       received <= '0;
       tile_segments <= '0;
-      finished_pass <= PASS_STATISTICS;
     end else begin
       if (end_lead != 4'(REFILL_LEAD)) begin
         end_lead <= end_lead + 4'd1;
@@ -616,7 +611,8 @@ module smx_stat_sender (
           if (descriptors_done && (results_done || current_pass[0])
               && request_count == 2'd0 && !data_valid
               && refill_occupancy == '0 && result_occupancy == '0
-              && since_send == {4{4'(REFILL_LEAD)}}) begin
+              && since_send == {4{4'(REFILL_LEAD)}}
+              && ((last_beat_seen && last_beat_pass == current_pass) || processed == '0)) begin
             state <= FINISH;
           end
         end
@@ -624,7 +620,6 @@ module smx_stat_sender (
           state <= IDLE;
           end_lead <= 4'd0;
           processed <= '0;
-          finished_pass <= current_pass;
           if (current_pass == PASS_STATISTICS) begin
             tile_segments <= processed;
           end
@@ -771,27 +766,36 @@ module smx_stat_sender (
     end
   end
 
-  // Report every local index as ready between passes, because the
-  // decoder may still be issuing the rows of the pass that just ended.
+  // Report the last ready local index, -1 for none and between passes,
+  // because the next pass's beats may reach the decoder ahead of its
+  // descriptors.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      sender_ready_through[t] = unsent[t];
+      logic [10:0] ready_count;
+      ready_count = unsent[t];
       if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[REFILL_LEAD-1][t] < unsent[t]) begin
-        sender_ready_through[t] = unsent_history[REFILL_LEAD-1][t];
+        ready_count = unsent_history[REFILL_LEAD-1][t];
       end
-      if (state != RUN) begin
-        sender_ready_through[t] = 11'h7FF;
-      end
+      sender_ready_through[t] = state == RUN ? ready_count - 11'd1 : 11'h7FF;
     end
   end
 
   // report progress to the decoder
-  always_comb begin
-    logic [1:0] working_pass;
-    working_pass = state == RUN ? current_pass : finished_pass;
-    sender_done = end_lead == 4'(REFILL_LEAD) && state != FINISH && working_pass == newest_pass
-                  && !(desc_valid[0] && desc_pass != working_pass);
-    sender_idle = state == IDLE && desc_occupancy == 6'd0;
+  assign sender_done = end_lead == 4'(REFILL_LEAD) && state == IDLE && desc_occupancy == 6'd0;
+  assign sender_idle = state == IDLE && desc_occupancy == 6'd0;
+
+  // Remember the last beat of the pass on the input bus, because a pass
+  // must not end while the decoder still checks its ready reports.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_beat_seen <= 1'b0;
+      last_beat_pass <= PASS_STATISTICS;
+    end else if (beat_valid && ibus[IBUS_LAST]) begin
+      last_beat_seen <= 1'b1;
+      last_beat_pass <= beat_pass;
+    end else if (state == FINISH) begin
+      last_beat_seen <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
