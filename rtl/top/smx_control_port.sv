@@ -19,7 +19,8 @@ module smx_control_port (
   input  logic        header_overflow,
   input  logic        illegal_input,
   input  logic [10:0] segment_count,
-  input  logic [31:0] pass_switch_cycles,
+  input  logic [15:0] pass_switch_cycles,
+  output logic        clear,
 
   output logic        control_read,
   output logic        control_kind,
@@ -100,7 +101,7 @@ module smx_control_port (
         register_data[10:0] = segment_count;
       end
       ADDRESS_PASS_SWITCH: begin
-        register_data = pass_switch_cycles;
+        register_data[15:0] = pass_switch_cycles;
       end
       default: begin
         register_data = '0;
@@ -170,25 +171,26 @@ module smx_control_port (
     end
   end
 
-  // keep the error flags until cleared
+  // Keep a flag of our own for each error, because the decoder clears
+  // both of its flags together and CLEAR may name only one.
+  assign clear = state == IDLE && request_sync && clear_access && bridge_write_data[2:1] != 2'b00;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       header_overflow_flag <= 1'b0;
       illegal_input_flag <= 1'b0;
     end else begin
-      if (state == IDLE && request_sync && clear_access) begin
-        if (bridge_write_data[1]) begin
-          header_overflow_flag <= 1'b0;
-        end
-        if (bridge_write_data[2]) begin
-          illegal_input_flag <= 1'b0;
-        end
-      end
       if (header_overflow) begin
         header_overflow_flag <= 1'b1;
       end
       if (illegal_input) begin
         illegal_input_flag <= 1'b1;
+      end
+      if (clear && bridge_write_data[1]) begin
+        header_overflow_flag <= 1'b0;
+      end
+      if (clear && bridge_write_data[2]) begin
+        illegal_input_flag <= 1'b0;
       end
     end
   end
