@@ -483,6 +483,27 @@ merge writes up to two pairs a cycle, always to different banks. The
 statistics sender reads them for refills. A control-port read waits for a
 cycle in which its bank is neither written nor read by the sender.
 
+The banks keep the even half of an open pair in a register and write the
+word when the odd half arrives. The window's last result, if it is even, is
+written at once with minus infinity or zero in the odd half. A result group
+that starts at an odd segment and ends with the window's last, even segment
+closes three pairs, and the first and third share a bank. The banks then
+write the third pair in the next cycle and hold ``result_ready`` low for that
+cycle. Each bank port serves one access a cycle in this order:
+
+=============== ================================================
+Priority        Access
+=============== ================================================
+1               pair write from the merge, or a write held over
+2               refill read of the statistics sender
+3               control-port read
+=============== ================================================
+
+Refill reads and merge writes never meet in practice, because the sender
+starts a pass's refills only after it has sent the last result of the pass
+before, and in the backward pass it refills log-sum-exp while the merge
+writes dots.
+
 Buses along the strip
 ---------------------
 
@@ -553,6 +574,13 @@ shifted down (and cleared once taken). When a tile takes values from both in
 one cycle, the shared slot's value comes first in local order. The end bit
 may be set without a value. The sender sends it to all four tiles after
 the last value of each pass, and a tile then writes its pending half pair.
+
+The sender drives ``sbus_w`` of ``u_tile0`` from a register. Each tile's
+private slot carries a refill when one may leave and a result otherwise. The
+shared slot carries one more result a cycle, for the first tile in a rotating
+order that has a second value to send. A tile that gets two results in one
+cycle gets the older one on the shared slot. The values of each kind reach a
+tile in local order.
 
 Fragment bus
 ~~~~~~~~~~~~
@@ -653,6 +681,51 @@ Because a refill needs its segment's end offset, you must send each header
 beat before the data beat that holds the last start of the header beat
 before it whenever a tile's local indices pass 256. Otherwise ``in_ready``
 can stay low for good.
+
+Statistics sender
+~~~~~~~~~~~~~~~~~
+
+The sender keeps its own descriptor queue of 32 segments and walks it in
+segment order. For each segment it gives every tile that touches it the
+tile's next local index, and it counts ``T`` for each tile in the statistics
+pass. In the statistics and backward passes it forwards each result to the
+tiles that touched its segment, as long as a tile has received fewer than
+256 values in the pass. Each tile has a result queue of 16 values.
+``sender_hold`` is set while any of them holds eight or more, and a result
+group is taken only while every queue has room for four.
+
+In the later passes the walk stops at each segment that needs a refill for
+any tile and reads its log-sum-exp and dot words from the result banks in
+one cycle, so it refills one segment a cycle. The values go into a queue of
+eight per tile, and a tile's queue must have room for four before the read.
+``REFILL_LEAD`` is 12 cycles. A refill leaves under this credit rule:
+
+* A refill for local index ``j`` of a tile leaves only while ``j < I + 32``,
+  where ``I`` is the number of the tile's local indices that were opened by
+  data beats on the input bus at least 16 cycles earlier in the same pass.
+
+The sender counts ``I`` from the valid, tag, first and start fields of the
+input bus, by the rule that the tiles use to open local indices. Every beat
+has its rows in S1 within 16 cycles, and the prefetch queue takes a refill
+no later than the lanes need it, so a tile holds at most 32 local indices'
+refills of each kind. The refill queue of 32 entries per kind therefore never
+overflows. A data beat opens at most 17 local indices, so the rule cannot
+hold back a refill that the next beat needs once the input waits.
+
+``sender_ready_through[t]`` is the highest local index of tile ``t`` up to
+which every index is either not a refill or was sent ``REFILL_LEAD`` cycles
+ago, as a signed 11-bit number. It is -1 when there is none and between
+passes, because the next pass's data beats may be built before its
+descriptors reach the sender. The sender finds the lead from the oldest
+refill not yet sent, delayed by ``REFILL_LEAD`` cycles while a refill was
+sent in that time.
+
+A pass ends in the sender once it has walked the last descriptor, taken the
+last result (statistics and backward), seen the last data beat of the pass on
+the input bus (unless the window has no rows), emptied every queue, and sent
+its last refill ``REFILL_LEAD`` cycles ago. It then sends the end marker and
+becomes idle. ``sender_done`` is high while the sender is idle, its
+descriptor queue is empty and the end marker left ``REFILL_LEAD`` cycles ago.
 
 Passes
 ~~~~~~
