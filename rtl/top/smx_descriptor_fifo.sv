@@ -25,7 +25,7 @@ module smx_descriptor_fifo #(
   logic [COUNT_WIDTH-1:0]      total;
   logic [COUNT_WIDTH-1:0]      total_pushed;
   logic [4:0][COUNT_WIDTH-1:0] total_after;
-  logic [4:0][5:0]             space_after;
+  logic [COUNT_WIDTH-1:0]      free;
   logic [3:0]                  write_enable;
   logic [3:0][WIDTH-1:0]       write_word;
   logic [3:0]                  pop_enable;
@@ -91,11 +91,12 @@ module smx_descriptor_fifo #(
   // The pop count arrives late, so every outcome is prepared beforehand.
   assign total_pushed = total + COUNT_WIDTH'(push_count);
   for (genvar popped = 0; popped <= 4; popped++) begin : g_after
-    logic [COUNT_WIDTH-1:0] free;
     assign total_after[popped] = total_pushed - COUNT_WIDTH'(popped);
-    assign free = COUNT_WIDTH'(DEPTH) - total_after[popped];
-    assign space_after[popped] = (free > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free);
   end
+
+  // Report the space before this cycle's pops, which errs on the safe side
+  // and keeps the port off the issue loop.
+  assign free = COUNT_WIDTH'(DEPTH) - total_pushed;
 
   // track the occupancy
   always_ff @(posedge clk) begin
@@ -108,7 +109,7 @@ module smx_descriptor_fifo #(
       head_bank <= head_bank + pop_count[1:0];
       tail_bank <= tail_bank + push_count[1:0];
       total     <= total_after[pop_count];
-      space     <= space_after[pop_count];
+      space     <= (free > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free);
     end
   end
 

@@ -45,6 +45,8 @@ module smx_merge_schedule #(
   slot_t [4:0][3:0]     next_window;
   logic [4:0][3:0]      next_valid;
   logic [4:0][2:0]      next_taken;
+  slot_t [3:0]          window_step;
+  logic [3:0]           valid_step;
 
   logic [1:0]           carry_step;
   logic                 carry_wait;
@@ -54,13 +56,12 @@ module smx_merge_schedule #(
   logic                 long_head;
   logic [3:0]           fits;
   logic [4:0]           group;
-  logic [2:0]           group_count;
   logic                 grouping;
   logic                 continuing;
   logic                 start_long;
   logic [1:0]           continue_tile;
   logic                 continue_final;
-  logic [2:0]           issue_count;
+  logic [4:0]           issued;
 
   // Mark the first two tiles of a segment, the ones that a lane joins.
   function automatic slot_t decode(input logic [6:0] entry);
@@ -84,26 +85,26 @@ module smx_merge_schedule #(
 
   // prepare the window that follows each possible issue count
   always_comb begin
-    for (int issued = 0; issued <= 4; issued++) begin
+    for (int popped = 0; popped <= 4; popped++) begin
       int kept;
       kept = 0;
       for (int slot = 0; slot < 4; slot++) begin
-        if (slot + issued < 4 && window_valid[slot + issued]) begin
+        if (slot + popped < 4 && window_valid[slot + popped]) begin
           kept++;
         end
       end
       for (int slot = 0; slot < 4; slot++) begin
-        next_window[issued][slot] = stored_slot[0];
-        next_valid[issued][slot] = 1'b0;
+        next_window[popped][slot] = stored_slot[0];
+        next_valid[popped][slot] = 1'b0;
         if (slot < kept) begin
-          next_window[issued][slot] = window[slot + issued];
-          next_valid[issued][slot] = 1'b1;
+          next_window[popped][slot] = window[slot + popped];
+          next_valid[popped][slot] = 1'b1;
         end else if (3'(slot - kept) < stored_count) begin
-          next_window[issued][slot] = stored_slot[slot - kept];
-          next_valid[issued][slot] = 1'b1;
+          next_window[popped][slot] = stored_slot[slot - kept];
+          next_valid[popped][slot] = 1'b1;
         end
       end
-      next_taken[issued] = 3'(4 - kept) < stored_count ? 3'(4 - kept) : stored_count;
+      next_taken[popped] = 3'(4 - kept) < stored_count ? 3'(4 - kept) : stored_count;
     end
   end
 
@@ -151,7 +152,6 @@ module smx_merge_schedule #(
   for (genvar segment = 0; segment < 4; segment++) begin : g_group
     assign group[segment + 1] = group[segment] && fits[segment];
   end
-  assign group_count = 3'(group[1]) + 3'(group[2]) + 3'(group[3]) + 3'(group[4]);
 
   // pick the kind of issue
   assign grouping = advance && !carry_wait && carry_step == 2'd0;
@@ -160,22 +160,23 @@ module smx_merge_schedule #(
   assign continue_tile = window[0].first + carry_step + 2'd1;
   assign continue_final = carry_step == 2'd2 || window[0].extra == 2'd2;
 
+  // Select by a one-hot issue count, which is shallower than a binary one.
   always_comb begin
-    issue_count = 3'd0;
+    issued      = 5'b00001;
     issue_valid = 4'd0;
     issue_carry = 1'b0;
     pop_count   = '0;
     if (start_long) begin
       pop_count = prior[1];
     end else if (grouping) begin
-      issue_count = group_count;
+      issued      = group & ~{1'b0, group[4:1]};
       issue_valid = group[4:1];
       for (int tile = 0; tile < 4; tile++) begin
         pop_count[tile] = 3'(group[1] && window[0].uses[tile]) + 3'(group[2] && window[1].uses[tile]) +
                           3'(group[3] && window[2].uses[tile]) + 3'(group[4] && window[3].uses[tile]);
       end
     end else if (continuing) begin
-      issue_count = 3'(continue_final);
+      issued      = continue_final ? 5'b00010 : 5'b00001;
       issue_valid = {3'd0, continue_final};
       issue_carry = 1'b1;
       pop_count[continue_tile] = 3'd1;
@@ -183,18 +184,27 @@ module smx_merge_schedule #(
   end
 
   // move the window on
-  assign stored_pop = next_taken[issue_count];
+  always_comb begin
+    stored_pop = '0;
+    window_step = '0;
+    valid_step = '0;
+    for (int count = 0; count <= 4; count++) begin
+      stored_pop  = stored_pop | (next_taken[count] & {3{issued[count]}});
+      window_step = window_step | (next_window[count] & {$bits(slot_t) * 4{issued[count]}});
+      valid_step  = valid_step | (next_valid[count] & {4{issued[count]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       window_valid <= '0;
     end else begin
-      window_valid <= next_valid[issue_count];
+      window_valid <= valid_step;
     end
   end
 
   always_ff @(posedge clk) begin
-    window <= next_window[issue_count];
+    window <= window_step;
   end
 
   assign window_empty = !window_valid[0];
