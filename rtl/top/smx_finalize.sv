@@ -9,9 +9,6 @@ module smx_finalize (
   output logic [31:0]        value
 );
 
-  // ln(2) * 2^24, rounded
-  localparam logic [23:0] LN2 = 24'd11629080;
-
   logic [7:1]         kind_pipe;
   logic [7:1]         empty_pipe;
 
@@ -50,6 +47,7 @@ module smx_finalize (
   logic               stage5_negative;
 
   logic [4:0]         magnitude_zeros;
+  logic [50:0]        scaled;
   logic [50:0]        stage6_product;
   logic [4:0]         stage6_zeros;
   logic               stage6_zero;
@@ -162,8 +160,16 @@ module smx_finalize (
     end
   end
 
+  // Multiply by ln(2) * 2^24 in its signed-digit form, which takes nine
+  // shifted terms where a general multiplier would build fourteen.
+  assign scaled = (51'(stage5_magnitude) << 24) - (51'(stage5_magnitude) << 22) -
+                  (51'(stage5_magnitude) << 20) + (51'(stage5_magnitude) << 17) -
+                  (51'(stage5_magnitude) << 15) - (51'(stage5_magnitude) << 12) +
+                  (51'(stage5_magnitude) << 9) + (51'(stage5_magnitude) << 5) -
+                  (51'(stage5_magnitude) << 3);
+
   always_ff @(posedge clk) begin
-    stage6_product  <= 51'(stage5_magnitude) * 51'(LN2);
+    stage6_product  <= scaled;
     stage6_zeros    <= magnitude_zeros;
     stage6_zero     <= stage5_magnitude == '0;
     stage6_negative <= stage5_negative;
