@@ -33,7 +33,11 @@ module smx_stats_cache (
   import smx_pkg::*;
 
   localparam int QUEUE_DEPTH = 10;
+  localparam int QUEUE_ROWS = QUEUE_DEPTH / 2;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int REFILL_DEPTH = 32;
+  localparam int REFILL_ROWS = REFILL_DEPTH / 2;
+  localparam int REFILL_BITS = $clog2(REFILL_DEPTH);
   localparam int ENTRY_WIDTH = 61;
 
   // window size
@@ -71,10 +75,11 @@ module smx_stats_cache (
   logic [7:0]                    dot_words;
 
   // refill queues
-  logic [31:0]                   refill_value [2][REFILL_DEPTH];
-  logic [1:0][4:0]               refill_head;
-  logic [1:0][5:0]               refill_count;
-  logic [1:0][4:0]               refill_tail;
+  logic [1:0][31:0]              refill_at_head;
+  logic [1:0][31:0]              refill_after_head;
+  logic [1:0][REFILL_BITS-1:0]   refill_head;
+  logic [1:0][REFILL_BITS:0]     refill_count;
+  logic [1:0][REFILL_BITS-1:0]   refill_tail;
   logic [1:0][1:0]               refill_pop;
 
   // memory port
@@ -121,7 +126,14 @@ module smx_stats_cache (
   logic [1:0]                    raw_count;
   logic                          raw_odd;
   logic [1:0][ENTRY_WIDTH-1:0]   converted;
-  logic [ENTRY_WIDTH-1:0]        queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0]         queue_head;
+  logic [QUEUE_BITS-1:0]         queue_next;
+  logic [QUEUE_BITS:0]           queue_end;
+  logic [QUEUE_BITS-1:0]         queue_tail;
+  logic [QUEUE_BITS-1:0]         queue_after_tail;
+  logic [1:0][ENTRY_WIDTH-1:0]   bank_read;
+  logic [ENTRY_WIDTH-1:0]        queue_first;
+  logic [ENTRY_WIDTH-1:0]        queue_second;
   logic [ENTRY_WIDTH-1:0]        current;
   logic [3:0]                    queue_count;
   logic [3:0]                    reserved;
@@ -311,41 +323,75 @@ module smx_stats_cache (
     end
   end
 
-  // keep refills for the prefetch, each entry behind its own clock gate
+  // Refill entries alternate between two banks, so the two values of a push
+  // or a pair read always sit in different banks and each bank needs one
+  // write multiplexer and one read multiplexer.
   for (genvar k = 0; k < 2; k++) begin : g_refill
-    assign refill_tail[k] = refill_head[k] + refill_count[k][4:0];
+    logic [1:0][31:0] bank_value;
 
-    for (genvar e = 0; e < REFILL_DEPTH; e++) begin : g_entry
-      logic        entry_clk;
-      logic        second;
-      logic [31:0] value;
+    assign refill_tail[k] = refill_head[k] + refill_count[k][REFILL_BITS-1:0];
 
-      assign second = refill_push[k][1] && refill_tail[k] + 5'd1 == 5'(e);
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic                         own_first;
+      logic                         push;
+      logic [REFILL_BITS-2:0]       push_row;
+      logic [REFILL_BITS-2:0]       read_row;
+      logic [REFILL_BITS-1:0]       after_tail;
+      logic [31:0]                  push_value;
+      logic [31:0]                  entry_value [REFILL_ROWS];
 
-      smx_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (second || (refill_push[k][0] && refill_tail[k] == 5'(e))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
+      // place the first value at the tail and the second after it
+      assign after_tail = refill_tail[k] + REFILL_BITS'(1);
+      assign own_first = refill_tail[k][0] == 1'(b);
+      assign push = own_first ? refill_push[k][0] : refill_push[k][1];
+      assign push_row = own_first ? refill_tail[k][REFILL_BITS-1:1] : after_tail[REFILL_BITS-1:1];
+      assign push_value = own_first ? refill_push_value[k][0] : refill_push_value[k][1];
 
-      always_ff @(posedge entry_clk) begin
-        value <= second ? refill_push_value[k][1] : refill_push_value[k][0];
+      for (genvar r = 0; r < REFILL_ROWS; r++) begin : g_entry
+        logic        entry_clk;
+        logic [31:0] value;
+
+        smx_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (push && push_row == (REFILL_BITS-1)'(r)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          value <= push_value;
+        end
+
+        assign entry_value[r] = value;
       end
 
-      assign refill_value[k][e] = value;
+      // read the head and the entry after it
+      if (b == 0) begin : g_even
+        logic [REFILL_BITS-1:0] odd_next;
+        assign odd_next = refill_head[k] + REFILL_BITS'(1);
+        assign read_row = odd_next[REFILL_BITS-1:1];
+      end else begin : g_odd
+        assign read_row = refill_head[k][REFILL_BITS-1:1];
+      end
+
+      assign bank_value[b] = entry_value[read_row];
     end
+
+    assign refill_at_head[k] = refill_head[k][0] ? bank_value[1] : bank_value[0];
+    assign refill_after_head[k] = refill_head[k][0] ? bank_value[0] : bank_value[1];
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (rst) begin
-        refill_head[k] <= 5'd0;
-        refill_count[k] <= 6'd0;
+        refill_head[k] <= '0;
+        refill_count[k] <= '0;
       end else begin
-        refill_head[k] <= refill_head[k] + 5'(refill_pop[k]);
-        refill_count[k] <= refill_count[k] + 6'(refill_push[k][0]) + 6'(refill_push[k][1]) - 6'(refill_pop[k]);
-        assert (refill_count[k] + 6'(refill_push[k][0]) + 6'(refill_push[k][1]) - 6'(refill_pop[k]) <= 6'(REFILL_DEPTH))
+        refill_head[k] <= refill_head[k] + REFILL_BITS'(refill_pop[k]);
+        refill_count[k] <= refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1])
+                           - (REFILL_BITS+1)'(refill_pop[k]);
+        assert (refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1])
+                - (REFILL_BITS+1)'(refill_pop[k]) <= (REFILL_BITS+1)'(REFILL_DEPTH))
           else $error("refill queue overflow");
       end
     end
@@ -381,7 +427,7 @@ module smx_stats_cache (
   always_comb begin
     if (fetch_dot_part) begin
       part_count = group_count;
-    end else if (pair_second && (part_cached || refill_count[0] >= 6'd2)) begin
+    end else if (pair_second && (part_cached || refill_count[0] >= (REFILL_BITS+1)'(2))) begin
       part_count = 2'd2;
     end else begin
       part_count = 2'd1;
@@ -393,7 +439,7 @@ module smx_stats_cache (
     if (part_cached) begin
       part_go = read_request && !write_busy;
     end else begin
-      part_go = fetching && refill_count[part_dot] >= 6'(part_count);
+      part_go = fetching && refill_count[part_dot] >= (REFILL_BITS+1)'(part_count);
     end
     refill_pop = '0;
     if (part_go && !part_cached) begin
@@ -450,10 +496,9 @@ module smx_stats_cache (
     fetch_count <= part_count;
     fetch_odd <= fetch_local[0];
     if (fetch_local[0]) begin
-      fetch_refill <= {refill_value[part_dot][refill_head[part_dot]], 32'd0};
+      fetch_refill <= {refill_at_head[part_dot], 32'd0};
     end else begin
-      fetch_refill[31:0] <= refill_value[part_dot][refill_head[part_dot]];
-      fetch_refill[63:32] <= refill_value[part_dot][refill_head[part_dot] + 5'd1];
+      fetch_refill <= {refill_after_head[part_dot], refill_at_head[part_dot]};
     end
   end
 
@@ -496,23 +541,72 @@ module smx_stats_cache (
 
   assign push_count = raw_valid ? raw_count : 2'd0;
 
-  // shift the queue by the values taken and append the new ones
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic [3:0] source;
-      logic [3:0] offset;
-      source = 4'(i) + 4'(advance);
-      offset = source - queue_count;
-      if (source < queue_count) begin
-        queue[i] <= queue[source];
-      end else if (offset < 4'(push_count)) begin
-        queue[i] <= converted[offset[0] | raw_odd];
+  // place pushes at the tail and read the two oldest entries
+  assign queue_next = queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + QUEUE_BITS'(1);
+  assign queue_end = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(queue_count);
+  assign queue_tail = queue_end >= (QUEUE_BITS+1)'(QUEUE_DEPTH)
+                      ? QUEUE_BITS'(queue_end - (QUEUE_BITS+1)'(QUEUE_DEPTH))
+                      : QUEUE_BITS'(queue_end);
+  assign queue_after_tail = queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + QUEUE_BITS'(1);
+
+  // Queue entries also alternate between two banks, each entry behind its
+  // own clock gate, because the depth is even.
+  for (genvar b = 0; b < 2; b++) begin : g_queue_bank
+    logic                         own_first;
+    logic                         push;
+    logic [QUEUE_BITS-2:0]        push_row;
+    logic [QUEUE_BITS-2:0]        read_row;
+    logic [ENTRY_WIDTH-1:0]       push_entry;
+    logic [ENTRY_WIDTH-1:0]       entry_value [QUEUE_ROWS];
+
+    assign own_first = queue_tail[0] == 1'(b);
+    assign push = own_first ? push_count != 2'd0 : push_count == 2'd2;
+    assign push_row = own_first ? queue_tail[QUEUE_BITS-1:1] : queue_after_tail[QUEUE_BITS-1:1];
+    assign push_entry = own_first ? converted[raw_odd] : converted[1];
+
+    for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_entry
+      logic                   entry_clk;
+      logic [ENTRY_WIDTH-1:0] value;
+
+      smx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && push_row == (QUEUE_BITS-1)'(r)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= push_entry;
       end
+
+      assign entry_value[r] = value;
     end
+
+    if (b == 0) begin : g_even
+      assign read_row = queue_head[0] ? queue_next[QUEUE_BITS-1:1] : queue_head[QUEUE_BITS-1:1];
+    end else begin : g_odd
+      assign read_row = queue_head[QUEUE_BITS-1:1];
+    end
+
+    assign bank_read[b] = entry_value[read_row];
+  end
+
+  assign queue_first = queue_head[0] ? bank_read[1] : bank_read[0];
+  assign queue_second = queue_head[0] ? bank_read[0] : bank_read[1];
+
+  // take the entries that the lanes use
+  always_ff @(posedge clk) begin
     if (advance == 2'd1) begin
-      current <= queue[0];
+      current <= queue_first;
     end else if (advance == 2'd2) begin
-      current <= queue[1];
+      current <= queue_second;
+    end
+    if (rst) begin
+      queue_head <= '0;
+    end else if (advance == 2'd1) begin
+      queue_head <= queue_next;
+    end else if (advance == 2'd2) begin
+      queue_head <= queue_next == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_next + QUEUE_BITS'(1);
     end
     if (rst || pass_switch) begin
       queue_count <= 4'd0;
@@ -529,8 +623,8 @@ module smx_stats_cache (
   always_comb begin
     logic [ENTRY_WIDTH-1:0] entry_a;
     logic [ENTRY_WIDTH-1:0] entry_b;
-    entry_a = select_next ? queue[0] : current;
-    entry_b = select_next ? queue[1] : queue[0];
+    entry_a = select_next ? queue_first : current;
+    entry_b = select_next ? queue_second : queue_first;
     {lse_a, dot_a_sign, dot_a_mant, dot_a_exp} = entry_a;
     {lse_b, dot_b_sign, dot_b_mant, dot_b_exp} = entry_b;
   end
