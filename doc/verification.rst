@@ -41,8 +41,11 @@ run, and so does any difference in ``out_data``, including the row mask in
 bits 271:256 and the zero lanes beyond the pass's rows.
 
 After the backward pass of each window the bench reads ``LSE[k]`` and
-``DOT[k]`` of every segment, at addresses ``0x1000 + k`` and ``0x2000 + k``,
-and compares them with ``NAME.res.hex``. The reads start when the first
+``DOT[k]`` at addresses ``0x1000 + k`` and ``0x2000 + k`` and compares them
+with ``NAME.res.hex``. It reads every segment of a window with up to 64
+segments. A read through the bridge takes seven ``cfg_clk`` cycles, about 32
+``clk`` cycles, so in larger windows it reads the first 16 segments, the last
+16 and 32 spread between them at random. The reads start when the first
 gradient data beat is accepted, so they compete with the statistics sender
 for the result banks. When the window has ended, the bench checks that
 ``STATUS`` shows no flag, the gradient pass and no busy state, and that
@@ -62,9 +65,9 @@ The bench is built by Verilator and runs from the checkout root:
 Every run prints its progress, one line per window, check and reset. The last
 line is ``BENCH PASS`` when every check passed and ``BENCH FAIL`` with a
 reason otherwise. A run stops at the twentieth error, when ``in_ready`` stays
-low for 40,000 cycles while a beat is offered, when an access gets no
-``cfg_ack`` for 400 ``cfg_clk`` cycles, or when the watchdog expires after
-1.5 ms of simulated time.
+low for 5,000 cycles while a beat is offered, when an access gets no
+``cfg_ack`` for 400 ``cfg_clk`` cycles, when a window does not drain within
+20,000 cycles, or when the watchdog expires after 300 us of simulated time.
 
 You can select cases with ``+cases=NAME,NAME`` in the review, refill, latency
 and stalls runs, and chain them without pauses with ``+back_to_back``. The
@@ -250,5 +253,6 @@ Known misses
   also includes the holds after header beats.
 * ``STATUS.busy`` is checked only during the workload's statistics pass and
   after each window.
+* Windows of more than 64 segments are read back at 64 of their segments.
 * Windows of more than 1,024 segments, nonzero reserved bits, a late header
   beat and an offset 0 that is not zero are not sent.

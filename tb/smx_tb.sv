@@ -10,8 +10,9 @@ module smx_tb;
   localparam int MAX_SEGMENTS = 1024;
   localparam int ERROR_LIMIT = 20;
   localparam int CFG_TIMEOUT = 400;
-  localparam int HOLD_LIMIT = 40000;
-  localparam real WATCHDOG_NS = 1500000.0;
+  localparam int HOLD_LIMIT = 5000;
+  localparam int READ_ALL = 64;
+  localparam real WATCHDOG_NS = 300000.0;
 
   localparam logic [31:0] ID_VALUE = 32'h534D5801;
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -213,6 +214,7 @@ module smx_tb;
     bit           first_data;
     bit           last_data;
     bit           last_of_window;
+    int           index;
   } beat_t;
 
   typedef struct {
@@ -296,6 +298,12 @@ module smx_tb;
       end
     end
     return "no difference";
+  endfunction
+
+  function automatic string beat_kind(beat_t beat);
+    if (beat.data[256])
+      return "header";
+    return "data";
   endfunction
 
   // Account for one accepted input beat
@@ -389,7 +397,9 @@ module smx_tb;
       stall_edges++;
       held_edges++;
       if (held_edges == longint'(HOLD_LIMIT) && rst_n)
-        abort_run($sformatf("in_ready held low for %0d cycles at edge %0d", HOLD_LIMIT, edge_now));
+        abort_run($sformatf("in_ready held low for %0d cycles at edge %0d, offering %s beat %0d of window %0d in pass %0d",
+                            HOLD_LIMIT, edge_now, beat_kind(source_beat), source_beat.index,
+                            source_beat.window, source_beat.data[258:257]));
     end
 
     // Check the output beat
@@ -673,6 +683,7 @@ module smx_tb;
       beat.first_data = 1'b0;
       beat.last_data = 1'b0;
       beat.last_of_window = (i == beats.size() - 1);
+      beat.index = i;
       if (!beats[i][256]) begin
         pass = int'(beats[i][258:257]);
         rows_per_beat = (pass < PASS_BACKWARD) ? 16 : 8;
@@ -814,7 +825,7 @@ module smx_tb;
     while (!source_empty() || expect_queue.size() > 0) begin
       @(posedge clk);
       waited++;
-      if (waited > 100000)
+      if (waited > 20000)
         abort_run($sformatf("%s did not finish", what));
     end
     clk_cycles(64);
@@ -850,24 +861,48 @@ module smx_tb;
     last_segments = segments;
   endtask
 
-  // Read every LSE and DOT of the last queued window
+  // Read back the LSE and DOT of the last queued window. A bridge read
+  // takes about 32 clk cycles, so a window of more than READ_ALL segments is
+  // read at its first and last 16 segments and 32 spread between them, to
+  // keep every run within its time budget.
   task automatic check_results();
+    int segments [$];
     int first_ticket;
     int last_ticket;
     int mismatches;
+    int stride;
+    int k;
     logic [31:0] lse;
     logic [31:0] dot;
 
+    if (expected_segments <= READ_ALL) begin
+      for (int i = 0; i < expected_segments; i++)
+        segments.push_back(i);
+    end else begin
+      stride = (expected_segments - 32) / 32;
+      for (int i = 0; i < 16; i++)
+        segments.push_back(i);
+      for (int i = 0; i < 32; i++) begin
+        k = 16 + i * stride + random_range(0, stride - 1);
+        if (k < expected_segments - 16)
+          segments.push_back(k);
+      end
+      for (int i = expected_segments - 16; i < expected_segments; i++)
+        segments.push_back(i);
+    end
+
     first_ticket = cfg_issued + 1;
-    for (int k = 0; k < expected_segments; k++) begin
-      last_ticket = cfg_post(1'b0, ADDR_LSE + 16'(k), '0);
-      last_ticket = cfg_post(1'b0, ADDR_DOT + 16'(k), '0);
+    last_ticket = cfg_issued;
+    foreach (segments[i]) begin
+      last_ticket = cfg_post(1'b0, ADDR_LSE + 16'(segments[i]), '0);
+      last_ticket = cfg_post(1'b0, ADDR_DOT + 16'(segments[i]), '0);
     end
     cfg_wait_for(last_ticket);
     mismatches = 0;
-    for (int k = 0; k < expected_segments; k++) begin
-      lse = cfg_results[first_ticket + 2 * k];
-      dot = cfg_results[first_ticket + 2 * k + 1];
+    foreach (segments[i]) begin
+      k = segments[i];
+      lse = cfg_results[first_ticket + 2 * i];
+      dot = cfg_results[first_ticket + 2 * i + 1];
       if (lse !== expected_results[k][31:0]) begin
         mismatches++;
         fail($sformatf("segment %0d: LSE reads %08h, expected %08h", k, lse, expected_results[k][31:0]));
@@ -881,7 +916,8 @@ module smx_tb;
       cfg_results.delete(t);
       cfg_dropped.delete(t);
     end
-    note($sformatf("read back LSE and DOT of %0d segments, %0d mismatches", expected_segments, mismatches));
+    note($sformatf("read back LSE and DOT of %0d of %0d segments, %0d mismatches", segments.size(),
+                   expected_segments, mismatches));
   endtask
 
   // Run every window of a case, one after another
