@@ -103,7 +103,9 @@ module smx_fragment_store #(
   logic [53:0] f3_new_sum;
   logic [63:0] f3_sum_b;
   logic [53:0] f3_old_sum;
-  logic        f3_near;
+  logic        f3_take_result;
+  logic        f3_take_sum_b;
+  logic        f3_take_old;
   logic [5:0]  f3_old_count;
   logic [5:0]  f3_new_count;
   logic [9:0]  f3_result_exp;
@@ -185,7 +187,9 @@ module smx_fragment_store #(
     f3_new_sum <= f2_sum_a[53:0];
     f3_sum_b <= f2_sum_b;
     f3_old_sum <= old_word[53:0];
-    f3_near <= near;
+    f3_take_result <= near && !f3_has_b && !f2_first_a;
+    f3_take_sum_b <= near && f3_has_b && !f2_first_a;
+    f3_take_old <= !near && !f2_first_a;
     f3_old_count <= old_count;
     f3_new_count <= new_count;
     f3_result_exp <= result_exp;
@@ -196,8 +200,9 @@ module smx_fragment_store #(
   logic signed [53:0] old_sum;
   logic signed [53:0] result_sum;
 
-  // This add closes the loop through the forwarding registers.
-  assign old_sum = f3_first_a ? '0 : (f3_near ? f4_last_word[53:0] : f3_old_sum);
+  // Select the old sum with one-hot flags from F2, because this add closes
+  // the loop through the forwarding registers. No flag gives a first touch.
+  assign old_sum = ({54{f3_take_result}} & f4_result_a[53:0]) | ({54{f3_take_sum_b}} & f4_sum_b[53:0]) | ({54{f3_take_old}} & f3_old_sum);
   assign result_sum = (old_sum >>> f3_old_count) + ($signed(f3_new_sum) >>> f3_new_count);
 
   // write the open partial sums back

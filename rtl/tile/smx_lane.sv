@@ -155,7 +155,6 @@ module smx_lane #(
   logic [24:0] change_magnitude;
   logic        change_sign;
   logic [4:0]  change_zeros;
-  logic [24:0] change_normal;
 
   // form |c| and its sign from both differences and the sum
   assign grad_minus_dot = {1'b0, s1_grad_aligned} - {1'b0, s1_dot_aligned};
@@ -185,9 +184,6 @@ module smx_lane #(
     change_zeros[0] = !sixteenth[1];
   end
 
-  // normalize |c| to a leading one at bit 24
-  assign change_normal = change_magnitude << change_zeros;
-
   logic [24:0]        operand;
   logic [4:0]         operand_zeros;
   logic               result_sign;
@@ -196,14 +192,15 @@ module smx_lane #(
   logic               term_zero;
   logic signed [10:0] exp_base;
 
-  // The operand puts the product's leading one at bit 39 or 40 in the
-  // normalize and gradient passes, and gives the term in the others.
+  // The operand, once shifted in S3, puts the product's leading one at
+  // bit 39 or 40 in the normalize and gradient passes, and gives the term
+  // in the others.
   always_comb begin
     case (s1_pass)
       PASS_STATISTICS: operand = 25'd512;
       PASS_NORMALIZE:  operand = 25'h1000000;
       PASS_BACKWARD:   operand = {15'd0, s1_grad_mant, 2'b00};
-      default:         operand = change_normal;
+      default:         operand = change_magnitude;
     endcase
   end
 
@@ -243,6 +240,11 @@ module smx_lane #(
 
   // S3: multiply into carry-save form
 
+  logic [24:0] operand_normal;
+
+  // normalize |c| to a leading one at bit 24
+  assign operand_normal = s2_operand << s2_operand_zeros;
+
   logic [2:0]  digit [9];
   logic [40:0] row [9];
   logic [18:0] fraction_padded;
@@ -258,8 +260,8 @@ module smx_lane #(
       digit[j] = fraction_padded[2*j +: 3];
       negative = digit[j][2] && (digit[j][1:0] != 2'b11);
       case (digit[j])
-        3'b001, 3'b010, 3'b101, 3'b110: multiple = {1'b0, s2_operand};
-        3'b011, 3'b100:                 multiple = {s2_operand, 1'b0};
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {1'b0, operand_normal};
+        3'b011, 3'b100:                 multiple = {operand_normal, 1'b0};
         default:                        multiple = '0;
       endcase
       row[j] = (41'({negative, multiple ^ {26{negative}}}) ^ {{14{negative}}, 27'd0}) << (2 * j);
@@ -311,7 +313,7 @@ module smx_lane #(
     end
   end
 
-  assign product_trailing = 6'(fraction_trailing) + 6'(operand_trailing);
+  assign product_trailing = 6'(fraction_trailing) + 6'(operand_trailing) + 6'(s2_operand_zeros);
 
   logic [7:0] exp_option [3];
   logic [2:0] exp_low;

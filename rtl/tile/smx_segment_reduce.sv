@@ -33,7 +33,7 @@ module smx_segment_reduce #(
 
   localparam int TOTAL_WIDTH = 27 + $clog2(LANES);
 
-  // R1: largest exponent and alignment counts
+  // R1: largest exponent and aligned terms
 
   logic signed [9:0]  member_exp [2][LANES];
   logic signed [26:0] member_sum [2][LANES];
@@ -104,6 +104,17 @@ module smx_segment_reduce #(
     end
   end
 
+  logic signed [26:0] aligned [2][LANES];
+
+  // align each term to the largest exponent
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        aligned[g][i] = member_sum[g][i] >>> count[g][i];
+      end
+    end
+  end
+
   logic               r1_valid;
   logic [1:0]         r1_pass;
   logic [7:0]         r1_local_a;
@@ -113,8 +124,7 @@ module smx_segment_reduce #(
   logic [7:0]         r1_local_b;
   logic               r1_final_b;
   logic signed [9:0]  r1_largest [2];
-  logic signed [26:0] r1_sum [2][LANES];
-  logic [4:0]         r1_count [2][LANES];
+  logic signed [26:0] r1_aligned [2][LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,20 +143,30 @@ module smx_segment_reduce #(
     r1_local_b <= local_b;
     r1_final_b <= final_b;
     r1_largest <= largest;
-    r1_sum <= member_sum;
-    r1_count <= count;
+    r1_aligned <= aligned;
   end
 
-  // R2: align and add
+  // R2: add the aligned terms
 
   logic signed [TOTAL_WIDTH-1:0] total [2];
 
+  // Reduce the terms to two rows before the carry chain, because a
+  // many-operand add maps to a slow chain.
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      total[g] = '0;
-      for (int i = 0; i < LANES; i++) begin
-        total[g] = total[g] + TOTAL_WIDTH'(r1_sum[g][i] >>> r1_count[g][i]);
+      logic [TOTAL_WIDTH-1:0] partial;
+      logic [TOTAL_WIDTH-1:0] carry;
+      logic [TOTAL_WIDTH-1:0] addend;
+      partial = TOTAL_WIDTH'(r1_aligned[g][0]);
+      carry = '0;
+      for (int i = 1; i < LANES; i++) begin
+        logic [TOTAL_WIDTH-1:0] majority;
+        addend = TOTAL_WIDTH'(r1_aligned[g][i]);
+        majority = (partial & carry) | (partial & addend) | (carry & addend);
+        partial = partial ^ carry ^ addend;
+        carry = majority << 1;
       end
+      total[g] = partial + carry;
     end
   end
 
