@@ -68,25 +68,28 @@ module smx_output_buffer #(
     end
   end
 
-  // A slice fills consecutive rows of one beat, so lane results are rotated
-  // to the row positions of the first lane and then enabled per beat.
+  // A slice fills consecutive rows of one beat, so row j takes lane
+  // (j - first row) mod 4. The four rotated values serve all 64 rows, and
+  // only the write enables are decoded per row.
   always_comb begin
     logic [1:0] base_entry;
     logic [3:0] base_row;
+    logic [LANES-1:0][15:0] rotated;
+    logic [LANES-1:0]       rotated_valid;
     base_entry = result_slot[0][5:4];
     base_row = result_slot[0][3:0];
-    row_write = '0;
-    row_write_value = '0;
-    for (int j = 0; j < 16; j++) begin
-      logic [3:0] offset;
-      offset = 4'(j) - base_row;
-      for (int k = 0; k < LANES; k++) begin
-        if (offset == 4'(k)) begin
-          for (int e = 0; e < 4; e++) begin
-            row_write[16*e+j] = result_enable && result_valid[k] && base_entry == 2'(e);
-            row_write_value[16*e+j] = result_value[k];
-          end
-        end
+    for (int c = 0; c < LANES; c++) begin
+      logic [1:0] lane;
+      lane = 2'(c) - base_row[1:0];
+      rotated[c] = result_value[lane];
+      rotated_valid[c] = result_enable && result_valid[lane];
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int j = 0; j < 16; j++) begin
+        logic [3:0] offset;
+        offset = 4'(j) - base_row;
+        row_write[16*e+j] = rotated_valid[j % LANES] && offset < 4'(LANES) && base_entry == 2'(e);
+        row_write_value[16*e+j] = rotated[j % LANES];
       end
     end
   end
