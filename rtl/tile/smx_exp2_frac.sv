@@ -10,7 +10,15 @@ module smx_exp2_frac (
   logic [9:0] step;
   logic [11:0] triple;
   logic [11:0] row [5];
+  logic [25:0] addend [6];
+  logic [25:0] level [8];
   logic [25:0] scaled;
+
+  function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [25:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[24:0], 1'b0, a ^ b ^ c};
+  endfunction
 
   // table entry
   always_comb begin
@@ -236,13 +244,19 @@ module smx_exp2_frac (
   end
 
   // Add the base above the remainder's product, so that one carry
-  // chain gives the floor of the interpolated step exactly.
-  always_comb begin
-    scaled = {base, 10'd0};
-    for (int j = 0; j < 5; j++) begin
-      scaled = scaled + (26'(row[j]) << (2 * j));
-    end
+  // chain gives the floor of the interpolated step exactly. The six
+  // rows pass a carry-save tree first, because a many-operand add maps
+  // to a slow chain.
+  assign addend[0] = {base, 10'd0};
+  for (genvar j = 0; j < 5; j++) begin : g_addend
+    assign addend[j + 1] = 26'(row[j]) << (2 * j);
   end
+
+  assign {level[1], level[0]} = carry_save(addend[0], addend[1], addend[2]);
+  assign {level[3], level[2]} = carry_save(addend[3], addend[4], addend[5]);
+  assign {level[5], level[4]} = carry_save(level[0], level[1], level[2]);
+  assign {level[7], level[6]} = carry_save(level[3], level[4], level[5]);
+  assign scaled = level[6] + level[7];
 
   assign value = scaled[25:10];
 

@@ -158,8 +158,8 @@ module smx_segment_reduce #(
       logic [TOTAL_WIDTH-1:0] carry;
       logic [TOTAL_WIDTH-1:0] addend;
       partial = TOTAL_WIDTH'(r1_aligned[g][0]);
-      carry = '0;
-      for (int i = 1; i < LANES; i++) begin
+      carry = TOTAL_WIDTH'(r1_aligned[g][1]);
+      for (int i = 2; i < LANES; i++) begin
         logic [TOTAL_WIDTH-1:0] majority;
         addend = TOTAL_WIDTH'(r1_aligned[g][i]);
         majority = (partial & carry) | (partial & addend) | (carry & addend);
