@@ -268,6 +268,9 @@ module smx_tb;
   longint checked_outputs = 0;
   longint stall_edges = 0;
   longint held_edges = 0;
+  longint low_run = 0;
+  longint longest_low_run = 0;
+  longint switch_low_run = 0;
   int     latency_min = 1000000;
   int     latency_max = 0;
   int     pass_switch_max = 0;
@@ -322,7 +325,9 @@ module smx_tb;
       pass_started_window[pass] = beat.window;
       if (beat.check && stall_edges > longint'(pass_switch_max))
         pass_switch_max = int'(stall_edges);
+      switch_low_run = longest_low_run;
     end
+    longest_low_run = 0;
     pass_rows[pass] += longint'(beat.rows);
     if (beat.last_data) begin
       pass_rate[pass] = real'(pass_rows[pass]) / real'(edge_now - pass_first_edge[pass] + 1);
@@ -387,6 +392,15 @@ module smx_tb;
       fail($sformatf("in_ready high at edge %0d while the clk domain is in reset", edge_now));
     if (monitors_on && out_valid && !rst_n && clk_reset_edges > 3)
       fail($sformatf("out_valid high at edge %0d after %0d cycles of reset", edge_now, clk_reset_edges));
+
+    // Measure runs of in_ready low
+    if (!in_ready && rst_n) begin
+      low_run++;
+      if (low_run > longest_low_run)
+        longest_low_run = low_run;
+    end else begin
+      low_run = 0;
+    end
 
     // Take the input beat
     if (in_valid && in_ready) begin
@@ -857,7 +871,8 @@ module smx_tb;
     check_register(ADDR_STATUS, 32'h0000_0030, 32'h0000_0137, "STATUS after a window");
     check_register(ADDR_SEGMENTS, 32'(segments), 32'hFFFF_FFFF, "SEGMENTS");
     cfg_read(ADDR_PASS_SWITCH, data);
-    note($sformatf("STATUS and SEGMENTS %0d checked, PASS_SWITCH reads %0d", segments, data));
+    note($sformatf("STATUS and SEGMENTS %0d checked, PASS_SWITCH reads %0d, in_ready was low for %0d cycles",
+                   segments, data, switch_low_run));
     last_segments = segments;
   endtask
 

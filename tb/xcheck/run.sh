@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 design=designs/smx_top.json
-work=build/xcheck
+work=build/tb/xcheck
 mkdir -p "$work"
 
 # Collect the RTL and the macro models
