@@ -47,6 +47,16 @@ module smx_beat_builder (
   } record_t;
 
   typedef struct packed {
+    logic [28:0] beat;
+    logic [15:0] starts;
+    logic [4:0]  rows;
+    logic        last;
+    logic        open;
+    logic [4:0]  start_count;
+    logic [3:0]  slices;
+  } counted_t;
+
+  typedef struct packed {
     logic [15:0]      starts;
     logic [4:0]       rows;
     logic             first;
@@ -61,13 +71,21 @@ module smx_beat_builder (
 
   // folder state
   logic [28:0]      frontier;
+  logic [31:0]      frontier_row;
+  logic [31:0]      probe_row;
+  logic [31:0]      step;
+  logic [3:0][7:0]  probe_match;
+  logic [3:0][7:0]  match;
+  logic             stale;
+  logic [28:0]      restart_beat;
   logic [15:0]      mask;
   logic             beats_done;
   logic             end_folded;
   logic             no_beats;
 
   // offsets in view
-  logic [4:0][31:0] offset;
+  logic [3:0][7:0][4:0] entry_places;
+  logic [4:0][4:0]  place;
   logic [4:0]       available;
   logic [4:0]       takeable;
   logic [4:0]       blocked;
@@ -91,15 +109,20 @@ module smx_beat_builder (
   logic [4:0]       frontier_rows;
   logic [15:0]      row_mask;
 
-  // record register and local index state
+  // record and count registers, local index state
   record_t          record;
   logic             record_valid;
   logic             record_moves;
-  logic [1:0]       record_tile;
-  logic             record_block_first;
-  logic [4:0]       record_opens;
+  logic [4:0]       record_starts;
   logic [3:0]       record_slices;
+  counted_t         counted;
+  logic             counted_valid;
+  logic             counted_moves;
+  logic [1:0]       counted_tile;
+  logic             counted_block_first;
+  logic [4:0]       counted_opens;
   logic [3:0][10:0] local_count;
+  logic [3:0][10:0] local_last;
   logic [3:0]       start_seen;
   logic [3:0][10:0] saved_count;
   logic [3:0]       saved_seen;
@@ -112,16 +135,35 @@ module smx_beat_builder (
   logic [28:0]      end_distance;
   logic             rewind_queue;
   logic [1:0]       rewind_position;
+  logic             rewind_counted;
   logic             rewind_record;
+  logic             rewind_any;
 
-  smx_offset_window #(.SIZE(5)) u_window (
+  // Compare every stored offset with the first row of the beat that will
+  // be the frontier in the next cycle, and keep the result in a register,
+  // so that the fold loop starts from flops and not from 32 comparators.
+  assign step = wide_beats ? 32'd16 : 32'd8;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 8; w++) begin
+        logic [31:0] stored;
+        stored = entry_offsets[s][w];
+        probe_match[s][w] = (stored[31:4] == probe_row[31:4]) &
+                            (wide_beats | (stored[3] == probe_row[3]));
+        entry_places[s][w] = {match[s][w], stored[3] & wide_beats, stored[2:0]};
+      end
+    end
+  end
+
+  smx_offset_window #(.SIZE(5), .WIDTH(5)) u_window (
     .entry_valid   (entry_valid),
-    .entry_offsets (entry_offsets),
+    .entry_words   (entry_places),
     .entry_count   (entry_count),
     .entry_last    (entry_last),
     .slot          (slot),
     .index         (index),
-    .offset        (offset),
+    .word          (place),
     .available     (available),
     .takeable      (takeable),
     .blocked       (blocked),
@@ -132,13 +174,11 @@ module smx_beat_builder (
     .finished      (finished)
   );
 
-  // Place each offset against the frontier beat. Offsets not yet taken
-  // never lie below the frontier beat, so an equal beat index is enough.
+  // Offsets not yet taken never lie below the frontier beat, so an equal
+  // beat index is enough.
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      logic [28:0] offset_beat;
-      offset_beat    = wide_beats ? {1'b0, offset[p][31:4]} : offset[p][31:3];
-      in_frontier[p] = available[p] & (offset_beat == frontier);
+      in_frontier[p] = available[p] & place[p][4] & !stale;
     end
   end
 
@@ -148,14 +188,14 @@ module smx_beat_builder (
   always_comb begin
     logic stop;
     take      = '0;
-    stop      = 1'b0;
     mask_next = mask;
     end_taken = 1'b0;
+    stop      = stale;
     for (int p = 0; p < 4; p++) begin
       if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
         take = 3'(p + 1);
         if (!no_beats) begin
-          mask_next[wide_beats ? offset[p][3:0] : {1'b0, offset[p][2:0]}] = 1'b1;
+          mask_next[place[p][3:0]] = 1'b1;
         end
         if (is_end[p]) begin
           end_taken = 1'b1;
@@ -192,7 +232,7 @@ module smx_beat_builder (
                        (beyond | (exhausted & end_known));
   assign close_open  = !no_beats & !pending & !end_pending & exhausted &
                        !end_known & !header_pending;
-  assign emit        = (close_known | close_open) & !rewind &
+  assign emit        = (close_known | close_open) & !rewind & !stale &
                        (!record_valid | record_moves);
 
   // find the oldest open beat for a rewind
@@ -205,22 +245,66 @@ module smx_beat_builder (
         rewind_position = 2'(i);
       end
     end
-    rewind_record = !rewind_queue & record_valid & record.open;
+    rewind_counted = !rewind_queue & counted_valid & counted.open;
+    rewind_record  = !rewind_queue & !rewind_counted & record_valid & record.open;
+    rewind_any     = rewind & (rewind_queue | rewind_counted | rewind_record);
+  end
+
+  // After a header beat is written or the frontier restarts, the match
+  // bits are stale for a cycle. The probe then looks at the frontier beat
+  // itself, and the fold waits.
+  always_ff @(posedge clk) begin
+    if (rst || window_start) begin
+      stale     <= 1'b1;
+      probe_row <= '0;
+    end else if (rewind_any) begin
+      stale     <= 1'b1;
+      probe_row <= wide_beats ? {restart_beat[27:0], 4'd0} : {restart_beat, 3'd0};
+    end else if (rewind) begin
+      stale     <= 1'b1;
+      probe_row <= frontier_row;
+    end else if (stale) begin
+      stale     <= 1'b0;
+      probe_row <= frontier_row + step;
+    end else if (emit) begin
+      probe_row <= probe_row + step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stale || emit) begin
+      match <= probe_match;
+    end
   end
 
   // fold offsets and close beats
+  always_comb begin
+    if (rewind_queue) begin
+      restart_beat = head_beat + 29'(rewind_position);
+    end else if (rewind_counted) begin
+      restart_beat = counted.beat;
+    end else begin
+      restart_beat = record.beat;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      frontier   <= '0;
-      mask       <= '0;
-      beats_done <= 1'b0;
-      end_folded <= 1'b0;
-    end else if (rewind && rewind_queue) begin
-      frontier <= head_beat + 29'(rewind_position);
-      mask     <= queue[rewind_position].starts;
-    end else if (rewind && rewind_record) begin
-      frontier <= record.beat;
-      mask     <= record.starts;
+      frontier     <= '0;
+      frontier_row <= '0;
+      mask         <= '0;
+      beats_done   <= 1'b0;
+      end_folded   <= 1'b0;
+    end else if (rewind_any) begin
+      frontier     <= restart_beat;
+      frontier_row <= wide_beats ? {restart_beat[27:0], 4'd0} : {restart_beat, 3'd0};
+      if (rewind_queue) begin
+        mask <= queue[rewind_position].starts;
+      end else if (rewind_counted) begin
+        mask <= counted.starts;
+      end else begin
+        mask <= record.starts;
+      end
     end else begin
       if (end_taken) begin
         end_folded <= 1'b1;
@@ -229,8 +313,9 @@ module smx_beat_builder (
         beats_done <= 1'b1;
       end
       if (emit) begin
-        frontier <= frontier + 29'd1;
-        mask     <= '0;
+        frontier     <= frontier + 29'd1;
+        frontier_row <= probe_row;
+        mask         <= '0;
         if (frontier_last) begin
           beats_done <= 1'b1;
         end
@@ -250,11 +335,11 @@ module smx_beat_builder (
     end
   end
 
-  assign done = beats_done & end_folded & !record_valid;
+  assign done = beats_done & end_folded & !record_valid & !counted_valid;
 
   // hold the closed beat for the local index stage
   always_ff @(posedge clk) begin
-    if (rst || window_start || (rewind && (rewind_queue || rewind_record))) begin
+    if (rst || window_start || rewind_any) begin
       record_valid <= 1'b0;
     end else if (emit) begin
       record_valid <= 1'b1;
@@ -267,8 +352,10 @@ module smx_beat_builder (
   // it is the last one. No beat is accepted in this cycle.
   assign end_distance = end_beat - head_beat;
 
+  // Load the record register whenever it is free, so that its data does
+  // not wait for the close decision. Only its valid bit follows emit.
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (!record_valid || record_moves) begin
       record.beat   <= frontier;
       record.starts <= mask_next & row_mask;
       record.rows   <= frontier_rows;
@@ -279,18 +366,21 @@ module smx_beat_builder (
     end
   end
 
-  // count local indices as the tiles will
-  assign record_tile        = wide_beats ? record.beat[3:2] : record.beat[4:3];
-  assign record_block_first = wide_beats ? (record.beat[1:0] == 2'd0) : (record.beat[2:0] == 3'd0);
-
+  // count the starts as a tree of adders
   always_comb begin
-    record_opens = '0;
-    for (int r = 0; r < 16; r++) begin
-      record_opens = record_opens + {4'd0, record.starts[r]};
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, record.starts[2 * i]} + {1'b0, record.starts[2 * i + 1]};
     end
-    if (record_block_first && start_seen[record_tile] && !record.starts[0]) begin
-      record_opens = record_opens + 5'd1;
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
     end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    record_starts = {1'b0, octets[0]} + {1'b0, octets[1]};
   end
 
   smx_slice_count u_slice_count (
@@ -299,8 +389,49 @@ module smx_beat_builder (
     .slices (record_slices)
   );
 
-  assign queue_kept   = queue_used - {2'b00, pop};
-  assign record_moves = record_valid & !rewind & (queue_kept < 3'd4);
+  // hold the counted beat for the local index stage
+  assign record_moves  = record_valid & !rewind & (!counted_valid | counted_moves);
+  assign counted_moves = counted_valid & !rewind & (queue_kept < 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (rst || window_start || (rewind && (rewind_queue || rewind_counted))) begin
+      counted_valid <= 1'b0;
+    end else if (record_moves) begin
+      counted_valid <= 1'b1;
+    end else if (counted_moves) begin
+      counted_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!counted_valid || counted_moves) begin
+      counted.beat        <= record.beat;
+      counted.starts      <= record.starts;
+      counted.rows        <= record.rows;
+      counted.last        <= record.last | (end_settle && record.beat == end_beat);
+      counted.open        <= record.open;
+      counted.start_count <= record_starts;
+      counted.slices      <= record_slices;
+    end else if (end_settle && counted.beat == end_beat) begin
+      counted.last <= 1'b1;
+    end
+  end
+
+  // count local indices as the tiles will
+  assign counted_tile        = wide_beats ? counted.beat[3:2] : counted.beat[4:3];
+  assign counted_block_first = wide_beats ? (counted.beat[1:0] == 2'd0) : (counted.beat[2:0] == 3'd0);
+  assign counted_opens       = counted.start_count +
+                               {4'd0, counted_block_first & start_seen[counted_tile] & !counted.starts[0]};
+
+  assign queue_kept = queue_used - {2'b00, pop};
+
+  // The highest local index used so far is kept beside the count, so that
+  // a beat's index needs one adder.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      local_last[t] = local_count[t] - 11'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
@@ -309,14 +440,14 @@ module smx_beat_builder (
     end else if (rewind && rewind_queue) begin
       local_count <= saved_count;
       start_seen  <= saved_seen;
-    end else if (record_moves) begin
-      local_count[record_tile] <= local_count[record_tile] + 11'(record_opens);
+    end else if (counted_moves) begin
+      local_count[counted_tile] <= local_count[counted_tile] + 11'(counted_opens);
       for (int t = 0; t < 4; t++) begin
-        if (2'(t) == record_tile) begin
-          if (record_block_first) begin
+        if (2'(t) == counted_tile) begin
+          if (counted_block_first) begin
             start_seen[t] <= 1'b0;
           end
-        end else if (record.starts != '0) begin
+        end else if (counted.starts != '0) begin
           start_seen[t] <= 1'b1;
         end
       end
@@ -329,7 +460,7 @@ module smx_beat_builder (
   assign open_kept = (queue_used > {2'b00, pop}) & queue[2'(queue_used - 3'd1)].open;
 
   always_ff @(posedge clk) begin
-    if (record_moves && record.open && !open_kept) begin
+    if (counted_moves && counted.open && !open_kept) begin
       saved_count <= local_count;
       saved_seen  <= start_seen;
     end else if (pop && queue[0].open) begin
@@ -354,7 +485,7 @@ module smx_beat_builder (
     end else if (rewind && rewind_queue) begin
       queue_used <= {1'b0, rewind_position};
     end else begin
-      queue_used <= queue_kept + {2'b00, record_moves};
+      queue_used <= queue_kept + {2'b00, counted_moves};
       if (pop) begin
         head_beat <= head_beat + 29'd1;
       end
@@ -363,18 +494,18 @@ module smx_beat_builder (
 
   always_ff @(posedge clk) begin
     entry_t incoming;
-    incoming.starts      = record.starts;
-    incoming.rows        = record.rows;
-    incoming.first       = record.beat == '0;
-    incoming.last        = record.last;
-    incoming.tile        = record_tile;
-    incoming.slices      = record_slices;
-    incoming.local_index = local_count[record_tile] + 11'(record_opens) - 11'd1;
-    incoming.open        = record.open;
-    incoming.block_first = record_block_first;
-    incoming.opens       = record_opens;
+    incoming.starts      = counted.starts;
+    incoming.rows        = counted.rows;
+    incoming.first       = counted.beat == '0;
+    incoming.last        = counted.last | (end_settle && counted.beat == end_beat);
+    incoming.tile        = counted_tile;
+    incoming.slices      = counted.slices;
+    incoming.local_index = local_last[counted_tile] + 11'(counted_opens);
+    incoming.open        = counted.open;
+    incoming.block_first = counted_block_first;
+    incoming.opens       = counted_opens;
     for (int i = 0; i < 4; i++) begin
-      if (record_moves && 3'(i) == queue_kept) begin
+      if (counted_moves && 3'(i) == queue_kept) begin
         queue[i] <= incoming;
       end else if (pop && i < 3) begin
         queue[i] <= queue[i + 1];

@@ -63,14 +63,14 @@ module smx_descriptor_emitter (
   logic [2:0]       in_flight;
   logic             room;
 
-  smx_offset_window #(.SIZE(PER_CYCLE)) u_window (
+  smx_offset_window #(.SIZE(PER_CYCLE), .WIDTH(32)) u_window (
     .entry_valid   (entry_valid),
-    .entry_offsets (entry_offsets),
+    .entry_words   (entry_offsets),
     .entry_count   (entry_count),
     .entry_last    (entry_last),
     .slot          (slot),
     .index         (index),
-    .offset        (offset),
+    .word          (offset),
     .available     (available),
     .takeable      (takeable),
     .blocked       (blocked),
@@ -179,11 +179,11 @@ module smx_descriptor_emitter (
   always_ff @(posedge clk) begin
     for (int i = 0; i < PER_CYCLE; i++) begin
       logic [25:0] first_block;
-      logic [25:0] last_block;
       logic [25:0] span;
+      // Take the block of the segment's last row as the end's block, less
+      // one when the end opens a block, in a single adder.
       first_block = stage_start[i][31:6];
-      last_block  = 26'((stage_end[i] - 32'd1) >> 6);
-      span        = last_block - first_block;
+      span        = stage_end[i][31:6] + ~first_block + {25'd0, stage_end[i][5:0] != 6'd0};
       field_segment[i]    <= stage_segment + 10'(i);
       field_empty[i]      <= stage_end[i] == stage_start[i];
       field_first_tile[i] <= first_block[1:0];

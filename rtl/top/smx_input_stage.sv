@@ -42,8 +42,10 @@ module smx_input_stage (
     port_data <= in_data;
   end
 
-  // Drop ready after a header beat, and choose between the decoder's
-  // two answers by whether a data beat is taken now.
+  // Drop ready after a header beat, and choose between the decoder's two
+  // answers by whether a data beat is taken now. A data beat that is then
+  // dropped also selects the stricter answer, which keeps the pass check
+  // off this path.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready            <= 1'b0;
@@ -51,7 +53,7 @@ module smx_input_stage (
       port_data_accept <= 1'b0;
       port_data_drop   <= 1'b0;
     end else begin
-      ready            <= !header_now & (data_fits ? ready_data : ready_idle);
+      ready            <= !header_now & (data_now ? ready_data & ready_idle : ready_idle);
       port_header      <= header_now;
       port_data_accept <= data_fits;
       port_data_drop   <= data_now & !data_fits;

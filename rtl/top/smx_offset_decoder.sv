@@ -146,6 +146,8 @@ module smx_offset_decoder
 
   // status
   logic        data_reserved;
+  logic        overflow_event;
+  logic        illegal_event;
 
   assign wide_beats = !window_pass[1];
 
@@ -527,6 +529,22 @@ module smx_offset_decoder
   // sticky error flags
   assign data_reserved = (port_data_accept | port_data_drop) & (|port_data[287:259]);
 
+  // Register the error events first, because the offset checks end late
+  // in the cycle. A flag then sets a cycle after its event.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow_event <= 1'b0;
+      illegal_event  <= 1'b0;
+    end else begin
+      overflow_event <= header_overflows;
+      illegal_event  <= (port_header && !header_opens && !header_extends) ||
+                        (port_header && header_reserved) ||
+                        (header_write && header_bad_offset) ||
+                        (header_write && header_late) ||
+                        port_data_drop || data_reserved || too_many;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       header_overflow <= 1'b0;
@@ -536,14 +554,10 @@ module smx_offset_decoder
         header_overflow <= 1'b0;
         illegal_input   <= 1'b0;
       end
-      if (header_overflows) begin
+      if (overflow_event) begin
         header_overflow <= 1'b1;
       end
-      if ((port_header && !header_opens && !header_extends) ||
-          (port_header && header_reserved) ||
-          (header_write && header_bad_offset) ||
-          (header_write && header_late) ||
-          port_data_drop || data_reserved || too_many) begin
+      if (illegal_event) begin
         illegal_input <= 1'b1;
       end
     end
