@@ -645,9 +645,9 @@ Header beats
 A header beat is written into the header FIFO in the cycle after its
 acceptance, and the beats that it changes are rebuilt. If it is accepted at
 edge ``n``, a data beat that holds one of its starts can be accepted at edge
-``n + 5`` at the earliest, and a data beat that it does not change at edge
+``n + 7`` at the earliest, and a data beat that it does not change at edge
 ``n + 3``. You therefore keep full rate when each header beat leads the first
-data beat that holds one of its starts by five cycles, and when the window's
+data beat that holds one of its starts by seven cycles, and when the window's
 first four header beats come ahead of its first data beat. In the passes with
 refills, a header beat must lead by 24 cycles for full rate when a tile's
 local indices pass 256, so that its refills reach the tile in time.
@@ -678,9 +678,10 @@ indices from the start masks that it sends, exactly as the tiles do, and
 holds the beat until the statistics sender reports that every local index up
 to that one is either not a refill or was sent ``REFILL_LEAD`` cycles ago.
 Because a refill needs its segment's end offset, you must send each header
-beat before the data beat that holds the last start of the header beat
-before it whenever a tile's local indices pass 256. Otherwise ``in_ready``
-can stay low for good.
+beat ahead of the last two data beats up to the one that holds the last start
+of the header beat before it, whenever a tile's local indices pass 256. The
+decoder checks a data beat a cycle before it can arrive, so a header beat
+that waits behind such a beat finds ``in_ready`` low for good.
 
 Statistics sender
 ~~~~~~~~~~~~~~~~~
