@@ -29,102 +29,112 @@ module smx_merge_schedule #(
   // which leaves any partial sum unchanged.
   localparam logic [WIDTH-1:0] UNUSED = {1'b1, (WIDTH - 1)'(0)};
 
-  // descriptor as held in the window
-  typedef struct packed {
-    logic       kind;
-    logic       last;
-    logic       empty;
-    logic [1:0] first;
-    logic [1:0] extra;
-    logic [3:0] uses;
-  } slot_t;
+  // A window slot is the stored entry followed by the tiles that it joins.
+  localparam int SLOT_WIDTH = 11;
 
-  slot_t [3:0]          window;
-  logic [3:0]           window_valid;
-  slot_t [3:0]          stored_slot;
-  slot_t [4:0][3:0]     next_window;
-  logic [4:0][3:0]      next_valid;
-  logic [4:0][2:0]      next_taken;
-  slot_t [3:0]          window_step;
-  logic [3:0]           valid_step;
+  logic [SLOT_WIDTH-1:0] window [4];
+  logic [3:0]            window_valid;
+  logic [SLOT_WIDTH-1:0] stored_slot [4];
+  logic [SLOT_WIDTH-1:0] next_window [5][4];
+  logic [3:0]            next_valid [5];
+  logic [2:0]            next_taken [5];
+  logic [SLOT_WIDTH-1:0] window_step [4];
+  logic [3:0]            valid_step;
 
-  logic [1:0]           carry_step;
-  logic                 carry_wait;
+  logic [3:0]            slot_kind;
+  logic [3:0]            slot_last;
+  logic [3:0]            slot_empty;
+  logic [1:0]            slot_first [4];
+  logic [1:0]            slot_extra [4];
+  logic [3:0]            slot_uses [4];
 
-  logic [3:0][3:0]      uses_all;
-  logic [4:0][3:0][2:0] prior;
-  logic                 long_head;
-  logic [3:0]           fits;
-  logic [4:0]           group;
-  logic                 grouping;
-  logic                 continuing;
-  logic                 start_long;
-  logic [1:0]           continue_tile;
-  logic                 continue_final;
-  logic [4:0]           issued;
+  logic [1:0]            carry_step;
+  logic                  carry_wait;
+
+  logic [3:0]            uses_all [4];
+  logic [4:0][3:0][2:0]  prior;
+  logic                  long_head;
+  logic [3:0]            fits;
+  logic [4:0]            group;
+  logic                  grouping;
+  logic                  continuing;
+  logic                  start_long;
+  logic [1:0]            continue_tile;
+  logic                  continue_final;
+  logic [4:0]            issued;
+  logic [WIDTH-1:0]      head_word [16];
+  logic [3:0]            present;
 
   // Mark the first two tiles of a segment, the ones that a lane joins.
-  function automatic slot_t decode(input logic [6:0] entry);
-    slot_t slot;
-    slot.kind  = entry[6];
-    slot.last  = entry[5];
-    slot.empty = entry[4];
-    slot.first = entry[3:2];
-    slot.extra = entry[1:0];
+  function automatic logic [SLOT_WIDTH-1:0] decode(input logic [6:0] entry);
+    logic [3:0] uses;
     for (int tile = 0; tile < 4; tile++) begin
       logic [1:0] distance;
-      distance = 2'(tile) - slot.first;
-      slot.uses[tile] = !slot.empty && distance <= slot.extra && distance <= 2'd1;
+      distance = 2'(tile) - entry[3:2];
+      uses[tile] = !entry[4] && distance <= entry[1:0] && distance <= 2'd1;
     end
-    return slot;
+    return {entry, uses};
   endfunction
 
   for (genvar position = 0; position < 4; position++) begin : g_stored
     assign stored_slot[position] = decode(stored_entry[position]);
   end
 
+  // name the fields of each slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_fields
+    assign slot_kind[slot]  = window[slot][10];
+    assign slot_last[slot]  = window[slot][9];
+    assign slot_empty[slot]  = window[slot][8];
+    assign slot_first[slot] = window[slot][7:6];
+    assign slot_extra[slot] = window[slot][5:4];
+    assign slot_uses[slot]  = window[slot][3:0];
+  end
+
   // prepare the window that follows each possible issue count
-  always_comb begin
-    for (int popped = 0; popped <= 4; popped++) begin
-      int kept;
-      kept = 0;
-      for (int slot = 0; slot < 4; slot++) begin
-        if (slot + popped < 4 && window_valid[slot + popped]) begin
-          kept++;
-        end
+  for (genvar popped = 0; popped <= 4; popped++) begin : g_next
+    logic [2:0] kept;
+
+    always_comb begin
+      kept = 3'd0;
+      for (int slot = popped; slot < 4; slot++) begin
+        kept = kept + 3'(window_valid[slot]);
       end
-      for (int slot = 0; slot < 4; slot++) begin
-        next_window[popped][slot] = stored_slot[0];
-        next_valid[popped][slot] = 1'b0;
-        if (slot < kept) begin
-          next_window[popped][slot] = window[slot + popped];
-          next_valid[popped][slot] = 1'b1;
-        end else if (3'(slot - kept) < stored_count) begin
-          next_window[popped][slot] = stored_slot[slot - kept];
-          next_valid[popped][slot] = 1'b1;
-        end
-      end
-      next_taken[popped] = 3'(4 - kept) < stored_count ? 3'(4 - kept) : stored_count;
     end
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      logic [2:0] stored_index;
+
+      assign stored_index = 3'(slot) - kept;
+      if (slot + popped < 4) begin : g_keep
+        assign next_window[popped][slot] = (3'(slot) < kept) ? window[slot + popped] :
+                                           stored_slot[stored_index[1:0]];
+      end else begin : g_fill
+        assign next_window[popped][slot] = stored_slot[stored_index[1:0]];
+      end
+      assign next_valid[popped][slot] = 3'(slot) < kept || stored_index < stored_count;
+    end
+
+    assign next_taken[popped] = (3'd4 - kept < stored_count) ? 3'd4 - kept : stored_count;
   end
 
   // all tiles of the head segment
   for (genvar tile = 0; tile < 4; tile++) begin : g_uses_all
     logic [1:0] distance;
-    assign distance = 2'(tile) - window[0].first;
-    assign uses_all[0][tile] = !window[0].empty && distance <= window[0].extra;
-    assign uses_all[1][tile] = window[1].uses[tile];
-    assign uses_all[2][tile] = window[2].uses[tile];
-    assign uses_all[3][tile] = window[3].uses[tile];
+    assign distance = 2'(tile) - slot_first[0];
+    assign uses_all[0][tile] = !slot_empty[0] && distance <= slot_extra[0];
   end
 
-  assign long_head = !window[0].empty && window[0].extra >= 2'd2;
+  for (genvar slot = 1; slot < 4; slot++) begin : g_uses_pair
+    assign uses_all[slot] = slot_uses[slot];
+  end
+
+  assign long_head = !slot_empty[0] && slot_extra[0] >= 2'd2;
 
   // count the earlier segments on each tile
   assign prior[0] = '0;
   for (genvar segment = 0; segment < 4; segment++) begin : g_prior
     for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-      assign prior[segment + 1][tile] = prior[segment][tile] + 3'(window[segment].uses[tile]);
+      assign prior[segment + 1][tile] = prior[segment][tile] + 3'(slot_uses[segment][tile]);
     end
   end
 
@@ -135,14 +145,16 @@ module smx_merge_schedule #(
     logic       shape_fits;
 
     for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-      assign tile_fits[tile] = !uses_all[segment][tile] || fragment_ready[tile][prior[segment][tile][1:0]];
+      logic [3:0] ready;
+      assign ready = fragment_ready[tile];
+      assign tile_fits[tile] = !uses_all[segment][tile] || ready[prior[segment][tile][1:0]];
     end
 
     if (segment == 0) begin : g_head
       assign shape_fits = 1'b1;
     end else begin : g_later
-      assign shape_fits = !window[segment - 1].last && !long_head && !(window[segment].extra[1] &&
-                          !window[segment].empty);
+      assign shape_fits = !slot_last[segment - 1] && !long_head &&
+                          !(slot_extra[segment][1] && !slot_empty[segment]);
     end
 
     assign fits[segment] = window_valid[segment] && shape_fits && &tile_fits;
@@ -157,8 +169,8 @@ module smx_merge_schedule #(
   assign grouping = advance && !carry_wait && carry_step == 2'd0;
   assign continuing = advance && !carry_wait && carry_step != 2'd0;
   assign start_long = grouping && fits[0] && long_head;
-  assign continue_tile = window[0].first + carry_step + 2'd1;
-  assign continue_final = carry_step == 2'd2 || window[0].extra == 2'd2;
+  assign continue_tile = slot_first[0] + carry_step + 2'd1;
+  assign continue_final = carry_step == 2'd2 || slot_extra[0] == 2'd2;
 
   // Select by a one-hot issue count, which is shallower than a binary one.
   always_comb begin
@@ -172,26 +184,34 @@ module smx_merge_schedule #(
       issued      = group & ~{1'b0, group[4:1]};
       issue_valid = group[4:1];
       for (int tile = 0; tile < 4; tile++) begin
-        pop_count[tile] = 3'(group[1] && window[0].uses[tile]) + 3'(group[2] && window[1].uses[tile]) +
-                          3'(group[3] && window[2].uses[tile]) + 3'(group[4] && window[3].uses[tile]);
+        pop_count[tile] = 3'(group[1] && slot_uses[0][tile]) + 3'(group[2] && slot_uses[1][tile]) +
+                          3'(group[3] && slot_uses[2][tile]) + 3'(group[4] && slot_uses[3][tile]);
       end
     end else if (continuing) begin
       issued      = continue_final ? 5'b00010 : 5'b00001;
       issue_valid = {3'd0, continue_final};
       issue_carry = 1'b1;
-      pop_count[continue_tile] = 3'd1;
+      for (int tile = 0; tile < 4; tile++) begin
+        pop_count[tile] = 3'(2'(tile) == continue_tile);
+      end
     end
   end
 
   // move the window on
   always_comb begin
     stored_pop = '0;
-    window_step = '0;
     valid_step = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      window_step[slot] = '0;
+    end
     for (int count = 0; count <= 4; count++) begin
-      stored_pop  = stored_pop | (next_taken[count] & {3{issued[count]}});
-      window_step = window_step | (next_window[count] & {$bits(slot_t) * 4{issued[count]}});
-      valid_step  = valid_step | (next_valid[count] & {4{issued[count]}});
+      if (issued[count]) begin
+        stored_pop = next_taken[count];
+        valid_step = next_valid[count];
+        for (int slot = 0; slot < 4; slot++) begin
+          window_step[slot] = next_window[count][slot];
+        end
+      end
     end
   end
 
@@ -204,7 +224,9 @@ module smx_merge_schedule #(
   end
 
   always_ff @(posedge clk) begin
-    window <= window_step;
+    for (int slot = 0; slot < 4; slot++) begin
+      window[slot] <= window_step[slot];
+    end
   end
 
   assign window_empty = !window_valid[0];
@@ -228,17 +250,24 @@ module smx_merge_schedule #(
   end
 
   // describe the issued lanes
-  assign issue_kind = window[0].kind;
+  assign issue_kind = slot_kind[0];
   for (genvar lane = 0; lane < 4; lane++) begin : g_describe
-    assign issue_last[lane]  = window[lane].last;
-    assign issue_first[lane] = window[lane].first;
-    assign issue_tiles[lane] = window[lane].empty ? 3'd0 : 3'(window[lane].extra) + 3'd1;
+    assign issue_last[lane]  = slot_last[lane];
+    assign issue_first[lane] = slot_first[lane];
+    assign issue_tiles[lane] = slot_empty[lane] ? 3'd0 : 3'(slot_extra[lane]) + 3'd1;
+  end
+
+  // list the heads by tile and position
+  for (genvar tile = 0; tile < 4; tile++) begin : g_head_tile
+    for (genvar position = 0; position < 4; position++) begin : g_head_position
+      assign head_word[4 * tile + position] = fragment_head[tile][position];
+    end
   end
 
   // route lane 0, whose second fragment also serves the later steps
-  assign lane_fragment[0][0] = window[0].empty ? UNUSED : fragment_head[window[0].first][0];
-  assign lane_fragment[0][1] = (carry_step != 2'd0 || (!window[0].empty && window[0].extra != 2'd0)) ?
-                               fragment_head[2'(window[0].first + carry_step + 2'd1)][0] : UNUSED;
+  assign lane_fragment[0][0] = slot_empty[0] ? UNUSED : head_word[{slot_first[0], 2'd0}];
+  assign lane_fragment[0][1] = (carry_step != 2'd0 || (!slot_empty[0] && slot_extra[0] != 2'd0)) ?
+                               head_word[{continue_tile, 2'd0}] : UNUSED;
 
   // route the other lanes into stream order
   for (genvar segment = 1; segment < 4; segment++) begin : g_route
@@ -247,21 +276,25 @@ module smx_merge_schedule #(
       logic [2:0] position;
       logic       used;
 
-      assign tile = window[segment].first + 2'(order);
+      assign tile = slot_first[segment] + 2'(order);
       assign position = prior[segment][tile];
       if (order == 0) begin : g_first
-        assign used = !window[segment].empty;
+        assign used = !slot_empty[segment];
       end else begin : g_second
-        assign used = !window[segment].empty && window[segment].extra != 2'd0;
+        assign used = !slot_empty[segment] && slot_extra[segment] != 2'd0;
       end
-      assign lane_fragment[segment][order] = used ? fragment_head[tile][position[1:0]] : UNUSED;
+      assign lane_fragment[segment][order] = used ? head_word[{tile, position[1:0]}] : UNUSED;
     end
   end
 
   // check that a long segment's later fragments are in
+  for (genvar tile = 0; tile < 4; tile++) begin : g_present
+    assign present[tile] = fragment_ready[tile][0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && continuing) begin
-      assert (fragment_ready[continue_tile][0])
+      assert (present[continue_tile])
         else $error("long segment step without its fragment");
     end
   end
