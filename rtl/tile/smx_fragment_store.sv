@@ -106,7 +106,8 @@ module smx_fragment_store #(
   logic        f3_take_result;
   logic        f3_take_sum_b;
   logic        f3_take_old;
-  logic [5:0]  f3_old_count;
+  logic [7:0]  f3_old_fine;
+  logic [7:0]  f3_old_coarse;
   logic [5:0]  f3_new_count;
   logic [9:0]  f3_result_exp;
 
@@ -190,7 +191,8 @@ module smx_fragment_store #(
     f3_take_result <= near && !f3_has_b && !f2_first_a;
     f3_take_sum_b <= near && f3_has_b && !f2_first_a;
     f3_take_old <= !near && !f2_first_a;
-    f3_old_count <= old_count;
+    f3_old_fine <= 8'd1 << old_count[2:0];
+    f3_old_coarse <= 8'd1 << old_count[5:3];
     f3_new_count <= new_count;
     f3_result_exp <= result_exp;
   end
@@ -200,10 +202,30 @@ module smx_fragment_store #(
   logic signed [53:0] old_sum;
   logic signed [53:0] result_sum;
 
+  logic signed [53:0] old_fine;
+  logic signed [53:0] old_aligned;
+
   // Select the old sum with one-hot flags from F2, because this add closes
   // the loop through the forwarding registers. No flag gives a first touch.
   assign old_sum = ({54{f3_take_result}} & f4_result_a[53:0]) | ({54{f3_take_sum_b}} & f4_sum_b[53:0]) | ({54{f3_take_old}} & f3_old_sum);
-  assign result_sum = (old_sum >>> f3_old_count) + ($signed(f3_new_sum) >>> f3_new_count);
+
+  // Shift the old sum in two one-hot steps of 1 and 8 places, decoded in
+  // F2, which is shallower in the loop than six binary steps.
+  always_comb begin
+    logic signed [53:0] step;
+    old_fine = '0;
+    old_aligned = '0;
+    for (int i = 0; i < 8; i++) begin
+      step = old_sum >>> i;
+      old_fine = old_fine | ({54{f3_old_fine[i]}} & step);
+    end
+    for (int i = 0; i < 8; i++) begin
+      step = old_fine >>> (8 * i);
+      old_aligned = old_aligned | ({54{f3_old_coarse[i]}} & step);
+    end
+  end
+
+  assign result_sum = old_aligned + ($signed(f3_new_sum) >>> f3_new_count);
 
   // write the open partial sums back
   always_comb begin
