@@ -30,6 +30,9 @@ module smx_fragment_store #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
+  // A slice adds at most four terms of 27 bits, so its sums fit 29 bits.
+  localparam int SLICE_WIDTH = 29;
+
   logic [1:0]  read_enable;
   logic [6:0]  read_address;
   logic [63:0] read_data [2];
@@ -100,8 +103,9 @@ module smx_fragment_store #(
   logic        f3_has_b;
   logic [7:0]  f3_local_b;
   logic        f3_final_b;
-  logic [53:0] f3_new_sum;
-  logic [63:0] f3_sum_b;
+  logic [SLICE_WIDTH-1:0] f3_new_sum;
+  logic [9:0]  f3_exp_b;
+  logic [SLICE_WIDTH-1:0] f3_sum_b;
   logic [53:0] f3_old_sum;
   logic        f3_take_result;
   logic        f3_take_sum_b;
@@ -118,7 +122,8 @@ module smx_fragment_store #(
   logic [7:0]  f4_local_b;
   logic        f4_final_b;
   logic [63:0] f4_result_a;
-  logic [63:0] f4_sum_b;
+  logic [9:0]  f4_exp_b;
+  logic [SLICE_WIDTH-1:0] f4_sum_b;
 
   logic [7:0]  f3_last_local;
   logic [9:0]  f3_last_exp;
@@ -138,9 +143,9 @@ module smx_fragment_store #(
   // Compare with the open segments of the two slices ahead, because their
   // results are not yet in the bank when this slice's read was made.
   assign f3_last_local = f3_has_b ? f3_local_b : f3_local_a;
-  assign f3_last_exp = f3_has_b ? f3_sum_b[63:54] : f3_result_exp;
+  assign f3_last_exp = f3_has_b ? f3_exp_b : f3_result_exp;
   assign f4_last_local = f4_has_b ? f4_local_b : f4_local_a;
-  assign f4_last_word = f4_has_b ? f4_sum_b : f4_result_a;
+  assign f4_last_word = f4_has_b ? {f4_exp_b, 54'($signed(f4_sum_b))} : f4_result_a;
   assign near = f3_valid && (f3_last_local == f2_local_a);
   assign far = f4_valid && (f4_last_local == f2_local_a);
 
@@ -185,8 +190,9 @@ module smx_fragment_store #(
     f3_has_b <= f2_has_b;
     f3_local_b <= f2_local_b;
     f3_final_b <= f2_final_b;
-    f3_new_sum <= f2_sum_a[53:0];
-    f3_sum_b <= f2_sum_b;
+    f3_new_sum <= f2_sum_a[SLICE_WIDTH-1:0];
+    f3_exp_b <= f2_sum_b[63:54];
+    f3_sum_b <= f2_sum_b[SLICE_WIDTH-1:0];
     f3_old_sum <= old_word[53:0];
     f3_take_result <= near && !f3_has_b && !f2_first_a;
     f3_take_sum_b <= near && f3_has_b && !f2_first_a;
@@ -207,7 +213,7 @@ module smx_fragment_store #(
 
   // Select the old sum with one-hot flags from F2, because this add closes
   // the loop through the forwarding registers. No flag gives a first touch.
-  assign old_sum = ({54{f3_take_result}} & f4_result_a[53:0]) | ({54{f3_take_sum_b}} & f4_sum_b[53:0]) | ({54{f3_take_old}} & f3_old_sum);
+  assign old_sum = ({54{f3_take_result}} & f4_result_a[53:0]) | ({54{f3_take_sum_b}} & 54'($signed(f4_sum_b))) | ({54{f3_take_old}} & f3_old_sum);
 
   // Shift the old sum in two one-hot steps of 1 and 8 places, decoded in
   // F2, which is shallower in the loop than six binary steps.
@@ -225,7 +231,10 @@ module smx_fragment_store #(
     end
   end
 
-  assign result_sum = old_aligned + ($signed(f3_new_sum) >>> f3_new_count);
+  logic signed [SLICE_WIDTH-1:0] new_aligned;
+
+  assign new_aligned = $signed(f3_new_sum) >>> f3_new_count;
+  assign result_sum = old_aligned + 54'(new_aligned);
 
   // write the open partial sums back
   always_comb begin
@@ -242,7 +251,7 @@ module smx_fragment_store #(
     if (f3_valid && f3_has_b && !f3_final_b) begin
       write_enable[f3_local_b[0]] = 1'b1;
       write_address[f3_local_b[0]] = f3_local_b[7:1];
-      write_data[f3_local_b[0]] = f3_sum_b;
+      write_data[f3_local_b[0]] = {f3_exp_b, 54'($signed(f3_sum_b))};
     end
   end
 
@@ -261,6 +270,7 @@ module smx_fragment_store #(
     f4_local_b <= f3_local_b;
     f4_final_b <= f3_final_b;
     f4_result_a <= {f3_result_exp, result_sum};
+    f4_exp_b <= f3_exp_b;
     f4_sum_b <= f3_sum_b;
   end
 
@@ -293,7 +303,9 @@ module smx_fragment_store #(
   assign push_a = f4_valid && f4_final_a;
   assign push_b = f4_valid && f4_has_b && f4_final_b;
   assign fragment_a = compress(f4_result_a);
-  assign fragment_b = compress(f4_sum_b);
+
+  // Send B as it is, because a slice's own sum already fits a fragment.
+  assign fragment_b = {11'($signed(f4_exp_b)), f4_sum_b};
 
   // Fragment queue
 
@@ -347,6 +359,9 @@ module smx_fragment_store #(
         else $error("second fragment taken without the first");
       assert (!(f3_valid && f3_has_b && !f3_final_a))
         else $error("segment A open after segment B started");
+      assert (!f2_valid || (f2_sum_a[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){f2_sum_a[SLICE_WIDTH-1]}}
+                            && f2_sum_b[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){f2_sum_b[SLICE_WIDTH-1]}}))
+        else $error("slice sum wider than %0d bits", SLICE_WIDTH);
     end
   end
 
