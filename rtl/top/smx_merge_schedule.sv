@@ -62,8 +62,10 @@ module smx_merge_schedule #(
   logic [1:0]            continue_tile;
   logic                  continue_final;
   logic [4:0]            issued;
-  logic [WIDTH-1:0]      head_word [16];
   logic [3:0]            present;
+  logic [3:0][1:0][1:0]  route_tile;
+  logic [3:0][1:0][1:0]  route_position;
+  logic [3:0][1:0]       route_used;
 
   // Mark the first two tiles of a segment, the ones that a lane joins.
   function automatic logic [SLOT_WIDTH-1:0] decode(input logic [6:0] entry);
@@ -205,12 +207,10 @@ module smx_merge_schedule #(
       window_step[slot] = '0;
     end
     for (int count = 0; count <= 4; count++) begin
-      if (issued[count]) begin
-        stored_pop = next_taken[count];
-        valid_step = next_valid[count];
-        for (int slot = 0; slot < 4; slot++) begin
-          window_step[slot] = next_window[count][slot];
-        end
+      stored_pop = stored_pop | (next_taken[count] & {3{issued[count]}});
+      valid_step = valid_step | (next_valid[count] & {4{issued[count]}});
+      for (int slot = 0; slot < 4; slot++) begin
+        window_step[slot] = window_step[slot] | (next_window[count][slot] & {SLOT_WIDTH{issued[count]}});
       end
     end
   end
@@ -257,33 +257,51 @@ module smx_merge_schedule #(
     assign issue_tiles[lane] = slot_empty[lane] ? 3'd0 : 3'(slot_extra[lane]) + 3'd1;
   end
 
-  // list the heads by tile and position
-  for (genvar tile = 0; tile < 4; tile++) begin : g_head_tile
-    for (genvar position = 0; position < 4; position++) begin : g_head_position
-      assign head_word[4 * tile + position] = fragment_head[tile][position];
+  // Route the lanes into stream order. Lane 0's second fragment also
+  // serves the later steps of a long segment.
+  for (genvar segment = 0; segment < 4; segment++) begin : g_route
+    for (genvar order = 0; order < 2; order++) begin : g_order
+      if (segment == 0 && order == 1) begin : g_step
+        assign route_tile[segment][order] = continue_tile;
+        assign route_used[segment][order] = carry_step != 2'd0 || (!slot_empty[0] && slot_extra[0] != 2'd0);
+      end else if (order == 0) begin : g_first
+        assign route_tile[segment][order] = slot_first[segment];
+        assign route_used[segment][order] = !slot_empty[segment];
+      end else begin : g_second
+        assign route_tile[segment][order] = slot_first[segment] + 2'd1;
+        assign route_used[segment][order] = !slot_empty[segment] && slot_extra[segment] != 2'd0;
+      end
+
+      always_comb begin
+        case (route_tile[segment][order])
+          2'd0:    route_position[segment][order] = prior[segment][0][1:0];
+          2'd1:    route_position[segment][order] = prior[segment][1][1:0];
+          2'd2:    route_position[segment][order] = prior[segment][2][1:0];
+          default: route_position[segment][order] = prior[segment][3][1:0];
+        endcase
+      end
     end
   end
 
-  // route lane 0, whose second fragment also serves the later steps
-  assign lane_fragment[0][0] = slot_empty[0] ? UNUSED : head_word[{slot_first[0], 2'd0}];
-  assign lane_fragment[0][1] = (carry_step != 2'd0 || (!slot_empty[0] && slot_extra[0] != 2'd0)) ?
-                               head_word[{continue_tile, 2'd0}] : UNUSED;
-
-  // route the other lanes into stream order
-  for (genvar segment = 1; segment < 4; segment++) begin : g_route
+  // select each routed fragment from the sixteen heads
+  for (genvar lane = 0; lane < 4; lane++) begin : g_select
     for (genvar order = 0; order < 2; order++) begin : g_order
-      logic [1:0] tile;
-      logic [2:0] position;
-      logic       used;
+      logic [WIDTH-1:0] candidate [16];
+      logic [WIDTH-1:0] merged;
 
-      assign tile = slot_first[segment] + 2'(order);
-      assign position = prior[segment][tile];
-      if (order == 0) begin : g_first
-        assign used = !slot_empty[segment];
-      end else begin : g_second
-        assign used = !slot_empty[segment] && slot_extra[segment] != 2'd0;
+      for (genvar index = 0; index < 16; index++) begin : g_candidate
+        assign candidate[index] = ({route_tile[lane][order], route_position[lane][order]} == 4'(index)) ?
+                                  fragment_head[index / 4][index % 4] : '0;
       end
-      assign lane_fragment[segment][order] = used ? head_word[{tile, position[1:0]}] : UNUSED;
+
+      always_comb begin
+        merged = '0;
+        for (int index = 0; index < 16; index++) begin
+          merged = merged | candidate[index];
+        end
+      end
+
+      assign lane_fragment[lane][order] = route_used[lane][order] ? merged : UNUSED;
     end
   end
 
