@@ -35,50 +35,45 @@ module smx_segment_reduce #(
 
   // R1: largest exponent and aligned terms
 
-  logic signed [9:0]  member_exp [2][LANES];
-  logic signed [26:0] member_sum [2][LANES];
-  logic signed [10:0] gap [2][LANES][LANES];
+  logic [LANES-1:0]   member [2];
+  logic signed [9:0]  lane_exp [LANES];
+  logic signed [26:0] lane_sum [LANES];
+  logic signed [10:0] gap [LANES][LANES];
   logic [LANES-1:0]   winner [2];
   logic signed [9:0]  largest [2];
-  logic [4:0]         count [2][LANES];
+  logic [4:0]         count [LANES];
+  logic signed [26:0] aligned [LANES];
 
-  // give lanes outside the segment the zero term
+  // give idle lanes the zero term
   always_comb begin
-    for (int g = 0; g < 2; g++) begin
+    for (int i = 0; i < LANES; i++) begin
+      member[0][i] = lane_valid[i] && !lane_b[i];
+      member[1][i] = lane_valid[i] && lane_b[i];
+      lane_exp[i] = lane_valid[i] ? $signed(term_exp[i]) : EXP_ZERO;
+      lane_sum[i] = lane_valid[i] ? $signed(term_sum[i]) : 27'sd0;
+    end
+  end
+
+  // Compare every pair of lanes once for both segments, so that the
+  // differences that pick the largest exponent are also the alignment counts.
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
       for (int i = 0; i < LANES; i++) begin
-        if (lane_valid[i] && (lane_b[i] == g[0])) begin
-          member_exp[g][i] = term_exp[i];
-          member_sum[g][i] = term_sum[i];
-        end else begin
-          member_exp[g][i] = EXP_ZERO;
-          member_sum[g][i] = '0;
-        end
+        gap[j][i] = 11'(lane_exp[j]) - 11'(lane_exp[i]);
       end
     end
   end
 
-  // Compare every pair of lanes at once, so that the differences that pick
-  // the largest exponent are also the alignment counts.
+  // pick the first member lane with the largest exponent
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       for (int j = 0; j < LANES; j++) begin
+        winner[g][j] = member[g][j];
         for (int i = 0; i < LANES; i++) begin
-          gap[g][j][i] = 11'(member_exp[g][j]) - 11'(member_exp[g][i]);
-        end
-      end
-    end
-  end
-
-  // pick the first lane with the largest exponent
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      for (int j = 0; j < LANES; j++) begin
-        winner[g][j] = 1'b1;
-        for (int i = 0; i < LANES; i++) begin
-          if (i < j && gap[g][j][i] <= 11'sd0) begin
+          if (member[g][i] && i < j && gap[j][i] <= 11'sd0) begin
             winner[g][j] = 1'b0;
           end
-          if (i > j && gap[g][j][i] < 11'sd0) begin
+          if (member[g][i] && i > j && gap[j][i] < 11'sd0) begin
             winner[g][j] = 1'b0;
           end
         end
@@ -86,32 +81,28 @@ module smx_segment_reduce #(
     end
   end
 
-  // select the exponent and the counts, limited to 31
+  // select each segment's exponent
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      largest[g] = '0;
-      for (int i = 0; i < LANES; i++) begin
-        count[g][i] = '0;
-      end
+      largest[g] = (member[g] == '0) ? EXP_ZERO : '0;
       for (int j = 0; j < LANES; j++) begin
         if (winner[g][j]) begin
-          largest[g] = largest[g] | member_exp[g][j];
-          for (int i = 0; i < LANES; i++) begin
-            count[g][i] = count[g][i] | ((gap[g][j][i] > 11'sd31) ? 5'd31 : gap[g][j][i][4:0]);
-          end
+          largest[g] = largest[g] | lane_exp[j];
         end
       end
     end
   end
 
-  logic signed [26:0] aligned [2][LANES];
-
-  // align each term to the largest exponent
+  // align each lane to its own segment's exponent, limited to 31 places
   always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      for (int i = 0; i < LANES; i++) begin
-        aligned[g][i] = member_sum[g][i] >>> count[g][i];
+    for (int i = 0; i < LANES; i++) begin
+      count[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (winner[lane_b[i]][j]) begin
+          count[i] = count[i] | ((gap[j][i] > 11'sd31) ? 5'd31 : gap[j][i][4:0]);
+        end
       end
+      aligned[i] = lane_sum[i] >>> count[i];
     end
   end
 
@@ -123,8 +114,9 @@ module smx_segment_reduce #(
   logic               r1_has_b;
   logic [7:0]         r1_local_b;
   logic               r1_final_b;
+  logic [LANES-1:0]   r1_member [2];
   logic signed [9:0]  r1_largest [2];
-  logic signed [26:0] r1_aligned [2][LANES];
+  logic signed [26:0] r1_aligned [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,6 +134,7 @@ module smx_segment_reduce #(
     r1_has_b <= has_b;
     r1_local_b <= local_b;
     r1_final_b <= final_b;
+    r1_member <= member;
     r1_largest <= largest;
     r1_aligned <= aligned;
   end
@@ -157,11 +150,11 @@ module smx_segment_reduce #(
       logic [TOTAL_WIDTH-1:0] partial;
       logic [TOTAL_WIDTH-1:0] carry;
       logic [TOTAL_WIDTH-1:0] addend;
-      partial = TOTAL_WIDTH'(r1_aligned[g][0]);
-      carry = TOTAL_WIDTH'(r1_aligned[g][1]);
+      partial = r1_member[g][0] ? TOTAL_WIDTH'(r1_aligned[0]) : '0;
+      carry = r1_member[g][1] ? TOTAL_WIDTH'(r1_aligned[1]) : '0;
       for (int i = 2; i < LANES; i++) begin
         logic [TOTAL_WIDTH-1:0] majority;
-        addend = TOTAL_WIDTH'(r1_aligned[g][i]);
+        addend = r1_member[g][i] ? TOTAL_WIDTH'(r1_aligned[i]) : '0;
         majority = (partial & carry) | (partial & addend) | (carry & addend);
         partial = partial ^ carry ^ addend;
         carry = majority << 1;
