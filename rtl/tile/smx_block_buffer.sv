@@ -80,6 +80,7 @@ module smx_block_buffer #(
 
   logic               head_valid;
   logic [255:0]       head_data;
+  logic [15:0][15:0]  head_rotated;
   logic [15:0]        head_starts;
   logic [4:0]         head_rows;
   logic [1:0]         head_pass;
@@ -273,6 +274,24 @@ module smx_block_buffer #(
   assign stats_advance = (issue_slice && needs_stats) ? needed : 2'd0;
   assign stats_select_next = first_a;
 
+  // Rotate the head beat so that the slice's first row lands in word 0, in
+  // pairs of words in the passes with gradients. One shared rotator replaces
+  // a row multiplexer per lane.
+  always_comb begin
+    logic [3:0] shift;
+    shift = head_pass[1] ? {row[2:0], 1'b0} : row;
+    head_rotated = head_data;
+    for (int s = 0; s < 4; s++) begin
+      logic [15:0][15:0] previous;
+      previous = head_rotated;
+      for (int i = 0; i < 16; i++) begin
+        if (shift[s]) begin
+          head_rotated[i] = previous[(i + (1 << s)) % 16];
+        end
+      end
+    end
+  end
+
   // drive the slice
   always_comb begin
     slice_valid = issue_slice || issue_flush;
@@ -290,11 +309,11 @@ module smx_block_buffer #(
       lane_valid[k] = issue_slice && 3'(k) < length;
       lane_b[k] = split && 3'(k) >= split_at;
       if (head_pass[1]) begin
-        lane_value[k] = head_data[32*index[2:0] +: 16];
-        lane_grad[k] = head_data[32*index[2:0]+16 +: 16];
+        lane_value[k] = head_rotated[2*k];
+        lane_grad[k] = head_rotated[2*k+1];
         lane_slot[k] = {read_index, index[2:0]};
       end else begin
-        lane_value[k] = head_data[16*index +: 16];
+        lane_value[k] = head_rotated[k];
         lane_grad[k] = 16'd0;
         lane_slot[k] = {read_index[1:0], index};
       end
