@@ -29,7 +29,7 @@ module smx_descriptor_fifo #(
   logic [3:0]                  write_enable;
   logic [3:0][WIDTH-1:0]       write_word;
   logic [3:0]                  pop_enable;
-  logic [3:0][WIDTH-1:0]       bank_head;
+  logic [WIDTH-1:0]            bank_head [4];
 
   // interleave entries over four banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -44,7 +44,13 @@ module smx_descriptor_fifo #(
     assign write_enable[bank] = 3'(tail_offset) < push_count;
     assign write_word[bank] = push_data[tail_offset];
     assign pop_enable[bank] = 3'(head_offset) < pop_count;
-    assign bank_head[bank] = storage[read_pointer];
+    // read the oldest entry through a one-hot select
+    always_comb begin
+      bank_head[bank] = '0;
+      for (int entry = 0; entry < BANK_DEPTH; entry++) begin
+        bank_head[bank] = bank_head[bank] | (storage[entry] & {WIDTH{read_pointer == POINTER_WIDTH'(entry)}});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -82,7 +88,13 @@ module smx_descriptor_fifo #(
 
   // present the four oldest entries
   for (genvar position = 0; position < 4; position++) begin : g_head
-    assign head_data[position] = bank_head[2'(head_bank + 2'(position))];
+    always_comb begin
+      head_data[position] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        head_data[position] = head_data[position] |
+                              (bank_head[bank] & {WIDTH{2'(head_bank + 2'(position)) == 2'(bank)}});
+      end
+    end
   end
 
   assign head_count = (total > COUNT_WIDTH'(4)) ? 3'd4 : 3'(total);

@@ -28,7 +28,7 @@ module smx_fragment_fifo #(
   logic [3:0]            write_enable;
   logic [3:0][WIDTH-1:0] write_word;
   logic [3:0]            pop_enable;
-  logic [3:0][WIDTH-1:0] bank_head;
+  logic [WIDTH-1:0]      bank_head [4];
   logic [5:0]            count_pushed;
   logic [4:0][5:0]       count_after;
   logic [4:0][3:0]       ready_after;
@@ -51,7 +51,13 @@ module smx_fragment_fifo #(
                                 (tail_offset == 2'd1 && push_count == 2'd2);
     assign write_word[bank] = (tail_offset == 2'd0) ? push_early : second_data;
     assign pop_enable[bank] = 3'(head_offset) < pop_count;
-    assign bank_head[bank] = storage[read_pointer];
+    // read the oldest entry through a one-hot select
+    always_comb begin
+      bank_head[bank] = '0;
+      for (int entry = 0; entry < BANK_DEPTH; entry++) begin
+        bank_head[bank] = bank_head[bank] | (storage[entry] & {WIDTH{read_pointer == POINTER_WIDTH'(entry)}});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -90,7 +96,13 @@ module smx_fragment_fifo #(
 
   // present the four oldest entries
   for (genvar position = 0; position < 4; position++) begin : g_head
-    assign head_data[position] = bank_head[2'(head_bank + 2'(position))];
+    always_comb begin
+      head_data[position] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        head_data[position] = head_data[position] |
+                              (bank_head[bank] & {WIDTH{2'(head_bank + 2'(position)) == 2'(bank)}});
+      end
+    end
   end
 
   // The pop count arrives late, so every outcome is prepared beforehand.
