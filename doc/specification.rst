@@ -360,6 +360,13 @@ stations           tile  one register stage on the statistics bus and one
                          on the fragment bus
 ================== ===== ==================================================
 
+The block buffer holds eight beats. The decoder lets up to 13 slices wait in
+a tile, and a beat of pairs can have as few as two slices, so more than six
+beats can wait behind the head beat when passes follow each other closely.
+The output buffer keeps 64 rows, which are four beats of values or eight
+beats of pairs. A beat leaves 17 cycles after its capture, before the lanes
+write the first rows of the beat that takes its place a block later.
+
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -473,6 +480,13 @@ next pass. A refilled value is therefore usable as soon as it arrives, and a
 refill never waits for its pair. In normalize the cache takes at most ten
 reads a block, and in gradient at most twelve in a 32-cycle block, so writes
 find free cycles.
+
+The prefetch queue holds ten converted entries, because normalize can need
+two new local indices a cycle with segments of one to three rows, and eight
+entries starve the lanes in that case. Each refill queue holds 32 raw FP32
+values, one for every refill that the sender can have ahead of the lanes in
+its pacing window of 32 local indices. A window of 16 would halve both
+refill queues.
 
 Result banks
 ~~~~~~~~~~~~
