@@ -48,6 +48,7 @@ module smx_stat_sender (
   localparam int REFILL_WINDOW = 32;
   localparam int ISSUE_DELAY   = 16;
   localparam int CACHE_ENTRIES = 256;
+  localparam int SEGMENT_LIMIT = 1024;
 
   typedef struct packed {
     logic [9:0] segment;
@@ -717,10 +718,20 @@ module smx_stat_sender (
     end
   end
 
-  // find each tile's oldest refill not yet sent
+  // Find each tile's oldest refill not yet sent. Whether a local index
+  // needs a refill follows from the index alone, so indices that the walk
+  // has not reached count as ready up to the next one that will.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      unsent[t] = processed[t];
+      logic [10:0] next_refill;
+      next_refill = processed[t];
+      if (next_refill < 11'(CACHE_ENTRIES) && (current_pass == PASS_NORMALIZE || next_refill >= rewritten[t])) begin
+        next_refill = 11'(CACHE_ENTRIES);
+      end
+      if (current_pass == PASS_STATISTICS || next_refill >= tile_segments[t]) begin
+        next_refill = 11'(SEGMENT_LIMIT);
+      end
+      unsent[t] = next_refill;
       if (request_count == 2'd2 && (request_fifo[!request_read_pointer].need_lse[t] || request_fifo[!request_read_pointer].need_dot[t])) begin
         unsent[t] = request_fifo[!request_read_pointer].local_index[t];
       end
