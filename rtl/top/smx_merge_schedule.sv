@@ -167,9 +167,10 @@ module smx_merge_schedule #(
     assign group[segment + 1] = group[segment] && fits[segment];
   end
 
-  // pick the kind of issue
-  assign grouping = advance && !carry_wait && carry_step == 2'd0;
-  assign continuing = advance && !carry_wait && carry_step != 2'd0;
+  // Pick the kind of issue. A stall only masks the result at the end,
+  // because the receivers' ready arrives late in the cycle.
+  assign grouping = !carry_wait && carry_step == 2'd0;
+  assign continuing = !carry_wait && carry_step != 2'd0;
   assign start_long = grouping && fits[0] && long_head;
   assign continue_tile = slot_first[0] + carry_step + 2'd1;
   assign continue_final = carry_step == 2'd2 || slot_extra[0] == 2'd2;
@@ -180,7 +181,9 @@ module smx_merge_schedule #(
     issue_valid = 4'd0;
     issue_carry = 1'b0;
     pop_count   = '0;
-    if (start_long) begin
+    if (!advance) begin
+      issued = 5'b00001;
+    end else if (start_long) begin
       pop_count = prior[1];
     end else if (grouping) begin
       issued      = group & ~{1'b0, group[4:1]};
@@ -311,7 +314,7 @@ module smx_merge_schedule #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && continuing) begin
+    if (!rst && advance && continuing) begin
       assert (present[continue_tile])
         else $error("long segment step without its fragment");
     end
