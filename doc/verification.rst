@@ -49,7 +49,10 @@ segments. A read through the bridge takes seven ``cfg_clk`` cycles, about 32
 gradient data beat is accepted, so they compete with the statistics sender
 for the result banks. When the window has ended, the bench checks that
 ``STATUS`` shows no flag, the gradient pass and no busy state, and that
-``SEGMENTS`` holds the window's segment count. It prints ``PASS_SWITCH``.
+``SEGMENTS`` holds the window's segment count. ``PASS_SWITCH`` must lie
+between 20 (the four-cycle and the 16-cycle waits of a pass switch) and one
+more than the longest run of edges with ``in_ready`` low between the last
+backward data beat and the first gradient data beat.
 
 Running the bench
 -----------------
@@ -249,8 +252,8 @@ Known misses
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
 * Outputs of illegal windows and of windows cut by a reset are not compared.
-* ``PASS_SWITCH`` is printed but not compared, because the bench's count
-  also includes the holds after header beats.
+* ``PASS_SWITCH`` is only bounded, because the decoder starts its count
+  after the last offsets are decoded, which the ports do not show.
 * ``STATUS.busy`` is checked only during the workload's statistics pass and
   after each window.
 * Windows of more than 64 segments are read back at 64 of their segments.

@@ -873,6 +873,13 @@ module smx_tb;
     cfg_read(ADDR_PASS_SWITCH, data);
     note($sformatf("STATUS and SEGMENTS %0d checked, PASS_SWITCH reads %0d, in_ready was low for %0d cycles",
                    segments, data, switch_low_run));
+
+    // The switch holds in_ready for the four-cycle and 16-cycle waits at
+    // least, and never longer than the bench saw it low. One cycle is allowed
+    // for the registered in_ready.
+    if (data < 32'd20 || longint'(data) > switch_low_run + 1)
+      fail($sformatf("PASS_SWITCH reads %0d but in_ready was low for %0d cycles before the gradient pass", data,
+                     switch_low_run));
     last_segments = segments;
   endtask
 
