@@ -249,6 +249,10 @@ nonzero status on failure.
 Known misses
 ------------
 
+Runs that fail on the current RTL are listed in ``tb/pending`` with their
+first failing check. They stay in the run list until they pass.
+
+
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
 * Outputs of illegal windows and of windows cut by a reset are not compared.
