@@ -32,6 +32,11 @@ cfg_ack        out   1      cfg_clk  one-cycle acknowledge
 cfg_rdata      out   32     cfg_clk  read data, valid with cfg_ack
 ============== ===== ====== ======== ==========================================
 
+A beat is taken at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. ``out_valid`` and ``out_data`` come from the east
+port register. ``scan_out`` carries the tiles' chains, and the top's own
+chain segments are added by the flow.
+
 Control port
 ------------
 
@@ -41,6 +46,25 @@ access is done, with ``cfg_rdata`` valid in that cycle for a read. You must
 hold the request until the cycle in which ``cfg_ack`` is high, and drop it or
 start the next access in the following cycle. ``cfg_ack`` is low while the
 cfg_clk domain is in reset.
+
+The port answers some accesses in the cfg_clk domain and passes the others
+through the bridge into the clk domain. The bridge holds the address and
+data in registers while its request is up, and it passes the request and the
+acknowledge through two-flop synchronizers with a four-phase handshake.
+
+================================== ==========================================
+Access                             ``cfg_ack`` high in cfg_clk cycle
+================================== ==========================================
+read of ``ID``, any access to an   1 after the edge that first samples
+unlisted address, write to a       ``cfg_req``
+read-only register, read of
+``CLEAR``
+read of ``STATUS``, ``SEGMENTS``,  4 to 6 after that edge
+``PASS_SWITCH``, write of
+``CLEAR``
+read of ``LSE[k]`` or ``DOT[k]``   4 to 7 after that edge, more while the
+                                   result bank is busy
+================================== ==========================================
 
 Registers
 ---------
@@ -64,3 +88,101 @@ Address  Name               Access Content
 
 ``ID`` and bit 8 of ``STATUS`` live in the cfg_clk domain. Every other
 register is read through the bridge into the clk domain.
+
+``STATUS.busy`` is set while the offset decoder works on a pass or holds a
+header beat, while the merge holds a fragment, descriptor or result, and
+while the statistics sender has a pass in progress. ``STATUS.header_overflow``
+and ``STATUS.illegal_input`` stay set until you clear them. A write to
+``CLEAR`` clears each flag whose bit is 1 and leaves the other. ``SEGMENTS``
+is 11 bits wide (bits 10:0) and ``PASS_SWITCH`` 16 bits (bits 15:0), and
+``PASS_SWITCH`` stops at 0xFFFF.
+
+Results
+~~~~~~~
+
+The result banks hold the log-sum-exp of the last statistics pass and the dot
+of the last backward pass. They store two segments in one word, so a result
+is written when its pair is complete. The window's last result completes its
+pair at once, with minus infinity (``LSE``) or zero (``DOT``) in the other
+half, so ``LSE[k]`` and ``DOT[k]`` for ``k`` from the segment count up to the
+next even number read as those values. Entries beyond that keep older
+values. After ``rst_n`` the banks hold whatever they held before, and they
+are undefined after power-up, until the next statistics and backward passes
+write them.
+
+Resets
+------
+
+=============================================== =============================
+Case                                            Outcome
+=============================================== =============================
+beat offered while ``rst_n`` is low             not taken, ``in_ready`` is
+                                                low from the moment ``rst_n``
+                                                falls
+beat offered in the first cycles after          not taken until ``in_ready``
+``rst_n`` rises                                 rises. The earliest edge that
+                                                takes a beat is the fifth
+                                                rising edge of ``clk`` after
+                                                ``rst_n`` rises
+access that needs the clk domain while          completes with ``cfg_rdata``
+``rst_n`` is low                                0 and no write, except that a
+                                                read of ``STATUS`` returns
+                                                0x100
+access in flight when ``rst_n`` falls           completes, either normally or
+                                                as above (order free)
+access that starts within three cfg_clk cycles  completes either normally or
+after ``rst_n`` rises                           as in reset (order free),
+                                                because the cfg_clk domain
+                                                sees the end of the reset
+                                                through a synchronizer
+access to ``ID`` or an unlisted address during  completes normally
+``rst_n``
+access in flight when ``cfg_rst_n`` falls       dropped without ``cfg_ack``.
+                                                A write of ``CLEAR`` takes
+                                                effect if the clk domain had
+                                                already taken it (order
+                                                free)
+request held while ``cfg_rst_n`` is low         not taken, ``cfg_ack`` stays
+                                                low
+request raised in the first cycle after         taken at the fifth rising
+``cfg_rst_n`` rises                             edge of ``cfg_clk`` after
+                                                ``cfg_rst_n`` rises, once the
+                                                synchronizer and the reset
+                                                register have released, and
+                                                completed normally
+=============================================== =============================
+
+``rst_n`` must stay low for 16 ``clk`` cycles and ``cfg_rst_n`` for 4
+``cfg_clk`` cycles. Either reset can be applied alone, at any time, and the
+other domain keeps working. A reset of the cfg_clk domain changes nothing in
+the clk domain, so the error flags and the results keep their values.
+
+Requests that meet
+------------------
+
+================================================ ============================
+Requests                                         Outcome
+================================================ ============================
+read of ``LSE[k]`` or ``DOT[k]`` in a cycle in   the read waits. Each result
+which the merge writes the same bank             bank serves pair writes
+                                                 first, then the statistics
+                                                 sender's refill reads, then
+                                                 the control port
+read of ``LSE[k]`` or ``DOT[k]`` while the       the read waits for a cycle
+statistics sender refills from the same bank     without a refill read of
+                                                 that bank
+read of ``LSE[k]`` or ``DOT[k]`` during the      returns the value of the
+statistics or backward pass that rewrites it     previous window or of this
+                                                 one, depending on whether
+                                                 the pair was written before
+                                                 the read (order free)
+error in the same cycle as a ``CLEAR`` write     the flag stays set
+that clears it
+fifth outstanding header beat                    taken (``in_ready`` does not
+                                                 fall for it), dropped, and
+                                                 flagged in
+                                                 ``STATUS.header_overflow``
+header beat of the next window while a pass      not taken until the pass
+ends                                             switch is over, see
+                                                 ``PASS_SWITCH``
+================================================ ============================

@@ -731,9 +731,11 @@ hold back a refill that the next beat needs once the input waits.
 which every index is either not a refill or was sent ``REFILL_LEAD`` cycles
 ago, as a signed 11-bit number. It is -1 when there is none and between
 passes, because the next pass's data beats may be built before its
-descriptors reach the sender. The sender finds the lead from the oldest
-refill not yet sent, delayed by ``REFILL_LEAD`` cycles while a refill was
-sent in that time.
+descriptors reach the sender. Whether a local index needs a refill follows
+from the index, the pass, ``T`` and ``R`` alone, so the indices that the walk
+has not reached yet count as ready up to the next one that needs a refill.
+The sender finds the lead from the oldest refill not yet sent, delayed by
+``REFILL_LEAD`` cycles while a refill was sent in that time.
 
 A pass ends in the sender once it has walked the last descriptor, taken the
 last result (statistics and backward), seen the last data beat of the pass on
