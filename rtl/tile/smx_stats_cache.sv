@@ -1,6 +1,8 @@
 // Statistics cache
 
-module smx_stats_cache (
+module smx_stats_cache #(
+  parameter int REFILL_DEPTH = 32
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
@@ -35,7 +37,6 @@ module smx_stats_cache (
   localparam int QUEUE_DEPTH = 10;
   localparam int QUEUE_ROWS = QUEUE_DEPTH / 2;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  localparam int REFILL_DEPTH = 32;
   localparam int REFILL_ROWS = REFILL_DEPTH / 2;
   localparam int REFILL_BITS = $clog2(REFILL_DEPTH);
   localparam int ENTRY_WIDTH = 61;
