@@ -35,7 +35,7 @@ module smx_merge (
   localparam int BANK_DEPTH     = 8;
 
   // Hold the input once a FIFO is half full. Segments of four rows fill a
-  // FIFO to about 14 while the merge waits for the previous tile's block.
+  // FIFO to about 15 while the merge waits for the previous tile's block.
   localparam logic [5:0] HOLD_LEVEL = 6'(2 * BANK_DEPTH);
 
   // Issue, two join stages and eight finalizer stages.
@@ -43,7 +43,7 @@ module smx_merge (
   localparam int FINAL_LATENCY = 8;
   localparam int DEPTH         = 1 + JOIN_LATENCY + FINAL_LATENCY;
 
-  // descriptor entry: kind, last, empty, first tile, count - 1
+  // descriptor fields from kind down to count - 1
   localparam int DESC_WIDTH = 7;
 
   logic                                advance;
