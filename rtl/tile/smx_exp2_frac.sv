@@ -11,7 +11,9 @@ module smx_exp2_frac (
   logic [11:0] triple;
   logic [11:0] row [5];
   logic [25:0] addend [6];
-  logic [25:0] level [8];
+  logic [25:0] first [4];
+  logic [25:0] second [2];
+  logic [25:0] third [2];
   logic [25:0] scaled;
 
   function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
@@ -252,11 +254,11 @@ module smx_exp2_frac (
     assign addend[j + 1] = 26'(row[j]) << (2 * j);
   end
 
-  assign {level[1], level[0]} = carry_save(addend[0], addend[1], addend[2]);
-  assign {level[3], level[2]} = carry_save(addend[3], addend[4], addend[5]);
-  assign {level[5], level[4]} = carry_save(level[0], level[1], level[2]);
-  assign {level[7], level[6]} = carry_save(level[3], level[4], level[5]);
-  assign scaled = level[6] + level[7];
+  assign {first[1], first[0]} = carry_save(addend[0], addend[1], addend[2]);
+  assign {first[3], first[2]} = carry_save(addend[3], addend[4], addend[5]);
+  assign {second[1], second[0]} = carry_save(first[0], first[1], first[2]);
+  assign {third[1], third[0]} = carry_save(first[3], second[0], second[1]);
+  assign scaled = third[0] + third[1];
 
   assign value = scaled[25:10];
 

@@ -103,17 +103,26 @@ module smx_lane #(
   assign grad_count = (dot_lead > 10'sd31) ? 5'd31 : dot_lead[4:0];
   assign exp_max = grad_larger ? grad_exp : in_dot_exp;
 
+  logic        grad_smaller;
+  logic        same_sign;
+
+  // The operand with the larger exponent is the larger one once aligned,
+  // so only equal exponents need the significands compared.
+  assign grad_smaller = !grad_larger || (grad_lead == 10'sd0 && {grad_mant, 16'd0} < in_dot_mant);
+  assign same_sign = grad_sign == in_dot_sign;
+
   logic                  s1_valid;
   logic [1:0]            s1_pass;
   logic [INFO_WIDTH-1:0] s1_info;
   logic [27:0]           s1_difference;
-  logic [23:0]           s1_grad_aligned;
-  logic [23:0]           s1_dot_aligned;
+  logic [23:0]           s1_larger;
+  logic [23:0]           s1_smaller;
+  logic                  s1_same_sign;
+  logic                  s1_change_sign;
   logic                  s1_grad_sign;
   logic                  s1_grad_zero;
   logic [7:0]            s1_grad_mant;
   logic signed [8:0]     s1_grad_exp;
-  logic                  s1_dot_sign;
   logic signed [8:0]     s1_exp_max;
 
   always_ff @(posedge clk) begin
@@ -121,13 +130,14 @@ module smx_lane #(
     s1_pass <= in_pass;
     s1_info <= in_info;
     s1_difference <= difference;
-    s1_grad_aligned <= grad_larger ? {grad_mant, 16'd0} : ({grad_mant, 16'd0} >> grad_count);
-    s1_dot_aligned <= grad_larger ? (in_dot_mant >> dot_count) : in_dot_mant;
+    s1_larger <= grad_smaller ? in_dot_mant : {grad_mant, 16'd0};
+    s1_smaller <= grad_smaller ? ({grad_mant, 16'd0} >> grad_count) : (in_dot_mant >> dot_count);
+    s1_same_sign <= same_sign;
+    s1_change_sign <= grad_sign ^ (same_sign && grad_smaller);
     s1_grad_sign <= grad_sign;
     s1_grad_zero <= grad_zero;
     s1_grad_mant <= grad_mant;
     s1_grad_exp <= grad_exp;
-    s1_dot_sign <= in_dot_sign;
     s1_exp_max <= exp_max;
   end
 
@@ -148,21 +158,11 @@ module smx_lane #(
   assign flush = whole < -12'sd126;
   assign whole_limited = (whole > 12'sd127) ? 8'sd127 : whole[7:0];
 
-  logic [24:0] grad_minus_dot;
-  logic [24:0] dot_minus_grad;
-  logic [24:0] grad_plus_dot;
-  logic        same_sign;
   logic [24:0] change_magnitude;
-  logic        change_sign;
   logic [4:0]  change_zeros;
 
-  // form |c| and its sign from both differences and the sum
-  assign grad_minus_dot = {1'b0, s1_grad_aligned} - {1'b0, s1_dot_aligned};
-  assign dot_minus_grad = {1'b0, s1_dot_aligned} - {1'b0, s1_grad_aligned};
-  assign grad_plus_dot = {1'b0, s1_grad_aligned} + {1'b0, s1_dot_aligned};
-  assign same_sign = s1_grad_sign == s1_dot_sign;
-  assign change_magnitude = !same_sign ? grad_plus_dot : (grad_minus_dot[24] ? dot_minus_grad : grad_minus_dot);
-  assign change_sign = same_sign ? (s1_grad_sign ^ grad_minus_dot[24]) : s1_grad_sign;
+  // form |c| as the sum or difference of the aligned magnitudes
+  assign change_magnitude = {1'b0, s1_larger} + ({1'b0, s1_smaller} ^ {25{s1_same_sign}}) + 25'(s1_same_sign);
 
   // Count the leading zeros of |c| in a tree of halves, padded to 32
   // bits with ones so that a zero |c| counts 25.
@@ -206,7 +206,7 @@ module smx_lane #(
 
   // choose the sign, term exponent and result exponent base
   assign operand_zeros = (s1_pass == PASS_GRADIENT) ? change_zeros : 5'd0;
-  assign result_sign = (s1_pass == PASS_NORMALIZE) ? 1'b0 : ((s1_pass == PASS_BACKWARD) ? s1_grad_sign : change_sign);
+  assign result_sign = (s1_pass == PASS_NORMALIZE) ? 1'b0 : ((s1_pass == PASS_BACKWARD) ? s1_grad_sign : s1_change_sign);
   assign result_zero = flush || ((s1_pass == PASS_GRADIENT) && (change_magnitude == 25'd0));
   assign term_exp = (s1_pass == PASS_STATISTICS) ? whole[9:0] : 10'(whole_limited) + 10'(s1_grad_exp);
   assign term_zero = (s1_pass != PASS_STATISTICS) && (flush || s1_grad_zero);
