@@ -271,7 +271,7 @@ module smx_lane #(
     end
   end
 
-  function automatic logic [81:0] carry_save(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
+  function automatic logic [81:0] row_carry_save(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
     logic [40:0] carry;
     carry = (a & b) | (a & c) | (b & c);
     return {carry[39:0], 1'b0, a ^ b ^ c};
@@ -283,14 +283,14 @@ module smx_lane #(
   logic [40:0] level4 [2];
 
   // reduce nine rows to two
-  assign {level1[1], level1[0]} = carry_save(row[0], row[1], row[2]);
-  assign {level1[3], level1[2]} = carry_save(row[3], row[4], row[5]);
-  assign {level1[5], level1[4]} = carry_save(row[6], row[7], row[8]);
-  assign {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
-  assign {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
-  assign {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
+  assign {level1[1], level1[0]} = row_carry_save(row[0], row[1], row[2]);
+  assign {level1[3], level1[2]} = row_carry_save(row[3], row[4], row[5]);
+  assign {level1[5], level1[4]} = row_carry_save(row[6], row[7], row[8]);
+  assign {level2[1], level2[0]} = row_carry_save(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = row_carry_save(level1[3], level1[4], level1[5]);
+  assign {level3[1], level3[0]} = row_carry_save(level2[0], level2[1], level2[2]);
   assign level3[2] = level2[3];
-  assign {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+  assign {level4[1], level4[0]} = row_carry_save(level3[0], level3[1], level3[2]);
 
   logic [3:0] fraction_trailing;
   logic [4:0] operand_trailing;
