@@ -41,10 +41,11 @@ module smx_stat_sender (
 
   import smx_pkg::*;
 
-  localparam int DESC_DEPTH    = 32;
-  localparam int REFILL_DEPTH  = 8;
-  localparam int RESULT_DEPTH  = 16;
+  localparam int DESC_GROUPS   = 8;
+  localparam int RESULT_GROUPS = 4;
+  localparam int REFILL_DEPTH  = 4;
   localparam int REFILL_LEAD   = 12;
+  localparam int SAMPLES       = 4;
   localparam int REFILL_WINDOW = 32;
   localparam int ISSUE_DELAY   = 16;
   localparam int CACHE_ENTRIES = 256;
@@ -52,11 +53,15 @@ module smx_stat_sender (
 
   typedef struct packed {
     logic [9:0] segment;
-    logic [1:0] first_tile;
-    logic [2:0] count;
     logic       last;
-    logic [1:0] pass;
   } descriptor_t;
+
+  typedef struct packed {
+    descriptor_t [3:0] slot;
+    logic [3:0]        valid;
+    logic [3:0][3:0]   touch;
+    logic [1:0]        pass;
+  } descriptor_group_t;
 
   typedef struct packed {
     logic [9:0]       segment;
@@ -66,9 +71,11 @@ module smx_stat_sender (
   } request_t;
 
   typedef struct packed {
-    logic [10:0] local_index;
-    logic        kind;
-    logic [31:0] value;
+    logic [3:0]       need_lse;
+    logic [3:0]       need_dot;
+    logic [3:0][10:0] local_index;
+    logic [31:0]      lse;
+    logic [31:0]      dot;
   } refill_t;
 
   typedef struct packed {
@@ -87,27 +94,33 @@ module smx_stat_sender (
 
   state_t            state;
   logic [1:0]        current_pass;
-  logic              last_beat_seen;
-  logic [1:0]        last_beat_pass;
   logic              descriptors_done;
   logic              results_done;
   logic [3:0]        end_lead;
+  logic              last_beat_seen;
+  logic [1:0]        last_beat_pass;
 
-  // descriptor queue
-  descriptor_t       desc_fifo [DESC_DEPTH];
-  logic [4:0]        desc_write_pointer;
-  logic [4:0]        desc_read_pointer;
-  logic [5:0]        desc_occupancy;
-  logic [2:0]        desc_push_count;
-  logic [2:0]        desc_pop_count;
-  descriptor_t [3:0] head;
+  // descriptor queue, one decoder group an entry
+  descriptor_group_t desc_fifo [DESC_GROUPS];
+  logic [2:0]        desc_write_pointer;
+  logic [2:0]        desc_read_pointer;
+  logic [3:0]        desc_occupancy;
+  logic [3:0][3:0]   push_touch;
+  descriptor_group_t fifo_head;
+  logic              walk_load;
 
-  // descriptor walk
-  logic [3:0]        eligible;
-  logic [3:0][3:0]   touch;
-  logic [3:0][3:0][1:0] prefix;
-  logic [3:0][3:0]   above_cache;
-  logic [3:0][3:0]   below_rewritten;
+  // descriptor walk over one registered group
+  descriptor_group_t walk_group;
+  logic              walk_valid;
+  logic [1:0]        walk_offset;
+  logic [3:0][4:0][2:0] walk_prefix;
+  logic [3:0][4:0][2:0] load_prefix;
+  logic [2:0]        walk_size;
+  logic              walk_finished;
+  logic [1:0]        walk_next_offset;
+  logic [3:0]        active;
+  logic [3:0][4:0]   above_cache;
+  logic [3:0][4:0]   below_rewritten;
   logic [3:0][3:0]   need_lse;
   logic [3:0][3:0]   need_dot;
   logic [3:0]        refill_slot;
@@ -115,8 +128,9 @@ module smx_stat_sender (
   logic              request_load;
   request_t          request_new;
   logic              last_consumed;
+  logic [3:0][10:0]  processed_total;
   logic [3:0][10:0]  processed;
-  logic [3:0][10:0]  processed_next;
+  logic [3:0][10:0]  processed_view;
   logic [3:0][10:0]  tile_segments;
   logic [3:0][10:0]  rewritten;
 
@@ -132,29 +146,43 @@ module smx_stat_sender (
   logic [3:0]        data_need_dot;
   logic [3:0][10:0]  data_local;
 
-  // refill queues
-  refill_t           refill_fifo [4][REFILL_DEPTH];
-  logic [3:0][2:0]   refill_write_pointer;
-  logic [3:0][2:0]   refill_read_pointer;
-  logic [3:0][3:0]   refill_occupancy;
-  logic [3:0]        refill_pop;
+  // refill queue, one segment an entry for all tiles
+  refill_t           refill_fifo [REFILL_DEPTH];
+  logic [2:0]        refill_write_pointer;
+  logic [2:0]        refill_read_pointer;
+  logic [3:0][2:0]   tile_refill;
+  logic [3:0]        refill_lse_sent;
+  refill_t [3:0]     refill_entry;
+  logic [3:0]        tile_has_refill;
+  logic [3:0]        refill_needed;
+  logic [3:0][10:0]  refill_local;
   logic [3:0]        refill_ok;
-  refill_t [3:0]     refill_head;
+  logic [3:0]        refill_send;
+  logic [3:0]        refill_done;
+  logic [3:0]        refill_kind;
+  logic [3:0][31:0]  refill_value;
 
-  // result queues
-  logic [32:0]       result_fifo [4][RESULT_DEPTH];
-  logic [3:0][3:0]   result_write_pointer;
-  logic [3:0][3:0]   result_read_pointer;
-  logic [3:0][4:0]   result_occupancy;
+  // result queue, one merge group an entry
+  logic [32:0]       result_fifo [RESULT_GROUPS][4];
+  logic [3:0][3:0]   result_mask [RESULT_GROUPS];
+  logic [2:0]        result_write_pointer;
+  logic [2:0]        result_read_pointer;
+  logic [3:0][2:0]   tile_group;
   logic [3:0][8:0]   received;
   logic              result_accept;
   logic [3:0][3:0]   result_touch;
   logic [3:0][3:0]   result_push;
   logic [3:0][3:0][1:0] result_prefix;
   logic [3:0][2:0]   result_push_count;
-  logic [3:0][1:0]   result_pop_count;
-  logic [3:0][32:0] result_first;
-  logic [3:0][32:0] result_second;
+  logic [3:0]        tile_has_group;
+  logic [3:0][3:0]   tile_pending;
+  logic [3:0][1:0]   first_slot;
+  logic [3:0][1:0]   second_slot;
+  logic [3:0]        has_first;
+  logic [3:0]        has_second;
+  logic [3:0][32:0]  result_first;
+  logic [32:0]       shared_second;
+  logic [3:0][3:0]   result_sent;
 
   // bus slots
   logic [3:0]        shared_candidate;
@@ -163,7 +191,6 @@ module smx_stat_sender (
   logic [1:0]        shared_grant;
   logic [3:0][34:0]  private_slot;
   logic [38:0]       shared_slot;
-  logic              finish_pass;
 
   // input bus watch
   logic              beat_valid;
@@ -179,32 +206,50 @@ module smx_stat_sender (
   issue_t            issue_delay [ISSUE_DELAY];
   logic [3:0][10:0]  issued;
   logic [1:0]        issued_pass;
+  logic [3:0][11:0]  issued_limit;
   logic [3:0][11:0]  credit_limit;
 
   // refill lead
   logic [3:0][10:0]  unsent;
-  logic [3:0][10:0]  unsent_history [REFILL_LEAD];
+  logic [3:0][10:0]  unsent_view;
+  logic [3:0][10:0]  unsent_history [SAMPLES];
+  logic [1:0]        sample_phase;
   logic [3:0][3:0]   since_send;
 
-  // unpack the descriptor groups
+  // find the tiles that touch each segment as it arrives
   always_comb begin
-    desc_push_count = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      if (desc_valid[i]) begin
-        desc_push_count = desc_push_count + 3'd1;
+      for (int t = 0; t < 4; t++) begin
+        logic [1:0] distance;
+        distance = 2'(t) - desc_first_tile[i];
+        push_touch[i][t] = desc_valid[i] && !desc_empty[i] && desc_count[i] > {1'b0, distance};
       end
     end
   end
 
-  // push descriptors in segment order
+  // store each descriptor group whole
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (desc_valid[i]) begin
-        desc_fifo[desc_write_pointer + 5'(i)].segment <= desc_segment[i];
-        desc_fifo[desc_write_pointer + 5'(i)].first_tile <= desc_first_tile[i];
-        desc_fifo[desc_write_pointer + 5'(i)].count <= desc_empty[i] ? 3'd0 : desc_count[i];
-        desc_fifo[desc_write_pointer + 5'(i)].last <= desc_last[i];
-        desc_fifo[desc_write_pointer + 5'(i)].pass <= desc_pass;
+    if (desc_valid[0]) begin
+      desc_fifo[desc_write_pointer].pass <= desc_pass;
+      desc_fifo[desc_write_pointer].valid <= desc_valid;
+      desc_fifo[desc_write_pointer].touch <= push_touch;
+      for (int i = 0; i < 4; i++) begin
+        desc_fifo[desc_write_pointer].slot[i].segment <= desc_segment[i];
+        desc_fifo[desc_write_pointer].slot[i].last <= desc_last[i];
+      end
+    end
+  end
+
+  assign sender_desc_space = 6'(4 * DESC_GROUPS) - {desc_occupancy, 2'b00};
+  assign fifo_head = desc_fifo[desc_read_pointer];
+  assign walk_load = desc_occupancy != 4'd0 && (!walk_valid || walk_finished);
+
+  // count each tile's touches ahead of every slot of the next group
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      load_prefix[t][0] = 3'd0;
+      for (int i = 0; i < 4; i++) begin
+        load_prefix[t][i+1] = load_prefix[t][i] + 3'(fifo_head.touch[i][t]);
       end
     end
   end
@@ -215,51 +260,46 @@ module smx_stat_sender (
       desc_read_pointer <= '0;
       desc_occupancy <= '0;
     end else begin
-      desc_write_pointer <= desc_write_pointer + 5'(desc_push_count);
-      desc_read_pointer <= desc_read_pointer + 5'(desc_pop_count);
-      desc_occupancy <= desc_occupancy + 6'(desc_push_count) - 6'(desc_pop_count);
-    end
-  end
-
-  assign sender_desc_space = 6'(DESC_DEPTH) - desc_occupancy;
-
-  // read the four oldest descriptors
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      head[i] = desc_fifo[desc_read_pointer + 5'(i)];
-    end
-  end
-
-  // find the tiles that touch each segment
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int t = 0; t < 4; t++) begin
-        logic [1:0] distance;
-        distance = 2'(t) - head[i].first_tile;
-        touch[i][t] = head[i].count > {1'b0, distance};
+      if (desc_valid[0]) begin
+        desc_write_pointer <= desc_write_pointer + 3'd1;
       end
+      if (walk_load) begin
+        desc_read_pointer <= desc_read_pointer + 3'd1;
+      end
+      desc_occupancy <= desc_occupancy + 4'(desc_valid[0]) - 4'(walk_load);
     end
   end
 
-  // count earlier touches in the group
+  // move the next group into the walk register
+  always_ff @(posedge clk) begin
+    if (walk_load) begin
+      walk_group <= fifo_head;
+      walk_prefix <= load_prefix;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_valid <= 1'b0;
+      walk_offset <= 2'd0;
+    end else if (walk_load) begin
+      walk_valid <= 1'b1;
+      walk_offset <= 2'd0;
+    end else if (walk_finished) begin
+      walk_valid <= 1'b0;
+      walk_offset <= 2'd0;
+    end else begin
+      walk_offset <= walk_next_offset;
+    end
+  end
+
+  // Compare the tile counters with every touch count ahead of a slot, so the
+  // walk needs no adder.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [1:0] running;
-      running = 2'd0;
-      for (int i = 0; i < 4; i++) begin
-        prefix[i][t] = running;
-        running = running + 2'(touch[i][t]);
-      end
-    end
-  end
-
-  // Compare the counters with the four possible offsets ahead of the
-  // descriptor mux, so the walk needs no adder.
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      for (int p = 0; p < 4; p++) begin
-        above_cache[t][p] = (12'(processed[t]) + 12'(p)) >= 12'(CACHE_ENTRIES);
-        below_rewritten[t][p] = (12'(processed[t]) + 12'(p)) < 12'(rewritten[t]);
+      for (int p = 0; p < 5; p++) begin
+        above_cache[t][p] = (12'(processed_total[t]) + 12'(p)) >= 12'(CACHE_ENTRIES);
+        below_rewritten[t][p] = (12'(processed_total[t]) + 12'(p)) < 12'(rewritten[t]);
       end
     end
   end
@@ -270,11 +310,11 @@ module smx_stat_sender (
       for (int t = 0; t < 4; t++) begin
         logic above;
         logic below;
-        above = above_cache[t][prefix[i][t]];
-        below = below_rewritten[t][prefix[i][t]];
+        above = above_cache[t][walk_prefix[t][i]];
+        below = below_rewritten[t][walk_prefix[t][i]];
         need_lse[i][t] = 1'b0;
         need_dot[i][t] = 1'b0;
-        if (touch[i][t]) begin
+        if (walk_group.touch[i][t]) begin
           case (current_pass)
             PASS_NORMALIZE: begin
               need_lse[i][t] = above;
@@ -295,63 +335,60 @@ module smx_stat_sender (
     end
   end
 
-  // take the segments of the current pass up to the first refill
+  // take the group's segments up to and with the first refill
   always_comb begin
     logic stop;
-    stop = 1'b0;
+    walk_size = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      eligible[i] = 1'b0;
-      if (!stop && state == RUN && !descriptors_done && desc_occupancy > 6'(i) && head[i].pass == current_pass) begin
-        eligible[i] = 1'b1;
-        if (head[i].last) begin
-          stop = 1'b1;
-        end
-      end else begin
-        stop = 1'b1;
+      if (walk_group.valid[i]) begin
+        walk_size = 3'(i + 1);
       end
     end
     for (int i = 0; i < 4; i++) begin
-      refill_slot[i] = eligible[i] && ((need_lse[i] | need_dot[i]) != 4'b0000);
+      active[i] = state == RUN && !descriptors_done && walk_valid && walk_group.pass == current_pass
+                  && walk_group.valid[i] && 2'(i) >= walk_offset;
+      refill_slot[i] = active[i] && ((need_lse[i] | need_dot[i]) != 4'b0000);
     end
     consume = '0;
     request_load = 1'b0;
     request_new = '0;
     stop = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (!stop && eligible[i]) begin
+      if (!stop && active[i]) begin
         if (refill_slot[i]) begin
           stop = 1'b1;
           if (request_room) begin
             consume[i] = 1'b1;
             request_load = 1'b1;
-            request_new.segment = head[i].segment;
+            request_new.segment = walk_group.slot[i].segment;
             request_new.need_lse = need_lse[i];
             request_new.need_dot = need_dot[i];
             for (int t = 0; t < 4; t++) begin
-              request_new.local_index[t] = processed[t] + 11'(prefix[i][t]);
+              request_new.local_index[t] = processed_total[t] + 11'(walk_prefix[t][i]);
             end
           end
         end else begin
           consume[i] = 1'b1;
         end
-      end else begin
-        stop = 1'b1;
       end
     end
-    desc_pop_count = 3'd0;
+    walk_next_offset = walk_offset;
     last_consumed = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (consume[i]) begin
-        desc_pop_count = desc_pop_count + 3'd1;
-        last_consumed = last_consumed || head[i].last;
+        walk_next_offset = 2'(i + 1);
+        last_consumed = last_consumed || walk_group.slot[i].last;
       end
     end
+    walk_finished = consume != 4'b0000 && consume[2'(walk_size - 3'd1)];
+  end
+
+  // count each tile's local indices so far
+  always_comb begin
     for (int t = 0; t < 4; t++) begin
-      processed_next[t] = processed[t];
-      for (int i = 0; i < 4; i++) begin
-        if (consume[i] && touch[i][t]) begin
-          processed_next[t] = processed_next[t] + 11'd1;
-        end
+      processed[t] = processed_total[t];
+      if (walk_valid && walk_group.pass == current_pass) begin
+        processed[t] = processed_total[t] + 11'(walk_prefix[t][walk_offset]);
       end
     end
   end
@@ -360,15 +397,9 @@ module smx_stat_sender (
   assign request_room = request_count != 2'd2;
   assign request_head = request_fifo[request_read_pointer];
 
+  // keep room for the read in flight and this one
   always_comb begin
-    logic room;
-    room = 1'b1;
-    for (int t = 0; t < 4; t++) begin
-      if ((request_head.need_lse[t] || request_head.need_dot[t]) && refill_occupancy[t] > 4'(REFILL_DEPTH - 4)) begin
-        room = 1'b0;
-      end
-    end
-    refill_read = request_count != 2'd0 && room;
+    refill_read = request_count != 2'd0 && refill_write_pointer - refill_read_pointer <= 3'(REFILL_DEPTH - 2);
     refill_read_lse = request_head.need_lse != 4'b0000;
     refill_read_dot = request_head.need_dot != 4'b0000;
     refill_segment = request_head.segment;
@@ -413,31 +444,11 @@ module smx_stat_sender (
     end
   end
 
-  // fill the refill queues, log-sum-exp before dot
+  // queue the segment's values once for all tiles
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      if (data_valid && data_need_lse[t]) begin
-        refill_fifo[t][refill_write_pointer[t]] <= '{local_index: data_local[t], kind: 1'b0, value: refill_lse};
-      end
-      if (data_valid && data_need_dot[t]) begin
-        refill_fifo[t][refill_write_pointer[t] + 3'(data_need_lse[t])] <= '{local_index: data_local[t], kind: 1'b1, value: refill_dot};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refill_write_pointer <= '0;
-      refill_read_pointer <= '0;
-      refill_occupancy <= '0;
-    end else begin
-      for (int t = 0; t < 4; t++) begin
-        logic [1:0] pushes;
-        pushes = 2'(data_valid && data_need_lse[t]) + 2'(data_valid && data_need_dot[t]);
-        refill_write_pointer[t] <= refill_write_pointer[t] + 3'(pushes);
-        refill_read_pointer[t] <= refill_read_pointer[t] + 3'(refill_pop[t]);
-        refill_occupancy[t] <= refill_occupancy[t] + 4'(pushes) - 4'(refill_pop[t]);
-      end
+    if (data_valid) begin
+      refill_fifo[refill_write_pointer[1:0]] <= '{need_lse: data_need_lse, need_dot: data_need_dot,
+                                                  local_index: data_local, lse: refill_lse, dot: refill_dot};
     end
   end
 
@@ -446,24 +457,59 @@ module smx_stat_sender (
   // earlier refill out of its 32-entry queue.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      credit_limit[t] = 12'(REFILL_WINDOW);
-      if (issued_pass == current_pass) begin
-        credit_limit[t] = 12'(issued[t]) + 12'(REFILL_WINDOW);
+      credit_limit[t] = issued_pass == current_pass ? issued_limit[t] : 12'(REFILL_WINDOW);
+      tile_has_refill[t] = tile_refill[t] != refill_write_pointer;
+      refill_entry[t] = refill_fifo[tile_refill[t][1:0]];
+      refill_needed[t] = tile_has_refill[t] && (refill_entry[t].need_lse[t] || refill_entry[t].need_dot[t]);
+      refill_local[t] = refill_entry[t].local_index[t];
+      refill_ok[t] = refill_needed[t] && 12'(refill_local[t]) < credit_limit[t];
+      refill_kind[t] = !refill_entry[t].need_lse[t] || refill_lse_sent[t];
+      refill_value[t] = refill_kind[t] ? refill_entry[t].dot : refill_entry[t].lse;
+    end
+  end
+
+  // move each tile past a segment once it has sent its values
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      refill_done[t] = tile_has_refill[t] && (!refill_needed[t] || (refill_send[t] && (refill_kind[t] || !refill_entry[t].need_dot[t])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_write_pointer <= '0;
+      refill_read_pointer <= '0;
+      tile_refill <= '0;
+      refill_lse_sent <= '0;
+    end else begin
+      logic head_done;
+      head_done = refill_read_pointer != refill_write_pointer;
+      if (data_valid) begin
+        refill_write_pointer <= refill_write_pointer + 3'd1;
       end
-      refill_head[t] = refill_fifo[t][refill_read_pointer[t]];
-      refill_ok[t] = refill_occupancy[t] != 4'd0 && 12'(refill_head[t].local_index) < credit_limit[t];
+      for (int t = 0; t < 4; t++) begin
+        if (refill_done[t]) begin
+          tile_refill[t] <= tile_refill[t] + 3'd1;
+          refill_lse_sent[t] <= 1'b0;
+        end else if (refill_send[t]) begin
+          refill_lse_sent[t] <= 1'b1;
+        end
+        if (tile_refill[t] == refill_read_pointer) begin
+          head_done = 1'b0;
+        end
+      end
+      if (head_done) begin
+        refill_read_pointer <= refill_read_pointer + 3'd1;
+      end
     end
   end
 
   // accept result groups in the statistics and backward passes
   assign sender_result_ready = state == RUN && !results_done && !current_pass[0]
-                               && result_occupancy[0] <= 5'(RESULT_DEPTH - 4)
-                               && result_occupancy[1] <= 5'(RESULT_DEPTH - 4)
-                               && result_occupancy[2] <= 5'(RESULT_DEPTH - 4)
-                               && result_occupancy[3] <= 5'(RESULT_DEPTH - 4);
+                               && result_write_pointer - result_read_pointer != 3'(RESULT_GROUPS);
   assign result_accept = result_valid[0] && result_ready;
 
-  // send each result to its tiles until they hold 256
+  // mark the tiles that take each result, until they hold 256
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int t = 0; t < 4; t++) begin
@@ -475,48 +521,70 @@ module smx_stat_sender (
     for (int t = 0; t < 4; t++) begin
       logic [1:0] running;
       running = 2'd0;
+      result_push_count[t] = 3'd0;
       for (int i = 0; i < 4; i++) begin
         result_prefix[i][t] = running;
         running = running + 2'(result_touch[i][t]);
-      end
-      result_push_count[t] = 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        result_push[i][t] = result_accept && result_touch[i][t] && (10'(received[t]) + 10'(result_prefix[i][t])) < 10'(CACHE_ENTRIES);
+        result_push[i][t] = result_touch[i][t] && (10'(received[t]) + 10'(result_prefix[i][t])) < 10'(CACHE_ENTRIES);
         result_push_count[t] = result_push_count[t] + 3'(result_push[i][t]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
+    if (result_accept) begin
       for (int i = 0; i < 4; i++) begin
-        if (result_push[i][t]) begin
-          result_fifo[t][result_write_pointer[t] + 4'(result_prefix[i][t])] <= {result_kind, result_value[i]};
+        result_fifo[result_write_pointer[1:0]][i] <= {result_kind, result_value[i]};
+      end
+    end
+  end
+
+  // clear each sent result from its group's mask
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < RESULT_GROUPS; g++) begin
+      if (result_accept && result_write_pointer[1:0] == 2'(g)) begin
+        result_mask[g] <= result_push;
+      end else begin
+        for (int t = 0; t < 4; t++) begin
+          if (tile_has_group[t] && tile_group[t][1:0] == 2'(g)) begin
+            for (int i = 0; i < 4; i++) begin
+              if (result_sent[t][i]) begin
+                result_mask[g][i][t] <= 1'b0;
+              end
+            end
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      result_write_pointer <= '0;
-      result_read_pointer <= '0;
-      result_occupancy <= '0;
-    end else begin
-      for (int t = 0; t < 4; t++) begin
-        result_write_pointer[t] <= result_write_pointer[t] + 4'(result_push_count[t]);
-        result_read_pointer[t] <= result_read_pointer[t] + 4'(result_pop_count[t]);
-        result_occupancy[t] <= result_occupancy[t] + 5'(result_push_count[t]) - 5'(result_pop_count[t]);
+  // find each tile's next two results in its current group
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      tile_has_group[t] = tile_group[t] != result_write_pointer;
+      for (int i = 0; i < 4; i++) begin
+        tile_pending[t][i] = tile_has_group[t] && result_mask[tile_group[t][1:0]][i][t];
       end
+      has_first[t] = 1'b0;
+      has_second[t] = 1'b0;
+      first_slot[t] = 2'd0;
+      second_slot[t] = 2'd0;
+      for (int i = 3; i >= 0; i--) begin
+        if (tile_pending[t][i]) begin
+          second_slot[t] = first_slot[t];
+          has_second[t] = has_first[t];
+          first_slot[t] = 2'(i);
+          has_first[t] = 1'b1;
+        end
+      end
+      result_first[t] = result_fifo[tile_group[t][1:0]][first_slot[t]];
     end
   end
 
   // pick the tile that gets the shared slot
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      result_first[t] = result_fifo[t][result_read_pointer[t]];
-      result_second[t] = result_fifo[t][result_read_pointer[t] + 4'd1];
-      shared_candidate[t] = refill_ok[t] ? result_occupancy[t] >= 5'd1 : result_occupancy[t] >= 5'd2;
+      shared_candidate[t] = has_first[t] && (refill_ok[t] || has_second[t]);
     end
     shared_grant_valid = 1'b0;
     shared_grant = shared_pointer;
@@ -526,36 +594,62 @@ module smx_stat_sender (
         shared_grant = shared_pointer + 2'(k);
       end
     end
+    shared_second = result_fifo[tile_group[shared_grant][1:0]][second_slot[shared_grant]];
   end
 
   // Fill the slots. A tile that gets two results in one cycle takes the
   // older one from the shared slot, because its station reads that first.
   always_comb begin
-    finish_pass = state == FINISH;
     shared_slot = '0;
     for (int t = 0; t < 4; t++) begin
       private_slot[t] = '0;
-      refill_pop[t] = 1'b0;
-      result_pop_count[t] = 2'd0;
-      if (finish_pass) begin
+      refill_send[t] = 1'b0;
+      result_sent[t] = '0;
+      if (state == FINISH) begin
         private_slot[t][33] = 1'b1;
       end else begin
         if (shared_grant_valid && shared_grant == 2'(t)) begin
           shared_slot = {4'(1 << t), 1'b1, 1'b0, result_first[t]};
-          result_pop_count[t] = 2'd1;
+          result_sent[t][first_slot[t]] = 1'b1;
         end
         if (refill_ok[t]) begin
-          private_slot[t] = {1'b1, 1'b0, refill_head[t].kind, refill_head[t].value};
-          refill_pop[t] = 1'b1;
-        end else if (result_occupancy[t] != 5'd0) begin
+          private_slot[t] = {1'b1, 1'b0, refill_kind[t], refill_value[t]};
+          refill_send[t] = 1'b1;
+        end else if (has_first[t]) begin
           if (shared_grant_valid && shared_grant == 2'(t)) begin
-            private_slot[t] = {1'b1, 1'b0, result_second[t]};
-            result_pop_count[t] = 2'd2;
+            private_slot[t] = {1'b1, 1'b0, shared_second};
+            result_sent[t][second_slot[t]] = 1'b1;
           end else begin
             private_slot[t] = {1'b1, 1'b0, result_first[t]};
-            result_pop_count[t] = 2'd1;
+            result_sent[t][first_slot[t]] = 1'b1;
           end
         end
+      end
+    end
+  end
+
+  // move each tile to its next group once it has sent its results
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_write_pointer <= '0;
+      result_read_pointer <= '0;
+      tile_group <= '0;
+    end else begin
+      logic head_done;
+      head_done = result_read_pointer != result_write_pointer;
+      if (result_accept) begin
+        result_write_pointer <= result_write_pointer + 3'd1;
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (tile_has_group[t] && (tile_pending[t] & ~result_sent[t]) == 4'b0000) begin
+          tile_group[t] <= tile_group[t] + 3'd1;
+        end
+        if (tile_group[t] == result_read_pointer) begin
+          head_done = 1'b0;
+        end
+      end
+      if (head_done) begin
+        result_read_pointer <= result_read_pointer + 3'd1;
       end
     end
   end
@@ -581,7 +675,7 @@ module smx_stat_sender (
       descriptors_done <= 1'b0;
       results_done <= 1'b0;
       end_lead <= 4'(REFILL_LEAD);
-      processed <= '0;
+      processed_total <= '0;
       received <= '0;
       tile_segments <= '0;
     end else begin
@@ -590,28 +684,34 @@ module smx_stat_sender (
       end
       case (state)
         IDLE: begin
-          if (desc_occupancy != 6'd0) begin
+          if (walk_valid) begin
             state <= RUN;
-            current_pass <= head[0].pass;
+            current_pass <= walk_group.pass;
             descriptors_done <= 1'b0;
             results_done <= 1'b0;
             received <= '0;
           end
         end
         RUN: begin
-          processed <= processed_next;
+          if (walk_finished) begin
+            for (int t = 0; t < 4; t++) begin
+              processed_total[t] <= processed_total[t] + 11'(walk_prefix[t][4]);
+            end
+          end
           if (last_consumed) begin
             descriptors_done <= 1'b1;
           end
-          if (result_accept && sender_result_ready && (result_valid & result_last) != 4'b0000) begin
+          if (result_accept && (result_valid & result_last) != 4'b0000) begin
             results_done <= 1'b1;
           end
-          for (int t = 0; t < 4; t++) begin
-            received[t] <= received[t] + 9'(result_push_count[t]);
+          if (result_accept) begin
+            for (int t = 0; t < 4; t++) begin
+              received[t] <= received[t] + 9'(result_push_count[t]);
+            end
           end
           if (descriptors_done && (results_done || current_pass[0])
               && request_count == 2'd0 && !data_valid
-              && refill_occupancy == '0 && result_occupancy == '0
+              && refill_read_pointer == refill_write_pointer && result_read_pointer == result_write_pointer
               && since_send == {4{4'(REFILL_LEAD)}}
               && ((last_beat_seen && last_beat_pass == current_pass) || processed == '0)) begin
             state <= FINISH;
@@ -620,7 +720,7 @@ module smx_stat_sender (
         FINISH: begin
           state <= IDLE;
           end_lead <= 4'd0;
-          processed <= '0;
+          processed_total <= '0;
           if (current_pass == PASS_STATISTICS) begin
             tile_segments <= processed;
           end
@@ -632,13 +732,17 @@ module smx_stat_sender (
     end
   end
 
-  // count the entries that the next statistics pass rewrote
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      if (tile_segments[t] > 11'(CACHE_ENTRIES)) begin
-        rewritten[t] = (tile_segments[t] - 11'(CACHE_ENTRIES) + 11'd1) & 11'h7FE;
-      end else begin
-        rewritten[t] = 11'd0;
+  // count the entries that the normalize pass rewrote
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewritten <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (tile_segments[t] > 11'(CACHE_ENTRIES)) begin
+          rewritten[t] <= (tile_segments[t] - 11'(CACHE_ENTRIES) + 11'd1) & 11'h7FE;
+        end else begin
+          rewritten[t] <= 11'd0;
+        end
       end
     end
   end
@@ -684,15 +788,21 @@ module smx_stat_sender (
 
   // delay the opened counts by the lane lag
   always_ff @(posedge clk) begin
+    issue_delay[0] <= '{valid: beat_valid, tile: beat_tile, pass: beat_pass, first: beat_first, opened: beat_opened};
+    for (int k = 1; k < ISSUE_DELAY; k++) begin
+      issue_delay[k] <= issue_delay[k-1];
+    end
     if (rst) begin
       for (int k = 0; k < ISSUE_DELAY; k++) begin
-        issue_delay[k] <= '0;
+        issue_delay[k].valid <= 1'b0;
       end
-    end else begin
-      issue_delay[0] <= '{valid: beat_valid, tile: beat_tile, pass: beat_pass, first: beat_first, opened: beat_opened};
-      for (int k = 1; k < ISSUE_DELAY; k++) begin
-        issue_delay[k] <= issue_delay[k-1];
-      end
+    end
+  end
+
+  // add the window a cycle late, which can only hold a refill back
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      issued_limit[t] <= 12'(issued[t]) + 12'(REFILL_WINDOW);
     end
   end
 
@@ -724,7 +834,7 @@ module smx_stat_sender (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       logic [10:0] next_refill;
-      next_refill = processed[t];
+      next_refill = processed_view[t];
       if (next_refill < 11'(CACHE_ENTRIES) && (current_pass == PASS_NORMALIZE || next_refill >= rewritten[t])) begin
         next_refill = 11'(CACHE_ENTRIES);
       end
@@ -732,33 +842,57 @@ module smx_stat_sender (
         next_refill = 11'(SEGMENT_LIMIT);
       end
       unsent[t] = next_refill;
-      if (request_count == 2'd2 && (request_fifo[!request_read_pointer].need_lse[t] || request_fifo[!request_read_pointer].need_dot[t])) begin
+      if (request_count == 2'd2) begin
         unsent[t] = request_fifo[!request_read_pointer].local_index[t];
       end
-      if (request_count != 2'd0 && (request_head.need_lse[t] || request_head.need_dot[t])) begin
+      if (request_count != 2'd0) begin
         unsent[t] = request_head.local_index[t];
       end
-      if (data_valid && (data_need_lse[t] || data_need_dot[t])) begin
+      if (data_valid) begin
         unsent[t] = data_local[t];
       end
-      if (refill_occupancy[t] != 4'd0) begin
-        unsent[t] = refill_head[t].local_index;
+      if (tile_has_refill[t]) begin
+        unsent[t] = refill_local[t];
       end
     end
   end
 
-  // Report a local index as ready only once its refill has been on the bus
-  // for REFILL_LEAD cycles. The oldest refill sent within that time is no
-  // older than the oldest unsent one REFILL_LEAD cycles ago.
+  // Follow the walk a cycle late, which can only hold a ready report back.
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < REFILL_LEAD; k++) begin
+      processed_view <= '0;
+    end else begin
+      processed_view <= processed;
+    end
+  end
+
+  // Hold the oldest unsent refill a cycle, which can only hold a ready
+  // report back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unsent_view <= '0;
+    end else begin
+      unsent_view <= state == RUN ? unsent : '0;
+    end
+  end
+
+  // Report a local index as ready only once its refill has been on the bus
+  // for REFILL_LEAD cycles. Every refill below the oldest unsent one of a
+  // sample at least REFILL_LEAD cycles old has led long enough.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_phase <= 2'd0;
+      for (int k = 0; k < SAMPLES; k++) begin
         unsent_history[k] <= '0;
       end
     end else begin
-      unsent_history[0] <= state == RUN ? unsent : '0;
-      for (int k = 1; k < REFILL_LEAD; k++) begin
-        unsent_history[k] <= unsent_history[k-1];
+      sample_phase <= sample_phase + 2'd1;
+      // sample every fourth cycle
+      if (sample_phase == 2'd0) begin
+        unsent_history[0] <= unsent_view;
+        for (int k = 1; k < SAMPLES; k++) begin
+          unsent_history[k] <= unsent_history[k-1];
+        end
       end
     end
   end
@@ -768,7 +902,7 @@ module smx_stat_sender (
       since_send <= {4{4'(REFILL_LEAD)}};
     end else begin
       for (int t = 0; t < 4; t++) begin
-        if (refill_pop[t]) begin
+        if (refill_send[t]) begin
           since_send[t] <= 4'd0;
         end else if (since_send[t] != 4'(REFILL_LEAD)) begin
           since_send[t] <= since_send[t] + 4'd1;
@@ -777,23 +911,34 @@ module smx_stat_sender (
     end
   end
 
-  // Report the last ready local index, -1 for none and between passes,
-  // because the next pass's beats may reach the decoder ahead of its
-  // descriptors.
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      logic [10:0] ready_count;
-      ready_count = unsent[t];
-      if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[REFILL_LEAD-1][t] < unsent[t]) begin
-        ready_count = unsent_history[REFILL_LEAD-1][t];
+  // Report the last ready local index a cycle late, and -1 for none and
+  // between passes, because the next pass's beats may reach the decoder
+  // ahead of its descriptors.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sender_ready_through <= {4{11'h7FF}};
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        logic [10:0] ready_count;
+        ready_count = unsent_view[t];
+        if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[SAMPLES-1][t] < unsent_view[t]) begin
+          ready_count = unsent_history[SAMPLES-1][t];
+        end
+        sender_ready_through[t] <= state == RUN ? ready_count - 11'd1 : 11'h7FF;
       end
-      sender_ready_through[t] = state == RUN ? ready_count - 11'd1 : 11'h7FF;
     end
   end
 
   // report progress to the decoder
-  assign sender_done = end_lead == 4'(REFILL_LEAD) && state == IDLE && desc_occupancy == 6'd0;
-  assign sender_idle = state == IDLE && desc_occupancy == 6'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sender_done <= 1'b0;
+    end else begin
+      sender_done <= end_lead == 4'(REFILL_LEAD) && state == IDLE && desc_occupancy == 4'd0 && !walk_valid;
+    end
+  end
+
+  assign sender_idle = state == IDLE && desc_occupancy == 4'd0 && !walk_valid;
 
   // Remember the last beat of the pass on the input bus, because a pass
   // must not end while the decoder still checks its ready reports.
@@ -813,24 +958,17 @@ module smx_stat_sender (
     if (rst) begin
       sender_hold <= 1'b0;
     end else begin
-      sender_hold <= result_occupancy[0] >= 5'(RESULT_DEPTH / 2)
-                     || result_occupancy[1] >= 5'(RESULT_DEPTH / 2)
-                     || result_occupancy[2] >= 5'(RESULT_DEPTH / 2)
-                     || result_occupancy[3] >= 5'(RESULT_DEPTH / 2);
+      sender_hold <= result_write_pointer - result_read_pointer >= 3'(RESULT_GROUPS - 1);
     end
   end
 
   // check the queues
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (desc_occupancy + 6'(desc_push_count) <= 6'(DESC_DEPTH))
+      assert (!(desc_valid[0] && desc_occupancy == 4'(DESC_GROUPS) && !walk_load))
         else $error("descriptor queue overflow");
-      for (int t = 0; t < 4; t++) begin
-        assert (result_occupancy[t] + 5'(result_push_count[t]) <= 5'(RESULT_DEPTH))
-          else $error("result queue overflow");
-        assert (refill_occupancy[t] <= 4'(REFILL_DEPTH))
-          else $error("refill queue overflow");
-      end
+      assert (refill_write_pointer - refill_read_pointer <= 3'(REFILL_DEPTH))
+        else $error("refill queue overflow");
     end
   end
 
