@@ -72,8 +72,10 @@ module smx_fragment_store #(
   logic        f2_has_b;
   logic [7:0]  f2_local_b;
   logic        f2_final_b;
-  logic [63:0] f2_sum_a;
-  logic [63:0] f2_sum_b;
+  logic [9:0]  f2_exp_a;
+  logic [SLICE_WIDTH-1:0] f2_sum_a;
+  logic [9:0]  f2_exp_b;
+  logic [SLICE_WIDTH-1:0] f2_sum_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,15 +92,16 @@ module smx_fragment_store #(
     f2_has_b <= has_b;
     f2_local_b <= local_b;
     f2_final_b <= final_b;
-    f2_sum_a <= sum_a;
-    f2_sum_b <= sum_b;
+    f2_exp_a <= sum_a[63:54];
+    f2_sum_a <= sum_a[SLICE_WIDTH-1:0];
+    f2_exp_b <= sum_b[63:54];
+    f2_sum_b <= sum_b[SLICE_WIDTH-1:0];
   end
 
   // F2: pick the old word and precompute the alignment
 
   logic        f3_valid;
   logic [7:0]  f3_local_a;
-  logic        f3_first_a;
   logic        f3_final_a;
   logic        f3_has_b;
   logic [7:0]  f3_local_b;
@@ -152,7 +155,7 @@ module smx_fragment_store #(
   // take the old word from the slice two ahead or the bank
   assign old_word = far ? f4_last_word : read_data[f2_local_a[0]];
   assign old_exp = near ? f3_last_exp : old_word[63:54];
-  assign new_exp = f2_sum_a[63:54];
+  assign new_exp = f2_exp_a;
 
   // compare the exponents both ways
   assign old_lead = 11'(old_exp) - 11'(new_exp);
@@ -185,14 +188,13 @@ module smx_fragment_store #(
 
   always_ff @(posedge clk) begin
     f3_local_a <= f2_local_a;
-    f3_first_a <= f2_first_a;
     f3_final_a <= f2_final_a;
     f3_has_b <= f2_has_b;
     f3_local_b <= f2_local_b;
     f3_final_b <= f2_final_b;
-    f3_new_sum <= f2_sum_a[SLICE_WIDTH-1:0];
-    f3_exp_b <= f2_sum_b[63:54];
-    f3_sum_b <= f2_sum_b[SLICE_WIDTH-1:0];
+    f3_new_sum <= f2_sum_a;
+    f3_exp_b <= f2_exp_b;
+    f3_sum_b <= f2_sum_b;
     f3_old_sum <= old_word[53:0];
     f3_take_result <= near && !f3_has_b && !f2_first_a;
     f3_take_sum_b <= near && f3_has_b && !f2_first_a;
@@ -359,8 +361,8 @@ module smx_fragment_store #(
         else $error("second fragment taken without the first");
       assert (!(f3_valid && f3_has_b && !f3_final_a))
         else $error("segment A open after segment B started");
-      assert (!f2_valid || (f2_sum_a[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){f2_sum_a[SLICE_WIDTH-1]}}
-                            && f2_sum_b[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){f2_sum_b[SLICE_WIDTH-1]}}))
+      assert (!accept || (sum_a[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){sum_a[SLICE_WIDTH-1]}}
+                          && sum_b[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){sum_b[SLICE_WIDTH-1]}}))
         else $error("slice sum wider than %0d bits", SLICE_WIDTH);
     end
   end

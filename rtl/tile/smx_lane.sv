@@ -253,6 +253,8 @@ module smx_lane #(
   // times -2 to 2 form the product.
   assign fraction_padded = {2'b00, s2_fraction_exp, 1'b0};
 
+  // Place a negative row as its one's complement, sign extended, and put
+  // its +1 into a free low bit of the next row.
   always_comb begin
     for (int j = 0; j < 9; j++) begin
       logic [25:0] multiple;
