@@ -35,6 +35,7 @@ module smx_beat_builder (
   output logic [3:0][3:0]       beat_slices,
   output logic [3:0][10:0]      beat_local,
 
+  output logic [3:0][10:0]      tile_locals,
   output logic                  done
 );
 
@@ -335,7 +336,8 @@ module smx_beat_builder (
     end
   end
 
-  assign done = beats_done & end_folded & !record_valid & !counted_valid;
+  assign done        = beats_done & end_folded & !record_valid & !counted_valid;
+  assign tile_locals = local_count;
 
   // hold the closed beat for the local index stage
   always_ff @(posedge clk) begin

@@ -58,6 +58,7 @@ module smx_descriptor_emitter (
   logic [9:0]                  stage_segment;
 
   logic             have_previous;
+  logic             end_taken;
   logic [31:0]      previous;
   logic [10:0]      segment;
   logic [2:0]       in_flight;
@@ -101,7 +102,7 @@ module smx_descriptor_emitter (
   always_comb begin
     logic stop;
     take = '0;
-    stop = done | (have_previous & !room);
+    stop = end_taken | (have_previous & !room);
     for (int p = 0; p < PER_CYCLE; p++) begin
       if (!stop && takeable[p]) begin
         take = 3'(p + 1);
@@ -132,7 +133,7 @@ module smx_descriptor_emitter (
       stage_valid   <= '0;
       have_previous <= 1'b0;
       segment       <= '0;
-      done          <= 1'b0;
+      end_taken     <= 1'b0;
       too_many      <= 1'b0;
     end else begin
       too_many    <= 1'b0;
@@ -150,7 +151,7 @@ module smx_descriptor_emitter (
         have_previous <= 1'b1;
       end
       if (take != 3'd0 && is_end[1'(take - 3'd1)]) begin
-        done <= 1'b1;
+        end_taken <= 1'b1;
       end
     end
   end
@@ -216,5 +217,6 @@ module smx_descriptor_emitter (
   end
 
   assign segment_count = segment;
+  assign done          = end_taken & (stage_valid == '0);
 
 endmodule

@@ -18,6 +18,8 @@ module smx_header_fifo (
   output logic                  full,
   output logic                  empty,
   output logic                  freeing,
+  output logic [3:0]            unfolded,
+  output logic [3:0]            undescribed,
 
   input  logic                  fold_finished,
   input  logic [1:0]            fold_slot,
@@ -29,6 +31,11 @@ module smx_header_fifo (
   logic [2:0] used;
   logic [3:0] folded;
   logic [3:0] described;
+
+  // An entry stays readable to each reader until that reader is past it,
+  // because a reader that has caught up with a full FIFO sits on its head.
+  assign unfolded    = entry_valid & ~folded;
+  assign undescribed = entry_valid & ~described;
 
   assign full           = used == 3'd4;
   assign empty          = used == 3'd0;

@@ -92,6 +92,8 @@ module smx_offset_decoder
   logic                  fifo_full;
   logic                  fifo_empty;
   logic                  fifo_freeing;
+  logic [3:0]            entry_unfolded;
+  logic [3:0]            entry_undescribed;
   logic [2:0]            outstanding;
   logic [31:0]           header_top;
   logic [3:0]            tracked_valid;
@@ -119,6 +121,9 @@ module smx_offset_decoder
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
   logic [3:0]       beat_supplied;
+  logic [3:0][10:0] tile_locals;
+  logic [3:0][10:0] refill_below;
+  logic             switch_now;
   logic             builder_done;
   logic             header_late;
 
@@ -265,6 +270,8 @@ module smx_offset_decoder
     .full              (fifo_full),
     .empty             (fifo_empty),
     .freeing           (fifo_freeing),
+    .unfolded          (entry_unfolded),
+    .undescribed       (entry_undescribed),
     .fold_finished     (fold_finished),
     .fold_slot         (fold_finished_slot),
     .describe_finished (describe_finished),
@@ -323,7 +330,7 @@ module smx_offset_decoder
     .rst                 (rst),
     .window_start        (window_start),
     .wide_beats          (wide_beats),
-    .entry_valid         (entry_valid),
+    .entry_valid         (entry_unfolded),
     .entry_offsets       (entry_offsets),
     .entry_count         (entry_count),
     .entry_last          (entry_last),
@@ -349,6 +356,7 @@ module smx_offset_decoder
     .beat_tile           (beat_tile),
     .beat_slices         (beat_slices),
     .beat_local          (beat_local),
+    .tile_locals         (tile_locals),
     .done                (builder_done)
   );
 
@@ -357,7 +365,7 @@ module smx_offset_decoder
     .rst                 (rst),
     .window_start        (window_start),
     .window_pass         (window_pass),
-    .entry_valid         (entry_valid),
+    .entry_valid         (entry_undescribed),
     .entry_offsets       (entry_offsets),
     .entry_count         (entry_count),
     .entry_last          (entry_last),
@@ -381,11 +389,46 @@ module smx_offset_decoder
 
   assign beat_final = beat_last;
 
-  // check that the refills of each queued beat have been sent
+  // Keep each tile's local index count of the statistics pass, and the
+  // refill limit R that follows from it for the backward passes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_below <= '0;
+    end else if (state == OPEN && switch_now && window_pass == PASS_STATISTICS) begin
+      for (int t = 0; t < 4; t++) begin
+        logic [10:0] beyond;
+        beyond = tile_locals[t] - 11'd256;
+        if (tile_locals[t] <= 11'd256) begin
+          refill_below[t] <= '0;
+        end else begin
+          refill_below[t] <= beyond + {10'd0, beyond[0]};
+        end
+      end
+    end
+  end
+
+  // Check that the refills of each queued beat have been sent. Only local
+  // indices that the cache does not hold are refills, so a beat is checked
+  // up to its highest refilled local index, and a beat without refills not
+  // at all. A lower refill in the beat was needed by an earlier beat.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      beat_supplied[i] = (window_pass == PASS_STATISTICS) ||
-                         ($signed({1'b0, beat_local[i]}) <=
+      logic [10:0] highest;
+      logic [10:0] below;
+      logic        check;
+      logic [10:0] checked;
+      highest = beat_local[i];
+      below   = refill_below[beat_tile[i]];
+      check   = 1'b0;
+      checked = highest;
+      if (window_pass != PASS_STATISTICS && highest >= 11'd256) begin
+        check = 1'b1;
+      end else if (window_pass[1] && below != '0) begin
+        check   = 1'b1;
+        checked = (highest < below) ? highest : below - 11'd1;
+      end
+      beat_supplied[i] = !check ||
+                         ($signed({1'b0, checked}) <=
                           $signed({sender_ready_through[beat_tile[i]][10], sender_ready_through[beat_tile[i]]}));
     end
   end
@@ -479,6 +522,9 @@ module smx_offset_decoder
   assign expect_pass = window_pass;
 
   // pass state machine
+  assign switch_now = builder_done & describe_done & !beat_valid[0] & fifo_empty &
+                      (desc_valid == '0) & !port_data_accept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state              <= IDLE;
@@ -496,8 +542,7 @@ module smx_offset_decoder
           end
         end
         OPEN: begin
-          if (builder_done && describe_done && !beat_valid[0] && fifo_empty &&
-              desc_valid == '0 && !port_data_accept) begin
+          if (switch_now) begin
             state              <= SWITCH;
             previous_valid     <= 1'b1;
             previous_pass      <= window_pass;
