@@ -700,20 +700,27 @@ that waits behind such a beat finds ``in_ready`` low for good.
 Statistics sender
 ~~~~~~~~~~~~~~~~~
 
-The sender keeps its own descriptor queue of 32 segments and walks it in
-segment order. For each segment it gives every tile that touches it the
-tile's next local index, and it counts ``T`` for each tile in the statistics
-pass. In the statistics and backward passes it forwards each result to the
-tiles that touched its segment, as long as a tile has received fewer than
-256 values in the pass. Each tile has a result queue of 16 values.
-``sender_hold`` is set while any of them holds eight or more, and a result
-group is taken only while every queue has room for four.
+The sender stores each descriptor group whole in a queue of eight groups,
+with the tiles that each segment touches, and reports four free segments per
+free group. It walks one group at a time from a register, in segment order.
+For each segment it gives every tile that touches it the tile's next local
+index, and it counts ``T`` for each tile in the statistics pass.
+
+In the statistics and backward passes it forwards each result to the tiles
+that touched its segment, as long as a tile has received fewer than 256
+values in the pass. A result group from the merge is stored whole in a queue
+of four groups, with a mask of the tiles that still have to receive each
+value. Every tile works through the queue on its own, up to two values a
+cycle, and a group is freed once every tile has passed it. A result group is
+taken while the queue has a free entry, and ``sender_hold`` is set while
+three or more are in use.
 
 In the later passes the walk stops at each segment that needs a refill for
 any tile and reads its log-sum-exp and dot words from the result banks in
-one cycle, so it refills one segment a cycle. The values go into a queue of
-eight per tile, and a tile's queue must have room for four before the read.
-``REFILL_LEAD`` is 12 cycles. A refill leaves under this credit rule:
+one cycle, so it refills at most one segment a cycle. The values go into a
+refill queue of four segments that all tiles share, and a read starts only
+while two entries are free. ``REFILL_LEAD`` is 12 cycles. A refill leaves
+under this credit rule:
 
 * A refill for local index ``j`` of a tile leaves only while ``j < I + 32``,
   where ``I`` is the number of the tile's local indices that were opened by
@@ -729,20 +736,23 @@ hold back a refill that the next beat needs once the input waits.
 
 ``sender_ready_through[t]`` is the highest local index of tile ``t`` up to
 which every index is either not a refill or was sent ``REFILL_LEAD`` cycles
-ago, as a signed 11-bit number. It is -1 when there is none and between
-passes, because the next pass's data beats may be built before its
-descriptors reach the sender. Whether a local index needs a refill follows
-from the index, the pass, ``T`` and ``R`` alone, so the indices that the walk
-has not reached yet count as ready up to the next one that needs a refill.
-The sender finds the lead from the oldest refill not yet sent, delayed by
-``REFILL_LEAD`` cycles while a refill was sent in that time.
+ago, as a signed 11-bit number from a register. It is -1 when there is none
+and between passes, because the next pass's data beats may be built before
+its descriptors reach the sender. Whether a local index needs a refill
+follows from the index, the pass, ``T`` and ``R`` alone, so the indices that
+the walk has not reached yet count as ready up to the next one that needs a
+refill. The sender samples the oldest refill not yet sent every fourth cycle
+and keeps four samples. While a refill has been sent in the last
+``REFILL_LEAD`` cycles, the report stops below the oldest sample, which is
+13 to 16 cycles old. Every stage of the report can only hold it back.
 
 A pass ends in the sender once it has walked the last descriptor, taken the
 last result (statistics and backward), seen the last data beat of the pass on
 the input bus (unless the window has no rows), emptied every queue, and sent
 its last refill ``REFILL_LEAD`` cycles ago. It then sends the end marker and
-becomes idle. ``sender_done`` is high while the sender is idle, its
-descriptor queue is empty and the end marker left ``REFILL_LEAD`` cycles ago.
+becomes idle. ``sender_done`` is registered and high while the sender is
+idle, its descriptor queue is empty and the end marker left ``REFILL_LEAD``
+cycles ago.
 
 Passes
 ~~~~~~
