@@ -688,9 +688,12 @@ Refills
 
 In the normalize, backward and gradient passes the decoder finds the highest
 local index that each data beat's rows need in their tile. It counts local
-indices from the start masks that it sends, exactly as the tiles do, and
-holds the beat until the statistics sender reports that every local index up
-to that one is either not a refill or was sent ``REFILL_LEAD`` cycles ago.
+indices from the start masks that it sends, exactly as the tiles do, and it
+keeps each tile's ``T`` from the statistics pass, so that it knows which local
+indices are refills (``256`` and above, and below ``R`` in the backward
+passes). A beat that needs a refill waits until the statistics sender reports
+that every local index up to its highest refill is either not a refill or was
+sent ``REFILL_LEAD`` cycles ago. A beat without refills does not wait.
 Because a refill needs its segment's end offset, you must send each header
 beat ahead of the last two data beats up to the one that holds the last start
 of the header beat before it, whenever a tile's local indices pass 256. The
