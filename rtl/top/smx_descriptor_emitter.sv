@@ -55,7 +55,7 @@ module smx_descriptor_emitter (
   logic [PER_CYCLE-1:0][31:0]  stage_start;
   logic [PER_CYCLE-1:0][31:0]  stage_end;
   logic [PER_CYCLE-1:0]        stage_last;
-  logic [9:0]                  stage_segment;
+  logic [1:0]                  staged;
 
   logic             have_previous;
   logic             end_taken;
@@ -127,6 +127,14 @@ module smx_descriptor_emitter (
     end
   end
 
+  // count the staged descriptors
+  always_comb begin
+    staged = '0;
+    for (int i = 0; i < PER_CYCLE; i++) begin
+      staged = staged + {1'b0, stage_valid[i]};
+    end
+  end
+
   // hold the taken offsets for a cycle
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
@@ -142,10 +150,12 @@ module smx_descriptor_emitter (
         for (int i = 0; i < PER_CYCLE; i++) begin
           stage_valid[i] <= 3'(i) < take;
         end
-        segment <= segment + 11'(take);
-        if (segment + 11'(take) > 11'd1024) begin
-          too_many <= 1'b1;
-        end
+      end
+
+      // number the staged descriptors
+      segment <= segment + 11'(staged);
+      if (segment + 11'(staged) > 11'd1024) begin
+        too_many <= 1'b1;
       end
       if (take != 3'd0) begin
         have_previous <= 1'b1;
@@ -165,7 +175,6 @@ module smx_descriptor_emitter (
       stage_end[i]   <= offset[i];
       stage_last[i]  <= is_end[i];
     end
-    stage_segment <= segment[9:0];
   end
 
   // form one descriptor per offset after the first
@@ -185,7 +194,7 @@ module smx_descriptor_emitter (
       // one when the end opens a block, in a single adder.
       first_block = stage_start[i][31:6];
       span        = stage_end[i][31:6] + ~first_block + {25'd0, stage_end[i][5:0] != 6'd0};
-      field_segment[i]    <= stage_segment + 10'(i);
+      field_segment[i]    <= segment[9:0] + 10'(i);
       field_empty[i]      <= stage_end[i] == stage_start[i];
       field_first_tile[i] <= first_block[1:0];
       field_last[i]       <= stage_last[i];

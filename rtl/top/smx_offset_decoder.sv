@@ -121,6 +121,9 @@ module smx_offset_decoder
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
   logic [3:0]       beat_supplied;
+  logic [3:0]       supplied;
+  logic [3:0]       unchecked;
+  logic [3:0]       low_refills;
   logic [3:0][10:0] tile_locals;
   logic [3:0][10:0] refill_below;
   logic             switch_now;
@@ -187,7 +190,7 @@ module smx_offset_decoder
   // A header beat is late when its first offset lies in a data beat that
   // has already been accepted.
   assign header_late = header_extends &&
-                       (header_pass[1] ? header_clean[0][31:3] : {1'b0, header_clean[0][31:4]}) < head_beat;
+                       (header_pass[1] ? header_raw[0][31:3] : {1'b0, header_raw[0][31:4]}) < head_beat;
 
   assign header_overflows = port_header & header_extends &
                             ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
@@ -433,6 +436,37 @@ module smx_offset_decoder
     end
   end
 
+  // Register the refill checks for the queue as it stands after this edge,
+  // to keep the compares off the in_ready path. A beat that has just
+  // joined the queue therefore counts as not supplied for one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      supplied <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (port_data_accept) begin
+          supplied[i] <= (i < 3) && beat_valid[(i + 1) % 4] && beat_supplied[(i + 1) % 4];
+        end else begin
+          supplied[i] <= beat_valid[i] && beat_supplied[i];
+        end
+      end
+    end
+  end
+
+  // A beat that cannot need a refill passes without the registered check.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      unchecked[i] = (window_pass == PASS_STATISTICS) ||
+                     (beat_local[i][10:8] == 3'd0 && !(window_pass[1] && low_refills[beat_tile[i]]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      low_refills[t] <= refill_below[t] != '0;
+    end
+  end
+
   // load the fields of the beat accepted at this edge
   always_ff @(posedge clk) begin
     logic [1:0] position;
@@ -508,10 +542,10 @@ module smx_offset_decoder
     next  = {1'b0, port_data_accept};
     after = next + 2'd1;
     if (state == OPEN) begin
-      ready_idle = !hold_common & beat_valid[next] & beat_supplied[next] &
+      ready_idle = !hold_common & beat_valid[next] & (supplied[next] | unchecked[next]) &
                    backlog_idle_ok;
       ready_data = !hold_common & !beat_final[next] & beat_valid[after] &
-                   beat_supplied[after] & backlog_data_ok;
+                   (supplied[after] | unchecked[after]) & backlog_data_ok;
     end else begin
       ready_idle = !hold_common;
       ready_data = !hold_common;
