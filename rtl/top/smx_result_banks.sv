@@ -29,6 +29,8 @@ module smx_result_banks (
 
   import smx_pkg::*;
 
+  logic [9:0]       segment_of [4];
+  logic [31:0]      value_of [4];
   logic             accept;
   logic [31:0]      fill_value;
   logic [31:0]      pending_even;
@@ -57,6 +59,12 @@ module smx_result_banks (
   logic             control_half;
   logic [1:0]       control_bank_index;
 
+  // unpack the result group
+  for (genvar i = 0; i < 4; i++) begin : g_port
+    assign segment_of[i] = result_segment[i];
+    assign value_of[i] = result_value[i];
+  end
+
   assign accept = result_valid[0] && result_ready;
   assign fill_value = result_kind ? 32'h0000_0000 : FP32_MINUS_INF;
 
@@ -66,16 +74,16 @@ module smx_result_banks (
       request[i] = 1'b0;
       request_data[i] = '0;
       if (accept && result_valid[i]) begin
-        if (result_segment[i][0]) begin
+        if (segment_of[i][0]) begin
           request[i] = 1'b1;
           if (i > 0 && result_valid[i-1]) begin
-            request_data[i] = {result_value[i], result_value[i-1]};
+            request_data[i] = {value_of[i], value_of[i-1]};
           end else begin
-            request_data[i] = {result_value[i], pending_even};
+            request_data[i] = {value_of[i], pending_even};
           end
         end else if (result_last[i]) begin
           request[i] = 1'b1;
-          request_data[i] = {fill_value, result_value[i]};
+          request_data[i] = {fill_value, value_of[i]};
         end
       end
     end
@@ -84,8 +92,8 @@ module smx_result_banks (
   // hold the even half of an open pair
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (accept && result_valid[i] && !result_segment[i][0]) begin
-        pending_even <= result_value[i];
+      if (accept && result_valid[i] && !segment_of[i][0]) begin
+        pending_even <= value_of[i];
       end
     end
   end
@@ -107,15 +115,15 @@ module smx_result_banks (
     end
     for (int i = 0; i < 4; i++) begin
       if (request[i]) begin
-        if (!bank_write[{result_kind, result_segment[i][1]}]) begin
-          bank_write[{result_kind, result_segment[i][1]}] = 1'b1;
-          bank_write_word[{result_kind, result_segment[i][1]}] = result_segment[i][9:2];
-          bank_write_data[{result_kind, result_segment[i][1]}] = request_data[i];
+        if (!bank_write[{result_kind, segment_of[i][1]}]) begin
+          bank_write[{result_kind, segment_of[i][1]}] = 1'b1;
+          bank_write_word[{result_kind, segment_of[i][1]}] = segment_of[i][9:2];
+          bank_write_data[{result_kind, segment_of[i][1]}] = request_data[i];
           request_served[i] = 1'b1;
         end else begin
           defer = 1'b1;
-          defer_bank = {result_kind, result_segment[i][1]};
-          defer_word = result_segment[i][9:2];
+          defer_bank = {result_kind, segment_of[i][1]};
+          defer_word = segment_of[i][9:2];
           defer_data = request_data[i];
         end
       end

@@ -51,178 +51,182 @@ module smx_stat_sender (
   localparam int CACHE_ENTRIES = 256;
   localparam int SEGMENT_LIMIT = 1024;
 
-  typedef struct packed {
-    logic [9:0] segment;
-    logic       last;
-  } descriptor_t;
-
-  typedef struct packed {
-    descriptor_t [3:0] slot;
-    logic [3:0]        valid;
-    logic [3:0][3:0]   touch;
-    logic [1:0]        pass;
-  } descriptor_group_t;
-
-  typedef struct packed {
-    logic [9:0]       segment;
-    logic [3:0]       need_lse;
-    logic [3:0]       need_dot;
-    logic [3:0][10:0] local_index;
-  } request_t;
-
-  typedef struct packed {
-    logic [3:0]       need_lse;
-    logic [3:0]       need_dot;
-    logic [3:0][10:0] local_index;
-    logic [31:0]      lse;
-    logic [31:0]      dot;
-  } refill_t;
-
-  typedef struct packed {
-    logic        valid;
-    logic [1:0]  tile;
-    logic [1:0]  pass;
-    logic        first;
-    logic [4:0]  opened;
-  } issue_t;
-
   typedef enum logic [1:0] {
     IDLE,
     RUN,
     FINISH
   } state_t;
 
-  state_t            state;
-  logic [1:0]        current_pass;
-  logic              descriptors_done;
-  logic              results_done;
-  logic [3:0]        end_lead;
-  logic              last_beat_seen;
-  logic [1:0]        last_beat_pass;
+  state_t      state;
+  logic [1:0]  current_pass;
+  logic        descriptors_done;
+  logic        results_done;
+  logic [3:0]  end_lead;
+  logic        last_beat_seen;
+  logic [1:0]  last_beat_pass;
+
+  // ports as arrays
+  logic [9:0]  desc_segment_of [4];
+  logic [1:0]  desc_first_of [4];
+  logic [2:0]  desc_count_of [4];
+  logic [31:0] result_value_of [4];
+  logic [1:0]  result_first_of [4];
+  logic [2:0]  result_count_of [4];
+  logic [10:0] ready_through [4];
 
   // descriptor queue, one decoder group an entry
-  descriptor_group_t desc_fifo [DESC_GROUPS];
-  logic [2:0]        desc_write_pointer;
-  logic [2:0]        desc_read_pointer;
-  logic [3:0]        desc_occupancy;
-  logic [3:0][3:0]   push_touch;
-  descriptor_group_t fifo_head;
-  logic              walk_load;
+  logic [9:0]  desc_fifo_segment [DESC_GROUPS][4];
+  logic [3:0]  desc_fifo_last [DESC_GROUPS];
+  logic [3:0]  desc_fifo_valid [DESC_GROUPS];
+  logic [3:0]  desc_fifo_touch [DESC_GROUPS][4];
+  logic [1:0]  desc_fifo_pass [DESC_GROUPS];
+  logic [2:0]  desc_write_pointer;
+  logic [2:0]  desc_read_pointer;
+  logic [3:0]  desc_occupancy;
+  logic [3:0]  push_touch [4];
+  logic [2:0]  load_prefix [4][5];
+  logic        walk_load;
 
   // descriptor walk over one registered group
-  descriptor_group_t walk_group;
-  logic              walk_valid;
-  logic [1:0]        walk_offset;
-  logic [3:0][4:0][2:0] walk_prefix;
-  logic [3:0][4:0][2:0] load_prefix;
-  logic [2:0]        walk_size;
-  logic              walk_finished;
-  logic [1:0]        walk_next_offset;
-  logic [3:0]        active;
-  logic [3:0][4:0]   above_cache;
-  logic [3:0][4:0]   below_rewritten;
-  logic [3:0][3:0]   need_lse;
-  logic [3:0][3:0]   need_dot;
-  logic [3:0]        refill_slot;
-  logic [3:0]        consume;
-  logic              request_load;
-  request_t          request_new;
-  logic              last_consumed;
-  logic [3:0][10:0]  processed_total;
-  logic [3:0][10:0]  processed;
-  logic [3:0][10:0]  processed_view;
-  logic [3:0][10:0]  tile_segments;
-  logic [3:0][10:0]  rewritten;
+  logic [9:0]  walk_segment [4];
+  logic [3:0]  walk_last;
+  logic [3:0]  walk_valid_slots;
+  logic [3:0]  walk_touch [4];
+  logic [1:0]  walk_pass;
+  logic [2:0]  walk_prefix [4][5];
+  logic        walk_valid;
+  logic [1:0]  walk_offset;
+  logic [2:0]  walk_size;
+  logic        walk_finished;
+  logic [1:0]  walk_next_offset;
+  logic [3:0]  active;
+  logic [4:0]  above_cache [4];
+  logic [4:0]  below_rewritten [4];
+  logic [3:0]  need_lse [4];
+  logic [3:0]  need_dot [4];
+  logic [3:0]  refill_slot;
+  logic [3:0]  consume;
+  logic        last_consumed;
+  logic [10:0] processed_total [4];
+  logic [10:0] processed [4];
+  logic [10:0] processed_view [4];
+  logic [10:0] tile_segments [4];
+  logic [10:0] rewritten [4];
 
   // refill requests and reads
-  request_t          request_fifo [2];
-  logic              request_read_pointer;
-  logic              request_write_pointer;
-  logic [1:0]        request_count;
-  request_t          request_head;
-  logic              request_room;
-  logic              data_valid;
-  logic [3:0]        data_need_lse;
-  logic [3:0]        data_need_dot;
-  logic [3:0][10:0]  data_local;
+  logic        request_load;
+  logic [9:0]  new_segment;
+  logic [3:0]  new_need_lse;
+  logic [3:0]  new_need_dot;
+  logic [10:0] new_local [4];
+  logic [9:0]  request_segment [2];
+  logic [3:0]  request_need_lse [2];
+  logic [3:0]  request_need_dot [2];
+  logic [10:0] request_local [2][4];
+  logic        request_read_pointer;
+  logic        request_write_pointer;
+  logic [1:0]  request_count;
+  logic        request_room;
+  logic        data_valid;
+  logic [3:0]  data_need_lse;
+  logic [3:0]  data_need_dot;
+  logic [10:0] data_local [4];
 
   // refill queue, one segment an entry for all tiles
-  refill_t           refill_fifo [REFILL_DEPTH];
-  logic [2:0]        refill_write_pointer;
-  logic [2:0]        refill_read_pointer;
-  logic [3:0][2:0]   tile_refill;
-  logic [3:0]        refill_lse_sent;
-  refill_t [3:0]     refill_entry;
-  logic [3:0]        tile_has_refill;
-  logic [3:0]        refill_needed;
-  logic [3:0][10:0]  refill_local;
-  logic [3:0]        refill_ok;
-  logic [3:0]        refill_send;
-  logic [3:0]        refill_done;
-  logic [3:0]        refill_kind;
-  logic [3:0][31:0]  refill_value;
+  logic [3:0]  refill_need_lse [REFILL_DEPTH];
+  logic [3:0]  refill_need_dot [REFILL_DEPTH];
+  logic [10:0] refill_local_of [REFILL_DEPTH][4];
+  logic [31:0] refill_lse_of [REFILL_DEPTH];
+  logic [31:0] refill_dot_of [REFILL_DEPTH];
+  logic [2:0]  refill_write_pointer;
+  logic [2:0]  refill_read_pointer;
+  logic [2:0]  tile_refill [4];
+  logic [3:0]  refill_lse_sent;
+  logic [3:0]  tile_has_refill;
+  logic [3:0]  tile_need_lse;
+  logic [3:0]  tile_need_dot;
+  logic [10:0] refill_local [4];
+  logic [3:0]  refill_ok;
+  logic [3:0]  refill_send;
+  logic [3:0]  refill_done;
+  logic [3:0]  refill_kind;
+  logic [31:0] refill_value [4];
 
   // result queue, one merge group an entry
-  logic [32:0]       result_fifo [RESULT_GROUPS][4];
-  logic [3:0][3:0]   result_mask [RESULT_GROUPS];
-  logic [2:0]        result_write_pointer;
-  logic [2:0]        result_read_pointer;
-  logic [3:0][2:0]   tile_group;
-  logic [3:0][8:0]   received;
-  logic              result_accept;
-  logic [3:0][3:0]   result_touch;
-  logic [3:0][3:0]   result_push;
-  logic [3:0][3:0][1:0] result_prefix;
-  logic [3:0][2:0]   result_push_count;
-  logic [3:0]        tile_has_group;
-  logic [3:0][3:0]   tile_pending;
-  logic [3:0][1:0]   first_slot;
-  logic [3:0][1:0]   second_slot;
-  logic [3:0]        has_first;
-  logic [3:0]        has_second;
-  logic [3:0][32:0]  result_first;
-  logic [32:0]       shared_second;
-  logic [3:0][3:0]   result_sent;
+  logic [32:0] result_fifo [RESULT_GROUPS][4];
+  logic [3:0]  result_mask [RESULT_GROUPS][4];
+  logic [2:0]  result_write_pointer;
+  logic [2:0]  result_read_pointer;
+  logic [2:0]  tile_group [4];
+  logic [8:0]  received [4];
+  logic        result_accept;
+  logic [3:0]  result_push [4];
+  logic [2:0]  result_push_count [4];
+  logic [3:0]  tile_has_group;
+  logic [3:0]  tile_pending [4];
+  logic [1:0]  first_slot [4];
+  logic [1:0]  second_slot [4];
+  logic [3:0]  has_first;
+  logic [3:0]  has_second;
+  logic [32:0] result_first [4];
+  logic [32:0] shared_second;
+  logic [3:0]  result_sent [4];
 
   // bus slots
-  logic [3:0]        shared_candidate;
-  logic [1:0]        shared_pointer;
-  logic              shared_grant_valid;
-  logic [1:0]        shared_grant;
-  logic [3:0][34:0]  private_slot;
-  logic [38:0]       shared_slot;
+  logic [3:0]  shared_candidate;
+  logic [1:0]  shared_pointer;
+  logic        shared_grant_valid;
+  logic [1:0]  shared_grant;
+  logic [34:0] private_slot [4];
+  logic [38:0] shared_slot;
 
   // input bus watch
-  logic              beat_valid;
-  logic [3:0]        beat_tag;
-  logic [15:0]       beat_starts;
-  logic              beat_first;
-  logic [1:0]        beat_pass;
-  logic [1:0]        beat_tile;
-  logic [4:0]        beat_start_count;
-  logic [4:0]        beat_opened;
-  logic [1:0]        last_beat_tile;
-  logic [3:0]        start_seen;
-  issue_t            issue_delay [ISSUE_DELAY];
-  logic [3:0][10:0]  issued;
-  logic [1:0]        issued_pass;
-  logic [3:0][11:0]  issued_limit;
-  logic [3:0][11:0]  credit_limit;
+  logic        beat_valid;
+  logic [3:0]  beat_tag;
+  logic [15:0] beat_starts;
+  logic        beat_first;
+  logic [1:0]  beat_pass;
+  logic [1:0]  beat_tile;
+  logic [4:0]  beat_start_count;
+  logic [4:0]  beat_opened;
+  logic [1:0]  last_beat_tile;
+  logic [3:0]  start_seen;
+  logic        delay_valid [ISSUE_DELAY];
+  logic [1:0]  delay_tile [ISSUE_DELAY];
+  logic [1:0]  delay_pass [ISSUE_DELAY];
+  logic        delay_first [ISSUE_DELAY];
+  logic [4:0]  delay_opened [ISSUE_DELAY];
+  logic [10:0] issued [4];
+  logic [1:0]  issued_pass;
+  logic [11:0] issued_limit [4];
+  logic [1:0]  limit_pass;
+  logic [11:0] credit_limit [4];
 
   // refill lead
-  logic [3:0][10:0]  unsent;
-  logic [3:0][10:0]  unsent_view;
-  logic [3:0][10:0]  unsent_history [SAMPLES];
-  logic [1:0]        sample_phase;
-  logic [3:0][3:0]   since_send;
+  logic [10:0] unsent [4];
+  logic [10:0] unsent_view [4];
+  logic [10:0] unsent_history [SAMPLES][4];
+  logic [1:0]  sample_phase;
+  logic [3:0]  since_send [4];
+
+  // unpack the ports
+  for (genvar i = 0; i < 4; i++) begin : g_port
+    assign desc_segment_of[i] = desc_segment[i];
+    assign desc_first_of[i] = desc_first_tile[i];
+    assign desc_count_of[i] = desc_empty[i] ? 3'd0 : desc_count[i];
+    assign result_value_of[i] = result_value[i];
+    assign result_first_of[i] = result_first_tile[i];
+    assign result_count_of[i] = result_count[i];
+    assign sender_ready_through[i] = ready_through[i];
+  end
 
   // find the tiles that touch each segment as it arrives
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int t = 0; t < 4; t++) begin
         logic [1:0] distance;
-        distance = 2'(t) - desc_first_tile[i];
-        push_touch[i][t] = desc_valid[i] && !desc_empty[i] && desc_count[i] > {1'b0, distance};
+        distance = 2'(t) - desc_first_of[i];
+        push_touch[i][t] = desc_valid[i] && desc_count_of[i] > {1'b0, distance};
       end
     end
   end
@@ -230,27 +234,31 @@ module smx_stat_sender (
   // store each descriptor group whole
   always_ff @(posedge clk) begin
     if (desc_valid[0]) begin
-      desc_fifo[desc_write_pointer].pass <= desc_pass;
-      desc_fifo[desc_write_pointer].valid <= desc_valid;
-      desc_fifo[desc_write_pointer].touch <= push_touch;
+      desc_fifo_pass[desc_write_pointer] <= desc_pass;
+      desc_fifo_valid[desc_write_pointer] <= desc_valid;
+      desc_fifo_last[desc_write_pointer] <= desc_last;
       for (int i = 0; i < 4; i++) begin
-        desc_fifo[desc_write_pointer].slot[i].segment <= desc_segment[i];
-        desc_fifo[desc_write_pointer].slot[i].last <= desc_last[i];
+        desc_fifo_segment[desc_write_pointer][i] <= desc_segment_of[i];
+        desc_fifo_touch[desc_write_pointer][i] <= push_touch[i];
       end
     end
   end
 
   assign sender_desc_space = 6'(4 * DESC_GROUPS) - {desc_occupancy, 2'b00};
-  assign fifo_head = desc_fifo[desc_read_pointer];
   assign walk_load = desc_occupancy != 4'd0 && (!walk_valid || walk_finished);
 
   // count each tile's touches ahead of every slot of the next group
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      load_prefix[t][0] = 3'd0;
+      logic [2:0] running;
+      running = 3'd0;
       for (int i = 0; i < 4; i++) begin
-        load_prefix[t][i+1] = load_prefix[t][i] + 3'(fifo_head.touch[i][t]);
+        logic [3:0] touch;
+        load_prefix[t][i] = running;
+        touch = desc_fifo_touch[desc_read_pointer][i];
+        running = running + 3'(touch[t]);
       end
+      load_prefix[t][4] = running;
     end
   end
 
@@ -273,8 +281,18 @@ module smx_stat_sender (
   // move the next group into the walk register
   always_ff @(posedge clk) begin
     if (walk_load) begin
-      walk_group <= fifo_head;
-      walk_prefix <= load_prefix;
+      walk_pass <= desc_fifo_pass[desc_read_pointer];
+      walk_valid_slots <= desc_fifo_valid[desc_read_pointer];
+      walk_last <= desc_fifo_last[desc_read_pointer];
+      for (int i = 0; i < 4; i++) begin
+        walk_segment[i] <= desc_fifo_segment[desc_read_pointer][i];
+        walk_touch[i] <= desc_fifo_touch[desc_read_pointer][i];
+      end
+      for (int t = 0; t < 4; t++) begin
+        for (int p = 0; p < 5; p++) begin
+          walk_prefix[t][p] <= load_prefix[t][p];
+        end
+      end
     end
   end
 
@@ -307,14 +325,20 @@ module smx_stat_sender (
   // decide which values each segment needs
   always_comb begin
     for (int i = 0; i < 4; i++) begin
+      logic [3:0] touch;
+      touch = walk_touch[i];
       for (int t = 0; t < 4; t++) begin
+        logic [4:0] above_row;
+        logic [4:0] below_row;
         logic above;
         logic below;
-        above = above_cache[t][walk_prefix[t][i]];
-        below = below_rewritten[t][walk_prefix[t][i]];
+        above_row = above_cache[t];
+        below_row = below_rewritten[t];
+        above = above_row[walk_prefix[t][i]];
+        below = below_row[walk_prefix[t][i]];
         need_lse[i][t] = 1'b0;
         need_dot[i][t] = 1'b0;
-        if (walk_group.touch[i][t]) begin
+        if (touch[t]) begin
           case (current_pass)
             PASS_NORMALIZE: begin
               need_lse[i][t] = above;
@@ -340,18 +364,23 @@ module smx_stat_sender (
     logic stop;
     walk_size = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      if (walk_group.valid[i]) begin
+      if (walk_valid_slots[i]) begin
         walk_size = 3'(i + 1);
       end
     end
     for (int i = 0; i < 4; i++) begin
-      active[i] = state == RUN && !descriptors_done && walk_valid && walk_group.pass == current_pass
-                  && walk_group.valid[i] && 2'(i) >= walk_offset;
+      active[i] = state == RUN && !descriptors_done && walk_valid && walk_pass == current_pass
+                  && walk_valid_slots[i] && 2'(i) >= walk_offset;
       refill_slot[i] = active[i] && ((need_lse[i] | need_dot[i]) != 4'b0000);
     end
     consume = '0;
     request_load = 1'b0;
-    request_new = '0;
+    new_segment = '0;
+    new_need_lse = '0;
+    new_need_dot = '0;
+    for (int t = 0; t < 4; t++) begin
+      new_local[t] = processed_total[t];
+    end
     stop = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (!stop && active[i]) begin
@@ -360,11 +389,11 @@ module smx_stat_sender (
           if (request_room) begin
             consume[i] = 1'b1;
             request_load = 1'b1;
-            request_new.segment = walk_group.slot[i].segment;
-            request_new.need_lse = need_lse[i];
-            request_new.need_dot = need_dot[i];
+            new_segment = walk_segment[i];
+            new_need_lse = need_lse[i];
+            new_need_dot = need_dot[i];
             for (int t = 0; t < 4; t++) begin
-              request_new.local_index[t] = processed_total[t] + 11'(walk_prefix[t][i]);
+              new_local[t] = processed_total[t] + 11'(walk_prefix[t][i]);
             end
           end
         end else begin
@@ -377,7 +406,7 @@ module smx_stat_sender (
     for (int i = 0; i < 4; i++) begin
       if (consume[i]) begin
         walk_next_offset = 2'(i + 1);
-        last_consumed = last_consumed || walk_group.slot[i].last;
+        last_consumed = last_consumed || walk_last[i];
       end
     end
     walk_finished = consume != 4'b0000 && consume[2'(walk_size - 3'd1)];
@@ -387,27 +416,31 @@ module smx_stat_sender (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       processed[t] = processed_total[t];
-      if (walk_valid && walk_group.pass == current_pass) begin
-        processed[t] = processed_total[t] + 11'(walk_prefix[t][walk_offset]);
+      if (walk_valid && walk_pass == current_pass) begin
+        processed[t] = processed_total[t] + 11'(walk_prefix[t][{1'b0, walk_offset}]);
       end
     end
   end
 
   // queue the refill reads
   assign request_room = request_count != 2'd2;
-  assign request_head = request_fifo[request_read_pointer];
 
   // keep room for the read in flight and this one
   always_comb begin
     refill_read = request_count != 2'd0 && refill_write_pointer - refill_read_pointer <= 3'(REFILL_DEPTH - 2);
-    refill_read_lse = request_head.need_lse != 4'b0000;
-    refill_read_dot = request_head.need_dot != 4'b0000;
-    refill_segment = request_head.segment;
+    refill_read_lse = request_need_lse[request_read_pointer] != 4'b0000;
+    refill_read_dot = request_need_dot[request_read_pointer] != 4'b0000;
+    refill_segment = request_segment[request_read_pointer];
   end
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      request_fifo[request_write_pointer] <= request_new;
+      request_segment[request_write_pointer] <= new_segment;
+      request_need_lse[request_write_pointer] <= new_need_lse;
+      request_need_dot[request_write_pointer] <= new_need_dot;
+      for (int t = 0; t < 4; t++) begin
+        request_local[request_write_pointer][t] <= new_local[t];
+      end
     end
   end
 
@@ -438,17 +471,24 @@ module smx_stat_sender (
 
   always_ff @(posedge clk) begin
     if (refill_read && refill_grant) begin
-      data_need_lse <= request_head.need_lse;
-      data_need_dot <= request_head.need_dot;
-      data_local <= request_head.local_index;
+      data_need_lse <= request_need_lse[request_read_pointer];
+      data_need_dot <= request_need_dot[request_read_pointer];
+      for (int t = 0; t < 4; t++) begin
+        data_local[t] <= request_local[request_read_pointer][t];
+      end
     end
   end
 
   // queue the segment's values once for all tiles
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      refill_fifo[refill_write_pointer[1:0]] <= '{need_lse: data_need_lse, need_dot: data_need_dot,
-                                                  local_index: data_local, lse: refill_lse, dot: refill_dot};
+      refill_need_lse[refill_write_pointer[1:0]] <= data_need_lse;
+      refill_need_dot[refill_write_pointer[1:0]] <= data_need_dot;
+      refill_lse_of[refill_write_pointer[1:0]] <= refill_lse;
+      refill_dot_of[refill_write_pointer[1:0]] <= refill_dot;
+      for (int t = 0; t < 4; t++) begin
+        refill_local_of[refill_write_pointer[1:0]][t] <= data_local[t];
+      end
     end
   end
 
@@ -457,21 +497,28 @@ module smx_stat_sender (
   // earlier refill out of its 32-entry queue.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      credit_limit[t] = issued_pass == current_pass ? issued_limit[t] : 12'(REFILL_WINDOW);
+      logic [1:0] entry;
+      logic [3:0] need_lse_row;
+      logic [3:0] need_dot_row;
+      entry = tile_refill[t][1:0];
+      need_lse_row = refill_need_lse[entry];
+      need_dot_row = refill_need_dot[entry];
+      credit_limit[t] = limit_pass == current_pass ? issued_limit[t] : 12'(REFILL_WINDOW);
       tile_has_refill[t] = tile_refill[t] != refill_write_pointer;
-      refill_entry[t] = refill_fifo[tile_refill[t][1:0]];
-      refill_needed[t] = tile_has_refill[t] && (refill_entry[t].need_lse[t] || refill_entry[t].need_dot[t]);
-      refill_local[t] = refill_entry[t].local_index[t];
-      refill_ok[t] = refill_needed[t] && 12'(refill_local[t]) < credit_limit[t];
-      refill_kind[t] = !refill_entry[t].need_lse[t] || refill_lse_sent[t];
-      refill_value[t] = refill_kind[t] ? refill_entry[t].dot : refill_entry[t].lse;
+      tile_need_lse[t] = tile_has_refill[t] && need_lse_row[t];
+      tile_need_dot[t] = tile_has_refill[t] && need_dot_row[t];
+      refill_local[t] = refill_local_of[entry][t];
+      refill_ok[t] = (tile_need_lse[t] || tile_need_dot[t]) && 12'(refill_local[t]) < credit_limit[t];
+      refill_kind[t] = !tile_need_lse[t] || refill_lse_sent[t];
+      refill_value[t] = refill_kind[t] ? refill_dot_of[entry] : refill_lse_of[entry];
     end
   end
 
   // move each tile past a segment once it has sent its values
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      refill_done[t] = tile_has_refill[t] && (!refill_needed[t] || (refill_send[t] && (refill_kind[t] || !refill_entry[t].need_dot[t])));
+      refill_done[t] = tile_has_refill[t]
+                       && (!(tile_need_lse[t] || tile_need_dot[t]) || (refill_send[t] && (refill_kind[t] || !tile_need_dot[t])));
     end
   end
 
@@ -479,8 +526,10 @@ module smx_stat_sender (
     if (rst) begin
       refill_write_pointer <= '0;
       refill_read_pointer <= '0;
-      tile_refill <= '0;
       refill_lse_sent <= '0;
+      for (int t = 0; t < 4; t++) begin
+        tile_refill[t] <= '0;
+      end
     end else begin
       logic head_done;
       head_done = refill_read_pointer != refill_write_pointer;
@@ -511,21 +560,17 @@ module smx_stat_sender (
 
   // mark the tiles that take each result, until they hold 256
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int t = 0; t < 4; t++) begin
-        logic [1:0] distance;
-        distance = 2'(t) - result_first_tile[i];
-        result_touch[i][t] = result_valid[i] && result_count[i] > {1'b0, distance};
-      end
-    end
     for (int t = 0; t < 4; t++) begin
       logic [1:0] running;
       running = 2'd0;
       result_push_count[t] = 3'd0;
       for (int i = 0; i < 4; i++) begin
-        result_prefix[i][t] = running;
-        running = running + 2'(result_touch[i][t]);
-        result_push[i][t] = result_touch[i][t] && (10'(received[t]) + 10'(result_prefix[i][t])) < 10'(CACHE_ENTRIES);
+        logic [1:0] distance;
+        logic touch;
+        distance = 2'(t) - result_first_of[i];
+        touch = result_valid[i] && result_count_of[i] > {1'b0, distance};
+        result_push[i][t] = touch && (10'(received[t]) + 10'(running)) < 10'(CACHE_ENTRIES);
+        running = running + 2'(touch);
         result_push_count[t] = result_push_count[t] + 3'(result_push[i][t]);
       end
     end
@@ -534,7 +579,7 @@ module smx_stat_sender (
   always_ff @(posedge clk) begin
     if (result_accept) begin
       for (int i = 0; i < 4; i++) begin
-        result_fifo[result_write_pointer[1:0]][i] <= {result_kind, result_value[i]};
+        result_fifo[result_write_pointer[1:0]][i] <= {result_kind, result_value_of[i]};
       end
     end
   end
@@ -542,18 +587,20 @@ module smx_stat_sender (
   // clear each sent result from its group's mask
   always_ff @(posedge clk) begin
     for (int g = 0; g < RESULT_GROUPS; g++) begin
-      if (result_accept && result_write_pointer[1:0] == 2'(g)) begin
-        result_mask[g] <= result_push;
-      end else begin
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] mask;
+        mask = result_mask[g][i];
         for (int t = 0; t < 4; t++) begin
-          if (tile_has_group[t] && tile_group[t][1:0] == 2'(g)) begin
-            for (int i = 0; i < 4; i++) begin
-              if (result_sent[t][i]) begin
-                result_mask[g][i][t] <= 1'b0;
-              end
-            end
+          logic [3:0] sent;
+          sent = result_sent[t];
+          if (tile_has_group[t] && tile_group[t][1:0] == 2'(g) && sent[i]) begin
+            mask[t] = 1'b0;
           end
         end
+        if (result_accept && result_write_pointer[1:0] == 2'(g)) begin
+          mask = result_push[i];
+        end
+        result_mask[g][i] <= mask;
       end
     end
   end
@@ -561,28 +608,35 @@ module smx_stat_sender (
   // find each tile's next two results in its current group
   always_comb begin
     for (int t = 0; t < 4; t++) begin
+      logic [1:0] group;
+      group = tile_group[t][1:0];
       tile_has_group[t] = tile_group[t] != result_write_pointer;
       for (int i = 0; i < 4; i++) begin
-        tile_pending[t][i] = tile_has_group[t] && result_mask[tile_group[t][1:0]][i][t];
+        logic [3:0] mask;
+        mask = result_mask[group][i];
+        tile_pending[t][i] = tile_has_group[t] && mask[t];
       end
       has_first[t] = 1'b0;
       has_second[t] = 1'b0;
       first_slot[t] = 2'd0;
       second_slot[t] = 2'd0;
       for (int i = 3; i >= 0; i--) begin
-        if (tile_pending[t][i]) begin
+        logic [3:0] pending;
+        pending = tile_pending[t];
+        if (pending[i]) begin
           second_slot[t] = first_slot[t];
           has_second[t] = has_first[t];
           first_slot[t] = 2'(i);
           has_first[t] = 1'b1;
         end
       end
-      result_first[t] = result_fifo[tile_group[t][1:0]][first_slot[t]];
+      result_first[t] = result_fifo[group][first_slot[t]];
     end
   end
 
   // pick the tile that gets the shared slot
   always_comb begin
+    logic [1:0] group;
     for (int t = 0; t < 4; t++) begin
       shared_candidate[t] = has_first[t] && (refill_ok[t] || has_second[t]);
     end
@@ -594,7 +648,8 @@ module smx_stat_sender (
         shared_grant = shared_pointer + 2'(k);
       end
     end
-    shared_second = result_fifo[tile_group[shared_grant][1:0]][second_slot[shared_grant]];
+    group = tile_group[shared_grant][1:0];
+    shared_second = result_fifo[group][second_slot[shared_grant]];
   end
 
   // Fill the slots. A tile that gets two results in one cycle takes the
@@ -602,29 +657,31 @@ module smx_stat_sender (
   always_comb begin
     shared_slot = '0;
     for (int t = 0; t < 4; t++) begin
+      logic [3:0] sent;
       private_slot[t] = '0;
       refill_send[t] = 1'b0;
-      result_sent[t] = '0;
+      sent = '0;
       if (state == FINISH) begin
-        private_slot[t][33] = 1'b1;
+        private_slot[t] = {2'b01, 33'd0};
       end else begin
         if (shared_grant_valid && shared_grant == 2'(t)) begin
-          shared_slot = {4'(1 << t), 1'b1, 1'b0, result_first[t]};
-          result_sent[t][first_slot[t]] = 1'b1;
+          shared_slot = {4'(1 << t), 2'b10, result_first[t]};
+          sent[first_slot[t]] = 1'b1;
         end
         if (refill_ok[t]) begin
-          private_slot[t] = {1'b1, 1'b0, refill_kind[t], refill_value[t]};
+          private_slot[t] = {2'b10, refill_kind[t], refill_value[t]};
           refill_send[t] = 1'b1;
         end else if (has_first[t]) begin
           if (shared_grant_valid && shared_grant == 2'(t)) begin
-            private_slot[t] = {1'b1, 1'b0, shared_second};
-            result_sent[t][second_slot[t]] = 1'b1;
+            private_slot[t] = {2'b10, shared_second};
+            sent[second_slot[t]] = 1'b1;
           end else begin
-            private_slot[t] = {1'b1, 1'b0, result_first[t]};
-            result_sent[t][first_slot[t]] = 1'b1;
+            private_slot[t] = {2'b10, result_first[t]};
+            sent[first_slot[t]] = 1'b1;
           end
         end
       end
+      result_sent[t] = sent;
     end
   end
 
@@ -633,7 +690,9 @@ module smx_stat_sender (
     if (rst) begin
       result_write_pointer <= '0;
       result_read_pointer <= '0;
-      tile_group <= '0;
+      for (int t = 0; t < 4; t++) begin
+        tile_group[t] <= '0;
+      end
     end else begin
       logic head_done;
       head_done = result_read_pointer != result_write_pointer;
@@ -675,10 +734,22 @@ module smx_stat_sender (
       descriptors_done <= 1'b0;
       results_done <= 1'b0;
       end_lead <= 4'(REFILL_LEAD);
-      processed_total <= '0;
-      received <= '0;
-      tile_segments <= '0;
+      for (int t = 0; t < 4; t++) begin
+        processed_total[t] <= '0;
+        received[t] <= '0;
+        tile_segments[t] <= '0;
+      end
     end else begin
+      logic queues_empty;
+      logic pass_seen;
+      queues_empty = request_count == 2'd0 && !data_valid && refill_read_pointer == refill_write_pointer
+                     && result_read_pointer == result_write_pointer;
+      pass_seen = last_beat_seen && last_beat_pass == current_pass;
+      for (int t = 0; t < 4; t++) begin
+        if (since_send[t] != 4'(REFILL_LEAD)) begin
+          queues_empty = 1'b0;
+        end
+      end
       if (end_lead != 4'(REFILL_LEAD)) begin
         end_lead <= end_lead + 4'd1;
       end
@@ -686,13 +757,22 @@ module smx_stat_sender (
         IDLE: begin
           if (walk_valid) begin
             state <= RUN;
-            current_pass <= walk_group.pass;
+            current_pass <= walk_pass;
             descriptors_done <= 1'b0;
             results_done <= 1'b0;
-            received <= '0;
+            for (int t = 0; t < 4; t++) begin
+              received[t] <= '0;
+            end
           end
         end
         RUN: begin
+          logic no_rows;
+          no_rows = 1'b1;
+          for (int t = 0; t < 4; t++) begin
+            if (processed_total[t] != 11'd0) begin
+              no_rows = 1'b0;
+            end
+          end
           if (walk_finished) begin
             for (int t = 0; t < 4; t++) begin
               processed_total[t] <= processed_total[t] + 11'(walk_prefix[t][4]);
@@ -709,20 +789,18 @@ module smx_stat_sender (
               received[t] <= received[t] + 9'(result_push_count[t]);
             end
           end
-          if (descriptors_done && (results_done || current_pass[0])
-              && request_count == 2'd0 && !data_valid
-              && refill_read_pointer == refill_write_pointer && result_read_pointer == result_write_pointer
-              && since_send == {4{4'(REFILL_LEAD)}}
-              && ((last_beat_seen && last_beat_pass == current_pass) || processed == '0)) begin
+          if (descriptors_done && (results_done || current_pass[0]) && queues_empty && (pass_seen || no_rows)) begin
             state <= FINISH;
           end
         end
         FINISH: begin
           state <= IDLE;
           end_lead <= 4'd0;
-          processed_total <= '0;
-          if (current_pass == PASS_STATISTICS) begin
-            tile_segments <= processed;
+          for (int t = 0; t < 4; t++) begin
+            processed_total[t] <= '0;
+            if (current_pass == PASS_STATISTICS) begin
+              tile_segments[t] <= processed_total[t];
+            end
           end
         end
         default: begin
@@ -734,15 +812,13 @@ module smx_stat_sender (
 
   // count the entries that the normalize pass rewrote
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rewritten <= '0;
-    end else begin
-      for (int t = 0; t < 4; t++) begin
-        if (tile_segments[t] > 11'(CACHE_ENTRIES)) begin
-          rewritten[t] <= (tile_segments[t] - 11'(CACHE_ENTRIES) + 11'd1) & 11'h7FE;
-        end else begin
-          rewritten[t] <= 11'd0;
-        end
+    for (int t = 0; t < 4; t++) begin
+      if (rst) begin
+        rewritten[t] <= '0;
+      end else if (tile_segments[t] > 11'(CACHE_ENTRIES)) begin
+        rewritten[t] <= (tile_segments[t] - 11'(CACHE_ENTRIES) + 11'd1) & 11'h7FE;
+      end else begin
+        rewritten[t] <= 11'd0;
       end
     end
   end
@@ -788,43 +864,65 @@ module smx_stat_sender (
 
   // delay the opened counts by the lane lag
   always_ff @(posedge clk) begin
-    issue_delay[0] <= '{valid: beat_valid, tile: beat_tile, pass: beat_pass, first: beat_first, opened: beat_opened};
+    delay_tile[0] <= beat_tile;
+    delay_pass[0] <= beat_pass;
+    delay_first[0] <= beat_first;
+    delay_opened[0] <= beat_opened;
     for (int k = 1; k < ISSUE_DELAY; k++) begin
-      issue_delay[k] <= issue_delay[k-1];
+      delay_tile[k] <= delay_tile[k-1];
+      delay_pass[k] <= delay_pass[k-1];
+      delay_first[k] <= delay_first[k-1];
+      delay_opened[k] <= delay_opened[k-1];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < ISSUE_DELAY; k++) begin
-        issue_delay[k].valid <= 1'b0;
+        delay_valid[k] <= 1'b0;
+      end
+    end else begin
+      delay_valid[0] <= beat_valid;
+      for (int k = 1; k < ISSUE_DELAY; k++) begin
+        delay_valid[k] <= delay_valid[k-1];
       end
     end
   end
 
-  // add the window a cycle late, which can only hold a refill back
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_pass <= PASS_STATISTICS;
+      for (int t = 0; t < 4; t++) begin
+        issued[t] <= '0;
+      end
+    end else if (delay_valid[ISSUE_DELAY-1]) begin
+      if (delay_first[ISSUE_DELAY-1]) begin
+        issued_pass <= delay_pass[ISSUE_DELAY-1];
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (delay_tile[ISSUE_DELAY-1] == 2'(t)) begin
+          if (delay_first[ISSUE_DELAY-1]) begin
+            issued[t] <= 11'(delay_opened[ISSUE_DELAY-1]);
+          end else begin
+            issued[t] <= issued[t] + 11'(delay_opened[ISSUE_DELAY-1]);
+          end
+        end else if (delay_first[ISSUE_DELAY-1]) begin
+          issued[t] <= 11'd0;
+        end
+      end
+    end
+  end
+
+  // Add the window a cycle late, which can only hold a refill back, and
+  // delay the pass of the count with it.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       issued_limit[t] <= 12'(issued[t]) + 12'(REFILL_WINDOW);
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
-      issued <= '0;
-      issued_pass <= PASS_STATISTICS;
-    end else if (issue_delay[ISSUE_DELAY-1].valid) begin
-      if (issue_delay[ISSUE_DELAY-1].first) begin
-        issued_pass <= issue_delay[ISSUE_DELAY-1].pass;
-      end
-      for (int t = 0; t < 4; t++) begin
-        if (issue_delay[ISSUE_DELAY-1].tile == 2'(t)) begin
-          if (issue_delay[ISSUE_DELAY-1].first) begin
-            issued[t] <= 11'(issue_delay[ISSUE_DELAY-1].opened);
-          end else begin
-            issued[t] <= issued[t] + 11'(issue_delay[ISSUE_DELAY-1].opened);
-          end
-        end else if (issue_delay[ISSUE_DELAY-1].first) begin
-          issued[t] <= 11'd0;
-        end
-      end
+      limit_pass <= PASS_STATISTICS;
+    end else begin
+      limit_pass <= issued_pass;
     end
   end
 
@@ -843,10 +941,10 @@ module smx_stat_sender (
       end
       unsent[t] = next_refill;
       if (request_count == 2'd2) begin
-        unsent[t] = request_fifo[!request_read_pointer].local_index[t];
+        unsent[t] = request_local[!request_read_pointer][t];
       end
       if (request_count != 2'd0) begin
-        unsent[t] = request_head.local_index[t];
+        unsent[t] = request_local[request_read_pointer][t];
       end
       if (data_valid) begin
         unsent[t] = data_local[t];
@@ -857,22 +955,17 @@ module smx_stat_sender (
     end
   end
 
-  // Follow the walk a cycle late, which can only hold a ready report back.
+  // Follow the walk and the queues a cycle late, which can only hold a
+  // ready report back.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      processed_view <= '0;
-    end else begin
-      processed_view <= processed;
-    end
-  end
-
-  // Hold the oldest unsent refill a cycle, which can only hold a ready
-  // report back.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      unsent_view <= '0;
-    end else begin
-      unsent_view <= state == RUN ? unsent : '0;
+    for (int t = 0; t < 4; t++) begin
+      if (rst) begin
+        processed_view[t] <= '0;
+        unsent_view[t] <= '0;
+      end else begin
+        processed_view[t] <= processed[t];
+        unsent_view[t] <= state == RUN ? unsent[t] : 11'd0;
+      end
     end
   end
 
@@ -883,30 +976,32 @@ module smx_stat_sender (
     if (rst) begin
       sample_phase <= 2'd0;
       for (int k = 0; k < SAMPLES; k++) begin
-        unsent_history[k] <= '0;
+        for (int t = 0; t < 4; t++) begin
+          unsent_history[k][t] <= '0;
+        end
       end
     end else begin
       sample_phase <= sample_phase + 2'd1;
       // sample every fourth cycle
       if (sample_phase == 2'd0) begin
-        unsent_history[0] <= unsent_view;
-        for (int k = 1; k < SAMPLES; k++) begin
-          unsent_history[k] <= unsent_history[k-1];
+        for (int t = 0; t < 4; t++) begin
+          unsent_history[0][t] <= unsent_view[t];
+          for (int k = 1; k < SAMPLES; k++) begin
+            unsent_history[k][t] <= unsent_history[k-1][t];
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      since_send <= {4{4'(REFILL_LEAD)}};
-    end else begin
-      for (int t = 0; t < 4; t++) begin
-        if (refill_send[t]) begin
-          since_send[t] <= 4'd0;
-        end else if (since_send[t] != 4'(REFILL_LEAD)) begin
-          since_send[t] <= since_send[t] + 4'd1;
-        end
+    for (int t = 0; t < 4; t++) begin
+      if (rst) begin
+        since_send[t] <= 4'(REFILL_LEAD);
+      end else if (refill_send[t]) begin
+        since_send[t] <= 4'd0;
+      end else if (since_send[t] != 4'(REFILL_LEAD)) begin
+        since_send[t] <= since_send[t] + 4'd1;
       end
     end
   end
@@ -915,16 +1010,16 @@ module smx_stat_sender (
   // between passes, because the next pass's beats may reach the decoder
   // ahead of its descriptors.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sender_ready_through <= {4{11'h7FF}};
-    end else begin
-      for (int t = 0; t < 4; t++) begin
-        logic [10:0] ready_count;
-        ready_count = unsent_view[t];
-        if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[SAMPLES-1][t] < unsent_view[t]) begin
-          ready_count = unsent_history[SAMPLES-1][t];
-        end
-        sender_ready_through[t] <= state == RUN ? ready_count - 11'd1 : 11'h7FF;
+    for (int t = 0; t < 4; t++) begin
+      logic [10:0] ready_count;
+      ready_count = unsent_view[t];
+      if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[SAMPLES-1][t] < unsent_view[t]) begin
+        ready_count = unsent_history[SAMPLES-1][t];
+      end
+      if (rst || state != RUN) begin
+        ready_through[t] <= 11'h7FF;
+      end else begin
+        ready_through[t] <= ready_count - 11'd1;
       end
     end
   end
