@@ -361,6 +361,8 @@ module smx_fragment_store #(
         else $error("second fragment taken without the first");
       assert (!(f3_valid && f3_has_b && !f3_final_a))
         else $error("segment A open after segment B started");
+      assert (!(accept && has_b && local_b != local_a + 8'd1))
+        else $error("segment B is not the local index after A");
       assert (!accept || (sum_a[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){sum_a[SLICE_WIDTH-1]}}
                           && sum_b[53:SLICE_WIDTH-1] == {(55 - SLICE_WIDTH){sum_b[SLICE_WIDTH-1]}}))
         else $error("slice sum wider than %0d bits", SLICE_WIDTH);
