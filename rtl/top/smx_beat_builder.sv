@@ -10,8 +10,6 @@ module smx_beat_builder (
   input  logic [3:0][7:0][31:0] entry_offsets,
   input  logic [3:0][2:0]       entry_count,
   input  logic [3:0]            entry_last,
-  output logic [1:0]            slot,
-  output logic [2:0]            index,
   output logic                  entry_finished,
   output logic [1:0]            entry_finished_slot,
 
@@ -71,6 +69,8 @@ module smx_beat_builder (
   } entry_t;
 
   // folder state
+  logic [1:0]       slot;
+  logic [2:0]       index;
   logic [28:0]      frontier;
   logic [31:0]      frontier_row;
   logic [31:0]      probe_row;
@@ -339,7 +339,7 @@ module smx_beat_builder (
   assign done        = beats_done & end_folded & !record_valid & !counted_valid;
   assign tile_locals = local_count;
 
-  // hold the closed beat for the local index stage
+  // hold the closed beat for the count stage
   always_ff @(posedge clk) begin
     if (rst || window_start || rewind_any) begin
       record_valid <= 1'b0;
@@ -531,6 +531,7 @@ module smx_beat_builder (
     end
   end
 
+  // check the queue's hand-over rules
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(rewind && pop))

@@ -10,8 +10,6 @@ module smx_descriptor_emitter (
   input  logic [3:0][7:0][31:0] entry_offsets,
   input  logic [3:0][2:0]       entry_count,
   input  logic [3:0]            entry_last,
-  output logic [1:0]            slot,
-  output logic [2:0]            index,
   output logic                  entry_finished,
   output logic [1:0]            entry_finished_slot,
 
@@ -35,34 +33,38 @@ module smx_descriptor_emitter (
   // offsets each but take three input cycles with their hold.
   localparam int PER_CYCLE = 2;
 
+  // offsets in view
   logic [PER_CYCLE-1:0][31:0] offset;
   logic [PER_CYCLE-1:0]       available;
   logic [PER_CYCLE-1:0]       takeable;
   logic [PER_CYCLE-1:0]       blocked;
   logic [PER_CYCLE-1:0]       is_end;
-  logic [2:0]       take;
-  logic [1:0]       next_slot;
-  logic [2:0]       next_index;
-  logic             finished;
+  logic [2:0]                 take;
+  logic [1:0]                 next_slot;
+  logic [2:0]                 next_index;
+  logic                       finished;
 
+  // staged offsets and descriptor fields
+  logic [PER_CYCLE-1:0]       stage_valid;
+  logic [PER_CYCLE-1:0][31:0] stage_start;
+  logic [PER_CYCLE-1:0][31:0] stage_end;
+  logic [PER_CYCLE-1:0]       stage_last;
+  logic [1:0]                 staged;
   logic [PER_CYCLE-1:0][9:0]  field_segment;
   logic [PER_CYCLE-1:0]       field_empty;
   logic [PER_CYCLE-1:0][1:0]  field_first_tile;
   logic [PER_CYCLE-1:0][2:0]  field_count;
   logic [PER_CYCLE-1:0]       field_last;
 
-  logic [PER_CYCLE-1:0]        stage_valid;
-  logic [PER_CYCLE-1:0][31:0]  stage_start;
-  logic [PER_CYCLE-1:0][31:0]  stage_end;
-  logic [PER_CYCLE-1:0]        stage_last;
-  logic [1:0]                  staged;
-
-  logic             have_previous;
-  logic             end_taken;
-  logic [31:0]      previous;
-  logic [10:0]      segment;
-  logic [2:0]       in_flight;
-  logic             room;
+  // window state
+  logic [1:0]                 slot;
+  logic [2:0]                 index;
+  logic                       have_previous;
+  logic                       end_taken;
+  logic [31:0]                previous;
+  logic [10:0]                segment;
+  logic [2:0]                 in_flight;
+  logic                       room;
 
   smx_offset_window #(.SIZE(PER_CYCLE), .WIDTH(32)) u_window (
     .entry_valid   (entry_valid),
@@ -154,7 +156,7 @@ module smx_descriptor_emitter (
 
       // number the staged descriptors
       segment <= segment + 11'(staged);
-      if (segment + 11'(staged) > 11'd1024) begin
+      if (segment <= 11'd1024 && segment + 11'(staged) > 11'd1024) begin
         too_many <= 1'b1;
       end
       if (take != 3'd0) begin
@@ -190,8 +192,8 @@ module smx_descriptor_emitter (
     for (int i = 0; i < PER_CYCLE; i++) begin
       logic [25:0] first_block;
       logic [25:0] span;
-      // Take the block of the segment's last row as the end's block, less
-      // one when the end opens a block, in a single adder.
+      // The last row lies in the end's block, or in the block before when
+      // the end starts a block, so the span needs a single adder.
       first_block = stage_start[i][31:6];
       span        = stage_end[i][31:6] + ~first_block + {25'd0, stage_end[i][5:0] != 6'd0};
       field_segment[i]    <= segment[9:0] + 10'(i);

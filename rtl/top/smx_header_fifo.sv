@@ -14,7 +14,6 @@ module smx_header_fifo (
   output logic [3:0][7:0][31:0] entry_offsets,
   output logic [3:0][2:0]       entry_count,
   output logic [3:0]            entry_last,
-  output logic [1:0]            head,
   output logic                  full,
   output logic                  empty,
   output logic                  freeing,
@@ -27,6 +26,7 @@ module smx_header_fifo (
   input  logic [1:0]            describe_slot
 );
 
+  logic [1:0] head;
   logic [1:0] tail;
   logic [2:0] used;
   logic [3:0] folded;
@@ -37,8 +37,8 @@ module smx_header_fifo (
   assign unfolded    = entry_valid & ~folded;
   assign undescribed = entry_valid & ~described;
 
-  assign full           = used == 3'd4;
-  assign empty          = used == 3'd0;
+  assign full  = used == 3'd4;
+  assign empty = used == 3'd0;
 
   // free the head once both readers are past it
   assign freeing = entry_valid[head] & folded[head] & described[head];
@@ -101,6 +101,7 @@ module smx_header_fifo (
     assign entry_last[s]    = stored_last;
   end
 
+  // check the writer
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(write && full && !freeing))

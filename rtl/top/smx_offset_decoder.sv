@@ -88,7 +88,6 @@ module smx_offset_decoder
   logic [3:0][7:0][31:0] entry_offsets;
   logic [3:0][2:0]       entry_count;
   logic [3:0]            entry_last;
-  logic [1:0]            fifo_head;
   logic                  fifo_full;
   logic                  fifo_empty;
   logic                  fifo_freeing;
@@ -100,12 +99,8 @@ module smx_offset_decoder
   logic [3:0][28:0]      tracked_top;
   logic [1:0]            tracked_free;
   logic [28:0]           head_next;
-  logic [1:0]            fold_slot;
-  logic [2:0]            fold_index;
   logic                  fold_finished;
   logic [1:0]            fold_finished_slot;
-  logic [1:0]            describe_slot;
-  logic [2:0]            describe_index;
   logic                  describe_finished;
   logic [1:0]            describe_finished_slot;
 
@@ -145,7 +140,6 @@ module smx_offset_decoder
   logic            backlog_data_ok;
 
   // in_ready terms
-  logic        accepted;
   logic        hold_common;
   logic        fifo_blocked;
   logic [2:0]  switch_settle;
@@ -194,6 +188,8 @@ module smx_offset_decoder
 
   assign header_overflows = port_header & header_extends &
                             ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
+  assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
+  assign window_start     = port_header & header_opens;
 
   // Track the tops of the headers written. A new header counts as
   // outstanding for its first cycle, which is harmless because the next
@@ -230,9 +226,6 @@ module smx_offset_decoder
       tracked_top[tracked_free] <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
     end
   end
-  assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
-  assign window_start     = port_header & header_opens;
-
   // Replace a bad offset by the offset before it, so that the tiles and
   // the merge still see the same segments.
   always_comb begin
@@ -269,7 +262,6 @@ module smx_offset_decoder
     .entry_offsets     (entry_offsets),
     .entry_count       (entry_count),
     .entry_last        (entry_last),
-    .head              (fifo_head),
     .full              (fifo_full),
     .empty             (fifo_empty),
     .freeing           (fifo_freeing),
@@ -337,8 +329,6 @@ module smx_offset_decoder
     .entry_offsets       (entry_offsets),
     .entry_count         (entry_count),
     .entry_last          (entry_last),
-    .slot                (fold_slot),
-    .index               (fold_index),
     .entry_finished      (fold_finished),
     .entry_finished_slot (fold_finished_slot),
     .end_known           (end_known),
@@ -372,8 +362,6 @@ module smx_offset_decoder
     .entry_offsets       (entry_offsets),
     .entry_count         (entry_count),
     .entry_last          (entry_last),
-    .slot                (describe_slot),
-    .index               (describe_index),
     .entry_finished      (describe_finished),
     .entry_finished_slot (describe_finished_slot),
     .merge_desc_space    (merge_desc_space),
