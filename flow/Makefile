@@ -121,7 +121,8 @@ $(BUILD_DIR)/$(1)/4_pdn.odb: $(BUILD_DIR)/$(1)/4_pdn.stamp
 
 $(BUILD_DIR)/$(1)/5_1_global_place.stamp: $(BUILD_DIR)/$(1)/4_pdn.odb FORCE
 	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/4_pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan.py \
-	  $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1))
+	  $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1)) \
+	  $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/5_1_global_place.odb: $(BUILD_DIR)/$(1)/5_1_global_place.stamp $$(LIBS_SLOW)
 	@echo "== $(1): global placement"
@@ -138,7 +139,7 @@ $(BUILD_DIR)/$(1)/5_1_global_place.odb: $(BUILD_DIR)/$(1)/5_1_global_place.stamp
 
 $(BUILD_DIR)/$(1)/5_2_place.stamp: $(BUILD_DIR)/$(1)/5_1_global_place.odb FORCE
 	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/libraries.tcl \
-	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1))
+	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/5_2_place.odb: $(BUILD_DIR)/$(1)/5_2_place.stamp $$(LIBS_FAST)
 	@echo "== $(1): repair and detailed placement"

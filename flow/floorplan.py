@@ -186,11 +186,11 @@ def floorplan_top(design, block):
     # Put two result banks south and two north of the middle band, pins facing it
     die_top = height - CORE_MARGIN
     for index, bank in enumerate(banks):
-        bank_x = CORE_MARGIN + BANK_X + (index // 2) * (bank_height + BANK_GAP)
+        bank_x = on_straps(CORE_MARGIN + BANK_X + (index // 2) * (bank_height + BANK_GAP))
         if index % 2 == 0:
             place(bank, block, bank_x, CORE_MARGIN, "R270")
         else:
-            place(bank, block, bank_x, die_top - bank_width, "R90")
+            place(bank, block, bank_x, die_top - bank_width, "MXR90")
         keep_out(block, bank, HALO)
     for tile in tiles:
         keep_out(block, tile, 0.54)

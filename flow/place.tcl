@@ -13,8 +13,9 @@ repair_design -slew_margin 10 -cap_margin 10
 puts "place: detailed_placement"
 detailed_placement
 estimate_parasitics -placement
+# Bound the setup repair, because a tile that misses by a whole cycle would take hours
 puts "place: repair_timing"
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 global_connect

@@ -80,4 +80,7 @@ insbuf -buf {*}$::env(FEEDTHROUGH_BUFFER)
 tee -q -o $out/noscan.txt select -list a:scan_exclude
 check -assert -mapped
 tee -o $out/synth_check.txt check
-write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+write_verilog -noattr -noexpr -nohex -nodec -defparam $out/1_synth.v
+
+# Drop the hardened tiles' parameters, which their views do not take
+exec sed -i {/^ *defparam /d} $out/1_synth.v

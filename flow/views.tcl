@@ -22,7 +22,7 @@ read_sdc $sdc_file
 
 # Write one corner's timing model, and the abstract once
 estimate_parasitics -placement
-write_timing_model -corner $corner -library_name smx_tile_$corner $views/smx_tile_$corner.lib
+write_timing_model -library_name smx_tile_$corner -cell_name smx_tile $views/smx_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smx_tile.lef
 }
