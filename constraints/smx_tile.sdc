@@ -19,8 +19,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test enable
 if {$mode eq "shift"} {
+  # Scan shift mode holds the scan enable high.
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # Functional mode holds the scan enable low.
   set_case_analysis 0 [get_ports scan_en]
 }
 

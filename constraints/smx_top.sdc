@@ -26,12 +26,15 @@ if {$mode eq "func"} {
 
 # test mode and scan enable
 if {$mode eq "func"} {
+  # Functional mode runs cfg_clk and holds scan off.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
+  # Shift mode clocks the control port from clk and shifts the chains.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # Capture mode clocks the control port from clk and captures functionally.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }

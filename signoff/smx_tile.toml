@@ -1,0 +1,110 @@
+# Corer-SMX tile partition
+include = "signoff/smx_tile.limits.toml"
+design = "designs/smx_tile.json"
+patience = 3
+
+[files]
+synth = "build/smx_tile/1_synth.v"
+odb = "build/smx_tile/final.odb"
+gds = "build/smx_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smx_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smx_tile.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
+
+# Port budgets of the tile, derived from the strip floorplan in the
+# specification; one set holds in all four places.
+[[timing.port]]
+name = "ibus_w*"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ibus_e*"
+output_ns = [0.0, 0.358]
+load_ff = 10
+
+[[timing.port]]
+name = "obus_w*"
+input_ns = [0.02, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "obus_e*"
+output_ns = [0.0, 0.37]
+load_ff = 10
+
+[[timing.port]]
+name = "sbus_w*"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fbus_e*"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sbus_e*"
+output_ns = [0.0, 0.40]
+load_ff = 10
+
+[[timing.port]]
+name = "fbus_w*"
+output_ns = [0.0, 0.40]
+load_ff = 10
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.02, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
