@@ -132,8 +132,12 @@ module smx_fragment_store #(
   logic [9:0]  f3_last_exp;
   logic [7:0]  f4_last_local;
   logic [63:0] f4_last_word;
+  logic        f5_valid;
+  logic [7:0]  f5_last_local;
+  logic [63:0] f5_last_word;
   logic        near;
   logic        far;
+  logic        farthest;
   logic [63:0] old_word;
   logic signed [9:0]  old_exp;
   logic signed [9:0]  new_exp;
@@ -143,17 +147,26 @@ module smx_fragment_store #(
   logic [5:0]  new_count;
   logic [9:0]  result_exp;
 
-  // Compare with the open segments of the two slices ahead, because their
-  // results are not yet in the bank when this slice's read was made.
+  // Compare with the open segments of the three slices ahead, because
+  // their results are not yet in the bank when this slice's read was made.
   assign f3_last_local = f3_has_b ? f3_local_b : f3_local_a;
   assign f3_last_exp = f3_has_b ? f3_exp_b : f3_result_exp;
   assign f4_last_local = f4_has_b ? f4_local_b : f4_local_a;
   assign f4_last_word = f4_has_b ? {f4_exp_b, 54'($signed(f4_sum_b))} : f4_result_a;
   assign near = f3_valid && (f3_last_local == f2_local_a);
   assign far = f4_valid && (f4_last_local == f2_local_a);
+  assign farthest = f5_valid && (f5_last_local == f2_local_a);
 
-  // take the old word from the slice two ahead or the bank
-  assign old_word = far ? f4_last_word : read_data[f2_local_a[0]];
+  // take the old word from the newest slice ahead or the bank
+  always_comb begin
+    if (far) begin
+      old_word = f4_last_word;
+    end else if (farthest) begin
+      old_word = f5_last_word;
+    end else begin
+      old_word = read_data[f2_local_a[0]];
+    end
+  end
   assign old_exp = near ? f3_last_exp : old_word[63:54];
   assign new_exp = f2_exp_a;
 
@@ -238,25 +251,6 @@ module smx_fragment_store #(
   assign new_aligned = $signed(f3_new_sum) >>> f3_new_count;
   assign result_sum = old_aligned + 54'(new_aligned);
 
-  // write the open partial sums back
-  always_comb begin
-    write_enable = '0;
-    write_address[0] = '0;
-    write_address[1] = '0;
-    write_data[0] = '0;
-    write_data[1] = '0;
-    if (f3_valid && !f3_final_a) begin
-      write_enable[f3_local_a[0]] = 1'b1;
-      write_address[f3_local_a[0]] = f3_local_a[7:1];
-      write_data[f3_local_a[0]] = {f3_result_exp, result_sum};
-    end
-    if (f3_valid && f3_has_b && !f3_final_b) begin
-      write_enable[f3_local_b[0]] = 1'b1;
-      write_address[f3_local_b[0]] = f3_local_b[7:1];
-      write_data[f3_local_b[0]] = {f3_exp_b, 54'($signed(f3_sum_b))};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       f4_valid <= 1'b0;
@@ -276,7 +270,42 @@ module smx_fragment_store #(
     f4_sum_b <= f3_sum_b;
   end
 
-  // F4: compress the finished sums into fragments
+  // F4: write back and compress
+
+  // Write the open partial sums from registers, which keeps the loop away
+  // from the macro pins at the cost of a third forwarding distance.
+  always_comb begin
+    write_enable = '0;
+    write_address[0] = '0;
+    write_address[1] = '0;
+    write_data[0] = '0;
+    write_data[1] = '0;
+    if (f4_valid && !f4_final_a) begin
+      write_enable[f4_local_a[0]] = 1'b1;
+      write_address[f4_local_a[0]] = f4_local_a[7:1];
+      write_data[f4_local_a[0]] = f4_result_a;
+    end
+    if (f4_valid && f4_has_b && !f4_final_b) begin
+      write_enable[f4_local_b[0]] = 1'b1;
+      write_address[f4_local_b[0]] = f4_local_b[7:1];
+      write_data[f4_local_b[0]] = {f4_exp_b, 54'($signed(f4_sum_b))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f5_valid <= 1'b0;
+    end else begin
+      f5_valid <= f4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f5_last_local <= f4_last_local;
+    f5_last_word <= f4_last_word;
+  end
+
+  // compress the finished sums into fragments
 
   function automatic logic [39:0] compress(input logic [63:0] word);
     logic [24:0] spill;
@@ -359,7 +388,7 @@ module smx_fragment_store #(
         else $error("fragment queue overflow");
       assert (!(frag1_ready && !frag0_ready))
         else $error("second fragment taken without the first");
-      assert (!(f3_valid && f3_has_b && !f3_final_a))
+      assert (!(f4_valid && f4_has_b && !f4_final_a))
         else $error("segment A open after segment B started");
       assert (!(accept && has_b && local_b != local_a + 8'd1))
         else $error("segment B is not the local index after A");
