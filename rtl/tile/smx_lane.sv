@@ -253,8 +253,9 @@ module smx_lane #(
   // times -2 to 2 form the product.
   assign fraction_padded = {2'b00, s2_fraction_exp, 1'b0};
 
-  // Place a negative row as its one's complement, sign extended, and put
-  // its +1 into a free low bit of the next row.
+  // Place a negative row as its one's complement and put its +1 into a
+  // free low bit of the next row. Each row's sign extension is replaced by
+  // its inverted sign bit plus a constant, and row 0 carries the constant.
   always_comb begin
     for (int j = 0; j < 9; j++) begin
       logic [25:0] multiple;
@@ -266,8 +267,10 @@ module smx_lane #(
         3'b011, 3'b100:                 multiple = {operand_normal, 1'b0};
         default:                        multiple = '0;
       endcase
-      row[j] = (41'({negative, multiple ^ {26{negative}}}) ^ {{14{negative}}, 27'd0}) << (2 * j);
-      if (j > 0) begin
+      if (j == 0) begin
+        row[j] = {1'b0, 11'b10101010101, !negative, negative, negative, multiple ^ {26{negative}}};
+      end else begin
+        row[j] = 41'({!negative, multiple ^ {26{negative}}}) << (2 * j);
         row[j][2*j-2] = fraction_padded[2*j] && (fraction_padded[2*j-2 +: 3] != 3'b111);
       end
     end
