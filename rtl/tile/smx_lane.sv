@@ -368,38 +368,38 @@ module smx_lane #(
   // S4: round to BF16 or form the term
 
   logic [40:0] product;
-  logic        product_top;
-  logic [7:0]  kept;
-  logic        guard;
-  logic        sticky;
-  logic        round_up;
-  logic [8:0]  rounded;
-  logic [1:0]  rise;
+  logic [15:0] result_option [2];
   logic [15:0] result;
 
   assign product = s3_partial[0] + s3_partial[1];
 
-  // take eight bits below the leading one at bit 40 or 39
-  assign product_top = product[40];
-  assign kept = product_top ? product[40:33] : product[39:32];
-  assign guard = product_top ? product[32] : product[31];
-  assign sticky = product_top ? s3_sticky_high : s3_sticky_low;
-
-  // round to nearest even
-  assign round_up = guard && (sticky || kept[0]);
-  assign rounded = {1'b0, kept} + 9'(round_up);
-  assign rise = 2'(product_top) + 2'(rounded[8]);
-
-  // saturate or flush the exponent
+  // Round for a leading one at bit 39 and at bit 40 side by side, so that
+  // the top bit of the product only picks the finished result.
   always_comb begin
-    if (s3_zero || s3_exp_low[rise]) begin
-      result = 16'h0000;
-    end else if (s3_exp_high[rise]) begin
-      result = {s3_sign, 15'h7F7F};
-    end else begin
-      result = {s3_sign, s3_exp_option[rise], rounded[6:0]};
+    for (int top = 0; top < 2; top++) begin
+      logic [7:0] kept;
+      logic       guard;
+      logic       sticky;
+      logic       round_up;
+      logic [8:0] rounded;
+      logic [1:0] rise;
+      kept = product[32 + top +: 8];
+      guard = product[31 + top];
+      sticky = (top == 1) ? s3_sticky_high : s3_sticky_low;
+      round_up = guard && (sticky || kept[0]);
+      rounded = {1'b0, kept} + 9'(round_up);
+      rise = 2'(top) + 2'(rounded[8]);
+      if (s3_zero || s3_exp_low[rise]) begin
+        result_option[top] = 16'h0000;
+      end else if (s3_exp_high[rise]) begin
+        result_option[top] = {s3_sign, 15'h7F7F};
+      end else begin
+        result_option[top] = {s3_sign, s3_exp_option[rise], rounded[6:0]};
+      end
     end
   end
+
+  assign result = result_option[product[40]];
 
   logic signed [26:0] term_sum;
 
