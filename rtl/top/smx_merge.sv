@@ -147,6 +147,8 @@ module smx_merge (
   end
 
   // keep the descriptors of the statistics and backward passes
+  // Thirty-two entries are enough, because the sender's queue holds no more
+  // descriptors and the merge frees each entry before the sender does.
   assign push_kind = desc_pass == PASS_BACKWARD;
   assign push_enable = desc_pass == PASS_STATISTICS || desc_pass == PASS_BACKWARD;
   assign push_count = push_enable ?
@@ -160,7 +162,7 @@ module smx_merge (
 
   smx_descriptor_fifo #(
     .WIDTH      (DESC_WIDTH),
-    .BANK_DEPTH (32)
+    .BANK_DEPTH (8)
   ) u_descriptors (
     .clk        (clk),
     .rst        (rst),
