@@ -715,8 +715,11 @@ values in the pass. A result group from the merge is stored whole in a queue
 of four groups, with a mask of the tiles that still have to receive each
 value. Every tile works through the queue on its own, up to two values a
 cycle, and a group is freed once every tile has passed it. A result group is
-taken while the queue has a free entry, and ``sender_hold`` is set while
-three or more are in use.
+taken while the queue has a free entry, so the merge holds the others back.
+``sender_hold`` is set only once the queue has stayed full for eight cycles,
+because a burst of one tile's results drains by itself. Holding the input at
+three full entries instead cost 111 of 279 input cycles in the statistics
+pass of the unaligned four-row case.
 
 In the later passes the walk stops at each segment that needs a refill for
 any tile and reads its log-sum-exp and dot words from the result banks in

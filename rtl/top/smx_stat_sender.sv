@@ -208,6 +208,7 @@ module smx_stat_sender (
   logic [10:0] unsent_history [SAMPLES][4];
   logic [1:0]  sample_phase;
   logic [3:0]  since_send [4];
+  logic [2:0]  full_cycles;
 
   // unpack the ports
   for (genvar i = 0; i < 4; i++) begin : g_port
@@ -1049,11 +1050,20 @@ module smx_stat_sender (
     end
   end
 
+  // Hold the input only once the result queue has stayed full for eight
+  // cycles, because a burst of one tile's results drains by itself and the
+  // merge holds the rest back through result_ready.
   always_ff @(posedge clk) begin
     if (rst) begin
+      full_cycles <= 3'd0;
       sender_hold <= 1'b0;
     end else begin
-      sender_hold <= result_write_pointer - result_read_pointer >= 3'(RESULT_GROUPS - 1);
+      if (result_write_pointer - result_read_pointer != 3'(RESULT_GROUPS)) begin
+        full_cycles <= 3'd0;
+      end else if (full_cycles != 3'd7) begin
+        full_cycles <= full_cycles + 3'd1;
+      end
+      sender_hold <= full_cycles == 3'd7;
     end
   end
 
