@@ -741,14 +741,14 @@ module smx_stat_sender (
         tile_segments[t] <= '0;
       end
     end else begin
-      logic queues_empty;
+      logic queues_drained;
       logic pass_seen;
-      queues_empty = request_count == 2'd0 && !data_valid && refill_read_pointer == refill_write_pointer
+      queues_drained = request_count == 2'd0 && !data_valid && refill_read_pointer == refill_write_pointer
                      && result_read_pointer == result_write_pointer;
       pass_seen = last_beat_seen && last_beat_pass == current_pass;
       for (int t = 0; t < 4; t++) begin
         if (since_send[t] != 4'(REFILL_LEAD)) begin
-          queues_empty = 1'b0;
+          queues_drained = 1'b0;
         end
       end
       if (end_lead != 4'(REFILL_LEAD)) begin
@@ -790,7 +790,7 @@ module smx_stat_sender (
               received[t] <= received[t] + 9'(result_push_count[t]);
             end
           end
-          if (descriptors_done && (results_done || current_pass[0]) && queues_empty && (pass_seen || no_rows)) begin
+          if (descriptors_done && (results_done || current_pass[0]) && queues_drained && (pass_seen || no_rows)) begin
             state <= FINISH;
           end
         end
