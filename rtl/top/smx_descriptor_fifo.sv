@@ -26,6 +26,7 @@ module smx_descriptor_fifo #(
   logic [COUNT_WIDTH-1:0]      total_pushed;
   logic [4:0][COUNT_WIDTH-1:0] total_after;
   logic [COUNT_WIDTH-1:0]      free;
+  logic [5:0]                  space_next;
   logic [3:0]                  write_enable;
   logic [3:0][WIDTH-1:0]       write_word;
   logic [3:0]                  pop_enable;
@@ -110,6 +111,13 @@ module smx_descriptor_fifo #(
   // and keeps the port off the issue loop.
   assign free = COUNT_WIDTH'(DEPTH) - total_pushed;
 
+  // clamp the report to the port
+  if (DEPTH > 63) begin : g_clamp
+    assign space_next = (free > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free);
+  end else begin : g_direct
+    assign space_next = 6'(free);
+  end
+
   // track the occupancy
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,7 +129,7 @@ module smx_descriptor_fifo #(
       head_bank <= head_bank + pop_count[1:0];
       tail_bank <= tail_bank + push_count[1:0];
       total     <= total_after[pop_count];
-      space     <= (free > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free);
+      space     <= space_next;
     end
   end
 

@@ -63,10 +63,11 @@ module smx_finalize (
   logic [31:0]        dot_pipe [3:7];
   logic [31:0]        lse_value;
 
-  // carry the kind and the empty flag
+  // Invert the kind and the empty flag from stage to stage, which saves the
+  // inverter behind each flop. The odd stages hold them true.
   always_ff @(posedge clk) begin
-    kind_pipe  <= {kind_pipe[6:1], kind};
-    empty_pipe <= {empty_pipe[6:1], empty};
+    kind_pipe  <= {~kind_pipe[6:1], kind};
+    empty_pipe <= {~empty_pipe[6:1], empty};
   end
 
   // stage 1: magnitude of the sum
@@ -122,11 +123,12 @@ module smx_finalize (
     stage3_whole     <= below && stage2_normalized[29:14] == '0;
   end
 
-  // delay the dot to the log-sum-exp latency
+  // Delay the dot to the log-sum-exp latency, inverted from stage to stage as
+  // well, so that stage 7 holds it true.
   always_ff @(posedge clk) begin
     dot_pipe[3] <= dot_value;
     for (int stage = 4; stage <= 7; stage++) begin
-      dot_pipe[stage] <= dot_pipe[stage - 1];
+      dot_pipe[stage] <= ~dot_pipe[stage - 1];
     end
   end
 
@@ -135,19 +137,19 @@ module smx_finalize (
 
   always_ff @(posedge clk) begin
     stage4_rise   <= interpolation[20:10];
-    stage4_addend <= stage3_addend;
-    stage4_upper  <= stage3_upper;
-    stage4_below  <= stage3_below;
-    stage4_whole  <= stage3_whole;
+    stage4_addend <= ~stage3_addend;
+    stage4_upper  <= ~stage3_upper;
+    stage4_below  <= ~stage3_below;
+    stage4_whole  <= ~stage3_whole;
   end
 
-  // stage 5: magnitude of the base-2 value
-  assign fraction_sum = stage4_addend + (stage4_below ? ~17'(stage4_rise) : 17'(stage4_rise)) +
-                        17'(stage4_below);
+  // stage 5: magnitude of the base-2 value, from the inverted stage 4 copies
+  assign fraction_sum = ~stage4_addend + (!stage4_below ? ~17'(stage4_rise) : 17'(stage4_rise)) +
+                        17'(!stage4_below);
 
   always_ff @(posedge clk) begin
-    stage5_magnitude <= {11'(stage4_upper + 12'(stage4_whole)), fraction_sum[15:0]};
-    stage5_negative  <= stage4_below;
+    stage5_magnitude <= {11'(~stage4_upper + 12'(!stage4_whole)), fraction_sum[15:0]};
+    stage5_negative  <= !stage4_below;
   end
 
   // stage 6: scale to the natural logarithm

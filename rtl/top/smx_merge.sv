@@ -38,10 +38,14 @@ module smx_merge (
   // FIFO to about 15 while the merge waits for the previous tile's block.
   localparam logic [5:0] HOLD_LEVEL = 6'(2 * BANK_DEPTH);
 
-  // Issue, two join stages and eight finalizer stages.
+  // The join registers the issue and adds two stages, the finalizer eight.
   localparam int JOIN_LATENCY  = 2;
   localparam int FINAL_LATENCY = 8;
   localparam int DEPTH         = 1 + JOIN_LATENCY + FINAL_LATENCY;
+
+  // Odd stages of the control delay line hold their fields inverted.
+  localparam bit JOIN_FLIPPED   = 1'(JOIN_LATENCY % 2);
+  localparam bit RESULT_FLIPPED = 1'((DEPTH - 1) % 2);
 
   // descriptor fields from kind down to count - 1
   localparam int DESC_WIDTH = 7;
@@ -79,8 +83,6 @@ module smx_merge (
   logic [3:0][1:0]                     issue_first;
   logic [3:0][2:0]                     issue_tiles;
   logic [3:0][1:0][FRAGMENT_WIDTH-1:0] lane_fragment;
-  logic [3:0][1:0][FRAGMENT_WIDTH-1:0] issue_fragment;
-  logic                                issue_carry_q;
 
   logic [DEPTH-1:0][3:0]               pipe_valid;
   logic [DEPTH-1:0][3:0]               pipe_last;
@@ -147,8 +149,6 @@ module smx_merge (
   end
 
   // keep the descriptors of the statistics and backward passes
-  // Thirty-two entries are enough, because the sender's queue holds no more
-  // descriptors and the merge frees each entry before the sender does.
   assign push_kind = desc_pass == PASS_BACKWARD;
   assign push_enable = desc_pass == PASS_STATISTICS || desc_pass == PASS_BACKWARD;
   assign push_count = push_enable ?
@@ -160,6 +160,8 @@ module smx_merge (
     assign push_entry[lane] = {push_kind, desc_last[lane], desc_empty[lane], desc_first_tile[lane], extra};
   end
 
+  // Thirty-two entries are enough, because the sender's queue holds no more
+  // descriptors and the merge frees each entry before the sender does.
   smx_descriptor_fifo #(
     .WIDTH      (DESC_WIDTH),
     .BANK_DEPTH (8)
@@ -199,12 +201,6 @@ module smx_merge (
     .window_empty   (window_empty)
   );
 
-  // issue stage
-  always_ff @(posedge pipe_clk) begin
-    issue_fragment <= lane_fragment;
-    issue_carry_q  <= issue_carry;
-  end
-
   // carry each group's control fields down the pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,16 +210,18 @@ module smx_merge (
     end
   end
 
+  // Invert the fields at every stage. The ASAP7 flop has only an inverted
+  // output, so a plain delay line would cost an inverter a bit.
   always_ff @(posedge pipe_clk) begin
     pipe_last[0]  <= issue_last;
     pipe_first[0] <= issue_first;
     pipe_count[0] <= issue_tiles;
     pipe_kind[0]  <= issue_kind;
     for (int stage = 1; stage < DEPTH; stage++) begin
-      pipe_last[stage]  <= pipe_last[stage - 1];
-      pipe_first[stage] <= pipe_first[stage - 1];
-      pipe_count[stage] <= pipe_count[stage - 1];
-      pipe_kind[stage]  <= pipe_kind[stage - 1];
+      pipe_last[stage]  <= ~pipe_last[stage - 1];
+      pipe_first[stage] <= ~pipe_first[stage - 1];
+      pipe_count[stage] <= ~pipe_count[stage - 1];
+      pipe_kind[stage]  <= ~pipe_kind[stage - 1];
     end
   end
 
@@ -233,17 +231,17 @@ module smx_merge (
       .CARRY (lane == 0)
     ) u_join (
       .clk             (pipe_clk),
-      .carry           (issue_carry_q),
-      .first           (issue_fragment[lane][0]),
-      .second          (issue_fragment[lane][1]),
+      .issue_carry     (issue_carry),
+      .issue_first     (lane_fragment[lane][0]),
+      .issue_second    (lane_fragment[lane][1]),
       .sum_exponent    (sum_exponent[lane]),
       .sum_significand (sum_significand[lane])
     );
 
     smx_finalize u_finalize (
       .clk         (pipe_clk),
-      .kind        (pipe_kind[JOIN_LATENCY]),
-      .empty       (pipe_count[JOIN_LATENCY][lane] == 3'd0),
+      .kind        (pipe_kind[JOIN_LATENCY] ^ JOIN_FLIPPED),
+      .empty       ((pipe_count[JOIN_LATENCY][lane] ^ {3{JOIN_FLIPPED}}) == 3'd0),
       .exponent    (sum_exponent[lane]),
       .significand (sum_significand[lane]),
       .value       (result_value[lane])
@@ -252,10 +250,10 @@ module smx_merge (
 
   // present the group
   assign result_valid      = pipe_valid[DEPTH-1];
-  assign result_last       = pipe_last[DEPTH-1] & pipe_valid[DEPTH-1];
-  assign result_first_tile = pipe_first[DEPTH-1];
-  assign result_count      = pipe_count[DEPTH-1];
-  assign result_kind       = pipe_kind[DEPTH-1];
+  assign result_last       = (pipe_last[DEPTH-1] ^ {4{RESULT_FLIPPED}}) & pipe_valid[DEPTH-1];
+  assign result_first_tile = pipe_first[DEPTH-1] ^ {8{RESULT_FLIPPED}};
+  assign result_count      = pipe_count[DEPTH-1] ^ {12{RESULT_FLIPPED}};
+  assign result_kind       = pipe_kind[DEPTH-1] ^ RESULT_FLIPPED;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_segment
     assign result_segment[lane] = segment_base + 10'(lane);

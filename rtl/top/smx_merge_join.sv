@@ -4,12 +4,16 @@ module smx_merge_join #(
   parameter bit CARRY = 1'b0
 ) (
   input  logic               clk,
-  input  logic               carry,
-  input  logic [39:0]        first,
-  input  logic [39:0]        second,
+  input  logic               issue_carry,
+  input  logic [39:0]        issue_first,
+  input  logic [39:0]        issue_second,
   output logic signed [10:0] sum_exponent,
   output logic signed [31:0] sum_significand
 );
+
+  logic               carry;
+  logic [39:0]        first;
+  logic [39:0]        second;
 
   logic signed [10:0] first_exponent;
   logic signed [31:0] first_significand;
@@ -22,6 +26,14 @@ module smx_merge_join #(
   logic signed [28:0] align_second;
   logic        [4:0]  first_shift;
   logic        [4:0]  second_shift;
+
+  // Register the issued pair here rather than in the merge, so that the
+  // inverters behind the flops fold into the alignment logic.
+  always_ff @(posedge clk) begin
+    carry  <= issue_carry;
+    first  <= issue_first;
+    second <= issue_second;
+  end
 
   // A long segment adds its next fragment to the sum of the previous step.
   if (CARRY) begin : g_carry
