@@ -48,7 +48,11 @@ def touched_counts(lengths):
 # Case windows
 
 def workload(rng):
-    return [make_window(rng, [rng.randint(4, 300) for _ in range(31)])]
+    lengths = [rng.randint(4, 300) for _ in range(31)]
+
+    # fill the last beat, so every data beat of the window is full
+    lengths[-1] += -sum(lengths) % 16
+    return [make_window(rng, lengths)]
 
 
 def aligned_four(rng):
@@ -130,7 +134,7 @@ def random_small(rng):
 
 
 CASES = {
-    "workload": (workload, 1, "31 segments of 4 to 300 rows behind four header beats, at full rate"),
+    "workload": (workload, 1, "31 segments of 4 to 300 rows behind four header beats, at full rate, ending on a full beat"),
     "aligned_four": (aligned_four, 2, "256 segments of four rows, 16 segments a block"),
     "unaligned_four": (unaligned_four, 3, "one six-row segment and 255 of four rows, 17 segments in "
                        "every block after the first"),
