@@ -149,8 +149,6 @@ module smx_fragment_store #(
 
   // Compare with the open segments of the three slices ahead, because
   // their results are not yet in the bank when this slice's read was made.
-  assign f3_last_local = f3_has_b ? f3_local_b : f3_local_a;
-  assign f3_last_exp = f3_has_b ? f3_exp_b : f3_result_exp;
   assign f4_last_local = f4_has_b ? f4_local_b : f4_local_a;
   assign f4_last_word = f4_has_b ? {f4_exp_b, 54'($signed(f4_sum_b))} : f4_result_a;
   assign near = f3_valid && (f3_last_local == f2_local_a);
@@ -216,6 +214,8 @@ module smx_fragment_store #(
     f3_old_coarse <= 8'd1 << old_count[5:3];
     f3_new_count <= new_count;
     f3_result_exp <= result_exp;
+    f3_last_local <= f2_has_b ? f2_local_b : f2_local_a;
+    f3_last_exp <= f2_has_b ? f2_exp_b : result_exp;
   end
 
   // F3: combine and write back
