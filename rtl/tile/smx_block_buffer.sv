@@ -20,6 +20,7 @@ module smx_block_buffer #(
 
   output logic                   pass_finished,
   output logic [10:0]            local_total,
+  output logic                   pass_restart,
 
   output logic                   slice_valid,
   output logic [1:0]             slice_pass,
@@ -54,6 +55,7 @@ module smx_block_buffer #(
   logic               close_event;
   logic               capture_tile_first;
   logic               capture_new_row0;
+  logic               statistics_start;
 
   logic [255:0]       beat_data [DEPTH];
   logic [15:0]        beat_starts [DEPTH];
@@ -142,6 +144,10 @@ module smx_block_buffer #(
   // find where the open segment ends
   assign end_event = bus_own ? bus_starts[0] : bus_valid && (bus_has_start || bus_last);
   assign close_event = bus_valid && !bus_own && bus_last;
+
+  // A statistics pass may follow any pass, so its first beat restarts the
+  // pass sequence here and in the statistics cache.
+  assign statistics_start = bus_valid && bus_first && bus_pass == PASS_STATISTICS;
 
   assign capture_tile_first = bus_first || pass_fresh;
   assign capture_new_row0 = bus_starts[0] || start_between || capture_tile_first;
@@ -374,6 +380,7 @@ module smx_block_buffer #(
       local_count <= 11'd0;
       local_total <= 11'd0;
       pass_finished <= 1'b0;
+      pass_restart <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
       occupancy <= occupancy + {3'd0, bus_own} - {3'd0, retire};
@@ -430,7 +437,10 @@ module smx_block_buffer #(
       pass_finished <= complete;
       if (complete) begin
         finish_pass <= complete_pass + 2'd1;
+      end else if (statistics_start) begin
+        finish_pass <= PASS_STATISTICS;
       end
+      pass_restart <= statistics_start;
       if (complete && complete_pass == PASS_STATISTICS) begin
         local_total <= complete_total;
       end

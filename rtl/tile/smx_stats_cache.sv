@@ -17,6 +17,7 @@ module smx_stats_cache #(
 
   input  logic               pass_finished,
   input  logic [10:0]        local_total,
+  input  logic               pass_restart,
 
   input  logic [1:0]         advance,
   input  logic               select_next,
@@ -232,7 +233,7 @@ module smx_stats_cache #(
   always_ff @(posedge clk) begin
     half_value <= half_value_next;
     half_word <= half_word_next;
-    if (rst) begin
+    if (rst || pass_restart) begin
       arrival_pass <= PASS_STATISTICS;
       arrival_count <= '0;
       half_valid <= '0;
@@ -314,6 +315,8 @@ module smx_stats_cache #(
     if (rst) begin
       lse_words <= 8'd0;
       dot_words <= 8'd0;
+    end else if (pass_restart) begin
+      lse_words <= 8'd0;
     end else begin
       lse_words <= (pass_switch && fetch_pass == PASS_GRADIENT ? 8'd0 : lse_words)
                    + 8'(word_push[0][0] && word_push_result[0][0])
@@ -384,7 +387,7 @@ module smx_stats_cache #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (rst) begin
+      if (rst || pass_restart) begin
         refill_head[k] <= '0;
         refill_count[k] <= '0;
       end else begin
@@ -398,11 +401,12 @@ module smx_stats_cache #(
     end
   end
 
-  // run the pass sequence
+  // Run the pass sequence. The first beat of a statistics pass starts it
+  // again, because a window may follow any pass, also one that was dropped.
   assign pass_switch = finished_count != fetched_count && marker_count != fetched_count;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || pass_restart) begin
       finished_count <= 3'd0;
       fetched_count <= 3'd0;
     end else begin
@@ -465,7 +469,7 @@ module smx_stats_cache #(
 
   // step the prefetch pointer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || pass_restart) begin
       fetch_pass <= PASS_STATISTICS;
       fetch_local <= 11'd0;
       fetch_dot_part <= 1'b0;
@@ -514,7 +518,7 @@ module smx_stats_cache #(
       raw_count <= fetch_count;
       raw_odd <= fetch_odd;
     end
-    if (rst || pass_switch) begin
+    if (rst || pass_switch || pass_restart) begin
       raw_valid <= 1'b0;
     end else begin
       raw_valid <= fetch_valid && fetch_last;
@@ -609,7 +613,7 @@ module smx_stats_cache #(
     end else if (advance == 2'd2) begin
       queue_head <= queue_next == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_next + QUEUE_BITS'(1);
     end
-    if (rst || pass_switch) begin
+    if (rst || pass_switch || pass_restart) begin
       queue_count <= 4'd0;
       reserved <= 4'd0;
     end else begin

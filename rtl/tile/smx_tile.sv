@@ -42,6 +42,7 @@ module smx_tile #(
   logic [1:0]                    stats_advance;
   logic                          stats_select_next;
   logic                          pass_finished;
+  logic                          pass_restart;
   logic [10:0]                   local_total;
 
   logic                          slice_valid;
@@ -151,6 +152,7 @@ module smx_tile #(
     .stats_select_next (stats_select_next),
     .pass_finished     (pass_finished),
     .local_total       (local_total),
+    .pass_restart      (pass_restart),
     .slice_valid       (slice_valid),
     .slice_pass        (slice_pass),
     .slice_pass_start  (slice_pass_start),
@@ -181,6 +183,7 @@ module smx_tile #(
     .pass_end      (pass_end),
     .pass_finished (pass_finished),
     .local_total   (local_total),
+    .pass_restart  (pass_restart),
     .advance       (stats_advance),
     .select_next   (stats_select_next),
     .available     (stats_available),
