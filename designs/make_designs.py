@@ -2,10 +2,12 @@
 # Design descriptions for sign-off
 """Writes designs/smx_top.json and designs/smx_tile.json from the RTL folders.
 
-Run from the project root: python3 designs/make_designs.py
+Run from the project root: python3 designs/make_designs.py (--check only
+compares the committed files with what it would write).
 """
 
 import json
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -58,6 +60,7 @@ def design(top, sdc, bench):
 
 
 def main():
+    check = "--check" in sys.argv[1:]
     top_bench = {"top": "smx_tb", "files": bench_files(), "inc": [], "data": ["tests/cases"],
                  "seconds": 40, "plusargs": BENCH_RUNS}
     tile_bench = {"top": "smx_tb", "files": [name for name in rtl_files() if name.startswith("rtl/top/")] + bench_files(),
@@ -68,7 +71,13 @@ def main():
     for top, sdc, bench in (("smx_top", "constraints/smx_top.sdc", top_bench),
                             ("smx_tile", "constraints/smx_tile.sdc", tile_bench)):
         path = ROOT / "designs" / f"{top}.json"
-        path.write_text(json.dumps(design(top, sdc, bench), indent=2) + "\n")
+        text = json.dumps(design(top, sdc, bench), indent=2) + "\n"
+        if check:
+            if not path.exists() or path.read_text() != text:
+                sys.exit(f"designs: {path.relative_to(ROOT)} is out of date; run python3 designs/make_designs.py")
+            print(f"designs: {path.relative_to(ROOT)} is up to date")
+            continue
+        path.write_text(text)
         print(f"designs: wrote {path.relative_to(ROOT)}")
 
 
