@@ -360,9 +360,10 @@ stations           tile  one register stage on the statistics bus and one
                          on the fragment bus
 ================== ===== ==================================================
 
-The block buffer holds eight beats. The decoder lets up to 13 slices wait in
-a tile, and a beat of pairs can have as few as two slices, so more than six
-beats can wait behind the head beat when passes follow each other closely.
+The block buffer holds eight beats. The decoder lets up to 13 cycles of lane
+work wait in a tile, and a beat of pairs costs at least two cycles, so more
+than six beats can wait behind the head beat when passes follow each other
+closely.
 The output buffer keeps 64 rows, which are four beats of values or eight
 beats of pairs. A beat leaves 17 cycles after its capture, before the lanes
 write the first rows of the beat that takes its place a block later.
@@ -639,7 +640,8 @@ header beat accepted at edge ``n``   low at edges ``n + 1`` and ``n + 2``
 next data beat not built             low until the decoder has built its
                                      fields
 lanes busy                           low while the next data beat would leave
-                                     more than 13 slices queued in its tile
+                                     more than 13 cycles of lane work queued
+                                     in its tile
 refill not sent                      low while a local index that the next
                                      data beat needs was not refilled
                                      ``REFILL_LEAD`` cycles ago
@@ -674,14 +676,54 @@ four follows the count of the rules.
 Lane backlog
 ~~~~~~~~~~~~
 
-The decoder keeps a copy of each tile's queue of slices that have not yet
-entered S1. It counts the slices of every data beat by the slice rule, and
-each queue loses one slice a cycle. A beat accepted at edge ``n`` is captured
-at edge ``n + 1``, its first slice can enter S1 at edge ``n + 2``, and its last
-slice must be in S1 by edge ``n + 14``. The decoder therefore accepts a beat
-only if its tile's queue holds at most 13 slices after the capture. Flushes
-are not counted, because a tile marks the last queued slice of an ending
-segment instead, and a flush without a queued slice finds the lanes idle.
+The decoder keeps a copy of each tile's queue of lane work that has not yet
+entered S1, counted in cycles, and each queue loses one cycle of work a
+cycle. A data beat costs the larger of its slices and its prefetch cycles.
+Its slices follow the slice rule, with one more when the beat starts a
+segment at row 0 and has another start in rows 1 to 3, as explained below.
+Its prefetch cycles depend on the pass and on the number ``m`` of new local
+indices that the beat opens in its tile:
+
+========== ===============
+Pass       Prefetch cycles
+========== ===============
+statistics 0
+normalize  ``ceil(m / 2)``
+backward   ``m``
+gradient   ``m``
+========== ===============
+
+A beat accepted at edge ``n`` is captured at edge ``n + 1``, its first slice
+can enter S1 at edge ``n + 2``, and its last slice must be in S1 by edge
+``n + 14``. The decoder therefore accepts a beat only if its tile's queue
+holds at most 13 cycles after the capture.
+
+The prefetch queue reads one cache word a cycle. In normalize a word holds
+the log-sum-exp of two local indices, so the queue supplies two new local
+indices a cycle. In gradient each pair of local indices needs a log-sum-exp
+word and a dot word. In backward the dot results of the tile's earlier
+segments are written on the same port, one word for every two local indices,
+so the reads get half of the port's cycles. A slice takes the statistics of
+at most two new local indices, and the queue runs up to ten entries ahead of
+the lanes, so a tile finishes a run of beats within the cycles counted for
+them. With segments of four rows or more, only the first beat of a block of
+pairs can cost more than its slices, three cycles instead of two, and a block
+of eight such beats still leaves at most ten cycles queued, so the full rate
+holds.
+
+A flush is not counted. When a segment ends while the tile has no beat
+queued, the tile closes it in a flush slice while the lanes are idle. If
+the next beat of the tile starts a segment at row 0 in the following cycle,
+the tile closes the old segment in that beat's first slice instead, and the
+slice then ends at the next segment start. This costs at most one slice more
+than the slice rule, so the decoder adds one slice to every beat that starts
+a segment at row 0 and has another start in rows 1 to 3.
+
+Note that refill writes also take the cache port. The count covers them on
+average, because a refilled local index needs no read, but refills arrive
+up to 32 local indices ahead. Segments shorter than four rows in a window
+where a tile has more than 256 local indices can therefore still stall the
+lanes.
 
 Refills
 ~~~~~~~

@@ -5,6 +5,7 @@ module smx_beat_builder (
   input  logic                  rst,
   input  logic                  window_start,
   input  logic                  wide_beats,
+  input  logic [1:0]            window_pass,
 
   input  logic [3:0]            entry_valid,
   input  logic [3:0][7:0][31:0] entry_offsets,
@@ -30,12 +31,14 @@ module smx_beat_builder (
   output logic [3:0]            beat_first,
   output logic [3:0]            beat_last,
   output logic [3:0][1:0]       beat_tile,
-  output logic [3:0][3:0]       beat_slices,
+  output logic [3:0][3:0]       beat_work,
   output logic [3:0][10:0]      beat_local,
 
   output logic [3:0][10:0]      tile_locals,
   output logic                  done
 );
+
+  import smx_pkg::*;
 
   typedef struct packed {
     logic [28:0] beat;
@@ -61,7 +64,7 @@ module smx_beat_builder (
     logic             first;
     logic             last;
     logic [1:0]       tile;
-    logic [3:0]       slices;
+    logic [3:0]       work;
     logic [10:0]      local_index;
     logic             open;
     logic             block_first;
@@ -122,6 +125,8 @@ module smx_beat_builder (
   logic [1:0]       counted_tile;
   logic             counted_block_first;
   logic [4:0]       counted_opens;
+  logic [4:0]       counted_fetches;
+  logic [3:0]       counted_work;
   logic [3:0][10:0] local_count;
   logic [3:0][10:0] local_last;
   logic [3:0]       start_seen;
@@ -425,6 +430,24 @@ module smx_beat_builder (
   assign counted_opens       = counted.start_count +
                                {4'd0, counted_block_first & start_seen[counted_tile] & !counted.starts[0]};
 
+  // Count a beat's lane work as the larger of its slices and the cycles that
+  // the tile's prefetch queue needs for its new local indices. One cache read
+  // gives two log-sum-exp values in normalize. In backward the dot results of
+  // earlier segments are written on the same port, and in gradient each pair
+  // takes a log-sum-exp and a dot read, so both passes cost a cycle an index.
+  always_comb begin
+    case (window_pass)
+      PASS_STATISTICS: counted_fetches = 5'd0;
+      PASS_NORMALIZE:  counted_fetches = (counted_opens + 5'd1) >> 1;
+      default:         counted_fetches = counted_opens;
+    endcase
+    if (counted_fetches > {1'b0, counted.slices}) begin
+      counted_work = counted_fetches[3:0];
+    end else begin
+      counted_work = counted.slices;
+    end
+  end
+
   assign queue_kept = queue_used - {2'b00, pop};
 
   // The highest local index used so far is kept beside the count, so that
@@ -501,7 +524,7 @@ module smx_beat_builder (
     incoming.first       = counted.beat == '0;
     incoming.last        = counted.last | (end_settle && counted.beat == end_beat);
     incoming.tile        = counted_tile;
-    incoming.slices      = counted.slices;
+    incoming.work        = counted_work;
     incoming.local_index = local_last[counted_tile] + 11'(counted_opens);
     incoming.open        = counted.open;
     incoming.block_first = counted_block_first;
@@ -526,7 +549,7 @@ module smx_beat_builder (
       beat_first[i]  = queue[i].first;
       beat_last[i]   = queue[i].last;
       beat_tile[i]   = queue[i].tile;
-      beat_slices[i] = queue[i].slices;
+      beat_work[i]   = queue[i].work;
       beat_local[i]  = queue[i].local_index;
     end
   end

@@ -42,7 +42,7 @@ module smx_offset_decoder
   output logic [15:0]      pass_switch_cycles
 );
 
-  localparam int SLICE_LIMIT = 13;
+  localparam int WORK_LIMIT = 13;
   localparam int SWITCH_SETTLE = 4;
   localparam int SWITCH_MARGIN = 16;
 
@@ -112,7 +112,7 @@ module smx_offset_decoder
   logic [3:0]       beat_first;
   logic [3:0]       beat_last;
   logic [3:0][1:0]  beat_tile;
-  logic [3:0][3:0]  beat_slices;
+  logic [3:0][3:0]  beat_work;
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
   logic [3:0]       beat_supplied;
@@ -130,7 +130,7 @@ module smx_offset_decoder
   logic        too_many;
 
   // beat on the input bus
-  logic [3:0]  bus_slices;
+  logic [3:0]  bus_work;
   logic [1:0]  bus_tile;
 
   // lane backlog
@@ -325,6 +325,7 @@ module smx_offset_decoder
     .rst                 (rst),
     .window_start        (window_start),
     .wide_beats          (wide_beats),
+    .window_pass         (window_pass),
     .entry_valid         (entry_unfolded),
     .entry_offsets       (entry_offsets),
     .entry_count         (entry_count),
@@ -347,7 +348,7 @@ module smx_offset_decoder
     .beat_first          (beat_first),
     .beat_last           (beat_last),
     .beat_tile           (beat_tile),
-    .beat_slices         (beat_slices),
+    .beat_work           (beat_work),
     .beat_local          (beat_local),
     .tile_locals         (tile_locals),
     .done                (builder_done)
@@ -465,18 +466,18 @@ module smx_offset_decoder
     bus_fields[23]    <= beat_first[position];
     bus_fields[24]    <= beat_final[position];
     bus_fields[28:25] <= 4'b0001 << beat_tile[position];
-    bus_slices        <= beat_slices[position];
+    bus_work          <= beat_work[position];
     bus_tile          <= beat_tile[position];
   end
 
-  // Model each tile's queue of slices not yet in S1. A beat accepted at
-  // edge n has its last slice in S1 by edge n + 14 only while the queue
-  // holds at most 13 slices after its capture.
+  // Model each tile's queue of lane work not yet in S1, in cycles. A beat
+  // accepted at edge n has its last slice in S1 by edge n + 14 only while
+  // the queue holds at most 13 cycles after its capture.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       backlog_next[t] = (backlog[t] == '0) ? 5'd0 : backlog[t] - 5'd1;
       if (port_data_accept && bus_tile == 2'(t)) begin
-        backlog_next[t] = backlog_next[t] + {1'b0, bus_slices};
+        backlog_next[t] = backlog_next[t] + {1'b0, bus_work};
       end
     end
   end
@@ -502,17 +503,17 @@ module smx_offset_decoder
 
     idle_queue = backlog_next[beat_tile[next]];
     idle_queue = (idle_queue < 5'd2) ? 5'd0 : idle_queue - 5'd2;
-    idle_total = {1'b0, idle_queue} + {2'b00, beat_slices[next]};
-    backlog_idle_ok = idle_total <= 6'(SLICE_LIMIT);
+    idle_total = {1'b0, idle_queue} + {2'b00, beat_work[next]};
+    backlog_idle_ok = idle_total <= 6'(WORK_LIMIT);
 
     data_queue = backlog_next[beat_tile[after]];
     data_queue = (data_queue == '0) ? 5'd0 : data_queue - 5'd1;
     if (beat_tile[after] == beat_tile[next]) begin
-      data_queue = data_queue + {1'b0, beat_slices[next]};
+      data_queue = data_queue + {1'b0, beat_work[next]};
     end
     data_queue = (data_queue == '0) ? 5'd0 : data_queue - 5'd1;
-    data_total = {1'b0, data_queue} + {2'b00, beat_slices[after]};
-    backlog_data_ok = data_total <= 6'(SLICE_LIMIT);
+    data_total = {1'b0, data_queue} + {2'b00, beat_work[after]};
+    backlog_data_ok = data_total <= 6'(WORK_LIMIT);
   end
 
   // Hold while the FIFO is full but its head no longer counts as

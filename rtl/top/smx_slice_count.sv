@@ -11,6 +11,7 @@ module smx_slice_count (
   logic [3:0][3:0][1:0] exit_row;
   logic [3:0][3:0]      has_second;
   logic [3:0][3:0][1:0] second_row;
+  logic                 folded;
 
   assign padded = {3'b000, starts};
 
@@ -56,11 +57,16 @@ module smx_slice_count (
     end
   end
 
+  // A tile folds a pending flush into a beat that starts a segment at row 0,
+  // and that first slice then ends at the next start. Count one more slice
+  // for such a beat, because the tile cannot know in advance.
+  assign folded = starts[0] && (starts[1] || starts[2] || starts[3]);
+
   // chain the groups and count slice starts inside the rows
   always_comb begin
     logic [3:0] total;
     logic [1:0] entry;
-    total = '0;
+    total = {3'd0, folded};
     entry = 2'd0;
     for (int c = 0; c < 4; c++) begin
       logic [4:0] first_start;
