@@ -160,11 +160,12 @@ module smx_merge (
     assign push_entry[lane] = {push_kind, desc_last[lane], desc_empty[lane], desc_first_tile[lane], extra};
   end
 
-  // Thirty-two entries are enough, because the sender's queue holds no more
-  // descriptors and the merge frees each entry before the sender does.
+  // Keep 64 entries. The sender walks its descriptors as they arrive, so this
+  // FIFO alone holds the segments whose fragments are still on their way,
+  // which reach about 60 in the refill and review workloads.
   smx_descriptor_fifo #(
     .WIDTH      (DESC_WIDTH),
-    .BANK_DEPTH (8)
+    .BANK_DEPTH (16)
   ) u_descriptors (
     .clk        (clk),
     .rst        (rst),
