@@ -75,7 +75,7 @@ module smx_stat_sender (
   logic [10:0] ready_through [4];
 
   // descriptor queue, one decoder group an entry
-  logic [9:0]  desc_fifo_segment [DESC_GROUPS][4];
+  logic [9:0]  desc_fifo_segment [DESC_GROUPS];
   logic [3:0]  desc_fifo_last [DESC_GROUPS];
   logic [3:0]  desc_fifo_valid [DESC_GROUPS];
   logic [3:0]  desc_fifo_touch [DESC_GROUPS][4];
@@ -84,11 +84,10 @@ module smx_stat_sender (
   logic [2:0]  desc_read_pointer;
   logic [3:0]  desc_occupancy;
   logic [3:0]  push_touch [4];
-  logic [2:0]  load_prefix [4][5];
   logic        walk_load;
 
   // descriptor walk over one registered group
-  logic [9:0]  walk_segment [4];
+  logic [9:0]  walk_segment;
   logic [3:0]  walk_last;
   logic [3:0]  walk_valid_slots;
   logic [3:0]  walk_touch [4];
@@ -102,14 +101,13 @@ module smx_stat_sender (
   logic [3:0]  active;
   logic [4:0]  above_cache [4];
   logic [4:0]  below_rewritten [4];
+  logic signed [11:0] rewritten_gap [4];
   logic [3:0]  need_lse [4];
   logic [3:0]  need_dot [4];
   logic [3:0]  refill_slot;
   logic [3:0]  consume;
   logic        last_consumed;
   logic [10:0] processed_total [4];
-  logic [10:0] processed [4];
-  logic [10:0] processed_view [4];
   logic [10:0] tile_segments [4];
   logic [10:0] rewritten [4];
 
@@ -118,11 +116,9 @@ module smx_stat_sender (
   logic [9:0]  new_segment;
   logic [3:0]  new_need_lse;
   logic [3:0]  new_need_dot;
-  logic [10:0] new_local [4];
   logic [9:0]  request_segment [2];
   logic [3:0]  request_need_lse [2];
   logic [3:0]  request_need_dot [2];
-  logic [10:0] request_local [2][4];
   logic        request_read_pointer;
   logic        request_write_pointer;
   logic [1:0]  request_count;
@@ -130,12 +126,10 @@ module smx_stat_sender (
   logic        data_valid;
   logic [3:0]  data_need_lse;
   logic [3:0]  data_need_dot;
-  logic [10:0] data_local [4];
 
   // refill queue, one segment an entry for all tiles
   logic [3:0]  refill_need_lse [REFILL_DEPTH];
   logic [3:0]  refill_need_dot [REFILL_DEPTH];
-  logic [10:0] refill_local_of [REFILL_DEPTH][4];
   logic [31:0] refill_lse_of [REFILL_DEPTH];
   logic [31:0] refill_dot_of [REFILL_DEPTH];
   logic [2:0]  refill_write_pointer;
@@ -146,6 +140,8 @@ module smx_stat_sender (
   logic [3:0]  tile_need_lse;
   logic [3:0]  tile_need_dot;
   logic [10:0] refill_local [4];
+  logic [10:0] refill_after [4];
+  logic [10:0] refill_first [4];
   logic [3:0]  refill_ok;
   logic [3:0]  refill_send;
   logic [3:0]  refill_done;
@@ -153,12 +149,14 @@ module smx_stat_sender (
   logic [31:0] refill_value [4];
 
   // result queue, one merge group an entry
-  logic [32:0] result_fifo [RESULT_GROUPS][4];
+  logic [31:0] result_fifo [RESULT_GROUPS][4];
+  logic        result_fifo_kind [RESULT_GROUPS];
   logic [3:0]  result_mask [RESULT_GROUPS][4];
   logic [2:0]  result_write_pointer;
   logic [2:0]  result_read_pointer;
   logic [2:0]  tile_group [4];
   logic [8:0]  received [4];
+  logic [3:0]  received_room [4];
   logic        result_accept;
   logic [3:0]  result_push [4];
   logic [2:0]  result_push_count [4];
@@ -179,6 +177,8 @@ module smx_stat_sender (
   logic [1:0]  shared_grant;
   logic [34:0] private_slot [4];
   logic [38:0] shared_slot;
+  logic [13:0] slot_flags;
+  logic [164:0] slot_data;
 
   // input bus watch
   logic        beat_valid;
@@ -193,17 +193,15 @@ module smx_stat_sender (
   logic [3:0]  start_seen;
   logic        delay_valid [ISSUE_DELAY];
   logic [1:0]  delay_tile [ISSUE_DELAY];
-  logic [1:0]  delay_pass [ISSUE_DELAY];
   logic        delay_first [ISSUE_DELAY];
   logic [4:0]  delay_opened [ISSUE_DELAY];
-  logic [10:0] issued [4];
+  logic [10:0] issued_limit [4];
+  logic [1:0]  first_beat_pass;
   logic [1:0]  issued_pass;
-  logic [11:0] issued_limit [4];
-  logic [1:0]  limit_pass;
-  logic [11:0] credit_limit [4];
+  logic        issued_current;
+  logic [10:0] credit_limit [4];
 
   // refill lead
-  logic [10:0] unsent [4];
   logic [10:0] unsent_view [4];
   logic [10:0] unsent_history [SAMPLES][4];
   logic [1:0]  sample_phase;
@@ -238,8 +236,8 @@ module smx_stat_sender (
       desc_fifo_pass[desc_write_pointer] <= desc_pass;
       desc_fifo_valid[desc_write_pointer] <= desc_valid;
       desc_fifo_last[desc_write_pointer] <= desc_last;
+      desc_fifo_segment[desc_write_pointer] <= desc_segment_of[0];
       for (int i = 0; i < 4; i++) begin
-        desc_fifo_segment[desc_write_pointer][i] <= desc_segment_of[i];
         desc_fifo_touch[desc_write_pointer][i] <= push_touch[i];
       end
     end
@@ -247,21 +245,6 @@ module smx_stat_sender (
 
   assign sender_desc_space = 6'(4 * DESC_GROUPS) - {desc_occupancy, 2'b00};
   assign walk_load = desc_occupancy != 4'd0 && (!walk_valid || walk_finished);
-
-  // count each tile's touches ahead of every slot of the next group
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      logic [2:0] running;
-      running = 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        logic [3:0] touch;
-        load_prefix[t][i] = running;
-        touch = desc_fifo_touch[desc_read_pointer][i];
-        running = running + 3'(touch[t]);
-      end
-      load_prefix[t][4] = running;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,15 +268,25 @@ module smx_stat_sender (
       walk_pass <= desc_fifo_pass[desc_read_pointer];
       walk_valid_slots <= desc_fifo_valid[desc_read_pointer];
       walk_last <= desc_fifo_last[desc_read_pointer];
+      walk_segment <= desc_fifo_segment[desc_read_pointer];
       for (int i = 0; i < 4; i++) begin
-        walk_segment[i] <= desc_fifo_segment[desc_read_pointer][i];
         walk_touch[i] <= desc_fifo_touch[desc_read_pointer][i];
       end
-      for (int t = 0; t < 4; t++) begin
-        for (int p = 0; p < 5; p++) begin
-          walk_prefix[t][p] <= load_prefix[t][p];
-        end
+    end
+  end
+
+  // count each tile's touches ahead of every slot of the walk
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [2:0] running;
+      running = 3'd0;
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] touch;
+        walk_prefix[t][i] = running;
+        touch = walk_touch[i];
+        running = running + 3'(touch[t]);
       end
+      walk_prefix[t][4] = running;
     end
   end
 
@@ -313,12 +306,13 @@ module smx_stat_sender (
   end
 
   // Compare the tile counters with every touch count ahead of a slot, so the
-  // walk needs no adder.
+  // walk needs one subtractor a tile.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
+      rewritten_gap[t] = 12'(rewritten[t]) - 12'(processed_total[t]);
       for (int p = 0; p < 5; p++) begin
-        above_cache[t][p] = (12'(processed_total[t]) + 12'(p)) >= 12'(CACHE_ENTRIES);
-        below_rewritten[t][p] = (12'(processed_total[t]) + 12'(p)) < 12'(rewritten[t]);
+        above_cache[t][p] = processed_total[t] >= 11'(CACHE_ENTRIES - p);
+        below_rewritten[t][p] = rewritten_gap[t] > signed'(12'(p));
       end
     end
   end
@@ -379,9 +373,6 @@ module smx_stat_sender (
     new_segment = '0;
     new_need_lse = '0;
     new_need_dot = '0;
-    for (int t = 0; t < 4; t++) begin
-      new_local[t] = processed_total[t];
-    end
     stop = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (!stop && active[i]) begin
@@ -390,12 +381,9 @@ module smx_stat_sender (
           if (request_room) begin
             consume[i] = 1'b1;
             request_load = 1'b1;
-            new_segment = walk_segment[i];
+            new_segment = walk_segment + 10'(i);
             new_need_lse = need_lse[i];
             new_need_dot = need_dot[i];
-            for (int t = 0; t < 4; t++) begin
-              new_local[t] = processed_total[t] + 11'(walk_prefix[t][i]);
-            end
           end
         end else begin
           consume[i] = 1'b1;
@@ -411,16 +399,6 @@ module smx_stat_sender (
       end
     end
     walk_finished = consume != 4'b0000 && consume[2'(walk_size - 3'd1)];
-  end
-
-  // count each tile's local indices so far
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      processed[t] = processed_total[t];
-      if (walk_valid && walk_pass == current_pass) begin
-        processed[t] = processed_total[t] + 11'(walk_prefix[t][{1'b0, walk_offset}]);
-      end
-    end
   end
 
   // queue the refill reads
@@ -439,9 +417,6 @@ module smx_stat_sender (
       request_segment[request_write_pointer] <= new_segment;
       request_need_lse[request_write_pointer] <= new_need_lse;
       request_need_dot[request_write_pointer] <= new_need_dot;
-      for (int t = 0; t < 4; t++) begin
-        request_local[request_write_pointer][t] <= new_local[t];
-      end
     end
   end
 
@@ -474,9 +449,6 @@ module smx_stat_sender (
     if (refill_read && refill_grant) begin
       data_need_lse <= request_need_lse[request_read_pointer];
       data_need_dot <= request_need_dot[request_read_pointer];
-      for (int t = 0; t < 4; t++) begin
-        data_local[t] <= request_local[request_read_pointer][t];
-      end
     end
   end
 
@@ -487,9 +459,6 @@ module smx_stat_sender (
       refill_need_dot[refill_write_pointer[1:0]] <= data_need_dot;
       refill_lse_of[refill_write_pointer[1:0]] <= refill_lse;
       refill_dot_of[refill_write_pointer[1:0]] <= refill_dot;
-      for (int t = 0; t < 4; t++) begin
-        refill_local_of[refill_write_pointer[1:0]][t] <= data_local[t];
-      end
     end
   end
 
@@ -504,12 +473,11 @@ module smx_stat_sender (
       entry = tile_refill[t][1:0];
       need_lse_row = refill_need_lse[entry];
       need_dot_row = refill_need_dot[entry];
-      credit_limit[t] = limit_pass == current_pass ? issued_limit[t] : 12'(REFILL_WINDOW);
+      credit_limit[t] = issued_current ? issued_limit[t] : 11'(REFILL_WINDOW);
       tile_has_refill[t] = tile_refill[t] != refill_write_pointer;
       tile_need_lse[t] = tile_has_refill[t] && need_lse_row[t];
       tile_need_dot[t] = tile_has_refill[t] && need_dot_row[t];
-      refill_local[t] = refill_local_of[entry][t];
-      refill_ok[t] = (tile_need_lse[t] || tile_need_dot[t]) && 12'(refill_local[t]) < credit_limit[t];
+      refill_ok[t] = (tile_need_lse[t] || tile_need_dot[t]) && refill_local[t] < credit_limit[t];
       refill_kind[t] = !tile_need_lse[t] || refill_lse_sent[t];
       refill_value[t] = refill_kind[t] ? refill_dot_of[entry] : refill_lse_of[entry];
     end
@@ -563,6 +531,11 @@ module smx_stat_sender (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       logic [1:0] running;
+      logic [3:0] room;
+      for (int k = 0; k < 4; k++) begin
+        received_room[t][k] = received[t] < 9'(CACHE_ENTRIES - k);
+      end
+      room = received_room[t];
       running = 2'd0;
       result_push_count[t] = 3'd0;
       for (int i = 0; i < 4; i++) begin
@@ -570,7 +543,7 @@ module smx_stat_sender (
         logic touch;
         distance = 2'(t) - result_first_of[i];
         touch = result_valid[i] && result_count_of[i] > {1'b0, distance};
-        result_push[i][t] = touch && (10'(received[t]) + 10'(running)) < 10'(CACHE_ENTRIES);
+        result_push[i][t] = touch && room[running];
         running = running + 2'(touch);
         result_push_count[t] = result_push_count[t] + 3'(result_push[i][t]);
       end
@@ -579,8 +552,9 @@ module smx_stat_sender (
 
   always_ff @(posedge clk) begin
     if (result_accept) begin
+      result_fifo_kind[result_write_pointer[1:0]] <= result_kind;
       for (int i = 0; i < 4; i++) begin
-        result_fifo[result_write_pointer[1:0]][i] <= {result_kind, result_value_of[i]};
+        result_fifo[result_write_pointer[1:0]][i] <= result_value_of[i];
       end
     end
   end
@@ -631,7 +605,7 @@ module smx_stat_sender (
           has_first[t] = 1'b1;
         end
       end
-      result_first[t] = result_fifo[group][first_slot[t]];
+      result_first[t] = {result_fifo_kind[group], result_fifo[group][first_slot[t]]};
     end
   end
 
@@ -650,7 +624,7 @@ module smx_stat_sender (
       end
     end
     group = tile_group[shared_grant][1:0];
-    shared_second = result_fifo[group][second_slot[shared_grant]];
+    shared_second = {result_fifo_kind[group], result_fifo[group][second_slot[shared_grant]]};
   end
 
   // Fill the slots. A tile that gets two results in one cycle takes the
@@ -714,18 +688,29 @@ module smx_stat_sender (
     end
   end
 
-  // register the statistics bus
+  // Register the statistics bus. Only the slot flags reset, because the
+  // values are loaded in every cycle and the tiles read them only under a flag.
   always_ff @(posedge clk) begin
     if (rst) begin
-      sbus <= '0;
+      slot_flags <= '0;
       shared_pointer <= 2'd0;
     end else begin
-      sbus <= {shared_slot, private_slot[3], private_slot[2], private_slot[1], private_slot[0]};
+      slot_flags <= {shared_slot[38:33], private_slot[3][34:33], private_slot[2][34:33], private_slot[1][34:33], private_slot[0][34:33]};
       if (shared_grant_valid) begin
         shared_pointer <= shared_grant + 2'd1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    slot_data <= {shared_slot[32:0], private_slot[3][32:0], private_slot[2][32:0], private_slot[1][32:0], private_slot[0][32:0]};
+  end
+
+  assign sbus = {slot_flags[13:8], slot_data[164:132],
+                 slot_flags[7:6], slot_data[131:99],
+                 slot_flags[5:4], slot_data[98:66],
+                 slot_flags[3:2], slot_data[65:33],
+                 slot_flags[1:0], slot_data[32:0]};
 
   // run the passes
   always_ff @(posedge clk) begin
@@ -866,12 +851,10 @@ module smx_stat_sender (
   // delay the opened counts by the lane lag
   always_ff @(posedge clk) begin
     delay_tile[0] <= beat_tile;
-    delay_pass[0] <= beat_pass;
     delay_first[0] <= beat_first;
     delay_opened[0] <= beat_opened;
     for (int k = 1; k < ISSUE_DELAY; k++) begin
       delay_tile[k] <= delay_tile[k-1];
-      delay_pass[k] <= delay_pass[k-1];
       delay_first[k] <= delay_first[k-1];
       delay_opened[k] <= delay_opened[k-1];
     end
@@ -890,82 +873,96 @@ module smx_stat_sender (
     end
   end
 
+  // Keep the pass of the last first beat apart from the delay line, because
+  // two first beats are always more than ISSUE_DELAY cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_beat_pass <= PASS_STATISTICS;
+    end else if (beat_valid && beat_first) begin
+      first_beat_pass <= beat_pass;
+    end
+  end
+
+  // Count each tile's issued local indices from REFILL_WINDOW up, so that
+  // the count is the credit limit itself and the refill check needs no adder.
   always_ff @(posedge clk) begin
     if (rst) begin
       issued_pass <= PASS_STATISTICS;
       for (int t = 0; t < 4; t++) begin
-        issued[t] <= '0;
+        issued_limit[t] <= 11'(REFILL_WINDOW);
       end
     end else if (delay_valid[ISSUE_DELAY-1]) begin
       if (delay_first[ISSUE_DELAY-1]) begin
-        issued_pass <= delay_pass[ISSUE_DELAY-1];
+        issued_pass <= first_beat_pass;
       end
       for (int t = 0; t < 4; t++) begin
         if (delay_tile[ISSUE_DELAY-1] == 2'(t)) begin
           if (delay_first[ISSUE_DELAY-1]) begin
-            issued[t] <= 11'(delay_opened[ISSUE_DELAY-1]);
+            issued_limit[t] <= 11'(REFILL_WINDOW) + 11'(delay_opened[ISSUE_DELAY-1]);
           end else begin
-            issued[t] <= issued[t] + 11'(delay_opened[ISSUE_DELAY-1]);
+            issued_limit[t] <= issued_limit[t] + 11'(delay_opened[ISSUE_DELAY-1]);
           end
         end else if (delay_first[ISSUE_DELAY-1]) begin
-          issued[t] <= 11'd0;
+          issued_limit[t] <= 11'(REFILL_WINDOW);
         end
       end
     end
   end
 
-  // Add the window a cycle late, which can only hold a refill back, and
-  // delay the pass of the count with it.
+  // Compare the passes a cycle ahead to keep the check off the slot path.
+  // A pass starts in the sender at least three cycles before its first
+  // refill can leave, so the late match never passes a stale count.
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      issued_limit[t] <= 12'(issued[t]) + 12'(REFILL_WINDOW);
-    end
     if (rst) begin
-      limit_pass <= PASS_STATISTICS;
+      issued_current <= 1'b0;
     end else begin
-      limit_pass <= issued_pass;
+      issued_current <= issued_pass == current_pass;
     end
   end
 
-  // Find each tile's oldest refill not yet sent. Whether a local index
-  // needs a refill follows from the index alone, so indices that the walk
-  // has not reached count as ready up to the next one that will.
+  // Step each tile to its next local index that needs a refill. Whether an
+  // index needs one follows from the index, the pass, T and R alone, and the
+  // walk visits every index in order, so the refills of a tile are the
+  // indices that this step gives one after the other.
+  function automatic logic [10:0] next_refill(logic [10:0] index, logic [1:0] pass,
+                                               logic [10:0] rewritten_count, logic [10:0] segment_count);
+    logic [10:0] next;
+    next = index;
+    if (next < 11'(CACHE_ENTRIES) && (pass == PASS_NORMALIZE || next >= rewritten_count)) begin
+      next = 11'(CACHE_ENTRIES);
+    end
+    if (pass == PASS_STATISTICS || next >= segment_count) begin
+      next = 11'(SEGMENT_LIMIT);
+    end
+    return next;
+  endfunction
+
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [10:0] next_refill;
-      next_refill = processed_view[t];
-      if (next_refill < 11'(CACHE_ENTRIES) && (current_pass == PASS_NORMALIZE || next_refill >= rewritten[t])) begin
-        next_refill = 11'(CACHE_ENTRIES);
-      end
-      if (current_pass == PASS_STATISTICS || next_refill >= tile_segments[t]) begin
-        next_refill = 11'(SEGMENT_LIMIT);
-      end
-      unsent[t] = next_refill;
-      if (request_count == 2'd2) begin
-        unsent[t] = request_local[!request_read_pointer][t];
-      end
-      if (request_count != 2'd0) begin
-        unsent[t] = request_local[request_read_pointer][t];
-      end
-      if (data_valid) begin
-        unsent[t] = data_local[t];
-      end
-      if (tile_has_refill[t]) begin
-        unsent[t] = refill_local[t];
+      refill_first[t] = next_refill(11'd0, walk_pass, rewritten[t], tile_segments[t]);
+      refill_after[t] = next_refill(refill_local[t] + 11'd1, current_pass, rewritten[t], tile_segments[t]);
+    end
+  end
+
+  // Keep each tile's oldest refill not yet sent, which is also the local
+  // index of the refill that the tile sends next.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (state == IDLE) begin
+        refill_local[t] <= refill_first[t];
+      end else if (refill_done[t] && (tile_need_lse[t] || tile_need_dot[t])) begin
+        refill_local[t] <= refill_after[t];
       end
     end
   end
 
-  // Follow the walk and the queues a cycle late, which can only hold a
-  // ready report back.
+  // Follow the queues a cycle late, which can only hold a ready report back.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       if (rst) begin
-        processed_view[t] <= '0;
         unsent_view[t] <= '0;
       end else begin
-        processed_view[t] <= processed[t];
-        unsent_view[t] <= state == RUN ? unsent[t] : 11'd0;
+        unsent_view[t] <= state == RUN ? refill_local[t] : 11'd0;
       end
     end
   end
