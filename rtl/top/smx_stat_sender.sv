@@ -76,7 +76,7 @@ module smx_stat_sender (
 
   // descriptor queue, one decoder group an entry
   logic [9:0]  desc_fifo_segment [DESC_GROUPS];
-  logic [3:0]  desc_fifo_last [DESC_GROUPS];
+  logic        desc_fifo_last [DESC_GROUPS];
   logic [3:0]  desc_fifo_valid [DESC_GROUPS];
   logic [3:0]  desc_fifo_touch [DESC_GROUPS][4];
   logic [1:0]  desc_fifo_pass [DESC_GROUPS];
@@ -88,7 +88,7 @@ module smx_stat_sender (
 
   // descriptor walk over one registered group
   logic [9:0]  walk_segment;
-  logic [3:0]  walk_last;
+  logic        walk_last;
   logic [3:0]  walk_valid_slots;
   logic [3:0]  walk_touch [4];
   logic [1:0]  walk_pass;
@@ -202,7 +202,7 @@ module smx_stat_sender (
   logic [10:0] credit_limit [4];
 
   // refill lead
-  logic [10:0] unsent_view [4];
+  logic [10:0] unsent [4];
   logic [10:0] unsent_history [SAMPLES][4];
   logic [1:0]  sample_phase;
   logic [3:0]  since_send [4];
@@ -235,7 +235,7 @@ module smx_stat_sender (
     if (desc_valid[0]) begin
       desc_fifo_pass[desc_write_pointer] <= desc_pass;
       desc_fifo_valid[desc_write_pointer] <= desc_valid;
-      desc_fifo_last[desc_write_pointer] <= desc_last;
+      desc_fifo_last[desc_write_pointer] <= (desc_last & desc_valid) != 4'b0000;
       desc_fifo_segment[desc_write_pointer] <= desc_segment_of[0];
       for (int i = 0; i < 4; i++) begin
         desc_fifo_touch[desc_write_pointer][i] <= push_touch[i];
@@ -391,14 +391,15 @@ module smx_stat_sender (
       end
     end
     walk_next_offset = walk_offset;
-    last_consumed = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (consume[i]) begin
         walk_next_offset = 2'(i + 1);
-        last_consumed = last_consumed || walk_last[i];
       end
     end
     walk_finished = consume != 4'b0000 && consume[2'(walk_size - 3'd1)];
+
+    // The last segment of a window is the last valid one of its group.
+    last_consumed = walk_finished && walk_last;
   end
 
   // queue the refill reads
@@ -629,29 +630,37 @@ module smx_stat_sender (
 
   // Fill the slots. A tile that gets two results in one cycle takes the
   // older one from the shared slot, because its station reads that first.
+  // The values are not cleared under a low valid bit, because no station
+  // reads them then.
   always_comb begin
-    shared_slot = '0;
+    shared_slot = {6'b000000, result_first[shared_grant]};
     for (int t = 0; t < 4; t++) begin
       logic [3:0] sent;
-      private_slot[t] = '0;
+      logic granted;
+      granted = shared_grant_valid && shared_grant == 2'(t);
+      private_slot[t] = {2'b00, result_first[t]};
       refill_send[t] = 1'b0;
       sent = '0;
+      if (refill_ok[t]) begin
+        private_slot[t][32:0] = {refill_kind[t], refill_value[t]};
+      end else if (granted) begin
+        private_slot[t][32:0] = shared_second;
+      end
       if (state == FINISH) begin
-        private_slot[t] = {2'b01, 33'd0};
+        private_slot[t][34:33] = 2'b01;
       end else begin
-        if (shared_grant_valid && shared_grant == 2'(t)) begin
-          shared_slot = {4'(1 << t), 2'b10, result_first[t]};
+        if (granted) begin
+          shared_slot[38:33] = {4'(1 << t), 2'b10};
           sent[first_slot[t]] = 1'b1;
         end
         if (refill_ok[t]) begin
-          private_slot[t] = {2'b10, refill_kind[t], refill_value[t]};
+          private_slot[t][34:33] = 2'b10;
           refill_send[t] = 1'b1;
         end else if (has_first[t]) begin
-          if (shared_grant_valid && shared_grant == 2'(t)) begin
-            private_slot[t] = {2'b10, shared_second};
+          private_slot[t][34:33] = 2'b10;
+          if (granted) begin
             sent[second_slot[t]] = 1'b1;
           end else begin
-            private_slot[t] = {2'b10, result_first[t]};
             sent[first_slot[t]] = 1'b1;
           end
         end
@@ -956,14 +965,10 @@ module smx_stat_sender (
     end
   end
 
-  // Follow the queues a cycle late, which can only hold a ready report back.
-  always_ff @(posedge clk) begin
+  // count nothing as sent between passes
+  always_comb begin
     for (int t = 0; t < 4; t++) begin
-      if (rst) begin
-        unsent_view[t] <= '0;
-      end else begin
-        unsent_view[t] <= state == RUN ? refill_local[t] : 11'd0;
-      end
+      unsent[t] = state == RUN ? refill_local[t] : 11'd0;
     end
   end
 
@@ -983,7 +988,7 @@ module smx_stat_sender (
       // sample every fourth cycle
       if (sample_phase == 2'd0) begin
         for (int t = 0; t < 4; t++) begin
-          unsent_history[0][t] <= unsent_view[t];
+          unsent_history[0][t] <= unsent[t];
           for (int k = 1; k < SAMPLES; k++) begin
             unsent_history[k][t] <= unsent_history[k-1][t];
           end
@@ -1010,8 +1015,8 @@ module smx_stat_sender (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic [10:0] ready_count;
-      ready_count = unsent_view[t];
-      if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[SAMPLES-1][t] < unsent_view[t]) begin
+      ready_count = unsent[t];
+      if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[SAMPLES-1][t] < unsent[t]) begin
         ready_count = unsent_history[SAMPLES-1][t];
       end
       if (rst || state != RUN) begin
