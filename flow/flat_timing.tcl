@@ -127,7 +127,8 @@ foreach level {smx_top smx_tile smx_tile smx_tile smx_tile} {
   close $file
 }
 set unannotated_pct [expr {100.0 * $unannotated / max(1, $net_count)}]
-puts "flat: $unannotated of $net_count drivers not fully annotated ([format %.2f $unannotated_pct]%)"
+set annotation_note "$unannotated of $net_count drivers not fully annotated ([format %.2f $unannotated_pct]%)"
+puts "flat: $annotation_note"
 if {$unannotated_pct > $::env(FLAT_MAX_UNANNOTATED_PCT)} {
   puts "flat: more than $::env(FLAT_MAX_UNANNOTATED_PCT)% of the drivers lack parasitics"
   puts -nonewline $annotation
@@ -223,6 +224,9 @@ if {$delay eq "max"} {
   puts $report "Worst hold slack [format %.3f $worst] ns"
   puts "flat: hold worst slack [format %.3f $worst] ns"
 }
+puts $report "Netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_TILE_NETLIST)"
+puts $report "Parasitics $::env(FLAT_TOP_SPEF) and $::env(FLAT_TILE_SPEF)"
+puts $report "Annotation $annotation_note"
 puts $report ""
 puts $report [format "%-6s %-8s %9s  %s" segment where "slack ns" "worst path"]
 report_checks -path_delay $delay -group_path_count 5 -digits 3 > $paths_file
