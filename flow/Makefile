@@ -138,14 +138,16 @@ $(BUILD_DIR)/$(1)/5_1_global_place.odb: $(BUILD_DIR)/$(1)/5_1_global_place.stamp
 	@grep "^check:" $(BUILD_DIR)/$(1)/5_1_checks.log
 
 $(BUILD_DIR)/$(1)/5_2_place.stamp: $(BUILD_DIR)/$(1)/5_1_global_place.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/libraries.tcl \
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/libraries.tcl \
 	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/checks.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/5_2_place.odb: $(BUILD_DIR)/$(1)/5_2_place.stamp $$(LIBS_FAST)
 	@echo "== $(1): repair and detailed placement"
 	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/$(1)/5_2_place.log 2>&1 || \
 	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/5_2_place.log | tail -5; exit 1)
-	@grep -E "^(wns|tns|utilization|slvt):" $(BUILD_DIR)/$(1)/5_2_place.log
+	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/report.tcl > $(BUILD_DIR)/$(1)/5_2_report.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/5_2_report.log | tail -5; exit 1)
+	@grep -E "^(wns|tns|hold|utilization|slvt):" $(BUILD_DIR)/$(1)/5_2_report.log
 	python3 $(FLOW_DIR)/record.py $(1) $(BUILD_DIR)/$(1) runs/runs.csv
 
 runs/$(1)_place.png: $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/picture.py

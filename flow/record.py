@@ -3,7 +3,6 @@
 import csv
 import os
 import re
-import subprocess
 import sys
 
 level, build, table = sys.argv[1:4]
@@ -17,13 +16,15 @@ with open(os.path.join(build, "5_2_metrics.txt")) as handle:
 overflow = ""
 with open(os.path.join(build, "5_1_global_place.log")) as handle:
     for line in handle:
-        match = re.search(r"overflow: ([0-9.]+)", line)
+        match = re.match(r"\s+\d+ \|\s+([0-9.]+) \|", line)
         if match:
             overflow = match.group(1)
 
-commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+# Name the run after the content stamp of its synthesis inputs
+with open(os.path.join(build, "1_synth.stamp")) as handle:
+    stamp = handle.read().strip()[:8]
 row = {
-    "run": f"{level}-{commit}",
+    "run": f"{level}-{stamp}",
     "level": level,
     "stage": metrics["stage"],
     "wns_ns": metrics["wns_ns"],

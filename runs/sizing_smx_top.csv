@@ -1,29 +1,29 @@
 level,unit,instances,cells,flops,macros,cell_area_um2
-smx_top,smx_stat_sender,1,18564,2869,0,2403.4
-smx_top,smx_fragment_fifo,4,13876,5272,0,2470.3
-smx_top,smx_finalize,4,13840,2040,0,1863.8
-smx_top,smx_beat_builder,1,5678,574,0,717.3
-smx_top,smx_offset_decoder,1,5200,361,0,578.1
-smx_top,smx_merge_join,4,4294,451,0,529.7
-smx_top,smx_result_banks,1,3765,112,0,386.0
-smx_top,smx_merge_schedule,1,3672,51,0,419.8
-smx_top,smx_descriptor_fifo,1,2524,954,0,438.5
-smx_top,smx_offset_window,2,2482,0,0,278.2
-smx_top,smx_header_fifo,1,2217,1059,0,365.2
-smx_top,smx_merge,1,1964,861,0,316.4
+smx_top,smx_stat_sender,1,14422,2113,0,1853.8
+smx_top,smx_fragment_fifo,4,13796,5272,0,2465.4
+smx_top,smx_finalize,4,13072,2032,0,1818.6
+smx_top,smx_beat_builder,1,5857,574,0,723.8
+smx_top,smx_offset_decoder,1,5197,361,0,585.7
+smx_top,smx_merge_join,4,4592,772,0,620.5
+smx_top,smx_result_banks,1,3847,112,0,391.4
+smx_top,smx_merge_schedule,1,3650,51,0,421.1
+smx_top,smx_offset_window,2,2413,0,0,268.0
+smx_top,smx_header_fifo,1,2217,1059,0,365.3
+smx_top,smx_descriptor_fifo,1,1486,497,0,243.6
 smx_top,smx_normalize,4,1364,0,0,127.6
 smx_top,smx_round_fp32,8,1200,0,0,129.1
-smx_top,smx_log2_table,4,1183,0,0,117.6
-smx_top,smx_descriptor_emitter,1,1114,189,0,149.1
+smx_top,smx_log2_table,4,1168,0,0,115.5
+smx_top,smx_descriptor_emitter,1,1120,189,0,148.9
+smx_top,smx_merge,1,1075,540,0,198.6
 smx_top,smx_input_stage,1,601,292,0,99.6
 smx_top,smx_output_stage,1,548,273,0,91.8
 smx_top,smx_cfg_bridge,1,445,86,0,56.3
 smx_top,smx_control_port,1,217,40,0,28.3
-smx_top,smx_slice_count,1,144,0,0,15.6
+smx_top,smx_slice_count,1,151,0,0,15.9
 smx_top,smx_sync,3,12,6,0,2.2
 smx_top,smx_reset_sync,2,10,4,0,1.8
 smx_top,smx_top,1,9,0,0,0.3
 smx_top,smx_reset_clock,1,6,2,0,0.9
 smx_top,smx_ram_256x64,4,4,0,4,0.0
 smx_top,smx_clock_mux,1,3,0,0,0.3
-smx_top,total,,84936,15496,4,11587.0
+smx_top,total,,78482,14275,4,10774.2
