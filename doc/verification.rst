@@ -249,8 +249,8 @@ nonzero status on failure.
 Known misses
 ------------
 
-Runs that fail on the current RTL are listed in ``tb/pending`` with their
-first failing check. They stay in the run list until they pass.
+A run that fails on the RTL is listed in ``tb/pending`` with its first
+failing check, and it stays in the run list until it passes.
 
 
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
