@@ -56,6 +56,7 @@ module smx_block_buffer #(
   logic               capture_tile_first;
   logic               capture_new_row0;
   logic               statistics_start;
+  logic [1:0]         started_pass;
 
   logic [255:0]       beat_data [DEPTH];
   logic [15:0]        beat_starts [DEPTH];
@@ -145,9 +146,11 @@ module smx_block_buffer #(
   assign end_event = bus_own ? bus_starts[0] : bus_valid && (bus_has_start || bus_last);
   assign close_event = bus_valid && !bus_own && bus_last;
 
-  // A statistics pass may follow any pass, so its first beat restarts the
-  // pass sequence here and in the statistics cache.
-  assign statistics_start = bus_valid && bus_first && bus_pass == PASS_STATISTICS;
+  // A statistics pass may follow any pass. When it does not follow a
+  // gradient pass, its first beat restarts the pass sequence here and in the
+  // statistics cache. After a gradient pass the sequence gets there by itself,
+  // and that pass may still be finishing.
+  assign statistics_start = bus_valid && bus_first && bus_pass == PASS_STATISTICS && started_pass != PASS_GRADIENT;
 
   assign capture_tile_first = bus_first || pass_fresh;
   assign capture_new_row0 = bus_starts[0] || start_between || capture_tile_first;
@@ -381,6 +384,7 @@ module smx_block_buffer #(
       local_total <= 11'd0;
       pass_finished <= 1'b0;
       pass_restart <= 1'b0;
+      started_pass <= PASS_GRADIENT;
       capture_valid <= 1'b0;
     end else begin
       occupancy <= occupancy + {3'd0, bus_own} - {3'd0, retire};
@@ -441,6 +445,9 @@ module smx_block_buffer #(
         finish_pass <= PASS_STATISTICS;
       end
       pass_restart <= statistics_start;
+      if (bus_valid && bus_first) begin
+        started_pass <= bus_pass;
+      end
       if (complete && complete_pass == PASS_STATISTICS) begin
         local_total <= complete_total;
       end
