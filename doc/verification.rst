@@ -239,12 +239,17 @@ S6               ``+test=review +seed=2`` (last_empty)
 Four-state check
 ----------------
 
-``tb/xcheck/run.sh`` builds ``smx_top`` with Icarus and runs
-``tb/xcheck/smx_xcheck_tb.sv``. The bench holds both resets for 24 cycles,
+``tb/xcheck/run.sh`` elaborates ``smx_top`` with Yosys, builds the result
+with Icarus and runs ``tb/xcheck/smx_xcheck_tb.sv``. The Yosys step is needed
+because Icarus cannot evaluate some constant functions of the RTL. It turns
+every process into plain multiplexers and flip-flops, which propagate X at
+least as far as the RTL does, so the check is, if anything, stricter. The
+whole check takes about three minutes. The bench holds both resets for 24 cycles,
 releases them and then checks for 200 cycles with idle inputs that
 ``in_ready``, ``out_valid``, ``cfg_ack`` and ``scan_out`` are neither X nor Z.
 It prints ``XCHECK PASS`` or ``XCHECK FAIL`` and the script exits with a
-nonzero status on failure.
+nonzero status on failure. With ``rst_n`` left at X the check fails, because
+``in_ready`` is X in every cycle.
 
 Known misses
 ------------

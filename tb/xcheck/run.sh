@@ -14,10 +14,16 @@ if [ -f "$design" ]; then
 else
   rtl="rtl/common/smx_pkg.sv $(ls rtl/common/*.sv | grep -v smx_pkg.sv) $(ls rtl/tile/*.sv) $(ls rtl/top/*.sv)"
 fi
-models=$(ls rtl/models/*.sv)
+models=$(echo rtl/models/*.sv)
 
-echo "xcheck: compiling smx_top with Icarus"
-iverilog -g2012 -s smx_xcheck_tb -o "$work/smx_xcheck.vvp" $rtl $models tb/xcheck/smx_xcheck_tb.sv
+# Elaborate with Yosys first, because Icarus cannot evaluate some constant
+# functions of the RTL. The processes become plain muxes and flops, which
+# propagate X at least as far as the RTL does.
+echo "xcheck: elaborating smx_top with Yosys"
+yosys -q -l "$work/yosys.log" -p "read_slang $rtl $models --top smx_top; proc; opt_clean; bwmuxmap; opt_clean; write_verilog -noattr $work/smx_top_elab.v"
+
+echo "xcheck: compiling with Icarus"
+iverilog -g2012 -s smx_xcheck_tb -o "$work/smx_xcheck.vvp" "$work/smx_top_elab.v" tb/xcheck/smx_xcheck_tb.sv
 
 echo "xcheck: simulating 200 cycles after reset"
 vvp -n "$work/smx_xcheck.vvp" | tee "$work/smx_xcheck.log"
