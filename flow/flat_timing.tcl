@@ -206,6 +206,8 @@ foreach tile $tiles {
   lappend segments [list store $tile -from $clock_pins($tile,store) -to $data_pins($tile,store)]
 }
 lappend segments [list top smx_top -from $clock_pins(top,all) -to $data_pins(top,all)]
+lappend segments [list input smx_top -from [all_inputs -no_clocks]]
+lappend segments [list output smx_top -to [all_outputs]]
 
 # Report the whole design
 set report_file $flat_dir/$corner.rpt
@@ -247,12 +249,28 @@ foreach segment $segments {
     report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 3 {*}$args
     set text [sta::redirect_string_end]
   }
-  if {![regexp {Startpoint: (\S+).*Endpoint: (\S+).*\s(-?[0-9.]+)\s+slack} $text match start finish slack]} {
+
+  # Keep the worst of the paths that the clock groups give
+  set found 0
+  foreach chunk [lrange [split [string map {"Startpoint: " "\x01"} $text] "\x01"] 1 end] {
+    if {![regexp {^(\S+)} $chunk match path_start]
+        || ![regexp {Endpoint: (\S+)} $chunk match path_finish]
+        || ![regexp {(-?[0-9.]+)\s+slack} $chunk match path_slack]} {
+      continue
+    }
+    set path_slack [expr {[sta::time_ui_sta $path_slack] * 1e9}]
+    if {!$found || $path_slack < $slack} {
+      set start $path_start
+      set finish $path_finish
+      set slack $path_slack
+      set found 1
+    }
+  }
+  if {!$found} {
     puts $report [format "%-6s %-8s %9s" $kind $where "no path"]
     puts "flat: $label no path"
     continue
   }
-  set slack [expr {[sta::time_ui_sta $slack] * 1e9}]
   puts $report [format "%-6s %-8s %9.3f  %s -> %s" $kind $where $slack $start $finish]
   puts "flat: $label slack [format %.3f $slack] ns"
   set paths [open $paths_file a]
