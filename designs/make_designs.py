@@ -20,6 +20,7 @@ BENCH_RUNS = [
     "+test=refill",
     "+test=resets",
     "+test=stalls",
+    "+test=stalls +seed=2",
     "+test=illegal",
 ]
 

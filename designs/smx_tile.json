@@ -76,6 +76,7 @@
       "+test=refill",
       "+test=resets",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=illegal"
     ]
   },

@@ -86,6 +86,7 @@
       "+test=refill",
       "+test=resets",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=illegal"
     ]
   },
