@@ -106,10 +106,20 @@ def link_chain(block, index, start_net, members):
     return previous
 
 
-def bands_of(flops):
+def bands_of(flops, balance_with=None):
     # Cut the flops into eight bands of equal count, south to north, each run west to east
     flops = sorted(flops, key=lambda inst: (flop_location(inst)[1], flop_location(inst)[0]))
-    bands = [flops[i * len(flops) // CHAINS:(i + 1) * len(flops) // CHAINS] for i in range(CHAINS)]
+    if balance_with is None:
+        sizes = [(i + 1) * len(flops) // CHAINS - i * len(flops) // CHAINS for i in range(CHAINS)]
+    else:
+        # Size the east bands so that west and east together differ by one flop at most
+        base, extra = divmod(len(flops) + sum(balance_with), CHAINS)
+        totals = [base] * CHAINS
+        for index in sorted(range(CHAINS), key=lambda i: balance_with[i])[:extra]:
+            totals[index] += 1
+        sizes = [max(0, total - west) for total, west in zip(totals, balance_with)]
+    starts = [sum(sizes[:i]) for i in range(CHAINS)]
+    bands = [flops[start:start + size] for start, size in zip(starts, sizes)]
     return [sorted(band, key=lambda inst: flop_location(inst)[0]) for band in bands]
 
 
@@ -122,7 +132,8 @@ def stitch_chains(block):
     if tiles:
         middle = (flop_location(tiles[0])[0] + flop_location(tiles[-1])[0]) // 2
         west = bands_of([inst for inst in flops if flop_location(inst)[0] < middle])
-        east = bands_of([inst for inst in flops if flop_location(inst)[0] >= middle])
+        east = bands_of([inst for inst in flops if flop_location(inst)[0] >= middle],
+                        balance_with=[len(band) for band in west])
     else:
         west = bands_of(flops)
         east = [[] for _ in range(CHAINS)]
