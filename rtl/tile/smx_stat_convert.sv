@@ -1,6 +1,7 @@
 // Statistics conversion
 
 module smx_stat_convert (
+  input  logic               clk,
   input  logic [31:0]        lse_fp32,
   output logic signed [26:0] lse_fix,
   input  logic [31:0]        dot_fp32,
@@ -9,17 +10,24 @@ module smx_stat_convert (
   output logic signed [8:0]  dot_exp
 );
 
-  logic [7:0]  lse_field;
   logic [54:0] lse_product;
+  logic        lse_sign;
+  logic [7:0]  lse_field;
   logic [25:0] lse_high;
+  logic [31:0] dot_value;
   logic [4:0]  lse_count;
   logic [25:0] lse_magnitude;
 
-  assign lse_field = lse_fp32[30:23];
-
   // scale the significand by log2(e)
   assign lse_product = {1'b1, lse_fp32[22:0]} * 55'd1549082005;
-  assign lse_high = lse_product[54:29];
+
+  // register the product and the raw dot
+  always_ff @(posedge clk) begin
+    lse_sign <= lse_fp32[31];
+    lse_field <= lse_fp32[30:23];
+    lse_high <= lse_product[54:29];
+    dot_value <= dot_fp32;
+  end
 
   // Count the remaining right shift modulo 32, because 135 - e equals
   // 7 - e in five bits for every field that reaches the shifter.
@@ -38,12 +46,12 @@ module smx_stat_convert (
   end
 
   // apply the sign
-  assign lse_fix = lse_fp32[31] ? -$signed({1'b0, lse_magnitude}) : $signed({1'b0, lse_magnitude});
+  assign lse_fix = lse_sign ? -$signed({1'b0, lse_magnitude}) : $signed({1'b0, lse_magnitude});
 
   logic [7:0] dot_field;
 
-  assign dot_field = dot_fp32[30:23];
-  assign dot_sign = dot_fp32[31];
+  assign dot_field = dot_value[30:23];
+  assign dot_sign = dot_value[31];
 
   // take infinity as the largest finite value
   always_comb begin
@@ -54,7 +62,7 @@ module smx_stat_convert (
       dot_mant = {24{1'b1}};
       dot_exp = 9'sd127;
     end else begin
-      dot_mant = {1'b1, dot_fp32[22:0]};
+      dot_mant = {1'b1, dot_value[22:0]};
       dot_exp = $signed({1'b0, dot_field}) - 9'sd127;
     end
   end

@@ -127,6 +127,9 @@ module smx_stats_cache #(
   logic                          raw_valid;
   logic [1:0]                    raw_count;
   logic                          raw_odd;
+  logic                          convert_valid;
+  logic [1:0]                    convert_count;
+  logic                          convert_odd;
   logic [1:0][ENTRY_WIDTH-1:0]   converted;
   logic [QUEUE_BITS-1:0]         queue_head;
   logic [QUEUE_BITS-1:0]         queue_next;
@@ -533,6 +536,7 @@ module smx_stats_cache #(
     logic signed [8:0]  dot_exp;
 
     smx_stat_convert u_convert (
+      .clk      (clk),
       .lse_fp32 (raw_lse[32*h +: 32]),
       .lse_fix  (lse_fix),
       .dot_fp32 (raw_dot[32*h +: 32]),
@@ -544,7 +548,19 @@ module smx_stats_cache #(
     assign converted[h] = {lse_fix, dot_sign, dot_mant, dot_exp};
   end
 
-  assign push_count = raw_valid ? raw_count : 2'd0;
+  // Follow the conversion's register stage, which costs the prefetch one
+  // more cycle of lead but no entries, because reserved counts it.
+  always_ff @(posedge clk) begin
+    convert_count <= raw_count;
+    convert_odd <= raw_odd;
+    if (rst || pass_switch || pass_restart) begin
+      convert_valid <= 1'b0;
+    end else begin
+      convert_valid <= raw_valid;
+    end
+  end
+
+  assign push_count = convert_valid ? convert_count : 2'd0;
 
   // place pushes at the tail and read the two oldest entries
   assign queue_next = queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + QUEUE_BITS'(1);
@@ -567,7 +583,7 @@ module smx_stats_cache #(
     assign own_first = queue_tail[0] == 1'(b);
     assign push = own_first ? push_count != 2'd0 : push_count == 2'd2;
     assign push_row = own_first ? queue_tail[QUEUE_BITS-1:1] : queue_after_tail[QUEUE_BITS-1:1];
-    assign push_entry = own_first ? converted[raw_odd] : converted[1];
+    assign push_entry = own_first ? converted[convert_odd] : converted[1];
 
     for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_entry
       logic                   entry_clk;
@@ -648,7 +664,7 @@ module smx_stats_cache #(
           else $error("refill overwrote a word before it was fetched");
       end
       if (pass_switch) begin
-        assert (!fetch_valid && !raw_valid && queue_count == 4'd0)
+        assert (!fetch_valid && !raw_valid && !convert_valid && queue_count == 4'd0)
           else $error("statistics left over at the end of a pass");
       end
     end
