@@ -914,15 +914,85 @@ scan flip-flop (SDFHx1) has only an inverted output, so chains invert.
 Sizing
 ------
 
-The cell counts of the first synthesis of both levels and the choice of
-LANES are recorded here and in runs/.
+The first synthesis of both levels (run record First placement of both
+levels, in runs/) gave these counts:
+
+=================== ============ ========= ======================================
+Level               Cells        Flops     Largest units
+=================== ============ ========= ======================================
+smx_tile            66,972       10,584    lanes 19,202, statistics cache 13,127,
+                                           block buffer 8,129
+smx_top (own)       78,482       14,275    merge 38,700, statistics sender
+                                           14,400, offset decoder 15,000
+all levels          346,370      56,611    four tiles and the top
+=================== ============ ========= ======================================
+
+LANES stays at 4. LANES = 3 gives a wait of 64 / 3 - 4 cycles, which is not
+a whole number, and 12 values a cycle, so it misses both the latency and the
+rate. LANES = 5 does not divide a 16-row beat and leaves the input rate
+unchanged, so it adds lanes without adding throughput. The lanes are only 29%
+of a tile, and the rest scales with the beat width and the queue depths that
+the rate needs, so no value of LANES comes near 26,000 cells a tile. Both
+levels are above the planned sizes (26,000 a tile and 18,000 at the top). The
+tile is within the 78,000 cells that the sign-off allows for its 52,000, and
+the top is above the 54,000 allowed for its 36,000. The README lists this as
+open.
 
 Floorplan
 ---------
 
-The die is a strip of about 6:1. The tile's outline follows from 48%
-utilization on M1 to M5. Its macros lie in one row along the south edge (the
-statistics cache turned with its pins north, the two fragment banks stacked
-pin to pin with the store logic between them), and leave a band for the bus
-crossings. The outline, pin plan and derivations are filled in from the first
-synthesis.
+Tile
+~~~~
+
+The tile's macros lie in one row along the south edge: the statistics cache
+turned with its pins north (42.0 by 16.7 um) and the two fragment banks
+stacked pin to pin with the store logic between them (33.6 by 25 um). Each
+macro has a 2 um keep-out. The pins of the bus crossings lie above the macro
+row on the west and east edges, on M4, with each bit's east pin at exactly the
+height of its west pin. 958 pin heights at 0.064 um need 61.3 um above a macro
+row of 24.8 um, which sets the core height at 88.3 um. The width follows from
+48% utilization of the cells after scan, with 12% allowed for growth in
+placement, and the macros:
+
+============================ ===================================
+Item                         Value (first placement)
+============================ ===================================
+cell area after scan         9,740 um2
+core                         287.28 x 88.29 um
+outline                      289.44 x 90.45 um
+utilization after placement  45.3%
+routing layers               M1 to M5
+============================ ===================================
+
+Top
+~~~
+
+The top is a strip with the west region, the four tiles in a row and an east
+column. The west region holds the input stage, offset decoder, merge,
+statistics sender and control port, with the four result banks north and
+south of a middle band that the input bus crosses, and the control port in
+the north-west corner. The tiles sit in a row with channels of at most 12 um,
+their bus pins lined up so that the top joins them with straight M4 wires.
+The east column holds the output stage. The first outline is
+1,466.9 x 99.1 um (14.8:1). It is longer than the planned 6:1 strip because
+the tile and the west region are larger than planned.
+
+Power grid
+~~~~~~~~~~
+
+The tile's grid has M1 and M2 rails, M5 straps every 5.376 um (the period
+of the turned macros' M4 supply bars, so that the bars lie under the straps)
+and M5 pins. The top adds M6 straps every 5.4 um that land on the tiles' M5,
+M7 every 10.8 um, and M8 and M9 every 21.6 um, which carry only power. The
+static drop is shared as 1% inside a tile and 2% at the top.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock enters at the west edge and runs on a trunk to the centre channel,
+then through a balanced tree whose buffers stand only in the channels and end
+regions. Each tile's clk pin is on its west edge and the tile builds its own
+tree. The top's tree allows for the tiles' insertion delay, so that the port
+registers at both ends and the tiles' registers share one mean arrival. The
+trees are built in the next stage of the flow; placement timing uses ideal
+clocks.
