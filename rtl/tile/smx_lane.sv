@@ -24,32 +24,31 @@ module smx_lane #(
 
   // S1: scale, subtract and align
 
-  typedef logic [23:0] scale_table_t [128];
+  logic [23:0] scale_table [128];
 
   // Build (128 + m) * 47274 as a table, because a lookup is shallower
   // than the constant multiply.
-  function automatic scale_table_t scale_table();
-    for (int m = 0; m < 128; m++) begin
-      scale_table[m] = 24'((128 + m) * 47274);
-    end
-  endfunction
-
-  localparam scale_table_t SCALE = scale_table();
+  for (genvar m = 0; m < 128; m++) begin : g_scale
+    assign scale_table[m] = 24'((128 + m) * 47274);
+  end
 
   logic        value_sign;
   logic [7:0]  value_field;
   logic [24:0] value_doubled;
   logic [4:0]  value_count;
   logic [24:0] value_magnitude;
-  logic [27:0] lse_negated;
-  logic [28:0] difference_wide;
+  logic        lse_used;
+  logic [27:0] scaled;
+  logic [27:0] lse_inverted;
+  logic [27:0] partial_sum;
+  logic [27:0] partial_carry;
   logic [27:0] difference;
 
   assign value_sign = in_value[15];
   assign value_field = in_value[14:7];
 
   // scale the significand by log2(e)
-  assign value_doubled = {SCALE[in_value[6:0]], 1'b0};
+  assign value_doubled = {scale_table[in_value[6:0]], 1'b0};
 
   // Count the right shift of the doubled product modulo 32, because
   // 134 - e equals 6 - e in five bits for every field that reaches the shifter.
@@ -66,11 +65,15 @@ module smx_lane #(
     end
   end
 
-  // Negate L beside the table, so that one add with the sign as carry
-  // in gives (s ? ~m + 1 : m) - L.
-  assign lse_negated = (in_pass == PASS_STATISTICS) ? '0 : -{in_lse[26], in_lse};
-  assign difference_wide = {{3'd0, value_magnitude} ^ {28{value_sign}}, 1'b1} + {lse_negated, value_sign};
-  assign difference = difference_wide[28:1];
+  // Subtract L as ~L + 1 in a carry-save step ahead of one adder, because
+  // L arrives late from the statistics select. The carry word's free low
+  // bit takes the +1 of the value's own negation.
+  assign lse_used = in_pass != PASS_STATISTICS;
+  assign scaled = {3'd0, value_magnitude} ^ {28{value_sign}};
+  assign lse_inverted = lse_used ? ~{in_lse[26], in_lse} : '0;
+  assign partial_sum = scaled ^ lse_inverted ^ {27'd0, lse_used};
+  assign partial_carry = {(scaled[26:0] & lse_inverted[26:0]) | ({26'd0, lse_used} & (scaled[26:0] | lse_inverted[26:0])), value_sign};
+  assign difference = partial_sum + partial_carry;
 
   logic        grad_sign;
   logic [7:0]  grad_field;
@@ -98,9 +101,11 @@ module smx_lane #(
   assign dot_lead = 10'(in_dot_exp) - 10'(grad_exp);
   assign grad_larger = !grad_zero && (dot_zero || !grad_lead[9]);
 
-  // limit the alignment shifts to 31
-  assign dot_count = (grad_lead > 10'sd31) ? 5'd31 : grad_lead[4:0];
-  assign grad_count = (dot_lead > 10'sd31) ? 5'd31 : dot_lead[4:0];
+  // Shift by the low five bits and clear the result for counts above 23,
+  // which empty a 24-bit operand, so that the shifter need not wait for
+  // the upper bits of the exponent difference.
+  assign dot_count = grad_lead[4:0];
+  assign grad_count = dot_lead[4:0];
   assign exp_max = grad_larger ? grad_exp : in_dot_exp;
 
   logic        grad_smaller;
@@ -131,7 +136,11 @@ module smx_lane #(
     s1_info <= in_info;
     s1_difference <= difference;
     s1_larger <= grad_smaller ? in_dot_mant : {grad_mant, 16'd0};
-    s1_smaller <= grad_smaller ? ({grad_mant, 16'd0} >> grad_count) : (in_dot_mant >> dot_count);
+    if (grad_smaller) begin
+      s1_smaller <= (dot_lead > 10'sd23) ? 24'd0 : ({grad_mant, 16'd0} >> grad_count);
+    end else begin
+      s1_smaller <= (grad_lead > 10'sd23) ? 24'd0 : (in_dot_mant >> dot_count);
+    end
     s1_same_sign <= same_sign;
     s1_change_sign <= grad_sign ^ (same_sign && grad_smaller);
     s1_grad_sign <= grad_sign;
@@ -353,10 +362,13 @@ module smx_lane #(
     s3_valid <= s2_valid;
     s3_pass <= s2_pass;
     s3_info <= s2_info;
-    s3_partial <= level4;
+    s3_partial[0] <= level4[0];
+    s3_partial[1] <= level4[1];
     s3_sticky_low <= product_trailing < 6'd31;
     s3_sticky_high <= product_trailing < 6'd32;
-    s3_exp_option <= exp_option;
+    s3_exp_option[0] <= exp_option[0];
+    s3_exp_option[1] <= exp_option[1];
+    s3_exp_option[2] <= exp_option[2];
     s3_exp_low <= exp_low;
     s3_exp_high <= exp_high;
     s3_zero <= s2_zero;
