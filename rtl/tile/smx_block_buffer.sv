@@ -60,7 +60,7 @@ module smx_block_buffer #(
 
   logic [255:0]       beat_data [DEPTH];
   logic [15:0]        beat_starts [DEPTH];
-  logic [4:0]         beat_rows [DEPTH];
+  logic [15:0]        beat_mask [DEPTH];
   logic [1:0]         beat_pass [DEPTH];
   logic [DEPTH-1:0]   beat_tile_first;
   logic [DEPTH-1:0]   beat_new_row0;
@@ -72,6 +72,8 @@ module smx_block_buffer #(
   logic [2:0]         latest_index;
   logic [3:0]         occupancy;
   logic [3:0]         row;
+  logic [3:0]         row_next;
+  logic [2:0]         read_next;
   logic               start_between;
   logic               pass_fresh;
   logic               flush_pending;
@@ -82,10 +84,9 @@ module smx_block_buffer #(
   logic [10:0]        local_count;
 
   logic               head_valid;
-  logic [255:0]       head_data;
-  logic [15:0][15:0]  head_rotated;
+  logic [15:0][15:0]  head_words;
   logic [15:0]        head_starts;
-  logic [4:0]         head_rows;
+  logic [15:0]        head_mask;
   logic [1:0]         head_pass;
   logic               head_tile_first;
   logic               head_new_row0;
@@ -160,7 +161,7 @@ module smx_block_buffer #(
     logic         entry_clk;
     logic [255:0] data;
     logic [15:0]  starts;
-    logic [4:0]   rows;
+    logic [15:0]  mask;
     logic [1:0]   pass;
     logic         tile_first;
     logic         new_row0;
@@ -175,7 +176,7 @@ module smx_block_buffer #(
     always_ff @(posedge entry_clk) begin
       data <= ibus[255:0];
       starts <= bus_starts;
-      rows <= bus_rows;
+      mask <= bus_row_mask;
       pass <= bus_pass;
       tile_first <= capture_tile_first;
       new_row0 <= capture_new_row0;
@@ -183,30 +184,87 @@ module smx_block_buffer #(
 
     assign beat_data[i] = data;
     assign beat_starts[i] = starts;
-    assign beat_rows[i] = rows;
+    assign beat_mask[i] = mask;
     assign beat_pass[i] = pass;
     assign beat_tile_first[i] = tile_first;
     assign beat_new_row0[i] = new_row0;
   end
 
+  // Keep a one-hot copy of the read index for every word of the head beat,
+  // so that no select fans out to more than one word's bits. Each copy
+  // rotates itself, which keeps synthesis from merging the copies.
+  logic [15:0][DEPTH-1:0] word_entry;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 16; w++) begin
+      if (rst) begin
+        word_entry[w] <= DEPTH'(1);
+      end else if (retire) begin
+        word_entry[w] <= {word_entry[w][DEPTH-2:0], word_entry[w][DEPTH-1]};
+      end
+    end
+  end
+
   // select the head beat
   assign head_valid = occupancy != 4'd0;
-  assign head_data = beat_data[read_index];
-  assign head_starts = beat_starts[read_index];
-  assign head_rows = beat_rows[read_index];
-  assign head_pass = beat_pass[read_index];
-  assign head_tile_first = beat_tile_first[read_index];
-  assign head_new_row0 = beat_new_row0[read_index];
-  assign head_end = beat_end[read_index];
-  assign head_close = beat_close[read_index];
+
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      head_words[w] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_words[w] = head_words[w] | (beat_data[i][16*w +: 16] & {16{word_entry[w][i]}});
+      end
+    end
+  end
+
+  // Keep one more one-hot copy of the read index for the head beat's
+  // control fields.
+  logic [DEPTH-1:0] control_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_entry <= DEPTH'(1);
+    end else if (retire) begin
+      control_entry <= {control_entry[DEPTH-2:0], control_entry[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    head_starts = '0;
+    head_mask = '0;
+    head_pass = '0;
+    head_tile_first = 1'b0;
+    head_new_row0 = 1'b0;
+    head_end = 1'b0;
+    head_close = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_starts = head_starts | (beat_starts[i] & {16{control_entry[i]}});
+      head_mask = head_mask | (beat_mask[i] & {16{control_entry[i]}});
+      head_pass = head_pass | (beat_pass[i] & {2{control_entry[i]}});
+      head_tile_first = head_tile_first | (beat_tile_first[i] && control_entry[i]);
+      head_new_row0 = head_new_row0 | (beat_new_row0[i] && control_entry[i]);
+      head_end = head_end | (beat_end[i] && control_entry[i]);
+      head_close = head_close | (beat_close[i] & {2{control_entry[i]}});
+    end
+  end
+
+  // Decode the rows of the next slice window a cycle early. A row beyond
+  // the beat's 16 decodes to no row at all.
+  logic [LANES:0][15:0] row_at;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k <= LANES; k++) begin
+      logic [4:0] index;
+      index = rst ? 5'(k) : {1'b0, row_next} + 5'(k);
+      row_at[k] <= index[4] ? 16'd0 : 16'(1) << index[3:0];
+    end
+  end
 
   // check the rows of the slice window
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
-      logic [4:0] index;
-      index = {1'b0, row} + 5'(k);
-      in_rows[k] = index < head_rows;
-      start_at[k] = in_rows[k] && head_starts[index[3:0]];
+      in_rows[k] = |(row_at[k] & head_mask);
+      start_at[k] = |(row_at[k] & head_starts);
     end
   end
 
@@ -283,20 +341,48 @@ module smx_block_buffer #(
   assign stats_advance = (issue_slice && needs_stats) ? needed : 2'd0;
   assign stats_select_next = first_a;
 
-  // Rotate the head beat so that the slice's first row lands in word 0, in
-  // pairs of words in the passes with gradients. One shared rotator replaces
-  // a row multiplexer per lane.
+  // Find a cycle early whether the next head beat holds pairs. A beat that
+  // is captured now becomes the head when the buffer has nothing before it.
+  logic stay_pairs;
+  logic advance_pairs;
+  logic pairs_next;
+
+  assign stay_pairs = (bus_own && write_index == read_index) ? bus_pass[1] : beat_pass[read_index][1];
+  assign advance_pairs = (bus_own && write_index == read_index + 3'd1) ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
+  assign pairs_next = retire ? advance_pairs : stay_pairs;
+
+  // Decode each lane's words of the next slice a cycle early, so that the
+  // row selects come straight from registers.
+  logic [LANES-1:0][15:0] value_take;
+  logic [LANES-1:0][7:0]  grad_take;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [3:0] index;
+      index = rst ? 4'(k) : row_next + 4'(k);
+      if (pairs_next && !rst) begin
+        value_take[k] <= 16'(1) << {index[2:0], 1'b0};
+        grad_take[k] <= 8'(1) << index[2:0];
+      end else begin
+        value_take[k] <= 16'(1) << index;
+        grad_take[k] <= 8'd0;
+      end
+    end
+  end
+
+  // pick each lane's row from the head beat
+  logic [LANES-1:0][15:0] lane_value_word;
+  logic [LANES-1:0][15:0] lane_grad_word;
+
   always_comb begin
-    logic [3:0] shift;
-    shift = head_pass[1] ? {row[2:0], 1'b0} : row;
-    head_rotated = head_data;
-    for (int s = 0; s < 4; s++) begin
-      logic [15:0][15:0] previous;
-      previous = head_rotated;
-      for (int i = 0; i < 16; i++) begin
-        if (shift[s]) begin
-          head_rotated[i] = previous[(i + (1 << s)) % 16];
-        end
+    for (int k = 0; k < LANES; k++) begin
+      lane_value_word[k] = '0;
+      lane_grad_word[k] = '0;
+      for (int w = 0; w < 16; w++) begin
+        lane_value_word[k] = lane_value_word[k] | (head_words[w] & {16{value_take[k][w]}});
+      end
+      for (int j = 0; j < 8; j++) begin
+        lane_grad_word[k] = lane_grad_word[k] | (head_words[2*j+1] & {16{grad_take[k][j]}});
       end
     end
   end
@@ -317,14 +403,26 @@ module smx_block_buffer #(
       index = row + 4'(k);
       lane_valid[k] = issue_slice && 3'(k) < length;
       lane_b[k] = split && 3'(k) >= split_at;
+      lane_value[k] = lane_value_word[k];
+      lane_grad[k] = lane_grad_word[k];
       if (head_pass[1]) begin
-        lane_value[k] = head_rotated[2*k];
-        lane_grad[k] = head_rotated[2*k+1];
         lane_slot[k] = {read_index, index[2:0]};
       end else begin
-        lane_value[k] = head_rotated[k];
-        lane_grad[k] = 16'd0;
         lane_slot[k] = {read_index[1:0], index};
+      end
+    end
+  end
+
+  // step through the head beat
+  always_comb begin
+    read_next = read_index;
+    row_next = row;
+    if (issue_slice) begin
+      if (retire) begin
+        read_next = read_index + 3'd1;
+        row_next = 4'd0;
+      end else begin
+        row_next = row + 4'(length);
       end
     end
   end
@@ -404,13 +502,9 @@ module smx_block_buffer #(
       // advance through the head beat
       if (issue_slice) begin
         open_pass <= head_pass;
-        if (retire) begin
-          read_index <= read_index + 3'd1;
-          row <= 4'd0;
-        end else begin
-          row <= row + 4'(length);
-        end
       end
+      read_index <= read_next;
+      row <= row_next;
       open <= open_next;
 
       // mark the end of the open segment
