@@ -94,7 +94,8 @@ module smx_lane #(
   assign grad_zero = grad_field == 8'd0;
   assign grad_mant = grad_zero ? 8'd0 : ((grad_field == 8'd255) ? 8'hFF : {1'b1, in_grad[6:0]});
   assign grad_exp = (grad_field == 8'd255) ? 9'sd127 : $signed({1'b0, grad_field}) - 9'sd127;
-  assign dot_zero = in_dot_mant == 24'd0;
+  // A converted dot keeps its hidden bit, so bit 23 alone tells a zero dot.
+  assign dot_zero = !in_dot_mant[23];
 
   // compare the exponents both ways
   assign grad_lead = 10'(grad_exp) - 10'(in_dot_exp);
@@ -120,8 +121,10 @@ module smx_lane #(
   logic [1:0]            s1_pass;
   logic [INFO_WIDTH-1:0] s1_info;
   logic [27:0]           s1_difference;
-  logic [23:0]           s1_larger;
-  logic [23:0]           s1_smaller;
+  logic                  s1_grad_smaller;
+  logic [23:0]           s1_dot_mant;
+  logic [23:0]           s1_grad_aligned;
+  logic [23:0]           s1_dot_aligned;
   logic                  s1_same_sign;
   logic                  s1_change_sign;
   logic                  s1_grad_sign;
@@ -135,12 +138,10 @@ module smx_lane #(
     s1_pass <= in_pass;
     s1_info <= in_info;
     s1_difference <= difference;
-    s1_larger <= grad_smaller ? in_dot_mant : {grad_mant, 16'd0};
-    if (grad_smaller) begin
-      s1_smaller <= (dot_lead > 10'sd23) ? 24'd0 : ({grad_mant, 16'd0} >> grad_count);
-    end else begin
-      s1_smaller <= (grad_lead > 10'sd23) ? 24'd0 : (in_dot_mant >> dot_count);
-    end
+    s1_grad_smaller <= grad_smaller;
+    s1_dot_mant <= in_dot_mant;
+    s1_grad_aligned <= (dot_lead > 10'sd23) ? 24'd0 : ({grad_mant, 16'd0} >> grad_count);
+    s1_dot_aligned <= (grad_lead > 10'sd23) ? 24'd0 : (in_dot_mant >> dot_count);
     s1_same_sign <= same_sign;
     s1_change_sign <= grad_sign ^ (same_sign && grad_smaller);
     s1_grad_sign <= grad_sign;
@@ -167,11 +168,17 @@ module smx_lane #(
   assign flush = whole < -12'sd126;
   assign whole_limited = (whole > 12'sd127) ? 8'sd127 : whole[7:0];
 
+  logic [23:0] larger;
+  logic [23:0] smaller;
   logic [24:0] change_magnitude;
   logic [4:0]  change_zeros;
 
+  // Order the operands here rather than in S1, where the dot arrives late.
+  assign larger = s1_grad_smaller ? s1_dot_mant : {s1_grad_mant, 16'd0};
+  assign smaller = s1_grad_smaller ? s1_grad_aligned : s1_dot_aligned;
+
   // form |c| as the sum or difference of the aligned magnitudes
-  assign change_magnitude = {1'b0, s1_larger} + ({1'b0, s1_smaller} ^ {25{s1_same_sign}}) + 25'(s1_same_sign);
+  assign change_magnitude = {1'b0, larger} + ({1'b0, smaller} ^ {25{s1_same_sign}}) + 25'(s1_same_sign);
 
   // Count the leading zeros of |c| in a tree of halves, padded to 32
   // bits with ones so that a zero |c| counts 25.
