@@ -100,7 +100,7 @@ module smx_block_buffer #(
   logic               opens;
   logic               merge;
   logic               split;
-  logic [2:0]         split_at;
+  logic [LANES-1:0]   in_b;
   logic [2:0]         length;
   logic               stopped;
   logic               stop_start;
@@ -279,8 +279,6 @@ module smx_block_buffer #(
   // form the slice
   always_comb begin
     seen = merge;
-    split = merge;
-    split_at = 3'd0;
     length = 3'(LANES);
     stopped = 1'b0;
     stop_start = 1'b0;
@@ -296,8 +294,6 @@ module smx_block_buffer #(
             length = 3'(k);
           end else begin
             seen = 1'b1;
-            split = 1'b1;
-            split_at = 3'(k);
           end
         end
       end
@@ -316,6 +312,18 @@ module smx_block_buffer #(
     beat_done = (stopped && !stop_start) || (!stopped && !in_rows[LANES]);
   end
 
+  // Mark the rows of B straight from the starts, because the rows are a
+  // prefix of the window and the first start after row r opens B.
+  always_comb begin
+    logic opened;
+    opened = merge;
+    for (int k = 0; k < LANES; k++) begin
+      opened = opened || (k > 0 && start_at[k]);
+      in_b[k] = opened;
+    end
+  end
+
+  assign split = in_b[LANES-1];
   assign first_a = !merge && opens;
 
   always_comb begin
@@ -402,7 +410,7 @@ module smx_block_buffer #(
       logic [3:0] index;
       index = row + 4'(k);
       lane_valid[k] = issue_slice && 3'(k) < length;
-      lane_b[k] = split && 3'(k) >= split_at;
+      lane_b[k] = in_b[k];
       lane_value[k] = lane_value_word[k];
       lane_grad[k] = lane_grad_word[k];
       if (head_pass[1]) begin
