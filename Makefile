@@ -14,15 +14,16 @@ ci: ci-function ci-flow ci-early ci-xcheck
 ci-function:
 	@mkdir -p $(CI_DIR)
 	python3 designs/make_designs.py --check
-	signoff run signoff/smx_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/smx_top_function > $(CI_DIR)/smx_top_function.log 2>&1 & top=$$!; \
+	signoff run signoff/smx_top.toml -D tile=rtl --only lock,design,bench,mutants --out $(CI_DIR)/smx_top_function > $(CI_DIR)/smx_top_function.log 2>&1 & top=$$!; \
 	signoff run signoff/smx_tile.toml --only lock,design,bench,mutants --out $(CI_DIR)/smx_tile_function > $(CI_DIR)/smx_tile_function.log 2>&1; tile=$$?; \
 	wait $$top; top=$$?; \
 	tail -20 $(CI_DIR)/smx_tile_function.log; tail -20 $(CI_DIR)/smx_top_function.log; \
 	test $$tile -eq 0 && test $$top -eq 0
 
-ci-early: ci-flow
+# The top's early run takes the tile as its RTL ports, since CI places no tile views
+ci-early: ci-flow smx_top-synth
 	signoff run signoff/smx_tile.toml --early $(BUILD_DIR)/smx_tile/5_1_global_place.odb --out $(CI_DIR)/smx_tile_early
-	signoff run signoff/smx_top.toml --early $(BUILD_DIR)/smx_top/1_synth.v --out $(CI_DIR)/smx_top_early
+	signoff run signoff/smx_top.toml -D tile=rtl --early $(BUILD_DIR)/smx_top/1_synth.v --out $(CI_DIR)/smx_top_early
 
 ci-xcheck:
 	bash tb/xcheck/run.sh

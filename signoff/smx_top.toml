@@ -1,7 +1,11 @@
 # Corer-SMX top level
-include = "signoff/smx_top.limits.toml"
+include = ["signoff/smx_top.limits.toml", "signoff/smx_top_$tile.toml"]
 design = "designs/smx_top.json"
 patience = 4
+
+# The tile as built views (placed) or as its RTL ports alone (rtl, for early runs)
+[vars]
+tile = "placed"
 
 [files]
 synth = "build/smx_top/1_synth.v"
@@ -28,11 +32,6 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-[[macro]]
-name = "smx_tile"
-lef = "build/smx_tile/views/smx_tile.lef"
-gds = "build/smx_tile/final.gds"
-lib = { slow = "build/smx_tile/views/smx_tile_slow.lib", typical = "build/smx_tile/views/smx_tile_typical.lib", fast = "build/smx_tile/views/smx_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -45,3 +44,68 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
+
+# Port budgets in the test modes and of the ports that the specification's
+# limits leave out; the test-mode budgets are a fifth of the 10 ns test clock
+# for the scan ends and the functional ones elsewhere.
+[[timing.port]]
+name = "in_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.40]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
