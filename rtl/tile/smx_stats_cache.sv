@@ -20,17 +20,11 @@ module smx_stats_cache #(
   input  logic               pass_restart,
 
   input  logic [1:0]         advance,
-  input  logic               select_next,
   output logic [3:0]         available,
 
-  output logic signed [26:0] lse_a,
-  output logic               dot_a_sign,
-  output logic [23:0]        dot_a_mant,
-  output logic signed [8:0]  dot_a_exp,
-  output logic signed [26:0] lse_b,
-  output logic               dot_b_sign,
-  output logic [23:0]        dot_b_mant,
-  output logic signed [8:0]  dot_b_exp
+  output logic [60:0]        entry_current,
+  output logic [60:0]        entry_first,
+  output logic [60:0]        entry_second
 );
 
   import smx_pkg::*;
@@ -640,15 +634,11 @@ module smx_stats_cache #(
 
   assign available = queue_count;
 
-  // hand segments A and B to the lanes
-  always_comb begin
-    logic [ENTRY_WIDTH-1:0] entry_a;
-    logic [ENTRY_WIDTH-1:0] entry_b;
-    entry_a = select_next ? queue_first : current;
-    entry_b = select_next ? queue_second : queue_first;
-    {lse_a, dot_a_sign, dot_a_mant, dot_a_exp} = entry_a;
-    {lse_b, dot_b_sign, dot_b_mant, dot_b_exp} = entry_b;
-  end
+  // Hand the three candidate entries to the lanes, which pick their own,
+  // so that the late slice selects drive no shared multiplexer.
+  assign entry_current = current;
+  assign entry_first = queue_first;
+  assign entry_second = queue_second;
 
   // check the prefetch against what the window has written
   always_ff @(posedge clk) begin

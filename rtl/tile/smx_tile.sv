@@ -60,14 +60,9 @@ module smx_tile #(
   logic [LANES-1:0][15:0]        lane_grad;
   logic [LANES-1:0][5:0]         lane_slot;
 
-  logic signed [26:0]            lse_a;
-  logic                          dot_a_sign;
-  logic [23:0]                   dot_a_mant;
-  logic signed [8:0]             dot_a_exp;
-  logic signed [26:0]            lse_b;
-  logic                          dot_b_sign;
-  logic [23:0]                   dot_b_mant;
-  logic signed [8:0]             dot_b_exp;
+  logic [60:0]                   entry_current;
+  logic [60:0]                   entry_first;
+  logic [60:0]                   entry_second;
 
   logic [LANES-1:0]              result_valid;
   logic [LANES-1:0][15:0]        result_value;
@@ -185,16 +180,10 @@ module smx_tile #(
     .local_total   (local_total),
     .pass_restart  (pass_restart),
     .advance       (stats_advance),
-    .select_next   (stats_select_next),
     .available     (stats_available),
-    .lse_a         (lse_a),
-    .dot_a_sign    (dot_a_sign),
-    .dot_a_mant    (dot_a_mant),
-    .dot_a_exp     (dot_a_exp),
-    .lse_b         (lse_b),
-    .dot_b_sign    (dot_b_sign),
-    .dot_b_mant    (dot_b_mant),
-    .dot_b_exp     (dot_b_exp)
+    .entry_current (entry_current),
+    .entry_first   (entry_first),
+    .entry_second  (entry_second)
   );
 
   // lanes
@@ -202,6 +191,23 @@ module smx_tile #(
     logic signed [9:0]       lane_term_exp;
     logic signed [26:0]      lane_term_sum;
     logic [INFO_WIDTH-1:0]   lane_info;
+    logic                    take_current;
+    logic                    take_first;
+    logic                    take_second;
+    logic [60:0]             lane_entry;
+    logic signed [26:0]      lane_lse;
+    logic                    lane_dot_sign;
+    logic [23:0]             lane_dot_mant;
+    logic signed [8:0]       lane_dot_exp;
+
+    // pick the statistics of the lane's segment
+    assign take_current = !lane_b[k] && !stats_select_next;
+    assign take_first = lane_b[k] != stats_select_next;
+    assign take_second = lane_b[k] && stats_select_next;
+    assign lane_entry = (entry_current & {61{take_current}})
+                        | (entry_first & {61{take_first}})
+                        | (entry_second & {61{take_second}});
+    assign {lane_lse, lane_dot_sign, lane_dot_mant, lane_dot_exp} = lane_entry;
 
     smx_lane #(
       .INFO_WIDTH (INFO_WIDTH)
@@ -211,10 +217,10 @@ module smx_tile #(
       .in_pass      (slice_pass),
       .in_value     (lane_value[k]),
       .in_grad      (lane_grad[k]),
-      .in_lse       (lane_b[k] ? lse_b : lse_a),
-      .in_dot_sign  (lane_b[k] ? dot_b_sign : dot_a_sign),
-      .in_dot_mant  (lane_b[k] ? dot_b_mant : dot_a_mant),
-      .in_dot_exp   (lane_b[k] ? dot_b_exp : dot_a_exp),
+      .in_lse       (lane_lse),
+      .in_dot_sign  (lane_dot_sign),
+      .in_dot_mant  (lane_dot_mant),
+      .in_dot_exp   (lane_dot_exp),
       .in_info      ({lane_b[k], lane_slot[k]}),
       .out_valid    (result_valid[k]),
       .out_result   (result_value[k]),
