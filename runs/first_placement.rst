@@ -2,7 +2,10 @@ First placement of both levels
 ==============================
 
 This run took the RTL of both levels through synthesis, scan, floorplan,
-power grid, global placement, repair and detailed placement. The tile was
+power grid, global placement, repair and detailed placement. The tile
+completed every stage. The top failed in detailed placement after repair, and
+its figures below come from its global placement, legalized by hand without
+repair. The tile was
 synthesized from the work tree at 07:05 UTC and the top at 07:40 UTC, both
 with edits of the RTL owners still in progress, so the figures describe the
 flow and the size of the design at that time, not a frozen netlist. Timing
@@ -92,10 +95,70 @@ was interrupted, and make removed the placed database with it. The database
 was read back from the placed DEF of the same run, and the report, the
 picture and the views were made from that copy.
 
+Top
+---
+
+The top reads the tile's abstract and its two timing views. Its west region
+is sized for the top's cells and the four result banks at 55%, and the east
+column holds the output stage.
+
+============================ ===================================
+Item                         Value
+============================ ===================================
+outline                      1,466.86 x 99.09 um (14.8:1)
+west region                  258.7 um
+tiles                        289.44 um wide, channels of 8.0 um
+result banks                 two south (``R270``), two north (``MXR90``)
+pins                         302 west, 281 east, 85 north
+placed cells                 84,287 (no repair)
+cell area                    12,018 um2
+utilization                  39.8% of the core outside the tiles
+global placement overflow    0.250 (reverted after divergence)
+WNS at SS                    -12.44 ns (no repair)
+TNS at SS                    -25,033 ns (no repair)
+============================ ===================================
+
+Global placement diverged and went back to its best snapshot, with 3,925
+cells still over the tiles:
+
+.. code-block:: text
+
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter:  379 overflow: 0.250 HPWL: 1993057871
+
+Repair then added 15,156 buffers on the long nets along the strip, and
+detailed placement could not place them within its search window:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 15156 buffers in 2523 nets.
+   [INFO DPL-0034] Detailed placement failed on the following 5293 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+To see whether the cells fit at all, the global placement was legalized by
+hand with a search window of 4,000 sites and 400 rows, and no repair. That
+placement is legal and is the one in ``smx_top_place.png``. Its slack has no
+buffering and says only that the strip's long nets need it.
+
+The check after global placement failed on three inputs that the top ties
+off, ``sbus_w[178]`` of ``u_tile1`` to ``u_tile3``, which are unconstrained
+endpoints:
+
+.. code-block:: text
+
+   Warning: There are 3 unconstrained endpoints.
+     u_tile1/sbus_w[178]
+
+The chains of this run were 1,777 to 1,779 flops long, because the west and
+east parts were balanced apart. The stitching now balances them together;
+on a copy of this global placement it gave eight chains of 1,778 flops and
+``check_floorplan.py`` passed.
+
 Not run or not checked
 ----------------------
 
 The clock tree, routing, extraction and sign-off were not run, so no DRC
-count exists. Hold was read with ideal clocks only. The tile's views for the
+count exists. The top's repair and detailed placement in the flow did not
+complete, and the top's hold was not read. Hold was read with ideal clocks only. The tile's views for the
 top were written from this placed database, one corner per session, from the
 constraint file without ``set_driving_cell``.
