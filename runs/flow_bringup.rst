@@ -110,3 +110,12 @@ tile with the statistics cache turned to ``R90`` and the east pin of
    check_floorplan: smx_tile FAILED with 2 failures
 
 On the unchanged database it passes.
+
+CI target
+---------
+
+``make BUILD_DIR=build/ci ci-flow`` ran once from an empty build folder on
+the tile's RTL of 08:24 UTC and passed in about 17 minutes. Synthesis took
+1.7 minutes, the power grid 1.3, global placement 12.2, and the checks about
+one. The tile had 66,601 cells after synthesis and a 288.47 x 90.45 um
+outline, and ``check_floorplan.py`` found eight chains of 1,315 flops.
