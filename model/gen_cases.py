@@ -115,6 +115,59 @@ def last_empty(rng):
     return [make_window(rng, [256, 0])]
 
 
+def lane_limit(rng):
+    # Each window puts slices of one to three rows at the limit of the lane
+    # work that the decoder lets wait in a tile, with three-row slices
+    # starting on every row from 0 to 11 across the six windows
+    lengths = [
+        [2, 3, 4, 2, 5, 3, 3, 4, 1, 2, 1, 1, 3, 5, 5, 3, 1, 2, 1, 2, 5, 4],
+        [2, 2, 3, 2, 6, 2, 3, 2, 1, 1, 2, 1, 2, 1, 2, 2, 3, 3, 6],
+        [1, 1, 1, 2, 2, 4, 1, 2, 2, 6, 2, 2, 1, 6, 3, 3, 6, 3, 1, 2],
+        [6, 2, 2, 4, 5, 1, 2, 2, 2, 5, 3, 1, 2, 1, 2, 5, 2, 4, 3, 5, 1],
+        [6, 2, 2, 2, 1, 3, 2, 5, 3, 3, 2, 2, 2, 1, 1, 1, 2, 1, 5],
+        [6, 3, 2, 2, 4, 2, 5, 6, 5, 3, 1, 2, 3, 2, 3, 1, 3, 2, 2, 2, 5, 1],
+    ]
+    return [make_window(rng, window) for window in lengths]
+
+
+def header_tail(rng):
+    # A full header beat ends in rows 96 to 103, where the first offsets of
+    # the short last header beat lie too, so that one fold reads across both.
+    # The five windows start that fold at offsets 5, 6 and 7 and reach one
+    # or two offsets into a last beat of three or four offsets. Row 96 lies
+    # more than four data beats on, so the last header is stored by then.
+    lengths = [
+        [1, 1, 1, 1, 93, 1, 1, 1, 1, 9],
+        [1, 1, 1, 1, 1, 92, 1, 1, 1, 10],
+        [1, 1, 1, 1, 1, 1, 91, 1, 1, 11],
+        [1, 1, 1, 1, 1, 1, 91, 1, 1, 1, 10],
+        [1, 1, 1, 1, 1, 92, 1, 1, 1, 1, 9],
+    ]
+    return [make_window(rng, window) for window in lengths]
+
+
+def large_gradients(rng):
+    # Gradients at the top of the BF16 range give dots with exponent field
+    # 254 and, where the rounded sum passes the largest finite value, infinity
+    lengths = [1] * 8 + [rng.randint(2, 40) for _ in range(12)]
+    window = make_window(rng, lengths, large=0.0)
+    for k in range(len(lengths)):
+        pattern = k % 3
+        for row in range(window.offsets[k], window.offsets[k + 1]):
+            if pattern == 0:
+                window.gradients[row] = 0x7F7F
+            elif pattern == 1:
+                window.gradients[row] = 0xFF7F
+            else:
+                window.gradients[row] = rng.choice((0x7F00, 0x7F40, 0xFF20, 0x7E7F)) | rng.randrange(0x40)
+    return [window]
+
+
+def idle_tile(rng):
+    # Tile 1 takes only the last row of the first window and no row of the second
+    return [make_window(rng, [40, 24, 1]), make_window(rng, [30, 20])]
+
+
 def random_small(rng):
     windows = []
     for _ in range(4):
@@ -150,6 +203,14 @@ CASES = {
     "refill_split_pair": (refill_split_pair, 12, "local indices 262 and 263 of tile 2 split across "
                           "two header beats"),
     "last_empty": (last_empty, 13, "one 256-row segment followed by an empty segment"),
+    "lane_limit": (lane_limit, 15, "six windows of 19 to 22 segments of one to six rows, at the "
+                   "lane-work limit of the statistics pass"),
+    "header_tail": (header_tail, 16, "five windows whose last header beat holds three or four offsets "
+                    "that share a data beat with the end of the full header beat before it"),
+    "large_gradients": (large_gradients, 17, "20 segments with gradients at the top of the BF16 range, "
+                        "eight of them one row long"),
+    "idle_tile": (idle_tile, 18, "a window whose last row is the only row of tile 1, then a window "
+                  "inside the first block"),
     "random_small": (random_small, 14, "four windows of random lengths from 0 to 200 rows, "
                      "with subnormal inputs and filler rows"),
 }
