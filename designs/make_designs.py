@@ -17,11 +17,13 @@ BENCH_RUNS = [
     "+test=latency",
     "+test=review +seed=1",
     "+test=review +seed=2",
+    "+test=review +seed=3",
     "+test=refill",
     "+test=resets",
     "+test=stalls",
     "+test=stalls +seed=2",
     "+test=illegal",
+    "+test=corners",
 ]
 
 

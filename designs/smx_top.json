@@ -83,11 +83,13 @@
       "+test=latency",
       "+test=review +seed=1",
       "+test=review +seed=2",
+      "+test=review +seed=3",
       "+test=refill",
       "+test=resets",
       "+test=stalls",
       "+test=stalls +seed=2",
-      "+test=illegal"
+      "+test=illegal",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

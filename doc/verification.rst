@@ -2,11 +2,11 @@ Corer-SMX verification
 ======================
 
 The top-level testbench ``tb/smx_tb.sv`` drives ``smx_top`` (instance
-``dut``) through its ports only. It was written from the Specification and the
-Interface document, without the RTL. It sends the input beats of the
-reference model's case files, checks every output beat and its latency,
-reads every result through the control port and checks the ``STATUS``
-register. Separate runs cover stalls, resets and illegal input.
+``dut``) through its ports only. Its checks follow the Specification and the
+Interface document. It sends the input beats of the reference model's case
+files, checks every output beat and its latency, reads every result through
+the control port and checks the ``STATUS`` register. Separate runs cover
+stalls, resets, illegal input and the corner cases of the decoder.
 
 Testbench
 ---------
@@ -113,18 +113,65 @@ Run                          What it checks                                     
 ``+test=review +seed=2``     three windows back to back with no pause, then      one_block, blocks_4k1,
                              empty-segment runs, an empty last segment and        long_segment, empty_runs,
                              one- to three-row segments                           last_empty, short_segments
+``+test=review +seed=3``     a window whose last row is the only row of tile 1,   idle_tile
+                             then a window that leaves tile 1 idle
 ``+test=refill``             1,024-segment windows with 272 local indices a       refill_1024,
                              tile and a refill pair split over header beats       refill_split_pair
 ``+test=resets``             every reset scenario listed below                    one_block, odd_count
 ``+test=stalls``             random gaps in the source, random data while         random_small, unaligned_four
                              ``in_valid`` is low, control accesses with gaps
 ``+test=illegal``            illegal input and header overflow, each followed by  one_block, cross_tiles
-                             ``CLEAR`` and a fresh window
+                             ``CLEAR`` and a fresh window, and writes that must
+                             leave the error flags set
+``+test=corners``            folds that read across into a short last header      header_tail, large_gradients,
+                             beat, dots with exponent field 254, and the exact    lane_limit
+                             ``in_ready`` of the lane-work rule
 ============================ ==================================================== ==============================
 
 The stalls run takes ``+seed=2`` for short_segments and refill_split_pair. In
 every run the output checker is active, so every run also checks latency 20
 and prints the two latency figures.
+
+Control port timing
+-------------------
+
+Every run times each access that no reset comes near. The latency is the
+number of ``cfg_clk`` cycles from the edge that first samples ``cfg_req`` to
+the cycle in which ``cfg_ack`` is high, as in the Interface document.
+
+=================================== ============================================
+Access                              Latency checked
+=================================== ============================================
+read of ``STATUS``, ``SEGMENTS``,   4 to 6, also when the access follows another
+``PASS_SWITCH``, write of ``CLEAR`` at once
+read of ``LSE[k]`` or ``DOT[k]``    at least 4
+any other access                    1, when no access ended in the 8 cycles
+                                    before
+=================================== ============================================
+
+An access that the port answers itself waits while the bridge returns to
+idle after a bridged access, so its single cycle is checked only on an idle
+port. The bench prints the shortest and longest latency of each kind at the
+end of every run. An access is timed only when both domains have been out of
+reset for 32 cycles of their clock throughout.
+
+Lane-work rule
+--------------
+
+In the lane_limit windows of ``+test=corners`` the bench follows each tile's
+queue of lane work in the statistics pass, where a beat costs its slices
+alone. It prices every statistics beat by the slice rule from the window's
+offsets, adds one slice for a beat that starts a segment at row 0 and
+another in rows 1 to 3, and lets each queue lose one cycle of work at every
+edge. At every edge at which a statistics beat is offered, ``in_ready`` must
+be high exactly when the beat leaves at most 13 cycles of work in its tile
+after its capture. The first data beat of each pass waits 24 cycles after
+the header beats, so that no other rule holds ``in_ready`` low.
+
+The six windows hold segments of one to six rows. They were chosen so that a
+slice of three rows starts at every row from 0 to 11 of some beat that sits
+at the limit, where one slice more or less moves the edge at which the beat
+is taken.
 
 Figures
 -------
@@ -206,12 +253,22 @@ data beat with no window       ``STATUS.illegal_input``               ``CLEAR`` 
                                                                       clears it, then a fresh window
 decreasing offset              ``STATUS.illegal_input``               ``CLEAR``, fresh window
 backward pass after statistics ``STATUS.illegal_input``               ``CLEAR``, fresh window
+header beat after the last one ``STATUS.illegal_input``, the window's  ``CLEAR``, ``STATUS`` and
+of its pass, with the window's outputs and results unchanged          ``SEGMENTS`` after the window
+end as its only offset
 seven header beats ahead of    ``STATUS.header_overflow``, every      ``CLEAR``, ``rst_n``, fresh
 the first data beat            header beat accepted                   window
 ============================== ====================================== ===============================
 
-Outputs of the illegal windows are not checked, because the model gives no
-expected values for them. The header overflow is followed by a reset because
+Before the first ``CLEAR``, the bench writes 6 to ``STATUS``, ``SEGMENTS``,
+``PASS_SWITCH``, ``ID``, an unlisted address and two result addresses, and
+then writes ``CLEAR`` with bits 1 and 2 low. ``STATUS.illegal_input`` must
+stay set through all of them.
+
+The extra header beat is dropped, so the window keeps its segments, and the
+bench checks its outputs and results against the case. Outputs of the other
+illegal windows are not checked, because the model gives no expected values
+for them. The header overflow is followed by a reset because
 a dropped header beat can leave its pass open.
 
 Review findings
@@ -257,6 +314,13 @@ Known misses
 A run that fails on the RTL is listed in ``tb/pending`` with its first
 failing check, and it stays in the run list until it passes.
 
+``+test=review +seed=3`` fails on the RTL. In the second idle_tile window
+tile 1 has no row, but it keeps the local count of the first window, where
+its only row was the window's last. Its statistics cache then fetches local
+index 0, which this window has not written, and the cache's assertion stops
+the run. The
+first window passes every check before that.
+
 
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
@@ -268,3 +332,30 @@ failing check, and it stays in the run list until it passes.
 * Windows of more than 64 segments are read back at 64 of their segments.
 * Windows of more than 1,024 segments, nonzero reserved bits, a late header
   beat and an offset 0 that is not zero are not sent.
+* The lane-work rule is checked exactly only in the statistics pass, where
+  a beat's cost needs no local-index count.
+
+Faults that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check of the sign-off leaves some faults alive that change
+nothing at the ports. They are listed here instead of being forced into a
+test.
+
+* A read enable of a fragment store bank held high. The store uses a bank's
+  read data only in the cycle after the read that it asked for, with the
+  same address either way, so an extra read while the bank is idle is never
+  used.
+* The address compare of the ``CLEAR`` decode on the clk side. Every write
+  other than ``CLEAR`` is answered in the cfg_clk domain, so the clk side
+  never sees a bridged write to another address. The illegal run still
+  checks that such writes leave the flags set.
+* A statistics cache that keeps fetching up to 16 local indices past the
+  tile's last one. The extra entries wait in the prefetch queue, where no
+  slice takes them, and the pass switch clears them before the sender can
+  send the next pass's refills, because the decoder holds the next pass's
+  header beats until the sender is done.
+* The length of a three-row slice from row 1 or row 12 of a beat. No slice
+  starts at row 1, because the slice from row 0 always takes row 1 too. A
+  three-row slice from row 12 needs a start at row 15, and the two slices
+  of the fault cover rows 12 to 15 just as the two real ones do.

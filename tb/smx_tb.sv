@@ -10,7 +10,9 @@ module smx_tb;
   localparam int MAX_SEGMENTS = 1024;
   localparam int ERROR_LIMIT = 20;
   localparam int CFG_TIMEOUT = 400;
+  localparam int CFG_SETTLE = 32;
   localparam int HOLD_LIMIT = 5000;
+  localparam int WORK_LIMIT = 13;
   localparam int READ_ALL = 64;
   localparam real WATCHDOG_NS = 300000.0;
 
@@ -40,6 +42,10 @@ module smx_tb;
   localparam int CFG_IDLE = 0;
   localparam int CFG_WAIT = 1;
   localparam int CFG_REQUEST = 2;
+
+  localparam int ACCESS_LOCAL = 0;
+  localparam int ACCESS_REGISTER = 1;
+  localparam int ACCESS_BANK = 2;
 
   // Ports of the design
   logic         clk = 1'b0;
@@ -215,6 +221,8 @@ module smx_tb;
     bit           last_data;
     bit           last_of_window;
     int           index;
+    int           tile;
+    int           work;
   } beat_t;
 
   typedef struct {
@@ -231,6 +239,7 @@ module smx_tb;
   int      source_wait = 0;
   bit      source_junk = 1'b0;
   bit      ignore_stray = 1'b0;
+  int      data_lead = 0;
 
   // Drive the source at the falling edge
   always @(negedge clk) begin
@@ -281,6 +290,11 @@ module smx_tb;
   longint lane_checks [4][16];
   int     window_finished = -1;
   int     pass_started_window [4] = '{-1, -1, -1, -1};
+  bit     watch_lane_rule = 1'b0;
+  int     lane_queue [4] = '{0, 0, 0, 0};
+  int     lane_capture_tile = -1;
+  int     lane_capture_work = 0;
+  int     lane_rule_beats = 0;
 
   // Reset tracking of both domains
   int clk_reset_edges = 0;
@@ -372,6 +386,62 @@ module smx_tb;
     end
   endtask
 
+  // Slices of a beat by the slice rule, with one more for a beat that
+  // starts a segment at row 0 and another in rows 1 to 3
+  function automatic int beat_slices(logic [15:0] starts, int rows);
+    int row;
+    int size;
+    int later;
+    int count;
+    row = 0;
+    count = 0;
+    while (row < rows) begin
+      size = 1;
+      later = 0;
+      while (size < 4 && row + size < rows) begin
+        if (starts[row + size]) begin
+          if (later == 1)
+            break;
+          later++;
+        end
+        size++;
+      end
+      count++;
+      row += size;
+    end
+    if (starts[0] && (starts[1] || starts[2] || starts[3]))
+      count++;
+    return count;
+  endfunction
+
+  // Follow each tile's lane work in the statistics pass, where a beat costs
+  // its slices alone. A beat accepted at edge n is captured at edge n + 1
+  // and may leave at most WORK_LIMIT cycles queued there, one of which the
+  // lanes take at that edge. The source must see in_ready high exactly when
+  // the rule allows the beat that it offers.
+  task automatic check_lane_rule(longint edge_now);
+    int queued;
+    bit allowed;
+    for (int t = 0; t < 4; t++)
+      if (lane_queue[t] > 0)
+        lane_queue[t]--;
+    if (lane_capture_tile >= 0)
+      lane_queue[lane_capture_tile] += lane_capture_work;
+    lane_capture_tile = -1;
+    if (!in_valid || source_beat.work == 0)
+      return;
+    queued = (lane_queue[source_beat.tile] > 0) ? lane_queue[source_beat.tile] - 1 : 0;
+    allowed = (queued + source_beat.work <= WORK_LIMIT);
+    lane_rule_beats++;
+    if (allowed != in_ready)
+      fail($sformatf("edge %0d: in_ready is %0b for data beat %0d of window %0d with %0d slices, but tile %0d holds %0d cycles of lane work",
+                     edge_now, in_ready, source_beat.index, source_beat.window, source_beat.work, source_beat.tile, queued));
+    if (in_ready) begin
+      lane_capture_tile = source_beat.tile;
+      lane_capture_work = source_beat.work;
+    end
+  endtask
+
   // Sample the clk domain
   always @(clk_sample) begin
     longint edge_now;
@@ -401,6 +471,9 @@ module smx_tb;
     end else begin
       low_run = 0;
     end
+
+    if (watch_lane_rule && rst_n)
+      check_lane_rule(edge_now);
 
     // Take the input beat
     if (in_valid && in_ready) begin
@@ -441,6 +514,11 @@ module smx_tb;
   int          cfg_issued = 0;
   int          cfg_completed = 0;
   bit          cfg_drop_on_reset = 1'b1;
+  bit          cfg_access_clean = 1'b0;
+  bit          cfg_port_idle = 1'b0;
+  longint      cfg_ack_edge = 0;
+  int          cfg_latency_min [3] = '{1000, 1000, 1000};
+  int          cfg_latency_max [3] = '{0, 0, 0};
   int          cfg_gap_max = 0;
   logic [31:0] cfg_results [int];
   bit          cfg_dropped [int];
@@ -458,6 +536,8 @@ module smx_tb;
       end else begin
         cfg_state = CFG_REQUEST;
         cfg_request_edges = 0;
+        cfg_access_clean = 1'b1;
+        cfg_port_idle = (cfg_edge - cfg_ack_edge >= 8);
       end
     end
     cfg_req = (cfg_state == CFG_REQUEST);
@@ -497,7 +577,14 @@ module smx_tb;
     if (monitors_on && cfg_ack && !cfg_req)
       fail($sformatf("cfg_ack high at cfg_clk edge %0d with no request", edge_now));
 
+    // Time only accesses that no reset came near
+    if (!rst_n || !cfg_rst_n || clk_release_edges < CFG_SETTLE || cfg_release_edges < CFG_SETTLE)
+      cfg_access_clean = 1'b0;
+
     if (cfg_req && cfg_ack) begin
+      if (monitors_on && cfg_access_clean)
+        check_cfg_latency(cfg_op.we, cfg_op.addr, cfg_request_edges, cfg_port_idle);
+      cfg_ack_edge = edge_now;
       cfg_completed++;
       cfg_results[cfg_completed] = cfg_rdata;
       cfg_dropped[cfg_completed] = 1'b0;
@@ -516,6 +603,40 @@ module smx_tb;
         abort_run($sformatf("no cfg_ack for address %04h after %0d cfg_clk cycles", cfg_addr, CFG_TIMEOUT));
     end
   end
+
+  function automatic int access_kind(bit we, logic [15:0] addr);
+    if (!we && (addr[15:10] == ADDR_LSE[15:10] || addr[15:10] == ADDR_DOT[15:10]))
+      return ACCESS_BANK;
+    if (!we && (addr == ADDR_STATUS || addr == ADDR_SEGMENTS || addr == ADDR_PASS_SWITCH))
+      return ACCESS_REGISTER;
+    if (we && addr == ADDR_CLEAR)
+      return ACCESS_REGISTER;
+    return ACCESS_LOCAL;
+  endfunction
+
+  // Check the acknowledge timing of the interface. The latency counts the
+  // cfg_clk cycles from the edge that first samples cfg_req to the cycle
+  // with cfg_ack high. An access answered in the cfg_clk domain waits while
+  // the bridge returns to idle after a bridged access, so its single cycle
+  // is checked only on an idle port. The bridged registers keep their four
+  // to six cycles also right after another access.
+  function automatic void check_cfg_latency(bit we, logic [15:0] addr, int latency, bit idle);
+    int kind;
+    bit late;
+    kind = access_kind(we, addr);
+    if (latency < cfg_latency_min[kind])
+      cfg_latency_min[kind] = latency;
+    if (latency > cfg_latency_max[kind])
+      cfg_latency_max[kind] = latency;
+    case (kind)
+      ACCESS_LOCAL: late = idle && latency != 1;
+      ACCESS_REGISTER: late = (latency < 4 || latency > 6);
+      default: late = (latency < 4);
+    endcase
+    if (late)
+      fail($sformatf("%s of address %04h acknowledged %0d cfg_clk cycles after its request", we ? "write" : "read",
+                     addr, latency));
+  endfunction
 
   // Queue one access and return its ticket
   function automatic int cfg_post(bit we, logic [15:0] addr, logic [31:0] wdata);
@@ -667,8 +788,11 @@ module smx_tb;
     int pass;
     int count;
     int rows_per_beat;
+    int first_row;
+    longint statistics_offsets [$];
+    logic [15:0] starts;
 
-    // Find the end of each pass
+    // Find the end of each pass and the offsets of the statistics pass
     for (int p = 0; p < 4; p++) begin
       pass_end[p] = 0;
       pass_beats[p] = 0;
@@ -678,9 +802,13 @@ module smx_tb;
       pass = int'(beats[i][258:257]);
       if (!beats[i][256]) begin
         pass_beats[pass]++;
-      end else if (beats[i][259]) begin
+      end else begin
         count = int'(beats[i][262:260]) + 1;
-        pass_end[pass] = longint'(beats[i][32*(count-1) +: 32]);
+        if (pass == PASS_STATISTICS)
+          for (int k = 0; k < count; k++)
+            statistics_offsets.push_back(longint'(beats[i][32*k +: 32]));
+        if (beats[i][259])
+          pass_end[pass] = longint'(beats[i][32*(count-1) +: 32]);
       end
     end
 
@@ -692,18 +820,34 @@ module smx_tb;
       beat.has_out = 1'b0;
       beat.check = check;
       beat.gap = (gap_max > 0 && random_range(0, 2) == 0) ? random_range(1, gap_max) : 0;
+      if (data_lead > 0 && !beats[i][256] && data_index[int'(beats[i][258:257])] == 0)
+        beat.gap = data_lead;
       beat.window = window_count;
       beat.rows = 0;
       beat.first_data = 1'b0;
       beat.last_data = 1'b0;
       beat.last_of_window = (i == beats.size() - 1);
       beat.index = i;
+      beat.tile = 0;
+      beat.work = 0;
       if (!beats[i][256]) begin
         pass = int'(beats[i][258:257]);
         rows_per_beat = (pass < PASS_BACKWARD) ? 16 : 8;
         beat.rows = int'(pass_end[pass]) - rows_per_beat * data_index[pass];
         if (beat.rows > rows_per_beat)
           beat.rows = rows_per_beat;
+
+        // Price a statistics beat by its non-empty segment starts
+        if (pass == PASS_STATISTICS && beat.rows > 0) begin
+          first_row = 16 * data_index[pass];
+          starts = '0;
+          for (int k = 0; k + 1 < statistics_offsets.size(); k++)
+            if (statistics_offsets[k] < statistics_offsets[k + 1] && statistics_offsets[k] >= longint'(first_row) &&
+                statistics_offsets[k] < longint'(first_row + beat.rows))
+              starts[int'(statistics_offsets[k]) - first_row] = 1'b1;
+          beat.tile = (first_row / 64) % 4;
+          beat.work = beat_slices(starts, beat.rows);
+        end
         beat.first_data = (data_index[pass] == 0);
         beat.last_data = (data_index[pass] == pass_beats[pass] - 1);
         data_index[pass]++;
@@ -740,6 +884,28 @@ module smx_tb;
     note($sformatf("window %0d: %s part %0d, %0d beats, %0d output beats, %0d segments", window, case_name, w,
                    span.beat_count, span.output_count, span.segments));
     queue_beats(beats, outputs, gap_max, 1'b1);
+  endtask
+
+  // Queue window w of the loaded case with one more beat after beat index after
+  task automatic queue_window_extra(int w, int after, logic [287:0] extra, output int window);
+    logic [287:0] beats [$];
+    logic [271:0] outputs [$];
+    span_t span;
+
+    span = case_spans[w];
+    for (int i = 0; i < span.beat_count; i++) begin
+      beats.push_back(file_in[span.first_beat + i]);
+      if (i == after)
+        beats.push_back(extra);
+    end
+    for (int i = 0; i < span.output_count; i++)
+      outputs.push_back(file_out[span.first_output + i]);
+    expected_segments = span.segments;
+    for (int k = 0; k < span.segments; k++)
+      expected_results[k] = file_results[span.first_result + k];
+    window = window_count;
+    note($sformatf("window %0d: %s part %0d with an extra beat after beat %0d", window, case_name, w, after));
+    queue_beats(beats, outputs, 0, 1'b1);
   endtask
 
   // Synthetic stimulus
@@ -1376,6 +1542,7 @@ module smx_tb;
     int offsets [$];
     int passes [$];
     int window;
+    logic [287:0] extra;
     power_on();
     run_case("one_block", 0);
 
@@ -1383,6 +1550,18 @@ module smx_tb;
     beats.push_back(data_beat(PASS_STATISTICS, 0, 16));
     run_unchecked(beats, "a data beat with no window");
     expect_flag(STATUS_ILLEGAL_INPUT, "a data beat with no window");
+
+    // Write everywhere but CLEAR, and CLEAR without a flag bit
+    cfg_write(ADDR_STATUS, 32'h6);
+    cfg_write(ADDR_SEGMENTS, 32'h6);
+    cfg_write(ADDR_PASS_SWITCH, 32'h6);
+    cfg_write(ADDR_ID, 32'h6);
+    cfg_write(16'h0005, 32'h6);
+    cfg_write(ADDR_LSE, 32'h6);
+    cfg_write(ADDR_DOT + 16'd1, 32'h6);
+    cfg_write(ADDR_CLEAR + 16'h1000, 32'h6);
+    check_register(ADDR_STATUS, 32'h4, 32'h0000_0006, "STATUS after writes to other addresses");
+    clear_flags(32'hFFFF_FFF9, 32'h4, "STATUS after CLEAR with bits 1 and 2 low");
     clear_flags(32'h2, 32'h4, "STATUS after clearing bit 1 alone");
     clear_flags(32'h4, 32'h0, "STATUS after clearing bit 2");
     ignore_stray = 1'b0;
@@ -1411,6 +1590,24 @@ module smx_tb;
     ignore_stray = 1'b0;
     run_case("cross_tiles", 0);
 
+    // Header beat after the last one of its pass, with an offset that
+    // would extend the window by an empty segment
+    load_case("one_block");
+    extra = file_in[0];
+    if (!extra[256] || !extra[259])
+      fail("one_block does not open with its last header beat");
+    extra[255:0] = '0;
+    extra[31:0] = file_in[0][63:32];
+    extra[262:260] = 3'd0;
+    ignore_stray = 1'b0;
+    queue_window_extra(0, 0, extra, window);
+    wait_results(window);
+    check_results();
+    wait_idle("a window with a header beat after its last");
+    expect_flag(STATUS_ILLEGAL_INPUT, "a header beat after the last one of its pass");
+    clear_flags(32'h6, 32'h0, "STATUS after CLEAR");
+    check_idle_status(expected_segments);
+
     // Fifth outstanding header
     beats.delete();
     offsets.delete();
@@ -1433,6 +1630,25 @@ module smx_tb;
     #(clk_period * 16.0);
     clk_reset_release("one_block", window);
     finish_window(window);
+    print_latency_figures();
+  endtask
+
+  // Headers read across into a short last header beat, dots at the top of
+  // the FP32 range, then short segments at the limit of the lane work
+  task automatic run_corners();
+    power_on();
+    run_case("header_tail", 0);
+    run_case("large_gradients", 0);
+
+    // Hold back the first data beat of each pass until its three header
+    // beats are folded, so that only the lane work can hold the data beats
+    lane_rule_beats = 0;
+    watch_lane_rule = 1'b1;
+    data_lead = 24;
+    run_case("lane_limit", 0);
+    data_lead = 0;
+    watch_lane_rule = 1'b0;
+    note($sformatf("in_ready followed the lane-work rule at %0d edges with a statistics beat offered", lane_rule_beats));
     print_latency_figures();
   endtask
 
@@ -1494,6 +1710,8 @@ module smx_tb;
         end else if (names.size() == 0 && seed == 2) begin
           chained = '{"one_block", "blocks_4k1", "long_segment"};
           names = '{"empty_runs", "last_empty", "short_segments"};
+        end else if (names.size() == 0 && seed == 3) begin
+          names = '{"idle_tile"};
         end else if (names.size() == 0) begin
           abort_run($sformatf("review has no case group for seed %0d", seed));
         end
@@ -1517,11 +1735,17 @@ module smx_tb;
       "illegal": begin
         run_illegal();
       end
+      "corners": begin
+        run_corners();
+      end
       default: begin
         abort_run({"unknown test ", test_name});
       end
     endcase
     note($sformatf("%0d input beats accepted, %0d output beats checked", accepted_beats, checked_outputs));
+    note($sformatf("cfg_ack latency: local %0d to %0d, registers %0d to %0d, results %0d to %0d cycles",
+                   cfg_latency_min[ACCESS_LOCAL], cfg_latency_max[ACCESS_LOCAL], cfg_latency_min[ACCESS_REGISTER],
+                   cfg_latency_max[ACCESS_REGISTER], cfg_latency_min[ACCESS_BANK], cfg_latency_max[ACCESS_BANK]));
     finish_run();
   end
 
