@@ -11,16 +11,51 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 
-# Find unconstrained endpoints
+# Find unconstrained endpoints, clocks and loops
 with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
 puts $setup_report
+set section {}
+set endpoints {}
 foreach line [split $setup_report "\n"] {
-  if {[regexp {^Warning: There (is|are) (\d+) (unconstrained endpoints?|unclocked register|combinational loop)} $line]} {
-    lappend failures "timing: $line"
+  if {[regexp {^Warning: There (is|are) (\d+) (unconstrained endpoints?|unclocked register|combinational loop)} $line \
+         -> verb count section]} {
+    if {![string match unconstrained* $section]} {
+      lappend failures "timing: $line"
+    }
+  } elseif {[string match unconstrained* $section] && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+    lappend endpoints $endpoint
+  } else {
+    set section {}
   }
 }
+
+# Pass a macro input that a constant drives
+# A tie cell, or a block's output that the block drives with a constant, has no
+# timing arc into its pin, so the macro input behind it has no arrival to time.
+# Every other unconstrained endpoint fails.
+set constant_inputs 0
+set unconstrained 0
+foreach endpoint $endpoints {
+  set pin [get_pins -quiet $endpoint]
+  set constant 0
+  if {[llength $pin] == 1 && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
+    if {[llength $drivers] == 1 && [llength $ports] == 0 && [llength [get_timing_edges -to $drivers]] == 0} {
+      set constant 1
+      puts "check: note: $endpoint is driven by [get_full_name $drivers], which has no timing arc"
+    }
+  }
+  if {$constant} {
+    incr constant_inputs
+  } else {
+    incr unconstrained
+    lappend failures "timing: unconstrained endpoint $endpoint"
+  }
+}
+puts "check: $constant_inputs macro inputs on constants, $unconstrained other unconstrained endpoints"
 
 # Check each macro's place, grid and overlap
 set block [ord::get_db_block]
