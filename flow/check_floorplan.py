@@ -172,7 +172,36 @@ else:
             fail(f"the channel between {left.getName()} and {right.getName()} is {channel:.1f} um")
         if left.getBBox().yMin() != right.getBBox().yMin() or left.getOrient() != right.getOrient():
             fail(f"{left.getName()} and {right.getName()} do not line up their bus pins")
-    note(f"{len(tiles)} tiles in a row")
+    for tile in tiles:
+        if tile.getOrient() != "R0":
+            fail(f"{tile.getName()} is {tile.getOrient()}, and the pin plan needs R0")
+
+    # Check that each point-to-point wire between neighbours runs straight
+    wires = 0
+    bent = {}
+    for left, right in zip(tiles, tiles[1:]):
+        for iterm in left.getITerms():
+            net = iterm.getNet()
+            if net is None or len(net.getITerms()) != 2 or net.getBTerms():
+                continue
+            other = next((term for term in net.getITerms() if term.getInst().getName() == right.getName()), None)
+            if other is None:
+                continue
+            wires += 1
+            left_box = iterm.getBBox()
+            right_box = other.getBBox()
+            facing = left_box.xMax() == left.getBBox().xMax() and right_box.xMin() == right.getBBox().xMin()
+            level_pins = left_box.yMin() + left_box.yMax() == right_box.yMin() + right_box.yMax()
+            if not facing or not level_pins:
+                east_bus = split_name(iterm.getMTerm().getName())[0]
+                west_bus = split_name(other.getMTerm().getName())[0]
+                bent.setdefault((left.getName(), right.getName(), east_bus, west_bus), []).append(
+                    (iterm.getMTerm().getName(), other.getMTerm().getName()))
+    for (left_name, right_name, east_bus, west_bus), pairs in bent.items():
+        first = min(pairs, key=lambda pair: split_name(pair[0])[1] or 0)
+        fail(f"{len(pairs)} wires from {left_name}/{east_bus} to {right_name}/{west_bus} are not straight, "
+             f"{first[0]} to {first[1]} among them")
+    note(f"{len(tiles)} tiles in a row, {wires} point-to-point wires between them")
 note(f"{len(terms)} pins on their edges")
 
 # Trace the scan chains from scan_in to scan_out
