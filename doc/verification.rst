@@ -124,8 +124,9 @@ Run                          What it checks                                     
                              ``CLEAR`` and a fresh window, and writes that must
                              leave the error flags set
 ``+test=corners``            folds that read across into a short last header      header_tail, large_gradients,
-                             beat, dots with exponent field 254, and the exact    lane_limit
-                             ``in_ready`` of the lane-work rule
+                             beat, dots with exponent field 254, windows that     cross_tiles, blocks_4k1,
+                             start after a normalize and after a backward pass,   lane_limit
+                             and the exact ``in_ready`` of the lane-work rule
 ============================ ==================================================== ==============================
 
 The stalls run takes ``+seed=2`` for short_segments and refill_split_pair. In
@@ -359,3 +360,21 @@ test.
   starts at row 1, because the slice from row 0 always takes row 1 too. A
   three-row slice from row 12 needs a start at row 15, and the two slices
   of the fault cover rows 12 to 15 just as the two real ones do.
+
+The tile's check leaves some faults that the cases do not reach. They are
+not shown to be invisible.
+
+* The trailing-zero count of the exp2 fraction, which sets the sticky bit
+  of the gradient product. It matters only for a product that lies exactly
+  halfway between two BF16 values, and no case holds one.
+* The overflow of a gradient exponent at a rounding carry, which needs a
+  result at the top of the BF16 range.
+* A tail pointer bit of a refill queue bank, which needs more refills
+  waiting in one bank than the refill cases leave there.
+* The restart of a tile's pass sequence when a statistics pass follows a
+  gradient pass that the tile is still finishing, and when one follows a
+  pass that is not a gradient pass. The corners run starts windows after a
+  normalize and after a backward pass, but the decoder holds the next
+  window until the sender is done, so the tile has always finished by then.
+* The end-of-pass bit on the shared slot of the statistics bus. The cases
+  never show the sender putting it there.

@@ -908,6 +908,30 @@ module smx_tb;
     queue_beats(beats, outputs, 0, 1'b1);
   endtask
 
+  // Queue the passes of window w of the loaded case up to last_pass, with
+  // the normalize outputs that come first in the case's output list
+  task automatic queue_window_passes(int w, int last_pass, output int window);
+    logic [287:0] beats [$];
+    logic [271:0] outputs [$];
+    span_t span;
+    int normalize_beats;
+
+    span = case_spans[w];
+    normalize_beats = 0;
+    for (int i = 0; i < span.beat_count; i++) begin
+      if (int'(file_in[span.first_beat + i][258:257]) <= last_pass) begin
+        beats.push_back(file_in[span.first_beat + i]);
+        if (!file_in[span.first_beat + i][256] && int'(file_in[span.first_beat + i][258:257]) == PASS_NORMALIZE)
+          normalize_beats++;
+      end
+    end
+    for (int i = 0; i < normalize_beats; i++)
+      outputs.push_back(file_out[span.first_output + i]);
+    window = window_count;
+    note($sformatf("window %0d: %s part %0d up to pass %0d, %0d beats", window, case_name, w, last_pass, beats.size()));
+    queue_beats(beats, outputs, 0, 1'b1);
+  endtask
+
   // Synthetic stimulus
   function automatic logic [15:0] random_bf16();
     logic [31:0] bits;
@@ -1636,9 +1660,18 @@ module smx_tb;
   // Headers read across into a short last header beat, dots at the top of
   // the FP32 range, then short segments at the limit of the lane work
   task automatic run_corners();
+    int window;
     power_on();
     run_case("header_tail", 0);
     run_case("large_gradients", 0);
+
+    // Start windows after a normalize and after a backward pass
+    for (int last_pass = PASS_NORMALIZE; last_pass <= PASS_BACKWARD; last_pass++) begin
+      load_case("cross_tiles");
+      queue_window_passes(0, last_pass, window);
+      wait_idle($sformatf("window %0d", window));
+      run_case("blocks_4k1", 0);
+    end
 
     // Hold back the first data beat of each pass until its three header
     // beats are folded, so that only the lane work can hold the data beats
