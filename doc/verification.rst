@@ -339,6 +339,16 @@ first window passes every check before that.
 Faults that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+With the current run list the sign-off's mutation check catches these
+faults:
+
+======== ============== ==================
+Level    Drawn over all In control logic
+======== ============== ==================
+smx_top  27 of 30       20 of 20
+smx_tile 26 of 30       17 of 20
+======== ============== ==================
+
 The mutation check of the sign-off leaves some faults alive that change
 nothing at the ports. They are listed here instead of being forced into a
 test.
