@@ -239,7 +239,7 @@ module smx_tb;
   int      source_wait = 0;
   bit      source_junk = 1'b0;
   bit      ignore_stray = 1'b0;
-  int      data_lead = 0;
+  int      first_data_gap = 0;
 
   // Drive the source at the falling edge
   always @(negedge clk) begin
@@ -820,8 +820,8 @@ module smx_tb;
       beat.has_out = 1'b0;
       beat.check = check;
       beat.gap = (gap_max > 0 && random_range(0, 2) == 0) ? random_range(1, gap_max) : 0;
-      if (data_lead > 0 && !beats[i][256] && data_index[int'(beats[i][258:257])] == 0)
-        beat.gap = data_lead;
+      if (first_data_gap > 0 && !beats[i][256] && data_index[int'(beats[i][258:257])] == 0)
+        beat.gap = first_data_gap;
       beat.window = window_count;
       beat.rows = 0;
       beat.first_data = 1'b0;
@@ -1677,9 +1677,9 @@ module smx_tb;
     // beats are folded, so that only the lane work can hold the data beats
     lane_rule_beats = 0;
     watch_lane_rule = 1'b1;
-    data_lead = 24;
+    first_data_gap = 24;
     run_case("lane_limit", 0);
-    data_lead = 0;
+    first_data_gap = 0;
     watch_lane_rule = 1'b0;
     note($sformatf("in_ready followed the lane-work rule at %0d edges with a statistics beat offered", lane_rule_beats));
     print_latency_figures();
