@@ -182,11 +182,11 @@ $(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp
 	$(smx_tile_ENV) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
 	$(smx_tile_ENV) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/fast.log 2>&1
 
-$(BUILD_DIR)/smx_top/2_scan.stamp: $(TILE_VIEWS)
-
 .PHONY: place ci-flow flow-check views FORCE
 FORCE:
 
+# The top reads the tile views as they stand, and its stamps see any change.
+# Write them again with make views, which runs the tile's stages first.
 views: $(TILE_VIEWS)
 
 place: smx_tile-place smx_top-place
