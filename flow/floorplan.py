@@ -81,6 +81,17 @@ def keep_out(block, inst, halo):
     odb.dbBlockage_create(block, box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
 
 
+def fence(block, name, insts, x_min, x_max):
+    core = block.getCoreArea()
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    odb.dbBox_create(region, x_min, core.yMin(), x_max, core.yMax())
+    group = odb.dbGroup_create(region, name)
+    for inst in insts:
+        group.addInst(inst)
+    print(f"fence: {name} holds {len(insts)} cells from {x_min / 1000:.2f} to {x_max / 1000:.2f} um")
+
+
 def initialize(design, width, height):
     die = f"0 0 {width:.3f} {height:.3f}"
     core = f"{CORE_MARGIN} {CORE_MARGIN} {width - CORE_MARGIN:.3f} {height - CORE_MARGIN:.3f}"
@@ -192,10 +203,17 @@ def floorplan_top(design, block):
         else:
             place(bank, block, bank_x, die_top - bank_width, "MXR90")
         keep_out(block, bank, HALO)
-    for tile in tiles:
-        keep_out(block, tile, 0.54)
     insert_taps(design)
     place_top_pins(block, tiles, bank_width)
+
+    # Fence the top's logic into the west region
+    # The output stage, the tiles' keep-outs and the channel blockage wait until
+    # global placement is done, because the placer fails on an empty top level
+    # and counts every blockage in the core against each fence.
+    core = block.getCoreArea()
+    logic = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
+    west_logic = [inst for inst in logic if not inst.getName().startswith("u_output_stage.")]
+    fence(block, "west", west_logic, core.xMin(), tiles[0].getBBox().xMin())
     return cell_area + macro_area + area_of(tiles, block), core_width * core_height
 
 

@@ -9,6 +9,54 @@ source $::env(FLOW_DIR)/layers.tcl
 # and two reweights took over half an hour on the tile. The place stage repairs.
 global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30} \
   -density $placement_density -pad_left 1 -pad_right 1
+
+# Fence the output stage into the east column
+if {$::env(DESIGN) eq "smx_top"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tile_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "smx_tile"} {
+      lappend tile_boxes [$inst getBBox]
+    }
+  }
+  set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tile_boxes]
+  set channel [expr {[[lindex $tile_boxes 1] xMin] - [[lindex $tile_boxes 0] xMax]}]
+  set row_start [[lindex $tile_boxes 0] xMin]
+  set east_x [expr {[[lindex $tile_boxes end] xMax] + $channel}]
+  set region [odb::dbRegion_create $block east]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $east_x [$core yMin] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region east]
+
+  # Pull each output stage cell straight into the column
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match u_output_stage.* [$inst getName]]} {
+      continue
+    }
+    $group addInst $inst
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], $east_x), [$core xMax] - [$box getDX])}]
+    if {$x != [$box xMin]} {
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+  }
+  puts "global_place: [llength [$group getInsts]] output stage cells fenced east of [expr {$east_x / 1000.0}] um, $moved pulled in"
+
+  # Keep the tile row and its channels for clock and repeater cells
+  # The blockage is soft, so that the legalizer still takes buffers there. It is
+  # made only now, because the placer counts it against the west fence.
+  set blockage [odb::dbBlockage_create $block $row_start [$core yMin] $east_x [$core yMax]]
+  $blockage setSoft
+
+  # Keep cells 0.54 um off each tile's edges
+  foreach box $tile_boxes {
+    odb::dbBlockage_create $block [expr {[$box xMin] - 540}] [expr {[$box yMin] - 540}] \
+      [expr {[$box xMax] + 540}] [expr {[$box yMax] + 540}]
+  }
+}
 global_connect
 
 # Report the placed estimate
