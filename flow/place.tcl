@@ -4,19 +4,94 @@ set stage_input $::env(OUT)/5_1_global_place.odb
 source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/layers.tcl
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set top_level [expr {$::env(DESIGN) eq "smx_top"}]
 
 # Repair slew, load and fanout at the slow corner
 puts "place: repair_design"
 repair_design -slew_margin 10 -cap_margin 10
 
+# Move repair buffers off the tiles and into their fences
+# Repair buffers join no group, and the legalizer keeps cells without one out of
+# every fence. A buffer over a tile goes to the nearest edge of the tile row,
+# which only a soft blockage covers, and joins the fence it then stands in.
+proc fence_buffers {block} {
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "smx_tile"} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  set grouped 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+
+    # Step off a tile by the shortest way
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach tile $tiles {
+      if {$x < [$tile xMin] || $x >= [$tile xMax] || $y < [$tile yMin] || $y >= [$tile yMax]} {
+        continue
+      }
+      set to_west [expr {$x - [$tile xMin]}]
+      set to_east [expr {[$tile xMax] - $x}]
+      set to_south [expr {$y - [$tile yMin]}]
+      set to_north [expr {[$tile yMax] - $y}]
+      set nearest [lindex [lsort -integer [list $to_west $to_east $to_south $to_north]] 0]
+      if {$nearest == $to_south} {
+        $inst setLocation [$box xMin] [expr {[$tile yMin] - [$box getDY]}]
+      } elseif {$nearest == $to_north} {
+        $inst setLocation [$box xMin] [$tile yMax]
+      } elseif {$nearest == $to_west} {
+        $inst setLocation [expr {[$tile xMin] - [$box getDX]}] [$box yMin]
+      } else {
+        $inst setLocation [$tile xMax] [$box yMin]
+      }
+      incr moved
+      break
+    }
+
+    # Join the fence around the new place
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      set fence [lindex [$region getBoundaries] 0]
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr grouped
+        break
+      }
+    }
+  }
+  puts "place: $moved buffers moved off the tiles, $grouped joined a fence"
+}
+
+if {$top_level} {
+  fence_buffers $block
+}
+
 # Legalize, then repair setup on the legal placement
 puts "place: detailed_placement"
-detailed_placement
+if {$top_level} {
+  detailed_placement -max_displacement {1000 100}
+} else {
+  detailed_placement
+}
 estimate_parasitics -placement
+
 # Bound the setup repair, because a tile that misses by a whole cycle would take hours
-puts "place: repair_timing"
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
-detailed_placement
+# The top skips setup repair to keep its run short, and waits with it until the
+# tile's views are final. Its slack is reported before repair.
+if {!$top_level} {
+  puts "place: repair_timing"
+  repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
+  detailed_placement
+}
 optimize_mirroring
 global_connect
 check_placement -verbose
