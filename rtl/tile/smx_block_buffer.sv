@@ -193,29 +193,32 @@ module smx_block_buffer #(
   // Keep a one-hot copy of the read index for every word of the head beat,
   // so that no select fans out to more than one word's bits. Each copy
   // rotates itself, which keeps synthesis from merging the copies.
-  logic [15:0][DEPTH-1:0] word_entry;
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    logic [DEPTH-1:0] word_entry;
+    logic [15:0]      word;
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 16; w++) begin
+    always_ff @(posedge clk) begin
       if (rst) begin
-        word_entry[w] <= DEPTH'(1);
+        word_entry <= DEPTH'(1);
       end else if (retire) begin
-        word_entry[w] <= {word_entry[w][DEPTH-2:0], word_entry[w][DEPTH-1]};
+        word_entry <= {word_entry[DEPTH-2:0], word_entry[DEPTH-1]};
       end
     end
-  end
 
-  // select the head beat
-  assign head_valid = occupancy != 4'd0;
-
-  always_comb begin
-    for (int w = 0; w < 16; w++) begin
-      head_words[w] = '0;
+    // select the word of the head beat
+    always_comb begin
+      word = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        head_words[w] = head_words[w] | (beat_data[i][16*w +: 16] & {16{word_entry[w][i]}});
+        logic take;
+        take = word_entry[i];
+        word = word | (beat_data[i][16*w +: 16] & {16{take}});
       end
     end
+
+    assign head_words[w] = word;
   end
+
+  assign head_valid = occupancy != 4'd0;
 
   // Keep one more one-hot copy of the read index for the head beat's
   // control fields.
@@ -382,17 +385,27 @@ module smx_block_buffer #(
   logic [LANES-1:0][15:0] lane_value_word;
   logic [LANES-1:0][15:0] lane_grad_word;
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_value_word[k] = '0;
-      lane_grad_word[k] = '0;
+  for (genvar k = 0; k < LANES; k++) begin : g_pick
+    logic [15:0] value_word;
+    logic [15:0] grad_word;
+
+    always_comb begin
+      value_word = '0;
+      grad_word = '0;
       for (int w = 0; w < 16; w++) begin
-        lane_value_word[k] = lane_value_word[k] | (head_words[w] & {16{value_take[k][w]}});
+        logic take;
+        take = value_take[k][w];
+        value_word = value_word | (head_words[w] & {16{take}});
       end
       for (int j = 0; j < 8; j++) begin
-        lane_grad_word[k] = lane_grad_word[k] | (head_words[2*j+1] & {16{grad_take[k][j]}});
+        logic take;
+        take = grad_take[k][j];
+        grad_word = grad_word | (head_words[2*j+1] & {16{take}});
       end
     end
+
+    assign lane_value_word[k] = value_word;
+    assign lane_grad_word[k] = grad_word;
   end
 
   // drive the slice

@@ -168,17 +168,17 @@ module smx_lane #(
   assign flush = whole < -12'sd126;
   assign whole_limited = (whole > 12'sd127) ? 8'sd127 : whole[7:0];
 
-  logic [23:0] larger;
-  logic [23:0] smaller;
+  logic [24:0] dot_first;
+  logic [24:0] grad_first;
   logic [24:0] change_magnitude;
   logic [4:0]  change_zeros;
 
-  // Order the operands here rather than in S1, where the dot arrives late.
-  assign larger = s1_grad_smaller ? s1_dot_mant : {s1_grad_mant, 16'd0};
-  assign smaller = s1_grad_smaller ? s1_grad_aligned : s1_dot_aligned;
-
-  // form |c| as the sum or difference of the aligned magnitudes
-  assign change_magnitude = {1'b0, larger} + ({1'b0, smaller} ^ {25{s1_same_sign}}) + 25'(s1_same_sign);
+  // Form |c| for both orders of the aligned magnitudes and pick one after
+  // the adds, because the order is known only from a register that fans
+  // out to every bit.
+  assign dot_first = {1'b0, s1_dot_mant} + ({1'b0, s1_grad_aligned} ^ {25{s1_same_sign}}) + 25'(s1_same_sign);
+  assign grad_first = {1'b0, s1_grad_mant, 16'd0} + ({1'b0, s1_dot_aligned} ^ {25{s1_same_sign}}) + 25'(s1_same_sign);
+  assign change_magnitude = s1_grad_smaller ? dot_first : grad_first;
 
   // Count the leading zeros of |c| in a tree of halves, padded to 32
   // bits with ones so that a zero |c| counts 25.
