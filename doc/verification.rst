@@ -107,10 +107,10 @@ Run                          What it checks                                     
 ``+test=latency``            latency 20 and correct data on each of the 16
                              normalize and 8 gradient lanes, filler rows and      one_block, long_segment,
                              subnormal inputs                                     random_small
-``+test=review +seed=1``     segments across block and tile boundaries, odd      cross_tiles, odd_count,
+``+test=review +seed=1``     segments across block and tile boundaries, odd       cross_tiles, odd_count,
                              local counts, aligned and unaligned four-row         aligned_four, unaligned_four
                              segments (17 segments a block)
-``+test=review +seed=2``     three windows back to back with no pause, then      one_block, blocks_4k1,
+``+test=review +seed=2``     three windows back to back with no pause, then       one_block, blocks_4k1,
                              empty-segment runs, an empty last segment and        long_segment, empty_runs,
                              one- to three-row segments                           last_empty, short_segments
 ``+test=review +seed=3``     a window whose last row is the only row of tile 1,   idle_tile
