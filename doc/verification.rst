@@ -312,7 +312,7 @@ nonzero status on failure. With ``rst_n`` left at X the check fails, because
 Known misses
 ------------
 
-A run that fails on the RTL is listed in ``tb/pending`` with its first
+A run that fails on the RTL is listed in ``signoff/pending`` with its first
 failing check, and it stays in the run list until it passes.
 
 ``+test=review +seed=3`` fails on the RTL. In the second idle_tile window
