@@ -26,7 +26,7 @@ sign-off runs come next.
 | Mutants caught (top) | 26 of 30, 14 of 20 | 25 of 30, control passed | `signoff run --only mutants` |
 | Tile cells | about 26,000 (limit 78,000 synthesized) | 66,972 | first placement |
 | Top cells | about 18,000 (limit 54,000 synthesized) | 78,482 | first placement |
-| Tile placed WNS at SS | -0.045 ns or better | -0.653 ns | first placement |
+| Tile placed WNS at SS | -0.045 ns or better | -0.321 ns | tile timing, second placement |
 | Top placed WNS at SS | -0.045 ns or better | not placed by the flow yet | first placement |
 | Tile utilization | 48% on M1 to M5 | 45.3% | first placement |
 | Strip aspect | about 6:1 | 14.8:1 (1,466.9 x 99.1 um) | first placement |
