@@ -7,8 +7,14 @@ source $::env(FLOW_DIR)/layers.tcl
 # Place timing-driven at the slow corner
 # The placer's repairs stay virtual and it reweights once, because kept repairs
 # and two reweights took over half an hour on the tile. The place stage repairs.
-global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30} \
-  -density $placement_density -pad_left 1 -pad_right 1
+# The top places by wire length alone, because its virtual repair ran for eleven
+# minutes without finishing its first pass over the nets.
+if {$::env(DESIGN) eq "smx_top"} {
+  global_placement -density $placement_density -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30} \
+    -density $placement_density -pad_left 1 -pad_right 1
+}
 
 # Fence the output stage into the east column
 if {$::env(DESIGN) eq "smx_top"} {
