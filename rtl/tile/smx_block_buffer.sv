@@ -548,7 +548,11 @@ module smx_block_buffer #(
       if (issue_slice) begin
         local_count <= slice_count;
       end
-      if (complete && !(issue_slice && restart)) begin
+
+      // Clear the count also when one beat opens and closes a pass, because a
+      // following pass without rows reports the count as its total. Only a
+      // close left over from such a pass spares a restart slice's count.
+      if (complete_beat || (complete_pending && !(issue_slice && restart))) begin
         local_count <= 11'd0;
       end
 
