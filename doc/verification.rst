@@ -315,13 +315,9 @@ Known misses
 A run that fails on the RTL is listed in ``signoff/pending`` with its first
 failing check, and it stays in the run list until it passes.
 
-``+test=review +seed=3`` fails on the RTL. In the second idle_tile window
-tile 1 has no row, but it keeps the local count of the first window, where
-its only row was the window's last. Its statistics cache then fetches local
-index 0, which this window has not written, and the cache's assertion stops
-the run. The
-first window passes every check before that.
-
+Every run passes on the RTL at the time of writing. ``+test=review +seed=3``
+failed until the block buffer cleared its local count after a pass in which a
+tile's only beat was both its first and its last.
 
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
