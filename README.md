@@ -19,13 +19,14 @@ sign-off runs come next.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` |
-| Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload` |
-| Element latency, every lane | 20 cycles, equal | 20 to 20 | every bench run |
-| Bench runs | all pass | 9 of 9 | `signoff run --only bench` |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 25 of 30, control passed | `signoff run --only mutants` |
-| Tile cells | about 26,000 (limit 78,000 synthesized) | 66,972 | first placement |
-| Top cells | about 18,000 (limit 54,000 synthesized) | 78,482 | first placement |
+| Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload`, commit bec6478 |
+| Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, commit bec6478 |
+| Element latency, every lane | 20 cycles, equal | 20 to 20 | every bench run, commit bec6478 |
+| Bench runs | all pass | 11 of 11 | `signoff run --only bench`, commit bec6478 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff run --only mutants`, commit bec6478 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit bec6478 |
+| Tile cells | about 26,000 (limit 78,000 synthesized) | 65,881 | synthesis at commit bec6478 |
+| Top cells | about 18,000 (limit 54,000 synthesized) | 78,482 | synthesis at commit bec6478 |
 | Tile placed WNS at SS | -0.045 ns or better | -0.321 ns | tile timing, second placement |
 | Top placed WNS at SS | -0.045 ns or better | not placed by the flow yet | first placement |
 | Tile utilization | 48% on M1 to M5 | 45.3% | first placement |
