@@ -207,12 +207,15 @@ def floorplan_top(design, block):
     place_top_pins(block, tiles, bank_width)
 
     # Fence the top's logic into the west region
-    # The output stage, the tiles' keep-outs and the channel blockage wait until
+    # The output stage with its port drivers, the tiles' keep-outs and the channel blockage wait until
     # global placement is done, because the placer fails on an empty top level
     # and counts every blockage in the core against each fence.
     core = block.getCoreArea()
     logic = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
-    west_logic = [inst for inst in logic if not inst.getName().startswith("u_output_stage.")]
+    east_drivers = {iterm.getInst().getName() for bterm in block.getBTerms() if bterm.getName().startswith("out_")
+                    and bterm.getNet() for iterm in bterm.getNet().getITerms()}
+    west_logic = [inst for inst in logic
+                  if not inst.getName().startswith("u_output_stage.") and inst.getName() not in east_drivers]
     fence(block, "west", west_logic, core.xMin(), tiles[0].getBBox().xMin())
     return cell_area + macro_area + area_of(tiles, block), core_width * core_height
 

@@ -35,12 +35,22 @@ if {$::env(DESIGN) eq "smx_top"} {
   odb::dbBox_create $region $east_x [$core yMin] [$core xMax] [$core yMax]
   set group [odb::dbGroup_create $region east]
 
-  # Pull each output stage cell straight into the column
-  set moved 0
+  # Pull each output stage cell and port driver straight into the column
+  set east_cells {}
   foreach inst [$block getInsts] {
-    if {![string match u_output_stage.* [$inst getName]]} {
-      continue
+    if {[string match u_output_stage.* [$inst getName]]} {
+      lappend east_cells $inst
     }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match out_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        lappend east_cells [$iterm getInst]
+      }
+    }
+  }
+  set moved 0
+  foreach inst [lsort -unique $east_cells] {
     $group addInst $inst
     set box [$inst getBBox]
     set x [expr {min(max([$box xMin], $east_x), [$core xMax] - [$box getDX])}]
@@ -49,7 +59,7 @@ if {$::env(DESIGN) eq "smx_top"} {
       incr moved
     }
   }
-  puts "global_place: [llength [$group getInsts]] output stage cells fenced east of [expr {$east_x / 1000.0}] um, $moved pulled in"
+  puts "global_place: [llength [$group getInsts]] output stage cells and port drivers fenced east of [expr {$east_x / 1000.0}] um, $moved pulled in"
 
   # Keep the tile row and its channels for clock and repeater cells
   # The blockage is soft, so that the legalizer still takes buffers there. It is
