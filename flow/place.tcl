@@ -8,8 +8,12 @@ set block [ord::get_db_block]
 set top_level [expr {$::env(DESIGN) eq "smx_top"}]
 
 # Repair slew, load and fanout at the slow corner
-puts "place: repair_design"
-repair_design -slew_margin 10 -cap_margin 10
+# The top skips this repair for now, because it ran for more than nine minutes
+# on the top without finishing, against 1.5 minutes for its global placement.
+if {!$top_level} {
+  puts "place: repair_design"
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Move repair buffers off the tiles and into their fences
 # Repair buffers join no group, and the legalizer keeps cells without one out of
@@ -75,13 +79,20 @@ if {$top_level} {
   fence_buffers $block
 }
 
+# Dissolve the west fence once global placement has filled it
+# The legalizer anneals the cells of a group, which had not ended after four
+# minutes on the west fence's 78,103 cells, and places other cells at once.
+if {$top_level} {
+  set west [$block findRegion west]
+  foreach group [$west getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $west
+}
+
 # Legalize, then repair setup on the legal placement
 puts "place: detailed_placement"
-if {$top_level} {
-  detailed_placement -max_displacement {1000 100}
-} else {
-  detailed_placement
-}
+detailed_placement
 estimate_parasitics -placement
 
 # Bound the setup repair, because a tile that misses by a whole cycle would take hours
@@ -95,6 +106,27 @@ if {!$top_level} {
 optimize_mirroring
 global_connect
 check_placement -verbose
+
+# Count the cells that stand in the tile row
+if {$top_level} {
+  set row_cells 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set row [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$box xMax] > [$row xMin] && [$box xMin] < [$row xMax]} {
+        incr row_cells
+      }
+    }
+  }
+  puts "place: $row_cells cells stand in the tile row"
+}
 
 write_db $::env(OUT)/5_2_place.odb
 write_def $::env(OUT)/5_2_place.def
