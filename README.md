@@ -12,7 +12,8 @@ copies of one hardened tile, `smx_tile`, in a strip.
 
 The design is **not signed off**. This checkout holds the trial netlist:
 the full-size RTL, its reference model and testbench, constraints by level
-and mode, and a flow that places both levels. Clock trees, routing and the
+and mode, and a flow that places both levels (the top without timing
+repair). Clock trees, routing and the
 sign-off runs come next.
 
 ## Targets and results
@@ -28,7 +29,7 @@ sign-off runs come next.
 | Tile cells | about 26,000 (limit 78,000 synthesized) | 65,881 | synthesis at commit bec6478 |
 | Top cells | about 18,000 (limit 54,000 synthesized) | 78,482 | synthesis at commit bec6478 |
 | Tile placed WNS at SS | -0.045 ns or better | -0.321 ns | tile timing, second placement |
-| Top placed WNS at SS | -0.045 ns or better | not placed by the flow yet | first placement |
+| Top placed WNS at SS | -0.045 ns or better | -7.80 ns, placed without repair | top placement |
 | Tile utilization | 48% on M1 to M5 | 45.3% | first placement |
 | Strip aspect | about 6:1 | 14.8:1 (1,466.9 x 99.1 um) | first placement |
 
@@ -41,8 +42,10 @@ Everything that is not met stands in `signoff/pending` with its figure:
 
 - Cell counts are about 2.6 times the plan at the tile and 4 times at the top,
   and the top is over the sign-off size limit.
-- Placed timing misses at the tile (lane S1 behind the block buffer, the
-  statistics conversion) and the top has not been placed by the flow.
+- Placed timing misses at both levels. The tile's worst path is lane S1
+  behind the block buffer's row selects (-0.321 ns). The top is placed
+  without repair, so its nets across the strip are unbuffered (-7.80 ns), and
+  252 shared-slot wires between tiles jog instead of running straight.
 - Header beats between data beats take input cycles, so windows of more than
   31 segments do not reach 16 values a cycle (design review item S4).
 - Clock trees, routing, GDS, flat timing on extracted parasitics and the full
