@@ -30,6 +30,7 @@ sign-off runs come next.
 | Top cells | about 18,000 (limit 54,000 synthesized) | 78,482 | synthesis at commit bec6478 |
 | Tile placed WNS at SS | -0.045 ns or better | -0.321 ns | tile timing, second placement |
 | Top placed WNS at SS | -0.045 ns or better | -7.80 ns, placed without repair | top placement |
+| Flat WNS at SS, placed levels | -0.045 ns or better | -8.618 ns (input bus to u_tile3 -1.52 ns) | flat timing of the placed levels |
 | Tile utilization | 48% on M1 to M5 | 45.3% | first placement |
 | Strip aspect | about 6:1 | 14.8:1 (1,466.9 x 99.1 um) | first placement |
 
