@@ -27,3 +27,17 @@ ci-early: ci-flow smx_top-synth
 
 ci-xcheck:
 	bash tb/xcheck/run.sh
+
+# Whole build and sign-off of both levels, outside CI
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
+
+signoff-tile: smx_tile-final
+	signoff run signoff/smx_tile.toml --out $(SIGNOFF_DIR)/smx_tile > $(BUILD_DIR)/signoff_smx_tile.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD_DIR)/signoff_smx_tile.log; exit $$status
+
+signoff-top: views smx_top-final
+	signoff run signoff/smx_top.toml --out $(SIGNOFF_DIR)/smx_top > $(BUILD_DIR)/signoff_smx_top.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD_DIR)/signoff_smx_top.log; exit $$status

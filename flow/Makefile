@@ -26,6 +26,7 @@ cell_libs = $(patsubst %.gz,%,$(addprefix $(PLATFORM_COPY)/lib/,$(notdir \
 ALL_VTS := RVT LVT SLVT
 export LIBS_SLOW := $(call cell_libs,$(ALL_VTS),SS)
 export LIBS_FAST := $(call cell_libs,$(ALL_VTS),FF)
+export LIBS_TYPICAL := $(call cell_libs,$(ALL_VTS),TT)
 export MACRO_LIBS := $(PLATFORM_LIB_DIR)/fakeram_256x64.lib $(PLATFORM_LIB_DIR)/fakeregfile_128x64.lib
 
 $(PLATFORM_COPY)/lib/%.lib: $(PLATFORM_LIB_DIR)/%.lib.gz
@@ -69,10 +70,13 @@ OPENROAD_PYTHON := openroad -no_init -no_splash -python -exit
 YOSYS := yosys -q
 STAMP := $(FLOW_DIR)/stamp.py
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Tile views used by the top
 TILE_VIEWS := $(BUILD_DIR)/smx_tile/views/smx_tile.lef \
   $(BUILD_DIR)/smx_tile/views/smx_tile_slow.lib \
+  $(BUILD_DIR)/smx_tile/views/smx_tile_typical.lib \
   $(BUILD_DIR)/smx_tile/views/smx_tile_fast.lib
 
 # Stages of one level
@@ -81,7 +85,8 @@ define level_rules
 $(1)_DIR := $(BUILD_DIR)/$(1)
 $(1)_ENV = DESIGN=$(1) OUT=$(BUILD_DIR)/$(1) SDC_FILE=$$(SDC_$(1)) \
   RTL_FILES="$$(RTL_$(1))" HARD_MODULES="$$(HARD_$(1))" \
-  EXTRA_LEFS="$$(EXTRA_LEFS_$(1))" EXTRA_LIBS_SLOW="$$(EXTRA_SLOW_$(1))" EXTRA_LIBS_FAST="$$(EXTRA_FAST_$(1))"
+  EXTRA_LEFS="$$(EXTRA_LEFS_$(1))" EXTRA_LIBS_SLOW="$$(EXTRA_SLOW_$(1))" EXTRA_LIBS_FAST="$$(EXTRA_FAST_$(1))" \
+  EXTRA_LIBS_TYPICAL="$$(EXTRA_TYPICAL_$(1))"
 
 $(BUILD_DIR)/$(1)/1_synth.stamp: FORCE
 	@STAMP_SETTINGS="$$(SYNTH_VTS) $$(DONT_USE_CELLS)" $(STAMP) $$@ $$(RTL_$(1)) $(FLOW_DIR)/synth.tcl \
@@ -162,24 +167,82 @@ $(1)-pdn: $(BUILD_DIR)/$(1)/4_pdn.odb
 $(1)-global-place: $(BUILD_DIR)/$(1)/5_1_global_place.odb
 $(1)-place: $(BUILD_DIR)/$(1)/5_2_place.odb runs/$(1)_place.png
 
+$(BUILD_DIR)/$(1)/6_cts.stamp: $(BUILD_DIR)/$(1)/5_2_place.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libraries.tcl \
+	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
+
+$(BUILD_DIR)/$(1)/6_cts.odb: $(BUILD_DIR)/$(1)/6_cts.stamp $$(LIBS_FAST)
+	@echo "== $(1): clock tree"
+	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(BUILD_DIR)/$(1)/6_cts.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/6_cts.log | tail -5; exit 1)
+	@grep -E "^cts:" $(BUILD_DIR)/$(1)/6_cts.log | tail -3
+
+$(BUILD_DIR)/$(1)/7_1_global_route.stamp: $(BUILD_DIR)/$(1)/6_cts.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/libraries.tcl \
+	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
+
+$(BUILD_DIR)/$(1)/7_1_global_route.odb: $(BUILD_DIR)/$(1)/7_1_global_route.stamp
+	@echo "== $(1): global route"
+	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/global_route.tcl > $(BUILD_DIR)/$(1)/7_1_global_route.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_1_global_route.log | tail -5; exit 1)
+	@grep -E "^global_route:|overflow" $(BUILD_DIR)/$(1)/7_1_global_route.log | tail -4
+
+$(BUILD_DIR)/$(1)/7_2_route.stamp: $(BUILD_DIR)/$(1)/7_1_global_route.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/layers.tcl
+
+$(BUILD_DIR)/$(1)/7_2_route.odb: $(BUILD_DIR)/$(1)/7_2_route.stamp
+	@echo "== $(1): detailed route"
+	$$($(1)_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl > $(BUILD_DIR)/$(1)/7_2_route.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_2_route.log | tail -5; exit 1)
+	@grep -E "Number of violations|Total wire length" $(BUILD_DIR)/$(1)/7_2_route.log | tail -2
+
+$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/7_2_route.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
+
+$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.gds &: $(BUILD_DIR)/$(1)/8_final.stamp
+	@echo "== $(1): fill and final reports"
+	$$($(1)_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl > $(BUILD_DIR)/$(1)/8_final.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/8_final.log | tail -5; exit 1)
+	@grep -E "^final:" $(BUILD_DIR)/$(1)/8_final.log
+	@echo "== $(1): stream out"
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/$(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$(EXTRA_LEFS_$(1)) \
+	  --reference-dir $(BUILD_DIR)/$(1) > $(BUILD_DIR)/$(1)/8_gds.log 2>&1
+	$$($(1)_ENV) GDS_FILES="$(CELL_GDS) $$(EXTRA_GDS_$(1))" $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py >> $(BUILD_DIR)/$(1)/8_gds.log 2>&1 || \
+	  (grep "^gds:" $(BUILD_DIR)/$(1)/8_gds.log | tail -5; exit 1)
+	@grep "^gds: wrote" $(BUILD_DIR)/$(1)/8_gds.log
+
+runs/$(1)_final.png: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/picture.py
+	@echo "== $(1): final layout picture"
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(BUILD_DIR)/$(1)/final.def $$@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$(EXTRA_LEFS_$(1))
+
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final
+$(1)-cts: $(BUILD_DIR)/$(1)/6_cts.odb
+$(1)-global-route: $(BUILD_DIR)/$(1)/7_1_global_route.odb
+$(1)-route: $(BUILD_DIR)/$(1)/7_2_route.odb
+$(1)-final: $(BUILD_DIR)/$(1)/final.gds runs/$(1)_final.png
+
 endef
 
 EXTRA_LEFS_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile.lef
 EXTRA_SLOW_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_slow.lib
 EXTRA_FAST_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_fast.lib
+EXTRA_TYPICAL_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_typical.lib
 EXTRA_STAMP_smx_top := $(TILE_VIEWS)
+EXTRA_GDS_smx_top := $(BUILD_DIR)/smx_tile/final.gds
 
 $(eval $(call level_rules,smx_tile))
 $(eval $(call level_rules,smx_top))
 
 # Tile views for the top
-$(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/5_2_place.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/5_2_place.odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
+$(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/final.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/final.odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
 
 $(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp
 	@echo "== smx_tile: abstract and timing views"
 	@mkdir -p $(BUILD_DIR)/smx_tile/views
 	$(smx_tile_ENV) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
+	$(smx_tile_ENV) VIEW_CORNER=typical CORNERS=typical $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/typical.log 2>&1
 	$(smx_tile_ENV) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/fast.log 2>&1
 
 .PHONY: place ci-flow flow-check views FORCE

@@ -9,13 +9,18 @@ suppress_message STA 1212
 
 # Read cells, macros and tile views per corner
 foreach corner $flow_corners {
-  if {$corner eq "slow"} {
-    set corner_libs [concat $::env(LIBS_SLOW) $::env(MACRO_LIBS) $::env(EXTRA_LIBS_SLOW)]
-  } else {
-    set corner_libs [concat $::env(LIBS_FAST) $::env(MACRO_LIBS) $::env(EXTRA_LIBS_FAST)]
+  switch $corner {
+    slow {
+      set corner_libs [concat $::env(LIBS_SLOW) $::env(MACRO_LIBS) $::env(EXTRA_LIBS_SLOW)]
+    }
+    typical {
+      set corner_libs [concat $::env(LIBS_TYPICAL) $::env(MACRO_LIBS) $::env(EXTRA_LIBS_TYPICAL)]
+    }
+    default {
+      set corner_libs [concat $::env(LIBS_FAST) $::env(MACRO_LIBS) $::env(EXTRA_LIBS_FAST)]
+    }
   }
   foreach lib $corner_libs {
     read_liberty -corner $corner $lib
   }
 }
-

@@ -3,8 +3,10 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(OUT)/views
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT)/5_2_place.odb
+read_db $::env(OUT)/final.odb
 source $::env(SET_RC_FILE)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Drop the clock port's driving cell, which write_timing_model would count into every arc
 set source [open $::env(SDC_FILE)]
@@ -18,10 +20,12 @@ foreach line $sdc_lines {
   }
 }
 close $target
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
-# Write one corner's timing model, and the abstract once
-estimate_parasitics -placement
+# Write one corner's timing model on extracted wires, and the abstract once
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_timing_model -library_name smx_tile_$corner -cell_name smx_tile $views/smx_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smx_tile.lef

@@ -1,0 +1,124 @@
+# Clock tree and repair
+
+set stage_input $::env(OUT)/5_2_place.odb
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/layers.tcl
+set block [ord::get_db_block]
+set top_level [expr {$::env(DESIGN) eq "smx_top"}]
+
+# Estimate clock wires on M5, whose resistance is a third of the platform's default
+set_wire_rc -clock -layer M5
+
+# Take the memories' clock pins off the tree
+# The tree builder puts memories on a macro tree of their own that arrives well
+# ahead of the flops, which costs hold buffers on every memory input. They are
+# hung on the nearest leaf of the register tree after it is built.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match fake* $master]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[[$pin getMTerm] getName] in {clk rclk wclk} && $net ne "NULL"} {
+      lappend memory_pins [list $pin $net]
+      $pin disconnect
+    }
+  }
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
+
+# Build the tree
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+# Hang each memory on the nearest leaf buffer of its own clock
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves [list $output $net]
+  }
+}
+foreach entry $memory_pins {
+  lassign $entry pin old_net
+  lassign [pin_center $pin] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf output net
+    if {[tree_root $net] ne $old_net} {
+      continue
+    }
+    lassign [pin_center $output] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $pin connect $old_net
+    puts "cts: [[$pin getInst] getName] kept on its own clock net"
+  } else {
+    $pin connect $best
+    puts "cts: [[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  }
+}
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the constraints again, so that the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+
+# Repair setup, then hold with a margin for routing
+puts "cts: repair_timing"
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT)/6_cts.odb

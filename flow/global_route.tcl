@@ -1,0 +1,34 @@
+# Global route and repair on routed parasitics
+
+set stage_input $::env(OUT)/6_cts.odb
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/layers.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Route globally and keep the congestion map
+global_route \
+  -congestion_report_file $::env(OUT)/7_1_congestion.rpt \
+  -allow_congestion \
+  -verbose
+estimate_parasitics -global_routing
+puts "global_route: before repair, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
+# Repair on global-route parasitics and route the changed nets again
+global_route -start_incremental
+puts "global_route: repair_design"
+repair_design -slew_margin 10 -cap_margin 10
+puts "global_route: repair_timing"
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 5 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(OUT)/7_1_congestion_final.rpt \
+  -allow_congestion
+check_placement -verbose
+estimate_parasitics -global_routing
+global_connect
+puts "global_route: after repair, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
+write_db $::env(OUT)/7_1_global_route.odb
