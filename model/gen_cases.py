@@ -168,6 +168,53 @@ def idle_tile(rng):
     return [make_window(rng, [40, 24, 1]), make_window(rng, [30, 20])]
 
 
+def extreme_values(rng):
+    # Rows 0 to 2 hold 118.5, 120.5 and 128.0, whose log-sum-exp rounds up
+    # to exactly 128.0 with a carry out of the FP32 significand. The other
+    # segments hold gradients of infinity and NaN, which count as the
+    # largest finite value of their sign. Each segment keeps one sign, so
+    # that g - dot stays inside the BF16 range.
+    lengths = [3, 9, 14, 1, 2, 30, 5]
+    window = make_window(rng, lengths, large=0.0)
+    window.values[0:3] = [0x42ED, 0x42F1, 0x4300]
+    for k in range(1, len(lengths)):
+        sign = 0x8000 * (k % 2)
+        for row in range(window.offsets[k], window.offsets[k + 1]):
+            if rng.random() < 0.4:
+                window.gradients[row] = sign | rng.choice((0x7F80, 0x7FC0, 0x7F81))
+    return [window]
+
+
+def empty_tail(rng):
+    # The last results close the pair of an odd segment and two pairs of
+    # empty segments in one group, and the first and third pair share a bank
+    lengths = [[20, 20, 0, 0, 0], [70, 41, 0, 0, 0], [5, 60, 3, 1, 0, 0, 0]]
+    return [make_window(rng, window) for window in lengths]
+
+
+def crowded_tile(rng):
+    # Thirty-two blocks of four-row segments in tile 0, each followed by a
+    # 192-row segment over the other tiles, give tile 0 512 local indices,
+    # twice the statistics cache
+    lengths = []
+    for block in range(32):
+        lengths += [4] * 16
+        if block < 31:
+            lengths.append(192)
+    return [make_window(rng, lengths)]
+
+
+def short_refills(rng):
+    # The same with one-row segments over five blocks, 320 local indices in
+    # tile 0
+    lengths = []
+    for block in range(5):
+        lengths += [1] * 64
+        if block < 4:
+            lengths.append(192)
+    return [make_window(rng, lengths)]
+
+
 def random_small(rng):
     windows = []
     for _ in range(4):
@@ -211,6 +258,14 @@ CASES = {
                         "eight of them one row long"),
     "idle_tile": (idle_tile, 18, "a window whose last row is the only row of tile 1, then a window "
                   "inside the first block"),
+    "extreme_values": (extreme_values, 19, "a segment whose log-sum-exp rounds up to exactly 128.0, and "
+                       "gradients of infinity and NaN"),
+    "empty_tail": (empty_tail, 20, "three windows that end with empty segments after an odd segment, so "
+                   "that the last results close three pairs"),
+    "crowded_tile": (crowded_tile, 21, "512 four-row segments in the blocks of tile 0 between segments of "
+                     "192 rows, 512 local indices in tile 0"),
+    "short_refills": (short_refills, 22, "320 one-row segments in the blocks of tile 0 between segments of "
+                      "192 rows, 320 local indices in tile 0"),
     "random_small": (random_small, 14, "four windows of random lengths from 0 to 200 rows, "
                      "with subnormal inputs and filler rows"),
 }
