@@ -240,6 +240,7 @@ module smx_tb;
   bit      source_junk = 1'b0;
   bit      ignore_stray = 1'b0;
   int      first_data_gap = 0;
+  bit      late_headers = 1'b0;
 
   // Drive the source at the falling edge
   always @(negedge clk) begin
@@ -866,6 +867,55 @@ module smx_tb;
     window_count++;
   endtask
 
+  // Move each header beat of a pass to just ahead of the first data beat
+  // that holds one of its offsets, the latest that the header rules allow.
+  // An offset at the end of the window counts as lying in the last beat.
+  function automatic void delay_headers(ref logic [287:0] beats [$]);
+    logic [287:0] ordered [$];
+    logic [287:0] headers [$];
+    logic [287:0] data [$];
+    longint end_row;
+    longint first_row;
+    int rows_per_beat;
+    int count;
+    int next_header;
+
+    for (int p = 0; p < 4; p++) begin
+      headers.delete();
+      data.delete();
+      end_row = 0;
+      foreach (beats[i]) begin
+        if (int'(beats[i][258:257]) == p && beats[i][256]) begin
+          headers.push_back(beats[i]);
+          count = int'(beats[i][262:260]) + 1;
+          if (beats[i][259])
+            end_row = longint'(beats[i][32*(count-1) +: 32]);
+        end else if (int'(beats[i][258:257]) == p) begin
+          data.push_back(beats[i]);
+        end
+      end
+      rows_per_beat = (p < PASS_BACKWARD) ? 16 : 8;
+      next_header = 0;
+      foreach (data[j]) begin
+        while (next_header < headers.size()) begin
+          first_row = longint'(headers[next_header][31:0]);
+          if (first_row > end_row - 1)
+            first_row = end_row - 1;
+          if (first_row >= longint'(rows_per_beat * (j + 1)))
+            break;
+          ordered.push_back(headers[next_header]);
+          next_header++;
+        end
+        ordered.push_back(data[j]);
+      end
+      while (next_header < headers.size()) begin
+        ordered.push_back(headers[next_header]);
+        next_header++;
+      end
+    end
+    beats = ordered;
+  endfunction
+
   // Queue window w of the loaded case
   task automatic queue_window(int w, int gap_max, output int window);
     logic [287:0] beats [$];
@@ -881,8 +931,10 @@ module smx_tb;
     for (int k = 0; k < span.segments; k++)
       expected_results[k] = file_results[span.first_result + k];
     window = window_count;
-    note($sformatf("window %0d: %s part %0d, %0d beats, %0d output beats, %0d segments", window, case_name, w,
-                   span.beat_count, span.output_count, span.segments));
+    note($sformatf("window %0d: %s part %0d, %0d beats, %0d output beats, %0d segments%s", window, case_name, w,
+                   span.beat_count, span.output_count, span.segments, late_headers ? ", headers late" : ""));
+    if (late_headers)
+      delay_headers(beats);
     queue_beats(beats, outputs, gap_max, 1'b1);
   endtask
 
@@ -1614,6 +1666,19 @@ module smx_tb;
     ignore_stray = 1'b0;
     run_case("cross_tiles", 0);
 
+    // More than 1,024 segments in a statistics pass
+    beats.delete();
+    offsets.delete();
+    for (int k = 0; k <= 1025; k++)
+      offsets.push_back(4 * k);
+    passes = '{0};
+    build_window(offsets, passes, 1'b0, beats);
+    run_unchecked(beats, "a statistics pass of 1,025 segments");
+    expect_flag(STATUS_ILLEGAL_INPUT, "more than 1,024 segments");
+    clear_flags(32'h6, 32'h0, "STATUS after CLEAR");
+    ignore_stray = 1'b0;
+    run_case("one_block", 0);
+
     // Header beat after the last one of its pass, with an offset that
     // would extend the window by an empty segment
     load_case("one_block");
@@ -1658,12 +1723,20 @@ module smx_tb;
   endtask
 
   // Headers read across into a short last header beat, dots at the top of
-  // the FP32 range, then short segments at the limit of the lane work
+  // the FP32 range, rounding carries, late headers, then short segments at
+  // the limit of the lane work
   task automatic run_corners();
     int window;
     power_on();
     run_case("header_tail", 0);
     run_case("large_gradients", 0);
+    run_case("extreme_values", 0);
+    run_case("empty_tail", 0);
+
+    // Send each header beat just ahead of the first data beat that needs it
+    late_headers = 1'b1;
+    run_case("cross_tiles", 0);
+    late_headers = 1'b0;
 
     // Start windows after a normalize and after a backward pass
     for (int last_pass = PASS_NORMALIZE; last_pass <= PASS_BACKWARD; last_pass++) begin
@@ -1719,6 +1792,7 @@ module smx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case_dir=%s", case_dir));
+    late_headers = $test$plusargs("late_headers");
     random_state = random_state ^ (seed * 32'h9E3779B9);
     if (random_state == 0)
       random_state = 32'h2545F491;
@@ -1752,7 +1826,7 @@ module smx_tb;
       end
       "refill": begin
         if (names.size() == 0)
-          names = '{"refill_1024", "refill_split_pair"};
+          names = '{"refill_1024", "refill_split_pair", "crowded_tile"};
         run_review(chained, names);
       end
       "stalls": begin
