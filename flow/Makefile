@@ -235,21 +235,24 @@ $(eval $(call level_rules,smx_tile))
 $(eval $(call level_rules,smx_top))
 
 # Tile views for the top
-$(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/final.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/final.odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
+TILE_VIEW_SOURCE ?= final
+
+$(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/$(TILE_VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/$(TILE_VIEW_SOURCE).odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
 
 $(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp
 	@echo "== smx_tile: abstract and timing views"
 	@mkdir -p $(BUILD_DIR)/smx_tile/views
-	$(smx_tile_ENV) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
-	$(smx_tile_ENV) VIEW_CORNER=typical CORNERS=typical $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/typical.log 2>&1
-	$(smx_tile_ENV) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/fast.log 2>&1
+	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
+	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=typical CORNERS=typical $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/typical.log 2>&1
+	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/fast.log 2>&1
 
 .PHONY: place ci-flow flow-check views FORCE
 FORCE:
 
 # The top reads the tile views as they stand, and its stamps see any change.
-# Write them again with make views, which runs the tile's stages first.
+# Write them again with make views, which runs the tile's stages first;
+# make views TILE_VIEW_SOURCE=6_cts writes early views from the tile's tree.
 views: $(TILE_VIEWS)
 
 place: smx_tile-place smx_top-place

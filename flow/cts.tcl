@@ -39,7 +39,7 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# Hang each memory on the nearest leaf buffer of its own clock
+# Hang each memory on the nearest register leaf of its own clock
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   }
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]]} {
+    if {[string match *DF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       incr sinks
     }
   }
@@ -110,11 +110,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
-report_clock_min_period
 
 # Repair setup, then hold with a margin for routing
+# Setup repair works on the worst paths alone, because the misses come from
+# the RTL and a repair of every endpoint took over 20 minutes at placement.
 puts "cts: repair_timing"
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -16,11 +16,13 @@ estimate_parasitics -global_routing
 puts "global_route: before repair, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 
 # Repair on global-route parasitics and route the changed nets again
+# Setup repair works on the worst paths alone, because the misses come from
+# the RTL and a repair of every endpoint took over 20 minutes at placement.
 global_route -start_incremental
 puts "global_route: repair_design"
 repair_design -slew_margin 10 -cap_margin 10
 puts "global_route: repair_timing"
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 5 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 global_route -end_incremental \

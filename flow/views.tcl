@@ -3,7 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(OUT)/views
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT)/final.odb
+read_db $::env(OUT)/$::env(VIEW_SOURCE).odb
 source $::env(SET_RC_FILE)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -24,8 +24,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Write one corner's timing model on extracted wires, and the abstract once
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Write one corner's timing model, and the abstract once
+# Early views come from the tile with its clock tree, before routing, so
+# that the top can be placed while the tile routes.
+if {$::env(VIEW_SOURCE) eq "final"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name smx_tile_$corner -cell_name smx_tile $views/smx_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smx_tile.lef
