@@ -4,12 +4,12 @@
 
 include flow/Makefile
 
-# Continuous integration: function at both levels, the tile's flow through
-# global placement, and the early sign-off of both levels
+# Continuous integration: function and coverage at both levels, the tile's
+# flow through global placement, and the early sign-off of both levels
 CI_DIR := $(BUILD_DIR)/ci
 
-.PHONY: ci ci-function ci-early ci-xcheck
-ci: ci-function ci-flow ci-early ci-xcheck
+.PHONY: ci ci-function ci-coverage ci-early ci-xcheck
+ci: ci-function ci-coverage ci-flow ci-early ci-xcheck
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -18,6 +18,15 @@ ci-function:
 	signoff run signoff/smx_tile.toml --only lock,design,bench,mutants --out $(CI_DIR)/smx_tile_function > $(CI_DIR)/smx_tile_function.log 2>&1; tile=$$?; \
 	wait $$top; top=$$?; \
 	tail -20 $(CI_DIR)/smx_tile_function.log; tail -20 $(CI_DIR)/smx_top_function.log; \
+	test $$tile -eq 0 && test $$top -eq 0
+
+ci-coverage:
+	@mkdir -p $(CI_DIR)
+	python3 designs/make_designs.py --check
+	signoff run signoff/smx_top.toml -D tile=rtl --only coverage --out $(CI_DIR)/smx_top_coverage > $(CI_DIR)/smx_top_coverage.log 2>&1 & top=$$!; \
+	signoff run signoff/smx_tile.toml --only coverage --out $(CI_DIR)/smx_tile_coverage > $(CI_DIR)/smx_tile_coverage.log 2>&1; tile=$$?; \
+	wait $$top; top=$$?; \
+	tail -8 $(CI_DIR)/smx_tile_coverage.log; tail -8 $(CI_DIR)/smx_top_coverage.log; \
 	test $$tile -eq 0 && test $$top -eq 0
 
 # The top's early run takes the tile as its RTL ports, since CI places no tile views

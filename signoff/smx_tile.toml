@@ -108,3 +108,9 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
+
+# Coverage exclusions, for code that no input of the tile reaches
+[[coverage.exclude]]
+module = "smx_clock_mux"
+text = ["select_test ? clk_test"]
+reason = "the tile does not instantiate the test clock mux, which comes with the shared files for the top's reset and clock unit"

@@ -109,3 +109,24 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
+
+# Coverage exclusions, for code that no input of the top reaches
+[[coverage.exclude]]
+module = "smx_clock_mux"
+text = ["select_test ? clk_test"]
+reason = "test_mode selects the test clock only in the scan modes, and [[inserted]] holds test_mode at 0"
+
+[[coverage.exclude]]
+module = "smx_cfg_bridge"
+text = ["default: begin"]
+reason = "the handshake state uses three of its four codes, and no input leads to the fourth"
+
+[[coverage.exclude]]
+module = "smx_stat_convert"
+text = ["lse_field > 8'd135"]
+reason = "a log-sum-exp of the merge stays below 374 in magnitude (field 135 at most), because scaled inputs saturate at 2^25 - 1 and a segment holds at most 2^27 rows"
+
+[[coverage.exclude]]
+module = "smx_stat_convert"
+text = ["dot_field == 8'd255"]
+reason = "a dot of the merge weights BF16 gradients with probabilities that add up to 1 within about 2^-13, so it stays below 3.40e38 and never rounds to FP32 infinity"
