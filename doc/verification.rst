@@ -74,7 +74,11 @@ low for 5,000 cycles while a beat is offered, when an access gets no
 
 You can select cases with ``+cases=NAME,NAME`` in the review, refill, latency
 and stalls runs, and chain them without pauses with ``+back_to_back``. The
-option ``+case_dir=PATH`` reads the case files from another folder.
+option ``+case_dir=PATH`` reads the case files from another folder. With
+``+late_headers`` the bench sends each header beat just ahead of the first
+data beat that holds one of its offsets, the latest that the header rules
+allow, instead of as early as the four outstanding header beats allow. An
+offset at the end of the window counts as lying in the last data beat.
 
 Case files
 ----------
@@ -116,22 +120,29 @@ Run                          What it checks                                     
 ``+test=review +seed=3``     a window whose last row is the only row of tile 1,   idle_tile
                              then a window that leaves tile 1 idle
 ``+test=refill``             1,024-segment windows with 272 local indices a       refill_1024,
-                             tile and a refill pair split over header beats       refill_split_pair
+                             tile, a refill pair split over header beats, and     refill_split_pair,
+                             512 local indices in tile 0                          crowded_tile
 ``+test=resets``             every reset scenario listed below                    one_block, odd_count
 ``+test=stalls``             random gaps in the source, random data while         random_small, unaligned_four
                              ``in_valid`` is low, control accesses with gaps
-``+test=illegal``            illegal input and header overflow, each followed by  one_block, cross_tiles
-                             ``CLEAR`` and a fresh window, and writes that must
-                             leave the error flags set
+``+test=illegal``            illegal input, header overflow and more than 1,024   one_block, cross_tiles
+                             segments, each followed by ``CLEAR`` and a fresh
+                             window, and writes that must leave the error flags
+                             set
 ``+test=corners``            folds that read across into a short last header      header_tail, large_gradients,
-                             beat, dots with exponent field 254, windows that     cross_tiles, blocks_4k1,
-                             start after a normalize and after a backward pass,   lane_limit
-                             and the exact ``in_ready`` of the lane-work rule
+                             beat, dots with exponent field 254, a log-sum-exp    extreme_values, empty_tail,
+                             that rounds up to 128.0, gradients of infinity and   cross_tiles, blocks_4k1,
+                             NaN, results that close three pairs at once, late    lane_limit
+                             header beats, windows that start after a normalize
+                             and after a backward pass, and the exact
+                             ``in_ready`` of the lane-work rule
 ============================ ==================================================== ==============================
 
-The stalls run takes ``+seed=2`` for short_segments and refill_split_pair. In
-every run the output checker is active, so every run also checks latency 20
-and prints the two latency figures.
+The stalls run takes ``+seed=2`` for short_segments and refill_split_pair.
+The corners run sends cross_tiles with late header beats, so that the decoder
+builds data beats before the header beats that close them arrive. In every run
+the output checker is active, so every run also checks latency 20 and prints
+the two latency figures.
 
 Control port timing
 -------------------
@@ -254,6 +265,8 @@ data beat with no window       ``STATUS.illegal_input``               ``CLEAR`` 
                                                                       clears it, then a fresh window
 decreasing offset              ``STATUS.illegal_input``               ``CLEAR``, fresh window
 backward pass after statistics ``STATUS.illegal_input``               ``CLEAR``, fresh window
+statistics pass of 1,025       ``STATUS.illegal_input``               ``CLEAR``, fresh window
+segments
 header beat after the last one ``STATUS.illegal_input``, the window's  ``CLEAR``, ``STATUS`` and
 of its pass, with the window's outputs and results unchanged          ``SEGMENTS`` after the window
 end as its only offset
@@ -309,6 +322,94 @@ It prints ``XCHECK PASS`` or ``XCHECK FAIL`` and the script exits with a
 nonzero status on failure. With ``rst_n`` left at X the check fails, because
 ``in_ready`` is X in every cycle.
 
+Coverage
+--------
+
+The sign-off's coverage check runs the eleven runs with line coverage and
+counts the lines and branches of each level's RTL, once per module.
+``make ci-coverage`` runs it at both levels. The first row of each level
+gives the run list before the cases for coverage were added, and the second
+the current one:
+
+======== ======= ======================== ========================
+Level    Commit  Lines                    Branches
+======== ======= ======================== ========================
+smx_tile 0e0891f 99.59% (1,214 of 1,219)  98.99% (586 of 592)
+smx_tile 0e0e25e 99.59% (1,213 of 1,218)  99.66% (588 of 590)
+smx_top  0e0891f 98.67% (3,030 of 3,071)  98.10% (1,341 of 1,367)
+smx_top  0e0e25e 99.64% (3,047 of 3,058)  99.41% (1,352 of 1,360)
+======== ======= ======================== ========================
+
+The figures come from ``signoff run signoff/smx_tile.toml --only coverage``
+and ``signoff run signoff/smx_top.toml -D tile=rtl --only coverage``. The bar
+is 90% of lines and of branches. Neither level gives a toggle figure,
+because the check holds only emitted Verilog and RTL without procedures or
+branches to toggles.
+
+The configurations exclude code that no input of their level reaches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 48
+
+   * - Level
+     - Module
+     - Code
+     - Reason
+   * - both
+     - smx_clock_mux
+     - ``select_test ? clk_test``
+     - At the top, ``test_mode`` selects the test clock only in the scan
+       modes, and ``[[inserted]]`` holds it at 0. The tile does not
+       instantiate the multiplexer at all.
+   * - smx_top
+     - smx_cfg_bridge
+     - ``default`` of the handshake state
+     - The state uses three of its four codes.
+   * - smx_top
+     - smx_stat_convert
+     - ``lse_field > 8'd135``
+     - Scaled inputs saturate at 2^25 - 1 and a segment holds at most 2^27
+       rows, so a log-sum-exp of the merge stays below 374 in magnitude.
+   * - smx_top
+     - smx_stat_convert
+     - ``dot_field == 8'd255``
+     - A dot weights BF16 gradients with probabilities that add up to 1
+       within about 2^-13, so it stays below 3.40e38 and never rounds to
+       FP32 infinity.
+
+The tile keeps both conversions in its figures, because its statistics bus
+port can carry any FP32 value. These parts of the top stay uncovered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Code
+     - Why the runs miss it
+   * - ``smx_beat_builder`` lines 371 and 422
+     - A beat in the record or count register that learns from the last
+       header beat that it is the last one. Neither the cases' header order
+       nor late header beats leave the last data beat there.
+   * - ``smx_control_port`` line 125
+     - A request still high when the clk side leaves its reset. It needs an
+       ``rst_n`` shorter than its minimum of 16 cycles.
+   * - ``smx_control_port`` line 140
+     - A result read that the bridge drops while it waits for its bank. It
+       needs ``cfg_rst_n`` while the bank stays busy for several cycles, and
+       13 reads sent during the full-rate statistics pass of aligned_four
+       waited four cycles in all.
+   * - ``smx_control_port`` line 156, ``smx_stat_sender`` line 801
+     - Defaults for unused state codes. They are not excluded, because
+       reachable case defaults in the same modules share their text.
+   * - ``smx_offset_decoder`` line 579
+     - ``PASS_SWITCH`` stopping at 0xFFFF, which needs a pass switch of
+       65,535 cycles.
+   * - ``smx_stat_sender`` line 1065
+     - ``sender_hold`` after eight cycles of a full result queue. It needs a
+       tile whose private slot carries refills while other tiles take the
+       shared slot, and no case reaches it.
+
 Known misses
 ------------
 
@@ -319,6 +420,31 @@ Every run passes on the RTL at the time of writing. ``+test=review +seed=3``
 failed until the block buffer cleared its local count after a pass in which a
 tile's only beat was both its first and its last.
 
+Two more tests fail on the RTL. They stay out of the run list until
+``signoff/pending`` lists them, so that the mutation check keeps a run list
+that passes. You repeat them with these options:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Options
+     - Failure
+   * - ``+test=review +cases=short_refills``
+     - The statistics sender stops on its assertion ``descriptor queue
+       overflow`` at 590 ns, in the first window. The case has 320 local
+       indices of one-row segments in tile 0. The same layout passes with
+       256 local indices and fails with 288 local indices of two-row
+       segments. crowded_tile, with four-row segments and 512 local indices,
+       passes.
+   * - ``+test=review +cases=short_segments +late_headers +seed=9``
+     - ``DOT[207]`` reads ``3f06010c`` instead of ``3f06010b``. Segment 207
+       holds rows 404 to 406 and ends at the first offset of header beat 26,
+       which lies in backward data beat 50 together with the segment's
+       start. Every output beat and every other result that the seeds 1 to
+       45 read back is correct, and every other case passes with late header
+       beats.
+
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
 * Outputs of illegal windows and of windows cut by a reset are not compared.
@@ -327,8 +453,9 @@ tile's only beat was both its first and its last.
 * ``STATUS.busy`` is checked only during the workload's statistics pass and
   after each window.
 * Windows of more than 64 segments are read back at 64 of their segments.
-* Windows of more than 1,024 segments, nonzero reserved bits, a late header
-  beat and an offset 0 that is not zero are not sent.
+* Windows of more than 1,024 segments are sent only as a statistics pass.
+  Nonzero reserved bits, a header beat after a data beat with its start and
+  an offset 0 that is not zero are not sent.
 * The lane-work rule is checked exactly only in the statistics pass, where
   a beat's cost needs no local-index count.
 
