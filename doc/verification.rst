@@ -142,7 +142,9 @@ The stalls run takes ``+seed=2`` for short_segments and refill_split_pair.
 The corners run sends cross_tiles with late header beats, so that the decoder
 builds data beats before the header beats that close them arrive. In every run
 the output checker is active, so every run also checks latency 20 and prints
-the two latency figures.
+the two latency figures. Together the eleven runs take 15.7 s of simulation
+at each level in the sign-off's bench check at commit 0e0e25e, within its
+budget of 40 s.
 
 Control port timing
 -------------------
@@ -462,8 +464,8 @@ that passes. You repeat them with these options:
 Faults that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the current run list the sign-off's mutation check catches these
-faults:
+With the run list at commit 0e0e25e the sign-off's mutation check catches
+these faults, as it did before the cases for coverage were added:
 
 ======== ============== ==================
 Level    Drawn over all In control logic
