@@ -178,8 +178,9 @@ module smx_scan_tb;
           if (observed[i][found_length[i] + k] != (pattern[i][k] ^ polarity)) mismatches[i]++;
         end
       end
-      $display("scan: chain %0d length %0d (database %0d), %0d bits compared, %0d mismatches, %0d unknown",
-               i, found_length[i], expected_length[i], compared[i], mismatches[i], unknown[i]);
+      $display("scan: chain %0d length %s (database %0d), %0d bits compared, %0d mismatches, %0d unknown",
+               i, (found_length[i] < 0) ? "none" : $sformatf("%0d", found_length[i]), expected_length[i],
+               compared[i], mismatches[i], unknown[i]);
       if (found_length[i] != expected_length[i] || compared[i] != pattern_bits || mismatches[i] != 0
           || unknown[i] != 0) begin
         failures++;
