@@ -70,7 +70,7 @@ run_level() {
     define="-DSCAN_TOP"
     netlists="$dir/smx_top_sim.v $dir/tile/smx_tile_sim.v"
 
-    # Add four tile chains to each top chain
+    # Add the tile chains that each top chain crosses
     while read -r index flops blocks inverters; do
       read -r _ tile_flops _ tile_inverters <<< "$(grep "^$index " "$dir/tile/chains.txt")"
       lengths="$lengths +length$index=$((flops + blocks * tile_flops))"
