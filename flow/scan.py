@@ -76,6 +76,11 @@ def connect_port(block, name, net):
     bterm.disconnect()
     bterm.connect(net)
 
+    # Rename a net that keeps the port's name but now links the chain on
+    # Written out, it would join the port to the pin that drove it before.
+    if old is not None and old.getName() == name and old.getITerms():
+        old.rename("scan_link_" + name.replace("[", "_").replace("]", ""))
+
     # Remove the tie and buffer that held the output low
     while old is not None and not old.getBTerms() and all(i.isOutputSignal() for i in old.getITerms()):
         drivers = [iterm.getInst() for iterm in old.getITerms()]
