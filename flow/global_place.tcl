@@ -21,9 +21,13 @@ if {$::env(DESIGN) eq "smx_top"} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set tile_boxes {}
+  set last_tile NULL
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "smx_tile"} {
       lappend tile_boxes [$inst getBBox]
+      if {$last_tile eq "NULL" || [[$inst getBBox] xMin] > [[$last_tile getBBox] xMin]} {
+        set last_tile $inst
+      }
     }
   }
   set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tile_boxes]
@@ -46,6 +50,20 @@ if {$::env(DESIGN) eq "smx_top"} {
     if {[string match out_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
       foreach iterm [[$bterm getNet] getITerms] {
         lappend east_cells [$iterm getInst]
+      }
+    }
+  }
+
+  # Pull in the gates that the east tile's output chain drives
+  # Synthesis names the reset gate of out_valid outside u_output_stage, so the
+  # floorplan fenced it west, 1,190 um from both its driver and its load.
+  foreach iterm [$last_tile getITerms] {
+    if {![string match obus_e* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![[[$load getInst] getMaster] isBlock]} {
+        lappend east_cells [$load getInst]
       }
     }
   }
