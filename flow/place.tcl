@@ -7,13 +7,28 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set top_level [expr {$::env(DESIGN) eq "smx_top"}]
 
-# Repair slew, load and fanout at the slow corner
-# The top skips this repair for now, because it ran for more than nine minutes
-# on the top without finishing, against 1.5 minutes for its global placement.
-if {!$top_level} {
-  puts "place: repair_design"
-  repair_design -slew_margin 10 -cap_margin 10
+# Give each tie load of the top its own tie cell
+# Synthesis maps one tie cell a module, and one of them drives 547 tile pins
+# along the whole strip. Repair skips nets on constants.
+if {$top_level} {
+  foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+    repair_tie_fanout [join $tie /]
+  }
+  estimate_parasitics -placement
 }
+
+# Buffer the top's scan enable ahead of the other nets
+# repair_design skips scan_en, which is constant in func mode, and each flop
+# that it resizes makes the estimator rebuild the Steiner tree of all 14,426
+# scan_en pins. That took 8 s a flop and held the repair for over nine minutes.
+if {$top_level} {
+  puts "place: buffer scan_en"
+  rsz::repair_net_cmd [sta::find_net scan_en] 0 10 10
+}
+
+# Repair slew, load and fanout at the slow corner
+puts "place: repair_design"
+repair_design -slew_margin 10 -cap_margin 10
 
 # Move repair buffers off the tiles and into their fences
 # Repair buffers join no group, and the legalizer keeps cells without one out of
