@@ -37,7 +37,7 @@ TARGETS_CHECKS := utilization channels slvt clock ir
 targets:
 	@status=0; \
 	for check in $(TARGETS_CHECKS); do \
-	  $(MAKE) --no-print-directory targets-$$check || status=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) targets-$$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "targets: FAILED"; else echo "targets: passed"; fi; \
 	exit $$status
