@@ -749,7 +749,11 @@ The sender stores each descriptor group whole in a queue of eight groups,
 with the tiles that each segment touches, and reports four free segments per
 free group. It walks one group at a time from a register, in segment order.
 For each segment it gives every tile that touches it the tile's next local
-index, and it counts ``T`` for each tile in the statistics pass.
+index, and it counts ``T`` for each tile in the statistics pass. The
+decoder counts every group on its way to the sender as four segments,
+whatever its size, and starts a group only while the sender has room for it
+besides those on their way. The queue fills up when the walk waits for
+refills in the later passes.
 
 In the statistics and backward passes it forwards each result to the tiles
 that touched its segment, as long as a tile has received fewer than 256

@@ -64,6 +64,7 @@ module smx_descriptor_emitter (
   logic [31:0]                previous;
   logic [10:0]                segment;
   logic [2:0]                 in_flight;
+  logic [1:0]                 groups_in_flight;
   logic                       room;
 
   smx_offset_window #(.SIZE(PER_CYCLE), .WIDTH(32)) u_window (
@@ -95,10 +96,15 @@ module smx_descriptor_emitter (
     end
   end
 
+  // count the groups on their way
+  assign groups_in_flight = 2'(desc_valid[0]) + 2'(stage_valid[0]);
+
   // Ask for room for the descriptors on their way as well as four more,
-  // because the receivers count a push only after they take it.
+  // because the receivers count a push only after they take it. The sender
+  // stores a group whole in an entry of four segments, so count every group
+  // on its way there as four, whatever its size.
   assign room = ({1'b0, merge_desc_space} >= 7'(in_flight) + 7'd4) &&
-                ({1'b0, sender_desc_space} >= 7'(in_flight) + 7'd4);
+                ({1'b0, sender_desc_space} >= {3'b000, groups_in_flight, 2'b00} + 7'd4);
 
   // take offsets up to the end of the window
   always_comb begin
