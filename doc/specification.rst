@@ -644,7 +644,9 @@ lanes busy                           low while the next data beat would leave
                                      in its tile
 refill not sent                      low while a local index that the next
                                      data beat needs was not refilled
-                                     ``REFILL_LEAD`` cycles ago
+                                     ``REFILL_LEAD`` cycles ago, unless no
+                                     header beat received reaches past that
+                                     data beat
 header FIFO full                     low while the oldest of four stored
                                      header beats is no longer outstanding
                                      but not yet released
@@ -741,6 +743,14 @@ beat ahead of the last two data beats up to the one that holds the last start
 of the header beat before it, whenever a tile's local indices pass 256. The
 decoder checks a data beat a cycle before it can arrive, so a header beat
 that waits behind such a beat finds ``in_ready`` low for good.
+
+The check is left out while no header beat received so far reaches past the
+next data beat, because the rules then make the next beat a header beat.
+Without this exception the first data beat of a pass would keep out the
+second header beat whenever the refills of that data beat need a segment
+end from it, as with one-row segments. A data beat that breaks the rule by
+coming first is taken, and the latency of its outputs is then not
+guaranteed.
 
 Statistics sender
 ~~~~~~~~~~~~~~~~~

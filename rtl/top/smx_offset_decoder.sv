@@ -118,6 +118,8 @@ module smx_offset_decoder
   logic [3:0]       beat_supplied;
   logic [3:0]       supplied;
   logic [3:0]       unchecked;
+  logic             header_due_idle;
+  logic             header_due_data;
   logic [3:0]       low_refills;
   logic [3:0][10:0] tile_locals;
   logic [3:0][10:0] refill_below;
@@ -516,6 +518,24 @@ module smx_offset_decoder
     backlog_data_ok = data_total <= 6'(WORK_LIMIT);
   end
 
+  // A refill can wait for the end offset of its segment, which a header beat
+  // still to come holds. Once no header beat received reaches past the next
+  // data beat, the header rules make the next beat a header beat, so let it
+  // in instead of waiting for that refill, which would never come. The
+  // compares take the head beat from its register and pick the outcome by
+  // the beat in the port register afterwards, to stay short on this path.
+  always_comb begin
+    logic [2:0] beyond;
+    beyond = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        beyond[k] = beyond[k] | (tracked_valid[s] && tracked_top[s] > head_beat + 29'(k));
+      end
+    end
+    header_due_idle = !last_header_seen && !(port_data_accept ? beyond[1] : beyond[0]);
+    header_due_data = !last_header_seen && !(port_data_accept ? beyond[2] : beyond[1]);
+  end
+
   // Hold while the FIFO is full but its head no longer counts as
   // outstanding, because the sender may then send another header beat.
   assign fifo_blocked = fifo_full & (outstanding != 3'd4);
@@ -531,10 +551,10 @@ module smx_offset_decoder
     next  = {1'b0, port_data_accept};
     after = next + 2'd1;
     if (state == OPEN) begin
-      ready_idle = !hold_common & beat_valid[next] & (supplied[next] | unchecked[next]) &
+      ready_idle = !hold_common & beat_valid[next] & (supplied[next] | unchecked[next] | header_due_idle) &
                    backlog_idle_ok;
       ready_data = !hold_common & !beat_final[next] & beat_valid[after] &
-                   (supplied[after] | unchecked[after]) & backlog_data_ok;
+                   (supplied[after] | unchecked[after] | header_due_data) & backlog_data_ok;
     end else begin
       ready_idle = !hold_common;
       ready_data = !hold_common;
