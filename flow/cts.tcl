@@ -9,6 +9,14 @@ set top_level [expr {$::env(DESIGN) eq "smx_top"}]
 # Estimate clock wires on M5, whose resistance is a third of the platform's default
 set_wire_rc -clock -layer M5
 
+# Buffer the scan enable
+# Repair skips scan_en, which is constant in func mode, and each flop that hold
+# repair touches then makes the estimator rebuild the Steiner tree of all its
+# pins (11,301 in the tile): hold repair made no progress in 25 minutes.
+puts "cts: buffer scan_en"
+rsz::repair_net_cmd [sta::find_net scan_en] 0 10 10
+estimate_parasitics -placement
+
 # Take the memories' clock pins off the tree
 # The tree builder puts memories on a macro tree of their own that arrives well
 # ahead of the flops, which costs hold buffers on every memory input. They are
@@ -116,7 +124,55 @@ report_clock_skew -digits 1
 # the RTL and a repair of every endpoint took over 20 minutes at placement.
 puts "cts: repair_timing"
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+# Pad short paths in bulk before hold repair
+# Hold repair times the design again after each buffer, and made no progress
+# in 35 minutes on 5,902 endpoints, nearly all of them scan links from one
+# flop to the next. Each input that misses hold by a margin gets a chain of
+# buffers of about 12 ps each at FF, where its setup slack leaves room.
+proc pad_hold {pins margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+  # Read every slack before the first edit, which would time the design again
+  set short {}
+  foreach pin $pins {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $margin} {
+      continue
+    }
+    set count [expr {int(ceil(($margin - $hold) / 12.0))}]
+    if {[get_property $pin slack_max] >= 30 * $count} {
+      lappend short [list [sta::sta_to_db_pin $pin] $count]
+    }
+  }
+
+  # Put a chain of buffers in front of each input
+  set buffers 0
+  foreach entry $short {
+    lassign $entry iterm count
+    set net [$iterm getNet]
+    set location [[$iterm getInst] getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master "hold_pad_$buffers"]
+      set output [odb::dbNet_create $block "hold_pad_net_$buffers"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr buffers
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "cts: padded [llength $short] inputs with $buffers buffers"
+}
+
+pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 optimize_mirroring
 global_connect
