@@ -26,6 +26,13 @@ if {$top_level} {
   rsz::repair_net_cmd [sta::find_net scan_en] 0 10 10
 }
 
+# Limit the slew at the tile pins as at every cell pin
+# The tile views give their inputs no slew limit, so repair_design had left a
+# 5 ns slew at u_tile3/rst. The limit is the cell libraries' default.
+if {$top_level} {
+  set_max_transition 320 [current_design]
+}
+
 # Repair slew, load and fanout at the slow corner
 puts "place: repair_design"
 repair_design -slew_margin 10 -cap_margin 10
@@ -111,11 +118,39 @@ detailed_placement
 estimate_parasitics -placement
 
 # Bound the setup repair, because a tile that misses by a whole cycle would take hours
-# The top skips setup repair to keep its run short, and waits with it until the
-# tile's views are final. Its slack is reported before repair.
 if {!$top_level} {
   puts "place: repair_timing"
   repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
+  detailed_placement
+}
+
+# Repair the top's setup with the buses cut between the tiles
+# The input bus and the output chain run through the tiles on their views'
+# arcs, and the input bus misses by up to 0.9 ns at u_tile3 whatever the top
+# does, so the repair would spend its passes there. Cut at the bus outputs of
+# every tile but the last, the repair sees the top's own part of each bus.
+# Buffer removal stays off, because it took out the repeaters of a net across
+# the strip and left the worst slack at -4.3 ns.
+if {$top_level} {
+  set tiles {}
+  foreach tile [get_cells -filter "ref_name == smx_tile"] {
+    set name [get_full_name $tile]
+    lappend tiles [list $name [[[$block findInst $name] getBBox] xMin]]
+  }
+  set fed_pins {}
+  foreach tile [lrange [lsort -integer -index 1 $tiles] 0 end-1] {
+    lappend fed_pins {*}[get_pins [lindex $tile 0]/ibus_e*] {*}[get_pins [lindex $tile 0]/obus_e*]
+  }
+  set_disable_timing $fed_pins
+
+  # Repair the worst 30% of the failing endpoints, and give each endpoint a
+  # single move once 1,000 are made, because a repair of all 1,613 endpoints
+  # took 22 minutes of a 30-minute stage on a busy machine
+  puts "place: repair_timing with [llength $fed_pins] tile bus outputs cut"
+  repair_timing -setup -setup_margin 0 -repair_tns 30 -max_passes 10 -max_iterations 1000 \
+    -skip_last_gasp -skip_buffer_removal
+  unset_disable_timing $fed_pins
+  fence_buffers $block
   detailed_placement
 }
 optimize_mirroring

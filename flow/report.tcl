@@ -14,7 +14,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(OUT)/5_2_hold_paths.rpt
 
 # Time the top's own part of the tile buses
-# Cut at the bus inputs of every tile but the first, the figures leave out the
+# Cut at the bus outputs of every tile but the last, the figures leave out the
 # tiles' feed-through arcs of the input bus and the output chain.
 set own_wns $wns
 set own_tns $tns
@@ -25,8 +25,8 @@ if {$::env(DESIGN) eq "smx_top"} {
     lappend tiles [list $name [[[$block findInst $name] getBBox] xMin]]
   }
   set fed_pins {}
-  foreach tile [lrange [lsort -integer -index 1 $tiles] 1 end] {
-    lappend fed_pins {*}[get_pins [lindex $tile 0]/ibus_w*] {*}[get_pins [lindex $tile 0]/obus_w*]
+  foreach tile [lrange [lsort -integer -index 1 $tiles] 0 end-1] {
+    lappend fed_pins {*}[get_pins [lindex $tile 0]/ibus_e*] {*}[get_pins [lindex $tile 0]/obus_e*]
   }
   set_disable_timing $fed_pins
   set own_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
