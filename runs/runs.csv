@@ -3,4 +3,4 @@ smx_tile-0315804d,smx_tile,place,-0.631,-581.938,0.001,0.0990,not routed,26808.6
 smx_tile-096b6b0a,smx_tile,place,-0.653,-563.441,0.003,0.1000,not routed,25364.0,10215.7,71139,45.3,1.8
 smx_top-legalized,smx_top,"global place, legalized without repair",-12.441,-25033.312,not read,0.250,not routed,141973.0,12017.5,84287,39.8 of the area outside the tiles,0.0
 smx_tile-471fd24,smx_tile,place,-0.321,-286.300,0.003,not read,not routed,25583.3,10322.3,69928,45.3,4.2
-smx_top-04755c6a,smx_top,place,-7.802,-1247.198,-0.010,0.0987,not routed,141973.0,12017.5,84287,84.2,0.0
+smx_top-04755c6a,smx_top,place,-0.912,-363.562,-0.010,0.0987,not routed,141973.0,12560.9,86675,84.6,2.2
