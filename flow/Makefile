@@ -240,7 +240,7 @@ TILE_VIEW_SOURCE ?= final
 $(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/$(TILE_VIEW_SOURCE).odb FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/$(TILE_VIEW_SOURCE).odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
 
-$(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp
+$(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
 	@echo "== smx_tile: abstract and timing views"
 	@mkdir -p $(BUILD_DIR)/smx_tile/views
 	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
