@@ -4,7 +4,6 @@ TARGETS_BUILD ?= $(or $(BUILD_DIR),build)
 TARGETS_DIR ?= $(TARGETS_BUILD)/targets
 TARGETS_SCRIPTS := flow/targets
 TARGETS_THREADS ?= 4
-TARGETS_OPENROAD := openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit
 TARGETS_PYTHON := openroad -no_init -no_splash -python -exit
 TARGETS_STA := sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit
 
