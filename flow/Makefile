@@ -264,3 +264,4 @@ ci-flow: $(BUILD_DIR)/smx_tile/5_1_global_place.odb
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/smx_tile/5_1_global_place.odb --global
 
 include $(FLOW_DIR)/flat.mk
+include $(FLOW_DIR)/targets/targets.mk
