@@ -74,12 +74,13 @@
       "+test=review +seed=1",
       "+test=review +seed=2",
       "+test=review +seed=3",
-      "+test=refill",
+      "+test=refill +cases=refill_1024,refill_split_pair,crowded_tile,short_refills",
       "+test=resets",
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=illegal",
-      "+test=corners"
+      "+test=corners",
+      "+test=review +cases=short_segments +late_headers +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
