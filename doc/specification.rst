@@ -715,11 +715,15 @@ holds.
 
 A flush is not counted. When a segment ends while the tile has no beat
 queued, the tile closes it in a flush slice while the lanes are idle. If
-the next beat of the tile starts a segment at row 0 in the following cycle,
-the tile closes the old segment in that beat's first slice instead, and the
-slice then ends at the next segment start. This costs at most one slice more
-than the slice rule, so the decoder adds one slice to every beat that starts
-a segment at row 0 and has another start in rows 1 to 3.
+the next beat of the tile starts a segment at row 0 in the following cycle
+and has no other start in rows 1 to 3, the tile closes the old segment in
+that beat's first slice instead, which then holds the same rows as under the
+slice rule. A beat with another start in rows 1 to 3 waits behind the flush
+slice, because a slice that closed the old segment would have to end at
+that start. It would move every later slice of the beat off the slice rule
+and change how the sums truncate. The flush costs one slice more than the
+slice rule, so the decoder adds one slice to every beat that starts a
+segment at row 0 and has another start in rows 1 to 3.
 
 Note that refill writes also take the cache port. The count covers them on
 average, because a refilled local index needs no read, but refills arrive

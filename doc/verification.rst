@@ -120,8 +120,9 @@ Run                          What it checks                                     
 ``+test=review +seed=3``     a window whose last row is the only row of tile 1,   idle_tile
                              then a window that leaves tile 1 idle
 ``+test=refill``             1,024-segment windows with 272 local indices a       refill_1024,
-                             tile, a refill pair split over header beats, and     refill_split_pair,
-                             512 local indices in tile 0                          crowded_tile
+                             tile, a refill pair split over header beats, 512     refill_split_pair,
+                             local indices in tile 0, and 320 local indices of    crowded_tile,
+                             one-row segments in tile 0                           short_refills
 ``+test=resets``             every reset scenario listed below                    one_block, odd_count
 ``+test=stalls``             random gaps in the source, random data while         random_small, unaligned_four
                              ``in_valid`` is low, control accesses with gaps
@@ -136,15 +137,20 @@ Run                          What it checks                                     
                              header beats, windows that start after a normalize
                              and after a backward pass, and the exact
                              ``in_ready`` of the lane-work rule
+``+test=review +seed=6``     late header beats (``+late_headers``) with one- to   short_segments
+                             three-row segments, where a tile meets a beat that
+                             starts a segment at row 0 while its lanes are idle
 ============================ ==================================================== ==============================
 
 The stalls run takes ``+seed=2`` for short_segments and refill_split_pair.
+The refill run and the last review run name their cases with ``+cases``,
+because short_refills and short_segments are not among their defaults.
 The corners run sends cross_tiles with late header beats, so that the decoder
 builds data beats before the header beats that close them arrive. In every run
 the output checker is active, so every run also checks latency 20 and prints
-the two latency figures. Together the eleven runs take 15.7 s of simulation
-at each level in the sign-off's bench check at commit 0e0e25e, within its
-budget of 40 s.
+the two latency figures. Together the twelve runs take 18.9 s of
+simulation at the top and 12.8 s at the tile in the sign-off's bench check,
+within its budget of 40 s.
 
 Control port timing
 -------------------
@@ -327,11 +333,12 @@ nonzero status on failure. With ``rst_n`` left at X the check fails, because
 Coverage
 --------
 
-The sign-off's coverage check runs the eleven runs with line coverage and
-counts the lines and branches of each level's RTL, once per module.
-``make ci-coverage`` runs it at both levels. The first row of each level
-gives the run list before the cases for coverage were added, and the second
-the current one:
+The sign-off's coverage check runs every run of the list with line
+coverage and counts the lines and branches of each level's RTL, once per
+module. ``make ci-coverage`` runs it at both levels. The first row of each
+level gives the run list before the cases for coverage were added, and the
+second the list at that commit, before short_refills and the short_segments
+run with late header beats joined it:
 
 ======== ======= ======================== ========================
 Level    Commit  Lines                    Branches
@@ -418,34 +425,37 @@ Known misses
 A run that fails on the RTL is listed in ``signoff/pending`` with its first
 failing check, and it stays in the run list until it passes.
 
-Every run passes on the RTL at the time of writing. ``+test=review +seed=3``
-failed until the block buffer cleared its local count after a pass in which a
-tile's only beat was both its first and its last.
+``+test=review +seed=3`` failed until the block buffer cleared its local
+count after a pass in which a tile's only beat was both its first and its
+last. short_refills failed until commits c716221 and 5f07dc6 and now passes
+in the refill run. It first stopped on the statistics sender's assertion
+``descriptor queue overflow`` at 590 ns in the normalize pass, because the
+decoder counted a descriptor group on its way to the sender by its
+descriptors, while the sender keeps every group in an entry of four. After
+that fix, the first backward data beat kept ``in_ready`` low for good,
+because it waited for a refill whose segment end lay in the second header
+beat.
 
-Two more tests fail on the RTL. They stay out of the run list until
-``signoff/pending`` lists them, so that the mutation check keeps a run list
-that passes. You repeat them with these options:
+One run fails on the RTL and is listed in ``signoff/pending``. In
+``+test=review +cases=short_segments +late_headers +seed=6``, ``DOT[207]``
+reads ``3f06010c`` instead of ``3f06010b``. Segment 207 holds rows 404 to
+406 of backward data beat 50, which also starts segments at rows 400, 401
+and 407. The header beat with row 407 arrives just ahead of beat 50, so
+tile 2 has finished beat 49 while segment 204 is still open when beat 50
+comes. The block buffer closes that segment in the first slice of beat 50,
+which then ends at row 401, and every later slice of the beat moves by one
+row. Rows 404 to 406 are then summed in two slices, row 404 and then rows
+405 and 406, where the slice rule sums them in one, and the truncation
+differs in the last bit. The Specification now lets the tile
+merge the close into a beat's first slice only when the beat has no other
+start in rows 1 to 3. The tile's RTL does not follow that rule yet. With
+the block buffer changed that way, all 400 results of the window are
+correct and every other run still passes. On the current RTL every other
+result that the merge gives for the window is correct.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Options
-     - Failure
-   * - ``+test=review +cases=short_refills``
-     - The statistics sender stops on its assertion ``descriptor queue
-       overflow`` at 590 ns, in the first window. The case has 320 local
-       indices of one-row segments in tile 0. The same layout passes with
-       256 local indices and fails with 288 local indices of two-row
-       segments. crowded_tile, with four-row segments and 512 local indices,
-       passes.
-   * - ``+test=review +cases=short_segments +late_headers +seed=9``
-     - ``DOT[207]`` reads ``3f06010c`` instead of ``3f06010b``. Segment 207
-       holds rows 404 to 406 and ends at the first offset of header beat 26,
-       which lies in backward data beat 50 together with the segment's
-       start. Every output beat and every other result that the seeds 1 to
-       45 read back is correct, and every other case passes with late header
-       beats.
+The run takes seed 6 because seed 9, with which the fault was first seen,
+no longer reads segment 207 back with the bench as committed. Seeds 6, 12,
+14, 21, 23, 27 and 39 of the seeds 1 to 45 read it back and fail.
 
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
@@ -473,6 +483,11 @@ Level    Drawn over all In control logic
 smx_top  27 of 30       20 of 20
 smx_tile 26 of 30       17 of 20
 ======== ============== ==================
+
+The check needs every run to pass with no fault on, so it does not judge the
+current list while the short_segments run with late header beats fails.
+With that run left out, it catches the same numbers at both levels after
+commits c716221 and 5f07dc6, with short_refills in the refill run.
 
 The mutation check of the sign-off leaves some faults alive that change
 nothing at the ports. They are listed here instead of being forced into a
