@@ -47,9 +47,9 @@ FLAT_FINAL_TIMEOUT ?= 3600
 FLAT_FINAL_MEMORY_GB ?= 20
 FLAT_BUDGET_SDC ?= $(SDC_smx_tile)
 
-# Drop the condition of the clock gates' enabled fall arc. With the enable
-# or scan_en held by case analysis it disables the gates' plain arc, so no
-# rising clock edge would pass a gate that is held open.
+# Drop the condition of the clock gates' enabled fall arc, as the sign-off
+# does for its timing, so that a gate held open by case analysis keeps its
+# plain arc here too.
 FLAT_LIB_DIR := $(BUILD_DIR)/flat_final/liberty
 FLAT_LIBS_SLOW := $(addprefix $(FLAT_LIB_DIR)/,$(notdir $(LIBS_SLOW)))
 FLAT_LIBS_FAST := $(addprefix $(FLAT_LIB_DIR)/,$(notdir $(LIBS_FAST)))

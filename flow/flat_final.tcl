@@ -519,6 +519,8 @@ foreach tile $tiles {
 set report [open $out_dir/$session.rpt a]
 puts $report ""
 puts $report "Tile port budgets from $budget_sdc, -$delay delays, against the mean clock arrival at each tile's registers"
+puts $report "An input's figure is its [expr {$delay eq "max" ? "latest" : "earliest"}] arrival after that mean. An output's figure is the"
+puts $report "output delay that its required time leaves outside the tile, in the terms of set_output_delay -$delay."
 puts $report ""
 puts $report [format "%-8s %-7s %-6s %-3s %8s %9s  %s" tile group port side "budget" "measured" "verdict"]
 puts $report [join $budget_lines "\n"]
