@@ -8,8 +8,15 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Route globally and keep the congestion map
+# The tile's bus band carries about 1,000 wires from edge to edge on M2 and
+# M4, and with a quarter of every layer held back the router had not cleared
+# its overflow after 21 extra iterations in 20 minutes. It holds back a tenth.
+if {$::env(DESIGN) eq "smx_tile"} {
+  set_global_routing_layer_adjustment M2-$top_layer 0.10
+}
 global_route \
   -congestion_report_file $::env(OUT)/7_1_congestion.rpt \
+  -congestion_iterations 15 \
   -allow_congestion \
   -verbose
 estimate_parasitics -global_routing
