@@ -6,3 +6,4 @@ smx_tile-471fd24,smx_tile,place,-0.321,-286.300,0.003,not read,not routed,25583.
 smx_top-04755c6a,smx_top,place,-7.802,-1247.198,-0.010,0.0987,not routed,141973.0,12017.5,84287,84.2,0.0
 smx_tile-bbdb5c6d,smx_tile,place,-0.298,-299.492,0.000,0.0989,not routed,25740.6,10415.6,70329,45.4,3.4
 smx_top-04755c6a,smx_top,place with repair,-0.912,-363.562,-0.010,0.0987,not routed,141973.0,12560.9,86675,84.6,2.2
+smx_top-b61ea48a,smx_top,place,-0.965,-417.356,-0.027,0.0982,not routed,143857.3,12705.7,88209,84.7,2.0

@@ -1,19 +1,19 @@
 level,unit,instances,cells,flops,macros,cell_area_um2
-smx_top,smx_stat_sender,1,14422,2113,0,1853.8
-smx_top,smx_fragment_fifo,4,13796,5272,0,2465.4
+smx_top,smx_stat_sender,1,14363,2113,0,1818.4
+smx_top,smx_fragment_fifo,4,13860,5272,0,2469.2
 smx_top,smx_finalize,4,13072,2032,0,1818.6
-smx_top,smx_beat_builder,1,5857,574,0,723.8
-smx_top,smx_offset_decoder,1,5197,361,0,585.7
+smx_top,smx_offset_decoder,1,6680,361,0,741.7
+smx_top,smx_beat_builder,1,5840,574,0,726.8
 smx_top,smx_merge_join,4,4592,772,0,620.5
 smx_top,smx_result_banks,1,3847,112,0,391.4
-smx_top,smx_merge_schedule,1,3650,51,0,421.1
+smx_top,smx_merge_schedule,1,3652,51,0,421.1
 smx_top,smx_offset_window,2,2413,0,0,268.0
 smx_top,smx_header_fifo,1,2217,1059,0,365.3
-smx_top,smx_descriptor_fifo,1,1486,497,0,243.6
+smx_top,smx_descriptor_fifo,1,1523,497,0,246.2
 smx_top,smx_normalize,4,1364,0,0,127.6
 smx_top,smx_round_fp32,8,1200,0,0,129.1
 smx_top,smx_log2_table,4,1168,0,0,115.5
-smx_top,smx_descriptor_emitter,1,1120,189,0,148.9
+smx_top,smx_descriptor_emitter,1,1087,189,0,146.5
 smx_top,smx_merge,1,1075,540,0,198.6
 smx_top,smx_input_stage,1,601,292,0,99.6
 smx_top,smx_output_stage,1,548,273,0,91.8
@@ -26,4 +26,4 @@ smx_top,smx_top,1,9,0,0,0.3
 smx_top,smx_reset_clock,1,6,2,0,0.9
 smx_top,smx_ram_256x64,4,4,0,4,0.0
 smx_top,smx_clock_mux,1,3,0,0,0.3
-smx_top,total,,78482,14275,4,10774.2
+smx_top,total,,79959,14275,4,10901.7
