@@ -10,11 +10,13 @@ copies of one hardened tile, `smx_tile`, in a strip.
 
 ![Placed top level](runs/smx_top_place.png)
 
-The design is **not signed off**. This checkout holds the trial netlist:
-the full-size RTL, its reference model and testbench, constraints by level
-and mode, and a flow that places both levels (the top without timing
-repair). Clock trees, routing and the
-sign-off runs come next.
+The design is **not signed off**. This checkout holds the full-size RTL, its
+reference model and testbench, constraints by level and mode, and a flow that
+takes both levels through placement, clock trees and global routing. Detailed
+routing stops at both levels on the memories' pins, because the floorplans
+turn the macros so that their M4 pins face north, where no wire can reach
+them (run record `runs/backend_pass1.rst`). No GDS and no full sign-off run
+exist yet.
 
 ## Targets and results
 
@@ -23,34 +25,43 @@ sign-off runs come next.
 | Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload`, commit bec6478 |
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, commit bec6478 |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 | every bench run, commit bec6478 |
-| Bench runs | all pass | 11 of 11 | `signoff run --only bench`, commit bec6478 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff run --only mutants`, commit bec6478 |
-| Mutants caught, tile | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit bec6478 |
-| Tile cells | about 26,000 (limit 78,000 synthesized) | 65,881 | synthesis at commit bec6478 |
-| Top cells | about 18,000 (limit 54,000 synthesized) | 78,482 | synthesis at commit bec6478 |
-| Tile placed WNS at SS | -0.045 ns or better | -0.321 ns | tile timing, second placement |
-| Top placed WNS at SS | -0.045 ns or better | -7.80 ns, placed without repair | top placement |
-| Flat WNS at SS, placed levels | -0.045 ns or better | -8.618 ns (input bus to u_tile3 -1.52 ns) | flat timing of the placed levels |
-| Tile utilization | 48% on M1 to M5 | 45.3% | first placement |
+| Bench runs | all pass | 11 of 12 (the short_segments run with late header beats fails) | `signoff run --only bench`, commit 9de5526 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 with the failing run left out | `signoff run --only mutants`, commit ba20f39 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 with the failing run left out | `signoff run --only mutants`, commit ba20f39 |
+| Line and branch coverage | 90% | tile 99.6% and 99.7%, top 99.6% and 99.4% | `signoff run --only coverage`, commit 0e0e25e |
+| Tile cells | about 26,000 (limit 78,000 synthesized) | 65,956 | synthesis at commit 0f53e84 |
+| Top cells | about 18,000 (limit 54,000 synthesized) | 79,959 | synthesis at commit 3be65d0 |
+| Tile placed WNS at SS | -0.045 ns or better | -0.298 ns | run smx_tile-bbdb5c6d |
+| Top placed WNS at SS | -0.045 ns or better | -0.965 ns (own part -0.329 ns) | run smx_top-b61ea48a |
+| WNS at SS on global-route parasitics | -0.045 ns or better | tile -0.691 ns, top -1.047 ns | first pass after placement |
+| Hold at FF on global-route parasitics | 0 ns or better | tile -0.066 ns, top -0.547 ns (unrepaired) | first pass after placement |
+| Global-route overflow | none | tile 244, top 0 | first pass after placement |
+| Flat WNS at SS, placed levels | -0.045 ns or better | -8.618 ns (top then placed without repair) | flat timing of the placed levels |
+| Tile utilization | 48% on M1 to M5 | 45.4% placed, 49.4% after the clock tree | first pass after placement |
+| SLVT share | 35% at most | tile 4.2%, top 2.0% | `flow/targets/slvt_share.py` on the placed and clock-tree databases |
+| Top channels | 12 um at most | 2.2 to 8.0 um | `flow/targets/channels.py` on the placed top |
 | Strip aspect | about 6:1 | 14.8:1 (1,466.9 x 99.1 um) | first placement |
 
-Figures name the run records in `runs/`. Placement timing uses placement
-parasitics, ideal clocks and typical-only SRAM views, so it is an estimate.
+Figures name the run records in `runs/`. Placement and global-route timing
+use estimated parasitics, so they are estimates.
 
 ## What is open
 
 Everything that is not met stands in `signoff/pending` with its figure:
 
-- Cell counts are about 2.6 times the plan at the tile and 4 times at the top,
+- The memories need upright macros in both floorplans before detailed routing
+  can start, which makes the tile taller and narrower.
+- Cell counts are about 2.5 times the plan at the tile and 4 times at the top,
   and the top is over the sign-off size limit.
-- Placed timing misses at both levels. The tile's worst path is lane S1
-  behind the block buffer's row selects (-0.321 ns). The top is placed
-  without repair, so its nets across the strip are unbuffered (-7.80 ns), and
-  252 shared-slot wires between tiles jog instead of running straight.
-- Header beats between data beats take input cycles, so windows of more than
-  31 segments do not reach 16 values a cycle (design review item S4).
-- Clock trees, routing, GDS, flat timing on extracted parasitics and the full
-  sign-off runs have not been done.
+- Timing misses at both levels. The tile's worst paths are lane S1 and the
+  bus crossings of the 289 um wide tile. The top's tree reaches its flops
+  after 1.28 ns, and its hold is unrepaired.
+- The tile's block buffer closes an open segment in the wrong slice when a
+  late header leaves a tile idle (DOT[207] in the short_segments run).
+- Windows of more than 31 short segments fall below 16 values a cycle, and
+  windows of very short segments can miss the 20-cycle latency.
+- GDS, the full sign-off runs, flat timing on extracted parasitics and RTL
+  freeze have not been done.
 
 ## Test command
 
@@ -58,11 +69,15 @@ Everything that is not met stands in `signoff/pending` with its figure:
 make ci
 ```
 
-This runs, for both levels, `signoff run --only lock,design,bench,mutants`,
-the tile's flow through global placement with its checks, `signoff run
---early` on both levels, and the four-state check in Icarus. `make place`
-builds both levels through placement, and `make flat-timing` times the placed
-levels flat.
+This runs, for both levels, `signoff run --only lock,design,bench,mutants`
+and `--only coverage`, the tile's flow through global placement with its
+checks, `signoff run --early` on both levels, and the four-state check in
+Icarus. `make place` builds both levels through placement, `make signoff`
+builds both levels to GDS and runs the sign-off on each (it stops at
+detailed routing today), `make targets` runs the checks of the targets that
+the sign-off command does not measure, `make flat-timing` times the placed
+levels flat, and `bash tb/scan/run.sh` shifts a pattern through every scan
+chain of both levels.
 
 ## Tools
 
@@ -79,7 +94,7 @@ Python 3, GNU make, and OpenROAD-flow-scripts' asap7 platform files in
 | `rtl/` | SystemVerilog RTL: `common/`, `tile/`, `top/`, and `models/` for the macros |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
-| `tb/` | top-level testbench, unit benches, four-state check |
+| `tb/` | top-level testbench, unit benches, four-state check, scan shift bench |
 | `constraints/` | SDC by level, with the modes inside |
 | `flow/` | OpenROAD and Yosys stages, floorplan, pin and scan scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
