@@ -41,6 +41,7 @@ module smx_block_buffer #(
   import smx_pkg::*;
 
   localparam int DEPTH = 8;
+  localparam int SPAN = 2 * LANES;
 
   logic               bus_valid;
   logic               bus_own;
@@ -120,6 +121,9 @@ module smx_block_buffer #(
   logic               open_next;
   logic [10:0]        slice_count;
   logic               complete_beat;
+  logic               next_from_bus;
+  logic               load_next;
+  logic [LANES:0]     window_shift;
   logic               complete_pending;
   logic [1:0]         close_added;
   logic               complete;
@@ -251,23 +255,50 @@ module smx_block_buffer #(
     end
   end
 
-  // Decode the rows of the next slice window a cycle early. A row beyond
-  // the beat's 16 decodes to no row at all.
-  logic [LANES:0][15:0] row_at;
+  // Decode the rows from row_next onwards a cycle early. A row beyond the
+  // beat's 16 decodes to no row at all.
+  logic [SPAN:0][15:0] row_window;
+  logic [SPAN:0]       window_rows;
+  logic [SPAN:0]       window_starts;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k <= LANES; k++) begin
+    for (int j = 0; j <= SPAN; j++) begin
       logic [4:0] index;
-      index = rst ? 5'(k) : {1'b0, row_next} + 5'(k);
-      row_at[k] <= index[4] ? 16'd0 : 16'(1) << index[3:0];
+      index = rst ? 5'(j) : {1'b0, row_next} + 5'(j);
+      row_window[j] <= index[4] ? 16'd0 : 16'(1) << index[3:0];
     end
   end
 
-  // check the rows of the slice window
+  // check the rows of the window
+  always_comb begin
+    for (int j = 0; j <= SPAN; j++) begin
+      window_rows[j] = |(row_window[j] & head_mask);
+      window_starts[j] = |(row_window[j] & head_starts);
+    end
+  end
+
+  // Register the rows and starts of the next slice, so that the slice is
+  // formed from flops. They come from the window, moved on by the slice now
+  // being issued, or from the first rows of the next head beat.
+  logic [LANES:0] next_mask;
+  logic [LANES:0] next_starts;
+
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
-      in_rows[k] = |(row_at[k] & head_mask);
-      start_at[k] = |(row_at[k] & head_starts);
+      next_mask[k] = next_from_bus ? bus_row_mask[k] : beat_mask[read_index + 3'd1][k];
+      next_starts[k] = next_from_bus ? bus_starts[k] : beat_starts[read_index + 3'd1][k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_rows <= '0;
+      start_at <= '0;
+    end else begin
+      for (int k = 0; k <= LANES; k++) begin
+        in_rows[k] <= (load_next && next_mask[k]) || |(window_rows[k +: LANES+1] & window_shift);
+        start_at[k] <= (load_next && next_starts[k]) || |(window_starts[k +: LANES+1] & window_shift);
+      end
     end
   end
 
@@ -362,30 +393,31 @@ module smx_block_buffer #(
   assign advance_pairs = (bus_own && write_index == read_index + 3'd1) ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
   assign pairs_next = retire ? advance_pairs : stay_pairs;
 
-  // Decode each lane's words of the next slice a cycle early, so that the
-  // row selects come straight from registers.
-  logic [LANES-1:0][15:0] value_take;
-  logic [LANES-1:0][7:0]  grad_take;
+  // Decode the words of the rows from row_next onwards a cycle early. Lane k
+  // takes one of the rows k to k + LANES of this window, because the slice
+  // now being issued moves the next one on by 0 to LANES rows.
+  logic [SPAN-1:0][15:0] window_value_take;
+  logic [SPAN-1:0][7:0]  window_grad_take;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
+    for (int j = 0; j < SPAN; j++) begin
       logic [3:0] index;
-      index = rst ? 4'(k) : row_next + 4'(k);
+      index = rst ? 4'(j) : row_next + 4'(j);
       if (pairs_next && !rst) begin
-        value_take[k] <= 16'(1) << {index[2:0], 1'b0};
-        grad_take[k] <= 8'(1) << index[2:0];
+        window_value_take[j] <= 16'(1) << {index[2:0], 1'b0};
+        window_grad_take[j] <= 8'(1) << index[2:0];
       end else begin
-        value_take[k] <= 16'(1) << index;
-        grad_take[k] <= 8'd0;
+        window_value_take[j] <= 16'(1) << index;
+        window_grad_take[j] <= 8'd0;
       end
     end
   end
 
-  // pick each lane's row from the head beat
-  logic [LANES-1:0][15:0] lane_value_word;
-  logic [LANES-1:0][15:0] lane_grad_word;
+  // pick the window's rows from the head beat
+  logic [SPAN-1:0][15:0] window_value;
+  logic [SPAN-1:0][15:0] window_grad;
 
-  for (genvar k = 0; k < LANES; k++) begin : g_pick
+  for (genvar j = 0; j < SPAN; j++) begin : g_window
     logic [15:0] value_word;
     logic [15:0] grad_word;
 
@@ -394,18 +426,85 @@ module smx_block_buffer #(
       grad_word = '0;
       for (int w = 0; w < 16; w++) begin
         logic take;
-        take = value_take[k][w];
+        take = window_value_take[j][w];
         value_word = value_word | (head_words[w] & {16{take}});
       end
-      for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
         logic take;
-        take = grad_take[k][j];
-        grad_word = grad_word | (head_words[2*j+1] & {16{take}});
+        take = window_grad_take[j][i];
+        grad_word = grad_word | (head_words[2*i+1] & {16{take}});
       end
     end
 
-    assign lane_value_word[k] = value_word;
-    assign lane_grad_word[k] = grad_word;
+    assign window_value[j] = value_word;
+    assign window_grad[j] = grad_word;
+  end
+
+  // Take the first rows of the next head beat from the buffer, or from the
+  // bus when that beat is being captured now.
+  logic                   next_pairs;
+  logic [7:0][15:0]       next_words;
+  logic [LANES-1:0][15:0] next_value;
+  logic [LANES-1:0][15:0] next_grad;
+
+  assign next_pairs = next_from_bus ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
+
+  for (genvar w = 0; w < 8; w++) begin : g_next
+    logic [DEPTH-1:0] next_entry;
+    logic [15:0]      word;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next_entry <= DEPTH'(2);
+      end else if (retire) begin
+        next_entry <= {next_entry[DEPTH-2:0], next_entry[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      word = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        logic take;
+        take = next_entry[i];
+        word = word | (beat_data[i][16*w +: 16] & {16{take}});
+      end
+    end
+
+    assign next_words[w] = next_from_bus ? ibus[16*w +: 16] : word;
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      next_value[k] = next_pairs ? next_words[2*k] : next_words[k];
+      next_grad[k] = next_pairs ? next_words[2*k+1] : 16'd0;
+    end
+  end
+
+  // Register each lane's row for the next slice, so that the lanes start
+  // from flops instead of the row selects. The head beat changes after a
+  // retire, and the first beat of an empty buffer arrives from the bus.
+  assign next_from_bus = occupancy <= 4'd1;
+  assign load_next = retire || occupancy == 4'd0;
+
+  always_comb begin
+    for (int d = 0; d <= LANES; d++) begin
+      window_shift[d] = !load_next && (issue_slice ? length == 3'(d) : d == 0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [15:0] value_word;
+      logic [15:0] grad_word;
+      value_word = next_value[k] & {16{load_next}};
+      grad_word = next_grad[k] & {16{load_next}};
+      for (int d = 0; d <= LANES; d++) begin
+        value_word = value_word | (window_value[k+d] & {16{window_shift[d]}});
+        grad_word = grad_word | (window_grad[k+d] & {16{window_shift[d]}});
+      end
+      lane_value[k] <= value_word;
+      lane_grad[k] <= grad_word;
+    end
   end
 
   // drive the slice
@@ -424,8 +523,6 @@ module smx_block_buffer #(
       index = row + 4'(k);
       lane_valid[k] = issue_slice && 3'(k) < length;
       lane_b[k] = in_b[k];
-      lane_value[k] = lane_value_word[k];
-      lane_grad[k] = lane_grad_word[k];
       if (head_pass[1]) begin
         lane_slot[k] = {read_index, index[2:0]};
       end else begin
