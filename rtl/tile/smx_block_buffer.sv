@@ -222,8 +222,6 @@ module smx_block_buffer #(
     assign head_words[w] = word;
   end
 
-  assign head_valid = occupancy != 4'd0;
-
   // Keep one more one-hot copy of the read index for the head beat's
   // control fields.
   logic [DEPTH-1:0] control_entry;
@@ -240,16 +238,12 @@ module smx_block_buffer #(
     head_starts = '0;
     head_mask = '0;
     head_pass = '0;
-    head_tile_first = 1'b0;
-    head_new_row0 = 1'b0;
     head_end = 1'b0;
     head_close = '0;
     for (int i = 0; i < DEPTH; i++) begin
       head_starts = head_starts | (beat_starts[i] & {16{control_entry[i]}});
       head_mask = head_mask | (beat_mask[i] & {16{control_entry[i]}});
       head_pass = head_pass | (beat_pass[i] & {2{control_entry[i]}});
-      head_tile_first = head_tile_first | (beat_tile_first[i] && control_entry[i]);
-      head_new_row0 = head_new_row0 | (beat_new_row0[i] && control_entry[i]);
       head_end = head_end | (beat_end[i] && control_entry[i]);
       head_close = head_close | (beat_close[i] & {2{control_entry[i]}});
     end
@@ -302,7 +296,30 @@ module smx_block_buffer #(
     end
   end
 
-  assign row_zero = row == 4'd0;
+  // Register the head beat's flags and whether the slice starts at row 0,
+  // because they decide the statistics select of every lane.
+  logic next_tile_first;
+  logic next_new_row0;
+
+  assign next_tile_first = next_from_bus ? capture_tile_first : beat_tile_first[read_index + 3'd1];
+  assign next_new_row0 = next_from_bus ? capture_new_row0 : beat_new_row0[read_index + 3'd1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      row_zero <= 1'b1;
+      head_tile_first <= 1'b0;
+      head_new_row0 <= 1'b0;
+    end else begin
+      head_valid <= remain || bus_own;
+      row_zero <= row_next == 4'd0;
+      if (load_next) begin
+        head_tile_first <= next_tile_first;
+        head_new_row0 <= next_new_row0;
+      end
+    end
+  end
+
   assign restart = row_zero && head_tile_first;
   assign opens = row_zero ? head_new_row0 : start_at[0];
 
