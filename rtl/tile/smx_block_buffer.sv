@@ -321,11 +321,45 @@ module smx_block_buffer #(
   end
 
   assign restart = row_zero && head_tile_first;
-  assign opens = row_zero ? head_new_row0 : start_at[0];
+
+  // Register whether the next slice opens a local index in its first row and
+  // whether a start follows in rows 1 to k, which with the merge give each
+  // lane's segment. Both come from the window moved on by the issued slice,
+  // as the start bits do.
+  logic [LANES-1:0] start_since;
+  logic             merge_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opens <= 1'b0;
+      start_since <= '0;
+      merge_ready <= 1'b0;
+    end else begin
+      logic             opens_next;
+      logic [LANES-1:0] since_next;
+      opens_next = load_next ? next_new_row0 : (window_shift[0] && opens);
+      since_next = load_next ? '0 : (start_since & {LANES{window_shift[0]}});
+      for (int d = 1; d <= LANES; d++) begin
+        opens_next = opens_next || (window_shift[d] && window_starts[d]);
+      end
+      for (int k = 1; k < LANES; k++) begin
+        for (int i = 1; i <= k; i++) begin
+          since_next[k] = since_next[k] || (load_next && next_starts[i]);
+          for (int d = 1; d <= LANES; d++) begin
+            since_next[k] = since_next[k] || (window_shift[d] && window_starts[d+i]);
+          end
+        end
+      end
+      opens <= opens_next;
+      start_since <= since_next;
+      merge_ready <= (remain || bus_own) && row_next == 4'd0 && !(load_next ? next_tile_first : head_tile_first)
+                     && (load_next ? next_new_row0 : head_new_row0);
+    end
+  end
 
   // An ended segment whose flush is still due closes in the slice that opens
   // the next one, to avoid spending a lane cycle on the flush.
-  assign merge = flush_pending && head_valid && row_zero && head_new_row0 && !head_tile_first;
+  assign merge = flush_pending && merge_ready;
 
   // form the slice
   always_comb begin
@@ -366,11 +400,8 @@ module smx_block_buffer #(
   // Mark the rows of B straight from the starts, because the rows are a
   // prefix of the window and the first start after row r opens B.
   always_comb begin
-    logic opened;
-    opened = merge;
     for (int k = 0; k < LANES; k++) begin
-      opened = opened || (k > 0 && start_at[k]);
-      in_b[k] = opened;
+      in_b[k] = merge || start_since[k];
     end
   end
 
