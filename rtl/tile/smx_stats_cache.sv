@@ -130,7 +130,7 @@ module smx_stats_cache #(
   logic [QUEUE_BITS:0]           queue_end;
   logic [QUEUE_BITS-1:0]         queue_tail;
   logic [QUEUE_BITS-1:0]         queue_after_tail;
-  logic [1:0][ENTRY_WIDTH-1:0]   bank_read;
+  logic [ENTRY_WIDTH-1:0]        queue_value [QUEUE_DEPTH];
   logic [ENTRY_WIDTH-1:0]        queue_first;
   logic [ENTRY_WIDTH-1:0]        queue_second;
   logic [ENTRY_WIDTH-1:0]        current;
@@ -594,20 +594,46 @@ module smx_stats_cache #(
         value <= push_entry;
       end
 
-      assign entry_value[r] = value;
+      assign queue_value[2*r+b] = value;
     end
 
-    if (b == 0) begin : g_even
-      assign read_row = queue_head[0] ? queue_next[QUEUE_BITS-1:1] : queue_head[QUEUE_BITS-1:1];
-    end else begin : g_odd
-      assign read_row = queue_head[QUEUE_BITS-1:1];
-    end
-
-    assign bank_read[b] = entry_value[read_row];
   end
 
-  assign queue_first = queue_head[0] ? bank_read[1] : bank_read[0];
-  assign queue_second = queue_head[0] ? bank_read[0] : bank_read[1];
+  // Keep one-hot copies of the head and the entry after it, one for the
+  // log-sum-exp field and one for the dot fields, so that the lanes'
+  // candidates come from the entries through registered selects only.
+  localparam int LSE_LSB = ENTRY_WIDTH - 27;
+
+  logic [1:0][QUEUE_DEPTH-1:0] first_select;
+  logic [1:0][QUEUE_DEPTH-1:0] second_select;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (rst) begin
+        first_select[c] <= QUEUE_DEPTH'(1);
+        second_select[c] <= QUEUE_DEPTH'(2);
+      end else if (advance == 2'd1) begin
+        first_select[c] <= {first_select[c][QUEUE_DEPTH-2:0], first_select[c][QUEUE_DEPTH-1]};
+        second_select[c] <= {second_select[c][QUEUE_DEPTH-2:0], second_select[c][QUEUE_DEPTH-1]};
+      end else if (advance == 2'd2) begin
+        first_select[c] <= {first_select[c][QUEUE_DEPTH-3:0], first_select[c][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+        second_select[c] <= {second_select[c][QUEUE_DEPTH-3:0], second_select[c][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      end
+    end
+  end
+
+  always_comb begin
+    queue_first = '0;
+    queue_second = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_first[ENTRY_WIDTH-1:LSE_LSB] = queue_first[ENTRY_WIDTH-1:LSE_LSB]
+                                           | (queue_value[i][ENTRY_WIDTH-1:LSE_LSB] & {27{first_select[1][i]}});
+      queue_first[LSE_LSB-1:0] = queue_first[LSE_LSB-1:0] | (queue_value[i][LSE_LSB-1:0] & {LSE_LSB{first_select[0][i]}});
+      queue_second[ENTRY_WIDTH-1:LSE_LSB] = queue_second[ENTRY_WIDTH-1:LSE_LSB]
+                                            | (queue_value[i][ENTRY_WIDTH-1:LSE_LSB] & {27{second_select[1][i]}});
+      queue_second[LSE_LSB-1:0] = queue_second[LSE_LSB-1:0] | (queue_value[i][LSE_LSB-1:0] & {LSE_LSB{second_select[0][i]}});
+    end
+  end
 
   // take the entries that the lanes use
   always_ff @(posedge clk) begin
