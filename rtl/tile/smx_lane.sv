@@ -109,12 +109,15 @@ module smx_lane #(
   assign grad_count = dot_lead[4:0];
   assign exp_max = grad_larger ? grad_exp : in_dot_exp;
 
+  logic        grad_below;
   logic        grad_smaller;
   logic        same_sign;
 
   // The operand with the larger exponent is the larger one once aligned,
-  // so only equal exponents need the significands compared.
-  assign grad_smaller = !grad_larger || (grad_lead == 10'sd0 && {grad_mant, 16'd0} < in_dot_mant);
+  // so only equal exponents need the significands compared. The gradient's
+  // low 16 bits are zero, so its top byte decides against the dot's.
+  assign grad_below = grad_mant < in_dot_mant[23:16] || (grad_mant == in_dot_mant[23:16] && in_dot_mant[15:0] != 16'd0);
+  assign grad_smaller = !grad_larger || (grad_exp == in_dot_exp && grad_below);
   assign same_sign = grad_sign == in_dot_sign;
 
   logic                  s1_valid;
