@@ -16,7 +16,7 @@ module smx_block_buffer #(
 
   input  logic [3:0]             stats_available,
   output logic [1:0]             stats_advance,
-  output logic                   stats_select_next,
+  output logic [LANES-1:0][2:0]  stats_take,
 
   output logic                   pass_finished,
   output logic [10:0]            local_total,
@@ -429,7 +429,33 @@ module smx_block_buffer #(
   assign retire = issue_slice && beat_done;
 
   assign stats_advance = (issue_slice && needs_stats) ? needed : 2'd0;
-  assign stats_select_next = first_a;
+
+  // Keep a copy of the pending flush for each lane, and give each lane the
+  // one-hot select of its statistics among the current, first and second
+  // entries. The copies spare the shared merge a fanout to every select.
+  logic [LANES-1:0] lane_flush;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (rst) begin
+        lane_flush[k] <= 1'b0;
+      end else begin
+        lane_flush[k] <= (end_event && !remain && open_next) || (lane_flush[k] && !(issue_flush || issue_merge));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic lane_merge;
+      logic lane_in_b;
+      logic lane_first;
+      lane_merge = lane_flush[k] && merge_ready;
+      lane_in_b = lane_merge || start_since[k];
+      lane_first = !lane_merge && opens;
+      stats_take[k] = {lane_in_b && lane_first, lane_in_b != lane_first, !lane_in_b && !lane_first};
+    end
+  end
 
   // Find a cycle early whether the next head beat holds pairs. A beat that
   // is captured now becomes the head when the buffer has nothing before it.

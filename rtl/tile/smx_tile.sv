@@ -40,7 +40,7 @@ module smx_tile #(
   logic [1:0]                    capture_pass;
   logic [3:0]                    stats_available;
   logic [1:0]                    stats_advance;
-  logic                          stats_select_next;
+  logic [LANES-1:0][2:0]         stats_take;
   logic                          pass_finished;
   logic                          pass_restart;
   logic [10:0]                   local_total;
@@ -144,7 +144,7 @@ module smx_tile #(
     .capture_pass      (capture_pass),
     .stats_available   (stats_available),
     .stats_advance     (stats_advance),
-    .stats_select_next (stats_select_next),
+    .stats_take        (stats_take),
     .pass_finished     (pass_finished),
     .local_total       (local_total),
     .pass_restart      (pass_restart),
@@ -201,9 +201,7 @@ module smx_tile #(
     logic signed [8:0]       lane_dot_exp;
 
     // pick the statistics of the lane's segment
-    assign take_current = !lane_b[k] && !stats_select_next;
-    assign take_first = lane_b[k] != stats_select_next;
-    assign take_second = lane_b[k] && stats_select_next;
+    assign {take_second, take_first, take_current} = stats_take[k];
     assign lane_entry = (entry_current & {61{take_current}})
                         | (entry_first & {61{take_first}})
                         | (entry_second & {61{take_second}});
