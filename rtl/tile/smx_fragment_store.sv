@@ -149,11 +149,22 @@ module smx_fragment_store #(
 
   // Compare with the open segments of the three slices ahead, because
   // their results are not yet in the bank when this slice's read was made.
+  // The compares are made a stage early against the slices that will be
+  // ahead, so that the old word's select starts from flops.
   assign f4_last_local = f4_has_b ? f4_local_b : f4_local_a;
   assign f4_last_word = f4_has_b ? {f4_exp_b, 54'($signed(f4_sum_b))} : f4_result_a;
-  assign near = f3_valid && (f3_last_local == f2_local_a);
-  assign far = f4_valid && (f4_last_local == f2_local_a);
-  assign farthest = f5_valid && (f5_last_local == f2_local_a);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near <= 1'b0;
+      far <= 1'b0;
+      farthest <= 1'b0;
+    end else begin
+      near <= f2_valid && (f2_has_b ? f2_local_b : f2_local_a) == local_a;
+      far <= f3_valid && f3_last_local == local_a;
+      farthest <= f4_valid && f4_last_local == local_a;
+    end
+  end
 
   // take the old word from the newest slice ahead or the bank
   always_comb begin
