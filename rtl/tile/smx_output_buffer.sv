@@ -150,15 +150,16 @@ module smx_output_buffer #(
     end
   end
 
-  // load the slot register
+  // Load the slot register. Only the valid bit takes the reset, to keep
+  // the reset out of the wide data select. The data bits load zeros in every
+  // cycle without a due beat, so they are clear from the second reset cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot <= '0;
-    end else if (due) begin
-      slot <= {1'b1, due_mask, due_data};
+      slot[272] <= 1'b0;
     end else begin
-      slot <= '0;
+      slot[272] <= due;
     end
+    slot[271:0] <= due ? {due_mask, due_data} : '0;
   end
 
   assign obus_e = obus_w | slot;
