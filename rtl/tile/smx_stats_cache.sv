@@ -138,9 +138,18 @@ module smx_stats_cache #(
   logic [3:0]                    reserved;
   logic [1:0]                    push_count;
 
-  // split the refills into the low run and the run from 256 on
+  // Split the refills into the low run and the run from 256 on. The split
+  // is registered, because it changes only when a statistics pass ends,
+  // and the normalize pass comes between that and the next refills.
   assign upper_count = local_total > 11'd256 ? local_total - 11'd256 + 11'd1 : 11'd0;
-  assign refill_split = upper_count > 11'd256 ? 11'd256 : {upper_count[10:1], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_split <= 11'd0;
+    end else begin
+      refill_split <= upper_count > 11'd256 ? 11'd256 : {upper_count[10:1], 1'b0};
+    end
+  end
 
   // take arriving values in local order
   always_comb begin
