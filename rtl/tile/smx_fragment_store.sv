@@ -324,14 +324,27 @@ module smx_fragment_store #(
     logic signed [53:0] sum;
     logic signed [53:0] shifted;
     logic signed [10:0] exponent;
+    logic [31:0] padded;
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  sixteenth;
+    logic [4:0]  top;
     sum = word[53:0];
     spill = word[52:28] ^ {25{word[53]}};
-    shift = '0;
-    for (int i = 0; i < 25; i++) begin
-      if (spill[i]) begin
-        shift = 5'(i + 1);
-      end
-    end
+
+    // find the highest spill bit in a tree of halves
+    padded = {7'd0, spill};
+    top[4] = padded[31:16] != 16'd0;
+    half = top[4] ? padded[31:16] : padded[15:0];
+    top[3] = half[15:8] != 8'd0;
+    quarter = top[3] ? half[15:8] : half[7:0];
+    top[2] = quarter[7:4] != 4'd0;
+    eighth = top[2] ? quarter[7:4] : quarter[3:0];
+    top[1] = eighth[3:2] != 2'd0;
+    sixteenth = top[1] ? eighth[3:2] : eighth[1:0];
+    top[0] = sixteenth[1];
+    shift = (spill != 25'd0) ? top + 5'd1 : 5'd0;
     shifted = sum >>> shift;
     exponent = 11'($signed(word[63:54])) + 11'(shift);
     return {exponent, shifted[28:0]};
