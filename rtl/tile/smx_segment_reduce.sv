@@ -56,10 +56,11 @@ module smx_segment_reduce #(
 
   // Compare every pair of lanes once for both segments, so that the
   // differences that pick the largest exponent are also the alignment counts.
+  // The raw exponents serve, because only pairs of member lanes are used.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       for (int i = 0; i < LANES; i++) begin
-        gap[j][i] = 11'(lane_exp[j]) - 11'(lane_exp[i]);
+        gap[j][i] = 11'($signed(term_exp[j])) - 11'($signed(term_exp[i]));
       end
     end
   end
