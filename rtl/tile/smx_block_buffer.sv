@@ -145,10 +145,14 @@ module smx_block_buffer #(
   end
 
   assign bus_starts = ibus[IBUS_STARTS +: 16] & bus_row_mask;
-  assign bus_has_start = |bus_starts;
+
+  // Test the starts for the end of the open segment without the row mask,
+  // because the decoder only sets starts of rows inside the beat. The
+  // captured starts keep the mask.
+  assign bus_has_start = |ibus[IBUS_STARTS +: 16];
 
   // find where the open segment ends
-  assign end_event = bus_own ? bus_starts[0] : bus_valid && (bus_has_start || bus_last);
+  assign end_event = bus_own ? ibus[IBUS_STARTS] : bus_valid && (bus_has_start || bus_last);
   assign close_event = bus_valid && !bus_own && bus_last;
 
   // A statistics pass may follow any pass. When it does not follow a
