@@ -4,3 +4,4 @@ smx_tile-096b6b0a,smx_tile,place,-0.653,-563.441,0.003,0.1000,not routed,25364.0
 smx_top-legalized,smx_top,"global place, legalized without repair",-12.441,-25033.312,not read,0.250,not routed,141973.0,12017.5,84287,39.8 of the area outside the tiles,0.0
 smx_tile-471fd24,smx_tile,place,-0.321,-286.300,0.003,not read,not routed,25583.3,10322.3,69928,45.3,4.2
 smx_top-04755c6a,smx_top,place,-7.802,-1247.198,-0.010,0.0987,not routed,141973.0,12017.5,84287,84.2,0.0
+smx_tile-3b0478d6,smx_tile,place,-0.258,-195.970,0.001,0.0994,not routed,27027.9,11071.3,74757,45.6,1.1
