@@ -644,7 +644,9 @@ lanes busy                           low while the next data beat would leave
                                      in its tile
 refill not sent                      low while a local index that the next
                                      data beat needs was not refilled
-                                     ``REFILL_LEAD`` cycles ago
+                                     ``REFILL_LEAD`` cycles ago, unless no
+                                     header beat received reaches past that
+                                     data beat
 header FIFO full                     low while the oldest of four stored
                                      header beats is no longer outstanding
                                      but not yet released
@@ -713,11 +715,15 @@ holds.
 
 A flush is not counted. When a segment ends while the tile has no beat
 queued, the tile closes it in a flush slice while the lanes are idle. If
-the next beat of the tile starts a segment at row 0 in the following cycle,
-the tile closes the old segment in that beat's first slice instead, and the
-slice then ends at the next segment start. This costs at most one slice more
-than the slice rule, so the decoder adds one slice to every beat that starts
-a segment at row 0 and has another start in rows 1 to 3.
+the next beat of the tile starts a segment at row 0 in the following cycle
+and has no other start in rows 1 to 3, the tile closes the old segment in
+that beat's first slice instead, which then holds the same rows as under the
+slice rule. A beat with another start in rows 1 to 3 waits behind the flush
+slice, because a slice that closed the old segment would have to end at
+that start. It would move every later slice of the beat off the slice rule
+and change how the sums truncate. The flush costs one slice more than the
+slice rule, so the decoder adds one slice to every beat that starts a
+segment at row 0 and has another start in rows 1 to 3.
 
 Note that refill writes also take the cache port. The count covers them on
 average, because a refilled local index needs no read, but refills arrive
@@ -742,6 +748,14 @@ of the header beat before it, whenever a tile's local indices pass 256. The
 decoder checks a data beat a cycle before it can arrive, so a header beat
 that waits behind such a beat finds ``in_ready`` low for good.
 
+The check is left out while no header beat received so far reaches past the
+next data beat, because the rules then make the next beat a header beat.
+Without this exception the first data beat of a pass would keep out the
+second header beat whenever the refills of that data beat need a segment
+end from it, as with one-row segments. A data beat that breaks the rule by
+coming first is taken, and the latency of its outputs is then not
+guaranteed.
+
 Statistics sender
 ~~~~~~~~~~~~~~~~~
 
@@ -749,7 +763,11 @@ The sender stores each descriptor group whole in a queue of eight groups,
 with the tiles that each segment touches, and reports four free segments per
 free group. It walks one group at a time from a register, in segment order.
 For each segment it gives every tile that touches it the tile's next local
-index, and it counts ``T`` for each tile in the statistics pass.
+index, and it counts ``T`` for each tile in the statistics pass. The
+decoder counts every group on its way to the sender as four segments,
+whatever its size, and starts a group only while the sender has room for it
+besides those on their way. The queue fills up when the walk waits for
+refills in the later passes.
 
 In the statistics and backward passes it forwards each result to the tiles
 that touched its segment, as long as a tile has received fewer than 256
