@@ -357,12 +357,16 @@ module smx_block_buffer #(
       opens <= opens_next;
       start_since <= since_next;
       merge_ready <= (remain || bus_own) && row_next == 4'd0 && !(load_next ? next_tile_first : head_tile_first)
-                     && (load_next ? next_new_row0 : head_new_row0);
+                     && (load_next ? next_new_row0 : head_new_row0) && !since_next[LANES-1];
     end
   end
 
   // An ended segment whose flush is still due closes in the slice that opens
-  // the next one, to avoid spending a lane cycle on the flush.
+  // the next one, to avoid spending a lane cycle on the flush. merge_ready
+  // leaves out a slice with another start in rows 1 to LANES - 1, because the
+  // merged slice would end at that start and move every later slice of the
+  // beat off the slice rule, which changes how the sums truncate. The flush
+  // then goes on its own.
   assign merge = flush_pending && merge_ready;
 
   // form the slice
