@@ -148,9 +148,9 @@ because short_refills and short_segments are not among their defaults.
 The corners run sends cross_tiles with late header beats, so that the decoder
 builds data beats before the header beats that close them arrive. In every run
 the output checker is active, so every run also checks latency 20 and prints
-the two latency figures. Together the twelve runs take 18.9 s of
-simulation at the top and 12.8 s at the tile in the sign-off's bench check,
-within its budget of 40 s.
+the two latency figures. Together the twelve runs take 16.4 s of
+simulation at the top and 18.4 s at the tile in the sign-off's bench check
+at commit bdc3cb8, within its budget of 40 s.
 
 Control port timing
 -------------------
@@ -336,17 +336,20 @@ Coverage
 The sign-off's coverage check runs every run of the list with line
 coverage and counts the lines and branches of each level's RTL, once per
 module. ``make ci-coverage`` runs it at both levels. The first row of each
-level gives the run list before the cases for coverage were added, and the
+level gives the run list before the cases for coverage were added, the
 second the list at that commit, before short_refills and the short_segments
-run with late header beats joined it:
+run with late header beats joined it, and the third the full list of twelve
+runs on the RTL with the block buffer's flush rule:
 
 ======== ======= ======================== ========================
 Level    Commit  Lines                    Branches
 ======== ======= ======================== ========================
 smx_tile 0e0891f 99.59% (1,214 of 1,219)  98.99% (586 of 592)
 smx_tile 0e0e25e 99.59% (1,213 of 1,218)  99.66% (588 of 590)
+smx_tile bdc3cb8 99.63% (1,339 of 1,344)  99.05% (626 of 632)
 smx_top  0e0891f 98.67% (3,030 of 3,071)  98.10% (1,341 of 1,367)
 smx_top  0e0e25e 99.64% (3,047 of 3,058)  99.41% (1,352 of 1,360)
+smx_top  bdc3cb8 99.66% (3,181 of 3,192)  99.14% (1,390 of 1,402)
 ======== ======= ======================== ========================
 
 The figures come from ``signoff run signoff/smx_tile.toml --only coverage``
@@ -411,13 +414,17 @@ port can carry any FP32 value. These parts of the top stay uncovered:
    * - ``smx_control_port`` line 156, ``smx_stat_sender`` line 801
      - Defaults for unused state codes. They are not excluded, because
        reachable case defaults in the same modules share their text.
-   * - ``smx_offset_decoder`` line 579
+   * - ``smx_offset_decoder`` line 599
      - ``PASS_SWITCH`` stopping at 0xFFFF, which needs a pass switch of
        65,535 cycles.
    * - ``smx_stat_sender`` line 1065
      - ``sender_hold`` after eight cycles of a full result queue. It needs a
        tile whose private slot carries refills while other tiles take the
        shared slot, and no case reaches it.
+
+Both levels miss the upper steps of the fragment store's spill search
+(``smx_fragment_store`` lines 339 to 345), which take a partial sum of
+``2^30`` or more in magnitude. No case gives a tile such a sum.
 
 Known misses
 ------------
@@ -436,26 +443,25 @@ that fix, the first backward data beat kept ``in_ready`` low for good,
 because it waited for a refill whose segment end lay in the second header
 beat.
 
-One run fails on the RTL and is listed in ``signoff/pending``. In
-``+test=review +cases=short_segments +late_headers +seed=6``, ``DOT[207]``
-reads ``3f06010c`` instead of ``3f06010b``. Segment 207 holds rows 404 to
-406 of backward data beat 50, which also starts segments at rows 400, 401
-and 407. The header beat with row 407 arrives just ahead of beat 50, so
-tile 2 has finished beat 49 while segment 204 is still open when beat 50
-comes. The block buffer closes that segment in the first slice of beat 50,
-which then ends at row 401, and every later slice of the beat moves by one
-row. Rows 404 to 406 are then summed in two slices, row 404 and then rows
-405 and 406, where the slice rule sums them in one, and the truncation
-differs in the last bit. The Specification now lets the tile
-merge the close into a beat's first slice only when the beat has no other
-start in rows 1 to 3. The tile's RTL does not follow that rule yet. With
-the block buffer changed that way, all 400 results of the window are
-correct and every other run still passes. On the current RTL every other
-result that the merge gives for the window is correct.
+``+test=review +cases=short_segments +late_headers +seed=6`` failed until
+commit bdc3cb8, with ``DOT[207]`` at ``3f06010c`` instead of ``3f06010b``.
+Segment 207 holds rows 404 to 406 of backward data beat 50, which also
+starts segments at rows 400, 401 and 407. The header beat with row 407
+arrives just ahead of beat 50, so tile 2 has finished beat 49 while segment
+204 is still open when beat 50 comes. The block buffer closed that segment in
+the first slice of beat 50, which then ended at row 401, and every later
+slice of the beat moved by one row. Rows 404 to 406 were then summed in two
+slices, row 404 and then rows 405 and 406, where the slice rule sums them in
+one, and the truncation differed in the last bit. The block buffer now
+merges the close into a beat's first slice only when the beat has no other
+start in rows 1 to 3, as the Specification states, and flushes the segment
+on its own otherwise. The decoder already counted that extra slice, so the
+latency and the rates stay as they were.
 
 The run takes seed 6 because seed 9, with which the fault was first seen,
 no longer reads segment 207 back with the bench as committed. Seeds 6, 12,
-14, 21, 23, 27 and 39 of the seeds 1 to 45 read it back and fail.
+14, 21, 23, 27 and 39 of the seeds 1 to 45 read it back and failed before
+the fix. Since the fix all 45 seeds pass at the top.
 
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
@@ -474,20 +480,19 @@ no longer reads segment 207 back with the bench as committed. Seeds 6, 12,
 Faults that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the run list at commit 0e0e25e the sign-off's mutation check catches
-these faults, as it did before the cases for coverage were added:
+With the run list and the RTL at commit bdc3cb8 the sign-off's mutation
+check catches these faults:
 
 ======== ============== ==================
 Level    Drawn over all In control logic
 ======== ============== ==================
-smx_top  27 of 30       20 of 20
+smx_top  26 of 30       20 of 20
 smx_tile 26 of 30       17 of 20
 ======== ============== ==================
 
-The check needs every run to pass with no fault on, so it does not judge the
-current list while the short_segments run with late header beats fails.
-With that run left out, it catches the same numbers at both levels after
-commits c716221 and 5f07dc6, with short_refills in the refill run.
+The bars are 85% over all and 70% in control logic. At commit 0e0e25e the
+top caught 27 of 30 over all. The check draws its faults from the RTL, so
+the set changes with every change of the RTL.
 
 The mutation check of the sign-off leaves some faults alive that change
 nothing at the ports. They are listed here instead of being forced into a
@@ -528,3 +533,13 @@ not shown to be invisible.
   window until the sender is done, so the tile has always finished by then.
 * The end-of-pass bit on the shared slot of the statistics bus. The cases
   never show the sender putting it there.
+* The fragment store's segment compare with the slice one stage ahead
+  (``near``) stuck at true, which leaves only that slice's valid bit. It
+  survives at commit bdc3cb8, and its effect was not traced.
+
+The top's check at commit bdc3cb8 also leaves alive a fault of the fragment
+store's spill search in ``u_tile2``, with the high bit of the tree's last
+step stuck at one. A partial sum whose highest spill bit lies at an even
+position, such as one between ``2^28`` and ``2^29`` in magnitude, is then
+shifted one bit further, which drops the fragment's lowest bit. It is not
+shown to be invisible.
