@@ -16,7 +16,7 @@ module smx_block_buffer #(
 
   input  logic [3:0]             stats_available,
   output logic [1:0]             stats_advance,
-  output logic                   stats_select_next,
+  output logic [LANES-1:0][2:0]  stats_take,
 
   output logic                   pass_finished,
   output logic [10:0]            local_total,
@@ -41,6 +41,7 @@ module smx_block_buffer #(
   import smx_pkg::*;
 
   localparam int DEPTH = 8;
+  localparam int SPAN = 2 * LANES;
 
   logic               bus_valid;
   logic               bus_own;
@@ -120,6 +121,9 @@ module smx_block_buffer #(
   logic               open_next;
   logic [10:0]        slice_count;
   logic               complete_beat;
+  logic               next_from_bus;
+  logic               load_next;
+  logic [LANES:0]     window_shift;
   logic               complete_pending;
   logic [1:0]         close_added;
   logic               complete;
@@ -141,10 +145,14 @@ module smx_block_buffer #(
   end
 
   assign bus_starts = ibus[IBUS_STARTS +: 16] & bus_row_mask;
-  assign bus_has_start = |bus_starts;
+
+  // Test the starts for the end of the open segment without the row mask,
+  // because the decoder only sets starts of rows inside the beat. The
+  // captured starts keep the mask.
+  assign bus_has_start = |ibus[IBUS_STARTS +: 16];
 
   // find where the open segment ends
-  assign end_event = bus_own ? bus_starts[0] : bus_valid && (bus_has_start || bus_last);
+  assign end_event = bus_own ? ibus[IBUS_STARTS] : bus_valid && (bus_has_start || bus_last);
   assign close_event = bus_valid && !bus_own && bus_last;
 
   // A statistics pass may follow any pass. When it does not follow a
@@ -218,8 +226,6 @@ module smx_block_buffer #(
     assign head_words[w] = word;
   end
 
-  assign head_valid = occupancy != 4'd0;
-
   // Keep one more one-hot copy of the read index for the head beat's
   // control fields.
   logic [DEPTH-1:0] control_entry;
@@ -236,48 +242,132 @@ module smx_block_buffer #(
     head_starts = '0;
     head_mask = '0;
     head_pass = '0;
-    head_tile_first = 1'b0;
-    head_new_row0 = 1'b0;
     head_end = 1'b0;
     head_close = '0;
     for (int i = 0; i < DEPTH; i++) begin
       head_starts = head_starts | (beat_starts[i] & {16{control_entry[i]}});
       head_mask = head_mask | (beat_mask[i] & {16{control_entry[i]}});
       head_pass = head_pass | (beat_pass[i] & {2{control_entry[i]}});
-      head_tile_first = head_tile_first | (beat_tile_first[i] && control_entry[i]);
-      head_new_row0 = head_new_row0 | (beat_new_row0[i] && control_entry[i]);
       head_end = head_end | (beat_end[i] && control_entry[i]);
       head_close = head_close | (beat_close[i] & {2{control_entry[i]}});
     end
   end
 
-  // Decode the rows of the next slice window a cycle early. A row beyond
-  // the beat's 16 decodes to no row at all.
-  logic [LANES:0][15:0] row_at;
+  // Decode the rows from row_next onwards a cycle early. A row beyond the
+  // beat's 16 decodes to no row at all.
+  logic [SPAN:0][15:0] row_window;
+  logic [SPAN:0]       window_rows;
+  logic [SPAN:0]       window_starts;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k <= LANES; k++) begin
+    for (int j = 0; j <= SPAN; j++) begin
       logic [4:0] index;
-      index = rst ? 5'(k) : {1'b0, row_next} + 5'(k);
-      row_at[k] <= index[4] ? 16'd0 : 16'(1) << index[3:0];
+      index = rst ? 5'(j) : {1'b0, row_next} + 5'(j);
+      row_window[j] <= index[4] ? 16'd0 : 16'(1) << index[3:0];
     end
   end
 
-  // check the rows of the slice window
+  // check the rows of the window
+  always_comb begin
+    for (int j = 0; j <= SPAN; j++) begin
+      window_rows[j] = |(row_window[j] & head_mask);
+      window_starts[j] = |(row_window[j] & head_starts);
+    end
+  end
+
+  // Register the rows and starts of the next slice, so that the slice is
+  // formed from flops. They come from the window, moved on by the slice now
+  // being issued, or from the first rows of the next head beat.
+  logic [LANES:0] next_mask;
+  logic [LANES:0] next_starts;
+
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
-      in_rows[k] = |(row_at[k] & head_mask);
-      start_at[k] = |(row_at[k] & head_starts);
+      next_mask[k] = next_from_bus ? bus_row_mask[k] : beat_mask[read_index + 3'd1][k];
+      next_starts[k] = next_from_bus ? bus_starts[k] : beat_starts[read_index + 3'd1][k];
     end
   end
 
-  assign row_zero = row == 4'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_rows <= '0;
+      start_at <= '0;
+    end else begin
+      for (int k = 0; k <= LANES; k++) begin
+        in_rows[k] <= (load_next && next_mask[k]) || |(window_rows[k +: LANES+1] & window_shift);
+        start_at[k] <= (load_next && next_starts[k]) || |(window_starts[k +: LANES+1] & window_shift);
+      end
+    end
+  end
+
+  // Register the head beat's flags and whether the slice starts at row 0,
+  // because they decide the statistics select of every lane.
+  logic next_tile_first;
+  logic next_new_row0;
+
+  assign next_tile_first = next_from_bus ? capture_tile_first : beat_tile_first[read_index + 3'd1];
+  assign next_new_row0 = next_from_bus ? capture_new_row0 : beat_new_row0[read_index + 3'd1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      row_zero <= 1'b1;
+      head_tile_first <= 1'b0;
+      head_new_row0 <= 1'b0;
+    end else begin
+      head_valid <= remain || bus_own;
+      row_zero <= row_next == 4'd0;
+      if (load_next) begin
+        head_tile_first <= next_tile_first;
+        head_new_row0 <= next_new_row0;
+      end
+    end
+  end
+
   assign restart = row_zero && head_tile_first;
-  assign opens = row_zero ? head_new_row0 : start_at[0];
+
+  // Register whether the next slice opens a local index in its first row and
+  // whether a start follows in rows 1 to k, which with the merge give each
+  // lane's segment. Both come from the window moved on by the issued slice,
+  // as the start bits do.
+  logic [LANES-1:0] start_since;
+  logic             merge_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opens <= 1'b0;
+      start_since <= '0;
+      merge_ready <= 1'b0;
+    end else begin
+      logic             opens_next;
+      logic [LANES-1:0] since_next;
+      opens_next = load_next ? next_new_row0 : (window_shift[0] && opens);
+      since_next = load_next ? '0 : (start_since & {LANES{window_shift[0]}});
+      for (int d = 1; d <= LANES; d++) begin
+        opens_next = opens_next || (window_shift[d] && window_starts[d]);
+      end
+      for (int k = 1; k < LANES; k++) begin
+        for (int i = 1; i <= k; i++) begin
+          since_next[k] = since_next[k] || (load_next && next_starts[i]);
+          for (int d = 1; d <= LANES; d++) begin
+            since_next[k] = since_next[k] || (window_shift[d] && window_starts[d+i]);
+          end
+        end
+      end
+      opens <= opens_next;
+      start_since <= since_next;
+      merge_ready <= (remain || bus_own) && row_next == 4'd0 && !(load_next ? next_tile_first : head_tile_first)
+                     && (load_next ? next_new_row0 : head_new_row0) && !since_next[LANES-1];
+    end
+  end
 
   // An ended segment whose flush is still due closes in the slice that opens
-  // the next one, to avoid spending a lane cycle on the flush.
-  assign merge = flush_pending && head_valid && row_zero && head_new_row0 && !head_tile_first;
+  // the next one, to avoid spending a lane cycle on the flush. merge_ready
+  // leaves out a slice with another start in rows 1 to LANES - 1, because the
+  // merged slice would end at that start and move every later slice of the
+  // beat off the slice rule, which changes how the sums truncate. The flush
+  // then goes on its own.
+  assign merge = flush_pending && merge_ready;
 
   // form the slice
   always_comb begin
@@ -318,11 +408,8 @@ module smx_block_buffer #(
   // Mark the rows of B straight from the starts, because the rows are a
   // prefix of the window and the first start after row r opens B.
   always_comb begin
-    logic opened;
-    opened = merge;
     for (int k = 0; k < LANES; k++) begin
-      opened = opened || (k > 0 && start_at[k]);
-      in_b[k] = opened;
+      in_b[k] = merge || start_since[k];
     end
   end
 
@@ -350,7 +437,33 @@ module smx_block_buffer #(
   assign retire = issue_slice && beat_done;
 
   assign stats_advance = (issue_slice && needs_stats) ? needed : 2'd0;
-  assign stats_select_next = first_a;
+
+  // Keep a copy of the pending flush for each lane, and give each lane the
+  // one-hot select of its statistics among the current, first and second
+  // entries. The copies spare the shared merge a fanout to every select.
+  logic [LANES-1:0] lane_flush;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (rst) begin
+        lane_flush[k] <= 1'b0;
+      end else begin
+        lane_flush[k] <= (end_event && !remain && open_next) || (lane_flush[k] && !(issue_flush || issue_merge));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic lane_merge;
+      logic lane_in_b;
+      logic lane_first;
+      lane_merge = lane_flush[k] && merge_ready;
+      lane_in_b = lane_merge || start_since[k];
+      lane_first = !lane_merge && opens;
+      stats_take[k] = {lane_in_b && lane_first, lane_in_b != lane_first, !lane_in_b && !lane_first};
+    end
+  end
 
   // Find a cycle early whether the next head beat holds pairs. A beat that
   // is captured now becomes the head when the buffer has nothing before it.
@@ -362,30 +475,31 @@ module smx_block_buffer #(
   assign advance_pairs = (bus_own && write_index == read_index + 3'd1) ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
   assign pairs_next = retire ? advance_pairs : stay_pairs;
 
-  // Decode each lane's words of the next slice a cycle early, so that the
-  // row selects come straight from registers.
-  logic [LANES-1:0][15:0] value_take;
-  logic [LANES-1:0][7:0]  grad_take;
+  // Decode the words of the rows from row_next onwards a cycle early. Lane k
+  // takes one of the rows k to k + LANES of this window, because the slice
+  // now being issued moves the next one on by 0 to LANES rows.
+  logic [SPAN-1:0][15:0] window_value_take;
+  logic [SPAN-1:0][7:0]  window_grad_take;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
+    for (int j = 0; j < SPAN; j++) begin
       logic [3:0] index;
-      index = rst ? 4'(k) : row_next + 4'(k);
+      index = rst ? 4'(j) : row_next + 4'(j);
       if (pairs_next && !rst) begin
-        value_take[k] <= 16'(1) << {index[2:0], 1'b0};
-        grad_take[k] <= 8'(1) << index[2:0];
+        window_value_take[j] <= 16'(1) << {index[2:0], 1'b0};
+        window_grad_take[j] <= 8'(1) << index[2:0];
       end else begin
-        value_take[k] <= 16'(1) << index;
-        grad_take[k] <= 8'd0;
+        window_value_take[j] <= 16'(1) << index;
+        window_grad_take[j] <= 8'd0;
       end
     end
   end
 
-  // pick each lane's row from the head beat
-  logic [LANES-1:0][15:0] lane_value_word;
-  logic [LANES-1:0][15:0] lane_grad_word;
+  // pick the window's rows from the head beat
+  logic [SPAN-1:0][15:0] window_value;
+  logic [SPAN-1:0][15:0] window_grad;
 
-  for (genvar k = 0; k < LANES; k++) begin : g_pick
+  for (genvar j = 0; j < SPAN; j++) begin : g_window
     logic [15:0] value_word;
     logic [15:0] grad_word;
 
@@ -394,18 +508,85 @@ module smx_block_buffer #(
       grad_word = '0;
       for (int w = 0; w < 16; w++) begin
         logic take;
-        take = value_take[k][w];
+        take = window_value_take[j][w];
         value_word = value_word | (head_words[w] & {16{take}});
       end
-      for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
         logic take;
-        take = grad_take[k][j];
-        grad_word = grad_word | (head_words[2*j+1] & {16{take}});
+        take = window_grad_take[j][i];
+        grad_word = grad_word | (head_words[2*i+1] & {16{take}});
       end
     end
 
-    assign lane_value_word[k] = value_word;
-    assign lane_grad_word[k] = grad_word;
+    assign window_value[j] = value_word;
+    assign window_grad[j] = grad_word;
+  end
+
+  // Take the first rows of the next head beat from the buffer, or from the
+  // bus when that beat is being captured now.
+  logic                   next_pairs;
+  logic [7:0][15:0]       next_words;
+  logic [LANES-1:0][15:0] next_value;
+  logic [LANES-1:0][15:0] next_grad;
+
+  assign next_pairs = next_from_bus ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
+
+  for (genvar w = 0; w < 8; w++) begin : g_next
+    logic [DEPTH-1:0] next_entry;
+    logic [15:0]      word;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next_entry <= DEPTH'(2);
+      end else if (retire) begin
+        next_entry <= {next_entry[DEPTH-2:0], next_entry[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      word = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        logic take;
+        take = next_entry[i];
+        word = word | (beat_data[i][16*w +: 16] & {16{take}});
+      end
+    end
+
+    assign next_words[w] = next_from_bus ? ibus[16*w +: 16] : word;
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      next_value[k] = next_pairs ? next_words[2*k] : next_words[k];
+      next_grad[k] = next_pairs ? next_words[2*k+1] : 16'd0;
+    end
+  end
+
+  // Register each lane's row for the next slice, so that the lanes start
+  // from flops instead of the row selects. The head beat changes after a
+  // retire, and the first beat of an empty buffer arrives from the bus.
+  assign next_from_bus = occupancy <= 4'd1;
+  assign load_next = retire || occupancy == 4'd0;
+
+  always_comb begin
+    for (int d = 0; d <= LANES; d++) begin
+      window_shift[d] = !load_next && (issue_slice ? length == 3'(d) : d == 0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [15:0] value_word;
+      logic [15:0] grad_word;
+      value_word = next_value[k] & {16{load_next}};
+      grad_word = next_grad[k] & {16{load_next}};
+      for (int d = 0; d <= LANES; d++) begin
+        value_word = value_word | (window_value[k+d] & {16{window_shift[d]}});
+        grad_word = grad_word | (window_grad[k+d] & {16{window_shift[d]}});
+      end
+      lane_value[k] <= value_word;
+      lane_grad[k] <= grad_word;
+    end
   end
 
   // drive the slice
@@ -424,8 +605,6 @@ module smx_block_buffer #(
       index = row + 4'(k);
       lane_valid[k] = issue_slice && 3'(k) < length;
       lane_b[k] = in_b[k];
-      lane_value[k] = lane_value_word[k];
-      lane_grad[k] = lane_grad_word[k];
       if (head_pass[1]) begin
         lane_slot[k] = {read_index, index[2:0]};
       end else begin

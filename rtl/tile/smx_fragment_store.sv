@@ -149,11 +149,22 @@ module smx_fragment_store #(
 
   // Compare with the open segments of the three slices ahead, because
   // their results are not yet in the bank when this slice's read was made.
+  // The compares are made a stage early against the slices that will be
+  // ahead, so that the old word's select starts from flops.
   assign f4_last_local = f4_has_b ? f4_local_b : f4_local_a;
   assign f4_last_word = f4_has_b ? {f4_exp_b, 54'($signed(f4_sum_b))} : f4_result_a;
-  assign near = f3_valid && (f3_last_local == f2_local_a);
-  assign far = f4_valid && (f4_last_local == f2_local_a);
-  assign farthest = f5_valid && (f5_last_local == f2_local_a);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near <= 1'b0;
+      far <= 1'b0;
+      farthest <= 1'b0;
+    end else begin
+      near <= f2_valid && (f2_has_b ? f2_local_b : f2_local_a) == local_a;
+      far <= f3_valid && f3_last_local == local_a;
+      farthest <= f4_valid && f4_last_local == local_a;
+    end
+  end
 
   // take the old word from the newest slice ahead or the bank
   always_comb begin
@@ -313,14 +324,27 @@ module smx_fragment_store #(
     logic signed [53:0] sum;
     logic signed [53:0] shifted;
     logic signed [10:0] exponent;
+    logic [31:0] padded;
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  sixteenth;
+    logic [4:0]  top;
     sum = word[53:0];
     spill = word[52:28] ^ {25{word[53]}};
-    shift = '0;
-    for (int i = 0; i < 25; i++) begin
-      if (spill[i]) begin
-        shift = 5'(i + 1);
-      end
-    end
+
+    // find the highest spill bit in a tree of halves
+    padded = {7'd0, spill};
+    top[4] = padded[31:16] != 16'd0;
+    half = top[4] ? padded[31:16] : padded[15:0];
+    top[3] = half[15:8] != 8'd0;
+    quarter = top[3] ? half[15:8] : half[7:0];
+    top[2] = quarter[7:4] != 4'd0;
+    eighth = top[2] ? quarter[7:4] : quarter[3:0];
+    top[1] = eighth[3:2] != 2'd0;
+    sixteenth = top[1] ? eighth[3:2] : eighth[1:0];
+    top[0] = sixteenth[1];
+    shift = (spill != 25'd0) ? top + 5'd1 : 5'd0;
     shifted = sum >>> shift;
     exponent = 11'($signed(word[63:54])) + 11'(shift);
     return {exponent, shifted[28:0]};
