@@ -100,6 +100,14 @@ Early sign-off
 ``signoff run signoff/smx_tile.toml --early build/smx_tile/7_1_global_route.odb``
 passed lock, placement (taps), exceptions, constrained and sdc.
 
+``signoff run signoff/smx_top.toml --early build/smx_top/7_1_global_route.odb``,
+with the tile views written from the tile's clock-tree database, passed lock,
+placement, exceptions and sdc, and failed constrained. In the shift and
+capture modes, ``sbus_w[178]`` of u_tile1 to u_tile3 is an unconstrained
+endpoint. That pin is driven by bit 143 of the western tile's ``sbus_e``, so
+the tile view gives that output no arc from the clock in those modes. The
+early run of CI, which takes the tile as its RTL ports, does not see this.
+
 Stage times
 -----------
 
