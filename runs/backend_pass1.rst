@@ -104,9 +104,11 @@ passed lock, placement (taps), exceptions, constrained and sdc.
 with the tile views written from the tile's clock-tree database, passed lock,
 placement, exceptions and sdc, and failed constrained. In the shift and
 capture modes, ``sbus_w[178]`` of u_tile1 to u_tile3 is an unconstrained
-endpoint. That pin is driven by bit 143 of the western tile's ``sbus_e``.
-The cause is not traced yet. The early run of CI, which takes the tile as its
-RTL ports, does not see this.
+endpoint. That pin is driven by bit 143 of the western tile's ``sbus_e``,
+which has no timing arc in the tile's view, so the tile drives it with a
+constant. Why the func mode does not report the same endpoints is not traced
+yet. The early run of CI, which takes the tile as its RTL ports, does not see
+this.
 
 Stage times
 -----------
