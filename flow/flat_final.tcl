@@ -108,8 +108,8 @@ if {[llength $unannotated] > $::env(FLAT_MAX_UNANNOTATED)} {
 
 # Set up the analysis as the sign-off does, ahead of the constraints,
 # which time the design while they are read. Remove the common clock
-# path's pessimism only when asked to, because the removal can outgrow
-# the memory on the flat design.
+# path's pessimism only when asked to, because on the flat design with
+# both trees the removal's search outgrew 12 GB in eight minutes.
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
