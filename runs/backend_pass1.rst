@@ -78,7 +78,7 @@ The clock path to a flop of the merge shows where the top's latency goes
 (SS, placement parasitics, from ``6_cts.odb``). The root net runs from the
 west port to the tree's root near the middle of the strip on seven repeaters
 and seven delay buffers (808 ps). An unbranched chain of eight buffers in the
-register tree, which balances the registers against the tiles' insertion and
+register tree, probably placed to balance the registers against the tiles' insertion and
 the gated branches, adds 280 ps, and two more repeaters bring the clock back
 west to the flop's leaf, which it reaches after 1.66 ns. The root belongs at
 the west port, next to the region that holds most of the flops, with the
