@@ -8,3 +8,4 @@ smx_tile-bbdb5c6d,smx_tile,place,-0.298,-299.492,0.000,0.0989,not routed,25740.6
 smx_top-04755c6a,smx_top,place with repair,-0.912,-363.562,-0.010,0.0987,not routed,141973.0,12560.9,86675,84.6,2.2
 smx_top-b61ea48a,smx_top,place,-0.965,-417.356,-0.027,0.0982,not routed,143857.3,12705.7,88209,84.7,2.0
 smx_tile-3b0478d6,smx_tile,place,-0.258,-195.970,0.001,0.0994,not routed,27027.9,11071.3,74757,45.6,1.1
+smx_tile-da630a42,smx_tile,place,-0.244,-212.062,0.001,0.0991,not routed,27046.9,10984.1,74410,45.3,0.7
