@@ -11,3 +11,4 @@ smx_tile-3b0478d6,smx_tile,place,-0.258,-195.970,0.001,0.0994,not routed,27027.9
 smx_tile-bbdb5c6d,smx_tile,"clock tree, first pass after placement",-0.312,not read,0.010,not routed,not routed,25740.6,not read,not read,49.4,4.2
 smx_tile-bbdb5c6d,smx_tile,"global route, first pass after placement",-0.691,not read,-0.066,244,not routed,25740.6,not read,not read,49.4,4.2
 smx_top-b61ea48a,smx_top,"global route, first pass after placement, hold unrepaired",-1.047,not read,-0.547,0,not routed,143857.3,not read,not read,not read,not read
+smx_tile-da630a42,smx_tile,place,-0.244,-212.062,0.001,0.0991,not routed,27046.9,10984.1,74410,45.3,0.7
