@@ -25,13 +25,13 @@ exist yet.
 | Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload`, commit bec6478 |
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, commit bec6478 |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 | every bench run, commit bec6478 |
-| Bench runs | all pass | 11 of 12 (the short_segments run with late header beats fails) | `signoff run --only bench`, commit 9de5526 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 with the failing run left out | `signoff run --only mutants`, commit ba20f39 |
-| Mutants caught, tile | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 with the failing run left out | `signoff run --only mutants`, commit ba20f39 |
-| Line and branch coverage | 90% | tile 99.6% and 99.7%, top 99.6% and 99.4% | `signoff run --only coverage`, commit 0e0e25e |
+| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, commit bdc3cb8 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run --only mutants`, commit bdc3cb8 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit bdc3cb8 |
+| Line and branch coverage | 90% | tile 99.6% and 99.1%, top 99.7% and 99.1% | `signoff run --only coverage`, commit bdc3cb8 |
 | Tile cells | about 26,000 (limit 78,000 synthesized) | 65,956 | synthesis at commit 0f53e84 |
 | Top cells | about 18,000 (limit 54,000 synthesized) | 79,959 | synthesis at commit 3be65d0 |
-| Tile placed WNS at SS | -0.045 ns or better | -0.298 ns | run smx_tile-bbdb5c6d |
+| Tile placed WNS at SS | -0.045 ns or better | -0.244 ns (RTL of commit bdc3cb8) | run smx_tile-da630a42 |
 | Top placed WNS at SS | -0.045 ns or better | -0.965 ns (own part -0.329 ns) | run smx_top-b61ea48a |
 | WNS at SS on global-route parasitics | -0.045 ns or better | tile -0.691 ns, top -1.047 ns | first pass after placement |
 | Hold at FF on global-route parasitics | 0 ns or better | tile -0.066 ns, top -0.547 ns (unrepaired) | first pass after placement |
@@ -53,11 +53,9 @@ Everything that is not met stands in `signoff/pending` with its figure:
   can start, which makes the tile taller and narrower.
 - Cell counts are about 2.5 times the plan at the tile and 4 times at the top,
   and the top is over the sign-off size limit.
-- Timing misses at both levels. The tile's worst paths are lane S1 and the
-  bus crossings of the 289 um wide tile. The top's tree reaches its flops
+- Timing misses at both levels. The tile's worst paths are the input-bus and
+  output-chain crossings of the 289 um wide tile. The top's tree reaches its flops
   after 1.28 ns, and its hold is unrepaired.
-- The tile's block buffer closes an open segment in the wrong slice when a
-  late header leaves a tile idle (DOT[207] in the short_segments run).
 - Windows of more than 31 short segments fall below 16 values a cycle, and
   windows of very short segments can miss the 20-cycle latency.
 - GDS, the full sign-off runs, flat timing on extracted parasitics and RTL
