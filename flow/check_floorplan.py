@@ -11,6 +11,8 @@ import openroad
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.06
 HALO = 2.0
+PIN_ROOM = 8.0
+UPRIGHT = ("R0", "MY")
 CHAINS = 8
 TILE_BUSES = [("ibus_w", "ibus_e"), ("obus_w", "obus_e"), ("sbus_w", "sbus_e"), ("fbus_e", "fbus_w"),
               ("scan_in", "scan_out")]
@@ -95,14 +97,28 @@ if level == "smx_tile":
         fail(f"utilization is {utilization:.1%}, the target is {UTILIZATION:.0%}")
 note(f"utilization {utilization:.1%} of {core_area / dbu / dbu:.0f} um2")
 
-# Check macro keep-outs: a blockage around each RAM and no cell inside it
+# Find the side of each macro that holds its pins
 macros = [inst for inst in insts if inst.getMaster().isBlock() and inst.getMaster().getName().startswith("fake")]
+pin_sides = {}
+for macro in macros:
+    box = macro.getBBox()
+    pins = [iterm.getBBox() for iterm in macro.getITerms() if iterm.getNet() and iterm.getSigType() == "SIGNAL"]
+    pin_x = sum((pin.xMin() + pin.xMax()) // 2 for pin in pins) / max(len(pins), 1)
+    pin_y = sum((pin.yMin() + pin.yMax()) // 2 for pin in pins) / max(len(pins), 1)
+    offsets = {"west": pin_x - box.xMin(), "east": box.xMax() - pin_x,
+               "south": pin_y - box.yMin(), "north": box.yMax() - pin_y}
+    pin_sides[macro.getName()] = min(offsets, key=offsets.get)
+
+# Check macro keep-outs: a blockage around each RAM, open at most on its pin side, and no cell inside it
 blockages = [blockage.getBBox() for blockage in block.getBlockages()]
 halo = round(HALO * dbu)
 for macro in macros:
     box = macro.getBBox()
-    covered = any(b.xMin() <= box.xMin() - halo and b.xMax() >= box.xMax() + halo and
-                  b.yMin() <= box.yMin() and b.yMax() >= box.yMax() for b in blockages)
+    side = pin_sides[macro.getName()]
+    reach = {name: 0 if name == side else halo for name in ("west", "east", "south", "north")}
+    covered = any(b.xMin() <= box.xMin() - reach["west"] and b.xMax() >= box.xMax() + reach["east"] and
+                  b.yMin() <= box.yMin() - reach["south"] and b.yMax() >= box.yMax() + reach["north"]
+                  for b in blockages)
     if not covered:
         fail(f"macro {macro.getName()} has no keep-out")
     for inst in insts if legalized else []:
@@ -116,23 +132,48 @@ for macro in macros:
                 break
 note(f"{len(macros)} macros with keep-outs")
 
-# Check that each macro faces its pins to the logic: north in the south row, south in the north row
+# Check that each macro stands upright and faces its pins to free core, not to a macro's back
+# The kit's RAMs have M4 pins inside an M1 to M4 obstruction, which the router
+# reaches only along an M4 track from a west or east edge (DRT-0073 when turned).
+blocks = [inst for inst in insts if inst.getMaster().isBlock()]
 for macro in macros:
     box = macro.getBBox()
-    pins = [iterm.getBBox() for iterm in macro.getITerms() if iterm.getNet() and iterm.isInputSignal()]
-    if not pins:
+    side = pin_sides[macro.getName()]
+    if macro.getOrient() not in UPRIGHT or side not in ("west", "east"):
+        fail(f"{macro.getName()} is {macro.getOrient()} with its pins {side}, and only {' or '.join(UPRIGHT)} "
+             f"gives them router access")
         continue
-    pin_y = sum((pin.yMin() + pin.yMax()) // 2 for pin in pins) / len(pins)
-    middle = (box.yMin() + box.yMax()) / 2
-    in_south_half = middle < (core.yMin() + core.yMax()) / 2
-    facing = "north" if pin_y > middle else "south"
-    wanted = "north" if in_south_half else "south"
-    name = macro.getMaster().getName()
-    if level == "smx_tile" and name == "fakeram_256x64" and facing != "north":
-        fail(f"statistics cache {macro.getName()} has its pins {facing}")
-    elif facing != wanted and name == "fakeram_256x64":
-        fail(f"{macro.getName()} faces its pins {facing}, away from the logic")
-    note(f"{macro.getName()} {macro.getOrient()} pins {facing}")
+    ahead = [core.xMax() - box.xMax()] if side == "east" else [box.xMin() - core.xMin()]
+    for other in blocks:
+        other_box = other.getBBox()
+        if other is macro or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
+            continue
+        if side == "east" and other_box.xMin() >= box.xMax():
+            ahead.append(other_box.xMin() - box.xMax())
+        if side == "west" and other_box.xMax() <= box.xMin():
+            ahead.append(box.xMin() - other_box.xMax())
+    room = min(ahead) / dbu
+    if room < PIN_ROOM:
+        fail(f"{macro.getName()} faces its pins {side} onto {room:.1f} um, less than {PIN_ROOM} um of logic")
+    note(f"{macro.getName()} {macro.getOrient()} pins {side}, {room:.1f} um free in front")
+
+# Check that the macros and their halos keep clear of the band of side pins
+side_heights = []
+for bterm in block.getBTerms():
+    box = pin_box(bterm)
+    if bterm.getSigType() in ("POWER", "GROUND") or box is None or pin_side(box, die) not in ("west", "east"):
+        continue
+    if level == "smx_top" and pin_side(box, die) == "east":
+        continue
+    side_heights.append((box.yMin() + box.yMax()) // 2)
+if side_heights:
+    low = min(side_heights)
+    high = max(side_heights)
+    for macro in macros:
+        box = macro.getBBox()
+        if box.yMax() + halo > low and box.yMin() - halo < high:
+            fail(f"{macro.getName()} reaches into the pin band from {low / dbu:.2f} to {high / dbu:.2f} um")
+    note(f"pin band from {low / dbu:.2f} to {high / dbu:.2f} um clear of macros")
 
 # Check pin sides, and that each tile bus bit crosses at one height
 terms = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}

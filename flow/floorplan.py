@@ -22,14 +22,15 @@ HALO = 2.0
 PIN_PITCH = 0.064
 
 # Tile macro row
-CACHE_X = 12.0
+ROW_X = 12.0
 STORE_GAP = 8.1
 ROW_GAP = 8.0
 
-# Tile M5 straps, which must land on the turned macros' M4 supply bars
+# M5 straps of both levels
 STRAP_OFFSET = 1.2
-BAR_PERIOD = 0.768
-BAR_VSS = 0.048
+STRAP_PITCH = 5.376
+STRAP_PAIR = 0.504
+STRAP_CLEARANCE = 0.5
 
 # Top strip
 CHANNEL = 8.0
@@ -38,18 +39,32 @@ EAST_WIDTH = 16.2
 TOP_MARGIN = 3.24
 TOP_UTILIZATION = 0.55
 BANK_X = 8.0
-BANK_GAP = 6.0
+BANK_GAP = 16.0
 
 
 def snap(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
-def on_straps(x):
-    """Move a turned macro east until its supply bars lie under the core's straps."""
-    strap = CORE_MARGIN + STRAP_OFFSET - BAR_VSS
-    shift = (strap - x) % BAR_PERIOD
-    return round(x + shift, 3)
+def on_straps(x, pin_x):
+    """Move a macro east until its pins lie on M5 tracks and no strap pair runs over or beside them."""
+    track = pins.TRACK_OFFSET
+    x = snap(x + pin_x - track, pins.TRACK_PITCH) - pin_x + track
+    strap = CORE_MARGIN + STRAP_OFFSET - STRAP_CLEARANCE
+    while (x + pin_x - strap) % STRAP_PITCH < STRAP_PAIR + 2 * STRAP_CLEARANCE:
+        x += pins.TRACK_PITCH
+    return round(x, 3)
+
+
+def on_tracks(y):
+    """Move a macro north until its pins lie on M4 tracks."""
+    return round(snap(y, pins.TRACK_PITCH), 3)
+
+
+def pin_x(master, orient, block):
+    """Return the distance from a macro's west edge to the middle of its pins."""
+    width = master_size(master, block)[0]
+    return width - pins.TRACK_OFFSET if orient == "MY" else pins.TRACK_OFFSET
 
 
 def microns(value, block):
@@ -122,13 +137,11 @@ def floorplan_tile(design, block):
     core_area = (cell_area * GROWTH + macro_area) / UTILIZATION
     cache_width, cache_height = master_size(cache.getMaster(), block)
     bank_width, bank_height = master_size(banks[0].getMaster(), block)
-    cache_row = cache_width
-    stack_height = 2 * bank_width + STORE_GAP
-    macro_row_height = max(cache_width, stack_height)
-    macro_row_width = CACHE_X + cache_height + ROW_GAP + bank_height
+    macro_row_height = max(cache_height, bank_height)
+    macro_row_width = ROW_X + 2 * bank_width + STORE_GAP + ROW_GAP + cache_width
     pin_rows = len(pins.tile_rows(block))
     band = pin_rows * PIN_PITCH
-    core_height = snap(max(cache_row, stack_height) + HALO + band, ROW_HEIGHT)
+    core_height = snap(macro_row_height + HALO + band, ROW_HEIGHT)
     core_width = snap(max(core_area / core_height, macro_row_width + 2 * HALO), SITE_WIDTH)
     width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH)
     height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
@@ -138,28 +151,33 @@ def floorplan_tile(design, block):
           f"with {GROWTH - 1:.0%} growth in placement")
     initialize(design, width, height)
 
-    # Turn the cache so its pins face north, flush with the south edge
-    place(cache, block, on_straps(CORE_MARGIN + CACHE_X), CORE_MARGIN, "R270")
+    # Stand the fragment banks pin to pin with the store logic between them
+    # The macros stay upright, because their M4 pins sit inside an M1 to M4
+    # obstruction and are reached only along an M4 track from the side.
+    row_y = on_tracks(CORE_MARGIN)
+    west_x = on_straps(CORE_MARGIN + ROW_X, pin_x(banks[0].getMaster(), "MY", block))
+    place(banks[0], block, west_x, row_y, "MY")
+    east_x = on_straps(west_x + bank_width + STORE_GAP, pin_x(banks[1].getMaster(), "R0", block))
+    place(banks[1], block, east_x, row_y, "R0")
 
-    # Stack the fragment banks pin to pin with the store logic between them
-    store_x = on_straps(CORE_MARGIN + CACHE_X + cache_height + ROW_GAP)
-    place(banks[0], block, store_x, CORE_MARGIN, "R270")
-    place(banks[1], block, store_x, CORE_MARGIN + bank_width + STORE_GAP, "MXR90")
+    # Stand the cache back to back with the store, its pins facing the open core
+    cache_x = on_straps(east_x + bank_width + ROW_GAP, pin_x(cache.getMaster(), "MY", block))
+    place(cache, block, cache_x, row_y, "MY")
 
     # Keep cells out of the halos, but not between the banks
     keep_out(block, cache, HALO)
-    for bank in banks:
-        box = bank.getBBox()
-        margin = microns(HALO, block)
-        if bank is banks[0]:
-            odb.dbBlockage_create(block, box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax())
-        else:
-            odb.dbBlockage_create(block, box.xMin() - margin, box.yMin(), box.xMax() + margin, box.yMax() + margin)
+    margin = microns(HALO, block)
+    west_box = banks[0].getBBox()
+    east_box = banks[1].getBBox()
+    odb.dbBlockage_create(block, west_box.xMin() - margin, west_box.yMin() - margin, west_box.xMax(),
+                          west_box.yMax() + margin)
+    odb.dbBlockage_create(block, east_box.xMin(), east_box.yMin() - margin, east_box.xMax() + margin,
+                          east_box.yMax() + margin)
     insert_taps(design)
 
     # Put the bus pins in the band above the macro row
     die = block.getDieArea()
-    bottom = microns(CORE_MARGIN + macro_row_height + HALO, block)
+    bottom = microns(row_y + macro_row_height + HALO, block)
     pins.place_tile_pins(block, bottom, die.yMax() - microns(CORE_MARGIN, block))
     return cell_area + macro_area, core_width * core_height
 
@@ -180,7 +198,7 @@ def floorplan_top(design, block):
     macro_area = area_of(banks, block)
     core_height = snap(tile_height + 2 * TOP_MARGIN, ROW_HEIGHT)
     west_area = (cell_area + macro_area) / TOP_UTILIZATION - EAST_WIDTH * core_height
-    west = snap(max(WEST_MIN, west_area / core_height, BANK_X + 2 * bank_height + BANK_GAP + HALO), SITE_WIDTH)
+    west = snap(max(WEST_MIN, west_area / core_height, BANK_X + 2 * bank_width + BANK_GAP + HALO), SITE_WIDTH)
     core_width = snap(west + 4 * tile_width + 4 * CHANNEL + EAST_WIDTH, SITE_WIDTH)
     width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH)
     height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
@@ -194,17 +212,20 @@ def floorplan_top(design, block):
         tile_x = snap(CORE_MARGIN + west + index * (tile_width + CHANNEL), SITE_WIDTH)
         place(tile, block, tile_x, tile_y, "R0")
 
-    # Put two result banks south and two north of the middle band, pins facing it
+    # Put two result banks south and two north of the middle band, each pair pin to pin
+    # The west pair faces east and the east pair west, so that the bank logic
+    # lies between them and opens onto the middle band.
     die_top = height - CORE_MARGIN
+    north_y = round(math.floor((die_top - bank_height) / pins.TRACK_PITCH + 1e-9) * pins.TRACK_PITCH, 3)
+    west_x = on_straps(CORE_MARGIN + BANK_X, pin_x(banks[0].getMaster(), "MY", block))
+    east_x = on_straps(west_x + bank_width + BANK_GAP, pin_x(banks[0].getMaster(), "R0", block))
     for index, bank in enumerate(banks):
-        bank_x = on_straps(CORE_MARGIN + BANK_X + (index // 2) * (bank_height + BANK_GAP))
-        if index % 2 == 0:
-            place(bank, block, bank_x, CORE_MARGIN, "R270")
-        else:
-            place(bank, block, bank_x, die_top - bank_width, "MXR90")
+        orient = "MY" if index < 2 else "R0"
+        bank_y = on_tracks(CORE_MARGIN) if index % 2 == 0 else north_y
+        place(bank, block, west_x if index < 2 else east_x, bank_y, orient)
         keep_out(block, bank, HALO)
     insert_taps(design)
-    place_top_pins(block, tiles, bank_width)
+    place_top_pins(block, tiles, bank_height)
 
     # Fence the top's logic into the west region
     # The output stage with its port drivers, the tiles' keep-outs and the channel blockage wait until
@@ -220,7 +241,7 @@ def floorplan_top(design, block):
     return cell_area + macro_area + area_of(tiles, block), core_width * core_height
 
 
-def place_top_pins(block, tiles, bank_width):
+def place_top_pins(block, tiles, bank_height):
     die = block.getDieArea()
     names = [bterm.getName() for bterm in block.getBTerms()]
 
@@ -237,7 +258,7 @@ def place_top_pins(block, tiles, bank_width):
     west = [name for name in names if name.startswith("scan_in")]
     west += [name for name in ("clk", "rst_n", "test_mode", "scan_en", "in_valid", "in_ready") if name in names]
     west += sorted((name for name in names if name.startswith("in_data")), key=lambda n: pins.split_name(n)[1])
-    margin = round((bank_width + 2 * HALO + CORE_MARGIN) * block.getDbUnitsPerMicron())
+    margin = round((bank_height + 2 * HALO + CORE_MARGIN) * block.getDbUnitsPerMicron())
     heights = pins.track_heights(block, die.yMin() + margin, die.yMax() - margin, len(west))
     for name, height in zip(west, heights):
         pins.side_pin(block, name, "west", height)

@@ -13,8 +13,8 @@ define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The straps' pitch is seven bar periods of the turned macros, and the gap
-# puts each VSS strap on the VSS bar beside its VDD bar.
+# The upright macros' M4 bars run east to west, so every strap crosses them
+# wherever the floorplan puts a macro.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.264 -pitch 5.376 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

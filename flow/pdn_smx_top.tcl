@@ -13,7 +13,7 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The M5 straps share the tile's pitch, so they land on the turned banks' bars as there.
+# The M5 straps share the tile's pitch and cross the upright banks' bars as there.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.264 -pitch 5.376 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
