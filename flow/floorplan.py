@@ -28,9 +28,10 @@ ROW_GAP = 8.0
 
 # M5 straps of both levels
 STRAP_OFFSET = 1.2
+STRAP_WIDTH = 0.12
 STRAP_PITCH = 5.376
 STRAP_PAIR = 0.504
-STRAP_CLEARANCE = 0.5
+STRAP_CLEARANCE = 0.56
 
 # Top strip
 CHANNEL = 8.0
@@ -50,7 +51,7 @@ def on_straps(x, pin_x):
     """Move a macro east until its pins lie on M5 tracks and no strap pair runs over or beside them."""
     track = pins.TRACK_OFFSET
     x = snap(x + pin_x - track, pins.TRACK_PITCH) - pin_x + track
-    strap = CORE_MARGIN + STRAP_OFFSET - STRAP_CLEARANCE
+    strap = CORE_MARGIN + STRAP_OFFSET - STRAP_WIDTH / 2 - STRAP_CLEARANCE
     while (x + pin_x - strap) % STRAP_PITCH < STRAP_PAIR + 2 * STRAP_CLEARANCE:
         x += pins.TRACK_PITCH
     return round(x, 3)
