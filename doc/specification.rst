@@ -962,47 +962,85 @@ Floorplan
 Tile
 ~~~~
 
-The tile's macros lie in one row along the south edge: the statistics cache
-turned with its pins north (42.0 by 16.7 um) and the two fragment banks
-stacked pin to pin with the store logic between them (33.6 by 25 um). Each
-macro has a 2 um keep-out. The pins of the bus crossings lie above the macro
-row on the west and east edges, on M4, with each bit's east pin at exactly the
-height of its west pin. 958 pin heights at 0.064 um need 61.3 um above a macro
-row of 24.8 um, which sets the core height at 88.3 um. The width follows from
+The tile's macros stand upright in one row along the south edge. From the
+west, the two fragment banks (8.4 by 33.6 um) stand pin to pin with the store
+logic between them, and the statistics cache (16.7 by 42.0 um) stands back to
+back with the east bank and faces its pins east into the open core. Each macro
+has a 2 um keep-out, which is left open only between the fragment banks. Each
+macro is placed so that its pins lie on M4 and M5 tracks and no M5 strap runs
+within 0.5 um of its pin edge.
+
+The pins of the bus crossings lie above the macro row on the west and east
+edges, on M4, with each bit's east pin at exactly the height of its west pin.
+The band of these pins must stay clear of macros from the west edge to the
+east edge, because the tile routes on M1 to M5 and a macro blocks M1 to M4.
+958 pin heights at 0.064 um need 61.3 um above the 42.0 um macro row and its
+2 um keep-out, which sets the core height at 105.57 um. The width follows from
 48% utilization of the cells after scan, with 12% allowed for growth in
 placement, and the macros:
 
 ============================ ===================================
-Item                         Value (first placement)
+Item                         Value
 ============================ ===================================
-cell area after scan         9,740 um2
-core                         287.28 x 88.29 um
-outline                      289.44 x 90.45 um
-utilization after placement  45.3%
+cell area after scan         9,903 um2
+core                         243.86 x 105.57 um
+outline                      246.02 x 107.73 um
+utilization after placement  45.1%
 routing layers               M1 to M5
 ============================ ===================================
+
+The upright macros make the macro row 42.0 um tall instead of the 24.8 um of
+turned macros, so the tile is taller and narrower than the turned floorplan of
+the same netlist (293.71 x 90.45 um) at the same core area. The input bus and
+the output chain cross each tile in about 48 um less wire as a result.
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+Every macro at both levels stands in ``R0`` (pins west) or ``MY`` (pins
+east), with its pins facing the logic that uses them. The kit's
+fakeram_256x64 and fakeregfile_128x64 have each signal pin as a 24 nm square
+on M4 at the macro's west edge, inside an obstruction that covers M1 to M4
+over the whole macro. Upright, each pin is reached along its M4 track from the
+side. Turned by 90 degrees, each pin lies on a horizontal edge, where an M4
+wire cannot leave it because M4 runs east to west, and the M4 enclosure of a
+V4 via runs into the obstruction. The detailed router then stopped on every
+macro at both levels with no access point (DRT-0073), also with the M5 tracks
+moved onto the pins. With the macros upright, the router's pin access step
+reaches every connected macro pin of the tile along M4. The floorplan check
+fails a macro that is not upright, a macro whose pins face less than 8 um of
+core before the next macro or the core edge, and a macro or keep-out that
+reaches into the band of side pins.
 
 Top
 ~~~
 
 The top is a strip with the west region, the four tiles in a row and an east
 column. The west region holds the input stage, offset decoder, merge,
-statistics sender and control port, with the four result banks north and
-south of a middle band that the input bus crosses, and the control port in
-the north-west corner. The tiles sit in a row with channels of at most 12 um,
-their bus pins lined up so that the top joins them with straight M4 wires.
-The east column holds the output stage. The first outline is
-1,466.9 x 99.1 um (14.8:1). It is longer than the planned 6:1 strip because
-the tile and the west region are larger than planned.
+statistics sender and control port. The four result banks stand upright in two
+columns near the west edge, two south and two north of a middle band that the
+input bus crosses. The west column faces its pins east and the east column
+west, 16 um apart, so that the bank logic lies between them and opens onto
+the middle band. The top's west pins lie in that band, clear of the banks and
+their keep-outs, and the control port is in the north-west corner. The tiles
+sit in a row with channels of 8 um, at most 12 um, their bus pins lined up so
+that the top joins them with straight M4 wires. The east column holds the
+output stage.
+
+The die height follows the tile's height, and the west region is sized for
+the top's cells and banks at 55% utilization. The outline is 1,253.6 x 116.4
+um (10.8:1). It is longer than the planned 6:1 strip because the tile and the
+west region are larger than planned.
 
 Power grid
 ~~~~~~~~~~
 
-The tile's grid has M1 and M2 rails, M5 straps every 5.376 um (the period
-of the turned macros' M4 supply bars, so that the bars lie under the straps)
-and M5 pins. The top adds M6 straps every 5.4 um that land on the tiles' M5,
-M7 every 10.8 um, and M8 and M9 every 21.6 um, which carry only power. The
-static drop is shared as 1% inside a tile and 2% at the top.
+The tile's grid has M1 and M2 rails, M5 straps every 5.376 um and M5 pins.
+The upright macros' M4 supply bars run east to west across each macro, so
+every strap above a macro lands on its bars. The top adds M6 straps every
+5.4 um that land on the tiles' M5, M7 every 10.8 um, and M8 and M9 every
+21.6 um, which carry only power. The static drop is shared as 1% inside a tile
+and 2% at the top.
 
 Clock structure
 ~~~~~~~~~~~~~~~
