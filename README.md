@@ -13,10 +13,12 @@ copies of one hardened tile, `smx_tile`, in a strip.
 The design is **not signed off**. This checkout holds the full-size RTL, its
 reference model and testbench, constraints by level and mode, and a flow that
 takes both levels through placement, clock trees and global routing. Detailed
-routing stops at both levels on the memories' pins, because the floorplans
-turn the macros so that their M4 pins face north, where no wire can reach
-them (run record `runs/backend_pass1.rst`). No GDS and no full sign-off run
-exist yet.
+routing stopped at both levels on the memories' pins, because the floorplans
+turned the macros so that their M4 pins faced north, where no wire can reach
+them (run record `runs/backend_pass1.rst`). The floorplans now stand the
+macros upright, and the router's pin access reaches every memory pin of the
+tile, but that floorplan has not been routed yet. No GDS and no full sign-off
+run exist yet.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ exist yet.
 | Tile utilization | 48% on M1 to M5 | 45.4% placed, 49.4% after the clock tree | first pass after placement |
 | SLVT share | 35% at most | tile 4.2%, top 2.0% | `flow/targets/slvt_share.py` on the placed and clock-tree databases |
 | Top channels | 12 um at most | 2.2 to 8.0 um | `flow/targets/channels.py` on the placed top |
-| Strip aspect | about 6:1 | 14.8:1 (1,466.9 x 99.1 um) | first placement |
+| Strip aspect | about 6:1 | 10.8:1 (1,253.6 x 116.4 um, tile 246.02 x 107.73 um) | upright floorplan, commit f02f95b |
 
 Figures name the run records in `runs/`. Placement and global-route timing
 use estimated parasitics, so they are estimates.
@@ -49,8 +51,8 @@ use estimated parasitics, so they are estimates.
 
 Everything that is not met stands in `signoff/pending` with its figure:
 
-- The memories need upright macros in both floorplans before detailed routing
-  can start, which makes the tile taller and narrower.
+- The upright floorplans (tile 246.02 x 107.73 um) have not been taken past
+  placement. The tile placed there at -0.329 ns on the RTL of the first pass.
 - Cell counts are about 2.5 times the plan at the tile and 4 times at the top,
   and the top is over the sign-off size limit.
 - Timing misses at both levels. The tile's worst paths are the input-bus and
