@@ -340,7 +340,7 @@ lassign [read_budgets $budget_sdc] budget_list uncertainty
 
 # The budget of a port group in seconds; the last matching delay wins, as in the SDC
 proc budget_of {group direction side} {
-  upvar budget_list budget_list
+  upvar budget_list budget_list budget_sdc budget_sdc
   set value ""
   foreach entry $budget_list {
     lassign $entry entry_direction entry_side pattern delay
