@@ -62,8 +62,8 @@ First review
    * - R9
      - The macro row left too few tracks for the crossings
      - serious
-     - Cache turned pins north, fragment banks stacked, a band of at least 61 um
-     - tile floorplan and placement (First placement of both levels), CI floorplan check
+     - Macros upright in one row along the south edge, pins facing the store and cache logic, and a band of at least 61 um above them. Turned macros left their M4 pins without router access.
+     - tile floorplan and placement, router pin access on the upright floorplan (First pass after placement), CI floorplan check
    * - R10
      - The input bus closed only in LVT
      - minor
