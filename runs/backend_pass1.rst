@@ -100,9 +100,15 @@ of a via up to M5 runs into the obstruction. Moving the M5 tracks onto the
 pins, tried on the tile, did not give an access point either. Unturned
 macros, with their pins on a vertical edge, are reached along an M4 track.
 
-The floorplans of both levels must therefore stand the macros upright, which
-makes the tile's macro row 42 um tall instead of 24.8 um and the tile taller
-and narrower.
+The floorplans of both levels therefore stand the macros upright (R0 or MY,
+commit f02f95b), which makes the tile's macro row 42 um tall instead of
+24.8 um. The tile becomes 246.02 x 107.73 um and the top 1,253.6 x 116.4 um.
+On the tile's legalized global placement in that floorplan, the router's pin
+access found an access point for all 559 memory pins. At the top the same
+step passed the point where the first pass failed without an error, but it
+was stopped after 57 minutes before it ended. The tile placed in the upright
+floorplan at -0.329 ns (TNS -251.2 ns) on the RTL of this pass, and a global
+route of that placement, before any clock tree, ended without overflow.
 
 Early sign-off
 --------------
