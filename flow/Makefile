@@ -73,11 +73,20 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# Tile views used by the top
+# Tile views
+# The top's flow reads the views of the tile with its clock tree (views_cts,
+# estimated wires), so that the top is placed and routed while the tile routes
+# and does not start again when the routed tile changes its timing by a few
+# picoseconds. Sign-off, the flat timing and the targets read the views of the
+# routed tile (views, extracted parasitics).
 TILE_VIEWS := $(BUILD_DIR)/smx_tile/views/smx_tile.lef \
   $(BUILD_DIR)/smx_tile/views/smx_tile_slow.lib \
   $(BUILD_DIR)/smx_tile/views/smx_tile_typical.lib \
   $(BUILD_DIR)/smx_tile/views/smx_tile_fast.lib
+TILE_FLOW_VIEWS := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef \
+  $(BUILD_DIR)/smx_tile/views_cts/smx_tile_slow.lib \
+  $(BUILD_DIR)/smx_tile/views_cts/smx_tile_typical.lib \
+  $(BUILD_DIR)/smx_tile/views_cts/smx_tile_fast.lib
 
 # Stages of one level
 define level_rules
@@ -224,36 +233,42 @@ $(1)-final: $(BUILD_DIR)/$(1)/final.gds runs/$(1)_final.png
 
 endef
 
-EXTRA_LEFS_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile.lef
-EXTRA_SLOW_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_slow.lib
-EXTRA_FAST_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_fast.lib
-EXTRA_TYPICAL_smx_top := $(BUILD_DIR)/smx_tile/views/smx_tile_typical.lib
-EXTRA_STAMP_smx_top := $(TILE_VIEWS)
+EXTRA_LEFS_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef
+EXTRA_SLOW_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile_slow.lib
+EXTRA_FAST_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile_fast.lib
+EXTRA_TYPICAL_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile_typical.lib
+EXTRA_STAMP_smx_top := $(TILE_FLOW_VIEWS)
 EXTRA_GDS_smx_top := $(BUILD_DIR)/smx_tile/final.gds
 
 $(eval $(call level_rules,smx_tile))
 $(eval $(call level_rules,smx_top))
 
-# Tile views for the top
-TILE_VIEW_SOURCE ?= final
+# The top's stages wait for the tile views of its flow, and its GDS for the tile's
+$(BUILD_DIR)/smx_top/2_scan.stamp: $(TILE_FLOW_VIEWS)
+$(BUILD_DIR)/smx_top/8_final.stamp: $(BUILD_DIR)/smx_tile/final.gds
 
-$(BUILD_DIR)/smx_tile/views/views.stamp: $(BUILD_DIR)/smx_tile/$(TILE_VIEW_SOURCE).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/smx_tile/$(TILE_VIEW_SOURCE).odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
+# Tile views: one session a corner, from an SDC without set_driving_cell
+define tile_views
+$(BUILD_DIR)/smx_tile/$(1)/views.stamp: $(BUILD_DIR)/smx_tile/$(2).odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/smx_tile/$(2).odb $(FLOW_DIR)/views.tcl $(SDC_smx_tile)
 
-$(TILE_VIEWS) &: $(BUILD_DIR)/smx_tile/views/views.stamp $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
-	@echo "== smx_tile: abstract and timing views"
-	@mkdir -p $(BUILD_DIR)/smx_tile/views
-	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/slow.log 2>&1
-	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=typical CORNERS=typical $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/typical.log 2>&1
-	$(smx_tile_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/views/fast.log 2>&1
+$(3) &: $(BUILD_DIR)/smx_tile/$(1)/views.stamp $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST)
+	@echo "== smx_tile: abstract and timing views from $(2)"
+	@mkdir -p $(BUILD_DIR)/smx_tile/$(1)
+	$(smx_tile_ENV) VIEW_DIR=$(BUILD_DIR)/smx_tile/$(1) VIEW_SOURCE=$(2) VIEW_CORNER=slow CORNERS=slow $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/$(1)/slow.log 2>&1
+	$(smx_tile_ENV) VIEW_DIR=$(BUILD_DIR)/smx_tile/$(1) VIEW_SOURCE=$(2) VIEW_CORNER=typical CORNERS=typical $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/$(1)/typical.log 2>&1
+	$(smx_tile_ENV) VIEW_DIR=$(BUILD_DIR)/smx_tile/$(1) VIEW_SOURCE=$(2) VIEW_CORNER=fast CORNERS=fast $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/smx_tile/$(1)/fast.log 2>&1
+endef
 
-.PHONY: place ci-flow flow-check views FORCE
+$(eval $(call tile_views,views,final,$(TILE_VIEWS)))
+$(eval $(call tile_views,views_cts,6_cts,$(TILE_FLOW_VIEWS)))
+
+.PHONY: place ci-flow flow-check views views-cts FORCE
 FORCE:
 
-# The top reads the tile views as they stand, and its stamps see any change.
-# Write them again with make views, which runs the tile's stages first;
-# make views TILE_VIEW_SOURCE=6_cts writes early views from the tile's tree.
+# make views writes the routed tile's views, make views-cts those of its tree.
 views: $(TILE_VIEWS)
+views-cts: $(TILE_FLOW_VIEWS)
 
 place: smx_tile-place smx_top-place
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/smx_tile/5_2_place.odb

@@ -34,8 +34,16 @@ if {$top_level} {
 }
 
 # Repair slew, load and fanout at the slow corner
+# In the tile, nets longer than 100 um get repeaters as well: the input bus and
+# the output chain cross the 246 um tile, and their last cell had driven the
+# whole width unbuffered (-244 and -219 ps placed, run smx_tile-da630a42),
+# which setup repair, bounded in passes, had not reached.
 puts "place: repair_design"
-repair_design -slew_margin 10 -cap_margin 10
+if {$top_level} {
+  repair_design -slew_margin 10 -cap_margin 10
+} else {
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+}
 
 # Move repair buffers off the tiles and into their fences
 # Repair buffers join no group, and the legalizer keeps cells without one out of

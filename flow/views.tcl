@@ -1,7 +1,7 @@
 # Tile abstract and timing views
 
 set corner $::env(VIEW_CORNER)
-set views $::env(OUT)/views
+set views $::env(VIEW_DIR)
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT)/$::env(VIEW_SOURCE).odb
 source $::env(SET_RC_FILE)
