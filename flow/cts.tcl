@@ -130,7 +130,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
 # in 35 minutes on 5,902 endpoints, nearly all of them scan links from one
 # flop to the next. Each input that misses hold by a margin gets a chain of
 # buffers of about 12 ps each at FF, where its setup slack leaves room.
-proc pad_hold {pins margin} {
+proc pad_hold {pins margin {max_buffers -1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
@@ -145,6 +145,23 @@ proc pad_hold {pins margin} {
     if {[get_property $pin slack_max] >= 30 * $count} {
       lappend short [list [sta::sta_to_db_pin $pin] $count]
     }
+  }
+
+  # Within a budget of buffers, pad the inputs that need the fewest first
+  if {$max_buffers >= 0} {
+    set kept {}
+    set total 0
+    set left 0
+    foreach entry [lsort -integer -index 1 $short] {
+      if {$total + [lindex $entry 1] > $max_buffers} {
+        incr left
+        continue
+      }
+      incr total [lindex $entry 1]
+      lappend kept $entry
+    }
+    set short $kept
+    puts "cts: $left inputs left short of hold beyond the budget of $max_buffers buffers"
   }
 
   # Put a chain of buffers in front of each input
@@ -169,14 +186,39 @@ proc pad_hold {pins margin} {
   puts "cts: padded [llength $short] inputs with $buffers buffers"
 }
 
-# The top leaves hold unrepaired for now. Its tree reaches the flops after
-# 1.28 ns, and with 5% derates on the branches 9,066 inputs fell short. The
-# 37,142 pad buffers that they called for did not fit the west region.
+# The top pads within a budget and runs no hold repair. Its tree had reached
+# the flops after 1.28 ns, and with 5% derates on the branches 9,066 inputs
+# fell short; the 37,142 pad buffers that they called for did not fit the west
+# region (DPL-0036). The budget is half the free area of the region west of the
+# first tile, in pad buffers, and at most a tenth of the top's cells.
 if {!$top_level} {
   pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10
   detailed_placement
   estimate_parasitics -placement
   repair_timing -hold -hold_margin 10 -allow_setup_violations
+} else {
+  set west_edge {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "smx_tile"} {
+      lappend west_edge [[$inst getBBox] xMin]
+    }
+  }
+  set west_edge [lindex [lsort -integer $west_edge] 0]
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $west_edge} {
+      set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+    }
+  }
+  set region [expr {double($west_edge - [$core xMin]) * [$core dy]}]
+  set pad [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]
+  set pad_area [expr {double($pad) * [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getHeight]}]
+  set budget [expr {min(int(0.5 * ($region - $used) / $pad_area), [llength [$block getInsts]] / 10)}]
+  puts "cts: west region [format %.1f [expr {100.0 * $used / $region}]]% used, pad budget $budget buffers"
+  pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10 $budget
+  detailed_placement
 }
 detailed_placement
 optimize_mirroring

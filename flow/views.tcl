@@ -30,6 +30,8 @@ set_propagated_clock [all_clocks]
 if {$::env(VIEW_SOURCE) eq "final"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
+  # Estimate clock wires on M5, as the clock-tree stage does
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 write_timing_model -library_name smx_tile_$corner -cell_name smx_tile $views/smx_tile_$corner.lib

@@ -303,6 +303,10 @@ module smx_top (
 
   // Chain the buses between neighbours. The statistics bus drops its
   // eastmost private slot and the fragment bus its westmost at each tile.
+  // The top bit of the shared slot's tag is 0 after every station, which
+  // shifts the tag down by one, so it is tied here: taken from the tile, it
+  // came from a tie cell with no timing arc and left the next tile's input
+  // unconstrained in the sign-off's early run.
   assign ibus_w[0] = ibus;
   assign obus_w[0] = '0;
   assign fbus_e[3] = '0;
@@ -312,7 +316,7 @@ module smx_top (
   for (genvar k = 1; k < 4; k++) begin : g_chain
     assign ibus_w[k] = ibus_e[k-1];
     assign obus_w[k] = obus_e[k-1];
-    assign sbus_w[k] = {sbus_e[k-1][143:105], 35'd0, sbus_e[k-1][104:0]};
+    assign sbus_w[k] = {1'b0, sbus_e[k-1][142:105], 35'd0, sbus_e[k-1][104:0]};
     assign fbus_e[k-1] = {fbus_w[k][208:164], fbus_w[k][122:0]};
     assign tile_scan_in[k] = tile_scan_out[k-1];
   end
