@@ -982,17 +982,19 @@ placement, and the macros:
 ============================ ===================================
 Item                         Value
 ============================ ===================================
-cell area after scan         9,903 um2
-core                         243.86 x 105.57 um
-outline                      246.02 x 107.73 um
-utilization after placement  45.1%
+cell area after scan         10,461 um2
+core                         256.18 x 105.57 um
+outline                      258.34 x 107.73 um
+utilization after placement  45.7%
 routing layers               M1 to M5
 ============================ ===================================
 
 The upright macros make the macro row 42.0 um tall instead of the 24.8 um of
 turned macros, so the tile is taller and narrower than the turned floorplan of
-the same netlist (293.71 x 90.45 um) at the same core area. The input bus and
-the output chain cross each tile in about 48 um less wire as a result.
+the first pass's netlist (293.71 x 90.45 um) at the same core area. The input
+bus and the output chain cross each tile in about 35 um less wire as a result.
+The figures in the table are those of the frozen RTL (floorplan and placement
+logs of the second pass, run record ``runs/backend_pass2.rst``).
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~

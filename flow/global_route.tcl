@@ -3,6 +3,12 @@
 set stage_input $::env(OUT)/6_cts.odb
 source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/layers.tcl
+# Route the clock on M4 and up
+# The tree is built and its hold padded on clock wires estimated on M5. Routed
+# on M2 and M3, whose resistance is several times that, the gated branches of
+# the tile reached their flops up to 136 ps after the free ones, and 2,326
+# inputs missed hold by up to 94.7 ps on global-route parasitics (second pass).
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
