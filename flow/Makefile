@@ -177,7 +177,7 @@ $(1)-global-place: $(BUILD_DIR)/$(1)/5_1_global_place.odb
 $(1)-place: $(BUILD_DIR)/$(1)/5_2_place.odb runs/$(1)_place.png
 
 $(BUILD_DIR)/$(1)/6_cts.stamp: $(BUILD_DIR)/$(1)/5_2_place.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libraries.tcl \
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/libraries.tcl \
 	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/6_cts.odb: $(BUILD_DIR)/$(1)/6_cts.stamp $$(LIBS_FAST)
@@ -205,8 +205,18 @@ $(BUILD_DIR)/$(1)/7_2_route.odb: $(BUILD_DIR)/$(1)/7_2_route.stamp
 	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_2_route.log | tail -5; exit 1)
 	@grep -E "Number of violations|Total wire length" $(BUILD_DIR)/$(1)/7_2_route.log | tail -2
 
-$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/7_2_route.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
+$(BUILD_DIR)/$(1)/7_3_eco.stamp: $(BUILD_DIR)/$(1)/7_2_route.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/libraries.tcl \
+	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
+
+$(BUILD_DIR)/$(1)/7_3_eco.odb: $(BUILD_DIR)/$(1)/7_3_eco.stamp
+	@echo "== $(1): hold ECO on the routed database"
+	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/$(1)/7_3_eco.log 2>&1 || \
+	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_3_eco.log | tail -5; exit 1)
+	@grep -E "^eco:" $(BUILD_DIR)/$(1)/7_3_eco.log
+
+$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/7_3_eco.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_3_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.gds &: $(BUILD_DIR)/$(1)/8_final.stamp
 	@echo "== $(1): fill and final reports"
@@ -225,10 +235,11 @@ runs/$(1)_final.png: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/picture.py
 	@echo "== $(1): final layout picture"
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(BUILD_DIR)/$(1)/final.def $$@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$(EXTRA_LEFS_$(1))
 
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(BUILD_DIR)/$(1)/6_cts.odb
 $(1)-global-route: $(BUILD_DIR)/$(1)/7_1_global_route.odb
 $(1)-route: $(BUILD_DIR)/$(1)/7_2_route.odb
+$(1)-eco: $(BUILD_DIR)/$(1)/7_3_eco.odb
 $(1)-final: $(BUILD_DIR)/$(1)/final.gds runs/$(1)_final.png
 
 endef

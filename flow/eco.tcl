@@ -1,0 +1,94 @@
+# Hold ECO on the routed database
+#
+# Hold is padded and repaired after the clock tree on estimated wires. On the
+# routed wires some inputs still miss it, so this stage extracts the routed
+# parasitics, repairs hold with buffers, legalizes them, and routes again only
+# the nets whose pins were added, moved or resized. The kit has no antenna
+# rules, so no antenna repair runs here or after global routing.
+
+set stage_input $::env(OUT)/7_2_route.odb
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/layers.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts "eco: before, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+# Each instance's master and place, and each net's pins
+proc snapshot {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Pad the inputs that miss hold with buffer chains
+# Hold repair times the design again after each buffer, and on global-route
+# parasitics had not ended after 15 minutes on the tile's 1,627 endpoints.
+source $::env(FLOW_DIR)/hold.tcl
+puts "eco: [sta::endpoint_violation_count min] endpoints miss hold"
+lassign [snapshot $block] insts_before nets_before
+global_route -start_incremental
+set memory_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] -filter "direction == input"]
+pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D] $memory_inputs] 5 -1 eco_hold_pad
+detailed_placement
+lassign [snapshot $block] insts_after nets_after
+
+# Unroute each net that is new, lost or gained a pin, or meets a changed cell
+set changed_insts {}
+dict for {name state} $insts_after {
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+    dict set changed_insts $name 1
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: [dict size $changed_insts] cells added, moved or resized; $unrouted nets unrouted"
+global_route -end_incremental
+
+# Route the changed nets, and every net again if that stops
+set_thread_count $::env(THREADS)
+if {[catch {detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message); routing every net again on its guide"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
+}
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts "eco: after, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+write_db $::env(OUT)/7_3_eco.odb
