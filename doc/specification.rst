@@ -956,6 +956,24 @@ tile is within the 78,000 cells that the sign-off allows for its 52,000, and
 the top is above the 54,000 allowed for its 36,000. The README lists this as
 open.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9da3149: every file under ``rtl/`` stands as it
+was there. A later change to the RTL needs a reason from a report, a review
+or a failing test, and is listed with it in the run records. The outlines
+at the freeze (floorplan logs of the second pass):
+
+========= ======================= =======================
+Level     Die                     Core
+========= ======================= =======================
+smx_tile  258.336 x 107.730 um    256.176 x 105.570 um
+smx_top   1,302.858 x 116.370 um  1,300.698 x 114.210 um
+========= ======================= =======================
+
+The outlines follow from the cell areas of the frozen netlists by the
+derivation in the floorplan sections below.
+
 Floorplan
 ---------
 
@@ -1030,8 +1048,8 @@ that the top joins them with straight M4 wires. The east column holds the
 output stage.
 
 The die height follows the tile's height, and the west region is sized for
-the top's cells and banks at 55% utilization. The outline is 1,253.6 x 116.4
-um (10.8:1). It is longer than the planned 6:1 strip because the tile and the
+the top's cells and banks at 55% utilization. The outline is 1,302.9 x 116.4
+um (11.2:1) on the frozen RTL; the west region is 219.1 um wide. It is longer than the planned 6:1 strip because the tile and the
 west region are larger than planned.
 
 Power grid
