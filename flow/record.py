@@ -20,9 +20,11 @@ with open(os.path.join(build, "5_1_global_place.log")) as handle:
         if match:
             overflow = match.group(1)
 
-# Name the run after the content stamp of its synthesis inputs
+# Name the run after the content stamps of its synthesis and placement inputs
 with open(os.path.join(build, "1_synth.stamp")) as handle:
     stamp = handle.read().strip()[:8]
+with open(os.path.join(build, "5_2_place.stamp")) as handle:
+    stamp += "-" + handle.read().strip()[:4]
 row = {
     "run": f"{level}-{stamp}",
     "level": level,
@@ -39,14 +41,14 @@ row = {
     "slvt_pct": metrics["slvt_pct"],
 }
 
-# Replace the row of the same run, keep the others
+# Replace the row of the same run and stage, keep the others
 rows = []
 if os.path.exists(table):
     with open(table, newline="") as handle:
-        rows = [old for old in csv.DictReader(handle) if old["run"] != row["run"]]
+        rows = [old for old in csv.DictReader(handle) if (old["run"], old["stage"]) != (row["run"], row["stage"])]
 rows.append(row)
 with open(table, "w", newline="") as handle:
-    writer = csv.DictWriter(handle, fieldnames=list(row))
+    writer = csv.DictWriter(handle, fieldnames=list(row), lineterminator="\n")
     writer.writeheader()
     writer.writerows(rows)
 print(f"record: {row['run']} wns {row['wns_ns']} ns, tns {row['tns_ns']} ns, utilization {row['utilization_pct']}%")

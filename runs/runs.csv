@@ -12,3 +12,5 @@ smx_tile-bbdb5c6d,smx_tile,"clock tree, first pass after placement",-0.312,not r
 smx_tile-bbdb5c6d,smx_tile,"global route, first pass after placement",-0.691,not read,-0.066,244,not routed,25740.6,not read,not read,49.4,4.2
 smx_top-b61ea48a,smx_top,"global route, first pass after placement, hold unrepaired",-1.047,not read,-0.547,0,not routed,143857.3,not read,not read,not read,not read
 smx_tile-da630a42,smx_tile,place,-0.244,-212.062,0.001,0.0991,not routed,27046.9,10984.1,74410,45.3,0.7
+smx_tile-da630a42-966d,smx_tile,"place, second pass (frozen RTL, upright floorplan, repeaters on nets over 100 um)",-0.166,-134.791,-0.009,0.0996,not routed,27044.5,11082.9,75506,45.7,1.0
+smx_top-0f0f28c9-32c1,smx_top,"place, second pass (frozen RTL, tile views of the tile's clock tree)",-0.608,-221.130,-0.048,0.1680,not routed,148552.7,12629.3,89111,85.3,2.3
