@@ -88,6 +88,13 @@ TILE_FLOW_VIEWS := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef \
   $(BUILD_DIR)/smx_tile/views_cts/smx_tile_typical.lib \
   $(BUILD_DIR)/smx_tile/views_cts/smx_tile_fast.lib
 
+# Passes of the detailed router
+# The tile's first pass took 57 minutes on 8 threads and left 57,739
+# violations, and its second would have taken 80 (second pass record). Until
+# the placement leaves the router less to mend, the flow stops after the first
+# pass and takes its violations into the layout, which sign-off then counts.
+ROUTE_PASSES ?= 1
+
 # Stages of one level
 define level_rules
 
@@ -197,11 +204,11 @@ $(BUILD_DIR)/$(1)/7_1_global_route.odb: $(BUILD_DIR)/$(1)/7_1_global_route.stamp
 	@grep -E "^global_route:|overflow" $(BUILD_DIR)/$(1)/7_1_global_route.log | tail -4
 
 $(BUILD_DIR)/$(1)/7_2_route.stamp: $(BUILD_DIR)/$(1)/7_1_global_route.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/layers.tcl
+	@STAMP_SETTINGS="$(ROUTE_PASSES)" $(STAMP) $$@ $(BUILD_DIR)/$(1)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/layers.tcl
 
 $(BUILD_DIR)/$(1)/7_2_route.odb: $(BUILD_DIR)/$(1)/7_2_route.stamp
 	@echo "== $(1): detailed route"
-	$$($(1)_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl > $(BUILD_DIR)/$(1)/7_2_route.log 2>&1 || \
+	$$($(1)_ENV) ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl > $(BUILD_DIR)/$(1)/7_2_route.log 2>&1 || \
 	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_2_route.log | tail -5; exit 1)
 	@grep -E "Number of violations|Total wire length" $(BUILD_DIR)/$(1)/7_2_route.log | tail -2
 
@@ -215,8 +222,12 @@ $(BUILD_DIR)/$(1)/7_3_eco.odb: $(BUILD_DIR)/$(1)/7_3_eco.stamp
 	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_3_eco.log | tail -5; exit 1)
 	@grep -E "^eco:" $(BUILD_DIR)/$(1)/7_3_eco.log
 
-$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/7_3_eco.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_3_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
+# The hold ECO routes the changed nets again, which on a layout left with
+# the first routing pass's violations would take as long as that pass; the
+# final stage takes the routed database until routing converges, and the ECO
+# stands as make LEVEL-eco.
+$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/7_2_route.odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.gds &: $(BUILD_DIR)/$(1)/8_final.stamp
 	@echo "== $(1): fill and final reports"

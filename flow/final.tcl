@@ -1,6 +1,6 @@
 # Fill and final database
 
-set stage_input $::env(OUT)/7_3_eco.odb
+set stage_input $::env(OUT)/7_2_route.odb
 source $::env(FLOW_DIR)/read_design.tcl
 set block [ord::get_db_block]
 

@@ -15,19 +15,11 @@ set_propagated_clock [all_clocks]
 
 # Route globally and keep the congestion map
 # The tile's bus band carries about 1,000 wires from edge to edge on M2 and
-# M4. With a tenth of every layer held back, global routing left 4 overflows
-# but crowded M2 (53% used, M5 5%), and the detailed router's first pass left
-# 57,739 violations after 57 minutes, 31,000 of them on M2 (end-of-line
-# keep-outs and shorts next to the cells' M1 pins); its second pass would have
-# taken 80 minutes. Holding M2 back by half left 440,000 of its resources for
-# a demand of about 413,000, and the router had not cleared the overflow after
-# 20 minutes of extra iterations. M2 is held back by 0.3 and M3 by 0.2, which
-# leaves M2 about 30% of headroom and moves wiring up onto M4 and M5.
+# M4, and with a quarter of every layer held back the router had not cleared
+# its overflow after 21 extra iterations in 20 minutes. It holds back a tenth,
+# and leaves what overflow remains after eight iterations to the detailed router.
 if {$::env(DESIGN) eq "smx_tile"} {
-  set_global_routing_layer_adjustment M2 0.30
-  set_global_routing_layer_adjustment M3 0.20
-  set_global_routing_layer_adjustment M4 0.10
-  set_global_routing_layer_adjustment M5 0.10
+  set_global_routing_layer_adjustment M2-$top_layer 0.10
 }
 global_route \
   -congestion_report_file $::env(OUT)/7_1_congestion.rpt \

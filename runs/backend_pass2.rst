@@ -1,0 +1,88 @@
+Second pass after placement
+===========================
+
+This pass rebuilt both levels from the frozen RTL (commit 9da3149) on the
+upright floorplans. All figures are at SS for setup and FF for hold, with the
+SDC's 5% derates and uncertainty, from the stage logs under ``build/``. The
+tile ran on 8 threads, the top on 6, on one 15-core machine with 47 GB.
+
+Changes ahead of the pass
+-------------------------
+
+- The top reads the tile views of the tile's clock-tree database
+  (``build/smx_tile/views_cts``) for its own flow, and sign-off reads those of
+  the routed tile (``build/smx_tile/views``). The clock-tree views estimate
+  clock wires on M5, as the tree stage does.
+- Tile placement repair puts repeaters on nets longer than 100 um (the bus
+  crossings had driven the whole tile width from one cell).
+- The top ties the top bit of the shared statistics slot's tag between tiles.
+  Taken from the tile, it came from a tie cell without a timing arc and left
+  ``u_tile1..3/sbus_w[178]`` unconstrained in all three modes of the top's
+  early sign-off run of the first pass. The top's bench passed all 12 runs
+  after the change (``signoff run --only lock,design,bench``).
+
+Views
+-----
+
+The views that the first pass's top had read were written from the placed
+tile, before its tree: they gave the tile's clk pin 2,537.7 fF and a clock
+insertion (``max_clock_tree_path``) of 841 ps. Written from the tile's tree
+with clock wires on M5, the clk pin has 15.6 fF and the insertion is 274 ps
+(min) to 406 ps (max), on the first pass's tile.
+
+Tile
+----
+
+- Synthesis 69,983 cells (11,641 flops, 3 macros); 70,082 cells of
+  10,461 um2 after scan; core 256.176 x 105.570 um, die 258.336 x
+  107.730 um; 8 chains of 1,444 and 1,445 flops.
+- Placement (run smx_tile-da630a42-966d): WNS -0.166 ns, TNS -134.8 ns,
+  75,506 cells, utilization 45.7%. The repeaters took the bus crossings off
+  the top of the list (-0.244 ns before).
+- Clock tree: 536 buffers on ``scan_en``, five memories hung on register
+  leaves, 6,903 inputs padded with 11,174 buffers, 572 hold buffers; WNS
+  -0.162 ns, hold +10.0 ps on placement parasitics.
+- Global route with every layer held back by a tenth and clocks on M2 and up:
+  overflow 2, WNS -0.274 ns, hold -0.101 ns. Hold missed on 2,326 inputs by
+  up to 94.7 ps: a scan link from ``u_block_buffer.beat_end[2]`` launched at
+  262 ps of clock latency and was captured at 399 ps behind a clock gate.
+  The tree and its hold padding had been built on clock wires estimated on
+  M5; the router had put them on M2 and M3.
+- Global route with the clock on M4 and M5: overflow 4, WNS -0.254 ns, hold
+  -0.049 ns (1,180 endpoints).
+- Detailed route, first attempt (layers held back by a tenth): the first
+  pass took 57 minutes and left 57,739 violations (M2 31,240: end-of-line
+  keep-outs 16,833, shorts 7,137); memory 27.6 GB, peak 29.2 GB. The second
+  pass reached 10% in 8 minutes and was stopped.
+- Global route with M2 held back by half and M3 by 0.3: M2 kept 439,676 of
+  921,946 resources; the router was still in extra iterations, disabling the
+  clock nets' spacing rules one by one, after 15 minutes, and was stopped.
+
+Top
+---
+
+- Synthesis 79,959 cells (14,275 flops, 4 macros); 79,853 cells of
+  11,973 um2 and four banks after scan; core 1,300.698 x 114.210 um, die
+  1,302.858 x 116.370 um, west region 219.13 um; 8 chains of 1,778 own flops
+  (1,744 west, 34 east).
+- Placement (run smx_top-0f0f28c9-32c1): WNS -0.608 ns, own part of the tile
+  buses -0.201 ns, TNS -221.1 ns, 89,111 cells.
+- Clock tree: the tree builder puts the tiles' clk pins and the 197 clock
+  gates on a macro tree (202 sinks) and balances the register tree against
+  it. The top's flops see the clock after up to 1,408 ps, the tiles' clk pins
+  after 610 ps: 800.6 ps of setup skew. WNS after the tree -0.937 ns at
+  ``u_tile3/ibus_w[276]``. Within a budget of 9,151 buffers (a tenth of the
+  cells; the west region was 62.5% used) 5,853 inputs were padded and 4,081
+  were left short of hold.
+
+Top clock trunk (not used)
+--------------------------
+
+A trunk with one buffer in front of each tile's west edge (in the west
+region and the channels) and one in the east region, and the tree builder
+only over the west region's registers, was tried on the first pass's placed
+top with these views. A BUFx12f drives about 300 um of wire to the next
+tile, and the tile clk pins saw the clock at 268 to 1,131 ps: 290 ps from
+one tile to the next, which the bus crossings between neighbours cannot
+take. The stage was not committed; a trunk needs repeaters over the tile
+row, which the floorplan keeps for them, or a higher layer.
