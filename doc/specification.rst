@@ -1069,6 +1069,24 @@ The clock enters at the west edge and runs on a trunk to the centre channel,
 then through a balanced tree whose buffers stand only in the channels and end
 regions. Each tile's clk pin is on its west edge and the tile builds its own
 tree. The top's tree allows for the tiles' insertion delay, so that the port
-registers at both ends and the tiles' registers share one mean arrival. The
-trees are built in the next stage of the flow; placement timing uses ideal
-clocks.
+registers at both ends and the tiles' registers share one mean arrival.
+Placement timing uses ideal clocks.
+
+As built (``flow/cts.tcl``), both levels use the tree builder with LVT
+BUFx4, BUFx8 and BUFx12f, clusters of 20 sinks within 40 um, and clock wires
+estimated on M5; global routing keeps clock nets on M4 and above to match.
+The memories' clock pins are taken off before the tree, because the builder
+gives macros a tree of their own that arrives well ahead of the flops, and
+each memory is hung on the nearest register leaf of its clock afterwards.
+
+The top's tree does not yet follow the plan. The builder roots one tree for
+all sinks of the strip at its middle, puts the four tiles' clk pins and the
+197 clock gates on its macro tree, and balances the register tree to it, with
+the tiles' insertion delay from their views (``max_clock_tree_path``, about
+0.4 ns). In the second pass the top's flops see the clock after up to
+1.41 ns and the tiles' clk pins after 0.61 ns (run record Second pass after
+placement). A trunk with buffers only in the channels and end regions was
+tried: one buffer drives about 300 um to the next tile, so neighbouring
+tiles' clk pins were 290 ps apart, more than the bus crossings between them
+can take. The trunk needs repeaters in the rows above and below the tiles,
+which the floorplan keeps free for clock and repeater cells, and stays open.
