@@ -91,8 +91,9 @@ TILE_FLOW_VIEWS := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef \
 # Passes of the detailed router
 # The tile's first pass took 57 minutes on 8 threads and left 57,739
 # violations, and its second would have taken 80 (second pass record). Until
-# the placement leaves the router less to mend, the flow stops after the first
-# pass and takes its violations into the layout, which sign-off then counts.
+# the placement leaves the router less to mend, the flow stops early and takes
+# the violations into the layout, which sign-off then counts. The value is the
+# router's -droute_end_iter, the number of the last pass: 1 runs passes 0 and 1.
 ROUTE_PASSES ?= 1
 
 # Stages of one level
