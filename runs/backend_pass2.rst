@@ -86,3 +86,13 @@ tile, and the tile clk pins saw the clock at 268 to 1,131 ps: 290 ps from
 one tile to the next, which the bus crossings between neighbours cannot
 take. The stage was not committed; a trunk needs repeaters over the tile
 row, which the floorplan keeps for them, or a higher layer.
+
+Scan shift
+----------
+
+``tb/scan/run.sh`` on the tile's global-routed database and the top's
+clock-tree database (``SCAN_TILE_ODB``, ``SCAN_TOP_ODB``) passed at both
+levels: the tile's 8 chains of 1,444 and 1,445 flops (1,509 bits compared
+each), and the top's 8 chains of 7,554 to 7,558 flops through the four tiles
+(7,622 bits compared each), with no mismatch and no unknown bit. This is the
+first run of the top after the fix of its scan-out nets.
