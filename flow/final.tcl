@@ -4,8 +4,11 @@ set stage_input $::env(OUT)/7_2_route.odb
 source $::env(FLOW_DIR)/read_design.tcl
 set block [ord::get_db_block]
 
-# Fill the rows
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows with fillers of every threshold voltage
+# With RVT fillers alone the filler placer stops (DPL-0050, no fillers for
+# LVTN), since a gap between LVT or SLVT cells needs a filler of their implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

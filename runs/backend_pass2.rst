@@ -58,6 +58,25 @@ Tile
   921,946 resources; the router was still in extra iterations, disabling the
   clock nets' spacing rules one by one, after 15 minutes, and was stopped.
 
+- Global route back at a tenth on every layer (the 18:42 database): the
+  detailed router on 14 threads, with its last pass set to 1
+  (``ROUTE_PASSES``), ran passes 0 and 1 in 35 and 48 minutes: 57,739
+  violations after the first, 23,859 after the second (M2 11,102, M3 6,000,
+  M4 5,372; end-of-line keep-outs 10,872, shorts 5,048, metal spacing
+  3,724); peak memory 34.9 GB.
+- Fill stopped on DPL-0050 (no LVT filler) with RVT fillers alone; fillers of
+  all three threshold voltages fill the rows.
+- Final database, on the flow's extraction (OpenRCX, the platform's rules):
+  WNS -34.5 ps, TNS -2.97 ns (worst ``g_lane[0].u_lane.s1_same_sign`` to
+  ``s2_operand_zeros[0]``), hold -18.0 ps (``u_sbus_station.second_value``),
+  far better than the -0.254 ns that global-route parasitics gave. GDS
+  written with 0 errors.
+- The final layout picture (``runs/smx_tile_final.png``) shows the cells
+  packed in the north-west and a large empty area in the south-east: at a
+  placement density of 0.62 in a 45.7% tile the placer leaves part of the
+  core empty and crowds the rest, which is where the router's violations
+  are. A density nearer the utilization is the next change.
+
 Top
 ---
 

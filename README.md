@@ -10,15 +10,15 @@ copies of one hardened tile, `smx_tile`, in a strip.
 
 ![Placed top level](runs/smx_top_place.png)
 
-The design is **not signed off**. This checkout holds the full-size RTL, its
-reference model and testbench, constraints by level and mode, and a flow that
-takes both levels through placement, clock trees and global routing. Detailed
-routing stopped at both levels on the memories' pins, because the floorplans
-turned the macros so that their M4 pins faced north, where no wire can reach
-them (run record `runs/backend_pass1.rst`). The floorplans now stand the
-macros upright, and the router's pin access reaches every memory pin of the
-tile, but that floorplan has not been routed yet. No GDS and no full sign-off
-run exist yet.
+The design is **not signed off**. The RTL is frozen at commit 9da3149
+(specification, section RTL freeze): the tile's die is 258.336 x 107.730 um
+(core 256.176 x 105.570 um), the top's 1,302.858 x 116.370 um (core
+1,300.698 x 114.210 um). The second pass (run record
+`runs/backend_pass2.rst`) took the tile through clock tree, global routing
+and two passes of the detailed router, which leave violations, to a GDS and a
+full sign-off run; the top went through placement and its clock tree, and
+its global routing had not converged after two hours, so the top has no
+routed layout and no GDS yet.
 
 ## Targets and results
 
@@ -26,23 +26,26 @@ run exist yet.
 |---|---|---|---|
 | Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload`, commit bec6478 |
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, commit bec6478 |
-| Element latency, every lane | 20 cycles, equal | 20 to 20 | every bench run, commit bec6478 |
-| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, commit bdc3cb8 |
+| Element latency, every lane | 20 cycles, equal | 20 to 20 | every bench run, commit 9da3149 |
+| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, commit 9da3149 (top), bdc3cb8 (tile) |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run --only mutants`, commit bdc3cb8 |
 | Mutants caught, tile | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit bdc3cb8 |
 | Line and branch coverage | 90% | tile 99.6% and 99.1%, top 99.7% and 99.1% | `signoff run --only coverage`, commit bdc3cb8 |
-| Tile cells | about 26,000 (limit 78,000 synthesized) | 65,956 | synthesis at commit 0f53e84 |
-| Top cells | about 18,000 (limit 54,000 synthesized) | 79,959 | synthesis at commit 3be65d0 |
-| Tile placed WNS at SS | -0.045 ns or better | -0.244 ns (RTL of commit bdc3cb8) | run smx_tile-da630a42 |
-| Top placed WNS at SS | -0.045 ns or better | -0.965 ns (own part -0.329 ns) | run smx_top-b61ea48a |
-| WNS at SS on global-route parasitics | -0.045 ns or better | tile -0.691 ns, top -1.047 ns | first pass after placement |
-| Hold at FF on global-route parasitics | 0 ns or better | tile -0.066 ns, top -0.547 ns (unrepaired) | first pass after placement |
-| Global-route overflow | none | tile 244, top 0 | first pass after placement |
-| Flat WNS at SS, placed levels | -0.045 ns or better | -8.618 ns (top then placed without repair) | flat timing of the placed levels |
-| Tile utilization | 48% on M1 to M5 | 45.4% placed, 49.4% after the clock tree | first pass after placement |
-| SLVT share | 35% at most | tile 4.2%, top 2.0% | `flow/targets/slvt_share.py` on the placed and clock-tree databases |
-| Top channels | 12 um at most | 2.2 to 8.0 um | `flow/targets/channels.py` on the placed top |
-| Strip aspect | about 6:1 | 10.8:1 (1,253.6 x 116.4 um, tile 246.02 x 107.73 um) | upright floorplan, commit f02f95b |
+| Tile cells | about 26,000 (limit 78,000 synthesized) | 69,983 | synthesis of the frozen RTL |
+| Top cells | about 18,000 (limit 54,000 synthesized) | 79,959 | synthesis of the frozen RTL |
+| Tile placed WNS at SS | -0.045 ns or better | -0.166 ns | run smx_tile-da630a42-966d |
+| Top placed WNS at SS | -0.045 ns or better | -0.608 ns (own part -0.201 ns) | run smx_top-0f0f28c9-32c1 |
+| WNS at SS after the tree | -0.045 ns or better | tile -0.162 ns, top -0.937 ns | second pass |
+| Hold at FF after the tree | 0 ns or better | tile +0.010 ns; top 4,081 inputs short (pad budget) | second pass, placement parasitics |
+| Global route, tile | no overflow | 4 overflows, WNS -0.254 ns, hold -0.049 ns | second pass |
+| Global route, top | no overflow | not converged after two hours | second pass |
+| Tile detailed route | no violation | 23,859 violations after two router passes (57,739 after the first) | second pass |
+| Tile WNS at SS, routed | -0.045 ns or better | -0.0345 ns, TNS -2.97 ns (flow's extraction) | second pass, `flow/final.tcl` |
+| Tile hold at FF, routed | 0 ns or better | -0.018 ns (flow's extraction) | second pass, `flow/final.tcl` |
+| Tile utilization | 48% on M1 to M5 | 45.7% placed | second pass |
+| SLVT share | 35% at most | tile 1.0%, top 2.3% placed | second pass placement reports |
+| Top channels | 12 um at most | 8 um drawn | floorplan |
+| Strip aspect | about 6:1 | 11.2:1 (1,302.9 x 116.4 um) | floorplan of the frozen RTL |
 
 Figures name the run records in `runs/`. Placement and global-route timing
 use estimated parasitics, so they are estimates.
@@ -51,17 +54,21 @@ use estimated parasitics, so they are estimates.
 
 Everything that is not met stands in `signoff/pending` with its figure:
 
-- The upright floorplans (tile 246.02 x 107.73 um) have not been taken past
-  placement. The tile placed there at -0.329 ns on the RTL of the first pass.
-- Cell counts are about 2.5 times the plan at the tile and 4 times at the top,
-  and the top is over the sign-off size limit.
-- Timing misses at both levels. The tile's worst paths are the input-bus and
-  output-chain crossings of the 289 um wide tile. The top's tree reaches its flops
-  after 1.28 ns, and its hold is unrepaired.
+- Routing: the tile's detailed router left 23,859 violations after two
+  passes (57,739 after the first, most on M2 next to the cells' M1 pins);
+  the flow stops it there (`ROUTE_PASSES`). The top's global routing did not
+  converge. The placement must leave the router less to mend: denser
+  clusters of hold pads and a placement density of 0.62 in a 45.7% tile are
+  the first suspects.
+- Timing misses at both levels, and the top's clock tree reaches its flops
+  after up to 1.41 ns, 0.8 ns after the tiles' clk pins; the planned trunk
+  is not built (specification, Clock structure).
+- Cell counts are about 2.7 times the plan at the tile and 4.4 times at the
+  top, and the top is over the sign-off size limit.
 - Windows of more than 31 short segments fall below 16 values a cycle, and
   windows of very short segments can miss the 20-cycle latency.
-- GDS, the full sign-off runs, flat timing on extracted parasitics and RTL
-  freeze have not been done.
+- The top has no GDS, so its full sign-off run, the flat timing on extracted
+  parasitics of both levels and the top's target checks are still to run.
 
 ## Test command
 
