@@ -61,7 +61,7 @@ Tile
 - Global route back at a tenth on every layer (the 18:42 database): the
   detailed router on 14 threads, with its last pass set to 1
   (``ROUTE_PASSES``), ran passes 0 and 1 in 35 and 48 minutes: 57,739
-  violations after the first, 23,859 after the second (M2 11,102, M3 6,000,
+  violations after the first, 23,859 after the second (M2 11,102, M3 5,977,
   M4 5,372; end-of-line keep-outs 10,872, shorts 5,048, metal spacing
   3,724); peak memory 34.9 GB.
 - Fill stopped on DPL-0050 (no LVT filler) with RVT fillers alone; fillers of
@@ -115,3 +115,56 @@ levels: the tile's 8 chains of 1,444 and 1,445 flops (1,509 bits compared
 each), and the top's 8 chains of 7,554 to 7,558 flops through the four tiles
 (7,622 bits compared each), with no mismatch and no unknown bit. This is the
 first run of the top after the fix of its scan-out nets.
+
+Sign-off of the tile
+--------------------
+
+``signoff run signoff/smx_tile.toml --out build/signoff/smx_tile`` on the
+final database and GDS above (excerpt in ``runs/signoff_tile_pass2.txt``):
+
+- Pass: lock, design, size, bench (15 of 15), coverage, mutants, and under
+  rows of the open-items list that named both levels and so failed as stale
+  for the tile: antenna (the kit has no antenna rules), placement, grid,
+  crossings, equiv, macros, parasitics, corners, power, ir. Those rows now
+  name the top alone.
+- slack: setup -0.242 ns at SS inside ``u_block_buffer`` (3,517 of 23,452
+  endpoints), the input-bus crossing ``ibus_w[104]`` to ``ibus_e[104]``
+  -0.305 ns (558 of 918 output endpoints); hold -0.031 ns at FF on 506
+  endpoints, -0.028 ns at SS on 135. The flow's own extraction had read
+  -34.5 ps and -18.0 ps on the same database; the cause of the difference
+  was not analysed, and the sign-off's figures are the ones that count.
+- electrical: 395 pins over the 0.32 ns slew limit at SS (worst 0.565 ns),
+  one output over its capacitance (25.4 fF of 23.04 fF).
+- lvs: 996 shorts; drc: M4.AUX.3 290, M4.S.2 366, M4.S.1 244,
+  V4.S.1-2-3 58, M5.S.2 24, V3.S.2 7, M3.W.1 2 on 58 of 286 windows; both
+  from the router's leftover violations.
+- structure: the constant outputs ``ibus_e[284]`` and ``sbus_e[143]`` and
+  the unread input ``fbus_e[167]`` are the stations' tag shift; they are now
+  listed under ``[[allow]]`` with that reason.
+- rtl: 312 of 11,533 registers' next states differ from the RTL
+  (``u_stats_cache.fetch_count``, ``fetch_local`` and others), and 42 RTL
+  registers (``u_output_buffer.due_index``) have no partner in the netlist.
+- gatesim: every run of the synthesized tile inside the top's bench stops on
+  the fragment FIFO overflow assertion in ``u_merge.g_fifo[0]``. With the
+  rtl check's result this points at a mismatch between the tile's RTL and
+  its synthesized netlist, which is the first thing to analyse next; it is
+  not analysed yet.
+
+Flat timing
+-----------
+
+``make flat-final`` with the tile's sign-off netlist and SPEF and the top's
+clock-tree database exported with estimated wires (``make flat-export``,
+``FLAT_EXPORT_TOP_ODB=build/smx_top/6_cts.odb``), each tile copy's SPEF read
+by ``read_spef -path``. In func mode at SS: WNS -1.746 ns, TNS -10,864 ns;
+input bus -0.816 (u_tile0), -1.121, -1.445 and -1.746 ns (u_tile3); output
+chain -0.377 ns at u_tile0 and met further east; statistics bus -0.205 ns at
+u_tile0; fragment bus -0.121 to -0.174 ns at u_tiles 1 to 3; inside the
+tiles -0.371 to -0.395 ns; the top's own part -0.858 ns. The tiles' registers
+see the clock after 1.135 ns (u_tile0) to 1.338 ns (u_tile3). Most tile port
+budgets are missed in all four places (the input bus arrives 1.07 to
+2.07 ns after the edge against 0.40 ns). In func mode at FF: worst hold -0.772 ns in the
+top's own part (its hold is short on 4,081 inputs beyond the pad budget);
+output chain -0.319 to -0.513 ns and fragment bus -0.389 ns at u_tile0,
+inside the tiles -0.095 to -0.143 ns. The shift and capture sessions had not
+ended when this record was written.

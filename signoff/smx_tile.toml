@@ -24,6 +24,20 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Bus bits that the stations' tag shift leaves constant or unread: the input
+# bus and the statistics bus shift their slot tags down by one bit at each
+# tile, so the top tag bit leaves each tile as 0, and the fragment bus, which
+# runs west, drops the top bit of its shared slot's tag on the way in.
+[[allow]]
+what = "constant_output"
+names = ["ibus_e[284]", "sbus_e[143]"]
+reason = "the top bit of the input bus's tag and of the statistics bus's shared-slot tag is 0 after each station, which shifts the tag down by one bit"
+
+[[allow]]
+what = "unread_input"
+names = ["fbus_e[167]"]
+reason = "the top bit of the fragment bus's shared-slot tag shifts out at each station, which passes the tag on down by one bit"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

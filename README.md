@@ -8,6 +8,8 @@ the statistics, normalize, backward and gradient passes of a window of up to
 after its input beat. It is built as one top level, `smx_top`, and four
 copies of one hardened tile, `smx_tile`, in a strip.
 
+![Routed tile](runs/smx_tile_final.png)
+
 ![Placed top level](runs/smx_top_place.png)
 
 The design is **not signed off**. The RTL is frozen at commit 9da3149
@@ -18,7 +20,8 @@ The design is **not signed off**. The RTL is frozen at commit 9da3149
 and two passes of the detailed router, which leave violations, to a GDS and a
 full sign-off run; the top went through placement and its clock tree, and
 its global routing had not converged after two hours, so the top has no
-routed layout and no GDS yet.
+routed layout and no GDS yet. The tile's sign-off run fails (excerpt in
+`runs/signoff_tile_pass2.txt`).
 
 ## Targets and results
 
@@ -40,8 +43,10 @@ routed layout and no GDS yet.
 | Global route, tile | no overflow | 4 overflows, WNS -0.254 ns, hold -0.049 ns | second pass |
 | Global route, top | no overflow | not converged after two hours | second pass |
 | Tile detailed route | no violation | 23,859 violations after two router passes (57,739 after the first) | second pass |
-| Tile WNS at SS, routed | -0.045 ns or better | -0.0345 ns, TNS -2.97 ns (flow's extraction) | second pass, `flow/final.tcl` |
-| Tile hold at FF, routed | 0 ns or better | -0.018 ns (flow's extraction) | second pass, `flow/final.tcl` |
+| Tile WNS at SS, routed | -0.045 ns or better | -0.242 ns inside, -0.305 ns at the input-bus crossing | sign-off run of the second pass (`runs/signoff_tile_pass2.txt`) |
+| Tile hold at FF, routed | 0 ns or better | -0.031 ns, 506 endpoints | sign-off run of the second pass |
+| Tile DRC, LVS | clean | 991 DRC markers on 58 of 286 windows, 996 shorts | sign-off run of the second pass |
+| Flat WNS at SS, func | -0.045 ns or better | -1.746 ns (input bus into u_tile3); tiles -0.371 to -0.395 ns | `make flat-final`, tile sign-off SPEF, top clock-tree estimate |
 | Tile utilization | 48% on M1 to M5 | 45.7% placed | second pass |
 | SLVT share | 35% at most | tile 1.0%, top 2.3% placed | second pass placement reports |
 | Top channels | 12 um at most | 8 um drawn | floorplan |
@@ -54,12 +59,19 @@ use estimated parasitics, so they are estimates.
 
 Everything that is not met stands in `signoff/pending` with its figure:
 
+- The tile's synthesized netlist does not match its RTL: the sign-off's rtl
+  check finds 312 registers whose next states differ, and every gate-level
+  run of the tile in the top's bench stops on the fragment FIFO overflow
+  assertion. This is not analysed yet and comes first.
 - Routing: the tile's detailed router left 23,859 violations after two
-  passes (57,739 after the first, most on M2 next to the cells' M1 pins);
-  the flow stops it there (`ROUTE_PASSES`). The top's global routing did not
-  converge. The placement must leave the router less to mend: denser
-  clusters of hold pads and a placement density of 0.62 in a 45.7% tile are
-  the first suspects.
+  passes (57,739 after the first, most on M2 next to the cells' M1 pins),
+  which the sign-off sees as 996 shorts and 991 DRC markers; the flow stops
+  the router there (`ROUTE_PASSES`). The top's global routing did not
+  converge. The final picture shows the tile's cells crowded into its
+  north-west with the south-east empty: the placement density of 0.62 in a
+  45.7% tile, and the clusters of hold pads, are the first things to change.
+- Hold at the tile (-0.031 ns on 506 endpoints) waits for the hold ECO
+  stage, which needs a converged routing.
 - Timing misses at both levels, and the top's clock tree reaches its flops
   after up to 1.41 ns, 0.8 ns after the tiles' clk pins; the planned trunk
   is not built (specification, Clock structure).
@@ -80,11 +92,15 @@ This runs, for both levels, `signoff run --only lock,design,bench,mutants`
 and `--only coverage`, the tile's flow through global placement with its
 checks, `signoff run --early` on both levels, and the four-state check in
 Icarus. `make place` builds both levels through placement, `make signoff`
-builds both levels to GDS and runs the sign-off on each (it stops at
-detailed routing today), `make targets` runs the checks of the targets that
-the sign-off command does not measure, `make flat-timing` times the placed
-levels flat, and `bash tb/scan/run.sh` shifts a pattern through every scan
-chain of both levels.
+builds both levels to GDS and runs the sign-off on each (the tile gets there
+with routing violations; the top stops in global routing today),
+`make smx_tile-eco` runs the hold ECO on the routed tile (not yet part of
+the chain), `make targets` runs the checks of the targets that the sign-off
+command does not measure, `make flat-final` times both levels flat on the
+sign-off's netlists and parasitics (`make flat-export` stands in for a level
+without them), and `bash tb/scan/run.sh` shifts a pattern through every scan
+chain of both levels. The scan bench passed all 8 chains of both levels in
+the second pass.
 
 ## Tools
 
