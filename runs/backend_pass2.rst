@@ -150,6 +150,13 @@ final database and GDS above (excerpt in ``runs/signoff_tile_pass2.txt``):
   its synthesized netlist, which is the first thing to analyse next; it is
   not analysed yet.
 
+- routing: the router's leftover violations, by rule (end-of-line keep-outs
+  on M2 6,006, M3 1,918, M4 2,804; cut spacing on V3 534 and V4 305, and
+  more); clocks: port-register skew 46.6 ps at SS against 44.4 ps (6 of
+  3,433), clock slew 144.5 ps at TT against 60 ps on 124 clock pins; record:
+  the run was made without ``--record``. Power 46.751 mW; static drop within
+  its limit. Verdict: SIGNOFF FAIL, 9 checks passed.
+
 Flat timing
 -----------
 
