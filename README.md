@@ -45,6 +45,7 @@ routed layout and no GDS yet. The tile's sign-off run fails (excerpt in
 | Tile detailed route | no violation | 23,859 violations after two router passes (57,739 after the first) | second pass |
 | Tile WNS at SS, routed | -0.045 ns or better | -0.242 ns inside, -0.305 ns at the input-bus crossing | sign-off run of the second pass (`runs/signoff_tile_pass2.txt`) |
 | Tile hold at FF, routed | 0 ns or better | -0.031 ns, 506 endpoints | sign-off run of the second pass |
+| Tile clock, routed | port-register skew within 5% of the period, clock slew 60 ps | skew 46.6 ps at SS (limit 44.4), slew 144.5 ps at TT on 124 pins | sign-off run of the second pass |
 | Tile DRC, LVS | clean | 991 DRC markers on 58 of 286 windows, 996 shorts | sign-off run of the second pass |
 | Flat WNS at SS, func | -0.045 ns or better | -1.746 ns (input bus into u_tile3); tiles -0.371 to -0.395 ns | `make flat-final`, tile sign-off SPEF, top clock-tree estimate |
 | Tile utilization | 48% on M1 to M5 | 45.7% placed | second pass |
