@@ -1212,11 +1212,19 @@ module smx_tb;
   endtask
 
   // Resets
+  // The design's assertions hold from the first reset on. Before it, every
+  // register holds its start value (random in a gate-level run), and the
+  // registered resets that qualify the assertions are unknown too.
+  initial begin
+    $assertoff;
+  end
+
   task automatic power_on();
     #0.2;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     clk_cycles(4);
+    $asserton;
     monitors_on = 1'b1;
     clk_cycles(20);
     cfg_mid();
