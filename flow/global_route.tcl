@@ -13,6 +13,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Take the tree's non-default rule off the clock nets
+# With overflow left, the router drops the rule from a few clock nets and runs
+# its extra iterations again, net after net: the top's global route had cycled
+# for two hours over 17 of its 2,010 clock nets (second pass).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global_route: non-default rule taken off $ndr_nets nets"
+
 # Route globally and keep the congestion map
 # The tile's bus band carries about 1,000 wires from edge to edge on M2 and
 # M4, and with a quarter of every layer held back the router had not cleared

@@ -2,7 +2,11 @@
 
 if {$::env(DESIGN) eq "smx_tile"} {
   set top_layer M5
-  set placement_density 0.62
+  # Spread the tile's cells over the whole core
+  # The standard cells fill 41% of the free core at global placement. At a
+  # density of 0.62 they crowded the north-west and left the south-east empty,
+  # and the router left 23,859 violations after two passes (second pass).
+  set placement_density 0.52
 } else {
   set top_layer M7
   # Pack the west fence, which holds the top's logic at 73% with padding
