@@ -38,7 +38,9 @@ CHANNEL = 8.0
 WEST_MIN = 100.0
 EAST_WIDTH = 16.2
 TOP_MARGIN = 3.24
-TOP_UTILIZATION = 0.55
+# The west region at 55% of the synthesized cells held 73% after placement, and
+# global routing overflowed 11,394 times over the offset decoder (second pass).
+TOP_UTILIZATION = 0.45
 BANK_X = 8.0
 BANK_GAP = 16.0
 

@@ -8,9 +8,10 @@ source $::env(FLOW_DIR)/layers.tcl
 # The placer's repairs stay virtual and it reweights once, because kept repairs
 # and two reweights took over half an hour on the tile. The place stage repairs.
 # The top places by wire length alone, because its virtual repair ran for eleven
-# minutes without finishing its first pass over the nets.
+# minutes without finishing its first pass over the nets. It places for
+# routability, because its global routing overflowed over the offset decoder.
 if {$::env(DESIGN) eq "smx_top"} {
-  global_placement -density $placement_density -pad_left 1 -pad_right 1
+  global_placement -routability_driven -density $placement_density -pad_left 1 -pad_right 1
 } else {
   global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30} \
     -density $placement_density -pad_left 1 -pad_right 1

@@ -9,8 +9,8 @@ if {$::env(DESIGN) eq "smx_tile"} {
   set placement_density 0.52
 } else {
   set top_layer M7
-  # Pack the west fence, which holds the top's logic at 73% with padding
-  set placement_density 0.80
+  # Leave the west fence room to spread around the offset decoder
+  set placement_density 0.70
 }
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
