@@ -971,6 +971,12 @@ smx_tile  258.336 x 107.730 um    256.176 x 105.570 um
 smx_top   1,302.858 x 116.370 um  1,300.698 x 114.210 um
 ========= ======================= =======================
 
+The top's outline was set again in the third pass, because its global
+routing overflowed 11,394 times over the offset decoder in a west region
+that held 73% after placement. The west region is now sized at 45% of the
+synthesized cells, which gives a die of 1,355.184 x 116.370 um (core
+1,353.024 x 114.210 um). The tile's outline is unchanged.
+
 The outlines follow from the cell areas of the frozen netlists by the
 derivation in the floorplan sections below.
 
@@ -1048,8 +1054,10 @@ that the top joins them with straight M4 wires. The east column holds the
 output stage.
 
 The die height follows the tile's height, and the west region is sized for
-the top's cells and banks at 55% utilization. The outline is 1,302.9 x 116.4
-um (11.2:1) on the frozen RTL; the west region is 219.1 um wide. It is longer than the planned 6:1 strip because the tile and the
+the top's cells and banks at 45% utilization, so that placement, repair and
+hold padding leave the router room over the offset decoder. The outline is
+1,355.2 x 116.4 um (11.6:1) on the frozen RTL, and the west region is 271.5
+um wide. It is longer than the planned 6:1 strip because the tile and the
 west region are larger than planned.
 
 Power grid
