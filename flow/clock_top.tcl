@@ -1,0 +1,337 @@
+# Top clock structure
+
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tile_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_R
+set trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+proc top_clock_buffer {master name input x y {output ""}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block $name]
+  }
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc top_clock_output {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# Put one buffer between a driver's input and the net that feeds it
+proc top_clock_pad {driver master name} {
+  set input [[$driver findITerm A] getNet]
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set buffer [top_clock_buffer $master $name $input $x [$box yMin]]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect [top_clock_output $buffer]
+  return $buffer
+}
+
+# Latest rise arrival of each pin at one corner, in ps
+proc top_clock_arrivals {pins corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    set latest ""
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [split [$path tag] " "] 1] ne $corner} {
+          continue
+        }
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+      $paths finish
+    }
+    if {$latest ne ""} {
+      lappend arrivals $latest
+    }
+  }
+  return $arrivals
+}
+
+proc top_clock_mean {values} {
+  if {[llength $values] == 0} {
+    error "clock_top: no clock arrival to average"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Tile insertion delay at the slow corner, from its view
+set tile_view [open [lindex $::env(EXTRA_LIBS_SLOW) 0]]
+set tile_text [read $tile_view]
+close $tile_view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $tile_text -> tile_insertion]} {
+  error "clock_top: no max_clock_tree_path in [lindex $::env(EXTRA_LIBS_SLOW) 0]"
+}
+unset tile_text
+puts "clock_top: tile insertion delay [format %.1f $tile_insertion] ps at the slow corner"
+
+# Find the tiles, the channels and the end regions
+set clock_port_net [[$block findBTerm clk] getNet]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "smx_tile"} {
+    lappend tiles $inst
+  }
+}
+set tiles [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles]
+if {[llength $tiles] != 4} {
+  error "clock_top: [llength $tiles] tiles found, not four"
+}
+set channels {}
+foreach west [lrange $tiles 0 end-1] east [lrange $tiles 1 end] {
+  lappend channels [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+}
+set west_edge [[[lindex $tiles 0] getBBox] xMin]
+set east_edge [[[lindex $tiles end] getBBox] xMax]
+set east_fence [[$block getCoreArea] xMax]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$box xMin] >= $east_edge} {
+      set east_fence [expr {min($east_fence, [$box xMin])}]
+    }
+  }
+}
+set west_x [expr {$west_edge - 4000}]
+set east_x [expr {($east_edge + $east_fence) / 2}]
+set centre_x [lindex $channels 1]
+set tile_pin_y [[[lindex $tiles 0] findITerm clk] getBBox]
+set tile_pin_y [$tile_pin_y yMin]
+set port_box [lindex [[$block findBTerm clk] getBPins] 0]
+set port_box [$port_box getBBox]
+puts "clock_top: channels at [join [lmap x $channels {format %.1f [expr {$x / 1000.0}]}] {, }] um, end regions from [format %.1f [expr {$west_x / 1000.0}]] and [format %.1f [expr {$east_x / 1000.0}]] um"
+
+# Park the tiles' clk pins and the east region's registers off the port net
+set east_net [odb::dbNet_create $block clk_top_east_region]
+$east_net setSigType CLOCK
+set east_sinks 0
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "smx_tile"} {
+    $iterm disconnect
+  } elseif {[[$inst getBBox] xMin] >= $east_edge} {
+    $iterm disconnect
+    $iterm connect $east_net
+    incr east_sinks
+  }
+}
+puts "clock_top: [llength [$clock_port_net getITerms]] west and $east_sinks east clock sinks"
+
+# Build the west region's tree from the port
+# The tree builder runs on the clocks of the constraints here, so that it
+# balances the gated trees against the register tree as it does for the tile.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+# Move the west tree onto a net of its own
+set west_net [odb::dbNet_create $block clk_top_west_region]
+$west_net setSigType CLOCK
+foreach iterm [$clock_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $west_net
+}
+
+# Build the trunk from the port to the centre channel
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set trunk_port [top_clock_buffer $trunk_buffer clk_top_port $clock_port_net [expr {[[$block getCoreArea] xMin] + 2000}] $port_y]
+set trunk_west [top_clock_buffer $trunk_buffer clk_top_trunk_0 [top_clock_output $trunk_port] $west_x $tile_pin_y]
+set trunk_channel [top_clock_buffer $trunk_buffer clk_top_trunk_1 [top_clock_output $trunk_west] [lindex $channels 0] $tile_pin_y]
+set centre [top_clock_buffer $trunk_buffer clk_top_centre [top_clock_output $trunk_channel] $centre_x $tile_pin_y]
+
+# Branch from the centre to the channels either side
+set branch_west [top_clock_buffer $trunk_buffer clk_top_branch_west [top_clock_output $centre] [lindex $channels 0] [expr {$tile_pin_y - 2000}]]
+set branch_east [top_clock_buffer $trunk_buffer clk_top_branch_east [top_clock_output $centre] [lindex $channels 2] [expr {$tile_pin_y - 2000}]]
+
+# Drive each tile's clk pin from a buffer beside its west edge
+set tile_drivers {}
+foreach tile $tiles index {0 1 2 3} parent [list $branch_west $branch_west $branch_east $branch_east] x [list $west_x [lindex $channels 0] [lindex $channels 1] [lindex $channels 2]] {
+  set driver [top_clock_buffer $tile_buffer clk_top_tile$index [top_clock_output $parent] $x [expr {$tile_pin_y + 2000}]]
+  [$tile findITerm clk] connect [top_clock_output $driver]
+  lappend tile_drivers $driver
+}
+
+# Feed the end regions
+# The east feed has a buffer of its own in the last channel, so that the
+# east branch carries one long wire like the west branch.
+set east_feed [top_clock_buffer $trunk_buffer clk_top_east_feed [top_clock_output $branch_east] [lindex $channels 2] [expr {$tile_pin_y - 4000}]]
+set west_root [top_clock_buffer $tile_buffer clk_top_west_root [top_clock_output $branch_west] $west_x [expr {$tile_pin_y - 4000}] $west_net]
+set east_root [top_clock_buffer $tile_buffer clk_top_east_root [top_clock_output $east_feed] $east_x $tile_pin_y $east_net]
+puts "clock_top: trunk of 4 buffers to the centre channel, 3 branch buffers, 4 tile drivers and 2 region roots placed"
+
+# Hang the east region's registers on leaf buffers by height
+# A second run of the tree builder in one session stopped on its delay tables
+# (CTS-0065), so the east column, a single strip of registers, gets one level
+# of leaves of 20 registers each, the builder's cluster size.
+set east_sinks [lsort -command {apply {{a b} {expr {[[[$a getInst] getBBox] yMin] - [[[$b getInst] getBBox] yMin]}}}} [$east_net getITerms]]
+set east_sinks [lsearch -all -inline -not -exact $east_sinks [$east_root findITerm Y]]
+set leaf_count [expr {int(ceil([llength $east_sinks] / 20.0))}]
+set per_leaf [expr {int(ceil([llength $east_sinks] / double($leaf_count)))}]
+for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+  set group [lrange $east_sinks [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $group {
+    set box [[$iterm getInst] getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [$box yMin]
+  }
+  set buffer [top_clock_buffer BUFx8_ASAP7_75t_L clk_top_east_leaf_$leaf $east_net \
+    [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect [top_clock_output $buffer]
+  }
+}
+puts "clock_top: [llength $east_sinks] east registers on $leaf_count leaf buffers"
+
+# Collect the measured pins of each branch
+set_propagated_clock [all_clocks]
+set region_pins [dict create west {} east {}]
+set control_pins {}
+if {[llength [get_clocks -quiet cfg_clk]] > 0} {
+  set control_pins [lmap pin [all_registers -clock_pins -clock [get_clocks cfg_clk]] {get_full_name $pin}]
+}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {[get_full_name $pin] in $control_pins} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[[$inst getBBox] xMin] < $west_edge} {
+    dict lappend region_pins west $pin
+  } elseif {[[$inst getBBox] xMin] >= $east_edge} {
+    dict lappend region_pins east $pin
+  }
+}
+set branches {}
+foreach tile $tiles driver $tile_drivers {
+  lappend branches [list [$tile getName] $driver [list [get_pins [$tile getName]/clk]] $tile_insertion]
+}
+lappend branches [list west $west_root [dict get $region_pins west] 0.0]
+lappend branches [list east $east_root [dict get $region_pins east] 0.0]
+puts "clock_top: [llength [dict get $region_pins west]] west and [llength [dict get $region_pins east]] east registers measured"
+
+# Mean arrival of each branch's registers at the slow corner
+proc top_clock_branch_arrivals {branches} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach branch $branches {
+    lassign $branch name driver pins offset
+    lappend arrivals [expr {[top_clock_mean [top_clock_arrivals $pins slow]] + $offset}]
+  }
+  return $arrivals
+}
+
+# Pad the early branches with delay buffers up to the latest one
+# One buffer goes in front of each early branch first, to measure what a
+# buffer adds there, and the rest follow from that step.
+set pads [lrepeat [llength $branches] {}]
+set steps [lrepeat [llength $branches] 40.0]
+set indices [lsearch -all $branches *]
+set arrivals [top_clock_branch_arrivals $branches]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set target [tcl::mathfunc::max {*}$arrivals]
+  puts "clock_top: pass $pass, branches at [join [lmap a $arrivals {format %.1f $a}] { }] ps against [format %.1f $target] ps"
+  set added 0
+  foreach branch $branches arrival $arrivals step $steps index $indices {
+    set count [expr {int(floor(($target - $arrival) / $step + 0.5))}]
+    if {$pass == 0} {
+      set count [expr {min($count, 1)}]
+    }
+    lassign $branch name driver
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [top_clock_pad $driver $delay_buffer clk_top_pad_${name}_[llength [lindex $pads $index]]]
+      lset pads $index [linsert [lindex $pads $index] 0 $pad]
+      set driver $pad
+      incr added
+    }
+    lset branches $index 1 $driver
+  }
+  if {$added == 0} {
+    break
+  }
+  set before $arrivals
+  set arrivals [top_clock_branch_arrivals $branches]
+  if {$pass == 0} {
+    foreach old $before new $arrivals pad $pads index $indices {
+      if {[llength $pad] > 0} {
+        lset steps $index [expr {max(10.0, $new - $old)}]
+      }
+    }
+    puts "clock_top: one delay buffer adds [join [lmap step $steps {format %.1f $step}] { }] ps"
+  }
+}
+
+# Trim each padded branch by the threshold voltage of its last delay buffer
+set target [tcl::mathfunc::max {*}$arrivals]
+set best {}
+foreach arrival $arrivals {
+  lappend best [list $delay_buffer [expr {abs($target - $arrival)}]]
+}
+foreach master $trim_buffers {
+  if {$master eq $delay_buffer} {
+    continue
+  }
+  foreach pad $pads {
+    if {[llength $pad] > 0} {
+      [lindex $pad end] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  set trial [top_clock_branch_arrivals $branches]
+  set target [tcl::mathfunc::max {*}$trial]
+  foreach arrival $trial index $indices {
+    if {abs($target - $arrival) < [lindex $best $index 1]} {
+      lset best $index [list $master [expr {abs($target - $arrival)}]]
+    }
+  }
+}
+foreach pad $pads choice $best {
+  if {[llength $pad] > 0} {
+    [lindex $pad end] swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+  }
+}
+set pad_count [tcl::mathop::+ {*}[lmap pad $pads {llength $pad}]]
+puts "clock_top: $pad_count delay buffers in the branches"
+
+# Report the arrivals at both corners and the worst clock slew
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  foreach tile $tiles {
+    set arrival [top_clock_arrivals [list [get_pins [$tile getName]/clk]] $corner]
+    puts "clock_top: $corner [$tile getName]/clk at [format %.1f [lindex $arrival 0]] ps"
+  }
+  foreach region {west east} {
+    set arrivals [top_clock_arrivals [dict get $region_pins $region] $corner]
+    puts "clock_top: $corner $region registers at mean [format %.1f [top_clock_mean $arrivals]], min [format %.1f [tcl::mathfunc::min {*}$arrivals]], max [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+  }
+}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts "clock_top: worst register clock slew [format %.1f $worst_slew] ps at $worst_pin"
