@@ -38,14 +38,20 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
 
 # Build the tree
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -balance_levels \
-  -repair_clock_nets
+# The top's trunk and balanced branches stand only in the channels and end
+# regions (Specification, Clock structure).
+if {$top_level} {
+  source $::env(FLOW_DIR)/clock_top.tcl
+} else {
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -balance_levels \
+    -repair_clock_nets
+}
 
 # Hang each memory on the nearest register leaf of its own clock
 proc pin_center {iterm} {
