@@ -27,12 +27,17 @@ foreach net [[ord::get_db_block] getNets] {
 puts "global_route: non-default rule taken off $ndr_nets nets"
 
 # Route globally and keep the congestion map
-# The tile's bus band carries about 1,000 wires from edge to edge on M2 and
-# M4, and with a quarter of every layer held back the router had not cleared
-# its overflow after 21 extra iterations in 20 minutes. It holds back a tenth,
-# and leaves what overflow remains after eight iterations to the detailed router.
+# With a tenth of every layer held back, the tile's global route had no
+# overflow, but the detailed router's first pass left 53,389 violations, 23,500
+# of them on M2 next to the cells' pins, while M5 carried 3% of the wire
+# (third pass). M2 and M3 are held back more, so that the guides leave the
+# pins room and climb to M5. M4 carries the bus band and keeps a tenth: held
+# back by a fifth, with M2 by half, it overflowed 3,169 times.
 if {$::env(DESIGN) eq "smx_tile"} {
-  set_global_routing_layer_adjustment M2-$top_layer 0.10
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M5 0.05
 }
 global_route \
   -congestion_report_file $::env(OUT)/7_1_congestion.rpt \
