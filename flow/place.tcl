@@ -138,9 +138,11 @@ if {!$top_level} {
 # does, so the repair would spend its passes there. Cut at the bus outputs of
 # every tile but the last, the repair sees the top's own part of each bus.
 # Buffer removal stays off, because it took out the repeaters of a net across
-# the strip and left the worst slack at -4.3 ns. Gate cloning stays off too,
-# because with the third pass's tile views the repair stopped on an assertion
-# in the database's edit journal (commitEco) after its first move.
+# the strip and left the worst slack at -4.3 ns. Threshold-voltage swaps and
+# gate cloning stay off too, because with the third pass's tile views the
+# repair stopped on an assertion in the database's edit journal (commitEco)
+# at its first move, with cloning off as well; without the swaps it ran
+# through (WNS -576 to -428 ps with the buses cut).
 if {$top_level} {
   set tiles {}
   foreach tile [get_cells -filter "ref_name == smx_tile"] {
@@ -158,7 +160,7 @@ if {$top_level} {
   # took 22 minutes of a 30-minute stage on a busy machine
   puts "place: repair_timing with [llength $fed_pins] tile bus outputs cut"
   repair_timing -setup -setup_margin 0 -repair_tns 30 -max_passes 10 -max_iterations 1000 \
-    -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+    -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap
   unset_disable_timing $fed_pins
   fence_buffers $block
   detailed_placement
