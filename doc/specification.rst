@@ -1080,21 +1080,32 @@ tree. The top's tree allows for the tiles' insertion delay, so that the port
 registers at both ends and the tiles' registers share one mean arrival.
 Placement timing uses ideal clocks.
 
-As built (``flow/cts.tcl``), both levels use the tree builder with LVT
+As built (``flow/cts.tcl``), the tile uses the tree builder with LVT
 BUFx4, BUFx8 and BUFx12f, clusters of 20 sinks within 40 um, and clock wires
 estimated on M5; global routing keeps clock nets on M4 and above to match.
 The memories' clock pins are taken off before the tree, because the builder
 gives macros a tree of their own that arrives well ahead of the flops, and
 each memory is hung on the nearest register leaf of its clock afterwards.
 
-The top's tree does not yet follow the plan. The builder roots one tree for
-all sinks of the strip at its middle, puts the four tiles' clk pins and the
-197 clock gates on its macro tree, and balances the register tree to it, with
-the tiles' insertion delay from their views (``max_clock_tree_path``, about
-0.4 ns). In the second pass the top's flops see the clock after up to
-1.41 ns and the tiles' clk pins after 0.61 ns (run record Second pass after
-placement). A trunk with buffers only in the channels and end regions was
-tried: one buffer drives about 300 um to the next tile, so neighbouring
-tiles' clk pins were 290 ps apart, more than the bus crossings between them
-can take. The trunk needs repeaters in the rows above and below the tiles,
-which the floorplan keeps free for clock and repeater cells, and stays open.
+The top builds its own structure (``flow/clock_top.tcl``). A trunk of
+BUFx16f buffers runs from the clk port through the west end and the first
+channel to the centre channel, and branches of BUFx16f buffers run from there
+to the first and third channels. A BUFx12f beside each tile's west edge
+drives its clk pin. The west region's registers get a tree from the tree
+builder, which is then hung on the west branch, and the east column's 273
+registers hang on 14 BUFx8 leaves fed through the last channel. Every buffer
+stands in a channel or an end region. Delay buffers in front of the early
+branches then bring each tile's registers (clk pin plus the tile view's
+insertion delay) and each region's registers to the latest branch, in
+passes that measure what one buffer adds on each branch. A hop of about
+266 um is driven by one BUFx16f, because the router's non-default rules are
+taken off the clock nets before global routing (see Global routing).
+
+In the third pass at SS, the tiles' clk pins see the clock after 1,017.5 to
+1,035.7 ps, so that with the tile's 412.3 ps insertion their registers line
+up with the west region's mean of 1,448.1 ps (1,389.1 to 1,483.2 ps); the
+east column's registers arrive at 1,377.1 ps, about 70 ps early. At FF the
+tiles' clk pins are at 739.9 to 780.8 ps and the west region's mean at
+1,081.2 ps. The worst register clock slew is 60.3 ps at SS on the
+estimated wires. The balance is tuned on placement estimates and moves once
+the clock is routed.

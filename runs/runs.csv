@@ -16,3 +16,4 @@ smx_tile-da630a42-966d,smx_tile,"place, second pass (frozen RTL, upright floorpl
 smx_top-0f0f28c9-32c1,smx_top,"place, second pass (frozen RTL, tile views of the tile's clock tree)",-0.608,-221.130,-0.048,0.1680,not routed,148552.7,12629.3,89111,85.3,2.3
 smx_top-0f0f28c9-0192,smx_top,place,-0.630,-293.545,-0.049,0.0999,not routed,154528.9,12716.4,89688,82.1,2.2
 smx_tile-da630a42-2c61,smx_tile,place,-0.185,-161.308,-0.009,0.0998,not routed,27044.5,11072.5,75527,45.6,0.8
+smx_top-0f0f28c9-fed4,smx_top,place,-0.606,-406.184,-0.053,0.0999,not routed,154528.9,12760.2,89862,82.1,0.0
