@@ -1098,8 +1098,10 @@ stands in a channel or an end region. Delay buffers in front of the early
 branches then bring each tile's registers (clk pin plus the tile view's
 insertion delay) and each region's registers to the latest branch, in
 passes that measure what one buffer adds on each branch. A hop of about
-266 um is driven by one BUFx16f, because the router's non-default rules are
-taken off the clock nets before global routing (see Global routing).
+266 um is driven by one BUFx16f rather than a wide wire, because the flow
+takes the non-default rules off the clock nets before global routing. With
+them, the global router had dropped them net by net in repeated rounds of
+extra iterations, for two hours at the top in the second pass.
 
 In the third pass at SS, the tiles' clk pins see the clock after 1,017.5 to
 1,035.7 ps, so that with the tile's 412.3 ps insertion their registers line
