@@ -89,12 +89,12 @@ TILE_FLOW_VIEWS := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef \
   $(BUILD_DIR)/smx_tile/views_cts/smx_tile_fast.lib
 
 # Passes of the detailed router
-# The tile's first pass took 57 minutes on 8 threads and left 57,739
-# violations, and its second would have taken 80 (second pass record). Until
-# the placement leaves the router less to mend, the flow stops early and takes
-# the violations into the layout, which sign-off then counts. The value is the
-# router's -droute_end_iter, the number of the last pass: 1 runs passes 0 and 1.
-ROUTE_PASSES ?= 1
+# The value is the router's -droute_end_iter, the number of the last pass: 3
+# runs passes 0 to 3. On the spread tile of the third pass they left 41,879,
+# 11,728, 9,766 and 908 violations in about 80 minutes on 12 threads (third
+# pass record). The flow stops there and takes what is left into the layout,
+# which sign-off then counts.
+ROUTE_PASSES ?= 3
 
 # Stages of one level
 define level_rules
