@@ -14,6 +14,14 @@ smx_top-b61ea48a,smx_top,"global route, first pass after placement, hold unrepai
 smx_tile-da630a42,smx_tile,place,-0.244,-212.062,0.001,0.0991,not routed,27046.9,10984.1,74410,45.3,0.7
 smx_tile-da630a42-966d,smx_tile,"place, second pass (frozen RTL, upright floorplan, repeaters on nets over 100 um)",-0.166,-134.791,-0.009,0.0996,not routed,27044.5,11082.9,75506,45.7,1.0
 smx_top-0f0f28c9-32c1,smx_top,"place, second pass (frozen RTL, tile views of the tile's clock tree)",-0.608,-221.130,-0.048,0.1680,not routed,148552.7,12629.3,89111,85.3,2.3
-smx_top-0f0f28c9-0192,smx_top,place,-0.630,-293.545,-0.049,0.0999,not routed,154528.9,12716.4,89688,82.1,2.2
-smx_tile-da630a42-2c61,smx_tile,place,-0.185,-161.308,-0.009,0.0998,not routed,27044.5,11072.5,75527,45.6,0.8
-smx_top-0f0f28c9-fed4,smx_top,place,-0.606,-406.184,-0.053,0.0999,not routed,154528.9,12760.2,89862,82.1,0.0
+smx_top-0f0f28c9-0192,smx_top,"place, third pass, with the second pass's tile views",-0.630,-293.545,-0.049,0.0999,not routed,154528.9,12716.4,89688,82.1,2.2
+smx_tile-da630a42-2c61,smx_tile,"place, third pass (density 0.52)",-0.185,-161.308,-0.009,0.0998,not routed,27044.5,11072.5,75527,45.6,0.8
+smx_top-0f0f28c9-fed4,smx_top,"place, third pass (west region at 45%, routability-driven, no Vt swaps in repair)",-0.606,-406.184,-0.053,0.0999,not routed,154528.9,12760.2,89862,82.1,0.0
+smx_tile-da630a42-2c61,smx_tile,"clock tree, third pass",-0.171,-110.032,not read,not routed,not routed,27044.5,not read,not read,not read,not read
+smx_tile-da630a42-2c61,smx_tile,"global route, third pass, layers held back by 0.10 (not used)",-0.316,not read,-0.091,0,not routed,27044.5,not read,not read,not read,not read
+smx_tile-da630a42-2c61,smx_tile,"detailed route pass 0, third pass, layers held back by 0.10 (stopped)",not read,not read,not read,0,53389,27044.5,not read,not read,not read,not read
+smx_tile-da630a42-2c61,smx_tile,"global route, third pass, M2 0.30 M3 0.20 M4 0.10 M5 0.05",-0.337,not read,-0.139,85,not routed,27044.5,not read,not read,not read,not read
+smx_tile-da630a42-2c61,smx_tile,"detailed route passes 0 to 3, third pass",not read,not read,not read,85,908,27044.5,not read,not read,not read,not read
+smx_tile-da630a42-2c61,smx_tile,"final, third pass, flow extraction",-0.039,-2.227,-0.028,85,908,27044.5,not read,not read,not read,not read
+smx_top-0f0f28c9-fed4,smx_top,"clock tree, third pass (flow/clock_top.tcl)",-0.968,-343.285,not read,not routed,not routed,154528.9,not read,not read,not read,not read
+smx_top-0f0f28c9-fed4,smx_top,"global route, third pass",-0.786,not read,-0.224,0,not routed,154528.9,not read,not read,not read,not read
