@@ -18,10 +18,15 @@ write_def $::env(OUT)/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT)/final.v
 
 # Report routed timing on extracted parasitics
+# The timer sees the extraction only once it is read back as SPEF: timed
+# straight after extract_parasitics, the third pass's tile read -38.7 ps
+# against the -436.6 ps that the SPEF and the sign-off gave.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT)/final.spef
+read_spef $::env(OUT)/final.spef
 puts "final: wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 puts "final: tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"
 puts "final: hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"

@@ -14,14 +14,14 @@ copies of one hardened tile, `smx_tile`, in a strip.
 
 The design is **not signed off**. The RTL is frozen at commit 9da3149
 (specification, section RTL freeze): the tile's die is 258.336 x 107.730 um
-(core 256.176 x 105.570 um), the top's 1,302.858 x 116.370 um (core
-1,300.698 x 114.210 um). The second pass (run record
-`runs/backend_pass2.rst`) took the tile through clock tree, global routing
-and two passes of the detailed router, which leave violations, to a GDS and a
-full sign-off run; the top went through placement and its clock tree, and
-its global routing had not converged after two hours, so the top has no
-routed layout and no GDS yet. The tile's sign-off run fails (excerpt in
-`runs/signoff_tile_pass2.txt`).
+(core 256.176 x 105.570 um). The top's outline was set again in the third
+pass to 1,355.184 x 116.370 um (core 1,353.024 x 114.210 um), because its
+global routing had overflowed over the offset decoder. The third pass (run
+record `runs/backend_pass3.rst`) took the tile, placed evenly over its core,
+through four passes of the detailed router, which leave 908 violations, to a
+GDS and a full sign-off run, and took the top through placement, its own
+clock trunk and balanced tree, and global routing without overflow. The
+tile's sign-off run fails (excerpt in `runs/signoff_tile_pass3.txt`).
 
 ## Targets and results
 
