@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# Read the extraction back as SPEF, which the timer alone sees
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT)/7_3_eco_before.spef
+read_spef $::env(OUT)/7_3_eco_before.spef
 puts "eco: before, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
   hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
@@ -89,6 +92,8 @@ if {[catch {detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_i
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT)/7_3_eco.spef
+read_spef $::env(OUT)/7_3_eco.spef
 puts "eco: after, wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
   hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 write_db $::env(OUT)/7_3_eco.odb

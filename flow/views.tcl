@@ -28,7 +28,10 @@ set_propagated_clock [all_clocks]
 # Early views come from the tile with its clock tree, before routing, so
 # that the top can be placed while the tile routes.
 if {$::env(VIEW_SOURCE) eq "final"} {
+  # Read the extraction back as SPEF, which the timer alone sees
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/smx_tile_$corner.spef
+  read_spef $views/smx_tile_$corner.spef
 } else {
   # Estimate clock wires on M5, as the clock-tree stage does
   set_wire_rc -clock -layer M5
