@@ -47,8 +47,24 @@ Tile
 - Global route with M2 at 0.30, M3 at 0.20, M4 at 0.10 and M5 at 0.05: 85
   overflows in 9.5 minutes, M2 demand 385,842 (451,760 before), WNS
   -0.337 ns, hold -0.139 ns.
-- Detailed route on 12 threads with its last pass set to 3: 41,879
-  violations after pass 0 (28 minutes), 11,728 after pass 1.
+- Detailed route on 12 threads with its last pass set to 3 (about 80
+  minutes, peak 31.3 GB): 41,879 violations after pass 0 (28 minutes),
+  11,728 after pass 1, 9,766 after pass 2 (M2 4,485, M3 2,646, M4 2,047;
+  end-of-line keep-outs 4,506, metal spacing 1,825, shorts 1,463) and 908
+  after pass 3. A second make started right after it, without the pass
+  setting, ran the stage again for a minute before it was stopped; the
+  database and its violation report were kept, but the stage log was
+  overwritten, so the figures above come from the log as read while the
+  stage ran.
+- Final database: fill, GDS and picture. Timed straight after
+  ``extract_parasitics``, the stage reported WNS -38.7 ps and hold -28.3 ps;
+  the same database with the extraction written and read back as SPEF gives
+  WNS -436.6 ps and hold -162.3 ps, as the sign-off run does. The final
+  stage, the views and the hold ECO stage now read the SPEF. The views
+  written from the final database before that fix gave an insertion delay
+  of 295.4 ps at SS (412.3 ps in the clock-tree view), without wire delays.
+- The final picture (``runs/smx_tile_final.png``) shows the cells spread
+  over the whole core.
 
 Top
 ---
@@ -79,3 +95,8 @@ Top
   port registers (``u_input_stage.port_data``). The worst path under a
   maximum delay runs from ``scan_in[7]`` to the scan input of a cfg_clk
   register (-0.753 ns).
+- Detailed route on 6 threads with its last pass set to 1: pin access took
+  about 18 minutes; 10 minutes into the first pass, before it reported 10%,
+  the router held 20.8 GB while the tile's sign-off run held about 17 GB of
+  the machine's 47 GB, and it was stopped to keep the sign-off run alive.
+  The top has no routed layout in this pass.

@@ -36,22 +36,22 @@ tile's sign-off run fails (excerpt in `runs/signoff_tile_pass3.txt`).
 | Line and branch coverage | 90% | tile 99.6% and 99.1%, top 99.7% and 99.1% | `signoff run --only coverage`, commit bdc3cb8 |
 | Tile cells | about 26,000 (limit 78,000 synthesized) | 69,983 | synthesis of the frozen RTL |
 | Top cells | about 18,000 (limit 54,000 synthesized) | 79,959 | synthesis of the frozen RTL |
-| Tile placed WNS at SS | -0.045 ns or better | -0.166 ns | run smx_tile-da630a42-966d |
-| Top placed WNS at SS | -0.045 ns or better | -0.608 ns (own part -0.201 ns) | run smx_top-0f0f28c9-32c1 |
-| WNS at SS after the tree | -0.045 ns or better | tile -0.162 ns, top -0.937 ns | second pass |
-| Hold at FF after the tree | 0 ns or better | tile +0.010 ns; top 4,081 inputs short (pad budget) | second pass, placement parasitics |
-| Global route, tile | no overflow | 4 overflows, WNS -0.254 ns, hold -0.049 ns | second pass |
-| Global route, top | no overflow | not converged after two hours | second pass |
-| Tile detailed route | no violation | 23,859 violations after two router passes (57,739 after the first) | second pass |
-| Tile WNS at SS, routed | -0.045 ns or better | -0.242 ns inside, -0.305 ns at the input-bus crossing | sign-off run of the second pass (`runs/signoff_tile_pass2.txt`) |
-| Tile hold at FF, routed | 0 ns or better | -0.031 ns, 506 endpoints | sign-off run of the second pass |
+| Tile placed WNS at SS | -0.045 ns or better | -0.185 ns (-0.166 ns at a density of 0.62) | run smx_tile-da630a42-2c61 (smx_tile-da630a42-966d) |
+| Top placed WNS at SS | -0.045 ns or better | -0.606 ns (own part -0.428 ns, without threshold-voltage swaps) | run smx_top-0f0f28c9-fed4 |
+| WNS at SS after the tree | -0.045 ns or better | tile -0.171 ns, top -0.968 ns | third pass |
+| Hold at FF after the tree | 0 ns or better | tile padded (10,447 buffers, 385 hold buffers); top 84 inputs short of the pad budget | third pass, placement parasitics |
+| Global route, tile | no overflow | 85 overflows, WNS -0.337 ns, hold -0.139 ns | third pass |
+| Global route, top | no overflow | no overflow, WNS -0.786 ns, hold -0.224 ns | third pass |
+| Tile detailed route | no violation | 908 violations after four router passes (41,879 after the first) | third pass |
+| Tile WNS at SS, routed | -0.045 ns or better | -0.437 ns inside, -0.359 ns at the output-chain crossing | sign-off run of the third pass (`runs/signoff_tile_pass3.txt`) |
+| Tile hold at FF, routed | 0 ns or better | -0.127 ns, 2,592 endpoints (-0.131 ns at SS) | sign-off run of the third pass |
 | Tile clock, routed | port-register skew within 5% of the period, clock slew 60 ps | skew 46.6 ps at SS (limit 44.4), slew 144.5 ps at TT on 124 pins | sign-off run of the second pass |
-| Tile DRC, LVS | clean | 991 DRC markers on 58 of 286 windows, 996 shorts | sign-off run of the second pass |
+| Tile DRC, LVS | clean | 40 DRC markers on 58 of 286 windows, 101 shorts | sign-off run of the third pass |
 | Flat WNS at SS, func | -0.045 ns or better | -1.746 ns (input bus into u_tile3); tiles -0.371 to -0.395 ns | `make flat-final`, tile sign-off SPEF, top clock-tree estimate |
-| Tile utilization | 48% on M1 to M5 | 45.7% placed | second pass |
-| SLVT share | 35% at most | tile 1.0%, top 2.3% placed | second pass placement reports |
+| Tile utilization | 48% on M1 to M5 | 45.6% placed | third pass |
+| SLVT share | 35% at most | tile 0.8%, top 0.0% placed | third pass placement reports |
 | Top channels | 12 um at most | 8 um drawn | floorplan |
-| Strip aspect | about 6:1 | 11.2:1 (1,302.9 x 116.4 um) | floorplan of the frozen RTL |
+| Strip aspect | about 6:1 | 11.6:1 (1,355.2 x 116.4 um) | floorplan of the third pass |
 
 Figures name the run records in `runs/`. Placement and global-route timing
 use estimated parasitics, so they are estimates.
@@ -60,28 +60,32 @@ use estimated parasitics, so they are estimates.
 
 Everything that is not met stands in `signoff/pending` with its figure:
 
-- The tile's synthesized netlist does not match its RTL: the sign-off's rtl
-  check finds 312 registers whose next states differ, and every gate-level
-  run of the tile in the top's bench stops on the fragment FIFO overflow
-  assertion. This is not analysed yet and comes first.
-- Routing: the tile's detailed router left 23,859 violations after two
-  passes (57,739 after the first, most on M2 next to the cells' M1 pins),
-  which the sign-off sees as 996 shorts and 991 DRC markers; the flow stops
-  the router there (`ROUTE_PASSES`). The top's global routing did not
-  converge. The final picture shows the tile's cells crowded into its
-  north-west with the south-east empty: the placement density of 0.62 in a
-  45.7% tile, and the clusters of hold pads, are the first things to change.
-- Hold at the tile (-0.031 ns on 506 endpoints) waits for the hold ECO
-  stage, which needs a converged routing.
-- Timing misses at both levels, and the top's clock tree reaches its flops
-  after up to 1.41 ns, 0.8 ns after the tiles' clk pins; the planned trunk
-  is not built (specification, Clock structure).
+- Routed timing of the tile: setup -0.437 ns at SS and hold -0.131 ns on the
+  sign-off's extraction, with 867 pins over the slew limit. Undersized gates
+  drive long nets, and the flow repairs nothing after global routing; the
+  hold ECO stage (`make smx_tile-eco`) has not run yet. The flow's own final
+  report had read -38.7 ps, because it timed before reading the extraction
+  back; the final stage, the views and the ECO stage now read it as SPEF.
+- Routing: the tile's router leaves 908 violations after four passes, which
+  the sign-off sees as 101 shorts and 40 DRC markers. The tile's horizontal
+  layers carry the bus band and the cells' pins; a taller tile is the next
+  step if more passes do not clear them. The top's global routing now
+  converges without overflow, but its detailed routing has not run to its
+  end, so the top has no routed layout, no GDS and no full sign-off run.
+- The tile's sign-off rtl check fails on two synthesis renamings that are
+  not functional differences (a two-value register recoded one-hot under the
+  same bit names, and a pipeline of indices merged into memory words). The
+  RTL fix waits on branch `next-pass-register-names` for the next synthesis.
+- The top's clock trunk and balanced branches are built to the plan, but
+  they are balanced to the tile's clock-tree view, whose insertion delay is
+  higher than the routed tile's; the top's setup repair at placement runs
+  without threshold-voltage swaps, which stopped it on an OpenROAD assertion.
+- Timing misses at both levels; the input bus through the four tiles and the
+  output chain miss their budgets.
 - Cell counts are about 2.7 times the plan at the tile and 4.4 times at the
   top, and the top is over the sign-off size limit.
 - Windows of more than 31 short segments fall below 16 values a cycle, and
   windows of very short segments can miss the 20-cycle latency.
-- The top has no GDS, so its full sign-off run, the flat timing on extracted
-  parasitics of both levels and the top's target checks are still to run.
 
 ## Test command
 
@@ -94,7 +98,8 @@ and `--only coverage`, the tile's flow through global placement with its
 checks, `signoff run --early` on both levels, and the four-state check in
 Icarus. `make place` builds both levels through placement, `make signoff`
 builds both levels to GDS and runs the sign-off on each (the tile gets there
-with routing violations; the top stops in global routing today),
+with routing violations; the top's detailed routing has not been run to its
+end),
 `make smx_tile-eco` runs the hold ECO on the routed tile (not yet part of
 the chain), `make targets` runs the checks of the targets that the sign-off
 command does not measure, `make flat-final` times both levels flat on the
