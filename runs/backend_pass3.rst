@@ -100,3 +100,42 @@ Top
   the router held 20.8 GB while the tile's sign-off run held about 17 GB of
   the machine's 47 GB, and it was stopped to keep the sign-off run alive.
   The top has no routed layout in this pass.
+
+Sign-off of the tile
+--------------------
+
+``signoff run signoff/smx_tile.toml --record --out build/signoff/smx_tile``
+on the final database and GDS above, 03:22 to 04:10 (excerpt in
+``runs/signoff_tile_pass3.txt``; the run wrote 21 figures to
+``runs/signoff.csv``):
+
+- Pass (19): lock, design, size, bench (15 of 15), structure, placement,
+  grid, coverage, crossings, equiv, mutants, parasitics, corners, macros,
+  power, ir, exceptions, constrained, sdc. The gate-level runs passed all
+  items; the check failed only on its stale open-items row, which is gone.
+- slack: setup -0.437 ns at SS from ``u_block_buffer.g_word[4].word_entry[1]``
+  to ``lane_value[28]`` (5,165 of 23,452 endpoints), along undersized gates
+  on long nets (an OR3x1 into 35.6 fF at 350 ps of slew); the output-chain
+  crossing ``obus_w[9]`` to ``obus_e[9]`` -0.359 ns; hold -0.131 ns at SS and
+  -0.127 ns at FF on up to 2,592 endpoints, scan links into
+  ``u_block_buffer``.
+- clocks: port-register skew 156.5 ps at SS (1,789 of 3,436 port registers
+  over 44.4 ps), clock slew 147.8 ps at TT on 80 pins.
+- electrical: 867 pins over the slew limit at SS (worst 0.684 ns), one
+  output over its capacitance.
+- routing: the router's leftovers by rule (end-of-line keep-outs M2 201,
+  M3 60, M4 88; metal spacing M3 131, and more); lvs: 101 shorts; drc: 40
+  judged markers on 58 of 286 windows (M4.S.1 16, M4.S.2 12, M4.AUX.3 10,
+  V4.S.1-2-3 2), against 991 in the second pass.
+- rtl: 1,381 of 11,514 registers and 5 address inputs of the statistics
+  cache's memory differ, 42 RTL registers without partner. The cause, found
+  in this pass, is two synthesis renamings that are not functional
+  differences: Yosys recodes ``u_stats_cache.group_count`` one-hot under the
+  same bit names, so its two bits swap meaning against the RTL, and merges
+  ``u_output_buffer.due_index`` into memory words whose names collide with
+  the RTL's stage numbers. With ``fsm_encoding = "none"`` on the one and the
+  other declared packed, a fresh synthesis and scan netlist of the tile
+  passed rtl 7 of 7 and equiv 6 of 6 in a sign-off run pointed at that
+  netlist; the change waits on branch ``next-pass-register-names`` for the
+  next synthesis, since this pass's layout comes from the old netlist.
+- Verdict: SIGNOFF FAIL, 19 checks passed.

@@ -45,9 +45,9 @@ tile's sign-off run fails (excerpt in `runs/signoff_tile_pass3.txt`).
 | Tile detailed route | no violation | 908 violations after four router passes (41,879 after the first) | third pass |
 | Tile WNS at SS, routed | -0.045 ns or better | -0.437 ns inside, -0.359 ns at the output-chain crossing | sign-off run of the third pass (`runs/signoff_tile_pass3.txt`) |
 | Tile hold at FF, routed | 0 ns or better | -0.127 ns, 2,592 endpoints (-0.131 ns at SS) | sign-off run of the third pass |
-| Tile clock, routed | port-register skew within 5% of the period, clock slew 60 ps | skew 46.6 ps at SS (limit 44.4), slew 144.5 ps at TT on 124 pins | sign-off run of the second pass |
+| Tile clock, routed | port-register skew within 5% of the period, clock slew 60 ps | skew 156.5 ps at SS (limit 44.4), slew 147.8 ps at TT on 80 pins | sign-off run of the third pass |
 | Tile DRC, LVS | clean | 40 DRC markers on 58 of 286 windows, 101 shorts | sign-off run of the third pass |
-| Flat WNS at SS, func | -0.045 ns or better | -1.746 ns (input bus into u_tile3); tiles -0.371 to -0.395 ns | `make flat-final`, tile sign-off SPEF, top clock-tree estimate |
+| Flat WNS at SS, func | -0.045 ns or better | -1.746 ns (input bus into u_tile3); tiles -0.371 to -0.395 ns | `make flat-final` of the second pass, tile sign-off SPEF, top clock-tree estimate |
 | Tile utilization | 48% on M1 to M5 | 45.6% placed | third pass |
 | SLVT share | 35% at most | tile 0.8%, top 0.0% placed | third pass placement reports |
 | Top channels | 12 um at most | 8 um drawn | floorplan |
