@@ -139,3 +139,14 @@ on the final database and GDS above, 03:22 to 04:10 (excerpt in
   netlist; the change waits on branch ``next-pass-register-names`` for the
   next synthesis, since this pass's layout comes from the old netlist.
 - Verdict: SIGNOFF FAIL, 19 checks passed.
+
+Flat timing
+-----------
+
+``make flat-final`` in func mode on the tile's sign-off netlist and SPEF and
+the top's global-route database exported with estimated wires
+(``make flat-export``, ``FLAT_EXPORT_TOP_ODB=build/smx_top/7_1_global_route.odb``)
+stopped at SS and at FF before timing: 67 drivers of the top's clock trunk,
+branches, delay buffers and east leaves (``clk_top_*``) had no parasitics in
+the export, against a limit of 20. The cause is not analysed yet, so this
+pass has no flat figures; the second pass's stand in ``signoff/pending``.
