@@ -34,6 +34,12 @@ at the falling edge, so the result does not depend on how a simulator orders
 events at the edge. An asynchronous reset that falls earlier in a cycle is
 therefore seen at the next edge.
 
+The design's own assertions are turned off at the start of every run and on
+again four cycles after the power-on reset begins, once the registered
+resets that qualify them hold. Before that, each register holds its start
+value, which gate-level runs draw at random, and an assertion could fire on a
+state that no reset has yet cleared.
+
 Edges are counted from the start of the run. A beat accepted at edge ``n``
 must give its output beat at edge ``n + 20``, which is the edge at which the
 checker finds ``out_valid`` high. A late, early or missing beat fails the
