@@ -28,7 +28,9 @@ module smx_output_buffer #(
 
   logic                       capture_output;
   logic [DUE_STAGES-1:0]      due_valid;
-  logic [2:0]                 due_index [DUE_STAGES];
+  // Packed, so that synthesis keeps one register per stage and bit instead of
+  // a memory whose merged words no longer carry the stage numbers.
+  logic [DUE_STAGES-1:0][2:0] due_index;
   logic [4:0]                 beat_rows [8];
   logic [7:0]                 beat_gradient;
   logic [63:0]                row_write;

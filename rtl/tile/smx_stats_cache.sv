@@ -95,6 +95,9 @@ module smx_stats_cache #(
   logic [1:0]                    fetch_pass;
   logic [10:0]                   fetch_local;
   logic                          fetch_dot_part;
+  // Keep the group count out of FSM recoding. Yosys recodes its two values
+  // one-hot under the same bit names, which swaps their meaning against the RTL.
+  (* fsm_encoding = "none" *)
   logic [1:0]                    group_count;
   logic                          local_in_range;
   logic                          pair_second;
