@@ -185,7 +185,7 @@ $(1)-global-place: $(BUILD_DIR)/$(1)/5_1_global_place.odb
 $(1)-place: $(BUILD_DIR)/$(1)/5_2_place.odb runs/$(1)_place.png
 
 $(BUILD_DIR)/$(1)/6_cts.stamp: $(BUILD_DIR)/$(1)/5_2_place.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_top.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/libraries.tcl \
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_top.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/libraries.tcl \
 	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/6_cts.odb: $(BUILD_DIR)/$(1)/6_cts.stamp $$(LIBS_FAST)
@@ -195,7 +195,7 @@ $(BUILD_DIR)/$(1)/6_cts.odb: $(BUILD_DIR)/$(1)/6_cts.stamp $$(LIBS_FAST)
 	@grep -E "^cts:" $(BUILD_DIR)/$(1)/6_cts.log | tail -3
 
 $(BUILD_DIR)/$(1)/7_1_global_route.stamp: $(BUILD_DIR)/$(1)/6_cts.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/libraries.tcl \
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/libraries.tcl \
 	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/7_1_global_route.odb: $(BUILD_DIR)/$(1)/7_1_global_route.stamp

@@ -125,6 +125,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Balance the tile's port registers within the specification's skew
+# Their target is the 90th percentile of their arrivals at the slow corner,
+# so that a few late gated branches do not pull every register after them.
+if {!$top_level} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  set port_clock_pins [port_register_clock_pins]
+  report_port_skew cts $port_clock_pins {slow fast} 44.4
+  set target [clock_balance_percentile [dict values [clock_pin_arrivals $port_clock_pins slow]] 0.9]
+  set added [balance_port_registers $port_clock_pins slow $target 20 3 -placement]
+  puts "cts: $added buffers balance the port registers"
+  report_port_skew cts $port_clock_pins {slow fast} 44.4
+}
+
 # Repair setup, then hold with a margin for routing
 # Setup repair works on the worst paths alone, because the misses come from
 # the RTL and a repair of every endpoint took over 20 minutes at placement.
