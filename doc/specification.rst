@@ -1087,6 +1087,21 @@ The memories' clock pins are taken off before the tree, because the builder
 gives macros a tree of their own that arrives well ahead of the flops, and
 each memory is hung on the nearest register leaf of its clock afterwards.
 
+The tile's port registers, those that an input port reaches or that reach an
+output port through logic (3,437 in the fourth pass), must see the clock
+within 5% of the period, 44.4 ps, of their mean at every corner, so that one
+set of port budgets holds in all four placements. The block buffer's entry
+registers are port registers behind clock gates whose trees span the tile,
+and they arrive last. ``flow/clock_balance.tcl`` moves the early port
+registers of each clock net onto a new net behind a short buffer chain, so
+that the group's median reaches the 90th percentile of all port registers at
+SS. It runs after the tree on placement estimates and again after global
+routing on the routed estimate, where each round routes the design again,
+because the clock's horizontal wires share M4 with the bus band and the
+routes show detours that the placement estimate does not: in the third pass
+the routed branches behind the gates carried about three times their
+estimated wire capacitance.
+
 The top builds its own structure (``flow/clock_top.tcl``). A trunk of
 BUFx16f buffers runs from the clk port through the west end and the first
 channel to the centre channel, and branches of BUFx16f buffers run from there

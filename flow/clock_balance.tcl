@@ -171,13 +171,18 @@ proc report_port_skew {stage pins corners limit} {
 # stay. A chain's first buffers are small delay stages and its last one drives
 # the registers. Rounds measure again and lengthen the chains that are still
 # early, so the estimate of a stage's delay only has to be an upper bound.
-proc balance_port_registers {pins corner target step rounds parasitics} {
+# The command 'update' brings the parasitics up to date before each round and
+# at the end: an estimate after the tree, a new global route after routing;
+# with 'current' set, the first round takes the parasitics as they are.
+proc balance_port_registers {pins corner target step rounds update {current 0}} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set drive_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics $parasitics
+    if {$round > 1 || !$current} {
+      uplevel #0 $update
+    }
     set arrivals [clock_pin_arrivals $pins $corner]
     # Group the early registers by the net that clocks them
     set groups [dict create]
@@ -241,6 +246,6 @@ proc balance_port_registers {pins corner target step rounds parasitics} {
     }
     detailed_placement
   }
-  estimate_parasitics $parasitics
+  uplevel #0 $update
   return $added
 }

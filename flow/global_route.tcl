@@ -39,12 +39,15 @@ if {$::env(DESIGN) eq "smx_tile"} {
   set_global_routing_layer_adjustment M4 0.10
   set_global_routing_layer_adjustment M5 0.05
 }
-global_route \
-  -congestion_report_file $::env(OUT)/7_1_congestion.rpt \
-  -congestion_iterations 8 \
-  -allow_congestion \
-  -verbose
-estimate_parasitics -global_routing
+proc grt_route {report} {
+  global_route \
+    -congestion_report_file $report \
+    -congestion_iterations 8 \
+    -allow_congestion \
+    -verbose
+  estimate_parasitics -global_routing
+}
+grt_route $::env(OUT)/7_1_congestion.rpt
 proc grt_report {label} {
   puts "global_route: $label wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
     tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps,\
@@ -59,59 +62,52 @@ if {$::env(DESIGN) eq "smx_tile"} {
   report_port_skew global_route $port_clock_pins {slow fast} 44.4
 }
 
-# Repair on the global routes, each step followed by an incremental route
+# Repair on the global routes, each step followed by a new global route
 # Without it the third pass's tile went from -0.337 ns here to -0.437 ns at
 # sign-off, with 867 pins over the slew limit at SS on nets that the placement
-# estimate had judged short. Slew and load first, then setup on the worst paths
-# within passes, then hold by buffer chains as after the clock tree. The top
-# repairs without threshold-voltage swaps and cloning, which stopped its
-# placement repair on an assertion (see place.tcl).
+# estimate had judged short. Slew and load first, then the port registers'
+# clock, then hold by buffer chains as after the clock tree. Each step is
+# legalized and routed again from scratch: the router's incremental mode,
+# which reroutes only the changed nets, had not ended after 18 minutes on the
+# 255 buffers of the first step, searching paths around the overflow that the
+# first route had left (fourth pass).
 source $::env(FLOW_DIR)/hold.tcl
 puts "global_route: repair_design"
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(OUT)/7_1_congestion_repair_design.rpt
-estimate_parasitics -global_routing
+grt_route $::env(OUT)/7_1_congestion_repair_design.rpt
 grt_report "after repair_design,"
 
-puts "global_route: repair_timing"
-if {$::env(DESIGN) eq "smx_tile"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp
-} else {
-  repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -skip_last_gasp \
-    -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(OUT)/7_1_congestion_repair_timing.rpt
-estimate_parasitics -global_routing
-grt_report "after repair_timing,"
+# Setup is not repaired here: on global-route parasitics repair_timing
+# routes each change again before it times it, and in the fourth pass it had
+# not printed its first progress line after 25 minutes (5,360 endpoints, the
+# worst 10% under repair). Setup stays with the repair after placement and
+# after the tree.
 
 # Balance the tile's port registers again on the routed estimate
 # On the third pass's routed tile the clock nets behind the block buffer's
 # gates came out about three times as long as their placement estimate (44.3
 # against 14.9 fF on one branch at TT), and the port registers spread up to
 # 144 ps above their mean at TT in the sign-off run, against 54 ps at SS on
-# the placement estimate of the same tree. The global routes show those detours, since the clock's
-# horizontal wires share M4 with the bus band (64% used, M5 12%).
+# the placement estimate of the same tree. The global routes show those
+# detours, since the clock's horizontal wires share M4 with the bus band (64%
+# used, M5 12%): in the fourth pass the first global route put the port
+# registers 100.6 ps from their mean at SS, against 43.6 ps after the tree.
+# Each round of the balance routes the design again.
 if {$::env(DESIGN) eq "smx_tile"} {
   report_port_skew global_route $port_clock_pins {slow fast} 44.4
-  global_route -start_incremental
   set target [clock_balance_percentile [dict values [clock_pin_arrivals $port_clock_pins slow]] 0.9]
-  set added [balance_port_registers $port_clock_pins slow $target 20 3 -global_routing]
-  global_route -end_incremental -congestion_report_file $::env(OUT)/7_1_congestion_balance.rpt
-  estimate_parasitics -global_routing
+  set added [balance_port_registers $port_clock_pins slow $target 20 2 \
+    [list grt_route $::env(OUT)/7_1_congestion_balance.rpt] 1]
   puts "global_route: $added buffers balance the port registers"
-  grt_report "after the port-register balance,"
+  grt_report "after the clock balance,"
+  report_port_skew global_route $port_clock_pins {slow fast} 44.4
 }
 
 # Hold by buffer chains on the routed estimate, within the setup slack
-global_route -start_incremental
 pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10 -1 grt_hold_pad
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(OUT)/7_1_congestion_hold.rpt
-estimate_parasitics -global_routing
+grt_route $::env(OUT)/7_1_congestion_hold.rpt
 grt_report "after hold padding,"
 if {$::env(DESIGN) eq "smx_tile"} {
   report_port_skew global_route $port_clock_pins {slow fast} 44.4
