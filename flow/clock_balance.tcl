@@ -173,8 +173,9 @@ proc report_port_skew {stage pins corners limit} {
 # early, so the estimate of a stage's delay only has to be an upper bound.
 # The command 'update' brings the parasitics up to date before each round and
 # at the end: an estimate after the tree, a new global route after routing;
-# with 'current' set, the first round takes the parasitics as they are.
-proc balance_port_registers {pins corner target step rounds update {current 0}} {
+# with 'current' set, the first round takes the parasitics as they are. The
+# new buffers and nets are named after 'prefix', the round and a count.
+proc balance_port_registers {prefix pins corner target step rounds update {current 0}} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set drive_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -186,10 +187,20 @@ proc balance_port_registers {pins corner target step rounds update {current 0}} 
     set arrivals [clock_pin_arrivals $pins $corner]
     # Group the early registers by the net that clocks them
     set groups [dict create]
-    dict for {name arrival} $arrivals {
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set clock_nets [dict create]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {![dict exists $arrivals $name]} {
+        error "clock_balance: no clock arrival at $name"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
-      dict lappend groups [$net getName] [list $iterm $arrival]
+      if {$net eq "NULL"} {
+        puts "clock_balance: warning: $name has no clock net and is left out"
+        continue
+      }
+      dict lappend groups [$net getName] [list $iterm [dict get $arrivals $name]]
+      dict set clock_nets [$net getName] $net
     }
     set moved 0
     set chains 0
@@ -219,10 +230,13 @@ proc balance_port_registers {pins corner target step rounds update {current 0}} 
       }
       set x [expr {$x / [llength $early]}]
       set y [expr {$y / [llength $early]}]
-      set net [$block findNet $net_name]
+      set net [dict get $clock_nets $net_name]
       for {set index 0} {$index < $stages} {incr index} {
         set master [expr {$index == $stages - 1 ? $drive_master : $delay_master}]
-        set name "clock_balance_${round}_$added"
+        set name "${prefix}_${round}_$added"
+        if {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+          error "clock_balance: $name is taken; give each balance its own prefix"
+        }
         set buffer [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block "${name}_net"]
         $output setSigType CLOCK

@@ -133,7 +133,7 @@ if {!$top_level} {
   set port_clock_pins [port_register_clock_pins]
   report_port_skew cts $port_clock_pins {slow fast} 44.4
   set target [clock_balance_percentile [dict values [clock_pin_arrivals $port_clock_pins slow]] 0.9]
-  set added [balance_port_registers $port_clock_pins slow $target 20 3 {estimate_parasitics -placement}]
+  set added [balance_port_registers clock_balance $port_clock_pins slow $target 20 3 {estimate_parasitics -placement}]
   puts "cts: $added buffers balance the port registers"
   report_port_skew cts $port_clock_pins {slow fast} 44.4
 }

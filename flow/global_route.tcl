@@ -97,7 +97,7 @@ grt_report "after repair_design,"
 if {$::env(DESIGN) eq "smx_tile"} {
   report_port_skew global_route $port_clock_pins {slow fast} 44.4
   set target [clock_balance_percentile [dict values [clock_pin_arrivals $port_clock_pins slow]] 0.9]
-  set added [balance_port_registers $port_clock_pins slow $target 20 2 \
+  set added [balance_port_registers grt_balance $port_clock_pins slow $target 28 2 \
     [list grt_route $::env(OUT)/7_1_congestion_balance.rpt] 1]
   puts "global_route: $added buffers balance the port registers"
   grt_report "after the clock balance,"
