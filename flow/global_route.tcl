@@ -66,7 +66,7 @@ if {$::env(DESIGN) eq "smx_tile"} {
 # Without it the third pass's tile went from -0.337 ns here to -0.437 ns at
 # sign-off, with 867 pins over the slew limit at SS on nets that the placement
 # estimate had judged short. Slew and load first, then the port registers'
-# clock, then hold by buffer chains as after the clock tree. Each step is
+# clock. Each step is
 # legalized and routed again from scratch: the router's incremental mode,
 # which reroutes only the changed nets, had not ended after 18 minutes on the
 # 255 buffers of the first step, searching paths around the overflow that the
@@ -104,14 +104,11 @@ if {$::env(DESIGN) eq "smx_tile"} {
   report_port_skew global_route $port_clock_pins {slow fast} 44.4
 }
 
-# Hold by buffer chains on the routed estimate, within the setup slack
-pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10 -1 grt_hold_pad
-detailed_placement
-grt_route $::env(OUT)/7_1_congestion_hold.rpt
-grt_report "after hold padding,"
-if {$::env(DESIGN) eq "smx_tile"} {
-  report_port_skew global_route $port_clock_pins {slow fast} 44.4
-}
+# Hold is not padded here: after the clock balance the global routes left
+# 2,890 hold endpoints (-139.3 ps), and the 13,437 pad buffers that they
+# called for took the next global route from 133 to 50,835 overflows and the
+# worst slack from -320.7 to -523.6 ps (fourth pass). Hold stays with the
+# padding after the tree and the ECO stage on the routed database.
 global_connect
 
 write_db $::env(OUT)/7_1_global_route.odb
