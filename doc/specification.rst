@@ -977,6 +977,17 @@ that held 73% after placement. The west region is now sized at 45% of the
 synthesized cells, which gives a die of 1,355.184 x 116.370 um (core
 1,353.024 x 114.210 um). The tile's outline is unchanged.
 
+Changes to the RTL after the freeze:
+
+- ``smx_stats_cache.sv`` and ``smx_output_buffer.sv`` (fourth pass):
+  ``group_count`` keeps its binary encoding (``fsm_encoding = "none"``), and
+  the output buffer's due indices are one packed vector. Reason: the
+  sign-off rtl check of the tile (second and third passes) found registers
+  that differ from the RTL, because synthesis recoded ``group_count``
+  one-hot under the same bit names and merged the due indices into memory
+  words whose names collide with the RTL's stage numbers. Neither is a
+  functional difference; the logic and the outlines are unchanged.
+
 The outlines follow from the cell areas of the frozen netlists by the
 derivation in the floorplan sections below.
 

@@ -8,10 +8,11 @@ set trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 proc top_clock_buffer {master name input x y {output ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  # The net is named apart from its driver. Flat timing on the third pass's
-  # extraction found 66 drivers without parasitics, every one a net of this
-  # procedure named as its driver, where a SPEF node name (NAME:INDEX) can
-  # be read as a pin of the instance. The fix awaits the next top run.
+  # The net is named apart from its driver. In the third pass every net of
+  # this procedure had its driver's name, and the timer read the SPEF's
+  # internal nodes (NAME:INDEX) as pins of that instance: the sign-off's
+  # timing logged "pin clk_top_port:20 not found" (STA-1652) and flat timing
+  # found 66 trunk drivers without parasitics. The fix awaits the next top run.
   if {$output eq ""} {
     set output [odb::dbNet_create $block "${name}_net"]
   }

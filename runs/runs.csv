@@ -25,3 +25,4 @@ smx_tile-da630a42-2c61,smx_tile,"detailed route passes 0 to 3, third pass",not r
 smx_tile-da630a42-2c61,smx_tile,"final, third pass, flow extraction",-0.039,-2.227,-0.028,85,908,27044.5,not read,not read,not read,not read
 smx_top-0f0f28c9-fed4,smx_top,"clock tree, third pass (flow/clock_top.tcl)",-0.968,-343.285,not read,not routed,not routed,154528.9,not read,not read,not read,not read
 smx_top-0f0f28c9-fed4,smx_top,"global route, third pass",-0.786,not read,-0.224,0,not routed,154528.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,place,-0.176,-168.524,-0.011,0.0984,not routed,26998.9,11051.2,75198,45.6,0.9
