@@ -26,3 +26,10 @@ smx_tile-da630a42-2c61,smx_tile,"final, third pass, flow extraction",-0.039,-2.2
 smx_top-0f0f28c9-fed4,smx_top,"clock tree, third pass (flow/clock_top.tcl)",-0.968,-343.285,not read,not routed,not routed,154528.9,not read,not read,not read,not read
 smx_top-0f0f28c9-fed4,smx_top,"global route, third pass",-0.786,not read,-0.224,0,not routed,154528.9,not read,not read,not read,not read
 smx_tile-28f91758-c759,smx_tile,place,-0.176,-168.524,-0.011,0.0984,not routed,26998.9,11051.2,75198,45.6,0.9
+smx_tile-28f91758-c759,smx_tile,"clock tree, fourth pass, port registers balanced (32 buffers), 12,331 hold pads",not read,not read,not read,not routed,not routed,26998.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"global route, fourth pass, first route",-0.314,-803.476,-0.063,61,not routed,26998.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"global route, fourth pass, after repair_design, routed again",-0.353,-675.842,-0.101,52,not routed,26998.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"global route, fourth pass, after the clock balance (307 buffers), routed again",-0.321,-720.499,-0.139,133,not routed,26998.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"global route, fourth pass, hold padding of 13,437 buffers (not used)",-0.524,-816.549,-0.098,50835,not routed,26998.9,not read,not read,not read,not read
+smx_top-0f0f28c9-fed4,smx_top,"detailed route passes 0 to 3, third-pass top routed in the fourth pass",not read,not read,not read,0,1897,154528.9,not read,not read,not read,not read
+smx_top-0f0f28c9-fed4,smx_top,"final, extraction read back as SPEF, tile clock-tree views",-0.638,-714.335,-0.162,0,1897,154528.9,not read,not read,not read,not read
