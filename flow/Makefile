@@ -95,6 +95,8 @@ TILE_FLOW_VIEWS := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef \
 # pass record). The flow stops there and takes what is left into the layout,
 # which sign-off then counts.
 ROUTE_PASSES ?= 3
+# The hold ECO's detailed route, which also takes up the violations left
+ECO_ROUTE_PASSES ?= 8
 
 # Stages of one level
 define level_rules
@@ -214,25 +216,23 @@ $(BUILD_DIR)/$(1)/7_2_route.odb: $(BUILD_DIR)/$(1)/7_2_route.stamp
 	@grep -E "Number of violations|Total wire length" $(BUILD_DIR)/$(1)/7_2_route.log | tail -2
 
 $(BUILD_DIR)/$(1)/7_3_eco.stamp: $(BUILD_DIR)/$(1)/7_2_route.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/libraries.tcl \
+	@STAMP_SETTINGS="$(ECO_ROUTE_PASSES)" $(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/libraries.tcl \
 	  $(FLOW_DIR)/read_design.tcl $(FLOW_DIR)/layers.tcl $$(SDC_$(1)) $$(EXTRA_STAMP_$(1))
 
 $(BUILD_DIR)/$(1)/7_3_eco.odb: $(BUILD_DIR)/$(1)/7_3_eco.stamp
 	@echo "== $(1): hold ECO on the routed database"
-	$$($(1)_ENV) CORNERS="slow fast" $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/$(1)/7_3_eco.log 2>&1 || \
+	$$($(1)_ENV) CORNERS="slow fast" ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/$(1)/7_3_eco.log 2>&1 || \
 	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/7_3_eco.log | tail -5; exit 1)
 	@grep -E "^eco:" $(BUILD_DIR)/$(1)/7_3_eco.log
 
-# The hold ECO routes the changed nets again, which on a layout left with
-# the first routing pass's violations would take as long as that pass; the
-# final stage takes the routed database until routing converges, and the ECO
-# stands as make LEVEL-eco.
-$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/7_2_route.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/7_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
+# The final stage takes the database that FINAL_SOURCE_<level> names: the
+# hold ECO's (7_3_eco) or the detailed route's (7_2_route).
+$(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/$$(FINAL_SOURCE_$(1)).odb FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/$$(FINAL_SOURCE_$(1)).odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.gds &: $(BUILD_DIR)/$(1)/8_final.stamp
 	@echo "== $(1): fill and final reports"
-	$$($(1)_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl > $(BUILD_DIR)/$(1)/8_final.log 2>&1 || \
+	$$($(1)_ENV) FINAL_SOURCE=$$(FINAL_SOURCE_$(1)) $(OPENROAD) $(FLOW_DIR)/final.tcl > $(BUILD_DIR)/$(1)/8_final.log 2>&1 || \
 	  (grep -E "ERROR|Error" $(BUILD_DIR)/$(1)/8_final.log | tail -5; exit 1)
 	@grep -E "^final:" $(BUILD_DIR)/$(1)/8_final.log
 	@echo "== $(1): stream out"
@@ -256,6 +256,8 @@ $(1)-final: $(BUILD_DIR)/$(1)/final.gds runs/$(1)_final.png
 
 endef
 
+FINAL_SOURCE_smx_tile ?= 7_2_route
+FINAL_SOURCE_smx_top ?= 7_2_route
 EXTRA_LEFS_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef
 EXTRA_SLOW_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile_slow.lib
 EXTRA_FAST_smx_top := $(BUILD_DIR)/smx_tile/views_cts/smx_tile_fast.lib

@@ -44,8 +44,18 @@ source $::env(FLOW_DIR)/hold.tcl
 puts "eco: [sta::endpoint_violation_count min] endpoints miss hold"
 lassign [snapshot $block] insts_before nets_before
 global_route -start_incremental
+
+# Repair slew and capacitance on the routed parasitics first: after global
+# routing the flow repairs on the guides' estimate, and the routed wires of
+# the third pass's tile left 867 pins over the slew limit at sign-off. The
+# nets that this changes lose their extracted parasitics (EST-0027) and are
+# timed on their estimate until the new extraction below.
+repair_design -slew_margin 10 -cap_margin 10
+puts "eco: repair_design done, [sta::endpoint_violation_count min] endpoints miss hold"
 set memory_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] -filter "direction == input"]
-pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D] $memory_inputs] 5 -1 eco_hold_pad
+# A margin of 10 ps, since flat timing reads hold inside a block a few
+# picoseconds worse than the block alone
+pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D] $memory_inputs] 10 -1 eco_hold_pad
 detailed_placement
 lassign [snapshot $block] insts_after nets_after
 
@@ -80,15 +90,18 @@ puts "eco: [dict size $changed_insts] cells added, moved or resized; $unrouted n
 global_route -end_incremental
 
 # Route the changed nets, and every net again if that stops
+# The router also works on the violations that the detailed route left, so
+# its passes are bounded as there (ECO_ROUTE_PASSES, the last pass's number).
 set_thread_count $::env(THREADS)
-if {[catch {detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+set passes $::env(ECO_ROUTE_PASSES)
+if {[catch {detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_iter $passes -verbose 1} message]} {
   puts "eco: detailed route stopped ($message); routing every net again on its guide"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
+  detailed_route -output_drc $::env(OUT)/7_3_eco_drc.rpt -droute_end_iter $passes -verbose 1
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

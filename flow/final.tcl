@@ -1,8 +1,33 @@
 # Fill and final database
 
-set stage_input $::env(OUT)/7_2_route.odb
+# The routed database, or the hold ECO's where the Makefile's FINAL_SOURCE
+# names it
+set stage_input $::env(OUT)/$::env(FINAL_SOURCE).odb
 source $::env(FLOW_DIR)/read_design.tcl
 set block [ord::get_db_block]
+
+# Name apart each net that shares its name with an instance
+# Yosys refuses a netlist in which a wire and a cell share a name, and the
+# timer reads such a net's SPEF nodes as pins of the instance (STA-1652). The
+# third pass's top trunk had named 66 nets as their driving buffers;
+# flow/clock_top.tcl names new nets apart, and this keeps a database made
+# before that readable. A port's net keeps the port's name.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set new ${name}_net
+  set suffix 0
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    incr suffix
+    set new ${name}_net$suffix
+  }
+  $net rename $new
+  incr renamed
+}
+puts "final: $renamed nets named apart from their instances"
 
 # Fill the rows with fillers of every threshold voltage
 # With RVT fillers alone the filler placer stops (DPL-0050, no fillers for
