@@ -33,17 +33,53 @@ name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 
+# Clock-domain crossings (Specification, Clocks, resets and modes). In
+# capture mode cfg_clk is replaced by clk, and the reset pins still reach
+# only their synchronizers, so the reset entry holds there too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "both resets assert asynchronously at the pins and release through two-flop synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_port.u_cfg_bridge.bridge_request", "u_control_port.bridge_acknowledge"]
+reason = "the control bridge's four-phase request and acknowledge, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_clock.g_tile_reset[3].tile_reset"]
+reason = "the clk domain's reset level, which the cfg_clk side reads through a two-flop synchronizer to answer accesses while clk is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_port.u_cfg_bridge.bridge_address", "u_control_port.u_cfg_bridge.bridge_write", "u_control_port.u_cfg_bridge.bridge_write_data"]
+reason = "the held access: the cfg_clk side loads it before raising the request and holds it until the acknowledge returns, and the clk side reads it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_port.bridge_read_data"]
+to = ["u_control_port.u_cfg_bridge.read_data"]
+reason = "the read data: the clk side loads it before raising the acknowledge and holds it until the request falls, and the cfg_clk side takes it in the cycle that its synchronized acknowledge is first seen high"
+
+# The control port writes only the CLEAR register, whose bits 1 and 2 clear
+# the two error flags (Interface, Registers); the other write-data
+# bits reach no register.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[0]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]",
+  "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+  "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+  "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+  "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "only CLEAR is writable, and it takes write-data bits 1 and 2; the other bits are read by no register"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
+reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement; the stitching puts the top's west-region chain segments between scan_in and the first tile's scan inputs, which the tile reads only in shift mode, so they are held in the functional comparison"
 
 # Port budgets in the test modes and of the ports that the specification's
 # limits leave out; the test-mode budgets are a fifth of the 10 ns test clock
