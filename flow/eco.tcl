@@ -54,8 +54,12 @@ repair_design -slew_margin 10 -cap_margin 10
 puts "eco: repair_design done, [sta::endpoint_violation_count min] endpoints miss hold"
 set memory_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] -filter "direction == input"]
 # A margin of 10 ps, since flat timing reads hold inside a block a few
-# picoseconds worse than the block alone
-pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D] $memory_inputs] 10 -1 eco_hold_pad
+# picoseconds worse than the block alone. The fourth pass's tile missed hold
+# at 3,336 inputs by up to 168 ps; chains of BUFx2 (about 12 ps each at FF)
+# took 16,893 cells, and 34 of them found no place in the block buffer. The
+# delay cell HB4xp67 gives about 36 ps at FF and 75 ps at SS.
+pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D] $memory_inputs] 10 -1 eco_hold_pad \
+  HB4xp67_ASAP7_75t_R 36.0 80.0
 detailed_placement
 lassign [snapshot $block] insts_after nets_after
 

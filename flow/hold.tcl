@@ -4,9 +4,12 @@
 # in 35 minutes on 5,902 endpoints, nearly all of them scan links from one
 # flop to the next. Each input that misses hold by a margin gets a chain of
 # buffers of about 12 ps each at FF, where its setup slack leaves room.
-proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad}} {
+# The cell, its delay at FF and what it costs setup at SS are arguments: the
+# routed ECO pads with delay cells, which give three times a buffer's delay
+# for 1.4 times its area.
+proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad} {cell BUFx2_ASAP7_75t_R} {step 12.0} {setup_cost 30.0}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $cell]
 
   # Read every slack before the first edit, which would time the design again
   set short {}
@@ -15,8 +18,8 @@ proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad}} {
     if {$hold >= $margin} {
       continue
     }
-    set count [expr {int(ceil(($margin - $hold) / 12.0))}]
-    if {[get_property $pin slack_max] >= 30 * $count} {
+    set count [expr {int(ceil(($margin - $hold) / $step))}]
+    if {[get_property $pin slack_max] >= $setup_cost * $count} {
       lappend short [list [sta::sta_to_db_pin $pin] $count]
     }
   }
