@@ -33,3 +33,8 @@ smx_tile-28f91758-c759,smx_tile,"global route, fourth pass, after the clock bala
 smx_tile-28f91758-c759,smx_tile,"global route, fourth pass, hold padding of 13,437 buffers (not used)",-0.524,-816.549,-0.098,50835,not routed,26998.9,not read,not read,not read,not read
 smx_top-0f0f28c9-fed4,smx_top,"detailed route passes 0 to 3, third-pass top routed in the fourth pass",not read,not read,not read,0,1897,154528.9,not read,not read,not read,not read
 smx_top-0f0f28c9-fed4,smx_top,"final, extraction read back as SPEF, tile clock-tree views",-0.638,-714.335,-0.162,0,1897,154528.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"detailed route passes 0 to 3, fourth-pass tile routed in the fifth pass",not read,not read,not read,133,1658,26998.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"final, extraction read back as SPEF",-0.425,-711.779,-0.167,133,1658,26998.9,12442.3,87261,51.1,1.5
+smx_tile-28f91758-c759,smx_tile,"hold ECO on the routed extraction, BUFx2 chains (16,893 cells), stopped in detailed placement (DPL-0036)",-0.424,not read,-0.168,133,1658,26998.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"hold ECO, delay cells HB4xp67 (7,436), incremental global route stopped by hand after 24 minutes",-0.424,not read,-0.168,133,1658,26998.9,not read,not read,not read,not read
+smx_top-0f0f28c9-fed4,smx_top,"final again with 67 nets named apart, tile clock-tree views",-0.697,-755.732,-0.211,0,1897,154528.9,not read,not read,not read,not read
