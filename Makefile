@@ -38,10 +38,19 @@ ci-xcheck:
 	bash tb/xcheck/run.sh
 
 # Whole build and sign-off of both levels, outside CI
+# Every step runs, so that each report is written, and the target fails at
+# the end if one failed.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top
+signoff: smx_tile-final views smx_top-final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory flat-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; fi; \
+	exit $$status
 
 signoff-tile: smx_tile-final
 	signoff run signoff/smx_tile.toml --out $(SIGNOFF_DIR)/smx_tile > $(BUILD_DIR)/signoff_smx_tile.log 2>&1; \

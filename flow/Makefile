@@ -226,7 +226,8 @@ $(BUILD_DIR)/$(1)/7_3_eco.odb: $(BUILD_DIR)/$(1)/7_3_eco.stamp
 	@grep -E "^eco:" $(BUILD_DIR)/$(1)/7_3_eco.log
 
 # The final stage takes the database that FINAL_SOURCE_<level> names: the
-# hold ECO's (7_3_eco) or the detailed route's (7_2_route).
+# hold ECO's (7_3_eco) or the detailed route's (7_2_route). Both levels take
+# the detailed route, since the ECO did not end on the fourth pass's tile.
 $(BUILD_DIR)/$(1)/8_final.stamp: $(BUILD_DIR)/$(1)/$$(FINAL_SOURCE_$(1)).odb FORCE
 	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/$$(FINAL_SOURCE_$(1)).odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $$(EXTRA_GDS_$(1))
 

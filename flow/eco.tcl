@@ -64,6 +64,9 @@ detailed_placement
 lassign [snapshot $block] insts_after nets_after
 
 # Unroute each net that is new, lost or gained a pin, or meets a changed cell
+# On the fourth pass's tile, legalizing 7,436 delay cells moved 17,095 cells
+# and left 15,825 nets to route again, and the incremental global route
+# below had not ended after 24 minutes.
 set changed_insts {}
 dict for {name state} $insts_after {
   if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {

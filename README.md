@@ -124,17 +124,20 @@ make ci
 This runs, for both levels, `signoff run --only lock,design,bench,mutants`
 and `--only coverage`, the tile's flow through global placement with its
 checks, `signoff run --early` on both levels, and the four-state check in
-Icarus. `make place` builds both levels through placement, `make signoff`
-builds both levels to GDS and runs the sign-off on each (both get there
-with routing violations; the top's detailed routing needs about 35 GB and
-should run alone on a 47 GB machine; `make signoff` end to end has not been
-run), `make smx_tile-eco` runs the hold ECO on the routed tile (not part of
-the chain: it did not end on the fourth pass's tile), `make targets` runs the checks of the targets that the sign-off
-command does not measure, `make flat-final` times both levels flat on the
-sign-off's netlists and parasitics (`make flat-export` stands in for a level
-without them), and `bash tb/scan/run.sh` shifts a pattern through every scan
-chain of both levels. The scan bench passed all 8 chains of both levels in
-the second pass.
+Icarus. `make place` builds both levels through placement. `make signoff`
+builds both levels to GDS, runs the sign-off on each, then `make targets`
+and `make flat-final`, and fails at the end if any of them failed. Both
+levels get there with routing violations, and the top's detailed routing
+needs about 35 GB and should run alone on a 47 GB machine. `make signoff`
+has not been run end to end: its steps have run one by one, on the runs
+named above. `make smx_tile-eco` runs the hold ECO on the routed tile, which
+is not part of the chain because it did not end on the fourth pass's tile.
+`make targets` runs the checks of the targets that the sign-off command does
+not measure, `make flat-final` times both levels flat on the sign-off's
+netlists and parasitics (`make flat-export` stands in for a level without
+them), and `bash tb/scan/run.sh` shifts a pattern through every scan chain
+of both levels. The scan bench passed all 8 chains of both levels in the
+second pass.
 
 ## Tools
 
