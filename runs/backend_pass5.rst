@@ -162,6 +162,19 @@ the far ends miss by over a nanosecond. This is the strip's length at work
 (1,355 um, 11.6:1 against the planned 6:1), and the budgets of one tile
 cannot hold in all four places.
 
+Flat timing with the fourth pass's tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same target with the fourth pass's tile sign-off netlist and extraction
+in place of the third pass's (output ``build/flat_final_p4``; the tile's
+pins and outline are the same, and the top's routing was made for the third
+pass's tile): func mode at SS WNS -1.390 ns, TNS -8,906 ns; input bus into
+u_tile3 -1.390 ns (u_tile0 -0.210, u_tile1 -0.542, u_tile2 -1.030 ns),
+output chain from u_tile0 -1.035 ns, inside the tiles -0.468 to -0.481 ns,
+the top -0.595 ns; hold at FF -0.186 ns inside the tiles, -0.119 ns at the
+top's inputs in func mode and -0.351 ns in shift mode; 26 tile port groups
+miss their budget at SS and 16 at FF.
+
 Targets on the final layouts
 ----------------------------
 
@@ -193,3 +206,20 @@ the tiles' registers sit about 0.25 ns after the top's port registers at SS.
 The routed tile's cells (87,261 with 452,603 fill and decap cells left out)
 fill 51.1% of the core, against 45.6% at placement: the tree stage's hold
 pads and the buffers of the repairs.
+
+The tile's routed clock
+-----------------------
+
+The fourth pass's routed tile was read for the length and layers of its
+1,640 clock nets (a diagnostic session on ``7_2_route.odb``, not a flow
+stage). The clock is routed on M4 and M5 in the global route, yet 62% of its
+detailed wire lies on M2 and M3, and 82% of the leaf nets' wire, whose
+resistance is about twice M5's. The leaf nets run 1.45 times their
+bounding box at the median. Behind the block buffer's clock gates some
+leaves of 21 registers span 80 to 107 um, against a clustering diameter of
+40 um, since each gate's registers lie along the whole input bus. The tree
+is built and balanced on wires estimated on M5, so the routed leaves are
+slower than the tree assumed, and most behind the block buffer's gates.
+The next pass's tree is to be estimated on M3's resistance and to cluster
+its leaves more tightly.
+
