@@ -6,7 +6,7 @@ tried the hold ECO on it twice, wrote the third-pass top's final stage again
 with its trunk nets named apart from their buffers, and ran the top's
 sign-off checks of the final netlist and of timing on it, then flat timing
 across both levels of the third pass. Figures are at SS for setup and FF
-for hold, with the SDC's 5% derates and uncertainty, on one 15-core machine
+for hold where no corner is named, with the SDC's 5% derates and uncertainty, on one 15-core machine
 with 47 GB.
 
 Top of the third pass: final stage again, and its netlist checks
@@ -71,8 +71,8 @@ Tile: fourth pass, routed
 -------------------------
 
 The fourth pass's global-route database (``runs/backend_pass4.rst``) went
-through the committed detailed route stage alone on the machine, 12 threads,
-four router passes, then the final stage.
+through the committed detailed route stage on 12 threads, beside the top's
+partial sign-off run (3 cores), four router passes, then the final stage.
 
 - Detailed route: 46,307 violations after pass 0 (25 minutes), 14,619
   after pass 1, 13,448 after pass 2 and 1,658 after pass 3, in 1 h 23 min,
