@@ -6,8 +6,14 @@ source $::env(FLOW_DIR)/layers.tcl
 set block [ord::get_db_block]
 set top_level [expr {$::env(DESIGN) eq "smx_top"}]
 
-# Estimate clock wires on M5, whose resistance is a third of the platform's default
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M3 in the tile and on M5 at the top
+# The fourth pass's routed tile ran 82% of its leaf clock wire on M2 and M3,
+# about twice M5's resistance, though its guides lay on M4 and M5.
+if {$top_level} {
+  set_wire_rc -clock -layer M5
+} else {
+  set_wire_rc -clock -layer M3
+}
 
 # Buffer the scan enable
 # Repair skips scan_en, which is constant in func mode, and each flop that hold
@@ -43,12 +49,15 @@ puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
 if {$top_level} {
   source $::env(FLOW_DIR)/clock_top.tcl
 } else {
+  # Cluster leaves of 10 sinks within 20 um
+  # Leaves of 20 within 40 um had spanned up to 107 um behind the block
+  # buffer's clock gates, whose registers lie along the whole input bus.
   clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 10 \
+    -sink_clustering_max_diameter 20 \
     -balance_levels \
     -repair_clock_nets
 }

@@ -223,3 +223,13 @@ slower than the tree assumed, and most behind the block buffer's gates.
 The next pass's tree is to be estimated on M3's resistance and to cluster
 its leaves more tightly.
 
+Tried on the fourth pass's placement, to global routing (a build folder of
+its own): the tree estimated on M3 and leaves of 10 sinks within 20 um
+instead of 20 within 40 um. Against the fourth pass's global route (in
+brackets), after repair and the clock balance: port registers within 44.9
+ps of their mean at SS, 6 over 44.4 ps (56.5 ps, 171 over), 37.3 ps at FF
+(43.9 ps); 75 overflows (133); hold -114.7 ps (-139.3 ps); WNS -331.3 ps
+(-320.7 ps); 56 slew misses (37); 13,411 hold pads after the tree (12,331)
+and 465 balance buffers (307). The change is in ``flow/cts.tcl`` for the
+tile's next pass; whether the routed clock follows is for its detailed
+route to show.

@@ -38,3 +38,4 @@ smx_tile-28f91758-c759,smx_tile,"final, extraction read back as SPEF",-0.425,-71
 smx_tile-28f91758-c759,smx_tile,"hold ECO on the routed extraction, BUFx2 chains (16,893 cells), stopped in detailed placement (DPL-0036)",-0.424,not read,-0.168,133,1658,26998.9,not read,not read,not read,not read
 smx_tile-28f91758-c759,smx_tile,"hold ECO, delay cells HB4xp67 (7,436), incremental global route stopped by hand after 24 minutes",-0.424,not read,-0.168,133,1658,26998.9,not read,not read,not read,not read
 smx_top-0f0f28c9-fed4,smx_top,"final again with 67 nets named apart, tile clock-tree views",-0.697,-755.732,-0.211,0,1897,154528.9,not read,not read,not read,not read
+smx_tile-28f91758-c759,smx_tile,"global route after repair and clock balance, tree estimated on M3 with leaves of 10 sinks within 20 um (fifth pass, not routed further)",-0.331,-631.229,-0.115,75,not routed,26998.9,not read,not read,not read,not read

@@ -90,9 +90,12 @@ Everything that is not met stands in `signoff/pending` with its figure:
   estimates after the balance (43.6 ps at SS), but the routed clock reaches
   the registers behind the block buffer's clock gates up to 150 ps later
   than estimated, because the clock's horizontal wires share M4 with the bus
-  band and detour: 134.5 ps of port-register skew at SS on the routed tile,
-  and 200 ps of skew over all its flops. Shorter clock routes are the next
-  step.
+  band: 134.5 ps of port-register skew at SS on the routed tile, and 200 ps
+  of skew over all its flops. 82% of the routed leaf wire lies on M2 and
+  M3, and leaves behind the block buffer's gates spanned up to 107 um. The
+  tree is now estimated on M3 and clusters leaves of 10 sinks within 20 um,
+  which at global routing brought the port registers to 44.9 ps at SS (56.5
+  before) with fewer overflows; it has not been routed in detail yet.
 - Routing: the tile's router leaves 1,658 violations after four passes (167
   shorts and 55 DRC markers at sign-off); the top's leaves 1,897, about
   1,800 of them in a 12 um strip just west of the first tile, where the west
