@@ -89,10 +89,10 @@ Everything that is not met stands in `signoff/pending` with its figure:
 - The tile's clock: the port registers are within the limit on placement
   estimates after the balance (43.6 ps at SS), but the routed clock reaches
   the registers behind the block buffer's clock gates up to 150 ps later
-  than estimated, because the clock's horizontal wires share M4 with the bus
-  band: 134.5 ps of port-register skew at SS on the routed tile, and 200 ps
-  of skew over all its flops. 82% of the routed leaf wire lies on M2 and
-  M3, and leaves behind the block buffer's gates spanned up to 107 um. The
+  than estimated: 134.5 ps of port-register skew at SS on the routed tile,
+  and 200 ps of skew over all its flops. 82% of the routed leaf wire lies on
+  M2 and M3, whose resistance is about twice M5's, and leaves behind the
+  block buffer's gates spanned up to 107 um. The
   tree is now estimated on M3 and clusters leaves of 10 sinks within 20 um,
   which at global routing brought the port registers to 44.9 ps at SS (56.5
   before) with fewer overflows; it has not been routed in detail yet.
