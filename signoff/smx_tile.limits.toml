@@ -1,7 +1,7 @@
 # Corer-SMX tile partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 156000
 
 [limits]
 ir_drop_pct = 1.0
@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze, 48% utilization of the routed cells
+[[goal]]
+figure = "die_area_um2"
+max = 37000

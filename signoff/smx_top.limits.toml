@@ -1,7 +1,7 @@
 # Corer-SMX top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 160000
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,3 +84,8 @@ max = 20
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# Outline at RTL freeze, strip of about 6:1
+[[goal]]
+figure = "die_area_um2"
+max = 195000
