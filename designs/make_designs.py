@@ -21,10 +21,10 @@ BENCH_RUNS = [
     "+test=refill +cases=refill_1024,refill_split_pair,crowded_tile,short_refills",
     "+test=resets",
     "+test=stalls",
-    "+test=stalls +seed=2",
+    "+test=gaps",
     "+test=illegal",
     "+test=corners",
-    "+test=review +cases=short_segments +late_headers +seed=6",
+    "+test=review +cases=short_segments,review_r3 +late_headers +seed=6",
 ]
 
 

@@ -46,6 +46,7 @@
       "rtl/top/smx_fragment_fifo.sv",
       "rtl/top/smx_header_fifo.sv",
       "rtl/top/smx_input_stage.sv",
+      "rtl/top/smx_lane_backlog.sv",
       "rtl/top/smx_log2_table.sv",
       "rtl/top/smx_merge.sv",
       "rtl/top/smx_merge_join.sv",
@@ -77,10 +78,10 @@
       "+test=refill +cases=refill_1024,refill_split_pair,crowded_tile,short_refills",
       "+test=resets",
       "+test=stalls",
-      "+test=stalls +seed=2",
+      "+test=gaps",
       "+test=illegal",
       "+test=corners",
-      "+test=review +cases=short_segments +late_headers +seed=6"
+      "+test=review +cases=short_segments,review_r3 +late_headers +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,8 +33,14 @@ cfg_rdata      out   32     cfg_clk  read data, valid with cfg_ack
 ============== ===== ====== ======== ==========================================
 
 A beat is taken at a rising edge of ``clk`` at which ``in_valid`` and
-``in_ready`` are both high. ``out_valid`` and ``out_data`` come from the east
-port register. ``scan_out`` carries the tiles' chains, and the top's own
+``in_ready`` are both high. ``in_ready`` comes from a register. It falls only
+when the engine must hold the next data beat, for the conditions in the
+Specification's Flow control, and never for a fixed number of cycles after a
+header beat, so a data beat can follow a header beat at the next edge. A
+data beat of the normalize or gradient pass taken at edge ``n`` gives
+``out_valid`` high after edge ``n + 19``, and the neighbour samples its
+output beat at edge ``n + 20``. ``out_valid`` and ``out_data`` come from the
+east port register. ``scan_out`` carries the tiles' chains, and the top's own
 chain segments are added by the flow.
 
 Control port
@@ -182,6 +188,17 @@ fifth outstanding header beat                    taken (``in_ready`` does not
                                                  fall for it), dropped, and
                                                  flagged in
                                                  ``STATUS.header_overflow``
+data beat offered where the header rules want a  taken (``in_ready`` is high
+header beat, while it needs a refill             for the header beat that was
+                                                 due), flagged in
+                                                 ``STATUS.illegal_input``, and
+                                                 its outputs are not
+                                                 guaranteed
+window whose segments are all empty              each pass takes its header
+                                                 beats only, ``LSE[k]`` reads
+                                                 minus infinity and ``DOT[k]``
+                                                 zero, and no output beat
+                                                 leaves
 header beat of the next window while a pass      not taken until the pass
 ends                                             switch is over, see
                                                  ``PASS_SWITCH``

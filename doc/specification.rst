@@ -70,6 +70,10 @@ These rules bind the sender:
 * Each header beat must arrive before the first data beat that holds a start
   of one of its segments, and the last header beat of a pass before the data
   beat that holds the last row.
+* Each header beat must also arrive before the data beat that holds the row
+  at the last offset of the header beat before it. An offset at the end of
+  the window counts in the last data beat. The end of every segment is then
+  known before its first row arrives, which the refills need (see Refills).
 * At most four header beats may be outstanding. A header beat is outstanding
   from its acceptance until the decoder has folded all of its offsets into
   the beats that they fall in.
@@ -78,14 +82,15 @@ Offsets that fall at or before the row where the next data beat ends are
 folded at once, with any run of empty segments among them, so a run of empty
 segments never needs more than the headers that hold it. A header that
 arrives while four are outstanding is flagged in ``STATUS.header_overflow``
-and dropped, so that the input never deadlocks.
+and dropped, so that the input never deadlocks. The four outstanding header
+beats always leave room for the second rule, because a header beat whose
+last offset lies in the next data beat is no longer outstanding.
 
-The engine accepts a data beat in every cycle within a pass while segments
-are four rows or longer, the headers lead as stated under Flow control, and
-the window's header beats fit the four outstanding beats ahead of the first
-data beat. Header beats that fall between data beats take input cycles of
-their own, so a window of more than 31 segments reaches less than 16 values a
-cycle on average. This limit is listed in the design review.
+Header beats take input cycles of their own, and the engine never refuses a
+data beat because a header beat came just before it. Within a pass it
+accepts a data beat in every cycle in which you offer one, as long as the
+segments are four rows or longer and the header beats lead the data as
+stated under Header beats.
 
 Output
 ~~~~~~
@@ -268,11 +273,43 @@ output is ``p * (g - D)``:
 Error against exact arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reference model (``model/smx_model.py``) also computes every result in
-double precision. The test cases in ``tests/cases`` record the largest
-difference, which the model's ``--report`` option prints. The main sources
-are the input scaling (16 fraction bits), the interpolated tables (about
-``2^-15``), the truncated alignment shifts and the final rounding to BF16.
+The steps above define every result bit for bit, and the results differ from
+exact arithmetic on the same BF16 inputs. The reference model
+(``model/smx_model.py``) computes each result in double precision as well,
+and ``python3 model/smx_model.py --report NAME`` prints the largest
+differences for a test case. The table gives the largest differences over
+the test cases that ``python3 model/gen_cases.py`` writes for LANES = 5
+(the Errors table of the Test cases list). It leaves out the dots of
+``large_gradients`` and ``extreme_values``, whose gradients lie at the top of
+the BF16 range.
+
+============ ================================================ ======== ============
+Result       Measure                                          Largest  Case
+============ ================================================ ======== ============
+log-sum-exp  absolute                                         1.01e-03 ``workload``
+dot          absolute, gradients of magnitude below 2         6.84e-05 ``review_r3``
+normalize    ULP of the exact result in BF16                  0.99     ``crowded_tile``
+gradient     ULP of ``p * max(|g|, sum of p|g| over the       1.66     ``workload``
+             segment)``
+============ ================================================ ======== ============
+
+The ULP is never taken below ``2^-126``, because smaller results are flushed.
+The gradient is measured against ``p * max(|g|, sum of p|g|)`` instead of
+the result, because ``g - D`` can cancel and leave a result far smaller than
+the error of the dot.
+
+Most of the log-sum-exp error comes from the scaling constant 47274, which
+lies about ``4.9e-6`` below ``log2(e) * 2^15`` in relative terms. The error
+therefore grows with the largest value of a segment, to about ``1e-3`` at
+``|x| = 200``. The normalize and gradient results see only the difference
+``y - L``, so the constant's error largely cancels there. The other sources
+are the 16 fraction bits of ``y``, the interpolated tables (``exp2frac``
+within ``1.26 * 2^-15`` relative and the logarithm within ``3.98 * 2^-16``
+absolute), the truncating alignment shifts in the sums and the final
+rounding. Note that ``p`` is flushed below ``2^-126`` before it is
+multiplied by ``g - D``, whose magnitude can reach 2, so a gradient near
+``2^-126`` can be off by up to two least units. The 1.66 of ``workload``
+is such a row.
 
 Blocks, slices and local indices
 --------------------------------
@@ -289,13 +326,50 @@ beats whose one-hot tag is meant for it.
 Slices
 ~~~~~~
 
-A tile's lanes take the rows of its blocks in order, up to LANES rows (a
-slice) in a cycle. A slice starts at the next unprocessed row ``r`` and holds
-as many rows as possible up to LANES, never past the end of its input beat or
-of the window, and with at most one segment start after row ``r``. A slice
-therefore touches at most two segments: ``A``, which holds row ``r``, and
-``B``, which starts inside the slice. With segments of four rows or more
-every slice of a full beat holds LANES rows.
+A tile's lanes take the rows of its blocks in order, up to five rows (a
+slice) a cycle, one row in each lane. A slice holds consecutive rows of one
+block and never runs past the end of the block or of the window, but it can
+span two beats of the block. The passes that sum group the rows by segment,
+and the passes that give a result for each row group them by position.
+
+In the statistics and backward passes a slice starts at the tile's next
+unprocessed row ``r`` and holds as many rows as possible up to five, with at
+most one segment start after row ``r``. A slice therefore touches at most two
+segments: ``A``, which holds row ``r``, and ``B``, which starts inside the
+slice. The grouping is part of the number format (see Terms and partial
+sums), so it never depends on timing. A slice that reaches into the next beat
+of its block waits for that beat. These passes have no latency target. A
+full block of segments of one length takes these slices:
+
+============== ==============
+Segment length Slices a block
+============== ==============
+1 row          32
+2 rows         16
+3 rows         14 or 15
+4 rows or more 13
+============== ==============
+
+With segments of four rows or more every slice of a block but the last holds
+five rows, so a block finishes within the 16 cycles (values) or 32 cycles
+(pairs) before its tile's next block at full rate.
+
+In the normalize and gradient passes each row's result is independent of the
+other rows, so the grouping is positional. The slice that enters S1 at edge
+``e`` takes, from the next unprocessed row, up to five rows of beats that
+were captured at edge ``e - 1`` or earlier. When the beats of a block come
+back to back, the block takes 13 slices (12 of five rows and one of four),
+and row ``r`` of the block runs in lane ``r mod 5``. When the next beat of a
+block has not been captured in time, the slice ends at the beat boundary and
+the remaining rows take an extra slice, which the gap in the input pays for.
+For example, a gradient beat captured at edge ``c`` and the block's next
+beat captured at ``c + 2`` give slices of rows 0 to 4, 5 to 7 and 8 to 12 at
+edges ``c + 1``, ``c + 2`` and ``c + 3``. A slice can touch up to five local
+indices.
+
+In every pass a slice enters S1 only when the statistics that it needs are
+in the tile. The decoder holds ``in_ready`` so that this never makes a row of
+normalize or gradient later than its latency allows (see Lane backlog).
 
 Local indices
 ~~~~~~~~~~~~~
@@ -327,7 +401,7 @@ Units
 -----
 
 The top level holds the units that see the whole stream, and each tile holds
-LANES lanes and the stores behind them. LANES is 4 (see Sizing).
+LANES lanes and the stores behind them. LANES is 5.
 
 ================== ===== ==================================================
 Unit               Level Function
@@ -346,7 +420,10 @@ output stage       top   east port register for ``out_valid`` and
 control port       top   cfg_clk register port and the request/acknowledge
                          bridge into the clk domain
 reset and clock    top   reset synchronizers, tile resets, test clock mux
-block buffer       tile  captures the tile's beats and issues slices
+input station      tile  register of every input bus bit, loaded in every
+                         cycle, which is also the tile's capture
+block buffer       tile  holds the tile's beats and issues slices, across
+                         the beats of one block
 lanes              tile  LANES copies of the four-stage lane pipeline
 segmented          tile  per-slice sums of segments ``A`` and ``B``
 reduction
@@ -354,48 +431,86 @@ fragment store     tile  read-modify-write of partial sums with
                          same-segment forwarding
 statistics cache   tile  log-sum-exp and dot of the touched segments, with
                          a prefetch queue
-output buffer      tile  holds result beats until their slot, ORs them into
-                         the output chain
+output buffer      tile  holds result rows until their beat is due
+output station     tile  register of the output chain, loaded with
+                         ``obus_w`` ORed with the tile's due beat
 stations           tile  one register stage on the statistics bus and one
                          on the fragment bus
 ================== ===== ==================================================
 
-The block buffer holds eight beats. The decoder lets up to 13 cycles of lane
-work wait in a tile, and a beat of pairs costs at least two cycles, so more
-than six beats can wait behind the head beat when passes follow each other
-closely.
+The block buffer holds eight beats. A beat enters it from the input station
+one cycle after its capture. The decoder lets at most 11 cycles of lane work
+wait in a tile after a capture (see Lane backlog), and a flush can add one
+more, so at most 60 rows wait. That is seven beats of pairs and the partly
+used head beat, so the eight entries never overflow.
+
 The output buffer keeps 64 rows, which are four beats of values or eight
-beats of pairs. A beat leaves 17 cycles after its capture, before the lanes
-write the first rows of the beat that takes its place a block later.
+beats of pairs, addressed by the block buffer entry of their beat. A beat
+leaves 14 cycles after its capture. The beat that takes its rows is captured
+at least 16 cycles later, because three other tiles' blocks come between two
+blocks of one tile, so no row is overwritten before it leaves.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-An element's path from the west pin to the east pin is 20 cycles in normalize
-and gradient, the same on every lane and in every tile. The input bus and the
-output chain cross the tiles without a register.
+An element's path from the west pin to the east pin is exactly 20 cycles in
+normalize and gradient, on every lane and in every tile. Every tile has one
+register on the input bus and one on the output chain. A beat for tile ``b``
+passes the input stations of tiles 0 to ``b - 1``, is captured in tile ``b``'s
+own input station, and its results join the output chain in tile ``b``'s output
+station and pass the output stations of tiles ``b + 1`` to 3. Every tile
+therefore sees the same count of stations on the path.
 
-================================================ ============== ======
+================================================ ============== ==========
 Step                                             Register       Cycles
-================================================ ============== ======
+================================================ ============== ==========
 West port register                               input stage    1
-Input bus to the target tile                     none           0
-Capture into the block buffer                    tile           1
-Wait for the lanes, worst row of a block         block buffer   12
+Input stations of tiles 0 to ``b - 1``           tiles          ``b``
+Capture in tile ``b``'s input station            tile ``b``     1
+Wait for the lanes, worst row of a block         slice register 9
 Lane pipeline (scale and subtract, exp2,         S1 to S4       4
 multiply, round)
-Output buffer slot register                      tile           1
-Output chain to the east region                  none           0
+Output station of tile ``b``                     tile ``b``     1
+Output stations of tiles ``b + 1`` to 3          tiles          ``3 - b``
 East port register                               output stage   1
 Total                                                           20
-================================================ ============== ======
+================================================ ============== ==========
 
-A block of values arrives in four cycles and the lanes take sixteen, so its
-last beat waits twelve. In gradient a block of eight beats takes sixteen lane
-cycles and a beat waits at most eight. The output buffer holds each finished
-beat until exactly 18 cycles after its acceptance and then loads it into the
-slot register. Row 0 of a block enters S1 in the cycle after its beat is
-captured, so its statistics must already be in the prefetch queue.
+Counted in rising edges, a data beat accepted at edge ``n`` is captured by
+tile ``b`` at edge ``c = n + 1 + b``. A slice enters S1 at the edge that loads
+the S1 registers, and S1 to S4 take that edge and the next three. Every row of
+the beat must enter S1 at edge ``c + 10`` at the latest. The output buffer
+presents the finished beat during the cycle after edge ``c + 13``, from its
+rows or straight from S4, and the output station loads it at edge ``c + 14``.
+``out_valid`` then rises after edge ``n + 19``.
+
+The wait follows from the rate change. A block of values arrives in four
+cycles and five lanes take thirteen, so the block's last beat waits nine
+cycles. With LANES = 5 no cycle is spare in normalize. In gradient the eight
+beats of a block arrive in eight cycles, the lanes still take thirteen, and a
+beat has at least four cycles of slack.
+
+The lanes read a slice in one of two ways:
+
+* A slice that starts at row 0 of the beat in the input station reads its
+  rows straight from the station. The first slice of a block enters S1 this
+  way at edge ``c + 1``.
+* Every other slice is read into a slice register one cycle ahead of S1, from
+  the block buffer or the station. When the slice ends at the last row of a
+  beat and the next beat of the block is in the station, the slice takes its
+  remaining rows straight from the station.
+
+The block buffer's row select therefore never shares a cycle with S1, and no
+path runs from the tile's west pins to anything but the input station.
+
+Slices follow the rules of Slices. In normalize and gradient a slice that
+enters S1 at edge ``e`` holds up to LANES rows of beats captured at edge
+``e - 1`` or earlier. Back to back this gives 13 slices a block. When the
+next beat of a block is captured later, the slice ends at the beat boundary
+and the remaining rows take one more slice, which the gap pays for. A slice
+enters S1 only when the statistics cache has the entries of every local index
+that it opens (see Statistics interface below). The offset decoder keeps this
+from making a row late (see Lane backlog).
 
 The lane stages are:
 
@@ -411,6 +526,27 @@ S4    round to BF16, or form the term
 
 In the statistics and backward passes the terms leave S4 for the segmented
 reduction and the fragment store, which have no latency target.
+
+Statistics interface
+^^^^^^^^^^^^^^^^^^^^
+
+The statistics cache presents six converted entries to the lanes. Entry 0 is
+the local index in which the previous slice ended, and entries 1 to 5 are the
+next five local indices in order.
+
+================== ========= ================================================
+Signal             Direction Meaning
+================== ========= ================================================
+``entry[5:0]``     to lanes  converted log-sum-exp and dot of the entries
+``available``      to lanes  how many of entries 1 to 5 are ready (0 to 5)
+``advance``        to cache  local indices that the slice entering S1 opens
+                             (0 to 5)
+``stats_take[k]``  lane k    entry that lane ``k`` reads (0 to 5)
+================== ========= ================================================
+
+Lane ``k`` reads entry ``j``, where ``j`` counts the rows among the slice's
+rows 0 to ``k`` that open a local index. A slice issues only when
+``advance <= available`` (in the statistics pass it needs no entries).
 
 Memories
 --------
@@ -450,11 +586,20 @@ forwarding register is one of the critical paths.
 Statistics cache
 ~~~~~~~~~~~~~~~~
 
-Local index ``j`` has its log-sum-exp in word ``(j mod 256) >> 1`` and its
-dot in word ``128 + ((j mod 256) >> 1)``, the even index in bits 31:0. Values
-arrive one at a time and a word is written once both halves are known. At the
-end of a pass any half pair is written with minus infinity or zero in the
-other half.
+The statistics cache keeps the results that a tile receives and feeds its
+lanes with converted statistics through a prefetch queue. Local index ``j``
+has its log-sum-exp in word ``(j mod 256) >> 1`` and its dot in word
+``128 + ((j mod 256) >> 1)``, the even index in bits 31:0. A result waits in a
+register until its partner arrives, and the pair is then written in one
+access. At the end of a pass the tile writes any half pair with minus
+infinity (log-sum-exp) or zero (dot) in the other half.
+
+Refilled values are never written into the cache. Each goes into a refill
+queue of its kind, which holds 32 raw FP32 values, and the prefetch queue
+takes it from there. No pass reads a refilled local index back from the
+cache, so a refill costs no cache access. It is usable as soon as it is in
+its refill queue, whether or not its partner has arrived, so a data beat
+never waits for a value that only a later header can name.
 
 ================= ================================ ===========================
 Pass              Values that arrive               Source of each lane value
@@ -462,32 +607,102 @@ Pass              Values that arrive               Source of each lane value
 statistics        log-sum-exp of locals 0 to       none
                   ``min(T, 256) - 1``, as results
 normalize         log-sum-exp refills of 256 to    cache below 256, refill
-                  ``T - 1``                        stream above
+                  ``T - 1``                        queue above
 backward          dot of locals 0 to               log-sum-exp from cache
                   ``min(T, 256) - 1``, as results; when ``R <= j < 256``,
-                  log-sum-exp refills of 0 to      else refill stream
+                  log-sum-exp refills of 0 to      else refill queue
                   ``R - 1`` and 256 to ``T - 1``
 gradient          log-sum-exp refills as in        log-sum-exp as in
                   backward, dot refills of 256 to  backward, dot from cache
                   ``T - 1``                        below 256, else refill
+                                                   queue
 ================= ================================ ===========================
 
-``R`` is ``T - 256`` rounded up to an even number, or 0 when ``T <= 256``. It
-covers the entries that the previous pass overwrote with later local indices.
-The prefetch queue runs ahead of the lanes in local order. It reads the cache
-word of a local index that the cache holds, and takes a refilled value
-straight from the refill stream, which it also writes into the cache for the
-next pass. A refilled value is therefore usable as soon as it arrives, and a
-refill never waits for its pair. In normalize the cache takes at most ten
-reads a block, and in gradient at most twelve in a 32-cycle block, so writes
-find free cycles.
+``R`` is ``T - 256`` rounded up to an even number, or 0 when ``T <= 256``.
+Because refills are not written into the cache, the log-sum-exp words below
+``R`` still hold the statistics pass's values in the backward passes. Their
+refills are redundant, and the cache takes them from the refill queue only
+because the sender sends them.
 
-The prefetch queue holds ten converted entries, because normalize can need
-two new local indices a cycle with segments of one to three rows, and eight
-entries starve the lanes in that case. Each refill queue holds 32 raw FP32
-values, one for every refill that the sender can have ahead of the lanes in
-its pacing window of 32 local indices. A window of 16 would halve both
-refill queues.
+The prefetch queue runs ahead of the lanes in local order and holds up to 16
+converted entries, ready or in flight. It fetches in groups. A group is an
+even local index and the odd one after it, which share a cache word, or a
+single local index when the fetch starts at an odd index, at the window's
+last index, or at a refilled index whose partner has not arrived yet. A group
+takes one fetch cycle, in which it reads one cache word, takes its values
+from the refill queues, or both, as in a gradient group whose log-sum-exp is
+refilled and whose dot is read. A gradient group whose log-sum-exp is cached
+reads its log-sum-exp word and then its dot word, in two cycles. A read waits
+while a result write is queued, because writes have priority on the port. A
+group starts only while its entries fit in the queue.
+
+The entries of a group whose last fetch cycle is ``t`` are ready from cycle
+``t + 4`` (read, raw register, conversion register, queue), and a slice that
+needs them can enter S1 in that cycle. The lanes see six entries:
+
+============================== ===== ==========================================
+Signal                         Width Meaning
+============================== ===== ==========================================
+``entry[0]``                   61    statistics of the local index in which the
+                                     previous slice ended
+``entry[1]`` to ``entry[5]``   61    the next five local indices, in order
+``stats_available``            3     how many of ``entry[1]`` to ``entry[5]``
+                                     are ready
+``stats_advance``              3     new local indices opened by the slice
+                                     that enters S1 in this cycle
+============================== ===== ==========================================
+
+An entry holds ``L`` (27 bits), ``Ds``, ``Dm`` (24 bits) and ``De`` (9 bits),
+and each lane picks one of the six. A slice enters S1 only when its
+``stats_advance`` is at most ``stats_available``. ``entry[1]`` to
+``entry[5]`` come from the queue through registered one-hot selects and
+``entry[0]`` is a register, so ``stats_advance`` reaches no lane's data path.
+
+The decoder models the queue from these rates:
+
+========== ============================== ==================== ================
+Pass       Fetch cycles per cache word    Local indices a      Result writes
+                                          cycle, back to back
+========== ============================== ==================== ================
+statistics none                           none                 one a word
+normalize  1                              2                    none
+backward   1                              2, less the writes   one a word
+gradient   2 with cached log-sum-exp      1, or 2 where the    none
+           (``R <= j < 256``), else 1     log-sum-exp is
+                                          refilled
+========== ============================== ==================== ================
+
+A refilled index fetched alone costs one more fetch cycle, for its partner's
+own group. A refill that is on a tile's ``sbus_w`` in cycle ``x`` is in its
+refill queue from cycle ``x + 2``. The queue fetches local
+indices below ``T`` whether or not their data beats have arrived, so while
+the lanes work on earlier rows it runs up to 16 entries, eight words, ahead
+of them. A full queue therefore holds every local index that one beat of
+values can open, and it also covers the eight entries in flight at the
+normalize rate besides the five that a first slice needs. Each refill queue
+holds one value for every refill that the sender can have ahead of the
+lanes within its credit of 32 local indices.
+
+With segments of four rows or more a block of 64 rows opens at most 17 local
+indices in at most nine words, and its cache accesses stay well within the
+block's cycles on the one port:
+
+========== ================================== ========== =======
+Pass       Reads                              Writes     Cycles
+========== ================================== ========== =======
+statistics none                               up to 9    16
+normalize  up to 9, none for refills          none       16
+backward   up to 9, none for refills          up to 9    32
+gradient   up to 18, 9 with refilled          none       32
+           log-sum-exp, none with both
+           refilled
+========== ================================== ========== =======
+
+A gradient block whose local indices are all refilled needs no access at
+all. Shorter segments open up to 64 local indices in 32 words a block. The
+statistics and backward passes then take at least 64 cycles a block,
+because a tile closes one segment a cycle, and in normalize and gradient the
+decoder holds the input for the fetch cycles that it counts.
 
 Result banks
 ~~~~~~~~~~~~
@@ -529,8 +744,8 @@ straight wires across the channels.
 ================ =============== ======= =================== ==================
 Bus              Direction       Width   Stations in a tile  Tile ports
 ================ =============== ======= =================== ==================
-input bus        west to east    286     none, repeaters     ibus_w, ibus_e
-output chain     west to east    273     none, one OR level  obus_w, obus_e
+input bus        west to east    286     one                 ibus_w, ibus_e
+output chain     west to east    273     one, after the OR   obus_w, obus_e
 statistics bus   west to east    179 in, one                 sbus_w, sbus_e
                                  144 out
 fragment bus     east to west    168 in, one                 fbus_e, fbus_w
@@ -554,17 +769,25 @@ Bits      Field
 285       valid
 ========= =====================================================================
 
-A tile captures a beat when ``valid`` and ``tag[0]`` are set, and drives
-``ibus_e`` with the same fields and ``tag`` shifted down by one place. Every
-tile watches ``starts``, ``last`` and ``valid`` of all beats to find where its
-open segment ends.
+Each tile registers all 286 bits of ``ibus_w`` in its input station in every
+cycle, without an enable, and drives ``ibus_e`` from the station with ``tag``
+shifted down by one place. Only ``valid`` is reset. The tile captures the beat
+in its station when ``valid`` and ``tag[0]`` are set, and the block buffer
+loads it from the station at the next edge under the station's own tag. Every
+tile also watches ``starts``, ``last`` and ``valid`` of the other tiles' beats
+in its station to find where its open segment ends. A beat therefore reaches
+tile ``b`` one cycle after it reached tile ``b - 1``, and the fields that the
+decoder sends need no change for the extra stations.
 
 Output chain
 ~~~~~~~~~~~~
 
-``obus`` is ``{out_valid, out_data}``. A tile drives its slot register with a
-result beat in the cycle that the beat is due and with zeros otherwise, and
-``obus_e = obus_w | slot``. Only one tile has a beat due in any cycle.
+``obus`` is ``{out_valid, out_data}``. Each tile's output station loads
+``obus_w`` ORed with the tile's due result beat, or with zeros when no beat is
+due, and drives ``obus_e``. A beat captured at edge ``c`` is due in the cycle
+after edge ``c + 13``. The beats never meet in a station, because every beat
+reaches the east port register exactly 19 cycles after its acceptance and at
+most one beat is accepted at each edge.
 
 Statistics bus
 ~~~~~~~~~~~~~~
@@ -624,51 +847,86 @@ Flow control
 A data beat never waits after it is accepted. It sits in the west port
 register in the cycle after its acceptance edge and drives the input bus in
 that cycle, with its start mask, rows, pass, flags and tile tag taken from
-registers that the offset decoder filled ahead of time. ``in_ready`` is
-registered, so the decoder decides it a cycle early. In each cycle it gives
-two answers, one for a data beat accepted at the coming edge and one for no
-data beat, and the input stage registers the answer that applies. The
-decoder builds the fields of up to four data beats ahead of the input, and it
-folds up to four offsets a cycle into them.
+registers that the offset decoder filled ahead of time. The decoder builds
+the fields of up to four data beats ahead of the input, and it folds up to
+four offsets a cycle into them. Every condition that could make a row late
+is checked before the beat is accepted, so an accepted beat of normalize or
+gradient always leaves exactly 20 cycles later.
+
+``in_ready`` is registered, so the decoder decides it a cycle early. In each
+cycle it gives three answers for the edge after next, one for each thing
+that the next edge can take: no beat, a data beat or a header beat. The
+input stage registers the answer that applies. The decoder reads a header
+beat only after the edge that takes it, so the answer after a header beat
+lets through only a data beat that no header can change: one whose next
+start is already known (a closed beat) and which is known not to be the last
+of the window. There is no fixed hold after a header beat.
+
+``in_ready`` is low at an edge under any of these conditions:
 
 ==================================== ========================================
 Condition                            ``in_ready``
 ==================================== ========================================
 reset                                low during reset and the first cycle
                                      after
-header beat accepted at edge ``n``   low at edges ``n + 1`` and ``n + 2``
+window opened                        low at the edge after the header beat
+                                     that opens a window
 next data beat not built             low until the decoder has built its
                                      fields
-lanes busy                           low while the next data beat would leave
-                                     more than 13 cycles of lane work queued
-                                     in its tile
+header beat at the edge before       low while the next data beat is built
+                                     open (a later offset could still add a
+                                     start) or could be the window's last
+                                     beat
+header beat adds a start             low while the decoder rebuilds the data
+                                     beats from the one that the header
+                                     changes (see Header beats)
+window end                           low at an edge that could take the
+                                     window's last data beat before its last
+                                     flag is set, which takes two cycles
+                                     after the last header beat
+lanes busy                           low while the next data beat would make
+                                     a row of its tile enter S1 after edge
+                                     ``c + 10`` (see Lane backlog)
 refill not sent                      low while a local index that the next
-                                     data beat needs was not refilled
-                                     ``REFILL_LEAD`` cycles ago, unless no
-                                     header beat received reaches past that
-                                     data beat
-header FIFO full                     low while the oldest of four stored
-                                     header beats is no longer outstanding
-                                     but not yet released
+                                     data beat opens in its tile needs a
+                                     refill that has not been on the
+                                     statistics bus for ``REFILL_LEAD``
+                                     cycles (``GRADIENT_LEAD`` in gradient),
+                                     unless the header rules make the next
+                                     beat a header beat (see Refills)
+header FIFO full                     low at an edge at which a header beat
+                                     would find the header FIFO full while
+                                     fewer than four header beats are
+                                     outstanding
 merge or sender full                 low while ``merge_hold`` or
                                      ``sender_hold`` is set
 pass switch                          low from the end of a pass until the
-                                     statistics sender is done, plus 16
-                                     cycles
+                                     previous pass's results have reached
+                                     the tiles (see Passes)
 ==================================== ========================================
 
 Header beats
 ~~~~~~~~~~~~
 
-A header beat is written into the header FIFO in the cycle after its
-acceptance, and the beats that it changes are rebuilt. If it is accepted at
-edge ``n``, a data beat that holds one of its starts can be accepted at edge
-``n + 7`` at the earliest, and a data beat that it does not change at edge
-``n + 3``. You therefore keep full rate when each header beat leads the first
-data beat that holds one of its starts by seven cycles, and when the window's
-first four header beats come ahead of its first data beat. In the passes with
-refills, a header beat must lead by 24 cycles for full rate when a tile's
-local indices pass 256, so that its refills reach the tile in time.
+A header beat accepted at edge ``n`` is written into the header FIFO in the
+cycle after that edge, together with the compares that place its offsets in
+the data beat that the decoder builds next. A data beat that the header beat
+does not change can be accepted at edge ``n + 1``. If the header beat adds a
+start to a data beat that was already built open, the decoder rebuilds the
+beats from that one, which can then be accepted at edge ``n + 7`` at the
+earliest. You therefore keep full rate when each header beat leads the first
+data beat that holds one of its starts by seven cycles, and when the
+window's first four header beats come ahead of its first data beat.
+
+In the passes with refills, a data beat that opens a refilled local index
+also waits for its refill (see Refills). The statistics sender can send a
+refill 6 cycles after the edge that accepts the header beat that holds the
+segment's end, and the data beat can be accepted 7 cycles after that (10
+below ``R`` in gradient). For full rate where a tile's local indices pass
+256 (and, in the backward passes, below ``R``), the header beat that ends a
+segment must therefore lead the data beat that holds the segment's first row
+by 13 cycles (16 below ``R`` in gradient), besides any wait of the refills in
+the sender's queues.
 
 The decoder counts a header beat as outstanding while its last offset lies
 beyond the row where the next data beat ends, as the header rules state. It
@@ -678,83 +936,125 @@ four follows the count of the rules.
 Lane backlog
 ~~~~~~~~~~~~
 
-The decoder keeps a copy of each tile's queue of lane work that has not yet
-entered S1, counted in cycles, and each queue loses one cycle of work a
-cycle. A data beat costs the larger of its slices and its prefetch cycles.
-Its slices follow the slice rule, with one more when the beat starts a
-segment at row 0 and has another start in rows 1 to 3, as explained below.
-Its prefetch cycles depend on the pass and on the number ``m`` of new local
-indices that the beat opens in its tile:
+The decoder keeps a model of each tile's lanes (``smx_lane_backlog``) and
+decides with it, a cycle ahead, whether the next data beat may be accepted.
+The model must never be earlier than the tile, so that no row of a normalize
+or gradient beat enters S1 after edge ``c + 10``. Every tile checks this
+rule in simulation and stops the testbench on the first late row.
 
-========== ===============
-Pass       Prefetch cycles
-========== ===============
-statistics 0
-normalize  ``ceil(m / 2)``
-backward   ``m``
-gradient   ``m``
-========== ===============
+For each tile the model keeps these counts, all taken at the capture edge
+``c`` of a beat accepted now:
 
-A beat accepted at edge ``n`` is captured at edge ``n + 1``, its first slice
-can enter S1 at edge ``n + 2``, and its last slice must be in S1 by edge
-``n + 14``. The decoder therefore accepts a beat only if its tile's queue
-holds at most 13 cycles after the capture.
+============ ================================================================
+Count        Meaning
+============ ================================================================
+``queued``   S1 edges ``c + 1`` to ``c + queued`` are taken by slices of
+             beats already accepted
+``spare``    lanes left free in the last queued slice (0 to 4)
+``fetch``    cycles that the prefetch queue still needs for the local indices
+             of accepted beats
+``credit``   local indices that the prefetch queue holds beyond those beats
+             (0 to 5)
+``distance`` rows since the last segment start, up to 4
+============ ================================================================
 
-The prefetch queue reads one cache word a cycle. In normalize a word holds
-the log-sum-exp of two local indices, so the queue supplies two new local
-indices a cycle. In gradient each pair of local indices needs a log-sum-exp
-word and a dot word. In backward the dot results of the tile's earlier
-segments are written on the same port, one word for every two local indices,
-so the reads get half of the port's cycles. A slice takes the statistics of
-at most two new local indices, and the queue runs up to ten entries ahead of
-the lanes, so a tile finishes a run of beats within the cycles counted for
-them. With segments of four rows or more, only the first beat of a block of
-pairs can cost more than its slices, three cycles instead of two, and a block
-of eight such beats still leaves at most ten cycles queued, so the full rate
-holds.
+``queued`` and ``fetch`` fall by one a cycle down to zero. ``credit`` rises
+by the prefetch rate in each cycle without fetch work, up to five, which is
+the first slice's need.
 
-A flush is not counted. When a segment ends while the tile has no beat
-queued, the tile closes it in a flush slice while the lanes are idle. If
-the next beat of the tile starts a segment at row 0 in the following cycle
-and has no other start in rows 1 to 3, the tile closes the old segment in
-that beat's first slice instead, which then holds the same rows as under the
-slice rule. A beat with another start in rows 1 to 3 waits behind the flush
-slice, because a slice that closed the old segment would have to end at
-that start. It would move every later slice of the beat off the slice rule
-and change how the sums truncate. The flush costs one slice more than the
-slice rule, so the decoder adds one slice to every beat that starts a
-segment at row 0 and has another start in rows 1 to 3.
+A beat of ``R`` rows for tile ``t`` is counted as follows:
 
-Note that refill writes also take the cache port. The count covers them on
-average, because a refilled local index needs no read, but refills arrive
-up to 32 local indices ahead. Segments shorter than four rows in a window
-where a tile has more than 256 local indices can therefore still stall the
-lanes.
+#. The first ``min(spare, R)`` rows join the last queued slice when the beat
+   is not the first of its block and ``queued`` is at least 1. The slice then
+   enters S1 after the capture, as the slice rule requires.
+#. The other ``r`` rows take ``ceil(r / 5)`` new slices after ``queued``. In
+   the statistics and backward passes one slice is added for every start that
+   lies within three rows after the previous start (``distance`` carries the
+   previous beat's last start), but the beat never counts more than
+   ``floor(r / 2) + 1`` slices, because a slice that ends at a start holds two
+   rows at least. ``spare`` is then what the last new slice leaves free, or
+   zero after an added slice or at the end of a block.
+#. The beat opens ``m`` local indices, counted as its starts and row 0 of
+   every block. The prefetch queue takes ``min(m, credit)`` of them from its
+   credit and needs ``ceil((m - credit) / rate)`` more cycles. The rate is two
+   local indices a cycle in normalize and one in backward and gradient. The
+   statistics pass fetches nothing.
+#. Behind busy lanes (``queued`` at least 1) the prefetch queue can be full of
+   older local indices. A normalize beat with ``m > 8`` therefore ends its
+   fetch no earlier than ``queued + 4 + ceil((m - 3) / 2)``, and a gradient
+   beat with ``m = 8`` no earlier than ``queued + 5``. Four cycles are the
+   latency from a cache read to a usable entry.
+#. ``queued`` becomes the larger of the slice count and ``fetch``.
+
+The beat is accepted only if the new ``queued`` is at most the pass's limit:
+
+========== ===== ============================================================
+Pass       Limit Reason
+========== ===== ============================================================
+statistics 11    the block buffer's eight entries, with a beat of pairs at
+                 eight rows and the partly used head beat
+normalize  10    the last row of the beat enters S1 at ``c + 10``
+backward   11    as statistics
+gradient   10    as normalize
+========== ===== ============================================================
+
+Back to back, a block of four beats of values leaves ``queued`` at 10 after
+its last beat (13 slices after its first capture), and a block of eight
+beats of pairs leaves at most 10. With segments of four rows or more no start
+lies within three rows of another and a beat opens at most five local
+indices, so such a window is never held at the full rate.
+
+The model leaves out two costs of the statistics and backward passes. A
+flush slice takes a lane cycle only while the tile has no rows, and a slice
+that spans two beats waits for the second beat only while the lanes are
+otherwise idle. Both can make the tile one cycle later than the model, which
+the limit of 11 allows for, and neither pass has a latency target. In
+normalize and gradient the model must never be early. Its prefetch terms
+follow the statistics cache (see Statistics cache) but are not proven, so
+the tile's late-row check in every testbench run is the test of the model.
 
 Refills
 ~~~~~~~
 
 In the normalize, backward and gradient passes the decoder finds the highest
-local index that each data beat's rows need in their tile. It counts local
-indices from the start masks that it sends, exactly as the tiles do, and it
-keeps each tile's ``T`` from the statistics pass, so that it knows which local
+local index that each data beat opens in its tile. It counts local indices
+from the start masks that it sends, exactly as the tiles do, and it keeps
+each tile's ``T`` from the statistics pass, so that it knows which local
 indices are refills (``256`` and above, and below ``R`` in the backward
-passes). A beat that needs a refill waits until the statistics sender reports
-that every local index up to its highest refill is either not a refill or was
-sent ``REFILL_LEAD`` cycles ago. A beat without refills does not wait.
-Because a refill needs its segment's end offset, you must send each header
-beat ahead of the last two data beats up to the one that holds the last start
-of the header beat before it, whenever a tile's local indices pass 256. The
-decoder checks a data beat a cycle before it can arrive, so a header beat
-that waits behind such a beat finds ``in_ready`` low for good.
+passes). The statistics sender reports for each tile the highest local index
+up to which every index is either not a refill or has been on the
+statistics bus for ``REFILL_LEAD`` (7) cycles, or ``GRADIENT_LEAD`` (10)
+cycles below ``R`` in gradient. A data beat that opens a refilled local
+index is accepted only once its highest one is covered by that report. A
+beat without refills does not wait. ``in_ready`` is decided before the beat
+arrives, so a data beat is never accepted without its refills in a window
+that keeps the header rules.
 
-The check is left out while no header beat received so far reaches past the
-next data beat, because the rules then make the next beat a header beat.
-Without this exception the first data beat of a pass would keep out the
-second header beat whenever the refills of that data beat need a segment
-end from it, as with one-row segments. A data beat that breaks the rule by
-coming first is taken, and the latency of its outputs is then not
-guaranteed.
+The lead puts every refill that a beat for tile ``b`` needs into the tile's
+refill queue by cycle ``c - 6`` (``c - 9`` below ``R`` in gradient), where
+``c = n + 1 + b`` is the beat's capture edge. That leaves the prefetch queue
+time to fetch the five local indices of a first slice and to convert them
+before the slice enters S1 at ``c + 1``. Refilled words take one fetch cycle
+each. Below ``R`` in gradient a refilled word can come ahead of cached words
+whose log-sum-exp and dot take two cycles each, hence the longer lead.
+
+The sender can send a refill only when the header beat that holds its
+segment's end has been decoded. The header rules make every such header beat
+arrive before the data beat that holds the segment's first row, so no data
+beat ever waits for a value that only a later header beat can name. When the
+decoder sees that no header beat received so far reaches past the next data
+beat, the next beat must be a header beat under those rules, and the
+decoder lets it in even though the next data beat's refills are not all
+sent. A data beat that comes instead breaks the second header rule. It is
+taken, because ``in_ready`` cannot tell the two kinds of beat apart, and
+``STATUS.illegal_input`` is set (see Illegal input).
+
+A tile takes each refill into the refill queue of its kind as it arrives,
+on its private slot or on the shared slot of the statistics bus, and never
+writes it into its cache (see Statistics cache). The prefetch queue can use
+the refill from the next cycle on, alone if its partner has not arrived, so
+the decoder never needs to hold a data beat for a local index that its own
+rows do not touch.
 
 Statistics sender
 ~~~~~~~~~~~~~~~~~
@@ -781,12 +1081,20 @@ because a burst of one tile's results drains by itself. Holding the input at
 three full entries instead cost 111 of 279 input cycles in the statistics
 pass of the unaligned four-row case.
 
-In the later passes the walk stops at each segment that needs a refill for
-any tile and reads its log-sum-exp and dot words from the result banks in
-one cycle, so it refills at most one segment a cycle. The values go into a
-refill queue of four segments that all tiles share, and a read starts only
-while two entries are free. ``REFILL_LEAD`` is 12 cycles. A refill leaves
-under this credit rule:
+In the later passes the walk takes a whole descriptor group a cycle and
+reads the values of its segments that need a refill for any tile in one
+cycle, in the same cycle when no earlier read waits. The segments of a group are consecutive, and any three consecutive
+segments lie in at most one word of each bank, so one access to both banks
+of a kind returns them all. The values go into a refill queue of 16
+segments that all tiles share, and a read starts only while eight entries
+are free, for this read and the one in flight. Each tile takes its refills
+from that queue in order, one value a cycle on its private slot, and steps
+over up to three entries that it does not need in the same cycle. A tile
+with no result to send can also take the shared slot for a second refill in
+the same cycle. In gradient it then gets the log-sum-exp of its next segment
+on the shared slot and the dot on its private slot, and in the other passes
+the log-sum-exp of its next two segments, the earlier one on the shared
+slot. A refill leaves under this credit rule:
 
 * A refill for local index ``j`` of a tile leaves only while ``j < I + 32``,
   where ``I`` is the number of the tile's local indices that were opened by
@@ -802,15 +1110,18 @@ hold back a refill that the next beat needs once the input waits.
 
 ``sender_ready_through[t]`` is the highest local index of tile ``t`` up to
 which every index is either not a refill or was sent ``REFILL_LEAD`` cycles
-ago, as a signed 11-bit number from a register. It is -1 when there is none
-and between passes, because the next pass's data beats may be built before
-its descriptors reach the sender. Whether a local index needs a refill
-follows from the index, the pass, ``T`` and ``R`` alone, so the indices that
-the walk has not reached yet count as ready up to the next one that needs a
-refill. The sender samples the oldest refill not yet sent every fourth cycle
-and keeps four samples. While a refill has been sent in the last
-``REFILL_LEAD`` cycles, the report stops below the oldest sample, which is
-13 to 16 cycles old. Every stage of the report can only hold it back.
+ago (``GRADIENT_LEAD`` below ``R`` in gradient), as a signed 11-bit number
+from a register. It is -1 when there is none and between passes, because
+the next pass's data beats may be built before its descriptors reach the
+sender. Whether a local index needs a refill follows from the index, the
+pass, ``T`` and ``R`` alone, so the indices that the walk has not reached
+yet count as ready up to the next one that needs a refill. The sender keeps
+the oldest refill not yet sent for each of the last six cycles and reports
+from the one three or six cycles old. The report, the decoder's registered
+check and the registered ``in_ready`` add four more cycles, so a refill
+counts as ready for the edge that comes ``REFILL_LEAD`` or
+``GRADIENT_LEAD`` cycles after it went on the bus. Every stage of the report
+can only hold it back.
 
 A pass ends in the sender once it has walked the last descriptor, taken the
 last result (statistics and backward), seen the last data beat of the pass on
@@ -832,6 +1143,19 @@ the sender reports that every value of the pass and the end marker have left,
 and for 16 more cycles. ``in_ready`` is low all this time, also for the
 header beats of the next pass, and the number of cycles is kept in
 ``PASS_SWITCH``. The first pass after a reset does not wait.
+
+Windows without rows
+^^^^^^^^^^^^^^^^^^^^
+
+A window may consist of empty segments only. Each of its passes is then its
+header beats alone, and every pass still ends and is followed by the next
+one as usual. Because such a pass has no data beat, the decoder puts one
+marker beat on the input bus once the pass's last header beat is decoded.
+The marker has ``valid``, ``first`` and ``last`` set, an all-zero tile tag
+and no rows, so no tile captures it, and every tile sees the pass begin and
+end as in a pass in which it has no rows. The window's log-sum-exp values
+read as minus infinity and its dots as zero, normalize and gradient give no
+output beat, and the next window is handled as usual.
 
 Illegal input
 ~~~~~~~~~~~~~
@@ -858,13 +1182,58 @@ more than 1,024 segments                      segment numbers wrap at 1,024,
                                               ``illegal_input``
 header beat after a data beat with its start  start not sent,
                                               ``illegal_input``
+data beat ahead of the header beat that the   taken without its refills,
+second header rule puts before it, when the   ``illegal_input``
+beat opens a refilled local index
 ============================================= ===============================
 
 A dropped data beat does not reach the input bus, and the next data beat of
-the window takes its place. The last two kinds of input leave the window's
-results undefined, and after a late header beat the pass may not end until
-a reset. A reserved bit or a replaced offset does no harm beyond the flag,
-because the tiles and the merge still see the same segments.
+the window takes its place. More than 1,024 segments and a late header beat
+leave the window's results undefined, and after a late header beat the pass
+may not end until a reset. The outputs of a data beat taken without its
+refills may leave late or use the statistics of another segment. A reserved
+bit or a replaced offset does no harm beyond the flag, because the tiles and
+the merge still see the same segments.
+
+Rate and latency figures
+------------------------
+
+The testbench's workload run measures the rate and the latency on the
+``workload`` test case, one full window of 1,024 segments of four rows or
+more sent through all four passes. The source sends each header beat as
+early as the four outstanding header beats allow (see Header rules) and
+offers a data beat in every cycle that does not carry a header beat.
+
+The rate of a pass credits each accepted data beat with 16 values in the
+statistics and normalize passes and with 8 pairs in the backward and
+gradient passes, a partial last beat included. It divides that sum by the
+cycles from the pass's first accepted data beat to its last, both included,
+less the cycles in which a header beat was accepted. Header beats share the
+input port, so no design of the engine can recover their cycles, but every
+cycle in which ``in_ready`` is low counts against the rate.
+
+The latency of an output beat is the number of rising edges from the edge
+that accepts its input beat to the edge at which the neighbour samples it.
+All rows of a beat leave together, so this is also the latency of each of
+its elements on its lane.
+
+================================ ============================================ ================
+Figure                           Meaning                                      Requirement
+================================ ============================================ ================
+``stats_elements_per_cycle``     rate of the statistics pass, in values       at least 16
+``normalize_elements_per_cycle`` rate of the normalize pass, in values        at least 16
+``backward_pairs_per_cycle``     rate of the backward pass, in pairs          at least 8
+``gradient_pairs_per_cycle``     rate of the gradient pass, in pairs          at least 8
+``latency_max_cycles``           longest latency of any output beat of the    at most 20
+                                 normalize and gradient passes
+``latency_min_cycles``           shortest such latency                        equal to
+                                                                              ``latency_max_cycles``
+``pass_switch_cycles``           longest run of cycles with ``in_ready`` low  reported
+                                 before the first data beat of a pass
+================================ ============================================ ================
+
+The testbench prints each figure on a line of the form ``FIGURE name
+value``.
 
 Clocks, resets and modes
 ------------------------
@@ -1009,39 +1378,110 @@ Floorplan
 Tile
 ~~~~
 
-The tile's macros stand upright in one row along the south edge. From the
-west, the two fragment banks (8.4 by 33.6 um) stand pin to pin with the store
-logic between them, and the statistics cache (16.7 by 42.0 um) stands back to
-back with the east bank and faces its pins east into the open core. Each macro
-has a 2 um keep-out, which is left open only between the fragment banks. Each
-macro is placed so that its pins lie on M4 and M5 tracks and no M5 strap runs
-within 0.5 um of its pin edge.
+The tile's core is 1.15 times as wide as it is tall, against 2.4 times in
+the earlier passes. Every bus segment is one tile and one channel long, so
+the narrower tile shortens each of them, and the strip comes out at about
+6:1. The core is sized from the cell area after scan insertion. The cells
+grow by 13% through placement, the clock tree and repair, and the routed
+cells, taps and macros must fill 48% of the core. The flow's floorplan
+settings hold these numbers (``TILE_GROWTH``, ``TILE_UTILIZATION`` and
+``TILE_ASPECT`` in ``flow/Makefile``), and the floorplan log prints the
+routed utilization that they predict.
 
-The pins of the bus crossings lie above the macro row on the west and east
-edges, on M4, with each bit's east pin at exactly the height of its west pin.
-The band of these pins must stay clear of macros from the west edge to the
-east edge, because the tile routes on M1 to M5 and a macro blocks M1 to M4.
-958 pin heights at 0.064 um need 61.3 um above the 42.0 um macro row and its
-2 um keep-out, which sets the core height at 105.57 um. The width follows from
-48% utilization of the cells after scan, with 12% allowed for growth in
-placement, and the macros:
+================================= ======================= =======================
+Item                              Sixth-pass netlist      Revision 2, planned
+================================= ======================= =======================
+cells after scan insertion        69,739, 10,441 um2      about 78,000, 11,680 um2
+routed cells, tree and taps       11,798 um2              about 13,200 um2
+macros                            1,264 um2               1,264 um2
+core at 48%                       27,212 um2              about 30,120 um2
+core                              176.850 x 153.900 um    185.976 x 162.000 um
+outline                           179.010 x 156.060 um    188.136 x 164.160 um
+band above the macro group        109.9 um                118.0 um
+utilization after placement       44.5%                   not placed yet
+================================= ======================= =======================
 
-============================ ===================================
-Item                         Value
-============================ ===================================
-cell area after scan         10,461 um2
-core                         256.18 x 105.57 um
-outline                      258.34 x 107.73 um
-utilization after placement  45.7%
-routing layers               M1 to M5
-============================ ===================================
+The first column comes from the floorplan and placement logs of the revision
+2 floorplan trial on the sixth pass's tile netlist. The second scales that
+netlist's cell area by the planned cell count, and the outline is set again
+from the revised netlist.
 
-The upright macros make the macro row 42.0 um tall instead of the 24.8 um of
-turned macros, so the tile is taller and narrower than the turned floorplan of
-the first pass's netlist (293.71 x 90.45 um) at the same core area. The input
-bus and the output chain cross each tile in about 35 um less wire as a result.
-The figures in the table are those of the frozen RTL (floorplan and placement
-logs of the second pass, run record ``runs/backend_pass2.rst``).
+The growth of 13% was measured on the routed tile of the sixth pass. Its
+10,441 um2 of cells after scan insertion became 11,766 um2 of cells, clock
+buffers and taps after global routing, leaving out the 978 um2 of the 13,411
+hold pads that its tree stage added. With the pads that tile held 51.9%. The
+outline leaves no room for padding on that scale, so a tree stage that still
+pads thousands of inputs puts the routed tile above 48%.
+
+The three macros stand upright in one group along the south edge, starting
+12 um from the west core edge. From the west, the two fragment banks (8.4 by
+33.6 um) stand pin to pin with the store logic between them, and the
+statistics cache (16.7 by 42.0 um) stands back to back with the east bank and
+faces its pins east into the open core. Each macro has a 2 um keep-out, which
+is left open only between the fragment banks. Each macro is placed so that
+its pins lie on M4 and M5 tracks and no M5 strap runs within 0.5 um of its
+pin edge.
+
+Above the macro group a band runs from the west edge to the east edge with no
+macro in it. The macros block M1 to M4 and the tile routes on M1 to M5, so
+every bus crossing passes through this band on M2 and M4. The band holds 958
+pin heights (879 bus bits that cross the tile, 76 west pins without an east
+partner, and ``clk``, ``rst`` and ``scan_en``), against about 2,290 M4
+tracks in a band of 110 um. The trial's global route of the
+placed tile, without a clock tree, ended with no overflow. Across each of
+nine vertical cuts through the band its wires took 39% to 58% of the M4
+tracks and 51% to 68% of the M2 tracks. If global routing overflows in the
+band, the tile grows taller and the outline is set again.
+
+Stations
+~~~~~~~~
+
+The input station stands at the west edge and the output station at the east
+edge, each in the band beside the pins of its own bus. The floorplan finds
+each station's flops by instance name (``TILE_WEST_STATION`` and
+``TILE_EAST_STATION`` in ``flow/Makefile``) and fixes each flop in the band
+row nearest to the middle of its own bus pins, filling rows from the edge
+inwards and stepping over the taps. The wire from a west pin to the input
+station is therefore a few microns long, and the station drives the long wire
+across the tile. The floorplan stops when either pattern matches no flop. The
+stations are fixed rather than fenced, because the global placer counts the
+macros of the whole core against a fence of its own. In the revision 2
+floorplan trial a fence of 154 um2 read a utilization of -4.9%, and the
+placer diverged (GPL-0305).
+
+Pin plan
+~~~~~~~~
+
+The bus pins lie in the band on M4, each west pin on the west edge and each
+east pin on the east edge. The floorplan spreads them evenly over the band's
+M4 tracks, in the order of the table from south to north. Each east pin lies
+at exactly the height of the west pin that the neighbouring tile joins it to.
+For the input bus, the output chain and the scan chains that is the west bit
+with the same index. The statistics and fragment buses have one private slot
+more on the west side than on the east side, and the top moves the shared
+slot above them up by that slot from tile to tile. Their shared bits
+therefore cross at the height of a west bit one slot higher. The west pins of
+the extra slot, which the tile takes off the statistics bus and adds to the
+fragment bus, have no east partner.
+
+=============== ========================================= =====================================
+Bus             West pins                                 East bit ``j`` at the height of
+=============== ========================================= =====================================
+fragment bus    ``fbus_w``                                ``fbus_w[j]`` for ``j`` below 123,
+                                                          else ``fbus_w[j + 41]``
+statistics bus  ``sbus_w``                                ``sbus_w[j]`` for ``j`` below 105,
+                                                          else ``sbus_w[j + 35]``
+scan            ``scan_in``, then ``rst``, ``scan_en``    ``scan_in[j]``
+                and ``clk``
+input bus       ``ibus_w``                                ``ibus_w[j]``
+output chain    ``obus_w``                                ``obus_w[j]``
+=============== ========================================= =====================================
+
+Every tile pin is a bus bit or one of ``clk``, ``rst`` and ``scan_en``, so
+that no pin gives a tile its position in the row. The floorplan check fails a
+tile that has any other pin, an east pin away from its partner's height, two
+pins on one track of an edge, or a station flop that is not fixed or stands
+more than 10 um from its edge.
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -1066,32 +1506,58 @@ Top
 
 The top is a strip with the west region, the four tiles in a row and an east
 column. The west region holds the input stage, offset decoder, merge,
-statistics sender and control port. The four result banks stand upright in two
-columns near the west edge, two south and two north of a middle band that the
-input bus crosses. The west column faces its pins east and the east column
-west, 16 um apart, so that the bank logic lies between them and opens onto
-the middle band. The top's west pins lie in that band, clear of the banks and
-their keep-outs, and the control port is in the north-west corner. The tiles
-sit in a row with channels of 8 um, at most 12 um, their bus pins lined up so
-that the top joins them with straight M4 wires. The east column holds the
-output stage.
+statistics sender, result banks and control port. The four result banks
+stand upright in two columns near the west edge, two south and two north of a
+middle band that the input bus crosses. The west column faces its pins east
+and the east column west, 16 um apart, so that the bank logic lies between
+them and opens onto the middle band. The top's west pins lie in that band,
+clear of the banks and their keep-outs. The control port's pins lie on the
+north edge near the west end, which draws the control port into the
+north-west corner. The east column, 16.2 um wide, holds the output stage, and
+each east pin lies at the height of the last tile's output-chain pin that
+drives it.
 
-The die height follows the tile's height, and the west region is sized for
-the top's cells and banks at 45% utilization, so that placement, repair and
-hold padding leave the router room over the offset decoder. The outline is
-1,355.2 x 116.4 um (11.6:1) on the frozen RTL, and the west region is 271.5
-um wide. It is longer than the planned 6:1 strip because the tile and the
-west region are larger than planned.
+The tiles stand in ``R0`` at one height with channels of 8 um (at most
+12 um), so that each east pin faces its neighbour's west pin and the top
+joins them with straight M4 wires. The tile row starts 4.32 um above the die
+edge, a multiple of both the row height and the M4 track pitch, so that the
+tiles' pins lie on the top's M4 tracks. The top's core is 3.24 um taller
+than the tile row at each side. The west region is
+sized for the top's cells and banks at 45% utilization, so that placement,
+repair and hold padding leave the router room over the offset decoder.
+
+========================== ========================= =========================
+Item                       Sixth-pass netlists       Revision 2, planned
+========================== ========================= =========================
+top cells after scan       79,853, 11,973 um2        about 80,000
+west region                185.92 um                 about 176.6 um
+tile row                   4 x 179.01 um             4 x 188.14 um
+channels                   8 um                      8 um
+outline                    952.34 x 164.70 um        about 979.6 x 172.8 um
+aspect                     5.8:1                     5.7:1
+die area                   156,850 um2               about 169,300 um2
+========================== ========================= =========================
+
+The first column is the floorplan log of the revision 2 floorplan trial of
+the top on the sixth pass's top netlist, with the abstract of the tile
+trial's floorplan. There the floorplan check found all 2,634 wires between
+neighbouring tiles straight. The tile's die is 27,936 um2 in the trial and
+about 30,900 um2 as planned, so both levels stay within the specification's
+limits of 37,000 um2 for a tile and 195,000 um2 for the top.
 
 Power grid
 ~~~~~~~~~~
 
-The tile's grid has M1 and M2 rails, M5 straps every 5.376 um and M5 pins.
-The upright macros' M4 supply bars run east to west across each macro, so
-every strap above a macro lands on its bars. The top adds M6 straps every
-5.4 um that land on the tiles' M5, M7 every 10.8 um, and M8 and M9 every
-21.6 um, which carry only power. The static drop is shared as 1% inside a tile
-and 2% at the top.
+The tile's grid has M1 and M2 rails, M5 straps every 5.376 um across the
+whole core and M5 pins. The upright macros' M4 supply bars run east to west
+across each macro, so every strap above a macro lands on its bars. The top
+adds M6 straps every 5.4 um that cross the whole strip and land on the tiles'
+M5 straps, M7 straps every 10.8 um, and M8 and M9 every 21.6 um, which carry
+only power. Both grids are laid from the core's edge at fixed pitches, so they
+follow any outline. In the revision 2 floorplan trial the power grid check
+found every VDD and VSS shape connected at both levels, and the top's M6
+straps landed on the tiles' M5 straps through 3,856 vias on each net. The
+static drop is shared as 1% inside a tile and 2% at the top.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -1103,49 +1569,98 @@ tree. The top's tree allows for the tiles' insertion delay, so that the port
 registers at both ends and the tiles' registers share one mean arrival.
 Placement timing uses ideal clocks.
 
-As built (``flow/cts.tcl``), the tile uses the tree builder with LVT
-BUFx4, BUFx8 and BUFx12f, clusters of 20 sinks within 40 um, and clock wires
-estimated on M5; global routing keeps clock nets on M4 and above to match.
-The memories' clock pins are taken off before the tree, because the builder
-gives macros a tree of their own that arrives well ahead of the flops, and
-each memory is hung on the nearest register leaf of its clock afterwards.
+Leaf drivers
+^^^^^^^^^^^^
+
+In a tile and in the top's west region, every register and memory clock pin is
+driven by exactly one leaf driver, and the tree builder connects only the leaf
+drivers. Every sink therefore sees the clock after the same number of stages.
+
+============================ ============================================= ===============================
+Leaf driver                  Loads                                         Cells (LVT)
+============================ ============================================= ===============================
+copy of a clock gate         up to 12 registers of that gate within 20 um  ICGx2, ICGx3, ICGx4, ICGx5
+leaf buffer                  up to 10 free registers within 20 um          BUFx4, BUFx6f, BUFx8, BUFx12f
+memory buffer                one memory clock pin                          BUFx2, BUFx3, BUFx4, BUFx8
+============================ ============================================= ===============================
+
+A group lies within 20 um when the half-perimeter of its box is at most 20 um.
+The groups come from halving the sinks along the longer side of their box.
+
+A clock gate of the netlist is copied once for every group of its registers.
+Every copy takes the gate's clock, enable and test enable, so it gates as the
+gate does, and the gate itself keeps the group nearest to it. No gate drives a
+tree of its own, so a gated register shares the tree with its free neighbours
+down to the stage above the leaf drivers. This matters for hold because the 5%
+derates act on the clock paths below the point where launch and capture part.
+When the gates drove trees of their own, hung on a separate tree of gates, a
+path between a gated and a free register shared only the root and lost about
+36 ps of hold slack at FF to the derates (sixth pass). Note that each enable
+now reaches every copy of its gate, so the path to the copies' ENA pins must
+meet the clock gating check. The enables are buffered once the copies are
+placed.
+
+The tile's tree is driven by a BUFx16f at the clk pin. The tree builder
+reaches the leaf drivers with LVT BUFx4, BUFx8 and BUFx12f in clusters of 10
+within 20 um, with clock wires estimated on M3 and without a separate tree for
+macros. Each leaf driver then takes the size from its list whose loads' mean
+arrival at SS lies nearest to the median arrival of the middle sizes, which
+evens out the drivers' different loads. The top's west region is built the
+same way below its branch of the trunk.
+
+Port registers and hold
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The tile's port registers, those that an input port reaches or that reach an
-output port through logic (3,437 in the fourth pass), must see the clock
-within 5% of the period, 44.4 ps, of their mean at every corner, so that one
-set of port budgets holds in all four placements. The block buffer's entry
-registers are port registers behind clock gates whose trees span the tile,
-and they arrive last. ``flow/clock_balance.tcl`` moves the early port
-registers of each clock net onto a new net behind a short buffer chain, so
-that the group's median reaches the 90th percentile of all port registers at
-SS. It runs after the tree on placement estimates and again after global
-routing on the routed estimate, where each round routes the design again,
-because the clock's horizontal wires share M4 with the bus band and the
-routes show detours that the placement estimate does not: in the third pass
-the routed branches behind the gates carried about three times their
-estimated wire capacitance.
+output port through logic (3,437 in the sixth pass), must see the clock within
+5% of the period, 44.4 ps, of their mean at every corner, so that one set of
+port budgets holds in all four placements. ``flow/clock_balance.tcl`` moves the
+early port registers of each leaf net onto a new net behind a short buffer
+chain, so that the group's median reaches the 90th percentile of all port
+registers at SS. It runs after the tree on placement estimates and again after
+global routing on the routed estimate, where each round routes the design
+again.
 
-The top builds its own structure (``flow/clock_top.tcl``). A trunk of
-BUFx16f buffers runs from the clk port through the west end and the first
-channel to the centre channel, and branches of BUFx16f buffers run from there
-to the first and third channels. A BUFx12f beside each tile's west edge
-drives its clk pin. The west region's registers get a tree from the tree
-builder, which is then hung on the west branch, and the east column's 273
-registers hang on 14 BUFx8 leaves fed through the last channel. Every buffer
-stands in a channel or an end region. Delay buffers in front of the early
-branches then bring each tile's registers (clk pin plus the tile view's
-insertion delay) and each region's registers to the latest branch, in
-passes that measure what one buffer adds on each branch. A hop of about
-266 um is driven by one BUFx16f rather than a wide wire, because the flow
-takes the non-default rules off the clock nets before global routing. With
-them, the global router had dropped them net by net in repeated rounds of
-extra iterations, for two hours at the top in the second pass.
+After setup repair, every register input that misses hold by less than a
+margin of 10 ps gets a chain of BUFx2 pads where its setup slack leaves room.
+The chain is counted at each corner from that corner's slack, with about 12 ps
+a buffer at FF and 22 ps at SS, and the short loads of one net share the part
+of the chain that they all need. The margin covers the routed clock and flat
+timing, which reads hold inside a block 4 to 6 ps worse than the block alone.
 
-In the third pass at SS, the tiles' clk pins see the clock after 1,017.5 to
-1,035.7 ps, so that with the tile's 412.3 ps insertion their registers line
-up with the west region's mean of 1,448.1 ps (1,389.1 to 1,483.2 ps); the
-east column's registers arrive at 1,377.1 ps, about 70 ps early. At FF the
-tiles' clk pins are at 739.9 to 780.8 ps and the west region's mean at
-1,081.2 ps. The worst register clock slew is 60.3 ps at SS on the
-estimated wires. The balance is tuned on placement estimates and moves once
-the clock is routed.
+Top trunk
+^^^^^^^^^
+
+The top builds its own structure (``flow/clock_top.tcl``). A trunk of BUFx16f
+buffers runs from the clk port through the west end and the first channel to
+the centre channel, and branches of BUFx16f buffers run from there to the
+first and third channels. A BUFx12f beside each tile's west edge drives its
+clk pin. The west region's tree hangs on the west branch, and the east
+column's registers hang on BUFx8 leaves of up to 20 registers fed through the
+last channel. A hop between two stops is driven by one BUFx16f rather than a
+wide wire, because the flow takes the non-default rules off the clock nets
+before global routing. With them, the global router had dropped them net by
+net in repeated rounds of extra iterations, for two hours at the top in the
+second pass.
+
+Every position is found from the layout, so the trunk follows the outline.
+The channels are the midpoints between neighbouring tiles' boxes, the west
+stops stand two trunk-buffer widths west of the first tile, the east region's
+root stands midway between the last tile and the east fence, and the stops
+are set apart vertically by whole rows. The stage stops with an error if a
+trunk buffer would stand over a tile. At the revised outline (tiles about
+198 um wide, channels of at most 12 um) a hop is about 210 um.
+
+The tile's insertion delay is read from its routed timing views at SS and FF,
+as the middle of the earliest and latest register (``min_clock_tree_path`` and
+``max_clock_tree_path``), which stands for the mean that the tile's port
+budgets count from. Delay buffers in front of the early branches bring each
+tile's registers (clk pin plus that insertion delay) and each region's
+registers to the latest branch. A first pass measures what one buffer adds
+on each branch at SS and FF, and each later pass gives a branch the number of
+buffers that leaves it nearest to the latest branch at both corners. The last
+delay buffer of each branch then takes the threshold voltage that does the
+same. Both corners count because a tile fed through a long hop and a tile fed
+beside its branch buffer differ in wire, which slows down less from FF to SS
+than a buffer does. A region of more than 500 registers is measured on a
+regular sample of about 500.

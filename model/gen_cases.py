@@ -48,11 +48,39 @@ def touched_counts(lengths):
 # Case windows
 
 def workload(rng):
-    lengths = [rng.randint(4, 300) for _ in range(31)]
-
-    # fill the last beat, so every data beat of the window is full
-    lengths[-1] += -sum(lengths) % 16
+    # Mostly four to eight rows, with longer segments mixed in
+    lengths = []
+    for _ in range(model.MAX_SEGMENTS):
+        pick = rng.random()
+        if pick < 0.75:
+            lengths.append(rng.randint(4, 8))
+        elif pick < 0.95:
+            lengths.append(rng.randint(9, 32))
+        else:
+            lengths.append(rng.randint(33, 128))
     return [make_window(rng, lengths)]
+
+
+def review_r3(rng):
+    return [make_window(rng, [6] + [4] * (model.MAX_SEGMENTS - 1))]
+
+
+def one_row(rng):
+    return [make_window(rng, [1] * model.MAX_SEGMENTS)]
+
+
+def no_rows(rng):
+    # Windows of empty segments before, between and after ordinary windows.
+    # Thirty-one segments fill the four header beats that a window without
+    # data beats can send.
+    return [
+        make_window(rng, [0]),
+        make_window(rng, [0] * 8),
+        make_window(rng, [0] * 9),
+        make_window(rng, [rng.randint(1, 60) for _ in range(10)]),
+        make_window(rng, [0] * 31),
+        make_window(rng, [0, 7] + [5] * 40 + [0]),
+    ]
 
 
 def aligned_four(rng):
@@ -116,9 +144,8 @@ def last_empty(rng):
 
 
 def lane_limit(rng):
-    # Each window puts slices of one to three rows at the limit of the lane
-    # work that the decoder lets wait in a tile, with three-row slices
-    # starting on every row from 0 to 11 across the six windows
+    # Short segments in the first blocks, so that a beat of values costs up
+    # to five statistics slices
     lengths = [
         [2, 3, 4, 2, 5, 3, 3, 4, 1, 2, 1, 1, 3, 5, 5, 3, 1, 2, 1, 2, 5, 4],
         [2, 2, 3, 2, 6, 2, 3, 2, 1, 1, 2, 1, 2, 1, 2, 2, 3, 3, 6],
@@ -297,10 +324,10 @@ def halfway_sources():
 
 
 def halfway_products(rng):
-    # Every tile gets each rounding kind in each of its four lanes. Segments
-    # are eight rows long and start on rows 8k, so that row r of a segment
-    # runs in lane r mod 4 in every pass. The dominant row moves through the
-    # four lanes from one segment to the next.
+    # Every tile gets each rounding kind in each of its five lanes. Segments
+    # are eight rows long and start on rows 8k. Back to back, the normalize
+    # and gradient slices put row r of a block in lane r mod 5. The dominant
+    # row moves through the segment from one segment to the next.
     sources = halfway_sources()
     groups = {}
     for kind, (dominant, value, significand) in sorted(sources.items(), key=str):
@@ -308,13 +335,13 @@ def halfway_products(rng):
 
     segments = []
     for dominant, members in groups.items():
-        waiting = [list(members) for _ in range(4)]
+        waiting = [list(members) for _ in range(model.LANES)]
         spare = 0
         while any(waiting):
-            position = len(segments) % 4
+            position = len(segments) % 8
             rows = []
             for offset in range(8):
-                lane = offset % 4
+                lane = (8 * (len(segments) % 8) + offset) % model.LANES
                 if offset == position:
                     rows.append((dominant, 0x0000, None))
                     continue
@@ -338,13 +365,16 @@ def halfway_products(rng):
                           [row[0] for rows in layout for row in rows],
                           [row[1] for rows in layout for row in rows])
 
-    # Check every planned row against the model, lane by lane
+    # Find each row's lane at full rate in both rounding passes
     lanes = {}
-    for rows_per_beat in (16, 8):
-        for _, first, length in model.slices(window, rows_per_beat):
+    for pass_index in (model.PASS_NORMALIZE, model.PASS_GRADIENT):
+        captures = model.full_rate_captures(window, pass_index)
+        for _, first, length, _ in model.positional_slices(window, pass_index, captures):
             for row in range(first, first + length):
                 if lanes.setdefault(row, row - first) != row - first:
                     raise AssertionError(f"halfway_products row {row} changes lanes between passes")
+
+    # Check every planned row against the model
     results = model.run_window(window)
     covered = set()
     for k, rows in enumerate(layout):
@@ -367,7 +397,7 @@ def halfway_products(rng):
                 raise AssertionError(f"halfway_products segment {k} row {offset} misses {kind}")
             row = 8 * k + offset
             covered.add((model.tile_of_row(row), lanes[row]) + kind)
-    if len(covered) != 4 * 4 * len(sources):
+    if len(covered) != model.TILES * model.LANES * len(sources):
         raise AssertionError("halfway_products leaves a rounding kind out of a tile's lane")
     return [window]
 
@@ -386,7 +416,7 @@ def backward_dots(window, fragment_of):
         shifts.append(fragment[0] - partial[0])
         return fragment
 
-    joined = model.reduce_pass(window, terms, model.ROWS_PER_BEAT[model.PASS_BACKWARD], recorded)
+    joined = model.reduce_pass(window, terms, recorded)
     return [model.finalize_dot(total) for total in joined], shifts
 
 
@@ -442,7 +472,14 @@ def random_small(rng):
 
 
 CASES = {
-    "workload": (workload, 1, "31 segments of 4 to 300 rows behind four header beats, at full rate, ending on a full beat"),
+    "workload": (workload, 1, "1,024 segments, three quarters of four to eight rows and the rest of 9 to 128, "
+                 "the window that the figures are measured on"),
+    "review_r3": (review_r3, 25, "one six-row segment and 1,023 of four rows, 17 segments in every block after "
+                  "the first and refills in every tile"),
+    "one_row": (one_row, 26, "1,024 one-row segments, five local indices in every five-row slice of normalize "
+                "and gradient"),
+    "no_rows": (no_rows, 27, "windows of 1, 8 and 9 empty segments, an ordinary window, a window of 31 "
+                "empty segments and another ordinary window"),
     "aligned_four": (aligned_four, 2, "256 segments of four rows, 16 segments a block"),
     "unaligned_four": (unaligned_four, 3, "one six-row segment and 255 of four rows, 17 segments in "
                        "every block after the first"),
@@ -458,8 +495,8 @@ CASES = {
     "refill_split_pair": (refill_split_pair, 12, "local indices 262 and 263 of tile 2 split across "
                           "two header beats"),
     "last_empty": (last_empty, 13, "one 256-row segment followed by an empty segment"),
-    "lane_limit": (lane_limit, 15, "six windows of 19 to 22 segments of one to six rows, at the "
-                   "lane-work limit of the statistics pass"),
+    "lane_limit": (lane_limit, 15, "six windows of 19 to 22 segments of one to six rows, with up to five "
+                   "statistics slices a beat of values"),
     "header_tail": (header_tail, 16, "five windows whose last header beat holds three or four offsets "
                     "that share a data beat with the end of the full header beat before it"),
     "large_gradients": (large_gradients, 17, "20 segments with gradients at the top of the BF16 range, "
@@ -530,8 +567,24 @@ equal to the end of the window counts as lying in the last data beat. This
 sends each header beat as early as the four outstanding header beats allow,
 and the testbench uses the same order.
 
+A window whose segments are all empty has no data beats, so each of its
+passes is its header beats alone. Such windows in the cases have at most 31
+segments, so that every header beat fits the four outstanding ones.
+
 Rows beyond the end of the window in the last data beat are zero, except in
 ``random_small``, where they hold filler that the engine must ignore.
+
+Lanes
+-----
+
+In the statistics and backward passes the slices, and so the lanes that a
+row takes, follow from the offsets alone. In the normalize and gradient
+passes they also depend on the cycles in which the beats are captured,
+because a slice ends at a beat boundary when the next beat of its block is
+late. Back to back, row ``r`` of a block runs in lane ``r mod 5``. The
+generator checks that ``halfway_products`` reaches every lane of every tile
+when the source sends one beat a cycle in source order. With other timing it
+may not.
 
 Cases
 -----

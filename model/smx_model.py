@@ -7,7 +7,7 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-LANES = 4
+LANES = 5
 TILES = 4
 BLOCK_ROWS = 64
 MAX_SEGMENTS = 1024
@@ -338,8 +338,6 @@ class Window:
             raise ValueError("offset 0 is not 0")
         if any(b < a for a, b in zip(self.offsets, self.offsets[1:])):
             raise ValueError("offsets decrease")
-        if self.row_count < 1:
-            raise ValueError("window without rows")
         if len(self.values) != self.row_count or len(self.gradients) != self.row_count:
             raise ValueError("row data does not match the offsets")
 
@@ -359,13 +357,17 @@ def tile_of_row(row):
     return (row // BLOCK_ROWS) % TILES
 
 
-def slices(window, rows_per_beat):
-    """Yield (tile, first row, row count) for every slice in row order."""
+def slices(window):
+    """Yield (tile, first row, row count) for every statistics and backward slice.
+
+    A slice takes up to five rows from the tile's next row, with at most one
+    segment start after its first row, and may span two beats of its block.
+    """
     starts = window.start_rows()
     row_count = window.row_count
-    for beat_start in range(0, row_count, rows_per_beat):
-        limit = min(beat_start + rows_per_beat, row_count)
-        row = beat_start
+    for block_start in range(0, row_count, BLOCK_ROWS):
+        limit = min(block_start + BLOCK_ROWS, row_count)
+        row = block_start
         while row < limit:
             length = 1
             inner_starts = 0
@@ -376,6 +378,35 @@ def slices(window, rows_per_beat):
                     inner_starts += 1
                 length += 1
             yield tile_of_row(row), row, length
+            row += length
+
+
+def positional_slices(window, pass_index, captures):
+    """Yield (tile, first row, row count, edge) for every normalize or gradient slice.
+
+    captures[j] is the edge at which data beat j is captured, or any count
+    with the same spacing. The slice that enters S1 at edge e takes up to
+    five rows of beats captured at e - 1 or earlier, so a gap between two
+    beats of a block ends a slice at the beat boundary. The statistics are
+    taken as ready in time.
+    """
+    rows_per_beat = ROWS_PER_BEAT[pass_index]
+    row_count = window.row_count
+    last_edge = [None] * TILES
+    for block_start in range(0, row_count, BLOCK_ROWS):
+        limit = min(block_start + BLOCK_ROWS, row_count)
+        tile = tile_of_row(block_start)
+        row = block_start
+        while row < limit:
+            edge = captures[row // rows_per_beat] + 1
+            if last_edge[tile] is not None:
+                edge = max(edge, last_edge[tile] + 1)
+            last_edge[tile] = edge
+            length = 1
+            while (length < LANES and row + length < limit
+                   and captures[(row + length) // rows_per_beat] < edge):
+                length += 1
+            yield tile, row, length, edge
             row += length
 
 
@@ -397,7 +428,7 @@ def stream_order(window, segment):
     return [(first_block + i) % TILES for i in range(count)]
 
 
-def reduce_pass(window, terms, rows_per_beat, fragment_of=compress):
+def reduce_pass(window, terms, fragment_of=compress):
     """Return the joined (E, S) of every segment, or None when it is empty.
 
     fragment_of turns a tile's partial sum into its fragment, compress
@@ -407,7 +438,7 @@ def reduce_pass(window, terms, rows_per_beat, fragment_of=compress):
     partials = {}
 
     # Combine slices per tile in row order
-    for tile, first, length in slices(window, rows_per_beat):
+    for tile, first, length in slices(window):
         groups = {}
         for row in range(first, first + length):
             groups.setdefault(owner[row], []).append(terms[row])
@@ -452,19 +483,19 @@ def run_window(window):
 
     # Run the statistics pass
     terms = [statistics_term(value) for value in window.values]
-    lse = [finalize_lse(sum_) for sum_ in reduce_pass(window, terms, ROWS_PER_BEAT[PASS_STATISTICS])]
+    lse = [finalize_lse(sum_) for sum_ in reduce_pass(window, terms)]
     base2 = [fp32_to_base2(bits) for bits in lse]
 
     # Run the normalize pass
     normalized = [normalize_output(value, base2[owner[row]])
                   for row, value in enumerate(window.values)]
-    largest_di = max((scale_to_base2(value) - base2[owner[row]]) >> 16
-                     for row, value in enumerate(window.values))
+    largest_di = max(((scale_to_base2(value) - base2[owner[row]]) >> 16
+                      for row, value in enumerate(window.values)), default=-(1 << 30))
 
     # Run the backward pass
     terms = [backward_term(value, gradient, base2[owner[row]])
              for row, (value, gradient) in enumerate(zip(window.values, window.gradients))]
-    dot = [finalize_dot(sum_) for sum_ in reduce_pass(window, terms, ROWS_PER_BEAT[PASS_BACKWARD])]
+    dot = [finalize_dot(sum_) for sum_ in reduce_pass(window, terms)]
 
     # Run the gradient pass
     statistics = [SegmentStatistics(base2[k], fp32_dot_fields(dot[k])) for k in range(window.segment_count)]
@@ -536,10 +567,17 @@ def schedule_pass(window, pass_index):
     outstanding, that is for h < 4 at once and otherwise once every offset of
     header h - 4 lies at or before the last row of the next data beat. The
     decoder folds those offsets before that beat arrives.
+
+    A window without rows sends its header beats only, so it can hold no more
+    than the four outstanding header beats.
     """
     rows_per_beat = ROWS_PER_BEAT[pass_index]
     headers = header_count(window)
     beats = data_count(window, pass_index)
+    if beats == 0:
+        if headers > MAX_OUTSTANDING_HEADERS:
+            raise AssertionError(f"window without rows needs {headers} header beats")
+        return [("header", h) for h in range(headers)]
     order = []
     sent = 0
     for index in range(beats):
@@ -561,6 +599,11 @@ def schedule_pass(window, pass_index):
 
         order.append(("data", index))
     return order
+
+
+def full_rate_captures(window, pass_index):
+    """Return the cycle of every data beat when the source sends one beat a cycle."""
+    return [cycle for cycle, (kind, _) in enumerate(schedule_pass(window, pass_index)) if kind == "data"]
 
 
 def window_beats(window):
@@ -630,6 +673,8 @@ def parse_beats(beats):
                     count = (beat >> 260 & 7) + 1
                     offsets.extend(beat >> (32 * i) & 0xFFFFFFFF for i in range(count))
                     last_seen = bool(beat >> 259 & 1)
+                    if last_seen and offsets[-1] == 0:
+                        break
                 else:
                     data.append(beat & ((1 << 256) - 1))
                     rows = ROWS_PER_BEAT[pass_index] * len(data)

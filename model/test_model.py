@@ -153,9 +153,53 @@ class Slices(unittest.TestCase):
         owner = window.segment_of_rows()
         touched = {owner[row] for row in range(64, 128)}
         self.assertEqual(len(touched), 17)
-        for pass_index in (model.PASS_STATISTICS, model.PASS_BACKWARD):
-            lengths = {length for _, _, length in model.slices(window, model.ROWS_PER_BEAT[pass_index])}
-            self.assertEqual(lengths, {2, 4})
+        lengths = [length for _, _, length in model.slices(window)]
+        self.assertEqual(lengths, ([5] * 12 + [4]) * 4 + [2])
+
+    def test_slice_rule(self):
+        rng = random.Random(9)
+        for _ in range(200):
+            lengths = [rng.choice((0, 1, 2, 3, 4, 5, 7, 70)) for _ in range(rng.randint(1, 60))]
+            window = window_of(lengths, [0.0] * sum(lengths))
+            starts = window.start_rows()
+            row = 0
+            for tile, first, length in model.slices(window):
+                inner = [r for r in range(first + 1, first + length) if r in starts]
+                end = min(first - first % 64 + 64, window.row_count)
+                self.assertEqual(first, row)
+                self.assertEqual(tile, model.tile_of_row(first))
+                self.assertLessEqual(first + length, end)
+                self.assertLessEqual(len(inner), 1)
+                self.assertTrue(1 <= length <= model.LANES)
+
+                # Check that the slice takes every row it may
+                longer = first + length
+                if length < model.LANES and longer < end:
+                    self.assertTrue(longer in starts and len(inner) == 1, f"slice at row {first} stops early")
+                row += length
+            self.assertEqual(row, window.row_count)
+
+    def test_four_row_blocks_finish_in_time(self):
+        rng = random.Random(10)
+        for _ in range(50):
+            lengths = [rng.randint(4, 40) for _ in range(60)]
+            window = window_of(lengths, [0.0] * sum(lengths))
+            per_block = {}
+            for _, first, _ in model.slices(window):
+                per_block[first // 64] = per_block.get(first // 64, 0) + 1
+            self.assertLessEqual(max(per_block.values()), 16)
+
+    def test_positional_slices(self):
+        window = window_of([64] * 4, [0.0] * 256)
+        for pass_index in (model.PASS_NORMALIZE, model.PASS_GRADIENT):
+            captures = list(range(model.data_count(window, pass_index)))
+            lengths = [length for _, _, length, _ in model.positional_slices(window, pass_index, captures)]
+            self.assertEqual(lengths, ([5] * 12 + [4]) * 4)
+
+        # A gap after the first beat ends the second slice at row 7
+        captures = [0] + list(range(2, 33))
+        lengths = [length for _, _, length, _ in model.positional_slices(window, model.PASS_GRADIENT, captures)]
+        self.assertEqual(lengths[:4], [5, 3, 5, 5])
 
     def test_local_indices(self):
         window = window_of([40, 64, 200], [0.0] * 304)
@@ -190,6 +234,22 @@ class Beats(unittest.TestCase):
                 folded = sum(1 for h in range(sent)
                              if model.fold_row(window, model.last_offset(window, h)) <= beat_end)
                 self.assertLessEqual(sent - folded, model.MAX_OUTSTANDING_HEADERS)
+
+    def test_window_without_rows(self):
+        empty = window_of([0] * 9, [])
+        results = model.run_window(empty)
+        self.assertEqual(results.lse, [model.LSE_EMPTY] * 9)
+        self.assertEqual(results.dot, [0] * 9)
+        for pass_index in range(4):
+            self.assertEqual(model.schedule_pass(empty, pass_index), [("header", 0), ("header", 1)])
+        self.assertEqual(model.output_beats(empty, results), [])
+        with self.assertRaises(AssertionError):
+            model.window_beats(window_of([0] * 32, []))
+
+        # Check that the next window parses after a window of header beats only
+        after = window_of([3, 0, 70], [1.0] * 73)
+        parsed = model.parse_beats(model.window_beats(empty) + model.window_beats(after))
+        self.assertEqual([w.offsets for w in parsed], [empty.offsets, after.offsets])
 
     def test_hex_round_trip(self):
         rng = random.Random(8)

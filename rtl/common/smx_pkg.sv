@@ -8,6 +8,9 @@ package smx_pkg;
   localparam logic [1:0] PASS_BACKWARD   = 2'd2;
   localparam logic [1:0] PASS_GRADIENT   = 2'd3;
 
+  // lanes per tile
+  localparam int LANES          = 5;
+
   // input beat
   localparam int IN_WIDTH       = 288;
   localparam int IN_HEADER      = 256;

@@ -1,21 +1,21 @@
 // Block buffer
 
 module smx_block_buffer #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
 
-  input  logic [285:0]           ibus,
+  input  logic [285:0]           station,
 
   output logic                   capture_valid,
   output logic [2:0]             capture_index,
   output logic [4:0]             capture_rows,
   output logic [1:0]             capture_pass,
 
-  input  logic [3:0]             stats_available,
-  output logic [1:0]             stats_advance,
+  input  logic [2:0]             stats_available,
+  output logic [2:0]             stats_advance,
   output logic [LANES-1:0][2:0]  stats_take,
 
   output logic                   pass_finished,
@@ -42,7 +42,10 @@ module smx_block_buffer #(
 
   localparam int DEPTH = 8;
   localparam int SPAN = 2 * LANES;
+  localparam int LOOK = LANES + 1;
+  localparam int VIEWS = 3;
 
+  // station fields
   logic               bus_valid;
   logic               bus_own;
   logic [1:0]         bus_pass;
@@ -52,91 +55,26 @@ module smx_block_buffer #(
   logic [15:0]        bus_row_mask;
   logic [15:0]        bus_starts;
   logic               bus_has_start;
+  logic               bus_pairs;
+  logic               bus_tile_first;
+  logic               bus_new_row0;
+  logic               bus_block_end;
+  logic [15:0]        bus_opens;
   logic               end_event;
   logic               close_event;
-  logic               capture_tile_first;
-  logic               capture_new_row0;
   logic               statistics_start;
   logic [1:0]         started_pass;
-
-  logic [255:0]       beat_data [DEPTH];
-  logic [15:0]        beat_starts [DEPTH];
-  logic [15:0]        beat_mask [DEPTH];
-  logic [1:0]         beat_pass [DEPTH];
-  logic [DEPTH-1:0]   beat_tile_first;
-  logic [DEPTH-1:0]   beat_new_row0;
-  logic [DEPTH-1:0]   beat_end;
-  logic [1:0]         beat_close [DEPTH];
-
-  logic [2:0]         write_index;
-  logic [2:0]         read_index;
-  logic [2:0]         latest_index;
-  logic [3:0]         occupancy;
-  logic [3:0]         row;
-  logic [3:0]         row_next;
-  logic [2:0]         read_next;
   logic               start_between;
   logic               pass_fresh;
-  logic               flush_pending;
-  logic [1:0]         close_pending;
-  logic [1:0]         finish_pass;
-  logic               open;
-  logic [1:0]         open_pass;
-  logic [10:0]        local_count;
+  logic [2:0]         block_position;
 
-  logic               head_valid;
-  logic [15:0][15:0]  head_words;
-  logic [15:0]        head_starts;
-  logic [15:0]        head_mask;
-  logic [1:0]         head_pass;
-  logic               head_tile_first;
-  logic               head_new_row0;
-  logic               head_end;
-  logic [1:0]         head_close;
-
-  logic [LANES:0]     in_rows;
-  logic [LANES:0]     start_at;
-  logic               row_zero;
-  logic               restart;
-  logic               opens;
-  logic               merge;
-  logic               split;
-  logic [LANES-1:0]   in_b;
-  logic [2:0]         length;
-  logic               stopped;
-  logic               stop_start;
-  logic               seen;
-  logic               last_final;
-  logic               beat_done;
-  logic               first_a;
-  logic [7:0]         local_a;
-  logic [1:0]         needed;
-  logic               needs_stats;
-  logic               stats_ok;
-  logic               issue_merge;
-  logic               issue_flush;
-  logic               issue_slice;
-  logic               retire;
-  logic               remain;
-  logic               open_next;
-  logic [10:0]        slice_count;
-  logic               complete_beat;
-  logic               next_from_bus;
-  logic               load_next;
-  logic [LANES:0]     window_shift;
-  logic               complete_pending;
-  logic [1:0]         close_added;
-  logic               complete;
-  logic [1:0]         complete_pass;
-  logic [10:0]        complete_total;
-
-  // decode the passing beat
-  assign bus_valid = ibus[IBUS_VALID];
-  assign bus_own = bus_valid && ibus[IBUS_TAG];
-  assign bus_pass = ibus[IBUS_PASS +: 2];
-  assign bus_first = ibus[IBUS_FIRST];
-  assign bus_last = ibus[IBUS_LAST];
-  assign bus_rows = ibus[IBUS_ROWS +: 5];
+  assign bus_valid = station[IBUS_VALID];
+  assign bus_own = bus_valid && station[IBUS_TAG];
+  assign bus_pass = station[IBUS_PASS +: 2];
+  assign bus_pairs = bus_pass[1];
+  assign bus_first = station[IBUS_FIRST];
+  assign bus_last = station[IBUS_LAST];
+  assign bus_rows = station[IBUS_ROWS +: 5];
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -144,15 +82,14 @@ module smx_block_buffer #(
     end
   end
 
-  assign bus_starts = ibus[IBUS_STARTS +: 16] & bus_row_mask;
+  assign bus_starts = station[IBUS_STARTS +: 16] & bus_row_mask;
 
   // Test the starts for the end of the open segment without the row mask,
-  // because the decoder only sets starts of rows inside the beat. The
-  // captured starts keep the mask.
-  assign bus_has_start = |ibus[IBUS_STARTS +: 16];
+  // because the decoder only sets starts of rows inside the beat.
+  assign bus_has_start = |station[IBUS_STARTS +: 16];
 
   // find where the open segment ends
-  assign end_event = bus_own ? ibus[IBUS_STARTS] : bus_valid && (bus_has_start || bus_last);
+  assign end_event = bus_own ? station[IBUS_STARTS] : bus_valid && (bus_has_start || bus_last);
   assign close_event = bus_valid && !bus_own && bus_last;
 
   // A statistics pass may follow any pass. When it does not follow a
@@ -161,19 +98,48 @@ module smx_block_buffer #(
   // and that pass may still be finishing.
   assign statistics_start = bus_valid && bus_first && bus_pass == PASS_STATISTICS && started_pass != PASS_GRADIENT;
 
-  assign capture_tile_first = bus_first || pass_fresh;
-  assign capture_new_row0 = bus_starts[0] || start_between || capture_tile_first;
+  // flag the rows of the station beat that open a local index
+  assign bus_tile_first = bus_first || pass_fresh;
+  assign bus_new_row0 = bus_starts[0] || start_between || bus_tile_first;
+  assign bus_opens = {bus_starts[15:1], bus_new_row0};
+
+  // A block is four beats of values or eight of pairs, and a beat that ends
+  // the window ends its block too.
+  assign bus_block_end = bus_last ||
+                         (!bus_tile_first && (bus_pairs ? block_position == 3'd7 : block_position[1:0] == 2'd3));
 
   // store the beats
+  logic [2:0]         write_index;
+  logic [2:0]         read_index;
+  logic [3:0]         occupancy;
+  logic [DEPTH-1:0]   read_entry;
+
+  logic [255:0]       beat_data [DEPTH];
+  logic [15:0]        beat_starts [DEPTH];
+  logic [15:0]        beat_mask [DEPTH];
+  logic [4:0]         beat_rows [DEPTH];
+  logic [15:0]        beat_opens [DEPTH];
+  logic [1:0]         beat_pass [DEPTH];
+  logic [DEPTH-1:0]   beat_tile_first;
+  logic [DEPTH-1:0]   beat_block_end;
+  logic [DEPTH-1:0]   beat_final;
+  logic [DEPTH-1:0]   beat_end;
+  logic [1:0]         beat_close [DEPTH];
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [255:0] data;
     logic [15:0]  starts;
     logic [15:0]  mask;
+    logic [4:0]   rows;
+    logic [15:0]  opens;
     logic [1:0]   pass;
     logic         tile_first;
-    logic         new_row0;
+    logic         block_end;
+    logic         final_beat;
 
+    // The enable comes from the station and the write index, both
+    // registers, so no input pin reaches the gate.
     smx_clock_gate u_gate (
       .clk         (clk),
       .enable      (bus_own && write_index == 3'(i)),
@@ -182,205 +148,323 @@ module smx_block_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= ibus[255:0];
+      data <= station[255:0];
       starts <= bus_starts;
       mask <= bus_row_mask;
+      rows <= bus_rows;
+      opens <= bus_opens;
       pass <= bus_pass;
-      tile_first <= capture_tile_first;
-      new_row0 <= capture_new_row0;
+      tile_first <= bus_tile_first;
+      block_end <= bus_block_end;
+      final_beat <= bus_last;
     end
 
     assign beat_data[i] = data;
     assign beat_starts[i] = starts;
     assign beat_mask[i] = mask;
+    assign beat_rows[i] = rows;
+    assign beat_opens[i] = opens;
     assign beat_pass[i] = pass;
     assign beat_tile_first[i] = tile_first;
-    assign beat_new_row0[i] = new_row0;
+    assign beat_block_end[i] = block_end;
+    assign beat_final[i] = final_beat;
   end
 
-  // Keep a one-hot copy of the read index for every word of the head beat,
-  // so that no select fans out to more than one word's bits. Each copy
-  // rotates itself, which keeps synthesis from merging the copies.
-  for (genvar w = 0; w < 16; w++) begin : g_word
-    logic [DEPTH-1:0] word_entry;
-    logic [15:0]      word;
+  // Build three views: the head beat and the two beats after it. A view
+  // whose entry is the next to be written shows the station instead.
+  logic [VIEWS-1:0]            view_in_buffer;
+  logic [VIEWS-1:0]            view_station;
+  logic [VIEWS-1:0]            view_ready;
+  logic [VIEWS-1:0][15:0][15:0] view_words;
+  logic [VIEWS-1:0][15:0]      view_mask;
+  logic [VIEWS-1:0][15:0]      view_starts;
+  logic [VIEWS-1:0][15:0]      view_opens;
+  logic [VIEWS-1:0][1:0]       view_pass;
+  logic [VIEWS-1:0]            view_pairs;
+  logic [VIEWS-1:0]            view_tile_first;
+  logic [VIEWS-1:0]            view_block_end;
+  logic [VIEWS-1:0]            view_final;
+  logic [VIEWS-1:0]            view_end;
+  logic [VIEWS-1:0][1:0]       view_close;
+  logic [VIEWS-1:0][2:0]       view_index;
+  logic [VIEWS-1:0][4:0]       view_rows;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        word_entry <= DEPTH'(1);
-      end else if (retire) begin
-        word_entry <= {word_entry[DEPTH-2:0], word_entry[DEPTH-1]};
+  for (genvar v = 0; v < VIEWS; v++) begin : g_view
+    logic [DEPTH-1:0] entry;
+
+    assign entry = ((read_entry << v) | (read_entry >> (DEPTH - v))) & {DEPTH{view_in_buffer[v]}};
+    assign view_index[v] = read_index + 3'(v);
+    assign view_in_buffer[v] = occupancy > 4'(v);
+    assign view_station[v] = occupancy == 4'(v) && bus_own;
+    assign view_ready[v] = view_in_buffer[v] || view_station[v];
+
+    // select the words of the view
+    for (genvar w = 0; w < 16; w++) begin : g_word
+      logic [15:0] word;
+
+      always_comb begin
+        word = station[16*w +: 16] & {16{view_station[v]}};
+        for (int i = 0; i < DEPTH; i++) begin
+          word = word | (beat_data[i][16*w +: 16] & {16{entry[i]}});
+        end
       end
+
+      assign view_words[v][w] = word;
     end
 
-    // select the word of the head beat
+    // select the control fields of the view
     always_comb begin
-      word = '0;
+      logic [15:0] mask;
+      mask = '0;
+      view_rows[v] = '0;
+      view_starts[v] = '0;
+      view_opens[v] = '0;
+      view_pass[v] = '0;
+      view_tile_first[v] = 1'b0;
+      view_block_end[v] = 1'b0;
+      view_final[v] = 1'b0;
+      view_end[v] = 1'b0;
+      view_close[v] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        logic take;
-        take = word_entry[i];
-        word = word | (beat_data[i][16*w +: 16] & {16{take}});
+        mask = mask | (beat_mask[i] & {16{entry[i]}});
+        view_rows[v] = view_rows[v] | (beat_rows[i] & {5{entry[i]}});
+        view_starts[v] = view_starts[v] | (beat_starts[i] & {16{entry[i]}});
+        view_opens[v] = view_opens[v] | (beat_opens[i] & {16{entry[i]}});
+        view_pass[v] = view_pass[v] | (beat_pass[i] & {2{entry[i]}});
+        view_tile_first[v] = view_tile_first[v] | (beat_tile_first[i] && entry[i]);
+        view_block_end[v] = view_block_end[v] | (beat_block_end[i] && entry[i]);
+        view_final[v] = view_final[v] | (beat_final[i] && entry[i]);
+        view_end[v] = view_end[v] | (beat_end[i] && entry[i]);
+        view_close[v] = view_close[v] | (beat_close[i] & {2{entry[i]}});
       end
+      if (!view_in_buffer[v]) begin
+        mask = bus_row_mask & {16{view_station[v]}};
+        view_rows[v] = bus_rows & {5{view_station[v]}};
+        view_starts[v] = bus_starts;
+        view_opens[v] = bus_opens;
+        view_pass[v] = bus_pass;
+        view_tile_first[v] = bus_tile_first;
+        view_block_end[v] = bus_block_end;
+        view_final[v] = bus_last;
+        view_end[v] = bus_last;
+        view_close[v] = {1'b0, bus_last};
+      end
+      view_pairs[v] = view_pass[v][1];
+      view_mask[v] = mask & (view_pairs[v] ? 16'h00FF : 16'hFFFF);
     end
-
-    assign head_words[w] = word;
   end
 
-  // Keep one more one-hot copy of the read index for the head beat's
-  // control fields.
-  logic [DEPTH-1:0] control_entry;
+  // Find which views the rows run into. The rows go on across a block end,
+  // but not past the end of a window, whose beat may be short and whose next
+  // beat may hold another kind of row. The first view that is not ready
+  // waits for the tile's next beat.
+  logic [VIEWS-1:0] view_open;
+  logic [VIEWS-1:0] view_waiting;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      control_entry <= DEPTH'(1);
-    end else if (retire) begin
-      control_entry <= {control_entry[DEPTH-2:0], control_entry[DEPTH-1]};
-    end
-  end
+  assign view_open[0] = view_ready[0];
+  assign view_open[1] = view_ready[1] && view_open[0] && !view_final[0];
+  assign view_open[2] = view_ready[2] && view_open[1] && !view_final[1];
+  assign view_waiting[0] = !view_ready[0];
+  assign view_waiting[1] = !view_ready[1] && view_open[0] && !view_final[0];
+  assign view_waiting[2] = !view_ready[2] && view_open[1] && !view_final[1];
+
+  // Lay out the rows from the next unprocessed row onwards. Position i is
+  // row (row + i) counted across the views of one block.
+  logic [3:0]                 row;
+  logic                       head_pairs;
+  logic [SPAN-1:0][15:0]      window_value;
+  logic [SPAN-1:0][15:0]      window_grad;
+  logic [SPAN:0]              window_rows;
+  logic [SPAN:0]              window_starts;
+  logic [SPAN:0]              window_opens;
+  logic [SPAN:0]              window_tile_first;
+  logic [SPAN:0]              window_waiting;
+  logic [SPAN:0]              window_block_last;
+  logic [SPAN:0][2:0]         window_entry;
+  logic [SPAN:0][1:0]         window_pass;
+  logic [SPAN:0][5:0]         window_slot;
+
+  assign head_pairs = view_pairs[0];
 
   always_comb begin
-    head_starts = '0;
-    head_mask = '0;
-    head_pass = '0;
-    head_end = 1'b0;
-    head_close = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_starts = head_starts | (beat_starts[i] & {16{control_entry[i]}});
-      head_mask = head_mask | (beat_mask[i] & {16{control_entry[i]}});
-      head_pass = head_pass | (beat_pass[i] & {2{control_entry[i]}});
-      head_end = head_end | (beat_end[i] && control_entry[i]);
-      head_close = head_close | (beat_close[i] & {2{control_entry[i]}});
-    end
-  end
-
-  // Decode the rows from row_next onwards a cycle early. A row beyond the
-  // beat's 16 decodes to no row at all.
-  logic [SPAN:0][15:0] row_window;
-  logic [SPAN:0]       window_rows;
-  logic [SPAN:0]       window_starts;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j <= SPAN; j++) begin
-      logic [4:0] index;
-      index = rst ? 5'(j) : {1'b0, row_next} + 5'(j);
-      row_window[j] <= index[4] ? 16'd0 : 16'(1) << index[3:0];
-    end
-  end
-
-  // check the rows of the window
-  always_comb begin
-    for (int j = 0; j <= SPAN; j++) begin
-      window_rows[j] = |(row_window[j] & head_mask);
-      window_starts[j] = |(row_window[j] & head_starts);
-    end
-  end
-
-  // Register the rows and starts of the next slice, so that the slice is
-  // formed from flops. They come from the window, moved on by the slice now
-  // being issued, or from the first rows of the next head beat.
-  logic [LANES:0] next_mask;
-  logic [LANES:0] next_starts;
-
-  always_comb begin
-    for (int k = 0; k <= LANES; k++) begin
-      next_mask[k] = next_from_bus ? bus_row_mask[k] : beat_mask[read_index + 3'd1][k];
-      next_starts[k] = next_from_bus ? bus_starts[k] : beat_starts[read_index + 3'd1][k];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_rows <= '0;
-      start_at <= '0;
-    end else begin
-      for (int k = 0; k <= LANES; k++) begin
-        in_rows[k] <= (load_next && next_mask[k]) || |(window_rows[k +: LANES+1] & window_shift);
-        start_at[k] <= (load_next && next_starts[k]) || |(window_starts[k +: LANES+1] & window_shift);
+    for (int i = 0; i <= SPAN; i++) begin
+      logic [4:0] position;
+      logic [1:0] view;
+      logic [3:0] place;
+      position = {1'b0, row} + 5'(i);
+      if (head_pairs) begin
+        view = position[4:3];
+        place = {1'b0, position[2:0]};
+      end else begin
+        view = {1'b0, position[4]};
+        place = position[3:0];
       end
-    end
-  end
-
-  // Register the head beat's flags and whether the slice starts at row 0,
-  // because they decide the statistics select of every lane.
-  logic next_tile_first;
-  logic next_new_row0;
-
-  assign next_tile_first = next_from_bus ? capture_tile_first : beat_tile_first[read_index + 3'd1];
-  assign next_new_row0 = next_from_bus ? capture_new_row0 : beat_new_row0[read_index + 3'd1];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      row_zero <= 1'b1;
-      head_tile_first <= 1'b0;
-      head_new_row0 <= 1'b0;
-    end else begin
-      head_valid <= remain || bus_own;
-      row_zero <= row_next == 4'd0;
-      if (load_next) begin
-        head_tile_first <= next_tile_first;
-        head_new_row0 <= next_new_row0;
-      end
-    end
-  end
-
-  assign restart = row_zero && head_tile_first;
-
-  // Register whether the next slice opens a local index in its first row and
-  // whether a start follows in rows 1 to k, which with the merge give each
-  // lane's segment. Both come from the window moved on by the issued slice,
-  // as the start bits do.
-  logic [LANES-1:0] start_since;
-  logic             merge_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      opens <= 1'b0;
-      start_since <= '0;
-      merge_ready <= 1'b0;
-    end else begin
-      logic             opens_next;
-      logic [LANES-1:0] since_next;
-      opens_next = load_next ? next_new_row0 : (window_shift[0] && opens);
-      since_next = load_next ? '0 : (start_since & {LANES{window_shift[0]}});
-      for (int d = 1; d <= LANES; d++) begin
-        opens_next = opens_next || (window_shift[d] && window_starts[d]);
-      end
-      for (int k = 1; k < LANES; k++) begin
-        for (int i = 1; i <= k; i++) begin
-          since_next[k] = since_next[k] || (load_next && next_starts[i]);
-          for (int d = 1; d <= LANES; d++) begin
-            since_next[k] = since_next[k] || (window_shift[d] && window_starts[d+i]);
+      window_rows[i] = 1'b0;
+      window_starts[i] = 1'b0;
+      window_opens[i] = 1'b0;
+      window_tile_first[i] = 1'b0;
+      window_waiting[i] = 1'b0;
+      window_block_last[i] = 1'b0;
+      window_entry[i] = '0;
+      window_pass[i] = '0;
+      window_slot[i] = '0;
+      for (int v = 0; v < VIEWS; v++) begin
+        if (view == 2'(v)) begin
+          window_rows[i] = view_open[v] && view_mask[v][place];
+          window_starts[i] = view_starts[v][place];
+          window_opens[i] = view_opens[v][place];
+          window_tile_first[i] = view_tile_first[v] && place == 4'd0;
+          window_waiting[i] = view_waiting[v] && place == 4'd0;
+          window_block_last[i] = view_block_end[v] && 5'(place) + 5'd1 == view_rows[v];
+          window_entry[i] = view_index[v];
+          window_pass[i] = view_pass[v];
+          if (head_pairs) begin
+            window_slot[i] = {view_index[v], place[2:0]};
+          end else begin
+            window_slot[i] = {view_index[v][1:0], place};
           end
         end
       end
-      opens <= opens_next;
-      start_since <= since_next;
-      merge_ready <= (remain || bus_own) && row_next == 4'd0 && !(load_next ? next_tile_first : head_tile_first)
-                     && (load_next ? next_new_row0 : head_new_row0) && !since_next[LANES-1];
     end
   end
 
-  // An ended segment whose flush is still due closes in the slice that opens
-  // the next one, to avoid spending a lane cycle on the flush. merge_ready
-  // leaves out a slice with another start in rows 1 to LANES - 1, because the
-  // merged slice would end at that start and move every later slice of the
-  // beat off the slice rule, which changes how the sums truncate. The flush
-  // then goes on its own.
-  assign merge = flush_pending && merge_ready;
+  for (genvar i = 0; i < SPAN; i++) begin : g_window
+    logic [4:0] position;
+    logic [15:0] value_word;
+    logic [15:0] grad_word;
+
+    assign position = {1'b0, row} + 5'(i);
+
+    always_comb begin
+      value_word = '0;
+      grad_word = '0;
+      for (int v = 0; v < VIEWS; v++) begin
+        for (int w = 0; w < 16; w++) begin
+          if (head_pairs) begin
+            if (w < 8 && position == 5'(8 * v + w)) begin
+              value_word = value_word | view_words[v][2*w];
+              grad_word = grad_word | view_words[v][2*w+1];
+            end
+          end else if (v < 2 && position == 5'(16 * v + w)) begin
+            value_word = value_word | view_words[v][w];
+          end
+        end
+      end
+    end
+
+    assign window_value[i] = value_word;
+    assign window_grad[i] = grad_word;
+  end
+
+  // The slice register holds the rows from the next unprocessed row that
+  // were captured by the previous edge, and the look-ahead row after them.
+  logic [LANES-1:0][15:0] held_value;
+  logic [LANES-1:0][15:0] held_grad;
+  logic [LOOK-1:0]        held_rows;
+  logic [LOOK-1:0]        held_starts;
+  logic [LOOK-1:0]        held_opens;
+  logic [LOOK-1:0]        held_block_last;
+  logic [LOOK-1:0][2:0]   held_entry;
+  logic                   held_tile_first;
+  logic [1:0]             held_pass;
+  logic [5:0]             held_slot;
+  logic [2:0]             held_count;
+  logic                   fill_ready;
+  logic [LOOK-1:0][LOOK-1:0] fill_take;
+
+  // Fill the lanes after the held rows straight from the station when its
+  // beat is the one that the held rows wait for.
+  logic                   fill;
+  logic [LOOK-1:0]        slice_rows;
+  logic [LOOK-1:0]        slice_starts;
+  logic [LOOK-1:0]        slice_opens;
+  logic [LOOK-1:0]        slice_block_last;
+  logic [LOOK-1:0]        slice_fresh;
+  logic                   slice_tile_first;
+  logic [1:0]             head_pass;
+  logic [5:0]             slice_slot;
+
+  assign fill = fill_ready && bus_own;
+
+  always_comb begin
+    for (int k = 0; k < LOOK; k++) begin
+      logic from_bus;
+      from_bus = fill && held_count <= 3'(k);
+      slice_rows[k] = held_rows[k] || (from_bus && |(fill_take[k] & bus_row_mask[LOOK-1:0]));
+      slice_starts[k] = (held_rows[k] && held_starts[k]) || (from_bus && |(fill_take[k] & bus_starts[LOOK-1:0]));
+      slice_opens[k] = (held_rows[k] && held_opens[k]) || (from_bus && |(fill_take[k] & bus_opens[LOOK-1:0]));
+      slice_block_last[k] = (held_rows[k] && held_block_last[k]) ||
+                            (from_bus && bus_last && |(fill_take[k] & (bus_row_mask[LOOK-1:0] & ~(bus_row_mask[LOOK:1]))));
+      slice_fresh[k] = from_bus;
+    end
+    if (held_count == 3'd0) begin
+      slice_tile_first = fill && bus_tile_first;
+      head_pass = bus_pass;
+      slice_slot = bus_pairs ? {write_index, 3'd0} : {write_index[1:0], 4'd0};
+    end else begin
+      slice_tile_first = held_tile_first;
+      head_pass = held_pass;
+      slice_slot = held_slot;
+    end
+  end
 
   // form the slice
+  logic               needs_stats;
+  logic               deterministic;
+  logic               flush_pending;
+  logic               flush_due;
+  logic               open;
+  logic [1:0]         open_pass;
+  logic               merge;
+  logic               seen;
+  logic [2:0]         length;
+  logic               stopped;
+  logic               stop_start;
+  logic               stop_block;
+  logic               short_wait;
+  logic               last_final;
+  logic [LANES-1:0]   in_b;
+  logic               split;
+  logic               first_a;
+  logic               restart;
+  logic [2:0]         opens_count;
+  logic [LANES-1:0][2:0] opens_before;
+  logic [10:0]        local_count;
+  logic [7:0]         local_a;
+  logic               stats_ok;
+  logic               issue_merge;
+  logic               issue_flush;
+  logic               issue_slice;
+  logic               held_empty;
+
+  assign needs_stats = head_pass != PASS_STATISTICS;
+  assign deterministic = !head_pass[0];
+  assign held_empty = held_count == 3'd0;
+  assign restart = slice_rows[0] && slice_tile_first;
+
+  // An ended segment whose flush is still due closes in the slice that opens
+  // the next one, when that slice starts at row 0 of a block and has no other
+  // start, so that the slice holds the rows of the slice rule.
+  assign flush_due = flush_pending || (end_event && bus_own && held_empty && open && !open_pass[0]);
+  assign merge = flush_due && slice_rows[0] && slice_opens[0] && !slice_tile_first &&
+                 !(|(slice_starts[LANES-1:1] & slice_rows[LANES-1:1]));
+
   always_comb begin
     seen = merge;
     length = 3'(LANES);
     stopped = 1'b0;
     stop_start = 1'b0;
-    for (int k = 1; k < LANES; k++) begin
+    stop_block = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
       if (!stopped) begin
-        if (!in_rows[k]) begin
+        if (k > 0 && slice_block_last[k-1]) begin
+          stopped = 1'b1;
+          stop_block = 1'b1;
+          length = 3'(k);
+        end else if (!slice_rows[k]) begin
           stopped = 1'b1;
           length = 3'(k);
-        end else if (start_at[k]) begin
+        end else if (k > 0 && slice_starts[k] && deterministic) begin
           if (seen) begin
             stopped = 1'b1;
             stop_start = 1'b1;
@@ -392,29 +476,42 @@ module smx_block_buffer #(
       end
     end
 
+    // A deterministic slice that runs out of rows at a beat boundary waits
+    // for the next beat of its block.
+    short_wait = deterministic && stopped && !stop_start && !stop_block && fill_ready && !bus_own && !held_empty;
+
     if (stop_start) begin
       last_final = 1'b1;
-    end else if (stopped) begin
-      last_final = head_end;
-    end else if (in_rows[LANES]) begin
-      last_final = start_at[LANES];
+    end else if (length != 3'd0 && slice_block_last[length - 3'd1]) begin
+      last_final = slice_fresh[length - 3'd1] ? 1'b1 : beat_end[held_entry[length - 3'd1]];
+    end else if (slice_rows[length]) begin
+      last_final = slice_starts[length];
     end else begin
-      last_final = head_end;
+      last_final = 1'b0;
     end
-
-    beat_done = (stopped && !stop_start) || (!stopped && !in_rows[LANES]);
   end
 
-  // Mark the rows of B straight from the starts, because the rows are a
-  // prefix of the window and the first start after row r opens B.
+  // mark the rows of segment B and count the local indices
   always_comb begin
+    logic since;
+    logic [2:0] count;
+    since = merge;
+    count = '0;
     for (int k = 0; k < LANES; k++) begin
-      in_b[k] = merge || start_since[k];
+      if (k > 0 && slice_starts[k] && 3'(k) < length) begin
+        since = 1'b1;
+      end
+      in_b[k] = since;
+      if (slice_opens[k] && 3'(k) < length) begin
+        count = count + 3'd1;
+      end
+      opens_before[k] = count;
     end
+    opens_count = (length == 3'd0) ? 3'd0 : opens_before[length - 3'd1];
   end
 
   assign split = in_b[LANES-1];
-  assign first_a = !merge && opens;
+  assign first_a = !merge && slice_opens[0];
 
   always_comb begin
     if (restart) begin
@@ -426,166 +523,18 @@ module smx_block_buffer #(
     end
   end
 
-  // wait for the statistics of new segments
-  assign needed = {1'b0, first_a} + {1'b0, split};
-  assign needs_stats = head_pass != PASS_STATISTICS;
-  assign stats_ok = !needs_stats || stats_available >= {2'b0, needed};
+  // wait for the statistics of the new local indices
+  assign stats_ok = !needs_stats || stats_available >= opens_count;
 
-  assign issue_merge = merge && stats_ok;
-  assign issue_flush = flush_pending && !issue_merge;
-  assign issue_slice = head_valid && stats_ok && (!flush_pending || issue_merge);
-  assign retire = issue_slice && beat_done;
+  assign issue_merge = merge && stats_ok && length != 3'd0 && !short_wait;
+  assign issue_flush = flush_due && !issue_merge;
+  assign issue_slice = length != 3'd0 && stats_ok && !short_wait && (!flush_due || issue_merge);
 
-  assign stats_advance = (issue_slice && needs_stats) ? needed : 2'd0;
-
-  // Keep a copy of the pending flush for each lane, and give each lane the
-  // one-hot select of its statistics among the current, first and second
-  // entries. The copies spare the shared merge a fanout to every select.
-  logic [LANES-1:0] lane_flush;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (rst) begin
-        lane_flush[k] <= 1'b0;
-      end else begin
-        lane_flush[k] <= (end_event && !remain && open_next) || (lane_flush[k] && !(issue_flush || issue_merge));
-      end
-    end
-  end
+  assign stats_advance = (issue_slice && needs_stats) ? opens_count : 3'd0;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic lane_merge;
-      logic lane_in_b;
-      logic lane_first;
-      lane_merge = lane_flush[k] && merge_ready;
-      lane_in_b = lane_merge || start_since[k];
-      lane_first = !lane_merge && opens;
-      stats_take[k] = {lane_in_b && lane_first, lane_in_b != lane_first, !lane_in_b && !lane_first};
-    end
-  end
-
-  // Find a cycle early whether the next head beat holds pairs. A beat that
-  // is captured now becomes the head when the buffer has nothing before it.
-  logic stay_pairs;
-  logic advance_pairs;
-  logic pairs_next;
-
-  assign stay_pairs = (bus_own && write_index == read_index) ? bus_pass[1] : beat_pass[read_index][1];
-  assign advance_pairs = (bus_own && write_index == read_index + 3'd1) ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
-  assign pairs_next = retire ? advance_pairs : stay_pairs;
-
-  // Decode the words of the rows from row_next onwards a cycle early. Lane k
-  // takes one of the rows k to k + LANES of this window, because the slice
-  // now being issued moves the next one on by 0 to LANES rows.
-  logic [SPAN-1:0][15:0] window_value_take;
-  logic [SPAN-1:0][7:0]  window_grad_take;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < SPAN; j++) begin
-      logic [3:0] index;
-      index = rst ? 4'(j) : row_next + 4'(j);
-      if (pairs_next && !rst) begin
-        window_value_take[j] <= 16'(1) << {index[2:0], 1'b0};
-        window_grad_take[j] <= 8'(1) << index[2:0];
-      end else begin
-        window_value_take[j] <= 16'(1) << index;
-        window_grad_take[j] <= 8'd0;
-      end
-    end
-  end
-
-  // pick the window's rows from the head beat
-  logic [SPAN-1:0][15:0] window_value;
-  logic [SPAN-1:0][15:0] window_grad;
-
-  for (genvar j = 0; j < SPAN; j++) begin : g_window
-    logic [15:0] value_word;
-    logic [15:0] grad_word;
-
-    always_comb begin
-      value_word = '0;
-      grad_word = '0;
-      for (int w = 0; w < 16; w++) begin
-        logic take;
-        take = window_value_take[j][w];
-        value_word = value_word | (head_words[w] & {16{take}});
-      end
-      for (int i = 0; i < 8; i++) begin
-        logic take;
-        take = window_grad_take[j][i];
-        grad_word = grad_word | (head_words[2*i+1] & {16{take}});
-      end
-    end
-
-    assign window_value[j] = value_word;
-    assign window_grad[j] = grad_word;
-  end
-
-  // Take the first rows of the next head beat from the buffer, or from the
-  // bus when that beat is being captured now.
-  logic                   next_pairs;
-  logic [7:0][15:0]       next_words;
-  logic [LANES-1:0][15:0] next_value;
-  logic [LANES-1:0][15:0] next_grad;
-
-  assign next_pairs = next_from_bus ? bus_pass[1] : beat_pass[read_index + 3'd1][1];
-
-  for (genvar w = 0; w < 8; w++) begin : g_next
-    logic [DEPTH-1:0] next_entry;
-    logic [15:0]      word;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        next_entry <= DEPTH'(2);
-      end else if (retire) begin
-        next_entry <= {next_entry[DEPTH-2:0], next_entry[DEPTH-1]};
-      end
-    end
-
-    always_comb begin
-      word = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        logic take;
-        take = next_entry[i];
-        word = word | (beat_data[i][16*w +: 16] & {16{take}});
-      end
-    end
-
-    assign next_words[w] = next_from_bus ? ibus[16*w +: 16] : word;
-  end
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      next_value[k] = next_pairs ? next_words[2*k] : next_words[k];
-      next_grad[k] = next_pairs ? next_words[2*k+1] : 16'd0;
-    end
-  end
-
-  // Register each lane's row for the next slice, so that the lanes start
-  // from flops instead of the row selects. The head beat changes after a
-  // retire, and the first beat of an empty buffer arrives from the bus.
-  assign next_from_bus = occupancy <= 4'd1;
-  assign load_next = retire || occupancy == 4'd0;
-
-  always_comb begin
-    for (int d = 0; d <= LANES; d++) begin
-      window_shift[d] = !load_next && (issue_slice ? length == 3'(d) : d == 0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      logic [15:0] value_word;
-      logic [15:0] grad_word;
-      value_word = next_value[k] & {16{load_next}};
-      grad_word = next_grad[k] & {16{load_next}};
-      for (int d = 0; d <= LANES; d++) begin
-        value_word = value_word | (window_value[k+d] & {16{window_shift[d]}});
-        grad_word = grad_word | (window_grad[k+d] & {16{window_shift[d]}});
-      end
-      lane_value[k] <= value_word;
-      lane_grad[k] <= grad_word;
+      stats_take[k] = opens_before[k];
     end
   end
 
@@ -601,39 +550,122 @@ module smx_block_buffer #(
     slice_local_b = local_a + 8'd1;
     slice_final_b = issue_slice && split && last_final;
     for (int k = 0; k < LANES; k++) begin
-      logic [3:0] index;
-      index = row + 4'(k);
       lane_valid[k] = issue_slice && 3'(k) < length;
       lane_b[k] = in_b[k];
-      if (head_pass[1]) begin
-        lane_slot[k] = {read_index, index[2:0]};
-      end else begin
-        lane_slot[k] = {read_index[1:0], index};
+      lane_slot[k] = slice_slot + 6'(k);
+    end
+  end
+
+  // Feed the lanes from the held rows and the station. The station select
+  // is registered, so only the station's own tag gates it here.
+  logic [LANES-1:0][15:0] bus_value;
+  logic [LANES-1:0][15:0] bus_grad;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      bus_value[k] = '0;
+      bus_grad[k] = '0;
+      for (int i = 0; i <= k; i++) begin
+        bus_value[k] = bus_value[k] | (station[16*(bus_pairs ? 2*i : i) +: 16] & {16{fill_take[k][i]}});
+        bus_grad[k] = bus_grad[k] | (station[16*(2*i+1) +: 16] & {16{fill_take[k][i] && bus_pairs}});
+      end
+      lane_value[k] = (held_value[k] & {16{held_rows[k]}}) | (bus_value[k] & {16{fill}});
+      lane_grad[k] = (held_grad[k] & {16{held_rows[k]}}) | (bus_grad[k] & {16{fill}});
+    end
+  end
+
+  // step through the rows
+  logic [4:0]  consumed;
+  logic [1:0]  retire_count;
+  logic        retire_station;
+  logic [3:0]  row_next;
+  logic [2:0]  take;
+
+  assign take = issue_slice ? length : 3'd0;
+  assign consumed = {1'b0, row} + 5'(take);
+
+  always_comb begin
+    logic [4:0] size;
+    size = head_pairs ? 5'd8 : 5'd16;
+    retire_count = 2'd0;
+    row_next = consumed[3:0];
+    if (view_ready[0] && consumed >= view_rows[0] && take != 3'd0) begin
+      retire_count = 2'd1;
+      row_next = 4'd0;
+      if (consumed > size) begin
+        row_next = 4'(consumed - size);
+        if (consumed - size >= view_rows[1]) begin
+          retire_count = 2'd2;
+          row_next = 4'd0;
+        end
+      end
+    end
+    retire_station = (retire_count == 2'd1 && view_station[0]) || (retire_count == 2'd2 && view_station[1]);
+  end
+
+  // load the slice register from the window
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_rows <= '0;
+      held_count <= '0;
+      fill_ready <= 1'b1;
+      fill_take <= '0;
+    end else begin
+      logic [2:0] count;
+      logic       counting;
+      count = '0;
+      counting = 1'b1;
+      for (int k = 0; k < LOOK; k++) begin
+        held_rows[k] <= window_rows[4'(take) + 4'(k)];
+        if (k < LANES && counting && window_rows[4'(take) + 4'(k)]) begin
+          count = count + 3'd1;
+        end else begin
+          counting = 1'b0;
+        end
+      end
+      held_count <= count;
+      fill_ready <= window_waiting[4'(take) + 4'(count)];
+      for (int k = 0; k < LOOK; k++) begin
+        fill_take[k] <= '0;
+        if (3'(k) >= count) begin
+          fill_take[k][3'(k) - count] <= 1'b1;
+        end
       end
     end
   end
 
-  // step through the head beat
-  always_comb begin
-    read_next = read_index;
-    row_next = row;
-    if (issue_slice) begin
-      if (retire) begin
-        read_next = read_index + 3'd1;
-        row_next = 4'd0;
-      end else begin
-        row_next = row + 4'(length);
-      end
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      held_value[k] <= window_value[4'(take) + 4'(k)];
+      held_grad[k] <= head_pairs ? window_grad[4'(take) + 4'(k)] : 16'd0;
     end
+    for (int k = 0; k < LOOK; k++) begin
+      held_starts[k] <= window_starts[4'(take) + 4'(k)];
+      held_opens[k] <= window_opens[4'(take) + 4'(k)];
+      held_block_last[k] <= window_block_last[4'(take) + 4'(k)];
+      held_entry[k] <= window_entry[4'(take) + 4'(k)];
+    end
+    held_tile_first <= window_tile_first[4'(take)];
+    held_pass <= window_pass[4'(take)];
+    held_slot <= window_slot[4'(take)];
   end
 
   // track the open segment
+  logic        open_next;
+  logic        remain;
+  logic [2:0]  latest_index;
+  logic        station_taken;
+
   assign latest_index = write_index - 3'd1;
-  assign remain = (occupancy - {3'd0, retire}) != 4'd0;
+
+  // A slice that takes rows of the station beat already saw where the open
+  // segment ended, so the station beat's own start needs no flush.
+  assign station_taken = issue_slice && fill && length > held_count;
+  assign remain = (occupancy - 4'(retire_count) + {3'd0, retire_station}) != 4'd0;
 
   always_comb begin
     if (issue_slice) begin
-      open_next = !last_final;
+      open_next = !last_final && deterministic;
     end else if (issue_flush) begin
       open_next = 1'b0;
     end else begin
@@ -642,8 +674,30 @@ module smx_block_buffer #(
   end
 
   // count local indices and finish passes
-  assign slice_count = (restart ? 11'd0 : local_count) + {10'd0, first_a} + {10'd0, split};
-  assign complete_beat = retire && head_close != 2'd0;
+  logic [10:0] slice_count;
+  logic [1:0]  head_close;
+  logic        complete_beat;
+  logic        complete_pending;
+  logic [1:0]  close_pending;
+  logic [1:0]  close_added;
+  logic        complete;
+  logic [1:0]  complete_pass;
+  logic [10:0] complete_total;
+  logic [1:0]  finish_pass;
+
+  assign slice_count = (restart ? 11'd0 : local_count) + {8'd0, opens_count};
+
+  always_comb begin
+    head_close = '0;
+    if (retire_count != 2'd0) begin
+      head_close = view_close[0];
+    end
+    if (retire_count == 2'd2) begin
+      head_close = head_close | view_close[1];
+    end
+  end
+
+  assign complete_beat = head_close != 2'd0;
   assign complete_pending = close_pending != 2'd0 && (!flush_pending || issue_flush) && !complete_beat;
   assign complete = complete_beat || complete_pending;
   assign complete_pass = complete_beat ? head_pass : finish_pass;
@@ -665,8 +719,10 @@ module smx_block_buffer #(
     if (rst) begin
       write_index <= 3'd0;
       read_index <= 3'd0;
+      read_entry <= DEPTH'(1);
       occupancy <= 4'd0;
       row <= 4'd0;
+      block_position <= 3'd0;
       beat_end <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         beat_close[i] <= 2'd0;
@@ -683,13 +739,20 @@ module smx_block_buffer #(
       pass_finished <= 1'b0;
       pass_restart <= 1'b0;
       started_pass <= PASS_GRADIENT;
-      capture_valid <= 1'b0;
     end else begin
-      occupancy <= occupancy + {3'd0, bus_own} - {3'd0, retire};
+      occupancy <= occupancy + {3'd0, bus_own} - 4'(retire_count);
+      read_index <= read_index + 3'(retire_count);
+      if (retire_count == 2'd1) begin
+        read_entry <= {read_entry[DEPTH-2:0], read_entry[DEPTH-1]};
+      end else if (retire_count == 2'd2) begin
+        read_entry <= {read_entry[DEPTH-3:0], read_entry[DEPTH-1:DEPTH-2]};
+      end
+      row <= row_next;
 
       // capture a beat of this tile
       if (bus_own) begin
         write_index <= write_index + 3'd1;
+        block_position <= bus_block_end ? 3'd0 : (bus_tile_first ? 3'd1 : block_position + 3'd1);
         beat_end[write_index] <= bus_last;
         beat_close[write_index] <= {1'b0, bus_last};
         start_between <= 1'b0;
@@ -697,14 +760,14 @@ module smx_block_buffer #(
       end else if (bus_valid) begin
         start_between <= start_between || bus_has_start;
         pass_fresh <= pass_fresh || bus_first;
+        if (bus_first) begin
+          block_position <= 3'd0;
+        end
       end
 
-      // advance through the head beat
       if (issue_slice) begin
         open_pass <= head_pass;
       end
-      read_index <= read_next;
-      row <= row_next;
       open <= open_next;
 
       // mark the end of the open segment
@@ -714,7 +777,7 @@ module smx_block_buffer #(
       if (end_event) begin
         if (remain) begin
           beat_end[latest_index] <= 1'b1;
-        end else if (open_next) begin
+        end else if (open_next && !(bus_own && (issue_flush || issue_merge || station_taken))) begin
           flush_pending <= 1'b1;
         end
       end
@@ -723,7 +786,6 @@ module smx_block_buffer #(
         beat_close[latest_index] <= beat_close[latest_index] + 2'd1;
       end
 
-      // count local indices
       if (issue_slice) begin
         local_count <= slice_count;
       end
@@ -749,24 +811,50 @@ module smx_block_buffer #(
       if (complete && complete_pass == PASS_STATISTICS) begin
         local_total <= complete_total;
       end
-
-      capture_valid <= bus_own;
     end
   end
 
   // report captures to the output buffer
-  always_ff @(posedge clk) begin
-    capture_index <= write_index;
-    capture_rows <= bus_rows;
-    capture_pass <= bus_pass;
-  end
+  assign capture_valid = bus_own;
+  assign capture_index = write_index;
+  assign capture_rows = bus_rows;
+  assign capture_pass = bus_pass;
 
-  // check the buffer
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(bus_own && occupancy == 4'(DEPTH) && !retire))
-        else $error("block buffer overflow");
+`ifndef SYNTHESIS
+  // Check the latency rule of normalize and gradient: every row of a beat
+  // captured at edge c enters S1 at edge c + 10 at the latest.
+  longint cycle;
+  longint capture_cycle [DEPTH];
+  logic [LANES-1:0][2:0] lane_entry;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_entry[k] = (held_count > 3'(k)) ? held_entry[k] : write_index;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      if (bus_own) begin
+        capture_cycle[write_index] <= cycle;
+      end
+      assert (!(bus_own && occupancy == 4'(DEPTH) && retire_count == 2'd0))
+        else $error("block buffer overflow");
+      if (issue_slice && head_pass[0]) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (lane_valid[k]) begin
+            longint captured;
+            captured = (held_count > 3'(k)) ? capture_cycle[lane_entry[k]] : cycle;
+            assert (cycle + 1 - captured <= 10)
+              else $error("row of beat %0d enters S1 %0d cycles after its capture", lane_entry[k], cycle + 1 - captured);
+          end
+        end
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1,7 +1,7 @@
 // Output buffer
 
 module smx_output_buffer #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -23,8 +23,9 @@ module smx_output_buffer #(
 
   import smx_pkg::*;
 
-  // A beat captured at edge c loads the slot register at edge c + 17.
-  localparam int DUE_STAGES = 16;
+  // A beat captured at edge c is due after edge c + 13, and the output
+  // station loads it at edge c + 14.
+  localparam int DUE_STAGES = 13;
 
   logic                       capture_output;
   logic [DUE_STAGES-1:0]      due_valid;
@@ -46,6 +47,7 @@ module smx_output_buffer #(
   logic [15:0]                due_ready;
   logic [255:0]               due_data;
   logic [272:0]               slot;
+  logic [272:0]               obus_station;
 
   assign capture_output = capture_valid && (capture_pass == PASS_NORMALIZE || capture_pass == PASS_GRADIENT);
 
@@ -70,28 +72,20 @@ module smx_output_buffer #(
     end
   end
 
-  // A slice fills consecutive rows of one beat, so row j takes lane
-  // (j - first row) mod 4. The four rotated values serve all 64 rows, and
-  // only the write enables are decoded per row.
+  // A slice fills consecutive rows of one block, which follow each other
+  // modulo 64 across the beats of the block, so row j takes lane
+  // (j - first row) mod 64.
   always_comb begin
-    logic [1:0] base_entry;
-    logic [3:0] base_row;
-    logic [LANES-1:0][15:0] rotated;
-    logic [LANES-1:0]       rotated_valid;
-    base_entry = result_slot[0][5:4];
-    base_row = result_slot[0][3:0];
-    for (int c = 0; c < LANES; c++) begin
-      logic [1:0] lane;
-      lane = 2'(c) - base_row[1:0];
-      rotated[c] = result_value[lane];
-      rotated_valid[c] = result_enable && result_valid[lane];
-    end
-    for (int e = 0; e < 4; e++) begin
-      for (int j = 0; j < 16; j++) begin
-        logic [3:0] offset;
-        offset = 4'(j) - base_row;
-        row_write[16*e+j] = rotated_valid[j % LANES] && offset < 4'(LANES) && base_entry == 2'(e);
-        row_write_value[16*e+j] = rotated[j % LANES];
+    for (int j = 0; j < 64; j++) begin
+      logic [5:0] offset;
+      offset = 6'(j) - result_slot[0];
+      row_write[j] = 1'b0;
+      row_write_value[j] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (offset == 6'(k)) begin
+          row_write[j] = result_enable && result_valid[k];
+          row_write_value[j] = result_value[k];
+        end
       end
     end
   end
@@ -152,19 +146,22 @@ module smx_output_buffer #(
     end
   end
 
-  // Load the slot register. Only the valid bit takes the reset, to keep
-  // the reset out of the wide data select. The data bits load zeros in every
-  // cycle without a due beat, so they are clear from the second reset cycle.
+  // Load the output station with the chain and the due beat. Only the
+  // valid bit takes the reset, to keep the reset out of the wide data
+  // select. The data bits load zeros from a quiet chain, so they are clear
+  // from the second reset cycle.
+  assign slot = due ? {1'b1, due_mask, due_data} : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot[272] <= 1'b0;
+      obus_station[272] <= 1'b0;
     end else begin
-      slot[272] <= due;
+      obus_station[272] <= obus_w[272] | slot[272];
     end
-    slot[271:0] <= due ? {due_mask, due_data} : '0;
+    obus_station[271:0] <= obus_w[271:0] | slot[271:0];
   end
 
-  assign obus_e = obus_w | slot;
+  assign obus_e = obus_station;
 
   // check that every beat is complete when due
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Segmented reduction of a slice
 
 module smx_segment_reduce #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst,

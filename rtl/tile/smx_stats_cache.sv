@@ -19,22 +19,21 @@ module smx_stats_cache #(
   input  logic [10:0]        local_total,
   input  logic               pass_restart,
 
-  input  logic [1:0]         advance,
-  output logic [3:0]         available,
-
-  output logic [60:0]        entry_current,
-  output logic [60:0]        entry_first,
-  output logic [60:0]        entry_second
+  input  logic [2:0]         advance,
+  output logic [2:0]         available,
+  output logic [5:0][60:0]   entry
 );
 
   import smx_pkg::*;
 
-  localparam int QUEUE_DEPTH = 10;
+  localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_ROWS = QUEUE_DEPTH / 2;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int VISIBLE = 5;
   localparam int REFILL_ROWS = REFILL_DEPTH / 2;
   localparam int REFILL_BITS = $clog2(REFILL_DEPTH);
   localparam int ENTRY_WIDTH = 61;
+  localparam int LSE_LSB = ENTRY_WIDTH - 27;
 
   // window size
   logic [10:0]                   refill_split;
@@ -53,8 +52,6 @@ module smx_stats_cache #(
   logic [1:0][1:0]               word_push;
   logic [1:0][1:0][7:0]          word_push_address;
   logic [1:0][1:0][63:0]         word_push_data;
-  logic [1:0][1:0]               word_push_check;
-  logic [1:0][1:0]               word_push_result;
   logic [1:0][1:0]               refill_push;
   logic [1:0][1:0][31:0]         refill_push_value;
 
@@ -62,7 +59,6 @@ module smx_stats_cache #(
   logic [1:0][1:0]               write_valid;
   logic [1:0][1:0][7:0]          write_address;
   logic [1:0][1:0][63:0]         write_data;
-  logic [1:0][1:0]               write_check;
   logic                          write_busy;
   logic                          write_kind;
   logic                          write_turn;
@@ -105,20 +101,27 @@ module smx_stats_cache #(
   logic                          lse_cached;
   logic                          dot_cached;
   logic                          with_dot;
-  logic                          part_dot;
-  logic                          part_cached;
+  logic                          two_reads;
+  logic                          part_take_dot;
+  logic                          part_lse_read;
+  logic                          part_lse_refill;
+  logic                          part_dot_read;
+  logic                          part_dot_refill;
+  logic                          part_read;
   logic                          part_last;
   logic                          pair_room;
   logic                          fetching;
-  logic                          read_request;
   logic                          part_go;
   logic                          fetch_valid;
+  logic                          fetch_lse;
+  logic                          fetch_lse_read;
   logic                          fetch_dot;
-  logic                          fetch_cached;
+  logic                          fetch_dot_read;
   logic                          fetch_last;
   logic [1:0]                    fetch_count;
   logic                          fetch_odd;
-  logic [63:0]                   fetch_refill;
+  logic [63:0]                   fetch_refill_lse;
+  logic [63:0]                   fetch_refill_dot;
   logic [63:0]                   raw_lse;
   logic [63:0]                   raw_dot;
   logic                          raw_valid;
@@ -128,17 +131,18 @@ module smx_stats_cache #(
   logic [1:0]                    convert_count;
   logic                          convert_odd;
   logic [1:0][ENTRY_WIDTH-1:0]   converted;
+
+  // prefetch queue
   logic [QUEUE_BITS-1:0]         queue_head;
-  logic [QUEUE_BITS-1:0]         queue_next;
+  logic [QUEUE_BITS:0]           queue_head_sum;
   logic [QUEUE_BITS:0]           queue_end;
   logic [QUEUE_BITS-1:0]         queue_tail;
   logic [QUEUE_BITS-1:0]         queue_after_tail;
   logic [ENTRY_WIDTH-1:0]        queue_value [QUEUE_DEPTH];
-  logic [ENTRY_WIDTH-1:0]        queue_first;
-  logic [ENTRY_WIDTH-1:0]        queue_second;
+  logic [VISIBLE-1:0][ENTRY_WIDTH-1:0] visible;
   logic [ENTRY_WIDTH-1:0]        current;
-  logic [3:0]                    queue_count;
-  logic [3:0]                    reserved;
+  logic [QUEUE_BITS:0]           queue_count;
+  logic [QUEUE_BITS:0]           reserved;
   logic [1:0]                    push_count;
 
   // Split the refills into the low run and the run from 256 on. The split
@@ -154,7 +158,9 @@ module smx_stats_cache #(
     end
   end
 
-  // take arriving values in local order
+  // Take arriving values in local order. Results are paired into cache
+  // words. A refill goes only to its refill queue, because no pass reads a
+  // refilled local index back from the cache.
   always_comb begin
     arrival_count_next = arrival_count;
     half_valid_next = half_valid;
@@ -163,8 +169,6 @@ module smx_stats_cache #(
     word_push = '0;
     word_push_address = '0;
     word_push_data = '0;
-    word_push_check = '0;
-    word_push_result = '0;
     refill_push = '0;
     refill_push_value = '0;
 
@@ -173,50 +177,29 @@ module smx_stats_cache #(
       logic        kind;
       logic [31:0] value;
       logic [10:0] count;
-      logic [10:0] local_index;
       logic        result;
       logic [7:0]  word;
       valid = v == 0 ? first_valid : second_valid;
       kind = v == 0 ? first_kind : second_kind;
       value = v == 0 ? first_value : second_value;
       count = arrival_count_next[kind];
-
-      if (!kind) begin
-        result = arrival_pass == PASS_STATISTICS;
-        if (arrival_pass == PASS_STATISTICS) begin
-          local_index = count;
-        end else if (arrival_pass == PASS_NORMALIZE) begin
-          local_index = count + 11'd256;
-        end else if (count < refill_split) begin
-          local_index = count;
-        end else begin
-          local_index = count - refill_split + 11'd256;
-        end
-      end else begin
-        result = arrival_pass == PASS_BACKWARD;
-        local_index = result ? count : count + 11'd256;
-      end
-      word = {kind, local_index[7:1]};
+      result = kind ? arrival_pass == PASS_BACKWARD : arrival_pass == PASS_STATISTICS;
+      word = {kind, count[7:1]};
 
       if (valid) begin
         arrival_count_next[kind] = count + 11'd1;
 
-        // queue a refill for the prefetch
+        // queue a refill, or pair a result with its neighbour
         if (!result) begin
           refill_push_value[kind][refill_push[kind][0]] = value;
           refill_push[kind] = {refill_push[kind][0], 1'b1};
-        end
-
-        // pair the value with its neighbour
-        if (!local_index[0]) begin
+        end else if (!count[0]) begin
           half_valid_next[kind] = 1'b1;
           half_value_next[kind] = value;
           half_word_next[kind] = word;
         end else begin
           word_push_address[kind][word_push[kind][0]] = word;
           word_push_data[kind][word_push[kind][0]] = {value, half_value_next[kind]};
-          word_push_result[kind][word_push[kind][0]] = result;
-          word_push_check[kind][word_push[kind][0]] = kind ? arrival_pass == PASS_GRADIENT : arrival_pass == PASS_NORMALIZE;
           word_push[kind] = {word_push[kind][0], 1'b1};
           half_valid_next[kind] = 1'b0;
         end
@@ -229,8 +212,6 @@ module smx_stats_cache #(
         if (half_valid_next[k]) begin
           word_push_address[k][word_push[k][0]] = half_word_next[k];
           word_push_data[k][word_push[k][0]] = {k == 0 ? FP32_MINUS_INF : 32'd0, half_value_next[k]};
-          word_push_result[k][word_push[k][0]] = k == 0 ? arrival_pass == PASS_STATISTICS : arrival_pass == PASS_BACKWARD;
-          word_push_check[k][word_push[k][0]] = 1'b0;
           word_push[k] = {word_push[k][0], 1'b1};
         end
         half_valid_next[k] = 1'b0;
@@ -275,19 +256,16 @@ module smx_stats_cache #(
       logic [3:0]       valid;
       logic [3:0][7:0]  address;
       logic [3:0][63:0] data;
-      logic [3:0]       check;
       logic [2:0]       fill;
       fill = 3'd0;
       valid = '0;
       address = '0;
       data = '0;
-      check = '0;
       for (int i = 0; i < 2; i++) begin
         if (write_valid[k][i] && !(write_pop[k] && i == 0)) begin
           valid[fill[1:0]] = 1'b1;
           address[fill[1:0]] = write_address[k][i];
           data[fill[1:0]] = write_data[k][i];
-          check[fill[1:0]] = write_check[k][i];
           fill = fill + 3'd1;
         end
       end
@@ -296,13 +274,11 @@ module smx_stats_cache #(
           valid[fill[1:0]] = 1'b1;
           address[fill[1:0]] = word_push_address[k][i];
           data[fill[1:0]] = word_push_data[k][i];
-          check[fill[1:0]] = word_push_check[k][i];
           fill = fill + 3'd1;
         end
       end
       write_address[k] <= address[1:0];
       write_data[k] <= data[1:0];
-      write_check[k] <= check[1:0];
       if (rst) begin
         write_valid[k] <= '0;
       end else begin
@@ -328,11 +304,9 @@ module smx_stats_cache #(
       lse_words <= 8'd0;
     end else begin
       lse_words <= (pass_switch && fetch_pass == PASS_GRADIENT ? 8'd0 : lse_words)
-                   + 8'(word_push[0][0] && word_push_result[0][0])
-                   + 8'(word_push[0][1] && word_push_result[0][1]);
+                   + 8'(word_push[0][0]) + 8'(word_push[0][1]);
       dot_words <= (pass_switch && fetch_pass == PASS_NORMALIZE ? 8'd0 : dot_words)
-                   + 8'(word_push[1][0] && word_push_result[1][0])
-                   + 8'(word_push[1][1] && word_push_result[1][1]);
+                   + 8'(word_push[1][0]) + 8'(word_push[1][1]);
     end
   end
 
@@ -410,6 +384,7 @@ module smx_stats_cache #(
     end
   end
 
+
   // Run the pass sequence. The first beat of a statistics pass starts it
   // again, because a window may follow any pass, also one that was dropped.
   assign pass_switch = finished_count != fetched_count && marker_count != fetched_count;
@@ -430,41 +405,53 @@ module smx_stats_cache #(
   assign lse_cached = fetch_local < 11'd256 && (fetch_pass == PASS_NORMALIZE || fetch_local >= refill_split);
   assign dot_cached = fetch_local < 11'd256;
   assign with_dot = fetch_pass == PASS_GRADIENT;
-  assign part_dot = with_dot && fetch_dot_part;
-  assign part_cached = part_dot ? dot_cached : lse_cached;
-  assign part_last = !with_dot || fetch_dot_part;
-  assign pair_room = fetch_dot_part || reserved + 4'd2 <= 4'(QUEUE_DEPTH);
+
+  // A gradient group reads its log-sum-exp word and then its dot word. A
+  // group whose log-sum-exp is refilled needs at most the dot read, so it
+  // takes one cycle.
+  assign two_reads = with_dot && lse_cached;
+  assign part_take_dot = fetch_dot_part || (with_dot && !lse_cached);
+  assign part_lse_read = !fetch_dot_part && lse_cached;
+  assign part_lse_refill = !fetch_dot_part && !lse_cached;
+  assign part_dot_read = part_take_dot && dot_cached;
+  assign part_dot_refill = part_take_dot && !dot_cached;
+  assign part_read = part_lse_read || part_dot_read;
+  assign part_last = fetch_dot_part || !two_reads;
+  assign pair_room = fetch_dot_part || reserved + (QUEUE_BITS+1)'(2) <= (QUEUE_BITS+1)'(QUEUE_DEPTH);
   assign fetching = fetch_pass != PASS_STATISTICS && local_in_range && pair_room && !pass_switch;
-  assign read_request = fetching && part_cached;
 
   // A refill is taken alone when its pair has not arrived yet.
   always_comb begin
     if (fetch_dot_part) begin
       part_count = group_count;
-    end else if (pair_second && (part_cached || refill_count[0] >= (REFILL_BITS+1)'(2))) begin
+    end else if (pair_second && (lse_cached || refill_count[0] >= (REFILL_BITS+1)'(2))
+                 && (!part_dot_refill || refill_count[1] >= (REFILL_BITS+1)'(2))) begin
       part_count = 2'd2;
     end else begin
       part_count = 2'd1;
     end
   end
 
-  // Writes go first, so a read never sees a word that is still queued.
+  // Result writes go first, because the write queue holds only two pairs
+  // of each kind.
   always_comb begin
-    if (part_cached) begin
-      part_go = read_request && !write_busy;
-    end else begin
-      part_go = fetching && refill_count[part_dot] >= (REFILL_BITS+1)'(part_count);
-    end
+    part_go = fetching
+              && !(part_read && write_busy)
+              && !(part_lse_refill && refill_count[0] < (REFILL_BITS+1)'(part_count))
+              && !(part_dot_refill && refill_count[1] < (REFILL_BITS+1)'(part_count));
     refill_pop = '0;
-    if (part_go && !part_cached) begin
-      refill_pop[part_dot] = part_count;
+    if (part_go && part_lse_refill) begin
+      refill_pop[0] = part_count;
+    end
+    if (part_go && part_dot_refill) begin
+      refill_pop[1] = part_count;
     end
   end
 
   // drive the memory port
-  assign ram_enable = write_busy || read_request;
+  assign ram_enable = write_busy || (fetching && part_read);
   assign ram_write = write_busy;
-  assign ram_address = write_busy ? write_address[write_kind][0] : {part_dot, fetch_local[7:1]};
+  assign ram_address = write_busy ? write_address[write_kind][0] : {part_dot_read, fetch_local[7:1]};
   assign ram_write_data = write_data[write_kind][0];
 
   smx_ram_256x64 u_ram (
@@ -504,25 +491,30 @@ module smx_stats_cache #(
     if (part_go && !fetch_dot_part) begin
       group_count <= part_count;
     end
-    fetch_dot <= part_dot;
-    fetch_cached <= part_cached;
+    fetch_lse <= !fetch_dot_part;
+    fetch_lse_read <= part_lse_read;
+    fetch_dot <= part_take_dot;
+    fetch_dot_read <= part_dot_read;
     fetch_last <= part_last;
     fetch_count <= part_count;
     fetch_odd <= fetch_local[0];
     if (fetch_local[0]) begin
-      fetch_refill <= {refill_at_head[part_dot], 32'd0};
+      fetch_refill_lse <= {refill_at_head[0], 32'd0};
+      fetch_refill_dot <= {refill_at_head[1], 32'd0};
     end else begin
-      fetch_refill <= {refill_after_head[part_dot], refill_at_head[part_dot]};
+      fetch_refill_lse <= {refill_after_head[0], refill_at_head[0]};
+      fetch_refill_dot <= {refill_after_head[1], refill_at_head[1]};
     end
   end
 
   // collect the raw pair
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
+      if (fetch_lse) begin
+        raw_lse <= fetch_lse_read ? ram_read_data : fetch_refill_lse;
+      end
       if (fetch_dot) begin
-        raw_dot <= fetch_cached ? ram_read_data : fetch_refill;
-      end else begin
-        raw_lse <= fetch_cached ? ram_read_data : fetch_refill;
+        raw_dot <= fetch_dot_read ? ram_read_data : fetch_refill_dot;
       end
       raw_count <= fetch_count;
       raw_odd <= fetch_odd;
@@ -568,23 +560,20 @@ module smx_stats_cache #(
 
   assign push_count = convert_valid ? convert_count : 2'd0;
 
-  // place pushes at the tail and read the two oldest entries
-  assign queue_next = queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + QUEUE_BITS'(1);
-  assign queue_end = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(queue_count);
+  // place pushes at the tail
+  assign queue_end = (QUEUE_BITS+1)'(queue_head) + queue_count;
   assign queue_tail = queue_end >= (QUEUE_BITS+1)'(QUEUE_DEPTH)
                       ? QUEUE_BITS'(queue_end - (QUEUE_BITS+1)'(QUEUE_DEPTH))
                       : QUEUE_BITS'(queue_end);
   assign queue_after_tail = queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + QUEUE_BITS'(1);
 
-  // Queue entries also alternate between two banks, each entry behind its
-  // own clock gate, because the depth is even.
+  // Queue entries alternate between two banks, each entry behind its own
+  // clock gate, because the depth is even.
   for (genvar b = 0; b < 2; b++) begin : g_queue_bank
     logic                         own_first;
     logic                         push;
     logic [QUEUE_BITS-2:0]        push_row;
-    logic [QUEUE_BITS-2:0]        read_row;
     logic [ENTRY_WIDTH-1:0]       push_entry;
-    logic [ENTRY_WIDTH-1:0]       entry_value [QUEUE_ROWS];
 
     assign own_first = queue_tail[0] == 1'(b);
     assign push = own_first ? push_count != 2'd0 : push_count == 2'd2;
@@ -608,91 +597,98 @@ module smx_stats_cache #(
 
       assign queue_value[2*r+b] = value;
     end
-
   end
 
-  // Keep one-hot copies of the head and the entry after it, one for the
-  // log-sum-exp field and one for the dot fields, so that the lanes'
-  // candidates come from the entries through registered selects only.
-  localparam int LSE_LSB = ENTRY_WIDTH - 27;
-
-  logic [1:0][QUEUE_DEPTH-1:0] first_select;
-  logic [1:0][QUEUE_DEPTH-1:0] second_select;
+  // Keep two one-hot selects for each of the five entries after the head,
+  // one for the log-sum-exp field and one for the dot fields, so that the
+  // lanes' candidates come from the entries through registered selects
+  // only. A select moves on by the slice's advance of 0 to 5.
+  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0] select;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (rst) begin
-        first_select[c] <= QUEUE_DEPTH'(1);
-        second_select[c] <= QUEUE_DEPTH'(2);
-      end else if (advance == 2'd1) begin
-        first_select[c] <= {first_select[c][QUEUE_DEPTH-2:0], first_select[c][QUEUE_DEPTH-1]};
-        second_select[c] <= {second_select[c][QUEUE_DEPTH-2:0], second_select[c][QUEUE_DEPTH-1]};
-      end else if (advance == 2'd2) begin
-        first_select[c] <= {first_select[c][QUEUE_DEPTH-3:0], first_select[c][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
-        second_select[c] <= {second_select[c][QUEUE_DEPTH-3:0], second_select[c][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+    for (int k = 0; k < VISIBLE; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (rst) begin
+          select[k][c] <= QUEUE_DEPTH'(1) << k;
+        end else begin
+          select[k][c] <= (select[k][c] << advance) | (select[k][c] >> (QUEUE_DEPTH - 32'(advance)));
+        end
       end
     end
   end
 
+  // Combine the masked entries in a tree of ORs. An OR accumulated entry by
+  // entry maps to a chain of sixteen gates in front of the lanes.
   always_comb begin
-    queue_first = '0;
-    queue_second = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_first[ENTRY_WIDTH-1:LSE_LSB] = queue_first[ENTRY_WIDTH-1:LSE_LSB]
-                                           | (queue_value[i][ENTRY_WIDTH-1:LSE_LSB] & {27{first_select[1][i]}});
-      queue_first[LSE_LSB-1:0] = queue_first[LSE_LSB-1:0] | (queue_value[i][LSE_LSB-1:0] & {LSE_LSB{first_select[0][i]}});
-      queue_second[ENTRY_WIDTH-1:LSE_LSB] = queue_second[ENTRY_WIDTH-1:LSE_LSB]
-                                            | (queue_value[i][ENTRY_WIDTH-1:LSE_LSB] & {27{second_select[1][i]}});
-      queue_second[LSE_LSB-1:0] = queue_second[LSE_LSB-1:0] | (queue_value[i][LSE_LSB-1:0] & {LSE_LSB{second_select[0][i]}});
+    for (int k = 0; k < VISIBLE; k++) begin
+      logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] level;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        level[i] = queue_value[i] & {{(ENTRY_WIDTH-LSE_LSB){select[k][1][i]}}, {LSE_LSB{select[k][0][i]}}};
+      end
+      for (int width = QUEUE_DEPTH / 2; width >= 1; width = width / 2) begin
+        for (int i = 0; i < width; i++) begin
+          level[i] = level[2*i] | level[2*i+1];
+        end
+      end
+      visible[k] = level[0];
     end
   end
 
-  // take the entries that the lanes use
+  // take the entry of the last local index that the slice opens
   always_ff @(posedge clk) begin
-    if (advance == 2'd1) begin
-      current <= queue_first;
-    end else if (advance == 2'd2) begin
-      current <= queue_second;
+    for (int k = 0; k < VISIBLE; k++) begin
+      if (advance == 3'(k + 1)) begin
+        current <= visible[k];
+      end
     end
+  end
+
+  // move the head and count the entries
+  assign queue_head_sum = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(advance);
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= '0;
-    end else if (advance == 2'd1) begin
-      queue_head <= queue_next;
-    end else if (advance == 2'd2) begin
-      queue_head <= queue_next == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_next + QUEUE_BITS'(1);
+    end else if (queue_head_sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
+      queue_head <= QUEUE_BITS'(queue_head_sum - (QUEUE_BITS+1)'(QUEUE_DEPTH));
+    end else begin
+      queue_head <= QUEUE_BITS'(queue_head_sum);
     end
     if (rst || pass_switch || pass_restart) begin
-      queue_count <= 4'd0;
-      reserved <= 4'd0;
+      queue_count <= '0;
+      reserved <= '0;
     end else begin
-      queue_count <= queue_count + 4'(push_count) - 4'(advance);
-      reserved <= reserved + ((part_go && !fetch_dot_part) ? 4'(part_count) : 4'd0) - 4'(advance);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(advance);
+      reserved <= reserved + ((part_go && !fetch_dot_part) ? (QUEUE_BITS+1)'(part_count) : '0)
+                  - (QUEUE_BITS+1)'(advance);
     end
   end
 
-  assign available = queue_count;
+  assign available = queue_count >= (QUEUE_BITS+1)'(VISIBLE) ? 3'(VISIBLE) : 3'(queue_count);
 
-  // Hand the three candidate entries to the lanes, which pick their own,
-  // so that the late slice selects drive no shared multiplexer.
-  assign entry_current = current;
-  assign entry_first = queue_first;
-  assign entry_second = queue_second;
+  // hand the six candidate entries to the lanes, which pick their own
+  assign entry[0] = current;
+  for (genvar k = 0; k < VISIBLE; k++) begin : g_visible
+    assign entry[k+1] = visible[k];
+  end
 
   // check the prefetch against what the window has written
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ({2'b0, advance} <= queue_count)
+      assert ({2'b0, advance} <= queue_count && advance <= 3'(VISIBLE))
         else $error("lanes took statistics that were not fetched");
-      if (part_go && part_cached) begin
-        assert (part_dot ? fetch_local[10:1] < {2'b0, dot_words} : fetch_local[10:1] < {2'b0, lse_words})
+      assert (queue_count + (QUEUE_BITS+1)'(push_count) <= (QUEUE_BITS+1)'(QUEUE_DEPTH) + (QUEUE_BITS+1)'(advance))
+        else $error("prefetch queue overflow");
+      if (part_go && part_lse_read) begin
+        assert (fetch_local[10:1] < {2'b0, lse_words})
           else $error("statistics read before written, local %0d", fetch_local);
       end
-      if (write_busy && write_check[write_kind][0]) begin
-        assert (fetch_pass == (write_kind ? PASS_GRADIENT : PASS_NORMALIZE) && fetch_local[10:1] > {3'b0, write_address[write_kind][0][6:0]})
-          else $error("refill overwrote a word before it was fetched");
+      if (part_go && part_dot_read) begin
+        assert (fetch_local[10:1] < {2'b0, dot_words})
+          else $error("dot read before written, local %0d", fetch_local);
       end
       if (pass_switch) begin
-        assert (!fetch_valid && !raw_valid && !convert_valid && queue_count == 4'd0)
+        assert (!fetch_valid && !raw_valid && !convert_valid && queue_count == '0)
           else $error("statistics left over at the end of a pass");
       end
     end

@@ -1,7 +1,7 @@
 // Softmax tile
 
 module smx_tile #(
-  parameter int LANES = 4
+  parameter int LANES = smx_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -25,6 +25,7 @@ module smx_tile #(
   localparam int REDUCE_STAGES = 2;
 
   logic                          tile_rst;
+  logic [285:0]                  ibus_station;
 
   logic                          first_valid;
   logic                          first_kind;
@@ -38,8 +39,8 @@ module smx_tile #(
   logic [2:0]                    capture_index;
   logic [4:0]                    capture_rows;
   logic [1:0]                    capture_pass;
-  logic [3:0]                    stats_available;
-  logic [1:0]                    stats_advance;
+  logic [2:0]                    stats_available;
+  logic [2:0]                    stats_advance;
   logic [LANES-1:0][2:0]         stats_take;
   logic                          pass_finished;
   logic                          pass_restart;
@@ -60,9 +61,7 @@ module smx_tile #(
   logic [LANES-1:0][15:0]        lane_grad;
   logic [LANES-1:0][5:0]         lane_slot;
 
-  logic [60:0]                   entry_current;
-  logic [60:0]                   entry_first;
-  logic [60:0]                   entry_second;
+  logic [5:0][60:0]              stats_entry;
 
   logic [LANES-1:0]              result_valid;
   logic [LANES-1:0][15:0]        result_value;
@@ -112,8 +111,19 @@ module smx_tile #(
   // Scan chains are stitched by the flow, so the ports stay idle here.
   assign scan_out = 8'd0;
 
+  // Register every input bus bit in the station, with no enable, so that
+  // no path runs from the west pins to anything but this register.
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      ibus_station[IBUS_VALID] <= 1'b0;
+    end else begin
+      ibus_station[IBUS_VALID] <= ibus_w[IBUS_VALID];
+    end
+    ibus_station[IBUS_VALID-1:0] <= ibus_w[IBUS_VALID-1:0];
+  end
+
   // pass the input bus on with the tag shifted
-  assign ibus_e = {ibus_w[IBUS_VALID], 1'b0, ibus_w[IBUS_TAG+1 +: 3], ibus_w[IBUS_LAST:0]};
+  assign ibus_e = {ibus_station[IBUS_VALID], 1'b0, ibus_station[IBUS_TAG+1 +: 3], ibus_station[IBUS_LAST:0]};
 
   // statistics bus station
   smx_sbus_station u_sbus_station (
@@ -137,7 +147,7 @@ module smx_tile #(
     .clk               (clk),
     .rst               (tile_rst),
     .scan_en           (scan_en),
-    .ibus              (ibus_w),
+    .station           (ibus_station),
     .capture_valid     (capture_valid),
     .capture_index     (capture_index),
     .capture_rows      (capture_rows),
@@ -181,9 +191,7 @@ module smx_tile #(
     .pass_restart  (pass_restart),
     .advance       (stats_advance),
     .available     (stats_available),
-    .entry_current (entry_current),
-    .entry_first   (entry_first),
-    .entry_second  (entry_second)
+    .entry         (stats_entry)
   );
 
   // lanes
@@ -191,9 +199,7 @@ module smx_tile #(
     logic signed [9:0]       lane_term_exp;
     logic signed [26:0]      lane_term_sum;
     logic [INFO_WIDTH-1:0]   lane_info;
-    logic                    take_current;
-    logic                    take_first;
-    logic                    take_second;
+    logic [5:0]              take;
     logic [60:0]             lane_entry;
     logic signed [26:0]      lane_lse;
     logic                    lane_dot_sign;
@@ -201,10 +207,14 @@ module smx_tile #(
     logic signed [8:0]       lane_dot_exp;
 
     // pick the statistics of the lane's segment
-    assign {take_second, take_first, take_current} = stats_take[k];
-    assign lane_entry = (entry_current & {61{take_current}})
-                        | (entry_first & {61{take_first}})
-                        | (entry_second & {61{take_second}});
+    assign take = 6'(1) << stats_take[k];
+
+    always_comb begin
+      lane_entry = '0;
+      for (int i = 0; i < 6; i++) begin
+        lane_entry = lane_entry | (stats_entry[i] & {61{take[i]}});
+      end
+    end
     assign {lane_lse, lane_dot_sign, lane_dot_mant, lane_dot_exp} = lane_entry;
 
     smx_lane #(

@@ -21,6 +21,9 @@ module smx_beat_builder (
   input  logic [4:0]            end_rows,
   input  logic                  header_pending,
   input  logic                  rewind,
+  input  logic [1:0]            header_slot,
+  input  logic [7:0][31:0]      header_offsets,
+  output logic                  rewinding,
   input  logic                  end_settle,
 
   input  logic                  pop,
@@ -33,6 +36,11 @@ module smx_beat_builder (
   output logic [3:0][1:0]       beat_tile,
   output logic [3:0][3:0]       beat_work,
   output logic [3:0][10:0]      beat_local,
+  output logic [3:0]            beat_open,
+  output logic                  join_valid,
+  output logic [1:0]            join_position,
+  output logic [1:0]            join_tile,
+  output logic [10:0]           join_local,
 
   output logic [3:0][10:0]      tile_locals,
   output logic                  done
@@ -80,6 +88,7 @@ module smx_beat_builder (
   logic [31:0]      step;
   logic [3:0][7:0]  probe_match;
   logic [3:0][7:0]  match;
+  logic [7:0]       written_match;
   logic             stale;
   logic [28:0]      restart_beat;
   logic [15:0]      mask;
@@ -238,7 +247,7 @@ module smx_beat_builder (
                        (beyond | (exhausted & end_known));
   assign close_open  = !no_beats & !pending & !end_pending & exhausted &
                        !end_known & !header_pending;
-  assign emit        = (close_known | close_open) & !rewind & !stale &
+  assign emit        = (close_known | close_open) & !rewind_any & !stale &
                        (!record_valid | record_moves);
 
   // find the oldest open beat for a rewind
@@ -256,9 +265,12 @@ module smx_beat_builder (
     rewind_any     = rewind & (rewind_queue | rewind_counted | rewind_record);
   end
 
-  // After a header beat is written or the frontier restarts, the match
-  // bits are stale for a cycle. The probe then looks at the frontier beat
-  // itself, and the fold waits.
+  assign rewinding = rewind_any;
+
+  // After the frontier restarts, the match bits are stale for a cycle. The
+  // probe then looks at the frontier beat itself, and the fold waits. A
+  // header beat that changes no built beat costs no cycle, because its own
+  // match bits are formed as it is written.
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
       stale     <= 1'b1;
@@ -266,9 +278,6 @@ module smx_beat_builder (
     end else if (rewind_any) begin
       stale     <= 1'b1;
       probe_row <= wide_beats ? {restart_beat[27:0], 4'd0} : {restart_beat, 3'd0};
-    end else if (rewind) begin
-      stale     <= 1'b1;
-      probe_row <= frontier_row;
     end else if (stale) begin
       stale     <= 1'b0;
       probe_row <= frontier_row + step;
@@ -277,9 +286,22 @@ module smx_beat_builder (
     end
   end
 
+  // compare the written header with the frontier of the next cycle
+  always_comb begin
+    logic [28:0] target;
+    target = emit ? probe_row[31:3] : frontier_row[31:3];
+    for (int w = 0; w < 8; w++) begin
+      written_match[w] = (header_offsets[w][31:4] == target[28:1]) &
+                         (wide_beats | (header_offsets[w][3] == target[0]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stale || emit) begin
       match <= probe_match;
+    end
+    if (rewind) begin
+      match[header_slot] <= written_match;
     end
   end
 
@@ -356,7 +378,7 @@ module smx_beat_builder (
   end
 
   // A beat closed before the last header beat arrived learns here that
-  // it is the last one. No beat is accepted in this cycle.
+  // it is the last one, also while the queue moves.
   assign end_distance = end_beat - head_beat;
 
   // Load the record register whenever it is free, so that its data does
@@ -397,8 +419,8 @@ module smx_beat_builder (
   );
 
   // hold the counted beat for the local index stage
-  assign record_moves  = record_valid & !rewind & (!counted_valid | counted_moves);
-  assign counted_moves = counted_valid & !rewind & (queue_kept < 3'd4);
+  assign record_moves  = record_valid & !rewind_any & (!counted_valid | counted_moves);
+  assign counted_moves = counted_valid & !rewind_any & (queue_kept < 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst || window_start || (rewind && (rewind_queue || rewind_counted))) begin
@@ -449,6 +471,12 @@ module smx_beat_builder (
   end
 
   assign queue_kept = queue_used - {2'b00, pop};
+
+  // report the beat that joins the queue at this edge
+  assign join_valid    = counted_moves;
+  assign join_position = queue_kept[1:0];
+  assign join_tile     = counted_tile;
+  assign join_local    = local_last[counted_tile] + 11'(counted_opens);
 
   // The highest local index used so far is kept beside the count, so that
   // a beat's index needs one adder.
@@ -534,7 +562,10 @@ module smx_beat_builder (
         queue[i] <= incoming;
       end else if (pop && i < 3) begin
         queue[i] <= queue[i + 1];
-      end else if (end_settle && end_distance == 29'(i)) begin
+        if (end_settle && end_distance == 29'(i + 1)) begin
+          queue[i].last <= 1'b1;
+        end
+      end else if (!pop && end_settle && end_distance == 29'(i)) begin
         queue[i].last <= 1'b1;
       end
     end
@@ -551,6 +582,7 @@ module smx_beat_builder (
       beat_tile[i]   = queue[i].tile;
       beat_work[i]   = queue[i].work;
       beat_local[i]  = queue[i].local_index;
+      beat_open[i]   = queue[i].open;
     end
   end
 
@@ -559,8 +591,6 @@ module smx_beat_builder (
     if (!rst) begin
       assert (!(rewind && pop))
         else $error("beat queue rewound while a beat leaves");
-      assert (!(end_settle && pop))
-        else $error("beat queue settled the window end while a beat leaves");
     end
   end
 

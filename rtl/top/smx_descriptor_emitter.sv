@@ -29,9 +29,9 @@ module smx_descriptor_emitter (
   output logic                  too_many
 );
 
-  // Two descriptors a cycle keep up with header beats, which bring eight
-  // offsets each but take three input cycles with their hold.
-  localparam int PER_CYCLE = 2;
+  // Three descriptors a cycle keep up with header beats that come every
+  // third cycle between two data beats, eight offsets each.
+  localparam int PER_CYCLE = 3;
 
   // offsets in view
   logic [PER_CYCLE-1:0][31:0] offset;
@@ -44,12 +44,10 @@ module smx_descriptor_emitter (
   logic [2:0]                 next_index;
   logic                       finished;
 
-  // staged offsets and descriptor fields
-  logic [PER_CYCLE-1:0]       stage_valid;
-  logic [PER_CYCLE-1:0][31:0] stage_start;
-  logic [PER_CYCLE-1:0][31:0] stage_end;
-  logic [PER_CYCLE-1:0]       stage_last;
-  logic [1:0]                 staged;
+  // taken offsets and descriptor fields
+  logic [PER_CYCLE-1:0]       emit;
+  logic [PER_CYCLE-1:0][31:0] emit_start;
+  logic [1:0]                 emitted;
   logic [PER_CYCLE-1:0][9:0]  field_segment;
   logic [PER_CYCLE-1:0]       field_empty;
   logic [PER_CYCLE-1:0][1:0]  field_first_tile;
@@ -64,7 +62,6 @@ module smx_descriptor_emitter (
   logic [31:0]                previous;
   logic [10:0]                segment;
   logic [2:0]                 in_flight;
-  logic [1:0]                 groups_in_flight;
   logic                       room;
 
   smx_offset_window #(.SIZE(PER_CYCLE), .WIDTH(32)) u_window (
@@ -91,20 +88,14 @@ module smx_descriptor_emitter (
     for (int i = 0; i < 4; i++) begin
       in_flight = in_flight + {2'b00, desc_valid[i]};
     end
-    for (int i = 0; i < PER_CYCLE; i++) begin
-      in_flight = in_flight + {2'b00, stage_valid[i]};
-    end
   end
-
-  // count the groups on their way
-  assign groups_in_flight = 2'(desc_valid[0]) + 2'(stage_valid[0]);
 
   // Ask for room for the descriptors on their way as well as four more,
   // because the receivers count a push only after they take it. The sender
   // stores a group whole in an entry of four segments, so count every group
   // on its way there as four, whatever its size.
   assign room = ({1'b0, merge_desc_space} >= 7'(in_flight) + 7'd4) &&
-                ({1'b0, sender_desc_space} >= {3'b000, groups_in_flight, 2'b00} + 7'd4);
+                ({1'b0, sender_desc_space} >= {4'b0000, desc_valid[0], 2'b00} + 7'd4);
 
   // take offsets up to the end of the window
   always_comb begin
@@ -135,40 +126,35 @@ module smx_descriptor_emitter (
     end
   end
 
-  // count the staged descriptors
+  // Form a descriptor for each offset taken after the first, in the cycle
+  // that takes it, so that the statistics sender sees a segment's end early.
   always_comb begin
-    staged = '0;
+    emitted = '0;
     for (int i = 0; i < PER_CYCLE; i++) begin
-      staged = staged + {1'b0, stage_valid[i]};
+      emit[i] = have_previous && 3'(i) < take;
+      emit_start[i] = (i == 0) ? previous : offset[i - 1];
+      emitted = emitted + {1'b0, emit[i]};
     end
   end
 
-  // hold the taken offsets for a cycle
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      stage_valid   <= '0;
       have_previous <= 1'b0;
       segment       <= '0;
       end_taken     <= 1'b0;
       too_many      <= 1'b0;
     end else begin
-      too_many    <= 1'b0;
-      stage_valid <= '0;
-      if (take != 3'd0 && have_previous) begin
-        for (int i = 0; i < PER_CYCLE; i++) begin
-          stage_valid[i] <= 3'(i) < take;
-        end
-      end
+      too_many <= 1'b0;
 
-      // number the staged descriptors
-      segment <= segment + 11'(staged);
-      if (segment <= 11'd1024 && segment + 11'(staged) > 11'd1024) begin
+      // number the descriptors
+      segment <= segment + 11'(emitted);
+      if (segment <= 11'd1024 && segment + 11'(emitted) > 11'd1024) begin
         too_many <= 1'b1;
       end
       if (take != 3'd0) begin
         have_previous <= 1'b1;
       end
-      if (take != 3'd0 && is_end[1'(take - 3'd1)]) begin
+      if (take != 3'd0 && is_end[2'(take - 3'd1)]) begin
         end_taken <= 1'b1;
       end
     end
@@ -176,21 +162,15 @@ module smx_descriptor_emitter (
 
   always_ff @(posedge clk) begin
     if (take != 3'd0) begin
-      previous <= offset[1'(take - 3'd1)];
-    end
-    for (int i = 0; i < PER_CYCLE; i++) begin
-      stage_start[i] <= (i == 0) ? previous : offset[i - 1];
-      stage_end[i]   <= offset[i];
-      stage_last[i]  <= is_end[i];
+      previous <= offset[2'(take - 3'd1)];
     end
   end
 
-  // form one descriptor per offset after the first
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
       desc_valid <= '0;
     end else begin
-      desc_valid <= 4'(stage_valid);
+      desc_valid <= 4'(emit);
     end
   end
 
@@ -200,13 +180,13 @@ module smx_descriptor_emitter (
       logic [25:0] span;
       // The last row lies in the end's block, or in the block before when
       // the end starts a block, so the span needs a single adder.
-      first_block = stage_start[i][31:6];
-      span        = stage_end[i][31:6] + ~first_block + {25'd0, stage_end[i][5:0] != 6'd0};
+      first_block = emit_start[i][31:6];
+      span        = offset[i][31:6] + ~first_block + {25'd0, offset[i][5:0] != 6'd0};
       field_segment[i]    <= segment[9:0] + 10'(i);
-      field_empty[i]      <= stage_end[i] == stage_start[i];
+      field_empty[i]      <= offset[i] == emit_start[i];
       field_first_tile[i] <= first_block[1:0];
-      field_last[i]       <= stage_last[i];
-      if (stage_end[i] == stage_start[i]) begin
+      field_last[i]       <= is_end[i];
+      if (offset[i] == emit_start[i]) begin
         field_count[i] <= 3'd0;
       end else if (span >= 26'd3) begin
         field_count[i] <= 3'd4;
@@ -234,6 +214,6 @@ module smx_descriptor_emitter (
   end
 
   assign segment_count = segment;
-  assign done          = end_taken & (stage_valid == '0);
+  assign done          = end_taken;
 
 endmodule

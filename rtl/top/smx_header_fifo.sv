@@ -17,6 +17,8 @@ module smx_header_fifo (
   output logic                  full,
   output logic                  empty,
   output logic                  freeing,
+  output logic [2:0]            used,
+  output logic [1:0]            write_slot,
   output logic [3:0]            unfolded,
   output logic [3:0]            undescribed,
 
@@ -28,7 +30,6 @@ module smx_header_fifo (
 
   logic [1:0] head;
   logic [1:0] tail;
-  logic [2:0] used;
   logic [3:0] folded;
   logic [3:0] described;
 
@@ -36,6 +37,8 @@ module smx_header_fifo (
   // because a reader that has caught up with a full FIFO sits on its head.
   assign unfolded    = entry_valid & ~folded;
   assign undescribed = entry_valid & ~described;
+
+  assign write_slot = tail;
 
   assign full  = used == 3'd4;
   assign empty = used == 3'd0;

@@ -11,14 +11,19 @@ module smx_input_stage (
 
   input  logic         ready_idle,
   input  logic         ready_data,
+  input  logic         ready_header,
+  input  logic         early_idle,
+  input  logic         early_data,
   input  logic         expect_data,
   input  logic [1:0]   expect_pass,
   input  logic [28:0]  bus_fields,
+  input  logic         bus_marker,
 
   output logic [287:0] port_data,
   output logic         port_header,
   output logic         port_data_accept,
   output logic         port_data_drop,
+  output logic         port_data_early,
   output logic [285:0] ibus
 );
 
@@ -27,6 +32,7 @@ module smx_input_stage (
   logic header_now;
   logic data_now;
   logic data_fits;
+  logic early;
 
   // Gate the registered ready with the asynchronously asserted reset, so
   // that no beat is taken at the edge after rst_n falls.
@@ -42,24 +48,38 @@ module smx_input_stage (
     port_data <= in_data;
   end
 
-  // Drop ready after a header beat, and choose between the decoder's two
-  // answers by whether a data beat is taken now. A data beat that is then
-  // dropped also selects the stricter answer, which keeps the pass check
-  // off this path.
+  // Choose between the decoder's answers by the beat taken now. A data beat
+  // that is then dropped also selects the data answer, which keeps the pass
+  // check off this path. After a header beat the decoder cannot know yet
+  // what the header changes, so its answer covers only beats that no header
+  // can change.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready            <= 1'b0;
+      early            <= 1'b0;
       port_header      <= 1'b0;
       port_data_accept <= 1'b0;
       port_data_drop   <= 1'b0;
+      port_data_early  <= 1'b0;
     end else begin
-      ready            <= !header_now & (data_now ? ready_data & ready_idle : ready_idle);
+      if (header_now) begin
+        ready <= ready_header;
+        early <= 1'b0;
+      end else if (data_now) begin
+        ready <= ready_data & ready_idle;
+        early <= early_data;
+      end else begin
+        ready <= ready_idle;
+        early <= early_idle;
+      end
       port_header      <= header_now;
       port_data_accept <= data_fits;
       port_data_drop   <= data_now & !data_fits;
+      port_data_early  <= data_now & early;
     end
   end
 
-  assign ibus = {port_data_accept, bus_fields, port_data[255:0]};
+  // A pass marker carries no data, so its data bits are left as they are.
+  assign ibus = {port_data_accept | bus_marker, bus_fields, port_data[255:0]};
 
 endmodule

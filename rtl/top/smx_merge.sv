@@ -160,12 +160,14 @@ module smx_merge (
     assign push_entry[lane] = {push_kind, desc_last[lane], desc_empty[lane], desc_first_tile[lane], extra};
   end
 
-  // Keep 64 entries. The sender walks its descriptors as they arrive, so this
-  // FIFO alone holds the segments whose fragments are still on their way,
-  // which reach about 60 in the refill and review workloads.
+  // Keep 128 entries. The sender walks its descriptors as they arrive, so
+  // this FIFO alone holds the segments whose fragments are still on their
+  // way. Without a hold after each header beat, 64 entries held the input at
+  // 41 edges in the statistics pass of 1,024 five-row segments, and 128 at
+  // one.
   smx_descriptor_fifo #(
     .WIDTH      (DESC_WIDTH),
-    .BANK_DEPTH (16)
+    .BANK_DEPTH (32)
   ) u_descriptors (
     .clk        (clk),
     .rst        (rst),

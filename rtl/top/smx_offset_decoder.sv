@@ -10,13 +10,18 @@ module smx_offset_decoder
   input  logic             port_header,
   input  logic             port_data_accept,
   input  logic             port_data_drop,
+  input  logic             port_data_early,
   input  logic [287:0]     port_data,
 
   output logic             ready_idle,
   output logic             ready_data,
+  output logic             ready_header,
+  output logic             early_idle,
+  output logic             early_data,
   output logic             expect_data,
   output logic [1:0]       expect_pass,
   output logic [28:0]      bus_fields,
+  output logic             bus_marker,
 
   output logic [3:0]       desc_valid,
   output logic [3:0][9:0]  desc_segment,
@@ -42,7 +47,6 @@ module smx_offset_decoder
   output logic [15:0]      pass_switch_cycles
 );
 
-  localparam int WORK_LIMIT = 13;
   localparam int SWITCH_SETTLE = 4;
   localparam int SWITCH_MARGIN = 16;
 
@@ -91,9 +95,17 @@ module smx_offset_decoder
   logic                  fifo_full;
   logic                  fifo_empty;
   logic                  fifo_freeing;
+  logic [1:0]            fifo_write_slot;
+  logic [2:0]            fifo_used;
   logic [3:0]            entry_unfolded;
   logic [3:0]            entry_undescribed;
   logic [2:0]            outstanding;
+  logic [2:0]            outstanding_idle;
+  logic [2:0]            outstanding_data;
+  logic [2:0]            fifo_after;
+  logic                  fifo_idle_ok;
+  logic                  fifo_data_ok;
+  logic                  fifo_header_ok;
   logic [31:0]           header_top;
   logic [3:0]            tracked_valid;
   logic [3:0][28:0]      tracked_top;
@@ -115,15 +127,27 @@ module smx_offset_decoder
   logic [3:0][3:0]  beat_work;
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
-  logic [3:0]       beat_supplied;
+  logic [4:0]       beat_supplied;
+  logic             join_valid;
+  logic [1:0]       join_position;
+  logic [1:0]       join_tile;
+  logic [10:0]      join_local;
   logic [3:0]       supplied;
   logic [3:0]       unchecked;
   logic             header_due_idle;
   logic             header_due_data;
+  logic [3:0]       beat_open;
+  logic [3:0]       settled;
+  logic [3:0]       final_known;
+  logic [28:0]      reach_beat;
+  logic             reach_valid;
+  logic             rewinding;
   logic [3:0]       low_refills;
   logic [3:0][10:0] tile_locals;
   logic [3:0][10:0] refill_below;
   logic             switch_now;
+  logic             marker_due;
+  logic             marker_sent;
   logic             builder_done;
   logic             header_late;
 
@@ -131,19 +155,12 @@ module smx_offset_decoder
   logic        describe_done;
   logic        too_many;
 
-  // beat on the input bus
-  logic [3:0]  bus_work;
-  logic [1:0]  bus_tile;
-
   // lane backlog
-  logic [3:0][4:0] backlog;
-  logic [3:0][4:0] backlog_next;
   logic            backlog_idle_ok;
   logic            backlog_data_ok;
 
   // in_ready terms
   logic        hold_common;
-  logic        fifo_blocked;
   logic [2:0]  switch_settle;
   logic [4:0]  switch_margin;
   logic        switch_done_seen;
@@ -194,8 +211,9 @@ module smx_offset_decoder
   assign window_start     = port_header & header_opens;
 
   // Track the tops of the headers written. A new header counts as
-  // outstanding for its first cycle, which is harmless because the next
-  // header beat comes two cycles later at the earliest.
+  // outstanding for its first cycle. It can be wrong only while no other
+  // header is outstanding, because the offsets never decrease, so the count
+  // never reaches four by mistake.
   assign head_next = head_beat + {28'd0, port_data_accept};
 
   always_comb begin
@@ -226,6 +244,24 @@ module smx_offset_decoder
   always_ff @(posedge clk) begin
     if (header_write) begin
       tracked_top[tracked_free] <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
+    end
+  end
+
+  // Keep the beat of the last row that the offsets received so far reach.
+  // A beat before it cannot be the last of the window.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reach_valid <= 1'b0;
+    end else if (header_write) begin
+      reach_valid <= header_top != 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_write) begin
+      logic [31:0] reach_row;
+      reach_row  = header_top - 32'd1;
+      reach_beat <= header_pass[1] ? reach_row[31:3] : {1'b0, reach_row[31:4]};
     end
   end
   // Replace a bad offset by the offset before it, so that the tiles and
@@ -265,6 +301,8 @@ module smx_offset_decoder
     .entry_count       (entry_count),
     .entry_last        (entry_last),
     .full              (fifo_full),
+    .used              (fifo_used),
+    .write_slot        (fifo_write_slot),
     .empty             (fifo_empty),
     .freeing           (fifo_freeing),
     .unfolded          (entry_unfolded),
@@ -340,7 +378,10 @@ module smx_offset_decoder
     .end_beat            (end_beat),
     .end_rows            (end_rows),
     .header_pending      (port_header),
-    .rewind              (port_header),
+    .rewind              (header_write),
+    .header_slot         (fifo_write_slot),
+    .header_offsets      (header_clean),
+    .rewinding           (rewinding),
     .end_settle          (end_settle),
     .pop                 (port_data_accept),
     .head_beat           (head_beat),
@@ -352,6 +393,11 @@ module smx_offset_decoder
     .beat_tile           (beat_tile),
     .beat_work           (beat_work),
     .beat_local          (beat_local),
+    .beat_open           (beat_open),
+    .join_valid          (join_valid),
+    .join_position       (join_position),
+    .join_tile           (join_tile),
+    .join_local          (join_local),
     .tile_locals         (tile_locals),
     .done                (builder_done)
   );
@@ -401,18 +447,21 @@ module smx_offset_decoder
     end
   end
 
-  // Check that the refills of each queued beat have been sent. Only local
-  // indices that the cache does not hold are refills, so a beat is checked
-  // up to its highest refilled local index, and a beat without refills not
-  // at all. A lower refill in the beat was needed by an earlier beat.
+  // Check that the refills of each queued beat, and of the beat that joins
+  // the queue now, have been sent. Only local indices that the cache does
+  // not hold are refills, so a beat is checked up to its highest refilled
+  // local index, and a beat without refills not at all. A lower refill in
+  // the beat was needed by an earlier beat.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       logic [10:0] highest;
+      logic [1:0]  tile;
       logic [10:0] below;
       logic        check;
       logic [10:0] checked;
-      highest = beat_local[i];
-      below   = refill_below[beat_tile[i]];
+      highest = (i == 4) ? join_local : beat_local[i % 4];
+      tile    = (i == 4) ? join_tile : beat_tile[i % 4];
+      below   = refill_below[tile];
       check   = 1'b0;
       checked = highest;
       if (window_pass != PASS_STATISTICS && highest >= 11'd256) begin
@@ -423,13 +472,12 @@ module smx_offset_decoder
       end
       beat_supplied[i] = !check ||
                          ($signed({1'b0, checked}) <=
-                          $signed({sender_ready_through[beat_tile[i]][10], sender_ready_through[beat_tile[i]]}));
+                          $signed({sender_ready_through[tile][10], sender_ready_through[tile]}));
     end
   end
 
   // Register the refill checks for the queue as it stands after this edge,
-  // to keep the compares off the in_ready path. A beat that has just
-  // joined the queue therefore counts as not supplied for one cycle.
+  // to keep the compares off the in_ready path.
   always_ff @(posedge clk) begin
     if (rst) begin
       supplied <= '0;
@@ -440,6 +488,9 @@ module smx_offset_decoder
         end else begin
           supplied[i] <= beat_valid[i] && beat_supplied[i];
         end
+      end
+      if (join_valid) begin
+        supplied[join_position] <= beat_supplied[4];
       end
     end
   end
@@ -458,6 +509,25 @@ module smx_offset_decoder
     end
   end
 
+  // A pass without rows has no data beat, so the decoder marks it with one
+  // beat for no tile, first and last of its pass. Every tile then sees each
+  // pass begin and end, as in a pass in which it has no rows.
+  assign marker_due = state == OPEN && end_known && end_zero && builder_done && !marker_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_sent <= 1'b0;
+      bus_marker  <= 1'b0;
+    end else begin
+      if (window_start) begin
+        marker_sent <= 1'b0;
+      end else if (marker_due) begin
+        marker_sent <= 1'b1;
+      end
+      bus_marker <= marker_due;
+    end
+  end
+
   // load the fields of the beat accepted at this edge
   always_ff @(posedge clk) begin
     logic [1:0] position;
@@ -468,62 +538,37 @@ module smx_offset_decoder
     bus_fields[23]    <= beat_first[position];
     bus_fields[24]    <= beat_final[position];
     bus_fields[28:25] <= 4'b0001 << beat_tile[position];
-    bus_work          <= beat_work[position];
-    bus_tile          <= beat_tile[position];
-  end
-
-  // Model each tile's queue of lane work not yet in S1, in cycles. A beat
-  // accepted at edge n has its last slice in S1 by edge n + 14 only while
-  // the queue holds at most 13 cycles after its capture.
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      backlog_next[t] = (backlog[t] == '0) ? 5'd0 : backlog[t] - 5'd1;
-      if (port_data_accept && bus_tile == 2'(t)) begin
-        backlog_next[t] = backlog_next[t] + {1'b0, bus_work};
-      end
+    if (marker_due) begin
+      bus_fields[20:0]  <= '0;
+      bus_fields[24:23] <= 2'b11;
+      bus_fields[28:25] <= 4'b0000;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      backlog <= '0;
-    end else begin
-      backlog <= backlog_next;
-    end
-  end
+  // model each tile's lanes
+  smx_lane_backlog u_lane_backlog (
+    .clk         (clk),
+    .rst         (rst),
+    .pass        (window_pass),
+    .accept      (port_data_accept),
+    .accepted    (bus_fields),
+    .beat_valid  (beat_valid),
+    .beat_starts (beat_starts),
+    .beat_rows   (beat_rows),
+    .beat_first  (beat_first),
+    .beat_last   (beat_final),
+    .beat_tile   (beat_tile),
+    .idle_ok     (backlog_idle_ok),
+    .data_ok     (backlog_data_ok)
+  );
 
-  // check the next beat with and without a beat accepted at this edge
-  always_comb begin
-    logic [1:0] next;
-    logic [1:0] after;
-    logic [4:0] idle_queue;
-    logic [4:0] data_queue;
-    logic [5:0] idle_total;
-    logic [5:0] data_total;
-    next  = {1'b0, port_data_accept};
-    after = next + 2'd1;
-
-    idle_queue = backlog_next[beat_tile[next]];
-    idle_queue = (idle_queue < 5'd2) ? 5'd0 : idle_queue - 5'd2;
-    idle_total = {1'b0, idle_queue} + {2'b00, beat_work[next]};
-    backlog_idle_ok = idle_total <= 6'(WORK_LIMIT);
-
-    data_queue = backlog_next[beat_tile[after]];
-    data_queue = (data_queue == '0) ? 5'd0 : data_queue - 5'd1;
-    if (beat_tile[after] == beat_tile[next]) begin
-      data_queue = data_queue + {1'b0, beat_work[next]};
-    end
-    data_queue = (data_queue == '0) ? 5'd0 : data_queue - 5'd1;
-    data_total = {1'b0, data_queue} + {2'b00, beat_work[after]};
-    backlog_data_ok = data_total <= 6'(WORK_LIMIT);
-  end
-
-  // A refill can wait for the end offset of its segment, which a header beat
-  // still to come holds. Once no header beat received reaches past the next
-  // data beat, the header rules make the next beat a header beat, so let it
-  // in instead of waiting for that refill, which would never come. The
-  // compares take the head beat from its register and pick the outcome by
-  // the beat in the port register afterwards, to stay short on this path.
+  // Once no header beat received reaches past the next data beat, the
+  // header rules make the next beat a header beat, so let it in even while
+  // the next data beat's refills are not all sent. A data beat that comes
+  // instead breaks the rules and is flagged. A header beat in the port
+  // register may reach further, so it allows no exception yet. The compares
+  // take the head beat from its register and pick the outcome by the beat in
+  // the port register afterwards, to stay short on this path.
   always_comb begin
     logic [2:0] beyond;
     beyond = '0;
@@ -532,32 +577,79 @@ module smx_offset_decoder
         beyond[k] = beyond[k] | (tracked_valid[s] && tracked_top[s] > head_beat + 29'(k));
       end
     end
-    header_due_idle = !last_header_seen && !(port_data_accept ? beyond[1] : beyond[0]);
-    header_due_data = !last_header_seen && !(port_data_accept ? beyond[2] : beyond[1]);
+    header_due_idle = !last_header_seen && !port_header && !(port_data_accept ? beyond[1] : beyond[0]);
+    header_due_data = !last_header_seen && !port_header && !(port_data_accept ? beyond[2] : beyond[1]);
   end
 
-  // Hold while the FIFO is full but its head no longer counts as
-  // outstanding, because the sender may then send another header beat.
-  assign fifo_blocked = fifo_full & (outstanding != 3'd4);
+  // A queued beat carries its final last flag once the offsets reach past
+  // it or the window end has settled in the queue. Before the last header
+  // beat the rules keep every data beat from being the last one, but the
+  // header beat taken at the next edge may be the last.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      final_known[i] = (reach_valid && reach_beat > head_beat + 29'(i)) || (end_known && !end_settle);
+      settled[i]     = final_known[i] || !(last_header_seen || (header_write && header_last));
+    end
+  end
 
-  // Hold for a cycle while the window end is worked out, because a queued
-  // beat may still learn that it is the last one.
-  assign hold_common = merge_hold | sender_hold | port_header | fifo_blocked | end_pending |
-                       (state == SWITCH);
+  // Count the header beats that stay outstanding after the next edge, with
+  // and without a data beat at that edge. A header beat written now is
+  // outstanding as soon as another one is.
+  always_comb begin
+    logic [2:0] live_idle;
+    logic [2:0] live_data;
+    live_idle = '0;
+    live_data = '0;
+    for (int s = 0; s < 4; s++) begin
+      live_idle = live_idle + 3'(tracked_valid[s] && tracked_top[s] > head_next);
+      live_data = live_data + 3'(tracked_valid[s] && tracked_top[s] > head_next + 29'd1);
+    end
+    outstanding_idle = live_idle + 3'(header_write && live_idle != '0);
+    outstanding_data = live_data + 3'(header_write && live_data != '0);
+  end
 
+  // A header beat that finds the FIFO full while fewer than four are
+  // outstanding would be dropped although the sender kept the rule, so hold
+  // the edge that could bring it. After a header beat at the next edge, a
+  // further header is only safe while the FIFO keeps a free entry or the
+  // new header makes four outstanding, which makes the further one an
+  // overflow anyway.
+  assign fifo_after     = fifo_used + 3'(header_write) - 3'(fifo_freeing);
+  assign fifo_idle_ok   = fifo_after != 3'd4 || outstanding_idle == 3'd4;
+  assign fifo_data_ok   = fifo_after != 3'd4 || outstanding_data == 3'd4;
+  assign fifo_header_ok = fifo_after <= 3'd2 || outstanding_idle >= 3'd3;
+
+  // A rewind drops queued beats at the next edge, and a window's first
+  // beats are not built yet after its opening header.
+  assign hold_common = merge_hold | sender_hold | rewinding | window_start | (state == SWITCH);
+
+  // Answer for the edge after next, by what the next edge takes. After a
+  // header beat only a closed beat whose last flag is final can follow at
+  // once, because the header is read only after that edge.
   always_comb begin
     logic [1:0] next;
     logic [1:0] after;
+    logic       checked_next;
+    logic       checked_after;
     next  = {1'b0, port_data_accept};
     after = next + 2'd1;
+    checked_next  = supplied[next] | unchecked[next];
+    checked_after = supplied[after] | unchecked[after];
     if (state == OPEN) begin
-      ready_idle = !hold_common & beat_valid[next] & (supplied[next] | unchecked[next] | header_due_idle) &
-                   backlog_idle_ok;
-      ready_data = !hold_common & !beat_final[next] & beat_valid[after] &
-                   (supplied[after] | unchecked[after] | header_due_data) & backlog_data_ok;
+      ready_idle   = !hold_common & fifo_idle_ok & beat_valid[next] & settled[next] &
+                     (checked_next | header_due_idle) & backlog_idle_ok;
+      ready_data   = !hold_common & fifo_data_ok & !beat_final[next] & beat_valid[after] & settled[after] &
+                     (checked_after | header_due_data) & backlog_data_ok;
+      ready_header = !hold_common & fifo_header_ok & beat_valid[next] & !beat_open[next] & final_known[next] &
+                     checked_next & backlog_idle_ok;
+      early_idle   = !checked_next;
+      early_data   = !checked_after;
     end else begin
-      ready_idle = !hold_common;
-      ready_data = !hold_common;
+      ready_idle   = !hold_common & fifo_idle_ok;
+      ready_data   = !hold_common & fifo_data_ok;
+      ready_header = 1'b0;
+      early_idle   = 1'b0;
+      early_data   = 1'b0;
     end
   end
 
@@ -566,6 +658,7 @@ module smx_offset_decoder
 
   // pass state machine
   assign switch_now = builder_done & describe_done & !beat_valid[0] & fifo_empty &
+                      !(end_zero & !marker_sent) & !bus_marker &
                       (desc_valid == '0) & !port_data_accept;
 
   always_ff @(posedge clk) begin
@@ -629,7 +722,7 @@ module smx_offset_decoder
                         (port_header && header_reserved) ||
                         (header_write && header_bad_offset) ||
                         (header_write && header_late) ||
-                        port_data_drop || data_reserved || too_many;
+                        port_data_drop || port_data_early || data_reserved || too_many;
     end
   end
 

@@ -13,12 +13,10 @@ module smx_result_banks (
   output logic             banks_ready,
 
   input  logic             refill_read,
-  input  logic             refill_read_lse,
-  input  logic             refill_read_dot,
-  input  logic [9:0]       refill_segment,
+  input  logic [3:0]       refill_banks,
+  input  logic [3:0][7:0]  refill_words,
   output logic             refill_grant,
-  output logic [31:0]      refill_lse,
-  output logic [31:0]      refill_dot,
+  output logic [3:0][63:0] refill_data,
 
   input  logic             control_read,
   input  logic             control_kind,
@@ -53,9 +51,6 @@ module smx_result_banks (
   logic [3:0]       bank_enable;
   logic [3:0][7:0]  bank_address;
   logic [3:0][63:0] bank_read_data;
-  logic             refill_half;
-  logic             refill_lse_bank;
-  logic             refill_dot_bank;
   logic             control_half;
   logic [1:0]       control_bank_index;
 
@@ -152,9 +147,7 @@ module smx_result_banks (
 
   // grant refill reads around writes
   always_comb begin
-    refill_bank = '0;
-    refill_bank[{1'b0, refill_segment[1]}] = refill_read_lse;
-    refill_bank[{1'b1, refill_segment[1]}] = refill_read_dot;
+    refill_bank = refill_banks;
     refill_grant = refill_read && ((refill_bank & bank_write) == 4'b0000);
   end
 
@@ -175,7 +168,7 @@ module smx_result_banks (
         bank_address[b] = bank_write_word[b];
       end else if (refill_grant && refill_bank[b]) begin
         bank_enable[b] = 1'b1;
-        bank_address[b] = refill_segment[9:2];
+        bank_address[b] = refill_words[b];
       end else if (control_grant && control_bank[b]) begin
         bank_enable[b] = 1'b1;
         bank_address[b] = control_segment[9:2];
@@ -194,15 +187,7 @@ module smx_result_banks (
     );
   end
 
-  // remember which half each read returns
-  always_ff @(posedge clk) begin
-    if (refill_grant) begin
-      refill_half <= refill_segment[0];
-      refill_lse_bank <= refill_segment[1];
-      refill_dot_bank <= refill_segment[1];
-    end
-  end
-
+  // remember which half a control read returns
   always_ff @(posedge clk) begin
     if (control_grant) begin
       control_half <= control_segment[0];
@@ -210,16 +195,13 @@ module smx_result_banks (
     end
   end
 
-  // select the read halves
+  // The sender picks its values from the words of every bank that it read.
+  assign refill_data = bank_read_data;
+
+  // select the control read's half
   always_comb begin
-    logic [63:0] lse_word;
-    logic [63:0] dot_word;
     logic [63:0] control_word;
-    lse_word = bank_read_data[{1'b0, refill_lse_bank}];
-    dot_word = bank_read_data[{1'b1, refill_dot_bank}];
     control_word = bank_read_data[control_bank_index];
-    refill_lse = refill_half ? lse_word[63:32] : lse_word[31:0];
-    refill_dot = refill_half ? dot_word[63:32] : dot_word[31:0];
     control_data = control_half ? control_word[63:32] : control_word[31:0];
   end
 

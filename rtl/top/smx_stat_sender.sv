@@ -23,12 +23,10 @@ module smx_stat_sender (
   output logic             sender_result_ready,
 
   output logic             refill_read,
-  output logic             refill_read_lse,
-  output logic             refill_read_dot,
-  output logic [9:0]       refill_segment,
+  output logic [3:0]       refill_banks,
+  output logic [3:0][7:0]  refill_words,
   input  logic             refill_grant,
-  input  logic [31:0]      refill_lse,
-  input  logic [31:0]      refill_dot,
+  input  logic [3:0][63:0] refill_data,
 
   input  logic [285:0]     ibus,
   output logic [178:0]     sbus,
@@ -43,9 +41,10 @@ module smx_stat_sender (
 
   localparam int DESC_GROUPS   = 8;
   localparam int RESULT_GROUPS = 4;
-  localparam int REFILL_DEPTH  = 4;
-  localparam int REFILL_LEAD   = 12;
-  localparam int SAMPLES       = 4;
+  localparam int REFILL_DEPTH  = 16;
+  localparam int REFILL_LEAD   = 7;
+  localparam int GRADIENT_LEAD = 10;
+  localparam int REPORT_DELAY  = GRADIENT_LEAD - 4;
   localparam int REFILL_WINDOW = 32;
   localparam int ISSUE_DELAY   = 16;
   localparam int CACHE_ENTRIES = 256;
@@ -91,6 +90,7 @@ module smx_stat_sender (
   logic [3:0]  desc_occupancy;
   logic [3:0]  push_touch [4];
   logic        walk_load;
+  logic        walk_direct;
 
   // descriptor walk over one registered group
   logic [9:0]  walk_segment;
@@ -121,39 +121,57 @@ module smx_stat_sender (
 
   // refill requests and reads
   logic        request_load;
-  logic [9:0]  new_segment;
-  logic [3:0]  new_need_lse;
-  logic [3:0]  new_need_dot;
+  logic        request_room;
+  logic        request_direct;
+  logic        read_granted;
+  logic [9:0]  read_segment;
+  logic [3:0]  read_slots;
+  logic [3:0][3:0] read_need_lse;
+  logic [3:0][3:0] read_need_dot;
+  logic [3:0]  new_slots;
+  logic [3:0][3:0] new_need_lse;
+  logic [3:0][3:0] new_need_dot;
   logic [1:0][9:0] request_segment;
-  logic [1:0][3:0] request_need_lse;
-  logic [1:0][3:0] request_need_dot;
+  logic [1:0][3:0] request_slots;
+  logic [1:0][3:0][3:0] request_need_lse;
+  logic [1:0][3:0][3:0] request_need_dot;
   logic        request_read_pointer;
   logic        request_write_pointer;
   logic [1:0]  request_count;
-  logic        request_room;
   logic        data_valid;
-  logic [3:0]  data_need_lse;
-  logic [3:0]  data_need_dot;
+  logic [1:0]  data_low;
+  logic [3:0]  data_slots;
+  logic [3:0][3:0] data_need_lse;
+  logic [3:0][3:0] data_need_dot;
 
   // refill queue, one segment an entry for all tiles
   logic [REFILL_DEPTH-1:0][3:0]  refill_need_lse;
   logic [REFILL_DEPTH-1:0][3:0]  refill_need_dot;
   logic [REFILL_DEPTH-1:0][31:0] refill_lse_of;
   logic [REFILL_DEPTH-1:0][31:0] refill_dot_of;
-  logic [2:0]  refill_write_pointer;
-  logic [2:0]  refill_read_pointer;
-  logic [3:0][2:0] tile_refill;
+  logic [4:0]  refill_write_pointer;
+  logic [4:0]  refill_read_pointer;
+  logic [3:0][4:0] tile_refill;
+  logic [3:0][3:0] refill_entry;
+  logic [3:0][2:0] refill_skip;
   logic [3:0]  refill_lse_sent;
   logic [3:0]  tile_has_refill;
   logic [3:0]  tile_need_lse;
   logic [3:0]  tile_need_dot;
   logic [3:0][10:0] refill_local;
   logic [10:0] refill_after [4];
+  logic [10:0] refill_beyond [4];
+  logic [3:0][3:0] refill_entry_next;
+  logic [3:0][2:0] refill_skip_next;
+  logic [3:0]  refill_double;
+  logic [3:0]  refill_double_send;
   logic [10:0] refill_first [4];
   logic [3:0]  refill_ok;
   logic [3:0]  refill_send;
   logic [3:0]  refill_done;
   logic [3:0]  refill_kind;
+  logic [3:0]  refill_pair;
+  logic [3:0]  refill_pair_send;
   logic [31:0] refill_value [4];
 
   // result queue, one merge group an entry
@@ -211,8 +229,7 @@ module smx_stat_sender (
 
   // refill lead
   logic [10:0] unsent [4];
-  logic [SAMPLES-1:0][3:0][10:0] unsent_history;
-  logic [1:0]  sample_phase;
+  logic [REPORT_DELAY-1:0][3:0][10:0] unsent_history;
   logic [3:0][3:0] since_send;
   logic [2:0]  full_cycles;
 
@@ -240,7 +257,7 @@ module smx_stat_sender (
 
   // store each descriptor group whole
   always_ff @(posedge clk) begin
-    if (desc_valid[0]) begin
+    if (desc_valid[0] && !walk_direct) begin
       desc_fifo_pass[desc_write_pointer] <= desc_pass;
       desc_fifo_valid[desc_write_pointer] <= desc_valid;
       desc_fifo_last[desc_write_pointer] <= (desc_last & desc_valid) != 4'b0000;
@@ -254,19 +271,23 @@ module smx_stat_sender (
   assign sender_desc_space = 6'(4 * DESC_GROUPS) - {desc_occupancy, 2'b00};
   assign walk_load = desc_occupancy != 4'd0 && (!walk_valid || walk_finished);
 
+  // Take a group straight into the walk when the queue is empty, which
+  // saves a refill a cycle of its lead.
+  assign walk_direct = desc_valid[0] && desc_occupancy == 4'd0 && (!walk_valid || walk_finished);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_write_pointer <= '0;
       desc_read_pointer <= '0;
       desc_occupancy <= '0;
     end else begin
-      if (desc_valid[0]) begin
+      if (desc_valid[0] && !walk_direct) begin
         desc_write_pointer <= desc_write_pointer + 3'd1;
       end
       if (walk_load) begin
         desc_read_pointer <= desc_read_pointer + 3'd1;
       end
-      desc_occupancy <= desc_occupancy + 4'(desc_valid[0]) - 4'(walk_load);
+      desc_occupancy <= desc_occupancy + 4'(desc_valid[0] && !walk_direct) - 4'(walk_load);
     end
   end
 
@@ -279,6 +300,14 @@ module smx_stat_sender (
       walk_segment <= desc_fifo_segment[desc_read_pointer];
       for (int i = 0; i < 4; i++) begin
         walk_touch[i] <= desc_fifo_touch[desc_read_pointer][i];
+      end
+    end else if (walk_direct) begin
+      walk_pass <= desc_pass;
+      walk_valid_slots <= desc_valid;
+      walk_last <= (desc_last & desc_valid) != 4'b0000;
+      walk_segment <= desc_segment_of[0];
+      for (int i = 0; i < 4; i++) begin
+        walk_touch[i] <= push_touch[i];
       end
     end
   end
@@ -302,7 +331,7 @@ module smx_stat_sender (
     if (rst) begin
       walk_valid <= 1'b0;
       walk_offset <= 2'd0;
-    end else if (walk_load) begin
+    end else if (walk_load || walk_direct) begin
       walk_valid <= 1'b1;
       walk_offset <= 2'd0;
     end else if (walk_finished) begin
@@ -364,7 +393,6 @@ module smx_stat_sender (
 
   // take the group's segments up to and with the first refill
   always_comb begin
-    logic stop;
     walk_size = 3'd0;
     for (int i = 0; i < 4; i++) begin
       if (walk_valid_slots[i]) begin
@@ -376,27 +404,21 @@ module smx_stat_sender (
                   && walk_valid_slots[i] && 2'(i) >= walk_offset;
       refill_slot[i] = active[i] && ((need_lse[i] | need_dot[i]) != 4'b0000);
     end
-    consume = '0;
-    request_load = 1'b0;
-    new_segment = '0;
-    new_need_lse = '0;
-    new_need_dot = '0;
-    stop = 1'b0;
+    // Take the rest of the group at once. Its segments are consecutive, so
+    // one read of both banks of a kind returns all of them, unless the
+    // first and the fourth slot need the same bank at different words.
+    consume = active;
+    if (walk_segment[0] && refill_slot[0] && refill_slot[3]) begin
+      consume[3] = 1'b0;
+    end
+    if ((refill_slot & consume) != 4'b0000 && !request_room) begin
+      consume = '0;
+    end
+    request_load = (refill_slot & consume) != 4'b0000;
+    new_slots = refill_slot & consume;
     for (int i = 0; i < 4; i++) begin
-      if (!stop && active[i]) begin
-        if (refill_slot[i]) begin
-          stop = 1'b1;
-          if (request_room) begin
-            consume[i] = 1'b1;
-            request_load = 1'b1;
-            new_segment = walk_segment + 10'(i);
-            new_need_lse = need_lse[i];
-            new_need_dot = need_dot[i];
-          end
-        end else begin
-          consume[i] = 1'b1;
-        end
-      end
+      new_need_lse[i] = new_slots[i] ? need_lse[i] : 4'b0000;
+      new_need_dot[i] = new_slots[i] ? need_dot[i] : 4'b0000;
     end
     walk_next_offset = walk_offset;
     for (int i = 0; i < 4; i++) begin
@@ -413,17 +435,55 @@ module smx_stat_sender (
   // queue the refill reads
   assign request_room = request_count != 2'd2;
 
-  // keep room for the read in flight and this one
+  // Read every bank that holds a needed value of the group, while the refill
+  // queue has room for this read and the one in flight. A group that finds
+  // no request waiting is read in the cycle that the walk takes it, which
+  // saves a refill a cycle of its lead.
+  assign request_direct = request_count == 2'd0;
+
   always_comb begin
-    refill_read = request_count != 2'd0 && refill_write_pointer - refill_read_pointer <= 3'(REFILL_DEPTH - 2);
-    refill_read_lse = request_need_lse[request_read_pointer] != 4'b0000;
-    refill_read_dot = request_need_dot[request_read_pointer] != 4'b0000;
-    refill_segment = request_segment[request_read_pointer];
+    if (request_direct) begin
+      read_segment  = walk_segment;
+      read_slots    = new_slots;
+      read_need_lse = new_need_lse;
+      read_need_dot = new_need_dot;
+    end else begin
+      read_segment  = request_segment[request_read_pointer];
+      read_slots    = request_slots[request_read_pointer];
+      read_need_lse = request_need_lse[request_read_pointer];
+      read_need_dot = request_need_dot[request_read_pointer];
+    end
   end
+
+  always_comb begin
+    refill_read = (!request_direct || request_load) &&
+                  refill_write_pointer - refill_read_pointer <= 5'(REFILL_DEPTH - 8);
+    refill_banks = '0;
+    refill_words = '0;
+    for (int i = 3; i >= 0; i--) begin
+      logic [9:1] segment;
+      logic [3:0] lse_rows;
+      logic [3:0] dot_rows;
+      segment = 9'((read_segment + 10'(i)) >> 1);
+      lse_rows = read_need_lse[i];
+      dot_rows = read_need_dot[i];
+      if (lse_rows != 4'b0000) begin
+        refill_banks[{1'b0, segment[1]}] = 1'b1;
+        refill_words[{1'b0, segment[1]}] = segment[9:2];
+      end
+      if (dot_rows != 4'b0000) begin
+        refill_banks[{1'b1, segment[1]}] = 1'b1;
+        refill_words[{1'b1, segment[1]}] = segment[9:2];
+      end
+    end
+  end
+
+  assign read_granted = refill_read && refill_grant;
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      request_segment[request_write_pointer] <= new_segment;
+      request_segment[request_write_pointer] <= walk_segment;
+      request_slots[request_write_pointer] <= new_slots;
       request_need_lse[request_write_pointer] <= new_need_lse;
       request_need_dot[request_write_pointer] <= new_need_dot;
     end
@@ -438,10 +498,10 @@ module smx_stat_sender (
       if (request_load) begin
         request_write_pointer <= !request_write_pointer;
       end
-      if (refill_read && refill_grant) begin
+      if (read_granted) begin
         request_read_pointer <= !request_read_pointer;
       end
-      request_count <= request_count + 2'(request_load) - 2'(refill_read && refill_grant);
+      request_count <= request_count + 2'(request_load) - 2'(read_granted);
     end
   end
 
@@ -450,44 +510,95 @@ module smx_stat_sender (
     if (rst) begin
       data_valid <= 1'b0;
     end else begin
-      data_valid <= refill_read && refill_grant;
+      data_valid <= read_granted;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill_read && refill_grant) begin
-      data_need_lse <= request_need_lse[request_read_pointer];
-      data_need_dot <= request_need_dot[request_read_pointer];
+    if (read_granted) begin
+      data_low <= read_segment[1:0];
+      data_slots <= read_slots;
+      data_need_lse <= read_need_lse;
+      data_need_dot <= read_need_dot;
     end
   end
 
-  // queue the segment's values once for all tiles
+  // queue each needed segment's values once for all tiles, in order
   always_ff @(posedge clk) begin
-    if (data_valid) begin
-      refill_need_lse[refill_write_pointer[1:0]] <= data_need_lse;
-      refill_need_dot[refill_write_pointer[1:0]] <= data_need_dot;
-      refill_lse_of[refill_write_pointer[1:0]] <= refill_lse;
-      refill_dot_of[refill_write_pointer[1:0]] <= refill_dot;
+    logic [4:0] place;
+    place = refill_write_pointer;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0]  segment;
+      logic [63:0] lse_word;
+      logic [63:0] dot_word;
+      segment = data_low + 2'(i);
+      lse_word = refill_data[{1'b0, segment[1]}];
+      dot_word = refill_data[{1'b1, segment[1]}];
+      if (data_valid && data_slots[i]) begin
+        refill_need_lse[place[3:0]] <= data_need_lse[i];
+        refill_need_dot[place[3:0]] <= data_need_dot[i];
+        refill_lse_of[place[3:0]] <= segment[0] ? lse_word[63:32] : lse_word[31:0];
+        refill_dot_of[place[3:0]] <= segment[0] ? dot_word[63:32] : dot_word[31:0];
+        place = place + 5'd1;
+      end
     end
   end
 
-  // Let a refill leave only within 32 local indices of the data that went
-  // on the input bus 16 cycles ago, because by then the tile has taken every
-  // earlier refill out of its 32-entry queue.
+  // A tile steps over up to three entries that it does not need in the
+  // same cycle, because the entries arrive up to four a cycle. A refill
+  // leaves only within 32 local indices of the data that went on the input
+  // bus 16 cycles ago, because by then the tile has taken every earlier
+  // refill out of its 32-entry queue.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [1:0] entry;
+      logic [3:0] entry;
       logic [3:0] need_lse_row;
       logic [3:0] need_dot_row;
-      entry = tile_refill[t][1:0];
+      logic [3:0] next_lse_row;
+      logic [3:0] next_dot_row;
+      logic [4:0] waiting;
+      logic       found;
+      logic       found_next;
+      waiting = refill_write_pointer - tile_refill[t];
+      found = 1'b0;
+      found_next = 1'b0;
+      entry = tile_refill[t][3:0];
+      refill_entry_next[t] = tile_refill[t][3:0];
+      refill_skip[t] = 3'(waiting > 5'd4 ? 5'd4 : waiting);
+      refill_skip_next[t] = '0;
+      for (int j = 0; j < 4; j++) begin
+        logic [3:0] look;
+        logic [3:0] look_lse;
+        logic [3:0] look_dot;
+        look = tile_refill[t][3:0] + 4'(j);
+        look_lse = refill_need_lse[look];
+        look_dot = refill_need_dot[look];
+        if (5'(j) < waiting && (look_lse[t] || look_dot[t])) begin
+          if (!found) begin
+            found = 1'b1;
+            entry = look;
+            refill_skip[t] = 3'(j);
+          end else if (!found_next) begin
+            found_next = 1'b1;
+            refill_entry_next[t] = look;
+            refill_skip_next[t] = 3'(j);
+          end
+        end
+      end
+      refill_entry[t] = entry;
+      next_lse_row = refill_need_lse[refill_entry_next[t]];
+      next_dot_row = refill_need_dot[refill_entry_next[t]];
       need_lse_row = refill_need_lse[entry];
       need_dot_row = refill_need_dot[entry];
       credit_limit[t] = issued_current ? issued_limit[t] : 11'(REFILL_WINDOW);
-      tile_has_refill[t] = tile_refill[t] != refill_write_pointer;
+      tile_has_refill[t] = found;
       tile_need_lse[t] = tile_has_refill[t] && need_lse_row[t];
       tile_need_dot[t] = tile_has_refill[t] && need_dot_row[t];
       refill_ok[t] = (tile_need_lse[t] || tile_need_dot[t]) && refill_local[t] < credit_limit[t];
       refill_kind[t] = !tile_need_lse[t] || refill_lse_sent[t];
+      refill_pair[t] = refill_ok[t] && tile_need_lse[t] && tile_need_dot[t] && !refill_lse_sent[t];
+      refill_double[t] = refill_ok[t] && tile_need_lse[t] && !tile_need_dot[t] && found_next &&
+                         next_lse_row[t] && !next_dot_row[t] && refill_after[t] < credit_limit[t];
       refill_value[t] = refill_kind[t] ? refill_dot_of[entry] : refill_lse_of[entry];
     end
   end
@@ -496,7 +607,8 @@ module smx_stat_sender (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       refill_done[t] = tile_has_refill[t]
-                       && (!(tile_need_lse[t] || tile_need_dot[t]) || (refill_send[t] && (refill_kind[t] || !tile_need_dot[t])));
+                       && (!(tile_need_lse[t] || tile_need_dot[t]) || refill_pair_send[t] || refill_double_send[t]
+                           || (refill_send[t] && (refill_kind[t] || !tile_need_dot[t])));
     end
   end
 
@@ -509,25 +621,30 @@ module smx_stat_sender (
         tile_refill[t] <= '0;
       end
     end else begin
-      logic head_done;
-      head_done = refill_read_pointer != refill_write_pointer;
+      logic [4:0] passed;
       if (data_valid) begin
-        refill_write_pointer <= refill_write_pointer + 3'd1;
+        refill_write_pointer <= refill_write_pointer + 5'(data_slots[0]) + 5'(data_slots[1])
+                                + 5'(data_slots[2]) + 5'(data_slots[3]);
       end
+      passed = refill_write_pointer - refill_read_pointer;
       for (int t = 0; t < 4; t++) begin
+        logic [4:0] after;
+        if (refill_double_send[t]) begin
+          tile_refill[t] <= tile_refill[t] + 5'(refill_skip_next[t]) + 5'd1;
+        end else begin
+          tile_refill[t] <= tile_refill[t] + 5'(refill_skip[t]) + 5'(refill_done[t]);
+        end
         if (refill_done[t]) begin
-          tile_refill[t] <= tile_refill[t] + 3'd1;
           refill_lse_sent[t] <= 1'b0;
         end else if (refill_send[t]) begin
           refill_lse_sent[t] <= 1'b1;
         end
-        if (tile_refill[t] == refill_read_pointer) begin
-          head_done = 1'b0;
+        after = tile_refill[t] - refill_read_pointer;
+        if (after < passed) begin
+          passed = after;
         end
       end
-      if (head_done) begin
-        refill_read_pointer <= refill_read_pointer + 3'd1;
-      end
+      refill_read_pointer <= refill_read_pointer + passed;
     end
   end
 
@@ -622,7 +739,7 @@ module smx_stat_sender (
   always_comb begin
     logic [1:0] group;
     for (int t = 0; t < 4; t++) begin
-      shared_candidate[t] = has_first[t] && (refill_ok[t] || has_second[t]);
+      shared_candidate[t] = (has_first[t] && (refill_ok[t] || has_second[t])) || refill_pair[t] || refill_double[t];
     end
     shared_grant_valid = 1'b0;
     shared_grant = shared_pointer;
@@ -636,12 +753,28 @@ module smx_stat_sender (
     shared_second = {result_fifo_kind[group], result_fifo[group][second_slot[shared_grant]]};
   end
 
+  // A tile with the shared slot sends two refills in one cycle. In gradient
+  // they are the log-sum-exp and the dot of one segment, otherwise the
+  // log-sum-exp of two segments, the earlier one on the shared slot. A tile
+  // that also has results sends them first.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic granted;
+      granted = shared_grant_valid && shared_grant == 2'(t) && !has_first[t];
+      refill_pair_send[t] = refill_pair[t] && granted;
+      refill_double_send[t] = refill_double[t] && granted;
+    end
+  end
+
   // Fill the slots. A tile that gets two results in one cycle takes the
   // older one from the shared slot, because its station reads that first.
   // The values are not cleared under a low valid bit, because no station
   // reads them then.
   always_comb begin
     shared_slot = {6'b000000, result_first[shared_grant]};
+    if (refill_pair_send[shared_grant] || refill_double_send[shared_grant]) begin
+      shared_slot[32:0] = {1'b0, refill_lse_of[refill_entry[shared_grant]]};
+    end
     for (int t = 0; t < 4; t++) begin
       logic [3:0] sent;
       logic granted;
@@ -649,7 +782,11 @@ module smx_stat_sender (
       private_slot[t] = {2'b00, result_first[t]};
       refill_send[t] = 1'b0;
       sent = '0;
-      if (refill_ok[t]) begin
+      if (refill_pair_send[t]) begin
+        private_slot[t][32:0] = {1'b1, refill_dot_of[refill_entry[t]]};
+      end else if (refill_double_send[t]) begin
+        private_slot[t][32:0] = {1'b0, refill_lse_of[refill_entry_next[t]]};
+      end else if (refill_ok[t]) begin
         private_slot[t][32:0] = {refill_kind[t], refill_value[t]};
       end else if (granted) begin
         private_slot[t][32:0] = shared_second;
@@ -659,7 +796,9 @@ module smx_stat_sender (
       end else begin
         if (granted) begin
           shared_slot[38:33] = {4'(1 << t), 2'b10};
-          sent[first_slot[t]] = 1'b1;
+          if (has_first[t]) begin
+            sent[first_slot[t]] = 1'b1;
+          end
         end
         if (refill_ok[t]) begin
           private_slot[t][34:33] = 2'b10;
@@ -958,6 +1097,7 @@ module smx_stat_sender (
     for (int t = 0; t < 4; t++) begin
       refill_first[t] = next_refill(11'd0, walk_pass, rewritten[t], tile_segments[t]);
       refill_after[t] = next_refill(refill_local[t] + 11'd1, current_pass, rewritten[t], tile_segments[t]);
+      refill_beyond[t] = next_refill(refill_after[t] + 11'd1, current_pass, rewritten[t], tile_segments[t]);
     end
   end
 
@@ -967,6 +1107,8 @@ module smx_stat_sender (
     for (int t = 0; t < 4; t++) begin
       if (state == IDLE) begin
         refill_local[t] <= refill_first[t];
+      end else if (refill_double_send[t]) begin
+        refill_local[t] <= refill_beyond[t];
       end else if (refill_done[t] && (tile_need_lse[t] || tile_need_dot[t])) begin
         refill_local[t] <= refill_after[t];
       end
@@ -980,26 +1122,23 @@ module smx_stat_sender (
     end
   end
 
-  // Report a local index as ready only once its refill has been on the bus
-  // for REFILL_LEAD cycles. Every refill below the oldest unsent one of a
-  // sample at least REFILL_LEAD cycles old has led long enough.
+  // Keep the oldest unsent refill of the last cycles. The decoder's answer
+  // for an edge uses a report four cycles older, so a refill counts as ready
+  // REFILL_LEAD cycles after it went on the bus. Below R in gradient it takes
+  // GRADIENT_LEAD cycles, because the tile may fetch it ahead of local
+  // indices whose cached log-sum-exp and dot words take two cycles each.
   always_ff @(posedge clk) begin
     if (rst) begin
-      sample_phase <= 2'd0;
-      for (int k = 0; k < SAMPLES; k++) begin
+      for (int k = 0; k < REPORT_DELAY; k++) begin
         for (int t = 0; t < 4; t++) begin
           unsent_history[k][t] <= '0;
         end
       end
     end else begin
-      sample_phase <= sample_phase + 2'd1;
-      // sample every fourth cycle
-      if (sample_phase == 2'd0) begin
-        for (int t = 0; t < 4; t++) begin
-          unsent_history[0][t] <= unsent[t];
-          for (int k = 1; k < SAMPLES; k++) begin
-            unsent_history[k][t] <= unsent_history[k-1][t];
-          end
+      for (int t = 0; t < 4; t++) begin
+        unsent_history[0][t] <= unsent[t];
+        for (int k = 1; k < REPORT_DELAY; k++) begin
+          unsent_history[k][t] <= unsent_history[k-1][t];
         end
       end
     end
@@ -1023,9 +1162,16 @@ module smx_stat_sender (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic [10:0] ready_count;
+      logic [10:0] reported;
+      logic [10:0] reported_long;
+      reported = unsent_history[REFILL_LEAD-5][t];
+      reported_long = unsent_history[GRADIENT_LEAD-5][t];
+      if (current_pass == PASS_GRADIENT && reported_long < rewritten[t]) begin
+        reported = reported_long;
+      end
       ready_count = unsent[t];
-      if (since_send[t] != 4'(REFILL_LEAD) && unsent_history[SAMPLES-1][t] < unsent[t]) begin
-        ready_count = unsent_history[SAMPLES-1][t];
+      if (reported < unsent[t]) begin
+        ready_count = reported;
       end
       if (rst || state != RUN) begin
         ready_through[t] <= 11'h7FF;
@@ -1082,7 +1228,7 @@ module smx_stat_sender (
     if (!rst) begin
       assert (!(desc_valid[0] && desc_occupancy == 4'(DESC_GROUPS) && !walk_load))
         else $error("descriptor queue overflow");
-      assert (refill_write_pointer - refill_read_pointer <= 3'(REFILL_DEPTH))
+      assert (refill_write_pointer - refill_read_pointer <= 5'(REFILL_DEPTH))
         else $error("refill queue overflow");
     end
   end

@@ -36,13 +36,18 @@ module smx_top (
   // input stage and decoder
   logic             ready_idle;
   logic             ready_data;
+  logic             ready_header;
+  logic             early_idle;
+  logic             early_data;
   logic             expect_data;
   logic [1:0]       expect_pass;
   logic [28:0]      bus_fields;
+  logic             bus_marker;
   logic [287:0]     port_data;
   logic             port_header;
   logic             port_data_accept;
   logic             port_data_drop;
+  logic             port_data_early;
   logic [285:0]     ibus;
 
   // descriptors
@@ -76,12 +81,10 @@ module smx_top (
   logic             sender_hold;
   logic             sender_idle;
   logic             refill_read;
-  logic             refill_read_lse;
-  logic             refill_read_dot;
-  logic [9:0]       refill_segment;
+  logic [3:0]       refill_banks;
+  logic [3:0][7:0]  refill_words;
   logic             refill_grant;
-  logic [31:0]      refill_lse;
-  logic [31:0]      refill_dot;
+  logic [3:0][63:0] refill_data;
 
   // control port
   logic             status_busy;
@@ -133,13 +136,18 @@ module smx_top (
     .in_ready         (in_ready),
     .ready_idle       (ready_idle),
     .ready_data       (ready_data),
+    .ready_header     (ready_header),
+    .early_idle       (early_idle),
+    .early_data       (early_data),
     .expect_data      (expect_data),
     .expect_pass      (expect_pass),
     .bus_fields       (bus_fields),
+    .bus_marker       (bus_marker),
     .port_data        (port_data),
     .port_header      (port_header),
     .port_data_accept (port_data_accept),
     .port_data_drop   (port_data_drop),
+    .port_data_early  (port_data_early),
     .ibus             (ibus)
   );
 
@@ -150,12 +158,17 @@ module smx_top (
     .port_header          (port_header),
     .port_data_accept     (port_data_accept),
     .port_data_drop       (port_data_drop),
+    .port_data_early      (port_data_early),
     .port_data            (port_data),
     .ready_idle           (ready_idle),
     .ready_data           (ready_data),
+    .ready_header         (ready_header),
+    .early_idle           (early_idle),
+    .early_data           (early_data),
     .expect_data          (expect_data),
     .expect_pass          (expect_pass),
     .bus_fields           (bus_fields),
+    .bus_marker           (bus_marker),
     .desc_valid           (desc_valid),
     .desc_segment         (desc_segment),
     .desc_empty           (desc_empty),
@@ -217,12 +230,10 @@ module smx_top (
     .result_ready    (result_ready),
     .banks_ready     (banks_ready),
     .refill_read     (refill_read),
-    .refill_read_lse (refill_read_lse),
-    .refill_read_dot (refill_read_dot),
-    .refill_segment  (refill_segment),
+    .refill_banks    (refill_banks),
+    .refill_words    (refill_words),
     .refill_grant    (refill_grant),
-    .refill_lse      (refill_lse),
-    .refill_dot      (refill_dot),
+    .refill_data     (refill_data),
     .control_read    (control_read),
     .control_kind    (control_kind),
     .control_segment (control_segment),
@@ -250,12 +261,10 @@ module smx_top (
     .result_ready         (result_ready),
     .sender_result_ready  (sender_result_ready),
     .refill_read          (refill_read),
-    .refill_read_lse      (refill_read_lse),
-    .refill_read_dot      (refill_read_dot),
-    .refill_segment       (refill_segment),
+    .refill_banks         (refill_banks),
+    .refill_words         (refill_words),
     .refill_grant         (refill_grant),
-    .refill_lse           (refill_lse),
-    .refill_dot           (refill_dot),
+    .refill_data          (refill_data),
     .ibus                 (ibus),
     .sbus                 (sbus_w[0]),
     .sender_done          (sender_done),

@@ -6,12 +6,12 @@ module smx_fragment_store_tb;
 
   logic                 clk;
   logic                 rst;
-  logic [191:0]         stream [`STREAM_CYCLES];
+  logic [219:0]         stream [`STREAM_CYCLES];
   logic [39:0]          expected [`FRAGMENT_COUNT];
-  logic [3:0]           lane_valid;
-  logic [3:0]           lane_b;
-  logic [3:0][9:0]      term_exp;
-  logic [3:0][26:0]     term_sum;
+  logic [4:0]           lane_valid;
+  logic [4:0]           lane_b;
+  logic [4:0][9:0]      term_exp;
+  logic [4:0][26:0]     term_sum;
   logic                 slice_valid;
   logic [1:0]           slice_pass;
   logic [7:0]           local_a;
@@ -113,7 +113,7 @@ module smx_fragment_store_tb;
     for (int i = 0; i < `STREAM_CYCLES; i++) begin
       @(negedge clk);
       {slice_valid, slice_pass, local_a, first_a, final_a, has_b, local_b, final_b,
-       lane_valid, lane_b, term_exp, term_sum} = stream[i][178:0];
+       lane_valid, lane_b, term_exp, term_sum} = stream[i][217:0];
       if (i % 10000 == 0) begin
         $display("store: %0d stream cycles sent, %0d fragments received", i, received);
       end

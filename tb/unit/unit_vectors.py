@@ -178,7 +178,7 @@ def tile_stream(rng, offsets, tile, statistics, cycles, expected):
     pass_index = model.PASS_STATISTICS if statistics else model.PASS_BACKWARD
     terms = [random_term(rng, statistics) for _ in range(rows)]
     window = model.Window(offsets, [0] * rows, [0] * rows)
-    slices = [(first, length) for where, first, length in model.slices(window, model.ROWS_PER_BEAT[pass_index])
+    slices = [(first, length) for where, first, length in model.slices(window)
               if where == tile]
     if not slices:
         return
@@ -254,7 +254,7 @@ def store_vectors(directory, windows, rng):
     with open(directory / "stream.hex", "w") as out:
         for entry in cycles:
             if entry is None:
-                out.write("0" * 48 + "\n")
+                out.write("0" * 55 + "\n")
                 continue
             valid, in_b, exponents, sums = 0, 0, 0, 0
             for lane, (is_b, (exponent, total)) in enumerate(entry["lanes"]):
@@ -264,8 +264,8 @@ def store_vectors(directory, windows, rng):
                 sums |= (total & ((1 << 27) - 1)) << (27 * lane)
             word = pack(((1, 1), (entry["pass_index"], 2), (entry["local_a"], 8), (entry["first_a"], 1),
                          (entry["final_a"], 1), (entry["has_b"], 1), (entry["local_b"], 8),
-                         (entry["final_b"], 1), (valid, 4), (in_b, 4), (exponents, 40), (sums, 108)))
-            out.write(f"{word:048x}\n")
+                         (entry["final_b"], 1), (valid, 5), (in_b, 5), (exponents, 50), (sums, 135)))
+            out.write(f"{word:055x}\n")
     with open(directory / "fragments.hex", "w") as out:
         for exponent, total in expected:
             out.write(f"{pack(((exponent, 11), (total, 29))):010x}\n")
