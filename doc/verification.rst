@@ -5,8 +5,10 @@ The top-level testbench ``tb/smx_tb.sv`` drives ``smx_top`` (instance
 ``dut``) through its ports only. Its checks follow the Specification and the
 Interface document. It sends the input beats of the reference model's case
 files, checks every output beat and its latency, reads every result through
-the control port and checks the ``STATUS`` register. Separate runs cover
-stalls, resets, illegal input and the corner cases of the decoder.
+the control port and checks the ``STATUS`` register. It also measures the
+rate of every pass, and it fails a pass that should run at full rate when
+``in_ready`` falls inside it. Separate runs cover stalls, gaps inside
+blocks, resets, illegal input and the corner cases of the decoder.
 
 Testbench
 ---------
@@ -44,7 +46,11 @@ Edges are counted from the start of the run. A beat accepted at edge ``n``
 must give its output beat at edge ``n + 20``, which is the edge at which the
 checker finds ``out_valid`` high. A late, early or missing beat fails the
 run, and so does any difference in ``out_data``, including the row mask in
-bits 271:256 and the zero lanes beyond the pass's rows.
+bits 271:256 and the zero lanes beyond the pass's rows. The checker takes the
+latency of every element that an output beat carries, by its bit in the row
+mask. An expected element whose bit is clear counts as missing, and a run
+with a missing element fails and prints no latency figure, because the
+element's latency is then unknown.
 
 After the backward pass of each window the bench reads ``LSE[k]`` and
 ``DOT[k]`` at addresses ``0x1000 + k`` and ``0x2000 + k`` and compares them
@@ -58,7 +64,8 @@ for the result banks. When the window has ended, the bench checks that
 ``SEGMENTS`` holds the window's segment count. ``PASS_SWITCH`` must lie
 between 20 (the four-cycle and the 16-cycle waits of a pass switch) and one
 more than the longest run of edges with ``in_ready`` low between the last
-backward data beat and the first gradient data beat.
+beat of the backward pass and the first beat of the gradient pass. The same
+bound holds in a window without rows, whose passes have header beats only.
 
 Running the bench
 -----------------
@@ -78,13 +85,19 @@ low for 5,000 cycles while a beat is offered, when an access gets no
 ``cfg_ack`` for 400 ``cfg_clk`` cycles, when a window does not drain within
 20,000 cycles, or when the watchdog expires after 300 us of simulated time.
 
-You can select cases with ``+cases=NAME,NAME`` in the review, refill, latency
-and stalls runs, and chain them without pauses with ``+back_to_back``. The
-option ``+case_dir=PATH`` reads the case files from another folder. With
-``+late_headers`` the bench sends each header beat just ahead of the first
-data beat that holds one of its offsets, the latest that the header rules
-allow, instead of as early as the four outstanding header beats allow. An
-offset at the end of the window counts as lying in the last data beat.
+You can select cases with ``+cases=NAME,NAME`` in the review, refill, latency,
+stalls and gaps runs, and chain them without pauses with ``+back_to_back``.
+The option ``+case_dir=PATH`` reads the case files from another folder.
+
+The bench sends each header beat as early as the four outstanding header beats
+allow. Header beat ``h`` goes ahead of data beat ``j`` when ``h`` is below 4
+or every offset of header beat ``h - 4`` lies at or before the last row of
+beat ``j``. The bench sorts the windows of every case into this order, so the
+figures do not depend on the order in the case file. With ``+late_headers`` it
+sends each header beat instead at the latest place that the header rules
+allow, just ahead of the first data beat that holds one of its offsets or the
+last offset of the header beat before it. In both orders an offset at the end
+of the window counts as lying in the last data beat.
 
 Case files
 ----------
@@ -108,58 +121,101 @@ File             Use in the bench
 Runs
 ----
 
-============================ ==================================================== ==============================
-Run                          What it checks                                       Cases
-============================ ==================================================== ==============================
-``+test=workload``           one window through all four passes at full rate,     workload
-                             outputs, latency, results, ``STATUS.busy`` during
-                             the statistics pass, rates and pass switch figures
-``+test=latency``            latency 20 and correct data on each of the 16
-                             normalize and 8 gradient lanes, filler rows and      one_block, long_segment,
-                             subnormal inputs                                     random_small
-``+test=review +seed=1``     segments across block and tile boundaries, odd       cross_tiles, odd_count,
-                             local counts, aligned and unaligned four-row         aligned_four, unaligned_four
-                             segments (17 segments a block)
-``+test=review +seed=2``     three windows back to back with no pause, then       one_block, blocks_4k1,
-                             empty-segment runs, an empty last segment and        long_segment, empty_runs,
-                             one- to three-row segments                           last_empty, short_segments
-``+test=review +seed=3``     a window whose last row is the only row of tile 1,   idle_tile
-                             then a window that leaves tile 1 idle
-``+test=refill``             1,024-segment windows with 272 local indices a       refill_1024,
-                             tile, a refill pair split over header beats, 512     refill_split_pair,
-                             local indices in tile 0, and 320 local indices of    crowded_tile,
-                             one-row segments in tile 0                           short_refills
-``+test=resets``             every reset scenario listed below                    one_block, odd_count
-``+test=stalls``             random gaps in the source, random data while         random_small, unaligned_four
-                             ``in_valid`` is low, control accesses with gaps
-``+test=illegal``            illegal input, header overflow and more than 1,024   one_block, cross_tiles
-                             segments, each followed by ``CLEAR`` and a fresh
-                             window, and writes that must leave the error flags
-                             set
-``+test=corners``            folds that read across into a short last header      header_tail, large_gradients,
-                             beat, dots with exponent field 254, a log-sum-exp    extreme_values,
-                             that rounds up to 128.0, gradients of infinity and   halfway_products,
-                             NaN, products exactly halfway between two BF16       spill_fragments, empty_tail,
-                             values and one bit under that, fragments whose       cross_tiles, blocks_4k1,
-                             lowest bit decides the rounding of a dot, results    lane_limit
-                             that close three pairs at once, late header beats,
-                             windows that start after a normalize and after a
-                             backward pass, and the exact ``in_ready`` of the
-                             lane-work rule
-``+test=review +seed=6``     late header beats (``+late_headers``) with one- to   short_segments
-                             three-row segments, where a tile meets a beat that
-                             starts a segment at row 0 while its lanes are idle
-============================ ==================================================== ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
 
-The stalls run takes ``+seed=2`` for short_segments and refill_split_pair.
+   * - Run
+     - What it checks
+     - Cases
+   * - ``+test=workload``
+     - one window of 1,024 segments of four rows or more through all four
+       passes at full rate, outputs, latency, results, ``STATUS.busy``
+       during the statistics pass, no ``in_ready`` low inside a pass, the
+       rate and pass switch figures
+     - workload
+   * - ``+test=latency``
+     - latency 20 and correct data on each of the 16 normalize and 8
+       gradient lanes, filler rows and subnormal inputs, 17 local indices a
+       block with refills in every tile at full rate (its rates printed),
+       and five one-row segments in every slice
+     - one_block, long_segment, random_small, review_r3, one_row
+   * - ``+test=review +seed=1``
+     - segments across block and tile boundaries, odd local counts, aligned
+       and unaligned four-row segments (17 segments a block)
+     - cross_tiles, odd_count, aligned_four, unaligned_four
+   * - ``+test=review +seed=2``
+     - three windows back to back with no pause, then empty-segment runs,
+       an empty last segment and one- to three-row segments
+     - one_block, blocks_4k1, long_segment, empty_runs, last_empty,
+       short_segments
+   * - ``+test=review +seed=3``
+     - a window whose last row is the only row of tile 1, a window that
+       leaves tile 1 idle, and windows without rows before and between
+       ordinary windows
+     - idle_tile, no_rows
+   * - ``+test=refill``
+     - 1,024-segment windows with 272 local indices a tile, a refill pair
+       split over header beats, 512 local indices in tile 0, and 320 local
+       indices of one-row segments in tile 0
+     - refill_1024, refill_split_pair, crowded_tile, short_refills
+   * - ``+test=resets``
+     - every reset scenario listed below
+     - one_block, odd_count
+   * - ``+test=stalls``
+     - random gaps of 1 to 5 cycles ahead of a third of the beats, random
+       data while ``in_valid`` is low, control accesses with gaps
+     - random_small, unaligned_four, short_segments, refill_split_pair
+   * - ``+test=gaps``
+     - a gap of every length from 1 to 12 cycles ahead of every beat of a
+       block but the first, in normalize and gradient, with latency 20 on
+       every lane
+     - workload
+   * - ``+test=illegal``
+     - illegal input, header overflow and more than 1,024 segments, each
+       followed by ``CLEAR`` and a fresh window, and writes that must leave
+       the error flags set
+     - one_block, cross_tiles
+   * - ``+test=corners``
+     - folds that read across into a short last header beat, dots with
+       exponent field 254, a log-sum-exp that rounds up to 128.0, gradients
+       of infinity and NaN, products exactly halfway between two BF16 values
+       and one bit under that, fragments whose lowest bit decides the
+       rounding of a dot, results that close three pairs at once, late
+       header beats, windows that start after a normalize and after a
+       backward pass, and statistics beats of up to five slices
+     - header_tail, large_gradients, extreme_values, halfway_products,
+       spill_fragments, empty_tail, cross_tiles, blocks_4k1, lane_limit
+   * - ``+test=review +cases=short_segments,review_r3 +late_headers +seed=6``
+     - late header beats with one- to three-row segments, and with refills
+       in every tile through all four passes
+     - short_segments, review_r3
+
 The refill run and the last review run name their cases with ``+cases``,
-because short_refills and short_segments are not among their defaults.
-The corners run sends cross_tiles with late header beats, so that the decoder
-builds data beats before the header beats that close them arrive. In every run
-the output checker is active, so every run also checks latency 20 and prints
-the two latency figures. Together the twelve runs take 17.2 s of
-simulation at the top and 15.0 s at the tile in the sign-off's bench check
-at commit a9cb086, within its budget of 40 s.
+because short_refills, short_segments and review_r3 are not among their
+defaults. The corners run sends cross_tiles with late header beats, so that
+the decoder builds data beats before the header beats that close them
+arrive. In every run the output checker is active, so every run also checks
+latency 20 on every element and prints the two latency figures.
+
+The gaps run places one gap in each block of normalize and gradient. Block
+``k`` of a pass takes pattern entry ``k mod (12 P + 1)``, where ``P`` is 3 in
+normalize and 7 in gradient. Entry ``i`` below ``12 P`` puts a gap of
+``1 + floor(i / P)`` cycles ahead of beat ``1 + (i mod P)`` of the block, and
+entry ``12 P`` leaves the block without a gap. Because ``12 P + 1`` is one
+more than a multiple of four, each pair of position and length moves on to
+the next tile in every round of the pattern. The beats of the block before
+the gap follow each other with at most one header beat between two of them,
+so the lanes are still busy with the block when the gap starts, and the slice
+that would span the gap has to end at the beat boundary. The 203 blocks of the
+workload give every pair at least five times in normalize and twice in
+gradient, and the run fails if a pair was never sent.
+
+Together the twelve runs take 29.3 s of simulation at the top and 27.1 s at
+the tile in the sign-off's bench check, within its budget of 40 s. These times
+come from the revision-2 RTL that the bench was written against, on which
+three runs still failed (see Known misses). None of them stopped early, but a
+run that stops early takes less time.
 
 Two cases of the corners run aim at rounding boundaries that random values
 almost never meet. In halfway_products, each eight-row segment holds one
@@ -198,52 +254,78 @@ port. The bench prints the shortest and longest latency of each kind at the
 end of every run. An access is timed only when both domains have been out of
 reset for 32 cycles of their clock throughout.
 
-Lane-work rule
---------------
+Full rate
+---------
 
-In the lane_limit windows of ``+test=corners`` the bench follows each tile's
-queue of lane work in the statistics pass, where a beat costs its slices
-alone. It prices every statistics beat by the slice rule from the window's
-offsets, adds one slice for a beat that starts a segment at row 0 and
-another in rows 1 to 3, and lets each queue lose one cycle of work at every
-edge. At every edge at which a statistics beat is offered, ``in_ready`` must
-be high exactly when the beat leaves at most 13 cycles of work in its tile
-after its capture. The first data beat of each pass waits 24 cycles after
-the header beats, so that no other rule holds ``in_ready`` low.
+The rate figures require the workload to run without a hold inside any
+pass, because its source offers a beat in every cycle and every cycle with
+``in_ready`` low counts. The bench holds every window that it sends in the
+same way to the same rule: no gap in the source, the header beats as early
+as the four outstanding beats allow, and no segment shorter than four rows
+(an empty segment counts as shorter). For such a window it notes at the
+start that it runs at full rate. Each of its passes then fails if
+``in_ready`` is low at any edge from the pass's first accepted data beat to
+its last while a beat is offered, and the message gives the first such edge
+and the beat that was held. The edges before the first data beat belong to
+the pass switch and are not part of this check.
 
-The six windows hold segments of one to six rows. They were chosen so that a
-slice of three rows starts at every row from 0 to 11 of some beat that sits
-at the limit, where one slice more or less moves the edge at which the beat
-is taken.
+Note that in this order the header beat that ends a segment comes only a few
+cycles ahead of the data beat that holds the segment's first row. Counted at
+full rate, the shortest lead is 5 cycles in values and 7 in pairs in
+review_r3, aligned_four and crowded_tile, and 8 and 12 cycles in the workload.
+The Header beats section of the Specification names longer leads for full rate
+(7 cycles for a header beat that adds a start to a data beat already built, 12
+where a refill is needed), and it states that runs of four-row segments above
+local index 255 are held for a few cycles in this order. The check is
+therefore stricter than that section, and a hold that the section allows still
+fails it.
+
+The runs send these windows this way: workload, review_r3, aligned_four,
+unaligned_four, odd_count, one_block, blocks_4k1, long_segment, refill_1024,
+refill_split_pair, crowded_tile, halfway_products, spill_fragments, and one
+window each of idle_tile, no_rows and random_small. The workload run also
+fails unless all four of its passes were checked.
+
+Revision 1 of the bench followed the decoder's lane work exactly in the
+statistics pass of lane_limit, with a cost for each beat that the ports
+alone could compute. The revised Specification keeps a lane backlog whose
+costs depend on the prefetch queue and must only never be earlier than the
+tile, so that check was dropped. The lane backlog is now checked by its two
+outcomes at the ports: no row leaves late in any run (the latency check,
+besides the tile's own late-row check), and no full-rate pass is held.
 
 Figures
 -------
 
-The workload run prints the figures below. The latency figures come from
-every output beat of the run, and the other runs print them too.
+The workload run prints the figures below, as the Specification defines
+them. The latency figures come from every element of every output beat of
+the run, and every other run prints them too.
 
 ================================ ==============================================
 Figure                           Meaning
 ================================ ==============================================
-``stats_elements_per_cycle``     rows of the statistics pass divided by the
-                                 cycles from its first accepted data beat to
-                                 its last, both included
+``stats_elements_per_cycle``     16 values for each accepted data beat of the
+                                 statistics pass, divided by the cycles from
+                                 its first accepted data beat to its last,
+                                 both included, less the cycles that accepted
+                                 a header beat
 ``normalize_elements_per_cycle`` the same in normalize
-``backward_pairs_per_cycle``     the same in backward, in pairs
+``backward_pairs_per_cycle``     the same in backward, with 8 pairs a beat
 ``gradient_pairs_per_cycle``     the same in gradient
-``latency_max_cycles``           longest latency of any output beat
-``latency_min_cycles``           shortest latency of any output beat
-``pass_switch_cycles``           largest number of edges at which a beat was
-                                 offered and refused between the last data
-                                 beat of a pass and the first of the next
+``latency_max_cycles``           longest latency of any element
+``latency_min_cycles``           shortest latency of any element
+``pass_switch_cycles``           longest run of edges with ``in_ready`` low
+                                 between the last data beat of a pass and
+                                 the first data beat of the next
 ``workload_start_ns``            time of the first statistics data beat
 ``workload_end_ns``              time of the last gradient data beat
 ================================ ==============================================
 
-Note that ``pass_switch_cycles`` also counts the two cycles that each header
-beat of the next pass holds ``in_ready`` low, so it can exceed
-``PASS_SWITCH``. The last two figures bound the sustained part of the run for
-the power analysis.
+The latency run prints the four rates of review_r3 as
+``review_r3_stats_elements_per_cycle`` and so on, by the same rule. Every
+run notes the rate, the cycles held before the pass and the edges held
+inside it for each pass of each window. The last two figures bound the
+sustained part of the workload run for the power analysis.
 
 Resets
 ------
@@ -334,8 +416,16 @@ R8               ``+test=resets``
 R11              ``+test=illegal``
 S2               ``+test=refill`` (refill_split_pair)
 S3               ``+test=review +seed=2`` (empty_runs)
-S4               ``+test=workload`` prints the rates
+S4, T6           ``+test=workload`` prints the rates
 S6               ``+test=review +seed=2`` (last_empty)
+T1               ``+test=gaps``
+T2               ``+test=latency`` (review_r3), ``+test=refill``
+T3               ``+test=latency`` (review_r3, one_row)
+T4               ``+test=latency`` (review_r3 at full rate, its rates printed)
+T5               ``+test=review +cases=short_segments,review_r3 +late_headers
+                 +seed=6``
+window without   ``+test=review +seed=3`` (no_rows)
+rows
 ================ ==================================================================
 
 Four-state check
@@ -346,15 +436,21 @@ with Icarus and runs ``tb/xcheck/smx_xcheck_tb.sv``. The Yosys step is needed
 because Icarus cannot evaluate some constant functions of the RTL. It turns
 every process into plain multiplexers and flip-flops, which propagate X at
 least as far as the RTL does, so the check is, if anything, stricter. The
-whole check takes about three minutes. The bench holds both resets for 24 cycles,
-releases them and then checks for 200 cycles with idle inputs that
-``in_ready``, ``out_valid``, ``cfg_ack`` and ``scan_out`` are neither X nor Z.
-It prints ``XCHECK PASS`` or ``XCHECK FAIL`` and the script exits with a
-nonzero status on failure. With ``rst_n`` left at X the check fails, because
-``in_ready`` is X in every cycle.
+bench holds both resets for 24 cycles, releases them and then checks for 200
+cycles with idle inputs that ``in_ready``, ``out_valid``, ``cfg_ack`` and
+``scan_out`` are neither X nor Z. It prints ``XCHECK PASS`` or ``XCHECK FAIL``
+and the script exits with a nonzero status on failure. With ``rst_n`` left at
+X the check fails, because ``in_ready`` is X in every cycle. On the
+revision-2 RTL that the top-level bench was written against, the check
+passed and took about nine minutes, most of it in Icarus.
 
 Coverage
 --------
+
+Every figure, exclusion and uncovered line in this section and under Faults
+that no port shows was taken on the RTL and run list of revision 1. Neither
+check has been run on revision 2 yet, so the line numbers and the mutants
+named there may no longer match the RTL.
 
 The sign-off's coverage check runs every run of the list with line
 coverage and counts the lines and branches of each level's RTL, once per
@@ -457,42 +553,46 @@ Known misses
 A run that fails on the RTL is listed in ``signoff/pending`` with its first
 failing check, and it stays in the run list until it passes.
 
-A window with no rows is not tested. The Specification allows one (the
-statistics sender's pass end names it), but the model rejects it and no
-case sends one. A reading of the RTL, not a simulation, suggests that tile
-0's pass sequence would go out of step after such a window. It stays a
-known weakness until a case holds it.
+On the revision-2 RTL that the bench was written against, three runs fail,
+each only on the full-rate check. No output, result, latency or register
+check failed in any run, and both latency figures read 20 in every run. The
+workload run passes with 16.000 values a cycle in statistics and normalize
+and 8.000 pairs a cycle in backward and gradient. The first failing check of
+each failing run:
 
-``+test=review +seed=3`` failed until the block buffer cleared its local
-count after a pass in which a tile's only beat was both its first and its
-last. short_refills failed until commits c716221 and 5f07dc6 and now passes
-in the refill run. It first stopped on the statistics sender's assertion
-``descriptor queue overflow`` at 590 ns in the normalize pass, because the
-decoder counted a descriptor group on its way to the sender by its
-descriptors, while the sender keeps every group in an entry of four. After
-that fix, the first backward data beat kept ``in_ready`` low for good,
-because it waited for a refill whose segment end lay in the second header
-beat.
+=========================== ======================================================
+Run                         First failing check
+=========================== ======================================================
+``+test=latency``           statistics pass of review_r3 held at 11 edges, first
+                            for header beat 5 of the window (review_r3 measures
+                            15.343 and 15.118 values, 7.984 and 7.802 pairs a
+                            cycle)
+``+test=review +seed=1``    statistics pass of aligned_four held at 2 edges,
+                            first for header beat 5 of the window
+``+test=refill``            statistics pass of refill_1024 held at 1 edge, for
+                            header beat 6 of the window
+=========================== ======================================================
 
-``+test=review +cases=short_segments +late_headers +seed=6`` failed until
-commit bdc3cb8, with ``DOT[207]`` at ``3f06010c`` instead of ``3f06010b``.
-Segment 207 holds rows 404 to 406 of backward data beat 50, which also
-starts segments at rows 400, 401 and 407. The header beat with row 407
-arrives just ahead of beat 50, so tile 2 has finished beat 49 while segment
-204 is still open when beat 50 comes. The block buffer closed that segment in
-the first slice of beat 50, which then ended at row 401, and every later
-slice of the beat moved by one row. Rows 404 to 406 were then summed in two
-slices, row 404 and then rows 405 and 406, where the slice rule sums them in
-one, and the truncation differed in the last bit. The block buffer now
-merges the close into a beat's first slice only when the beat has no other
-start in rows 1 to 3, as the Specification states, and flushes the segment
-on its own otherwise. The decoder already counted that extra slice, so the
-latency and the rates stay as they were.
+Windows without rows are tested in ``+test=review +seed=3``. The case
+no_rows sends windows of 1, 8, 9 and 31 empty segments before and between
+two ordinary windows. On the RTL of revision 1 (commit a71f34f) the run
+stopped in the ordinary window after the first three, on the statistics
+cache's assertion ``statistics read before written, local 0`` in
+``u_tile0``. A pass without data beats had put no first or last beat on the
+input bus, so no tile saw it end, and the tiles' pass sequence went out of
+step. The decoder now puts a marker beat on the input bus for such a pass
+(see Windows without rows in the Specification).
 
-The run takes seed 6 because seed 9, with which the fault was first seen,
-no longer reads segment 207 back with the bench as committed. Seeds 6, 12,
-14, 21, 23, 27 and 39 of the seeds 1 to 45 read it back and failed before
-the fix. Since the fix all 45 seeds pass at the top.
+In revision 1, ``+test=review +seed=3`` failed until the block buffer
+cleared its local count after a pass in which a tile's only beat was both
+its first and its last. short_refills failed until the decoder counted a
+descriptor group on its way to the sender as a whole entry of four, and
+until a refill whose segment end lay in a later header beat no longer held
+the first backward data beat for good. The review run with late header
+beats was added for a fault in which a segment close merged into the first
+slice of a beat moved that beat's later slices off the slice rule
+(``DOT[207]`` of short_segments read ``3f06010c`` instead of
+``3f06010b``). It keeps seed 6, which read that segment back in revision 1.
 
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
@@ -503,10 +603,15 @@ the fix. Since the fix all 45 seeds pass at the top.
   after each window.
 * Windows of more than 64 segments are read back at 64 of their segments.
 * Windows of more than 1,024 segments are sent only as a statistics pass.
-  Nonzero reserved bits, a header beat after a data beat with its start and
-  an offset 0 that is not zero are not sent.
-* The lane-work rule is checked exactly only in the statistics pass, where
-  a beat's cost needs no local-index count.
+  Nonzero reserved bits, a header beat after a data beat with its start, an
+  offset 0 that is not zero and a data beat ahead of the header beat that
+  the second header rule puts before it are not sent.
+* The lane backlog is not followed cycle by cycle. The bench checks only
+  that no row leaves late and that no full-rate pass is held, so a backlog
+  that holds other windows more than it needs goes unnoticed, as long as
+  the latency holds.
+* ``in_ready`` is not checked against a rule in windows of segments shorter
+  than four rows, where the Specification allows holds.
 
 Faults that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,8 @@ module smx_tb;
   localparam int CFG_TIMEOUT = 400;
   localparam int CFG_SETTLE = 32;
   localparam int HOLD_LIMIT = 5000;
-  localparam int WORK_LIMIT = 13;
+  localparam int MAX_HEADERS = 4;
+  localparam int GAP_LENGTHS = 12;
   localparam int READ_ALL = 64;
   localparam real WATCHDOG_NS = 300000.0;
 
@@ -214,15 +215,13 @@ module smx_tb;
     logic [271:0] expect_out;
     bit           has_out;
     bit           check;
+    bit           full_rate;
     int           gap;
     int           window;
-    int           rows;
     bit           first_data;
     bit           last_data;
     bit           last_of_window;
     int           index;
-    int           tile;
-    int           work;
   } beat_t;
 
   typedef struct {
@@ -239,8 +238,8 @@ module smx_tb;
   int      source_wait = 0;
   bit      source_junk = 1'b0;
   bit      ignore_stray = 1'b0;
-  int      first_data_gap = 0;
   bit      late_headers = 1'b0;
+  bit      block_gaps = 1'b0;
 
   // Drive the source at the falling edge
   always @(negedge clk) begin
@@ -276,26 +275,33 @@ module smx_tb;
   // Measurements of the clk domain
   longint accepted_beats = 0;
   longint checked_outputs = 0;
-  longint stall_edges = 0;
   longint held_edges = 0;
   longint low_run = 0;
   longint longest_low_run = 0;
-  longint switch_low_run = 0;
+  longint entry_low_run = 0;
+  longint pass_entry_run [4];
+  int     accepted_pass = -1;
   int     latency_min = 1000000;
   int     latency_max = 0;
+  longint missed_elements = 0;
   int     pass_switch_max = 0;
-  longint pass_first_edge [4];
-  longint pass_rows [4];
-  real    pass_rate [4];
-  bit     pass_measured [4];
   longint lane_checks [4][16];
   int     window_finished = -1;
   int     pass_started_window [4] = '{-1, -1, -1, -1};
-  bit     watch_lane_rule = 1'b0;
-  int     lane_queue [4] = '{0, 0, 0, 0};
-  int     lane_capture_tile = -1;
-  int     lane_capture_work = 0;
-  int     lane_rule_beats = 0;
+
+  // Rates of the pass in flight and of the last pass of each kind
+  int     measure_pass = -1;
+  longint pass_first_edge [4];
+  longint pass_data_beats [4];
+  longint pass_header_edges [4];
+  longint pass_held_edges [4];
+  longint pass_first_held [4];
+  string  pass_held_beat [4];
+  longint pass_switch [4];
+  real    pass_rate [4];
+  bit     pass_measured [4];
+  int     pass_window [4];
+  longint full_rate_passes = 0;
 
   // Reset tracking of both domains
   int clk_reset_edges = 0;
@@ -327,28 +333,59 @@ module smx_tb;
   // Account for one accepted input beat
   task automatic note_accept(beat_t beat, longint edge_now);
     int pass;
+    longint cycles;
+    string unit;
     expect_t entry;
     accepted_beats++;
     if (beat.last_of_window)
       window_finished = beat.window;
+
+    // Keep the longest run of in_ready low ahead of each pass's first beat
+    pass = int'(beat.data[258:257]);
+    if (pass != accepted_pass)
+      pass_entry_run[pass] = entry_low_run;
+    accepted_pass = pass;
+    entry_low_run = 0;
     if (beat.data[256])
       return;
-    pass = int'(beat.data[258:257]);
+
+    // Open the pass's measurement at its first data beat
     if (beat.first_data) begin
       pass_first_edge[pass] = edge_now;
-      pass_rows[pass] = 0;
+      pass_data_beats[pass] = 0;
+      pass_header_edges[pass] = 0;
+      pass_held_edges[pass] = 0;
+      pass_switch[pass] = longest_low_run;
       pass_started_window[pass] = beat.window;
-      if (beat.check && stall_edges > longint'(pass_switch_max))
-        pass_switch_max = int'(stall_edges);
-      switch_low_run = longest_low_run;
+      measure_pass = pass;
+      if (beat.check && longest_low_run > longint'(pass_switch_max))
+        pass_switch_max = int'(longest_low_run);
     end
     longest_low_run = 0;
-    pass_rows[pass] += longint'(beat.rows);
+    pass_data_beats[pass]++;
+
+    // Close it at the last one. Every data beat counts as a full beat, and
+    // the cycles that accepted a header beat are left out.
     if (beat.last_data) begin
-      pass_rate[pass] = real'(pass_rows[pass]) / real'(edge_now - pass_first_edge[pass] + 1);
+      unit = "pairs";
+      if (pass < PASS_BACKWARD)
+        unit = "values";
+      cycles = edge_now - pass_first_edge[pass] + 1 - pass_header_edges[pass];
+      pass_rate[pass] = real'(pass_data_beats[pass] * ((pass < PASS_BACKWARD) ? 16 : 8)) / real'(cycles);
       pass_measured[pass] = 1'b1;
+      pass_window[pass] = beat.window;
+      measure_pass = -1;
+      note($sformatf("window %0d pass %0d: %0d data beats, %0.3f %s a cycle, %0d cycles held before the pass, %0d inside it",
+                     beat.window, pass, pass_data_beats[pass], pass_rate[pass], unit, pass_switch[pass],
+                     pass_held_edges[pass]));
+      if (beat.full_rate) begin
+        full_rate_passes++;
+        if (pass_held_edges[pass] > 0)
+          fail($sformatf("window %0d pass %0d: in_ready low at %0d edges inside a pass of segments of four rows or more at full rate, first at edge %0d for %s of the window",
+                         beat.window, pass, pass_held_edges[pass], pass_first_held[pass], pass_held_beat[pass]));
+      end
     end
-    stall_edges = 0;
+
     if (beat.has_out && beat.check) begin
       entry.data = beat.expect_out;
       entry.edge_index = edge_now;
@@ -358,10 +395,11 @@ module smx_tb;
     end
   endtask
 
-  // Check one output beat
+  // Check one output beat and the latency of each of its elements
   task automatic note_output(longint edge_now);
     expect_t entry;
     int latency;
+    int missing;
     if (expect_queue.size() == 0 || (ignore_stray && expect_queue[0].edge_index + longint'(LATENCY) != edge_now)) begin
       if (!ignore_stray)
         fail($sformatf("output beat at edge %0d with no input beat waiting for it", edge_now));
@@ -370,76 +408,33 @@ module smx_tb;
     entry = expect_queue.pop_front();
     latency = int'(edge_now - entry.edge_index);
     checked_outputs++;
-    if (latency < latency_min)
-      latency_min = latency;
-    if (latency > latency_max)
-      latency_max = latency;
     if (latency != LATENCY)
       fail($sformatf("window %0d pass %0d: output at edge %0d has latency %0d (input accepted at edge %0d)",
                      entry.window, entry.pass, edge_now, latency, entry.edge_index));
+
+    // Take the latency of every element that the beat carries, and count
+    // the expected ones that it lacks
+    missing = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (entry.data[256 + lane] && out_data[256 + lane]) begin
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+      end else if (entry.data[256 + lane]) begin
+        missing++;
+      end
+    end
+    missed_elements += longint'(missing);
+
     if (out_data !== entry.data) begin
-      fail($sformatf("window %0d pass %0d: output at edge %0d differs, %s",
-                     entry.window, entry.pass, edge_now, lane_diff(entry.data, out_data, entry.pass)));
+      fail($sformatf("window %0d pass %0d: output at edge %0d differs, %s%s",
+                     entry.window, entry.pass, edge_now, lane_diff(entry.data, out_data, entry.pass),
+                     (missing > 0) ? $sformatf(", %0d elements missing", missing) : ""));
     end else if (latency == LATENCY) begin
       for (int lane = 0; lane < 16; lane++)
         if (entry.data[256 + lane])
           lane_checks[entry.pass][lane]++;
-    end
-  endtask
-
-  // Slices of a beat by the slice rule, with one more for a beat that
-  // starts a segment at row 0 and another in rows 1 to 3
-  function automatic int beat_slices(logic [15:0] starts, int rows);
-    int row;
-    int size;
-    int later;
-    int count;
-    row = 0;
-    count = 0;
-    while (row < rows) begin
-      size = 1;
-      later = 0;
-      while (size < 4 && row + size < rows) begin
-        if (starts[row + size]) begin
-          if (later == 1)
-            break;
-          later++;
-        end
-        size++;
-      end
-      count++;
-      row += size;
-    end
-    if (starts[0] && (starts[1] || starts[2] || starts[3]))
-      count++;
-    return count;
-  endfunction
-
-  // Follow each tile's lane work in the statistics pass, where a beat costs
-  // its slices alone. A beat accepted at edge n is captured at edge n + 1
-  // and may leave at most WORK_LIMIT cycles queued there, one of which the
-  // lanes take at that edge. The source must see in_ready high exactly when
-  // the rule allows the beat that it offers.
-  task automatic check_lane_rule(longint edge_now);
-    int queued;
-    bit allowed;
-    for (int t = 0; t < 4; t++)
-      if (lane_queue[t] > 0)
-        lane_queue[t]--;
-    if (lane_capture_tile >= 0)
-      lane_queue[lane_capture_tile] += lane_capture_work;
-    lane_capture_tile = -1;
-    if (!in_valid || source_beat.work == 0)
-      return;
-    queued = (lane_queue[source_beat.tile] > 0) ? lane_queue[source_beat.tile] - 1 : 0;
-    allowed = (queued + source_beat.work <= WORK_LIMIT);
-    lane_rule_beats++;
-    if (allowed != in_ready)
-      fail($sformatf("edge %0d: in_ready is %0b for data beat %0d of window %0d with %0d slices, but tile %0d holds %0d cycles of lane work",
-                     edge_now, in_ready, source_beat.index, source_beat.window, source_beat.work, source_beat.tile, queued));
-    if (in_ready) begin
-      lane_capture_tile = source_beat.tile;
-      lane_capture_work = source_beat.work;
     end
   endtask
 
@@ -469,12 +464,24 @@ module smx_tb;
       low_run++;
       if (low_run > longest_low_run)
         longest_low_run = low_run;
+      if (low_run > entry_low_run)
+        entry_low_run = low_run;
     end else begin
       low_run = 0;
     end
 
-    if (watch_lane_rule && rst_n)
-      check_lane_rule(edge_now);
+    // Count held and header edges inside the pass in flight
+    if (!rst_n) begin
+      measure_pass = -1;
+    end else if (measure_pass >= 0 && in_valid && !in_ready) begin
+      if (pass_held_edges[measure_pass] == 0) begin
+        pass_first_held[measure_pass] = edge_now;
+        pass_held_beat[measure_pass] = $sformatf("%s beat %0d", beat_kind(source_beat), source_beat.index);
+      end
+      pass_held_edges[measure_pass]++;
+    end else if (measure_pass >= 0 && in_valid && source_beat.data[256]) begin
+      pass_header_edges[measure_pass]++;
+    end
 
     // Take the input beat
     if (in_valid && in_ready) begin
@@ -482,7 +489,6 @@ module smx_tb;
       source_state = SOURCE_IDLE;
       held_edges = 0;
     end else if (in_valid) begin
-      stall_edges++;
       held_edges++;
       if (held_edges == longint'(HOLD_LIMIT) && rst_n)
         abort_run($sformatf("in_ready held low for %0d cycles at edge %0d, offering %s beat %0d of window %0d in pass %0d",
@@ -778,24 +784,41 @@ module smx_tb;
                    case_spans.size(), in_count, out_count, result_count));
   endtask
 
-  // Queue the beats of one window on the source
+  // Gap ahead of a data beat in the block-gap pattern. Each block gets one
+  // gap, ahead of one of its beats 1 to P, of 1 to 12 cycles. The pattern
+  // repeats every 12 P + 1 blocks, so that the block without a gap moves
+  // every pair of position and length on to the next tile.
+  function automatic int block_gap(int pass, int index);
+    int per_block;
+    int positions;
+    int choice;
+    per_block = (pass < PASS_BACKWARD) ? 4 : 8;
+    positions = per_block - 1;
+    choice = (index / per_block) % (GAP_LENGTHS * positions + 1);
+    if (choice == GAP_LENGTHS * positions || index % per_block != 1 + choice % positions)
+      return 0;
+    return 1 + choice / positions;
+  endfunction
+
+  int gap_seen [4][8][GAP_LENGTHS + 1];
+
+  // Queue the beats of one window on the source. A window runs at full rate
+  // when the source sends it without gaps and with early header beats, and
+  // when every segment has four rows or more.
   task automatic queue_beats(ref logic [287:0] beats [$], ref logic [271:0] outputs [$], input int gap_max,
-                             input bit check);
-    longint pass_end [4];
+                             input bit check, input bit rate_window = 1'b0);
     int pass_beats [4];
     int data_index [4];
     int out_index;
     beat_t beat;
     int pass;
     int count;
-    int rows_per_beat;
-    int first_row;
+    int shortest;
+    bit full_rate;
     longint statistics_offsets [$];
-    logic [15:0] starts;
 
-    // Find the end of each pass and the offsets of the statistics pass
+    // Count the data beats of each pass and find the window's offsets
     for (int p = 0; p < 4; p++) begin
-      pass_end[p] = 0;
       pass_beats[p] = 0;
       data_index[p] = 0;
     end
@@ -803,51 +826,40 @@ module smx_tb;
       pass = int'(beats[i][258:257]);
       if (!beats[i][256]) begin
         pass_beats[pass]++;
-      end else begin
+      end else if (pass == PASS_STATISTICS) begin
         count = int'(beats[i][262:260]) + 1;
-        if (pass == PASS_STATISTICS)
-          for (int k = 0; k < count; k++)
-            statistics_offsets.push_back(longint'(beats[i][32*k +: 32]));
-        if (beats[i][259])
-          pass_end[pass] = longint'(beats[i][32*(count-1) +: 32]);
+        for (int k = 0; k < count; k++)
+          statistics_offsets.push_back(longint'(beats[i][32*k +: 32]));
       end
     end
 
-    // Mark rows, first and last data beats
+    // Decide whether the window runs at full rate
+    shortest = 1 << 30;
+    for (int k = 0; k + 1 < statistics_offsets.size(); k++)
+      if (statistics_offsets[k + 1] - statistics_offsets[k] < longint'(shortest))
+        shortest = int'(statistics_offsets[k + 1] - statistics_offsets[k]);
+    full_rate = rate_window && check && gap_max == 0 && !late_headers && !block_gaps && shortest >= 4;
+
+    // Mark the first and last data beats and the gaps
     out_index = 0;
     foreach (beats[i]) begin
+      pass = int'(beats[i][258:257]);
       beat.data = beats[i];
       beat.expect_out = '0;
       beat.has_out = 1'b0;
       beat.check = check;
+      beat.full_rate = full_rate;
       beat.gap = (gap_max > 0 && random_range(0, 2) == 0) ? random_range(1, gap_max) : 0;
-      if (first_data_gap > 0 && !beats[i][256] && data_index[int'(beats[i][258:257])] == 0)
-        beat.gap = first_data_gap;
       beat.window = window_count;
-      beat.rows = 0;
       beat.first_data = 1'b0;
       beat.last_data = 1'b0;
       beat.last_of_window = (i == beats.size() - 1);
       beat.index = i;
-      beat.tile = 0;
-      beat.work = 0;
       if (!beats[i][256]) begin
-        pass = int'(beats[i][258:257]);
-        rows_per_beat = (pass < PASS_BACKWARD) ? 16 : 8;
-        beat.rows = int'(pass_end[pass]) - rows_per_beat * data_index[pass];
-        if (beat.rows > rows_per_beat)
-          beat.rows = rows_per_beat;
-
-        // Price a statistics beat by its non-empty segment starts
-        if (pass == PASS_STATISTICS && beat.rows > 0) begin
-          first_row = 16 * data_index[pass];
-          starts = '0;
-          for (int k = 0; k + 1 < statistics_offsets.size(); k++)
-            if (statistics_offsets[k] < statistics_offsets[k + 1] && statistics_offsets[k] >= longint'(first_row) &&
-                statistics_offsets[k] < longint'(first_row + beat.rows))
-              starts[int'(statistics_offsets[k]) - first_row] = 1'b1;
-          beat.tile = (first_row / 64) % 4;
-          beat.work = beat_slices(starts, beat.rows);
+        if (block_gaps && (pass == PASS_NORMALIZE || pass == PASS_GRADIENT)) begin
+          beat.gap = block_gap(pass, data_index[pass]);
+          if (beat.gap > 0)
+            gap_seen[pass][data_index[pass] % ((pass < PASS_BACKWARD) ? 4 : 8)][beat.gap]++;
         end
         beat.first_data = (data_index[pass] == 0);
         beat.last_data = (data_index[pass] == pass_beats[pass] - 1);
@@ -864,18 +876,76 @@ module smx_tb;
     if (check && out_index != outputs.size())
       fail($sformatf("window %0d has %0d output beats but %0d expected ones", window_count, out_index,
                      outputs.size()));
+    if (full_rate)
+      note($sformatf("window %0d runs at full rate, so in_ready must stay high inside each pass", window_count));
     window_count++;
   endtask
 
-  // Move each header beat of a pass to just ahead of the first data beat
-  // that holds one of its offsets, the latest that the header rules allow.
-  // An offset at the end of the window counts as lying in the last beat.
+  // Send each header beat of a pass as early as the four outstanding header
+  // beats allow. Header beat h may go ahead of data beat j once every
+  // offset of header beat h - 4 lies at or before the last row of beat j,
+  // and an offset at the end of the window counts as lying in the last row.
+  function automatic void early_headers(ref logic [287:0] beats [$]);
+    logic [287:0] ordered [$];
+    logic [287:0] headers [$];
+    logic [287:0] data [$];
+    longint end_row;
+    longint last_row;
+    int rows_per_beat;
+    int count;
+    int next_header;
+
+    for (int p = 0; p < 4; p++) begin
+      headers.delete();
+      data.delete();
+      end_row = 0;
+      foreach (beats[i]) begin
+        if (int'(beats[i][258:257]) == p && beats[i][256]) begin
+          headers.push_back(beats[i]);
+          count = int'(beats[i][262:260]) + 1;
+          if (beats[i][259])
+            end_row = longint'(beats[i][32*(count-1) +: 32]);
+        end else if (int'(beats[i][258:257]) == p) begin
+          data.push_back(beats[i]);
+        end
+      end
+      rows_per_beat = (p < PASS_BACKWARD) ? 16 : 8;
+      next_header = 0;
+      foreach (data[j]) begin
+        while (next_header < headers.size()) begin
+          if (next_header >= MAX_HEADERS) begin
+            count = int'(headers[next_header - MAX_HEADERS][262:260]) + 1;
+            last_row = longint'(headers[next_header - MAX_HEADERS][32*(count-1) +: 32]);
+            if (last_row > end_row - 1)
+              last_row = end_row - 1;
+            if (last_row > longint'(rows_per_beat * j + rows_per_beat - 1))
+              break;
+          end
+          ordered.push_back(headers[next_header]);
+          next_header++;
+        end
+        ordered.push_back(data[j]);
+      end
+      while (next_header < headers.size()) begin
+        ordered.push_back(headers[next_header]);
+        next_header++;
+      end
+    end
+    beats = ordered;
+  endfunction
+
+  // Move each header beat of a pass to the latest place that the header
+  // rules allow: just ahead of the first data beat that holds one of its
+  // offsets or the last offset of the header beat before it, whichever
+  // comes first. An offset at the end of the window counts as lying in the
+  // last beat.
   function automatic void delay_headers(ref logic [287:0] beats [$]);
     logic [287:0] ordered [$];
     logic [287:0] headers [$];
     logic [287:0] data [$];
     longint end_row;
     longint first_row;
+    longint previous_row;
     int rows_per_beat;
     int count;
     int next_header;
@@ -899,6 +969,12 @@ module smx_tb;
       foreach (data[j]) begin
         while (next_header < headers.size()) begin
           first_row = longint'(headers[next_header][31:0]);
+          if (next_header > 0) begin
+            count = int'(headers[next_header - 1][262:260]) + 1;
+            previous_row = longint'(headers[next_header - 1][32*(count-1) +: 32]);
+            if (previous_row < first_row)
+              first_row = previous_row;
+          end
           if (first_row > end_row - 1)
             first_row = end_row - 1;
           if (first_row >= longint'(rows_per_beat * (j + 1)))
@@ -921,6 +997,7 @@ module smx_tb;
     logic [287:0] beats [$];
     logic [271:0] outputs [$];
     span_t span;
+    string mode;
 
     span = case_spans[w];
     for (int i = 0; i < span.beat_count; i++)
@@ -931,11 +1008,18 @@ module smx_tb;
     for (int k = 0; k < span.segments; k++)
       expected_results[k] = file_results[span.first_result + k];
     window = window_count;
+    mode = "";
+    if (late_headers)
+      mode = ", headers late";
+    if (block_gaps)
+      mode = {mode, ", gaps inside blocks"};
     note($sformatf("window %0d: %s part %0d, %0d beats, %0d output beats, %0d segments%s", window, case_name, w,
-                   span.beat_count, span.output_count, span.segments, late_headers ? ", headers late" : ""));
+                   span.beat_count, span.output_count, span.segments, mode));
     if (late_headers)
       delay_headers(beats);
-    queue_beats(beats, outputs, gap_max, 1'b1);
+    else
+      early_headers(beats);
+    queue_beats(beats, outputs, gap_max, 1'b1, 1'b1);
   endtask
 
   // Queue window w of the loaded case with one more beat after beat index after
@@ -1113,16 +1197,17 @@ module smx_tb;
     check_register(ADDR_STATUS, 32'h0000_0030, 32'h0000_0137, "STATUS after a window");
     check_register(ADDR_SEGMENTS, 32'(segments), 32'hFFFF_FFFF, "SEGMENTS");
     cfg_read(ADDR_PASS_SWITCH, data);
+    last_segments = segments;
     note($sformatf("STATUS and SEGMENTS %0d checked, PASS_SWITCH reads %0d, in_ready was low for %0d cycles",
-                   segments, data, switch_low_run));
+                   segments, data, pass_entry_run[PASS_GRADIENT]));
 
     // The switch holds in_ready for the four-cycle and 16-cycle waits at
-    // least, and never longer than the bench saw it low. One cycle is allowed
-    // for the registered in_ready.
-    if (data < 32'd20 || longint'(data) > switch_low_run + 1)
+    // least, and never longer than the bench saw it low ahead of the
+    // gradient pass's first beat. One cycle is allowed for the registered
+    // in_ready.
+    if (data < 32'd20 || longint'(data) > pass_entry_run[PASS_GRADIENT] + 1)
       fail($sformatf("PASS_SWITCH reads %0d but in_ready was low for %0d cycles before the gradient pass", data,
-                     switch_low_run));
-    last_segments = segments;
+                     pass_entry_run[PASS_GRADIENT]));
   endtask
 
   // Read back the LSE and DOT of the last queued window. A bridge read
@@ -1531,8 +1616,24 @@ module smx_tb;
       fail("no output beat was checked");
       return;
     end
+    if (missed_elements > 0) begin
+      fail($sformatf("%0d expected elements were missing from their output beats, so no latency figure is printed",
+                     missed_elements));
+      return;
+    end
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("FIGURE latency_min_cycles %0d", latency_min);
+  endtask
+
+  // Print the rates of the four passes of window, with prefix on each name
+  task automatic print_rate_figures(int window, string prefix);
+    for (int p = 0; p < 4; p++)
+      if (!pass_measured[p] || pass_window[p] != window)
+        fail($sformatf("pass %0d of window %0d was not measured", p, window));
+    $display("FIGURE %sstats_elements_per_cycle %0.3f", prefix, pass_rate[PASS_STATISTICS]);
+    $display("FIGURE %snormalize_elements_per_cycle %0.3f", prefix, pass_rate[PASS_NORMALIZE]);
+    $display("FIGURE %sbackward_pairs_per_cycle %0.3f", prefix, pass_rate[PASS_BACKWARD]);
+    $display("FIGURE %sgradient_pairs_per_cycle %0.3f", prefix, pass_rate[PASS_GRADIENT]);
   endtask
 
   task automatic run_workload();
@@ -1555,24 +1656,24 @@ module smx_tb;
     end_ns = $realtime;
     wait_idle("workload");
     check_idle_status(expected_segments);
-    for (int p = 0; p < 4; p++)
-      if (!pass_measured[p])
-        fail($sformatf("pass %0d was not measured", p));
-    $display("FIGURE stats_elements_per_cycle %0.3f", pass_rate[PASS_STATISTICS]);
-    $display("FIGURE normalize_elements_per_cycle %0.3f", pass_rate[PASS_NORMALIZE]);
-    $display("FIGURE backward_pairs_per_cycle %0.3f", pass_rate[PASS_BACKWARD]);
-    $display("FIGURE gradient_pairs_per_cycle %0.3f", pass_rate[PASS_GRADIENT]);
+    if (full_rate_passes != 4)
+      fail($sformatf("the workload ran %0d of its four passes at full rate", full_rate_passes));
+    print_rate_figures(window, "");
     print_latency_figures();
     $display("FIGURE pass_switch_cycles %0d", pass_switch_max);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", end_ns);
   endtask
 
+  // The rates of the case review_r3 are printed under its own name
   task automatic run_latency(string names [$]);
     string missing;
     power_on();
-    foreach (names[n])
+    foreach (names[n]) begin
       run_case(names[n], 0);
+      if (names[n] == "review_r3")
+        print_rate_figures(window_count - 1, "review_r3_");
+    end
     missing = "";
     for (int lane = 0; lane < 16; lane++) begin
       if (lane_checks[PASS_NORMALIZE][lane] == 0)
@@ -1602,6 +1703,29 @@ module smx_tb;
     cfg_gap_max = 6;
     foreach (names[n])
       run_case(names[n], 5);
+    print_latency_figures();
+  endtask
+
+  // Gaps of every length from 1 to 12 cycles ahead of every beat but the
+  // first of a block, in normalize and gradient
+  task automatic run_gaps(string names [$]);
+    string missing;
+    power_on();
+    block_gaps = 1'b1;
+    foreach (names[n])
+      run_case(names[n], 0);
+    block_gaps = 1'b0;
+    missing = "";
+    for (int p = PASS_NORMALIZE; p <= PASS_GRADIENT; p += 2)
+      for (int position = 1; position < ((p < PASS_BACKWARD) ? 4 : 8); position++)
+        for (int length = 1; length <= GAP_LENGTHS; length++)
+          if (gap_seen[p][position][length] == 0)
+            missing = {missing, $sformatf(" pass %0d beat %0d gap %0d", p, position, length)};
+    if (missing.len() > 0)
+      fail({"gaps never sent:", missing});
+    else
+      note($sformatf("every gap of 1 to %0d cycles was sent ahead of beats 1 to 3 (normalize) and 1 to 7 (gradient) of a block",
+                     GAP_LENGTHS));
     print_latency_figures();
   endtask
 
@@ -1732,8 +1856,8 @@ module smx_tb;
 
   // Headers read across into a short last header beat, dots at the top of
   // the FP32 range, rounding carries, products halfway between two BF16
-  // values, fragments whose lowest bit decides a dot, late headers, then
-  // short segments at the limit of the lane work
+  // values, fragments whose lowest bit decides a dot, late headers, and
+  // statistics beats of up to five slices
   task automatic run_corners();
     int window;
     power_on();
@@ -1757,15 +1881,7 @@ module smx_tb;
       run_case("blocks_4k1", 0);
     end
 
-    // Hold back the first data beat of each pass until its three header
-    // beats are folded, so that only the lane work can hold the data beats
-    lane_rule_beats = 0;
-    watch_lane_rule = 1'b1;
-    first_data_gap = 24;
     run_case("lane_limit", 0);
-    first_data_gap = 0;
-    watch_lane_rule = 1'b0;
-    note($sformatf("in_ready followed the lane-work rule at %0d edges with a statistics beat offered", lane_rule_beats));
     print_latency_figures();
   endtask
 
@@ -1785,10 +1901,20 @@ module smx_tb;
   function automatic void clear_measurements();
     for (int p = 0; p < 4; p++) begin
       pass_first_edge[p] = 0;
-      pass_rows[p] = 0;
+      pass_data_beats[p] = 0;
+      pass_header_edges[p] = 0;
+      pass_held_edges[p] = 0;
+      pass_first_held[p] = 0;
+      pass_held_beat[p] = "";
+      pass_switch[p] = 0;
+      pass_entry_run[p] = 0;
       pass_rate[p] = 0.0;
       pass_measured[p] = 1'b0;
+      pass_window[p] = -1;
       pass_started_window[p] = -1;
+      for (int position = 0; position < 8; position++)
+        for (int length = 0; length <= GAP_LENGTHS; length++)
+          gap_seen[p][position][length] = 0;
       for (int lane = 0; lane < 16; lane++)
         lane_checks[p][lane] = 0;
     end
@@ -1816,7 +1942,7 @@ module smx_tb;
       end
       "latency": begin
         if (names.size() == 0)
-          names = '{"one_block", "long_segment", "random_small"};
+          names = '{"one_block", "long_segment", "random_small", "review_r3", "one_row"};
         run_latency(names);
       end
       "review": begin
@@ -1829,7 +1955,7 @@ module smx_tb;
           chained = '{"one_block", "blocks_4k1", "long_segment"};
           names = '{"empty_runs", "last_empty", "short_segments"};
         end else if (names.size() == 0 && seed == 3) begin
-          names = '{"idle_tile"};
+          names = '{"idle_tile", "no_rows"};
         end else if (names.size() == 0) begin
           abort_run($sformatf("review has no case group for seed %0d", seed));
         end
@@ -1841,11 +1967,14 @@ module smx_tb;
         run_review(chained, names);
       end
       "stalls": begin
-        if (names.size() == 0 && seed % 2 == 1)
-          names = '{"random_small", "unaligned_four"};
-        else if (names.size() == 0)
-          names = '{"short_segments", "refill_split_pair"};
+        if (names.size() == 0)
+          names = '{"random_small", "unaligned_four", "short_segments", "refill_split_pair"};
         run_stalls(names);
+      end
+      "gaps": begin
+        if (names.size() == 0)
+          names = '{"workload"};
+        run_gaps(names);
       end
       "resets": begin
         run_resets();
