@@ -73,15 +73,28 @@ proc top_clock_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Tile insertion delay at the slow corner, from its view
-set tile_view [open [lindex $::env(EXTRA_LIBS_SLOW) 0]]
-set tile_text [read $tile_view]
-close $tile_view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $tile_text -> tile_insertion]} {
-  error "clock_top: no max_clock_tree_path in [lindex $::env(EXTRA_LIBS_SLOW) 0]"
+# Tile insertion delay at each corner, from its views
+# The top meets the middle of the tile's earliest and latest register, which
+# stands for their mean, since the tile's port budgets count from that mean.
+# The latest register alone had put the tiles' registers about 80 ps ahead
+# of the top's at SS (sixth pass).
+set tile_insertion [dict create]
+foreach corner {slow fast} variable {EXTRA_LIBS_SLOW EXTRA_LIBS_FAST} {
+  set view [open [lindex $::env($variable) 0]]
+  set text [read $view]
+  close $view
+  set bounds {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "clock_top: no ${kind}_clock_tree_path in [lindex $::env($variable) 0]"
+    }
+    lappend bounds $value
+  }
+  dict set tile_insertion $corner [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+  puts "clock_top: tile insertion delay [format %.1f [lindex $bounds 0]] to [format %.1f [lindex $bounds 1]] ps at $corner, middle [format %.1f [dict get $tile_insertion $corner]] ps"
 }
-unset tile_text
-puts "clock_top: tile insertion delay [format %.1f $tile_insertion] ps at the slow corner"
+unset text
 
 # Find the tiles, the channels and the end regions
 set clock_port_net [[$block findBTerm clk] getNet]
@@ -109,7 +122,11 @@ foreach region [$block getRegions] {
     }
   }
 }
-set west_x [expr {$west_edge - 4000}]
+
+# Space the stops by rows and buffer widths, so that they follow the outline
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_width [[[ord::get_db] findMaster $trunk_buffer] getWidth]
+set west_x [expr {$west_edge - 2 * $trunk_width}]
 set east_x [expr {($east_edge + $east_fence) / 2}]
 set centre_x [lindex $channels 1]
 set tile_pin_y [[[lindex $tiles 0] findITerm clk] getBBox]
@@ -134,16 +151,23 @@ foreach iterm [$clock_port_net getITerms] {
 }
 puts "clock_top: [llength [$clock_port_net getITerms]] west and $east_sinks east clock sinks"
 
-# Build the west region's tree from the port
-# The tree builder runs on the clocks of the constraints here, so that it
-# balances the gated trees against the register tree as it does for the tile.
+# Build the west region's tree as the tile's is built
+# Each gate copy and each group of free registers has its leaf driver, each
+# bank's clock pin a buffer of its own, and the tree builder reaches these
+# drivers alone. Built by the tree builder with a tree below every gate, the
+# region's registers saw the clock 1.47 ns after the port at SS (sixth pass).
+set leaf_nets [clock_leaf_buffers $clock_port_net 10 20 BUFx8_ASAP7_75t_L $memory_pins]
+detailed_placement
+foreach net [concat $gated_nets $leaf_nets] {
+  cts::set_skip_clock_nets $net
+}
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -balance_levels \
+  -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 20 \
+  -no_insertion_delay \
   -repair_clock_nets
 
 # Move the west tree onto a net of its own
@@ -156,19 +180,19 @@ foreach iterm [$clock_port_net getITerms] {
 
 # Build the trunk from the port to the centre channel
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set trunk_port [top_clock_buffer $trunk_buffer clk_top_port $clock_port_net [expr {[[$block getCoreArea] xMin] + 2000}] $port_y]
+set trunk_port [top_clock_buffer $trunk_buffer clk_top_port $clock_port_net [expr {[[$block getCoreArea] xMin] + 2 * $trunk_width}] $port_y]
 set trunk_west [top_clock_buffer $trunk_buffer clk_top_trunk_0 [top_clock_output $trunk_port] $west_x $tile_pin_y]
 set trunk_channel [top_clock_buffer $trunk_buffer clk_top_trunk_1 [top_clock_output $trunk_west] [lindex $channels 0] $tile_pin_y]
 set centre [top_clock_buffer $trunk_buffer clk_top_centre [top_clock_output $trunk_channel] $centre_x $tile_pin_y]
 
 # Branch from the centre to the channels either side
-set branch_west [top_clock_buffer $trunk_buffer clk_top_branch_west [top_clock_output $centre] [lindex $channels 0] [expr {$tile_pin_y - 2000}]]
-set branch_east [top_clock_buffer $trunk_buffer clk_top_branch_east [top_clock_output $centre] [lindex $channels 2] [expr {$tile_pin_y - 2000}]]
+set branch_west [top_clock_buffer $trunk_buffer clk_top_branch_west [top_clock_output $centre] [lindex $channels 0] [expr {$tile_pin_y - 2 * $row_height}]]
+set branch_east [top_clock_buffer $trunk_buffer clk_top_branch_east [top_clock_output $centre] [lindex $channels 2] [expr {$tile_pin_y - 2 * $row_height}]]
 
 # Drive each tile's clk pin from a buffer beside its west edge
 set tile_drivers {}
 foreach tile $tiles index {0 1 2 3} parent [list $branch_west $branch_west $branch_east $branch_east] x [list $west_x [lindex $channels 0] [lindex $channels 1] [lindex $channels 2]] {
-  set driver [top_clock_buffer $tile_buffer clk_top_tile$index [top_clock_output $parent] $x [expr {$tile_pin_y + 2000}]]
+  set driver [top_clock_buffer $tile_buffer clk_top_tile$index [top_clock_output $parent] $x [expr {$tile_pin_y + 2 * $row_height}]]
   [$tile findITerm clk] connect [top_clock_output $driver]
   lappend tile_drivers $driver
 }
@@ -176,10 +200,29 @@ foreach tile $tiles index {0 1 2 3} parent [list $branch_west $branch_west $bran
 # Feed the end regions
 # The east feed has a buffer of its own in the last channel, so that the
 # east branch carries one long wire like the west branch.
-set east_feed [top_clock_buffer $trunk_buffer clk_top_east_feed [top_clock_output $branch_east] [lindex $channels 2] [expr {$tile_pin_y - 4000}]]
-set west_root [top_clock_buffer $tile_buffer clk_top_west_root [top_clock_output $branch_west] $west_x [expr {$tile_pin_y - 4000}] $west_net]
+set east_feed [top_clock_buffer $trunk_buffer clk_top_east_feed [top_clock_output $branch_east] [lindex $channels 2] [expr {$tile_pin_y - 4 * $row_height}]]
+set west_root [top_clock_buffer $tile_buffer clk_top_west_root [top_clock_output $branch_west] $west_x [expr {$tile_pin_y - 4 * $row_height}] $west_net]
 set east_root [top_clock_buffer $tile_buffer clk_top_east_root [top_clock_output $east_feed] $east_x $tile_pin_y $east_net]
 puts "clock_top: trunk of 4 buffers to the centre channel, 3 branch buffers, 4 tile drivers and 2 region roots placed"
+
+# Check that every stop stands outside the tiles
+foreach inst [$block getInsts] {
+  if {![string match clk_top_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach tile $tiles {
+    set tile_box [$tile getBBox]
+    if {[$box xMax] > [$tile_box xMin] && [$box xMin] < [$tile_box xMax]} {
+      error "clock_top: [$inst getName] stands over [$tile getName]"
+    }
+  }
+}
+set hops {}
+foreach west [concat [list $west_x] [lrange $channels 0 end-1]] east $channels {
+  lappend hops [format %.1f [expr {($east - $west) / double([$block getDbUnitsPerMicron])}]]
+}
+puts "clock_top: hops of $hops um between the stops"
 
 # Hang the east region's registers on leaf buffers by height
 # A second run of the tree builder in one session stopped on its delay tables
@@ -207,8 +250,14 @@ for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
 }
 puts "clock_top: [llength $east_sinks] east registers on $leaf_count leaf buffers"
 
-# Collect the measured pins of each branch
+# Size the west region's leaf drivers to one arrival
 set_propagated_clock [all_clocks]
+size_clock_leaves [dict create \
+  gate {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
+  registers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  memory {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}] slow
+
+# Collect the measured pins of each branch
 set region_pins [dict create west {} east {}]
 set control_pins {}
 if {[llength [get_clocks -quiet cfg_clk]] > 0} {
@@ -228,38 +277,84 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
     dict lappend region_pins east $pin
   }
 }
+# Balance on every register of a region up to 500 and on a regular sample
+# above that, which keeps each measurement of both corners short
+proc top_clock_sample {pins} {
+  set every [expr {max(1, int(ceil([llength $pins] / 500.0)))}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $every} {
+    lappend sample [lindex $pins $index]
+  }
+  return $sample
+}
 set branches {}
 foreach tile $tiles driver $tile_drivers {
   lappend branches [list [$tile getName] $driver [list [get_pins [$tile getName]/clk]] $tile_insertion]
 }
-lappend branches [list west $west_root [dict get $region_pins west] 0.0]
-lappend branches [list east $east_root [dict get $region_pins east] 0.0]
-puts "clock_top: [llength [dict get $region_pins west]] west and [llength [dict get $region_pins east]] east registers measured"
+lappend branches [list west $west_root [top_clock_sample [dict get $region_pins west]] {slow 0.0 fast 0.0}]
+lappend branches [list east $east_root [top_clock_sample [dict get $region_pins east]] {slow 0.0 fast 0.0}]
+puts "clock_top: [llength [dict get $region_pins west]] west and [llength [dict get $region_pins east]] east registers,\
+  [llength [lindex $branches 4 2]] and [llength [lindex $branches 5 2]] of them measured"
 
-# Mean arrival of each branch's registers at the slow corner
-proc top_clock_branch_arrivals {branches} {
+# Mean arrival of each branch's registers at one corner
+proc top_clock_branch_arrivals {branches {corner slow}} {
   estimate_parasitics -placement
   set arrivals {}
   foreach branch $branches {
     lassign $branch name driver pins offset
-    lappend arrivals [expr {[top_clock_mean [top_clock_arrivals $pins slow]] + $offset}]
+    lappend arrivals [expr {[top_clock_mean [top_clock_arrivals $pins $corner]] + [dict get $offset $corner]}]
   }
   return $arrivals
 }
 
+# Worst distance of each branch from the reference branch, over both corners
+proc top_clock_branch_errors {branches reference} {
+  set errors {}
+  foreach corner {slow fast} {
+    set arrivals [top_clock_branch_arrivals $branches $corner]
+    set target [lindex $arrivals $reference]
+    lappend errors [lmap arrival $arrivals {expr {abs($target - $arrival)}}]
+  }
+  return [lmap slow [lindex $errors 0] fast [lindex $errors 1] {expr {max($slow, $fast)}}]
+}
+
 # Pad the early branches with delay buffers up to the latest one
-# One buffer goes in front of each early branch first, to measure what a
-# buffer adds there, and the rest follow from that step.
+# The branch latest at SS is the reference and takes no buffer. One buffer
+# goes in front of each early branch first, to measure what a buffer adds
+# there at each corner. Each later pass gives a branch the count that leaves
+# it nearest to the reference at both corners: a tile fed through a long hop
+# and one fed beside its branch buffer differ in wire, which slows down less
+# from FF to SS than the delay buffers do. Measured against the latest branch
+# of each pass instead, the counts chased each other up at both corners.
 set pads [lrepeat [llength $branches] {}]
-set steps [lrepeat [llength $branches] 40.0]
+set steps [lrepeat [llength $branches] {slow 40.0 fast 25.0}]
 set indices [lsearch -all $branches *]
-set arrivals [top_clock_branch_arrivals $branches]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set target [tcl::mathfunc::max {*}$arrivals]
-  puts "clock_top: pass $pass, branches at [join [lmap a $arrivals {format %.1f $a}] { }] ps against [format %.1f $target] ps"
+set arrivals [dict create slow [top_clock_branch_arrivals $branches slow] fast [top_clock_branch_arrivals $branches fast]]
+set reference [lsearch -exact [dict get $arrivals slow] [tcl::mathfunc::max {*}[dict get $arrivals slow]]]
+puts "clock_top: [lindex $branches $reference 0] is the reference branch"
+for {set pass 0} {$pass < 6} {incr pass} {
+  set targets [dict map {corner values} $arrivals {lindex $values $reference}]
+  foreach corner {slow fast} {
+    puts "clock_top: pass $pass, branches at [join [lmap a [dict get $arrivals $corner] {format %.1f $a}] { }] ps against [format %.1f [dict get $targets $corner]] ps at $corner"
+  }
   set added 0
-  foreach branch $branches arrival $arrivals step $steps index $indices {
-    set count [expr {int(floor(($target - $arrival) / $step + 0.5))}]
+  foreach branch $branches step $steps index $indices {
+    if {$index == $reference} {
+      continue
+    }
+    set count 0
+    set best ""
+    for {set trial 0} {$trial <= 8} {incr trial} {
+      set error 0.0
+      foreach corner {slow fast} {
+        set arrival [expr {[lindex [dict get $arrivals $corner] $index] + $trial * [dict get $step $corner]}]
+        set error [expr {max($error, abs([dict get $targets $corner] - $arrival))}]
+      }
+      if {$best eq "" || $error < $best} {
+        set best $error
+        set count $trial
+      }
+    }
     if {$pass == 0} {
       set count [expr {min($count, 1)}]
     }
@@ -276,22 +371,26 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
   set before $arrivals
-  set arrivals [top_clock_branch_arrivals $branches]
+  set arrivals [dict create slow [top_clock_branch_arrivals $branches slow] fast [top_clock_branch_arrivals $branches fast]]
   if {$pass == 0} {
-    foreach old $before new $arrivals pad $pads index $indices {
+    foreach pad $pads index $indices {
       if {[llength $pad] > 0} {
-        lset steps $index [expr {max(10.0, $new - $old)}]
+        foreach corner {slow fast} {
+          set added_delay [expr {[lindex [dict get $arrivals $corner] $index] - [lindex [dict get $before $corner] $index]}]
+          lset steps $index [dict replace [lindex $steps $index] $corner [expr {max(5.0, $added_delay)}]]
+        }
       }
     }
-    puts "clock_top: one delay buffer adds [join [lmap step $steps {format %.1f $step}] { }] ps"
+    puts "clock_top: one delay buffer adds [join [lmap step $steps {format %.1f/%.1f [dict get $step slow] [dict get $step fast]}] { }] ps at SS/FF"
   }
 }
 
 # Trim each padded branch by the threshold voltage of its last delay buffer
-set target [tcl::mathfunc::max {*}$arrivals]
+# The choice minds both corners: a trunk padded and trimmed at SS alone left
+# the tiles' clock pins 43 ps apart at FF (sixth pass).
 set best {}
-foreach arrival $arrivals {
-  lappend best [list $delay_buffer [expr {abs($target - $arrival)}]]
+foreach error [top_clock_branch_errors $branches $reference] {
+  lappend best [list $delay_buffer $error]
 }
 foreach master $trim_buffers {
   if {$master eq $delay_buffer} {
@@ -302,11 +401,9 @@ foreach master $trim_buffers {
       [lindex $pad end] swapMaster [[ord::get_db] findMaster $master]
     }
   }
-  set trial [top_clock_branch_arrivals $branches]
-  set target [tcl::mathfunc::max {*}$trial]
-  foreach arrival $trial index $indices {
-    if {abs($target - $arrival) < [lindex $best $index 1]} {
-      lset best $index [list $master [expr {abs($target - $arrival)}]]
+  foreach error [top_clock_branch_errors $branches $reference] index $indices {
+    if {$error < [lindex $best $index 1]} {
+      lset best $index [list $master $error]
     }
   }
 }
@@ -323,7 +420,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   foreach tile $tiles {
     set arrival [top_clock_arrivals [list [get_pins [$tile getName]/clk]] $corner]
-    puts "clock_top: $corner [$tile getName]/clk at [format %.1f [lindex $arrival 0]] ps"
+    puts "clock_top: $corner [$tile getName]/clk at [format %.1f [lindex $arrival 0]] ps, its registers at [format %.1f [expr {[lindex $arrival 0] + [dict get $tile_insertion $corner]}]] ps"
   }
   foreach region {west east} {
     set arrivals [top_clock_arrivals [dict get $region_pins $region] $corner]

@@ -15,6 +15,11 @@ if {$top_level} {
   set_wire_rc -clock -layer M3
 }
 
+# Split the clock gates by location
+source $::env(FLOW_DIR)/clock_balance.tcl
+set gated_nets [split_clock_gates 12 20]
+buffer_clock_gate_enables
+
 # Buffer the scan enable
 # Repair skips scan_en, which is constant in func mode, and each flop that hold
 # repair touches then makes the estimator rebuild the Steiner tree of all its
@@ -25,8 +30,9 @@ estimate_parasitics -placement
 
 # Take the memories' clock pins off the tree
 # The tree builder puts memories on a macro tree of their own that arrives well
-# ahead of the flops, which costs hold buffers on every memory input. They are
-# hung on the nearest leaf of the register tree after it is built.
+# ahead of the flops, which costs hold buffers on every memory input. Each gets
+# a leaf buffer of its own instead. Hung on a register leaf, the fragment
+# store's two clock pins slowed its leaf to 74.5 ps of slew at TT (sixth pass).
 set memory_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -36,7 +42,7 @@ foreach inst [$block getInsts] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {[[$pin getMTerm] getName] in {clk rclk wclk} && $net ne "NULL"} {
-      lappend memory_pins [list $pin $net]
+      lappend memory_pins $pin
       $pin disconnect
     }
   }
@@ -46,86 +52,69 @@ puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
 # Build the tree
 # The top's trunk and balanced branches stand only in the channels and end
 # regions (Specification, Clock structure).
+suppress_message CTS 44
 if {$top_level} {
   source $::env(FLOW_DIR)/clock_top.tcl
 } else {
-  # Cluster leaves of 10 sinks within 20 um
-  # Leaves of 20 within 40 um had spanned up to 107 um behind the block
-  # buffer's clock gates, whose registers lie along the whole input bus.
+  set leaf_nets [clock_leaf_buffers [[$block findBTerm clk] getNet] 10 20 BUFx8_ASAP7_75t_L $memory_pins]
+
+  # Drive the tree from a buffer at the clock pin
+  # The tree builder puts its root at the middle of the sinks, and the port's
+  # wire to it had a slew of 197 ps and took 90 ps at SS.
+  set clock_port [$block findBTerm clk]
+  set port_net [$clock_port getNet]
+  set root_net [odb::dbNet_create $block clk_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set root [odb::dbInst_create $block $root_master clkroot]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+  $root setLocation [expr {[$port_box xMax] + [$root_master getWidth]}] [$port_box yMin]
+  $root setPlacementStatus PLACED
+
+  # Reach the leaf drivers with clusters of 10 within 20 um
+  # The drivers are legalized first: the tree builder keeps one sink for each
+  # location and left a gate copy that shared its place without a clock.
+  detailed_placement
+  foreach net [concat $gated_nets $leaf_nets] {
+    cts::set_skip_clock_nets $net
+  }
   clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 10 \
     -sink_clustering_max_diameter 20 \
-    -balance_levels \
+    -no_insertion_delay \
     -repair_clock_nets
-}
-
-# Hang each memory on the nearest register leaf of its own clock
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc tree_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[string match *DF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr sinks
-    }
-  }
-  if {$sinks > 0} {
-    lappend leaves [list $output $net]
-  }
-}
-foreach entry $memory_pins {
-  lassign $entry pin old_net
-  lassign [pin_center $pin] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf output net
-    if {[tree_root $net] ne $old_net} {
-      continue
-    }
-    lassign [pin_center $output] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    $pin connect $old_net
-    puts "cts: [[$pin getInst] getName] kept on its own clock net"
-  } else {
-    $pin connect $best
-    puts "cts: [[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
-  }
 }
 
 # Legalize the tree buffers
 detailed_placement
+
+# Stop if a register, gate or memory is left without a clock
+set unclocked 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT" && [$pin getNet] eq "NULL"} {
+      incr unclocked
+    }
+  }
+}
+foreach pin $memory_pins {
+  if {[$pin getNet] eq "NULL"} {
+    incr unclocked
+  }
+}
+if {$unclocked > 0} {
+  error "cts: $unclocked clock pins left without a clock"
+}
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
@@ -134,17 +123,31 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Size the tile's leaf drivers to one arrival
+if {!$top_level} {
+  size_clock_leaves [dict create \
+    gate {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
+    registers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    memory {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}] slow
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock_skew -digits 1
+}
+
 # Balance the tile's port registers within the specification's skew
 # Their target is the 90th percentile of their arrivals at the slow corner,
-# so that a few late gated branches do not pull every register after them.
+# so that a few late groups do not pull every register after them. The
+# balance runs only when a register lies outside the limit: on the sixth
+# pass's tile with sized leaf drivers, 67 buffers took the worst from 22.3 to
+# 27.8 ps at SS.
 if {!$top_level} {
-  source $::env(FLOW_DIR)/clock_balance.tcl
   set port_clock_pins [port_register_clock_pins]
-  report_port_skew cts $port_clock_pins {slow fast} 44.4
-  set target [clock_balance_percentile [dict values [clock_pin_arrivals $port_clock_pins slow]] 0.9]
-  set added [balance_port_registers clock_balance $port_clock_pins slow $target 20 3 {estimate_parasitics -placement}]
-  puts "cts: $added buffers balance the port registers"
-  report_port_skew cts $port_clock_pins {slow fast} 44.4
+  if {[report_port_skew cts $port_clock_pins {slow fast} 44.4] > 0} {
+    set target [clock_balance_percentile [dict values [clock_pin_arrivals $port_clock_pins slow]] 0.9]
+    set added [balance_port_registers clock_balance $port_clock_pins slow $target 20 3 {estimate_parasitics -placement}]
+    puts "cts: $added buffers balance the port registers"
+    report_port_skew cts $port_clock_pins {slow fast} 44.4
+  }
 }
 
 # Repair setup, then hold with a margin for routing
@@ -154,6 +157,7 @@ puts "cts: repair_timing"
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
 
 # Pad short paths in bulk before hold repair
+# A BUFx2 adds about 12 ps at FF and 22 ps at SS.
 source $::env(FLOW_DIR)/hold.tcl
 
 # The top pads within a budget and runs no hold repair. Its tree had reached
@@ -162,7 +166,7 @@ source $::env(FLOW_DIR)/hold.tcl
 # region (DPL-0036). The budget is half the free area of the region west of the
 # first tile, in pad buffers, and at most a tenth of the top's cells.
 if {!$top_level} {
-  pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10
+  pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10 -1 hold_pad BUFx2_ASAP7_75t_R 12.0 30.0 22.0
   detailed_placement
   estimate_parasitics -placement
   repair_timing -hold -hold_margin 10 -allow_setup_violations
@@ -187,7 +191,7 @@ if {!$top_level} {
   set pad_area [expr {double($pad) * [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getHeight]}]
   set budget [expr {min(int(0.5 * ($region - $used) / $pad_area), [llength [$block getInsts]] / 10)}]
   puts "cts: west region [format %.1f [expr {100.0 * $used / $region}]]% used, pad budget $budget buffers"
-  pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10 $budget
+  pad_hold [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] 10 $budget hold_pad BUFx2_ASAP7_75t_R 12.0 30.0 22.0
   detailed_placement
 }
 detailed_placement

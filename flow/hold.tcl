@@ -6,8 +6,11 @@
 # buffers of about 12 ps each at FF, where its setup slack leaves room.
 # The cell, its delay at FF and what it costs setup at SS are arguments: the
 # routed ECO pads with delay cells, which give three times a buffer's delay
-# for 1.4 times its area.
-proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad} {cell BUFx2_ASAP7_75t_R} {step 12.0} {setup_cost 30.0}} {
+# for 1.4 times its area. Given the cell's delay at SS as well, the chain is
+# counted at each corner from that corner's slack. Counted from the worst
+# slack over both corners at the FF delay, an input bus bit that missed by
+# 60 ps at SS got five buffers where three gave the same at SS.
+proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad} {cell BUFx2_ASAP7_75t_R} {step 12.0} {setup_cost 30.0} {slow_step ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
 
@@ -18,8 +21,16 @@ proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad} {cell BUFx2_ASAP7_
     if {$hold >= $margin} {
       continue
     }
-    set count [expr {int(ceil(($margin - $hold) / $step))}]
-    if {[get_property $pin slack_max] >= $setup_cost * $count} {
+    if {$slow_step eq ""} {
+      set count [expr {int(ceil(($margin - $hold) / $step))}]
+    } else {
+      set count 0
+      dict for {corner slack} [pad_hold_corner_slacks $pin] {
+        set corner_step [expr {$corner eq "slow" ? $slow_step : $step}]
+        set count [expr {max($count, int(ceil(($margin - $slack) / $corner_step)))}]
+      }
+    }
+    if {$count > 0 && [get_property $pin slack_max] >= $setup_cost * $count} {
       lappend short [list [sta::sta_to_db_pin $pin] $count]
     }
   }
@@ -41,8 +52,57 @@ proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad} {cell BUFx2_ASAP7_
     puts "cts: $left inputs left short of hold beyond the budget of $max_buffers buffers"
   }
 
-  # Put a chain of buffers in front of each input
+  # Share the buffers that the short loads of one net all need
+  # Each bit of the tile's input bus fed eight block-buffer entries, and every
+  # entry's input took a chain of its own. The loads that are short move onto
+  # one chain at their centre, and each keeps a chain of its own for the rest.
+  set inputs [llength $short]
+  set by_net [dict create]
+  foreach entry $short {
+    dict lappend by_net [[[lindex $entry 0] getNet] getName] $entry
+  }
   set buffers 0
+  set shared_nets 0
+  set short {}
+  dict for {name entries} $by_net {
+    set shared 0
+    if {[llength $entries] > 1} {
+      set shared [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    }
+    if {$shared > 0} {
+      set x 0
+      set y 0
+      foreach entry $entries {
+        set location [[[lindex $entry 0] getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+      }
+      set location [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
+      set net [[lindex $entries 0 0] getNet]
+      for {set index 0} {$index < $shared} {incr index} {
+        set buffer [odb::dbInst_create $block $master "${prefix}_$buffers"]
+        set output [odb::dbNet_create $block "${prefix}_net_$buffers"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set net $output
+        incr buffers
+      }
+      foreach entry $entries {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $net
+      }
+      incr shared_nets
+    }
+    foreach entry $entries {
+      if {[lindex $entry 1] > $shared} {
+        lappend short [list [lindex $entry 0] [expr {[lindex $entry 1] - $shared}]]
+      }
+    }
+  }
+
+  # Put a chain of buffers in front of each input
   foreach entry $short {
     lassign $entry iterm count
     set net [$iterm getNet]
@@ -60,5 +120,29 @@ proc pad_hold {pins margin {max_buffers -1} {prefix hold_pad} {cell BUFx2_ASAP7_
     $iterm disconnect
     $iterm connect $net
   }
-  puts "cts: padded [llength $short] inputs with $buffers buffers"
+  puts "cts: padded $inputs inputs with $buffers buffers, shared among the short loads of $shared_nets nets"
+}
+
+# Worst hold slack of a pin at each corner, in ps
+proc pad_hold_corner_slacks {pin} {
+  set slacks [dict create]
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set slack [$path slack]
+        if {abs($slack) > 1e-6} {
+          continue
+        }
+        set corner [lindex [split [$path tag] " "] 1]
+        set slack [expr {$slack * 1e12}]
+        if {![dict exists $slacks $corner] || $slack < [dict get $slacks $corner]} {
+          dict set slacks $corner $slack
+        }
+      }
+      $paths finish
+    }
+  }
+  return $slacks
 }

@@ -1,0 +1,197 @@
+Clock tree of the tile
+======================
+
+This record covers the tile's clock-tree stage (``flow/cts.tcl``) on the
+sixth pass's placed tile (``build/smx_tile/5_2_place.odb``, run
+smx_tile-28f91758-c759). The committed stage and the new one each ran on a
+copy of that database in a build folder of their own, and the new tree also
+went through the global-route stage. Figures are at SS and FF on placement
+estimates, with clock wires estimated on M3 and the SDC's 5% derates and
+uncertainty, unless the global route or TT is named. TT figures come from a
+session with that corner alone.
+
+Cause
+-----
+
+The committed stage gave the sixth pass's figures again: port registers
+42.2 ps from their mean at SS after the tree, and 13,411 hold pads for 7,031
+inputs. Its tree was split at the root. The tree builder put the 146 clock
+gates on a macro tree of their own, put six delay buffers in front of the
+register tree, and built a tree of two or three levels below every gate::
+
+    u_sbus_station.second_value[0]      port, wire buffer, delaybuf_31..36, 8 levels
+    u_block_buffer.g_entry[7].data[35]  port, wire buffer, 4 levels, gate, 3 levels
+
+A path between a gated and a free register, or between the registers of two
+gates, shared only the first one to five stages. The derates then acted on
+nearly the whole insertion delay (275 ps at FF) and took about 36 ps from its
+hold slack. Scan links are stitched by location, so they cross these trees
+all the time. At FF, before padding, 7,197 inputs were short of the 10 ps
+margin:
+
+============================================ ======= ==============
+Inputs short of 10 ps at FF, committed stage Inputs  BUFx2 at 12 ps
+============================================ ======= ==============
+scan links between two gates' registers      3,993   5,636
+scan links between gated and free registers  1,368   3,085
+scan links between free registers              368     416
+data inputs of gated registers (input bus)   1,388   2,764
+data inputs of free registers                   72     186
+============================================ ======= ==============
+
+Corner mixing is not the cause. A session with the fast corner alone found
+7,197 such inputs, and the flow's session with both corners 7,224. The tile
+has no generated clock.
+
+The gates' trees are also why the port registers came out late once routed.
+Each of the block buffer's eight entry gates drives 292 registers along the
+whole input bus, so its tree spanned the tile, and the sixth pass's first
+global route put the port registers up to 106.6 ps from their mean at SS.
+The worst clock slew at TT (71.1 ps, 20 pins over 60 ps, already on
+placement estimates) sits on the fragment store's leaf, which also carried
+both clock pins of one memory bank.
+
+Fix
+---
+
+- Every clock gate is copied for each group of up to 12 of its registers
+  within 20 um, at the group's centre, with the gate's enable and test
+  enable. The free registers get leaf buffers for groups of up to 10 within
+  20 um, and each memory clock pin a buffer of its own. The 146 gates gave
+  772 copies, and 958 leaf buffers were placed.
+- A BUFx16f at the clk pin drives the tree. The tree builder reaches only the
+  leaf drivers (``-no_insertion_delay``, the leaf nets skipped), so every
+  register is eight or nine buffers from the pin.
+- Each leaf driver takes the size (ICGx2 to ICGx5, BUFx4 to BUFx12f, or BUFx2
+  to BUFx8 for a memory) whose loads' mean arrival at SS lies nearest to the
+  median. The leaf groups then lie from -25.0 to +39.5 ps of 360.6 ps.
+- The gate enables, which now reach every copy, are buffered on estimated
+  parasitics. In the first trial they were buffered before any estimate, one
+  entry enable stayed on an INVx1 for 42 loads (874 ps of slew), and the clock
+  gating check read -403.7 ps.
+- The leaf drivers are legalized before the tree is built, and the stage stops
+  if a clock pin is left without a net. In a trial without the legalization,
+  the tree builder dropped a gate copy that shared its place with another
+  sink, and its four registers had no clock. The check counts 1 pin on that
+  trial's database and 0 on the final one.
+- Hold pads are counted at each corner (12 ps a BUFx2 at FF, 22 ps at SS)
+  rather than from the worst slack at the FF step, and the short loads of one
+  net share the chain that they all need.
+- The port-register balance after the tree runs only when a register lies
+  outside 44.4 ps. On this tile it would have added 67 buffers and taken the
+  worst from 22.3 to 27.8 ps at SS.
+
+Results
+-------
+
+================================================ ================ ================
+Tree stage, same placed tile                     committed stage  new stage
+================================================ ================ ================
+port registers from mean after the tree, SS / FF 42.2 / 32.3 ps   22.3 / 21.0 ps
+port-register balance buffers                    56               none
+port registers from mean at the end, SS / FF     36.6 / 29.5 ps   22.3 / 21.0 ps
+port registers from mean at TT                   31.8 ps          20.1 ps
+mean port-register insertion, SS / FF            432.6 / 278.7 ps 363.6 / 242.7 ps
+all clock pins at TT                             294.5 to 376.3   260.1 to 312.8
+worst clock slew at TT                           71.1 ps, 20 over 40.6 ps, none over
+setup WNS after the stage's repair               -167.3 ps        -167.9 ps
+inputs padded for hold                           7,031            5,114
+hold pad buffers                                 13,411           4,842
+hold repair buffers                              526              515
+================================================ ================ ================
+
+The global-route stage (``flow/global_route.tcl``) on each tree, which
+routes, repairs slew and load, routes again, and balances the port registers
+on the routed estimate:
+
+================================================ ================== ==================
+Global route                                     sixth pass         new tree
+================================================ ================== ==================
+first route: port registers from mean, SS / FF   106.6 / 93.1 ps    65.2 / 60.8 ps
+first route: port registers over 44.4 ps         479 / 403          1 / 1
+first route: hold                                -138.6 ps, 1,568   -37.8 ps, 201
+after repair_design: from mean, SS / FF          68.6 / 58.2 ps     77.4 / 71.8 ps
+after repair_design: over 44.4 ps                230 / 106          30 / 2
+after repair_design: hold                        -103.9 ps, 1,989   -48.0 ps, 339
+after repair_design: setup WNS                   -325.1 ps          -328.0 ps
+after the balance: buffers                       465                451
+after the balance: from mean, SS / FF            44.9 / 37.3 ps     52.6 / 58.3 ps
+after the balance: over 44.4 ps                  6 / 0              18 / 1
+after the balance: hold                          -114.7 ps, 3,091   -65.6 ps, 1,419
+after the balance: setup WNS, slew misses        -331.3 ps, 56      -349.0 ps, 85
+global-route overflows at the end                75                 40
+================================================ ================== ==================
+
+On the routed estimate the bulk of the port registers stays together, but a
+few groups come out 50 to 80 ps late and the balance does not bring them in.
+A first trial of the new tree, before the enables were buffered and the
+drivers legalized, read 41.2 and 30.0 ps after repair_design with none over
+and hold -10.1 ps at 27 inputs, so these few groups move from one route to
+the next. Which nets they are was not traced. The balance on the routed
+estimate costs hold (339 to 1,419 short inputs) for little skew, and its
+BUFx2 chains now stand between leaf drivers that the tree had matched.
+
+The top's trunk
+---------------
+
+The same leaf drivers now build the top's west region, and the trunk is
+balanced to the middle of the tile's earliest and latest register at SS and
+FF (``flow/clock_top.tcl``). This ran on the sixth pass's placed top with the
+routed tile views of that pass (tile registers 336.9 to 517.8 ps at SS, 223.9
+to 362.2 ps at FF), through the tree, the trunk, setup repair and the hold
+pads of the stage. The top's 197 gates gave 832 copies, and 572 leaf buffers
+were placed.
+
+================================================ ================== ==================
+Top, registers' mean arrival                     sixth pass         new tree and trunk
+================================================ ================== ==================
+west region at SS                                1,518.8 ps         1,328.9 ps
+tiles' registers at SS                           1,485 to 1,499 ps  1,318.4 to 1,337.0 ps
+east column at SS                                1,439.9 ps         1,345.2 ps
+tiles' clock pins at FF, spread                  43.3 ps            39.6 ps
+west region, tiles and east column at FF         995.6 to 1,118.1   945.0 to 1,006.6
+delay buffers in the branches                    39                 28
+worst register clock slew                        77.7 ps            65.7 ps
+inputs padded for hold, within the budget        5,981              4,189
+hold pad buffers (budget)                        9,216 (9,216)      4,354 (9,187)
+inputs left short beyond the budget              194                0
+================================================ ================== ==================
+
+The sixth pass's tiles' registers are its clock pins plus the latest
+register of the view (517.8 ps). Balanced at SS, the branches stay apart at
+FF: tiles 1 and 3 take three delay buffers where tiles 0 and 2 take a hop of
+266 um, and a buffer slows down more from FF to SS than the wire does.
+Neighbouring tiles' registers are 16.8 to 18.6 ps apart at SS and 37.5 to
+39.3 ps at FF. The trunk was not built on the revised outline, which is not
+placed yet.
+
+What is left
+------------
+
+4,842 pads are still far more than a few hundred. Before padding, 3,788 scan
+links and 1,315 data inputs were short of the 10 ps margin at either corner.
+
+- The scan links run between registers of two different leaf drivers. Such a
+  link keeps at best about +11 ps at FF after the tree: the SDFHx1 clock to
+  QN (about 30 ps) against 7 ps of hold time, 8 ps of uncertainty and the
+  derates on the last two stages. The sizing steps between neighbouring
+  groups take more, and the short links kept +5 ps on average. None of
+  the 1,665 links inside one leaf group was short, against 3,780 of the
+  9,884 that cross groups. The chains are stitched by location before the
+  tree, and stitching them along the leaf groups after it would remove most
+  of these pads.
+- 1,237 of the data inputs belong to the block buffer's entries, which take
+  the input bus straight from ``ibus_w`` against a minimum input delay of
+  20 ps. Each bus bit feeds eight entries, and the entries of one bit now
+  share their chain.
+
+The margin stays at 10 ps, since flat timing reads hold inside a block 4 to
+6 ps worse, and the first global route of the new tree still lost up to
+48 ps at a few inputs.
+
+Not run: detailed route, sign-off and flat timing of the new tree. The port
+registers after global routing are not within the limit (18 over at SS after
+the balance), and their late groups were not traced. In this netlist the
+entry gates' enable starts at ``ibus_w`` (the sixth pass's -0.325 ns at SS),
+and the copies now take it to 36 to 44 ENA pins a gate. The revised RTL
+drives it from registers.
