@@ -48,35 +48,40 @@ set_load 10 $data_outputs
 
 set outside [at_mean_arrival clk]
 
-# input bus: captures at the east tile, crossing of 100 ps per tile
-set_input_delay {*}$outside -max 400 [get_ports ibus_w*]
-set_input_delay {*}$outside -min 20 [get_ports ibus_w*]
-set_output_delay {*}$outside -max 358 [get_ports ibus_e*]
-set_output_delay {*}$outside -min 0 [get_ports ibus_e*]
+# input, statistics and fragment buses
+# Each station stands beside the pins that feed it, so the long wire to the
+# far edge lies inside the tile. The far side's early limit covers the
+# neighbour's hold time and the clock offset between neighbouring tiles.
+set feeding_pins [get_ports {ibus_w* sbus_w* fbus_e*}]
+set far_pins [get_ports {ibus_e* sbus_e* fbus_w*}]
+set_input_delay {*}$outside -max 600 $feeding_pins
+set_input_delay {*}$outside -min 40 $feeding_pins
+set_output_delay {*}$outside -max 320 $far_pins
+set_output_delay {*}$outside -min -80 $far_pins
 
-# output chain: slot registers and one OR level per tile
-set_input_delay {*}$outside -max 360 [get_ports obus_w*]
-set_input_delay {*}$outside -min 20 [get_ports obus_w*]
-set_output_delay {*}$outside -max 370 [get_ports obus_e*]
+# output chain
+# The output station stands at the east edge, so the long wire from obus_w
+# lies inside the tile.
+set_input_delay {*}$outside -max 320 [get_ports obus_w*]
+set_input_delay {*}$outside -min -40 [get_ports obus_w*]
+set_output_delay {*}$outside -max 600 [get_ports obus_e*]
 set_output_delay {*}$outside -min 0 [get_ports obus_e*]
-
-# station buses: half a cycle on each side of the boundary
-set_input_delay {*}$outside -max 400 [get_ports {sbus_w* fbus_e*}]
-set_input_delay {*}$outside -min 20 [get_ports {sbus_w* fbus_e*}]
-set_output_delay {*}$outside -max 400 [get_ports {sbus_e* fbus_w*}]
-set_output_delay {*}$outside -min 0 [get_ports {sbus_e* fbus_w*}]
 
 # reset from the top's tile reset register
 set_input_delay {*}$outside -max 400 [get_ports rst]
-set_input_delay {*}$outside -min 20 [get_ports rst]
+set_input_delay {*}$outside -min 0 [get_ports rst]
 
 # scan chain ends
+# The first and last flops of a chain can stand anywhere in the tile, so
+# shift mode splits its cycle evenly.
 if {$mode eq "shift"} {
-  set scan_budget 2000
+  set scan_in_budget 5020
+  set scan_out_budget 5020
 } else {
-  set scan_budget 400
+  set scan_in_budget 600
+  set scan_out_budget 320
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 20 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

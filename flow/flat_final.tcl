@@ -181,6 +181,29 @@ lappend segments [list top smx_top -from $clock_pins(top,all) -to $data_pins(top
 lappend segments [list input smx_top -from [all_inputs -no_clocks]]
 lappend segments [list output smx_top -to [all_outputs]]
 
+# List the bus segments from one register stage to the next: west region
+# to u_tile0, each tile to its neighbour, and the last tile to the end
+# region. The fragment bus runs east to west. Ends that the top ties off
+# or leaves open have no segment.
+set hops {}
+foreach bus {ibus obus sbus scan} {
+  set west_pins [expr {$bus eq "scan" ? "scan_in*" : "${bus}_w*"}]
+  set east_pins [expr {$bus eq "scan" ? "scan_out*" : "${bus}_e*"}]
+  set source top
+  foreach tile $tiles {
+    lappend hops [list $bus $source $tile -from $clock_pins($source,all) -through [get_pins $tile/$west_pins] -to $data_pins($tile,all)]
+    set source $tile
+  }
+  lappend hops [list $bus u_tile3 top -from $clock_pins(u_tile3,all) -through [get_pins u_tile3/$east_pins] -to $data_pins(top,all)]
+}
+foreach {source target} {u_tile3 u_tile2 u_tile2 u_tile1 u_tile1 u_tile0} {
+  lappend hops [list fbus $source $target -from $clock_pins($source,all) -through [get_pins $target/fbus_e*] -to $data_pins($target,all)]
+}
+lappend hops [list fbus u_tile0 top -from $clock_pins(u_tile0,all) -through [get_pins u_tile0/fbus_w*] -to $data_pins(top,all)]
+foreach tile $tiles {
+  lappend hops [list rst top $tile -from $clock_pins(top,all) -through [get_pins $tile/rst] -to $data_pins($tile,all)]
+}
+
 # Time the whole design
 set paths_file $out_dir/$session.paths
 set worst [expr {[sta::worst_slack_cmd $delay] * 1e9}]
@@ -193,24 +216,18 @@ if {$delay eq "max"} {
 puts "flat: $overall"
 report_checks -path_delay $delay -group_path_count 5 -digits 3 > $paths_file
 
-# Find the worst path of each segment, keeping the worst of the paths
-# that the clock groups give
-set details {}
-foreach segment $segments {
-  set args [lassign $segment kind where]
-  set empty 0
+# Worst path of a set of paths: {slack start finish text} in ns, or an
+# empty list. The clock groups each give a path, and the worst is kept.
+proc worst_path {delay args} {
   foreach {option pins} $args {
     if {[llength $pins] == 0} {
-      set empty 1
+      return {}
     }
   }
-  set text "No paths found."
-  if {!$empty} {
-    sta::redirect_string_begin
-    report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 3 {*}$args
-    set text [sta::redirect_string_end]
-  }
-  set found 0
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 3 {*}$args
+  set text [sta::redirect_string_end]
+  set found {}
   foreach chunk [lrange [split [string map {"Startpoint: " "\x01"} $text] "\x01"] 1 end] {
     if {![regexp {^(\S+)} $chunk match path_start]
         || ![regexp {Endpoint: (\S+)} $chunk match path_finish]
@@ -218,19 +235,28 @@ foreach segment $segments {
       continue
     }
     set path_slack [expr {[sta::time_ui_sta $path_slack] * 1e9}]
-    if {!$found || $path_slack < $slack} {
-      set start $path_start
-      set finish $path_finish
-      set slack $path_slack
-      set found 1
+    if {![llength $found] || $path_slack < [lindex $found 0]} {
+      set found [list $path_slack $path_start $path_finish]
     }
   }
-  if {!$found} {
+  if {![llength $found]} {
+    return {}
+  }
+  return [concat $found [list $text]]
+}
+
+# Find the worst path of each segment
+set details {}
+foreach segment $segments {
+  set args [lassign $segment kind where]
+  set path [worst_path $delay {*}$args]
+  if {![llength $path]} {
     set results($kind,$where) "no path"
     lappend details [format "%-6s %-8s %9s" $kind $where "no path"]
     puts "flat: $check $kind $where no path"
     continue
   }
+  lassign $path slack start finish text
   set results($kind,$where) [format %.3f $slack]
   lappend details [format "%-6s %-8s %9.3f  %s -> %s" $kind $where $slack $start $finish]
   puts "flat: $check $kind $where slack [format %.3f $slack] ns"
@@ -239,6 +265,30 @@ foreach segment $segments {
   puts $paths $text
   close $paths
 }
+
+# Find the worst path of each bus segment and write them as a table of
+# their own, one segment a line, for the bus plan
+set segment_file [open $out_dir/$session.segments w]
+puts $segment_file "# bus from to $check slack (ns), startpoint, endpoint; mode $mode at $corner_name"
+set segment_lines {}
+foreach hop $hops {
+  set args [lassign $hop bus source target]
+  set path [worst_path $delay {*}$args]
+  if {![llength $path]} {
+    set line [format "%-5s %-8s %-8s %-5s %9s" $bus $source $target $check "no-path"]
+  } else {
+    lassign $path slack start finish text
+    set line [format "%-5s %-8s %-8s %-5s %9.3f %s %s" $bus $source $target $check $slack $start $finish]
+    set paths [open $paths_file a]
+    puts $paths "Bus segment $bus $source $target"
+    puts $paths $text
+    close $paths
+  }
+  puts $segment_file $line
+  lappend segment_lines $line
+  puts "flat: segment $line"
+}
+close $segment_file
 
 # Write the summary table
 set report [open $out_dir/$session.rpt w]
@@ -274,13 +324,11 @@ foreach {kind label} {top "top registers" input "top inputs" output "top outputs
 puts $report ""
 puts $report "Worst path of each segment"
 puts $report [join $details "\n"]
+puts $report ""
+puts $report "Bus segments, from one register stage to the next ($out_dir/$session.segments)"
+puts $report [join $segment_lines "\n"]
 close $report
-puts "flat: wrote $out_dir/$session.rpt and $paths_file"
-
-if {$mode ne "func"} {
-  puts "flat: finished"
-  exit 0
-}
+puts "flat: wrote $out_dir/$session.rpt, $out_dir/$session.segments and $paths_file"
 
 # Read the tile's port budgets and clock uncertainty from its constraints,
 # in an interpreter of their own, where the timing commands only record
@@ -489,48 +537,98 @@ set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
 foreach side {setup hold} {
   dict set uncertainty $side [sta::time_ui_sta [dict get $uncertainty $side]]
 }
-set budget_lines {}
-set misses 0
-foreach tile $tiles {
-  foreach {group direction} {
-    ibus_w input ibus_e output obus_w input obus_e output sbus_w input
-    sbus_e output fbus_e input fbus_w output rst input
-  } {
-    set budget [budget_of $group $direction $delay]
+
+# Ends that the top ties off or leaves open, and groups that the mode's
+# case analysis holds off, have no path. Any other group without a path
+# is counted as a miss, because its budget went unchecked.
+proc open_reason {tile group mode} {
+  switch -glob -- "$tile $group" {
+    "u_tile0 obus_w" {
+      return "tied to zero at the top"
+    }
+    "u_tile3 fbus_e" {
+      return "tied to zero at the top"
+    }
+    "u_tile3 ibus_e" - "u_tile3 sbus_e" {
+      return "left open at the top"
+    }
+  }
+  if {$mode eq "shift" && ![string match scan_* $group]} {
+    return "scan_en is high, so every flop takes its scan input"
+  }
+  if {$mode ne "shift" && [string match scan_* $group]} {
+    return "scan_en is low, so no flop takes its scan input"
+  }
+  return ""
+}
+
+set groups {
+  ibus_w input ibus_e output obus_w input obus_e output sbus_w input
+  sbus_e output fbus_e input fbus_w output rst input scan_in input scan_out output
+}
+set table_lines {}
+set miss_lines {}
+set open_lines {}
+foreach {group direction} $groups {
+  set budget [budget_of $group $direction $delay]
+  set row {}
+  foreach tile $tiles {
     set measured [measure $tile $group $direction $delay]
     if {$measured eq ""} {
-      set verdict "no path"
-      set shown "-"
-    } else {
-      set met [expr {$delay eq "max" ? $measured <= $budget : $measured >= $budget}]
-      set verdict [expr {$met ? "pass" : "FAIL"}]
-      set shown [format %.3f [expr {$measured * 1e9}]]
-      if {!$met} {
-        incr misses
+      set reason [open_reason $tile $group $mode]
+      if {$reason eq ""} {
+        lappend row "no path *"
+        lappend miss_lines [format "%-8s %-8s %-6s %-3s %8.3f  no path where the port is connected" $tile $group $direction $delay [expr {$budget * 1e9}]]
+      } else {
+        lappend row "open"
+        lappend open_lines [format "%-8s %-8s %s" $tile $group $reason]
       }
+      continue
     }
-    set line [format "%-8s %-7s %-6s %-3s %8.3f %9s  %s" $tile $group $direction $delay [expr {$budget * 1e9}] $shown $verdict]
-    lappend budget_lines $line
-    puts "flat: budget $line"
+    set met [expr {$delay eq "max" ? $measured <= $budget : $measured >= $budget}]
+    set shown [format %.3f [expr {$measured * 1e9}]]
+    if {$met} {
+      lappend row $shown
+    } else {
+      lappend row "$shown *"
+      lappend miss_lines [format "%-8s %-8s %-6s %-3s %8.3f %9s" $tile $group $direction $delay [expr {$budget * 1e9}] $shown]
+    }
   }
+  set line [format "%-8s %-6s %8.3f %11s %11s %11s %11s" $group $direction [expr {$budget * 1e9}] {*}$row]
+  lappend table_lines $line
+  puts "flat: budget $line"
+}
+foreach line $miss_lines {
+  puts "flat: budget missed $line"
 }
 
 # Add the budgets to the summary
 set report [open $out_dir/$session.rpt a]
 puts $report ""
-puts $report "Tile port budgets from $budget_sdc, -$delay delays, against the mean clock arrival at each tile's registers"
+puts $report "Tile port budgets from $budget_sdc in $mode mode, -$delay delays, against the mean clock arrival at each tile's registers"
 puts $report "An input's figure is its [expr {$delay eq "max" ? "latest" : "earliest"}] arrival after that mean. An output's figure is the"
 puts $report "output delay that its required time leaves outside the tile, in the terms of set_output_delay -$delay."
+puts $report "A figure marked * misses its budget."
 puts $report ""
-puts $report [format "%-8s %-7s %-6s %-3s %8s %9s  %s" tile group port side "budget" "measured" "verdict"]
-puts $report [join $budget_lines "\n"]
+puts $report [format "%-8s %-6s %8s %11s %11s %11s %11s" group port budget {*}$tiles]
+puts $report [join $table_lines "\n"]
+puts $report ""
+puts $report "Misses"
+if {[llength $miss_lines]} {
+  puts $report [join $miss_lines "\n"]
+} else {
+  puts $report "none"
+}
+puts $report ""
+puts $report "Groups without a path"
+puts $report [join $open_lines "\n"]
 puts $report ""
 foreach tile $tiles {
   puts $report [format "%s mean clock arrival %.3f ns over %d registers" $tile [expr {$mean_arrival($tile) * 1e9}] $latency_count($tile)]
 }
 close $report
-if {$misses > 0} {
-  puts "flat: $misses tile port groups miss their budget"
+if {[llength $miss_lines]} {
+  puts "flat: [llength $miss_lines] tile port groups miss their budget"
   puts "flat: finished"
   exit 2
 }

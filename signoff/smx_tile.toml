@@ -44,75 +44,76 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
 
-# Port budgets of the tile, derived from the strip floorplan in the
-# specification; one set holds in all four places.
+# Port budgets of the tile, derived from the revision 2 floorplan in the
+# Integration document under Tile port budgets; one set holds in all four
+# places. They repeat the delays of constraints/smx_tile.sdc.
 [[timing.port]]
 name = "ibus_w*"
-input_ns = [0.02, 0.40]
+input_ns = [0.04, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ibus_e*"
-output_ns = [0.0, 0.358]
-load_ff = 10
-
-[[timing.port]]
-name = "obus_w*"
-input_ns = [0.02, 0.36]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "obus_e*"
-output_ns = [0.0, 0.37]
-load_ff = 10
 
 [[timing.port]]
 name = "sbus_w*"
-input_ns = [0.02, 0.40]
+input_ns = [0.04, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "fbus_e*"
-input_ns = [0.02, 0.40]
+input_ns = [0.04, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
+name = "ibus_e*"
+output_ns = [-0.08, 0.32]
+load_ff = 10
+
+[[timing.port]]
 name = "sbus_e*"
-output_ns = [0.0, 0.40]
+output_ns = [-0.08, 0.32]
 load_ff = 10
 
 [[timing.port]]
 name = "fbus_w*"
-output_ns = [0.0, 0.40]
+output_ns = [-0.08, 0.32]
+load_ff = 10
+
+[[timing.port]]
+name = "obus_w*"
+input_ns = [-0.04, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "obus_e*"
+output_ns = [0.0, 0.60]
 load_ff = 10
 
 [[timing.port]]
 name = "rst"
-input_ns = [0.02, 0.40]
+input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.02, 0.40]
+input_ns = [-0.02, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.40]
+output_ns = [-0.02, 0.32]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.02, 2.0]
+input_ns = [-0.02, 5.02]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [-0.02, 5.02]
 load_ff = 10
 
 [[timing.port]]
