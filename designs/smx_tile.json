@@ -58,7 +58,6 @@
       "rtl/top/smx_reset_clock.sv",
       "rtl/top/smx_result_banks.sv",
       "rtl/top/smx_round_fp32.sv",
-      "rtl/top/smx_slice_count.sv",
       "rtl/top/smx_stat_sender.sv",
       "rtl/top/smx_top.sv",
       "tb/smx_tb.sv"

@@ -609,20 +609,16 @@ statistics        log-sum-exp of locals 0 to       none
 normalize         log-sum-exp refills of 256 to    cache below 256, refill
                   ``T - 1``                        queue above
 backward          dot of locals 0 to               log-sum-exp from cache
-                  ``min(T, 256) - 1``, as results; when ``R <= j < 256``,
-                  log-sum-exp refills of 0 to      else refill queue
-                  ``R - 1`` and 256 to ``T - 1``
-gradient          log-sum-exp refills as in        log-sum-exp as in
-                  backward, dot refills of 256 to  backward, dot from cache
-                  ``T - 1``                        below 256, else refill
-                                                   queue
+                  ``min(T, 256) - 1``, as results; below 256, else refill
+                  log-sum-exp refills of 256 to    queue
+                  ``T - 1``
+gradient          log-sum-exp and dot refills of   both from cache below 256,
+                  256 to ``T - 1``                 else refill queue
 ================= ================================ ===========================
 
-``R`` is ``T - 256`` rounded up to an even number, or 0 when ``T <= 256``.
-Because refills are not written into the cache, the log-sum-exp words below
-``R`` still hold the statistics pass's values in the backward passes. Their
-refills are redundant, and the cache takes them from the refill queue only
-because the sender sends them.
+Because refills are not written into the cache, the log-sum-exp words keep
+the statistics pass's values for the whole window, and the dot words the
+backward pass's.
 
 The prefetch queue runs ahead of the lanes in local order and holds up to 16
 converted entries, ready or in flight. It fetches in groups. A group is an
@@ -667,8 +663,8 @@ Pass       Fetch cycles per cache word    Local indices a      Result writes
 statistics none                           none                 one a word
 normalize  1                              2                    none
 backward   1                              2, less the writes   one a word
-gradient   2 with cached log-sum-exp      1, or 2 where the    none
-           (``R <= j < 256``), else 1     log-sum-exp is
+gradient   2 below 256, else 1            1, or 2 where the    none
+                                          log-sum-exp is
                                           refilled
 ========== ============================== ==================== ================
 
@@ -873,6 +869,11 @@ window opened                        low at the edge after the header beat
                                      that opens a window
 next data beat not built             low until the decoder has built its
                                      fields
+first data beat of a window          low until the two beats after it are
+                                     built as well, as far as the offsets
+                                     received reach into them, so that the
+                                     beats after it are not held inside
+                                     the pass
 header beat at the edge before       low while the next data beat is built
                                      open (a later offset could still add a
                                      start) or could be the window's last
@@ -891,19 +892,33 @@ refill not sent                      low while a local index that the next
                                      data beat opens in its tile needs a
                                      refill that has not been on the
                                      statistics bus for ``REFILL_LEAD``
-                                     cycles (``GRADIENT_LEAD`` in gradient),
-                                     unless the header rules make the next
-                                     beat a header beat (see Refills)
+                                     cycles, one less for each five rows by
+                                     which its segment starts into the
+                                     beat, unless the header rules make the
+                                     next beat a header beat (see Refills)
 header FIFO full                     low at an edge at which a header beat
                                      would find the header FIFO full while
                                      fewer than four header beats are
                                      outstanding
 merge or sender full                 low while ``merge_hold`` or
-                                     ``sender_hold`` is set
+                                     ``sender_hold`` is set. ``merge_hold``
+                                     is set while a fragment FIFO of the
+                                     merge holds 20 of its 32 fragments
 pass switch                          low from the end of a pass until the
                                      previous pass's results have reached
                                      the tiles (see Passes)
 ==================================== ========================================
+
+The merge joins fragments in stream order, so each tile's fragments wait in
+its FIFO while the merge finishes the blocks of the tiles before it. With
+segments of four rows a tile's block gives 17 fragments, and a FIFO then
+holds up to 17 (see Statistics sender). ``merge_hold``
+is set at 20 of 32 entries, so that a whole block waits without holding the
+input. The 12 entries above the hold level take the fragments of beats
+accepted before the hold takes effect. Windows of one-row segments reach 22
+(short_refills case), with the input held. That they always suffice is not
+proven. The FIFO's overflow assertion is the check, and it has not fired in
+the top bench.
 
 Header beats
 ~~~~~~~~~~~~
@@ -918,15 +933,22 @@ earliest. You therefore keep full rate when each header beat leads the first
 data beat that holds one of its starts by seven cycles, and when the
 window's first four header beats come ahead of its first data beat.
 
-In the passes with refills, a data beat that opens a refilled local index
-also waits for its refill (see Refills). The statistics sender can send a
-refill 6 cycles after the edge that accepts the header beat that holds the
-segment's end, and the data beat can be accepted 7 cycles after that (10
-below ``R`` in gradient). For full rate where a tile's local indices pass
-256 (and, in the backward passes, below ``R``), the header beat that ends a
-segment must therefore lead the data beat that holds the segment's first row
-by 13 cycles (16 below ``R`` in gradient), besides any wait of the refills in
-the sender's queues.
+In the normalize, backward and gradient passes, a data beat that opens a
+local index of 256 or above also waits for its refill (see Refills). The
+descriptor emitter reads a header beat from the port register in the cycle
+after its acceptance edge (the header beat that opens a window from the
+header FIFO a cycle later), the statistics sender can send the refill 5
+cycles after that edge, and the data beat can be accepted 7 cycles after
+the refill. For full rate where a tile's local indices pass 256, the header
+beat that ends a segment must therefore lead the data beat that holds the
+segment's first row by 12 cycles, one less for every five rows by which the
+start lies into the beat, besides any wait of the refills in the sender's
+queues. Header beats sent as early as the four outstanding ones allow lead
+by less than that where many short segments follow each other. With
+segments of four rows, the header beat that ends a segment comes about six
+data beats and three header beats ahead of the segment's first row in
+normalize, so such a run of segments above local index 255 is held for a few
+cycles.
 
 The decoder counts a header beat as outstanding while its last offset lies
 beyond the row where the next data beat ends, as the header rules state. It
@@ -1018,25 +1040,31 @@ Refills
 
 In the normalize, backward and gradient passes the decoder finds the highest
 local index that each data beat opens in its tile. It counts local indices
-from the start masks that it sends, exactly as the tiles do, and it keeps
-each tile's ``T`` from the statistics pass, so that it knows which local
-indices are refills (``256`` and above, and below ``R`` in the backward
-passes). The statistics sender reports for each tile the highest local index
-up to which every index is either not a refill or has been on the
-statistics bus for ``REFILL_LEAD`` (7) cycles, or ``GRADIENT_LEAD`` (10)
-cycles below ``R`` in gradient. A data beat that opens a refilled local
-index is accepted only once its highest one is covered by that report. A
-beat without refills does not wait. ``in_ready`` is decided before the beat
-arrives, so a data beat is never accepted without its refills in a window
-that keeps the header rules.
+from the start masks that it sends, exactly as the tiles do. The local
+indices from 256 up are refills, because the cache keeps the statistics
+pass's log-sum-exp values, and the backward pass's dots, of the local
+indices below 256 for the rest of the window.
+
+A slice takes at most five rows, so a local index whose segment starts at
+row ``r`` of a beat (row 0 for a segment that continues into the tile) is
+first needed by a slice that enters S1 no earlier than ``r / 5`` cycles,
+rounded down, after the beat's first slice. The statistics sender therefore
+gives four reports for each tile. Report ``k`` (0 to 3) is the highest local
+index up to which every index is either not a refill or has been on the
+statistics bus for ``REFILL_LEAD - k`` cycles (``REFILL_LEAD`` is 7). For
+each ``k`` the decoder takes the beat's highest local index that starts in
+rows 0 to ``5k + 4`` and, when it is 256 or above, compares it with report
+``k``. A data beat is accepted only once every compare passes, and a beat
+below 256 does not wait. ``in_ready`` is decided before the beat arrives, so
+a data beat is never accepted without its refills in a window that keeps
+the header rules.
 
 The lead puts every refill that a beat for tile ``b`` needs into the tile's
-refill queue by cycle ``c - 6`` (``c - 9`` below ``R`` in gradient), where
-``c = n + 1 + b`` is the beat's capture edge. That leaves the prefetch queue
-time to fetch the five local indices of a first slice and to convert them
-before the slice enters S1 at ``c + 1``. Refilled words take one fetch cycle
-each. Below ``R`` in gradient a refilled word can come ahead of cached words
-whose log-sum-exp and dot take two cycles each, hence the longer lead.
+refill queue by cycle ``c - 6 + k`` when the index is first needed ``k``
+slices after the first, where ``c = n + 1 + b`` is the beat's capture edge.
+That leaves the prefetch queue time to fetch the five local indices of a
+slice and to convert them before the slice enters S1 at ``c + 1 + k`` or
+later. Refilled words take one fetch cycle each.
 
 The sender can send a refill only when the header beat that holds its
 segment's end has been decoded. The header rules make every such header beat
@@ -1072,7 +1100,7 @@ refills in the later passes.
 In the statistics and backward passes it forwards each result to the tiles
 that touched its segment, as long as a tile has received fewer than 256
 values in the pass. A result group from the merge is stored whole in a queue
-of four groups, with a mask of the tiles that still have to receive each
+of eight groups, with a mask of the tiles that still have to receive each
 value. Every tile works through the queue on its own, up to two values a
 cycle, and a group is freed once every tile has passed it. A result group is
 taken while the queue has a free entry, so the merge holds the others back.
@@ -1080,6 +1108,16 @@ taken while the queue has a free entry, so the merge holds the others back.
 because a burst of one tile's results drains by itself. Holding the input at
 three full entries instead cost 111 of 279 input cycles in the statistics
 pass of the unaligned four-row case.
+
+The queue holds eight groups so that two tiles can take their results at
+the same time. With segments of four rows, a tile's block gives 17 results
+in about five groups, and the tile takes them at one value a cycle on its
+private slot, or two while it has the shared slot. A queue of four groups
+held one tile's block at a time, so the merge waited for the sender and its
+fragment FIFOs filled to 25 in the statistics pass of the review_r3 case,
+which held the input at 10 edges. With eight groups the FIFOs reach 17 and
+the input is held at one edge there. These counts come from the top bench
+run ``+test=review +cases=review_r3`` with a probe on the FIFO counts.
 
 In the later passes the walk takes a whole descriptor group a cycle and
 reads the values of its segments that need a refill for any tile in one
@@ -1108,20 +1146,31 @@ refills of each kind. The refill queue of 32 entries per kind therefore never
 overflows. A data beat opens at most 17 local indices, so the rule cannot
 hold back a refill that the next beat needs once the input waits.
 
-``sender_ready_through[t]`` is the highest local index of tile ``t`` up to
-which every index is either not a refill or was sent ``REFILL_LEAD`` cycles
-ago (``GRADIENT_LEAD`` below ``R`` in gradient), as a signed 11-bit number
-from a register. It is -1 when there is none and between passes, because
-the next pass's data beats may be built before its descriptors reach the
-sender. Whether a local index needs a refill follows from the index, the
-pass, ``T`` and ``R`` alone, so the indices that the walk has not reached
-yet count as ready up to the next one that needs a refill. The sender keeps
-the oldest refill not yet sent for each of the last six cycles and reports
-from the one three or six cycles old. The report, the decoder's registered
-check and the registered ``in_ready`` add four more cycles, so a refill
-counts as ready for the edge that comes ``REFILL_LEAD`` or
-``GRADIENT_LEAD`` cycles after it went on the bus. Every stage of the report
-can only hold it back.
+The refill queue holds 16 segments, because a read of up to four segments
+starts only while eight entries are free, and two reads can then be in
+flight while the tiles work through the eight before them. The queue is
+shared and kept in segment order, so a tile's refills can run at most 16
+segments ahead of the oldest segment that some tile still has to send. In
+gradient a tile takes one local index a cycle (its log-sum-exp on the shared
+slot and its dot on the private slot), while a block of four-row segments
+opens up to 17 indices in about ten input cycles. A run of such segments
+above local index 255 therefore holds the input for a few cycles in
+gradient (12 edges in the gradient pass of the review_r3 case in the top
+bench).
+
+``sender_ready_through[k][t]`` is the highest local index of tile ``t`` up
+to which every index is either not a refill or was sent ``REFILL_LEAD - k``
+cycles ago, as a signed 11-bit number from a register. It is -1 when there
+is none and between passes, because the next pass's data beats may be built
+before its descriptors reach the sender. Whether a local index needs a
+refill follows from the index, the pass and ``T`` alone, so the indices that
+the walk has not reached yet count as ready up to the next one that needs a
+refill. The sender keeps the oldest refill not yet sent for each of the last
+three cycles, and report ``k`` takes the one ``3 - k`` cycles old (the
+current one for ``k = 3``). The report, the decoder's registered check and
+the registered ``in_ready`` add four more cycles, so a refill counts as ready
+for the edge that comes ``REFILL_LEAD - k`` cycles after it went on the bus.
+Every stage of the report can only hold it back.
 
 A pass ends in the sender once it has walked the last descriptor, taken the
 last result (statistics and backward), seen the last data beat of the pass on
@@ -1443,7 +1492,9 @@ each station's flops by instance name (``TILE_WEST_STATION`` and
 row nearest to the middle of its own bus pins, filling rows from the edge
 inwards and stepping over the taps. The wire from a west pin to the input
 station is therefore a few microns long, and the station drives the long wire
-across the tile. The floorplan stops when either pattern matches no flop. The
+across the tile. Each flop is given the width of its widest drive strength,
+because repair resizes a fixed cell in place and the legalizer cannot move
+fixed cells apart. The floorplan stops when either pattern matches no flop. The
 stations are fixed rather than fenced, because the global placer counts the
 macros of the whole core against a fence of its own. In the revision 2
 floorplan trial a fence of 154 um2 read a utilization of -4.9%, and the
@@ -1617,9 +1668,9 @@ output port through logic (3,437 in the sixth pass), must see the clock within
 port budgets holds in all four placements. ``flow/clock_balance.tcl`` moves the
 early port registers of each leaf net onto a new net behind a short buffer
 chain, so that the group's median reaches the 90th percentile of all port
-registers at SS. It runs after the tree on placement estimates and again after
-global routing on the routed estimate, where each round routes the design
-again.
+registers at SS. It runs after the tree on placement estimates when a port
+register lies outside the limit, and after global routing on the routed
+estimate, where each round routes the design again.
 
 After setup repair, every register input that misses hold by less than a
 margin of 10 ps gets a chain of BUFx2 pads where its setup slack leaves room.
@@ -1656,11 +1707,11 @@ as the middle of the earliest and latest register (``min_clock_tree_path`` and
 ``max_clock_tree_path``), which stands for the mean that the tile's port
 budgets count from. Delay buffers in front of the early branches bring each
 tile's registers (clk pin plus that insertion delay) and each region's
-registers to the latest branch. A first pass measures what one buffer adds
-on each branch at SS and FF, and each later pass gives a branch the number of
-buffers that leaves it nearest to the latest branch at both corners. The last
-delay buffer of each branch then takes the threshold voltage that does the
-same. Both corners count because a tile fed through a long hop and a tile fed
-beside its branch buffer differ in wire, which slows down less from FF to SS
-than a buffer does. A region of more than 500 registers is measured on a
-regular sample of about 500.
+registers to the branch that is latest at SS, which takes no buffer. A first
+pass measures what one buffer adds on each branch at SS and FF, and each later
+pass gives a branch the number of buffers that leaves it nearest to that
+branch at both corners. The last delay buffer of each branch then takes the
+threshold voltage that does the same. Both corners count because a tile fed
+through a long hop and a tile fed beside its branch buffer differ in wire,
+which slows down less from FF to SS than a buffer does. A region of more than
+500 registers is measured on a regular sample of about 500.

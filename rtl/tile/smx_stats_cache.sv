@@ -35,10 +35,6 @@ module smx_stats_cache #(
   localparam int ENTRY_WIDTH = 61;
   localparam int LSE_LSB = ENTRY_WIDTH - 27;
 
-  // window size
-  logic [10:0]                   refill_split;
-  logic [10:0]                   upper_count;
-
   // arrivals
   logic [1:0]                    arrival_pass;
   logic [1:0][10:0]              arrival_count;
@@ -144,19 +140,6 @@ module smx_stats_cache #(
   logic [QUEUE_BITS:0]           queue_count;
   logic [QUEUE_BITS:0]           reserved;
   logic [1:0]                    push_count;
-
-  // Split the refills into the low run and the run from 256 on. The split
-  // is registered, because it changes only when a statistics pass ends,
-  // and the normalize pass comes between that and the next refills.
-  assign upper_count = local_total > 11'd256 ? local_total - 11'd256 + 11'd1 : 11'd0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refill_split <= 11'd0;
-    end else begin
-      refill_split <= upper_count > 11'd256 ? 11'd256 : {upper_count[10:1], 1'b0};
-    end
-  end
 
   // Take arriving values in local order. Results are paired into cache
   // words. A refill goes only to its refill queue, because no pass reads a
@@ -402,7 +385,7 @@ module smx_stats_cache #(
   // choose the source of the next local indices
   assign local_in_range = fetch_local < local_total;
   assign pair_second = !fetch_local[0] && fetch_local + 11'd1 < local_total;
-  assign lse_cached = fetch_local < 11'd256 && (fetch_pass == PASS_NORMALIZE || fetch_local >= refill_split);
+  assign lse_cached = fetch_local < 11'd256;
   assign dot_cached = fetch_local < 11'd256;
   assign with_dot = fetch_pass == PASS_GRADIENT;
 

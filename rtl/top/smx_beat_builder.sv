@@ -5,7 +5,6 @@ module smx_beat_builder (
   input  logic                  rst,
   input  logic                  window_start,
   input  logic                  wide_beats,
-  input  logic [1:0]            window_pass,
 
   input  logic [3:0]            entry_valid,
   input  logic [3:0][7:0][31:0] entry_offsets,
@@ -34,15 +33,14 @@ module smx_beat_builder (
   output logic [3:0]            beat_first,
   output logic [3:0]            beat_last,
   output logic [3:0][1:0]       beat_tile,
-  output logic [3:0][3:0]       beat_work,
   output logic [3:0][10:0]      beat_local,
   output logic [3:0]            beat_open,
   output logic                  join_valid,
   output logic [1:0]            join_position,
   output logic [1:0]            join_tile,
   output logic [10:0]           join_local,
+  output logic [15:0]           join_starts,
 
-  output logic [3:0][10:0]      tile_locals,
   output logic                  done
 );
 
@@ -63,7 +61,6 @@ module smx_beat_builder (
     logic        last;
     logic        open;
     logic [4:0]  start_count;
-    logic [3:0]  slices;
   } counted_t;
 
   typedef struct packed {
@@ -72,7 +69,6 @@ module smx_beat_builder (
     logic             first;
     logic             last;
     logic [1:0]       tile;
-    logic [3:0]       work;
     logic [10:0]      local_index;
     logic             open;
     logic             block_first;
@@ -127,15 +123,12 @@ module smx_beat_builder (
   logic             record_valid;
   logic             record_moves;
   logic [4:0]       record_starts;
-  logic [3:0]       record_slices;
   counted_t         counted;
   logic             counted_valid;
   logic             counted_moves;
   logic [1:0]       counted_tile;
   logic             counted_block_first;
   logic [4:0]       counted_opens;
-  logic [4:0]       counted_fetches;
-  logic [3:0]       counted_work;
   logic [3:0][10:0] local_count;
   logic [3:0][10:0] local_last;
   logic [3:0]       start_seen;
@@ -364,7 +357,6 @@ module smx_beat_builder (
   end
 
   assign done        = beats_done & end_folded & !record_valid & !counted_valid;
-  assign tile_locals = local_count;
 
   // hold the closed beat for the count stage
   always_ff @(posedge clk) begin
@@ -412,12 +404,6 @@ module smx_beat_builder (
     record_starts = {1'b0, octets[0]} + {1'b0, octets[1]};
   end
 
-  smx_slice_count u_slice_count (
-    .starts (record.starts),
-    .rows   (record.rows),
-    .slices (record_slices)
-  );
-
   // hold the counted beat for the local index stage
   assign record_moves  = record_valid & !rewind_any & (!counted_valid | counted_moves);
   assign counted_moves = counted_valid & !rewind_any & (queue_kept < 3'd4);
@@ -440,7 +426,6 @@ module smx_beat_builder (
       counted.last        <= record.last | (end_settle && record.beat == end_beat);
       counted.open        <= record.open;
       counted.start_count <= record_starts;
-      counted.slices      <= record_slices;
     end else if (end_settle && counted.beat == end_beat) begin
       counted.last <= 1'b1;
     end
@@ -452,24 +437,6 @@ module smx_beat_builder (
   assign counted_opens       = counted.start_count +
                                {4'd0, counted_block_first & start_seen[counted_tile] & !counted.starts[0]};
 
-  // Count a beat's lane work as the larger of its slices and the cycles that
-  // the tile's prefetch queue needs for its new local indices. One cache read
-  // gives two log-sum-exp values in normalize. In backward the dot results of
-  // earlier segments are written on the same port, and in gradient each pair
-  // takes a log-sum-exp and a dot read, so both passes cost a cycle an index.
-  always_comb begin
-    case (window_pass)
-      PASS_STATISTICS: counted_fetches = 5'd0;
-      PASS_NORMALIZE:  counted_fetches = (counted_opens + 5'd1) >> 1;
-      default:         counted_fetches = counted_opens;
-    endcase
-    if (counted_fetches > {1'b0, counted.slices}) begin
-      counted_work = counted_fetches[3:0];
-    end else begin
-      counted_work = counted.slices;
-    end
-  end
-
   assign queue_kept = queue_used - {2'b00, pop};
 
   // report the beat that joins the queue at this edge
@@ -477,6 +444,7 @@ module smx_beat_builder (
   assign join_position = queue_kept[1:0];
   assign join_tile     = counted_tile;
   assign join_local    = local_last[counted_tile] + 11'(counted_opens);
+  assign join_starts   = counted.starts;
 
   // The highest local index used so far is kept beside the count, so that
   // a beat's index needs one adder.
@@ -552,7 +520,6 @@ module smx_beat_builder (
     incoming.first       = counted.beat == '0;
     incoming.last        = counted.last | (end_settle && counted.beat == end_beat);
     incoming.tile        = counted_tile;
-    incoming.work        = counted_work;
     incoming.local_index = local_last[counted_tile] + 11'(counted_opens);
     incoming.open        = counted.open;
     incoming.block_first = counted_block_first;
@@ -580,7 +547,6 @@ module smx_beat_builder (
       beat_first[i]  = queue[i].first;
       beat_last[i]   = queue[i].last;
       beat_tile[i]   = queue[i].tile;
-      beat_work[i]   = queue[i].work;
       beat_local[i]  = queue[i].local_index;
       beat_open[i]   = queue[i].open;
     end

@@ -55,13 +55,6 @@ module smx_header_fifo (
       tail        <= '0;
       used        <= '0;
     end else begin
-      if (fold_finished) begin
-        folded[fold_slot] <= 1'b1;
-      end
-      if (describe_finished) begin
-        described[describe_slot] <= 1'b1;
-      end
-
       if (freeing) begin
         entry_valid[head] <= 1'b0;
         head              <= head + 2'd1;
@@ -72,6 +65,14 @@ module smx_header_fifo (
         folded[tail]      <= 1'b0;
         described[tail]   <= 1'b0;
         tail              <= tail + 2'd1;
+      end
+
+      // The emitter can finish an entry in the cycle that writes it.
+      if (fold_finished) begin
+        folded[fold_slot] <= 1'b1;
+      end
+      if (describe_finished) begin
+        described[describe_slot] <= 1'b1;
       end
 
       used <= used + {2'b00, write} - {2'b00, freeing};

@@ -34,9 +34,10 @@ module smx_merge (
   localparam int FRAGMENT_WIDTH = FRAG_EXP_WIDTH + FRAG_SIG_WIDTH;
   localparam int BANK_DEPTH     = 8;
 
-  // Hold the input once a FIFO is half full. Segments of four rows fill a
-  // FIFO to about 15 while the merge waits for the previous tile's block.
-  localparam logic [5:0] HOLD_LEVEL = 6'(2 * BANK_DEPTH);
+  // Hold the input once a FIFO holds 20 fragments. A tile's whole block of
+  // four-row segments, 17 fragments, waits here while the merge finishes
+  // the other tiles' blocks, and the input must not stop for that.
+  localparam logic [5:0] HOLD_LEVEL = 6'd20;
 
   // The join registers the issue and adds two stages, the finalizer eight.
   localparam int JOIN_LATENCY  = 2;

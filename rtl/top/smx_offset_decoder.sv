@@ -36,7 +36,7 @@ module smx_offset_decoder
   input  logic             merge_hold,
   input  logic             sender_hold,
   input  logic             sender_done,
-  input  logic [3:0][10:0] sender_ready_through,
+  input  logic [3:0][3:0][10:0] sender_ready_through,
 
   input  logic             clear,
   output logic             header_overflow,
@@ -115,6 +115,10 @@ module smx_offset_decoder
   logic [1:0]            fold_finished_slot;
   logic                  describe_finished;
   logic [1:0]            describe_finished_slot;
+  logic [3:0]            describe_valid;
+  logic [3:0][7:0][31:0] describe_offsets;
+  logic [3:0][2:0]       describe_count;
+  logic [3:0]            describe_last;
 
   // beat queue
   logic [28:0]      head_beat;
@@ -124,7 +128,6 @@ module smx_offset_decoder
   logic [3:0]       beat_first;
   logic [3:0]       beat_last;
   logic [3:0][1:0]  beat_tile;
-  logic [3:0][3:0]  beat_work;
   logic [3:0][10:0] beat_local;
   logic [3:0]       beat_final;
   logic [4:0]       beat_supplied;
@@ -132,6 +135,7 @@ module smx_offset_decoder
   logic [1:0]       join_position;
   logic [1:0]       join_tile;
   logic [10:0]      join_local;
+  logic [15:0]      join_starts;
   logic [3:0]       supplied;
   logic [3:0]       unchecked;
   logic             header_due_idle;
@@ -142,9 +146,6 @@ module smx_offset_decoder
   logic [28:0]      reach_beat;
   logic             reach_valid;
   logic             rewinding;
-  logic [3:0]       low_refills;
-  logic [3:0][10:0] tile_locals;
-  logic [3:0][10:0] refill_below;
   logic             switch_now;
   logic             marker_due;
   logic             marker_sent;
@@ -161,6 +162,7 @@ module smx_offset_decoder
 
   // in_ready terms
   logic        hold_common;
+  logic        first_wait;
   logic [2:0]  switch_settle;
   logic [4:0]  switch_margin;
   logic        switch_done_seen;
@@ -365,7 +367,6 @@ module smx_offset_decoder
     .rst                 (rst),
     .window_start        (window_start),
     .wide_beats          (wide_beats),
-    .window_pass         (window_pass),
     .entry_valid         (entry_unfolded),
     .entry_offsets       (entry_offsets),
     .entry_count         (entry_count),
@@ -391,26 +392,43 @@ module smx_offset_decoder
     .beat_first          (beat_first),
     .beat_last           (beat_last),
     .beat_tile           (beat_tile),
-    .beat_work           (beat_work),
     .beat_local          (beat_local),
     .beat_open           (beat_open),
     .join_valid          (join_valid),
     .join_position       (join_position),
     .join_tile           (join_tile),
     .join_local          (join_local),
-    .tile_locals         (tile_locals),
+    .join_starts         (join_starts),
     .done                (builder_done)
   );
+
+  // Let the emitter read a header beat from the port register while it is
+  // written into the FIFO, a cycle before the FIFO shows it, because that
+  // cycle counts in the lead of the refills that the header's segments need.
+  // The header that opens a window is read from the FIFO, since the window's
+  // counts restart at that edge.
+  always_comb begin
+    describe_valid   = entry_undescribed;
+    describe_offsets = entry_offsets;
+    describe_count   = entry_count;
+    describe_last    = entry_last;
+    if (header_write && !window_start) begin
+      describe_valid[fifo_write_slot]   = 1'b1;
+      describe_offsets[fifo_write_slot] = header_clean;
+      describe_count[fifo_write_slot]   = header_count;
+      describe_last[fifo_write_slot]    = header_last;
+    end
+  end
 
   smx_descriptor_emitter u_descriptor_emitter (
     .clk                 (clk),
     .rst                 (rst),
     .window_start        (window_start),
     .window_pass         (window_pass),
-    .entry_valid         (entry_undescribed),
-    .entry_offsets       (entry_offsets),
-    .entry_count         (entry_count),
-    .entry_last          (entry_last),
+    .entry_valid         (describe_valid),
+    .entry_offsets       (describe_offsets),
+    .entry_count         (describe_count),
+    .entry_last          (describe_last),
     .entry_finished      (describe_finished),
     .entry_finished_slot (describe_finished_slot),
     .merge_desc_space    (merge_desc_space),
@@ -429,50 +447,38 @@ module smx_offset_decoder
 
   assign beat_final = beat_last;
 
-  // Keep each tile's local index count of the statistics pass, and the
-  // refill limit R that follows from it for the backward passes.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refill_below <= '0;
-    end else if (state == OPEN && switch_now && window_pass == PASS_STATISTICS) begin
-      for (int t = 0; t < 4; t++) begin
-        logic [10:0] beyond;
-        beyond = tile_locals[t] - 11'd256;
-        if (tile_locals[t] <= 11'd256) begin
-          refill_below[t] <= '0;
-        end else begin
-          refill_below[t] <= beyond + {10'd0, beyond[0]};
-        end
-      end
-    end
-  end
-
   // Check that the refills of each queued beat, and of the beat that joins
-  // the queue now, have been sent. Only local indices that the cache does
-  // not hold are refills, so a beat is checked up to its highest refilled
-  // local index, and a beat without refills not at all. A lower refill in
-  // the beat was needed by an earlier beat.
+  // the queue now, have been sent. The cache holds every local index below
+  // 256, so only indices from 256 on are checked. A segment that starts at
+  // row r of a beat is first needed by the slice that enters S1 r / 5
+  // cycles after the beat's first slice, so the beat's highest index that
+  // starts in each group of five rows is checked against the report with
+  // that many cycles less lead. A lower refill in the beat was needed by an
+  // earlier beat.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       logic [10:0] highest;
       logic [1:0]  tile;
-      logic [10:0] below;
-      logic        check;
-      logic [10:0] checked;
+      logic [15:0] starts;
       highest = (i == 4) ? join_local : beat_local[i % 4];
       tile    = (i == 4) ? join_tile : beat_tile[i % 4];
-      below   = refill_below[tile];
-      check   = 1'b0;
-      checked = highest;
-      if (window_pass != PASS_STATISTICS && highest >= 11'd256) begin
-        check = 1'b1;
-      end else if (window_pass[1] && below != '0) begin
-        check   = 1'b1;
-        checked = (highest < below) ? highest : below - 11'd1;
+      starts  = (i == 4) ? join_starts : beat_starts[i % 4];
+      beat_supplied[i] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        logic [10:0] later;
+        logic [10:0] index;
+        logic [10:0] ready;
+        later = '0;
+        for (int r = 5 * k + 5; r < 16; r++) begin
+          later = later + 11'(starts[r]);
+        end
+        index = highest - later;
+        ready = sender_ready_through[k][tile];
+        if (window_pass != PASS_STATISTICS && index >= 11'd256 &&
+            $signed({1'b0, index}) > $signed({ready[10], ready})) begin
+          beat_supplied[i] = 1'b0;
+        end
       end
-      beat_supplied[i] = !check ||
-                         ($signed({1'b0, checked}) <=
-                          $signed({sender_ready_through[tile][10], sender_ready_through[tile]}));
     end
   end
 
@@ -498,14 +504,7 @@ module smx_offset_decoder
   // A beat that cannot need a refill passes without the registered check.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      unchecked[i] = (window_pass == PASS_STATISTICS) ||
-                     (beat_local[i][10:8] == 3'd0 && !(window_pass[1] && low_refills[beat_tile[i]]));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      low_refills[t] <= refill_below[t] != '0;
+      unchecked[i] = (window_pass == PASS_STATISTICS) || beat_local[i][10:8] == 3'd0;
     end
   end
 
@@ -623,6 +622,25 @@ module smx_offset_decoder
   // beats are not built yet after its opening header.
   assign hold_common = merge_hold | sender_hold | rewinding | window_start | (state == SWITCH);
 
+  // Take a window's first data beat only once the two beats after it are
+  // built too, as far as the offsets received reach into them. The decoder
+  // is still folding the first header beats then, and the beats after would
+  // otherwise be held inside the pass. Waiting cannot lock up, because it
+  // waits only for a beat that the offsets received already reach.
+  always_comb begin
+    logic reach_second;
+    logic reach_third;
+    reach_second = last_header_seen;
+    reach_third  = last_header_seen;
+    for (int s = 0; s < 4; s++) begin
+      reach_second = reach_second | (tracked_valid[s] && tracked_top[s] != '0);
+      reach_third  = reach_third | (tracked_valid[s] && tracked_top[s] > 29'd1);
+    end
+    first_wait = head_beat == '0 && !port_data_accept && !beat_final[0] &&
+                 ((!beat_valid[1] && reach_second) ||
+                  (beat_valid[1] && !beat_final[1] && !beat_valid[2] && reach_third));
+  end
+
   // Answer for the edge after next, by what the next edge takes. After a
   // header beat only a closed beat whose last flag is final can follow at
   // once, because the header is read only after that edge.
@@ -637,11 +655,11 @@ module smx_offset_decoder
     checked_after = supplied[after] | unchecked[after];
     if (state == OPEN) begin
       ready_idle   = !hold_common & fifo_idle_ok & beat_valid[next] & settled[next] &
-                     (checked_next | header_due_idle) & backlog_idle_ok;
+                     (checked_next | header_due_idle) & backlog_idle_ok & !first_wait;
       ready_data   = !hold_common & fifo_data_ok & !beat_final[next] & beat_valid[after] & settled[after] &
                      (checked_after | header_due_data) & backlog_data_ok;
       ready_header = !hold_common & fifo_header_ok & beat_valid[next] & !beat_open[next] & final_known[next] &
-                     checked_next & backlog_idle_ok;
+                     checked_next & backlog_idle_ok & !first_wait;
       early_idle   = !checked_next;
       early_data   = !checked_after;
     end else begin

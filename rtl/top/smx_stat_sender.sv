@@ -32,7 +32,7 @@ module smx_stat_sender (
   output logic [178:0]     sbus,
 
   output logic             sender_done,
-  output logic [3:0][10:0] sender_ready_through,
+  output logic [3:0][3:0][10:0] sender_ready_through,
   output logic             sender_hold,
   output logic             sender_idle
 );
@@ -40,11 +40,11 @@ module smx_stat_sender (
   import smx_pkg::*;
 
   localparam int DESC_GROUPS   = 8;
-  localparam int RESULT_GROUPS = 4;
+  localparam int RESULT_GROUPS = 8;
+  localparam int GROUP_BITS    = $clog2(RESULT_GROUPS);
   localparam int REFILL_DEPTH  = 16;
   localparam int REFILL_LEAD   = 7;
-  localparam int GRADIENT_LEAD = 10;
-  localparam int REPORT_DELAY  = GRADIENT_LEAD - 4;
+  localparam int REPORT_DELAY  = REFILL_LEAD - 4;
   localparam int REFILL_WINDOW = 32;
   localparam int ISSUE_DELAY   = 16;
   localparam int CACHE_ENTRIES = 256;
@@ -77,7 +77,7 @@ module smx_stat_sender (
   // The register arrays of this unit are packed, so that synthesis keeps
   // their flops under the RTL's element names instead of memory words that
   // it names itself.
-  logic [3:0][10:0] ready_through;
+  logic [3:0][3:0][10:0] ready_through;
 
   // descriptor queue, one decoder group an entry
   logic [DESC_GROUPS-1:0][9:0]      desc_fifo_segment;
@@ -108,8 +108,6 @@ module smx_stat_sender (
   logic [1:0]  walk_next_offset;
   logic [3:0]  active;
   logic [4:0]  above_cache [4];
-  logic [4:0]  below_rewritten [4];
-  logic signed [11:0] rewritten_gap [4];
   logic [3:0]  need_lse [4];
   logic [3:0]  need_dot [4];
   logic [3:0]  refill_slot;
@@ -117,7 +115,6 @@ module smx_stat_sender (
   logic        last_consumed;
   logic [3:0][10:0] processed_total;
   logic [3:0][10:0] tile_segments;
-  logic [3:0][10:0] rewritten;
 
   // refill requests and reads
   logic        request_load;
@@ -178,9 +175,9 @@ module smx_stat_sender (
   logic [RESULT_GROUPS-1:0][3:0][31:0] result_fifo;
   logic [RESULT_GROUPS-1:0]            result_fifo_kind;
   logic [RESULT_GROUPS-1:0][3:0][3:0]  result_mask;
-  logic [2:0]  result_write_pointer;
-  logic [2:0]  result_read_pointer;
-  logic [3:0][2:0] tile_group;
+  logic [GROUP_BITS:0] result_write_pointer;
+  logic [GROUP_BITS:0] result_read_pointer;
+  logic [3:0][GROUP_BITS:0] tile_group;
   logic [3:0][8:0] received;
   logic [3:0]  received_room [4];
   logic        result_accept;
@@ -342,14 +339,11 @@ module smx_stat_sender (
     end
   end
 
-  // Compare the tile counters with every touch count ahead of a slot, so the
-  // walk needs one subtractor a tile.
+  // compare each tile counter with every touch count ahead of a slot
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      rewritten_gap[t] = 12'(rewritten[t]) - 12'(processed_total[t]);
       for (int p = 0; p < 5; p++) begin
         above_cache[t][p] = processed_total[t] >= 11'(CACHE_ENTRIES - p);
-        below_rewritten[t][p] = rewritten_gap[t] > signed'(12'(p));
       end
     end
   end
@@ -361,25 +355,18 @@ module smx_stat_sender (
       touch = walk_touch[i];
       for (int t = 0; t < 4; t++) begin
         logic [4:0] above_row;
-        logic [4:0] below_row;
         logic above;
-        logic below;
         above_row = above_cache[t];
-        below_row = below_rewritten[t];
         above = above_row[walk_prefix[t][i]];
-        below = below_row[walk_prefix[t][i]];
         need_lse[i][t] = 1'b0;
         need_dot[i][t] = 1'b0;
         if (touch[t]) begin
           case (current_pass)
-            PASS_NORMALIZE: begin
+            PASS_NORMALIZE, PASS_BACKWARD: begin
               need_lse[i][t] = above;
             end
-            PASS_BACKWARD: begin
-              need_lse[i][t] = above || below;
-            end
             PASS_GRADIENT: begin
-              need_lse[i][t] = above || below;
+              need_lse[i][t] = above;
               need_dot[i][t] = above;
             end
             default: begin
@@ -650,7 +637,7 @@ module smx_stat_sender (
 
   // accept result groups in the statistics and backward passes
   assign sender_result_ready = state == RUN && !results_done && !current_pass[0]
-                               && result_write_pointer - result_read_pointer != 3'(RESULT_GROUPS);
+                               && result_write_pointer - result_read_pointer != (GROUP_BITS+1)'(RESULT_GROUPS);
   assign result_accept = result_valid[0] && result_ready;
 
   // mark the tiles that take each result, until they hold 256
@@ -678,9 +665,9 @@ module smx_stat_sender (
 
   always_ff @(posedge clk) begin
     if (result_accept) begin
-      result_fifo_kind[result_write_pointer[1:0]] <= result_kind;
+      result_fifo_kind[result_write_pointer[GROUP_BITS-1:0]] <= result_kind;
       for (int i = 0; i < 4; i++) begin
-        result_fifo[result_write_pointer[1:0]][i] <= result_value_of[i];
+        result_fifo[result_write_pointer[GROUP_BITS-1:0]][i] <= result_value_of[i];
       end
     end
   end
@@ -694,11 +681,11 @@ module smx_stat_sender (
         for (int t = 0; t < 4; t++) begin
           logic [3:0] sent;
           sent = result_sent[t];
-          if (tile_has_group[t] && tile_group[t][1:0] == 2'(g) && sent[i]) begin
+          if (tile_has_group[t] && tile_group[t][GROUP_BITS-1:0] == GROUP_BITS'(g) && sent[i]) begin
             mask[t] = 1'b0;
           end
         end
-        if (result_accept && result_write_pointer[1:0] == 2'(g)) begin
+        if (result_accept && result_write_pointer[GROUP_BITS-1:0] == GROUP_BITS'(g)) begin
           mask = result_push[i];
         end
         result_mask[g][i] <= mask;
@@ -709,8 +696,8 @@ module smx_stat_sender (
   // find each tile's next two results in its current group
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [1:0] group;
-      group = tile_group[t][1:0];
+      logic [GROUP_BITS-1:0] group;
+      group = tile_group[t][GROUP_BITS-1:0];
       tile_has_group[t] = tile_group[t] != result_write_pointer;
       for (int i = 0; i < 4; i++) begin
         logic [3:0] mask;
@@ -737,7 +724,7 @@ module smx_stat_sender (
 
   // pick the tile that gets the shared slot
   always_comb begin
-    logic [1:0] group;
+    logic [GROUP_BITS-1:0] group;
     for (int t = 0; t < 4; t++) begin
       shared_candidate[t] = (has_first[t] && (refill_ok[t] || has_second[t])) || refill_pair[t] || refill_double[t];
     end
@@ -749,7 +736,7 @@ module smx_stat_sender (
         shared_grant = shared_pointer + 2'(k);
       end
     end
-    group = tile_group[shared_grant][1:0];
+    group = tile_group[shared_grant][GROUP_BITS-1:0];
     shared_second = {result_fifo_kind[group], result_fifo[group][second_slot[shared_grant]]};
   end
 
@@ -828,18 +815,18 @@ module smx_stat_sender (
       logic head_done;
       head_done = result_read_pointer != result_write_pointer;
       if (result_accept) begin
-        result_write_pointer <= result_write_pointer + 3'd1;
+        result_write_pointer <= result_write_pointer + 1'b1;
       end
       for (int t = 0; t < 4; t++) begin
         if (tile_has_group[t] && (tile_pending[t] & ~result_sent[t]) == 4'b0000) begin
-          tile_group[t] <= tile_group[t] + 3'd1;
+          tile_group[t] <= tile_group[t] + 1'b1;
         end
         if (tile_group[t] == result_read_pointer) begin
           head_done = 1'b0;
         end
       end
       if (head_done) begin
-        result_read_pointer <= result_read_pointer + 3'd1;
+        result_read_pointer <= result_read_pointer + 1'b1;
       end
     end
   end
@@ -949,19 +936,6 @@ module smx_stat_sender (
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  // count the entries that the normalize pass rewrote
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      if (rst) begin
-        rewritten[t] <= '0;
-      end else if (tile_segments[t] > 11'(CACHE_ENTRIES)) begin
-        rewritten[t] <= (tile_segments[t] - 11'(CACHE_ENTRIES) + 11'd1) & 11'h7FE;
-      end else begin
-        rewritten[t] <= 11'd0;
-      end
     end
   end
 
@@ -1076,15 +1050,13 @@ module smx_stat_sender (
     end
   end
 
-  // Step each tile to its next local index that needs a refill. Whether an
-  // index needs one follows from the index, the pass, T and R alone, and the
-  // walk visits every index in order, so the refills of a tile are the
-  // indices that this step gives one after the other.
+  // Step each tile to its next local index that needs a refill. Every index
+  // from 256 up to T needs one, and the walk visits them in order.
   function automatic logic [10:0] next_refill(logic [10:0] index, logic [1:0] pass,
-                                               logic [10:0] rewritten_count, logic [10:0] segment_count);
+                                               logic [10:0] segment_count);
     logic [10:0] next;
     next = index;
-    if (next < 11'(CACHE_ENTRIES) && (pass == PASS_NORMALIZE || next >= rewritten_count)) begin
+    if (next < 11'(CACHE_ENTRIES)) begin
       next = 11'(CACHE_ENTRIES);
     end
     if (pass == PASS_STATISTICS || next >= segment_count) begin
@@ -1095,9 +1067,9 @@ module smx_stat_sender (
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      refill_first[t] = next_refill(11'd0, walk_pass, rewritten[t], tile_segments[t]);
-      refill_after[t] = next_refill(refill_local[t] + 11'd1, current_pass, rewritten[t], tile_segments[t]);
-      refill_beyond[t] = next_refill(refill_after[t] + 11'd1, current_pass, rewritten[t], tile_segments[t]);
+      refill_first[t] = next_refill(11'd0, walk_pass, tile_segments[t]);
+      refill_after[t] = next_refill(refill_local[t] + 11'd1, current_pass, tile_segments[t]);
+      refill_beyond[t] = next_refill(refill_after[t] + 11'd1, current_pass, tile_segments[t]);
     end
   end
 
@@ -1124,9 +1096,7 @@ module smx_stat_sender (
 
   // Keep the oldest unsent refill of the last cycles. The decoder's answer
   // for an edge uses a report four cycles older, so a refill counts as ready
-  // REFILL_LEAD cycles after it went on the bus. Below R in gradient it takes
-  // GRADIENT_LEAD cycles, because the tile may fetch it ahead of local
-  // indices whose cached log-sum-exp and dot words take two cycles each.
+  // REFILL_LEAD cycles after it went on the bus.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < REPORT_DELAY; k++) begin
@@ -1158,25 +1128,24 @@ module smx_stat_sender (
 
   // Report the last ready local index a cycle late, and -1 for none and
   // between passes, because the next pass's beats may reach the decoder
-  // ahead of its descriptors.
+  // ahead of its descriptors. Report k takes a lead of k cycles less, for
+  // the local indices that the tile first needs k slices after a beat's
+  // first slice.
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      logic [10:0] ready_count;
-      logic [10:0] reported;
-      logic [10:0] reported_long;
-      reported = unsent_history[REFILL_LEAD-5][t];
-      reported_long = unsent_history[GRADIENT_LEAD-5][t];
-      if (current_pass == PASS_GRADIENT && reported_long < rewritten[t]) begin
-        reported = reported_long;
-      end
-      ready_count = unsent[t];
-      if (reported < unsent[t]) begin
-        ready_count = reported;
-      end
-      if (rst || state != RUN) begin
-        ready_through[t] <= 11'h7FF;
-      end else begin
-        ready_through[t] <= ready_count - 11'd1;
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        logic [10:0] ready_count;
+        logic [10:0] reported;
+        reported = (k == REFILL_LEAD - 4) ? unsent[t] : unsent_history[REFILL_LEAD-5-k][t];
+        ready_count = unsent[t];
+        if (reported < unsent[t]) begin
+          ready_count = reported;
+        end
+        if (rst || state != RUN) begin
+          ready_through[k][t] <= 11'h7FF;
+        end else begin
+          ready_through[k][t] <= ready_count - 11'd1;
+        end
       end
     end
   end
@@ -1214,7 +1183,7 @@ module smx_stat_sender (
       full_cycles <= 3'd0;
       sender_hold <= 1'b0;
     end else begin
-      if (result_write_pointer - result_read_pointer != 3'(RESULT_GROUPS)) begin
+      if (result_write_pointer - result_read_pointer != (GROUP_BITS+1)'(RESULT_GROUPS)) begin
         full_cycles <= 3'd0;
       end else if (full_cycles != 3'd7) begin
         full_cycles <= full_cycles + 3'd1;

@@ -77,7 +77,7 @@ module smx_top (
 
   // sender
   logic             sender_done;
-  logic [3:0][10:0] sender_ready_through;
+  logic [3:0][3:0][10:0] sender_ready_through;
   logic             sender_hold;
   logic             sender_idle;
   logic             refill_read;
