@@ -50,6 +50,23 @@ export FEEDTHROUGH_BUFFER := BUFx2_ASAP7_75t_L A Y
 export NOSCAN_MODULES := smx_sync smx_reset_sync
 export CLOCK_PERIOD_PS := 888
 
+# Floorplan settings
+# The tile's core holds its routed cells at 48%. TILE_GROWTH is the routed
+# tile's cells, clock tree and taps over the cells after scan insertion, from
+# the sixth pass without its hold pads (11,766 of 10,441 um2). TILE_ASPECT is
+# the core's width over its height, which puts the strip at about 6:1.
+export TILE_UTILIZATION ?= 0.48
+export TILE_GROWTH ?= 1.13
+export TILE_ASPECT ?= 1.15
+export TILE_WEST_STATION ?= ibus_station|input_station
+export TILE_EAST_STATION ?= obus_station|output_station
+# The west region at 55% of the synthesized cells held 73% after placement, and
+# global routing overflowed 11,394 times over the offset decoder (second pass).
+export TOP_UTILIZATION ?= 0.45
+export TOP_CHANNEL ?= 8.0
+FLOORPLAN_SETTINGS = $(TILE_UTILIZATION) $(TILE_GROWTH) $(TILE_ASPECT) $(TILE_WEST_STATION) \
+  $(TILE_EAST_STATION) $(TOP_UTILIZATION) $(TOP_CHANNEL)
+
 # Constraints and mode
 export SIGNOFF_MODE := func
 SDC_smx_tile ?= constraints/smx_tile.sdc
@@ -132,13 +149,13 @@ $(BUILD_DIR)/$(1)/2_scan.odb: $(BUILD_DIR)/$(1)/2_scan.stamp
 	@tail -4 $(BUILD_DIR)/$(1)/2_scan.log
 
 $(BUILD_DIR)/$(1)/3_floorplan.stamp: $(BUILD_DIR)/$(1)/2_scan.odb FORCE
-	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/2_scan.odb $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pins.py
+	@STAMP_SETTINGS="$$(FLOORPLAN_SETTINGS)" $(STAMP) $$@ $(BUILD_DIR)/$(1)/2_scan.odb $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pins.py
 
 $(BUILD_DIR)/$(1)/3_floorplan.odb: $(BUILD_DIR)/$(1)/3_floorplan.stamp
 	@echo "== $(1): floorplan"
 	$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py > $(BUILD_DIR)/$(1)/3_floorplan.log 2>&1 || \
 	  (grep -E "ERROR|Error|Traceback|SystemExit|^[a-z]+:" $(BUILD_DIR)/$(1)/3_floorplan.log | tail -5; exit 1)
-	@grep -E "^(cells|band|core|outline|pins|utilization):" $(BUILD_DIR)/$(1)/3_floorplan.log
+	@grep -E "^(cells|band|core|outline|pins|station|fence|utilization):" $(BUILD_DIR)/$(1)/3_floorplan.log
 
 $(BUILD_DIR)/$(1)/4_pdn.stamp: $(BUILD_DIR)/$(1)/3_floorplan.odb FORCE
 	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/3_floorplan.odb $(FLOW_DIR)/pdn_$(1).tcl

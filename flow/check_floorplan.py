@@ -14,8 +14,11 @@ HALO = 2.0
 PIN_ROOM = 8.0
 UPRIGHT = ("R0", "MY")
 CHAINS = 8
-TILE_BUSES = [("ibus_w", "ibus_e"), ("obus_w", "obus_e"), ("sbus_w", "sbus_e"), ("fbus_e", "fbus_w"),
+TILE_BUSES = [("ibus_w", "ibus_e"), ("obus_w", "obus_e"), ("sbus_w", "sbus_e"), ("fbus_w", "fbus_e"),
               ("scan_in", "scan_out")]
+TILE_WEST_SINGLES = ("clk", "rst", "scan_en")
+NARROW_SLOTS = 3
+STATION_REACH = 10.0
 TOP_SIDES = {"west": ("in_", "clk", "rst_n", "test_mode", "scan_en", "scan_in"),
              "east": ("out_", "scan_out"),
              "north": ("cfg_",)}
@@ -169,11 +172,11 @@ for bterm in block.getBTerms():
 if side_heights:
     low = min(side_heights)
     high = max(side_heights)
-    for macro in macros:
-        box = macro.getBBox()
-        if box.yMax() + halo > low and box.yMin() - halo < high:
-            fail(f"{macro.getName()} reaches into the pin band from {low / dbu:.2f} to {high / dbu:.2f} um")
-    note(f"pin band from {low / dbu:.2f} to {high / dbu:.2f} um clear of macros")
+    intruders = [macro for macro in macros
+                 if macro.getBBox().yMax() + halo > low and macro.getBBox().yMin() - halo < high]
+    for macro in intruders:
+        fail(f"{macro.getName()} reaches into the pin band from {low / dbu:.2f} to {high / dbu:.2f} um")
+    note(f"pin band from {low / dbu:.2f} to {high / dbu:.2f} um, {len(intruders)} macros in it")
 
 # Check pin sides, and that each tile bus bit crosses at one height
 terms = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
@@ -192,18 +195,72 @@ for name, bterm in terms.items():
     if side != wanted:
         fail(f"pin {name} is on the {side} edge, not the {wanted}")
 if level == "smx_tile":
+    # Check that every pin belongs to a bus crossing or to the west singles
+    # A pin of any other kind could give a tile its position in the row.
+    bus_names = {name for pair in TILE_BUSES for name in pair}
+    for name in terms:
+        if split_name(name)[0] not in bus_names and name not in TILE_WEST_SINGLES:
+            fail(f"pin {name} is neither a bus bit nor one of {', '.join(TILE_WEST_SINGLES)}")
+
+    # Check that each east pin lies at the height of the west pin that the neighbour joins it to
+    # The wide side of the statistics and fragment buses has one private slot
+    # more than the narrow side, and the shared slot above them moves up by it.
     pairs = 0
+    shifted = 0
     for west, east in TILE_BUSES:
-        for name, bterm in terms.items():
-            base, bit = split_name(name)
-            if base != west or f"{east}[{bit}]" not in terms:
+        widths = {}
+        for base in (west, east):
+            bits = [split_name(name)[1] for name in terms if split_name(name)[0] == base]
+            widths[base] = max(bits) + 1 if bits else 0
+        slot = widths[west] - widths[east]
+        if slot < 0:
+            fail(f"{east} is wider than {west}, and the pin plan has no place for that")
+            continue
+        for bit in range(widths[east]):
+            partner = bit if bit < NARROW_SLOTS * slot else bit + slot
+            west_name = f"{west}[{partner}]"
+            east_name = f"{east}[{bit}]"
+            if west_name not in terms or east_name not in terms:
+                fail(f"{east_name} has no partner {west_name}")
                 continue
-            west_box = pin_box(bterm)
-            east_box = pin_box(terms[f"{east}[{bit}]"])
+            west_box = pin_box(terms[west_name])
+            east_box = pin_box(terms[east_name])
             if west_box and east_box and west_box.yMin() + west_box.yMax() != east_box.yMin() + east_box.yMax():
-                fail(f"{name} and {east}[{bit}] lie at different heights")
+                fail(f"{west_name} and {east_name} lie at different heights")
             pairs += 1
-    note(f"{pairs} bus bits cross at one height")
+            shifted += partner != bit
+    note(f"{pairs} bus bits paired across the tile, {shifted} of them shifted by a slot")
+
+    # Check that no two pins of one edge share a track
+    for side in ("west", "east"):
+        heights = {}
+        for name, bterm in terms.items():
+            box = pin_box(bterm)
+            if box is not None and pin_side(box, die) == side:
+                heights.setdefault(box.yMin() + box.yMax(), []).append(name)
+        for names in heights.values():
+            if len(names) > 1:
+                fail(f"{' and '.join(sorted(names)[:2])} share a height on the {side} edge")
+
+    # Check that each station stands fixed at its own edge
+    for side, variable in (("west", "TILE_WEST_STATION"), ("east", "TILE_EAST_STATION")):
+        pattern = os.environ.get(variable)
+        if not pattern:
+            fail(f"{variable} is not set, so the {side} station cannot be found")
+            continue
+        flops = [inst for inst in insts
+                 if inst.getMaster().getName().startswith(("SDF", "DFF")) and re.search(pattern, inst.getName())]
+        if not flops:
+            fail(f"no flop matches the {side} station's pattern '{pattern}'")
+            continue
+        reach = [(inst.getBBox().xMax() - core.xMin() if side == "west" else core.xMax() - inst.getBBox().xMin()) / dbu
+                 for inst in flops]
+        loose = [inst.getName() for inst in flops if not inst.isFixed()]
+        if loose:
+            fail(f"{len(loose)} flops of the {side} station are not fixed, {loose[0]} among them")
+        if max(reach) > STATION_REACH:
+            fail(f"the {side} station reaches {max(reach):.2f} um from its edge, more than {STATION_REACH} um")
+        note(f"{side} station: {len(flops)} flops within {max(reach):.2f} um of the edge")
 else:
     tiles = sorted((inst for inst in insts if inst.getMaster().getName() == "smx_tile"),
                    key=lambda inst: inst.getBBox().xMin())
@@ -213,9 +270,13 @@ else:
             fail(f"the channel between {left.getName()} and {right.getName()} is {channel:.1f} um")
         if left.getBBox().yMin() != right.getBBox().yMin() or left.getOrient() != right.getOrient():
             fail(f"{left.getName()} and {right.getName()} do not line up their bus pins")
+    pitch = block.getDb().getTech().findLayer("M4").getPitch()
     for tile in tiles:
         if tile.getOrient() != "R0":
             fail(f"{tile.getName()} is {tile.getOrient()}, and the pin plan needs R0")
+        if tile.getBBox().yMin() % pitch:
+            fail(f"{tile.getName()} stands at {tile.getBBox().yMin() / dbu:.3f} um, off the M4 pitch, "
+                 f"so its pins miss the top's tracks")
 
     # Check that each point-to-point wire between neighbours runs straight
     wires = 0
@@ -256,9 +317,15 @@ if flops and stitched:
         seen = set()
         while net is not None and net.getId() not in seen:
             seen.add(net.getId())
-            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+            # Follow the net through repair buffers, which a station's long wire gets
+            nets = [net]
+            for branch in nets:
+                nets += [iterm.getInst().findITerm("Y").getNet() for iterm in branch.getITerms()
+                         if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("BUF")
+                         and iterm.getInst().findITerm("Y").getNet() is not None]
+            if any(bterm.getName() == f"scan_out[{index}]" for branch in nets for bterm in branch.getBTerms()):
                 break
-            follower = next((iterm for iterm in net.getITerms()
+            follower = next((iterm for branch in nets for iterm in branch.getITerms()
                              if iterm.getMTerm().getName() in ("SI", f"scan_in[{index}]")), None)
             if follower is None:
                 fail(f"chain {index} stops after {length} flops")

@@ -2,6 +2,7 @@
 
 import math
 import os
+import re
 import sys
 
 import odb
@@ -13,8 +14,6 @@ import pins  # noqa: E402
 level = os.environ["DESIGN"]
 out = os.environ["OUT"]
 
-UTILIZATION = 0.48
-GROWTH = 1.12
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
@@ -34,15 +33,20 @@ STRAP_PAIR = 0.504
 STRAP_CLEARANCE = 0.56
 
 # Top strip
-CHANNEL = 8.0
 WEST_MIN = 100.0
 EAST_WIDTH = 16.2
 TOP_MARGIN = 3.24
-# The west region at 55% of the synthesized cells held 73% after placement, and
-# global routing overflowed 11,394 times over the offset decoder (second pass).
-TOP_UTILIZATION = 0.45
+# A tile row on a multiple of 2.16 um, both row height and M4 pitch, puts the
+# tiles' M4 pins on the top's tracks.
+TILE_ROW_GRID = 2.16
 BANK_X = 8.0
 BANK_GAP = 16.0
+
+
+def setting(name):
+    if not os.environ.get(name):
+        raise SystemExit(f"floorplan: {name} is not set (flow/Makefile sets it)")
+    return os.environ[name]
 
 
 def snap(value, grid):
@@ -123,6 +127,110 @@ def insert_taps(design):
                          f"-endcap_master TAPCELL_ASAP7_75t_R -halo_width_x {HALO} -halo_width_y {HALO}")
 
 
+def pins_near(inst, side, die):
+    """Return the heights of the side's pins on the flop's nets or one cell beyond them."""
+    heights = []
+    seen = set()
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getNet() and iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName() not in ("SI", "SE")]
+    for _ in range(2):
+        beyond = []
+        for net in nets:
+            if net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            for bterm in net.getBTerms():
+                box = bterm.getBPins()[0].getBoxes()[0] if bterm.getBPins() else None
+                if box and (box.xMin() <= die.xMin() if side == "west" else box.xMax() >= die.xMax()):
+                    heights.append((box.yMin() + box.yMax()) // 2)
+            for iterm in net.getITerms():
+                other = iterm.getInst()
+                if other is inst or other.getMaster().isBlock() or len(list(other.getITerms())) > 4:
+                    continue
+                beyond += [term.getNet() for term in other.getITerms() if term.getNet()]
+        nets = beyond
+    return heights
+
+
+def widest_size(block, master):
+    """Return the width of the widest master of the same kind, for any drive strength and threshold voltage."""
+    kind = re.match(r"(.*?x)\d", master.getName())
+    if kind is None:
+        return master.getWidth()
+    return max(other.getWidth() for library in block.getDb().getLibs() for other in library.getMasters()
+               if re.match(re.escape(kind.group(1)) + r"\d", other.getName()))
+
+
+def place_station(block, side, pattern, band_bottom):
+    """Stand each flop of a station at the west or east core edge, in the row nearest its pin."""
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(("SDF", "DFF")) and re.search(pattern, inst.getName())]
+    if not flops:
+        raise SystemExit(f"floorplan: no flop name matches the {side} station's pattern '{pattern}'")
+    core = block.getCoreArea()
+    die = block.getDieArea()
+
+    # Aim each flop at the middle of its own pins, or of the station's pins when it has none
+    targets = {}
+    for inst in flops:
+        heights = pins_near(inst, side, die)
+        if heights:
+            targets[inst.getName()] = sum(heights) / len(heights)
+    middle = sorted(targets.values())[len(targets) // 2] if targets else (band_bottom + core.yMax()) / 2
+
+    # Collect the band rows that reach the edge, with the taps in each
+    fixed = [inst.getBBox() for inst in block.getInsts() if inst.isFixed()]
+    rows = []
+    for row in block.getRows():
+        box = row.getBBox()
+        at_edge = box.xMin() == core.xMin() if side == "west" else box.xMax() == core.xMax()
+        if box.yMin() < band_bottom or not at_edge:
+            continue
+        blocked = [(cell.xMin(), cell.xMax()) for cell in fixed if cell.yMin() < box.yMax() and cell.yMax() > box.yMin()]
+        rows.append({"row": row, "box": box, "blocked": blocked, "edge": 0})
+    if not rows:
+        raise SystemExit(f"floorplan: no row reaches the {side} edge above the macros")
+
+    # Fill the rows nearest each flop's target first, keeping each flop off the taps
+    # The flops are fixed, so that global placement leaves them by their pins.
+    # Repair resizes fixed cells in place, growing them east, and the legalizer
+    # cannot move them apart, so each flop gets the width of its widest size.
+    site = microns(SITE_WIDTH, block)
+    reach = 0
+    for inst in sorted(flops, key=lambda inst: targets.get(inst.getName(), middle)):
+        width = widest_size(block, inst.getMaster())
+        target = targets.get(inst.getName(), middle)
+        best = None
+        for entry in rows:
+            box = entry["box"]
+            offset = entry["edge"]
+            while True:
+                if side == "west":
+                    x_min = box.xMin() + offset
+                    x_max = x_min + width
+                else:
+                    x_max = box.xMax() - offset
+                    x_min = x_max - width
+                clash = [span for span in entry["blocked"] if span[0] < x_max and span[1] > x_min]
+                if not clash:
+                    break
+                offset = (max(span[1] for span in clash) - box.xMin() if side == "west"
+                          else box.xMax() - min(span[0] for span in clash))
+                offset = -(-offset // site) * site
+            cost = offset + abs((box.yMin() + box.yMax()) / 2 - target)
+            if best is None or cost < best[0]:
+                best = (cost, entry, offset, x_min)
+        _, entry, offset, x_min = best
+        inst.setOrient(entry["row"].getOrient())
+        inst.setLocation(x_min, entry["box"].yMin())
+        inst.setPlacementStatus("FIRM")
+        entry["edge"] = offset + width
+        reach = max(reach, entry["edge"])
+    dbu = block.getDbUnitsPerMicron()
+    print(f"station: {side}, {len(flops)} flops of {area_of(flops, block):.0f} um2 matching '{pattern}', "
+          f"{len(targets)} beside their pins, within {reach / dbu:.2f} um of the edge")
+
+
 def floorplan_tile(design, block):
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
@@ -133,25 +241,30 @@ def floorplan_tile(design, block):
     if len(cache) != 1 or len(banks) != 2:
         raise SystemExit(f"floorplan: expected one cache and two fragment banks, found {len(cache)} and {len(banks)}")
     cache = cache[0]
+    utilization = float(setting("TILE_UTILIZATION"))
+    growth = float(setting("TILE_GROWTH"))
+    aspect = float(setting("TILE_ASPECT"))
 
-    # Derive the outline from the cell area and the pin band
+    # Size the core for the routed cells at the tile's aspect
     cell_area = area_of(cells, block)
     macro_area = area_of(macros, block)
-    core_area = (cell_area * GROWTH + macro_area) / UTILIZATION
+    core_area = (cell_area * growth + macro_area) / utilization
     cache_width, cache_height = master_size(cache.getMaster(), block)
     bank_width, bank_height = master_size(banks[0].getMaster(), block)
     macro_row_height = max(cache_height, bank_height)
     macro_row_width = ROW_X + 2 * bank_width + STORE_GAP + ROW_GAP + cache_width
     pin_rows = len(pins.tile_rows(block))
-    band = pin_rows * PIN_PITCH
-    core_height = snap(macro_row_height + HALO + band, ROW_HEIGHT)
+    least_band = pin_rows * PIN_PITCH
+    core_height = snap(max(math.sqrt(core_area / aspect), macro_row_height + HALO + least_band), ROW_HEIGHT)
     core_width = snap(max(core_area / core_height, macro_row_width + 2 * HALO), SITE_WIDTH)
     width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH)
     height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
+    band = core_height - macro_row_height - HALO
     print(f"cells: {len(cells)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
-    print(f"band: {pin_rows} pin heights need {band:.1f} um above a macro row of {macro_row_height:.1f} um")
-    print(f"core: {core_width:.3f} x {core_height:.3f} um for {core_area:.0f} um2 at {UTILIZATION:.0%} "
-          f"with {GROWTH - 1:.0%} growth in placement")
+    print(f"core: {core_width:.3f} x {core_height:.3f} um for {core_area:.0f} um2, {utilization:.0%} of the cells "
+          f"grown by {growth - 1:.0%} in placement, tree and repair, aspect {core_width / core_height:.2f}")
+    print(f"band: {band:.1f} um above a macro row of {macro_row_height:.1f} um for {pin_rows} pin heights "
+          f"(at least {least_band:.1f} um)")
     initialize(design, width, height)
 
     # Stand the fragment banks pin to pin with the store logic between them
@@ -182,7 +295,11 @@ def floorplan_tile(design, block):
     die = block.getDieArea()
     bottom = microns(row_y + macro_row_height + HALO, block)
     pins.place_tile_pins(block, bottom, die.yMax() - microns(CORE_MARGIN, block))
-    return cell_area + macro_area, core_width * core_height
+
+    # Stand the input station at the west edge and the output station at the east edge
+    place_station(block, "west", setting("TILE_WEST_STATION"), bottom)
+    place_station(block, "east", setting("TILE_EAST_STATION"), bottom)
+    return cell_area + macro_area, core_width * core_height, cell_area * growth + macro_area
 
 
 def floorplan_top(design, block):
@@ -199,10 +316,12 @@ def floorplan_top(design, block):
     bank_width, bank_height = master_size(banks[0].getMaster(), block)
     cell_area = area_of(cells, block)
     macro_area = area_of(banks, block)
+    utilization = float(setting("TOP_UTILIZATION"))
+    channel = float(setting("TOP_CHANNEL"))
     core_height = snap(tile_height + 2 * TOP_MARGIN, ROW_HEIGHT)
-    west_area = (cell_area + macro_area) / TOP_UTILIZATION - EAST_WIDTH * core_height
+    west_area = (cell_area + macro_area) / utilization - EAST_WIDTH * core_height
     west = snap(max(WEST_MIN, west_area / core_height, BANK_X + 2 * bank_width + BANK_GAP + HALO), SITE_WIDTH)
-    core_width = snap(west + 4 * tile_width + 4 * CHANNEL + EAST_WIDTH, SITE_WIDTH)
+    core_width = snap(west + 4 * tile_width + 4 * channel + EAST_WIDTH, SITE_WIDTH)
     width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH)
     height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
     print(f"cells: {len(cells)} cells of {cell_area:.0f} um2, four banks of {macro_area:.0f} um2")
@@ -210,9 +329,9 @@ def floorplan_top(design, block):
     initialize(design, width, height)
 
     # Place the tiles in a row, each bus pin facing its neighbour's
-    tile_y = snap(CORE_MARGIN + TOP_MARGIN, ROW_HEIGHT)
+    tile_y = snap(CORE_MARGIN + TOP_MARGIN, TILE_ROW_GRID)
     for index, tile in enumerate(tiles):
-        tile_x = snap(CORE_MARGIN + west + index * (tile_width + CHANNEL), SITE_WIDTH)
+        tile_x = snap(CORE_MARGIN + west + index * (tile_width + channel), SITE_WIDTH)
         place(tile, block, tile_x, tile_y, "R0")
 
     # Put two result banks south and two north of the middle band, each pair pin to pin
@@ -286,9 +405,10 @@ design.readDb(os.path.join(out, "2_scan.odb"))
 block = design.getBlock()
 
 if level == "smx_tile":
-    used, core = floorplan_tile(design, block)
+    used, core, routed = floorplan_tile(design, block)
+    print(f"utilization: {used / core:.1%} of the core before placement, {routed / core:.1%} expected when routed")
 else:
     used, core = floorplan_top(design, block)
-print(f"utilization: {used / core:.1%} of the core before placement")
+    print(f"utilization: {used / core:.1%} of the core before placement")
 
 design.writeDb(os.path.join(out, "3_floorplan.odb"))

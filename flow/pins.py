@@ -12,13 +12,19 @@ TRACK_PITCH = 0.048
 
 # Tile buses from south to north, each bit pairing its west and east pins
 TILE_BUSES = [
-    ("fbus_w", "fbus_e", 209),
-    ("sbus_w", "sbus_e", 179),
-    ("scan_in", "scan_out", 8),
-    ("ibus_w", "ibus_e", 286),
-    ("obus_w", "obus_e", 273),
+    ("fbus_w", "fbus_e"),
+    ("sbus_w", "sbus_e"),
+    ("scan_in", "scan_out"),
+    ("ibus_w", "ibus_e"),
+    ("obus_w", "obus_e"),
 ]
 TILE_WEST_SINGLES = ["rst", "scan_en", "clk"]
+
+# Private slots on the narrow side of the statistics and fragment buses
+# The wide side of each bus has one private slot more. The top moves the shared
+# slot above them up by that slot from tile to tile, so a shared bit's east pin
+# must lie at the height of the west pin that its neighbour's bit reaches.
+NARROW_SLOTS = 3
 
 
 def split_name(name):
@@ -28,22 +34,45 @@ def split_name(name):
     return name, None
 
 
+def bus_width(names, base):
+    bits = [split_name(name)[1] for name in names if split_name(name)[0] == base]
+    return max(bits) + 1 if bits and None not in bits else 0
+
+
+def east_partner(bit, west_width, east_width):
+    """Return the east bit that the neighbour joins to west bit, or None."""
+    if west_width == east_width:
+        return bit
+    slot = west_width - east_width
+    if slot < 0:
+        raise SystemExit(f"pins: the east side is {-slot} bits wider than the west side")
+    if bit < NARROW_SLOTS * slot:
+        return bit
+    if bit < (NARROW_SLOTS + 1) * slot:
+        return None
+    return bit - slot
+
+
 def tile_rows(block):
     """Return (west name or None, east name or None) for each pin height, south to north."""
     names = {bterm.getName() for bterm in block.getBTerms()}
     rows = []
-    for west, east, width in TILE_BUSES:
-        for bit in range(width):
-            west_name = f"{west}[{bit}]"
-            east_name = f"{east}[{bit}]"
-            row = (west_name if west_name in names else None, east_name if east_name in names else None)
-            if row != (None, None):
-                rows.append(row)
+    for west, east in TILE_BUSES:
+        west_width = bus_width(names, west)
+        east_width = bus_width(names, east)
+        for bit in range(west_width):
+            partner = east_partner(bit, west_width, east_width)
+            east_name = f"{east}[{partner}]" if partner is not None else None
+            rows.append((f"{west}[{bit}]", east_name))
         if west == "scan_in":
-            rows.extend((single, None) for single in TILE_WEST_SINGLES)
-    missing = names - {name for row in rows for name in row if name}
+            rows.extend((single, None) for single in TILE_WEST_SINGLES if single in names)
+    placed = [name for row in rows for name in row if name]
+    missing = names - set(placed)
     if missing:
         raise SystemExit(f"pins: no place in the plan for {sorted(missing)[:8]}")
+    extra = set(placed) - names
+    if extra:
+        raise SystemExit(f"pins: the plan names pins that the tile lacks, {sorted(extra)[:8]}")
     return rows
 
 
