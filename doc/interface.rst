@@ -36,12 +36,14 @@ A beat is taken at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` comes from a register. It falls only
 when the engine must hold the next data beat, for the conditions in the
 Specification's Flow control, and never for a fixed number of cycles after a
-header beat, so a data beat can follow a header beat at the next edge. A
-data beat of the normalize or gradient pass taken at edge ``n`` gives
-``out_valid`` high after edge ``n + 19``, and the neighbour samples its
-output beat at edge ``n + 20``. ``out_valid`` and ``out_data`` come from the
-east port register. ``scan_out`` carries the tiles' chains, and the top's own
-chain segments are added by the flow.
+header beat, so a data beat can follow a header beat at the next edge. The
+only exception is a window's first data beat, which is taken at the second
+edge after a header beat at the earliest. A data beat of the normalize or
+gradient pass taken at edge ``n`` gives ``out_valid`` high after edge
+``n + 19``, and the neighbour samples its output beat at edge ``n + 20``.
+``out_valid`` and ``out_data`` come from the east port register.
+``scan_out`` carries the tiles' chains, and the top's own chain segments are
+added by the flow.
 
 Control port
 ------------

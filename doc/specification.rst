@@ -871,9 +871,10 @@ next data beat not built             low until the decoder has built its
                                      fields
 first data beat of a window          low until the two beats after it are
                                      built as well, as far as the offsets
-                                     received reach into them, so that the
-                                     beats after it are not held inside
-                                     the pass
+                                     received reach into them, and at the
+                                     edge right after a header beat, so
+                                     that the beats after it are not held
+                                     inside the pass
 header beat at the edge before       low while the next data beat is built
                                      open (a later offset could still add a
                                      start) or could be the window's last
@@ -932,6 +933,19 @@ beats from that one, which can then be accepted at edge ``n + 7`` at the
 earliest. You therefore keep full rate when each header beat leads the first
 data beat that holds one of its starts by seven cycles, and when the
 window's first four header beats come ahead of its first data beat.
+
+The window's first data beat is never taken at the edge right after a header
+beat. When the first four header beats come back to back, the last of them
+is usually written while the beats after the third one's offsets are built
+open, and the decoder rebuilds them from the oldest open one. Taking the
+first data beat at once let the data reach the rebuilt beats before they
+were ready, so one edge inside the pass was held. Waiting a cycle longer
+moves that wait in front of the pass. In the top bench
+(``+test=review +seed=1`` and ``+test=latency``) this removed the hold at
+the start of the statistics and normalize passes of the aligned_four and
+unaligned_four cases and of the statistics pass of review_r3. The
+workload's first data beat comes three cycles later (workload_start_ns 88.4
+to 91.0 ns).
 
 In the normalize, backward and gradient passes, a data beat that opens a
 local index of 256 or above also waits for its refill (see Refills). The
@@ -1157,6 +1171,18 @@ opens up to 17 indices in about ten input cycles. A run of such segments
 above local index 255 therefore holds the input for a few cycles in
 gradient (12 edges in the gradient pass of the review_r3 case in the top
 bench).
+
+A queue of 32 segments lets two tiles' blocks wait in it at once. In the top
+bench (``+test=latency``) it took the holds of the review_r3 case from 11 to
+9 in normalize and from 12 to 9 in gradient, while the sender grew from
+40,428 to 62,896 cells (generic Yosys synthesis of the module alone), so the
+queue stays at 16 segments. Giving the shared slot to the tile with the
+oldest refill instead of in turn changed the holds by one at most. Neither
+removes them. Headers at the four-entry limit name a tile's segments about
+20 cycles before their data in gradient, and the 17 local indices of a block
+then need close to one local index a cycle for that tile, which is the most
+that its private slot and the shared slot give it. This account comes from
+reading the run and is not proven.
 
 ``sender_ready_through[k][t]`` is the highest local index of tile ``t`` up
 to which every index is either not a refill or was sent ``REFILL_LEAD - k``

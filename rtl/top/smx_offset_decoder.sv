@@ -163,6 +163,7 @@ module smx_offset_decoder
   // in_ready terms
   logic        hold_common;
   logic        first_wait;
+  logic        first_pending;
   logic [2:0]  switch_settle;
   logic [4:0]  switch_margin;
   logic        switch_done_seen;
@@ -623,10 +624,12 @@ module smx_offset_decoder
   assign hold_common = merge_hold | sender_hold | rewinding | window_start | (state == SWITCH);
 
   // Take a window's first data beat only once the two beats after it are
-  // built too, as far as the offsets received reach into them. The decoder
-  // is still folding the first header beats then, and the beats after would
-  // otherwise be held inside the pass. Waiting cannot lock up, because it
-  // waits only for a beat that the offsets received already reach.
+  // built too, as far as the offsets received reach into them, and never at
+  // the edge right after a header beat. The decoder is still folding the
+  // first header beats then, and the rebuild of the open beats after the
+  // last of them would otherwise hold the data inside the pass. Waiting
+  // cannot lock up, because it waits only for a beat that the offsets
+  // received already reach.
   always_comb begin
     logic reach_second;
     logic reach_third;
@@ -636,9 +639,10 @@ module smx_offset_decoder
       reach_second = reach_second | (tracked_valid[s] && tracked_top[s] != '0);
       reach_third  = reach_third | (tracked_valid[s] && tracked_top[s] > 29'd1);
     end
-    first_wait = head_beat == '0 && !port_data_accept && !beat_final[0] &&
-                 ((!beat_valid[1] && reach_second) ||
-                  (beat_valid[1] && !beat_final[1] && !beat_valid[2] && reach_third));
+    first_pending = head_beat == '0 && !port_data_accept;
+    first_wait    = first_pending && !beat_final[0] &&
+                    ((!beat_valid[1] && reach_second) ||
+                     (beat_valid[1] && !beat_final[1] && !beat_valid[2] && reach_third));
   end
 
   // Answer for the edge after next, by what the next edge takes. After a
@@ -659,7 +663,7 @@ module smx_offset_decoder
       ready_data   = !hold_common & fifo_data_ok & !beat_final[next] & beat_valid[after] & settled[after] &
                      (checked_after | header_due_data) & backlog_data_ok;
       ready_header = !hold_common & fifo_header_ok & beat_valid[next] & !beat_open[next] & final_known[next] &
-                     checked_next & backlog_idle_ok & !first_wait;
+                     checked_next & backlog_idle_ok & !first_pending;
       early_idle   = !checked_next;
       early_data   = !checked_after;
     end else begin
