@@ -372,56 +372,217 @@ module smx_block_buffer #(
   logic                   fill_ready;
   logic [LOOK-1:0][LOOK-1:0] fill_take;
 
-  // Fill the lanes after the held rows straight from the station when its
-  // beat is the one that the held rows wait for.
+  // Form two slices side by side: one from the held rows alone, and one
+  // that fills the lanes after the held rows straight from the station.
+  // Only normalize and gradient take the second, so it needs no start rule,
+  // merge or wait, and the station's own bits pick between the two at the
+  // end. Statistics and backward slices take a station beat one cycle
+  // later, through the slice register, because they have no latency target.
+  localparam int HELD = 0;
+  localparam int FRESH = 1;
+
   logic                   fill;
-  logic [LOOK-1:0]        slice_rows;
-  logic [LOOK-1:0]        slice_starts;
-  logic [LOOK-1:0]        slice_opens;
-  logic [LOOK-1:0]        slice_block_last;
-  logic [LOOK-1:0]        slice_fresh;
-  logic                   slice_tile_first;
-  logic [1:0]             head_pass;
-  logic [5:0]             slice_slot;
+  logic                   flush_pending;
+  logic [1:0][LOOK-1:0]   form_rows;
+  logic [1:0][LOOK-1:0]   form_starts;
+  logic [1:0][LOOK-1:0]   form_opens;
+  logic [1:0][LOOK-1:0]   form_block_last;
+  logic [1:0][LOOK-1:0]   form_fresh;
+  logic [1:0]             form_tile_first;
+  logic [1:0][1:0]        form_pass;
+  logic [1:0][5:0]        form_slot;
 
-  assign fill = fill_ready && bus_own;
+  assign fill = fill_ready && bus_own && bus_pass[0];
 
+  // lay out the rows of both slices
   always_comb begin
+    form_rows[HELD] = held_rows;
+    form_starts[HELD] = held_rows & held_starts;
+    form_opens[HELD] = held_rows & held_opens;
+    form_block_last[HELD] = held_rows & held_block_last;
+    form_fresh[HELD] = '0;
+    form_tile_first[HELD] = held_tile_first;
+    form_pass[HELD] = held_pass;
+    form_slot[HELD] = held_slot;
+
     for (int k = 0; k < LOOK; k++) begin
       logic from_bus;
-      from_bus = fill && held_count <= 3'(k);
-      slice_rows[k] = held_rows[k] || (from_bus && |(fill_take[k] & bus_row_mask[LOOK-1:0]));
-      slice_starts[k] = (held_rows[k] && held_starts[k]) || (from_bus && |(fill_take[k] & bus_starts[LOOK-1:0]));
-      slice_opens[k] = (held_rows[k] && held_opens[k]) || (from_bus && |(fill_take[k] & bus_opens[LOOK-1:0]));
-      slice_block_last[k] = (held_rows[k] && held_block_last[k]) ||
-                            (from_bus && bus_last && |(fill_take[k] & (bus_row_mask[LOOK-1:0] & ~(bus_row_mask[LOOK:1]))));
-      slice_fresh[k] = from_bus;
+      from_bus = held_count <= 3'(k);
+      form_rows[FRESH][k] = held_rows[k] || (from_bus && |(fill_take[k] & bus_row_mask[LOOK-1:0]));
+      form_starts[FRESH][k] = (held_rows[k] && held_starts[k]) || (from_bus && |(fill_take[k] & bus_starts[LOOK-1:0]));
+      form_opens[FRESH][k] = (held_rows[k] && held_opens[k]) || (from_bus && |(fill_take[k] & bus_opens[LOOK-1:0]));
+      form_block_last[FRESH][k] = (held_rows[k] && held_block_last[k]) ||
+                                  (from_bus && bus_last && |(fill_take[k] & (bus_row_mask[LOOK-1:0] & ~(bus_row_mask[LOOK:1]))));
+      form_fresh[FRESH][k] = from_bus;
     end
     if (held_count == 3'd0) begin
-      slice_tile_first = fill && bus_tile_first;
-      head_pass = bus_pass;
-      slice_slot = bus_pairs ? {write_index, 3'd0} : {write_index[1:0], 4'd0};
+      form_tile_first[FRESH] = bus_tile_first;
+      form_pass[FRESH] = bus_pass;
+      form_slot[FRESH] = bus_pairs ? {write_index, 3'd0} : {write_index[1:0], 4'd0};
     end else begin
-      slice_tile_first = held_tile_first;
-      head_pass = held_pass;
-      slice_slot = held_slot;
+      form_tile_first[FRESH] = held_tile_first;
+      form_pass[FRESH] = held_pass;
+      form_slot[FRESH] = held_slot;
     end
   end
 
-  // form the slice
+  // form each slice
+  logic [1:0]                 form_needs_stats;
+  logic [1:0]                 form_deterministic;
+  logic [1:0]                 form_flush_due;
+  logic [1:0]                 form_short_wait;
+  logic [1:0]                 form_stats_ok;
+  logic [1:0]                 form_restart;
+  logic [1:0]                 form_last_final;
+  logic [1:0]                 form_first_a;
+  logic [1:0]                 form_split;
+  logic [1:0]                 form_issue_merge;
+  logic [1:0]                 form_issue_flush;
+  logic [1:0]                 form_issue_slice;
+  logic [1:0][2:0]            form_length;
+  logic [1:0][2:0]            form_opens_count;
+  logic [1:0][LANES-1:0]      form_in_b;
+  logic [1:0][LANES-1:0][2:0] form_opens_before;
+
+  for (genvar f = 0; f < 2; f++) begin : g_form
+    logic [LOOK-1:0]  rows;
+    logic [LOOK-1:0]  starts;
+    logic [LOOK-1:0]  opens;
+    logic [LOOK-1:0]  block_last;
+    logic             merge;
+    logic             seen;
+    logic [2:0]       length;
+    logic             stopped;
+    logic             stop_start;
+    logic             stop_block;
+    logic             last_final;
+    logic [LANES-1:0] in_b;
+    logic [2:0]       opens_count;
+    logic [LANES-1:0][2:0] opens_before;
+
+    assign rows = form_rows[f];
+    assign starts = form_starts[f];
+    assign opens = form_opens[f];
+    assign block_last = form_block_last[f];
+
+    assign form_needs_stats[f] = form_pass[f] != PASS_STATISTICS;
+    assign form_deterministic[f] = f == HELD && !form_pass[f][0];
+    assign form_restart[f] = rows[0] && form_tile_first[f];
+
+    // An ended segment whose flush is still due closes in the slice that
+    // opens the next one, when that slice starts at row 0 of a block and has
+    // no other start, so that the slice holds the rows of the slice rule.
+    assign form_flush_due[f] = f == HELD && flush_pending;
+    assign merge = form_flush_due[f] && rows[0] && opens[0] && !form_tile_first[f] &&
+                   !(|(starts[LANES-1:1] & rows[LANES-1:1]));
+
+    always_comb begin
+      seen = merge;
+      length = 3'(LANES);
+      stopped = 1'b0;
+      stop_start = 1'b0;
+      stop_block = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (f == FRESH) begin
+          // Take the station rows up to the beat's end, so that the length
+          // waits only on the rows field.
+          if (!stopped && k > 0 && 3'(k - 1) < held_count && held_block_last[k-1]) begin
+            stopped = 1'b1;
+            stop_block = 1'b1;
+            length = 3'(k);
+          end else if (!stopped && 5'(k) >= 5'(held_count) + bus_rows) begin
+            stopped = 1'b1;
+            length = 3'(k);
+          end
+        end else if (!stopped) begin
+          if (k > 0 && block_last[k-1]) begin
+            stopped = 1'b1;
+            stop_block = 1'b1;
+            length = 3'(k);
+          end else if (!rows[k]) begin
+            stopped = 1'b1;
+            length = 3'(k);
+          end else if (k > 0 && starts[k] && form_deterministic[f]) begin
+            if (seen) begin
+              stopped = 1'b1;
+              stop_start = 1'b1;
+              length = 3'(k);
+            end else begin
+              seen = 1'b1;
+            end
+          end
+        end
+      end
+
+      // A deterministic slice that runs out of rows at a beat boundary waits
+      // for the next beat of its block in the slice register.
+      form_short_wait[f] = form_deterministic[f] && stopped && !stop_start && !stop_block && fill_ready &&
+                           held_count != 3'd0;
+
+      if (stop_start) begin
+        last_final = 1'b1;
+      end else if (length != 3'd0 && block_last[length - 3'd1]) begin
+        last_final = form_fresh[f][length - 3'd1] ? 1'b1 : beat_end[held_entry[length - 3'd1]];
+      end else if (rows[length]) begin
+        last_final = starts[length];
+      end else begin
+        last_final = 1'b0;
+      end
+    end
+
+    // Mark the rows of segment B and count the local indices. Lanes past
+    // the length are idle, so the marks and counts of the lanes need no
+    // length, and only the total does.
+    always_comb begin
+      logic since;
+      logic [2:0] count;
+      since = merge;
+      count = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (k > 0 && starts[k]) begin
+          since = 1'b1;
+        end
+        in_b[k] = since;
+        if (opens[k]) begin
+          count = count + 3'd1;
+        end
+        opens_before[k] = count;
+      end
+      opens_count = (length == 3'd0) ? 3'd0 : opens_before[length - 3'd1];
+    end
+
+    // wait for the statistics of the new local indices
+    assign form_stats_ok[f] = !form_needs_stats[f] || stats_available >= opens_count;
+
+    assign form_issue_merge[f] = merge && form_stats_ok[f] && length != 3'd0 && !form_short_wait[f];
+    assign form_issue_flush[f] = form_flush_due[f] && !form_issue_merge[f];
+    assign form_issue_slice[f] = length != 3'd0 && form_stats_ok[f] && !form_short_wait[f] &&
+                                 (!form_flush_due[f] || form_issue_merge[f]);
+
+    assign form_length[f] = length;
+    assign form_last_final[f] = last_final;
+    assign form_first_a[f] = !merge && opens[0];
+    always_comb begin
+      form_split[f] = merge;
+      for (int k = 1; k < LANES; k++) begin
+        if (starts[k] && 3'(k) < length) begin
+          form_split[f] = 1'b1;
+        end
+      end
+    end
+    assign form_in_b[f] = in_b;
+    assign form_opens_before[f] = opens_before;
+    assign form_opens_count[f] = opens_count;
+  end
+
+  // pick the slice
   logic               needs_stats;
   logic               deterministic;
-  logic               flush_pending;
-  logic               flush_due;
   logic               open;
   logic [1:0]         open_pass;
-  logic               merge;
-  logic               seen;
+  logic [1:0]         head_pass;
+  logic [5:0]         slice_slot;
   logic [2:0]         length;
-  logic               stopped;
-  logic               stop_start;
-  logic               stop_block;
-  logic               short_wait;
   logic               last_final;
   logic [LANES-1:0]   in_b;
   logic               split;
@@ -431,87 +592,25 @@ module smx_block_buffer #(
   logic [LANES-1:0][2:0] opens_before;
   logic [10:0]        local_count;
   logic [7:0]         local_a;
-  logic               stats_ok;
   logic               issue_merge;
   logic               issue_flush;
   logic               issue_slice;
-  logic               held_empty;
 
-  assign needs_stats = head_pass != PASS_STATISTICS;
-  assign deterministic = !head_pass[0];
-  assign held_empty = held_count == 3'd0;
-  assign restart = slice_rows[0] && slice_tile_first;
-
-  // An ended segment whose flush is still due closes in the slice that opens
-  // the next one, when that slice starts at row 0 of a block and has no other
-  // start, so that the slice holds the rows of the slice rule.
-  assign flush_due = flush_pending || (end_event && bus_own && held_empty && open && !open_pass[0]);
-  assign merge = flush_due && slice_rows[0] && slice_opens[0] && !slice_tile_first &&
-                 !(|(slice_starts[LANES-1:1] & slice_rows[LANES-1:1]));
-
-  always_comb begin
-    seen = merge;
-    length = 3'(LANES);
-    stopped = 1'b0;
-    stop_start = 1'b0;
-    stop_block = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      if (!stopped) begin
-        if (k > 0 && slice_block_last[k-1]) begin
-          stopped = 1'b1;
-          stop_block = 1'b1;
-          length = 3'(k);
-        end else if (!slice_rows[k]) begin
-          stopped = 1'b1;
-          length = 3'(k);
-        end else if (k > 0 && slice_starts[k] && deterministic) begin
-          if (seen) begin
-            stopped = 1'b1;
-            stop_start = 1'b1;
-            length = 3'(k);
-          end else begin
-            seen = 1'b1;
-          end
-        end
-      end
-    end
-
-    // A deterministic slice that runs out of rows at a beat boundary waits
-    // for the next beat of its block.
-    short_wait = deterministic && stopped && !stop_start && !stop_block && fill_ready && !bus_own && !held_empty;
-
-    if (stop_start) begin
-      last_final = 1'b1;
-    end else if (length != 3'd0 && slice_block_last[length - 3'd1]) begin
-      last_final = slice_fresh[length - 3'd1] ? 1'b1 : beat_end[held_entry[length - 3'd1]];
-    end else if (slice_rows[length]) begin
-      last_final = slice_starts[length];
-    end else begin
-      last_final = 1'b0;
-    end
-  end
-
-  // mark the rows of segment B and count the local indices
-  always_comb begin
-    logic since;
-    logic [2:0] count;
-    since = merge;
-    count = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (k > 0 && slice_starts[k] && 3'(k) < length) begin
-        since = 1'b1;
-      end
-      in_b[k] = since;
-      if (slice_opens[k] && 3'(k) < length) begin
-        count = count + 3'd1;
-      end
-      opens_before[k] = count;
-    end
-    opens_count = (length == 3'd0) ? 3'd0 : opens_before[length - 3'd1];
-  end
-
-  assign split = in_b[LANES-1];
-  assign first_a = !merge && slice_opens[0];
+  assign needs_stats = form_needs_stats[fill];
+  assign deterministic = form_deterministic[fill];
+  assign head_pass = form_pass[fill];
+  assign slice_slot = form_slot[fill];
+  assign length = form_length[fill];
+  assign last_final = form_last_final[fill];
+  assign in_b = form_in_b[fill];
+  assign split = form_split[fill];
+  assign first_a = form_first_a[fill];
+  assign restart = form_restart[fill];
+  assign opens_count = form_opens_count[fill];
+  assign opens_before = form_opens_before[fill];
+  assign issue_merge = form_issue_merge[fill];
+  assign issue_flush = form_issue_flush[fill];
+  assign issue_slice = form_issue_slice[fill];
 
   always_comb begin
     if (restart) begin
@@ -522,13 +621,6 @@ module smx_block_buffer #(
       local_a = local_count[7:0] - 8'd1;
     end
   end
-
-  // wait for the statistics of the new local indices
-  assign stats_ok = !needs_stats || stats_available >= opens_count;
-
-  assign issue_merge = merge && stats_ok && length != 3'd0 && !short_wait;
-  assign issue_flush = flush_due && !issue_merge;
-  assign issue_slice = length != 3'd0 && stats_ok && !short_wait && (!flush_due || issue_merge);
 
   assign stats_advance = (issue_slice && needs_stats) ? opens_count : 3'd0;
 
@@ -574,34 +666,57 @@ module smx_block_buffer #(
     end
   end
 
-  // step through the rows
-  logic [4:0]  consumed;
-  logic [1:0]  retire_count;
-  logic        retire_station;
-  logic [3:0]  row_next;
-  logic [2:0]  take;
+  // Step through the rows for every take at once, so that the take of the
+  // slice only picks among finished results.
+  logic [1:0]             retire_count;
+  logic                   retire_station;
+  logic [3:0]             row_next;
+  logic [2:0]             take;
+  logic [LANES:0][1:0]    retire_by;
+  logic [LANES:0][3:0]    row_by;
+  logic [LANES:0][2:0]    count_by;
+  logic [LANES:0]         waiting_by;
 
   assign take = issue_slice ? length : 3'd0;
-  assign consumed = {1'b0, row} + 5'(take);
 
   always_comb begin
     logic [4:0] size;
     size = head_pairs ? 5'd8 : 5'd16;
-    retire_count = 2'd0;
-    row_next = consumed[3:0];
-    if (view_ready[0] && consumed >= view_rows[0] && take != 3'd0) begin
-      retire_count = 2'd1;
-      row_next = 4'd0;
-      if (consumed > size) begin
-        row_next = 4'(consumed - size);
-        if (consumed - size >= view_rows[1]) begin
-          retire_count = 2'd2;
-          row_next = 4'd0;
+    for (int t = 0; t <= LANES; t++) begin
+      logic [4:0] consumed;
+      logic       counting;
+      consumed = {1'b0, row} + 5'(t);
+      retire_by[t] = 2'd0;
+      row_by[t] = consumed[3:0];
+      if (view_ready[0] && consumed >= view_rows[0] && t != 0) begin
+        retire_by[t] = 2'd1;
+        row_by[t] = 4'd0;
+        if (consumed > size) begin
+          row_by[t] = 4'(consumed - size);
+          if (consumed - size >= view_rows[1]) begin
+            retire_by[t] = 2'd2;
+            row_by[t] = 4'd0;
+          end
         end
       end
+
+      // count the rows that the slice register will hold
+      count_by[t] = '0;
+      counting = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        if (counting && window_rows[t + k]) begin
+          count_by[t] = count_by[t] + 3'd1;
+        end else begin
+          counting = 1'b0;
+        end
+      end
+      waiting_by[t] = window_waiting[t + 32'(count_by[t])];
     end
-    retire_station = (retire_count == 2'd1 && view_station[0]) || (retire_count == 2'd2 && view_station[1]);
   end
+
+  assign retire_count = retire_by[take];
+  assign row_next = row_by[take];
+  assign retire_station = (retire_count == 2'd1 && view_station[0]) || (retire_count == 2'd2 && view_station[1]);
 
   // load the slice register from the window
   always_ff @(posedge clk) begin
@@ -611,24 +726,15 @@ module smx_block_buffer #(
       fill_ready <= 1'b1;
       fill_take <= '0;
     end else begin
-      logic [2:0] count;
-      logic       counting;
-      count = '0;
-      counting = 1'b1;
       for (int k = 0; k < LOOK; k++) begin
         held_rows[k] <= window_rows[4'(take) + 4'(k)];
-        if (k < LANES && counting && window_rows[4'(take) + 4'(k)]) begin
-          count = count + 3'd1;
-        end else begin
-          counting = 1'b0;
-        end
       end
-      held_count <= count;
-      fill_ready <= window_waiting[4'(take) + 4'(count)];
+      held_count <= count_by[take];
+      fill_ready <= waiting_by[take];
       for (int k = 0; k < LOOK; k++) begin
         fill_take[k] <= '0;
-        if (3'(k) >= count) begin
-          fill_take[k][3'(k) - count] <= 1'b1;
+        if (3'(k) >= count_by[take]) begin
+          fill_take[k][3'(k) - count_by[take]] <= 1'b1;
         end
       end
     end
@@ -685,7 +791,16 @@ module smx_block_buffer #(
   logic [10:0] complete_total;
   logic [1:0]  finish_pass;
 
-  assign slice_count = (restart ? 11'd0 : local_count) + {8'd0, opens_count};
+  // add the new local indices to every count ahead of the slice
+  logic [LANES:0][10:0] count_plus;
+
+  always_comb begin
+    for (int j = 0; j <= LANES; j++) begin
+      count_plus[j] = local_count + 11'(j);
+    end
+  end
+
+  assign slice_count = restart ? {8'd0, opens_count} : count_plus[opens_count];
 
   always_comb begin
     head_close = '0;
@@ -843,6 +958,8 @@ module smx_block_buffer #(
       end
       assert (!(bus_own && occupancy == 4'(DEPTH) && retire_count == 2'd0))
         else $error("block buffer overflow");
+      assert (!(fill && (flush_pending || (held_count != 3'd0 && !held_pass[0]))))
+        else $error("station fills a slice of another pass or behind a due flush");
       if (issue_slice && head_pass[0]) begin
         for (int k = 0; k < LANES; k++) begin
           if (lane_valid[k]) begin

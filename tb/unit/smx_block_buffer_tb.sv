@@ -97,7 +97,7 @@ module smx_block_buffer_tb;
     if (trace && !rst) begin
       $display("%0t bus %b/%b held %0d fill %b row %0d occupancy %0d length %0d ok %b flush %b wait %b lanes %b %h %h %h %h %h", $time,
                station[IBUS_VALID], station[IBUS_TAG], dut.held_count, dut.fill_ready, dut.row, dut.occupancy,
-               dut.length, dut.stats_ok, dut.flush_due, dut.short_wait,
+               dut.length, dut.form_stats_ok[dut.fill], dut.form_flush_due[dut.fill], dut.form_short_wait[dut.fill],
                lane_valid, lane_value[0], lane_value[1], lane_value[2], lane_value[3], lane_value[4]);
     end
   end
