@@ -492,14 +492,22 @@ beat has at least four cycles of slack.
 
 The lanes read a slice in one of two ways:
 
-* A slice that starts at row 0 of the beat in the input station reads its
-  rows straight from the station. The first slice of a block enters S1 this
-  way at edge ``c + 1``.
+* In normalize and gradient, a slice that starts at row 0 of the beat in the
+  input station reads its rows straight from the station. The first slice of
+  a block enters S1 this way at edge ``c + 1``. A slice whose held rows end at
+  the last row of a beat, while the block's next beat is in the station,
+  takes its remaining rows straight from the station too.
 * Every other slice is read into a slice register one cycle ahead of S1, from
-  the block buffer or the station. When the slice ends at the last row of a
-  beat and the next beat of the block is in the station, the slice takes its
-  remaining rows straight from the station.
+  the block buffer or the station.
 
+In every cycle the tile forms two slices side by side, one from the slice
+register alone and one that adds the rows of the station, and the station's
+valid, tag and pass bits pick one of them. The second kind follows the
+positional rule only, so its length depends on the station's rows field
+alone, and its local indices are counted from the station's starts apart
+from the held rows. Statistics and backward slices take the rows of a
+station beat one cycle later, through the slice register, because these
+passes have no latency target and their grouping does not depend on timing.
 The block buffer's row select therefore never shares a cycle with S1, and no
 path runs from the tile's west pins to anything but the input station.
 
@@ -541,12 +549,16 @@ Signal             Direction Meaning
 ``available``      to lanes  how many of entries 1 to 5 are ready (0 to 5)
 ``advance``        to cache  local indices that the slice entering S1 opens
                              (0 to 5)
-``stats_take[k]``  lane k    entry that lane ``k`` reads (0 to 5)
+``stats_take[k]``  lane k    entry that lane ``k`` reads (one-hot, 6 bits)
 ================== ========= ================================================
 
 Lane ``k`` reads entry ``j``, where ``j`` counts the rows among the slice's
 rows 0 to ``k`` that open a local index. A slice issues only when
 ``advance <= available`` (in the statistics pass it needs no entries).
+For a slice that takes rows from the input station, the block buffer keeps
+the held rows' counts in the slice register and adds the station's starts
+last. It checks the statistics for every possible count of station rows at
+once, and the station's rows field picks the result.
 
 Memories
 --------

@@ -16,7 +16,7 @@ module smx_block_buffer #(
 
   input  logic [2:0]             stats_available,
   output logic [2:0]             stats_advance,
-  output logic [LANES-1:0][2:0]  stats_take,
+  output logic [LANES-1:0][5:0]  stats_take,
 
   output logic                   pass_finished,
   output logic [10:0]            local_total,
@@ -369,6 +369,10 @@ module smx_block_buffer #(
   logic [1:0]             held_pass;
   logic [5:0]             held_slot;
   logic [2:0]             held_count;
+  logic [LANES-1:0][2:0]  held_before;
+  logic [2:0]             held_total;
+  logic                   held_stop;
+  logic [2:0]             held_stop_count;
   logic                   fill_ready;
   logic [LOOK-1:0][LOOK-1:0] fill_take;
 
@@ -394,6 +398,14 @@ module smx_block_buffer #(
 
   assign fill = fill_ready && bus_own && bus_pass[0];
 
+  // The fresh slice never reaches past the station's rows, so it reads the
+  // starts without the row mask.
+  logic [LOOK-1:0] raw_starts;
+  logic [LOOK-1:0] raw_opens;
+
+  assign raw_starts = station[IBUS_STARTS +: LOOK];
+  assign raw_opens = {raw_starts[LOOK-1:1], raw_starts[0] || start_between || bus_tile_first};
+
   // lay out the rows of both slices
   always_comb begin
     form_rows[HELD] = held_rows;
@@ -409,8 +421,8 @@ module smx_block_buffer #(
       logic from_bus;
       from_bus = held_count <= 3'(k);
       form_rows[FRESH][k] = held_rows[k] || (from_bus && |(fill_take[k] & bus_row_mask[LOOK-1:0]));
-      form_starts[FRESH][k] = (held_rows[k] && held_starts[k]) || (from_bus && |(fill_take[k] & bus_starts[LOOK-1:0]));
-      form_opens[FRESH][k] = (held_rows[k] && held_opens[k]) || (from_bus && |(fill_take[k] & bus_opens[LOOK-1:0]));
+      form_starts[FRESH][k] = (held_rows[k] && held_starts[k]) || (from_bus && |(fill_take[k] & raw_starts[LOOK-1:0]));
+      form_opens[FRESH][k] = (held_rows[k] && held_opens[k]) || (from_bus && |(fill_take[k] & raw_opens[LOOK-1:0]));
       form_block_last[FRESH][k] = (held_rows[k] && held_block_last[k]) ||
                                   (from_bus && bus_last && |(fill_take[k] & (bus_row_mask[LOOK-1:0] & ~(bus_row_mask[LOOK:1]))));
       form_fresh[FRESH][k] = from_bus;
@@ -442,7 +454,8 @@ module smx_block_buffer #(
   logic [1:0][2:0]            form_length;
   logic [1:0][2:0]            form_opens_count;
   logic [1:0][LANES-1:0]      form_in_b;
-  logic [1:0][LANES-1:0][2:0] form_opens_before;
+  logic [1:0][LANES-1:0][5:0] form_take;
+  logic [1:0][2:0]            form_advance;
 
   for (genvar f = 0; f < 2; f++) begin : g_form
     logic [LOOK-1:0]  rows;
@@ -459,7 +472,7 @@ module smx_block_buffer #(
     logic [LANES-1:0] in_b;
     logic [2:0]       opens_count;
     logic [LANES-1:0][2:0] opens_before;
-
+  
     assign rows = form_rows[f];
     assign starts = form_starts[f];
     assign opens = form_opens[f];
@@ -552,7 +565,9 @@ module smx_block_buffer #(
     end
 
     // wait for the statistics of the new local indices
-    assign form_stats_ok[f] = !form_needs_stats[f] || stats_available >= opens_count;
+    if (f == HELD) begin : g_held_ok
+      assign form_stats_ok[f] = !form_needs_stats[f] || stats_available >= form_opens_count[f];
+    end
 
     assign form_issue_merge[f] = merge && form_stats_ok[f] && length != 3'd0 && !form_short_wait[f];
     assign form_issue_flush[f] = form_flush_due[f] && !form_issue_merge[f];
@@ -571,12 +586,107 @@ module smx_block_buffer #(
       end
     end
     assign form_in_b[f] = in_b;
-    assign form_opens_before[f] = opens_before;
-    assign form_opens_count[f] = opens_count;
+    if (f == HELD) begin : g_held_count
+      assign form_opens_count[f] = opens_count;
+
+      always_comb begin
+        for (int k = 0; k < LANES; k++) begin
+          form_take[f][k] = 6'(1) << opens_before[k];
+        end
+      end
+
+      assign form_advance[f] = (form_issue_slice[f] && form_needs_stats[f]) ? opens_count : 3'd0;
+    end else begin : g_fresh_count
+      logic [LANES-1:0][2:0] station_before;
+      logic [2:0]            station_total;
+      logic                  station_ok;
+      logic                  available_held;
+      logic [LANES-1:0][2:0] total_by;
+      logic [LANES-1:0]      ok_by;
+      logic [LANES:0]        station_taken_rows;
+      logic [2:0]            station_advance;
+
+      // Count the station rows apart from the held rows, whose counts come
+      // from the slice register.
+      always_comb begin
+        logic [2:0] count;
+
+        count = '0;
+        for (int i = 0; i < LANES; i++) begin
+          if (raw_opens[i]) begin
+            count = count + 3'd1;
+          end
+          station_before[i] = count;
+        end
+
+        available_held = stats_available >= held_total;
+        for (int i = 0; i < LANES; i++) begin
+          total_by[i] = held_total + station_before[i];
+          ok_by[i] = {1'b0, stats_available} >= {1'b0, held_total} + {1'b0, station_before[i]};
+        end
+
+        // Sum and check the statistics for every count of station rows, and
+        // let the rows field pick one at the end.
+        for (int n = 0; n <= LANES; n++) begin
+          if (3'(n) < 3'(LANES) - held_count) begin
+            station_taken_rows[n] = bus_rows == 5'(n);
+          end else begin
+            station_taken_rows[n] = 3'(n) == 3'(LANES) - held_count && bus_rows >= 5'(n);
+          end
+        end
+        station_total = held_total & {3{station_taken_rows[0]}};
+        station_ok = available_held && station_taken_rows[0];
+        station_advance = (available_held && station_taken_rows[0]) ? held_total : 3'd0;
+        for (int i = 0; i < LANES; i++) begin
+          station_total = station_total | (total_by[i] & {3{station_taken_rows[i+1]}});
+          station_ok = station_ok || (ok_by[i] && station_taken_rows[i+1]);
+          station_advance = station_advance | (total_by[i] & {3{ok_by[i] && station_taken_rows[i+1]}});
+        end
+      end
+
+      // Count the starts of the station rows that each lane sees under a
+      // mask from the slice register, and shift the held count by it last.
+      always_comb begin
+        for (int k = 0; k < LANES; k++) begin
+          logic [2:0] counted;
+          counted = '0;
+          for (int i = 0; i < LANES; i++) begin
+            if (raw_opens[i] && 4'(i) + 4'(held_count) <= 4'(k)) begin
+              counted = counted + 3'd1;
+            end
+          end
+          form_take[f][k] = (3'(k) < held_count) ? 6'(1) << held_before[k] : 6'(1) << (held_total + counted);
+        end
+      end
+
+      assign form_opens_count[f] = held_stop ? held_stop_count : station_total;
+      assign form_stats_ok[f] = held_stop ? stats_available >= held_stop_count : station_ok;
+      assign form_advance[f] = held_stop ? ((stats_available >= held_stop_count) ? held_stop_count : 3'd0) :
+                               station_advance;
+
+`ifndef SYNTHESIS
+      // compare the split counts with the plain counts of the slice
+      always_ff @(posedge clk) begin
+        if (!rst && fill) begin
+          assert (form_needs_stats[f])
+            else $error("fresh slice without statistics");
+          assert (form_opens_count[f] == opens_count)
+            else $error("fresh slice opens %0d local indices, counted %0d", form_opens_count[f], opens_count);
+          assert (form_stats_ok[f] == (stats_available >= opens_count))
+            else $error("fresh slice statistics check %0d with %0d of %0d ready", form_stats_ok[f], opens_count, stats_available);
+          assert (form_advance[f] == (form_issue_slice[f] ? opens_count : 3'd0))
+            else $error("fresh slice advances %0d, counted %0d", form_advance[f], opens_count);
+          for (int k = 0; k < LANES; k++) begin
+            assert (3'(k) >= length || form_take[f][k] == 6'(1) << opens_before[k])
+              else $error("fresh slice lane %0d takes entries %b, counted %0d", k, form_take[f][k], opens_before[k]);
+          end
+        end
+      end
+`endif
+    end
   end
 
   // pick the slice
-  logic               needs_stats;
   logic               deterministic;
   logic               open;
   logic [1:0]         open_pass;
@@ -589,14 +699,12 @@ module smx_block_buffer #(
   logic               first_a;
   logic               restart;
   logic [2:0]         opens_count;
-  logic [LANES-1:0][2:0] opens_before;
   logic [10:0]        local_count;
   logic [7:0]         local_a;
   logic               issue_merge;
   logic               issue_flush;
   logic               issue_slice;
 
-  assign needs_stats = form_needs_stats[fill];
   assign deterministic = form_deterministic[fill];
   assign head_pass = form_pass[fill];
   assign slice_slot = form_slot[fill];
@@ -607,7 +715,6 @@ module smx_block_buffer #(
   assign first_a = form_first_a[fill];
   assign restart = form_restart[fill];
   assign opens_count = form_opens_count[fill];
-  assign opens_before = form_opens_before[fill];
   assign issue_merge = form_issue_merge[fill];
   assign issue_flush = form_issue_flush[fill];
   assign issue_slice = form_issue_slice[fill];
@@ -622,25 +729,23 @@ module smx_block_buffer #(
     end
   end
 
-  assign stats_advance = (issue_slice && needs_stats) ? opens_count : 3'd0;
+  assign stats_advance = form_advance[fill];
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      stats_take[k] = opens_before[k];
-    end
-  end
+  assign stats_take = form_take[fill];
 
   // drive the slice
   always_comb begin
+    // The fields of a slice that is not valid do not matter, so only a
+    // flush, which never waits for the station, switches them.
     slice_valid = issue_slice || issue_flush;
-    slice_pass = issue_slice ? head_pass : open_pass;
+    slice_pass = issue_flush ? open_pass : head_pass;
     slice_pass_start = issue_slice && restart;
-    slice_local_a = issue_slice ? local_a : local_count[7:0] - 8'd1;
-    slice_first_a = issue_slice && first_a;
-    slice_final_a = issue_slice ? (split || last_final) : 1'b1;
-    slice_has_b = issue_slice && split;
+    slice_local_a = issue_flush ? local_count[7:0] - 8'd1 : local_a;
+    slice_first_a = !issue_flush && first_a;
+    slice_final_a = issue_flush || split || last_final;
+    slice_has_b = !issue_flush && split;
     slice_local_b = local_a + 8'd1;
-    slice_final_b = issue_slice && split && last_final;
+    slice_final_b = !issue_flush && split && last_final;
     for (int k = 0; k < LANES; k++) begin
       lane_valid[k] = issue_slice && 3'(k) < length;
       lane_b[k] = in_b[k];
@@ -676,6 +781,10 @@ module smx_block_buffer #(
   logic [LANES:0][3:0]    row_by;
   logic [LANES:0][2:0]    count_by;
   logic [LANES:0]         waiting_by;
+  logic [LANES:0][LANES-1:0][2:0] held_before_by;
+  logic [LANES:0][2:0]    held_total_by;
+  logic [LANES:0]         held_stop_by;
+  logic [LANES:0][2:0]    held_stop_count_by;
 
   assign take = issue_slice ? length : 3'd0;
 
@@ -711,6 +820,22 @@ module smx_block_buffer #(
         end
       end
       waiting_by[t] = window_waiting[t + 32'(count_by[t])];
+
+      // count the local indices that the held rows open
+      held_before_by[t] = '0;
+      held_total_by[t] = '0;
+      held_stop_by[t] = 1'b0;
+      held_stop_count_by[t] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (3'(k) < count_by[t] && window_opens[t + k]) begin
+          held_total_by[t] = held_total_by[t] + 3'd1;
+        end
+        held_before_by[t][k] = held_total_by[t];
+        if (!held_stop_by[t] && 3'(k) < count_by[t] && window_block_last[t + k]) begin
+          held_stop_by[t] = 1'b1;
+          held_stop_count_by[t] = held_total_by[t];
+        end
+      end
     end
   end
 
@@ -723,6 +848,10 @@ module smx_block_buffer #(
     if (rst) begin
       held_rows <= '0;
       held_count <= '0;
+      held_before <= '0;
+      held_total <= '0;
+      held_stop <= 1'b0;
+      held_stop_count <= '0;
       fill_ready <= 1'b1;
       fill_take <= '0;
     end else begin
@@ -731,6 +860,10 @@ module smx_block_buffer #(
       end
       held_count <= count_by[take];
       fill_ready <= waiting_by[take];
+      held_before <= held_before_by[take];
+      held_total <= held_total_by[take];
+      held_stop <= held_stop_by[take];
+      held_stop_count <= held_stop_count_by[take];
       for (int k = 0; k < LOOK; k++) begin
         fill_take[k] <= '0;
         if (3'(k) >= count_by[take]) begin

@@ -41,7 +41,7 @@ module smx_tile #(
   logic [1:0]                    capture_pass;
   logic [2:0]                    stats_available;
   logic [2:0]                    stats_advance;
-  logic [LANES-1:0][2:0]         stats_take;
+  logic [LANES-1:0][5:0]         stats_take;
   logic                          pass_finished;
   logic                          pass_restart;
   logic [10:0]                   local_total;
@@ -199,7 +199,6 @@ module smx_tile #(
     logic signed [9:0]       lane_term_exp;
     logic signed [26:0]      lane_term_sum;
     logic [INFO_WIDTH-1:0]   lane_info;
-    logic [5:0]              take;
     logic [60:0]             lane_entry;
     logic signed [26:0]      lane_lse;
     logic                    lane_dot_sign;
@@ -207,12 +206,10 @@ module smx_tile #(
     logic signed [8:0]       lane_dot_exp;
 
     // pick the statistics of the lane's segment
-    assign take = 6'(1) << stats_take[k];
-
     always_comb begin
       lane_entry = '0;
       for (int i = 0; i < 6; i++) begin
-        lane_entry = lane_entry | (stats_entry[i] & {61{take[i]}});
+        lane_entry = lane_entry | (stats_entry[i] & {61{stats_take[k][i]}});
       end
     end
     assign {lane_lse, lane_dot_sign, lane_dot_mant, lane_dot_exp} = lane_entry;

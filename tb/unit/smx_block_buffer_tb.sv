@@ -15,7 +15,7 @@ module smx_block_buffer_tb;
   logic [1:0]             capture_pass;
   logic [2:0]             stats_available;
   logic [2:0]             stats_advance;
-  logic [LANES-1:0][2:0]  stats_take;
+  logic [LANES-1:0][5:0]  stats_take;
   logic                   pass_finished;
   logic [10:0]            local_total;
   logic                   pass_restart;
