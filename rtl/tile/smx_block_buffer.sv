@@ -24,6 +24,7 @@ module smx_block_buffer #(
 
   output logic                   slice_valid,
   output logic [1:0]             slice_pass,
+  output logic [1:0]             lane_pass,
   output logic                   slice_pass_start,
   output logic [7:0]             slice_local_a,
   output logic                   slice_first_a,
@@ -644,18 +645,19 @@ module smx_block_buffer #(
         end
       end
 
-      // Count the starts of the station rows that each lane sees under a
-      // mask from the slice register, and shift the held count by it last.
+      // Shift a one-hot select from the held count once for every start
+      // among the station rows that the lane sees, under a mask from the
+      // slice register, so that each start costs one mux.
       always_comb begin
         for (int k = 0; k < LANES; k++) begin
-          logic [2:0] counted;
-          counted = '0;
+          logic [5:0] hot;
+          hot = 6'(1) << held_total;
           for (int i = 0; i < LANES; i++) begin
             if (raw_opens[i] && 4'(i) + 4'(held_count) <= 4'(k)) begin
-              counted = counted + 3'd1;
+              hot = {hot[4:0], 1'b0};
             end
           end
-          form_take[f][k] = (3'(k) < held_count) ? 6'(1) << held_before[k] : 6'(1) << (held_total + counted);
+          form_take[f][k] = (3'(k) < held_count) ? 6'(1) << held_before[k] : hot;
         end
       end
 
@@ -739,6 +741,10 @@ module smx_block_buffer #(
     // flush, which never waits for the station, switches them.
     slice_valid = issue_slice || issue_flush;
     slice_pass = issue_flush ? open_pass : head_pass;
+
+    // A lane is busy only in a slice of rows, whose pass is the station's
+    // when the slice register is empty.
+    lane_pass = held_count == 3'd0 ? bus_pass : held_pass;
     slice_pass_start = issue_slice && restart;
     slice_local_a = issue_flush ? local_count[7:0] - 8'd1 : local_a;
     slice_first_a = !issue_flush && first_a;
@@ -754,7 +760,8 @@ module smx_block_buffer #(
   end
 
   // Feed the lanes from the held rows and the station. The station select
-  // is registered, so only the station's own tag gates it here.
+  // is registered, and a lane past the slice's length is idle, so the
+  // station's rows reach the lanes without waiting for the fill decision.
   logic [LANES-1:0][15:0] bus_value;
   logic [LANES-1:0][15:0] bus_grad;
 
@@ -766,8 +773,8 @@ module smx_block_buffer #(
         bus_value[k] = bus_value[k] | (station[16*(bus_pairs ? 2*i : i) +: 16] & {16{fill_take[k][i]}});
         bus_grad[k] = bus_grad[k] | (station[16*(2*i+1) +: 16] & {16{fill_take[k][i] && bus_pairs}});
       end
-      lane_value[k] = (held_value[k] & {16{held_rows[k]}}) | (bus_value[k] & {16{fill}});
-      lane_grad[k] = (held_grad[k] & {16{held_rows[k]}}) | (bus_grad[k] & {16{fill}});
+      lane_value[k] = (held_value[k] & {16{held_rows[k]}}) | bus_value[k];
+      lane_grad[k] = (held_grad[k] & {16{held_rows[k]}}) | bus_grad[k];
     end
   end
 
@@ -1093,6 +1100,8 @@ module smx_block_buffer #(
         else $error("block buffer overflow");
       assert (!(fill && (flush_pending || (held_count != 3'd0 && !held_pass[0]))))
         else $error("station fills a slice of another pass or behind a due flush");
+      assert (!issue_slice || lane_pass == slice_pass)
+        else $error("lanes run pass %0d in a slice of pass %0d", lane_pass, slice_pass);
       if (issue_slice && head_pass[0]) begin
         for (int k = 0; k < LANES; k++) begin
           if (lane_valid[k]) begin

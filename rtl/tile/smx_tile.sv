@@ -48,6 +48,7 @@ module smx_tile #(
 
   logic                          slice_valid;
   logic [1:0]                    slice_pass;
+  logic [1:0]                    lane_pass;
   logic                          slice_pass_start;
   logic [7:0]                    slice_local_a;
   logic                          slice_first_a;
@@ -160,6 +161,7 @@ module smx_tile #(
     .pass_restart      (pass_restart),
     .slice_valid       (slice_valid),
     .slice_pass        (slice_pass),
+    .lane_pass         (lane_pass),
     .slice_pass_start  (slice_pass_start),
     .slice_local_a     (slice_local_a),
     .slice_first_a     (slice_first_a),
@@ -219,7 +221,7 @@ module smx_tile #(
     ) u_lane (
       .clk          (clk),
       .in_valid     (lane_valid[k]),
-      .in_pass      (slice_pass),
+      .in_pass      (lane_pass),
       .in_value     (lane_value[k]),
       .in_grad      (lane_grad[k]),
       .in_lse       (lane_lse),

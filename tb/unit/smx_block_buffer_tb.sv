@@ -21,6 +21,7 @@ module smx_block_buffer_tb;
   logic                   pass_restart;
   logic                   slice_valid;
   logic [1:0]             slice_pass;
+  logic [1:0]             lane_pass;
   logic                   slice_pass_start;
   logic [7:0]             slice_local_a;
   logic                   slice_first_a;
@@ -53,6 +54,7 @@ module smx_block_buffer_tb;
     .pass_restart     (pass_restart),
     .slice_valid      (slice_valid),
     .slice_pass       (slice_pass),
+    .lane_pass        (lane_pass),
     .slice_pass_start (slice_pass_start),
     .slice_local_a    (slice_local_a),
     .slice_first_a    (slice_first_a),
