@@ -508,6 +508,7 @@ alone, and its local indices are counted from the station's starts apart
 from the held rows. Statistics and backward slices take the rows of a
 station beat one cycle later, through the slice register, because these
 passes have no latency target and their grouping does not depend on timing.
+
 The block buffer's row select therefore never shares a cycle with S1, and no
 path runs from the tile's west pins to anything but the input station.
 

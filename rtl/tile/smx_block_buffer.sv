@@ -372,6 +372,8 @@ module smx_block_buffer #(
   logic [2:0]             held_count;
   logic [LANES-1:0][2:0]  held_before;
   logic [2:0]             held_total;
+  logic [5:0]             held_total_hot;
+  logic [LANES-1:0][LANES-1:0] fill_seen;
   logic                   held_stop;
   logic [2:0]             held_stop_count;
   logic                   fill_ready;
@@ -651,13 +653,13 @@ module smx_block_buffer #(
       always_comb begin
         for (int k = 0; k < LANES; k++) begin
           logic [5:0] hot;
-          hot = 6'(1) << held_total;
+          hot = held_total_hot;
           for (int i = 0; i < LANES; i++) begin
-            if (raw_opens[i] && 4'(i) + 4'(held_count) <= 4'(k)) begin
+            if (raw_opens[i] && fill_seen[k][i]) begin
               hot = {hot[4:0], 1'b0};
             end
           end
-          form_take[f][k] = (3'(k) < held_count) ? 6'(1) << held_before[k] : hot;
+          form_take[f][k] = held_rows[k] ? 6'(1) << held_before[k] : hot;
         end
       end
 
@@ -857,6 +859,8 @@ module smx_block_buffer #(
       held_count <= '0;
       held_before <= '0;
       held_total <= '0;
+      held_total_hot <= 6'd1;
+      fill_seen <= '0;
       held_stop <= 1'b0;
       held_stop_count <= '0;
       fill_ready <= 1'b1;
@@ -869,6 +873,12 @@ module smx_block_buffer #(
       fill_ready <= waiting_by[take];
       held_before <= held_before_by[take];
       held_total <= held_total_by[take];
+      held_total_hot <= 6'(1) << held_total_by[take];
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 0; i < LANES; i++) begin
+          fill_seen[k][i] <= 4'(i) + 4'(count_by[take]) <= 4'(k);
+        end
+      end
       held_stop <= held_stop_by[take];
       held_stop_count <= held_stop_count_by[take];
       for (int k = 0; k < LOOK; k++) begin
