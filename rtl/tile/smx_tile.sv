@@ -41,13 +41,14 @@ module smx_tile #(
   logic [1:0]                    capture_pass;
   logic [2:0]                    stats_available;
   logic [2:0]                    stats_advance;
-  logic [LANES-1:0][2:0]         stats_take;
+  logic [LANES-1:0][5:0]         stats_take;
   logic                          pass_finished;
   logic                          pass_restart;
   logic [10:0]                   local_total;
 
   logic                          slice_valid;
   logic [1:0]                    slice_pass;
+  logic [1:0]                    lane_pass;
   logic                          slice_pass_start;
   logic [7:0]                    slice_local_a;
   logic                          slice_first_a;
@@ -160,6 +161,7 @@ module smx_tile #(
     .pass_restart      (pass_restart),
     .slice_valid       (slice_valid),
     .slice_pass        (slice_pass),
+    .lane_pass         (lane_pass),
     .slice_pass_start  (slice_pass_start),
     .slice_local_a     (slice_local_a),
     .slice_first_a     (slice_first_a),
@@ -199,7 +201,6 @@ module smx_tile #(
     logic signed [9:0]       lane_term_exp;
     logic signed [26:0]      lane_term_sum;
     logic [INFO_WIDTH-1:0]   lane_info;
-    logic [5:0]              take;
     logic [60:0]             lane_entry;
     logic signed [26:0]      lane_lse;
     logic                    lane_dot_sign;
@@ -207,12 +208,10 @@ module smx_tile #(
     logic signed [8:0]       lane_dot_exp;
 
     // pick the statistics of the lane's segment
-    assign take = 6'(1) << stats_take[k];
-
     always_comb begin
       lane_entry = '0;
       for (int i = 0; i < 6; i++) begin
-        lane_entry = lane_entry | (stats_entry[i] & {61{take[i]}});
+        lane_entry = lane_entry | (stats_entry[i] & {61{stats_take[k][i]}});
       end
     end
     assign {lane_lse, lane_dot_sign, lane_dot_mant, lane_dot_exp} = lane_entry;
@@ -222,7 +221,7 @@ module smx_tile #(
     ) u_lane (
       .clk          (clk),
       .in_valid     (lane_valid[k]),
-      .in_pass      (slice_pass),
+      .in_pass      (lane_pass),
       .in_value     (lane_value[k]),
       .in_grad      (lane_grad[k]),
       .in_lse       (lane_lse),

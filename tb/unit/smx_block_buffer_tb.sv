@@ -15,12 +15,13 @@ module smx_block_buffer_tb;
   logic [1:0]             capture_pass;
   logic [2:0]             stats_available;
   logic [2:0]             stats_advance;
-  logic [LANES-1:0][2:0]  stats_take;
+  logic [LANES-1:0][5:0]  stats_take;
   logic                   pass_finished;
   logic [10:0]            local_total;
   logic                   pass_restart;
   logic                   slice_valid;
   logic [1:0]             slice_pass;
+  logic [1:0]             lane_pass;
   logic                   slice_pass_start;
   logic [7:0]             slice_local_a;
   logic                   slice_first_a;
@@ -53,6 +54,7 @@ module smx_block_buffer_tb;
     .pass_restart     (pass_restart),
     .slice_valid      (slice_valid),
     .slice_pass       (slice_pass),
+    .lane_pass        (lane_pass),
     .slice_pass_start (slice_pass_start),
     .slice_local_a    (slice_local_a),
     .slice_first_a    (slice_first_a),
@@ -97,7 +99,7 @@ module smx_block_buffer_tb;
     if (trace && !rst) begin
       $display("%0t bus %b/%b held %0d fill %b row %0d occupancy %0d length %0d ok %b flush %b wait %b lanes %b %h %h %h %h %h", $time,
                station[IBUS_VALID], station[IBUS_TAG], dut.held_count, dut.fill_ready, dut.row, dut.occupancy,
-               dut.length, dut.stats_ok, dut.flush_due, dut.short_wait,
+               dut.length, dut.form_stats_ok[dut.fill], dut.form_flush_due[dut.fill], dut.form_short_wait[dut.fill],
                lane_valid, lane_value[0], lane_value[1], lane_value[2], lane_value[3], lane_value[4]);
     end
   end
