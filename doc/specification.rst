@@ -1056,8 +1056,12 @@ indices, so such a window is never held at the full rate.
 The model leaves out two costs of the statistics and backward passes. A
 flush slice takes a lane cycle only while the tile has no rows, and a slice
 that spans two beats waits for the second beat only while the lanes are
-otherwise idle. Both can make the tile one cycle later than the model, which
-the limit of 11 allows for, and neither pass has a latency target. In
+otherwise idle. In these passes the station's rows also reach the lanes
+through the slice register, a cycle after a normalize or gradient beat's
+would. Each can make the tile one cycle later than the model, which the
+limit of 11 allows for, and neither pass has a latency target. That the lag
+never exceeds one cycle has not been proven; the block buffer's overflow
+assertion has not fired in any testbench run. In
 normalize and gradient the model must never be early. Its prefetch terms
 follow the statistics cache (see Statistics cache) but are not proven, so
 the tile's late-row check in every testbench run is the test of the model.
