@@ -1393,73 +1393,64 @@ scan flip-flop (SDFHx1) has only an inverted output, so chains invert.
 Sizing
 ------
 
-The first synthesis of both levels (run record First placement of both
-levels, in runs/) gave these counts:
+The synthesis of revision 2 (commit ddfba6b, tables ``runs/sizing_smx_tile.csv``
+and ``runs/sizing_smx_top.csv``) gave these counts:
 
-=================== ============ ========= ======================================
-Level               Cells        Flops     Largest units
-=================== ============ ========= ======================================
-smx_tile            66,972       10,584    lanes 19,202, statistics cache 13,127,
-                                           block buffer 8,129
-smx_top (own)       78,482       14,275    merge 38,700, statistics sender
-                                           14,400, offset decoder 15,000
-all levels          346,370      56,611    four tiles and the top
-=================== ============ ========= ======================================
+=================== ========== ======== ========== =====================================
+Level               Cells      Flops    Cell area  Largest units
+=================== ========== ======== ========== =====================================
+smx_tile            103,257    12,566   13,275 um2 lanes 25,219, block buffer 21,473,
+                                                   statistics cache 17,244, output
+                                                   buffer 15,873
+smx_top (own)       120,837    16,271   15,251 um2 statistics sender 42,961, fragment
+                                                   FIFOs 13,888, finalizers 13,004,
+                                                   offset decoder 11,792
+all levels          533,865    66,535              four tiles and the top
+=================== ========== ======== ========== =====================================
 
-LANES stays at 4. LANES = 3 gives a wait of 64 / 3 - 4 cycles, which is not
-a whole number, and 12 values a cycle, so it misses both the latency and the
-rate. LANES = 5 does not divide a 16-row beat and leaves the input rate
-unchanged, so it adds lanes without adding throughput. The lanes are only 29%
-of a tile, and the rest scales with the beat width and the queue depths that
-the rate needs, so no value of LANES comes near 26,000 cells a tile. Both
-levels are above the planned sizes (26,000 a tile and 18,000 at the top). The
-tile is within the 78,000 cells that the sign-off allows for its 52,000, and
-the top is above the 54,000 allowed for its 36,000. The README lists this as
-open.
+LANES is 5. With four lanes a block of values takes 16 lane cycles and its
+last beat waits 12, which leaves no cycle for the stations on the input bus
+and the output chain; with five it takes 13 and waits 9, and the three
+stations on every element's path fit the 20 cycles. LANES = 3 misses both
+the latency and the rate. The fifth lane adds about 5,000 cells, and the
+slices that span two beats made the block buffer and the output buffer about
+twice their revision-1 size (10,919 and 6,576 cells), because any row can now
+reach any lane. The statistics sender grew from 14,342 cells to 42,961 with
+the refill queue of 16 segments, the eight result groups and the group reads
+that keep the workload at full rate.
+
+The specification's cell limits are 156,000 for the tile and 160,000 for the
+top, twice the corrected plan of about 78,000 and 80,000. Both levels are
+within them, at 1.32 and 1.51 times the plan.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9da3149: every file under ``rtl/`` stands as it
-was there. A later change to the RTL needs a reason from a report, a review
-or a failing test, and is listed with it in the run records. The outlines
-at the freeze (floorplan logs of the second pass):
+The RTL of revision 2 is frozen at commit ddfba6b: every file under ``rtl/``
+stands as it was there. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is listed below with it. The
+outlines at the freeze (floorplan logs of the revision-2 netlists):
 
-========= ======================= =======================
-Level     Die                     Core
-========= ======================= =======================
-smx_tile  258.336 x 107.730 um    256.176 x 105.570 um
-smx_top   1,302.858 x 116.370 um  1,300.698 x 114.210 um
-========= ======================= =======================
+========= ========================== ==========================
+Level     Die                        Core
+========= ========================== ==========================
+smx_tile  205.794 x 179.280 um       203.634 x 177.120 um
+smx_top   1,030.212 x 187.920 um     1,028.052 x 185.760 um
+========= ========================== ==========================
 
-The top's outline was set again in the third pass, because its global
-routing overflowed 11,394 times over the offset decoder in a west region
-that held 73% after placement. The west region is now sized at 45% of the
-synthesized cells, which gives a die of 1,355.184 x 116.370 um (core
-1,353.024 x 114.210 um). The tile's outline is unchanged.
+The freeze of revision 1 (commit 9da3149, with its two later changes that
+kept register names through synthesis) was lifted for revision 2. Its reason
+is the flat timing of the first full pass (run record of the sixth pass):
+-1.377 ns at SS on the input bus into ``u_tile3`` and -1.045 ns on the output
+chain from ``u_tile0``, because each routed tile's crossing took 263 to 327
+ps, so three crossings and the top's part could not fit one cycle, and a
+station on either bus needed a latency cycle that four lanes did not leave.
 
-Changes to the RTL after the freeze:
-
-- ``smx_stats_cache.sv`` and ``smx_output_buffer.sv`` (fourth pass):
-  ``group_count`` keeps its binary encoding (``fsm_encoding = "none"``), and
-  the output buffer's due indices are one packed vector. Reason: the
-  sign-off rtl check of the tile (second and third passes) found registers
-  that differ from the RTL, because synthesis recoded ``group_count``
-  one-hot under the same bit names and merged the due indices into memory
-  words whose names collide with the RTL's stage numbers. Neither is a
-  functional difference; the logic and the outlines are unchanged.
-- ``smx_control_port.sv``, ``smx_cfg_bridge.sv``, ``smx_stat_sender.sv``,
-  ``smx_finalize.sv`` and ``smx_merge_schedule.sv`` (sixth pass, commit
-  040e765): the four state registers of the control port, the bridge and
-  the statistics sender keep their encoding (``fsm_encoding = "none"``), and
-  the register arrays of the sender, the finalizers' ``dot_pipe`` and the
-  merge schedule's ``window`` are packed with the same indexing. Reason: the
-  sign-off rtl check of the routed top (fifth pass) found 11,868 of 13,097
-  registers differing or without a partner, because synthesis turned the
-  unpacked arrays into memories whose words it renamed and recoded the
-  state machines one-hot under the RTL's bit names. Neither is a functional
-  difference. A fresh synthesis of the top passes rtl and equiv on its scan
-  netlist, and the routed top still stands on the earlier RTL.
+Revision 2 is not yet placed with timing met. The first placement trial of
+the tile read -2.0 ns at global placement on paths from the input station
+(run record ``runs/revision2.rst``), and the synthesized tile still reads
+-235 ps at SS with an ideal clock, so the paths from the input station into
+S1 are the first candidates for a change under this rule.
 
 The outlines follow from the cell areas of the frozen netlists by the
 derivation in the floorplan sections below.
@@ -1481,22 +1472,24 @@ settings hold these numbers (``TILE_GROWTH``, ``TILE_UTILIZATION`` and
 routed utilization that they predict.
 
 ================================= ======================= =======================
-Item                              Sixth-pass netlist      Revision 2, planned
+Item                              Sixth-pass netlist      Revision 2 (ddfba6b)
 ================================= ======================= =======================
-cells after scan insertion        69,739, 10,441 um2      about 78,000, 11,680 um2
-routed cells, tree and taps       11,798 um2              about 13,200 um2
+cells after scan insertion        69,739, 10,441 um2      103,271, 14,202 um2
+routed cells, tree and taps       11,798 um2              about 16,050 um2
 macros                            1,264 um2               1,264 um2
-core at 48%                       27,212 um2              about 30,120 um2
-core                              176.850 x 153.900 um    185.976 x 162.000 um
-outline                           179.010 x 156.060 um    188.136 x 164.160 um
-band above the macro group        109.9 um                118.0 um
+core at 48%                       27,212 um2              36,067 um2
+core                              176.850 x 153.900 um    203.634 x 177.120 um
+outline                           179.010 x 156.060 um    205.794 x 179.280 um
+die area                          27,936 um2              36,895 um2
+band above the macro group        109.9 um                133.1 um
 utilization after placement       44.5%                   not placed yet
 ================================= ======================= =======================
 
 The first column comes from the floorplan and placement logs of the revision
-2 floorplan trial on the sixth pass's tile netlist. The second scales that
-netlist's cell area by the planned cell count, and the outline is set again
-from the revised netlist.
+2 floorplan trial on the sixth pass's tile netlist, the second from the
+floorplan log of the revision-2 netlist. The die is within the
+specification's limit of 37,000 um2 by 105 um2, so the tile cannot grow
+much without a smaller growth allowance or fewer cells.
 
 The growth of 13% was measured on the routed tile of the sixth pass. Its
 10,441 um2 of cells after scan insertion became 11,766 um2 of cells, clock
@@ -1611,33 +1604,39 @@ north-west corner. The east column, 16.2 um wide, holds the output stage, and
 each east pin lies at the height of the last tile's output-chain pin that
 drives it.
 
-The tiles stand in ``R0`` at one height with channels of 8 um (at most
+The tiles stand in ``R0`` at one height with channels of 4 um (at most
 12 um), so that each east pin faces its neighbour's west pin and the top
 joins them with straight M4 wires. The tile row starts 4.32 um above the die
 edge, a multiple of both the row height and the M4 track pitch, so that the
 tiles' pins lie on the top's M4 tracks. The top's core is 3.24 um taller
-than the tile row at each side. The west region is
-sized for the top's cells and banks at 45% utilization, so that placement,
-repair and hold padding leave the router room over the offset decoder.
+than the tile row at each side. The die must stay within the
+specification's 195,000 um2, of which the four tiles take 147,580 um2. The
+west region is therefore sized for the top's cells and banks at 55%
+utilization and the channels are 4 um wide, which still holds a column of
+clock buffers (a BUFx16f is 1.19 um wide). In the second pass a west region
+114 um tall at 55% held 73% after placement and overflowed 11,394 times over
+the offset decoder, so its global route is the first thing to watch.
 
 ========================== ========================= =========================
-Item                       Sixth-pass netlists       Revision 2, planned
+Item                       Sixth-pass netlists       Revision 2 (ddfba6b)
 ========================== ========================= =========================
-top cells after scan       79,853, 11,973 um2        about 80,000
-west region                185.92 um                 about 176.6 um
-tile row                   4 x 179.01 um             4 x 188.14 um
-channels                   8 um                      8 um
-outline                    952.34 x 164.70 um        about 979.6 x 172.8 um
-aspect                     5.8:1                     5.7:1
-die area                   156,850 um2               about 169,300 um2
+top cells after scan       79,853, 11,973 um2        120,696, 16,479 um2
+west region                185.92 um at 45%          172.64 um at 55%
+tile row                   4 x 179.01 um             4 x 205.79 um
+channels                   8 um                      4 um
+core                       950.18 x 162.54 um        1,028.052 x 185.760 um
+outline                    952.34 x 164.70 um        1,030.212 x 187.920 um
+aspect                     5.8:1                     5.5:1
+die area                   156,850 um2               193,597 um2
 ========================== ========================= =========================
 
 The first column is the floorplan log of the revision 2 floorplan trial of
 the top on the sixth pass's top netlist, with the abstract of the tile
 trial's floorplan. There the floorplan check found all 2,634 wires between
-neighbouring tiles straight. The tile's die is 27,936 um2 in the trial and
-about 30,900 um2 as planned, so both levels stay within the specification's
-limits of 37,000 um2 for a tile and 195,000 um2 for the top.
+neighbouring tiles straight. The second is the floorplan log of the
+revision-2 top with the abstract of the revision-2 tile's floorplan and
+power grid. Both dies lie within the specification's limits of 37,000 um2
+for a tile and 195,000 um2 for the top.
 
 Power grid
 ~~~~~~~~~~

@@ -60,10 +60,13 @@ export TILE_GROWTH ?= 1.13
 export TILE_ASPECT ?= 1.15
 export TILE_WEST_STATION ?= ibus_station|input_station
 export TILE_EAST_STATION ?= obus_station|output_station
-# The west region at 55% of the synthesized cells held 73% after placement, and
-# global routing overflowed 11,394 times over the offset decoder (second pass).
-export TOP_UTILIZATION ?= 0.45
-export TOP_CHANNEL ?= 8.0
+# The die must stay within the specification's 195,000 um2. Four revision-2
+# tiles of 205.8 x 179.3 um take 147,580 um2 of it, so the west region holds
+# the top's cells at 55% and the channels are 4 um (193,597 um2). The second
+# pass's west region, 114 um tall at 55%, held 73% after placement and
+# overflowed 11,394 times over the offset decoder: watch its global route.
+export TOP_UTILIZATION ?= 0.55
+export TOP_CHANNEL ?= 4.0
 FLOORPLAN_SETTINGS = $(TILE_UTILIZATION) $(TILE_GROWTH) $(TILE_ASPECT) $(TILE_WEST_STATION) \
   $(TILE_EAST_STATION) $(TOP_UTILIZATION) $(TOP_CHANNEL)
 

@@ -46,3 +46,4 @@ smx_tile-28f91758-c759,smx_tile,"rerouting ECO: setup repair, 5,423 delay cells 
 smx_tile-28f91758-c759,smx_tile,"final on the ECO's 848 threshold-voltage swaps made in the repair's session, which had lost 1,549 nets' routes (not used)",-0.276,-688.142,-0.117,75,2058,26998.9,not read,not read,not read,not read
 smx_tile-28f91758-c759,smx_tile,"final on the ECO's 848 threshold-voltage swaps applied to the routed database, extraction read back as SPEF (sixth pass)",-0.354,-669.525,-0.057,75,2058,26998.9,12743.9,not read,51.9,2.4
 smx_top-3adf02ad-8817,smx_top,"global route after repair_design, sixth pass: register names kept, routed tile views of the sixth pass (not routed further)",-1.090,-968.714,-0.235,99,not routed,154282.2,not read,not read,not read,not read
+smx_tile-revision2-trial,smx_tile,"global placement of the revision-2 tile (RTL of about 03:30, 101,757 cells), before repair; place stage stopped (runs/revision2.rst)",-2.005,-1629.399,not read,not read,not routed,36497.0,14031.0,101757,not read,not read

@@ -1,0 +1,143 @@
+Revision 2: five lanes and a station per tile on the input bus and output chain
+==============================================================================
+
+The first full pass showed that the combinational input bus and output
+chain cannot close: flat timing read -1.377 ns on the input bus into
+``u_tile3`` and -1.045 ns on the output chain from ``u_tile0``, because each
+routed tile's crossing took 263 to 327 ps at SS (sixth-pass record). The
+RTL was therefore changed (specification, RTL freeze) to LANES = 5 with
+slices that may span two beats, an input station and an output station in
+every tile, a decoder that holds ``in_ready`` only where a beat would
+otherwise be late, refills usable on arrival, and a pass marker for windows
+without rows. This record covers the RTL, its testbench, and the first
+synthesis and placement trials. No revision-2 layout has a clock tree or
+routes yet. Figures are at SS with the SDC's derates and uncertainty, on one
+15-core machine with 47 GB.
+
+Testbench
+---------
+
+``signoff run signoff/smx_top.toml -D tile=rtl --only bench`` at commit
+ddfba6b: 14 of 16 items pass. The workload window (1,024 segments of 4 to
+128 rows, headers as early as the four-entry limit allows) runs with no hold
+inside any pass::
+
+  FIGURE stats_elements_per_cycle 16.000
+  FIGURE normalize_elements_per_cycle 16.000
+  FIGURE backward_pairs_per_cycle 8.000
+  FIGURE gradient_pairs_per_cycle 8.000
+  FIGURE latency_max_cycles 20
+  FIGURE latency_min_cycles 20
+  FIGURE pass_switch_cycles 68
+
+Latency is 20 on every lane of every output beat in every run, and the
+tile's late-row check never fired. Two runs fail only their full-rate
+check, which requires ``in_ready`` to stay high inside every pass of a
+window of four-row segments sent without gaps and with early headers::
+
+  ERROR 6820.283 ns: window 6 pass 1: in_ready low at 10 edges inside a pass ...
+  ERROR 8083.907 ns: window 6 pass 3: in_ready low at 12 edges inside a pass ...
+  ERROR 977.243 ns: window 0 pass 1: in_ready low at 5 edges inside a pass ...
+
+The first two are the review_r3 window (design review R3 and T4): 15.401
+values a cycle in normalize and 7.817 pairs a cycle in gradient. The holds
+come from refills of local indices 256 and up, which reach the bus 5 cycles
+after their header beat and must lead the data beat by 7 more, while
+headers sent at the four-entry limit lead such a run of four-row segments by
+about 9 to 10 cycles; in gradient a tile's refills also queue behind the
+other tiles' in the sender's 16-segment refill queue. A 32-segment queue cut
+review_r3's holds from 41 to 33 but grew the sender from 40,428 to 62,896
+cells (Yosys, module alone) and was not kept. Because mutants and coverage
+need every run to pass, neither was judged on revision 2. All four rows
+stand in ``signoff/pending``.
+
+Holds inside passes (statistics, normalize, backward, gradient) as the
+decoder changed:
+
+=================== ============== ============== ==============
+Window              First version  Second         Third (ddfba6b)
+=================== ============== ============== ==============
+workload            0/1/2/5        0/0/0/0        0/0/0/0
+review_r3           29/18/10/24    1/11/1/12      0/10/0/12
+refill_1024         1/15/5/11      0/5/0/2        0/5/0/2
+refill_split_pair   1/14/5/11      1/4/1/3        1/4/1/3
+crowded_tile        154/2/29/9     0/0/0/0        0/0/0/0
+aligned_four        4/2/0/0        1/1/0/0        0/0/0/0
+=================== ============== ============== ==============
+
+A window whose segments are all empty reproduced the fault that an earlier
+reading of the RTL had suggested: after three such windows the next
+statistics pass stopped in ``u_tile0.u_stats_cache`` with "statistics read
+before written, local 0", because a pass without data beats put no first
+or last beat on the input bus and the tiles' pass counts fell behind the
+sender's end markers. The decoder now sends one pass marker beat for such a
+pass, and the case ``no_rows`` passes.
+
+Synthesis
+---------
+
+Trial synthesis of the tile at the RTL of about 03:30 gave 101,738 cells
+(13,106 um2); the top, 111,700 cells (14,287 um2). The statistics sender grew
+from 14,342 to 37,709 cells with the group reads and the two refills a
+cycle. Final counts are in ``runs/sizing_smx_tile.csv`` and
+``runs/sizing_smx_top.csv`` and the specification's Sizing section.
+
+Tile placement trial: paths from the input station
+--------------------------------------------------
+
+The tile of the 03:30 RTL, floorplanned at 204.498 x 178.470 um and placed
+globally (4 threads, 35 minutes), read a worst slack of -2,004 ps and a TNS
+of -1,629 ns on the placement estimate before repair (sixth pass: -560 ps).
+Every worst group started at the input station::
+
+  ibus_station[272]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)       116.4
+  _096402_/Y (INVx1_ASAP7_75t_L)                     18   341.8
+  ... 35 cells of slice control ...
+  g_lane[2].u_lane.s1_difference[25]$_DFF_P_/D           2840.3 data arrival
+
+The control of the slice that enters S1 straight from the station (row
+pointer, rows, statistics check, advance and entry select) was all computed
+from the station's raw bits in the one cycle before S1. The place stage was
+stopped, since repair could not close 2 ns. The block buffer now forms the
+slice from the slice register and the station-filled slice side by side,
+precomputes the counts and selects for every possible number of station
+rows, and lets the station's valid, tag and pass bits pick at the end;
+statistics and backward slices take the station's rows a cycle later through
+the slice register. On the synthesized netlist at SS with an ideal clock:
+
+============================== ============ ============
+Figure                         c713116      8e95538
+============================== ============ ============
+worst arrival from the station 1,492 ps     1,085 ps
+WNS                            -650 ps      -235 ps
+TNS                            -423 ns      -112 ns
+cells                          101,738      103,757
+============================== ============ ============
+
+The remaining worst path is the station's pass bit selecting value or pair
+data for about 400 loads ahead of S1. The slice register's own path into S1
+already arrives at 833 ps, so a station value that enters S1 at ``c + 1``
+lies near 850 ps at best; further gains need the lane's S1 split
+differently or a registered value/pair flag, not tried.
+
+Floorplan trials
+----------------
+
+On the sixth pass's netlist, the revision-2 floorplan (179.010 x 156.060
+um die) placed at 44.5% with WNS -152.5 ps (sixth pass -176 ps) and routed
+globally with no overflow. On the revision-2 RTL of about 03:00 (101,862
+cells, 204.444 x 178.200 um, 36,432 um2 against the 37,000 um2 limit) the
+band above the macros overflowed 1,360 times at global routing, 1,089 of the
+1,132 overflowing gcells in the band between y = 120 and 177 um near the
+input and output pins, with M2 and M4 tracks up to 88% and 86% used, and the
+placed WNS was -878 ps on the statistics cache. The revision-2 tile needs a
+taller band or the bus pins moved towards the middle of the band, and
+either presses against the die-area limit.
+
+What was not run
+----------------
+
+No revision-2 layout has a clock tree, a detailed route or a sign-off run.
+The clock work of this session (``runs/clock_tile.rst``) was measured on the
+sixth pass's placed tile. The top of revision 2 has been synthesized and
+floorplanned only.
