@@ -120,6 +120,27 @@ already arrives at 833 ps, so a station value that enters S1 at ``c + 1``
 lies near 850 ps at best; further gains need the lane's S1 split
 differently or a registered value/pair flag, not tried.
 
+The frozen netlist (ddfba6b, 103,271 cells after scan) was placed globally
+on its own floorplan (205.794 x 179.280 um, 4 threads, about 40 minutes;
+the same figures in the CI rehearsal of that commit). Before repair it reads
+a worst slack of -1.066 ns and a TNS of -1,089.7 ns, against -2.005 ns and
+-1,629.4 ns before the rework. The worst groups still start at the input
+station, now with its wires across the tile:
+
+==================================================== ======== =========
+Group                                                Worst    Endpoints
+==================================================== ======== =========
+ibus_station to u_stats_cache.select and current     -1.072   221
+ibus_station to the block buffer's held_* registers  -1.051   about 120
+ibus_station to local_total and local_count          -0.997   22
+ibus_station to the lanes' s1_difference             -0.863   28 a lane
+==================================================== ======== =========
+
+The station stands at the west edge, so every path from it to the
+statistics cache and the block buffer also crosses part of the tile before
+repair buffers it. Its place stage was started but not finished in this
+session.
+
 Floorplan trials
 ----------------
 

@@ -47,3 +47,4 @@ smx_tile-28f91758-c759,smx_tile,"final on the ECO's 848 threshold-voltage swaps 
 smx_tile-28f91758-c759,smx_tile,"final on the ECO's 848 threshold-voltage swaps applied to the routed database, extraction read back as SPEF (sixth pass)",-0.354,-669.525,-0.057,75,2058,26998.9,12743.9,not read,51.9,2.4
 smx_top-3adf02ad-8817,smx_top,"global route after repair_design, sixth pass: register names kept, routed tile views of the sixth pass (not routed further)",-1.090,-968.714,-0.235,99,not routed,154282.2,not read,not read,not read,not read
 smx_tile-revision2-trial,smx_tile,"global placement of the revision-2 tile (RTL of about 03:30, 101,757 cells), before repair; place stage stopped (runs/revision2.rst)",-2.005,-1629.399,not read,not read,not routed,36497.0,14031.0,101757,not read,not read
+smx_tile-revision2-ddfba6b,smx_tile,"global placement of the frozen revision-2 tile (ddfba6b, 103,271 cells after scan), before repair (runs/revision2.rst)",-1.066,-1089.732,not read,not read,not routed,36894.7,14202.0,103271,not read,not read
