@@ -20,7 +20,7 @@ um and a top die of 1,030.212 x 187.920 um (specification, RTL freeze).
 Revision 2 passes its testbench except two full-rate checks, and has been
 synthesized and floorplanned; its first placement trial showed the tile's
 paths from the input station at -2.0 ns, which the block buffer's rework has
-brought to -0.235 ns on the synthesized netlist. No revision-2 layout has a
+brought to -1.066 ns at global placement before repair and -0.235 ns on the synthesized netlist. No revision-2 layout has a
 clock tree, routes or a sign-off run yet, so every layout figure below that
 names the sixth pass or earlier is revision 1's (run records in `runs/`).
 
@@ -39,7 +39,7 @@ names the sixth pass or earlier is revision 1's (run records in `runs/`).
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
 | Strip aspect | about 6:1 | 5.5:1 (revision 1 routed: 11.6:1) | floorplan of revision 2 |
-| Tile placed WNS at SS | -0.045 ns or better | revision 2: -2.005 ns at global placement before repair (RTL before the block buffer's rework); -0.235 ns on the reworked synthesized netlist, ideal clock; revision 1: -0.176 ns | `runs/revision2.rst`; run smx_tile-28f91758-c759 |
+| Tile placed WNS at SS | -0.045 ns or better | revision 2: -1.066 ns at global placement before repair (-2.005 ns before the block buffer's rework); -0.235 ns on the synthesized netlist with an ideal clock; not yet through the place stage; revision 1: -0.176 ns | `runs/revision2.rst`, ddfba6b; run smx_tile-28f91758-c759 |
 | Top placed WNS at SS | -0.045 ns or better | revision 1 only: -0.606 ns on clock-tree views, -0.962 ns on routed views | runs smx_top-0f0f28c9-fed4, smx_top-3adf02ad-8817 |
 | Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
 | Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
