@@ -18,15 +18,15 @@ Outline and pins
 ----------------
 
 The outline and the tile row are derived in the Specification under
-Floorplan. The planned outline is about 1,030 by 172 um, with tiles of about
-198 by 172 um and channels of at most 12 um.
+Floorplan. At the RTL freeze of revision 2 the top's die is 1,030.212 by
+187.920 um, with tiles of 205.794 by 179.280 um and channels of 4 um.
 
 ============ ======================================== ==========================
 Level        Revision 2                               Revision 1 layouts
 ============ ======================================== ==========================
-smx_top      to be measured                           1,355.184 x 116.370 um
+smx_top      1,030.212 x 187.920 um (floorplan)       1,355.184 x 116.370 um
                                                       (third pass)
-smx_tile     to be measured                           257.904 x 107.730 um
+smx_tile     205.794 x 179.280 um (floorplan)         257.904 x 107.730 um
                                                       (sixth pass)
 ============ ======================================== ==========================
 

@@ -1,5 +1,5 @@
 Revision 2: five lanes and a station per tile on the input bus and output chain
-==============================================================================
+===============================================================================
 
 The first full pass showed that the combinational input bus and output
 chain cannot close: flat timing read -1.377 ns on the input bus into

@@ -85,8 +85,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
   where its cross-check failed on the tile's shapes outside its outline and
   on a tile outline that differs between the routed top and the routed tile.
 - Refills are not written into the statistics cache at all, rather than as
-  half pairs as the plan describes, because no pass reads a refilled index
-  back from the cache (specification, Statistics cache).
+  half pairs as design review T5's fix first put it, because no pass reads a
+  refilled index back from the cache (specification, Statistics cache).
 
 ## Test command
 
