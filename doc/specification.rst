@@ -514,12 +514,14 @@ The block buffer's row select therefore never shares a cycle with S1.
 
 The station drives only ``ibus_e``. The block buffer loads its own copy of
 the station (the capture register) from the same ``ibus_w`` bits at the same
-edge, and every unit of the tile reads the beat from that copy. The station
-is fixed at the west edge beside its pins, while the placer puts the copy
-beside its loads. The copy is named so that the floorplan's station pattern
-does not match it. Both registers hold the same beat in every cycle, so the
+edge, and every unit of the tile reads the beat from that copy, except that
+each lane loads its own copy of the station words that it reads (words 0 to
+2k + 1 for lane k) at the same edge. The station is fixed at the west edge
+beside its pins, while the placer puts the copies beside their loads. The
+copies are named so that the floorplan's station pattern does not match
+them. Every copy holds the same beat as the station in every cycle, so the
 tile still captures each beat once, and no path runs from the west pins to
-anything but the station and the copy. The input delay of the west pins
+anything but the station and the copies. The input delay of the west pins
 leaves 288 ps at SS for the wire to the copy. At global placement of the
 tile at f5700d2 (before repair) the worst west pin to copy path kept 136 ps
 of slack.
@@ -1666,6 +1668,12 @@ The integer part of ``x - L`` added in S2,  Synthesized tile after the change ab
 and the alignment of ``g`` and ``D``        983 ps into ``s1_difference`` of lane 4 (a 28-bit
 cleared by comparing the dot exponent with  add after the scaling), and ``s1_grad_aligned`` at
 bounds taken from the row                   927 ps behind a full subtract of the exponents.
+Each lane loads its own copy of the         Placed tile at 8a64123 (run smx_tile-ff5867a9-a31d):
+station words that it reads from the input  worst path -0.335 ns from the capture register at
+bus, at the edge that loads the capture     the west edge into ``s1_fraction`` of lane 3. With
+register, in place of the capture           the trial placement's cells on SLVT the same path
+register's words                            took 241 ps from the capture register's clock to
+                                            the first gate of the word select in lane 4.
 =========================================== =====================================================
 
 The top's timing led to this change:

@@ -8,13 +8,16 @@ source $::env(FLOW_DIR)/layers.tcl
 # The placer's repairs stay virtual and it reweights once, because kept repairs
 # and two reweights took over half an hour on the tile. The place stage repairs.
 # The top places by wire length alone, because its virtual repair ran for eleven
-# minutes without finishing its first pass over the nets. It places for
-# routability, because its global routing overflowed over the offset decoder.
+# minutes without finishing its first pass over the nets. Both levels place for
+# routability. Without it the tile's block buffer, whose 2,048 entry flops and
+# view selects stand in the north-west, overflowed its M2 and M4 tracks 5,588
+# times on a global route of the placement, and with it 2,451 times, most of
+# them at the cache macro's pins (revision-2 congestion record).
 if {$::env(DESIGN) eq "smx_top"} {
   global_placement -routability_driven -density $placement_density -pad_left 1 -pad_right 1
 } else {
-  global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30} \
-    -density $placement_density -pad_left 1 -pad_right 1
+  global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+    -timing_driven_net_reweight_overflow {30} -density $placement_density -pad_left 1 -pad_right 1
 }
 
 # Fence the output stage into the east column

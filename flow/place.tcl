@@ -33,6 +33,51 @@ if {$top_level} {
   set_max_transition 320 [current_design]
 }
 
+# Take out the synthesis buffer trees deeper than three levels
+# ABC buffers a high-fanout net as a chain of BUFx cells, each driving about
+# nine loads and the next buffer. One select in the tile's block buffer went
+# through 15 of them (about 700 ps). The tile had 3,562 buffers in 170 such
+# trees, and after repair_design rebuilt them by location the tile read
+# -0.602 ns instead of -0.739 ns (revision-2 placement record).
+proc buffer_tree {net depth} {
+  set deepest $depth
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend buffers [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] below below_buffers
+        set deepest [expr {max($deepest, $below)}]
+        lappend buffers {*}$below_buffers
+      }
+    }
+  }
+  return [list $deepest $buffers]
+}
+set chain_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUFx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lassign [buffer_tree [$iterm getNet] 0] deepest buffers
+      if {$deepest > 3} {
+        lappend chain_buffers {*}$buffers
+      }
+    }
+  }
+}
+puts "place: [llength $chain_buffers] buffers in synthesis trees deeper than three levels removed"
+if {[llength $chain_buffers] > 0} {
+  remove_buffers {*}$chain_buffers
+  estimate_parasitics -placement
+}
+
 # Repair slew, load and fanout at the slow corner
 # In the tile, nets longer than 100 um get repeaters as well: the input bus and
 # the output chain cross the 246 um tile, and their last cell had driven the
@@ -124,6 +169,59 @@ if {$top_level} {
 puts "place: detailed_placement"
 detailed_placement
 estimate_parasitics -placement
+
+# Move the tile's slowest cells to SLVT by slack
+# The specification allows 35% SLVT cells. A quarter of the cells, those of
+# least slack below 20 ps, are swapped here and the rest stays for the later
+# repairs. The setup repair alone swaps a cell at a time and, bounded as below,
+# left the tile at 4% SLVT and -0.335 ns; after this swap the same repair ends
+# at -0.172 ns (revision-2 placement record).
+if {!$top_level} {
+  set db [ord::get_db]
+  set logic_cells 0
+  set slvt_cells 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt] || [string match TAP* $master]} {
+      continue
+    }
+    incr logic_cells
+    if {$vt eq "SL"} {
+      incr slvt_cells
+      continue
+    }
+    set worst 1.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst < 20e-12} {
+      lappend candidates [list $worst $inst]
+    }
+  }
+  set room [expr {$logic_cells / 4 - $slvt_cells}]
+  set swapped 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    if {$swapped >= $room} {
+      break
+    }
+    set inst [lindex $candidate 1]
+    regsub {_(L|R)$} [[$inst getMaster] getName] _SL slvt_master
+    if {[$db findMaster $slvt_master] ne "NULL"} {
+      replace_cell [$inst getName] $slvt_master
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  puts "place: $swapped of [llength $candidates] cells below 20 ps of slack swapped to SLVT,\
+    [format %.1f [expr {100.0 * ($slvt_cells + $swapped) / $logic_cells}]]% SLVT,\
+    wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
 
 # Bound the setup repair, because a tile that misses by a whole cycle would take hours
 if {!$top_level} {

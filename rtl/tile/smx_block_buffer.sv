@@ -38,7 +38,6 @@ module smx_block_buffer #(
 
   output logic [LANES-1:0][15:0]          lane_held_value,
   output logic [LANES-1:0][15:0]          lane_held_grad,
-  output logic [2*LANES-1:0][15:0]        lane_words,
   output logic [LANES-1:0][2*LANES-1:0]   lane_value_select,
   output logic [LANES-1:0][LANES-1:0]     lane_grad_select
 );
@@ -798,19 +797,15 @@ module smx_block_buffer #(
     end
   end
 
-  // Feed the lanes the held rows, the station's words and a word select for
-  // each lane. The select is registered, and a lane past the slice's length
-  // is idle, so the station's rows reach the lanes without waiting for the
-  // fill decision or the station's pass. Each lane ORs the held row with
-  // the selected words itself.
+  // Feed the lanes the held rows and a word select for each lane. The select
+  // is registered, and a lane past the slice's length is idle, so the
+  // station's rows reach the lanes without waiting for the fill decision or
+  // the station's pass. Each lane ORs the held row with the words that it
+  // selects from its own copy of the station.
   assign lane_held_value = held_value;
   assign lane_held_grad = held_grad;
   assign lane_value_select = fill_word;
   assign lane_grad_select = fill_grad;
-
-  for (genvar w = 0; w < 2 * LANES; w++) begin : g_lane_word
-    assign lane_words[w] = capture[16*w +: 16];
-  end
 
   // Step through the rows for every take at once, so that the take of the
   // slice only picks among finished results.

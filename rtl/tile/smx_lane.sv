@@ -9,7 +9,7 @@ module smx_lane #(
   input  logic [1:0]              in_pass,
   input  logic [15:0]             in_held_value,
   input  logic [15:0]             in_held_grad,
-  input  logic [2*ROWS-1:0][15:0] in_words,
+  input  logic [2*ROWS-1:0][15:0] in_bus_words,
   input  logic [2*ROWS-2:0]       in_value_select,
   input  logic [ROWS-1:0]         in_grad_select,
   input  logic [5:0][60:0]        in_entries,
@@ -23,6 +23,16 @@ module smx_lane #(
 );
 
   import smx_pkg::*;
+
+  // Load the lane's own copy of the station words from the input bus, at the
+  // edge that loads the block buffer's capture register. The copy is placed
+  // beside the lane, so S1 starts without the capture register's wire and
+  // fanout across the tile.
+  logic [2*ROWS-1:0][15:0] in_words;
+
+  always_ff @(posedge clk) begin
+    in_words <= in_bus_words;
+  end
 
   // Pick the row and the statistics here rather than ahead of the lane, so
   // that synthesis sees the selects and S1 as one path. The held row and

@@ -61,7 +61,6 @@ module smx_tile #(
   logic [LANES-1:0][5:0]         lane_slot;
   logic [LANES-1:0][15:0]        lane_held_value;
   logic [LANES-1:0][15:0]        lane_held_grad;
-  logic [2*LANES-1:0][15:0]      lane_words;
   logic [LANES-1:0][2*LANES-1:0] lane_value_select;
   logic [LANES-1:0][LANES-1:0]   lane_grad_select;
 
@@ -179,7 +178,6 @@ module smx_tile #(
     .lane_slot         (lane_slot),
     .lane_held_value   (lane_held_value),
     .lane_held_grad    (lane_held_grad),
-    .lane_words        (lane_words),
     .lane_value_select (lane_value_select),
     .lane_grad_select  (lane_grad_select)
   );
@@ -220,7 +218,7 @@ module smx_tile #(
       .in_pass         (lane_pass),
       .in_held_value   (lane_held_value[k]),
       .in_held_grad    (lane_held_grad[k]),
-      .in_words        (lane_words[2*k+1:0]),
+      .in_bus_words    (ibus_w[32*k+31:0]),
       .in_value_select (lane_value_select[k][2*k:0]),
       .in_grad_select  (lane_grad_select[k][k:0]),
       .in_entries      (stats_entry),

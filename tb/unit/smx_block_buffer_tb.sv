@@ -72,10 +72,14 @@ module smx_block_buffer_tb;
     .lane_slot        (lane_slot),
     .lane_held_value  (lane_held_value),
     .lane_held_grad   (lane_held_grad),
-    .lane_words       (lane_words),
     .lane_value_select (lane_value_select),
     .lane_grad_select (lane_grad_select)
   );
+
+  // copy the station words as each lane does
+  always_ff @(posedge clk) begin
+    lane_words <= station[16*2*LANES-1:0];
+  end
 
   // pick each lane's row as the lane does
   always_comb begin

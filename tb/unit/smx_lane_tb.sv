@@ -30,22 +30,46 @@ module smx_lane_tb;
   int                 checked;
   int                 errors;
 
+  // Send the other inputs a cycle after the station words, because the
+  // lane registers its own copy of the words from the bus.
+  logic               lane_valid;
+  logic [1:0]         lane_pass;
+  logic [15:0]        lane_held_value;
+  logic [15:0]        lane_held_grad;
+  logic [8:0]         lane_value_select;
+  logic [4:0]         lane_grad_select;
+  logic [5:0][60:0]   lane_entries;
+  logic [5:0]         lane_take;
+  logic [19:0]        lane_info;
+
+  always_ff @(posedge clk) begin
+    lane_valid <= in_valid;
+    lane_pass <= in_pass;
+    lane_held_value <= in_held_value;
+    lane_held_grad <= in_held_grad;
+    lane_value_select <= in_value_select;
+    lane_grad_select <= in_grad_select;
+    lane_entries <= in_entries;
+    lane_take <= in_take;
+    lane_info <= in_info;
+  end
+
   // Test the widest lane, which reads five station rows.
   smx_lane #(
     .INFO_WIDTH (20),
     .ROWS       (5)
   ) dut (
     .clk             (clk),
-    .in_valid        (in_valid),
-    .in_pass         (in_pass),
-    .in_held_value   (in_held_value),
-    .in_held_grad    (in_held_grad),
-    .in_words        (in_words),
-    .in_value_select (in_value_select),
-    .in_grad_select  (in_grad_select),
-    .in_entries      (in_entries),
-    .in_take         (in_take),
-    .in_info         (in_info),
+    .in_valid        (lane_valid),
+    .in_pass         (lane_pass),
+    .in_held_value   (lane_held_value),
+    .in_held_grad    (lane_held_grad),
+    .in_bus_words    (in_words),
+    .in_value_select (lane_value_select),
+    .in_grad_select  (lane_grad_select),
+    .in_entries      (lane_entries),
+    .in_take         (lane_take),
+    .in_info         (lane_info),
     .out_valid    (out_valid),
     .out_result   (out_result),
     .out_term_exp (out_term_exp),
