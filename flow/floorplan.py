@@ -287,13 +287,17 @@ def floorplan_tile(design, block):
     place(cache, block, cache_x, row_y, "MY")
 
     # Keep cells out of the halos, but not between the banks
+    # The channel between the east bank and the cache has no pins on either
+    # side. Cells placed there had their nets cross the cache, where M2 and M4
+    # are blocked: 1,840 of the tile's 2,451 global-route overflows stood over
+    # the cache (revision-2 congestion record), so the channel is blocked too.
     keep_out(block, cache, HALO)
     margin = microns(HALO, block)
     west_box = banks[0].getBBox()
     east_box = banks[1].getBBox()
     odb.dbBlockage_create(block, west_box.xMin() - margin, west_box.yMin() - margin, west_box.xMax(),
                           west_box.yMax() + margin)
-    odb.dbBlockage_create(block, east_box.xMin(), east_box.yMin() - margin, east_box.xMax() + margin,
+    odb.dbBlockage_create(block, east_box.xMin(), east_box.yMin() - margin, cache.getBBox().xMin(),
                           east_box.yMax() + margin)
     insert_taps(design)
 
