@@ -307,6 +307,61 @@ the capture copy of the input station now stands inside the tile, so each
 horizontal tracks of the band are what the next floorplan or pin plan has to
 relieve. Detailed routing was not started.
 
+Congestion and repair trials on the changed tile
+------------------------------------------------
+
+The overflow of that route was read from its congestion report in 15 um
+bins. About 8,000 of the 12,169 overflows lay in x = 45 to 90 um and
+y = 120 to 180 um, among the block buffer's 2,048 entry flops and the view
+selects that read them, and most of the rest in the south-west around the
+macros. Placement alone gives the same picture: a global route of the
+run's global placement (no repair, no tree) overflowed 5,588 times in the
+same two places. Trials on that run's databases, each timed on the
+placement estimate at SS with an ideal clock (4 threads, scripts outside the
+flow):
+
+============================================== ========== ========== =========
+Trial                                          WNS        TNS        overflow
+============================================== ========== ========== =========
+global placement of the run (timing-driven)    -731 ps    -785 ns    5,588
+the same, also routability-driven              -969 ps    -750 ns    2,451
+run's place stage (repair_design, 10 passes)   -335 ps    -421 ns
+synthesis trees deeper than three removed,     -602 ps    -647 ns
+then repair_design
+then the cells of least slack on SLVT (25%)    -324 ps    -275 ns
+then repair_timing (10 passes), run's GPL      -200 ps    -136 ns
+the same with 50% of endpoints repaired        -200 ps    -136 ns
+the same on the routability-driven GPL         -172 ps    -121 ns
+============================================== ========== ========== =========
+
+Routability-driven placement spread the block buffer (about 300 overflows
+remained there), and 1,840 of the 2,451 that were left stood over the
+statistics cache's macro, where M2 and M4 are blocked. They belonged to
+cells that the placer had put into the 8 um channel between the east
+fragment bank and the cache (878 cells, 97 of them fragment-store flops),
+whose facing sides have no pins, so their nets crossed the macro.
+
+ABC buffers a net of high fanout as a chain of BUFx cells, each driving about
+nine loads and the next buffer. The synthesized tile had 3,562 buffers in
+170 trees deeper than three levels (up to 14). Once the cells of least
+slack were on SLVT, the worst path ran through 15 of them on the block
+buffer's occupancy select into ``held_grad`` (about 700 ps of buffers). The
+setup repair swaps one cell at a time and, bounded to 10 passes, had left
+the tile at 4% SLVT, and repairing half of the failing endpoints instead of
+a tenth changed nothing. With every trial above, the worst path is the
+lanes' S1 again, from the capture register at the west edge, whose clock to
+the first gate of lane 4's word select took 241 ps.
+
+These led to four changes (commits 4695f36 and fa6f190): each lane loads its
+own copy of the station words (specification, RTL freeze), the tile places
+for routability as well as timing, the place stage removes synthesis trees
+deeper than three levels before repair_design and moves the quarter of the
+cells with least slack below 20 ps to SLVT before the setup repair, and the
+floorplan blocks the channel between the east bank and the cache. The flow's
+synthesis of the changed tile gives 102,675 cells (13,323 flops), 831 more
+than at 8a64123. The top bench (15 of 16) and the tile bench (14 of 15)
+give the same results as before.
+
 Top placement trial on the frozen outline
 -----------------------------------------
 
