@@ -1506,19 +1506,19 @@ Sizing
 
 The synthesis of revision 2 gave these counts at the freeze (commit
 ddfba6b) and after the changes listed under RTL freeze (tile at commit
-8a64123, top at 8855d3e; tables ``runs/sizing_smx_tile.csv`` and
+4695f36, top at 8855d3e; tables ``runs/sizing_smx_tile.csv`` and
 ``runs/sizing_smx_top.csv``):
 
 =================== ================== ================== ========================================
 Level               At the freeze      Now                Largest units now
 =================== ================== ================== ========================================
-smx_tile            103,257 cells,     101,844 cells,     lanes 26,133, block buffer 21,378,
-                    12,566 flops,      12,843 flops,      statistics cache 17,094, output buffer
-                    13,275 um2         13,179 um2         15,210
+smx_tile            103,257 cells,     102,675 cells,     lanes 26,849, block buffer 21,493,
+                    12,566 flops,      13,323 flops,      statistics cache 17,094, output buffer
+                    13,275 um2         13,328 um2         15,210
 smx_top (own)       120,837 cells,     126,412 cells,     statistics sender 45,206, fragment
                     16,271 flops,      19,488 flops,      FIFOs 13,856, offset decoder 13,165,
                     15,251 um2         16,542 um2         finalizers 13,004
-all levels          533,865 cells      533,788 cells      four tiles and the top
+all levels          533,865 cells      537,112 cells      four tiles and the top
 =================== ================== ================== ========================================
 
 LANES is 5. With four lanes a block of values takes 16 lane cycles and its

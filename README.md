@@ -36,7 +36,7 @@ records in `runs/`).
 | Bench runs | all pass | 15 of 16 items at the top, 14 of 15 at the tile; the latency run fails its full-rate check (review_r3 holds 0, 1, 0 and 3 times, 15.938 values and 7.953 pairs a cycle) | `signoff run --only bench`, 20ef50f |
 | Mutants caught | 26 of 30, 14 of 20 | not judged on revision 2, because the latency run fails; revision 1: top 27/30 and 20/20, tile 27/30 and 17/20 | `--only mutants`, a9cb086 |
 | Line and branch coverage | 90% | not counted on revision 2, for the same reason; revision 1: tile 99.6% and 99.2%, top 99.7% and 99.1% | sixth-pass tile sign-off; bdc3cb8 |
-| Tile cells | 156,000 at most | 101,844 (103,257 at the freeze) | synthesis, 8a64123 |
+| Tile cells | 156,000 at most | 102,675 (103,257 at the freeze) | synthesis, 4695f36 |
 | Top cells | 160,000 at most | 126,412 (120,837 at the freeze) | synthesis, 8855d3e |
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
