@@ -16,6 +16,9 @@ module smx_lane_backlog
   input  logic [3:0]       beat_first,
   input  logic [3:0]       beat_last,
   input  logic [3:0][1:0]  beat_tile,
+  input  logic             join_valid,
+  input  logic [1:0]       join_position,
+  input  logic [15:0]      join_starts,
 
   output logic             idle_ok,
   output logic             data_ok
@@ -70,41 +73,73 @@ module smx_lane_backlog
     return result;
   endfunction
 
+  // slices, half the rest plus one, and spare lanes after joining
+  function automatic logic [9:0] slice_terms(input int rows, input int spare);
+    int joined;
+    int rest;
+    int slices;
+    joined = (spare < rows) ? spare : rows;
+    rest = rows - joined;
+    slices = (rest + LANES - 1) / LANES;
+    return {3'(slices), 4'((rest >> 1) + 1), 3'((rest != 0) ? slices * LANES - rest : spare - joined)};
+  endfunction
+
+  // count the bits of a mask as a tree of adders
+  function automatic logic [4:0] count_ones(input logic [15:0] mask);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, mask[2 * i]} + {1'b0, mask[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
   // Count the starts, and the starts from row 3 on that lie within three
   // rows after the previous start. Each of the latter can end a slice of the
   // statistics and backward passes early. The first three rows depend on
   // the distance carried from the previous beat.
   function automatic terms_t beat_terms(input logic [15:0] starts, input logic [4:0] rows);
-    terms_t     result;
-    logic [5:0] tail;
+    terms_t      result;
+    logic [5:0]  tail;
+    logic [15:0] close;
     result.rows = rows;
     result.head_start = starts[0];
     result.any_start = |starts;
-    result.start_count = '0;
-    result.close_count = '0;
-    result.close_any = 1'b0;
+    close = '0;
     tail = '0;
     for (int i = 0; i < 16; i++) begin
-      result.start_count = result.start_count + 5'(starts[i]);
       if (starts[i]) begin
         tail = 6'(rows) - 6'(i) - 6'd1;
       end
     end
     for (int i = 3; i < 16; i++) begin
-      result.close_count = result.close_count + 4'(starts[i] && |starts[i-3 +: 3]);
-      result.close_any = result.close_any || (starts[i] && |starts[i-3 +: 3]);
+      close[i] = starts[i] && |starts[i-3 +: 3];
     end
+    result.start_count = count_ones(starts);
+    result.close_count = 4'(count_ones(close));
+    result.close_any = |close;
     result.tail = (tail > 6'd4) ? 3'd4 : tail[2:0];
 
-    // slices of the rows left after joining the last queued slice
+    // Look the slice terms up by the row count, one table for each number
+    // of spare lanes, which keeps the division out of the logic.
     for (int spare = 0; spare < 5; spare++) begin
-      logic [4:0] joined;
-      logic [4:0] rest;
-      joined = (5'(spare) < rows) ? 5'(spare) : rows;
-      rest = rows - joined;
-      result.slices[spare] = 3'((6'(rest) + 6'(LANES - 1)) / 6'(LANES));
-      result.half[spare] = 4'(rest >> 1) + 4'd1;
-      result.spare_left[spare] = (rest != '0) ? 3'(5'(result.slices[spare]) * 5'(LANES) - rest) : 3'(5'(spare) - joined);
+      result.slices[spare] = '0;
+      result.half[spare] = '0;
+      result.spare_left[spare] = '0;
+      for (int count = 0; count < 32; count++) begin
+        if (rows == 5'(count)) begin
+          result.slices[spare] = slice_terms(count, spare)[9:7];
+          result.half[spare] = slice_terms(count, spare)[6:3];
+          result.spare_left[spare] = slice_terms(count, spare)[2:0];
+        end
+      end
     end
 
     for (int distance = 0; distance < 4; distance++) begin
@@ -306,7 +341,7 @@ module smx_lane_backlog
   end
 
   // Place of the next beat in its tile's block. The block edges of the
-  // next three places are kept in registers, so that a beat's block flags
+  // next four places are kept in registers, so that a beat's block flags
   // take a gate or two after the queue.
   function automatic logic [1:0] block_edges(input logic [2:0] place, input logic pairs);
     return {pairs ? place == 3'd7 : place[1:0] == 2'd3, pairs ? place == 3'd0 : place[1:0] == 2'd0};
@@ -314,7 +349,7 @@ module smx_lane_backlog
 
   logic [2:0]      position;
   logic [2:0]      place_now;
-  logic [2:0][1:0] edges;
+  logic [3:0][1:0] edges;
 
   assign place_now = accept ? (accepted[23] ? 3'd0 : position) + 3'd1 : position;
 
@@ -324,7 +359,7 @@ module smx_lane_backlog
     end else begin
       position <= place_now;
     end
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       edges[k] <= block_edges(place_now + 3'(k), decode(pass).pairs);
     end
   end
@@ -334,18 +369,52 @@ module smx_lane_backlog
   // accepted (the first index) and whether the next edge takes one. Every
   // answer and every next version is formed for both values of the first
   // index, and the bus beat picks among them at the end, to keep accept off
-  // the start of these paths.
+  // the start of these paths. Each version's counts of the tile of the beat
+  // that it checks are also kept apart (chosen), picked a cycle ahead, so
+  // that no tile select stands in front of the check and the add.
   lanes_t [1:0][1:0][3:0] ahead;
   lanes_t [1:0][1:0][3:0] ahead_next;
+  lanes_t [1:0][1:0]      chosen;
+  lanes_t [1:0][1:0]      chosen_next;
   terms_t [2:0]           terms;
   logic   [1:0][1:0]      fits;
   lanes_t [1:0][1:0]      added;
   logic   [1:0][1:0][3:0] taken;
+  logic   [1:0]           last_tile;
+  logic   [3:0][1:0]      tile_at;
+  logic   [1:0][1:0]      first_at;
+  logic   [1:0][1:0]      last_at;
 
-  // count the starts of the three beats that can be checked
+  // Count the starts of a beat as it joins the queue, and keep the counts
+  // beside the queue, which they follow as it moves.
+  typedef struct packed {
+    logic [4:0] start_count;
+    logic [3:0] close_count;
+    logic       close_any;
+  } counts_t;
+
+  counts_t [3:0] counts;
+
+  always_ff @(posedge clk) begin
+    terms_t joining;
+    joining = beat_terms(join_starts, 5'd16);
+    for (int i = 0; i < 4; i++) begin
+      if (join_valid && join_position == 2'(i)) begin
+        counts[i] <= '{start_count: joining.start_count, close_count: joining.close_count,
+                       close_any: joining.close_any};
+      end else if (accept && i < 3) begin
+        counts[i] <= counts[i + 1];
+      end
+    end
+  end
+
+  // take the other terms of the three beats that can be checked
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       terms[i] = beat_terms(beat_starts[i], beat_rows[i]);
+      terms[i].start_count = counts[i].start_count;
+      terms[i].close_count = counts[i].close_count;
+      terms[i].close_any = counts[i].close_any;
     end
   end
 
@@ -366,9 +435,10 @@ module smx_lane_backlog
         end
         block_first = beat_first[a + n] || (counted_on && edges[a + n][0]);
         block_last = beat_last[a + n] || (!beat_first[a + n] && counted_on && edges[a + n][1]);
-        fits[a][n] = !beat_valid[a + n] ||
-                     beat_fits(ahead[a][n][beat_tile[a + n]], terms[a + n], block_first, mode);
-        added[a][n] = add_beat(ahead[a][n][beat_tile[a + n]], terms[a + n], block_first, block_last, mode);
+        first_at[a][n] = block_first;
+        last_at[a][n] = block_last;
+        fits[a][n] = !beat_valid[a + n] || beat_fits(chosen[a][n], terms[a + n], block_first, mode);
+        added[a][n] = add_beat(chosen[a][n], terms[a + n], block_first, block_last, mode);
         for (int t = 0; t < 4; t++) begin
           taken[a][n][t] = beat_tile[a + n] == 2'(t);
         end
@@ -398,13 +468,79 @@ module smx_lane_backlog
     end
   end
 
+  // Find the tile of each queue place after the next edge. A beat that
+  // joins the queue at that edge takes the tile of the beat before it, or
+  // the next one at a block start. Only a window's first beat can be
+  // mistaken so, and it comes when the pass switch has left every tile's
+  // counts the same.
+  always_comb begin
+    logic counted_on;
+    counted_on = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] previous_tile;
+      previous_tile = (j == 0) ? last_tile : beat_tile[(j == 0) ? 0 : j - 1];
+      if (j > 0) begin
+        counted_on = counted_on && !beat_first[j - 1];
+      end
+      tile_at[j] = beat_valid[j] ? beat_tile[j] : previous_tile + 2'(counted_on && edges[j][0]);
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      for (int b = 0; b < 2; b++) begin
+        chosen_next[n][b] = ahead_next[n][b][accept ? tile_at[n + b + 1] : tile_at[n + b]];
+      end
+    end
+  end
+
   // Start the counts two cycles into an empty model.
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead <= {16{step(step('0, mode), mode)}};
+      chosen <= {4{step(step('0, mode), mode)}};
+      last_tile <= '0;
     end else begin
       ahead <= ahead_next;
+      chosen <= chosen_next;
+      if (accept) begin
+        last_tile <= beat_tile[0];
+      end
     end
   end
+
+  // check that every tile's counts are the same at a window's first beat
+  always_ff @(posedge clk) begin
+    if (!rst && beat_valid[0] && beat_first[0] && !accept) begin
+      for (int t = 1; t < 4; t++) begin
+        assert (ahead[0][0][t].queued == ahead[0][0][0].queued && ahead[0][0][t].fetch == ahead[0][0][0].fetch &&
+                ahead[0][0][t].credit == ahead[0][0][0].credit && ahead[0][0][t].spare == ahead[0][0][0].spare)
+          else $error("lane backlog: tile %0d's counts differ from tile 0's at a window's first beat", t);
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check every answer and add against the counts of the beat's own tile,
+  // which the chosen counts stand in for.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int a = 0; a < 2; a++) begin
+        for (int n = 0; n < 2; n++) begin
+          lanes_t own;
+          own = ahead[a][n][beat_tile[a + n]];
+          if (beat_valid[a + n]) begin
+            assert (fits[a][n] == beat_fits(own, terms[a + n], first_at[a][n], mode))
+              else $error("lane backlog: answer %0d/%0d differs from the one with tile %0d's counts", a, n,
+                          beat_tile[a + n]);
+            assert (added[a][n] == add_beat(own, terms[a + n], first_at[a][n], last_at[a][n], mode))
+              else $error("lane backlog: add %0d/%0d differs from the one with tile %0d's counts", a, n,
+                          beat_tile[a + n]);
+          end
+        end
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -637,6 +637,9 @@ module smx_offset_decoder
     .beat_first  (beat_first),
     .beat_last   (beat_final),
     .beat_tile   (beat_tile),
+    .join_valid  (join_valid),
+    .join_position (join_position),
+    .join_starts (join_starts),
     .idle_ok     (backlog_idle_ok),
     .data_ok     (backlog_data_ok)
   );
