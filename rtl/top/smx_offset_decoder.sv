@@ -112,7 +112,9 @@ module smx_offset_decoder
   logic [3:0]            tracked_valid;
   logic [3:0][28:0]      tracked_top;
   logic [1:0]            tracked_free;
-  logic [28:0]           head_next;
+  logic [3:0][28:0]      head_ahead;
+  logic [3:0][3:0]       top_above;
+  logic [3:0]            reach_above;
   logic                  fold_finished;
   logic [1:0]            fold_finished_slot;
   logic                  describe_finished;
@@ -218,12 +220,31 @@ module smx_offset_decoder
   assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
   assign window_start     = port_header & header_opens;
 
+  // Keep the head beat and the three beats after it in registers, so that
+  // the compares with the header tops start at flops.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst || window_start) begin
+        head_ahead[k] <= 29'(k);
+      end else if (port_data_accept) begin
+        head_ahead[k] <= head_ahead[k] + 29'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        top_above[s][k] = tracked_top[s] > head_ahead[k];
+      end
+      reach_above[k] = reach_beat > head_ahead[k];
+    end
+  end
+
   // Track the tops of the headers written. A new header counts as
   // outstanding for its first cycle. It can be wrong only while no other
   // header is outstanding, because the offsets never decrease, so the count
   // never reaches four by mistake.
-  assign head_next = head_beat + {28'd0, port_data_accept};
-
   always_comb begin
     header_top   = header_clean[header_count];
     tracked_free = '0;
@@ -239,7 +260,7 @@ module smx_offset_decoder
       tracked_valid <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (window_start || tracked_top[s] <= head_next) begin
+        if (window_start || !(port_data_accept ? top_above[s][1] : top_above[s][0])) begin
           tracked_valid[s] <= 1'b0;
         end
       end
@@ -656,7 +677,7 @@ module smx_offset_decoder
     beyond = '0;
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 3; k++) begin
-        beyond[k] = beyond[k] | (tracked_valid[s] && tracked_top[s] > head_beat + 29'(k));
+        beyond[k] = beyond[k] | (tracked_valid[s] && top_above[s][k]);
       end
     end
     header_due_idle = !last_header_seen && !port_header && !(port_data_accept ? beyond[1] : beyond[0]);
@@ -669,7 +690,7 @@ module smx_offset_decoder
   // header beat taken at the next edge may be the last.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      final_known[i] = (reach_valid && reach_beat > head_beat + 29'(i)) || (end_known && !end_settle);
+      final_known[i] = (reach_valid && reach_above[i]) || (end_known && !end_settle);
       settled[i]     = final_known[i] || !(last_header_seen || (header_write && header_last));
     end
   end
@@ -683,8 +704,8 @@ module smx_offset_decoder
     live_idle = '0;
     live_data = '0;
     for (int s = 0; s < 4; s++) begin
-      live_idle = live_idle + 3'(tracked_valid[s] && tracked_top[s] > head_next);
-      live_data = live_data + 3'(tracked_valid[s] && tracked_top[s] > head_next + 29'd1);
+      live_idle = live_idle + 3'(tracked_valid[s] && (port_data_accept ? top_above[s][1] : top_above[s][0]));
+      live_data = live_data + 3'(tracked_valid[s] && (port_data_accept ? top_above[s][2] : top_above[s][1]));
     end
     outstanding_idle = live_idle + 3'(header_write && live_idle != '0);
     outstanding_data = live_data + 3'(header_write && live_data != '0);
@@ -850,5 +871,18 @@ module smx_offset_decoder
 
   assign current_pass = window_pass;
   assign busy         = (state != IDLE) | !fifo_empty;
+
+`ifndef SYNTHESIS
+  // check the copies of the head beat
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (head_ahead[k] == head_beat + 29'(k))
+          else $error("offset decoder: head beat copy %0d is %0d instead of %0d", k, head_ahead[k],
+                      head_beat + 29'(k));
+      end
+    end
+  end
+`endif
 
 endmodule
