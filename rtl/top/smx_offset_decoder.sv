@@ -182,6 +182,23 @@ module smx_offset_decoder
 
   assign wide_beats = !window_pass[1];
 
+  // count the bits of a mask as a tree of adders
+  function automatic logic [4:0] count_ones(input logic [15:0] mask);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, mask[2 * i]} + {1'b0, mask[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
   // unpack the header beat
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -567,12 +584,11 @@ module smx_offset_decoder
         logic [10:0] later;
         logic [10:0] index;
         logic [10:0] ready;
-        later = '0;
+        logic [15:0] late_starts;
         for (int r = 0; r < 16; r++) begin
-          if (k < 3 && 6'(r) + 6'(wait_rows) >= 6'(5 * k + 5)) begin
-            later = later + 11'(starts[r]);
-          end
+          late_starts[r] = starts[r] && k < 3 && 6'(r) + 6'(wait_rows) >= 6'(5 * k + 5);
         end
+        later = 11'(count_ones(late_starts));
         index = highest - later;
         ready = sender_ready_through[k][tile];
         if (window_pass != PASS_STATISTICS && index >= 11'd256 && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4)) &&
