@@ -20,6 +20,7 @@ module smx_input_stage (
   input  logic         bus_marker,
 
   output logic [287:0] port_data,
+  output logic [7:1]   port_falls,
   output logic         port_header,
   output logic         port_data_accept,
   output logic         port_data_drop,
@@ -46,6 +47,15 @@ module smx_input_stage (
   // sample the port
   always_ff @(posedge clk) begin
     port_data <= in_data;
+  end
+
+  // Compare each offset of a header beat with the one before it as the
+  // beat is sampled, so that the decoder's repair of a falling offset
+  // starts at flops.
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < 8; i++) begin
+      port_falls[i] <= in_data[32 * i +: 32] < in_data[32 * (i - 1) +: 32];
+    end
   end
 
   // Choose between the decoder's answers by the beat taken now. A data beat

@@ -12,6 +12,7 @@ module smx_offset_decoder
   input  logic             port_data_drop,
   input  logic             port_data_early,
   input  logic [287:0]     port_data,
+  input  logic [7:1]       port_falls,
 
   output logic             ready_idle,
   output logic             ready_data,
@@ -311,24 +312,21 @@ module smx_offset_decoder
     end
   end
   // Replace a bad offset by the offset before it, so that the tiles and
-  // the merge still see the same segments.
+  // the merge still see the same segments. The input stage has compared
+  // the offsets within the beat already (port_falls).
   always_comb begin
+    header_clean      = header_raw;
     header_bad_offset = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      logic [31:0] previous_offset;
-      if (i == 0) begin
-        previous_offset = header_opens ? 32'd0 : last_offset;
-      end else begin
-        previous_offset = header_raw[i - 1];
-      end
-      header_clean[i] = header_raw[i];
-      if (i == 0 && header_opens) begin
-        header_clean[i] = 32'd0;
-        if (header_raw[i] != 32'd0) begin
-          header_bad_offset = 1'b1;
-        end
-      end else if (3'(i) <= header_count && header_raw[i] < previous_offset) begin
-        header_clean[i]   = previous_offset;
+    if (header_opens) begin
+      header_clean[0]   = 32'd0;
+      header_bad_offset = header_raw[0] != 32'd0;
+    end else if (header_raw[0] < last_offset) begin
+      header_clean[0]   = last_offset;
+      header_bad_offset = 1'b1;
+    end
+    for (int i = 1; i < 8; i++) begin
+      if (3'(i) <= header_count && port_falls[i]) begin
+        header_clean[i]   = header_raw[i - 1];
         header_bad_offset = 1'b1;
       end
     end

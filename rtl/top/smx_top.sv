@@ -44,6 +44,7 @@ module smx_top (
   logic [28:0]      bus_fields;
   logic             bus_marker;
   logic [287:0]     port_data;
+  logic [7:1]       port_falls;
   logic             port_header;
   logic             port_data_accept;
   logic             port_data_drop;
@@ -147,6 +148,7 @@ module smx_top (
     .bus_fields       (bus_fields),
     .bus_marker       (bus_marker),
     .port_data        (port_data),
+    .port_falls       (port_falls),
     .port_header      (port_header),
     .port_data_accept (port_data_accept),
     .port_data_drop   (port_data_drop),
@@ -163,6 +165,7 @@ module smx_top (
     .port_data_drop       (port_data_drop),
     .port_data_early      (port_data_early),
     .port_data            (port_data),
+    .port_falls           (port_falls),
     .ready_idle           (ready_idle),
     .ready_data           (ready_data),
     .ready_header         (ready_header),
