@@ -40,6 +40,7 @@ module smx_beat_builder (
   output logic [1:0]            join_tile,
   output logic [10:0]           join_local,
   output logic [15:0]           join_starts,
+  output logic [4:0]            join_rows,
 
   output logic                  done
 );
@@ -446,6 +447,7 @@ module smx_beat_builder (
   assign join_tile     = counted_tile;
   assign join_local    = local_last[counted_tile] + 11'(counted_opens);
   assign join_starts   = counted.starts;
+  assign join_rows     = counted.rows;
 
   // The highest local index used so far is kept beside the count, so that
   // a beat's index needs one adder.

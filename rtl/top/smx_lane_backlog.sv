@@ -19,6 +19,7 @@ module smx_lane_backlog
   input  logic             join_valid,
   input  logic [1:0]       join_position,
   input  logic [15:0]      join_starts,
+  input  logic [4:0]       join_rows,
 
   output logic             idle_ok,
   output logic             data_ok
@@ -385,38 +386,24 @@ module smx_lane_backlog
   logic   [1:0][1:0]      first_at;
   logic   [1:0][1:0]      last_at;
 
-  // Count the starts of a beat as it joins the queue, and keep the counts
-  // beside the queue, which they follow as it moves.
-  typedef struct packed {
-    logic [4:0] start_count;
-    logic [3:0] close_count;
-    logic       close_any;
-  } counts_t;
-
-  counts_t [3:0] counts;
+  // Form the terms of a beat as it joins the queue, and keep them beside
+  // the queue, which they follow as it moves. The queue's own starts and
+  // rows are read only by the check below.
+  terms_t [3:0] queued_terms;
 
   always_ff @(posedge clk) begin
     terms_t joining;
-    joining = beat_terms(join_starts, 5'd16);
+    joining = beat_terms(join_starts, join_rows);
     for (int i = 0; i < 4; i++) begin
       if (join_valid && join_position == 2'(i)) begin
-        counts[i] <= '{start_count: joining.start_count, close_count: joining.close_count,
-                       close_any: joining.close_any};
+        queued_terms[i] <= joining;
       end else if (accept && i < 3) begin
-        counts[i] <= counts[i + 1];
+        queued_terms[i] <= queued_terms[i + 1];
       end
     end
   end
 
-  // take the other terms of the three beats that can be checked
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      terms[i] = beat_terms(beat_starts[i], beat_rows[i]);
-      terms[i].start_count = counts[i].start_count;
-      terms[i].close_count = counts[i].close_count;
-      terms[i].close_any = counts[i].close_any;
-    end
-  end
+  assign terms = queued_terms[2:0];
 
   // Check and add the beat at the edge after next, after none (second
   // index 0) or one beat (1) at the next edge.
@@ -522,9 +509,16 @@ module smx_lane_backlog
 
 `ifndef SYNTHESIS
   // Check every answer and add against the counts of the beat's own tile,
-  // which the chosen counts stand in for.
+  // which the chosen counts stand in for, and the kept terms against the
+  // queue.
   always_ff @(posedge clk) begin
     if (!rst) begin
+      for (int i = 0; i < 3; i++) begin
+        if (beat_valid[i]) begin
+          assert (terms[i] == beat_terms(beat_starts[i], beat_rows[i]))
+            else $error("lane backlog: kept terms of queue place %0d differ from the queue's beat", i);
+        end
+      end
       for (int a = 0; a < 2; a++) begin
         for (int n = 0; n < 2; n++) begin
           lanes_t own;

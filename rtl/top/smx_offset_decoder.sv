@@ -141,6 +141,7 @@ module smx_offset_decoder
   logic [1:0]       join_tile;
   logic [10:0]      join_local;
   logic [15:0]      join_starts;
+  logic [4:0]       join_rows;
   logic [3:0]       supplied;
   logic [3:0]       unchecked;
   logic [3:0][6:0]  waiting_rows;
@@ -441,6 +442,7 @@ module smx_offset_decoder
     .join_tile           (join_tile),
     .join_local          (join_local),
     .join_starts         (join_starts),
+    .join_rows           (join_rows),
     .done                (builder_done)
   );
 
@@ -661,22 +663,23 @@ module smx_offset_decoder
 
   // model each tile's lanes
   smx_lane_backlog u_lane_backlog (
-    .clk         (clk),
-    .rst         (rst),
-    .pass        (window_pass),
-    .accept      (port_data_accept),
-    .accepted    (bus_fields),
-    .beat_valid  (beat_valid),
-    .beat_starts (beat_starts),
-    .beat_rows   (beat_rows),
-    .beat_first  (beat_first),
-    .beat_last   (beat_final),
-    .beat_tile   (beat_tile),
-    .join_valid  (join_valid),
+    .clk           (clk),
+    .rst           (rst),
+    .pass          (window_pass),
+    .accept        (port_data_accept),
+    .accepted      (bus_fields),
+    .beat_valid    (beat_valid),
+    .beat_starts   (beat_starts),
+    .beat_rows     (beat_rows),
+    .beat_first    (beat_first),
+    .beat_last     (beat_final),
+    .beat_tile     (beat_tile),
+    .join_valid    (join_valid),
     .join_position (join_position),
-    .join_starts (join_starts),
-    .idle_ok     (backlog_idle_ok),
-    .data_ok     (backlog_data_ok)
+    .join_starts   (join_starts),
+    .join_rows     (join_rows),
+    .idle_ok       (backlog_idle_ok),
+    .data_ok       (backlog_data_ok)
   );
 
   // Once no header beat received reaches past the next data beat, the
