@@ -62,6 +62,8 @@ module smx_beat_builder (
     logic        last;
     logic        open;
     logic [4:0]  start_count;
+    logic [1:0]  tile;
+    logic        block_first;
   } counted_t;
 
   typedef struct packed {
@@ -130,10 +132,9 @@ module smx_beat_builder (
   logic [1:0]       counted_tile;
   logic             counted_block_first;
   logic [4:0]       counted_opens;
-  logic [3:0][10:0] local_count;
   logic [3:0][10:0] local_last;
   logic [3:0]       start_seen;
-  logic [3:0][10:0] saved_count;
+  logic [3:0][10:0] saved_last;
   logic [3:0]       saved_seen;
   logic             open_kept;
 
@@ -428,14 +429,16 @@ module smx_beat_builder (
       counted.last        <= record.last | (end_settle && record.beat == end_beat);
       counted.open        <= record.open;
       counted.start_count <= record_starts;
+      counted.tile        <= wide_beats ? record.beat[3:2] : record.beat[4:3];
+      counted.block_first <= wide_beats ? (record.beat[1:0] == 2'd0) : (record.beat[2:0] == 3'd0);
     end else if (end_settle && counted.beat == end_beat) begin
       counted.last <= 1'b1;
     end
   end
 
   // count local indices as the tiles will
-  assign counted_tile        = wide_beats ? counted.beat[3:2] : counted.beat[4:3];
-  assign counted_block_first = wide_beats ? (counted.beat[1:0] == 2'd0) : (counted.beat[2:0] == 3'd0);
+  assign counted_tile        = counted.tile;
+  assign counted_block_first = counted.block_first;
   assign counted_opens       = counted.start_count +
                                {4'd0, counted_block_first & start_seen[counted_tile] & !counted.starts[0]};
 
@@ -449,23 +452,17 @@ module smx_beat_builder (
   assign join_starts   = counted.starts;
   assign join_rows     = counted.rows;
 
-  // The highest local index used so far is kept beside the count, so that
-  // a beat's index needs one adder.
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      local_last[t] = local_count[t] - 11'd1;
-    end
-  end
-
+  // Keep the highest local index used so far in each tile, which starts
+  // at -1, so that a beat's index needs one adder.
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      local_count <= '0;
-      start_seen  <= '1;
+      local_last <= '1;
+      start_seen <= '1;
     end else if (rewind && rewind_queue) begin
-      local_count <= saved_count;
-      start_seen  <= saved_seen;
+      local_last <= saved_last;
+      start_seen <= saved_seen;
     end else if (counted_moves) begin
-      local_count[counted_tile] <= local_count[counted_tile] + 11'(counted_opens);
+      local_last[counted_tile] <= local_last[counted_tile] + 11'(counted_opens);
       for (int t = 0; t < 4; t++) begin
         if (2'(t) == counted_tile) begin
           if (counted_block_first) begin
@@ -485,10 +482,10 @@ module smx_beat_builder (
 
   always_ff @(posedge clk) begin
     if (counted_moves && counted.open && !open_kept) begin
-      saved_count <= local_count;
+      saved_last  <= local_last;
       saved_seen  <= start_seen;
     end else if (pop && queue[0].open) begin
-      saved_count[queue[0].tile] <= saved_count[queue[0].tile] + 11'(queue[0].opens);
+      saved_last[queue[0].tile] <= saved_last[queue[0].tile] + 11'(queue[0].opens);
       for (int t = 0; t < 4; t++) begin
         if (2'(t) == queue[0].tile) begin
           if (queue[0].block_first) begin
