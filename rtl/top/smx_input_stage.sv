@@ -12,6 +12,8 @@ module smx_input_stage (
   input  logic         ready_idle,
   input  logic         ready_data,
   input  logic         ready_header,
+  input  logic [3:0]   opens_pass,
+  input  logic         extends_ok,
   input  logic         early_idle,
   input  logic         early_data,
   input  logic         expect_data,
@@ -22,6 +24,8 @@ module smx_input_stage (
   output logic [287:0] port_data,
   output logic [7:1]   port_falls,
   output logic         port_header,
+  output logic         port_opens,
+  output logic         port_extends,
   output logic         port_data_accept,
   output logic         port_data_drop,
   output logic         port_data_early,
@@ -68,6 +72,8 @@ module smx_input_stage (
       ready            <= 1'b0;
       early            <= 1'b0;
       port_header      <= 1'b0;
+      port_opens       <= 1'b0;
+      port_extends     <= 1'b0;
       port_data_accept <= 1'b0;
       port_data_drop   <= 1'b0;
       port_data_early  <= 1'b0;
@@ -83,6 +89,8 @@ module smx_input_stage (
         early <= early_idle;
       end
       port_header      <= header_now;
+      port_opens       <= header_now & opens_pass[in_data[258:257]];
+      port_extends     <= header_now & extends_ok & (in_data[258:257] == expect_pass);
       port_data_accept <= data_fits;
       port_data_drop   <= data_now & !data_fits;
       port_data_early  <= data_now & early;

@@ -8,6 +8,8 @@ module smx_offset_decoder
   input  logic             scan_en,
 
   input  logic             port_header,
+  input  logic             port_opens,
+  input  logic             port_extends,
   input  logic             port_data_accept,
   input  logic             port_data_drop,
   input  logic             port_data_early,
@@ -17,6 +19,8 @@ module smx_offset_decoder
   output logic             ready_idle,
   output logic             ready_data,
   output logic             ready_header,
+  output logic [3:0]       opens_pass,
+  output logic             extends_ok,
   output logic             early_idle,
   output logic             early_data,
   output logic             expect_data,
@@ -213,11 +217,22 @@ module smx_offset_decoder
   assign header_count    = port_data[IN_COUNT_LSB +: 3];
   assign header_reserved = |port_data[287:263];
 
-  // accept headers of the open window or the next pass
-  assign header_opens   = (state == IDLE) &&
-                          (header_pass == PASS_STATISTICS ||
-                           (previous_valid && header_pass == previous_pass + 2'd1));
-  assign header_extends = (state == OPEN) && header_pass == window_pass && !last_header_seen;
+  // Accept headers of the open window or the next pass. The input stage
+  // registers the kind of a header beat with the beat, from the terms
+  // below in the cycle before. The state, the window's pass and the
+  // previous pass change only at edges after which no header beat can
+  // follow at once (a window's opening header and the pass switch hold
+  // in_ready low), and the last header's own flag is included.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      opens_pass[p] = (state == IDLE) &&
+                      (2'(p) == PASS_STATISTICS || (previous_valid && 2'(p) == previous_pass + 2'd1));
+    end
+  end
+
+  assign extends_ok     = (state == OPEN) && !last_header_seen && !(header_write && header_last);
+  assign header_opens   = port_opens;
+  assign header_extends = port_extends;
 
   // A header beat stays outstanding while its last offset lies beyond the
   // next data beat. The decoder often folds and frees it earlier, so the
@@ -890,9 +905,16 @@ module smx_offset_decoder
   assign busy         = (state != IDLE) | !fifo_empty;
 
 `ifndef SYNTHESIS
-  // check the copies of the head beat
+  // check the copies of the head beat, and the kind of a header beat
+  // registered in the input stage
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (port_opens == (port_header && state == IDLE &&
+                             (header_pass == PASS_STATISTICS ||
+                              (previous_valid && header_pass == previous_pass + 2'd1))))
+        else $error("offset decoder: registered opening flag %0d is wrong", port_opens);
+      assert (port_extends == (port_header && state == OPEN && header_pass == window_pass && !last_header_seen))
+        else $error("offset decoder: registered extending flag %0d is wrong", port_extends);
       for (int k = 0; k < 4; k++) begin
         assert (head_ahead[k] == head_beat + 29'(k))
           else $error("offset decoder: head beat copy %0d is %0d instead of %0d", k, head_ahead[k],

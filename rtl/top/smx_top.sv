@@ -46,6 +46,10 @@ module smx_top (
   logic [287:0]     port_data;
   logic [7:1]       port_falls;
   logic             port_header;
+  logic             port_opens;
+  logic             port_extends;
+  logic [3:0]       opens_pass;
+  logic             extends_ok;
   logic             port_data_accept;
   logic             port_data_drop;
   logic             port_data_early;
@@ -141,6 +145,8 @@ module smx_top (
     .ready_idle       (ready_idle),
     .ready_data       (ready_data),
     .ready_header     (ready_header),
+    .opens_pass       (opens_pass),
+    .extends_ok       (extends_ok),
     .early_idle       (early_idle),
     .early_data       (early_data),
     .expect_data      (expect_data),
@@ -150,6 +156,8 @@ module smx_top (
     .port_data        (port_data),
     .port_falls       (port_falls),
     .port_header      (port_header),
+    .port_opens       (port_opens),
+    .port_extends     (port_extends),
     .port_data_accept (port_data_accept),
     .port_data_drop   (port_data_drop),
     .port_data_early  (port_data_early),
@@ -161,6 +169,8 @@ module smx_top (
     .rst                  (rst),
     .scan_en              (scan_en),
     .port_header          (port_header),
+    .port_opens           (port_opens),
+    .port_extends         (port_extends),
     .port_data_accept     (port_data_accept),
     .port_data_drop       (port_data_drop),
     .port_data_early      (port_data_early),
@@ -169,6 +179,8 @@ module smx_top (
     .ready_idle           (ready_idle),
     .ready_data           (ready_data),
     .ready_header         (ready_header),
+    .opens_pass           (opens_pass),
+    .extends_ok           (extends_ok),
     .early_idle           (early_idle),
     .early_data           (early_data),
     .expect_data          (expect_data),
