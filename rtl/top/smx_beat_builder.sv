@@ -39,6 +39,7 @@ module smx_beat_builder (
   output logic [1:0]            join_position,
   output logic [1:0]            join_tile,
   output logic [10:0]           join_local,
+  output logic [2:0][10:0]      join_group_local,
   output logic [15:0]           join_starts,
   output logic [4:0]            join_rows,
 
@@ -62,6 +63,7 @@ module smx_beat_builder (
     logic        last;
     logic        open;
     logic [4:0]  start_count;
+    logic [2:0][4:0] early_count;
     logic [1:0]  tile;
     logic        block_first;
   } counted_t;
@@ -126,6 +128,7 @@ module smx_beat_builder (
   logic             record_valid;
   logic             record_moves;
   logic [4:0]       record_starts;
+  logic [2:0][4:0]  record_early;
   counted_t         counted;
   logic             counted_valid;
   logic             counted_moves;
@@ -390,13 +393,13 @@ module smx_beat_builder (
     end
   end
 
-  // count the starts as a tree of adders
-  always_comb begin
+  // count the bits of a mask as a tree of adders
+  function automatic logic [4:0] count_ones(input logic [15:0] mask);
     logic [7:0][1:0] pairs;
     logic [3:0][2:0] quads;
     logic [1:0][3:0] octets;
     for (int i = 0; i < 8; i++) begin
-      pairs[i] = {1'b0, record.starts[2 * i]} + {1'b0, record.starts[2 * i + 1]};
+      pairs[i] = {1'b0, mask[2 * i]} + {1'b0, mask[2 * i + 1]};
     end
     for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
@@ -404,7 +407,16 @@ module smx_beat_builder (
     for (int i = 0; i < 2; i++) begin
       octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
     end
-    record_starts = {1'b0, octets[0]} + {1'b0, octets[1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  // Count the starts, and the starts in rows 0 to 4, 0 to 9 and 0 to 14,
+  // which the refill check of the joining beat takes by groups of five rows.
+  always_comb begin
+    record_starts = count_ones(record.starts);
+    for (int k = 0; k < 3; k++) begin
+      record_early[k] = count_ones(record.starts & 16'((32'd1 << (5 * k + 5)) - 32'd1));
+    end
   end
 
   // hold the counted beat for the local index stage
@@ -429,6 +441,7 @@ module smx_beat_builder (
       counted.last        <= record.last | (end_settle && record.beat == end_beat);
       counted.open        <= record.open;
       counted.start_count <= record_starts;
+      counted.early_count <= record_early;
       counted.tile        <= wide_beats ? record.beat[3:2] : record.beat[4:3];
       counted.block_first <= wide_beats ? (record.beat[1:0] == 2'd0) : (record.beat[2:0] == 3'd0);
     end else if (end_settle && counted.beat == end_beat) begin
@@ -449,6 +462,16 @@ module smx_beat_builder (
   assign join_position = queue_kept[1:0];
   assign join_tile     = counted_tile;
   assign join_local    = local_last[counted_tile] + 11'(counted_opens);
+
+  // highest local index of the joining beat that starts in each group of
+  // rows above
+  always_comb begin
+    logic extra;
+    extra = counted_block_first & start_seen[counted_tile] & !counted.starts[0];
+    for (int k = 0; k < 3; k++) begin
+      join_group_local[k] = local_last[counted_tile] + 11'(counted.early_count[k]) + 11'(extra);
+    end
+  end
   assign join_starts   = counted.starts;
   assign join_rows     = counted.rows;
 

@@ -144,6 +144,7 @@ module smx_offset_decoder
   logic [1:0]       join_position;
   logic [1:0]       join_tile;
   logic [10:0]      join_local;
+  logic [2:0][10:0] join_group_local;
   logic [15:0]      join_starts;
   logic [4:0]       join_rows;
   logic [3:0]       supplied;
@@ -456,6 +457,7 @@ module smx_offset_decoder
     .join_position       (join_position),
     .join_tile           (join_tile),
     .join_local          (join_local),
+    .join_group_local    (join_group_local),
     .join_starts         (join_starts),
     .join_rows           (join_rows),
     .done                (builder_done)
@@ -605,6 +607,10 @@ module smx_offset_decoder
         end
         later = 11'(count_ones(late_starts));
         index = highest - later;
+        // The beat builder forms these indices of the joining beat itself.
+        if (i == 4 && k < 3) begin
+          index = join_group_local[k];
+        end
         ready = sender_ready_through[k][tile];
         if (window_pass != PASS_STATISTICS && index >= 11'd256 && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4)) &&
             $signed({1'b0, index}) > $signed({ready[10], ready})) begin
@@ -905,10 +911,22 @@ module smx_offset_decoder
   assign busy         = (state != IDLE) | !fifo_empty;
 
 `ifndef SYNTHESIS
-  // check the copies of the head beat, and the kind of a header beat
-  // registered in the input stage
+  // Check the copies of the head beat, the kind of a header beat
+  // registered in the input stage and the joining beat's indices by groups
+  // of rows.
   always_ff @(posedge clk) begin
     if (!rst) begin
+      if (join_valid) begin
+        for (int k = 0; k < 3; k++) begin
+          logic [15:0] late_starts;
+          for (int r = 0; r < 16; r++) begin
+            late_starts[r] = join_starts[r] && r >= 5 * k + 5;
+          end
+          assert (join_group_local[k] == join_local - 11'(count_ones(late_starts)))
+            else $error("offset decoder: joining beat's index of rows 0 to %0d is %0d instead of %0d", 5 * k + 4,
+                        join_group_local[k], join_local - 11'(count_ones(late_starts)));
+        end
+      end
       assert (port_opens == (port_header && state == IDLE &&
                              (header_pass == PASS_STATISTICS ||
                               (previous_valid && header_pass == previous_pass + 2'd1))))
