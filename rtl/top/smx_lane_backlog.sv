@@ -473,10 +473,19 @@ module smx_lane_backlog
     end
   end
 
+  // Pick the chosen counts from the moved versions of each outcome of the
+  // last edge, so that a beat's add meets only the take and the accept
+  // selects.
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       for (int b = 0; b < 2; b++) begin
-        chosen_next[n][b] = ahead_next[n][b][accept ? tile_at[n + b + 1] : tile_at[n + b]];
+        lanes_t [1:0] pick;
+        for (int a = 0; a < 2; a++) begin
+          logic [1:0] tile;
+          tile = tile_at[n + b + a];
+          pick[a] = (b == 1 && taken[a][n][tile]) ? added[a][n] : step(ahead[a][n][tile], mode);
+        end
+        chosen_next[n][b] = accept ? pick[1] : pick[0];
       end
     end
   end
