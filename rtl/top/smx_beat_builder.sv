@@ -285,13 +285,18 @@ module smx_beat_builder (
     end
   end
 
-  // compare the written header with the frontier of the next cycle
+  // Compare the written header with both rows that can start the frontier
+  // of the next cycle, and let emit pick the answer, which keeps the close
+  // decision off the compares.
   always_comb begin
-    logic [28:0] target;
-    target = emit ? probe_row[31:3] : frontier_row[31:3];
     for (int w = 0; w < 8; w++) begin
-      written_match[w] = (header_offsets[w][31:4] == target[28:1]) &
-                         (wide_beats | (header_offsets[w][3] == target[0]));
+      logic at_probe;
+      logic at_frontier;
+      at_probe       = (header_offsets[w][31:4] == probe_row[31:4]) &
+                       (wide_beats | (header_offsets[w][3] == probe_row[3]));
+      at_frontier    = (header_offsets[w][31:4] == frontier_row[31:4]) &
+                       (wide_beats | (header_offsets[w][3] == frontier_row[3]));
+      written_match[w] = emit ? at_probe : at_frontier;
     end
   end
 
