@@ -19,7 +19,9 @@ module smx_beat_builder (
   input  logic [28:0]           end_beat,
   input  logic [4:0]            end_rows,
   input  logic                  header_pending,
-  input  logic                  rewind,
+  input  logic                  rewind_sure,
+  input  logic                  rewind_freeing,
+  input  logic                  freeing,
   input  logic [1:0]            header_slot,
   input  logic [7:0][31:0]      header_offsets,
   output logic                  rewinding,
@@ -151,6 +153,7 @@ module smx_beat_builder (
   logic             rewind_counted;
   logic             rewind_record;
   logic             rewind_any;
+  logic             rewind;
 
   // Compare every stored offset with the first row of the beat that will
   // be the frontier in the next cycle, and keep the result in a register,
@@ -248,6 +251,10 @@ module smx_beat_builder (
                        !end_known & !header_pending;
   assign emit        = (close_known | close_open) & !rewind_any & !stale &
                        (!record_valid | record_moves);
+
+  // A header beat is written and rewinds the open beats when the FIFO is
+  // known to take it, or takes it by freeing an entry in this cycle.
+  assign rewind = rewind_sure | (rewind_freeing & freeing);
 
   // find the oldest open beat for a rewind
   always_comb begin

@@ -81,6 +81,8 @@ module smx_offset_decoder
   logic             header_opens;
   logic             header_extends;
   logic             header_overflows;
+  logic             write_sure;
+  logic             write_freeing;
   logic             header_write;
   logic             header_bad_offset;
   logic             window_start;
@@ -250,9 +252,13 @@ module smx_offset_decoder
   assign header_late = header_extends &&
                        (header_pass[1] ? header_raw[0][31:3] : {1'b0, header_raw[0][31:4]}) < head_beat;
 
-  assign header_overflows = port_header & header_extends &
-                            ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
-  assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
+  // Split the write decision into terms from flops and the FIFO's freeing,
+  // from which the beat builder forms its own copy of the write, because
+  // the write has more loads than one driver takes in time.
+  assign write_sure       = header_opens | (header_extends & (outstanding != 3'd4) & !fifo_full);
+  assign write_freeing    = header_extends & (outstanding != 3'd4) & fifo_full;
+  assign header_overflows = header_extends & ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
+  assign header_write     = write_sure | (write_freeing & fifo_freeing);
   assign window_start     = port_header & header_opens;
 
   // Keep the head beat and the three beats after it in registers, so that
@@ -438,7 +444,9 @@ module smx_offset_decoder
     .end_beat            (end_beat),
     .end_rows            (end_rows),
     .header_pending      (port_header),
-    .rewind              (header_write),
+    .rewind_sure         (write_sure),
+    .rewind_freeing      (write_freeing),
+    .freeing             (fifo_freeing),
     .header_slot         (fifo_write_slot),
     .header_offsets      (header_clean),
     .rewinding           (rewinding),
