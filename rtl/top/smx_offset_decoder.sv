@@ -119,7 +119,7 @@ module smx_offset_decoder
   logic [3:0]            tracked_valid;
   logic [3:0][28:0]      tracked_top;
   logic [1:0]            tracked_free;
-  logic [3:0][28:0]      head_ahead;
+  logic [4:0][28:0]      head_ahead;
   logic [3:0][3:0]       top_above;
   logic [3:0]            reach_above;
   logic                  fold_finished;
@@ -159,7 +159,8 @@ module smx_offset_decoder
   logic [3:0]       beat_open;
   logic [3:0]       settled;
   logic [3:0]       final_known;
-  logic [28:0]      reach_beat;
+  logic [28:0]      reach_top;
+  logic             reach_partial;
   logic             reach_valid;
   logic             rewinding;
   logic             switch_now;
@@ -261,10 +262,10 @@ module smx_offset_decoder
   assign header_write     = write_sure | (write_freeing & fifo_freeing);
   assign window_start     = port_header & header_opens;
 
-  // Keep the head beat and the three beats after it in registers, so that
+  // Keep the head beat and the four beats after it in registers, so that
   // the compares with the header tops start at flops.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       if (rst || window_start) begin
         head_ahead[k] <= 29'(k);
       end else if (port_data_accept) begin
@@ -278,7 +279,7 @@ module smx_offset_decoder
       for (int s = 0; s < 4; s++) begin
         top_above[s][k] = tracked_top[s] > head_ahead[k];
       end
-      reach_above[k] = reach_beat > head_ahead[k];
+      reach_above[k] = reach_top > head_ahead[k + 1] || (reach_partial && reach_top == head_ahead[k + 1]);
     end
   end
 
@@ -318,7 +319,10 @@ module smx_offset_decoder
   end
 
   // Keep the beat of the last row that the offsets received so far reach.
-  // A beat before it cannot be the last of the window.
+  // A beat before it cannot be the last of the window. The top offset is
+  // kept as its beat and whether it lies inside that beat, which spares the
+  // decrement. The last row's beat then lies beyond beat b when the top's
+  // beat lies beyond b + 1, or is b + 1 with the top inside it.
   always_ff @(posedge clk) begin
     if (rst) begin
       reach_valid <= 1'b0;
@@ -329,9 +333,8 @@ module smx_offset_decoder
 
   always_ff @(posedge clk) begin
     if (header_write) begin
-      logic [31:0] reach_row;
-      reach_row  = header_top - 32'd1;
-      reach_beat <= header_pass[1] ? reach_row[31:3] : {1'b0, reach_row[31:4]};
+      reach_top     <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
+      reach_partial <= header_pass[1] ? header_top[2:0] != 3'd0 : header_top[3:0] != 4'd0;
     end
   end
   // Replace a bad offset by the offset before it, so that the tiles and
@@ -919,6 +922,27 @@ module smx_offset_decoder
   assign busy         = (state != IDLE) | !fifo_empty;
 
 `ifndef SYNTHESIS
+  // beat of the last row reached, as a check of the compares above
+  logic [28:0] reach_beat;
+
+  always_ff @(posedge clk) begin
+    if (header_write) begin
+      logic [31:0] reach_row;
+      reach_row  = header_top - 32'd1;
+      reach_beat <= header_pass[1] ? reach_row[31:3] : {1'b0, reach_row[31:4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reach_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (reach_above[k] == (reach_beat > head_ahead[k]))
+          else $error("offset decoder: reach compare %0d is %0d for the last row's beat %0d", k, reach_above[k],
+                      reach_beat);
+      end
+    end
+  end
+
   // Check the copies of the head beat, the kind of a header beat
   // registered in the input stage and the joining beat's indices by groups
   // of rows.
@@ -941,7 +965,7 @@ module smx_offset_decoder
         else $error("offset decoder: registered opening flag %0d is wrong", port_opens);
       assert (port_extends == (port_header && state == OPEN && header_pass == window_pass && !last_header_seen))
         else $error("offset decoder: registered extending flag %0d is wrong", port_extends);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 5; k++) begin
         assert (head_ahead[k] == head_beat + 29'(k))
           else $error("offset decoder: head beat copy %0d is %0d instead of %0d", k, head_ahead[k],
                       head_beat + 29'(k));
