@@ -609,22 +609,32 @@ module smx_offset_decoder
       wait_rows = (i == 4) ? 5'd0 : wait_queue[i % 4];
       beat_supplied[i] = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        logic [10:0] later;
-        logic [10:0] index;
-        logic [10:0] ready;
-        logic [15:0] late_starts;
+        logic [4:0]         later;
+        logic [10:0]        index;
+        logic [10:0]        ready;
+        logic [15:0]        late_starts;
+        logic signed [12:0] below_top;
+        logic signed [12:0] above_ready;
+        logic               missing;
         for (int r = 0; r < 16; r++) begin
           late_starts[r] = starts[r] && k < 3 && 6'(r) + 6'(wait_rows) >= 6'(5 * k + 5);
         end
-        later = 11'(count_ones(late_starts));
-        index = highest - later;
-        // The beat builder forms these indices of the joining beat itself.
-        if (i == 4 && k < 3) begin
-          index = join_group_local[k];
-        end
+        later = count_ones(late_starts);
         ready = sender_ready_through[k][tile];
-        if (window_pass != PASS_STATISTICS && index >= 11'd256 && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4)) &&
-            $signed({1'b0, index}) > $signed({ready[10], ready})) begin
+        // A queued beat's index (highest less later, 11 bits) is compared
+        // by comparing later with the highest index less 256 and less the
+        // report, which are formed while the starts are counted. An index
+        // that wraps below zero is always a missing refill, as before.
+        below_top   = $signed({2'b00, highest}) - 13'sd256;
+        above_ready = $signed({2'b00, highest}) - $signed({{2{ready[10]}}, ready});
+        missing     = highest < 11'(later) ||
+                      (below_top >= $signed({8'd0, later}) && above_ready > $signed({8'd0, later}));
+        // The beat builder forms the joining beat's indices itself.
+        if (i == 4) begin
+          index   = (k < 3) ? join_group_local[k] : join_local;
+          missing = index >= 11'd256 && $signed({1'b0, index}) > $signed({ready[10], ready});
+        end
+        if (window_pass != PASS_STATISTICS && missing && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4))) begin
           beat_supplied[i] = 1'b0;
         end
       end
