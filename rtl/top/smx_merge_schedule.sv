@@ -64,6 +64,9 @@ module smx_merge_schedule #(
   logic [1:0]            continue_tile;
   logic                  continue_final;
   logic [4:0]            issued;
+  logic [3:0]            issue_go;
+  logic                  issue_carry_go;
+  logic [3:0][2:0]       pop_go;
   logic [3:0]            present;
   logic [3:0][1:0][1:0]  route_tile;
   logic [3:0][1:0][1:0]  route_position;
@@ -178,45 +181,55 @@ module smx_merge_schedule #(
   assign continue_final = carry_step == 2'd2 || slot_extra[0] == 2'd2;
 
   // Select by a one-hot issue count, which is shallower than a binary one.
+  // Everything is formed as if the pipeline advances, and a stall picks the
+  // idle outcome after the selects.
   always_comb begin
-    issued      = 5'b00001;
-    issue_valid = 4'd0;
-    issue_carry = 1'b0;
-    pop_count   = '0;
-    if (!advance) begin
-      issued = 5'b00001;
-    end else if (start_long) begin
-      pop_count = prior[1];
+    issued         = 5'b00001;
+    issue_go       = 4'd0;
+    issue_carry_go = 1'b0;
+    pop_go         = '0;
+    if (start_long) begin
+      pop_go = prior[1];
     end else if (grouping) begin
-      issued      = group & ~{1'b0, group[4:1]};
-      issue_valid = group[4:1];
+      issued   = group & ~{1'b0, group[4:1]};
+      issue_go = group[4:1];
       for (int tile = 0; tile < 4; tile++) begin
-        pop_count[tile] = 3'(group[1] && slot_uses[0][tile]) + 3'(group[2] && slot_uses[1][tile]) +
-                          3'(group[3] && slot_uses[2][tile]) + 3'(group[4] && slot_uses[3][tile]);
+        pop_go[tile] = 3'(group[1] && slot_uses[0][tile]) + 3'(group[2] && slot_uses[1][tile]) +
+                       3'(group[3] && slot_uses[2][tile]) + 3'(group[4] && slot_uses[3][tile]);
       end
     end else if (continuing) begin
-      issued      = continue_final ? 5'b00010 : 5'b00001;
-      issue_valid = {3'd0, continue_final};
-      issue_carry = 1'b1;
+      issued         = continue_final ? 5'b00010 : 5'b00001;
+      issue_go       = {3'd0, continue_final};
+      issue_carry_go = 1'b1;
       for (int tile = 0; tile < 4; tile++) begin
-        pop_count[tile] = 3'(2'(tile) == continue_tile);
+        pop_go[tile] = 3'(2'(tile) == continue_tile);
       end
     end
   end
 
+  assign issue_valid = advance ? issue_go : 4'd0;
+  assign issue_carry = advance && issue_carry_go;
+  assign pop_count   = advance ? pop_go : '0;
+
   // move the window on
   always_comb begin
-    stored_pop = '0;
-    valid_step = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      window_step[slot] = '0;
-    end
+    logic [2:0]                     taken_go;
+    logic [3:0]                     valid_go;
+    logic [3:0][SLOT_WIDTH-1:0]     window_go;
+    taken_go  = '0;
+    valid_go  = '0;
+    window_go = '0;
     for (int count = 0; count <= 4; count++) begin
-      stored_pop = stored_pop | (next_taken[count] & {3{issued[count]}});
-      valid_step = valid_step | (next_valid[count] & {4{issued[count]}});
+      taken_go = taken_go | (next_taken[count] & {3{issued[count]}});
+      valid_go = valid_go | (next_valid[count] & {4{issued[count]}});
       for (int slot = 0; slot < 4; slot++) begin
-        window_step[slot] = window_step[slot] | (next_window[count][slot] & {SLOT_WIDTH{issued[count]}});
+        window_go[slot] = window_go[slot] | (next_window[count][slot] & {SLOT_WIDTH{issued[count]}});
       end
+    end
+    stored_pop = advance ? taken_go : next_taken[0];
+    valid_step = advance ? valid_go : next_valid[0];
+    for (int slot = 0; slot < 4; slot++) begin
+      window_step[slot] = advance ? window_go[slot] : next_window[0][slot];
     end
   end
 
