@@ -42,6 +42,8 @@ module smx_beat_builder (
   output logic [1:0]            join_tile,
   output logic [10:0]           join_local,
   output logic [2:0][10:0]      join_group_local,
+  output logic [10:0]           join_last,
+  output logic [3:0][5:0]       join_opens,
   output logic [15:0]           join_starts,
   output logic [4:0]            join_rows,
 
@@ -475,15 +477,20 @@ module smx_beat_builder (
   assign join_tile     = counted_tile;
   assign join_local    = local_last[counted_tile] + 11'(counted_opens);
 
-  // highest local index of the joining beat that starts in each group of
-  // rows above
+  // Count the local indices that the joining beat opens in rows 0 to 4, 0
+  // to 9, 0 to 14 and in all its rows, and give them with the tile's last
+  // index, so that the refill check can compare them without the add.
   always_comb begin
     logic extra;
     extra = counted_block_first & start_seen[counted_tile] & !counted.starts[0];
     for (int k = 0; k < 3; k++) begin
-      join_group_local[k] = local_last[counted_tile] + 11'(counted.early_count[k]) + 11'(extra);
+      join_opens[k] = 6'(counted.early_count[k]) + 6'(extra);
+      join_group_local[k] = local_last[counted_tile] + 11'(join_opens[k]);
     end
+    join_opens[3] = 6'(counted_opens);
   end
+
+  assign join_last = local_last[counted_tile];
   assign join_starts   = counted.starts;
   assign join_rows     = counted.rows;
 

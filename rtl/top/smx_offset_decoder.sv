@@ -147,6 +147,9 @@ module smx_offset_decoder
   logic [1:0]       join_tile;
   logic [10:0]      join_local;
   logic [2:0][10:0] join_group_local;
+  logic [10:0]      join_last;
+  logic [3:0][5:0]  join_opens;
+  logic [3:0]       join_missing;
   logic [15:0]      join_starts;
   logic [4:0]       join_rows;
   logic [3:0]       supplied;
@@ -469,6 +472,8 @@ module smx_offset_decoder
     .join_tile           (join_tile),
     .join_local          (join_local),
     .join_group_local    (join_group_local),
+    .join_last           (join_last),
+    .join_opens          (join_opens),
     .join_starts         (join_starts),
     .join_rows           (join_rows),
     .done                (builder_done)
@@ -587,6 +592,24 @@ module smx_offset_decoder
     end
   end
 
+  // The joining beat's index of each group of rows is the tile's last
+  // index plus the indices that the beat opens there, 11 bits wide. Compare
+  // the opened count with the bounds that the last index gives, which are
+  // formed while the beat builder counts. A sum that wraps past 2,047 is a
+  // small index and needs no refill.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [10:0]        ready;
+      logic signed [12:0] last;
+      logic signed [12:0] opened;
+      ready  = sender_ready_through[k][join_tile];
+      last   = $signed({2'b00, join_last});
+      opened = $signed({7'd0, join_opens[k]});
+      join_missing[k] = opened < 13'sd2048 - last && opened >= 13'sd256 - last &&
+                        opened > $signed({{2{ready[10]}}, ready}) - last;
+    end
+  end
+
   // Check that the refills of each queued beat, and of the beat that joins
   // the queue now, have been sent. The cache holds every local index below
   // 256, so only indices from 256 on are checked. A segment that starts at
@@ -629,10 +652,8 @@ module smx_offset_decoder
         above_ready = $signed({2'b00, highest}) - $signed({{2{ready[10]}}, ready});
         missing     = highest < 11'(later) ||
                       (below_top >= $signed({8'd0, later}) && above_ready > $signed({8'd0, later}));
-        // The beat builder forms the joining beat's indices itself.
         if (i == 4) begin
-          index   = (k < 3) ? join_group_local[k] : join_local;
-          missing = index >= 11'd256 && $signed({1'b0, index}) > $signed({ready[10], ready});
+          missing = join_missing[k];
         end
         if (window_pass != PASS_STATISTICS && missing && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4))) begin
           beat_supplied[i] = 1'b0;
@@ -959,6 +980,15 @@ module smx_offset_decoder
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (join_valid) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [10:0] index;
+          logic [10:0] ready;
+          index = (k < 3) ? join_group_local[k] : join_local;
+          ready = sender_ready_through[k][join_tile];
+          assert (join_missing[k] == (index >= 11'd256 && $signed({1'b0, index}) > $signed({ready[10], ready})))
+            else $error("offset decoder: joining beat's refill check %0d is %0d for index %0d", k, join_missing[k],
+                        index);
+        end
         for (int k = 0; k < 3; k++) begin
           logic [15:0] late_starts;
           for (int r = 0; r < 16; r++) begin
