@@ -14,6 +14,7 @@ module smx_input_stage (
   input  logic         ready_header,
   input  logic [3:0]   opens_pass,
   input  logic         extends_ok,
+  input  logic [31:0]  last_offset,
   input  logic         early_idle,
   input  logic         early_data,
   input  logic         expect_data,
@@ -23,6 +24,7 @@ module smx_input_stage (
 
   output logic [287:0] port_data,
   output logic [7:1]   port_falls,
+  output logic [8:0]   port_below,
   output logic         port_header,
   output logic         port_opens,
   output logic         port_extends,
@@ -53,13 +55,18 @@ module smx_input_stage (
     port_data <= in_data;
   end
 
-  // Compare each offset of a header beat with the one before it as the
-  // beat is sampled, so that the decoder's repair of a falling offset
-  // starts at flops.
+  // Compare each offset of a header beat with the one before it, and the
+  // first offset with every offset of the beat now in the register and with
+  // the decoder's last offset, as the beat is sampled, so that the
+  // decoder's repair of a falling offset starts at flops.
   always_ff @(posedge clk) begin
     for (int i = 1; i < 8; i++) begin
       port_falls[i] <= in_data[32 * i +: 32] < in_data[32 * (i - 1) +: 32];
     end
+    for (int i = 0; i < 8; i++) begin
+      port_below[i] <= in_data[31:0] < port_data[32 * i +: 32];
+    end
+    port_below[8] <= in_data[31:0] < last_offset;
   end
 
   // Choose between the decoder's answers by the beat taken now. A data beat

@@ -15,6 +15,8 @@ module smx_offset_decoder
   input  logic             port_data_early,
   input  logic [287:0]     port_data,
   input  logic [7:1]       port_falls,
+  input  logic [8:0]       port_below,
+  output logic [31:0]      last_offset,
 
   output logic             ready_idle,
   output logic             ready_data,
@@ -69,7 +71,9 @@ module smx_offset_decoder
   logic        previous_valid;
   logic [1:0]  previous_pass;
   logic        last_header_seen;
-  logic [31:0] last_offset;
+  logic [9:0]  top_choice;
+  logic [9:0]  top_choice_written;
+  logic        first_falls;
 
   // header beat in the port register
   logic [7:0][31:0] header_raw;
@@ -340,16 +344,44 @@ module smx_offset_decoder
       reach_partial <= header_pass[1] ? header_top[2:0] != 3'd0 : header_top[3:0] != 4'd0;
     end
   end
+  // The input stage compares a beat's first offset with every offset of the
+  // beat before it and with the last offset (port_below), as it loads the
+  // port register. Name the top offset of a header beat written now among
+  // these (its offsets, the last offset, zero), so that the compare with
+  // the last offset as it stands after the write is picked a cycle later.
+  always_comb begin
+    top_choice = '0;
+    if (header_count != 3'd0) begin
+      top_choice[header_count - 3'(port_falls[header_count])] = 1'b1;
+    end else if (header_opens) begin
+      top_choice[9] = 1'b1;
+    end else if (first_falls) begin
+      top_choice[8] = 1'b1;
+    end else begin
+      top_choice[0] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      top_choice_written <= '0;
+    end else begin
+      top_choice_written <= header_write ? top_choice : 10'b01_0000_0000;
+    end
+  end
+
+  assign first_falls = |(top_choice_written[8:0] & port_below);
+
   // Replace a bad offset by the offset before it, so that the tiles and
   // the merge still see the same segments. The input stage has compared
-  // the offsets within the beat already (port_falls).
+  // the offsets already (port_falls, port_below).
   always_comb begin
     header_clean      = header_raw;
     header_bad_offset = 1'b0;
     if (header_opens) begin
       header_clean[0]   = 32'd0;
       header_bad_offset = header_raw[0] != 32'd0;
-    end else if (header_raw[0] < last_offset) begin
+    end else if (first_falls) begin
       header_clean[0]   = last_offset;
       header_bad_offset = 1'b1;
     end
@@ -999,6 +1031,9 @@ module smx_offset_decoder
                         join_group_local[k], join_local - 11'(count_ones(late_starts)));
         end
       end
+      assert (!port_header || header_opens || first_falls == (header_raw[0] < last_offset))
+        else $error("offset decoder: first offset %0d compared wrongly with the last offset %0d", header_raw[0],
+                    last_offset);
       assert (port_opens == (port_header && state == IDLE &&
                              (header_pass == PASS_STATISTICS ||
                               (previous_valid && header_pass == previous_pass + 2'd1))))

@@ -45,6 +45,8 @@ module smx_top (
   logic             bus_marker;
   logic [287:0]     port_data;
   logic [7:1]       port_falls;
+  logic [8:0]       port_below;
+  logic [31:0]      last_offset;
   logic             port_header;
   logic             port_opens;
   logic             port_extends;
@@ -147,6 +149,7 @@ module smx_top (
     .ready_header     (ready_header),
     .opens_pass       (opens_pass),
     .extends_ok       (extends_ok),
+    .last_offset      (last_offset),
     .early_idle       (early_idle),
     .early_data       (early_data),
     .expect_data      (expect_data),
@@ -155,6 +158,7 @@ module smx_top (
     .bus_marker       (bus_marker),
     .port_data        (port_data),
     .port_falls       (port_falls),
+    .port_below       (port_below),
     .port_header      (port_header),
     .port_opens       (port_opens),
     .port_extends     (port_extends),
@@ -176,6 +180,8 @@ module smx_top (
     .port_data_early      (port_data_early),
     .port_data            (port_data),
     .port_falls           (port_falls),
+    .port_below           (port_below),
+    .last_offset          (last_offset),
     .ready_idle           (ready_idle),
     .ready_data           (ready_data),
     .ready_header         (ready_header),
