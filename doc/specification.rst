@@ -406,7 +406,8 @@ LANES lanes and the stores behind them. LANES is 5.
 ================== ===== ==================================================
 Unit               Level Function
 ================== ===== ==================================================
-input stage        top   west port register, registered ``in_ready``
+input stage        top   west port register, registered ``in_ready``, the
+                         kind and offset order of a header beat
 offset decoder     top   header FIFO, start masks, rows, tile tags, segment
                          descriptors, touch counts and in_ready holds
 merge              top   per-tile fragment FIFOs, stream-order join,
@@ -985,6 +986,21 @@ earliest. You therefore keep full rate when each header beat leads the first
 data beat that holds one of its starts by seven cycles, and when the
 window's first four header beats come ahead of its first data beat.
 
+The input stage registers three facts of a header beat together with the beat:
+whether it opens or extends a window, from terms that the decoder gives it in
+the cycle before, which of its offsets lie below the offset before them, and
+whether its first offset lies below the window's last offset. For the last, it
+compares the first offset with every offset of the beat in the port register
+and with the decoder's last offset, and the decoder picks the compare with
+whichever of them is the last offset after the edge. The decoder's terms
+cannot change at an edge that takes a header beat, because a window's opening
+header beat and the pass switch hold ``in_ready`` low at the next edge, and
+the last flag of a header beat that is being written is part of them. The
+decoder recomputes the flags and the first offset's compare in simulation and
+stops on a difference. The beat builder forms its own copy of the FIFO write
+from the decoder's terms and the FIFO's freeing, because the write drives more
+loads than one gate can reach in the cycle.
+
 The window's first data beat is never taken at the edge right after a header
 beat. When the first four header beats come back to back, the last of them
 is usually written while the beats after the third one's offsets are built
@@ -1121,14 +1137,25 @@ register.
 The check is the counting above, rearranged so that the two deep terms of a
 beat meet the counts in one compare each. These terms are the beat's number
 of starts and its number of starts from row 3 on that lie within three rows
-after another start. They are counted from the beat queue while the bounds
-are formed from the counts. The starts in the first three rows depend on the
+after another start. The starts in the first three rows depend on the
 carried ``distance`` and are added to the bound. The fetch and the crowded
 prefetch queue then become one bound on ``m`` (for example ``m <= credit +
 limit - fetch`` in backward and gradient), and the slices one bound on the
 close starts. The slice terms of a beat are listed by the spare lanes that it
 can join (0 to 4), and the close starts of its first three rows by the carried
 ``distance``, so that the counts only pick finished terms.
+
+Every term of a beat depends on its starts and rows alone, so the model forms
+them when the beat joins the decoder's queue, from the beat builder's counted
+beat, and keeps them in registers that move with the queue. The counts that a
+check and an add read are also kept apart for the tile of the beat that they
+check. They are picked at the edge before from the moved versions by the tile
+of the beat at that queue place after the edge. A place that is still empty
+takes the tile of the place before it, or the next tile at a block start. Only
+a window's first beat can be given a wrong tile this way, and it comes when
+the pass switch has left every tile's counts the same. In simulation the model
+checks the kept terms against the queue's beats, and every answer and add
+against those formed from the counts of the beat's own tile.
 
 The pass is decoded into a register, and a version moves on with the pass of
 two cycles before the one in which it is used. The pass changes only when a
@@ -1171,6 +1198,15 @@ data beat is accepted only once every compare passes, and a beat below 256
 does not wait. ``in_ready`` is decided before the beat arrives, so a data
 beat is never accepted without its refills in a window that keeps the
 header rules.
+
+The compares are arranged so that no add stands between a count and its
+compare. For a queued beat the decoder compares the number of its starts
+that lie beyond each group of rows with its highest local index less 256 and
+less the report. For the joining beat the beat builder counts the local
+indices that it opens in rows 0 to 4, 0 to 9, 0 to 14 and in all its rows,
+and the decoder compares them with bounds formed from the tile's last local
+index. The indices are 11 bits wide, and an index that wraps is treated as
+the plain subtract or add would treat it.
 
 The lead puts every refill that a beat for tile ``b`` needs into the tile's
 refill queue by cycle ``c - 5 + k`` when the index is first needed ``k``
@@ -1682,6 +1718,70 @@ The top's timing led to this change:
   ``u_input_stage.ready``, through three beats added in one cycle, and 1,668
   ps into the model's registers, against the period of 888 ps. After the
   change the two paths arrive at 1,131 ps and 1,214 ps.
+
+The top's own paths then led to the changes below, made in this order. Each
+figure is the worst arrival at SS with an ideal clock on the flow's synthesis
+of the top (``make smx_top-synth`` in a scratch build, OpenSTA with the SS
+libraries, the top's constraints and the tiles as black boxes), before and
+after the change. ABC's mapping of unchanged logic moves by up to about 80 ps
+between these runs, so a change of that size is within the spread. After every
+change the top bench holds ``in_ready`` at the same edges in every run, and
+latency stays 20 cycles.
+
+============================================= ====================================================
+Change                                        Reason
+============================================= ====================================================
+Lane backlog takes the start and close        Into the model's registers 1,238 ps, through the
+counts of a beat as it joins the queue, and   tile select and the counts of the beat; 1,107 ps
+keeps each version's counts of the checked    after, and 1,151 ps into the new chosen counts.
+beat's tile apart, picked a cycle ahead
+Offset decoder keeps the head beat and the    Into the input stage's ready register 1,263 ps,
+beats after it in registers                   through a 29-bit increment of the head beat before
+                                              the header-top compares; 1,000 ps after.
+Refill check counts a beat's late starts as   Into the registered refill checks 1,371 ps, through
+a tree of adders                              a chain of 16 adds; 1,206 ps after.
+Input stage compares each offset of a header  Cleaned header offsets 769 ps, through a 32-bit
+beat with the one before it as it loads the   compare and its select buffers; offset 0 then leads
+port register                                 at 654 ps.
+Lane backlog keeps every term of a queued     Into the chosen counts 1,210 ps and the versions
+beat (slice tables, head closes, tail,        1,171 ps, through the slice tables by rows; 1,142
+counts) beside the queue                      and 1,091 ps after.
+Beat builder registers the counted beat's     Into the registered refill checks 1,267 ps, through
+tile and block flag, and keeps each tile's    the tile select and a decrement before the joining
+highest local index from -1                   beat's index; 1,186 ps after.
+Input stage registers whether a header beat   FIFO write 607 ps, through the pass compares of the
+opens or extends a window, from the           header; 525 ps after. Beat builder match bits 1,123
+decoder's terms of the cycle before           to 1,032 ps, record 1,055 to 857 ps.
+Beat builder forms the joining beat's         Into the registered refill checks 1,208 ps, through
+highest index of rows 0 to 4, 0 to 9 and 0    a count and a subtract after the joining beat's
+to 14                                         index; 1,003 ps after.
+Lane backlog picks the chosen counts from     The module alone (flow settings, inputs at the
+the moved versions of each outcome of the     edge) 1,024 to 947 ps; in the top the chosen counts
+last edge                                     1,139 to 1,115 ps.
+Beat builder compares a written header with   Into the match bits 1,105 ps, through the close
+both rows that can start the next frontier    decision and 28-bit compares; 937 ps after.
+Beat builder forms its own copy of the        Beat builder record 930 to 793 ps, match bits 937
+header FIFO write from the decoder's terms    to 881 ps, input stage's ready register 979 to 909
+and the FIFO's freeing                        ps, all behind the buffered write before.
+Offset decoder keeps the offsets' reach as    Into the reach registers 1,028 ps, through a 32-bit
+the top offset's beat and whether the top     decrement; 826 ps after.
+lies inside it
+Refill check compares a queued beat's late    From the wait counts into the refill checks 985 ps,
+starts with its highest index less 256 and    from the queue 931 ps, through a subtract after the
+less the report                               count; 848 and 822 ps after.
+Merge schedule forms the issue, the pops and  Into the descriptor FIFO's read pointers 930 ps,
+the window's next state as if the pipeline    its count 913 ps, the fragment FIFOs' read pointers
+advances, and a stall picks the idle outcome  820 ps, behind the receivers' ready; 809, 787 and
+after the selects                             759 ps after.
+Beat builder counts the joining beat's        From the counted beat into the refill checks 959 ps,
+opened indices by groups of rows, and the     through the add of the index; 902 ps after.
+refill check compares them with bounds from
+the tile's last index
+Input stage compares a beat's first offset    Cleaned header offsets 693 ps, through the compare
+with the offsets of the beat before it and    of offset 0 with the last offset; 404 ps after.
+the last offset, and the decoder picks the    Reach valid 908 to 672 ps, tracked tops 822 to 564
+compare that applies after the edge           ps.
+============================================= ====================================================
 
 The outlines follow from the cell areas of the frozen netlists by the
 derivation in the floorplan sections below. The flow keeps them after a
