@@ -578,6 +578,21 @@ module smx_offset_decoder
     end
   end
 
+  // The joining beat's count is formed for every place that it can take,
+  // and its place, which follows the accept, picks one at the end.
+  function automatic logic [4:0] rows_waiting(input logic [1:0] tile, input int position,
+                                              input logic [3:0][6:0] waiting, input logic [3:0] valid,
+                                              input logic [3:0][1:0] tiles, input logic [3:0][4:0] rows);
+    logic [7:0] ahead;
+    ahead = 8'(waiting[tile]);
+    for (int m = 0; m < 4; m++) begin
+      if (m < position && valid[m] && tiles[m] == tile) begin
+        ahead = ahead + 8'(rows[m]);
+      end
+    end
+    return ahead > 8'd44 ? 5'd19 : ahead > 8'd25 ? 5'(ahead - 8'd25) : 5'd0;
+  endfunction
+
   // Count for each queued beat, and for the beat that joins the queue now,
   // the rows that wait for its tile's lanes ahead of it: the tile's waiting
   // rows and the rows of its beats ahead in the queue. The count is kept in
@@ -589,18 +604,15 @@ module smx_offset_decoder
   // another tile.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      logic [1:0] tile;
-      logic [2:0] position;
-      logic [7:0] ahead;
-      tile     = (i == 4) ? join_tile : beat_tile[i % 4];
-      position = (i == 4) ? {1'b0, join_position} : 3'(i);
-      ahead    = 8'(waiting_rows[tile]);
-      for (int m = 0; m < 4; m++) begin
-        if (3'(m) < position && beat_valid[m] && beat_tile[m] == tile) begin
-          ahead = ahead + 8'(beat_rows[m]);
+      if (i == 4) begin
+        logic [3:0][4:0] placed;
+        for (int p = 0; p < 4; p++) begin
+          placed[p] = rows_waiting(join_tile, p, waiting_rows, beat_valid, beat_tile, beat_rows);
         end
+        beat_wait[i] = placed[join_position];
+      end else begin
+        beat_wait[i] = rows_waiting(beat_tile[i], i, waiting_rows, beat_valid, beat_tile, beat_rows);
       end
-      beat_wait[i] = ahead > 8'd44 ? 5'd19 : ahead > 8'd25 ? 5'(ahead - 8'd25) : 5'd0;
       if (!((i == 4) ? join_valid : beat_valid[i % 4])) begin
         beat_wait[i] = 5'd0;
       end
