@@ -1781,6 +1781,9 @@ Input stage compares a beat's first offset    Cleaned header offsets 693 ps, thr
 with the offsets of the beat before it and    of offset 0 with the last offset; 404 ps after.
 the last offset, and the decoder picks the    Reach valid 908 to 672 ps, tracked tops 822 to 564
 compare that applies after the edge           ps.
+Offset decoder forms the joining beat's       Into the registered wait counts 963 ps, through the
+count of waiting rows for every queue place   accept, the place and the adds; 876 ps after.
+that it can take, and its place picks one
 ============================================= ====================================================
 
 The outlines follow from the cell areas of the frozen netlists by the
