@@ -109,6 +109,8 @@ module smx_beat_builder (
   logic [4:0]       blocked;
   logic [4:0]       is_end;
   logic [2:0]       take;
+  logic [3:0]       taken_prefix;
+  logic [4:0]       stop_at;
   logic [1:0]       next_slot;
   logic [2:0]       next_index;
   logic             finished;
@@ -202,36 +204,35 @@ module smx_beat_builder (
 
   // Take the offsets that fall in the frontier beat. Once the beats are
   // done, the offsets that remain (empty segments at the end) are
-  // taken without a beat.
+  // taken without a beat. The offsets taken form a prefix (taken_prefix),
+  // and the first one left is kept one-hot (stop_at), which the close
+  // decision below reads without decoding the count.
   always_comb begin
-    logic stop;
-    take      = '0;
     mask_next = mask;
     end_taken = 1'b0;
-    stop      = stale;
     for (int p = 0; p < 4; p++) begin
-      if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
-        take = 3'(p + 1);
-        if (!no_beats) begin
-          mask_next[place[p][3:0]] = 1'b1;
-        end
-        if (is_end[p]) begin
-          end_taken = 1'b1;
-          stop      = 1'b1;
-        end
-      end else begin
-        stop = 1'b1;
+      taken_prefix[p] = takeable[p] && (no_beats || in_frontier[p]) &&
+                        ((p == 0) ? !stale : taken_prefix[(p == 0) ? 0 : p - 1] && !is_end[(p == 0) ? 0 : p - 1]);
+      if (taken_prefix[p] && !no_beats) begin
+        mask_next[place[p][3:0]] = 1'b1;
       end
+      end_taken = end_taken || (taken_prefix[p] && is_end[p]);
     end
+    stop_at[0] = !taken_prefix[0];
+    for (int p = 1; p < 4; p++) begin
+      stop_at[p] = taken_prefix[p - 1] && !taken_prefix[p];
+    end
+    stop_at[4] = taken_prefix[3];
+    take = taken_prefix[3] ? 3'd4 : taken_prefix[2] ? 3'd3 : taken_prefix[1] ? 3'd2 : taken_prefix[0] ? 3'd1 : 3'd0;
   end
 
   assign entry_finished      = finished & (take != 3'd0);
   assign entry_finished_slot = slot;
 
   // decide whether the frontier beat is complete
-  assign pending   = ((available[take] & in_frontier[take]) | blocked[take]) & !end_taken;
-  assign beyond    = available[take] & !in_frontier[take];
-  assign exhausted = (!available[take] & !blocked[take]) | end_taken;
+  assign pending   = |(stop_at & ((available & in_frontier) | blocked)) & !end_taken;
+  assign beyond    = |(stop_at & available & ~in_frontier);
+  assign exhausted = |(stop_at & ~available & ~blocked) | end_taken;
 
   assign frontier_last = end_known & (frontier == end_beat);
   assign frontier_rows = frontier_last ? end_rows : (wide_beats ? 5'd16 : 5'd8);
@@ -594,9 +595,24 @@ module smx_beat_builder (
     end
   end
 
-  // check the queue's hand-over rules
+  // check the queue's hand-over rules, and the take against a loop that
+  // stops at the first offset left
   always_ff @(posedge clk) begin
     if (!rst) begin
+      logic       stop;
+      logic [2:0] counted_take;
+      stop = stale;
+      counted_take = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
+          counted_take = 3'(p + 1);
+          stop = is_end[p];
+        end else begin
+          stop = 1'b1;
+        end
+      end
+      assert (take == counted_take && stop_at == 5'(1 << take))
+        else $error("beat builder: take %0d differs from the counted take %0d", take, counted_take);
       assert (!(rewind && pop))
         else $error("beat queue rewound while a beat leaves");
     end
