@@ -1784,6 +1784,10 @@ compare that applies after the edge           ps.
 Offset decoder forms the joining beat's       Into the registered wait counts 963 ps, through the
 count of waiting rows for every queue place   accept, the place and the adds; 876 ps after.
 that it can take, and its place picks one
+Beat builder keeps the offsets taken as a     Into the frontier 896 ps, match bits 889 ps, record
+prefix and the first one left as a one-hot    valid 848 ps, through the decode of the take count;
+select for the close decision                 848, 844 and 743 ps after. The header FIFO's folded
+                                              flags moved from 887 to 925 ps.
 ============================================= ====================================================
 
 The outlines follow from the cell areas of the frozen netlists by the
