@@ -188,7 +188,8 @@ module smx_merge (
   ) u_schedule (
     .clk            (clk),
     .rst            (rst),
-    .advance        (advance),
+    .result_ready   (result_ready),
+    .results_empty  (result_valid == 4'd0),
     .stored_entry   (stored_entry),
     .stored_count   (stored_count),
     .stored_pop     (stored_pop),

@@ -5,7 +5,8 @@ module smx_merge_schedule #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic                       advance,
+  input  logic                       result_ready,
+  input  logic                       results_empty,
 
   input  logic [3:0][6:0]            stored_entry,
   input  logic [2:0]                 stored_count,
@@ -63,6 +64,7 @@ module smx_merge_schedule #(
   logic                  start_long;
   logic [1:0]            continue_tile;
   logic                  continue_final;
+  logic                  advance;
   logic [4:0]            issued;
   logic [3:0]            issue_go;
   logic                  issue_carry_go;
@@ -179,6 +181,10 @@ module smx_merge_schedule #(
   assign start_long = grouping && fits[0] && long_head;
   assign continue_tile = slot_first[0] + carry_step + 2'd1;
   assign continue_final = carry_step == 2'd2 || slot_extra[0] == 2'd2;
+
+  // Form the pipeline's advance from its terms here, because the merge's
+  // own copy drives the pipeline's clock gate and registers.
+  assign advance = result_ready || results_empty;
 
   // Select by a one-hot issue count, which is shallower than a binary one.
   // Everything is formed as if the pipeline advances, and a stall picks the
