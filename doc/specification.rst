@@ -1788,6 +1788,9 @@ Beat builder keeps the offsets taken as a     Into the frontier 896 ps, match bi
 prefix and the first one left as a one-hot    valid 848 ps, through the decode of the take count;
 select for the close decision                 848, 844 and 743 ps after. The header FIFO's folded
                                               flags moved from 887 to 925 ps.
+Merge schedule forms its own copy of the      Into the descriptor FIFO's read pointers 825 ps,
+pipeline's advance from the receivers' ready  the fragment FIFOs' read pointers 792 ps, behind
+and the empty result stage                    the buffered advance; 735 and 688 ps after.
 ============================================= ====================================================
 
 The outlines follow from the cell areas of the frozen netlists by the
