@@ -612,7 +612,8 @@ module smx_beat_builder (
         end
       end
       assert (take == counted_take && stop_at == 5'(1 << take))
-        else $error("beat builder: take %0d differs from the counted take %0d", take, counted_take);
+        else $error("beat builder: take %0d or its select %b differs from the counted take %0d", take, stop_at,
+                    counted_take);
       assert (!(rewind && pop))
         else $error("beat queue rewound while a beat leaves");
     end
