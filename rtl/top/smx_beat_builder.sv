@@ -19,7 +19,9 @@ module smx_beat_builder (
   input  logic [28:0]           end_beat,
   input  logic [4:0]            end_rows,
   input  logic                  header_pending,
-  input  logic                  rewind,
+  input  logic                  rewind_sure,
+  input  logic                  rewind_freeing,
+  input  logic                  freeing,
   input  logic [1:0]            header_slot,
   input  logic [7:0][31:0]      header_offsets,
   output logic                  rewinding,
@@ -39,7 +41,11 @@ module smx_beat_builder (
   output logic [1:0]            join_position,
   output logic [1:0]            join_tile,
   output logic [10:0]           join_local,
+  output logic [2:0][10:0]      join_group_local,
+  output logic [10:0]           join_last,
+  output logic [3:0][5:0]       join_opens,
   output logic [15:0]           join_starts,
+  output logic [4:0]            join_rows,
 
   output logic                  done
 );
@@ -61,6 +67,9 @@ module smx_beat_builder (
     logic        last;
     logic        open;
     logic [4:0]  start_count;
+    logic [2:0][4:0] early_count;
+    logic [1:0]  tile;
+    logic        block_first;
   } counted_t;
 
   typedef struct packed {
@@ -100,6 +109,8 @@ module smx_beat_builder (
   logic [4:0]       blocked;
   logic [4:0]       is_end;
   logic [2:0]       take;
+  logic [3:0]       taken_prefix;
+  logic [4:0]       stop_at;
   logic [1:0]       next_slot;
   logic [2:0]       next_index;
   logic             finished;
@@ -123,16 +134,16 @@ module smx_beat_builder (
   logic             record_valid;
   logic             record_moves;
   logic [4:0]       record_starts;
+  logic [2:0][4:0]  record_early;
   counted_t         counted;
   logic             counted_valid;
   logic             counted_moves;
   logic [1:0]       counted_tile;
   logic             counted_block_first;
   logic [4:0]       counted_opens;
-  logic [3:0][10:0] local_count;
   logic [3:0][10:0] local_last;
   logic [3:0]       start_seen;
-  logic [3:0][10:0] saved_count;
+  logic [3:0][10:0] saved_last;
   logic [3:0]       saved_seen;
   logic             open_kept;
 
@@ -146,6 +157,7 @@ module smx_beat_builder (
   logic             rewind_counted;
   logic             rewind_record;
   logic             rewind_any;
+  logic             rewind;
 
   // Compare every stored offset with the first row of the beat that will
   // be the frontier in the next cycle, and keep the result in a register,
@@ -192,36 +204,35 @@ module smx_beat_builder (
 
   // Take the offsets that fall in the frontier beat. Once the beats are
   // done, the offsets that remain (empty segments at the end) are
-  // taken without a beat.
+  // taken without a beat. The offsets taken form a prefix (taken_prefix),
+  // and the first one left is kept one-hot (stop_at), which the close
+  // decision below reads without decoding the count.
   always_comb begin
-    logic stop;
-    take      = '0;
     mask_next = mask;
     end_taken = 1'b0;
-    stop      = stale;
     for (int p = 0; p < 4; p++) begin
-      if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
-        take = 3'(p + 1);
-        if (!no_beats) begin
-          mask_next[place[p][3:0]] = 1'b1;
-        end
-        if (is_end[p]) begin
-          end_taken = 1'b1;
-          stop      = 1'b1;
-        end
-      end else begin
-        stop = 1'b1;
+      taken_prefix[p] = takeable[p] && (no_beats || in_frontier[p]) &&
+                        ((p == 0) ? !stale : taken_prefix[(p == 0) ? 0 : p - 1] && !is_end[(p == 0) ? 0 : p - 1]);
+      if (taken_prefix[p] && !no_beats) begin
+        mask_next[place[p][3:0]] = 1'b1;
       end
+      end_taken = end_taken || (taken_prefix[p] && is_end[p]);
     end
+    stop_at[0] = !taken_prefix[0];
+    for (int p = 1; p < 4; p++) begin
+      stop_at[p] = taken_prefix[p - 1] && !taken_prefix[p];
+    end
+    stop_at[4] = taken_prefix[3];
+    take = taken_prefix[3] ? 3'd4 : taken_prefix[2] ? 3'd3 : taken_prefix[1] ? 3'd2 : taken_prefix[0] ? 3'd1 : 3'd0;
   end
 
   assign entry_finished      = finished & (take != 3'd0);
   assign entry_finished_slot = slot;
 
   // decide whether the frontier beat is complete
-  assign pending   = ((available[take] & in_frontier[take]) | blocked[take]) & !end_taken;
-  assign beyond    = available[take] & !in_frontier[take];
-  assign exhausted = (!available[take] & !blocked[take]) | end_taken;
+  assign pending   = |(stop_at & ((available & in_frontier) | blocked)) & !end_taken;
+  assign beyond    = |(stop_at & available & ~in_frontier);
+  assign exhausted = |(stop_at & ~available & ~blocked) | end_taken;
 
   assign frontier_last = end_known & (frontier == end_beat);
   assign frontier_rows = frontier_last ? end_rows : (wide_beats ? 5'd16 : 5'd8);
@@ -243,6 +254,10 @@ module smx_beat_builder (
                        !end_known & !header_pending;
   assign emit        = (close_known | close_open) & !rewind_any & !stale &
                        (!record_valid | record_moves);
+
+  // A header beat is written and rewinds the open beats when the FIFO is
+  // known to take it, or takes it by freeing an entry in this cycle.
+  assign rewind = rewind_sure | (rewind_freeing & freeing);
 
   // find the oldest open beat for a rewind
   always_comb begin
@@ -280,13 +295,18 @@ module smx_beat_builder (
     end
   end
 
-  // compare the written header with the frontier of the next cycle
+  // Compare the written header with both rows that can start the frontier
+  // of the next cycle, and let emit pick the answer, which keeps the close
+  // decision off the compares.
   always_comb begin
-    logic [28:0] target;
-    target = emit ? probe_row[31:3] : frontier_row[31:3];
     for (int w = 0; w < 8; w++) begin
-      written_match[w] = (header_offsets[w][31:4] == target[28:1]) &
-                         (wide_beats | (header_offsets[w][3] == target[0]));
+      logic at_probe;
+      logic at_frontier;
+      at_probe       = (header_offsets[w][31:4] == probe_row[31:4]) &
+                       (wide_beats | (header_offsets[w][3] == probe_row[3]));
+      at_frontier    = (header_offsets[w][31:4] == frontier_row[31:4]) &
+                       (wide_beats | (header_offsets[w][3] == frontier_row[3]));
+      written_match[w] = emit ? at_probe : at_frontier;
     end
   end
 
@@ -388,13 +408,13 @@ module smx_beat_builder (
     end
   end
 
-  // count the starts as a tree of adders
-  always_comb begin
+  // count the bits of a mask as a tree of adders
+  function automatic logic [4:0] count_ones(input logic [15:0] mask);
     logic [7:0][1:0] pairs;
     logic [3:0][2:0] quads;
     logic [1:0][3:0] octets;
     for (int i = 0; i < 8; i++) begin
-      pairs[i] = {1'b0, record.starts[2 * i]} + {1'b0, record.starts[2 * i + 1]};
+      pairs[i] = {1'b0, mask[2 * i]} + {1'b0, mask[2 * i + 1]};
     end
     for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
@@ -402,7 +422,16 @@ module smx_beat_builder (
     for (int i = 0; i < 2; i++) begin
       octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
     end
-    record_starts = {1'b0, octets[0]} + {1'b0, octets[1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  // Count the starts, and the starts in rows 0 to 4, 0 to 9 and 0 to 14,
+  // which the refill check of the joining beat takes by groups of five rows.
+  always_comb begin
+    record_starts = count_ones(record.starts);
+    for (int k = 0; k < 3; k++) begin
+      record_early[k] = count_ones(record.starts & 16'((32'd1 << (5 * k + 5)) - 32'd1));
+    end
   end
 
   // hold the counted beat for the local index stage
@@ -427,14 +456,17 @@ module smx_beat_builder (
       counted.last        <= record.last | (end_settle && record.beat == end_beat);
       counted.open        <= record.open;
       counted.start_count <= record_starts;
+      counted.early_count <= record_early;
+      counted.tile        <= wide_beats ? record.beat[3:2] : record.beat[4:3];
+      counted.block_first <= wide_beats ? (record.beat[1:0] == 2'd0) : (record.beat[2:0] == 3'd0);
     end else if (end_settle && counted.beat == end_beat) begin
       counted.last <= 1'b1;
     end
   end
 
   // count local indices as the tiles will
-  assign counted_tile        = wide_beats ? counted.beat[3:2] : counted.beat[4:3];
-  assign counted_block_first = wide_beats ? (counted.beat[1:0] == 2'd0) : (counted.beat[2:0] == 3'd0);
+  assign counted_tile        = counted.tile;
+  assign counted_block_first = counted.block_first;
   assign counted_opens       = counted.start_count +
                                {4'd0, counted_block_first & start_seen[counted_tile] & !counted.starts[0]};
 
@@ -445,25 +477,35 @@ module smx_beat_builder (
   assign join_position = queue_kept[1:0];
   assign join_tile     = counted_tile;
   assign join_local    = local_last[counted_tile] + 11'(counted_opens);
-  assign join_starts   = counted.starts;
 
-  // The highest local index used so far is kept beside the count, so that
-  // a beat's index needs one adder.
+  // Count the local indices that the joining beat opens in rows 0 to 4, 0
+  // to 9, 0 to 14 and in all its rows, and give them with the tile's last
+  // index, so that the refill check can compare them without the add.
   always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      local_last[t] = local_count[t] - 11'd1;
+    logic extra;
+    extra = counted_block_first & start_seen[counted_tile] & !counted.starts[0];
+    for (int k = 0; k < 3; k++) begin
+      join_opens[k] = 6'(counted.early_count[k]) + 6'(extra);
+      join_group_local[k] = local_last[counted_tile] + 11'(join_opens[k]);
     end
+    join_opens[3] = 6'(counted_opens);
   end
 
+  assign join_last = local_last[counted_tile];
+  assign join_starts   = counted.starts;
+  assign join_rows     = counted.rows;
+
+  // Keep the highest local index used so far in each tile, which starts
+  // at -1, so that a beat's index needs one adder.
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      local_count <= '0;
-      start_seen  <= '1;
+      local_last <= '1;
+      start_seen <= '1;
     end else if (rewind && rewind_queue) begin
-      local_count <= saved_count;
-      start_seen  <= saved_seen;
+      local_last <= saved_last;
+      start_seen <= saved_seen;
     end else if (counted_moves) begin
-      local_count[counted_tile] <= local_count[counted_tile] + 11'(counted_opens);
+      local_last[counted_tile] <= local_last[counted_tile] + 11'(counted_opens);
       for (int t = 0; t < 4; t++) begin
         if (2'(t) == counted_tile) begin
           if (counted_block_first) begin
@@ -483,10 +525,10 @@ module smx_beat_builder (
 
   always_ff @(posedge clk) begin
     if (counted_moves && counted.open && !open_kept) begin
-      saved_count <= local_count;
+      saved_last  <= local_last;
       saved_seen  <= start_seen;
     end else if (pop && queue[0].open) begin
-      saved_count[queue[0].tile] <= saved_count[queue[0].tile] + 11'(queue[0].opens);
+      saved_last[queue[0].tile] <= saved_last[queue[0].tile] + 11'(queue[0].opens);
       for (int t = 0; t < 4; t++) begin
         if (2'(t) == queue[0].tile) begin
           if (queue[0].block_first) begin
@@ -553,9 +595,25 @@ module smx_beat_builder (
     end
   end
 
-  // check the queue's hand-over rules
+  // check the queue's hand-over rules, and the take against a loop that
+  // stops at the first offset left
   always_ff @(posedge clk) begin
     if (!rst) begin
+      logic       stop;
+      logic [2:0] counted_take;
+      stop = stale;
+      counted_take = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (!stop && takeable[p] && (no_beats || in_frontier[p])) begin
+          counted_take = 3'(p + 1);
+          stop = is_end[p];
+        end else begin
+          stop = 1'b1;
+        end
+      end
+      assert (take == counted_take && stop_at == 5'(1 << take))
+        else $error("beat builder: take %0d or its select %b differs from the counted take %0d", take, stop_at,
+                    counted_take);
       assert (!(rewind && pop))
         else $error("beat queue rewound while a beat leaves");
     end

@@ -12,6 +12,9 @@ module smx_input_stage (
   input  logic         ready_idle,
   input  logic         ready_data,
   input  logic         ready_header,
+  input  logic [3:0]   opens_pass,
+  input  logic         extends_ok,
+  input  logic [31:0]  last_offset,
   input  logic         early_idle,
   input  logic         early_data,
   input  logic         expect_data,
@@ -20,7 +23,11 @@ module smx_input_stage (
   input  logic         bus_marker,
 
   output logic [287:0] port_data,
+  output logic [7:1]   port_falls,
+  output logic [8:0]   port_below,
   output logic         port_header,
+  output logic         port_opens,
+  output logic         port_extends,
   output logic         port_data_accept,
   output logic         port_data_drop,
   output logic         port_data_early,
@@ -48,6 +55,20 @@ module smx_input_stage (
     port_data <= in_data;
   end
 
+  // Compare each offset of a header beat with the one before it, and the
+  // first offset with every offset of the beat now in the register and with
+  // the decoder's last offset, as the beat is sampled, so that the
+  // decoder's repair of a falling offset starts at flops.
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < 8; i++) begin
+      port_falls[i] <= in_data[32 * i +: 32] < in_data[32 * (i - 1) +: 32];
+    end
+    for (int i = 0; i < 8; i++) begin
+      port_below[i] <= in_data[31:0] < port_data[32 * i +: 32];
+    end
+    port_below[8] <= in_data[31:0] < last_offset;
+  end
+
   // Choose between the decoder's answers by the beat taken now. A data beat
   // that is then dropped also selects the data answer, which keeps the pass
   // check off this path. After a header beat the decoder cannot know yet
@@ -58,6 +79,8 @@ module smx_input_stage (
       ready            <= 1'b0;
       early            <= 1'b0;
       port_header      <= 1'b0;
+      port_opens       <= 1'b0;
+      port_extends     <= 1'b0;
       port_data_accept <= 1'b0;
       port_data_drop   <= 1'b0;
       port_data_early  <= 1'b0;
@@ -73,6 +96,8 @@ module smx_input_stage (
         early <= early_idle;
       end
       port_header      <= header_now;
+      port_opens       <= header_now & opens_pass[in_data[258:257]];
+      port_extends     <= header_now & extends_ok & (in_data[258:257] == expect_pass);
       port_data_accept <= data_fits;
       port_data_drop   <= data_now & !data_fits;
       port_data_early  <= data_now & early;

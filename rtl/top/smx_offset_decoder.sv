@@ -8,14 +8,21 @@ module smx_offset_decoder
   input  logic             scan_en,
 
   input  logic             port_header,
+  input  logic             port_opens,
+  input  logic             port_extends,
   input  logic             port_data_accept,
   input  logic             port_data_drop,
   input  logic             port_data_early,
   input  logic [287:0]     port_data,
+  input  logic [7:1]       port_falls,
+  input  logic [8:0]       port_below,
+  output logic [31:0]      last_offset,
 
   output logic             ready_idle,
   output logic             ready_data,
   output logic             ready_header,
+  output logic [3:0]       opens_pass,
+  output logic             extends_ok,
   output logic             early_idle,
   output logic             early_data,
   output logic             expect_data,
@@ -64,7 +71,9 @@ module smx_offset_decoder
   logic        previous_valid;
   logic [1:0]  previous_pass;
   logic        last_header_seen;
-  logic [31:0] last_offset;
+  logic [9:0]  top_choice;
+  logic [9:0]  top_choice_written;
+  logic        first_falls;
 
   // header beat in the port register
   logic [7:0][31:0] header_raw;
@@ -76,6 +85,8 @@ module smx_offset_decoder
   logic             header_opens;
   logic             header_extends;
   logic             header_overflows;
+  logic             write_sure;
+  logic             write_freeing;
   logic             header_write;
   logic             header_bad_offset;
   logic             window_start;
@@ -112,7 +123,9 @@ module smx_offset_decoder
   logic [3:0]            tracked_valid;
   logic [3:0][28:0]      tracked_top;
   logic [1:0]            tracked_free;
-  logic [28:0]           head_next;
+  logic [4:0][28:0]      head_ahead;
+  logic [3:0][3:0]       top_above;
+  logic [3:0]            reach_above;
   logic                  fold_finished;
   logic [1:0]            fold_finished_slot;
   logic                  describe_finished;
@@ -137,7 +150,12 @@ module smx_offset_decoder
   logic [1:0]       join_position;
   logic [1:0]       join_tile;
   logic [10:0]      join_local;
+  logic [2:0][10:0] join_group_local;
+  logic [10:0]      join_last;
+  logic [3:0][5:0]  join_opens;
+  logic [3:0]       join_missing;
   logic [15:0]      join_starts;
+  logic [4:0]       join_rows;
   logic [3:0]       supplied;
   logic [3:0]       unchecked;
   logic [3:0][6:0]  waiting_rows;
@@ -148,7 +166,8 @@ module smx_offset_decoder
   logic [3:0]       beat_open;
   logic [3:0]       settled;
   logic [3:0]       final_known;
-  logic [28:0]      reach_beat;
+  logic [28:0]      reach_top;
+  logic             reach_partial;
   logic             reach_valid;
   logic             rewinding;
   logic             switch_now;
@@ -180,6 +199,23 @@ module smx_offset_decoder
 
   assign wide_beats = !window_pass[1];
 
+  // count the bits of a mask as a tree of adders
+  function automatic logic [4:0] count_ones(input logic [15:0] mask);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, mask[2 * i]} + {1'b0, mask[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
   // unpack the header beat
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -192,11 +228,22 @@ module smx_offset_decoder
   assign header_count    = port_data[IN_COUNT_LSB +: 3];
   assign header_reserved = |port_data[287:263];
 
-  // accept headers of the open window or the next pass
-  assign header_opens   = (state == IDLE) &&
-                          (header_pass == PASS_STATISTICS ||
-                           (previous_valid && header_pass == previous_pass + 2'd1));
-  assign header_extends = (state == OPEN) && header_pass == window_pass && !last_header_seen;
+  // Accept headers of the open window or the next pass. The input stage
+  // registers the kind of a header beat with the beat, from the terms
+  // below in the cycle before. The state, the window's pass and the
+  // previous pass change only at edges after which no header beat can
+  // follow at once (a window's opening header and the pass switch hold
+  // in_ready low), and the last header's own flag is included.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      opens_pass[p] = (state == IDLE) &&
+                      (2'(p) == PASS_STATISTICS || (previous_valid && 2'(p) == previous_pass + 2'd1));
+    end
+  end
+
+  assign extends_ok     = (state == OPEN) && !last_header_seen && !(header_write && header_last);
+  assign header_opens   = port_opens;
+  assign header_extends = port_extends;
 
   // A header beat stays outstanding while its last offset lies beyond the
   // next data beat. The decoder often folds and frees it earlier, so the
@@ -213,17 +260,40 @@ module smx_offset_decoder
   assign header_late = header_extends &&
                        (header_pass[1] ? header_raw[0][31:3] : {1'b0, header_raw[0][31:4]}) < head_beat;
 
-  assign header_overflows = port_header & header_extends &
-                            ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
-  assign header_write     = port_header & (header_opens | (header_extends & !header_overflows));
+  // Split the write decision into terms from flops and the FIFO's freeing,
+  // from which the beat builder forms its own copy of the write, because
+  // the write has more loads than one driver takes in time.
+  assign write_sure       = header_opens | (header_extends & (outstanding != 3'd4) & !fifo_full);
+  assign write_freeing    = header_extends & (outstanding != 3'd4) & fifo_full;
+  assign header_overflows = header_extends & ((outstanding == 3'd4) | (fifo_full & !fifo_freeing));
+  assign header_write     = write_sure | (write_freeing & fifo_freeing);
   assign window_start     = port_header & header_opens;
+
+  // Keep the head beat and the four beats after it in registers, so that
+  // the compares with the header tops start at flops.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      if (rst || window_start) begin
+        head_ahead[k] <= 29'(k);
+      end else if (port_data_accept) begin
+        head_ahead[k] <= head_ahead[k] + 29'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        top_above[s][k] = tracked_top[s] > head_ahead[k];
+      end
+      reach_above[k] = reach_top > head_ahead[k + 1] || (reach_partial && reach_top == head_ahead[k + 1]);
+    end
+  end
 
   // Track the tops of the headers written. A new header counts as
   // outstanding for its first cycle. It can be wrong only while no other
   // header is outstanding, because the offsets never decrease, so the count
   // never reaches four by mistake.
-  assign head_next = head_beat + {28'd0, port_data_accept};
-
   always_comb begin
     header_top   = header_clean[header_count];
     tracked_free = '0;
@@ -239,7 +309,7 @@ module smx_offset_decoder
       tracked_valid <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (window_start || tracked_top[s] <= head_next) begin
+        if (window_start || !(port_data_accept ? top_above[s][1] : top_above[s][0])) begin
           tracked_valid[s] <= 1'b0;
         end
       end
@@ -256,7 +326,10 @@ module smx_offset_decoder
   end
 
   // Keep the beat of the last row that the offsets received so far reach.
-  // A beat before it cannot be the last of the window.
+  // A beat before it cannot be the last of the window. The top offset is
+  // kept as its beat and whether it lies inside that beat, which spares the
+  // decrement. The last row's beat then lies beyond beat b when the top's
+  // beat lies beyond b + 1, or is b + 1 with the top inside it.
   always_ff @(posedge clk) begin
     if (rst) begin
       reach_valid <= 1'b0;
@@ -267,30 +340,54 @@ module smx_offset_decoder
 
   always_ff @(posedge clk) begin
     if (header_write) begin
-      logic [31:0] reach_row;
-      reach_row  = header_top - 32'd1;
-      reach_beat <= header_pass[1] ? reach_row[31:3] : {1'b0, reach_row[31:4]};
+      reach_top     <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
+      reach_partial <= header_pass[1] ? header_top[2:0] != 3'd0 : header_top[3:0] != 4'd0;
     end
   end
-  // Replace a bad offset by the offset before it, so that the tiles and
-  // the merge still see the same segments.
+  // The input stage compares a beat's first offset with every offset of the
+  // beat before it and with the last offset (port_below), as it loads the
+  // port register. Name the top offset of a header beat written now among
+  // these (its offsets, the last offset, zero), so that the compare with
+  // the last offset as it stands after the write is picked a cycle later.
   always_comb begin
+    top_choice = '0;
+    if (header_count != 3'd0) begin
+      top_choice[header_count - 3'(port_falls[header_count])] = 1'b1;
+    end else if (header_opens) begin
+      top_choice[9] = 1'b1;
+    end else if (first_falls) begin
+      top_choice[8] = 1'b1;
+    end else begin
+      top_choice[0] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      top_choice_written <= '0;
+    end else begin
+      top_choice_written <= header_write ? top_choice : 10'b01_0000_0000;
+    end
+  end
+
+  assign first_falls = |(top_choice_written[8:0] & port_below);
+
+  // Replace a bad offset by the offset before it, so that the tiles and
+  // the merge still see the same segments. The input stage has compared
+  // the offsets already (port_falls, port_below).
+  always_comb begin
+    header_clean      = header_raw;
     header_bad_offset = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      logic [31:0] previous_offset;
-      if (i == 0) begin
-        previous_offset = header_opens ? 32'd0 : last_offset;
-      end else begin
-        previous_offset = header_raw[i - 1];
-      end
-      header_clean[i] = header_raw[i];
-      if (i == 0 && header_opens) begin
-        header_clean[i] = 32'd0;
-        if (header_raw[i] != 32'd0) begin
-          header_bad_offset = 1'b1;
-        end
-      end else if (3'(i) <= header_count && header_raw[i] < previous_offset) begin
-        header_clean[i]   = previous_offset;
+    if (header_opens) begin
+      header_clean[0]   = 32'd0;
+      header_bad_offset = header_raw[0] != 32'd0;
+    end else if (first_falls) begin
+      header_clean[0]   = last_offset;
+      header_bad_offset = 1'b1;
+    end
+    for (int i = 1; i < 8; i++) begin
+      if (3'(i) <= header_count && port_falls[i]) begin
+        header_clean[i]   = header_raw[i - 1];
         header_bad_offset = 1'b1;
       end
     end
@@ -385,7 +482,9 @@ module smx_offset_decoder
     .end_beat            (end_beat),
     .end_rows            (end_rows),
     .header_pending      (port_header),
-    .rewind              (header_write),
+    .rewind_sure         (write_sure),
+    .rewind_freeing      (write_freeing),
+    .freeing             (fifo_freeing),
     .header_slot         (fifo_write_slot),
     .header_offsets      (header_clean),
     .rewinding           (rewinding),
@@ -404,7 +503,11 @@ module smx_offset_decoder
     .join_position       (join_position),
     .join_tile           (join_tile),
     .join_local          (join_local),
+    .join_group_local    (join_group_local),
+    .join_last           (join_last),
+    .join_opens          (join_opens),
     .join_starts         (join_starts),
+    .join_rows           (join_rows),
     .done                (builder_done)
   );
 
@@ -475,6 +578,21 @@ module smx_offset_decoder
     end
   end
 
+  // The joining beat's count is formed for every place that it can take,
+  // and its place, which follows the accept, picks one at the end.
+  function automatic logic [4:0] rows_waiting(input logic [1:0] tile, input int position,
+                                              input logic [3:0][6:0] waiting, input logic [3:0] valid,
+                                              input logic [3:0][1:0] tiles, input logic [3:0][4:0] rows);
+    logic [7:0] ahead;
+    ahead = 8'(waiting[tile]);
+    for (int m = 0; m < 4; m++) begin
+      if (m < position && valid[m] && tiles[m] == tile) begin
+        ahead = ahead + 8'(rows[m]);
+      end
+    end
+    return ahead > 8'd44 ? 5'd19 : ahead > 8'd25 ? 5'(ahead - 8'd25) : 5'd0;
+  endfunction
+
   // Count for each queued beat, and for the beat that joins the queue now,
   // the rows that wait for its tile's lanes ahead of it: the tile's waiting
   // rows and the rows of its beats ahead in the queue. The count is kept in
@@ -486,18 +604,15 @@ module smx_offset_decoder
   // another tile.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      logic [1:0] tile;
-      logic [2:0] position;
-      logic [7:0] ahead;
-      tile     = (i == 4) ? join_tile : beat_tile[i % 4];
-      position = (i == 4) ? {1'b0, join_position} : 3'(i);
-      ahead    = 8'(waiting_rows[tile]);
-      for (int m = 0; m < 4; m++) begin
-        if (3'(m) < position && beat_valid[m] && beat_tile[m] == tile) begin
-          ahead = ahead + 8'(beat_rows[m]);
+      if (i == 4) begin
+        logic [3:0][4:0] placed;
+        for (int p = 0; p < 4; p++) begin
+          placed[p] = rows_waiting(join_tile, p, waiting_rows, beat_valid, beat_tile, beat_rows);
         end
+        beat_wait[i] = placed[join_position];
+      end else begin
+        beat_wait[i] = rows_waiting(beat_tile[i], i, waiting_rows, beat_valid, beat_tile, beat_rows);
       end
-      beat_wait[i] = ahead > 8'd44 ? 5'd19 : ahead > 8'd25 ? 5'(ahead - 8'd25) : 5'd0;
       if (!((i == 4) ? join_valid : beat_valid[i % 4])) begin
         beat_wait[i] = 5'd0;
       end
@@ -518,6 +633,24 @@ module smx_offset_decoder
       if (join_valid) begin
         wait_queue[join_position] <= beat_wait[4];
       end
+    end
+  end
+
+  // The joining beat's index of each group of rows is the tile's last
+  // index plus the indices that the beat opens there, 11 bits wide. Compare
+  // the opened count with the bounds that the last index gives, which are
+  // formed while the beat builder counts. A sum that wraps past 2,047 is a
+  // small index and needs no refill.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [10:0]        ready;
+      logic signed [12:0] last;
+      logic signed [12:0] opened;
+      ready  = sender_ready_through[k][join_tile];
+      last   = $signed({2'b00, join_last});
+      opened = $signed({7'd0, join_opens[k]});
+      join_missing[k] = opened < 13'sd2048 - last && opened >= 13'sd256 - last &&
+                        opened > $signed({{2{ready[10]}}, ready}) - last;
     end
   end
 
@@ -543,19 +676,30 @@ module smx_offset_decoder
       wait_rows = (i == 4) ? 5'd0 : wait_queue[i % 4];
       beat_supplied[i] = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        logic [10:0] later;
-        logic [10:0] index;
-        logic [10:0] ready;
-        later = '0;
+        logic [4:0]         later;
+        logic [10:0]        index;
+        logic [10:0]        ready;
+        logic [15:0]        late_starts;
+        logic signed [12:0] below_top;
+        logic signed [12:0] above_ready;
+        logic               missing;
         for (int r = 0; r < 16; r++) begin
-          if (k < 3 && 6'(r) + 6'(wait_rows) >= 6'(5 * k + 5)) begin
-            later = later + 11'(starts[r]);
-          end
+          late_starts[r] = starts[r] && k < 3 && 6'(r) + 6'(wait_rows) >= 6'(5 * k + 5);
         end
-        index = highest - later;
+        later = count_ones(late_starts);
         ready = sender_ready_through[k][tile];
-        if (window_pass != PASS_STATISTICS && index >= 11'd256 && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4)) &&
-            $signed({1'b0, index}) > $signed({ready[10], ready})) begin
+        // A queued beat's index (highest less later, 11 bits) is compared
+        // by comparing later with the highest index less 256 and less the
+        // report, which are formed while the starts are counted. An index
+        // that wraps below zero is always a missing refill, as before.
+        below_top   = $signed({2'b00, highest}) - 13'sd256;
+        above_ready = $signed({2'b00, highest}) - $signed({{2{ready[10]}}, ready});
+        missing     = highest < 11'(later) ||
+                      (below_top >= $signed({8'd0, later}) && above_ready > $signed({8'd0, later}));
+        if (i == 4) begin
+          missing = join_missing[k];
+        end
+        if (window_pass != PASS_STATISTICS && missing && (k == 3 || 6'(wait_rows) <= 6'(5 * k + 4))) begin
           beat_supplied[i] = 1'b0;
         end
       end
@@ -626,19 +770,23 @@ module smx_offset_decoder
 
   // model each tile's lanes
   smx_lane_backlog u_lane_backlog (
-    .clk         (clk),
-    .rst         (rst),
-    .pass        (window_pass),
-    .accept      (port_data_accept),
-    .accepted    (bus_fields),
-    .beat_valid  (beat_valid),
-    .beat_starts (beat_starts),
-    .beat_rows   (beat_rows),
-    .beat_first  (beat_first),
-    .beat_last   (beat_final),
-    .beat_tile   (beat_tile),
-    .idle_ok     (backlog_idle_ok),
-    .data_ok     (backlog_data_ok)
+    .clk           (clk),
+    .rst           (rst),
+    .pass          (window_pass),
+    .accept        (port_data_accept),
+    .accepted      (bus_fields),
+    .beat_valid    (beat_valid),
+    .beat_starts   (beat_starts),
+    .beat_rows     (beat_rows),
+    .beat_first    (beat_first),
+    .beat_last     (beat_final),
+    .beat_tile     (beat_tile),
+    .join_valid    (join_valid),
+    .join_position (join_position),
+    .join_starts   (join_starts),
+    .join_rows     (join_rows),
+    .idle_ok       (backlog_idle_ok),
+    .data_ok       (backlog_data_ok)
   );
 
   // Once no header beat received reaches past the next data beat, the
@@ -653,7 +801,7 @@ module smx_offset_decoder
     beyond = '0;
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 3; k++) begin
-        beyond[k] = beyond[k] | (tracked_valid[s] && tracked_top[s] > head_beat + 29'(k));
+        beyond[k] = beyond[k] | (tracked_valid[s] && top_above[s][k]);
       end
     end
     header_due_idle = !last_header_seen && !port_header && !(port_data_accept ? beyond[1] : beyond[0]);
@@ -666,7 +814,7 @@ module smx_offset_decoder
   // header beat taken at the next edge may be the last.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      final_known[i] = (reach_valid && reach_beat > head_beat + 29'(i)) || (end_known && !end_settle);
+      final_known[i] = (reach_valid && reach_above[i]) || (end_known && !end_settle);
       settled[i]     = final_known[i] || !(last_header_seen || (header_write && header_last));
     end
   end
@@ -680,8 +828,8 @@ module smx_offset_decoder
     live_idle = '0;
     live_data = '0;
     for (int s = 0; s < 4; s++) begin
-      live_idle = live_idle + 3'(tracked_valid[s] && tracked_top[s] > head_next);
-      live_data = live_data + 3'(tracked_valid[s] && tracked_top[s] > head_next + 29'd1);
+      live_idle = live_idle + 3'(tracked_valid[s] && (port_data_accept ? top_above[s][1] : top_above[s][0]));
+      live_data = live_data + 3'(tracked_valid[s] && (port_data_accept ? top_above[s][2] : top_above[s][1]));
     end
     outstanding_idle = live_idle + 3'(header_write && live_idle != '0);
     outstanding_data = live_data + 3'(header_write && live_data != '0);
@@ -847,5 +995,70 @@ module smx_offset_decoder
 
   assign current_pass = window_pass;
   assign busy         = (state != IDLE) | !fifo_empty;
+
+`ifndef SYNTHESIS
+  // beat of the last row reached, as a check of the compares above
+  logic [28:0] reach_beat;
+
+  always_ff @(posedge clk) begin
+    if (header_write) begin
+      logic [31:0] reach_row;
+      reach_row  = header_top - 32'd1;
+      reach_beat <= header_pass[1] ? reach_row[31:3] : {1'b0, reach_row[31:4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reach_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (reach_above[k] == (reach_beat > head_ahead[k]))
+          else $error("offset decoder: reach compare %0d is %0d for the last row's beat %0d", k, reach_above[k],
+                      reach_beat);
+      end
+    end
+  end
+
+  // Check the copies of the head beat, the kind of a header beat
+  // registered in the input stage and the joining beat's indices by groups
+  // of rows.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (join_valid) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [10:0] index;
+          logic [10:0] ready;
+          index = (k < 3) ? join_group_local[k] : join_local;
+          ready = sender_ready_through[k][join_tile];
+          assert (join_missing[k] == (index >= 11'd256 && $signed({1'b0, index}) > $signed({ready[10], ready})))
+            else $error("offset decoder: joining beat's refill check %0d is %0d for index %0d", k, join_missing[k],
+                        index);
+        end
+        for (int k = 0; k < 3; k++) begin
+          logic [15:0] late_starts;
+          for (int r = 0; r < 16; r++) begin
+            late_starts[r] = join_starts[r] && r >= 5 * k + 5;
+          end
+          assert (join_group_local[k] == join_local - 11'(count_ones(late_starts)))
+            else $error("offset decoder: joining beat's index of rows 0 to %0d is %0d instead of %0d", 5 * k + 4,
+                        join_group_local[k], join_local - 11'(count_ones(late_starts)));
+        end
+      end
+      assert (!port_header || header_opens || first_falls == (header_raw[0] < last_offset))
+        else $error("offset decoder: first offset %0d compared wrongly with the last offset %0d", header_raw[0],
+                    last_offset);
+      assert (port_opens == (port_header && state == IDLE &&
+                             (header_pass == PASS_STATISTICS ||
+                              (previous_valid && header_pass == previous_pass + 2'd1))))
+        else $error("offset decoder: registered opening flag %0d is wrong", port_opens);
+      assert (port_extends == (port_header && state == OPEN && header_pass == window_pass && !last_header_seen))
+        else $error("offset decoder: registered extending flag %0d is wrong", port_extends);
+      for (int k = 0; k < 5; k++) begin
+        assert (head_ahead[k] == head_beat + 29'(k))
+          else $error("offset decoder: head beat copy %0d is %0d instead of %0d", k, head_ahead[k],
+                      head_beat + 29'(k));
+      end
+    end
+  end
+`endif
 
 endmodule

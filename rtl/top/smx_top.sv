@@ -44,7 +44,14 @@ module smx_top (
   logic [28:0]      bus_fields;
   logic             bus_marker;
   logic [287:0]     port_data;
+  logic [7:1]       port_falls;
+  logic [8:0]       port_below;
+  logic [31:0]      last_offset;
   logic             port_header;
+  logic             port_opens;
+  logic             port_extends;
+  logic [3:0]       opens_pass;
+  logic             extends_ok;
   logic             port_data_accept;
   logic             port_data_drop;
   logic             port_data_early;
@@ -140,6 +147,9 @@ module smx_top (
     .ready_idle       (ready_idle),
     .ready_data       (ready_data),
     .ready_header     (ready_header),
+    .opens_pass       (opens_pass),
+    .extends_ok       (extends_ok),
+    .last_offset      (last_offset),
     .early_idle       (early_idle),
     .early_data       (early_data),
     .expect_data      (expect_data),
@@ -147,7 +157,11 @@ module smx_top (
     .bus_fields       (bus_fields),
     .bus_marker       (bus_marker),
     .port_data        (port_data),
+    .port_falls       (port_falls),
+    .port_below       (port_below),
     .port_header      (port_header),
+    .port_opens       (port_opens),
+    .port_extends     (port_extends),
     .port_data_accept (port_data_accept),
     .port_data_drop   (port_data_drop),
     .port_data_early  (port_data_early),
@@ -159,13 +173,20 @@ module smx_top (
     .rst                  (rst),
     .scan_en              (scan_en),
     .port_header          (port_header),
+    .port_opens           (port_opens),
+    .port_extends         (port_extends),
     .port_data_accept     (port_data_accept),
     .port_data_drop       (port_data_drop),
     .port_data_early      (port_data_early),
     .port_data            (port_data),
+    .port_falls           (port_falls),
+    .port_below           (port_below),
+    .last_offset          (last_offset),
     .ready_idle           (ready_idle),
     .ready_data           (ready_data),
     .ready_header         (ready_header),
+    .opens_pass           (opens_pass),
+    .extends_ok           (extends_ok),
     .early_idle           (early_idle),
     .early_data           (early_data),
     .expect_data          (expect_data),
