@@ -619,6 +619,12 @@ slice of a beat moved that beat's later slices off the slice rule
   the latency holds.
 * ``in_ready`` is not checked against a rule in windows of segments shorter
   than four rows, where the Specification allows holds.
+* The decoder's kept compares have two corners that no run reaches. A copy
+  of the decoder with the joining beat's refill threshold moved from 256 to
+  250, and one that picked the wrong first-offset compare, both passed the
+  top bench, because no run sends a joining beat with a local index of 250
+  to 255, or a first offset below the one before it right after a header
+  beat.
 
 Faults that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~

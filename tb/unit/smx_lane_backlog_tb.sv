@@ -15,6 +15,10 @@ module smx_lane_backlog_tb;
   logic [3:0]       beat_first;
   logic [3:0]       beat_last;
   logic [3:0][1:0]  beat_tile;
+  logic             join_valid;
+  logic [1:0]       join_position;
+  logic [15:0]      join_starts;
+  logic [4:0]       join_rows;
   logic             idle_ok;
   logic             data_ok;
 
@@ -30,6 +34,10 @@ module smx_lane_backlog_tb;
     .beat_first  (beat_first),
     .beat_last   (beat_last),
     .beat_tile   (beat_tile),
+    .join_valid    (join_valid),
+    .join_position (join_position),
+    .join_starts   (join_starts),
+    .join_rows     (join_rows),
     .idle_ok     (idle_ok),
     .data_ok     (data_ok)
   );
@@ -43,6 +51,7 @@ module smx_lane_backlog_tb;
   logic [15:0] starts [$];
   int          rows [$];
   int          total;
+  int          used;
   int          taken;
   logic        ready;
   int          held;
@@ -55,7 +64,7 @@ module smx_lane_backlog_tb;
     for (int i = 0; i < 4; i++) begin
       int beat;
       beat = taken - int'(accept) + i;
-      beat_valid[i] = beat < total;
+      beat_valid[i] = i < used && beat < total;
       beat_starts[i] = (beat < total) ? starts[beat] : '0;
       beat_rows[i] = (beat < total) ? 5'(rows[beat]) : '0;
       beat_first[i] = beat == 0;
@@ -64,15 +73,32 @@ module smx_lane_backlog_tb;
     end
   end
 
+  // Build the queue one beat a cycle, as the beat builder does, and report
+  // each beat as it joins.
+  always_comb begin
+    int kept;
+    int next_beat;
+    kept = used - int'(accept);
+    next_beat = taken - int'(accept) + used;
+    join_valid = kept < 4 && next_beat < total;
+    join_position = 2'(kept);
+    join_starts = join_valid ? starts[next_beat] : '0;
+    join_rows = join_valid ? 5'(rows[next_beat]) : '0;
+  end
+
+  always @(posedge clk) begin
+    used <= rst ? 0 : used - int'(accept) + int'(join_valid);
+  end
+
   // Offer a data beat in every cycle, and register ready as the input
-  // stage does.
+  // stage does, for a beat that is in the queue.
   always @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
       accept <= 1'b0;
     end else begin
       logic take;
-      take = ready && taken < total;
+      take = ready && taken < total && beat_valid[int'(accept)];
       if (trace && ready && taken < total) begin
         $display("%0t take beat %0d, tile %0d, starts %h, rows %0d, place %0d: tile 0 queued %0d spare %0d", $time,
                  taken, beat_tile[int'(accept)], beat_starts[int'(accept)], beat_rows[int'(accept)],
@@ -93,7 +119,7 @@ module smx_lane_backlog_tb;
                      2'(pass), beat_rows[int'(accept)], beat_starts[int'(accept)]};
         taken <= taken + 1;
       end
-      ready <= take ? (idle_ok && data_ok) : idle_ok;
+      ready <= take ? (idle_ok && data_ok && beat_valid[int'(accept) + 1]) : (idle_ok && beat_valid[int'(accept)]);
     end
   end
 
