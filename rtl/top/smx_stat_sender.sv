@@ -53,6 +53,8 @@ module smx_stat_sender (
   localparam int ISSUE_DELAY   = 16;
   localparam int CACHE_ENTRIES = 256;
   localparam int SEGMENT_LIMIT = 1024;
+  localparam int STORED        = 128;
+  localparam int STORED_BITS   = $clog2(STORED);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -126,6 +128,20 @@ module smx_stat_sender (
   logic        last_consumed;
   logic [3:0][10:0] processed_total;
   logic [3:0][10:0] tile_segments;
+
+  // touches of the window's last segments, kept from the statistics pass
+  logic [STORED-1:0][3:0] stored_touch;
+  logic        stored_valid;
+  logic [10:0] stored_count;
+  logic [10:0] stored_from;
+  logic [10:0] statistics_count;
+  logic        stored_mode;
+  logic        stored_start;
+  logic        stored_load;
+  logic [10:0] stored_next;
+  logic [10:0] stored_base;
+  logic [10:0] walk_end;
+  logic        live_last_seen;
 
   // refill requests and reads
   logic        request_load;
@@ -280,7 +296,7 @@ module smx_stat_sender (
 
   // store each descriptor group whole
   always_ff @(posedge clk) begin
-    if (desc_valid[0] && !walk_direct && !fast_taken) begin
+    if (desc_valid[0] && !walk_direct && !fast_taken && !stored_mode) begin
       desc_fifo_pass[desc_write_pointer] <= desc_pass;
       desc_fifo_valid[desc_write_pointer] <= desc_valid;
       desc_fifo_last[desc_write_pointer] <= (desc_last & desc_valid) != 4'b0000;
@@ -292,17 +308,18 @@ module smx_stat_sender (
   end
 
   assign sender_desc_space = 6'(4 * DESC_GROUPS) - {desc_occupancy, 2'b00};
-  assign walk_load = desc_occupancy != 4'd0 && (!walk_valid || walk_finished);
+  assign walk_load = desc_occupancy != 4'd0 && (!walk_valid || walk_finished) && !stored_mode;
 
   // Take a group straight into the walk when the queue is empty, which
   // saves a refill a cycle of its lead.
-  assign walk_direct = desc_valid[0] && desc_occupancy == 4'd0 && (!walk_valid || walk_finished) && !fast_taken;
+  assign walk_direct = desc_valid[0] && desc_occupancy == 4'd0 && (!walk_valid || walk_finished) && !fast_taken
+                       && !stored_mode;
 
   // Walk a group as it arrives when the read of its words started a cycle
   // earlier and nothing older waits, so that its refills skip the walk
   // register and the read. A group not taken whole stays in the walk.
   assign fast = early_granted && desc_valid[0] && desc_occupancy == 4'd0 && !walk_valid && request_count == 2'd0
-                && state == RUN && !descriptors_done && desc_pass == current_pass;
+                && state == RUN && !descriptors_done && desc_pass == current_pass && !stored_mode;
   assign fast_taken = fast && walk_finished;
 
   always_comb begin
@@ -328,6 +345,10 @@ module smx_stat_sender (
       desc_write_pointer <= '0;
       desc_read_pointer <= '0;
       desc_occupancy <= '0;
+    end else if (stored_mode) begin
+      // drop the groups that the kept touches replace
+      desc_read_pointer <= desc_write_pointer;
+      desc_occupancy <= '0;
     end else begin
       if (desc_valid[0] && !walk_direct && !fast_taken) begin
         desc_write_pointer <= desc_write_pointer + 3'd1;
@@ -341,7 +362,15 @@ module smx_stat_sender (
 
   // move the next group into the walk register
   always_ff @(posedge clk) begin
-    if (walk_load) begin
+    if (stored_load) begin
+      walk_pass <= current_pass;
+      walk_segment <= stored_base[9:0];
+      walk_last <= stored_base + 11'd4 >= stored_count;
+      for (int i = 0; i < 4; i++) begin
+        walk_valid_slots[i] <= stored_base + 11'(i) < stored_count;
+        walk_touch[i] <= 2'(i) >= stored_next[1:0] ? stored_touch[{stored_base[STORED_BITS-1:2], 2'(i)}] : 4'b0000;
+      end
+    end else if (walk_load) begin
       walk_pass <= desc_fifo_pass[desc_read_pointer];
       walk_valid_slots <= desc_fifo_valid[desc_read_pointer];
       walk_last <= desc_fifo_last[desc_read_pointer];
@@ -379,6 +408,9 @@ module smx_stat_sender (
     if (rst) begin
       walk_valid <= 1'b0;
       walk_offset <= 2'd0;
+    end else if (stored_load) begin
+      walk_valid <= 1'b1;
+      walk_offset <= stored_next[1:0];
     end else if (walk_load || walk_direct) begin
       walk_valid <= 1'b1;
       walk_offset <= fast ? walk_next_offset : 2'd0;
@@ -439,7 +471,7 @@ module smx_stat_sender (
     end
     for (int i = 0; i < 4; i++) begin
       active[i] = state == RUN && !descriptors_done && (fast || (walk_valid && walk_pass == current_pass))
-                  && view_valid_slots[i] && 2'(i) >= view_offset;
+                  && view_valid_slots[i] && 2'(i) >= view_offset && !stored_start;
       refill_slot[i] = active[i] && ((need_lse[i] | need_dot[i]) != 4'b0000);
     end
     // Take the rest of the group at once. Its segments are consecutive, so
@@ -468,6 +500,84 @@ module smx_stat_sender (
 
     // The last segment of a window is the last valid one of its group.
     last_consumed = walk_finished && view_last;
+  end
+
+  // Keep the touches of every segment in the statistics pass, so that the
+  // store holds the window's last segments at its end. Segment s is kept in
+  // bank s mod 4, so that each bank takes one slot of a group.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] slot;
+      logic [STORED_BITS-3:0] row;
+      logic [STORED_BITS-1:0] place;
+      slot = 2'(b) - view_segment[1:0];
+      place = STORED_BITS'(view_segment) + STORED_BITS'(slot);
+      row = place[STORED_BITS-1:2];
+      if (active[slot] && current_pass == PASS_STATISTICS) begin
+        stored_touch[{row, 2'(b)}] <= view_touch[slot];
+      end
+    end
+  end
+
+  // Walk the window's last segments from the store in the later passes, once
+  // the walk has reached them, because their header beats come too late at
+  // the window's end for the refills that every tile's last block needs. The
+  // groups from the emitter that the store replaces are dropped.
+  assign walk_end = 11'(view_segment) + 11'(walk_size);
+  assign stored_base = stored_start ? {stored_next[10:2], 2'b00} : stored_next;
+  assign stored_load = stored_mode && (stored_start || !walk_valid || walk_finished) && stored_next < stored_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || state == FINISH) begin
+      stored_mode <= 1'b0;
+      stored_start <= 1'b0;
+      stored_next <= '0;
+    end else if (stored_mode) begin
+      stored_start <= 1'b0;
+      if (stored_load) begin
+        stored_next <= stored_base + 11'd4;
+      end
+    end else if (stored_valid && current_pass != PASS_STATISTICS && walk_finished && !view_last
+                 && walk_end >= stored_from) begin
+      stored_mode <= 1'b1;
+      stored_start <= 1'b1;
+      stored_next <= walk_end;
+    end
+  end
+
+  // Note the window's last group from the emitter, which the pass must take
+  // before it ends also when the store has replaced it.
+  always_ff @(posedge clk) begin
+    if (rst || state == FINISH) begin
+      live_last_seen <= 1'b0;
+    end else if (desc_valid[0] && (desc_last & desc_valid) != 4'b0000) begin
+      live_last_seen <= 1'b1;
+    end
+  end
+
+  // Count the statistics pass's segments. A window of more than 1,024 has
+  // wrapped segment numbers and keeps no store.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      statistics_count <= '0;
+      stored_valid <= 1'b0;
+      stored_count <= '0;
+      stored_from <= '0;
+    end else if (state == FINISH) begin
+      statistics_count <= '0;
+      if (current_pass == PASS_STATISTICS) begin
+        stored_valid <= statistics_count > 11'(STORED) && statistics_count <= 11'(SEGMENT_LIMIT);
+        stored_count <= statistics_count;
+        stored_from <= statistics_count - 11'(STORED);
+      end
+    end else begin
+      if (state == IDLE && walk_valid && walk_pass == PASS_STATISTICS) begin
+        stored_valid <= 1'b0;
+      end
+      if (walk_finished && current_pass == PASS_STATISTICS && statistics_count <= 11'(SEGMENT_LIMIT)) begin
+        statistics_count <= statistics_count + 11'(walk_size);
+      end
+    end
   end
 
   // queue the refill reads
@@ -521,7 +631,7 @@ module smx_stat_sender (
   always_comb begin
     normal_read = (!request_direct || request_push) && read_room;
     early_read = early_valid && !walk_valid && request_count == 2'd0 && state == RUN
-                 && current_pass != PASS_STATISTICS;
+                 && current_pass != PASS_STATISTICS && !stored_mode;
     refill_read = normal_read || early_read;
     refill_early = early_read;
     refill_banks = '0;
@@ -1020,7 +1130,8 @@ module smx_stat_sender (
               received[t] <= received[t] + 9'(result_push_count[t]);
             end
           end
-          if (descriptors_done && (results_done || current_pass[0]) && queues_drained && (pass_seen || no_rows)) begin
+          if (descriptors_done && (results_done || current_pass[0]) && queues_drained && (pass_seen || no_rows)
+              && (live_last_seen || !stored_mode)) begin
             state <= FINISH;
           end
         end
