@@ -30,7 +30,6 @@ module smx_stats_cache_tb;
   int                 send_length [2];
   int                 sent [2];
   int                 total;
-  int                 split;
   int                 taken;
   int                 pass_now;
   bit                 lanes_on;
@@ -102,16 +101,16 @@ module smx_stats_cache_tb;
     end
   endtask
 
-  // list what the sender delivers in each pass, per kind in local order
+  // List what the sender delivers in each pass, per kind in local order.
+  // Local indices from 256 up are refilled in every later pass, and no
+  // other, because the cache keeps the results of those below.
   task automatic plan_pass(input int pass);
     int cached;
     cached = total < 256 ? total : 256;
     send_length = '{0, 0};
     sent = '{0, 0};
     for (int j = 0; j < total; j++) begin
-      bit lse_refill;
-      lse_refill = j >= 256 || (pass >= 2 && j < split);
-      if (pass == 0 && j < cached || pass != 0 && lse_refill) begin
+      if (pass == 0 && j < cached || pass != 0 && j >= 256) begin
         send_local[0][send_length[0]] = j;
         send_result[0][send_length[0]] = pass == 0;
         send_length[0]++;
@@ -179,8 +178,8 @@ module smx_stats_cache_tb;
     lanes_slow = !lanes_greedy && $urandom % 3 == 0;
     first_take = -1;
     lanes_on = pass != 0;
-    $display("cache: window %0d pass %0d, T = %0d, R = %0d, %0d and %0d values, sender gaps %0d%%, credit %0d, lanes %s",
-             windows, pass, total, split, send_length[0], send_length[1], gap_percent, credit, lanes_slow ? "slow" : "fast");
+    $display("cache: window %0d pass %0d, T = %0d, %0d and %0d values, sender gaps %0d%%, credit %0d, lanes %s",
+             windows, pass, total, send_length[0], send_length[1], gap_percent, credit, lanes_slow ? "slow" : "fast");
     while (sent[0] < send_length[0] || sent[1] < send_length[1] || (lanes_on && taken < total)) begin
       @(negedge clk);
       send_cycle(gap_percent);
@@ -210,7 +209,7 @@ module smx_stats_cache_tb;
   function automatic bit delivered(input int local_index);
     bit lse_refill;
     bit dot_refill;
-    lse_refill = local_index >= 256 || (pass_now >= 2 && local_index < split);
+    lse_refill = local_index >= 256;
     dot_refill = pass_now == 3 && local_index >= 256;
     if (lse_refill && (sent[0] == 0 || send_local[0][sent[0] - 1] < local_index)) begin
       return 1'b0;
@@ -334,8 +333,6 @@ module smx_stats_cache_tb;
       credit = round == 3 ? 1 : 32;
       gap_percent = round == 1 ? 60 : round == 3 ? 30 : 0;
       restart = round == 3 && windows % 2 == 1;
-      split = total > 256 ? (total - 256 + 1) / 2 * 2 : 0;
-      split = split > 256 ? 256 : split;
       make_values();
       for (int pass = 0; pass < (restart ? 2 : 4); pass++) begin
         run_pass(pass, gap_percent);
