@@ -1012,8 +1012,9 @@ every five rows that the tile's lanes take before that row, down to 6
 cycles, besides any wait of the refills for the tile's bus slots. With
 segments of four rows, the header beat that ends a segment comes about six
 data beats and three header beats ahead of the segment's first row in
-normalize, which is enough except where every tile's last block lies above
-local index 255 at the end of a window (see Statistics sender).
+normalize, which is enough. The window's last segments do not wait for their
+header beats, because the sender takes them from the statistics pass (see
+Statistics sender).
 
 The decoder counts a header beat as outstanding while its last offset lies
 beyond the row where the next data beat ends, as the header rules state. It
@@ -1180,10 +1181,12 @@ indices of the slice and three cycles to convert the index before the slice
 enters S1 at ``c + 1 + k`` or later. Refilled words take one fetch cycle
 each.
 
-The sender can send a refill only when the header beat that holds its
-segment's end has been decoded. The header rules make every such header beat
-arrive before the data beat that holds the segment's first row, so no data
-beat ever waits for a value that only a later header beat can name. When the
+The sender can send a refill once it knows which tiles the refill's segment
+touches. It learns this from the header beat that holds the segment's end,
+or, for the window's last 128 segments, from the statistics pass (see
+Statistics sender). The header rules make every such header beat arrive
+before the data beat that holds the segment's first row, so no data beat
+ever waits for a value that only a later header beat can name. When the
 decoder sees that no header beat received so far reaches past the next data
 beat, the next beat must be a header beat under those rules, and the
 decoder lets it in even though the next data beat's refills are not all
@@ -1247,6 +1250,26 @@ in one cycle, in the same cycle when no earlier read waits. The segments of a
 group are consecutive, and any three consecutive segments lie in at most one
 word of each bank, so one access to both banks of a kind returns them all.
 
+In the statistics pass the sender also keeps the tiles that each segment
+touches, four bits a segment, in a store of 128 entries addressed by the
+segment number modulo 128, so that at the end of the pass the store holds the
+window's last 128 segments. In the later passes of a window of ``N``
+segments, once the walk has passed segment ``N - 128``, the walk takes its
+groups from the store instead of the emitter, four segments from a multiple of
+four, and the emitter's groups of these segments are dropped. Their refills
+then leave as soon as the queues and the credit rule below let them, while
+the header beats that end the segments are still on their way. A pass that
+walks the store ends only once the emitter's last group has arrived as well.
+A window of 128 segments or fewer, or of more than 1,024, keeps no store. The
+store holds the statistics pass's segments, which the later passes repeat, as
+the tiles' local indices require.
+
+The store is there for the end of a window. There the last header beat comes
+only seven cycles ahead of the last data beat, and in the review_r3 case the
+last block of every tile lies above local index 255, so the four tiles need
+64 refills within a few cycles of the header beats that name them, while
+each tile takes at most two values a cycle.
+
 Each tile has its own refill queue of 16 entries in its local order, each with
 a log-sum-exp and, in gradient, a dot. A group gives a tile at most four
 entries, so a read starts only while every queue has eight free entries, for
@@ -1289,23 +1312,30 @@ each bank takes at most one of them. A bank picks its value from the four
 32-bit halves of the read words, and an entry only loads its bank's value.
 Letting every entry choose among the four slots of the group instead cost
 15,882 cells in the flow's synthesis of the top (see RTL freeze). In the top
-bench a tile's queue holds at most 14 entries (tile 0 in ``+test=refill``) and
-11 in ``+test=latency``, counted with a probe on the queue counts, so the
-queues keep 16 entries, and the assertion on overflow stays in.
+bench a tile's queue reaches all 16 entries (tile 0 in ``+test=refill``) and
+14 in ``+test=latency``, counted with a probe on the queue counts. The read
+rule above keeps the queues from overflowing, and the assertion on overflow
+stays in.
 
-The review_r3 case is still held at one edge in normalize and three in
-gradient (top bench, ``+test=latency``). In normalize the last header beat of
-the window comes seven cycles ahead of the last data beat, and tile 3 takes 17
-refills of its last block at two a cycle, so its last refill leaves four
-cycles after that header. In gradient the last blocks of two tiles overlap,
-and each tile gets the shared slot every other cycle, so it takes about three
-local indices in four cycles, and tile 1's last refill leaves late. In an
-earlier version of these changes, in which the turn order held the case at 1
-and 4 edges, offering the shared slot first to the tile with the most refills
-waiting (2 and 4 edges), to the tile whose next refill has the lowest segment
-(2 and 6), to the tile whose beats are on the input bus (5 and 9, with queues
-of eight entries) or again to the tile that had it (2 and 6) held it longer.
-This account comes from a trace of the run and is not proven.
+With the store the review_r3 case runs at full rate in all four passes (top
+bench, ``+test=latency``). Without it the case was held at one edge in
+normalize and three in gradient. In normalize tile 3 took the 16 refills of
+its last block at two a cycle once their header beats had come, so its last
+refill left five cycles after the window's last header beat. In gradient the
+last blocks of two tiles overlapped and each tile had the shared slot about
+every other cycle, so tile 1's last refill left late. With the store, in the
+review_r3 case alone (``+test=latency +cases=review_r3``), the walk reaches
+the store 45 cycles before the last header beat of the normalize pass, and
+tile 3 sends its last refill a cycle before that header beat. The case also
+ran at full rate in a scratch copy with ``REFILL_LEAD`` at 7 and at 8 in the
+sender, so its refills have at least two cycles to spare. A store of 64
+segments still held the case at four edges in normalize and one in gradient,
+mainly because the walk then switched to the store just where tile 0's last
+block needed its first refills, and they left two cycles late. Giving the
+shared slot to the tile whose refills had waited longest, and a read rule that
+counts only the queues of the tiles that a group touches, were tried with the
+store and are not needed. This account comes from a trace of the runs and is
+not proven.
 
 ``sender_ready_through[k][t]`` is the highest local index of tile ``t`` up
 to which every index is either not a refill or was sent ``REFILL_LEAD - k``
@@ -1324,10 +1354,11 @@ refill count as ready for the edge that comes ``REFILL_LEAD - k`` cycles
 after it went on the bus, and three cycles is the shortest lead that this
 path allows. Every stage of the report can only hold it back.
 
-A pass ends in the sender once it has walked the last descriptor, taken the
-last result (statistics and backward), seen the last data beat of the pass on
-the input bus (unless the window has no rows), emptied every queue, and sent
-its last refill ``REFILL_LEAD`` cycles ago. It then sends the end marker and
+A pass ends in the sender once it has walked the last descriptor (and taken
+the emitter's last group, when it walked the store), taken the last result
+(statistics and backward), seen the last data beat of the pass on the input
+bus (unless the window has no rows), emptied every queue, and sent its last
+refill ``REFILL_LEAD`` cycles ago. It then sends the end marker and
 becomes idle. ``sender_done`` is registered and high while the sender is
 idle, its descriptor queue is empty and the end marker left ``REFILL_LEAD``
 cycles ago.
@@ -1596,9 +1627,9 @@ Changes since the freeze:
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at
-0, 1, 0 and 3 edges (was 0, 10, 0 and 12), so ``+test=latency`` still fails
-its full-rate check (see Statistics sender). refill_1024 (was 0, 5, 0 and 2)
-and refill_split_pair (was 1, 4, 1 and 3) run with no hold, and
+0, 1, 0 and 3 edges (was 0, 10, 0 and 12), so ``+test=latency`` still failed
+its full-rate check, until the last change below. refill_1024 (was 0, 5, 0 and
+2) and refill_split_pair (was 1, 4, 1 and 3) run with no hold, and
 ``+test=refill`` passes. Every other run passes, latency is 20 on every lane
 and no result differs, in the top bench and in the tile bench
 (``signoff/smx_tile.toml``).
@@ -1682,6 +1713,22 @@ The top's timing led to this change:
   ``u_input_stage.ready``, through three beats added in one cycle, and 1,668
   ps into the model's registers, against the period of 888 ps. After the
   change the two paths arrive at 1,131 ps and 1,214 ps.
+
+The failing full-rate check of ``+test=latency`` led to this change:
+
+* Store of the last segments (``smx_stat_sender``): the sender keeps the
+  tiles that the window's last 128 segments touch from the statistics pass
+  and walks these segments from the store in the later passes, without
+  waiting for their header beats (see Statistics sender). The review_r3
+  window was held at 1 edge in normalize and 3 in gradient, because the
+  refills of every tile's last block waited for the window's last header
+  beats. After the change it runs with no hold, and the top bench and the
+  tile bench (``signoff/smx_tile.toml``) pass every run. Every other log is
+  the same, except that review_r3 with late header beats is held at 768 edges
+  in each later pass (776, 777 and 797 before). Synthesized alone with the
+  flow's settings (Yosys), the sender grows from 45,034 to 48,007 cells, and
+  its worst path at SS with an ideal clock, no wires and its inputs at the
+  clock edge (OpenSTA) from 1,228 ps to 1,244 ps.
 
 The outlines follow from the cell areas of the frozen netlists by the
 derivation in the floorplan sections below. The flow keeps them after a
