@@ -1253,16 +1253,20 @@ word of each bank, so one access to both banks of a kind returns them all.
 In the statistics pass the sender also keeps the tiles that each segment
 touches, four bits a segment, in a store of 128 entries addressed by the
 segment number modulo 128, so that at the end of the pass the store holds the
-window's last 128 segments. In the later passes of a window of ``N``
-segments, once the walk has passed segment ``N - 128``, the walk takes its
-groups from the store instead of the emitter, four segments from a multiple of
-four, and the emitter's groups of these segments are dropped. Their refills
-then leave as soon as the queues and the credit rule below let them, while
-the header beats that end the segments are still on their way. A pass that
-walks the store ends only once the emitter's last group has arrived as well.
-A window of 128 segments or fewer, or of more than 1,024, keeps no store. The
-store holds the statistics pass's segments, which the later passes repeat, as
-the tiles' local indices require.
+window's last 128 segments. In the later passes of a window of ``N`` segments,
+once the walk has passed segment ``N - 128``, the walk takes its groups from
+the store instead of the emitter, four segments from a multiple of four, and
+the emitter's groups of these segments are dropped. Their refills then leave
+as soon as the queues and the credit rule below let them, while the header
+beats that end the segments are still on their way. A pass that walks the
+store ends only once the emitter's last group has arrived as well. No run of
+the top bench reaches a pass end that waits for that group (probe on the
+sender's end conditions), so the wait is untested. A window of more than 128
+segments whose last header beats come back to back at the end, for example
+with a long run of empty segments, could reach the wait, but no such case has
+been run. A window of 128 segments or fewer, or of more than 1,024, keeps no
+store. The store holds the statistics pass's segments, which the later passes
+repeat, as the tiles' local indices require.
 
 The store is there for the end of a window. There the last header beat comes
 only seven cycles ahead of the last data beat, and in the review_r3 case the
