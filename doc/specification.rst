@@ -1261,12 +1261,12 @@ as soon as the queues and the credit rule below let them, while the header
 beats that end the segments are still on their way. A pass that walks the
 store ends only once the emitter's last group has arrived as well. No run of
 the top bench reaches a pass end that waits for that group (probe on the
-sender's end conditions), so the wait is untested. A window of more than 128
-segments whose last header beats come back to back at the end, for example
-with a long run of empty segments, could reach the wait, but no such case has
-been run. A window of 128 segments or fewer, or of more than 1,024, keeps no
-store. The store holds the statistics pass's segments, which the later passes
-repeat, as the tiles' local indices require.
+sender's end conditions), so the wait is untested. Windows of 170, 201 and
+1,024 segments that end in 9, 40 and 124 empty segments after a row that does
+not end a beat, run outside the test list, did not reach it either. A window
+of 128 segments or fewer, or of more than 1,024, keeps no store. The store
+holds the statistics pass's segments, which the later passes repeat, as the
+tiles' local indices require.
 
 The store is there for the end of a window. There the last header beat comes
 only seven cycles ahead of the last data beat, and in the review_r3 case the
