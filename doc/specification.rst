@@ -1900,12 +1900,13 @@ hold pads that its tree stage added. With the pads that tile held 51.9%. The
 outline leaves no room for padding on that scale, so a tree stage that still
 pads thousands of inputs puts the routed tile above 48%.
 
-The three macros stand upright in one group along the south edge, starting
-12 um from the west core edge. From the west, the two fragment banks (8.4 by
-33.6 um) stand pin to pin with the store logic between them, and the
-statistics cache (16.7 by 42.0 um) stands back to back with the east bank and
-faces its pins east into the open core. Each macro has a 2 um keep-out, which
-is left open only between the fragment banks. Each macro is placed so that
+The three macros stand upright along the south edge, 12 um in from the west
+and east core edges. The statistics cache (16.7 by 42.0 um) stands at the
+west end, beside the statistics bus station, and faces its pins east into the
+open core. The two fragment banks (8.4 by 33.6 um) stand pin to pin at the
+east end, beside the fragment bus station, with the store logic between
+them. Each macro has a 2 um keep-out, which is left open only between the
+fragment banks. Each macro is placed so that
 its pins lie on M4 and M5 tracks and no M5 strap runs within 0.5 um of its
 pin edge.
 

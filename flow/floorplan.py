@@ -273,31 +273,34 @@ def floorplan_tile(design, block):
           f"(at least {least_band:.1f} um)")
     initialize(design, width, height)
 
-    # Stand the fragment banks pin to pin with the store logic between them
+    # Stand the cache at the west end, its pins facing the open core
     # The macros stay upright, because their M4 pins sit inside an M1 to M4
-    # obstruction and are reached only along an M4 track from the side.
+    # obstruction and are reached only along an M4 track from the side. The
+    # cache is read from the statistics bus, whose station is at the west
+    # edge, and the fragment store writes the fragment bus, whose station is
+    # at the east edge. With the banks at the west end and the cache east of
+    # them, the store's nets ran along the south edge across both macros,
+    # where M2 and M4 are blocked, and about 3,800 of a global route's 4,506
+    # overflows stood over the cache (revision-2 congestion record).
     row_y = on_tracks(CORE_MARGIN)
-    west_x = on_straps(CORE_MARGIN + ROW_X, pin_x(banks[0].getMaster(), "MY", block))
+    cache_x = on_straps(CORE_MARGIN + ROW_X, pin_x(cache.getMaster(), "MY", block))
+    place(cache, block, cache_x, row_y, "MY")
+
+    # Stand the fragment banks pin to pin at the east end, the store logic between them
+    pair_width = 2 * bank_width + STORE_GAP
+    west_x = on_straps(CORE_MARGIN + core_width - ROW_X - pair_width, pin_x(banks[0].getMaster(), "MY", block))
     place(banks[0], block, west_x, row_y, "MY")
     east_x = on_straps(west_x + bank_width + STORE_GAP, pin_x(banks[1].getMaster(), "R0", block))
     place(banks[1], block, east_x, row_y, "R0")
 
-    # Stand the cache back to back with the store, its pins facing the open core
-    cache_x = on_straps(east_x + bank_width + ROW_GAP, pin_x(cache.getMaster(), "MY", block))
-    place(cache, block, cache_x, row_y, "MY")
-
     # Keep cells out of the halos, but not between the banks
-    # The channel between the east bank and the cache has no pins on either
-    # side. Cells placed there had their nets cross the cache, where M2 and M4
-    # are blocked: 1,840 of the tile's 2,451 global-route overflows stood over
-    # the cache (revision-2 congestion record), so the channel is blocked too.
     keep_out(block, cache, HALO)
     margin = microns(HALO, block)
     west_box = banks[0].getBBox()
     east_box = banks[1].getBBox()
     odb.dbBlockage_create(block, west_box.xMin() - margin, west_box.yMin() - margin, west_box.xMax(),
                           west_box.yMax() + margin)
-    odb.dbBlockage_create(block, east_box.xMin(), east_box.yMin() - margin, cache.getBBox().xMin(),
+    odb.dbBlockage_create(block, east_box.xMin(), east_box.yMin() - margin, east_box.xMax() + margin,
                           east_box.yMax() + margin)
     insert_taps(design)
 
