@@ -156,7 +156,7 @@ segments of four rows, in which every tile touches 272 local indices.
      - Tile 1's block 61 needs 8 log-sum-exp and 8 dot words, each written and read once, 32 accesses on one port in at most 30 cycles, so gradient falls below 8 pairs a cycle
      - serious
      - A refill costs no cache access, and in gradient a refilling tile may take the shared slot of the statistics bus for its log-sum-exp
-     - ``test=latency`` fails on any hold inside a pass of review_r3 and prints its rates, and the Specification counts the cache accesses of each block. Not yet met: at commit ddfba6b review_r3 holds 12 times in gradient (7.817 pairs a cycle) and 10 times in normalize, because its refills need a longer header lead than the four-entry limit gives, and the run fails
+     - ``test=latency`` fails on any hold inside a pass of review_r3 and prints its rates, and the Specification counts the cache accesses of each block. At commit ddfba6b review_r3 held 12 times in gradient (7.817 pairs a cycle) and 10 times in normalize, because its refills needed a longer header lead than the four-entry limit gives. With the refill changes and the sender's store of the window's last segments (Specification, RTL freeze) it runs with no hold at 8.000 pairs a cycle, and the run passes at commit be7d293
    * - T5
      - Tile 0's block 60 ends with local 270, which shares a word with local 271 of block 64. Only header beat 127 names local 271, the decoder holds in_ready at beat 243 for the pair, and the input deadlocks
      - serious

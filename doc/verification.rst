@@ -555,30 +555,22 @@ failing check, and it stays in the run list until it passes.
 
 On the revision-2 RTL that the bench was written against, three runs
 failed, each only on the full-rate check (``+test=latency``, ``+test=review
-+seed=1`` and ``+test=refill``). After the changes since the RTL freeze
-(Specification, RTL freeze), one run fails, again only on the full-rate
-check, in the top bench and the tile bench at commit 20ef50f. No output,
-result, latency or register check failed in any run, and both latency
-figures read 20 in every run. The workload run passes with 16.000 values a
-cycle in statistics and normalize and 8.000 pairs a cycle in backward and
-gradient.
-
-=========================== ======================================================
-Run                         First failing check
-=========================== ======================================================
-``+test=latency``           normalize pass of review_r3 held at 1 edge, first for
-                            data beat 769 of the window, and gradient pass held at
-                            3 edges, first for header beat 2036 (15.938 values and
-                            7.953 pairs a cycle)
-=========================== ======================================================
++seed=1`` and ``+test=refill``). After the refill changes since the RTL
+freeze (Specification, RTL freeze) only ``+test=latency`` failed, with the
+normalize pass of review_r3 held at 1 edge and its gradient pass at 3
+edges. With the store of the window's last segments in the statistics
+sender, every run passes in the top bench (16 of 16 items) and the tile
+bench (15 of 15) at commit be7d293, and review_r3 runs at 16.000 values and
+8.000 pairs a cycle. No output, result, latency or register check failed in
+any of these runs, and both latency figures read 20 in every run.
 
 The unit testbench of the statistics cache (``tb/unit/run.sh``, outside the
-sign-off) fails in window 7, pass 2 (T = 272, R = 16), on the cache's
-assertion ``refill queue overflow``. It failed in the same way at commit
-378e673, before the refill changes. Its sender model sends refills with no
-gaps and its own credit of 32, so it may send more than the statistics
-sender's room rule allows, but this was not traced, and the run stays in as
-a miss. The other six unit testbenches pass.
+sign-off) failed in window 7, pass 2 (T = 272, R = 16), on the cache's
+assertion ``refill queue overflow``, already at commit 378e673. Its sender
+model was wrong: it still sent the log-sum-exp refills below local 256 in
+the backward and gradient passes, which the cache reads from its own memory
+and never takes from the refill queue. The model now refills from local 256
+up, and all seven unit testbenches pass at be7d293.
 
 Windows without rows are tested in ``+test=review +seed=3``. The case
 no_rows sends windows of 1, 8, 9 and 31 empty segments before and between

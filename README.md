@@ -33,7 +33,7 @@ records in `runs/`).
 | Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), 20ef50f |
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, 20ef50f |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, 20ef50f |
-| Bench runs | all pass | 15 of 16 items at the top, 14 of 15 at the tile; the latency run fails its full-rate check (review_r3 holds 0, 1, 0 and 3 times, 15.938 values and 7.953 pairs a cycle) | `signoff run --only bench`, 20ef50f |
+| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle | `signoff run --only bench`, be7d293 |
 | Mutants caught | 26 of 30, 14 of 20 | not judged on revision 2, because the latency run fails; revision 1: top 27/30 and 20/20, tile 27/30 and 17/20 | `--only mutants`, a9cb086 |
 | Line and branch coverage | 90% | not counted on revision 2, for the same reason; revision 1: tile 99.6% and 99.2%, top 99.7% and 99.1% | sixth-pass tile sign-off; bdc3cb8 |
 | Tile cells | 156,000 at most | 102,675 (103,257 at the freeze) | synthesis, 4695f36 |
@@ -64,16 +64,6 @@ estimates too.
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- The latency run fails its full-rate check: the review_r3 window (one
-  six-row segment, then 1,023 of four rows) holds `in_ready` once in
-  normalize and three times in gradient. At the window's end the last header
-  leads the last data beat by 7 cycles while the last tile still takes 17
-  refills, and in gradient two tiles' last blocks share the shared slot.
-  Design review T4 asks for this window at full rate in gradient, so this is
-  a miss. With this run failing, mutants and coverage are not judged.
-- The statistics cache's unit testbench (`tb/unit/run.sh`, outside the
-  sign-off) stops on the cache's `refill queue overflow` assertion in one
-  window; the cause is not traced (verification, Known misses).
 - The decoder's lane-backlog model is not proven; the tile's late-row check
   in every bench run is its test, and it has never fired.
 - Timing of revision 2. The tile reads -0.335 ns after the place stage, on
