@@ -12,8 +12,8 @@ module smx_lane #(
   input  logic [2*ROWS-1:0][15:0] in_bus_words,
   input  logic [2*ROWS-2:0]       in_value_select,
   input  logic [ROWS-1:0]         in_grad_select,
-  input  logic [5:0][60:0]        in_entries,
-  input  logic [5:0]              in_take,
+  input  logic [ROWS:0][60:0]     in_entries,
+  input  logic [ROWS:0]           in_take,
   input  logic [INFO_WIDTH-1:0]   in_info,
   output logic                  out_valid,
   output logic [15:0]           out_result,
@@ -34,16 +34,11 @@ module smx_lane #(
     in_words <= in_bus_words;
   end
 
-  // Pick the row and the statistics here rather than ahead of the lane, so
-  // that synthesis sees the selects and S1 as one path. The held row and
-  // the station's words never overlap, because a lane takes one or the other.
-  logic [15:0]        row_value;
-  logic [15:0]        row_grad;
-  logic [60:0]        entry;
-  logic signed [26:0] lse;
-  logic               dot_sign;
-  logic [23:0]        dot_mant;
-  logic signed [8:0]  dot_exp;
+  // Pick the row here rather than ahead of the lane, so that synthesis sees
+  // the select and S1 as one path. The held row and the station's words
+  // never overlap, because a lane takes one or the other.
+  logic [15:0] row_value;
+  logic [15:0] row_grad;
 
   always_comb begin
     row_value = in_held_value;
@@ -54,13 +49,7 @@ module smx_lane #(
     for (int i = 0; i < ROWS; i++) begin
       row_grad = row_grad | (in_words[2*i+1] & {16{in_grad_select[i]}});
     end
-    entry = '0;
-    for (int i = 0; i < 6; i++) begin
-      entry = entry | (in_entries[i] & {61{in_take[i]}});
-    end
   end
-
-  assign {lse, dot_sign, dot_mant, dot_exp} = entry;
 
   // S1: scale, subtract and align
 
@@ -79,10 +68,6 @@ module smx_lane #(
   logic [24:0] value_magnitude;
   logic        lse_used;
   logic [27:0] scaled;
-  logic [27:0] lse_inverted;
-  logic [27:0] partial_sum;
-  logic [27:0] partial_carry;
-  logic [16:0] fraction_sum;
 
   assign value_sign = row_value[15];
   assign value_field = row_value[14:7];
@@ -105,35 +90,16 @@ module smx_lane #(
     end
   end
 
-  // Subtract L as ~L + 1 in a carry-save step ahead of the adds, because
-  // L arrives late from the statistics select. The carry word's free low
-  // bit takes the +1 of the value's own negation.
   assign lse_used = in_pass != PASS_STATISTICS;
   assign scaled = {3'd0, value_magnitude} ^ {28{value_sign}};
-  assign lse_inverted = lse_used ? ~{lse[26], lse} : '0;
-  assign partial_sum = scaled ^ lse_inverted ^ {27'd0, lse_used};
-  assign partial_carry = {(scaled[26:0] & lse_inverted[26:0]) | ({26'd0, lse_used} & (scaled[26:0] | lse_inverted[26:0])), value_sign};
-
-  // Add the fraction here and leave the integer part in carry-save form for
-  // S2, where its add runs beside the exp2 of the fraction.
-  assign fraction_sum = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
 
   logic        grad_sign;
   logic [7:0]  grad_field;
   logic        grad_zero;
   logic [7:0]  grad_mant;
   logic signed [8:0] grad_exp;
-  logic        dot_zero;
-  logic signed [9:0] grad_lead;
-  logic signed [9:0] dot_lead;
   logic signed [9:0] grad_below_limit;
   logic signed [9:0] grad_above_limit;
-  logic        grad_far;
-  logic        dot_far;
-  logic        grad_larger;
-  logic [4:0]  grad_count;
-  logic [4:0]  dot_count;
-  logic signed [8:0] exp_max;
 
   // decode the gradient
   assign grad_sign = row_grad[15];
@@ -141,38 +107,92 @@ module smx_lane #(
   assign grad_zero = grad_field == 8'd0;
   assign grad_mant = grad_zero ? 8'd0 : ((grad_field == 8'd255) ? 8'hFF : {1'b1, row_grad[6:0]});
   assign grad_exp = (grad_field == 8'd255) ? 9'sd127 : $signed({1'b0, grad_field}) - 9'sd127;
-  // A converted dot keeps its hidden bit, so bit 23 alone tells a zero dot.
-  assign dot_zero = !dot_mant[23];
-
-  // compare the exponents both ways
-  assign grad_lead = 10'(grad_exp) - 10'(dot_exp);
-  assign dot_lead = 10'(dot_exp) - 10'(grad_exp);
-
-  // Compare the late dot exponent with bounds formed from the row alone,
-  // rather than testing the differences, which wait for a full subtract.
   assign grad_below_limit = 10'(grad_exp) - 10'sd24;
   assign grad_above_limit = 10'(grad_exp) + 10'sd24;
-  assign grad_far = grad_below_limit >= 10'(dot_exp);
-  assign dot_far = 10'(dot_exp) >= grad_above_limit;
-  assign grad_larger = !grad_zero && (dot_zero || grad_exp >= dot_exp);
 
-  // Shift by the low five bits and clear the result for counts above 23,
-  // which empty a 24-bit operand, so that the shifter need not wait for
-  // the upper bits of the exponent difference.
-  assign dot_count = grad_lead[4:0];
-  assign grad_count = dot_lead[4:0];
-  assign exp_max = grad_larger ? grad_exp : dot_exp;
+  // Compare the gradient with the dot of every entry that the lane can
+  // take, and pick the results with the take. The take waits for the
+  // station's starts, so only the pick, the dot's shift and the subtract
+  // of L follow it. Lane k takes one of entries 0 to k + 1.
+  typedef struct packed {
+    logic [26:0] lse;
+    logic        grad_smaller;
+    logic        same_sign;
+    logic        change_sign;
+    logic [23:0] grad_aligned;
+    logic [23:0] dot_mant;
+    logic [4:0]  dot_count;
+    logic        grad_far;
+    logic [8:0]  exp_max;
+  } entry_step_t;
 
-  logic        grad_below;
-  logic        grad_smaller;
-  logic        same_sign;
+  entry_step_t [ROWS:0] entry_step;
+  entry_step_t          step;
 
-  // The operand with the larger exponent is the larger one once aligned,
-  // so only equal exponents need the significands compared. The gradient's
-  // low 16 bits are zero, so its top byte decides against the dot's.
-  assign grad_below = grad_mant < dot_mant[23:16] || (grad_mant == dot_mant[23:16] && dot_mant[15:0] != 16'd0);
-  assign grad_smaller = !grad_larger || (grad_exp == dot_exp && grad_below);
-  assign same_sign = grad_sign == dot_sign;
+  for (genvar j = 0; j <= ROWS; j++) begin : g_entry
+    logic signed [26:0] lse;
+    logic               dot_sign;
+    logic [23:0]        dot_mant;
+    logic signed [8:0]  dot_exp;
+    logic               dot_zero;
+    logic signed [9:0]  grad_lead;
+    logic signed [9:0]  dot_lead;
+    logic               dot_far;
+    logic               grad_larger;
+    logic               grad_below;
+
+    assign {lse, dot_sign, dot_mant, dot_exp} = in_entries[j];
+    assign entry_step[j].lse = lse;
+
+    // A converted dot keeps its hidden bit, so bit 23 alone tells a zero dot.
+    assign dot_zero = !dot_mant[23];
+
+    // compare the exponents both ways
+    assign grad_lead = 10'(grad_exp) - 10'(dot_exp);
+    assign dot_lead = 10'(dot_exp) - 10'(grad_exp);
+    assign entry_step[j].grad_far = grad_below_limit >= 10'(dot_exp);
+    assign dot_far = 10'(dot_exp) >= grad_above_limit;
+    assign grad_larger = !grad_zero && (dot_zero || grad_exp >= dot_exp);
+    assign entry_step[j].exp_max = grad_larger ? grad_exp : dot_exp;
+
+    // Shift by the low five bits and clear the result for counts above 23,
+    // which empty a 24-bit operand.
+    assign entry_step[j].dot_count = grad_lead[4:0];
+    assign entry_step[j].grad_aligned = dot_far ? 24'd0 : ({grad_mant, 16'd0} >> dot_lead[4:0]);
+    assign entry_step[j].dot_mant = dot_mant;
+
+    // The operand with the larger exponent is the larger one once aligned,
+    // so only equal exponents need the significands compared. The gradient's
+    // low 16 bits are zero, so its top byte decides against the dot's.
+    assign grad_below = grad_mant < dot_mant[23:16] || (grad_mant == dot_mant[23:16] && dot_mant[15:0] != 16'd0);
+    assign entry_step[j].grad_smaller = !grad_larger || (grad_exp == dot_exp && grad_below);
+    assign entry_step[j].same_sign = grad_sign == dot_sign;
+    assign entry_step[j].change_sign = grad_sign ^ (entry_step[j].same_sign && entry_step[j].grad_smaller);
+  end
+
+  // pick the entry's results
+  always_comb begin
+    step = '0;
+    for (int j = 0; j <= ROWS; j++) begin
+      step = step | (entry_step[j] & {$bits(entry_step_t){in_take[j]}});
+    end
+  end
+
+  logic [27:0] lse_inverted;
+  logic [27:0] partial_sum;
+  logic [27:0] partial_carry;
+  logic [16:0] fraction_sum;
+
+  // Subtract L as ~L + 1 in a carry-save step ahead of the adds, because
+  // L arrives late from the statistics select. The carry word's free low
+  // bit takes the +1 of the value's own negation.
+  assign lse_inverted = lse_used ? ~{step.lse[26], step.lse} : '0;
+  assign partial_sum = scaled ^ lse_inverted ^ {27'd0, lse_used};
+  assign partial_carry = {(scaled[26:0] & lse_inverted[26:0]) | ({26'd0, lse_used} & (scaled[26:0] | lse_inverted[26:0])), value_sign};
+
+  // Add the fraction here and leave the integer part in carry-save form for
+  // S2, where its add runs beside the exp2 of the fraction.
+  assign fraction_sum = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
 
   logic                  s1_valid;
   logic [1:0]            s1_pass;
@@ -201,17 +221,17 @@ module smx_lane #(
     s1_fraction_carry <= fraction_sum[16];
     s1_whole_sum <= partial_sum[27:16];
     s1_whole_carry <= partial_carry[27:16];
-    s1_grad_smaller <= grad_smaller;
-    s1_dot_mant <= dot_mant;
-    s1_grad_aligned <= dot_far ? 24'd0 : ({grad_mant, 16'd0} >> grad_count);
-    s1_dot_aligned <= grad_far ? 24'd0 : (dot_mant >> dot_count);
-    s1_same_sign <= same_sign;
-    s1_change_sign <= grad_sign ^ (same_sign && grad_smaller);
+    s1_grad_smaller <= step.grad_smaller;
+    s1_dot_mant <= step.dot_mant;
+    s1_grad_aligned <= step.grad_aligned;
+    s1_dot_aligned <= step.grad_far ? 24'd0 : (step.dot_mant >> step.dot_count);
+    s1_same_sign <= step.same_sign;
+    s1_change_sign <= step.change_sign;
     s1_grad_sign <= grad_sign;
     s1_grad_zero <= grad_zero;
     s1_grad_mant <= grad_mant;
     s1_grad_exp <= grad_exp;
-    s1_exp_max <= exp_max;
+    s1_exp_max <= step.exp_max;
   end
 
   // S2: exp2 of the fraction and g - D
