@@ -370,10 +370,35 @@ module smx_fragment_store #(
   logic [POINTER_WIDTH:0]   queue_count;
   logic [1:0]               push_count;
   logic [1:0]               pop_count;
+  logic [1:0][1:0]          pop_by;
+  logic [1:0][POINTER_WIDTH-1:0] read_by;
+  logic [1:0][POINTER_WIDTH:0]   count_by;
   logic [POINTER_WIDTH-1:0] next_read;
 
+  logic [POINTER_WIDTH-1:0] read_after;
+  logic [POINTER_WIDTH:0]   count_after;
+
   assign push_count = 2'(push_a) + 2'(push_b);
-  assign pop_count = (frag0_valid && frag0_ready) ? 2'd1 + 2'(frag1_valid && frag1_ready) : 2'd0;
+  assign pop_count = pop_by[frag1_ready];
+
+  // Step the pointers for both answers of the second slot, because its
+  // ready comes from the east pins late in the cycle. The answer is picked
+  // in a module of its own, so that synthesis, which sees no input delay,
+  // keeps the pick as the last gate ahead of the registers.
+  for (genvar r = 0; r < 2; r++) begin : g_pop
+    assign pop_by[r] = (frag0_valid && frag0_ready) ? 2'd1 + 2'(frag1_valid && r != 0) : 2'd0;
+    assign read_by[r] = read_pointer + POINTER_WIDTH'(pop_by[r]);
+    assign count_by[r] = queue_count + (POINTER_WIDTH + 1)'(push_count) - (POINTER_WIDTH + 1)'(pop_by[r]);
+  end
+
+  smx_late_pick #(
+    .WIDTH (2 * POINTER_WIDTH + 1)
+  ) u_pop_pick (
+    .pick   (frag1_ready),
+    .low    ({read_by[0], count_by[0]}),
+    .high   ({read_by[1], count_by[1]}),
+    .picked ({read_after, count_after})
+  );
 
   // store the fragments in local order
   always_ff @(posedge clk) begin
@@ -392,8 +417,8 @@ module smx_fragment_store #(
       queue_count <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_WIDTH'(push_count);
-      read_pointer <= read_pointer + POINTER_WIDTH'(pop_count);
-      queue_count <= queue_count + (POINTER_WIDTH + 1)'(push_count) - (POINTER_WIDTH + 1)'(pop_count);
+      read_pointer <= read_after;
+      queue_count <= count_after;
     end
   end
 
@@ -421,5 +446,20 @@ module smx_fragment_store #(
         else $error("slice sum wider than %0d bits", SLICE_WIDTH);
     end
   end
+
+endmodule
+
+// Late pick
+
+module smx_late_pick #(
+  parameter int WIDTH = 1
+) (
+  input  logic             pick,
+  input  logic [WIDTH-1:0] low,
+  input  logic [WIDTH-1:0] high,
+  output logic [WIDTH-1:0] picked
+);
+
+  assign picked = pick ? high : low;
 
 endmodule
