@@ -17,6 +17,11 @@ module smx_block_buffer #(
   input  logic [2:0]             stats_available,
   output logic [2:0]             stats_advance,
   output logic [LANES-1:0][5:0]  stats_take,
+  output logic [LANES-1:0]       take_held,
+  output logic [LANES-1:0][5:0]  take_held_hot,
+  output logic [5:0]             take_base_hot,
+  output logic [LANES-1:0][LANES-1:0] take_row,
+  output logic                   take_forced,
 
   output logic                   pass_finished,
   output logic [10:0]            local_total,
@@ -768,9 +773,27 @@ module smx_block_buffer #(
   assign stats_advance = form_advance[fill];
 
   // The held rows of a slice count their local indices alike in both
-  // slices, so the lanes take their entries from the fresh slice without
-  // waiting for the fill decision.
+  // slices, so the lanes take their entries as the fresh slice does,
+  // without waiting for the fill decision. Each lane forms its take from
+  // these registers and its own copy of the station's starts.
+  assign take_held = held_rows[LANES-1:0];
+  assign take_held_hot = held_before_hot;
+  assign take_base_hot = held_total_hot;
+  assign take_forced = start_between || pass_fresh;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      take_row[k] = fill_take[k][LANES-1:0];
+    end
+  end
+
+  // Drive the fresh slice's take for the tile's check of the lanes only,
+  // because synthesis drops the checks.
+`ifndef SYNTHESIS
   assign stats_take = form_take[FRESH];
+`else
+  assign stats_take = '0;
+`endif
 
   // drive the slice
   always_comb begin

@@ -12,8 +12,14 @@ module smx_lane #(
   input  logic [2*ROWS-1:0][15:0] in_bus_words,
   input  logic [2*ROWS-2:0]       in_value_select,
   input  logic [ROWS-1:0]         in_grad_select,
+  input  logic [ROWS-1:0]         in_bus_starts,
+  input  logic                    in_bus_first,
   input  logic [ROWS:0][60:0]     in_entries,
-  input  logic [ROWS:0]           in_take,
+  input  logic                    in_take_held,
+  input  logic [ROWS:0]           in_take_held_hot,
+  input  logic [ROWS:0]           in_take_base_hot,
+  input  logic [ROWS-1:0]         in_take_row,
+  input  logic                    in_take_forced,
   input  logic [INFO_WIDTH-1:0]   in_info,
   output logic                  out_valid,
   output logic [15:0]           out_result,
@@ -29,9 +35,43 @@ module smx_lane #(
   // beside the lane, so S1 starts without the capture register's wire and
   // fanout across the tile.
   logic [2*ROWS-1:0][15:0] in_words;
+  logic [ROWS-1:0]         in_starts;
+  logic                    in_first;
 
   always_ff @(posedge clk) begin
     in_words <= in_bus_words;
+    in_starts <= in_bus_starts;
+    in_first <= in_bus_first;
+  end
+
+  // Pick the statistics entry from the lane's own copy of the station's
+  // starts, so that the take starts at flops beside the lane. A held row
+  // takes the entry counted in the slice register. A station row shifts
+  // the held rows' count once for every start among the station rows up
+  // to its own, and row 0 of the station opens a local index also when the
+  // block buffer forces it (first row of the tile's pass or a start between
+  // its blocks). Row 0's open shifts last, because it waits for the most.
+  logic [ROWS:0] take;
+
+  always_comb begin
+    logic [ROWS:0]           hot;
+    logic [ROWS-1:0][ROWS:0] station_hot;
+    hot = in_take_base_hot;
+    station_hot[0] = hot;
+    for (int i = 1; i < ROWS; i++) begin
+      if (in_starts[i]) begin
+        hot = {hot[ROWS-1:0], 1'b0};
+      end
+      station_hot[i] = hot;
+    end
+    hot = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      hot = hot | (station_hot[i] & {(ROWS+1){in_take_row[i]}});
+    end
+    if (in_starts[0] || in_first || in_take_forced) begin
+      hot = {hot[ROWS-1:0], 1'b0};
+    end
+    take = in_take_held ? in_take_held_hot : hot;
   end
 
   // Pick the row here rather than ahead of the lane, so that synthesis sees
@@ -174,7 +214,7 @@ module smx_lane #(
   always_comb begin
     step = '0;
     for (int j = 0; j <= ROWS; j++) begin
-      step = step | (entry_step[j] & {$bits(entry_step_t){in_take[j]}});
+      step = step | (entry_step[j] & {$bits(entry_step_t){take[j]}});
     end
   end
 

@@ -42,6 +42,11 @@ module smx_tile #(
   logic [2:0]                    stats_available;
   logic [2:0]                    stats_advance;
   logic [LANES-1:0][5:0]         stats_take;
+  logic [LANES-1:0]              take_held;
+  logic [LANES-1:0][5:0]         take_held_hot;
+  logic [5:0]                    take_base_hot;
+  logic [LANES-1:0][LANES-1:0]   take_row;
+  logic                          take_forced;
   logic                          pass_finished;
   logic                          pass_restart;
   logic [10:0]                   local_total;
@@ -160,6 +165,11 @@ module smx_tile #(
     .stats_available   (stats_available),
     .stats_advance     (stats_advance),
     .stats_take        (stats_take),
+    .take_held         (take_held),
+    .take_held_hot     (take_held_hot),
+    .take_base_hot     (take_base_hot),
+    .take_row          (take_row),
+    .take_forced       (take_forced),
     .pass_finished     (pass_finished),
     .local_total       (local_total),
     .pass_restart      (pass_restart),
@@ -221,8 +231,14 @@ module smx_tile #(
       .in_bus_words    (ibus_w[32*k+31:0]),
       .in_value_select (lane_value_select[k][2*k:0]),
       .in_grad_select  (lane_grad_select[k][k:0]),
+      .in_bus_starts   (ibus_w[IBUS_STARTS +: k+1]),
+      .in_bus_first    (ibus_w[IBUS_FIRST]),
       .in_entries      (stats_entry[k+1:0]),
-      .in_take         (stats_take[k][k+1:0]),
+      .in_take_held    (take_held[k]),
+      .in_take_held_hot (take_held_hot[k][k+1:0]),
+      .in_take_base_hot (take_base_hot[k+1:0]),
+      .in_take_row     (take_row[k][k:0]),
+      .in_take_forced  (take_forced),
       .in_info         ({lane_b[k], lane_slot[k]}),
       .out_valid       (result_valid[k]),
       .out_result      (result_value[k]),
@@ -230,6 +246,16 @@ module smx_tile #(
       .out_term_sum    (lane_term_sum),
       .out_info        (lane_info)
     );
+
+`ifndef SYNTHESIS
+    // check that a busy lane takes the entry of its slice
+    always_ff @(posedge clk) begin
+      if (!tile_rst && lane_valid[k]) begin
+        assert (u_lane.take == stats_take[k][k+1:0])
+          else $error("lane %0d takes entries %b, its slice %b", k, u_lane.take, stats_take[k][k+1:0]);
+      end
+    end
+`endif
 
     assign term_exp[k] = lane_term_exp;
     assign term_sum[k] = lane_term_sum;

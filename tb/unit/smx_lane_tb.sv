@@ -21,7 +21,13 @@ module smx_lane_tb;
   logic [8:0]         in_value_select;
   logic [4:0]         in_grad_select;
   logic [5:0][60:0]   in_entries;
-  logic [5:0]         in_take;
+  logic [4:0]         in_starts;
+  logic               in_first;
+  logic               in_take_held;
+  logic [5:0]         in_take_held_hot;
+  logic [5:0]         in_take_base_hot;
+  logic [4:0]         in_take_row;
+  logic               in_take_forced;
   logic               out_valid;
   logic [15:0]        out_result;
   logic signed [9:0]  out_term_exp;
@@ -39,7 +45,11 @@ module smx_lane_tb;
   logic [8:0]         lane_value_select;
   logic [4:0]         lane_grad_select;
   logic [5:0][60:0]   lane_entries;
-  logic [5:0]         lane_take;
+  logic               lane_take_held;
+  logic [5:0]         lane_take_held_hot;
+  logic [5:0]         lane_take_base_hot;
+  logic [4:0]         lane_take_row;
+  logic               lane_take_forced;
   logic [19:0]        lane_info;
 
   always_ff @(posedge clk) begin
@@ -50,7 +60,11 @@ module smx_lane_tb;
     lane_value_select <= in_value_select;
     lane_grad_select <= in_grad_select;
     lane_entries <= in_entries;
-    lane_take <= in_take;
+    lane_take_held <= in_take_held;
+    lane_take_held_hot <= in_take_held_hot;
+    lane_take_base_hot <= in_take_base_hot;
+    lane_take_row <= in_take_row;
+    lane_take_forced <= in_take_forced;
     lane_info <= in_info;
   end
 
@@ -67,8 +81,14 @@ module smx_lane_tb;
     .in_bus_words    (in_words),
     .in_value_select (lane_value_select),
     .in_grad_select  (lane_grad_select),
+    .in_bus_starts   (in_starts),
+    .in_bus_first    (in_first),
     .in_entries      (lane_entries),
-    .in_take         (lane_take),
+    .in_take_held    (lane_take_held),
+    .in_take_held_hot (lane_take_held_hot),
+    .in_take_base_hot (lane_take_base_hot),
+    .in_take_row     (lane_take_row),
+    .in_take_forced  (lane_take_forced),
     .in_info         (lane_info),
     .out_valid    (out_valid),
     .out_result   (out_result),
@@ -84,7 +104,8 @@ module smx_lane_tb;
 
   // Route the vector's row through the held words or a random station
   // word, with other words and entries random, and its statistics through
-  // a random entry.
+  // a random entry. A held row names its entry, and a station row reaches
+  // it from a random count of held local indices and random starts.
   task automatic route();
     int value_word;
     int grad_row;
@@ -115,7 +136,38 @@ module smx_lane_tb;
     end
     entry = $urandom_range(0, 5);
     in_entries[entry] = {in_lse, in_dot_sign, in_dot_mant, in_dot_exp};
-    in_take = 6'(1) << entry;
+    in_starts = 5'($urandom);
+    in_first = 1'($urandom);
+    in_take_forced = 1'($urandom);
+    in_take_held = $urandom_range(0, 1) == 0;
+    in_take_held_hot = 6'(1) << entry;
+    in_take_base_hot = 6'($urandom);
+    in_take_row = 5'($urandom);
+    if (!in_take_held) begin
+      int row;
+      int opens;
+      int base;
+      // pick a station row and starts that give the entry
+      row = $urandom_range(0, 4);
+      in_take_row = 5'(1) << row;
+      if (entry == 0) begin
+        in_starts = in_starts & ~5'd1;
+        in_first = 1'b0;
+        in_take_forced = 1'b0;
+      end
+      opens = int'(in_starts[0] || in_first || in_take_forced);
+      for (int i = 1; i <= row; i++) begin
+        opens += int'(in_starts[i]);
+      end
+      for (int i = row; i >= 1 && opens > entry; i--) begin
+        if (in_starts[i]) begin
+          in_starts[i] = 1'b0;
+          opens--;
+        end
+      end
+      base = entry - opens;
+      in_take_base_hot = 6'(1) << base;
+    end
   endtask
 
   // drive one vector a cycle, with the index as info
