@@ -274,6 +274,164 @@ module smx_lane #(
     s1_exp_max <= step.exp_max;
   end
 
+  // Map each later stage in a module of its own, because synthesis maps a
+  // module for its own deepest path and relaxes every shorter path in it
+  // to that depth.
+  logic                  s2_valid;
+  logic [1:0]            s2_pass;
+  logic [INFO_WIDTH-1:0] s2_info;
+  logic [15:0]           s2_fraction_exp;
+  logic [24:0]           s2_operand;
+  logic [4:0]            s2_operand_zeros;
+  logic                  s2_sign;
+  logic                  s2_zero;
+  logic signed [9:0]     s2_term_exp;
+  logic                  s2_term_zero;
+  logic signed [10:0]    s2_exp_base;
+  logic                  s3_valid;
+  logic [1:0]            s3_pass;
+  logic [INFO_WIDTH-1:0] s3_info;
+  logic [40:0]           s3_partial [2];
+  logic                  s3_sticky_low;
+  logic                  s3_sticky_high;
+  logic [7:0]            s3_exp_option [3];
+  logic [2:0]            s3_exp_low;
+  logic [2:0]            s3_exp_high;
+  logic                  s3_zero;
+  logic                  s3_sign;
+  logic signed [9:0]     s3_term_exp;
+  logic                  s3_term_zero;
+
+  smx_lane_s2 #(
+    .INFO_WIDTH (INFO_WIDTH)
+  ) u_s2 (
+    .clk               (clk),
+    .s1_valid          (s1_valid),
+    .s1_pass           (s1_pass),
+    .s1_info           (s1_info),
+    .s1_fraction       (s1_fraction),
+    .s1_fraction_carry (s1_fraction_carry),
+    .s1_whole_sum      (s1_whole_sum),
+    .s1_whole_carry    (s1_whole_carry),
+    .s1_grad_smaller   (s1_grad_smaller),
+    .s1_dot_mant       (s1_dot_mant),
+    .s1_grad_aligned   (s1_grad_aligned),
+    .s1_dot_aligned    (s1_dot_aligned),
+    .s1_same_sign      (s1_same_sign),
+    .s1_change_sign    (s1_change_sign),
+    .s1_grad_sign      (s1_grad_sign),
+    .s1_grad_zero      (s1_grad_zero),
+    .s1_grad_mant      (s1_grad_mant),
+    .s1_grad_exp       (s1_grad_exp),
+    .s1_exp_max        (s1_exp_max),
+    .s2_valid          (s2_valid),
+    .s2_pass           (s2_pass),
+    .s2_info           (s2_info),
+    .s2_fraction_exp   (s2_fraction_exp),
+    .s2_operand        (s2_operand),
+    .s2_operand_zeros  (s2_operand_zeros),
+    .s2_sign           (s2_sign),
+    .s2_zero           (s2_zero),
+    .s2_term_exp       (s2_term_exp),
+    .s2_term_zero      (s2_term_zero),
+    .s2_exp_base       (s2_exp_base)
+  );
+
+  smx_lane_s3 #(
+    .INFO_WIDTH (INFO_WIDTH)
+  ) u_s3 (
+    .clk              (clk),
+    .s2_valid         (s2_valid),
+    .s2_pass          (s2_pass),
+    .s2_info          (s2_info),
+    .s2_fraction_exp  (s2_fraction_exp),
+    .s2_operand       (s2_operand),
+    .s2_operand_zeros (s2_operand_zeros),
+    .s2_sign          (s2_sign),
+    .s2_zero          (s2_zero),
+    .s2_term_exp      (s2_term_exp),
+    .s2_term_zero     (s2_term_zero),
+    .s2_exp_base      (s2_exp_base),
+    .s3_valid         (s3_valid),
+    .s3_pass          (s3_pass),
+    .s3_info          (s3_info),
+    .s3_partial       (s3_partial),
+    .s3_sticky_low    (s3_sticky_low),
+    .s3_sticky_high   (s3_sticky_high),
+    .s3_exp_option    (s3_exp_option),
+    .s3_exp_low       (s3_exp_low),
+    .s3_exp_high      (s3_exp_high),
+    .s3_zero          (s3_zero),
+    .s3_sign          (s3_sign),
+    .s3_term_exp      (s3_term_exp),
+    .s3_term_zero     (s3_term_zero)
+  );
+
+  smx_lane_s4 #(
+    .INFO_WIDTH (INFO_WIDTH)
+  ) u_s4 (
+    .clk            (clk),
+    .s3_valid       (s3_valid),
+    .s3_pass        (s3_pass),
+    .s3_info        (s3_info),
+    .s3_partial     (s3_partial),
+    .s3_sticky_low  (s3_sticky_low),
+    .s3_sticky_high (s3_sticky_high),
+    .s3_exp_option  (s3_exp_option),
+    .s3_exp_low     (s3_exp_low),
+    .s3_exp_high    (s3_exp_high),
+    .s3_zero        (s3_zero),
+    .s3_sign        (s3_sign),
+    .s3_term_exp    (s3_term_exp),
+    .s3_term_zero   (s3_term_zero),
+    .out_valid      (out_valid),
+    .out_result     (out_result),
+    .out_term_exp   (out_term_exp),
+    .out_term_sum   (out_term_sum),
+    .out_info       (out_info)
+  );
+
+endmodule
+
+// Lane stage S2
+
+module smx_lane_s2 #(
+  parameter int INFO_WIDTH = 8
+) (
+  input  logic                   clk,
+  input  logic                   s1_valid,
+  input  logic [1:0]             s1_pass,
+  input  logic [INFO_WIDTH-1:0]  s1_info,
+  input  logic [15:0]            s1_fraction,
+  input  logic                   s1_fraction_carry,
+  input  logic [11:0]            s1_whole_sum,
+  input  logic [11:0]            s1_whole_carry,
+  input  logic                   s1_grad_smaller,
+  input  logic [23:0]            s1_dot_mant,
+  input  logic [23:0]            s1_grad_aligned,
+  input  logic [23:0]            s1_dot_aligned,
+  input  logic                   s1_same_sign,
+  input  logic                   s1_change_sign,
+  input  logic                   s1_grad_sign,
+  input  logic                   s1_grad_zero,
+  input  logic [7:0]             s1_grad_mant,
+  input  logic signed [8:0]      s1_grad_exp,
+  input  logic signed [8:0]      s1_exp_max,
+  output logic                   s2_valid,
+  output logic [1:0]             s2_pass,
+  output logic [INFO_WIDTH-1:0]  s2_info,
+  output logic [15:0]            s2_fraction_exp,
+  output logic [24:0]            s2_operand,
+  output logic [4:0]             s2_operand_zeros,
+  output logic                   s2_sign,
+  output logic                   s2_zero,
+  output logic signed [9:0]      s2_term_exp,
+  output logic                   s2_term_zero,
+  output logic signed [10:0]     s2_exp_base
+);
+
+  import smx_pkg::*;
+
   // S2: exp2 of the fraction and g - D
 
   logic [15:0]        fraction_exp;
@@ -351,17 +509,6 @@ module smx_lane #(
   assign term_zero = (s1_pass != PASS_STATISTICS) && (flush || s1_grad_zero);
   assign exp_base = (s1_pass == PASS_NORMALIZE) ? 11'(whole_limited) + 11'sd127 : 11'(whole_limited) + 11'(s1_exp_max) + 11'sd128;
 
-  logic                  s2_valid;
-  logic [1:0]            s2_pass;
-  logic [INFO_WIDTH-1:0] s2_info;
-  logic [15:0]           s2_fraction_exp;
-  logic [24:0]           s2_operand;
-  logic [4:0]            s2_operand_zeros;
-  logic                  s2_sign;
-  logic                  s2_zero;
-  logic signed [9:0]     s2_term_exp;
-  logic                  s2_term_zero;
-  logic signed [10:0]    s2_exp_base;
 
   always_ff @(posedge clk) begin
     s2_valid <= s1_valid;
@@ -376,6 +523,40 @@ module smx_lane #(
     s2_term_zero <= term_zero;
     s2_exp_base <= exp_base;
   end
+
+endmodule
+
+// Lane stage S3
+
+module smx_lane_s3 #(
+  parameter int INFO_WIDTH = 8
+) (
+  input  logic                   clk,
+  input  logic                   s2_valid,
+  input  logic [1:0]             s2_pass,
+  input  logic [INFO_WIDTH-1:0]  s2_info,
+  input  logic [15:0]            s2_fraction_exp,
+  input  logic [24:0]            s2_operand,
+  input  logic [4:0]             s2_operand_zeros,
+  input  logic                   s2_sign,
+  input  logic                   s2_zero,
+  input  logic signed [9:0]      s2_term_exp,
+  input  logic                   s2_term_zero,
+  input  logic signed [10:0]     s2_exp_base,
+  output logic                   s3_valid,
+  output logic [1:0]             s3_pass,
+  output logic [INFO_WIDTH-1:0]  s3_info,
+  output logic [40:0]            s3_partial [2],
+  output logic                   s3_sticky_low,
+  output logic                   s3_sticky_high,
+  output logic [7:0]             s3_exp_option [3],
+  output logic [2:0]             s3_exp_low,
+  output logic [2:0]             s3_exp_high,
+  output logic                   s3_zero,
+  output logic                   s3_sign,
+  output logic signed [9:0]      s3_term_exp,
+  output logic                   s3_term_zero
+);
 
   // S3: multiply into carry-save form
 
@@ -474,19 +655,6 @@ module smx_lane #(
     end
   end
 
-  logic                  s3_valid;
-  logic [1:0]            s3_pass;
-  logic [INFO_WIDTH-1:0] s3_info;
-  logic [40:0]           s3_partial [2];
-  logic                  s3_sticky_low;
-  logic                  s3_sticky_high;
-  logic [7:0]            s3_exp_option [3];
-  logic [2:0]            s3_exp_low;
-  logic [2:0]            s3_exp_high;
-  logic                  s3_zero;
-  logic                  s3_sign;
-  logic signed [9:0]     s3_term_exp;
-  logic                  s3_term_zero;
 
   always_ff @(posedge clk) begin
     s3_valid <= s2_valid;
@@ -506,6 +674,36 @@ module smx_lane #(
     s3_term_exp <= s2_term_exp;
     s3_term_zero <= s2_term_zero;
   end
+
+endmodule
+
+// Lane stage S4
+
+module smx_lane_s4 #(
+  parameter int INFO_WIDTH = 8
+) (
+  input  logic                   clk,
+  input  logic                   s3_valid,
+  input  logic [1:0]             s3_pass,
+  input  logic [INFO_WIDTH-1:0]  s3_info,
+  input  logic [40:0]            s3_partial [2],
+  input  logic                   s3_sticky_low,
+  input  logic                   s3_sticky_high,
+  input  logic [7:0]             s3_exp_option [3],
+  input  logic [2:0]             s3_exp_low,
+  input  logic [2:0]             s3_exp_high,
+  input  logic                   s3_zero,
+  input  logic                   s3_sign,
+  input  logic signed [9:0]      s3_term_exp,
+  input  logic                   s3_term_zero,
+  output logic                   out_valid,
+  output logic [15:0]            out_result,
+  output logic signed [9:0]      out_term_exp,
+  output logic signed [26:0]     out_term_sum,
+  output logic [INFO_WIDTH-1:0]  out_info
+);
+
+  import smx_pkg::*;
 
   // S4: round to BF16 or form the term
 
