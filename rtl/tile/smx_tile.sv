@@ -251,8 +251,8 @@ module smx_tile #(
     // check that a busy lane takes the entry of its slice
     always_ff @(posedge clk) begin
       if (!tile_rst && lane_valid[k]) begin
-        assert (u_lane.take == stats_take[k][k+1:0])
-          else $error("lane %0d takes entries %b, its slice %b", k, u_lane.take, stats_take[k][k+1:0]);
+        assert (u_lane.u_s1_value.take == stats_take[k][k+1:0] && u_lane.u_s1_grad.take == stats_take[k][k+1:0])
+          else $error("lane %0d takes entries %b, its slice %b", k, u_lane.u_s1_value.take, stats_take[k][k+1:0]);
       end
     end
 `endif
