@@ -25,7 +25,9 @@ module smx_lane #(
   output logic [15:0]           out_result,
   output logic signed [9:0]     out_term_exp,
   output logic signed [26:0]    out_term_sum,
-  output logic [INFO_WIDTH-1:0] out_info
+  output logic [INFO_WIDTH-1:0] out_info,
+  output logic                  next_valid,
+  output logic [INFO_WIDTH-1:0] next_info
 );
 
   import smx_pkg::*;
@@ -265,6 +267,11 @@ module smx_lane #(
     .out_term_sum   (out_term_sum),
     .out_info       (out_info)
   );
+
+  // Give the valid and info of the next result a cycle ahead, so that the
+  // output buffer can decode their rows in advance.
+  assign next_valid = s3_valid;
+  assign next_info = s3_info;
 
 endmodule
 

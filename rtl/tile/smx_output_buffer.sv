@@ -12,10 +12,10 @@ module smx_output_buffer #(
   input  logic [4:0]             capture_rows,
   input  logic [1:0]             capture_pass,
 
-  input  logic                   result_enable,
-  input  logic [LANES-1:0]       result_valid,
+  input  logic                   next_enable,
+  input  logic [LANES-1:0]       next_valid,
+  input  logic [LANES-1:0][5:0]  next_slot,
   input  logic [LANES-1:0][15:0] result_value,
-  input  logic [LANES-1:0][5:0]  result_slot,
 
   input  logic [272:0]           obus_w,
   output logic [272:0]           obus_e
@@ -74,18 +74,30 @@ module smx_output_buffer #(
 
   // A slice fills consecutive rows of one block, which follow each other
   // modulo 64 across the beats of the block, so row j takes lane
-  // (j - first row) mod 64.
+  // (j - first row) mod 64. Decode the first row one-hot and the lanes'
+  // valid bits a cycle ahead from the lanes' S3, so that the results reach
+  // the rows and the output station through two gates.
+  logic [63:0]      first_row;
+  logic [LANES-1:0] lane_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_write <= '0;
+    end else begin
+      lane_write <= next_valid & {LANES{next_enable}};
+    end
+    for (int j = 0; j < 64; j++) begin
+      first_row[j] <= next_slot[0] == 6'(j);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 64; j++) begin
-      logic [5:0] offset;
-      offset = 6'(j) - result_slot[0];
       row_write[j] = 1'b0;
       row_write_value[j] = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (offset == 6'(k)) begin
-          row_write[j] = result_enable && result_valid[k];
-          row_write_value[j] = result_value[k];
-        end
+        row_write[j] = row_write[j] || (first_row[(j - k) & 63] && lane_write[k]);
+        row_write_value[j] = row_write_value[j] | (result_value[k] & {16{first_row[(j - k) & 63]}});
       end
     end
   end

@@ -77,6 +77,8 @@ module smx_tile #(
   logic [LANES-1:0][26:0]        term_sum;
   logic [LANES-1:0]              result_b;
   logic [LANES-1:0][5:0]         result_slot;
+  logic [LANES-1:0]              next_valid;
+  logic [LANES-1:0][5:0]         next_slot;
 
   logic [LANE_STAGES-1:0]        delay_valid;
   logic [LANE_STAGES-1:0][1:0]   delay_pass;
@@ -87,7 +89,7 @@ module smx_tile #(
   logic [LANE_STAGES-1:0]        delay_has_b;
   logic [LANE_STAGES-1:0][7:0]   delay_local_b;
   logic [LANE_STAGES-1:0]        delay_final_b;
-  logic                          result_enable;
+  logic                          next_enable;
 
   logic                          reduce_valid;
   logic [1:0]                    reduce_pass;
@@ -217,6 +219,7 @@ module smx_tile #(
     logic signed [9:0]       lane_term_exp;
     logic signed [26:0]      lane_term_sum;
     logic [INFO_WIDTH-1:0]   lane_info;
+    logic [INFO_WIDTH-1:0]   lane_next_info;
 
     // Lane k reads station rows 0 to k, which are words 0 to 2k + 1.
     smx_lane #(
@@ -244,7 +247,9 @@ module smx_tile #(
       .out_result      (result_value[k]),
       .out_term_exp    (lane_term_exp),
       .out_term_sum    (lane_term_sum),
-      .out_info        (lane_info)
+      .out_info        (lane_info),
+      .next_valid      (next_valid[k]),
+      .next_info       (lane_next_info)
     );
 
 `ifndef SYNTHESIS
@@ -261,6 +266,7 @@ module smx_tile #(
     assign term_sum[k] = lane_term_sum;
     assign result_b[k] = lane_info[6];
     assign result_slot[k] = lane_info[5:0];
+    assign next_slot[k] = lane_next_info[5:0];
   end
 
   // carry the slice fields beside the lanes
@@ -369,7 +375,8 @@ module smx_tile #(
   );
 
   // output buffer
-  assign result_enable = delay_valid[LANE_STAGES-1] && delay_pass[LANE_STAGES-1][0];
+  // The output buffer decodes the rows of the next results a cycle ahead.
+  assign next_enable = delay_valid[LANE_STAGES-2] && delay_pass[LANE_STAGES-2][0];
 
   smx_output_buffer #(
     .LANES (LANES)
@@ -381,10 +388,10 @@ module smx_tile #(
     .capture_index (capture_index),
     .capture_rows  (capture_rows),
     .capture_pass  (capture_pass),
-    .result_enable (result_enable),
-    .result_valid  (result_valid),
+    .next_enable   (next_enable),
+    .next_valid    (next_valid),
+    .next_slot     (next_slot),
     .result_value  (result_value),
-    .result_slot   (result_slot),
     .obus_w        (obus_w),
     .obus_e        (obus_e)
   );
