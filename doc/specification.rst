@@ -449,7 +449,11 @@ The output buffer keeps 64 rows, which are four beats of values or eight
 beats of pairs, addressed by the block buffer entry of their beat. A beat
 leaves 14 cycles after its capture. The beat that takes its rows is captured
 at least 16 cycles later, because three other tiles' blocks come between two
-blocks of one tile, so no row is overwritten before it leaves.
+blocks of one tile, so no row is overwritten before it leaves. The output
+buffer decodes the rows that the lanes' next results write one cycle ahead,
+from the valid and info bits of the lanes' S3, so that a result reaches its
+row and the output station through two gates rather than through the decode
+of the lanes' slots.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -535,9 +539,18 @@ pass of the last first beat seen on the bus. When the slice register is
 empty the lanes take their pass from the same register. The block buffer
 asserts in simulation that the layout matches the station's pass on every
 normalize and gradient beat that it captures. Each lane ORs its held row
-with the station words that its select picks, and picks its statistics
-entry from the six with ``stats_take``, so that synthesis maps both selects
-together with S1.
+with the station words that its select picks. Lane ``k`` can take only
+entries 0 to ``k + 1``, and it compares the gradient with the dot of each
+of them in parallel, so that only the pick of the results, the dot's
+alignment shift and the add of the fraction follow its take.
+
+Synthesis maps each module for its own deepest path and relaxes every
+shorter path in the module to that depth. The lane therefore maps S2, S3 and
+S4 in modules of their own (``smx_lane_s2`` to ``smx_lane_s4``), whose
+deepest paths are shorter than that of S1. S1 is mapped in two halves,
+the value's scaling and subtract and the gradient's compares with the dots
+(``smx_lane_s1`` with ``VALUE`` set and clear), and each half forms its own
+take.
 
 Slices follow the rules of Slices. In normalize and gradient a slice that
 enters S1 at edge ``e`` holds up to LANES rows of beats captured at edge
@@ -578,7 +591,8 @@ Signal             Direction Meaning
 ``available``      to lanes  how many of entries 1 to 5 are ready (0 to 5)
 ``advance``        to cache  local indices that the slice entering S1 opens
                              (0 to 5)
-``stats_take[k]``  lane k    entry that lane ``k`` reads (one-hot, 6 bits)
+``stats_take[k]``  lane k    entry that lane ``k`` reads (one-hot, 6 bits),
+                             formed in the lane
 ================== ========= ================================================
 
 Lane ``k`` reads entry ``j``, where ``j`` counts the rows among the slice's
@@ -590,8 +604,20 @@ last. It checks the statistics for every possible count of station rows at
 once, and the station's rows field picks the result. The held rows of a
 slice count their local indices alike in both slices that the tile forms,
 so ``stats_take`` always comes from the slice that adds the station's rows
-and does not wait for the choice between the two. The block buffer asserts
-in simulation that every busy lane takes the entry of the slice chosen.
+and does not wait for the choice between the two.
+
+Each lane forms its own take, so that the take starts at flops beside the
+lane rather than at the capture register across the tile. The lane loads its
+own copy of the station's starts of rows 0 to ``k`` and of the ``first`` bit
+at the edge that loads the capture register, beside its copy of the station
+words. The block buffer gives it registered bits of the slice register: the
+lane's held row flag and the one-hot count of local indices up to its held
+row, the one-hot count of the held rows' local indices, the station row that
+the lane reads, and whether row 0 of the station opens a local index without
+a start of its own (the tile's first row of a pass or a start between its
+blocks). The tile asserts in simulation that every busy lane takes the entry
+of the slice chosen, from the take that the block buffer still forms for the
+check.
 
 Memories
 --------
@@ -627,6 +653,13 @@ touch of a local index in a pass starts from the slice's own sum and ignores
 the old word. The loop from the read data or forwarding register through the
 exponent compare, the two alignment shifts and the 54-bit add back to the
 forwarding register is one of the critical paths.
+
+The finished fragments wait in a queue of 16 until the fragment bus takes
+them. The second fragment of a cycle is taken only when the shared slot
+passes empty, which the tile learns from ``fbus_e`` late in the cycle. The
+queue therefore steps its read pointer and count for both answers and picks
+one in a module of its own (``smx_late_pick``), so that synthesis keeps the
+pick as the last gate ahead of the registers.
 
 Statistics cache
 ~~~~~~~~~~~~~~~~
@@ -1674,7 +1707,52 @@ bus, at the edge that loads the capture     the west edge into ``s1_fraction`` o
 register, in place of the capture           the trial placement's cells on SLVT the same path
 register's words                            took 241 ps from the capture register's clock to
                                             the first gate of the word select in lane 4.
+Each lane compares the gradient with the    Synthesized tile at fa6f190 (flow synthesis, OpenSTA,
+dot of every entry that it can take and     SS, ideal clock, no wires): worst path 969 ps from
+picks the results with its take             the capture register's start bit of row 1 through the
+                                            block buffer's take and the lanes' entry select into
+                                            ``s1_exp_max`` of lane 3. After the change the lanes'
+                                            S1 arrives at 904 ps at worst, ``s1_exp_max`` at 874
+                                            ps.
+Each lane forms its take from its own copy  Trial placement of the tile before 4695f36 (flow
+of the station's starts and first bit and   place stage): -172 ps into ``s1_grad_aligned`` of
+from slice register bits                    lane 4 from the capture register's start bits through
+                                            the block buffer's take (about 520 ps). Synthesized
+                                            tile after the change above: 855 ps from the starts
+                                            into S1, 748 ps after this change.
+Fragment queue steps its read pointer and   Synthesized tile at fa6f190: ``queue_count`` at 966
+count for both answers of the shared slot   ps from ``fbus_e[163]`` (600 ps input delay) through
+and picks one last, in a module of its own  the pop count and the count's add, 762 ps after the
+                                            change.
+S2, S3 and S4 of each lane in modules of    Synthesized tile after the changes above:
+their own                                   ``s2_operand_zeros`` at 884 ps, because synthesis
+                                            relaxed the whole lane to the depth of S1's value
+                                            path. After the change 788 ps, and every S3 and S4
+                                            path below 745 ps.
+S1 of each lane in two modules, the value   Synthesized tile after the change above:
+half and the gradient half, each with its   ``s1_dot_aligned`` at 878 ps, relaxed to the depth of
+own take                                    the value's scaling and subtract in the same module.
+                                            After the change the gradient half arrives at 794 ps
+                                            at worst.
+Output buffer decodes the rows of the       Trial placement of the tile before 4695f36: -123 ps
+lanes' next results a cycle ahead from the  into ``obus_station`` (245 endpoints) from the lanes'
+lanes' S3                                   ``out_info`` through the row decode and the due
+                                            beat's select. Synthesized tile after the change: no
+                                            path from ``out_info`` into the station (543 ps
+                                            before), and the output buffer has 2,025 fewer cells.
 =========================================== =====================================================
+
+With these changes the synthesized tile at 7f38869 (flow synthesis in a
+scratch build, OpenSTA at SS with an ideal clock and no wires) has 108,639
+cells (102,675 at fa6f190). Its lanes' gradient half of S1 and S2 to S4
+arrive at 794 ps at worst, and the fragment queue at 762 ps. Paths later
+than 780 ps remain in the lanes' value half of S1 (890 ps through the
+value's scaling, the subtract of ``L`` and the fraction's add), in the block
+buffer's registers (850 to 940 ps) and in the statistics cache's prefetch
+selects (920 to 945 ps, behind the block buffer's ``advance``).
+Note that the block buffer's arrivals move by up to 60 ps between builds in
+which its RTL does not change, because synthesis maps it differently when
+the rest of the tile changes.
 
 The top's timing led to this change:
 
