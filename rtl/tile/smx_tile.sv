@@ -42,6 +42,11 @@ module smx_tile #(
   logic [2:0]                    stats_available;
   logic [2:0]                    stats_advance;
   logic [LANES-1:0][5:0]         stats_take;
+  logic [LANES-1:0]              take_held;
+  logic [LANES-1:0][5:0]         take_held_hot;
+  logic [5:0]                    take_base_hot;
+  logic [LANES-1:0][LANES-1:0]   take_row;
+  logic                          take_forced;
   logic                          pass_finished;
   logic                          pass_restart;
   logic [10:0]                   local_total;
@@ -72,6 +77,8 @@ module smx_tile #(
   logic [LANES-1:0][26:0]        term_sum;
   logic [LANES-1:0]              result_b;
   logic [LANES-1:0][5:0]         result_slot;
+  logic [LANES-1:0]              next_valid;
+  logic [LANES-1:0][5:0]         next_slot;
 
   logic [LANE_STAGES-1:0]        delay_valid;
   logic [LANE_STAGES-1:0][1:0]   delay_pass;
@@ -82,7 +89,7 @@ module smx_tile #(
   logic [LANE_STAGES-1:0]        delay_has_b;
   logic [LANE_STAGES-1:0][7:0]   delay_local_b;
   logic [LANE_STAGES-1:0]        delay_final_b;
-  logic                          result_enable;
+  logic                          next_enable;
 
   logic                          reduce_valid;
   logic [1:0]                    reduce_pass;
@@ -160,6 +167,11 @@ module smx_tile #(
     .stats_available   (stats_available),
     .stats_advance     (stats_advance),
     .stats_take        (stats_take),
+    .take_held         (take_held),
+    .take_held_hot     (take_held_hot),
+    .take_base_hot     (take_base_hot),
+    .take_row          (take_row),
+    .take_forced       (take_forced),
     .pass_finished     (pass_finished),
     .local_total       (local_total),
     .pass_restart      (pass_restart),
@@ -207,6 +219,7 @@ module smx_tile #(
     logic signed [9:0]       lane_term_exp;
     logic signed [26:0]      lane_term_sum;
     logic [INFO_WIDTH-1:0]   lane_info;
+    logic [INFO_WIDTH-1:0]   lane_next_info;
 
     // Lane k reads station rows 0 to k, which are words 0 to 2k + 1.
     smx_lane #(
@@ -221,20 +234,39 @@ module smx_tile #(
       .in_bus_words    (ibus_w[32*k+31:0]),
       .in_value_select (lane_value_select[k][2*k:0]),
       .in_grad_select  (lane_grad_select[k][k:0]),
-      .in_entries      (stats_entry),
-      .in_take         (stats_take[k]),
+      .in_bus_starts   (ibus_w[IBUS_STARTS +: k+1]),
+      .in_bus_first    (ibus_w[IBUS_FIRST]),
+      .in_entries      (stats_entry[k+1:0]),
+      .in_take_held    (take_held[k]),
+      .in_take_held_hot (take_held_hot[k][k+1:0]),
+      .in_take_base_hot (take_base_hot[k+1:0]),
+      .in_take_row     (take_row[k][k:0]),
+      .in_take_forced  (take_forced),
       .in_info         ({lane_b[k], lane_slot[k]}),
       .out_valid       (result_valid[k]),
       .out_result      (result_value[k]),
       .out_term_exp    (lane_term_exp),
       .out_term_sum    (lane_term_sum),
-      .out_info        (lane_info)
+      .out_info        (lane_info),
+      .next_valid      (next_valid[k]),
+      .next_info       (lane_next_info)
     );
+
+`ifndef SYNTHESIS
+    // check that a busy lane takes the entry of its slice
+    always_ff @(posedge clk) begin
+      if (!tile_rst && lane_valid[k]) begin
+        assert (u_lane.u_s1_value.take == stats_take[k][k+1:0] && u_lane.u_s1_grad.take == stats_take[k][k+1:0])
+          else $error("lane %0d takes entries %b, its slice %b", k, u_lane.u_s1_value.take, stats_take[k][k+1:0]);
+      end
+    end
+`endif
 
     assign term_exp[k] = lane_term_exp;
     assign term_sum[k] = lane_term_sum;
     assign result_b[k] = lane_info[6];
     assign result_slot[k] = lane_info[5:0];
+    assign next_slot[k] = lane_next_info[5:0];
   end
 
   // carry the slice fields beside the lanes
@@ -343,7 +375,8 @@ module smx_tile #(
   );
 
   // output buffer
-  assign result_enable = delay_valid[LANE_STAGES-1] && delay_pass[LANE_STAGES-1][0];
+  // The output buffer decodes the rows of the next results a cycle ahead.
+  assign next_enable = delay_valid[LANE_STAGES-2] && delay_pass[LANE_STAGES-2][0];
 
   smx_output_buffer #(
     .LANES (LANES)
@@ -355,10 +388,10 @@ module smx_tile #(
     .capture_index (capture_index),
     .capture_rows  (capture_rows),
     .capture_pass  (capture_pass),
-    .result_enable (result_enable),
-    .result_valid  (result_valid),
+    .next_enable   (next_enable),
+    .next_valid    (next_valid),
+    .next_slot     (next_slot),
     .result_value  (result_value),
-    .result_slot   (result_slot),
     .obus_w        (obus_w),
     .obus_e        (obus_e)
   );
