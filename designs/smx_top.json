@@ -13,6 +13,11 @@
     "rtl/tile/smx_fbus_station.sv",
     "rtl/tile/smx_fragment_store.sv",
     "rtl/tile/smx_lane.sv",
+    "rtl/tile/smx_lane_s1.sv",
+    "rtl/tile/smx_lane_s2.sv",
+    "rtl/tile/smx_lane_s3.sv",
+    "rtl/tile/smx_lane_s4.sv",
+    "rtl/tile/smx_late_pick.sv",
     "rtl/tile/smx_output_buffer.sv",
     "rtl/tile/smx_sbus_station.sv",
     "rtl/tile/smx_segment_reduce.sv",

@@ -38,11 +38,11 @@ run_bench smx_exp2_frac_tb "$rtl/tile/smx_exp2_frac.sv"
 run_bench smx_stat_convert_tb "$rtl/tile/smx_stat_convert.sv"
 run_bench smx_stats_cache_tb "$rtl/common/smx_clock_gate.sv" "$rtl/common/smx_ram_256x64.sv" "$rtl/models/fakeram_256x64.sv" \
   "$rtl/tile/smx_stat_convert.sv" "$rtl/tile/smx_stats_cache.sv"
-run_bench smx_lane_tb "$rtl/tile/smx_exp2_frac.sv" "$rtl/tile/smx_lane.sv"
+run_bench smx_lane_tb "$rtl/tile/smx_exp2_frac.sv" "$rtl"/tile/smx_lane*.sv
 run_bench smx_block_buffer_tb "$rtl/common/smx_clock_gate.sv" "$rtl/tile/smx_block_buffer.sv"
 run_bench smx_lane_backlog_tb "$rtl/top/smx_lane_backlog.sv"
 run_bench smx_fragment_store_tb "$rtl/common/smx_regfile_128x64.sv" "$rtl/models/fakeregfile_128x64.sv" \
-  "$rtl/tile/smx_segment_reduce.sv" "$rtl/tile/smx_fragment_store.sv"
+  "$rtl/tile/smx_segment_reduce.sv" "$rtl/tile/smx_late_pick.sv" "$rtl/tile/smx_fragment_store.sv"
 
 echo "unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
