@@ -362,6 +362,39 @@ synthesis of the changed tile gives 102,675 cells (13,323 flops), 831 more
 than at 8a64123. The top bench (15 of 16) and the tile bench (14 of 15)
 give the same results as before.
 
+Macro row turned round
+----------------------
+
+The first run with these changes (fa6f190, build outside the checkout,
+8 threads) read -0.453 ns after the SLVT swap and -0.144 ns after the place
+stage's setup repair (TNS -134 ns, against -0.335 ns and -421 ns at
+8a64123), but its detailed placement check then failed (``DPL-0004 Placed
+in rows check failed (264)``, the row-end cells of the blocked channel), so
+the stage wrote no database. A global route of its global placement
+overflowed 4,506 times, about 3,800 of them over the cache. The nets there
+ran from the fragment store's logic between the banks (x = 20 to 27 um)
+to its queue and the fragment station in the south-east corner (x = 160 to
+203 um), along the south edge across both macros. The channel was not the
+cause.
+
+The macro row was therefore turned round (commit 2251bb6): the cache
+stands at the west end beside the statistics station, and the fragment
+banks stand pin to pin at the east end beside the fragment station, so
+that both macros sit where their buses enter and leave. A global route of
+that run's global placement (run at 2251bb6) overflowed 283 times, against
+5,588 at 8a64123 (placed for timing only) and 4,506 at fa6f190 (for timing
+and routability, as at 2251bb6):
+
+=============================================== ======== ======== ========
+Overflows in the bins of 15 um                  8a64123  fa6f190  2251bb6
+=============================================== ======== ======== ========
+block buffer, x = 45 to 90 um, y = 120 to 180   3,277    300      66
+south edge, x = 30 to 75 um, y = 0 to 45        2,012    3,771    0
+south edge, x = 165 to 195 um, y = 0 to 45      0        0        159
+elsewhere                                       299      435      58
+total                                           5,588    4,506    283
+=============================================== ======== ======== ========
+
 Top placement trial on the frozen outline
 -----------------------------------------
 
