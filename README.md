@@ -34,7 +34,7 @@ records in `runs/`).
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, 20ef50f |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, 20ef50f |
 | Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle | `signoff run --only bench`, be7d293 |
-| Mutants caught | 26 of 30, 14 of 20 | not judged on revision 2, because the latency run fails; revision 1: top 27/30 and 20/20, tile 27/30 and 17/20 | `--only mutants`, a9cb086 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 17 of 20; tile 25 of 30 (a miss, five survivors listed) and 14 of 20 | `--only mutants`, b78bc32 |
 | Line and branch coverage | 90% | not counted on revision 2, for the same reason; revision 1: tile 99.6% and 99.2%, top 99.7% and 99.1% | sixth-pass tile sign-off; bdc3cb8 |
 | Tile cells | 156,000 at most | 102,675 (103,257 at the freeze) | synthesis, 4695f36 |
 | Top cells | 160,000 at most | 126,412 (120,837 at the freeze) | synthesis, 8855d3e |
