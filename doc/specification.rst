@@ -1610,20 +1610,25 @@ Sizing
 
 The synthesis of revision 2 gave these counts at the freeze (commit
 ddfba6b) and after the changes listed under RTL freeze (tile at commit
-4695f36, top at 8855d3e; tables ``runs/sizing_smx_tile.csv`` and
+f7f50e0, top at b78bc32; tables ``runs/sizing_smx_tile.csv`` and
 ``runs/sizing_smx_top.csv``):
 
 =================== ================== ================== ========================================
 Level               At the freeze      Now                Largest units now
 =================== ================== ================== ========================================
-smx_tile            103,257 cells,     102,675 cells,     lanes 26,849, block buffer 21,493,
-                    12,566 flops,      13,323 flops,      statistics cache 17,094, output buffer
-                    13,275 um2         13,328 um2         15,210
-smx_top (own)       120,837 cells,     126,412 cells,     statistics sender 45,206, fragment
-                    16,271 flops,      19,488 flops,      FIFOs 13,856, offset decoder 13,165,
-                    15,251 um2         16,542 um2         finalizers 13,004
-all levels          533,865 cells      537,112 cells      four tiles and the top
+smx_tile            103,257 cells,     108,639 cells,     lanes and their stages 34,198, block
+                    12,566 flops,      13,412 flops,      buffer 21,213, statistics cache 17,094,
+                    13,275 um2         14,048 um2         output buffer 14,055
+smx_top (own)       120,837 cells,     131,547 cells,     statistics sender 48,121, fragment
+                    16,271 flops,      20,581 flops,      FIFOs 13,884, finalizers 13,028, offset
+                    15,251 um2         17,197 um2         decoder 12,081
+all levels          533,865 cells      566,103 cells      four tiles and the top
 =================== ================== ================== ========================================
+
+The tile's cells now need 14,048 um2 of its frozen core of 36,068 um2. The
+derivation below would give a core of 208.818 x 181.710 um for them, and a
+die above the specification's 37,000 um2, so on the frozen outline the
+routed tile will hold more than 48%.
 
 LANES is 5. With four lanes a block of values takes 16 lane cycles and its
 last beat waits 12, which leaves no cycle for the stations on the input bus

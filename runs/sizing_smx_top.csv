@@ -1,22 +1,22 @@
 level,unit,instances,cells,flops,macros,cell_area_um2
-smx_top,smx_stat_sender,1,45206,6608,0,5680.8
-smx_top,smx_fragment_fifo,4,13856,5272,0,2467.7
-smx_top,smx_offset_decoder,1,13165,371,0,1398.7
-smx_top,smx_finalize,4,13004,2040,0,1821.5
-smx_top,smx_lane_backlog,1,7430,349,0,852.4
-smx_top,smx_beat_builder,1,6176,554,0,773.7
+smx_top,smx_stat_sender,1,48121,7161,0,6065.2
+smx_top,smx_fragment_fifo,4,13884,5272,0,2471.3
+smx_top,smx_finalize,4,13028,2032,0,1814.0
+smx_top,smx_offset_decoder,1,12081,497,0,1277.1
+smx_top,smx_lane_backlog,1,8866,736,0,1034.6
+smx_top,smx_beat_builder,1,6247,571,0,811.5
 smx_top,smx_merge_join,4,4592,772,0,620.5
-smx_top,smx_merge_schedule,1,3701,51,0,422.6
-smx_top,smx_result_banks,1,3402,110,0,357.2
-smx_top,smx_offset_window,2,3168,0,0,340.6
-smx_top,smx_descriptor_fifo,1,2526,954,0,438.9
+smx_top,smx_merge_schedule,1,3686,51,0,420.7
+smx_top,smx_result_banks,1,3338,110,0,352.9
+smx_top,smx_offset_window,2,3319,0,0,348.5
+smx_top,smx_descriptor_fifo,1,2531,954,0,439.5
+smx_top,smx_input_stage,1,2262,312,0,274.3
 smx_top,smx_header_fifo,1,2221,1059,0,365.1
 smx_top,smx_normalize,4,1364,0,0,127.6
-smx_top,smx_descriptor_emitter,1,1299,106,0,151.3
+smx_top,smx_descriptor_emitter,1,1310,106,0,151.3
 smx_top,smx_round_fp32,8,1200,0,0,129.1
-smx_top,smx_log2_table,4,1165,0,0,115.6
-smx_top,smx_merge,1,1079,540,0,198.7
-smx_top,smx_input_stage,1,612,294,0,100.7
+smx_top,smx_log2_table,4,1168,0,0,115.5
+smx_top,smx_merge,1,1083,540,0,199.0
 smx_top,smx_output_stage,1,548,273,0,91.8
 smx_top,smx_cfg_bridge,1,437,85,0,54.7
 smx_top,smx_control_port,1,217,38,0,27.6
@@ -26,4 +26,4 @@ smx_top,smx_top,1,9,0,0,0.3
 smx_top,smx_reset_clock,1,6,2,0,0.9
 smx_top,smx_ram_256x64,4,4,0,4,0.0
 smx_top,smx_clock_mux,1,3,0,0,0.3
-smx_top,total,,126412,19488,4,16542.2
+smx_top,total,,131547,20581,4,17197.2

@@ -30,14 +30,14 @@ records in `runs/`).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), 20ef50f |
-| Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, 20ef50f |
-| Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, 20ef50f |
+| Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), be7d293 |
+| Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, be7d293 |
+| Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, be7d293 |
 | Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle | `signoff run --only bench`, be7d293 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 17 of 20; tile 25 of 30 (a miss, five survivors listed) and 14 of 20 | `--only mutants`, b78bc32 |
-| Line and branch coverage | 90% | not counted on revision 2, for the same reason; revision 1: tile 99.6% and 99.2%, top 99.7% and 99.1% | sixth-pass tile sign-off; bdc3cb8 |
-| Tile cells | 156,000 at most | 102,675 (103,257 at the freeze) | synthesis, 4695f36 |
-| Top cells | 160,000 at most | 126,412 (120,837 at the freeze) | synthesis, 8855d3e |
+| Line and branch coverage | 90% | top 99.44% and 98.97%, tile 99.21% and 98.94% | `--only coverage`, b78bc32 |
+| Tile cells | 156,000 at most | 108,639 (103,257 at the freeze) | synthesis, f7f50e0 |
+| Top cells | 160,000 at most | 131,547 (120,837 at the freeze) | synthesis, b78bc32 |
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
