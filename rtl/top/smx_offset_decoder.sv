@@ -121,7 +121,10 @@ module smx_offset_decoder
   logic                  fifo_header_ok;
   logic [31:0]           header_top;
   logic [3:0]            tracked_valid;
+  logic [3:0]            tracked_held;
+  logic [3:0]            tracked_edge;
   logic [3:0][28:0]      tracked_top;
+  logic [3:0][2:0]       top_holds;
   logic [1:0]            tracked_free;
   logic [4:0][28:0]      head_ahead;
   logic [3:0][3:0]       top_above;
@@ -246,12 +249,13 @@ module smx_offset_decoder
   assign header_extends = port_extends;
 
   // A header beat stays outstanding while its last offset lies beyond the
-  // next data beat. The decoder often folds and frees it earlier, so the
-  // limit of four is counted on the header tops, not on the FIFO.
+  // row just past the next data beat. The decoder often folds and frees it
+  // earlier, so the limit of four is counted on the header tops, not on the
+  // FIFO.
   always_comb begin
     outstanding = '0;
     for (int s = 0; s < 4; s++) begin
-      outstanding = outstanding + {2'b00, tracked_valid[s]};
+      outstanding = outstanding + {2'b00, tracked_held[s]};
     end
   end
 
@@ -290,15 +294,30 @@ module smx_offset_decoder
     end
   end
 
+  // A top on the first row of the beat after the one compared ends a
+  // segment in that beat and holds the header no longer. A window end on a
+  // beat boundary followed by 32 or more empty segments needs this, since
+  // the sender may then send five header beats ahead of the last data beat.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        top_holds[s][k] = top_above[s][k] && (!tracked_edge[s] || top_above[s][k + 1]);
+      end
+    end
+  end
+
   // Track the tops of the headers written. A new header counts as
   // outstanding for its first cycle. It can be wrong only while no other
   // header is outstanding, because the offsets never decrease, so the count
-  // never reaches four by mistake.
+  // never reaches four by mistake. A tracked top that no longer holds its
+  // header may be replaced, because a newer top is never lower, which keeps
+  // the compares of the beats that the tops reach (tracked_valid) as they
+  // were.
   always_comb begin
     header_top   = header_clean[header_count];
     tracked_free = '0;
     for (int s = 3; s >= 0; s--) begin
-      if (window_start || !tracked_valid[s]) begin
+      if (window_start || !tracked_held[s]) begin
         tracked_free = 2'(s);
       end
     end
@@ -307,21 +326,27 @@ module smx_offset_decoder
   always_ff @(posedge clk) begin
     if (rst) begin
       tracked_valid <= '0;
+      tracked_held  <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (window_start || !(port_data_accept ? top_above[s][1] : top_above[s][0])) begin
           tracked_valid[s] <= 1'b0;
         end
+        if (window_start || !(port_data_accept ? top_holds[s][1] : top_holds[s][0])) begin
+          tracked_held[s] <= 1'b0;
+        end
       end
       if (header_write) begin
         tracked_valid[tracked_free] <= 1'b1;
+        tracked_held[tracked_free]  <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (header_write) begin
-      tracked_top[tracked_free] <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
+      tracked_top[tracked_free]  <= header_pass[1] ? header_top[31:3] : {1'b0, header_top[31:4]};
+      tracked_edge[tracked_free] <= header_pass[1] ? header_top[2:0] == 3'd0 : header_top[3:0] == 4'd0;
     end
   end
 
@@ -828,8 +853,8 @@ module smx_offset_decoder
     live_idle = '0;
     live_data = '0;
     for (int s = 0; s < 4; s++) begin
-      live_idle = live_idle + 3'(tracked_valid[s] && (port_data_accept ? top_above[s][1] : top_above[s][0]));
-      live_data = live_data + 3'(tracked_valid[s] && (port_data_accept ? top_above[s][2] : top_above[s][1]));
+      live_idle = live_idle + 3'(tracked_held[s] && (port_data_accept ? top_holds[s][1] : top_holds[s][0]));
+      live_data = live_data + 3'(tracked_held[s] && (port_data_accept ? top_holds[s][2] : top_holds[s][1]));
     end
     outstanding_idle = live_idle + 3'(header_write && live_idle != '0);
     outstanding_data = live_data + 3'(header_write && live_data != '0);
