@@ -219,6 +219,16 @@ def empty_tail(rng):
     return [make_window(rng, window) for window in lengths]
 
 
+def boundary_tail(rng):
+    # Both windows end on a beat boundary of every pass and are followed by
+    # at least 32 empty segments, so that five or more header beats hold
+    # only the end offset and all of them come ahead of the last data beat.
+    # The second window keeps the statistics store (140 segments), and its
+    # later passes wait for the emitter's last group.
+    lengths = [[4] * 32 + [0] * 32, [16] * 16 + [0] * 124]
+    return [make_window(rng, window) for window in lengths]
+
+
 def crowded_tile(rng):
     # Thirty-two blocks of four-row segments in tile 0, each followed by a
     # 192-row segment over the other tiles, give tile 0 512 local indices,
@@ -507,6 +517,8 @@ CASES = {
                        "gradients of infinity and NaN"),
     "empty_tail": (empty_tail, 20, "three windows that end with empty segments after an odd segment, so "
                    "that the last results close three pairs"),
+    "boundary_tail": (boundary_tail, 28, "two windows that end on a beat boundary and are followed by 32 and 124 "
+                      "empty segments"),
     "crowded_tile": (crowded_tile, 21, "512 four-row segments in the blocks of tile 0 between segments of "
                      "192 rows, 512 local indices in tile 0"),
     "short_refills": (short_refills, 22, "320 one-row segments in the blocks of tile 0 between segments of "
@@ -569,7 +581,11 @@ and the testbench uses the same order.
 
 A window whose segments are all empty has no data beats, so each of its
 passes is its header beats alone. Such windows in the cases have at most 31
-segments, so that every header beat fits the four outstanding ones.
+segments, so that every header beat fits the four outstanding ones. When a
+window ends on a beat boundary, an offset at the end no longer holds its
+header beat once the last data beat is next, so a run of empty segments at
+the end can bring more than four header beats ahead of that beat, as in
+``boundary_tail``.
 
 Rows beyond the end of the window in the last data beat are zero, except in
 ``random_small``, where they hold filler that the engine must ignore.
