@@ -75,8 +75,10 @@ These rules bind the sender:
   the window counts in the last data beat. The end of every segment is then
   known before its first row arrives, which the refills need (see Refills).
 * At most four header beats may be outstanding. A header beat is outstanding
-  from its acceptance until the decoder has folded all of its offsets into
-  the beats that they fall in.
+  from its acceptance until its last offset is no greater than the first row
+  after the next data beat. An offset equal to that row ends a segment in
+  the next data beat, and the end of a window that falls on a beat boundary
+  is such an offset.
 
 Offsets that fall at or before the row where the next data beat ends are
 folded at once, with any run of empty segments among them, so a run of empty
@@ -84,7 +86,22 @@ segments never needs more than the headers that hold it. A header that
 arrives while four are outstanding is flagged in ``STATUS.header_overflow``
 and dropped, so that the input never deadlocks. The four outstanding header
 beats always leave room for the second rule, because a header beat whose
-last offset lies in the next data beat is no longer outstanding.
+last offset lies in the next data beat, or on the first row after it, is no
+longer outstanding.
+
+A window that ends on a beat boundary can be followed by a run of empty
+segments. All of their header beats hold the end offset and must arrive
+before the last data beat, so from 32 empty segments on, five or more header
+beats come ahead of it (for example 160 segments of four rows and 32 empty
+ones in a wide pass). None of them is outstanding once the last data beat is
+next, and the decoder takes them all.
+
+A window may end in at most 128 empty segments. Their descriptors wait in
+the merge's descriptor queue of 32 groups and in the header FIFO until the
+last data beat has arrived, and a longer run can fill both first. The
+decoder then holds ``in_ready`` low for good and the input stops. In runs
+outside the test list, windows of one-row segments stopped from 136 empty
+segments at the end and windows of four-row segments from 144.
 
 Header beats take input cycles of their own, and the engine never refuses a
 data beat because a header beat came just before it. Within a pass it
@@ -1297,11 +1314,13 @@ the store instead of the emitter, four segments from a multiple of four, and
 the emitter's groups of these segments are dropped. Their refills then leave
 as soon as the queues and the credit rule below let them, while the header
 beats that end the segments are still on their way. A pass that walks the
-store ends only once the emitter's last group has arrived as well. No run of
-the top bench reaches a pass end that waits for that group (probe on the
-sender's end conditions), so the wait is untested. Windows of 170, 201 and
-1,024 segments that end in 9, 40 and 124 empty segments after a row that does
-not end a beat, run outside the test list, did not reach it either. A window
+store ends only once the emitter's last group has arrived as well. The
+second window of the boundary_tail case (16 segments of 16 rows and 124
+empty ones) reaches that wait for 5 cycles in ``+test=review +seed=2``, and
+for 6 with late header beats, run outside the test list (probe on the
+sender's end conditions). Windows of 170, 201 and 1,024 segments that end in 9, 40 and
+124 empty segments after a row that does not end a beat, run outside the
+test list, did not reach it. A window
 of 128 segments or fewer, or of more than 1,024, keeps no store. The store
 holds the statistics pass's segments, which the later passes repeat, as the
 tiles' local indices require.
@@ -1666,6 +1685,14 @@ Changes since the freeze:
   the read words, in place of every entry choosing among the four slots of
   the group. The reason is the area that the per-tile queues added to the
   top's west region, whose outline is frozen. No log of the top bench changes.
+* Offset decoder (``smx_offset_decoder``): a header beat whose last offset
+  is the first row after the next data beat no longer counts as outstanding
+  (see Header rules). A window of 160 four-row segments and 32 empty ones
+  lost its fifth header beat ahead of the last data beat as an overflow, and
+  its outputs and dots were missing (boundary_tail in ``+test=review
+  +seed=2``). Generic Yosys synthesis of the decoder with its units gives
+  35,343 cells instead of 34,734, most of them in the four compares of the
+  header tops with the fourth beat ahead, which the count now reads.
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at

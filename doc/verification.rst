@@ -146,9 +146,10 @@ Runs
      - cross_tiles, odd_count, aligned_four, unaligned_four
    * - ``+test=review +seed=2``
      - three windows back to back with no pause, then empty-segment runs,
-       an empty last segment and one- to three-row segments
+       an empty last segment, windows that end on a beat boundary with 32
+       and 124 empty segments after them, and one- to three-row segments
      - one_block, blocks_4k1, long_segment, empty_runs, last_empty,
-       short_segments
+       boundary_tail, short_segments
    * - ``+test=review +seed=3``
      - a window whose last row is the only row of tile 1, a window that
        leaves tile 1 idle, and windows without rows before and between
@@ -601,6 +602,20 @@ slice of a beat moved that beat's later slices off the slice rule
 (``DOT[207]`` of short_segments read ``3f06010c`` instead of
 ``3f06010b``). It keeps seed 6, which read that segment back in revision 1.
 
+boundary_tail was added for a fault in which a window that ends on a beat
+boundary and is followed by 32 or more empty segments lost its last header
+beat. Its header beats all come ahead of the last data beat, and the decoder
+counted those that hold only the end offset as outstanding until that beat
+was taken, so the fifth was dropped as an overflow. On the RTL before the
+fix (commit be7d293), ``+test=review +seed=2`` fails in its first window
+(no output 20 cycles after a normalize beat, then ``DOT[0]`` reads
+``9d8692d2`` instead of ``bf1e54c2``), and so does the case alone with late
+header beats. The second window also makes the later passes wait for the
+emitter's last group after a walk of the statistics store, which no other
+case reaches. A copy of the sender that never clears its note of that group
+after a pass stopped on the statistics cache's assertion ``dot read before
+written, local 0``, with early and with late header beats.
+
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
 * Outputs of illegal windows and of windows cut by a reset are not compared.
@@ -619,6 +634,12 @@ slice of a beat moved that beat's later slices off the slice rule
   the latency holds.
 * ``in_ready`` is not checked against a rule in windows of segments shorter
   than four rows, where the Specification allows holds.
+* No case ends in more than 124 empty segments, and none tests the
+  Specification's limit of 128. Windows outside the test list that end in
+  136 empty segments after one-row segments, or in 144 after four-row
+  segments, stop the input with ``in_ready`` low for good. A window that
+  ends in 152 empty segments after a row inside a beat stopped in the same
+  way before the fix above.
 * The decoder's kept compares have two corners that no run reaches. A copy
   of the decoder with the joining beat's refill threshold moved from 256 to
   250, and one that picked the wrong first-offset compare, both passed the
