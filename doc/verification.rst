@@ -640,6 +640,15 @@ written, local 0``, with early and with late header beats.
   segments, stop the input with ``in_ready`` low for good. A window that
   ends in 152 empty segments after a row inside a beat stopped in the same
   way before the fix above.
+* No run reaches the statistics sender's partial load of a group that it
+  walks as the group arrives (the fast path that stops for lack of room in a
+  tile's refill queue, or for two slots that need one bank at different
+  words). The line coverage lists it as uncovered. A probe on the sender
+  found at most 12 entries in a tile's queue when such a group needed a
+  refill, in crowded_tile under the refill, stalls and gaps runs, while the
+  stop needs 13, and it never found the bank conflict. Variants of
+  crowded_tile with two-, three- and eight-row segments came no closer. It
+  was not shown that the path cannot be reached.
 * The decoder's kept compares have two corners that no run reaches. A copy
   of the decoder with the joining beat's refill threshold moved from 256 to
   250, and one that picked the wrong first-offset compare, both passed the
