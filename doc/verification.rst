@@ -643,10 +643,10 @@ written, local 0``, with early and with late header beats.
 * No run reaches the statistics sender's partial load of a group that it
   walks as the group arrives (the fast path that stops for lack of room in a
   tile's refill queue, or for two slots that need one bank at different
-  words). The line coverage lists it as uncovered. A probe on the sender
-  found at most 12 entries in a tile's queue when such a group needed a
-  refill, in crowded_tile under the refill, stalls and gaps runs, while the
-  stop needs 13, and it never found the bank conflict. Variants of
+  words). The coverage check lists its branch as uncovered. A probe on the
+  sender found at most 12 entries in a tile's queue when such a group needed
+  a refill, in crowded_tile under the refill, stalls and gaps runs, while
+  the stop needs 13, and it never found the bank conflict. Variants of
   crowded_tile with two-, three- and eight-row segments came no closer. It
   was not shown that the path cannot be reached.
 * The decoder's kept compares have two corners that no run reaches. A copy
