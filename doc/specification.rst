@@ -1691,8 +1691,9 @@ Changes since the freeze:
   lost its fifth header beat ahead of the last data beat as an overflow, and
   its outputs and dots were missing (boundary_tail in ``+test=review
   +seed=2``). Generic Yosys synthesis of the decoder with its units gives
-  35,343 cells instead of 34,734, most of them in the four compares of the
-  header tops with the fourth beat ahead, which the count now reads.
+  35,343 cells instead of 34,734. The count now reads the compares of the
+  header tops with the fourth beat ahead, which nothing used before, and
+  these four 29-bit compares are estimated to be most of the growth.
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at
