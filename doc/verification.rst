@@ -689,6 +689,15 @@ catches the spill search of ``u_tile2`` with the high bit of its last step
 stuck at one. A tile sum whose highest spill bit lies at an even position
 was shifted one bit too far, and two dots of tile 2 read one unit low.
 
+On the RTL of commit 6dd2463 with the run list of commit 7dba03e, the top's
+check (``signoff run signoff/smx_top.toml -D tile=rtl --only mutants -j
+3``) catches 27 of 30 faults over all and 18 of 20 in control logic.
+boundary_tail catches in ``+test=review +seed=2`` a sender that never
+clears its note of the emitter's last group after a pass, which survived
+every earlier draw. The two survivors in control logic, bit 0 of the lane
+backlog's chosen credit (``chosen_next``) inverted and the reset value of
+the decoder's ``end_settle`` inverted, have not been analysed.
+
 The faults below survive these draws or earlier ones. They change nothing
 at the ports, and they are listed here with the reason instead of being
 forced into a test.
