@@ -694,9 +694,9 @@ check (``signoff run signoff/smx_top.toml -D tile=rtl --only mutants -j
 3``) catches 27 of 30 faults over all and 18 of 20 in control logic.
 boundary_tail catches in ``+test=review +seed=2`` a sender that never
 clears its note of the emitter's last group after a pass, which survived
-every earlier draw. The two survivors in control logic, bit 0 of the lane
-backlog's chosen credit (``chosen_next``) inverted and the reset value of
-the decoder's ``end_settle`` inverted, have not been analysed.
+the draw before the fix. The two survivors in control logic, bit 0 of the
+lane backlog's chosen credit (``chosen_next``) inverted and a constant in
+the reset of the decoder's ``end_settle`` inverted, have not been analysed.
 
 The faults below survive these draws or earlier ones. They change nothing
 at the ports, and they are listed here with the reason instead of being
