@@ -146,9 +146,10 @@ Runs
      - cross_tiles, odd_count, aligned_four, unaligned_four
    * - ``+test=review +seed=2``
      - three windows back to back with no pause, then empty-segment runs,
-       an empty last segment and one- to three-row segments
+       an empty last segment, windows that end on a beat boundary with 32
+       and 124 empty segments after them, and one- to three-row segments
      - one_block, blocks_4k1, long_segment, empty_runs, last_empty,
-       short_segments
+       boundary_tail, short_segments
    * - ``+test=review +seed=3``
      - a window whose last row is the only row of tile 1, a window that
        leaves tile 1 idle, and windows without rows before and between
@@ -593,6 +594,20 @@ slice of a beat moved that beat's later slices off the slice rule
 (``DOT[207]`` of short_segments read ``3f06010c`` instead of
 ``3f06010b``). It keeps seed 6, which read that segment back in revision 1.
 
+boundary_tail was added for a fault in which a window that ends on a beat
+boundary and is followed by 32 or more empty segments lost its last header
+beat. Its header beats all come ahead of the last data beat, and the decoder
+counted those that hold only the end offset as outstanding until that beat
+was taken, so the fifth was dropped as an overflow. On the RTL before the
+fix (commit be7d293), ``+test=review +seed=2`` fails in its first window
+(no output 20 cycles after a normalize beat, then ``DOT[0]`` reads
+``9d8692d2`` instead of ``bf1e54c2``), and so does the case alone with late
+header beats. The second window also makes the later passes wait for the
+emitter's last group after a walk of the statistics store, which no other
+case reaches. A copy of the sender that never clears its note of that group
+after a pass stopped on the statistics cache's assertion ``dot read before
+written, local 0``, with early and with late header beats.
+
 * The bench never sets ``test_mode`` or ``scan_en``, so the test clock
   multiplexer and the scan ports are not exercised.
 * Outputs of illegal windows and of windows cut by a reset are not compared.
@@ -611,6 +626,21 @@ slice of a beat moved that beat's later slices off the slice rule
   the latency holds.
 * ``in_ready`` is not checked against a rule in windows of segments shorter
   than four rows, where the Specification allows holds.
+* No case ends in more than 124 empty segments, and none tests the
+  Specification's limit of 128. Windows outside the test list that end in
+  136 empty segments after one-row segments, or in 144 after four-row
+  segments, stop the input with ``in_ready`` low for good. A window that
+  ends in 152 empty segments after a row inside a beat stopped in the same
+  way before the fix above.
+* No run reaches the statistics sender's partial load of a group that it
+  walks as the group arrives (the fast path that stops for lack of room in a
+  tile's refill queue, or for two slots that need one bank at different
+  words). The coverage check lists its branch as uncovered. A probe on the
+  sender found at most 12 entries in a tile's queue when such a group needed
+  a refill, in crowded_tile under the refill, stalls and gaps runs, while
+  the stop needs 13, and it never found the bank conflict. Variants of
+  crowded_tile with two-, three- and eight-row segments came no closer. It
+  was not shown that the path cannot be reached.
 * The decoder's kept compares have two corners that no run reaches. A copy
   of the decoder with the joining beat's refill threshold moved from 256 to
   250, and one that picked the wrong first-offset compare, both passed the
@@ -660,6 +690,15 @@ gradient outputs rounded up from ``2c5e`` to ``2c5f``. spill_fragments
 catches the spill search of ``u_tile2`` with the high bit of its last step
 stuck at one. A tile sum whose highest spill bit lies at an even position
 was shifted one bit too far, and two dots of tile 2 read one unit low.
+
+On the RTL of commit 6dd2463 with the run list of commit 7dba03e, the top's
+check (``signoff run signoff/smx_top.toml -D tile=rtl --only mutants -j
+3``) catches 27 of 30 faults over all and 18 of 20 in control logic.
+boundary_tail catches in ``+test=review +seed=2`` a sender that never
+clears its note of the emitter's last group after a pass, which survived
+the draw before the fix. The two survivors in control logic, bit 0 of the
+lane backlog's chosen credit (``chosen_next``) inverted and a constant in
+the reset of the decoder's ``end_settle`` inverted, have not been analysed.
 
 The faults below survive these draws or earlier ones. They change nothing
 at the ports, and they are listed here with the reason instead of being
