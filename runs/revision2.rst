@@ -395,6 +395,33 @@ elsewhere                                       299      435      58
 total                                           5,588    4,506    283
 =============================================== ======== ======== ========
 
+Place stage and tree on the turned macro row
+--------------------------------------------
+
+The tile at 2251bb6 (lanes' copies of the station words, the turned macro
+row, run smx_tile-daa33248-8131, 8 threads, beside other runs) went
+through the place stage and the tree stage:
+
+=============================================== ================================
+Figure, SS, placement estimate                  smx_tile-daa33248-8131 (2251bb6)
+=============================================== ================================
+synthesis trees deeper than three levels        3,551 buffers removed
+after repair_design and the SLVT swap           -551 ps (25,815 cells to SLVT)
+after the place stage's setup repair            -194 ps, TNS -176 ns
+hold after the place stage                      -26 ps
+cells, utilization, SLVT                        108,496, 45.8%, 24.4%
+tree stage: port registers from their mean      22.7 ps at SS, 23.2 ps at FF
+tree stage: pads                                1,560 on 1,280 inputs, 61 hold
+tree stage: setup after its repair              -214 ps, TNS -245 ns
+=============================================== ================================
+
+Against fa6f190, whose stage had reached -144 ps before its check failed,
+the turned row costs about 50 ps: the worst paths now run from the block
+buffer's occupancy into ``held_total_hot`` and ``held_value``, and the
+cache's entries travel from the south-west corner to the lanes. The lanes'
+word copies added 483 port registers (1,761 in all), which is why the tree
+pads 1,280 inputs instead of 934.
+
 Top placement trial on the frozen outline
 -----------------------------------------
 
