@@ -416,11 +416,11 @@ tree stage: setup after its repair              -214 ps, TNS -245 ns
 =============================================== ================================
 
 Against fa6f190, whose stage had reached -144 ps before its check failed,
-the turned row costs about 50 ps: the worst paths now run from the block
-buffer's occupancy into ``held_total_hot`` and ``held_value``, and the
-cache's entries travel from the south-west corner to the lanes. The lanes'
-word copies added 483 port registers (1,761 in all), which is why the tree
-pads 1,280 inputs instead of 934.
+the turned row costs about 50 ps. The worst endpoints after the place
+stage and the tree are the block buffer's ``held_total_hot`` and
+``held_value``; their paths were not read further. The lanes' word copies
+are port registers too (1,761 in all, 1,278 at 8a64123), which is why the
+tree pads 1,280 inputs instead of 934.
 
 Top placement trial on the frozen outline
 -----------------------------------------
