@@ -787,13 +787,10 @@ module smx_block_buffer #(
     end
   end
 
-  // Drive the fresh slice's take for the tile's check of the lanes only,
-  // because synthesis drops the checks.
-`ifndef SYNTHESIS
+  // Drive the fresh slice's take for the tile's check of the lanes, whose
+  // takes are formed in the lanes. Nothing else reads it, so synthesis
+  // removes it with the check.
   assign stats_take = form_take[FRESH];
-`else
-  assign stats_take = '0;
-`endif
 
   // drive the slice
   always_comb begin
