@@ -51,3 +51,6 @@ smx_tile-revision2-ddfba6b,smx_tile,"global placement of the frozen revision-2 t
 smx_tile-f9e521c2-9829,smx_tile,"place stage, tile-timing RTL d68235e (runs/revision2.rst)",-0.384,-376.448,-0.034,0.0998,not routed,36067.7,14741.4,108288,44.4,4.4
 smx_tile-ff5867a9-a31d,smx_tile,"place stage, merged RTL 8a64123 (runs/revision2.rst)",-0.335,-420.767,-0.028,0.0998,not routed,36067.7,14846.9,108832,44.7,4.0
 smx_tile-ff5867a9-a31d,smx_tile,"first global route after the tree, before its repair_design (runs/revision2.rst)",-0.725,-1040.283,-0.044,12169,not routed,36067.7,not read,not read,not read,not read
+smx_tile-daa33248-8131,smx_tile,"place stage, macro row turned round, 2251bb6 (runs/revision2.rst)",-0.194,-176.047,-0.026,0.0993,not routed,36067.7,15249.9,108496,45.8,24.4
+smx_tile-daa33248-8131,smx_tile,"first global route after the tree, before its repair_design (runs/revision2.rst)",-0.306,-376.455,-0.004,75,not routed,36067.7,not read,not read,not read,not read
+smx_tile-dae0b371-0269,smx_tile,"place stage, lanes' stages in modules of their own, f7f50e0 (runs/revision2.rst)",-0.162,-59.367,-0.029,0.0994,not routed,36067.7,15972.4,114583,47.8,24.1
