@@ -422,6 +422,51 @@ stage and the tree are the block buffer's ``held_total_hot`` and
 are port registers too (1,761 in all, 1,278 at 8a64123), which is why the
 tree pads 1,280 inputs instead of 934.
 
+Global route on the turned macro row
+------------------------------------
+
+The tile of run smx_tile-daa33248-8131 went on to the global-route stage.
+The first route after the tree overflowed 75 times (12,169 at 8a64123) and,
+after the stage's repair_design and a new route, 30 times::
+
+  Layer   Resource   Demand    Usage    Max H / Max V / Total Overflow
+  M2      836895     526459    62.91%    1 / 0 / 10
+  M3      1258498    710218    56.43%    0 / 1 / 8
+  M4      1060708    589651    55.59%    1 / 0 / 8
+  M5      1114493    186415    16.73%    0 / 1 / 4
+
+On the first route the tile read -305.6 ps at SS (TNS -376 ns, 2,993
+endpoints; -724.8 ps at 8a64123), hold -3.9 ps at one endpoint, 285 slew
+misses and no load miss, and the port registers lay within 29.9 ps of
+their mean at SS and 19.3 ps at FF (limit 44.4 ps).
+
+Lanes' stages in modules of their own
+-------------------------------------
+
+ABC maps each module for its own deepest path and relaxes the shorter paths
+of that module up to it, and it takes inputs from other modules as arriving
+at the clock edge. The lanes' stages S1 to S4, with S1 split into a value
+half and a gradient half, were therefore put into modules of their own
+(specification, RTL freeze, with the other tile changes of this round:
+each lane forms its own take from its own copy of the station's starts, the
+fragment store steps its queue for both answers of the shared slot, and the
+output buffer decodes the next results' rows a cycle ahead). On the flow's
+synthesized tile with an ideal clock the worst arrivals fell from 969 to
+737 ps (``s1_exp_max``), 931 to 794 ps (``s1_grad_aligned``) and 966 to
+762 ps (the fragment queue's count), while the lanes' value half of S1
+(890 ps), the block buffer (850 to 940 ps) and the cache's prefetch selects
+(about 925 ps) stay over 780 ps. The synthesis script passes the period to
+ABC with ``-D``, but the script has no ``{D}`` placeholder, so ABC maps
+with no delay target: the same netlist came out for 888 and 700 ps.
+
+On the turned macro row (run smx_tile-dae0b371-0269, f7f50e0) the place
+stage ends at -162 ps with TNS -59 ns and 1,375 failing endpoints (run
+smx_tile-daa33248-8131: -194 ps, -176 ns and 2,417), worst at the block
+buffer's ``held_grad``. The tile now has 108,639 cells after synthesis and
+114,583 after the stage, and holds 47.8% of its frozen core after
+placement, so the routed tile will hold more than 48%. Its tree and routes
+were not run.
+
 Top placement trial on the frozen outline
 -----------------------------------------
 
