@@ -438,7 +438,9 @@ after the stage's repair_design and a new route, 30 times::
 On the first route the tile read -305.6 ps at SS (TNS -376 ns, 2,993
 endpoints; -724.8 ps at 8a64123), hold -3.9 ps at one endpoint, 285 slew
 misses and no load miss, and the port registers lay within 29.9 ps of
-their mean at SS and 19.3 ps at FF (limit 44.4 ps).
+their mean at SS and 19.3 ps at FF (limit 44.4 ps). After repair_design and
+the new route it read -294.0 ps (TNS -342 ns), hold +2.4 ps, no slew or load
+miss, and the port registers within 25.8 ps and 15.2 ps of their mean.
 
 Lanes' stages in modules of their own
 -------------------------------------
