@@ -18,13 +18,16 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL
 is revision 2, frozen at commit ddfba6b with a tile die of 205.794 x 179.280
 um and a top die of 1,030.212 x 187.920 um (specification, RTL freeze). The
 flow keeps those outlines, and the RTL has changed since the freeze for the
-reasons listed there: refills that reach the tiles two cycles sooner, and
-shorter paths from the tile's input station and through the top's lane
-backlog model. Revision 2 passes its testbench except one full-rate check,
-and its tile has been placed at -0.335 ns (run record `runs/revision2.rst`).
-No revision-2 layout has routes or a sign-off run yet, so every layout
-figure below that names the sixth pass or earlier is revision 1's (run
-records in `runs/`).
+reasons listed there: refills that reach the tiles sooner and a store of the
+window's last segments in the statistics sender, shorter paths in the tile's
+block buffer, lanes and fragment store and in the top's decoder, beat
+builder and lane backlog, and a fix for windows that end on a beat boundary
+before a run of empty segments. Revision 2 passes every run of its
+testbench at both levels. Its tile has been placed at -0.162 ns and, one
+RTL change earlier, routed globally with 30 overflows at -0.294 ns (run
+record `runs/revision2.rst`). No revision-2 layout has detailed routes or a
+sign-off run yet, so every layout figure below that names the sixth pass or
+earlier is revision 1's (run records in `runs/`).
 
 ## Targets and results
 
@@ -41,17 +44,17 @@ records in `runs/`).
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
-| Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.335 ns after the place stage (TNS -421 ns; -1.066 ns at global placement at the freeze); revision 1: -0.176 ns | run smx_tile-ff5867a9-a31d, 8a64123; run smx_tile-28f91758-c759 |
-| Top placed WNS at SS | -0.045 ns or better | revision 2 not placed through repair (the repair stopped on a database assertion; with no wires the in_ready path read -3.1 ns at the freeze and 1,131 ps of arrival after the lane backlog change); revision 1: -0.606 ns on clock-tree views | `runs/revision2.rst`; run smx_top-0f0f28c9-fed4 |
+| Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.162 ns after the place stage (TNS -59 ns); -0.194 ns one RTL change earlier (TNS -176 ns); revision 1: -0.176 ns | runs smx_tile-dae0b371-0269 (f7f50e0) and smx_tile-daa33248-8131 (2251bb6); run smx_tile-28f91758-c759 |
+| Top placed WNS at SS | -0.045 ns or better | revision 2 not placed through repair; its own worst paths take 1,070 ps at SS with ideal clocks and no wires (1,238 ps before this round); revision 1: -0.606 ns on clock-tree views | `runs/revision2.rst`, specification RTL freeze; run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
 | Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
-| Port-register skew | 44.4 ps | revision 1 routed: tile 86.1 ps, top 84.7 ps; new clock structure on the sixth-pass placed tile: 22.3 ps at SS | sixth-pass sign-off; `runs/clock_tile.rst` |
+| Port-register skew | 44.4 ps | revision 2 on global routes: 25.8 ps at SS, 15.2 ps at FF from the mean; revision 1 routed: tile 86.1 ps, top 84.7 ps | run smx_tile-daa33248-8131; sixth-pass sign-off |
 | Clock slew at TT | 60 ps | revision 1 routed: 74.5 ps on 20 tile pins; new clock structure: 40.6 ps | sixth-pass sign-off; `runs/clock_tile.rst` |
-| Hold pads of the tile's tree | a few hundred | revision 2: 975 pads and 36 hold-repair buffers on the placed tile (2,896 with the statistics and fragment stations beside their output pins, 5,605 before the scan chains followed the leaf groups) | run smx_tile-ff5867a9-a31d, 8a64123; `runs/clock_tile.rst` |
+| Hold pads of the tile's tree | a few hundred | revision 2: 1,560 pads on 1,280 inputs and 61 hold buffers (the lanes' station word copies are port registers too; 975 and 36 before them) | run smx_tile-daa33248-8131, 2251bb6; `runs/clock_tile.rst` |
 | Detailed route, DRC, LVS | clean | revision 1: tile 2,058 router leftovers, 78 DRC markers, 170 shorts; top 1,897, 220, 134 | sixth-pass tile and third-pass top sign-off |
-| Tile utilization | 48% on M1 to M5 | revision 1 routed: 51.9% | `make targets`, sixth pass |
-| SLVT share | 35% at most | revision 1: tile 2.4%, top 0.3% | `make targets`, sixth pass |
+| Tile utilization | 48% on M1 to M5 | revision 2: 47.8% after the place stage (routed will be higher); revision 1 routed: 51.9% | run smx_tile-dae0b371-0269; `make targets`, sixth pass |
+| SLVT share | 35% at most | revision 2 placed tile: 24.1%; revision 1: tile 2.4%, top 0.3% | run smx_tile-dae0b371-0269; `make targets`, sixth pass |
 | Top channels | 12 um at most | revision 2: 4 um; revision 1 routed: 8.05 um | floorplan; `make targets` |
 | Clock skew, port offset | 88.8 ps, 44.4 ps | revision 1: tile 163 ps, top 236 ps, flat 286 ps; port offset flat 194 ps | `make targets`, sixth pass |
 | IR drop split | tile 1%, top 2% | revision 1: tile 0.40% and 0.52%, top 1.06% and 0.92% | `make targets`, sixth and fifth passes |
@@ -64,27 +67,37 @@ estimates too.
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
+- Timing of revision 2. The tile reads -0.162 ns after the place stage
+  (TNS -59 ns, worst at the block buffer's slice register), with the lanes'
+  value half of S1, the block buffer and the statistics cache's prefetch
+  selects still over 780 ps on the synthesized netlist. On the global routes
+  of the tile one RTL change earlier it read -0.294 ns, too far from the
+  period to start detailed routing. The top's own paths take up to 1,070 ps
+  with no wires, and its setup repair stopped on a database assertion at
+  the freeze.
+- The synthesis script passes the period to ABC, but the script has no
+  `{D}` placeholder, so ABC maps with no delay target.
+- The tile's cells have grown to 108,639 (114,583 after placement) and
+  hold 47.8% of the frozen core after placement, so the routed tile will be
+  above 48%; the core that the derivation gives for them would break the
+  37,000 um2 die limit. The top's west region is frozen at 172.64 um, and the
+  top has grown to 131,547 cells, so its global route is at risk.
+- The tile's mutant draw catches 25 of 30 faults over all (85% needed); five
+  survivors in the lanes' S3 and S4, the statistics cache and the block
+  buffer have no test yet.
 - The decoder's lane-backlog model is not proven; the tile's late-row check
-  in every bench run is its test, and it has never fired.
-- Timing of revision 2. The tile reads -0.335 ns after the place stage, on
-  the lanes' S1 from the capture register, the block buffer's slice register
-  and the fragment store's queue; the lanes' four stages each hold 0.8 to
-  0.9 ns of logic at SS and the latency leaves them no fifth. The top's own
-  paths still take up to 1.36 ns with no wires (decoder, statistics sender,
-  control port), and its setup repair stopped on a database assertion.
-- The top's west region is frozen at 172.64 um by the die-area limit. Its
-  logic filled 79% of the free area after global placement at the freeze,
-  and the top has grown by 5,575 cells since, so its global route is at
-  risk.
-- The tile's tree still pads 934 inputs with 975 buffers, nearly all on the
-  input stations' bus inputs.
-- The tile's first global route overflowed 12,169 times, on M2 and M4, where
-  every bus crosses the tile (run smx_tile-ff5867a9-a31d).
-- Everything after the tree (routing, ECO, sign-off, flat timing, targets,
-  hand-off views) is still to be done on revision 2. The hand-off flow
-  (`make handoff`) has run only on revision 1's databases, where its
-  cross-check failed on the tile's shapes outside its outline and on a tile
-  outline that differs between the routed top and the routed tile.
+  in every bench run is its test, and it has never fired. Two compares of
+  the decoder have corners that no run reaches, and the sender's fast-path
+  partial load is not reached (verification, Known misses).
+- A window may end in at most 128 empty segments; longer runs of empty
+  segments fill the merge queue and the header FIFO and stop the input.
+- The tile's tree pads 1,280 inputs with 1,560 buffers, nearly all on the
+  input stations' and the lanes' bus inputs.
+- Everything after global routing (detailed routing, ECO, sign-off, flat
+  timing, targets, hand-off views) is still to be done on revision 2. The
+  hand-off flow (`make handoff`) has run only on revision 1's databases,
+  where its cross-check failed on the tile's shapes outside its outline and
+  on a tile outline that differs between the routed top and the routed tile.
 - Refills are not written into the statistics cache at all, rather than as
   half pairs as design review T5's fix first put it, because no pass reads a
   refilled index back from the cache (specification, Statistics cache).
