@@ -391,3 +391,25 @@ setup figures differ by the RTL changes as well. The hold buffers fall from
 (worst -51.4 ps at SS before padding), which take the data straight from
 the neighbour's station, so a register clocked early there or a larger early
 limit in the port budgets is what would remove them.
+
+Lanes' word copies and the turned macro row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane now loads its own copy of the station words from ``ibus_w``, so
+the tile has 1,761 port registers instead of 1,278. On the tile of run
+smx_tile-daa33248-8131 (2251bb6, placed at -0.194 ns) the tree stage gave:
+
+============================================ ================
+Tree stage, run smx_tile-daa33248-8131       figure
+============================================ ================
+port registers from mean, SS / FF            22.7 / 23.2 ps
+buffers that balance the port registers      108
+inputs padded, pad buffers                   1,280, 1,560
+hold-repair buffers                          61
+setup WNS and TNS after the stage's repair   -213.7 ps, -245 ns
+port registers from mean on the global       25.8 / 15.2 ps
+routes after repair_design, SS / FF
+============================================ ================
+
+The pads grow with the bus inputs that feed registers, as the record above
+expects, so the lanes' copies cost about 600 pad buffers.
