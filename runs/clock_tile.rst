@@ -411,5 +411,6 @@ port registers from mean on the global       25.8 / 15.2 ps
 routes after repair_design, SS / FF
 ============================================ ================
 
-The pads grow with the bus inputs that feed registers, as the record above
-expects, so the lanes' copies cost about 600 pad buffers.
+Against the run above, 346 more inputs are padded and 585 more pad buffers
+placed. The floorplan changed between the two runs as well, so the share of
+the lanes' copies in that growth was not measured.
