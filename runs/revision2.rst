@@ -441,6 +441,11 @@ misses and no load miss, and the port registers lay within 29.9 ps of
 their mean at SS and 19.3 ps at FF (limit 44.4 ps). After repair_design and
 the new route it read -294.0 ps (TNS -342 ns), hold +2.4 ps, no slew or load
 miss, and the port registers within 25.8 ps and 15.2 ps of their mean.
+The stage's clock balance then added 155 buffers on the port registers'
+leaves and ended at -290.9 ps (TNS -373 ns), hold -35.8 ps at 486 endpoints,
+2 slew misses, 31 overflows, and the port registers within 24.5 ps and
+16.2 ps of their mean. Detailed routing was not started, because setup is
+far from the start condition (about 5% of the period).
 
 Lanes' stages in modules of their own
 -------------------------------------

@@ -55,3 +55,4 @@ smx_tile-daa33248-8131,smx_tile,"place stage, macro row turned round, 2251bb6 (r
 smx_tile-daa33248-8131,smx_tile,"first global route after the tree, before its repair_design (runs/revision2.rst)",-0.306,-376.455,-0.004,75,not routed,36067.7,not read,not read,not read,not read
 smx_tile-dae0b371-0269,smx_tile,"place stage, lanes' stages in modules of their own, f7f50e0 (runs/revision2.rst)",-0.162,-59.367,-0.029,0.0994,not routed,36067.7,15972.4,114583,47.8,24.1
 smx_tile-daa33248-8131,smx_tile,"global route after the stage's repair_design (runs/revision2.rst)",-0.294,-342.018,0.002,30,not routed,36067.7,not read,not read,not read,not read
+smx_tile-daa33248-8131,smx_tile,"end of the global-route stage, after its clock balance (runs/revision2.rst)",-0.291,-373.467,-0.036,31,not routed,36067.7,not read,not read,not read,not read
