@@ -665,14 +665,17 @@ smx_tile b0e654b 26 of 30       17 of 20
 smx_tile a9cb086 27 of 30       17 of 20
 smx_top  b78bc32 29 of 30       17 of 20
 smx_tile b78bc32 25 of 30       14 of 20
+smx_top  a65b576 29 of 30       18 of 20
+smx_tile a65b576 25 of 30       14 of 20
 ======== ======= ============== ==================
 
-The last two rows are revision 2 with every change since its freeze, and
-draw their own faults. The tile's draw misses the bar over all: faults in
+The last four rows are revision 2 with every change since its freeze
+(a65b576 adds the boundary_tail case and its decoder fix), and each draws
+its own faults. The tile's draw misses the bar over all: faults in
 the lanes' S3 and S4 rounding and exponent options, the statistics cache's
 part count and the block buffer's start selects survive, and none of them
 has a test that kills it yet or is shown to change nothing at the ports
-(``signoff/pending``). Coverage on that RTL is 99.44% of lines and 98.97% of
+(``signoff/pending``). Coverage at a65b576 is 99.44% of lines and 98.97% of
 branches at the top, and 99.21% and 98.94% at the tile.
 
 The figures come from ``signoff run signoff/smx_tile.toml --only

@@ -37,8 +37,8 @@ earlier is revision 1's (run records in `runs/`).
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, be7d293 |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, be7d293 |
 | Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle | `signoff run --only bench`, be7d293 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 17 of 20; tile 25 of 30 (a miss, five survivors listed) and 14 of 20 | `--only mutants`, b78bc32 |
-| Line and branch coverage | 90% | top 99.44% and 98.97%, tile 99.21% and 98.94% | `--only coverage`, b78bc32 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 18 of 20; tile 25 of 30 (a miss, five survivors listed) and 14 of 20 | `--only mutants`, a65b576 |
+| Line and branch coverage | 90% | top 99.44% and 98.97%, tile 99.21% and 98.94% | `--only coverage`, a65b576 |
 | Tile cells | 156,000 at most | 108,639 (103,257 at the freeze) | synthesis, f7f50e0 |
 | Top cells | 160,000 at most | 131,547 (120,837 at the freeze) | synthesis, b78bc32 |
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
