@@ -412,6 +412,161 @@ def halfway_products(rng):
     return [window]
 
 
+# Carries of the gradient rounding, as (leading one of the product at bit
+# 39 or 40, leading zeros of |c|). The counts set and clear each of the low
+# three bits of the count under bit 40 and the low four under bit 39. No
+# source in the search below reaches more than 7 and 8 leading zeros.
+CARRY_KINDS = [(1, 1), (1, 2), (1, 4), (1, 7), (0, 0), (0, 1), (0, 2), (0, 4), (0, 7), (0, 8)]
+
+
+def carry_kind(pv, magnitude):
+    """Return (top, zeros) of pv * |c| when its rounding carries into the exponent, or None."""
+    zeros = 25 - magnitude.bit_length()
+    product = pv * (magnitude << zeros)
+    top = product >> 40 & 1
+    kept = product >> (32 + top) & 0xFF
+    guard = product >> (31 + top) & 1
+    if kept == 0xFF and guard:
+        return top, zeros
+    return None
+
+
+# Place the dominant row of the segment at block position k at offset
+# DOMINANT_OFFSETS[k]. It then lies in every backward slice of five rows that
+# the segment holds, because five equal small rows would sum to more than
+# the 29 bits that the fragment store keeps of a slice sum. Offsets 3 and 4
+# are avoided, because only they reach their lane in normalize and gradient.
+DOMINANT_OFFSETS = [0, 2, 0, 1, 5, 0, 2, 0]
+
+
+def carry_block(dominant, dominant_gradient, value, gradient):
+    values = []
+    gradients = []
+    for offset in DOMINANT_OFFSETS:
+        values += [value] * 8
+        gradients += [gradient] * 8
+        values[-8 + offset] = dominant
+        gradients[-8 + offset] = dominant_gradient
+    return model.Window([8 * k for k in range(9)], values, gradients)
+
+
+def carry_reached(window, results, segment):
+    """Return the carry kind that every small row of a segment reaches, or None."""
+    statistics = model.SegmentStatistics(model.fp32_to_base2(results.lse[segment]),
+                                         model.fp32_dot_fields(results.dot[segment]))
+    dominant = window.offsets[segment] + DOMINANT_OFFSETS[segment % 8]
+    kinds = set()
+    for row in range(window.offsets[segment], window.offsets[segment + 1]):
+        if row == dominant:
+            continue
+        operands = model.gradient_operands(window.values[row], window.gradients[row], statistics)
+        if operands is None or operands[0].pv < 0xFF80 or operands[2] == 0:
+            return None
+        kinds.add(carry_kind(operands[0].pv, abs(operands[2])))
+    return kinds.pop() if len(kinds) == 1 else None
+
+
+def widest_slice(window):
+    """Return the largest magnitude of a backward slice sum of one segment."""
+    owner = window.segment_of_rows()
+    lse = [model.fp32_to_base2(bits) for bits in model.run_window(window).lse]
+    terms = [model.backward_term(value, gradient, lse[owner[row]])
+             for row, (value, gradient) in enumerate(zip(window.values, window.gradients))]
+    widest = 0
+    for _, first, length in model.slices(window):
+        groups = {}
+        for row in range(first, first + length):
+            groups.setdefault(owner[row], []).append(terms[row])
+        for members in groups.values():
+            widest = max(widest, abs(model.slice_sum(members)[1]))
+    return widest
+
+
+def carry_sources():
+    """Find a block of eight segments for every carry kind.
+
+    A segment holds one dominant row and seven equal small rows 64 to 120
+    binary orders below it, so the dot is about the dominant row's
+    gradient. That gradient sets the low bits of g - D, and a small row's
+    gradient near it cancels the leading ones. The small rows have pv of
+    0xFF80 or more, so their normalize outputs carry too. The search takes
+    the dominant row's statistics alone and keeps a candidate once the
+    segment reaches the kind at every block position, because the small
+    rows' terms can still move the dot's last bits.
+    """
+    wanted = set(CARRY_KINDS)
+    found = {}
+    dominant_gradients = list(range(0xBB00, 0xBC80, 8)) + list(range(0xBF80, 0xC000))
+    gradients = list(range(0x3F80, 0x4000)) + list(range(0xBF80, 0xC000))
+    for dominant in range(0x3F80, 0x4100, 7):
+        for dominant_gradient in dominant_gradients:
+            alone = model.run_window(model.Window([0, 1], [dominant], [dominant_gradient]))
+            statistics = model.SegmentStatistics(model.fp32_to_base2(alone.lse[0]),
+                                                 model.fp32_dot_fields(alone.dot[0]))
+            dominant_exponent = model.scale_to_base2(dominant) >> 16
+            for value in range(0xC000, 0xC300):
+                scaled = model.scale_to_base2(value)
+                difference = scaled - statistics.base2_lse
+                if not -120 <= difference >> 16 <= -64 or dominant_exponent - (scaled >> 16) < 58:
+                    continue
+                if model.exp2frac(difference & 0xFFFF) < 0xFF80:
+                    continue
+                for gradient in gradients:
+                    p, _, change = model.gradient_operands(value, gradient, statistics)
+                    kind = carry_kind(p.pv, abs(change)) if change else None
+                    if kind not in wanted or kind in found:
+                        continue
+                    block = carry_block(dominant, dominant_gradient, value, gradient)
+                    results = model.run_window(block)
+                    if all(carry_reached(block, results, k) == kind for k in range(8)):
+                        found[kind] = block
+            if set(found) == wanted:
+                return [found[kind] for kind in CARRY_KINDS]
+    raise AssertionError(f"no source for {sorted(wanted - set(found))}")
+
+
+def carry_products(rng):
+    # Segment k of a round of eight lies at block position k in every tile.
+    # Back to back, row r of a block runs in lane r mod 5, so the seven small
+    # rows of a segment reach all five lanes.
+    blocks = carry_sources()
+    rounds = -(-len(blocks) // 8)
+    blocks += blocks[:rounds * 8 - len(blocks)]
+    values = []
+    gradients = []
+    for round_index in range(rounds):
+        for _ in range(model.TILES):
+            for position in range(8):
+                block = blocks[8 * round_index + position]
+                values += block.values[8 * position:8 * position + 8]
+                gradients += block.gradients[8 * position:8 * position + 8]
+    window = model.Window(list(range(0, len(values) + 1, 8)), values, gradients)
+
+    # Check every small row against the model, with the lanes at full rate
+    lanes = {}
+    for pass_index in (model.PASS_NORMALIZE, model.PASS_GRADIENT):
+        captures = model.full_rate_captures(window, pass_index)
+        for _, first, length, _ in model.positional_slices(window, pass_index, captures):
+            for row in range(first, first + length):
+                if lanes.setdefault(row, row - first) != row - first:
+                    raise AssertionError(f"carry_products row {row} changes lanes between passes")
+    results = model.run_window(window)
+    covered = set()
+    for k in range(window.segment_count):
+        kind = carry_reached(window, results, k)
+        if kind is None:
+            raise AssertionError(f"carry_products segment {k} misses its carry")
+        dominant = 8 * k + DOMINANT_OFFSETS[k % 8]
+        for row in range(8 * k, 8 * k + 8):
+            if row != dominant:
+                covered.add((model.tile_of_row(row), lanes[row], kind))
+    if len(covered) != model.TILES * model.LANES * len(CARRY_KINDS):
+        raise AssertionError("carry_products leaves a carry kind out of a tile's lane")
+    if widest_slice(window) >= 1 << 28:
+        raise AssertionError("carry_products has a backward slice sum wider than 29 bits")
+    return [window]
+
+
 def backward_dots(window, fragment_of):
     """Return the dots of a window and the shift of every fragment."""
     owner = window.segment_of_rows()
@@ -525,6 +680,8 @@ CASES = {
                       "192 rows, 320 local indices in tile 0"),
     "halfway_products": (halfway_products, 23, "halfway and near-halfway products for every trailing-zero "
                          "count of the exp2 value, in every lane of every tile"),
+    "carry_products": (carry_products, 29, "gradient products that round up into the next exponent, with "
+                       "several leading-zero counts of g - D, in every lane of every tile"),
     "spill_fragments": (spill_fragments, 24, "tile sums of 2^28 to 2^31 whose fragment's lowest bit decides "
                         "the rounding of the dot, in every tile"),
     "random_small": (random_small, 14, "four windows of random lengths from 0 to 200 rows, "
