@@ -567,6 +567,23 @@ def carry_products(rng):
     return [window]
 
 
+def wide_slices(rng):
+    # Segments of 9, 17 and 33 equal rows give every row p just under a
+    # power of two, and gradients of magnitude 1.99 to 1.88 give backward
+    # terms near 2^26. Five of them in a slice sum to more than 2^28, beyond
+    # the 29 bits that the fragment store keeps of a slice sum.
+    lengths = [9, 17, 33, 64]
+    gradients = [0x3FF0, 0xBFFF, 0xBFFF, 0x3FFF]
+    values = [0x0000] * sum(lengths)
+    rows = []
+    for length, gradient in zip(lengths, gradients):
+        rows += [gradient] * length
+    window = model.Window([sum(lengths[:k]) for k in range(len(lengths) + 1)], values, rows)
+    if widest_slice(window) < 1 << 28:
+        raise AssertionError("wide_slices keeps every backward slice sum inside 29 bits")
+    return [window]
+
+
 def backward_dots(window, fragment_of):
     """Return the dots of a window and the shift of every fragment."""
     owner = window.segment_of_rows()
@@ -682,6 +699,8 @@ CASES = {
                          "count of the exp2 value, in every lane of every tile"),
     "carry_products": (carry_products, 29, "gradient products that round up into the next exponent, with "
                        "several leading-zero counts of g - D, in every lane of every tile"),
+    "wide_slices": (wide_slices, 30, "segments of 9, 17 and 33 equal rows with gradients near 2 in "
+                    "magnitude, whose backward slice sums need 30 bits"),
     "spill_fragments": (spill_fragments, 24, "tile sums of 2^28 to 2^31 whose fragment's lowest bit decides "
                         "the rounding of the dot, in every tile"),
     "random_small": (random_small, 14, "four windows of random lengths from 0 to 200 rows, "
