@@ -181,12 +181,14 @@ Runs
      - folds that read across into a short last header beat, dots with
        exponent field 254, a log-sum-exp that rounds up to 128.0, gradients
        of infinity and NaN, products exactly halfway between two BF16 values
-       and one bit under that, fragments whose lowest bit decides the
+       and one bit under that, gradient products that round up into the
+       next exponent, fragments whose lowest bit decides the
        rounding of a dot, results that close three pairs at once, late
        header beats, windows that start after a normalize and after a
        backward pass, and statistics beats of up to five slices
      - header_tail, large_gradients, extreme_values, halfway_products,
-       spill_fragments, empty_tail, cross_tiles, blocks_4k1, lane_limit
+       carry_products, spill_fragments, empty_tail, cross_tiles, blocks_4k1,
+       lane_limit
    * - ``+test=review +cases=short_segments,review_r3 +late_headers +seed=6``
      - late header beats with one- to three-row segments, and with refills
        in every tile through all four passes
@@ -212,13 +214,15 @@ that would span the gap has to end at the beat boundary. The 203 blocks of the
 workload give every pair at least five times in normalize and twice in
 gradient, and the run fails if a pair was never sent.
 
-Together the twelve runs take 29.3 s of simulation at the top and 27.1 s at
-the tile in the sign-off's bench check, within its budget of 40 s. These times
-come from the revision-2 RTL that the bench was written against, on which
-three runs still failed (see Known misses). None of them stopped early, but a
-run that stops early takes less time.
+Together the twelve runs take 38.0 s of simulation at the top and 36.4 s at
+the tile in the sign-off's bench check at commit a15d48c, within its budget
+of 40 s. The figure is the sum of the runs' processor times, so it grows with
+the load of the machine. These runs shared it with other jobs at a load of
+about 15, and the tile's check took 37.7 s on the same machine before
+carry_products joined the corners run, 27.1 s on the revision-2 RTL that the
+bench was written against. A run that stops early takes less time.
 
-Two cases of the corners run aim at rounding boundaries that random values
+Three cases of the corners run aim at rounding boundaries that random values
 almost never meet. In halfway_products, each eight-row segment holds one
 dominant value and small values 32 to 120 binary orders below it, so that a
 small row's exp2 value follows from the dominant value alone. The generator
@@ -226,11 +230,23 @@ searches the model for value pairs that give every trailing-zero count of
 the exp2 value from 6 to 14, and picks gradients that put the gradient
 product exactly halfway between two BF16 values, or one bit under that,
 with an even kept part. Every tile gets each of these rows in each of its
-four lanes, and the normalize pass meets the same boundaries. In
+five lanes, and the normalize pass meets the same boundaries. In
 spill_fragments, each tile sums 64 rows to a partial sum of 2^28 to 2^31,
 whose fragment is shifted right by one to three bits. The generator keeps
 only sums whose dot would round differently with one more shift. It checks
 every planned row against the model when it writes the case.
+
+In carry_products, the gradient product of every small row rounds up into
+the next exponent, with the product's leading one at bit 39 or at bit 40.
+Random rows almost never do the latter, because both factors must lie within
+about ``2^-9`` of 2. Each eight-row segment holds one dominant row and seven
+equal small rows 64 to 120 binary orders below it, so the dot is the dominant
+row's gradient to within its last bits. That gradient puts low bits into
+``g - D``, and a small row's gradient close to it cancels leading bits, which
+gives ``|c|`` 0 to 8 leading zeros. The small rows also round up in
+normalize. The dominant row lies inside every backward slice of five rows of
+its segment, because five equal small terms would need a slice sum of 30
+bits (see Known misses). Every tile gets each kind in each of its five lanes.
 
 Control port timing
 -------------------
@@ -565,6 +581,23 @@ bench (15 of 15) at commit be7d293, and review_r3 runs at 16.000 values and
 8.000 pairs a cycle. No output, result, latency or register check failed in
 any of these runs, and both latency figures read 20 in every run.
 
+The case wide_slices is in no run, because it fails on the RTL and would
+fail the bench and every mutant with it. Its segments of 9, 17 and 33 equal
+rows (value 0) with gradients of 1.88 to 1.99 in magnitude give every
+backward term about ``2^25.7``. Five of them in one slice sum to 279,624,000
+to 324,110,100 in the model, above the ``2^28`` that a 29-bit signed slice
+sum holds. The segment reduce adds the five terms in 30 bits, and the
+fragment store keeps 29 of them. ``+test=review +cases=wide_slices`` stops
+at 208 ns on the fragment store's assertion ``slice sum wider than 29 bits``
+in ``u_tile0``, with a slice sum of ``0x10AAB940`` (279,624,000). With
+``+verilator+error+limit+1000`` the run goes on, and ``DOT[0]`` to
+``DOT[2]`` read ``bdfff2e0``, ``3f80fff0`` and ``3f01fe12`` instead of
+``3ff000d2``, ``bfff0010`` and ``bfff00f7``, with gradient outputs of these
+segments wrong as well. The Specification keeps the tile's sum in 54 bits
+and compresses only the fragment, so the fault lies in the RTL. Any segment
+with five rows of equal exponent and large significands in one backward
+slice meets it, for example 33 equal logits with one gradient value near 2.
+
 The unit testbench of the statistics cache (``tb/unit/run.sh``, outside the
 sign-off) failed in window 7, pass 2 (T = 272, R = 16), on the cache's
 assertion ``refill queue overflow``, already at commit 378e673. Its sender
@@ -667,24 +700,52 @@ smx_top  b78bc32 29 of 30       17 of 20
 smx_tile b78bc32 25 of 30       14 of 20
 smx_top  a65b576 29 of 30       18 of 20
 smx_tile a65b576 25 of 30       14 of 20
+smx_tile a15d48c 26 of 30       14 of 20
 ======== ======= ============== ==================
 
-The last four rows are revision 2 with every change since its freeze
-(a65b576 adds the boundary_tail case and its decoder fix), and each draws
-its own faults. The tile's draw misses the bar over all: faults in
-the lanes' S3 and S4 rounding and exponent options, the statistics cache's
-part count and the block buffer's start selects survive, and none of them
-has a test that kills it yet or is shown to change nothing at the ports
-(``signoff/pending``). Coverage at a65b576 is 99.44% of lines and 98.97% of
-branches at the top, and 99.21% and 98.94% at the tile.
+The rows from b78bc32 on are revision 2 with every change since its freeze
+(a65b576 adds the boundary_tail case and its decoder fix), and each RTL
+draws its own faults. The last row keeps the RTL of a65b576, and so its
+draw, and adds carry_products to the corners run. At a65b576 the tile's
+draw missed the bar over all, and at a15d48c it meets both bars (86.7%
+against 85% over all, 70% against 70% in control logic). Coverage at
+a65b576 is 99.44% of lines and 98.97% of branches at the top, and 99.21%
+and 98.94% at the tile.
 
 The figures come from ``signoff run signoff/smx_tile.toml --only
 bench,mutants -j 3`` and ``signoff run signoff/smx_top.toml -D tile=rtl
 --only bench,mutants -j 3``, with ``--only mutants`` for the first rows.
 The bars are 26 of 30 over all and 14 of 20 in control logic. The check
 draws its faults from the RTL, so the set changes with every change of the
-RTL. The tile's check puts its faults in ``u_tile0`` alone, and the top's
-in any unit.
+RTL. The tile's check compiles its faulty tile in place of the tile's
+module, so every fault of its draw sits in all four tiles of the top bench,
+and the bench check names them as ``u_tile0`` to ``u_tile3``.
+
+carry_products catches, in the corners run, the exponent option of a
+rounding carry at product bit 40 with bit 0 of the leading-zero count of
+``|c|`` inverted (lane 2). Gradient outputs then read one binade off, for
+example ``1500`` for ``1480``. Every other survivor of that draw was put
+into a copy of the RTL by hand, each behind a plusarg of its own, and all
+of them passed the twelve runs. Their reasons are listed below: the
+exponent flag read at the option of a carry (lane 3), the test for one
+trailing zero of the exp2 value (lane 3), the extra loads of the prefetch's
+dot register (two faults), the block buffer's station note and a lost start
+bit of the fresh slice. The fragment store's near compare, the restart after
+a gradient pass and the end-of-pass bit on the shared slot were listed there
+before.
+
+One survivor of that draw is open: bit 3 of the dot refill queue's count
+inverted in the statistics cache's part count, so that counts of 0, 1, 8
+and 9 read as 8, 9, 0 and 1 in the test for two refills. The fault acts
+only in gradient, on a group above local index 255 that could take two
+local indices. With 8 or 9 dot refills queued it takes one at a time, and
+with one dot refill and two log-sum-exp refills it waits a cycle for the
+second dot. A probe in a copy of the RTL met the first case in 21 cycles of
+``u_tile0`` in the refill run and in 1 to 3 cycles of other tiles and runs,
+and the second case in none, since the sender puts the log-sum-exp and the
+dot of a local index on the bus in the same or the next cycle. No row left
+late in these runs, so the prefetch's lead covered the lost fetches there.
+It was not shown that no input makes such a lost fetch hold a row.
 
 Two faults are caught by the new cases. halfway_products catches a lost
 trailing-zero count of the exp2 value in lane 2 of tile 0, for a value with
@@ -725,25 +786,60 @@ forced into a test.
   three-row slice from row 12 needs a start at row 15, and the two slices
   of the fault cover rows 12 to 15 just as the two real ones do.
 * The overflow flag of a lane's rounded exponent (``s3_exp_high``) stuck at
-  0. A gradient output ``p * (g - D)`` is at most ``2p(1 - p)`` times the
-  largest gradient of its segment, because ``D`` weights the row's own
-  gradient by ``p`` and the others by ``1 - p`` in all. It therefore stays
-  below half the largest BF16 value, and a normalize output stays at about
-  1 or below. The probabilities add up to 1 within about ``2^-13``, which
-  does not change this, so no output reaches exponent field 255, with or
-  without a rounding carry.
-* Bit 0 of the trailing-zero count of an exp2 value with five trailing
-  zeros. The product that the lanes round has the trailing zeros of the
-  exp2 value plus at most 24 of the normalized ``|c|`` or of the normalize
-  pass's constant. With five, that is at most 29, and the sticky bit stays
-  set whether the count says four or five, because it changes only at 31
-  and 32.
+  0, or read at the exponent option of a rounding carry whether the
+  rounding carries or not. A gradient output ``p * (g - D)`` is at most
+  ``2p(1 - p)`` times the largest gradient of its segment, because ``D``
+  weights the row's own gradient by ``p`` and the others by ``1 - p`` in
+  all. It therefore stays below half the largest BF16 value, that is below
+  ``2^127``, and a normalize output stays at about 1 or below. The
+  probabilities add up to 1 within about ``2^-13``, which does not change
+  this. No output reaches exponent field 255, with or without a rounding
+  carry, and none reaches field 254 before rounding, which the second fault
+  needs. A gradient of infinity or NaN counts as the largest finite value
+  in both passes, so it keeps the bound. Note that the tile's own statistics
+  bus port could carry a dot that breaks the bound, but the top never sends
+  one.
+* A trailing-zero count of the exp2 value that reads wrong only among
+  counts of 0 to 6, such as a lost count of one trailing zero (a mask bit of
+  the test for one trailing zero inverted) or bit 0 of the count for five.
+  The product that the lanes round has the trailing zeros of the exp2 value
+  plus at most 24 of the normalized ``|c|`` or of the normalize pass's
+  constant. With six, that is at most 30, and the sticky bits change only
+  at 31 and 32, so they stay set. A zero ``|c|`` counts 25 but gives a zero
+  output.
 * A bit of the tail pointer in the place of a second refill of one kind in
   one cycle (``after_tail`` of the log-sum-exp refill queue). A tile takes
   two values in a cycle only from its private slot and the shared slot, and
   the sender puts refills on the private slot alone and results on the
   shared slot. No cycle brings two refills, so the second place is never
   written.
+* Extra loads of the dot register of the prefetch (``raw_dot``): from the
+  dot refill queue in every refill group, or from every memory read. Outside
+  gradient no output uses the dot. The normalize output takes only the
+  probability, the backward term takes the probability and the gradient,
+  and the lanes' rounded results of the backward pass are not captured. In
+  gradient every refill group refills the dot as well, and every memory
+  read belongs to a group that reads the log-sum-exp word and then the dot
+  word. The group is marked done only after the dot word, which overwrites
+  the extra load.
+* The block buffer's note that the station beat's rows went into the slice
+  (``station_taken``) set whenever the slice reaches past the held rows,
+  with or without a slice and a fill. The note only stops a flush of the
+  open segment. A held slice never reaches past the held rows, so the
+  fault needs a station beat of normalize or gradient and an open segment.
+  Only statistics and backward slices leave a segment open, and each of
+  these passes closes its last segment at its last beat or at the flush of
+  the close that follows, 20 cycles or more before the next pass's first
+  beat. A probe in a copy of the RTL found no open segment at any fill in
+  the twelve runs.
+* A start bit of the slice that fills lanes from the station beat (the
+  fresh slice) lost, such as that of the station's row 0 when two held rows
+  come before it. These start bits only mark the rows of segment B and the
+  end of segment A for the segment reduce and the fragment store, and the
+  fragment store takes slices of statistics and backward alone. Only
+  normalize and gradient slices fill from the station, and their lanes take
+  their statistics by the local indices that the station's row openings
+  count, which do not use these bits.
 * The fragment store's compare of segment A with the slice one stage ahead
   (``near``) stuck at true, which leaves only that slice's valid bit. The
   compare counts only for a slice that does not open its segment A. Such a
