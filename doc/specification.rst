@@ -1844,6 +1844,11 @@ lanes' S3                                   ``out_info`` through the row decode 
                                             beat's select. Synthesized tile after the change: no
                                             path from ``out_info`` into the station (543 ps
                                             before), and the output buffer has 2,025 fewer cells.
+Fragment store keeps a slice's sum in 30    Case wide_slices (``+test=review
+bits and compresses B's fragment as it      +cases=wide_slices``): five backward terms of about
+does A's                                    ``2^25.7`` in one slice sum to 279,624,000, above
+                                            the 29 bits that the store kept, and ``DOT[0]`` to
+                                            ``DOT[2]`` read with the wrong sign.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a

@@ -581,22 +581,19 @@ bench (15 of 15) at commit be7d293, and review_r3 runs at 16.000 values and
 8.000 pairs a cycle. No output, result, latency or register check failed in
 any of these runs, and both latency figures read 20 in every run.
 
-The case wide_slices is in no run, because it fails on the RTL and would
-fail the bench and every mutant with it. Its segments of 9, 17 and 33 equal
-rows (value 0) with gradients of 1.88 to 1.99 in magnitude give every
-backward term about ``2^25.7``. Five of them in one slice sum to 279,624,000
-to 324,110,100 in the model, above the ``2^28`` that a 29-bit signed slice
-sum holds. The segment reduce adds the five terms in 30 bits, and the
-fragment store keeps 29 of them. ``+test=review +cases=wide_slices`` stops
-at 208 ns on the fragment store's assertion ``slice sum wider than 29 bits``
-in ``u_tile0``, with a slice sum of ``0x10AAB940`` (279,624,000). With
-``+verilator+error+limit+1000`` the run goes on, and ``DOT[0]`` to
-``DOT[2]`` read ``bdfff2e0``, ``3f80fff0`` and ``3f01fe12`` instead of
-``3ff000d2``, ``bfff0010`` and ``bfff00f7``, with gradient outputs of these
-segments wrong as well. The Specification keeps the tile's sum in 54 bits
-and compresses only the fragment, so the fault lies in the RTL. Any segment
-with five rows of equal exponent and large significands in one backward
-slice meets it, for example 33 equal logits with one gradient value near 2.
+The case wide_slices runs in the corners run. Its segments of 9, 17 and 33
+equal rows (value 0) with gradients of 1.88 to 1.99 in magnitude give every
+backward term about ``2^25.7``, and five of them in one slice sum to
+279,624,000 to 324,110,100 in the model. The fragment store kept 29 bits of
+the segment reduce's 30-bit slice sum and sent a segment that ends in one
+slice without compressing it, so on the RTL before the fix
+``+test=review +cases=wide_slices`` stopped at 208 ns on the store's
+assertion ``slice sum wider than 29 bits`` in ``u_tile0``, and with
+``+verilator+error+limit+1000`` ``DOT[0]`` to ``DOT[2]`` read ``bdfff2e0``,
+``3f80fff0`` and ``3f01fe12`` instead of ``3ff000d2``, ``bfff0010`` and
+``bfff00f7``. The store now keeps 30 bits and compresses both fragments
+(Specification, RTL freeze), and the tile bench passes 15 of 15 items with
+the case in the corners run.
 
 The unit testbench of the statistics cache (``tb/unit/run.sh``, outside the
 sign-off) failed in window 7, pass 2 (T = 272, R = 16), on the cache's

@@ -1856,9 +1856,9 @@ module smx_tb;
 
   // Headers read across into a short last header beat, dots at the top of
   // the FP32 range, rounding carries, products halfway between two BF16
-  // values, gradient products that carry into the exponent, fragments whose
-  // lowest bit decides a dot, late headers, and statistics beats of up to
-  // five slices
+  // values, gradient products that carry into the exponent, backward slices
+  // of five large terms, fragments whose lowest bit decides a dot, late
+  // headers, and statistics beats of up to five slices
   task automatic run_corners();
     int window;
     power_on();
@@ -1867,6 +1867,7 @@ module smx_tb;
     run_case("extreme_values", 0);
     run_case("halfway_products", 0);
     run_case("carry_products", 0);
+    run_case("wide_slices", 0);
     run_case("spill_fragments", 0);
     run_case("empty_tail", 0);
 

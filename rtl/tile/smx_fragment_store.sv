@@ -30,8 +30,8 @@ module smx_fragment_store #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  // A slice adds at most four terms of 27 bits, so its sums fit 29 bits.
-  localparam int SLICE_WIDTH = 29;
+  // A slice adds at most five terms of 27 bits, so its sums fit 30 bits.
+  localparam int SLICE_WIDTH = 30;
 
   logic [1:0]  read_enable;
   logic [6:0]  read_address;
@@ -359,8 +359,8 @@ module smx_fragment_store #(
   assign push_b = f4_valid && f4_has_b && f4_final_b;
   assign fragment_a = compress(f4_result_a);
 
-  // Send B as it is, because a slice's own sum already fits a fragment.
-  assign fragment_b = {11'($signed(f4_exp_b)), f4_sum_b};
+  // Compress B as well, because five terms of one slice can need 30 bits.
+  assign fragment_b = compress({f4_exp_b, 54'($signed(f4_sum_b))});
 
   // Fragment queue
 
