@@ -200,11 +200,18 @@ module smx_stat_sender (
   logic [3:0]  tile_need_dot;
   logic [3:0][10:0] refill_local;
   logic [10:0] local_next [4];
-  logic [10:0] refill_after [4];
-  logic [10:0] refill_beyond [4];
+  logic [10:0] local_less [4];
+  logic [3:0][10:0] refill_after;
+  logic [3:0][10:0] refill_beyond;
+  logic [10:0] after_next [4];
+  logic [10:0] beyond_next [4];
   logic [3:0]  refill_double;
   logic [3:0]  refill_double_send;
   logic [10:0] refill_first [4];
+  logic [10:0] first_after [4];
+  logic [10:0] first_beyond [4];
+  logic [10:0] beyond_after [4];
+  logic [10:0] beyond_twice [4];
   logic [3:0]  refill_ok;
   logic [3:0]  refill_send;
   logic [3:0]  refill_done;
@@ -1278,26 +1285,59 @@ module smx_stat_sender (
     return next;
   endfunction
 
+  // Keep each tile's oldest refill not yet sent, which is also the local
+  // index of the refill that the tile sends next, and the two refills
+  // after it in registers beside it. A refill index is 256 or more, so the
+  // refill two after index i is next_refill(i + 2). The slot choice then
+  // compares flops with the credit, and every next value is a step from
+  // flops that the sends pick at the end.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       refill_first[t] = next_refill(11'd0, walk_pass, tile_segments[t]);
-      refill_after[t] = next_refill(refill_local[t] + 11'd1, current_pass, tile_segments[t]);
-      refill_beyond[t] = next_refill(refill_after[t] + 11'd1, current_pass, tile_segments[t]);
+      first_after[t] = next_refill(11'(CACHE_ENTRIES + 1), walk_pass, tile_segments[t]);
+      first_beyond[t] = next_refill(11'(CACHE_ENTRIES + 2), walk_pass, tile_segments[t]);
+      beyond_after[t] = next_refill(refill_beyond[t] + 11'd1, current_pass, tile_segments[t]);
+      beyond_twice[t] = next_refill(refill_beyond[t] + 11'd2, current_pass, tile_segments[t]);
     end
   end
 
-  // Keep each tile's oldest refill not yet sent, which is also the local
-  // index of the refill that the tile sends next.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       if (state == IDLE) begin
         local_next[t] = refill_first[t];
+        after_next[t] = first_after[t];
+        beyond_next[t] = first_beyond[t];
       end else if (refill_double_send[t]) begin
         local_next[t] = refill_beyond[t];
+        after_next[t] = beyond_after[t];
+        beyond_next[t] = beyond_twice[t];
       end else if (refill_done[t]) begin
         local_next[t] = refill_after[t];
+        after_next[t] = refill_beyond[t];
+        beyond_next[t] = beyond_after[t];
       end else begin
         local_next[t] = refill_local[t];
+        after_next[t] = refill_after[t];
+        beyond_next[t] = refill_beyond[t];
+      end
+    end
+  end
+
+  // next oldest unsent refill less one, for the shortest report
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [10:0] local_less_one;
+      logic [10:0] after_less_one;
+      logic [10:0] beyond_less_one;
+      local_less_one = refill_local[t] - 11'd1;
+      after_less_one = refill_after[t] - 11'd1;
+      beyond_less_one = refill_beyond[t] - 11'd1;
+      if (refill_double_send[t]) begin
+        local_less[t] = beyond_less_one;
+      end else if (refill_done[t]) begin
+        local_less[t] = after_less_one;
+      end else begin
+        local_less[t] = local_less_one;
       end
     end
   end
@@ -1305,6 +1345,8 @@ module smx_stat_sender (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       refill_local[t] <= local_next[t];
+      refill_after[t] <= after_next[t];
+      refill_beyond[t] <= beyond_next[t];
     end
   end
 
@@ -1371,6 +1413,8 @@ module smx_stat_sender (
         end
         if (rst || state != RUN) begin
           ready_through[k][t] <= 11'h7FF;
+        end else if (REFILL_LEAD - k <= 3) begin
+          ready_through[k][t] <= local_less[t];
         end else begin
           ready_through[k][t] <= ready_count - 11'd1;
         end
@@ -1437,6 +1481,10 @@ module smx_stat_sender (
       assert (!(desc_valid[0] && desc_occupancy == 4'(DESC_GROUPS) && !walk_load))
         else $error("descriptor queue overflow");
       for (int t = 0; t < 4; t++) begin
+        assert (state != RUN ||
+                (refill_after[t] == next_refill(refill_local[t] + 11'd1, current_pass, tile_segments[t]) &&
+                 refill_beyond[t] == next_refill(refill_after[t] + 11'd1, current_pass, tile_segments[t])))
+          else $error("kept refills after %0d differ, tile %0d", refill_local[t], t);
         assert (refill_count[t] + (REFILL_BITS+1)'(write_count[t]) <= (REFILL_BITS+1)'(TILE_REFILLS)
                 + (REFILL_BITS+1)'(refill_double_send[t] ? 2'd2 : 2'(refill_done[t])))
           else $error("refill queue overflow, tile %0d", t);
