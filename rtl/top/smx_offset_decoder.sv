@@ -540,17 +540,21 @@ module smx_offset_decoder
   // written into the FIFO, a cycle before the FIFO shows it, because that
   // cycle counts in the lead of the refills that the header's segments need.
   // The header that opens a window is read from the FIFO, since the window's
-  // counts restart at that edge.
+  // counts restart at that edge. The words of the FIFO's tail are replaced
+  // whenever the emitter does not need them, which keeps the write decision
+  // off the 256 selects, and only the valid bit waits for the write.
   always_comb begin
     describe_valid   = entry_undescribed;
     describe_offsets = entry_offsets;
     describe_count   = entry_count;
     describe_last    = entry_last;
-    if (header_write && !window_start) begin
-      describe_valid[fifo_write_slot]   = 1'b1;
+    if (port_header && !entry_undescribed[fifo_write_slot]) begin
       describe_offsets[fifo_write_slot] = header_clean;
       describe_count[fifo_write_slot]   = header_count;
       describe_last[fifo_write_slot]    = header_last;
+    end
+    if (header_write && !window_start) begin
+      describe_valid[fifo_write_slot] = 1'b1;
     end
   end
 
@@ -1068,6 +1072,8 @@ module smx_offset_decoder
                         join_group_local[k], join_local - 11'(count_ones(late_starts)));
         end
       end
+      assert (!header_write || !entry_undescribed[fifo_write_slot])
+        else $error("offset decoder: header written over an entry that the emitter still reads");
       assert (!port_header || header_opens || first_falls == (header_raw[0] < last_offset))
         else $error("offset decoder: first offset %0d compared wrongly with the last offset %0d", header_raw[0],
                     last_offset);
