@@ -675,8 +675,11 @@ module smx_stat_sender (
 
   assign read_granted = normal_read && refill_grant;
 
+  // Load the free entry in every cycle with room, so that the push
+  // decision does not gate the entry's words. A push needs room, and the
+  // entry at the write pointer is free whenever the queue has room.
   always_ff @(posedge clk) begin
-    if (request_push) begin
+    if (request_room) begin
       request_segment[request_write_pointer] <= view_segment;
       request_slots[request_write_pointer] <= new_slots;
       request_need_lse[request_write_pointer] <= new_need_lse;
@@ -729,13 +732,13 @@ module smx_stat_sender (
     end
   end
 
+  // Load the read's group in every cycle, because it is used only under
+  // data_valid, which follows the grant.
   always_ff @(posedge clk) begin
-    if (read_granted) begin
-      data_low <= read_segment[1:0];
-      data_slots <= read_slots;
-      data_need_lse <= read_need_lse;
-      data_need_dot <= read_need_dot;
-    end
+    data_low <= read_segment[1:0];
+    data_slots <= read_slots;
+    data_need_lse <= read_need_lse;
+    data_need_dot <= read_need_dot;
   end
 
   // Queue each tile's values in its own order, so that a tile waits only
@@ -1476,6 +1479,8 @@ module smx_stat_sender (
     if (!rst) begin
       assert (!fast || desc_segment_of[0] == early_read_segment)
         else $error("refill read ahead of the wrong descriptor group");
+      assert (!request_push || request_room)
+        else $error("refill request pushed without room");
       assert (!(normal_read && early_read))
         else $error("refill read of the walk and read ahead in one cycle");
       assert (!(desc_valid[0] && desc_occupancy == 4'(DESC_GROUPS) && !walk_load))
