@@ -329,8 +329,11 @@ module smx_stat_sender (
                 && state == RUN && !descriptors_done && desc_pass == current_pass && !stored_mode;
   assign fast_taken = fast && walk_finished;
 
+  // View the arriving group whenever the walk register is empty. Without
+  // fast no slot is active then, so only the walk register's valid bit
+  // picks the view, and fast meets the slots' logic at its end.
   always_comb begin
-    if (fast) begin
+    if (!walk_valid) begin
       view_segment = desc_segment_of[0];
       view_last = (desc_last & desc_valid) != 4'b0000;
       view_valid_slots = desc_valid;
@@ -1479,6 +1482,8 @@ module smx_stat_sender (
     if (!rst) begin
       assert (!fast || desc_segment_of[0] == early_read_segment)
         else $error("refill read ahead of the wrong descriptor group");
+      assert (walk_valid || (walk_offset == 2'd0 && (fast || active == 4'b0000)))
+        else $error("arriving group viewed with a walk offset or active slots");
       assert (!request_push || request_room)
         else $error("refill request pushed without room");
       assert (!(normal_read && early_read))
