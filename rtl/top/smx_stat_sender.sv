@@ -272,6 +272,10 @@ module smx_stat_sender (
   logic [1:0]  issued_pass;
   logic        issued_current;
   logic [10:0] credit_limit [4];
+  logic [3:0][10:0] issued_next;
+  logic [10:0] credit_next [4];
+  logic [3:0]  local_fits;
+  logic [3:0]  after_fits;
 
   // refill lead
   logic [10:0] unsent [4];
@@ -823,11 +827,11 @@ module smx_stat_sender (
       tile_has_refill[t] = refill_count[t] != '0;
       tile_need_lse[t] = tile_has_refill[t];
       tile_need_dot[t] = tile_has_refill[t] && current_pass == PASS_GRADIENT;
-      refill_ok[t] = tile_has_refill[t] && refill_local[t] < credit_limit[t];
+      refill_ok[t] = tile_has_refill[t] && local_fits[t];
       refill_kind[t] = refill_lse_sent[t];
       refill_pair[t] = refill_ok[t] && tile_need_dot[t] && !refill_lse_sent[t];
       refill_double[t] = refill_ok[t] && !tile_need_dot[t] && refill_count[t] >= (REFILL_BITS+1)'(2)
-                         && refill_after[t] < credit_limit[t];
+                         && after_fits[t];
       refill_value[t] = refill_kind[t] ? head_dot[t] : head_lse[t];
     end
   end
@@ -1241,27 +1245,34 @@ module smx_stat_sender (
 
   // Count each tile's issued local indices from REFILL_WINDOW up, so that
   // the count is the credit limit itself and the refill check needs no adder.
+  always_comb begin
+    issued_next = issued_limit;
+    if (delay_valid[ISSUE_DELAY-1]) begin
+      for (int t = 0; t < 4; t++) begin
+        if (delay_tile[ISSUE_DELAY-1] == 2'(t)) begin
+          if (delay_first[ISSUE_DELAY-1]) begin
+            issued_next[t] = 11'(REFILL_WINDOW) + 11'(delay_opened[ISSUE_DELAY-1]);
+          end else begin
+            issued_next[t] = issued_limit[t] + 11'(delay_opened[ISSUE_DELAY-1]);
+          end
+        end else if (delay_first[ISSUE_DELAY-1]) begin
+          issued_next[t] = 11'(REFILL_WINDOW);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issued_pass <= PASS_STATISTICS;
       for (int t = 0; t < 4; t++) begin
         issued_limit[t] <= 11'(REFILL_WINDOW);
       end
-    end else if (delay_valid[ISSUE_DELAY-1]) begin
-      if (delay_first[ISSUE_DELAY-1]) begin
+    end else begin
+      if (delay_valid[ISSUE_DELAY-1] && delay_first[ISSUE_DELAY-1]) begin
         issued_pass <= first_beat_pass;
       end
-      for (int t = 0; t < 4; t++) begin
-        if (delay_tile[ISSUE_DELAY-1] == 2'(t)) begin
-          if (delay_first[ISSUE_DELAY-1]) begin
-            issued_limit[t] <= 11'(REFILL_WINDOW) + 11'(delay_opened[ISSUE_DELAY-1]);
-          end else begin
-            issued_limit[t] <= issued_limit[t] + 11'(delay_opened[ISSUE_DELAY-1]);
-          end
-        end else if (delay_first[ISSUE_DELAY-1]) begin
-          issued_limit[t] <= 11'(REFILL_WINDOW);
-        end
-      end
+      issued_limit <= issued_next;
     end
   end
 
@@ -1353,6 +1364,45 @@ module smx_stat_sender (
       refill_local[t] <= local_next[t];
       refill_after[t] <= after_next[t];
       refill_beyond[t] <= beyond_next[t];
+    end
+  end
+
+  // Compare every value that the oldest refill and the one after it can
+  // take with the next cycle's credit, and let the sends pick the results,
+  // so that the slot choice starts at flops.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      credit_next[t] = (issued_pass == current_pass) ? issued_next[t] : 11'(REFILL_WINDOW);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      logic first_fits;
+      logic first_after_fits;
+      logic local_kept_fits;
+      logic after_kept_fits;
+      logic beyond_fits;
+      logic beyond_after_fits;
+      first_fits = refill_first[t] < credit_next[t];
+      first_after_fits = first_after[t] < credit_next[t];
+      local_kept_fits = refill_local[t] < credit_next[t];
+      after_kept_fits = refill_after[t] < credit_next[t];
+      beyond_fits = refill_beyond[t] < credit_next[t];
+      beyond_after_fits = beyond_after[t] < credit_next[t];
+      if (state == IDLE) begin
+        local_fits[t] <= first_fits;
+        after_fits[t] <= first_after_fits;
+      end else if (refill_double_send[t]) begin
+        local_fits[t] <= beyond_fits;
+        after_fits[t] <= beyond_after_fits;
+      end else if (refill_done[t]) begin
+        local_fits[t] <= after_kept_fits;
+        after_fits[t] <= beyond_fits;
+      end else begin
+        local_fits[t] <= local_kept_fits;
+        after_fits[t] <= after_kept_fits;
+      end
     end
   end
 
@@ -1484,6 +1534,11 @@ module smx_stat_sender (
         else $error("refill read ahead of the wrong descriptor group");
       assert (walk_valid || (walk_offset == 2'd0 && (fast || active == 4'b0000)))
         else $error("arriving group viewed with a walk offset or active slots");
+      for (int t = 0; t < 4; t++) begin
+        assert (state == IDLE || (local_fits[t] == (refill_local[t] < credit_limit[t]) &&
+                                  after_fits[t] == (refill_after[t] < credit_limit[t])))
+          else $error("registered credit compares differ, tile %0d", t);
+      end
       assert (!request_push || request_room)
         else $error("refill request pushed without room");
       assert (!(normal_read && early_read))
