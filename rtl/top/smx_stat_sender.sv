@@ -305,9 +305,11 @@ module smx_stat_sender (
     end
   end
 
-  // store each descriptor group whole
+  // Store each descriptor group whole. The entry at the write pointer is
+  // free while the queue has room, so it loads in every such cycle and the
+  // walk's decision only moves the pointer.
   always_ff @(posedge clk) begin
-    if (desc_valid[0] && !walk_direct && !fast_taken && !stored_mode) begin
+    if (desc_occupancy != 4'(DESC_GROUPS)) begin
       desc_fifo_pass[desc_write_pointer] <= desc_pass;
       desc_fifo_valid[desc_write_pointer] <= desc_valid;
       desc_fifo_last[desc_write_pointer] <= (desc_last & desc_valid) != 4'b0000;
