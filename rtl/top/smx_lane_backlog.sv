@@ -61,6 +61,7 @@ module smx_lane_backlog
     logic [4:0][3:0] half;
     logic [4:0][2:0] spare_left;
     logic [3:0][1:0] head_close;
+    logic [4:0][3:0][3:0] slice_need;
   } terms_t;
 
   function automatic mode_t decode(input logic [1:0] pass_now);
@@ -148,6 +149,17 @@ module smx_lane_backlog
                                     2'(starts[1] && (distance <= 1 || starts[0])) +
                                     2'(starts[2] && (distance == 0 || starts[0] || starts[1]));
     end
+
+    // Slices of the statistics and backward passes for every spare count
+    // and distance: the plain slices, the added ones of the first three rows
+    // and of the close starts, at most half the rest plus one.
+    for (int spare = 0; spare < 5; spare++) begin
+      for (int distance = 0; distance < 4; distance++) begin
+        logic [5:0] need;
+        need = 6'(result.slices[spare]) + 6'(result.head_close[distance]) + 6'(result.close_count);
+        result.slice_need[spare][distance] = (need > 6'(result.half[spare])) ? result.half[spare] : need[3:0];
+      end
+    end
     return result;
   endfunction
 
@@ -169,8 +181,6 @@ module smx_lane_backlog
     logic signed [7:0] opens_extra;
     logic signed [7:0] count;
     logic signed [7:0] slices;
-    logic signed [7:0] half;
-    logic signed [7:0] head_closing;
     logic signed [7:0] open_bound;
     logic signed [7:0] crowd_bound;
     logic              slices_fit;
@@ -186,12 +196,10 @@ module smx_lane_backlog
     opens_extra = 8'(block_first && !beat.head_start);
     count = $signed({3'd0, beat.start_count});
     slices = 8'(beat.slices[spare]);
-    half = 8'(beat.half[spare]);
-    head_closing = 8'(beat.head_close[distance]);
 
     // slices, with the added ones up to floor(rest / 2) + 1
     if (mode.deterministic) begin
-      slices_fit = $signed({4'd0, beat.close_count}) <= room - (slices + head_closing) || half <= room;
+      slices_fit = 8'(beat.slice_need[spare][distance]) <= room;
     end else begin
       slices_fit = slices <= room;
     end
@@ -230,14 +238,13 @@ module smx_lane_backlog
     logic signed [7:0] credit;
     logic signed [7:0] opens_extra;
     logic signed [7:0] count;
-    logic signed [7:0] close_count;
     logic signed [7:0] slices;
-    logic signed [7:0] half;
     logic signed [7:0] head_closing;
-    logic signed [7:0] slice_base;
     logic signed [7:0] slice_end;
-    logic signed [7:0] fetch_base;
-    logic signed [7:0] crowd_base;
+    logic signed [7:0] fetch_plain;
+    logic signed [7:0] fetch_crowd;
+    logic signed [7:0] fetch_idle;
+    logic              use_crowd;
     logic signed [7:0] fetch_end;
     logic              fetching;
     logic              crowded;
@@ -254,18 +261,12 @@ module smx_lane_backlog
     credit = 8'(state.credit);
     opens_extra = 8'(block_first && !beat.head_start);
     count = $signed({3'd0, beat.start_count});
-    close_count = $signed({4'd0, beat.close_count});
     slices = 8'(beat.slices[spare]);
-    half = 8'(beat.half[spare]);
     head_closing = 8'(beat.head_close[distance]);
 
     // every end below is one less, for the cycle that the counts move on
     if (mode.deterministic) begin
-      slice_base = (queued - 8'sd1) + (slices + head_closing);
-      slice_end = slice_base + close_count;
-      if (close_count > half - (slices + head_closing)) begin
-        slice_end = queued - 8'sd1 + half;
-      end
+      slice_end = queued - 8'sd1 + 8'(beat.slice_need[spare][distance]);
     end else begin
       slice_end = queued - 8'sd1 + slices;
     end
@@ -273,22 +274,28 @@ module smx_lane_backlog
     fetching = !mode.statistics && count > credit - opens_extra;
     crowded = busy && ((mode.normalize && count > 8'sd8 - opens_extra) ||
                        (mode.gradient && count > 8'sd7 - opens_extra));
+    // Add the count to both fetch bases before taking the larger one, and
+    // compare the slice end with every fetch end at once, so that a single
+    // select follows the adds.
     if (mode.normalize) begin
-      fetch_base = opens_extra + 8'sd2 * fetch - credit - 8'sd1;
-      crowd_base = opens_extra + 8'sd2 * queued + 8'sd4;
+      fetch_plain = (opens_extra + 8'sd2 * fetch - credit - 8'sd1 + count) >>> 1;
+      fetch_crowd = (opens_extra + 8'sd2 * queued + 8'sd4 + count) >>> 1;
     end else begin
-      fetch_base = opens_extra + fetch - credit - 8'sd1;
-      crowd_base = opens_extra + queued - 8'sd4;
+      fetch_plain = opens_extra + fetch - credit - 8'sd1 + count;
+      fetch_crowd = opens_extra + queued - 8'sd4 + count;
     end
-    if (crowded && crowd_base > fetch_base) begin
-      fetch_base = crowd_base;
+    fetch_idle = fetch - 8'sd1;
+    use_crowd = crowded && fetch_crowd > fetch_plain;
+    if (!fetching) begin
+      fetch_end = fetch_idle;
+      queue_end = (slice_end > fetch_idle) ? slice_end : fetch_idle;
+    end else if (use_crowd) begin
+      fetch_end = fetch_crowd;
+      queue_end = (slice_end > fetch_crowd) ? slice_end : fetch_crowd;
+    end else begin
+      fetch_end = fetch_plain;
+      queue_end = (slice_end > fetch_plain) ? slice_end : fetch_plain;
     end
-    fetch_end = fetch - 8'sd1;
-    if (fetching) begin
-      fetch_end = mode.normalize ? (count + fetch_base) >>> 1 : count + fetch_base;
-    end
-
-    queue_end = (slice_end > fetch_end) ? slice_end : fetch_end;
     result.queued = (queue_end < 8'sd0) ? 6'd0 : queue_end[5:0];
     result.fetch = (fetch_end < 8'sd0) ? 6'd0 : fetch_end[5:0];
 
