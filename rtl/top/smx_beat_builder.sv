@@ -46,6 +46,7 @@ module smx_beat_builder (
   output logic [3:0][5:0]       join_opens,
   output logic [15:0]           join_starts,
   output logic [4:0]            join_rows,
+  output logic [3:0]            join_close,
 
   output logic                  done
 );
@@ -68,6 +69,7 @@ module smx_beat_builder (
     logic        open;
     logic [4:0]  start_count;
     logic [2:0][4:0] early_count;
+    logic [3:0]  close_count;
     logic [1:0]  tile;
     logic        block_first;
   } counted_t;
@@ -135,6 +137,7 @@ module smx_beat_builder (
   logic             record_moves;
   logic [4:0]       record_starts;
   logic [2:0][4:0]  record_early;
+  logic [3:0]       record_close;
   counted_t         counted;
   logic             counted_valid;
   logic             counted_moves;
@@ -427,11 +430,19 @@ module smx_beat_builder (
 
   // Count the starts, and the starts in rows 0 to 4, 0 to 9 and 0 to 14,
   // which the refill check of the joining beat takes by groups of five rows.
+  // Count also the starts from row 3 on that lie within three rows after
+  // another start, for the lane backlog's slice terms.
   always_comb begin
+    logic [15:0] close;
     record_starts = count_ones(record.starts);
     for (int k = 0; k < 3; k++) begin
       record_early[k] = count_ones(record.starts & 16'((32'd1 << (5 * k + 5)) - 32'd1));
     end
+    close = '0;
+    for (int i = 3; i < 16; i++) begin
+      close[i] = record.starts[i] && |record.starts[i-3 +: 3];
+    end
+    record_close = 4'(count_ones(close));
   end
 
   // hold the counted beat for the local index stage
@@ -457,6 +468,7 @@ module smx_beat_builder (
       counted.open        <= record.open;
       counted.start_count <= record_starts;
       counted.early_count <= record_early;
+      counted.close_count <= record_close;
       counted.tile        <= wide_beats ? record.beat[3:2] : record.beat[4:3];
       counted.block_first <= wide_beats ? (record.beat[1:0] == 2'd0) : (record.beat[2:0] == 3'd0);
     end else if (end_settle && counted.beat == end_beat) begin
@@ -494,6 +506,7 @@ module smx_beat_builder (
   assign join_last = local_last[counted_tile];
   assign join_starts   = counted.starts;
   assign join_rows     = counted.rows;
+  assign join_close    = counted.close_count;
 
   // Keep the highest local index used so far in each tile, which starts
   // at -1, so that a beat's index needs one adder.

@@ -20,6 +20,7 @@ module smx_lane_backlog
   input  logic [1:0]       join_position,
   input  logic [15:0]      join_starts,
   input  logic [4:0]       join_rows,
+  input  logic [3:0]       join_close,
 
   output logic             idle_ok,
   output logic             data_ok
@@ -103,30 +104,35 @@ module smx_lane_backlog
     return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
-  // Count the starts, and the starts from row 3 on that lie within three
-  // rows after the previous start. Each of the latter can end a slice of the
-  // statistics and backward passes early. The first three rows depend on
-  // the distance carried from the previous beat.
-  function automatic terms_t beat_terms(input logic [15:0] starts, input logic [4:0] rows);
+  // Count the starts from row 3 on that lie within three rows after the
+  // previous start. Each can end a slice of the statistics and backward
+  // passes early. The first three rows depend on the distance carried from
+  // the previous beat. The beat builder counts them for the joining beat.
+  function automatic logic [3:0] close_starts(input logic [15:0] starts);
+    logic [15:0] close;
+    close = '0;
+    for (int i = 3; i < 16; i++) begin
+      close[i] = starts[i] && |starts[i-3 +: 3];
+    end
+    return 4'(count_ones(close));
+  endfunction
+
+  function automatic terms_t beat_terms(input logic [15:0] starts, input logic [4:0] rows,
+                                        input logic [3:0] close_count);
     terms_t      result;
     logic [5:0]  tail;
-    logic [15:0] close;
     result.rows = rows;
     result.head_start = starts[0];
     result.any_start = |starts;
-    close = '0;
     tail = '0;
     for (int i = 0; i < 16; i++) begin
       if (starts[i]) begin
         tail = 6'(rows) - 6'(i) - 6'd1;
       end
     end
-    for (int i = 3; i < 16; i++) begin
-      close[i] = starts[i] && |starts[i-3 +: 3];
-    end
     result.start_count = count_ones(starts);
-    result.close_count = 4'(count_ones(close));
-    result.close_any = |close;
+    result.close_count = close_count;
+    result.close_any = close_count != '0;
     result.tail = (tail > 6'd4) ? 3'd4 : tail[2:0];
 
     // Look the slice terms up by the row count, one table for each number
@@ -400,7 +406,7 @@ module smx_lane_backlog
 
   always_ff @(posedge clk) begin
     terms_t joining;
-    joining = beat_terms(join_starts, join_rows);
+    joining = beat_terms(join_starts, join_rows, join_close);
     for (int i = 0; i < 4; i++) begin
       if (join_valid && join_position == 2'(i)) begin
         queued_terms[i] <= joining;
@@ -531,7 +537,7 @@ module smx_lane_backlog
     if (!rst) begin
       for (int i = 0; i < 3; i++) begin
         if (beat_valid[i]) begin
-          assert (terms[i] == beat_terms(beat_starts[i], beat_rows[i]))
+          assert (terms[i] == beat_terms(beat_starts[i], beat_rows[i], close_starts(beat_starts[i])))
             else $error("lane backlog: kept terms of queue place %0d differ from the queue's beat", i);
         end
       end

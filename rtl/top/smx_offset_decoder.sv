@@ -159,6 +159,7 @@ module smx_offset_decoder
   logic [3:0]       join_missing;
   logic [15:0]      join_starts;
   logic [4:0]       join_rows;
+  logic [3:0]       join_close;
   logic [3:0]       supplied;
   logic [3:0]       unchecked;
   logic [3:0][6:0]  waiting_rows;
@@ -533,6 +534,7 @@ module smx_offset_decoder
     .join_opens          (join_opens),
     .join_starts         (join_starts),
     .join_rows           (join_rows),
+    .join_close          (join_close),
     .done                (builder_done)
   );
 
@@ -814,6 +816,7 @@ module smx_offset_decoder
     .join_position (join_position),
     .join_starts   (join_starts),
     .join_rows     (join_rows),
+    .join_close    (join_close),
     .idle_ok       (backlog_idle_ok),
     .data_ok       (backlog_data_ok)
   );

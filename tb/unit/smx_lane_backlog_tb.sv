@@ -19,6 +19,7 @@ module smx_lane_backlog_tb;
   logic [1:0]       join_position;
   logic [15:0]      join_starts;
   logic [4:0]       join_rows;
+  logic [3:0]       join_close;
   logic             idle_ok;
   logic             data_ok;
 
@@ -38,6 +39,7 @@ module smx_lane_backlog_tb;
     .join_position (join_position),
     .join_starts   (join_starts),
     .join_rows     (join_rows),
+    .join_close    (join_close),
     .idle_ok     (idle_ok),
     .data_ok     (data_ok)
   );
@@ -84,6 +86,10 @@ module smx_lane_backlog_tb;
     join_position = 2'(kept);
     join_starts = join_valid ? starts[next_beat] : '0;
     join_rows = join_valid ? 5'(rows[next_beat]) : '0;
+    join_close = '0;
+    for (int r = 3; r < 16; r++) begin
+      join_close += 4'(join_starts[r] && |join_starts[r-3 +: 3]);
+    end
   end
 
   always @(posedge clk) begin
