@@ -803,10 +803,15 @@ module smx_stat_sender (
     end
   end
 
+  // Load every free entry with its bank's value in each cycle. The entries
+  // that this cycle writes are free, and a free entry is read only after it
+  // is written, so the walk's decision stays off the 4,096 enables.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       for (int e = 0; e < TILE_REFILLS; e++) begin
-        if (bank_write[t][e % 4] && bank_row[t][e % 4] == 2'(e / 4)) begin
+        logic [REFILL_BITS-1:0] distance;
+        distance = REFILL_BITS'(e) - refill_head[t];
+        if ({1'b0, distance} >= refill_count[t]) begin
           refill_lse_of[t][e] <= bank_lse[t][e % 4];
           refill_dot_of[t][e] <= bank_dot[t][e % 4];
         end
@@ -1540,6 +1545,14 @@ module smx_stat_sender (
         assert (state == IDLE || (local_fits[t] == (refill_local[t] < credit_limit[t]) &&
                                   after_fits[t] == (refill_after[t] < credit_limit[t])))
           else $error("registered credit compares differ, tile %0d", t);
+      end
+      for (int t = 0; t < 4; t++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [REFILL_BITS-1:0] entry;
+          entry = {bank_row[t][b], 2'(b)};
+          assert (!bank_write[t][b] || {1'b0, REFILL_BITS'(entry - refill_head[t])} >= refill_count[t])
+            else $error("refill written into a held entry, tile %0d", t);
+        end
       end
       assert (!request_push || request_room)
         else $error("refill request pushed without room");
