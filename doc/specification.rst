@@ -1066,23 +1066,24 @@ unaligned_four cases and of the statistics pass of review_r3. The
 workload's first data beat comes three cycles later (workload_start_ns 88.4
 to 91.0 ns).
 
-In the normalize, backward and gradient passes, a data beat that opens a
-local index of 256 or above also waits for its refill (see Refills). The
-descriptor emitter reads a header beat from the port register in the cycle
-after its acceptance edge (the header beat that opens a window from the
-header FIFO a cycle later). The statistics sender reads the result words of
-the segments that the emitter describes in that same cycle, so it can send
-a refill 3 cycles after the acceptance edge, and the data beat can be
-accepted 6 cycles after the refill. For full rate where a tile's local
-indices pass 256, the header beat that ends a segment must therefore lead
-the data beat that holds the segment's first row by 9 cycles, one less for
-every five rows that the tile's lanes take before that row, down to 6
-cycles, besides any wait of the refills for the tile's bus slots. With
-segments of four rows, the header beat that ends a segment comes about six
-data beats and three header beats ahead of the segment's first row in
-normalize, which is enough. The window's last segments do not wait for their
-header beats, because the sender takes them from the statistics pass (see
-Statistics sender).
+In the normalize, backward and gradient passes, a data beat that opens a local
+index of 256 or above also waits for its refill (see Refills). The descriptor
+emitter reads a header beat from the port register in the cycle after its
+acceptance edge (the header beat that opens a window from the header FIFO a
+cycle later). Its view of the FIFO's tail takes the beat's offsets whenever
+the emitter does not need the entry there, so only the valid bit of the view
+waits for the FIFO's write decision. The statistics sender reads the result
+words of the segments that the emitter describes in that same cycle, so it can
+send a refill 3 cycles after the acceptance edge, and the data beat can be
+accepted 6 cycles after the refill. For full rate where a tile's local indices
+pass 256, the header beat that ends a segment must therefore lead the data
+beat that holds the segment's first row by 9 cycles, one less for every five
+rows that the tile's lanes take before that row, down to 6 cycles, besides any
+wait of the refills for the tile's bus slots. With segments of four rows, the
+header beat that ends a segment comes about six data beats and three header
+beats ahead of the segment's first row in normalize, which is enough. The
+window's last segments do not wait for their header beats, because the sender
+takes them from the statistics pass (see Statistics sender).
 
 The decoder counts a header beat as outstanding while its last offset lies
 beyond the row where the next data beat ends, as the header rules state. It
@@ -1196,7 +1197,13 @@ prefetch queue then become one bound on ``m`` (for example ``m <= credit +
 limit - fetch`` in backward and gradient), and the slices one bound on the
 close starts. The slice terms of a beat are listed by the spare lanes that it
 can join (0 to 4), and the close starts of its first three rows by the carried
-``distance``, so that the counts only pick finished terms.
+``distance``, so that the counts only pick finished terms. In the statistics
+and backward passes the slices that a beat adds, bounded by half the rest plus
+one, are kept for every pair of spare lanes and ``distance``, and the beat
+builder counts a beat's close starts in the stage in which it counts its
+starts. The fetch ends are formed with the beat's starts already added,
+before the larger one is taken, and the slice end is compared with each of
+them at once.
 
 Every term of a beat depends on its starts and rows alone, so the model forms
 them when the beat joins the decoder's queue, from the beat builder's counted
@@ -1338,6 +1345,13 @@ in one cycle, in the same cycle when no earlier read waits. The segments of a
 group are consecutive, and any three consecutive segments lie in at most one
 word of each bank, so one access to both banks of a kind returns them all.
 
+The walk looks at the emitter's outputs whenever its register is empty, and
+their slots are active only when the group is walked on arrival, so the
+register's valid bit picks what the walk sees. The descriptor queue's free
+entry, the free read request and the read's group load in every cycle in
+which they are free, and only their pointers and valid bits wait for the
+walk's decisions.
+
 In the statistics pass the sender also keeps the tiles that each segment
 touches, four bits a segment, in a store of 128 entries addressed by the
 segment number modulo 128, so that at the end of the pass the store holds the
@@ -1388,6 +1402,12 @@ refills of each kind. The tile's refill queue of 32 entries per kind therefore
 never overflows. A data beat opens at most 17 local indices, so the rule
 cannot hold back a refill that the next beat needs once the input waits.
 
+The sender keeps each tile's oldest unsent refill and the two after it in
+registers, and compares every value that the oldest and the next can take in
+the following cycle with that cycle's credit limit. The sends then only pick
+finished indices and compare results, and the choice of the slots starts at
+flops.
+
 A queue for each tile lets every tile take its refills while the others
 take theirs. The frozen RTL kept one queue of 16 segments for all tiles in
 segment order, so a tile's refills waited until the tiles before it had
@@ -1404,7 +1424,9 @@ The values that a tile takes in one cycle go to consecutive entries of its
 queue, and entry ``e`` is written through bank ``e mod 4`` of the queue, so
 each bank takes at most one of them. A bank picks its value from the four
 32-bit halves of the read words, and an entry only loads its bank's value.
-Letting every entry choose among the four slots of the group instead cost
+Every free entry loads it in each cycle, because the entries that a cycle
+writes are free and a free entry is read only after it is written, so the
+walk's decisions set no enable of the queue. Letting every entry choose among the four slots of the group instead cost
 15,882 cells in the flow's synthesis of the top (see RTL freeze). In the top
 bench a tile's queue reaches all 16 entries (tile 0 in ``+test=refill``) and
 14 in ``+test=latency``, counted with a probe on the queue counts. The read
@@ -1945,7 +1967,71 @@ select for the close decision                 848, 844 and 743 ps after. The hea
 Merge schedule forms its own copy of the      Into the descriptor FIFO's read pointers 825 ps,
 pipeline's advance from the receivers' ready  the fragment FIFOs' read pointers 792 ps, behind
 and the empty result stage                    the buffered advance; 735 and 688 ps after.
+Statistics sender keeps each tile's next two  Into the report registers 1,304 ps and the bus slots
+refills in registers beside the oldest unsent 1,302 ps, through two increments and compares of the
+one, with the report's values less one formed next refills, the slot choice and a decrement; 1,064
+from them                                     and 1,077 ps after.
+Offset decoder gives the emitter the header's Into the FIFO's described flags 1,237 ps, through
+words at the FIFO's tail whenever the emitter the write decision and the select of 256 bits; 1,132
+does not need the entry there, and only the   ps after.
+valid bit waits for the write
+Statistics sender loads the read's group and  Into the read's group 1,198 ps, behind the grant of
+the free read request in every cycle          the read; 798 ps after.
+Statistics sender's walk views the emitter's  Into the read request count 1,190 ps, through the
+outputs whenever its register is empty        walk-on-arrival decision before the view select;
+                                              1,074 ps after.
+Statistics sender compares every next value   Into the bus slots 1,018 ps and the report registers
+of the oldest refill and the one after it     1,005 ps, through the credit select and 11-bit
+with the next cycle's credit, in registers    compares before the slot choice; 964 and 954 ps
+                                              after.
+Statistics sender loads the descriptor        Into the queue's words 970 ps, behind the walk's
+queue's free entry in every cycle             decision; 364 ps after.
+Lane backlog keeps with a queued beat's terms Into the chosen counts 1,078 ps, the versions 1,072
+its slices in the statistics and backward     ps and the input stage's ready register 989 ps,
+passes for every spare count and distance,    through the slice terms' adds and compares after the
+and forms the fetch ends with the starts      spare select and a compare of the fetch bases before
+added before the larger one is taken          the add; 923, 919 and 909 ps after, the kept terms
+                                              767 to 938 ps.
+Beat builder counts a beat's close starts in  Into the lane backlog's kept terms 938 ps, through
+its record stage and gives the count with the the count of the close starts; 739 ps after. The
+joining beat                                  chosen counts moved from 923 to 958 ps with the
+                                              backlog's new mapping.
+Statistics sender loads every free entry of a Into the refill queues' words 999 ps, behind the
+tile's refill queue with its bank's value in  enables that the walk's writes decide; 952 ps after.
+each cycle
 ============================================= ====================================================
+
+With these changes the flow's synthesis of the top at d8cb598 (scratch
+build, OpenSTA at SS with an ideal clock and the tiles as black boxes) has
+134,446 cells and 17,562 um2 of its own, against 131,979 cells and
+17,239 um2 at c12726f. Its own paths in the clk domain still arrive later
+than 780 ps at 4,959 endpoints (5,945 at c12726f), 4,546 of them in the
+statistics sender:
+
+================================================ ============ ============
+Unit, worst register group                       c12726f      d8cb598
+================================================ ============ ============
+descriptor emitter and header FIFO (described)   1,237 ps     1,132 ps
+statistics sender                                1,304 ps     1,023 ps
+lane backlog (chosen counts)                     1,074 ps     958 ps
+offset decoder (wait counts)                     952 ps       927 ps
+input stage (ready register)                     948 ps       870 ps
+beat builder (frontier)                          841 ps       857 ps
+================================================ ============ ============
+
+The emitter's path runs from the header FIFO's pointers through the FIFO's
+tail view, its offset window and its take into the next slot and the FIFO's
+described flags. Giving the header's count and top a one-hot register in the
+input stage, forming the window's next place for every take, a separate select
+for the tail's words and forming the view after the window were tried and
+moved it by less than 60 ps or made it later, so none was kept. A backlog
+check formed for both block-first outcomes (chosen counts 1,095 to 1,052 ps
+for 2,066 more cells), a registered group flag for each tile in the sender
+(slot data 30 ps later) and the joining beat's wait counts formed for every
+tile (927 to 906 ps) were not kept either. The sender's walk of a group that
+arrives from the emitter (request count, refill queues) and the slot choice
+behind the result masks, the backlog's add of a beat, and the decoder's wait
+counts behind the joining beat's tile remain.
 
 The failing full-rate check of ``+test=latency`` led to this change:
 
