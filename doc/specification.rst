@@ -2026,12 +2026,13 @@ input stage, forming the window's next place for every take, a separate select
 for the tail's words and forming the view after the window were tried and
 moved it by less than 60 ps or made it later, so none was kept. A backlog
 check formed for both block-first outcomes (chosen counts 1,095 to 1,052 ps
-for 2,066 more cells), a registered group flag for each tile in the sender
-(slot data 30 ps later) and the joining beat's wait counts formed for every
-tile (927 to 906 ps) were not kept either. The sender's walk of a group that
-arrives from the emitter (request count, refill queues) and the slot choice
-behind the result masks, the backlog's add of a beat, and the decoder's wait
-counts behind the joining beat's tile remain.
+for 2,066 more cells, and after the slice table 958 to 943 ps with the input
+stage's ready register 870 to 930 ps), a registered group flag for each tile
+in the sender (slot data 30 ps later) and the joining beat's wait counts
+formed for every tile (927 to 906 ps) were not kept either. The sender's walk
+of a group that arrives from the emitter (request count, refill queues) and
+the slot choice behind the result masks, the backlog's add of a beat, and the
+decoder's wait counts behind the joining beat's tile remain.
 
 The failing full-rate check of ``+test=latency`` led to this change:
 
