@@ -200,11 +200,18 @@ module smx_stat_sender (
   logic [3:0]  tile_need_dot;
   logic [3:0][10:0] refill_local;
   logic [10:0] local_next [4];
-  logic [10:0] refill_after [4];
-  logic [10:0] refill_beyond [4];
+  logic [10:0] local_less [4];
+  logic [3:0][10:0] refill_after;
+  logic [3:0][10:0] refill_beyond;
+  logic [10:0] after_next [4];
+  logic [10:0] beyond_next [4];
   logic [3:0]  refill_double;
   logic [3:0]  refill_double_send;
   logic [10:0] refill_first [4];
+  logic [10:0] first_after [4];
+  logic [10:0] first_beyond [4];
+  logic [10:0] beyond_after [4];
+  logic [10:0] beyond_twice [4];
   logic [3:0]  refill_ok;
   logic [3:0]  refill_send;
   logic [3:0]  refill_done;
@@ -265,6 +272,10 @@ module smx_stat_sender (
   logic [1:0]  issued_pass;
   logic        issued_current;
   logic [10:0] credit_limit [4];
+  logic [3:0][10:0] issued_next;
+  logic [10:0] credit_next [4];
+  logic [3:0]  local_fits;
+  logic [3:0]  after_fits;
 
   // refill lead
   logic [10:0] unsent [4];
@@ -294,9 +305,11 @@ module smx_stat_sender (
     end
   end
 
-  // store each descriptor group whole
+  // Store each descriptor group whole. The entry at the write pointer is
+  // free while the queue has room, so it loads in every such cycle and the
+  // walk's decision only moves the pointer.
   always_ff @(posedge clk) begin
-    if (desc_valid[0] && !walk_direct && !fast_taken && !stored_mode) begin
+    if (desc_occupancy != 4'(DESC_GROUPS)) begin
       desc_fifo_pass[desc_write_pointer] <= desc_pass;
       desc_fifo_valid[desc_write_pointer] <= desc_valid;
       desc_fifo_last[desc_write_pointer] <= (desc_last & desc_valid) != 4'b0000;
@@ -322,8 +335,11 @@ module smx_stat_sender (
                 && state == RUN && !descriptors_done && desc_pass == current_pass && !stored_mode;
   assign fast_taken = fast && walk_finished;
 
+  // View the arriving group whenever the walk register is empty. Without
+  // fast no slot is active then, so only the walk register's valid bit
+  // picks the view, and fast meets the slots' logic at its end.
   always_comb begin
-    if (fast) begin
+    if (!walk_valid) begin
       view_segment = desc_segment_of[0];
       view_last = (desc_last & desc_valid) != 4'b0000;
       view_valid_slots = desc_valid;
@@ -668,8 +684,11 @@ module smx_stat_sender (
 
   assign read_granted = normal_read && refill_grant;
 
+  // Load the free entry in every cycle with room, so that the push
+  // decision does not gate the entry's words. A push needs room, and the
+  // entry at the write pointer is free whenever the queue has room.
   always_ff @(posedge clk) begin
-    if (request_push) begin
+    if (request_room) begin
       request_segment[request_write_pointer] <= view_segment;
       request_slots[request_write_pointer] <= new_slots;
       request_need_lse[request_write_pointer] <= new_need_lse;
@@ -722,13 +741,13 @@ module smx_stat_sender (
     end
   end
 
+  // Load the read's group in every cycle, because it is used only under
+  // data_valid, which follows the grant.
   always_ff @(posedge clk) begin
-    if (read_granted) begin
-      data_low <= read_segment[1:0];
-      data_slots <= read_slots;
-      data_need_lse <= read_need_lse;
-      data_need_dot <= read_need_dot;
-    end
+    data_low <= read_segment[1:0];
+    data_slots <= read_slots;
+    data_need_lse <= read_need_lse;
+    data_need_dot <= read_need_dot;
   end
 
   // Queue each tile's values in its own order, so that a tile waits only
@@ -784,10 +803,15 @@ module smx_stat_sender (
     end
   end
 
+  // Load every free entry with its bank's value in each cycle. The entries
+  // that this cycle writes are free, and a free entry is read only after it
+  // is written, so the walk's decision stays off the 4,096 enables.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       for (int e = 0; e < TILE_REFILLS; e++) begin
-        if (bank_write[t][e % 4] && bank_row[t][e % 4] == 2'(e / 4)) begin
+        logic [REFILL_BITS-1:0] distance;
+        distance = REFILL_BITS'(e) - refill_head[t];
+        if ({1'b0, distance} >= refill_count[t]) begin
           refill_lse_of[t][e] <= bank_lse[t][e % 4];
           refill_dot_of[t][e] <= bank_dot[t][e % 4];
         end
@@ -810,11 +834,11 @@ module smx_stat_sender (
       tile_has_refill[t] = refill_count[t] != '0;
       tile_need_lse[t] = tile_has_refill[t];
       tile_need_dot[t] = tile_has_refill[t] && current_pass == PASS_GRADIENT;
-      refill_ok[t] = tile_has_refill[t] && refill_local[t] < credit_limit[t];
+      refill_ok[t] = tile_has_refill[t] && local_fits[t];
       refill_kind[t] = refill_lse_sent[t];
       refill_pair[t] = refill_ok[t] && tile_need_dot[t] && !refill_lse_sent[t];
       refill_double[t] = refill_ok[t] && !tile_need_dot[t] && refill_count[t] >= (REFILL_BITS+1)'(2)
-                         && refill_after[t] < credit_limit[t];
+                         && after_fits[t];
       refill_value[t] = refill_kind[t] ? head_dot[t] : head_lse[t];
     end
   end
@@ -1228,27 +1252,34 @@ module smx_stat_sender (
 
   // Count each tile's issued local indices from REFILL_WINDOW up, so that
   // the count is the credit limit itself and the refill check needs no adder.
+  always_comb begin
+    issued_next = issued_limit;
+    if (delay_valid[ISSUE_DELAY-1]) begin
+      for (int t = 0; t < 4; t++) begin
+        if (delay_tile[ISSUE_DELAY-1] == 2'(t)) begin
+          if (delay_first[ISSUE_DELAY-1]) begin
+            issued_next[t] = 11'(REFILL_WINDOW) + 11'(delay_opened[ISSUE_DELAY-1]);
+          end else begin
+            issued_next[t] = issued_limit[t] + 11'(delay_opened[ISSUE_DELAY-1]);
+          end
+        end else if (delay_first[ISSUE_DELAY-1]) begin
+          issued_next[t] = 11'(REFILL_WINDOW);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issued_pass <= PASS_STATISTICS;
       for (int t = 0; t < 4; t++) begin
         issued_limit[t] <= 11'(REFILL_WINDOW);
       end
-    end else if (delay_valid[ISSUE_DELAY-1]) begin
-      if (delay_first[ISSUE_DELAY-1]) begin
+    end else begin
+      if (delay_valid[ISSUE_DELAY-1] && delay_first[ISSUE_DELAY-1]) begin
         issued_pass <= first_beat_pass;
       end
-      for (int t = 0; t < 4; t++) begin
-        if (delay_tile[ISSUE_DELAY-1] == 2'(t)) begin
-          if (delay_first[ISSUE_DELAY-1]) begin
-            issued_limit[t] <= 11'(REFILL_WINDOW) + 11'(delay_opened[ISSUE_DELAY-1]);
-          end else begin
-            issued_limit[t] <= issued_limit[t] + 11'(delay_opened[ISSUE_DELAY-1]);
-          end
-        end else if (delay_first[ISSUE_DELAY-1]) begin
-          issued_limit[t] <= 11'(REFILL_WINDOW);
-        end
-      end
+      issued_limit <= issued_next;
     end
   end
 
@@ -1278,26 +1309,59 @@ module smx_stat_sender (
     return next;
   endfunction
 
+  // Keep each tile's oldest refill not yet sent, which is also the local
+  // index of the refill that the tile sends next, and the two refills
+  // after it in registers beside it. A refill index is 256 or more, so the
+  // refill two after index i is next_refill(i + 2). The slot choice then
+  // compares flops with the credit, and every next value is a step from
+  // flops that the sends pick at the end.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       refill_first[t] = next_refill(11'd0, walk_pass, tile_segments[t]);
-      refill_after[t] = next_refill(refill_local[t] + 11'd1, current_pass, tile_segments[t]);
-      refill_beyond[t] = next_refill(refill_after[t] + 11'd1, current_pass, tile_segments[t]);
+      first_after[t] = next_refill(11'(CACHE_ENTRIES + 1), walk_pass, tile_segments[t]);
+      first_beyond[t] = next_refill(11'(CACHE_ENTRIES + 2), walk_pass, tile_segments[t]);
+      beyond_after[t] = next_refill(refill_beyond[t] + 11'd1, current_pass, tile_segments[t]);
+      beyond_twice[t] = next_refill(refill_beyond[t] + 11'd2, current_pass, tile_segments[t]);
     end
   end
 
-  // Keep each tile's oldest refill not yet sent, which is also the local
-  // index of the refill that the tile sends next.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       if (state == IDLE) begin
         local_next[t] = refill_first[t];
+        after_next[t] = first_after[t];
+        beyond_next[t] = first_beyond[t];
       end else if (refill_double_send[t]) begin
         local_next[t] = refill_beyond[t];
+        after_next[t] = beyond_after[t];
+        beyond_next[t] = beyond_twice[t];
       end else if (refill_done[t]) begin
         local_next[t] = refill_after[t];
+        after_next[t] = refill_beyond[t];
+        beyond_next[t] = beyond_after[t];
       end else begin
         local_next[t] = refill_local[t];
+        after_next[t] = refill_after[t];
+        beyond_next[t] = refill_beyond[t];
+      end
+    end
+  end
+
+  // next oldest unsent refill less one, for the shortest report
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [10:0] local_less_one;
+      logic [10:0] after_less_one;
+      logic [10:0] beyond_less_one;
+      local_less_one = refill_local[t] - 11'd1;
+      after_less_one = refill_after[t] - 11'd1;
+      beyond_less_one = refill_beyond[t] - 11'd1;
+      if (refill_double_send[t]) begin
+        local_less[t] = beyond_less_one;
+      end else if (refill_done[t]) begin
+        local_less[t] = after_less_one;
+      end else begin
+        local_less[t] = local_less_one;
       end
     end
   end
@@ -1305,6 +1369,47 @@ module smx_stat_sender (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       refill_local[t] <= local_next[t];
+      refill_after[t] <= after_next[t];
+      refill_beyond[t] <= beyond_next[t];
+    end
+  end
+
+  // Compare every value that the oldest refill and the one after it can
+  // take with the next cycle's credit, and let the sends pick the results,
+  // so that the slot choice starts at flops.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      credit_next[t] = (issued_pass == current_pass) ? issued_next[t] : 11'(REFILL_WINDOW);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      logic first_fits;
+      logic first_after_fits;
+      logic local_kept_fits;
+      logic after_kept_fits;
+      logic beyond_fits;
+      logic beyond_after_fits;
+      first_fits = refill_first[t] < credit_next[t];
+      first_after_fits = first_after[t] < credit_next[t];
+      local_kept_fits = refill_local[t] < credit_next[t];
+      after_kept_fits = refill_after[t] < credit_next[t];
+      beyond_fits = refill_beyond[t] < credit_next[t];
+      beyond_after_fits = beyond_after[t] < credit_next[t];
+      if (state == IDLE) begin
+        local_fits[t] <= first_fits;
+        after_fits[t] <= first_after_fits;
+      end else if (refill_double_send[t]) begin
+        local_fits[t] <= beyond_fits;
+        after_fits[t] <= beyond_after_fits;
+      end else if (refill_done[t]) begin
+        local_fits[t] <= after_kept_fits;
+        after_fits[t] <= beyond_fits;
+      end else begin
+        local_fits[t] <= local_kept_fits;
+        after_fits[t] <= after_kept_fits;
+      end
     end
   end
 
@@ -1371,6 +1476,8 @@ module smx_stat_sender (
         end
         if (rst || state != RUN) begin
           ready_through[k][t] <= 11'h7FF;
+        end else if (REFILL_LEAD - k <= 3) begin
+          ready_through[k][t] <= local_less[t];
         end else begin
           ready_through[k][t] <= ready_count - 11'd1;
         end
@@ -1432,11 +1539,32 @@ module smx_stat_sender (
     if (!rst) begin
       assert (!fast || desc_segment_of[0] == early_read_segment)
         else $error("refill read ahead of the wrong descriptor group");
+      assert (walk_valid || (walk_offset == 2'd0 && (fast || active == 4'b0000)))
+        else $error("arriving group viewed with a walk offset or active slots");
+      for (int t = 0; t < 4; t++) begin
+        assert (state == IDLE || (local_fits[t] == (refill_local[t] < credit_limit[t]) &&
+                                  after_fits[t] == (refill_after[t] < credit_limit[t])))
+          else $error("registered credit compares differ, tile %0d", t);
+      end
+      for (int t = 0; t < 4; t++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [REFILL_BITS-1:0] entry;
+          entry = {bank_row[t][b], 2'(b)};
+          assert (!bank_write[t][b] || {1'b0, REFILL_BITS'(entry - refill_head[t])} >= refill_count[t])
+            else $error("refill written into a held entry, tile %0d", t);
+        end
+      end
+      assert (!request_push || request_room)
+        else $error("refill request pushed without room");
       assert (!(normal_read && early_read))
         else $error("refill read of the walk and read ahead in one cycle");
       assert (!(desc_valid[0] && desc_occupancy == 4'(DESC_GROUPS) && !walk_load))
         else $error("descriptor queue overflow");
       for (int t = 0; t < 4; t++) begin
+        assert (state != RUN ||
+                (refill_after[t] == next_refill(refill_local[t] + 11'd1, current_pass, tile_segments[t]) &&
+                 refill_beyond[t] == next_refill(refill_after[t] + 11'd1, current_pass, tile_segments[t])))
+          else $error("kept refills after %0d differ, tile %0d", refill_local[t], t);
         assert (refill_count[t] + (REFILL_BITS+1)'(write_count[t]) <= (REFILL_BITS+1)'(TILE_REFILLS)
                 + (REFILL_BITS+1)'(refill_double_send[t] ? 2'd2 : 2'(refill_done[t])))
           else $error("refill queue overflow, tile %0d", t);
