@@ -8,6 +8,7 @@
     "rtl/common/smx_regfile_128x64.sv",
     "rtl/common/smx_reset_sync.sv",
     "rtl/common/smx_sync.sv",
+    "rtl/tile/smx_advance_pick.sv",
     "rtl/tile/smx_block_buffer.sv",
     "rtl/tile/smx_exp2_frac.sv",
     "rtl/tile/smx_fbus_station.sv",

@@ -598,18 +598,37 @@ module smx_stats_cache #(
   // one for the log-sum-exp field and one for the dot fields, so that the
   // lanes' candidates come from the entries through registered selects
   // only. A select moves on by the slice's advance of 0 to 5.
-  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0] select;
+  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0]      select;
+  logic [5:0][VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0] select_choice;
+  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0]      select_next;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < VISIBLE; k++) begin
-      for (int c = 0; c < 2; c++) begin
-        if (rst) begin
-          select[k][c] <= QUEUE_DEPTH'(1) << k;
-        end else begin
-          select[k][c] <= (select[k][c] << advance) | (select[k][c] >> (QUEUE_DEPTH - 32'(advance)));
+  // rotate by every advance, with the reset in each choice
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      for (int k = 0; k < VISIBLE; k++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (rst) begin
+            select_choice[a][k][c] = QUEUE_DEPTH'(1) << k;
+          end else begin
+            select_choice[a][k][c] = (select[k][c] << a) | (select[k][c] >> (QUEUE_DEPTH - a));
+          end
         end
       end
     end
+  end
+
+  // Pick the choice in a module of its own. Synthesis maps each module
+  // apart, so the late advance stays the last gate ahead of the registers.
+  smx_advance_pick #(
+    .WIDTH (VISIBLE * 2 * QUEUE_DEPTH)
+  ) u_select_pick (
+    .advance (advance),
+    .choice  (select_choice),
+    .picked  (select_next)
+  );
+
+  always_ff @(posedge clk) begin
+    select <= select_next;
   end
 
   // Combine the masked entries in a tree of ORs. An OR accumulated entry by

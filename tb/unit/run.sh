@@ -37,7 +37,7 @@ run_bench() {
 run_bench smx_exp2_frac_tb "$rtl/tile/smx_exp2_frac.sv"
 run_bench smx_stat_convert_tb "$rtl/tile/smx_stat_convert.sv"
 run_bench smx_stats_cache_tb "$rtl/common/smx_clock_gate.sv" "$rtl/common/smx_ram_256x64.sv" "$rtl/models/fakeram_256x64.sv" \
-  "$rtl/tile/smx_stat_convert.sv" "$rtl/tile/smx_stats_cache.sv"
+  "$rtl/tile/smx_stat_convert.sv" "$rtl/tile/smx_advance_pick.sv" "$rtl/tile/smx_stats_cache.sv"
 run_bench smx_lane_tb "$rtl/tile/smx_exp2_frac.sv" "$rtl"/tile/smx_lane*.sv
 run_bench smx_block_buffer_tb "$rtl/common/smx_clock_gate.sv" "$rtl/tile/smx_block_buffer.sv"
 run_bench smx_lane_backlog_tb "$rtl/top/smx_lane_backlog.sv"
