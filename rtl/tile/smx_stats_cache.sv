@@ -649,12 +649,21 @@ module smx_stats_cache #(
   end
 
   // take the entry of the last local index that the slice opens
+  logic [5:0][ENTRY_WIDTH-1:0] current_choice;
+  logic [ENTRY_WIDTH-1:0]      current_next;
+
+  assign current_choice = {visible, current};
+
+  smx_advance_pick #(
+    .WIDTH (ENTRY_WIDTH)
+  ) u_current_pick (
+    .advance (advance),
+    .choice  (current_choice),
+    .picked  (current_next)
+  );
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < VISIBLE; k++) begin
-      if (advance == 3'(k + 1)) begin
-        current <= visible[k];
-      end
-    end
+    current <= current_next;
   end
 
   // move the head and count the entries
