@@ -129,7 +129,6 @@ module smx_stats_cache #(
 
   // prefetch queue
   logic [QUEUE_BITS-1:0]         queue_head;
-  logic [QUEUE_BITS:0]           queue_head_sum;
   logic [QUEUE_BITS:0]           queue_end;
   logic [QUEUE_BITS-1:0]         queue_tail;
   logic [QUEUE_BITS-1:0]         queue_after_tail;
@@ -666,25 +665,45 @@ module smx_stats_cache #(
     current <= current_next;
   end
 
-  // move the head and count the entries
-  assign queue_head_sum = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(advance);
+  // move the head and count the entries for every advance
+  logic                             count_clear;
+  logic [QUEUE_BITS:0]              reserved_taken;
+  logic [5:0][QUEUE_BITS-1:0]       head_choice;
+  logic [5:0][QUEUE_BITS:0]         count_choice;
+  logic [5:0][QUEUE_BITS:0]         reserved_choice;
+  logic [5:0][3*QUEUE_BITS+1:0]     step_choice;
+  logic [3*QUEUE_BITS+1:0]          step_next;
+
+  assign count_clear = rst || pass_switch || pass_restart;
+  assign reserved_taken = reserved + ((part_go && !fetch_dot_part) ? (QUEUE_BITS+1)'(part_count) : '0);
+
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      logic [QUEUE_BITS:0] sum;
+      sum = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(a);
+      if (rst) begin
+        head_choice[a] = '0;
+      end else if (sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
+        head_choice[a] = QUEUE_BITS'(sum - (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      end else begin
+        head_choice[a] = QUEUE_BITS'(sum);
+      end
+      count_choice[a] = count_clear ? '0 : queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(a);
+      reserved_choice[a] = count_clear ? '0 : reserved_taken - (QUEUE_BITS+1)'(a);
+      step_choice[a] = {head_choice[a], count_choice[a], reserved_choice[a]};
+    end
+  end
+
+  smx_advance_pick #(
+    .WIDTH (3 * QUEUE_BITS + 2)
+  ) u_step_pick (
+    .advance (advance),
+    .choice  (step_choice),
+    .picked  (step_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head <= '0;
-    end else if (queue_head_sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
-      queue_head <= QUEUE_BITS'(queue_head_sum - (QUEUE_BITS+1)'(QUEUE_DEPTH));
-    end else begin
-      queue_head <= QUEUE_BITS'(queue_head_sum);
-    end
-    if (rst || pass_switch || pass_restart) begin
-      queue_count <= '0;
-      reserved <= '0;
-    end else begin
-      queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(advance);
-      reserved <= reserved + ((part_go && !fetch_dot_part) ? (QUEUE_BITS+1)'(part_count) : '0)
-                  - (QUEUE_BITS+1)'(advance);
-    end
+    {queue_head, queue_count, reserved} <= step_next;
   end
 
   assign available = queue_count >= (QUEUE_BITS+1)'(VISIBLE) ? 3'(VISIBLE) : 3'(queue_count);
