@@ -599,7 +599,6 @@ module smx_stats_cache #(
   // only. A select moves on by the slice's advance of 0 to 5.
   logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0]      select;
   logic [5:0][VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0] select_choice;
-  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0]      select_next;
 
   // rotate by every advance, with the reset in each choice
   always_comb begin
@@ -616,19 +615,6 @@ module smx_stats_cache #(
     end
   end
 
-  // Pick the choice in a module of its own. Synthesis maps each module
-  // apart, so the late advance stays the last gate ahead of the registers.
-  smx_advance_pick #(
-    .WIDTH (VISIBLE * 2 * QUEUE_DEPTH)
-  ) u_select_pick (
-    .advance (advance),
-    .choice  (select_choice),
-    .picked  (select_next)
-  );
-
-  always_ff @(posedge clk) begin
-    select <= select_next;
-  end
 
   // Combine the masked entries in a tree of ORs. An OR accumulated entry by
   // entry maps to a chain of sixteen gates in front of the lanes.
@@ -649,21 +635,8 @@ module smx_stats_cache #(
 
   // take the entry of the last local index that the slice opens
   logic [5:0][ENTRY_WIDTH-1:0] current_choice;
-  logic [ENTRY_WIDTH-1:0]      current_next;
 
   assign current_choice = {visible, current};
-
-  smx_advance_pick #(
-    .WIDTH (ENTRY_WIDTH)
-  ) u_current_pick (
-    .advance (advance),
-    .choice  (current_choice),
-    .picked  (current_next)
-  );
-
-  always_ff @(posedge clk) begin
-    current <= current_next;
-  end
 
   // move the head and count the entries for every advance
   logic                             count_clear;
@@ -672,7 +645,6 @@ module smx_stats_cache #(
   logic [5:0][QUEUE_BITS:0]         count_choice;
   logic [5:0][QUEUE_BITS:0]         reserved_choice;
   logic [5:0][3*QUEUE_BITS+1:0]     step_choice;
-  logic [3*QUEUE_BITS+1:0]          step_next;
 
   assign count_clear = rst || pass_switch || pass_restart;
   assign reserved_taken = reserved + ((part_go && !fetch_dot_part) ? (QUEUE_BITS+1)'(part_count) : '0);
@@ -694,16 +666,30 @@ module smx_stats_cache #(
     end
   end
 
+  // Pick every register that follows advance in a module of its own.
+  // Synthesis maps each module apart, so the late advance stays the last
+  // gate ahead of the registers, and it drives the inputs of one decode.
+  localparam int PICK_WIDTH = VISIBLE * 2 * QUEUE_DEPTH + ENTRY_WIDTH + 3 * QUEUE_BITS + 2;
+
+  logic [5:0][PICK_WIDTH-1:0] pick_choice;
+  logic [PICK_WIDTH-1:0]      picked;
+
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      pick_choice[a] = {step_choice[a], current_choice[a], select_choice[a]};
+    end
+  end
+
   smx_advance_pick #(
-    .WIDTH (3 * QUEUE_BITS + 2)
-  ) u_step_pick (
+    .WIDTH (PICK_WIDTH)
+  ) u_advance_pick (
     .advance (advance),
-    .choice  (step_choice),
-    .picked  (step_next)
+    .choice  (pick_choice),
+    .picked  (picked)
   );
 
   always_ff @(posedge clk) begin
-    {queue_head, queue_count, reserved} <= step_next;
+    {queue_head, queue_count, reserved, current, select} <= picked;
   end
 
   assign available = queue_count >= (QUEUE_BITS+1)'(VISIBLE) ? 3'(VISIBLE) : 3'(queue_count);
