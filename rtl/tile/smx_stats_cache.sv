@@ -86,6 +86,8 @@ module smx_stats_cache #(
   // prefetch
   logic [1:0]                    fetch_pass;
   logic [10:0]                   fetch_local;
+  logic [10:0]                   fetch_local_one;
+  logic [10:0]                   fetch_local_two;
   logic                          fetch_dot_part;
   // Keep the group count out of FSM recoding. Yosys recodes its two values
   // one-hot under the same bit names, which swaps their meaning against the RTL.
@@ -349,15 +351,29 @@ module smx_stats_cache #(
     assign refill_after_head[k] = refill_head[k][0] ? bank_value[0] : bank_value[1];
   end
 
+  // Form the head and count for every pop ahead of the pop, which comes
+  // late from the prefetch's decision.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
+      logic [REFILL_BITS:0] pushed;
+      pushed = refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1]);
       if (rst || pass_restart) begin
         refill_head[k] <= '0;
         refill_count[k] <= '0;
       end else begin
-        refill_head[k] <= refill_head[k] + REFILL_BITS'(refill_pop[k]);
-        refill_count[k] <= refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1])
-                           - (REFILL_BITS+1)'(refill_pop[k]);
+        case (refill_pop[k])
+          2'd0: begin
+            refill_count[k] <= pushed;
+          end
+          2'd1: begin
+            refill_head[k] <= refill_head[k] + REFILL_BITS'(1);
+            refill_count[k] <= pushed - (REFILL_BITS+1)'(1);
+          end
+          default: begin
+            refill_head[k] <= refill_head[k] + REFILL_BITS'(2);
+            refill_count[k] <= pushed - (REFILL_BITS+1)'(2);
+          end
+        endcase
         assert (refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1])
                 - (REFILL_BITS+1)'(refill_pop[k]) <= (REFILL_BITS+1)'(REFILL_DEPTH))
           else $error("refill queue overflow");
@@ -382,7 +398,9 @@ module smx_stats_cache #(
 
   // choose the source of the next local indices
   assign local_in_range = fetch_local < local_total;
-  assign pair_second = !fetch_local[0] && fetch_local + 11'd1 < local_total;
+  // An even index has its partner in range when the halves compare, which
+  // keeps an increment out of the compare.
+  assign pair_second = !fetch_local[0] && fetch_local[10:1] < local_total[10:1];
   assign lse_cached = fetch_local < 11'd256;
   assign dot_cached = fetch_local < 11'd256;
   assign with_dot = fetch_pass == PASS_GRADIENT;
@@ -449,6 +467,9 @@ module smx_stats_cache #(
   );
 
   // step the prefetch pointer
+  assign fetch_local_one = fetch_local + 11'd1;
+  assign fetch_local_two = fetch_local + 11'd2;
+
   always_ff @(posedge clk) begin
     if (rst || pass_restart) begin
       fetch_pass <= PASS_STATISTICS;
@@ -465,7 +486,7 @@ module smx_stats_cache #(
       if (part_go) begin
         fetch_dot_part <= !part_last;
         if (part_last) begin
-          fetch_local <= fetch_local + 11'(part_count);
+          fetch_local <= part_count[1] ? fetch_local_two : fetch_local_one;
         end
       end
     end
