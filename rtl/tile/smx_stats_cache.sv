@@ -126,7 +126,6 @@ module smx_stats_cache #(
   logic                          raw_odd;
   logic                          convert_valid;
   logic [1:0]                    convert_count;
-  logic                          convert_odd;
   logic [1:0][ENTRY_WIDTH-1:0]   converted;
 
   // prefetch queue
@@ -565,7 +564,6 @@ module smx_stats_cache #(
   // more cycle of lead but no entries, because reserved counts it.
   always_ff @(posedge clk) begin
     convert_count <= raw_count;
-    convert_odd <= raw_odd;
     if (rst || pass_switch || pass_restart) begin
       convert_valid <= 1'b0;
     end else begin
@@ -582,6 +580,18 @@ module smx_stats_cache #(
                       : QUEUE_BITS'(queue_end);
   assign queue_after_tail = queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + QUEUE_BITS'(1);
 
+  // Choose each bank's half a cycle ahead, so that the converted entries
+  // meet a registered select. The tail moves only with pushes, because an
+  // advance moves the head and the count alike, and a cleared count also
+  // clears the conversion stage, so no push follows it.
+  logic [1:0] push_high;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      push_high[b] <= (queue_tail[0] ^ push_count[0]) == 1'(b) ? raw_odd : 1'b1;
+    end
+  end
+
   // Queue entries alternate between two banks, each entry behind its own
   // clock gate, because the depth is even.
   for (genvar b = 0; b < 2; b++) begin : g_queue_bank
@@ -593,7 +603,7 @@ module smx_stats_cache #(
     assign own_first = queue_tail[0] == 1'(b);
     assign push = own_first ? push_count != 2'd0 : push_count == 2'd2;
     assign push_row = own_first ? queue_tail[QUEUE_BITS-1:1] : queue_after_tail[QUEUE_BITS-1:1];
-    assign push_entry = own_first ? converted[convert_odd] : converted[1];
+    assign push_entry = push_high[b] ? converted[1] : converted[0];
 
     for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_entry
       logic                   entry_clk;
