@@ -10,6 +10,7 @@ module smx_stat_convert (
   output logic signed [8:0]  dot_exp
 );
 
+  logic [54:0] lse_significand;
   logic [54:0] lse_product;
   logic        lse_sign;
   logic [7:0]  lse_field;
@@ -18,8 +19,15 @@ module smx_stat_convert (
   logic [4:0]  lse_count;
   logic [25:0] lse_magnitude;
 
-  // scale the significand by log2(e)
-  assign lse_product = {1'b1, lse_fp32[22:0]} * 55'd1549082005;
+  // Scale the significand by log2(e) as the sum of the constant's thirteen
+  // signed digits. Synthesis maps the sum to a shallower adder tree than the
+  // multiply by 1549082005.
+  assign lse_significand = {31'd0, 1'b1, lse_fp32[22:0]};
+  assign lse_product = (lse_significand << 31) - (lse_significand << 29) - (lse_significand << 26)
+                       + (lse_significand << 22) + (lse_significand << 20) + (lse_significand << 18)
+                       + (lse_significand << 16) + (lse_significand << 13) - (lse_significand << 9)
+                       - (lse_significand << 7) + (lse_significand << 4) + (lse_significand << 2)
+                       + lse_significand;
 
   // register the product and the raw dot
   always_ff @(posedge clk) begin
