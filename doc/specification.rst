@@ -755,6 +755,14 @@ and each lane picks one of the six. A slice enters S1 only when its
 ``entry[5]`` come from the queue through registered one-hot selects and
 ``entry[0]`` is a register, so ``stats_advance`` reaches no lane's data path.
 
+``stats_advance`` comes late in the cycle from the block buffer. Every
+register that follows it (the selects, ``entry[0]``, the queue's head, its
+entry count and its reserved count) therefore has its next value formed for
+each advance from 0 to 5 from registered state, and ``smx_advance_pick``, a
+module of its own, picks one of the six as the last logic ahead of the
+registers. Synthesis maps each module apart, so the adds and rotations are
+not built around the late advance, and the advance enters one decode.
+
 The decoder models the queue from these rates:
 
 ========== ============================== ==================== ================
@@ -1844,6 +1852,37 @@ lanes' S3                                   ``out_info`` through the row decode 
                                             beat's select. Synthesized tile after the change: no
                                             path from ``out_info`` into the station (543 ps
                                             before), and the output buffer has 2,025 fewer cells.
+Statistics cache forms the next value of    Synthesized tile before the cache's changes (flow
+its selects for every advance and picks one synthesis, OpenSTA, SS, ideal clock, no wires):
+by ``stats_advance`` in a module of its own ``select`` at 958 ps, through eight gates after
+(``smx_advance_pick``)                      ``stats_advance`` left the block buffer at 610 ps.
+                                            After the change 838 ps.
+Statistics cache picks ``entry[0]``'s       Synthesized tile after the change above: ``current``
+register in the same module                 at 1,007 ps through the mux of the visible entries
+                                            around ``stats_advance``; 834 ps after.
+Statistics cache forms the queue's head,    Synthesized tile after the change above:
+entry count and reserved count for every    ``queue_count`` at 975 ps and ``reserved`` at 960 ps
+advance and picks them in the same module   through their adds of ``stats_advance``; 880 ps
+                                            after.
+One pick module for the selects,            Synthesized tile after the change above: three pick
+``entry[0]`` and the counts                 modules put 11 loads on the block buffer's
+                                            ``stats_advance`` output, which took 74 ps. With one
+                                            module it drives 4 loads in 46 ps, and the registers
+                                            arrive 236 ps after that gate's input instead of 266
+                                            ps.
+Statistics cache steps its fetch pointer    Synthesized tile after the change above:
+and refill queues by increments formed      ``fetch_local`` at 718 ps (797 ps in an earlier
+ahead of the fetch decision, and checks a   build) and ``refill_count`` at 757 ps; 644 and 640 ps
+pair with the halves of the pointer and the after.
+total
+Statistics cache chooses each queue bank's  Synthesized tile after the change above: the queue
+half of a converted pair from a register    entries at 804 ps, through the conversion's shift and
+loaded a cycle ahead                        negation and a bank select of three gates; 780 ps
+                                            after, with a select of two.
+Statistics conversion scales by ``log2(e)`` Synthesized tile after the change above: ``lse_high``
+as the sum of the constant's thirteen       at 764 ps (793 ps in an earlier build) through the
+signed digits                               tree of the multiply by 1549082005; 734 ps after, and
+                                            the queue entries behind the second stage at 738 ps.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a
@@ -1854,6 +1893,13 @@ than 780 ps remain in the lanes' value half of S1 (890 ps through the
 value's scaling, the subtract of ``L`` and the fraction's add), in the block
 buffer's registers (850 to 940 ps) and in the statistics cache's prefetch
 selects (920 to 945 ps, behind the block buffer's ``advance``).
+The statistics cache's changes at the end of the table bring its registers
+that follow ``stats_advance`` to about 190 ps after the block buffer's
+output (787 ps with that output at 591 ps in the synthesis of the last
+change) and its other paths to 738 ps at worst (the queue entries behind the
+conversion). The tile then has 108,082 cells (108,945 before these changes).
+In the nine syntheses made for these changes the block buffer's
+``stats_advance`` output arrived between 591 and 724 ps.
 Note that the block buffer's arrivals move by up to 60 ps between builds in
 which its RTL does not change, because synthesis maps it differently when
 the rest of the tile changes.
