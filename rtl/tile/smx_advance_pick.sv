@@ -10,8 +10,8 @@ module smx_advance_pick #(
 
   logic [5:0] take;
 
-  // Decode 6 and 7 as 4 and 5. The lanes never advance by more than five,
-  // and the shorter terms keep the decode to one gate.
+  // Decode 6 and 7 as 4 and 5, which shortens the last two terms. The lanes
+  // never advance by more than five.
   assign take[0] = advance == 3'd0;
   assign take[1] = advance == 3'd1;
   assign take[2] = advance == 3'd2;

@@ -646,7 +646,6 @@ module smx_stats_cache #(
     end
   end
 
-
   // Combine the masked entries in a tree of ORs. An OR accumulated entry by
   // entry maps to a chain of sixteen gates in front of the lanes.
   always_comb begin
