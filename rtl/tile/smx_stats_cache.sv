@@ -86,6 +86,8 @@ module smx_stats_cache #(
   // prefetch
   logic [1:0]                    fetch_pass;
   logic [10:0]                   fetch_local;
+  logic [10:0]                   fetch_local_one;
+  logic [10:0]                   fetch_local_two;
   logic                          fetch_dot_part;
   // Keep the group count out of FSM recoding. Yosys recodes its two values
   // one-hot under the same bit names, which swaps their meaning against the RTL.
@@ -124,12 +126,10 @@ module smx_stats_cache #(
   logic                          raw_odd;
   logic                          convert_valid;
   logic [1:0]                    convert_count;
-  logic                          convert_odd;
   logic [1:0][ENTRY_WIDTH-1:0]   converted;
 
   // prefetch queue
   logic [QUEUE_BITS-1:0]         queue_head;
-  logic [QUEUE_BITS:0]           queue_head_sum;
   logic [QUEUE_BITS:0]           queue_end;
   logic [QUEUE_BITS-1:0]         queue_tail;
   logic [QUEUE_BITS-1:0]         queue_after_tail;
@@ -350,15 +350,29 @@ module smx_stats_cache #(
     assign refill_after_head[k] = refill_head[k][0] ? bank_value[0] : bank_value[1];
   end
 
+  // Form the head and count for every pop ahead of the pop, which comes
+  // late from the prefetch's decision.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
+      logic [REFILL_BITS:0] pushed;
+      pushed = refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1]);
       if (rst || pass_restart) begin
         refill_head[k] <= '0;
         refill_count[k] <= '0;
       end else begin
-        refill_head[k] <= refill_head[k] + REFILL_BITS'(refill_pop[k]);
-        refill_count[k] <= refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1])
-                           - (REFILL_BITS+1)'(refill_pop[k]);
+        case (refill_pop[k])
+          2'd0: begin
+            refill_count[k] <= pushed;
+          end
+          2'd1: begin
+            refill_head[k] <= refill_head[k] + REFILL_BITS'(1);
+            refill_count[k] <= pushed - (REFILL_BITS+1)'(1);
+          end
+          default: begin
+            refill_head[k] <= refill_head[k] + REFILL_BITS'(2);
+            refill_count[k] <= pushed - (REFILL_BITS+1)'(2);
+          end
+        endcase
         assert (refill_count[k] + (REFILL_BITS+1)'(refill_push[k][0]) + (REFILL_BITS+1)'(refill_push[k][1])
                 - (REFILL_BITS+1)'(refill_pop[k]) <= (REFILL_BITS+1)'(REFILL_DEPTH))
           else $error("refill queue overflow");
@@ -383,7 +397,9 @@ module smx_stats_cache #(
 
   // choose the source of the next local indices
   assign local_in_range = fetch_local < local_total;
-  assign pair_second = !fetch_local[0] && fetch_local + 11'd1 < local_total;
+  // An even index has its partner in range when the halves compare, which
+  // keeps an increment out of the compare.
+  assign pair_second = !fetch_local[0] && fetch_local[10:1] < local_total[10:1];
   assign lse_cached = fetch_local < 11'd256;
   assign dot_cached = fetch_local < 11'd256;
   assign with_dot = fetch_pass == PASS_GRADIENT;
@@ -450,6 +466,9 @@ module smx_stats_cache #(
   );
 
   // step the prefetch pointer
+  assign fetch_local_one = fetch_local + 11'd1;
+  assign fetch_local_two = fetch_local + 11'd2;
+
   always_ff @(posedge clk) begin
     if (rst || pass_restart) begin
       fetch_pass <= PASS_STATISTICS;
@@ -466,7 +485,7 @@ module smx_stats_cache #(
       if (part_go) begin
         fetch_dot_part <= !part_last;
         if (part_last) begin
-          fetch_local <= fetch_local + 11'(part_count);
+          fetch_local <= part_count[1] ? fetch_local_two : fetch_local_one;
         end
       end
     end
@@ -545,7 +564,6 @@ module smx_stats_cache #(
   // more cycle of lead but no entries, because reserved counts it.
   always_ff @(posedge clk) begin
     convert_count <= raw_count;
-    convert_odd <= raw_odd;
     if (rst || pass_switch || pass_restart) begin
       convert_valid <= 1'b0;
     end else begin
@@ -562,6 +580,18 @@ module smx_stats_cache #(
                       : QUEUE_BITS'(queue_end);
   assign queue_after_tail = queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + QUEUE_BITS'(1);
 
+  // Choose each bank's half a cycle ahead, so that the converted entries
+  // meet a registered select. The tail moves only with pushes, because an
+  // advance moves the head and the count alike, and a cleared count also
+  // clears the conversion stage, so no push follows it.
+  logic [1:0] push_high;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      push_high[b] <= (queue_tail[0] ^ push_count[0]) == 1'(b) ? raw_odd : 1'b1;
+    end
+  end
+
   // Queue entries alternate between two banks, each entry behind its own
   // clock gate, because the depth is even.
   for (genvar b = 0; b < 2; b++) begin : g_queue_bank
@@ -573,7 +603,7 @@ module smx_stats_cache #(
     assign own_first = queue_tail[0] == 1'(b);
     assign push = own_first ? push_count != 2'd0 : push_count == 2'd2;
     assign push_row = own_first ? queue_tail[QUEUE_BITS-1:1] : queue_after_tail[QUEUE_BITS-1:1];
-    assign push_entry = own_first ? converted[convert_odd] : converted[1];
+    assign push_entry = push_high[b] ? converted[1] : converted[0];
 
     for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_entry
       logic                   entry_clk;
@@ -598,15 +628,19 @@ module smx_stats_cache #(
   // one for the log-sum-exp field and one for the dot fields, so that the
   // lanes' candidates come from the entries through registered selects
   // only. A select moves on by the slice's advance of 0 to 5.
-  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0] select;
+  logic [VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0]      select;
+  logic [5:0][VISIBLE-1:0][1:0][QUEUE_DEPTH-1:0] select_choice;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < VISIBLE; k++) begin
-      for (int c = 0; c < 2; c++) begin
-        if (rst) begin
-          select[k][c] <= QUEUE_DEPTH'(1) << k;
-        end else begin
-          select[k][c] <= (select[k][c] << advance) | (select[k][c] >> (QUEUE_DEPTH - 32'(advance)));
+  // rotate by every advance, with the reset in each choice
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      for (int k = 0; k < VISIBLE; k++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (rst) begin
+            select_choice[a][k][c] = QUEUE_DEPTH'(1) << k;
+          end else begin
+            select_choice[a][k][c] = (select[k][c] << a) | (select[k][c] >> (QUEUE_DEPTH - a));
+          end
         end
       end
     end
@@ -630,33 +664,62 @@ module smx_stats_cache #(
   end
 
   // take the entry of the last local index that the slice opens
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < VISIBLE; k++) begin
-      if (advance == 3'(k + 1)) begin
-        current <= visible[k];
+  logic [5:0][ENTRY_WIDTH-1:0] current_choice;
+
+  assign current_choice = {visible, current};
+
+  // move the head and count the entries for every advance
+  logic                             count_clear;
+  logic [QUEUE_BITS:0]              reserved_taken;
+  logic [5:0][QUEUE_BITS-1:0]       head_choice;
+  logic [5:0][QUEUE_BITS:0]         count_choice;
+  logic [5:0][QUEUE_BITS:0]         reserved_choice;
+  logic [5:0][3*QUEUE_BITS+1:0]     step_choice;
+
+  assign count_clear = rst || pass_switch || pass_restart;
+  assign reserved_taken = reserved + ((part_go && !fetch_dot_part) ? (QUEUE_BITS+1)'(part_count) : '0);
+
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      logic [QUEUE_BITS:0] sum;
+      sum = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(a);
+      if (rst) begin
+        head_choice[a] = '0;
+      end else if (sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
+        head_choice[a] = QUEUE_BITS'(sum - (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      end else begin
+        head_choice[a] = QUEUE_BITS'(sum);
       end
+      count_choice[a] = count_clear ? '0 : queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(a);
+      reserved_choice[a] = count_clear ? '0 : reserved_taken - (QUEUE_BITS+1)'(a);
+      step_choice[a] = {head_choice[a], count_choice[a], reserved_choice[a]};
     end
   end
 
-  // move the head and count the entries
-  assign queue_head_sum = (QUEUE_BITS+1)'(queue_head) + (QUEUE_BITS+1)'(advance);
+  // Pick every register that follows advance in a module of its own.
+  // Synthesis maps each module apart, so the late advance stays the last
+  // gate ahead of the registers, and it drives the inputs of one decode.
+  localparam int PICK_WIDTH = VISIBLE * 2 * QUEUE_DEPTH + ENTRY_WIDTH + 3 * QUEUE_BITS + 2;
+
+  logic [5:0][PICK_WIDTH-1:0] pick_choice;
+  logic [PICK_WIDTH-1:0]      picked;
+
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      pick_choice[a] = {step_choice[a], current_choice[a], select_choice[a]};
+    end
+  end
+
+  smx_advance_pick #(
+    .WIDTH (PICK_WIDTH)
+  ) u_advance_pick (
+    .advance (advance),
+    .choice  (pick_choice),
+    .picked  (picked)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head <= '0;
-    end else if (queue_head_sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) begin
-      queue_head <= QUEUE_BITS'(queue_head_sum - (QUEUE_BITS+1)'(QUEUE_DEPTH));
-    end else begin
-      queue_head <= QUEUE_BITS'(queue_head_sum);
-    end
-    if (rst || pass_switch || pass_restart) begin
-      queue_count <= '0;
-      reserved <= '0;
-    end else begin
-      queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(advance);
-      reserved <= reserved + ((part_go && !fetch_dot_part) ? (QUEUE_BITS+1)'(part_count) : '0)
-                  - (QUEUE_BITS+1)'(advance);
-    end
+    {queue_head, queue_count, reserved, current, select} <= picked;
   end
 
   assign available = queue_count >= (QUEUE_BITS+1)'(VISIBLE) ? 3'(VISIBLE) : 3'(queue_count);
