@@ -170,58 +170,57 @@ puts "place: detailed_placement"
 detailed_placement
 estimate_parasitics -placement
 
-# Move the tile's slowest cells to SLVT by slack
+# Move the slowest cells to SLVT by slack
 # The specification allows 35% SLVT cells. A quarter of the cells, those of
 # least slack below 20 ps, are swapped here and the rest stays for the later
 # repairs. The setup repair alone swaps a cell at a time and, bounded as below,
 # left the tile at 4% SLVT and -0.335 ns; after this swap the same repair ends
-# at -0.172 ns (revision-2 placement record).
-if {!$top_level} {
-  set db [ord::get_db]
-  set logic_cells 0
-  set slvt_cells 0
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt] || [string match TAP* $master]} {
-      continue
-    }
-    incr logic_cells
-    if {$vt eq "SL"} {
-      incr slvt_cells
-      continue
-    }
-    set worst 1.0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
-        if {$slack ne "" && $slack < $worst} {
-          set worst $slack
-        }
+# at -0.172 ns (revision-2 placement record). The top's repair has its swaps
+# turned off (see below), so this is the top's only swap.
+set db [ord::get_db]
+set logic_cells 0
+set slvt_cells 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt] || [string match TAP* $master]} {
+    continue
+  }
+  incr logic_cells
+  if {$vt eq "SL"} {
+    incr slvt_cells
+    continue
+  }
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
       }
     }
-    if {$worst < 20e-12} {
-      lappend candidates [list $worst $inst]
-    }
   }
-  set room [expr {$logic_cells / 4 - $slvt_cells}]
-  set swapped 0
-  foreach candidate [lsort -real -index 0 $candidates] {
-    if {$swapped >= $room} {
-      break
-    }
-    set inst [lindex $candidate 1]
-    regsub {_(L|R)$} [[$inst getMaster] getName] _SL slvt_master
-    if {[$db findMaster $slvt_master] ne "NULL"} {
-      replace_cell [$inst getName] $slvt_master
-      incr swapped
-    }
+  if {$worst < 20} {
+    lappend candidates [list $worst $inst]
   }
-  estimate_parasitics -placement
-  puts "place: $swapped of [llength $candidates] cells below 20 ps of slack swapped to SLVT,\
-    [format %.1f [expr {100.0 * ($slvt_cells + $swapped) / $logic_cells}]]% SLVT,\
-    wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
+set room [expr {$logic_cells / 4 - $slvt_cells}]
+set swapped 0
+foreach candidate [lsort -real -index 0 $candidates] {
+  if {$swapped >= $room} {
+    break
+  }
+  set inst [lindex $candidate 1]
+  regsub {_(L|R)$} [[$inst getMaster] getName] _SL slvt_master
+  if {[$db findMaster $slvt_master] ne "NULL"} {
+    replace_cell [$inst getName] $slvt_master
+    incr swapped
+  }
+}
+estimate_parasitics -placement
+puts "place: $swapped of [llength $candidates] cells below 20 ps of slack swapped to SLVT,\
+  [format %.1f [expr {100.0 * ($slvt_cells + $swapped) / $logic_cells}]]% SLVT,\
+  wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 
 # Bound the setup repair, because a tile that misses by a whole cycle would take hours
 if {!$top_level} {
