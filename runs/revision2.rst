@@ -509,6 +509,47 @@ placed WNS was -878 ps on the statistics cache. The revision-2 tile needs a
 taller band or the bus pins moved towards the middle of the band, and
 either presses against the die-area limit.
 
+Delay target and repair trees
+-----------------------------
+
+The synthesis script gave ABC its delay target as a ``{D}`` placeholder
+inside the script file, but Yosys fills in the placeholder only in its own
+commands and not in a file that the script sources, so the netlists for 888
+and 600 ps came out byte for byte the same. With the target written into the
+file (``&nf -D 600``, ``upsize -D 600``, ``dnsize -D 600``) the tile had the
+same 108,945 cells, 14,028 um2 instead of 14,079 um2, and the same worst
+paths on the synthesized netlist (-115.5 ps and 533 failing endpoints at SS
+with an ideal clock and no wires). ABC already maps each module for its best
+delay, so a target below that gains nothing, and the script was left
+without one.
+
+The placed tile of run smx_tile-dae0b371-0269 had its worst paths behind
+selects of the block buffer with 260 to 330 loads, which repair_design had
+buffered as chains along their Steiner trees (81 trees of five or more
+levels, up to 17 buffers of about 20 ps each). Four variants of the place
+stage were run from that run's global placement (f7f50e0, 4 threads):
+
+=================================== ============ ========== ==========
+Place stage                         Before setup After the  TNS
+                                    repair       stage
+=================================== ============ ========== ==========
+As in the flow                      -596.5 ps    -162 ps    -59 ns
+``set_max_fanout 16``               -782.8 ps    -388 ps    -268 ns
+Deep trees rebuilt, 10 and 6 loads  -458.9 ps    -240 ps    -107 ns
+Deep trees rebuilt, 16 and 12 loads -411.3 ps    -212 ps    -78 ns
+=================================== ============ ========== ==========
+
+The fanout limit made repair_design build chains of BUFx2 cells that drive
+16 loads each, and the paths got longer. The rebuild took out the 87 trees
+of four or more levels with 24 or more loads after repair_design and split
+their loads in halves across the longer side until a group had at most 10
+(then 16) loads, with a buffer at each group's centre. The paths were
+shorter ahead of the setup repair, but the repair then ended worse than
+from the chains, so the rebuild was not taken into the flow. A fifth
+variant, ``repair_design -buffer_gain 4``, which the installed OpenROAD
+reports as deprecated, had not left repair_design after 100 minutes and
+was stopped.
+
 What was not run
 ----------------
 
