@@ -534,6 +534,12 @@ passes have no latency target and their grouping does not depend on timing.
 
 The block buffer's row select therefore never shares a cycle with S1.
 
+The slice's take, the count of rows that it uses (0 to LANES), is kept
+one-hot. Every register that the take steps (the slice register, the read
+pointer, the occupancy and the close counts) is formed for each of the six
+takes in parallel, with the held rows and their local indices counted
+one-hot, so the take picks each value through one AND-OR level.
+
 The station drives only ``ibus_e``. The block buffer loads its own copy of
 the station (the capture register) from the same ``ibus_w`` bits at the same
 edge, and every unit of the tile reads the beat from that copy, except that
@@ -548,19 +554,22 @@ leaves 288 ps at SS for the wire to the copy. At global placement of the
 tile at f5700d2 (before repair) the worst west pin to copy path kept 136 ps
 of slack.
 
-The rows that a lane reads from the station are picked by a word select in
-the slice register, which is loaded one cycle ahead with the layout of the
-next station beat (values or pairs). A station beat that fills lanes belongs
-to normalize or gradient, and the decoder never puts these passes on the bus
-before statistics and backward respectively, so the layout follows from the
-pass of the last first beat seen on the bus. When the slice register is
-empty the lanes take their pass from the same register. The block buffer
-asserts in simulation that the layout matches the station's pass on every
-normalize and gradient beat that it captures. Each lane ORs its held row
-with the station words that its select picks. Lane ``k`` can take only
-entries 0 to ``k + 1``, and it compares the gradient with the dot of each
-of them in parallel, so that only the pick of the results, the dot's
-alignment shift and the add of the fraction follow its take.
+The rows that a lane reads from the station are picked by a word select that
+the lane loads one cycle ahead, with the slice register, from the layout of
+the next station beat (values or pairs). A station beat that fills lanes
+belongs to normalize or gradient, and the decoder never puts these passes on
+the bus before statistics and backward respectively, so the layout follows
+from the pass of the last first beat seen on the bus. When the slice
+register is empty the lanes take their pass from the same register. The
+block buffer asserts in simulation that the layout matches the station's
+pass on every normalize and gradient beat that it captures. Each lane ORs
+its held row with the station words that its select picks. The selects of
+different lanes are often equal, and a register in the block buffer would be
+merged by synthesis into one that drives every lane, so each lane keeps its
+own. Lane ``k`` can take only entries 0 to ``k + 1``, and it compares the
+gradient with the dot of each of them in parallel, so that only the pick of
+the results, the dot's alignment shift and the add of the fraction follow
+its take.
 
 Synthesis maps each module for its own deepest path and relaxes every
 shorter path in the module to that depth. The lane therefore maps S2, S3 and
@@ -630,12 +639,12 @@ own copy of the station's starts of rows 0 to ``k`` and of the ``first`` bit
 at the edge that loads the capture register, beside its copy of the station
 words. The block buffer gives it registered bits of the slice register: the
 lane's held row flag and the one-hot count of local indices up to its held
-row, the one-hot count of the held rows' local indices, the station row that
-the lane reads, and whether row 0 of the station opens a local index without
-a start of its own (the tile's first row of a pass or a start between its
-blocks). The tile asserts in simulation that every busy lane takes the entry
-of the slice chosen, from the take that the block buffer still forms for the
-check.
+row, the one-hot count of the held rows' local indices, and whether row 0 of
+the station opens a local index without a start of its own (the tile's first
+row of a pass or a start between its blocks). The lane loads the station row
+that it reads in a register of its own, beside its word select. The tile
+asserts in simulation that every busy lane takes the entry of the slice
+chosen, from the take that the block buffer still forms for the check.
 
 Memories
 --------
@@ -1844,6 +1853,13 @@ lanes' S3                                   ``out_info`` through the row decode 
                                             beat's select. Synthesized tile after the change: no
                                             path from ``out_info`` into the station (543 ps
                                             before), and the output buffer has 2,025 fewer cells.
+Block buffer's take one-hot, the slice      Synthesized tile at c12726f (flow synthesis, OpenSTA,
+register's loads formed for every take      SS, ideal clock, no wires): block buffer at 900 ps at
+with one-hot counts, and each lane          worst (``held_starts``, ``held_grad`` 895 ps), 285
+loading its own word and row selects        failing endpoints, through the binary take and the
+                                            decode of the held count after its select. After the
+                                            change 879 ps (``beat_close``, ``held_grad`` 850 ps)
+                                            and 45 failing endpoints.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a

@@ -20,7 +20,7 @@ module smx_block_buffer #(
   output logic [LANES-1:0]       take_held,
   output logic [LANES-1:0][5:0]  take_held_hot,
   output logic [5:0]             take_base_hot,
-  output logic [LANES-1:0][LANES-1:0] take_row,
+  output logic [LANES-1:0][LANES-1:0] take_row_next,
   output logic                   take_forced,
 
   output logic                   pass_finished,
@@ -43,8 +43,8 @@ module smx_block_buffer #(
 
   output logic [LANES-1:0][15:0]          lane_held_value,
   output logic [LANES-1:0][15:0]          lane_held_grad,
-  output logic [LANES-1:0][2*LANES-1:0]   lane_value_select,
-  output logic [LANES-1:0][LANES-1:0]     lane_grad_select
+  output logic [LANES-1:0][2*LANES-1:0]   lane_value_select_next,
+  output logic [LANES-1:0][LANES-1:0]     lane_grad_select_next
 );
 
   import smx_pkg::*;
@@ -399,10 +399,11 @@ module smx_block_buffer #(
   logic [2:0]             held_stop_count;
   logic                   fill_ready;
   logic [LOOK-1:0][LOOK-1:0] fill_take;
-  logic [LANES-1:0][SPAN-1:0] fill_word;
-  logic [LANES-1:0][LANES-1:0] fill_grad;
   logic                   fill_pairs;
   logic                   fill_pairs_next;
+  logic [LOOK-1:0][LOOK-1:0]  fill_take_next;
+  logic [LANES-1:0][SPAN-1:0] fill_word_next;
+  logic [LANES-1:0][LANES-1:0] fill_grad_next;
 
   // Form two slices side by side: one from the held rows alone, and one
   // that fills the lanes after the held rows straight from the station.
@@ -783,7 +784,7 @@ module smx_block_buffer #(
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      take_row[k] = fill_take[k][LANES-1:0];
+      take_row_next[k] = fill_take_next[k][LANES-1:0] & {LANES{!rst}};
     end
   end
 
@@ -817,38 +818,52 @@ module smx_block_buffer #(
     end
   end
 
-  // Feed the lanes the held rows and a word select for each lane. The select
-  // is registered, and a lane past the slice's length is idle, so the
-  // station's rows reach the lanes without waiting for the fill decision or
-  // the station's pass. Each lane ORs the held row with the words that it
-  // selects from its own copy of the station.
+  // Feed the lanes the held rows and the next word select of each lane. A
+  // lane loads its select with its copy of the station, and a lane past the
+  // slice's length is idle, so the station's rows reach the lanes without
+  // waiting for the fill decision or the station's pass. Each lane ORs the
+  // held row with the words that it selects from its own copy of the
+  // station. The selects of different lanes are often equal, and the lanes
+  // load them to keep synthesis from merging them into one register that
+  // drives every lane.
   assign lane_held_value = held_value;
   assign lane_held_grad = held_grad;
-  assign lane_value_select = fill_word;
-  assign lane_grad_select = fill_grad;
+  assign lane_value_select_next = fill_word_next & {(LANES * SPAN){!rst}};
+  assign lane_grad_select_next = fill_grad_next & {(LANES * LANES){!rst}};
 
   // Step through the rows for every take at once, so that the take of the
   // slice only picks among finished results.
   logic [1:0]             retire_count;
   logic [3:0]             row_next;
-  logic [2:0]             take;
+  logic [LANES:0]         take_hot;
   logic [LANES:0][1:0]    retire_by;
   logic [LANES:0][3:0]    row_by;
+  logic [LANES:0][LANES-1:0] run_by;
+  logic [LANES:0][LANES:0] count_hot_by;
   logic [LANES:0][2:0]    count_by;
   logic [LANES:0]         waiting_by;
-  logic [LANES:0][LANES-1:0][2:0] held_before_by;
+  logic [LANES:0][LANES-1:0][5:0] held_before_hot_by;
+  logic [LANES:0][5:0]    held_total_hot_by;
   logic [LANES:0][2:0]    held_total_by;
   logic [LANES:0]         held_stop_by;
   logic [LANES:0][2:0]    held_stop_count_by;
 
-  assign take = issue_slice ? length : 3'd0;
+  // Keep the take one-hot, so that every register below picks its value
+  // with one AND-OR level rather than a decode after a binary select.
+  always_comb begin
+    for (int t = 0; t <= LANES; t++) begin
+      take_hot[t] = issue_slice ? length == 3'(t) : t == 0;
+    end
+  end
 
   always_comb begin
     logic [4:0] size;
     size = head_pairs ? 5'd8 : 5'd16;
     for (int t = 0; t <= LANES; t++) begin
       logic [4:0] consumed;
-      logic       counting;
+      logic [5:0] hot;
+      logic [5:0] stop_hot;
+      logic       stop;
       consumed = {1'b0, row} + 5'(t);
       retire_by[t] = 2'd0;
       row_by[t] = consumed[3:0];
@@ -864,38 +879,161 @@ module smx_block_buffer #(
         end
       end
 
-      // count the rows that the slice register will hold
+      // Count the rows that the slice register will hold as a run of row
+      // flags and its one-hot length, so that no adder follows the window.
+      for (int k = 0; k < LANES; k++) begin
+        run_by[t][k] = window_rows[t + k] && (k == 0 || run_by[t][k > 0 ? k - 1 : 0]);
+      end
+      count_hot_by[t][0] = !run_by[t][0];
+      for (int c = 1; c < LANES; c++) begin
+        count_hot_by[t][c] = run_by[t][c-1] && !run_by[t][c];
+      end
+      count_hot_by[t][LANES] = run_by[t][LANES-1];
       count_by[t] = '0;
-      counting = 1'b1;
-      for (int k = 0; k < LANES; k++) begin
-        if (counting && window_rows[t + k]) begin
-          count_by[t] = count_by[t] + 3'd1;
-        end else begin
-          counting = 1'b0;
-        end
+      waiting_by[t] = 1'b0;
+      for (int c = 0; c <= LANES; c++) begin
+        count_by[t] = count_by[t] | (3'(c) & {3{count_hot_by[t][c]}});
+        waiting_by[t] = waiting_by[t] | (count_hot_by[t][c] && window_waiting[t + c]);
       end
-      waiting_by[t] = window_waiting[t + 32'(count_by[t])];
 
-      // count the local indices that the held rows open
-      held_before_by[t] = '0;
-      held_total_by[t] = '0;
-      held_stop_by[t] = 1'b0;
-      held_stop_count_by[t] = '0;
+      // count the local indices that the held rows open, one-hot
+      hot = 6'd1;
+      stop = 1'b0;
+      stop_hot = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (3'(k) < count_by[t] && window_opens[t + k]) begin
-          held_total_by[t] = held_total_by[t] + 3'd1;
-        end
-        held_before_by[t][k] = held_total_by[t];
-        if (!held_stop_by[t] && 3'(k) < count_by[t] && window_block_last[t + k]) begin
-          held_stop_by[t] = 1'b1;
-          held_stop_count_by[t] = held_total_by[t];
-        end
+        hot = (run_by[t][k] && window_opens[t + k]) ? {hot[4:0], 1'b0} : hot;
+        held_before_hot_by[t][k] = hot;
+        stop_hot = stop_hot | (hot & {6{!stop && run_by[t][k] && window_block_last[t + k]}});
+        stop = stop || (run_by[t][k] && window_block_last[t + k]);
       end
+      held_total_hot_by[t] = hot;
+      held_total_by[t] = {hot[4] || hot[5], hot[2] || hot[3], hot[1] || hot[3] || hot[5]};
+      held_stop_by[t] = stop;
+      held_stop_count_by[t] = {stop_hot[4] || stop_hot[5], stop_hot[2] || stop_hot[3],
+                               stop_hot[1] || stop_hot[3] || stop_hot[5]};
     end
   end
 
-  assign retire_count = retire_by[take];
-  assign row_next = row_by[take];
+  // decode the loads for every take
+  logic [LANES:0][LOOK-1:0][LOOK-1:0]   fill_take_by;
+  logic [LANES:0][LANES-1:0][SPAN-1:0]  fill_word_by;
+  logic [LANES:0][LANES-1:0][LANES-1:0] fill_grad_by;
+  logic [LANES:0][3:0]                  occupancy_by;
+  logic [LANES:0][2:0]                  read_index_by;
+  logic [LANES:0][DEPTH-1:0]            read_entry_by;
+
+  always_comb begin
+    for (int t = 0; t <= LANES; t++) begin
+      // Lane k reads station row k - count, so each select is a wire of
+      // the one-hot count.
+      for (int k = 0; k < LOOK; k++) begin
+        fill_take_by[t][k] = '0;
+        for (int i = 0; i <= k; i++) begin
+          fill_take_by[t][k][i] = count_hot_by[t][k - i];
+        end
+      end
+      for (int k = 0; k < LANES; k++) begin
+        fill_word_by[t][k] = '0;
+        fill_grad_by[t][k] = '0;
+        for (int i = 0; i <= k; i++) begin
+          if (fill_pairs_next) begin
+            fill_word_by[t][k][2 * i] = count_hot_by[t][k - i];
+            fill_grad_by[t][k][i] = count_hot_by[t][k - i];
+          end else begin
+            fill_word_by[t][k][i] = count_hot_by[t][k - i];
+          end
+        end
+      end
+      occupancy_by[t] = occupancy + {3'd0, bus_own} - 4'(retire_by[t]);
+      read_index_by[t] = read_index + 3'(retire_by[t]);
+      case (retire_by[t])
+        2'd1: read_entry_by[t] = {read_entry[DEPTH-2:0], read_entry[DEPTH-1]};
+        2'd2: read_entry_by[t] = {read_entry[DEPTH-3:0], read_entry[DEPTH-1:DEPTH-2]};
+        default: read_entry_by[t] = read_entry;
+      endcase
+    end
+  end
+
+  // pick the loads of the take
+  logic [2:0]                 count_next;
+  logic                       waiting_next;
+  logic [LOOK-1:0]            rows_next;
+  logic [LOOK-1:0]            starts_next;
+  logic [LOOK-1:0]            opens_next;
+  logic [LOOK-1:0]            block_last_next;
+  logic [LOOK-1:0][2:0]       entry_next;
+  logic [LANES-1:0][15:0]     value_next;
+  logic [LANES-1:0][15:0]     grad_next;
+  logic                       tile_first_next;
+  logic [1:0]                 pass_next;
+  logic [5:0]                 slot_next;
+  logic [LANES-1:0][5:0]      before_hot_next;
+  logic [2:0]                 total_next;
+  logic [5:0]                 total_hot_next;
+  logic                       stop_next;
+  logic [2:0]                 stop_count_next;
+  logic [3:0]                 occupancy_next;
+  logic [2:0]                 read_index_next;
+  logic [DEPTH-1:0]           read_entry_next;
+
+  always_comb begin
+    retire_count = '0;
+    row_next = '0;
+    count_next = '0;
+    waiting_next = 1'b0;
+    rows_next = '0;
+    starts_next = '0;
+    opens_next = '0;
+    block_last_next = '0;
+    entry_next = '0;
+    value_next = '0;
+    grad_next = '0;
+    tile_first_next = 1'b0;
+    pass_next = '0;
+    slot_next = '0;
+    before_hot_next = '0;
+    total_next = '0;
+    total_hot_next = '0;
+    stop_next = 1'b0;
+    stop_count_next = '0;
+    fill_take_next = '0;
+    fill_word_next = '0;
+    fill_grad_next = '0;
+    occupancy_next = '0;
+    read_index_next = '0;
+    read_entry_next = '0;
+    for (int t = 0; t <= LANES; t++) begin
+      retire_count = retire_count | (retire_by[t] & {2{take_hot[t]}});
+      row_next = row_next | (row_by[t] & {4{take_hot[t]}});
+      count_next = count_next | (count_by[t] & {3{take_hot[t]}});
+      waiting_next = waiting_next | (waiting_by[t] & take_hot[t]);
+      for (int k = 0; k < LOOK; k++) begin
+        rows_next[k] = rows_next[k] | (window_rows[t + k] & take_hot[t]);
+        starts_next[k] = starts_next[k] | (window_starts[t + k] & take_hot[t]);
+        opens_next[k] = opens_next[k] | (window_opens[t + k] & take_hot[t]);
+        block_last_next[k] = block_last_next[k] | (window_block_last[t + k] & take_hot[t]);
+        entry_next[k] = entry_next[k] | (window_entry[t + k] & {3{take_hot[t]}});
+      end
+      for (int k = 0; k < LANES; k++) begin
+        value_next[k] = value_next[k] | (window_value[t + k] & {16{take_hot[t] && window_rows[t + k]}});
+        grad_next[k] = grad_next[k] | (window_grad[t + k] & {16{take_hot[t] && window_rows[t + k]}});
+      end
+      tile_first_next = tile_first_next | (window_tile_first[t] & take_hot[t]);
+      pass_next = pass_next | (window_pass[t] & {2{take_hot[t]}});
+      slot_next = slot_next | (window_slot[t] & {6{take_hot[t]}});
+      before_hot_next = before_hot_next | (held_before_hot_by[t] & {(6 * LANES){take_hot[t]}});
+      total_next = total_next | (held_total_by[t] & {3{take_hot[t]}});
+      total_hot_next = total_hot_next | (held_total_hot_by[t] & {6{take_hot[t]}});
+      stop_next = stop_next | (held_stop_by[t] & take_hot[t]);
+      stop_count_next = stop_count_next | (held_stop_count_by[t] & {3{take_hot[t]}});
+      fill_take_next = fill_take_next | (fill_take_by[t] & {(LOOK * LOOK){take_hot[t]}});
+      fill_word_next = fill_word_next | (fill_word_by[t] & {(SPAN * LANES){take_hot[t]}});
+      fill_grad_next = fill_grad_next | (fill_grad_by[t] & {(LANES * LANES){take_hot[t]}});
+      occupancy_next = occupancy_next | (occupancy_by[t] & {4{take_hot[t]}});
+      read_index_next = read_index_next | (read_index_by[t] & {3{take_hot[t]}});
+      read_entry_next = read_entry_next | (read_entry_by[t] & {DEPTH{take_hot[t]}});
+    end
+  end
 
   // load the slice register from the window
   always_ff @(posedge clk) begin
@@ -909,43 +1047,19 @@ module smx_block_buffer #(
       held_stop_count <= '0;
       fill_ready <= 1'b1;
       fill_take <= '0;
-      fill_word <= '0;
-      fill_grad <= '0;
       fill_pairs <= 1'b1;
     end else begin
-      for (int k = 0; k < LOOK; k++) begin
-        held_rows[k] <= window_rows[4'(take) + 4'(k)];
-      end
-      held_count <= count_by[take];
-      fill_ready <= waiting_by[take];
-      for (int k = 0; k < LANES; k++) begin
-        held_before_hot[k] <= 6'(1) << held_before_by[take][k];
-      end
-      held_total <= held_total_by[take];
-      held_total_hot <= 6'(1) << held_total_by[take];
-      held_stop <= held_stop_by[take];
-      held_stop_count <= held_stop_count_by[take];
-      for (int k = 0; k < LOOK; k++) begin
-        fill_take[k] <= '0;
-        if (3'(k) >= count_by[take]) begin
-          fill_take[k][3'(k) - count_by[take]] <= 1'b1;
-        end
-      end
+      held_rows <= rows_next;
+      held_count <= count_next;
+      fill_ready <= waiting_next;
+      held_before_hot <= before_hot_next;
+      held_total <= total_next;
+      held_total_hot <= total_hot_next;
+      held_stop <= stop_next;
+      held_stop_count <= stop_count_next;
+      fill_take <= fill_take_next;
 
-      // select the words of the next station beat by its layout
       fill_pairs <= fill_pairs_next;
-      for (int k = 0; k < LANES; k++) begin
-        fill_word[k] <= '0;
-        fill_grad[k] <= '0;
-        if (3'(k) >= count_by[take]) begin
-          if (fill_pairs_next) begin
-            fill_word[k][2 * (3'(k) - count_by[take])] <= 1'b1;
-            fill_grad[k][3'(k) - count_by[take]] <= 1'b1;
-          end else begin
-            fill_word[k][3'(k) - count_by[take]] <= 1'b1;
-          end
-        end
-      end
     end
   end
 
@@ -959,20 +1073,16 @@ module smx_block_buffer #(
   // the lanes read the held words without the row flags.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      logic kept;
-      kept = !rst && window_rows[4'(take) + 4'(k)];
-      held_value[k] <= window_value[4'(take) + 4'(k)] & {16{kept}};
-      held_grad[k] <= window_grad[4'(take) + 4'(k)] & {16{kept && head_pairs}};
+      held_value[k] <= value_next[k] & {16{!rst}};
+      held_grad[k] <= grad_next[k] & {16{!rst && head_pairs}};
     end
-    for (int k = 0; k < LOOK; k++) begin
-      held_starts[k] <= window_starts[4'(take) + 4'(k)];
-      held_opens[k] <= window_opens[4'(take) + 4'(k)];
-      held_block_last[k] <= window_block_last[4'(take) + 4'(k)];
-      held_entry[k] <= window_entry[4'(take) + 4'(k)];
-    end
-    held_tile_first <= window_tile_first[4'(take)];
-    held_pass <= window_pass[4'(take)];
-    held_slot <= window_slot[4'(take)];
+    held_starts <= starts_next;
+    held_opens <= opens_next;
+    held_block_last <= block_last_next;
+    held_entry <= entry_next;
+    held_tile_first <= tile_first_next;
+    held_pass <= pass_next;
+    held_slot <= slot_next;
   end
 
   // track the open segment
@@ -987,7 +1097,7 @@ module smx_block_buffer #(
   // A slice that takes rows of the station beat already saw where the open
   // segment ended, so the station beat's own start needs no flush.
   assign station_taken = issue_slice && fill && length > held_count;
-  assign remain = remain_by[take];
+  assign remain = |(remain_by & take_hot);
 
   always_comb begin
     if (issue_slice) begin
@@ -1028,6 +1138,7 @@ module smx_block_buffer #(
   logic [LANES:0][1:0]      head_close_by;
   logic [LANES:0][1:0][1:0] close_pending_by;
   logic                     pending_allowed;
+  logic [1:0]               close_pending_next;
 
   always_comb begin
     for (int t = 0; t <= LANES; t++) begin
@@ -1054,10 +1165,22 @@ module smx_block_buffer #(
     end
   end
 
-  assign head_close = head_close_by[take];
+  always_comb begin
+    head_close = '0;
+    for (int t = 0; t <= LANES; t++) begin
+      head_close = head_close | (head_close_by[t] & {2{take_hot[t]}});
+    end
+  end
   assign complete_beat = head_close != 2'd0;
   assign pending_allowed = close_pending != 2'd0 && (!flush_pending || issue_flush);
   assign complete_pending = pending_allowed && !complete_beat;
+
+  always_comb begin
+    close_pending_next = '0;
+    for (int t = 0; t <= LANES; t++) begin
+      close_pending_next = close_pending_next | (close_pending_by[t][pending_allowed] & {2{take_hot[t]}});
+    end
+  end
   assign complete = complete_beat || complete_pending;
   assign complete_pass = complete_beat ? head_pass : finish_pass;
   assign complete_total = complete_beat ? slice_count : local_count;
@@ -1087,13 +1210,9 @@ module smx_block_buffer #(
       pass_restart <= 1'b0;
       started_pass <= PASS_GRADIENT;
     end else begin
-      occupancy <= occupancy + {3'd0, bus_own} - 4'(retire_count);
-      read_index <= read_index + 3'(retire_count);
-      if (retire_count == 2'd1) begin
-        read_entry <= {read_entry[DEPTH-2:0], read_entry[DEPTH-1]};
-      end else if (retire_count == 2'd2) begin
-        read_entry <= {read_entry[DEPTH-3:0], read_entry[DEPTH-1:DEPTH-2]};
-      end
+      occupancy <= occupancy_next;
+      read_index <= read_index_next;
+      read_entry <= read_entry_next;
       row <= row_next;
 
       // capture a beat of this tile
@@ -1128,7 +1247,7 @@ module smx_block_buffer #(
           flush_pending <= 1'b1;
         end
       end
-      close_pending <= close_pending_by[take][pending_allowed];
+      close_pending <= close_pending_next;
       if (close_event && remain) begin
         beat_close[latest_index] <= beat_close[latest_index] + 2'd1;
       end

@@ -10,15 +10,15 @@ module smx_lane #(
   input  logic [15:0]             in_held_value,
   input  logic [15:0]             in_held_grad,
   input  logic [2*ROWS-1:0][15:0] in_bus_words,
-  input  logic [2*ROWS-2:0]       in_value_select,
-  input  logic [ROWS-1:0]         in_grad_select,
+  input  logic [2*ROWS-2:0]       in_value_select_next,
+  input  logic [ROWS-1:0]         in_grad_select_next,
   input  logic [ROWS-1:0]         in_bus_starts,
   input  logic                    in_bus_first,
   input  logic [ROWS:0][60:0]     in_entries,
   input  logic                    in_take_held,
   input  logic [ROWS:0]           in_take_held_hot,
   input  logic [ROWS:0]           in_take_base_hot,
-  input  logic [ROWS-1:0]         in_take_row,
+  input  logic [ROWS-1:0]         in_take_row_next,
   input  logic                    in_take_forced,
   input  logic [INFO_WIDTH-1:0]   in_info,
   output logic                  out_valid,
@@ -44,6 +44,17 @@ module smx_lane #(
     in_words <= in_bus_words;
     in_starts <= in_bus_starts;
     in_first <= in_bus_first;
+  end
+
+  // load the lane's own word and row selects
+  logic [2*ROWS-2:0] value_select;
+  logic [ROWS-1:0]   grad_select;
+  logic [ROWS-1:0]   take_row;
+
+  always_ff @(posedge clk) begin
+    value_select <= in_value_select_next;
+    grad_select <= in_grad_select_next;
+    take_row <= in_take_row_next;
   end
 
   // S1: scale, subtract and align
@@ -78,15 +89,15 @@ module smx_lane #(
     .in_held_value    (in_held_value),
     .in_held_grad     (in_held_grad),
     .in_words         (in_words),
-    .in_value_select  (in_value_select),
-    .in_grad_select   (in_grad_select),
+    .in_value_select  (value_select),
+    .in_grad_select   (grad_select),
     .in_starts        (in_starts),
     .in_first         (in_first),
     .in_entries       (in_entries),
     .in_take_held     (in_take_held),
     .in_take_held_hot (in_take_held_hot),
     .in_take_base_hot (in_take_base_hot),
-    .in_take_row      (in_take_row),
+    .in_take_row      (take_row),
     .in_take_forced   (in_take_forced),
     .in_info          (in_info),
     .s1_valid         (s1_valid),
@@ -120,15 +131,15 @@ module smx_lane #(
     .in_held_value    (in_held_value),
     .in_held_grad     (in_held_grad),
     .in_words         (in_words),
-    .in_value_select  (in_value_select),
-    .in_grad_select   (in_grad_select),
+    .in_value_select  (value_select),
+    .in_grad_select   (grad_select),
     .in_starts        (in_starts),
     .in_first         (in_first),
     .in_entries       (in_entries),
     .in_take_held     (in_take_held),
     .in_take_held_hot (in_take_held_hot),
     .in_take_base_hot (in_take_base_hot),
-    .in_take_row      (in_take_row),
+    .in_take_row      (take_row),
     .in_take_forced   (in_take_forced),
     .in_info          (in_info),
     .s1_valid         (),

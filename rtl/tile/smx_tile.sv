@@ -45,7 +45,7 @@ module smx_tile #(
   logic [LANES-1:0]              take_held;
   logic [LANES-1:0][5:0]         take_held_hot;
   logic [5:0]                    take_base_hot;
-  logic [LANES-1:0][LANES-1:0]   take_row;
+  logic [LANES-1:0][LANES-1:0]   take_row_next;
   logic                          take_forced;
   logic                          pass_finished;
   logic                          pass_restart;
@@ -66,8 +66,8 @@ module smx_tile #(
   logic [LANES-1:0][5:0]         lane_slot;
   logic [LANES-1:0][15:0]        lane_held_value;
   logic [LANES-1:0][15:0]        lane_held_grad;
-  logic [LANES-1:0][2*LANES-1:0] lane_value_select;
-  logic [LANES-1:0][LANES-1:0]   lane_grad_select;
+  logic [LANES-1:0][2*LANES-1:0] lane_value_select_next;
+  logic [LANES-1:0][LANES-1:0]   lane_grad_select_next;
 
   logic [5:0][60:0]              stats_entry;
 
@@ -170,7 +170,7 @@ module smx_tile #(
     .take_held         (take_held),
     .take_held_hot     (take_held_hot),
     .take_base_hot     (take_base_hot),
-    .take_row          (take_row),
+    .take_row_next     (take_row_next),
     .take_forced       (take_forced),
     .pass_finished     (pass_finished),
     .local_total       (local_total),
@@ -190,8 +190,8 @@ module smx_tile #(
     .lane_slot         (lane_slot),
     .lane_held_value   (lane_held_value),
     .lane_held_grad    (lane_held_grad),
-    .lane_value_select (lane_value_select),
-    .lane_grad_select  (lane_grad_select)
+    .lane_value_select_next (lane_value_select_next),
+    .lane_grad_select_next (lane_grad_select_next)
   );
 
   // statistics cache
@@ -232,15 +232,15 @@ module smx_tile #(
       .in_held_value   (lane_held_value[k]),
       .in_held_grad    (lane_held_grad[k]),
       .in_bus_words    (ibus_w[32*k+31:0]),
-      .in_value_select (lane_value_select[k][2*k:0]),
-      .in_grad_select  (lane_grad_select[k][k:0]),
+      .in_value_select_next (lane_value_select_next[k][2*k:0]),
+      .in_grad_select_next (lane_grad_select_next[k][k:0]),
       .in_bus_starts   (ibus_w[IBUS_STARTS +: k+1]),
       .in_bus_first    (ibus_w[IBUS_FIRST]),
       .in_entries      (stats_entry[k+1:0]),
       .in_take_held    (take_held[k]),
       .in_take_held_hot (take_held_hot[k][k+1:0]),
       .in_take_base_hot (take_base_hot[k+1:0]),
-      .in_take_row     (take_row[k][k:0]),
+      .in_take_row_next (take_row_next[k][k:0]),
       .in_take_forced  (take_forced),
       .in_info         ({lane_b[k], lane_slot[k]}),
       .out_valid       (result_valid[k]),

@@ -39,6 +39,8 @@ module smx_block_buffer_tb;
   logic [2*LANES-1:0][15:0] lane_words;
   logic [LANES-1:0][2*LANES-1:0] lane_value_select;
   logic [LANES-1:0][LANES-1:0] lane_grad_select;
+  logic [LANES-1:0][2*LANES-1:0] lane_value_select_next;
+  logic [LANES-1:0][LANES-1:0] lane_grad_select_next;
 
   smx_block_buffer #(
     .LANES (LANES)
@@ -72,13 +74,15 @@ module smx_block_buffer_tb;
     .lane_slot        (lane_slot),
     .lane_held_value  (lane_held_value),
     .lane_held_grad   (lane_held_grad),
-    .lane_value_select (lane_value_select),
-    .lane_grad_select (lane_grad_select)
+    .lane_value_select_next (lane_value_select_next),
+    .lane_grad_select_next (lane_grad_select_next)
   );
 
-  // copy the station words as each lane does
+  // copy the station words and load the selects as each lane does
   always_ff @(posedge clk) begin
     lane_words <= station[16*2*LANES-1:0];
+    lane_value_select <= lane_value_select_next;
+    lane_grad_select <= lane_grad_select_next;
   end
 
   // pick each lane's row as the lane does

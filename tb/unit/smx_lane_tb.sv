@@ -36,19 +36,16 @@ module smx_lane_tb;
   int                 checked;
   int                 errors;
 
-  // Send the other inputs a cycle after the station words, because the
-  // lane registers its own copy of the words from the bus.
+  // Send the other inputs a cycle after the station words and the selects,
+  // because the lane registers its own copies of these.
   logic               lane_valid;
   logic [1:0]         lane_pass;
   logic [15:0]        lane_held_value;
   logic [15:0]        lane_held_grad;
-  logic [8:0]         lane_value_select;
-  logic [4:0]         lane_grad_select;
   logic [5:0][60:0]   lane_entries;
   logic               lane_take_held;
   logic [5:0]         lane_take_held_hot;
   logic [5:0]         lane_take_base_hot;
-  logic [4:0]         lane_take_row;
   logic               lane_take_forced;
   logic [19:0]        lane_info;
 
@@ -57,13 +54,10 @@ module smx_lane_tb;
     lane_pass <= in_pass;
     lane_held_value <= in_held_value;
     lane_held_grad <= in_held_grad;
-    lane_value_select <= in_value_select;
-    lane_grad_select <= in_grad_select;
     lane_entries <= in_entries;
     lane_take_held <= in_take_held;
     lane_take_held_hot <= in_take_held_hot;
     lane_take_base_hot <= in_take_base_hot;
-    lane_take_row <= in_take_row;
     lane_take_forced <= in_take_forced;
     lane_info <= in_info;
   end
@@ -79,15 +73,15 @@ module smx_lane_tb;
     .in_held_value   (lane_held_value),
     .in_held_grad    (lane_held_grad),
     .in_bus_words    (in_words),
-    .in_value_select (lane_value_select),
-    .in_grad_select  (lane_grad_select),
+    .in_value_select_next (in_value_select),
+    .in_grad_select_next (in_grad_select),
     .in_bus_starts   (in_starts),
     .in_bus_first    (in_first),
     .in_entries      (lane_entries),
     .in_take_held    (lane_take_held),
     .in_take_held_hot (lane_take_held_hot),
     .in_take_base_hot (lane_take_base_hot),
-    .in_take_row     (lane_take_row),
+    .in_take_row_next (in_take_row),
     .in_take_forced  (lane_take_forced),
     .in_info         (lane_info),
     .out_valid    (out_valid),
