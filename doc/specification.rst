@@ -540,6 +540,14 @@ pointer, the occupancy and the close counts) is formed for each of the six
 takes in parallel, with the held rows and their local indices counted
 one-hot, so the take picks each value through one AND-OR level.
 
+The take itself is formed for both slices apart from their lengths and
+checks. The held slice's take comes from the slice register's row flags and
+its one-hot counts of local indices. For the fresh slice, each take fixes how
+many station rows it holds, because the rows field alone ends the slice, so
+each take checks the statistics for its own count of station rows and the
+held count only picks among the takes. The block buffer asserts in
+simulation that the take matches the length and issue of the slice chosen.
+
 The station drives only ``ibus_e``. The block buffer loads its own copy of
 the station (the capture register) from the same ``ibus_w`` bits at the same
 edge, and every unit of the tile reads the beat from that copy, except that
@@ -1860,6 +1868,14 @@ loading its own word and row selects        failing endpoints, through the binar
                                             decode of the held count after its select. After the
                                             change 879 ps (``beat_close``, ``held_grad`` 850 ps)
                                             and 45 failing endpoints.
+Block buffer forms the take of both slices  Synthesized tile after the change above: block buffer
+one-hot, from the slice register's one-hot  at 879 ps at worst (``beat_close``), through the
+counts and the station's rows field and     held count added to the station's rows field and the
+starts, with the held count applied last    statistics check of the station rows into the take,
+                                            and 45 failing endpoints. After the change 875 ps
+                                            (``local_total``, from the statistics cache's
+                                            ``available``), ``held_value`` at 788 ps (850 ps
+                                            before), and 20 failing endpoints.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a

@@ -477,6 +477,7 @@ module smx_block_buffer #(
   logic [1:0]                 form_last_final;
   logic [1:0]                 form_first_a;
   logic [1:0]                 form_split;
+  logic [1:0]                 form_merge;
   logic [1:0]                 form_issue_merge;
   logic [1:0]                 form_issue_flush;
   logic [1:0]                 form_issue_slice;
@@ -604,6 +605,7 @@ module smx_block_buffer #(
                                  (!form_flush_due[f] || form_issue_merge[f]);
 
     assign form_length[f] = length;
+    assign form_merge[f] = merge;
     assign form_last_final[f] = last_final;
     assign form_first_a[f] = !merge && opens[0];
     always_comb begin
@@ -848,13 +850,131 @@ module smx_block_buffer #(
   logic [LANES:0]         held_stop_by;
   logic [LANES:0][2:0]    held_stop_count_by;
 
-  // Keep the take one-hot, so that every register below picks its value
-  // with one AND-OR level rather than a decode after a binary select.
+  // Form the take one-hot for both slices apart from their lengths and
+  // checks, so that every register below picks its value with one AND-OR
+  // level. The held slice's counts come one-hot from the slice register,
+  // and the fresh slice applies the station's rows field and row 0's open
+  // last.
+  logic [LANES:0]      available_ge;
+  logic [LANES:0]      spare_ge;
+  logic [LANES:0]      count_hot;
+  logic [LANES:0]      held_length_hot;
+  logic [LANES:0]      held_take_hot;
+  logic [LANES:0]      fresh_length_hot;
+  logic [LANES:0]      fresh_take_hot;
+  logic [LANES:0]      station_ok_by;
+
   always_comb begin
-    for (int t = 0; t <= LANES; t++) begin
-      take_hot[t] = issue_slice ? length == 3'(t) : t == 0;
+    for (int j = 0; j <= LANES; j++) begin
+      available_ge[j] = stats_available >= 3'(j);
+      count_hot[j] = held_count == 3'(j);
+    end
+
+    // statistics left after the held rows' local indices
+    for (int c = 0; c <= LANES; c++) begin
+      spare_ge[c] = 1'b0;
+      for (int h = 0; h + c <= LANES; h++) begin
+        spare_ge[c] = spare_ge[c] || (held_total_hot[h] && available_ge[h + c]);
+      end
     end
   end
+
+  // take of the held slice
+  always_comb begin
+    logic stopped;
+    logic seen_start;
+    logic wait_plain;
+    logic ok;
+    logic short_wait;
+    logic issue;
+
+    stopped = 1'b0;
+    seen_start = 1'b0;
+    wait_plain = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      logic block_stop;
+      logic row_stop;
+      logic start_stop;
+      block_stop = k > 0 && form_block_last[HELD][k > 0 ? k - 1 : 0];
+      row_stop = !form_rows[HELD][k];
+      start_stop = k > 0 && form_starts[HELD][k] && form_deterministic[HELD] && seen_start;
+      held_length_hot[k] = !stopped && (block_stop || row_stop || start_stop);
+      wait_plain = wait_plain || (!stopped && !block_stop && row_stop);
+      stopped = stopped || block_stop || row_stop || start_stop;
+      seen_start = seen_start || (k > 0 && form_starts[HELD][k]);
+    end
+    held_length_hot[LANES] = !stopped;
+
+    ok = 1'b0;
+    for (int l = 1; l <= LANES; l++) begin
+      for (int j = 0; j <= LANES; j++) begin
+        ok = ok || (held_length_hot[l] && held_before_hot[l-1][j] && available_ge[j]);
+      end
+    end
+    short_wait = form_deterministic[HELD] && wait_plain && fill_ready && held_count != 3'd0;
+    issue = !held_length_hot[0] && (!form_needs_stats[HELD] || ok) && !short_wait &&
+            (!flush_pending || form_merge[HELD]);
+    held_take_hot = issue ? held_length_hot : (LANES+1)'(1);
+  end
+
+  // Take of the fresh slice. The rows that it takes from the station follow
+  // from the take and the rows field alone (all of them up to the lanes), so
+  // each take checks the statistics for its own count of station rows, and
+  // the held count only picks among these.
+  always_comb begin
+    logic [LANES:0][LANES:0] later_hot;
+    logic [LANES:0]          rows_equal;
+    logic [LANES:0]          rows_reach;
+    logic                    stopped;
+    logic                    issue;
+
+    // Count the opens of station rows 1 to n - 1 one-hot, and shift by row
+    // 0's open last, because it waits for the tile's first-row flags.
+    later_hot[0] = (LANES+1)'(1);
+    later_hot[1] = (LANES+1)'(1);
+    for (int n = 2; n <= LANES; n++) begin
+      later_hot[n] = raw_opens[n-1] ? {later_hot[n-1][LANES-1:0], 1'b0} : later_hot[n-1];
+    end
+    for (int n = 0; n <= LANES; n++) begin
+      logic fits_closed;
+      logic fits_open;
+      fits_closed = 1'b0;
+      fits_open = 1'b0;
+      for (int c = 0; c <= LANES; c++) begin
+        fits_closed = fits_closed || (later_hot[n][c] && spare_ge[c]);
+        if (c < LANES) begin
+          fits_open = fits_open || (later_hot[n][c] && spare_ge[c + 1]);
+        end
+      end
+      station_ok_by[n] = (n > 0 && raw_opens[0]) ? fits_open : fits_closed;
+      rows_equal[n] = bus_rows == 5'(n);
+      rows_reach[n] = bus_rows >= 5'(n);
+    end
+
+    // A held block end stops the slice before the station.
+    stopped = 1'b0;
+    for (int k = 1; k <= LANES; k++) begin
+      logic block_stop;
+      block_stop = 3'(k - 1) < held_count && held_block_last[k-1];
+      fresh_length_hot[k] = !stopped && block_stop;
+      stopped = stopped || block_stop;
+    end
+    fresh_length_hot[0] = 1'b0;
+
+    issue = 1'b0;
+    for (int t = 1; t <= LANES; t++) begin
+      logic hit;
+      hit = 1'b0;
+      for (int n = 0; n <= t; n++) begin
+        hit = hit || (count_hot[t - n] && (t < LANES ? rows_equal[n] : rows_reach[n]) && station_ok_by[n]);
+      end
+      fresh_take_hot[t] = held_stop ? fresh_length_hot[t] && available_ge[held_stop_count] : hit;
+      issue = issue || fresh_take_hot[t];
+    end
+    fresh_take_hot[0] = !issue;
+  end
+
+  assign take_hot = fill ? fresh_take_hot : held_take_hot;
 
   always_comb begin
     logic [4:0] size;
@@ -1317,6 +1437,8 @@ module smx_block_buffer #(
         assert (!lane_valid[k] || stats_take[k] == form_take[fill][k])
           else $error("lane %0d takes entries %b, its slice %b", k, stats_take[k], form_take[fill][k]);
       end
+      assert (take_hot == (issue_slice ? (LANES+1)'(1) << length : (LANES+1)'(1)))
+        else $error("take %b for a slice of length %0d, issued %0d", take_hot, length, issue_slice);
       assert (!(bus_own && bus_pass[0]) || fill_pairs == bus_pairs)
         else $error("station beat of pass %0d, its rows laid out as pairs %0d", bus_pass, fill_pairs);
       if (issue_slice && head_pass[0]) begin
