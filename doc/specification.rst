@@ -545,8 +545,11 @@ checks. The held slice's take comes from the slice register's row flags and
 its one-hot counts of local indices. For the fresh slice, each take fixes how
 many station rows it holds, because the rows field alone ends the slice, so
 each take checks the statistics for its own count of station rows and the
-held count only picks among the takes. The block buffer asserts in
-simulation that the take matches the length and issue of the slice chosen.
+held count only picks among the takes. Only the held slice can merge or
+flush, and its merge, flush, count of local indices and ``advance`` come from
+the same one-hot counts. The block buffer asserts in simulation that the
+take, the merge and flush, the count and ``advance`` match those of the
+slice chosen.
 
 The station drives only ``ibus_e``. The block buffer loads its own copy of
 the station (the capture register) from the same ``ibus_w`` bits at the same
@@ -1876,6 +1879,15 @@ starts, with the held count applied last    statistics check of the station rows
                                             (``local_total``, from the statistics cache's
                                             ``available``), ``held_value`` at 788 ps (850 ps
                                             before), and 20 failing endpoints.
+Held slice's merge, flush, count of local   Synthesized tile after the change above:
+indices and ``advance`` from the slice      ``local_total`` at 875 ps, through the held slice's
+register's one-hot counts                   binary length, the count of local indices at that
+                                            length and its compare with ``available``. After the
+                                            change 834 ps. The worst group then reads 893 ps
+                                            (``beat_close``, 852 ps before) on paths from the
+                                            capture register's valid bit through the window, which
+                                            the change does not touch, and 20 endpoints fail as
+                                            before.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a

@@ -401,6 +401,10 @@ module smx_block_buffer #(
   logic [LOOK-1:0][LOOK-1:0] fill_take;
   logic                   fill_pairs;
   logic                   fill_pairs_next;
+  logic                   held_issue_merge;
+  logic [5:0]             held_opens_hot;
+  logic [2:0]             held_opens_count;
+  logic [2:0]             held_advance;
   logic [LOOK-1:0][LOOK-1:0]  fill_take_next;
   logic [LANES-1:0][SPAN-1:0] fill_word_next;
   logic [LANES-1:0][LANES-1:0] fill_grad_next;
@@ -758,9 +762,11 @@ module smx_block_buffer #(
   assign split = form_split[fill];
   assign first_a = form_first_a[fill];
   assign restart = form_restart[fill];
-  assign opens_count = form_opens_count[fill];
-  assign issue_merge = form_issue_merge[fill];
-  assign issue_flush = form_issue_flush[fill];
+  // Only the held slice merges or flushes, and its checks come from the
+  // slice register's one-hot counts rather than from its binary length.
+  assign opens_count = fill ? form_opens_count[FRESH] : held_opens_count;
+  assign issue_merge = !fill && held_issue_merge;
+  assign issue_flush = !fill && flush_pending && !held_issue_merge;
   assign issue_slice = form_issue_slice[fill];
 
   always_comb begin
@@ -773,7 +779,7 @@ module smx_block_buffer #(
     end
   end
 
-  assign stats_advance = form_advance[fill];
+  assign stats_advance = fill ? form_advance[FRESH] : held_advance;
 
   // The held rows of a slice count their local indices alike in both
   // slices, so the lanes take their entries as the fresh slice does,
@@ -912,9 +918,19 @@ module smx_block_buffer #(
       end
     end
     short_wait = form_deterministic[HELD] && wait_plain && fill_ready && held_count != 3'd0;
-    issue = !held_length_hot[0] && (!form_needs_stats[HELD] || ok) && !short_wait &&
-            (!flush_pending || form_merge[HELD]);
+    issue = !held_length_hot[0] && (!form_needs_stats[HELD] || ok) && !short_wait;
+    held_issue_merge = issue && form_merge[HELD];
+    issue = issue && (!flush_pending || form_merge[HELD]);
     held_take_hot = issue ? held_length_hot : (LANES+1)'(1);
+
+    // count the local indices that the slice opens, one-hot
+    held_opens_hot = 6'd1 & {6{held_length_hot[0]}};
+    for (int l = 1; l <= LANES; l++) begin
+      held_opens_hot = held_opens_hot | (held_before_hot[l-1] & {6{held_length_hot[l]}});
+    end
+    held_opens_count = {held_opens_hot[4] || held_opens_hot[5], held_opens_hot[2] || held_opens_hot[3],
+                        held_opens_hot[1] || held_opens_hot[3] || held_opens_hot[5]};
+    held_advance = held_opens_count & {3{issue && form_needs_stats[HELD]}};
   end
 
   // Take of the fresh slice. The rows that it takes from the station follow
@@ -1249,7 +1265,18 @@ module smx_block_buffer #(
     end
   end
 
-  assign slice_count = restart ? {8'd0, opens_count} : count_plus[opens_count];
+  always_comb begin
+    if (restart) begin
+      slice_count = {8'd0, opens_count};
+    end else if (fill) begin
+      slice_count = count_plus[form_opens_count[FRESH]];
+    end else begin
+      slice_count = '0;
+      for (int j = 0; j <= LANES; j++) begin
+        slice_count = slice_count | (count_plus[j] & {11{held_opens_hot[j]}});
+      end
+    end
+  end
 
   // A pass in which this tile had no rows can end while older beats wait, so
   // its close is counted on the latest beat and finished after that beat.
@@ -1439,6 +1466,13 @@ module smx_block_buffer #(
       end
       assert (take_hot == (issue_slice ? (LANES+1)'(1) << length : (LANES+1)'(1)))
         else $error("take %b for a slice of length %0d, issued %0d", take_hot, length, issue_slice);
+      assert (issue_merge == form_issue_merge[fill] && issue_flush == form_issue_flush[fill])
+        else $error("merge %0d and flush %0d, the slice's %0d and %0d", issue_merge, issue_flush,
+                    form_issue_merge[fill], form_issue_flush[fill]);
+      assert (!issue_slice || opens_count == form_opens_count[fill])
+        else $error("slice opens %0d local indices, counted %0d", opens_count, form_opens_count[fill]);
+      assert (stats_advance == form_advance[fill])
+        else $error("slice advances %0d, counted %0d", stats_advance, form_advance[fill]);
       assert (!(bus_own && bus_pass[0]) || fill_pairs == bus_pairs)
         else $error("station beat of pass %0d, its rows laid out as pairs %0d", bus_pass, fill_pairs);
       if (issue_slice && head_pass[0]) begin
