@@ -542,14 +542,15 @@ one-hot, so the take picks each value through one AND-OR level.
 
 The take itself is formed for both slices apart from their lengths and
 checks. The held slice's take comes from the slice register's row flags and
-its one-hot counts of local indices. For the fresh slice, each take fixes how
-many station rows it holds, because the rows field alone ends the slice, so
-each take checks the statistics for its own count of station rows and the
+its one-hot counts of local indices. For the fresh slice, each take fixes
+how many station rows it holds, because the rows field alone ends the slice,
+so each take checks the statistics for its own count of station rows and the
 held count only picks among the takes. Only the held slice can merge or
-flush, and its merge, flush, count of local indices and ``advance`` come from
-the same one-hot counts. The block buffer asserts in simulation that the
-take, the merge and flush, the count and ``advance`` match those of the
-slice chosen.
+flush, and its merge, flush, count of local indices and ``advance`` come
+from the same one-hot counts. The fresh slice's ``advance`` is formed with
+its take, each take adding its station rows' local indices to the held
+count. The block buffer asserts in simulation that the take, the merge and
+flush, the count and ``advance`` match those of the slice chosen.
 
 The station drives only ``ibus_e``. The block buffer loads its own copy of
 the station (the capture register) from the same ``ibus_w`` bits at the same
@@ -1888,6 +1889,15 @@ register's one-hot counts                   binary length, the count of local in
                                             capture register's valid bit through the window, which
                                             the change does not touch, and 20 endpoints fail as
                                             before.
+Fresh slice's ``advance`` formed with its   Synthesized tile after the change above:
+take                                        ``advance`` at 616 ps, through the add of the held
+                                            count and the station's count and the compare with
+                                            ``available``, and the statistics cache's prefetch
+                                            selects behind it at 923 ps. After the change
+                                            ``advance`` at 563 to 610 ps and the selects at
+                                            896 ps. The block buffer reads 871 ps at worst
+                                            (``local_total``) with 32 failing endpoints (893 ps
+                                            and 20 before).
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a
@@ -1901,6 +1911,17 @@ selects (920 to 945 ps, behind the block buffer's ``advance``).
 Note that the block buffer's arrivals move by up to 60 ps between builds in
 which its RTL does not change, because synthesis maps it differently when
 the rest of the tile changes.
+
+After the block buffer's take changes at the end of the table, the
+synthesized tile (flow synthesis of the fresh slice's ``advance`` change in
+a scratch build, OpenSTA at SS with an ideal clock and no wires) has 108,213
+cells. The block buffer's registers arrive at 871 ps at worst
+(``local_total``, ``beat_close`` 859 ps), on paths from the capture
+register's valid bit and the occupancy through the block buffer's views and
+window into the counts formed for every take, and from ``available``
+through the take. The lanes' value half of S1 arrives at 887 ps and the
+statistics cache's prefetch selects at 896 ps, so paths later than 780 ps
+remain in all three.
 
 The top's timing led to this change:
 

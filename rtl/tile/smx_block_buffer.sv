@@ -405,6 +405,7 @@ module smx_block_buffer #(
   logic [5:0]             held_opens_hot;
   logic [2:0]             held_opens_count;
   logic [2:0]             held_advance;
+  logic [2:0]             fresh_advance;
   logic [LOOK-1:0][LOOK-1:0]  fill_take_next;
   logic [LANES-1:0][SPAN-1:0] fill_word_next;
   logic [LANES-1:0][LANES-1:0] fill_grad_next;
@@ -779,7 +780,7 @@ module smx_block_buffer #(
     end
   end
 
-  assign stats_advance = fill ? form_advance[FRESH] : held_advance;
+  assign stats_advance = fill ? fresh_advance : held_advance;
 
   // The held rows of a slice count their local indices alike in both
   // slices, so the lanes take their entries as the fresh slice does,
@@ -941,6 +942,7 @@ module smx_block_buffer #(
     logic [LANES:0][LANES:0] later_hot;
     logic [LANES:0]          rows_equal;
     logic [LANES:0]          rows_reach;
+    logic [LANES:0][2:0]     station_total_by;
     logic                    stopped;
     logic                    issue;
 
@@ -963,6 +965,14 @@ module smx_block_buffer #(
         end
       end
       station_ok_by[n] = (n > 0 && raw_opens[0]) ? fits_open : fits_closed;
+
+      // local indices of the held rows and n station rows
+      station_total_by[n] = '0;
+      for (int c = 0; c < LANES; c++) begin
+        logic [2:0] total;
+        total = (n > 0 && raw_opens[0]) ? held_total + 3'(c + 1) : held_total + 3'(c);
+        station_total_by[n] = station_total_by[n] | (total & {3{later_hot[n][c]}});
+      end
       rows_equal[n] = bus_rows == 5'(n);
       rows_reach[n] = bus_rows >= 5'(n);
     end
@@ -978,16 +988,23 @@ module smx_block_buffer #(
     fresh_length_hot[0] = 1'b0;
 
     issue = 1'b0;
+    fresh_advance = '0;
     for (int t = 1; t <= LANES; t++) begin
       logic hit;
       hit = 1'b0;
       for (int n = 0; n <= t; n++) begin
-        hit = hit || (count_hot[t - n] && (t < LANES ? rows_equal[n] : rows_reach[n]) && station_ok_by[n]);
+        logic term;
+        term = count_hot[t - n] && (t < LANES ? rows_equal[n] : rows_reach[n]) && station_ok_by[n];
+        hit = hit || term;
+        fresh_advance = fresh_advance | (station_total_by[n] & {3{term}});
       end
       fresh_take_hot[t] = held_stop ? fresh_length_hot[t] && available_ge[held_stop_count] : hit;
       issue = issue || fresh_take_hot[t];
     end
     fresh_take_hot[0] = !issue;
+    if (held_stop) begin
+      fresh_advance = held_stop_count & {3{available_ge[held_stop_count]}};
+    end
   end
 
   assign take_hot = fill ? fresh_take_hot : held_take_hot;
