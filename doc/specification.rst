@@ -1898,6 +1898,14 @@ take                                        ``advance`` at 616 ps, through the a
                                             896 ps. The block buffer reads 871 ps at worst
                                             (``local_total``) with 32 failing endpoints (893 ps
                                             and 20 before).
+Station view's row mask left to the view's  Synthesized tile after the change above: block buffer
+open flag, and each take's remaining beat   at 871 ps at worst (``local_total``, ``beat_close``
+flag from compares of the occupancy         859 ps, ``held_stop_count`` 862 ps), from the capture
+                                            register's valid bit and the occupancy through the
+                                            station view's mask and a subtract of the retired
+                                            beats, 32 failing endpoints. After the change 861 ps
+                                            (``beat_close``, ``held_stop_count`` 851 ps,
+                                            ``local_total`` 841 ps) and 14 failing endpoints.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a
@@ -1912,16 +1920,16 @@ Note that the block buffer's arrivals move by up to 60 ps between builds in
 which its RTL does not change, because synthesis maps it differently when
 the rest of the tile changes.
 
-After the block buffer's take changes at the end of the table, the
-synthesized tile (flow synthesis of the fresh slice's ``advance`` change in
-a scratch build, OpenSTA at SS with an ideal clock and no wires) has 108,213
-cells. The block buffer's registers arrive at 871 ps at worst
-(``local_total``, ``beat_close`` 859 ps), on paths from the capture
-register's valid bit and the occupancy through the block buffer's views and
-window into the counts formed for every take, and from ``available``
-through the take. The lanes' value half of S1 arrives at 887 ps and the
-statistics cache's prefetch selects at 896 ps, so paths later than 780 ps
-remain in all three.
+After the block buffer's changes at the end of the table, the synthesized
+tile (flow synthesis of the last change in a scratch build, OpenSTA at SS
+with an ideal clock and no wires) has 108,436 cells. The block buffer's
+registers arrive at 861 ps at worst (``beat_close``, ``held_stop_count``
+851 ps), on paths from the capture register's valid bit and the occupancy
+through the block buffer's views and window into the counts formed for
+every take, and from ``available`` through the take. The lanes' value half
+of S1 arrives at 887 ps and the statistics cache's prefetch selects at 896
+to 948 ps in the last two builds, whose ``advance`` arrived within 8 ps of
+each other, so paths later than 780 ps remain in all three.
 
 The top's timing led to this change:
 

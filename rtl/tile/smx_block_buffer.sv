@@ -261,7 +261,8 @@ module smx_block_buffer #(
         view_close[v] = view_close[v] | (beat_close[i] & {2{entry[i]}});
       end
       if (!view_in_buffer[v]) begin
-        mask = bus_row_mask & {16{view_station[v]}};
+        // The view's open flag already waits for the station's valid and tag.
+        mask = bus_row_mask;
         view_rows[v] = bus_rows & {5{view_station[v]}};
         view_starts[v] = bus_starts;
         view_opens[v] = bus_opens;
@@ -1306,10 +1307,15 @@ module smx_block_buffer #(
 
   always_comb begin
     for (int t = 0; t <= LANES; t++) begin
-      logic       station_retired;
       logic [1:0] added;
-      station_retired = (retire_by[t] == 2'd1 && view_station[0]) || (retire_by[t] == 2'd2 && view_station[1]);
-      remain_by[t] = (occupancy - 4'(retire_by[t]) + {3'd0, station_retired}) != 4'd0;
+
+      // Compare the occupancy with the retired beats rather than subtract.
+      case (retire_by[t])
+        2'd0: remain_by[t] = occupancy != 4'd0;
+        2'd1: remain_by[t] = !(occupancy == 4'd1 || (occupancy == 4'd0 && bus_own));
+        2'd2: remain_by[t] = !(occupancy == 4'd2 || (occupancy == 4'd1 && bus_own));
+        default: remain_by[t] = occupancy != 4'd3;
+      endcase
       head_close_by[t] = '0;
       if (retire_by[t] != 2'd0) begin
         head_close_by[t] = view_close[0];
