@@ -534,6 +534,24 @@ passes have no latency target and their grouping does not depend on timing.
 
 The block buffer's row select therefore never shares a cycle with S1.
 
+The slice's take, the count of rows that it uses (0 to LANES), is kept
+one-hot. Every register that the take steps (the slice register, the read
+pointer, the occupancy and the close counts) is formed for each of the six
+takes in parallel, with the held rows and their local indices counted
+one-hot, so the take picks each value through one AND-OR level.
+
+The take itself is formed for both slices apart from their lengths and
+checks. The held slice's take comes from the slice register's row flags and
+its one-hot counts of local indices. For the fresh slice, each take fixes
+how many station rows it holds, because the rows field alone ends the slice,
+so each take checks the statistics for its own count of station rows and the
+held count only picks among the takes. Only the held slice can merge or
+flush, and its merge, flush, count of local indices and ``advance`` come
+from the same one-hot counts. The fresh slice's ``advance`` is formed with
+its take, each take adding its station rows' local indices to the held
+count. The block buffer asserts in simulation that the take, the merge and
+flush, the count and ``advance`` match those of the slice chosen.
+
 The station drives only ``ibus_e``. The block buffer loads its own copy of
 the station (the capture register) from the same ``ibus_w`` bits at the same
 edge, and every unit of the tile reads the beat from that copy, except that
@@ -548,19 +566,22 @@ leaves 288 ps at SS for the wire to the copy. At global placement of the
 tile at f5700d2 (before repair) the worst west pin to copy path kept 136 ps
 of slack.
 
-The rows that a lane reads from the station are picked by a word select in
-the slice register, which is loaded one cycle ahead with the layout of the
-next station beat (values or pairs). A station beat that fills lanes belongs
-to normalize or gradient, and the decoder never puts these passes on the bus
-before statistics and backward respectively, so the layout follows from the
-pass of the last first beat seen on the bus. When the slice register is
-empty the lanes take their pass from the same register. The block buffer
-asserts in simulation that the layout matches the station's pass on every
-normalize and gradient beat that it captures. Each lane ORs its held row
-with the station words that its select picks. Lane ``k`` can take only
-entries 0 to ``k + 1``, and it compares the gradient with the dot of each
-of them in parallel, so that only the pick of the results, the dot's
-alignment shift and the add of the fraction follow its take.
+The rows that a lane reads from the station are picked by a word select that
+the lane loads one cycle ahead, with the slice register, from the layout of
+the next station beat (values or pairs). A station beat that fills lanes
+belongs to normalize or gradient, and the decoder never puts these passes on
+the bus before statistics and backward respectively, so the layout follows
+from the pass of the last first beat seen on the bus. When the slice
+register is empty the lanes take their pass from the same register. The
+block buffer asserts in simulation that the layout matches the station's
+pass on every normalize and gradient beat that it captures. Each lane ORs
+its held row with the station words that its select picks. The selects of
+different lanes are often equal, and a register in the block buffer would be
+merged by synthesis into one that drives every lane, so each lane keeps its
+own. Lane ``k`` can take only entries 0 to ``k + 1``, and it compares the
+gradient with the dot of each of them in parallel, so that only the pick of
+the results, the dot's alignment shift and the add of the fraction follow
+its take.
 
 Synthesis maps each module for its own deepest path and relaxes every
 shorter path in the module to that depth. The lane therefore maps S2, S3 and
@@ -630,12 +651,12 @@ own copy of the station's starts of rows 0 to ``k`` and of the ``first`` bit
 at the edge that loads the capture register, beside its copy of the station
 words. The block buffer gives it registered bits of the slice register: the
 lane's held row flag and the one-hot count of local indices up to its held
-row, the one-hot count of the held rows' local indices, the station row that
-the lane reads, and whether row 0 of the station opens a local index without
-a start of its own (the tile's first row of a pass or a start between its
-blocks). The tile asserts in simulation that every busy lane takes the entry
-of the slice chosen, from the take that the block buffer still forms for the
-check.
+row, the one-hot count of the held rows' local indices, and whether row 0 of
+the station opens a local index without a start of its own (the tile's first
+row of a pass or a start between its blocks). The lane loads the station row
+that it reads in a register of its own, beside its word select. The tile
+asserts in simulation that every busy lane takes the entry of the slice
+chosen, from the take that the block buffer still forms for the check.
 
 Memories
 --------
@@ -1910,6 +1931,47 @@ Statistics conversion scales by ``log2(e)`` Synthesized tile after the change ab
 as the sum of the constant's thirteen       at 764 ps (793 ps in an earlier build) through the
 signed digits                               tree of the multiply by 1549082005; 734 ps after, and
                                             the queue entries behind the second stage at 738 ps.
+Block buffer's take one-hot, the slice      Synthesized tile at c12726f (flow synthesis, OpenSTA,
+register's loads formed for every take      SS, ideal clock, no wires): block buffer at 900 ps at
+with one-hot counts, and each lane          worst (``held_starts``, ``held_grad`` 895 ps), 285
+loading its own word and row selects        failing endpoints, through the binary take and the
+                                            decode of the held count after its select. After the
+                                            change 879 ps (``beat_close``, ``held_grad`` 850 ps)
+                                            and 45 failing endpoints.
+Block buffer forms the take of both slices  Synthesized tile after the change above: block buffer
+one-hot, from the slice register's one-hot  at 879 ps at worst (``beat_close``), through the
+counts and the station's rows field and     held count added to the station's rows field and the
+starts, with the held count applied last    statistics check of the station rows into the take,
+                                            and 45 failing endpoints. After the change 875 ps
+                                            (``local_total``, from the statistics cache's
+                                            ``available``), ``held_value`` at 788 ps (850 ps
+                                            before), and 20 failing endpoints.
+Held slice's merge, flush, count of local   Synthesized tile after the change above:
+indices and ``advance`` from the slice      ``local_total`` at 875 ps, through the held slice's
+register's one-hot counts                   binary length, the count of local indices at that
+                                            length and its compare with ``available``. After the
+                                            change 834 ps. The worst group then reads 893 ps
+                                            (``beat_close``, 852 ps before) on paths from the
+                                            capture register's valid bit through the window, which
+                                            the change does not touch, and 20 endpoints fail as
+                                            before.
+Fresh slice's ``advance`` formed with its   Synthesized tile after the change above:
+take                                        ``advance`` at 616 ps, through the add of the held
+                                            count and the station's count and the compare with
+                                            ``available``, and the statistics cache's prefetch
+                                            selects behind it at 923 ps. After the change
+                                            ``advance`` at 563 to 610 ps and the selects at
+                                            896 ps. The block buffer reads 871 ps at worst
+                                            (``local_total``) with 32 failing endpoints (893 ps
+                                            and 20 before).
+Station view's row mask left to the view's  Synthesized tile after the change above: block buffer
+open flag, and each take's remaining beat   at 871 ps at worst (``local_total``, ``beat_close``
+flag from compares of the occupancy         859 ps, ``held_stop_count`` 862 ps), from the capture
+                                            register's valid bit and the occupancy through the
+                                            station view's mask and a subtract of the retired
+                                            beats, 32 failing endpoints. After the change 861 ps
+                                            (``beat_close``, ``held_stop_count`` 851 ps,
+                                            ``local_total`` 841 ps) and 14 failing endpoints.
 =========================================== =====================================================
 
 With these changes the synthesized tile at 7f38869 (flow synthesis in a
@@ -1930,6 +1992,17 @@ In the nine syntheses made for these changes the block buffer's
 Note that the block buffer's arrivals move by up to 60 ps between builds in
 which its RTL does not change, because synthesis maps it differently when
 the rest of the tile changes.
+
+After the block buffer's changes at the end of the table, the synthesized
+tile (flow synthesis of the last change in a scratch build, OpenSTA at SS
+with an ideal clock and no wires) has 108,436 cells. The block buffer's
+registers arrive at 861 ps at worst (``beat_close``, ``held_stop_count``
+851 ps), on paths from the capture register's valid bit and the occupancy
+through the block buffer's views and window into the counts formed for
+every take, and from ``available`` through the take. The lanes' value half
+of S1 arrives at 887 ps and the statistics cache's prefetch selects at 896
+to 948 ps in the last two builds, whose ``advance`` arrived within 8 ps of
+each other, so paths later than 780 ps remain in all three.
 
 The top's timing led to this change:
 
