@@ -698,6 +698,8 @@ smx_tile b78bc32 25 of 30       14 of 20
 smx_top  a65b576 29 of 30       18 of 20
 smx_tile a65b576 25 of 30       14 of 20
 smx_tile a15d48c 26 of 30       14 of 20
+smx_top  e47a953 28 of 30       15 of 20
+smx_tile e47a953 25 of 30       13 of 20
 ======== ======= ============== ==================
 
 The rows from b78bc32 on are revision 2 with every change since its freeze
@@ -705,7 +707,11 @@ The rows from b78bc32 on are revision 2 with every change since its freeze
 draws its own faults. The last row keeps the RTL of a65b576, and so its
 draw, and adds carry_products to the corners run. At a65b576 the tile's
 draw missed the bar over all, and at a15d48c it meets both bars (86.7%
-against 85% over all, 70% against 70% in control logic). Coverage at
+against 85% over all, 70% against 70% in control logic). At e47a953, with
+the block buffer's one-hot take, the statistics cache's advance pick and
+the fragment store's 30-bit slice sums (Specification, RTL freeze), the
+top's draw meets both bars and the tile's misses both (``signoff/pending``).
+Coverage at
 a65b576 is 99.44% of lines and 98.97% of branches at the top, and 99.21%
 and 98.94% at the tile.
 
