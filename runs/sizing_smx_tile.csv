@@ -1,20 +1,21 @@
 level,unit,instances,cells,flops,macros,cell_area_um2
-smx_tile,smx_block_buffer,1,21213,3107,0,2879.3
-smx_tile,smx_stats_cache,1,17094,3842,0,2450.0
-smx_tile,smx_output_buffer,1,14055,1466,0,1692.8
-smx_tile,smx_lane_s1,10,13953,765,0,1613.1
-smx_tile,smx_lane_s3,5,10205,660,0,1327.1
-smx_tile,smx_fragment_store,1,7561,1137,0,1013.8
-smx_tile,smx_lane_s2,5,5290,400,0,652.1
-smx_tile,smx_segment_reduce,1,5028,291,0,595.9
-smx_tile,smx_exp2_frac,5,3950,0,0,441.5
-smx_tile,smx_lane_s4,5,3750,305,0,439.5
-smx_tile,smx_stat_convert,2,3745,134,0,473.2
-smx_tile,smx_lane,5,1000,500,0,182.2
+smx_tile,smx_block_buffer,1,20913,2997,0,2853.0
+smx_tile,smx_stats_cache,1,15266,3843,0,2274.0
+smx_tile,smx_output_buffer,1,14240,1466,0,1697.7
+smx_tile,smx_lane_s1,10,13833,765,0,1604.1
+smx_tile,smx_lane_s3,5,10205,660,0,1325.9
+smx_tile,smx_fragment_store,1,8156,1142,0,1035.9
+smx_tile,smx_lane_s2,5,5120,400,0,641.4
+smx_tile,smx_segment_reduce,1,5053,291,0,599.1
+smx_tile,smx_exp2_frac,5,3913,0,0,438.6
+smx_tile,smx_lane_s4,5,3720,305,0,433.0
+smx_tile,smx_stat_convert,2,3692,134,0,463.2
+smx_tile,smx_lane,5,1110,555,0,202.3
+smx_tile,smx_advance_pick,1,866,0,0,117.8
 smx_tile,smx_tile,1,773,384,0,129.5
 smx_tile,smx_fbus_station,1,518,209,0,79.5
 smx_tile,smx_sbus_station,1,479,212,0,76.0
 smx_tile,smx_late_pick,1,20,0,0,1.9
 smx_tile,smx_regfile_128x64,2,4,0,2,0.0
 smx_tile,smx_ram_256x64,1,1,0,1,0.0
-smx_tile,total,,108639,13412,3,14047.5
+smx_tile,total,,107882,13363,3,13972.8

@@ -1,21 +1,21 @@
 level,unit,instances,cells,flops,macros,cell_area_um2
-smx_top,smx_stat_sender,1,48121,7161,0,6065.2
-smx_top,smx_fragment_fifo,4,13884,5272,0,2471.3
+smx_top,smx_stat_sender,1,48949,7256,0,6151.9
+smx_top,smx_fragment_fifo,4,13812,5272,0,2473.9
 smx_top,smx_finalize,4,13028,2032,0,1814.0
-smx_top,smx_offset_decoder,1,12081,497,0,1277.1
-smx_top,smx_lane_backlog,1,8866,736,0,1034.6
-smx_top,smx_beat_builder,1,6247,571,0,811.5
+smx_top,smx_offset_decoder,1,12577,505,0,1325.5
+smx_top,smx_lane_backlog,1,10417,972,0,1244.7
+smx_top,smx_beat_builder,1,6337,575,0,823.8
 smx_top,smx_merge_join,4,4592,772,0,620.5
-smx_top,smx_merge_schedule,1,3686,51,0,420.7
-smx_top,smx_result_banks,1,3338,110,0,352.9
-smx_top,smx_offset_window,2,3319,0,0,348.5
-smx_top,smx_descriptor_fifo,1,2531,954,0,439.5
-smx_top,smx_input_stage,1,2262,312,0,274.3
+smx_top,smx_merge_schedule,1,3688,51,0,422.8
+smx_top,smx_result_banks,1,3408,110,0,357.5
+smx_top,smx_offset_window,2,3235,0,0,345.4
+smx_top,smx_descriptor_fifo,1,2553,954,0,439.6
+smx_top,smx_input_stage,1,2261,312,0,275.0
 smx_top,smx_header_fifo,1,2221,1059,0,365.1
 smx_top,smx_normalize,4,1364,0,0,127.6
 smx_top,smx_descriptor_emitter,1,1310,106,0,151.3
 smx_top,smx_round_fp32,8,1200,0,0,129.1
-smx_top,smx_log2_table,4,1168,0,0,115.5
+smx_top,smx_log2_table,4,1165,0,0,115.4
 smx_top,smx_merge,1,1083,540,0,199.0
 smx_top,smx_output_stage,1,548,273,0,91.8
 smx_top,smx_cfg_bridge,1,437,85,0,54.7
@@ -26,4 +26,4 @@ smx_top,smx_top,1,9,0,0,0.3
 smx_top,smx_reset_clock,1,6,2,0,0.9
 smx_top,smx_ram_256x64,4,4,0,4,0.0
 smx_top,smx_clock_mux,1,3,0,0,0.3
-smx_top,total,,131547,20581,4,17197.2
+smx_top,total,,134446,20924,4,17561.7
