@@ -550,6 +550,35 @@ variant, ``repair_design -buffer_gain 4``, which the installed OpenROAD
 reports as deprecated, had not left repair_design after 100 minutes and
 was stopped.
 
+Top place stage on the changed RTL
+----------------------------------
+
+The top was placed twice on the frozen outline with the tile's views
+written from the tree stage of run smx_tile-daa33248-8131 (4 threads). Its
+setup repair ran through both times, without the assertion of the freeze.
+
+============================ ================ ================
+Place stage                  c12726f          2623fcc
+============================ ================ ================
+Top's own RTL                as before        sender, decoder,
+                                              backlog and beat
+                                              builder changes
+SLVT swap by slack           none             25% of the cells
+WNS ahead of setup repair    -1,063 ps        -592 ps
+WNS after the stage          -790 ps          -298 ps
+TNS after the stage          -2,819 ns        -746 ns
+Cells after the stage        138,787          141,515
+Run                          smx_top-33472596 smx_top-abb573b9
+============================ ================ ================
+
+The top's RTL changes are those of the specification's RTL freeze list for
+the statistics sender, the offset decoder, the lane backlog and the beat
+builder, which take the top's own worst paths on the synthesized netlist
+from 1,304 to 1,132 ps. In the placed top at 2623fcc the worst path runs
+from the reset register of ``u_tile3`` in the west region to the tile's
+``rst`` pin, about 800 um east (-297.7 ps), and the statistics sender's
+``slot_data`` follows at -294.0 ps from its ``tile_group`` register.
+
 What was not run
 ----------------
 

@@ -56,3 +56,8 @@ smx_tile-daa33248-8131,smx_tile,"first global route after the tree, before its r
 smx_tile-dae0b371-0269,smx_tile,"place stage, lanes' stages in modules of their own, f7f50e0 (runs/revision2.rst)",-0.162,-59.367,-0.029,0.0994,not routed,36067.7,15972.4,114583,47.8,24.1
 smx_tile-daa33248-8131,smx_tile,"global route after the stage's repair_design (runs/revision2.rst)",-0.294,-342.018,0.002,30,not routed,36067.7,not read,not read,not read,not read
 smx_tile-daa33248-8131,smx_tile,"end of the global-route stage, after its clock balance (runs/revision2.rst)",-0.291,-373.467,-0.036,31,not routed,36067.7,not read,not read,not read,not read
+smx_tile-dae0b371-822f,smx_tile,"place stage with set_max_fanout 16, f7f50e0 (runs/revision2.rst, Delay target and repair trees)",-0.388,-268.104,-0.029,0.0994,not routed,36067.7,15729.9,115126,47.1,24.0
+smx_tile-dae0b371-953a,smx_tile,"place stage with deep repair trees rebuilt (10 and 6 loads), f7f50e0 (runs/revision2.rst)",-0.240,-106.710,-0.029,0.0994,not routed,36067.7,16157.7,116887,48.3,24.1
+smx_tile-dae0b371-55a7,smx_tile,"place stage with deep repair trees rebuilt (16 and 12 loads), f7f50e0 (runs/revision2.rst)",-0.212,-77.609,-0.029,0.0994,not routed,36067.7,16270.8,115468,48.6,24.1
+smx_top-33472596-ed2c,smx_top,"place stage, c12726f on the tree views of run smx_tile-daa33248-8131 (runs/revision2.rst)",-0.790,-2818.976,-0.010,0.0990,not routed,190970.9,19543.2,138787,89.0,0.0
+smx_top-abb573b9-01d8,smx_top,"place stage with the SLVT swap, 2623fcc on the same views (runs/revision2.rst)",-0.298,-745.905,-0.010,0.0988,not routed,190970.9,19812.1,141515,89.1,23.6
