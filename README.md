@@ -20,12 +20,13 @@ um and a top die of 1,030.212 x 187.920 um (specification, RTL freeze). The
 flow keeps those outlines, and the RTL has changed since the freeze for the
 reasons listed there: refills that reach the tiles sooner and a store of the
 window's last segments in the statistics sender, shorter paths in the tile's
-block buffer, lanes and fragment store and in the top's decoder, beat
-builder and lane backlog, and a fix for windows that end on a beat boundary
-before a run of empty segments. Revision 2 passes every run of its
-testbench at both levels. Its tile has been placed at -0.162 ns and, one
-RTL change earlier, routed globally with 30 overflows at -0.294 ns (run
-record `runs/revision2.rst`). No revision-2 layout has detailed routes or a
+block buffer, lanes, statistics cache and fragment store and in the top's
+decoder, beat builder, lane backlog and statistics sender, a fix for windows
+that end on a beat boundary before a run of empty segments, and a fix for
+backward slices whose five terms need 30 bits. Revision 2 passes every run
+of its testbench at both levels. Its tile has been placed at -0.162 ns and
+routed globally with 30 overflows at -0.294 ns on earlier RTL, and its top
+placed at -0.298 ns (run record `runs/revision2.rst`). No revision-2 layout has detailed routes or a
 sign-off run yet, so every layout figure below that names the sixth pass or
 earlier is revision 1's (run records in `runs/`).
 
@@ -33,19 +34,19 @@ earlier is revision 1's (run records in `runs/`).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), be7d293 |
-| Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, be7d293 |
-| Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, be7d293 |
-| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle | `signoff run --only bench`, be7d293 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 18 of 20; tile 25 of 30 (a miss, five survivors listed) and 14 of 20 | `--only mutants`, a65b576 |
-| Line and branch coverage | 90% | top 99.44% and 98.97%, tile 99.21% and 98.94% | `--only coverage`, a65b576 |
-| Tile cells | 156,000 at most | 108,639 (103,257 at the freeze) | synthesis, f7f50e0 |
-| Top cells | 160,000 at most | 131,547 (120,837 at the freeze) | synthesis, b78bc32 |
+| Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), e47a953 |
+| Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, e47a953 |
+| Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, e47a953 |
+| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle | `signoff run --only bench`, e47a953 |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 15 of 20; tile 25 of 30 and 13 of 20 (both a miss, survivors listed) | `--only mutants`, e47a953 |
+| Line and branch coverage | 90% | top 99.45% and 98.81%, tile 99.24% and 98.83% | `--only coverage` in the CI rehearsal of aa07e8f (RTL of e47a953) |
+| Tile cells | 156,000 at most | 107,882 (103,257 at the freeze) | synthesis, e47a953 |
+| Top cells | 160,000 at most | 134,446 (120,837 at the freeze) | synthesis, 2623fcc |
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
 | Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.162 ns after the place stage (TNS -59 ns); -0.194 ns one RTL change earlier (TNS -176 ns); revision 1: -0.176 ns | runs smx_tile-dae0b371-0269 (f7f50e0) and smx_tile-daa33248-8131 (2251bb6); run smx_tile-28f91758-c759 |
-| Top placed WNS at SS | -0.045 ns or better | revision 2 not placed through repair; its own worst paths take 1,070 ps at SS with ideal clocks and no wires (1,238 ps before this round); revision 1: -0.606 ns on clock-tree views | `runs/revision2.rst`, specification RTL freeze; run smx_top-0f0f28c9-fed4 |
+| Top placed WNS at SS | -0.045 ns or better | revision 2: -0.298 ns after the place stage (TNS -746 ns) on the tile's tree views, worst at the reset of `u_tile3` and the statistics sender; revision 1: -0.606 ns on clock-tree views | run smx_top-abb573b9-01d8 (2623fcc); run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
 | Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
@@ -54,7 +55,7 @@ earlier is revision 1's (run records in `runs/`).
 | Hold pads of the tile's tree | a few hundred | revision 2: 1,560 pads on 1,280 inputs and 61 hold buffers (the lanes' station word copies are port registers too; 975 and 36 before them) | run smx_tile-daa33248-8131, 2251bb6; `runs/clock_tile.rst` |
 | Detailed route, DRC, LVS | clean | revision 1: tile 2,058 router leftovers, 78 DRC markers, 170 shorts; top 1,897, 220, 134 | sixth-pass tile and third-pass top sign-off |
 | Tile utilization | 48% on M1 to M5 | revision 2: 47.8% after the place stage (routed will be higher); revision 1 routed: 51.9% | run smx_tile-dae0b371-0269; `make targets`, sixth pass |
-| SLVT share | 35% at most | revision 2 placed tile: 24.1%; revision 1: tile 2.4%, top 0.3% | run smx_tile-dae0b371-0269; `make targets`, sixth pass |
+| SLVT share | 35% at most | revision 2 placed: tile 24.1%, top 23.6%; revision 1: tile 2.4%, top 0.3% | runs smx_tile-dae0b371-0269 and smx_top-abb573b9-01d8; `make targets`, sixth pass |
 | Top channels | 12 um at most | revision 2: 4 um; revision 1 routed: 8.05 um | floorplan; `make targets` |
 | Clock skew, port offset | 88.8 ps, 44.4 ps | revision 1: tile 163 ps, top 236 ps, flat 286 ps; port offset flat 194 ps | `make targets`, sixth pass |
 | IR drop split | tile 1%, top 2% | revision 1: tile 0.40% and 0.52%, top 1.06% and 0.92% | `make targets`, sixth and fifth passes |
@@ -67,24 +68,25 @@ estimates too.
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- Timing of revision 2. The tile reads -0.162 ns after the place stage
-  (TNS -59 ns, worst at the block buffer's slice register), with the lanes'
-  value half of S1, the block buffer and the statistics cache's prefetch
-  selects still over 780 ps on the synthesized netlist. On the global routes
-  of the tile one RTL change earlier it read -0.294 ns, too far from the
-  period to start detailed routing. The top's own paths take up to 1,070 ps
-  with no wires, and its setup repair stopped on a database assertion at
-  the freeze.
-- The synthesis script passes the period to ABC, but the script has no
-  `{D}` placeholder, so ABC maps with no delay target.
-- The tile's cells have grown to 108,639 (114,583 after placement) and
-  hold 47.8% of the frozen core after placement, so the routed tile will be
-  above 48%; the core that the derivation gives for them would break the
-  37,000 um2 die limit. The top's west region is frozen at 172.64 um, and the
-  top has grown to 131,547 cells, so its global route is at risk.
-- The tile's mutant draw catches 25 of 30 faults over all (85% needed); five
-  survivors in the lanes' S3 and S4, the statistics cache and the block
-  buffer have no test yet.
+- Timing of revision 2. On the synthesized tile at e47a953 (SS, ideal clock,
+  no wires) 40 endpoints fail, worst in the lanes' value half of S1 (-81 ps),
+  and the last tile placement on that RTL is in `runs/revision2.rst`. On
+  the global routes of the tile on earlier RTL it read -0.294 ns, too far
+  from the period to start detailed routing. The placed top reads -0.298 ns,
+  worst from the reset register of `u_tile3` in the west region to the
+  tile's `rst` pin about 800 um east, and its own paths take up to 1,132 ps
+  on the synthesized netlist (the descriptor emitter and the statistics
+  sender).
+- The tile's cells (107,882, about 115,000 after placement) hold about 48%
+  of the frozen core after placement, so the routed tile will be above 48%;
+  the core that the derivation gives for them would break the 37,000 um2
+  die limit. The top's west region is frozen at 172.64 um for 134,446 cells.
+- The tile's mutant draw at e47a953 catches 25 of 30 faults over all (85%
+  needed) and 13 of 20 in control logic (70% needed). The block buffer's
+  new survivors (tile-first and waiting flags of the window, the fresh
+  slice's take) have no test yet; the verification document gives reasons
+  why several others change nothing at the ports, which the check does not
+  prove.
 - The decoder's lane-backlog model is not proven; the tile's late-row check
   in every bench run is its test, and it has never fired. Two compares of
   the decoder have corners that no run reaches, and the sender's fast-path
