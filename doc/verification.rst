@@ -864,3 +864,42 @@ forced into a test.
   sets the end marker on the private slots only, and it grants the shared
   slot to no tile while it sends the marker, so a station never sees the
   bit there.
+* The tile-first flag of the block buffer's third view held at 1 while its
+  beat is in the buffer (one term of ``view_tile_first[2]`` stuck at 1). A
+  slice reads the flag of the view in which its first row lies, and the
+  third view holds positions 16 to 23 of the window, which only a beat of
+  pairs reaches. The next row of a pairs beat is at most 7 and a take is at
+  most five rows, so the next slice starts at position 12 or below, and the
+  third view's flag is never read.
+* The place test of window position 1 inverted where that position lies in
+  the second view (``place == 4'd0`` of ``window_tile_first[1]``). Position
+  1 lies in the second view only when the next row is the last one of the
+  head beat (row 15 of values, row 7 of pairs), and then its place is 0, so
+  the fault can only clear the flag of a slice that starts at row 0 of the
+  next beat after a one-row take. It is thus a narrower form of the
+  head beat's tile-first flag stuck at 0 above, and that fault's reasoning
+  covers it.
+* The place test of window position 8 inverted where that position lies in
+  the third view (``place == 4'd0`` of ``window_waiting[8]``). Position 8
+  lies in the third view only in a beat of pairs with a next row of 8 or
+  more, which a pairs beat never has, so the wait flag there is never formed.
+* Row 2 of the station read also by lane 2 of the fresh slice when one or
+  two held rows come first (``fill_take[2][2]`` stuck at 1). The station's
+  rows run from row 0 without holes, so lane 2's row flag does not change.
+  The extra start bit only marks lane 2 as segment B ahead of a real start
+  at lane 3 or 4, which sets the slice's split flag anyway, and the extra
+  block-end bit of lane 2 is not read, because the slice is then four or
+  five rows long. The fresh slice's openings are counted from the station's
+  own starts. The segment B marks go only to the segment reduce, whose sums
+  the fragment store takes in statistics and backward slices alone, and a
+  fresh slice is always of normalize or gradient.
+
+One survivor of the tile's draw at the one-hot take is open: the wait term
+of take 3 inverted in the block buffer's ``waiting_next``, which leaves the
+fill flag set after nearly every take. A copy of the RTL with only that term
+inverted passed all twelve runs, and also a gaps run with late beats in all
+four passes. The flag acts only where held rows of a statistics or backward
+slice run out, or where a normalize or gradient beat is in the station, and
+there the held rows seem to end at a beat boundary with the next beat still
+to come, which is the case that sets the flag anyway. It was not shown that
+no input breaks this.
