@@ -584,10 +584,10 @@ What was not run
 
 No revision-2 layout has a detailed route or a sign-off run. The tile has
 been through the global-route stage on the turned macro row (31 overflows,
--290.9 ps), one RTL change before the current tile, whose place stage alone
-was run. The top has been placed globally on its frozen outline at the
-freeze, and its place stage stopped in repair; the current top, 131,547
-cells, has not been placed. Flat timing, the target scripts on final
+-290.9 ps) on the RTL of 2251bb6, and the later tiles only through the place
+stage. The top has been placed on the tile's tree views of that run, and
+its tree and routes were not run. Flat timing, the target scripts on final
 layouts and the hand-off views have not been run on revision 2. The trials
-of the congestion and repair section ran outside the flow, from scripts
-that are not in the checkout, and only their figures are kept here.
+of the congestion and repair section and the place-stage variants of the
+delay target section ran from copies of the flow's scripts that are not in
+the checkout, and only their figures are kept here.
