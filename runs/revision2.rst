@@ -579,13 +579,42 @@ from the reset register of ``u_tile3`` in the west region to the tile's
 ``rst`` pin, about 800 um east (-297.7 ps), and the statistics sender's
 ``slot_data`` follows at -294.0 ps from its ``tile_group`` register.
 
+Place stage on the one-hot take
+-------------------------------
+
+The tile at e47a953 carries the block buffer's one-hot take with its loads
+formed for every take, the statistics cache's advance pick and the fragment
+store's 30-bit slice sums (specification, RTL freeze). On the flow's
+synthesized netlist at SS with an ideal clock and no wires 40 endpoints
+fail, worst at -81 ps in the lanes' value half of S1 (533 endpoints and
+-115.5 ps before these changes). Run smx_tile-493a96c0-523f took it through
+the place stage on 8 threads:
+
+=============================== ================ ================
+Place stage                     f7f50e0          e47a953
+=============================== ================ ================
+WNS ahead of setup repair       -596.5 ps        -307.4 ps
+Failing endpoints ahead of it   1,452            918
+WNS after the stage             -162 ps          -83 ps
+TNS after the stage             -59 ns           -13 ns
+Failing endpoints after it      1,375            583
+Cells after the stage           114,583          113,441
+Utilization, SLVT share         47.8%, 24.1%     47.3%, 24.4%
+=============================== ================ ================
+
+The worst paths now run from the slice register's ``held_rows`` into the
+block buffer's count of local indices (``local_total``, -83.5 ps), the
+paths that the one-hot counts did not reach. The stage ends at 9% of the
+period, still above the 5% at which detailed routing is to start.
+
 What was not run
 ----------------
 
 No revision-2 layout has a detailed route or a sign-off run. The tile has
 been through the global-route stage on the turned macro row (31 overflows,
 -290.9 ps) on the RTL of 2251bb6, and the later tiles only through the place
-stage. The top has been placed on the tile's tree views of that run, and
+stage (the tree and global route of run smx_tile-493a96c0-523f were started
+after this record). The top has been placed on the tile's tree views of that run, and
 its tree and routes were not run. Flat timing, the target scripts on final
 layouts and the hand-off views have not been run on revision 2. The trials
 of the congestion and repair section and the place-stage variants of the

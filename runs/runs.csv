@@ -61,3 +61,4 @@ smx_tile-dae0b371-953a,smx_tile,"place stage with deep repair trees rebuilt (10 
 smx_tile-dae0b371-55a7,smx_tile,"place stage with deep repair trees rebuilt (16 and 12 loads), f7f50e0 (runs/revision2.rst)",-0.212,-77.609,-0.029,0.0994,not routed,36067.7,16270.8,115468,48.6,24.1
 smx_top-33472596-ed2c,smx_top,"place stage, c12726f on the tree views of run smx_tile-daa33248-8131 (runs/revision2.rst)",-0.790,-2818.976,-0.010,0.0990,not routed,190970.9,19543.2,138787,89.0,0.0
 smx_top-abb573b9-01d8,smx_top,"place stage with the SLVT swap, 2623fcc on the same views (runs/revision2.rst)",-0.298,-745.905,-0.010,0.0988,not routed,190970.9,19812.1,141515,89.1,23.6
+smx_tile-493a96c0-523f,smx_tile,"place stage, one-hot take, cache advance pick, e47a953 (runs/revision2.rst)",-0.083,-13.296,-0.026,0.0987,not routed,36067.7,15812.3,113441,47.3,24.4

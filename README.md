@@ -24,9 +24,10 @@ block buffer, lanes, statistics cache and fragment store and in the top's
 decoder, beat builder, lane backlog and statistics sender, a fix for windows
 that end on a beat boundary before a run of empty segments, and a fix for
 backward slices whose five terms need 30 bits. Revision 2 passes every run
-of its testbench at both levels. Its tile has been placed at -0.162 ns and
-routed globally with 30 overflows at -0.294 ns on earlier RTL, and its top
-placed at -0.298 ns (run record `runs/revision2.rst`). No revision-2 layout has detailed routes or a
+of its testbench at both levels. Its tile has been routed globally with 30
+overflows at -0.294 ns on earlier RTL, and on the current RTL the tile is
+placed at -0.083 ns and the top at -0.298 ns (run record
+`runs/revision2.rst`). No revision-2 layout has detailed routes or a
 sign-off run yet, so every layout figure below that names the sixth pass or
 earlier is revision 1's (run records in `runs/`).
 
@@ -45,7 +46,7 @@ earlier is revision 1's (run records in `runs/`).
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
-| Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.162 ns after the place stage (TNS -59 ns); -0.194 ns one RTL change earlier (TNS -176 ns); revision 1: -0.176 ns | runs smx_tile-dae0b371-0269 (f7f50e0) and smx_tile-daa33248-8131 (2251bb6); run smx_tile-28f91758-c759 |
+| Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.083 ns after the place stage (TNS -13 ns, 583 endpoints); -0.162 ns before the one-hot take (TNS -59 ns); revision 1: -0.176 ns | runs smx_tile-493a96c0-523f (e47a953) and smx_tile-dae0b371-0269 (f7f50e0); run smx_tile-28f91758-c759 |
 | Top placed WNS at SS | -0.045 ns or better | revision 2: -0.298 ns after the place stage (TNS -746 ns) on the tile's tree views, worst at the reset of `u_tile3` and the statistics sender; revision 1: -0.606 ns on clock-tree views | run smx_top-abb573b9-01d8 (2623fcc); run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
 | Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
@@ -54,8 +55,8 @@ earlier is revision 1's (run records in `runs/`).
 | Clock slew at TT | 60 ps | revision 1 routed: 74.5 ps on 20 tile pins; new clock structure: 40.6 ps | sixth-pass sign-off; `runs/clock_tile.rst` |
 | Hold pads of the tile's tree | a few hundred | revision 2: 1,560 pads on 1,280 inputs and 61 hold buffers (the lanes' station word copies are port registers too; 975 and 36 before them) | run smx_tile-daa33248-8131, 2251bb6; `runs/clock_tile.rst` |
 | Detailed route, DRC, LVS | clean | revision 1: tile 2,058 router leftovers, 78 DRC markers, 170 shorts; top 1,897, 220, 134 | sixth-pass tile and third-pass top sign-off |
-| Tile utilization | 48% on M1 to M5 | revision 2: 47.8% after the place stage (routed will be higher); revision 1 routed: 51.9% | run smx_tile-dae0b371-0269; `make targets`, sixth pass |
-| SLVT share | 35% at most | revision 2 placed: tile 24.1%, top 23.6%; revision 1: tile 2.4%, top 0.3% | runs smx_tile-dae0b371-0269 and smx_top-abb573b9-01d8; `make targets`, sixth pass |
+| Tile utilization | 48% on M1 to M5 | revision 2: 47.3% after the place stage (routed will be higher); revision 1 routed: 51.9% | run smx_tile-493a96c0-523f; `make targets`, sixth pass |
+| SLVT share | 35% at most | revision 2 placed: tile 24.4%, top 23.6%; revision 1: tile 2.4%, top 0.3% | runs smx_tile-493a96c0-523f and smx_top-abb573b9-01d8; `make targets`, sixth pass |
 | Top channels | 12 um at most | revision 2: 4 um; revision 1 routed: 8.05 um | floorplan; `make targets` |
 | Clock skew, port offset | 88.8 ps, 44.4 ps | revision 1: tile 163 ps, top 236 ps, flat 286 ps; port offset flat 194 ps | `make targets`, sixth pass |
 | IR drop split | tile 1%, top 2% | revision 1: tile 0.40% and 0.52%, top 1.06% and 0.92% | `make targets`, sixth and fifth passes |
@@ -68,17 +69,18 @@ estimates too.
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
-- Timing of revision 2. On the synthesized tile at e47a953 (SS, ideal clock,
-  no wires) 40 endpoints fail, worst in the lanes' value half of S1 (-81 ps),
-  and the last tile placement on that RTL is in `runs/revision2.rst`. On
-  the global routes of the tile on earlier RTL it read -0.294 ns, too far
-  from the period to start detailed routing. The placed top reads -0.298 ns,
+- Timing of revision 2. The tile at e47a953 reads -0.083 ns after the place
+  stage (TNS -13 ns), worst from the slice register into the block buffer's
+  count of local indices, above the 5% of the period at which detailed
+  routing is to start; on its synthesized netlist 40 endpoints fail, worst
+  in the lanes' value half of S1 (-81 ps). On the global routes of the tile
+  on earlier RTL it read -0.294 ns. The placed top reads -0.298 ns,
   worst from the reset register of `u_tile3` in the west region to the
   tile's `rst` pin about 800 um east, and its own paths take up to 1,132 ps
   on the synthesized netlist (the descriptor emitter and the statistics
   sender).
-- The tile's cells (107,882, about 115,000 after placement) hold about 48%
-  of the frozen core after placement, so the routed tile will be above 48%;
+- The tile's cells (107,882, 113,441 after placement) hold 47.3% of the
+  frozen core after placement, so the routed tile will be above 48%;
   the core that the derivation gives for them would break the 37,000 um2
   die limit. The top's west region is frozen at 172.64 um for 134,446 cells.
 - The tile's mutant draw at e47a953 catches 25 of 30 faults over all (85%
