@@ -607,16 +607,37 @@ block buffer's count of local indices (``local_total``, -83.5 ps), the
 paths that the one-hot counts did not reach. The stage ends at 9% of the
 period, still above the 5% at which detailed routing is to start.
 
+The same run went on through the tree and global-route stages:
+
+=============================================== =========== ========== ========= =========
+Point in the run                                WNS         TNS        Hold      Overflows
+=============================================== =========== ========== ========= =========
+After the tree's setup repair                   -123.8 ps   -43 ns
+First global route                              -236.2 ps   -133 ns    -9.4 ps   0
+After the global-route stage's repair_design    -179.3 ps   -159 ns    -7.4 ps   3
+End of the stage, after the clock balance       -177.9 ps   -150 ns    -32.2 ps  0
+=============================================== =========== ========== ========= =========
+
+The tree pads 987 inputs with 1,200 buffers (1,280 and 1,560 in run
+smx_tile-daa33248-8131) and adds 92 hold buffers. The port registers stay
+within 26.9 ps of their mean at SS and 17.9 ps at FF at the end of the
+stage, against 44.4 ps, and 238 buffers balance them. The route has no
+overflow, but the global routes' parasitics cost about 95 ps against the
+placement's estimate, and the stage repairs design rules and not setup, so
+it ends at -177.9 ps with 2,211 failing endpoints and 571 hold endpoints
+(-32.2 ps), which the flow leaves to the padding after detailed routing.
+Detailed routing was not started.
+
 What was not run
 ----------------
 
 No revision-2 layout has a detailed route or a sign-off run. The tile has
-been through the global-route stage on the turned macro row (31 overflows,
--290.9 ps) on the RTL of 2251bb6, and the later tiles only through the place
-stage (the tree and global route of run smx_tile-493a96c0-523f were started
-after this record). The top has been placed on the tile's tree views of that run, and
-its tree and routes were not run. Flat timing, the target scripts on final
-layouts and the hand-off views have not been run on revision 2. The trials
-of the congestion and repair section and the place-stage variants of the
-delay target section ran from copies of the flow's scripts that are not in
-the checkout, and only their figures are kept here.
+been through the global-route stage twice: on the RTL of 2251bb6 (run
+smx_tile-daa33248-8131, -290.9 ps, 31 overflows) and on that of e47a953
+(run smx_tile-493a96c0-523f, -177.9 ps, no overflow). The top has been
+placed on the tile's tree views of the first of these runs, and its tree
+and routes were not run. Flat timing, the target scripts on final layouts
+and the hand-off views have not been run on revision 2. The trials of the
+congestion and repair section and the place-stage variants of the delay
+target section ran from copies of the flow's scripts that are not in the
+checkout, and only their figures are kept here.

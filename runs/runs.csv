@@ -62,3 +62,6 @@ smx_tile-dae0b371-55a7,smx_tile,"place stage with deep repair trees rebuilt (16 
 smx_top-33472596-ed2c,smx_top,"place stage, c12726f on the tree views of run smx_tile-daa33248-8131 (runs/revision2.rst)",-0.790,-2818.976,-0.010,0.0990,not routed,190970.9,19543.2,138787,89.0,0.0
 smx_top-abb573b9-01d8,smx_top,"place stage with the SLVT swap, 2623fcc on the same views (runs/revision2.rst)",-0.298,-745.905,-0.010,0.0988,not routed,190970.9,19812.1,141515,89.1,23.6
 smx_tile-493a96c0-523f,smx_tile,"place stage, one-hot take, cache advance pick, e47a953 (runs/revision2.rst)",-0.083,-13.296,-0.026,0.0987,not routed,36067.7,15812.3,113441,47.3,24.4
+smx_tile-493a96c0-523f,smx_tile,"first global route after the tree, before its repair_design, e47a953 (runs/revision2.rst)",-0.236,-132.988,-0.009,0,not routed,36067.7,not read,not read,not read,not read
+smx_tile-493a96c0-523f,smx_tile,"global route after the stage's repair_design, e47a953 (runs/revision2.rst)",-0.179,-158.651,-0.007,3,not routed,36067.7,not read,not read,not read,not read
+smx_tile-493a96c0-523f,smx_tile,"end of the global-route stage, after its clock balance, e47a953 (runs/revision2.rst)",-0.178,-150.440,-0.032,0,not routed,36067.7,not read,not read,not read,not read

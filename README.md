@@ -24,10 +24,9 @@ block buffer, lanes, statistics cache and fragment store and in the top's
 decoder, beat builder, lane backlog and statistics sender, a fix for windows
 that end on a beat boundary before a run of empty segments, and a fix for
 backward slices whose five terms need 30 bits. Revision 2 passes every run
-of its testbench at both levels. Its tile has been routed globally with 30
-overflows at -0.294 ns on earlier RTL, and on the current RTL the tile is
-placed at -0.083 ns and the top at -0.298 ns (run record
-`runs/revision2.rst`). No revision-2 layout has detailed routes or a
+of its testbench at both levels. On the current RTL the tile is placed at
+-0.083 ns and routed globally with no overflow at -0.178 ns, and the top is
+placed at -0.298 ns (run record `runs/revision2.rst`). No revision-2 layout has detailed routes or a
 sign-off run yet, so every layout figure below that names the sixth pass or
 earlier is revision 1's (run records in `runs/`).
 
@@ -51,9 +50,9 @@ earlier is revision 1's (run records in `runs/`).
 | Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
 | Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
-| Port-register skew | 44.4 ps | revision 2 on global routes: 25.8 ps at SS, 15.2 ps at FF from the mean; revision 1 routed: tile 86.1 ps, top 84.7 ps | run smx_tile-daa33248-8131; sixth-pass sign-off |
+| Port-register skew | 44.4 ps | revision 2 on global routes: 26.9 ps at SS, 17.9 ps at FF from the mean; revision 1 routed: tile 86.1 ps, top 84.7 ps | run smx_tile-493a96c0-523f; sixth-pass sign-off |
 | Clock slew at TT | 60 ps | revision 1 routed: 74.5 ps on 20 tile pins; new clock structure: 40.6 ps | sixth-pass sign-off; `runs/clock_tile.rst` |
-| Hold pads of the tile's tree | a few hundred | revision 2: 1,560 pads on 1,280 inputs and 61 hold buffers (the lanes' station word copies are port registers too; 975 and 36 before them) | run smx_tile-daa33248-8131, 2251bb6; `runs/clock_tile.rst` |
+| Hold pads of the tile's tree | a few hundred | revision 2: 1,200 pads on 987 inputs and 92 hold buffers (1,560 on 1,280 inputs at 2251bb6) | run smx_tile-493a96c0-523f, e47a953; `runs/clock_tile.rst` |
 | Detailed route, DRC, LVS | clean | revision 1: tile 2,058 router leftovers, 78 DRC markers, 170 shorts; top 1,897, 220, 134 | sixth-pass tile and third-pass top sign-off |
 | Tile utilization | 48% on M1 to M5 | revision 2: 47.3% after the place stage (routed will be higher); revision 1 routed: 51.9% | run smx_tile-493a96c0-523f; `make targets`, sixth pass |
 | SLVT share | 35% at most | revision 2 placed: tile 24.4%, top 23.6%; revision 1: tile 2.4%, top 0.3% | runs smx_tile-493a96c0-523f and smx_top-abb573b9-01d8; `make targets`, sixth pass |
@@ -73,8 +72,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
   stage (TNS -13 ns), worst from the slice register into the block buffer's
   count of local indices, above the 5% of the period at which detailed
   routing is to start; on its synthesized netlist 40 endpoints fail, worst
-  in the lanes' value half of S1 (-81 ps). On the global routes of the tile
-  on earlier RTL it read -0.294 ns. The placed top reads -0.298 ns,
+  in the lanes' value half of S1 (-81 ps). On the global routes it reads
+  -0.178 ns (TNS -150 ns, hold -0.032 ns at 571 endpoints), because the
+  routes' parasitics cost about 95 ps and the global-route stage repairs no
+  setup. The placed top reads -0.298 ns,
   worst from the reset register of `u_tile3` in the west region to the
   tile's `rst` pin about 800 um east, and its own paths take up to 1,132 ps
   on the synthesized netlist (the descriptor emitter and the statistics
@@ -95,7 +96,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
   partial load is not reached (verification, Known misses).
 - A window may end in at most 128 empty segments; longer runs of empty
   segments fill the merge queue and the header FIFO and stop the input.
-- The tile's tree pads 1,280 inputs with 1,560 buffers, nearly all on the
+- The tile's tree pads 987 inputs with 1,200 buffers, nearly all on the
   input stations' and the lanes' bus inputs.
 - Everything after global routing (detailed routing, ECO, sign-off, flat
   timing, targets, hand-off views) is still to be done on revision 2. The
