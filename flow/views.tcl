@@ -33,8 +33,8 @@ if {$::env(VIEW_SOURCE) eq "final"} {
   write_spef $views/smx_tile_$corner.spef
   read_spef $views/smx_tile_$corner.spef
 } else {
-  # Estimate clock wires on M5, as the clock-tree stage does
-  set_wire_rc -clock -layer M5
+  # Estimate clock wires on M3, as the tile's clock-tree stage does
+  set_wire_rc -clock -layer M3
   estimate_parasitics -placement
 }
 write_timing_model -library_name smx_tile_$corner -cell_name smx_tile $views/smx_tile_$corner.lib
