@@ -33,7 +33,8 @@ cfg_rdata      out   32     cfg_clk  read data, valid with cfg_ack
 ============== ===== ====== ======== ==========================================
 
 A beat is taken at a rising edge of ``clk`` at which ``in_valid`` and
-``in_ready`` are both high. ``in_ready`` comes from a register. It falls only
+``in_ready`` are both high, and until then you may change or withdraw the
+beat. ``in_ready`` comes from a register. It falls only
 when the engine must hold the next data beat, for the conditions in the
 Specification's Flow control, and never for a fixed number of cycles after a
 header beat, so a data beat can follow a header beat at the next edge. The
@@ -64,8 +65,8 @@ acknowledge through two-flop synchronizers with a four-phase handshake.
 Access                             ``cfg_ack`` high in cfg_clk cycle
 ================================== ==========================================
 read of ``ID``, any access to an   1 after the edge that first samples
-unlisted address, write to a       ``cfg_req``
-read-only register, read of
+unlisted address, write to a       ``cfg_req``, and no earlier than cycle 4
+read-only register, read of        after the ``cfg_ack`` of a bridged access
 ``CLEAR``
 read of ``STATUS``, ``SEGMENTS``,  4 to 6 after that edge
 ``PASS_SWITCH``, write of
@@ -73,6 +74,10 @@ read of ``STATUS``, ``SEGMENTS``,  4 to 6 after that edge
 read of ``LSE[k]`` or ``DOT[k]``   4 to 7 after that edge, more while the
                                    result bank is busy
 ================================== ==========================================
+
+``cfg_ack`` high in cycle ``N`` means that it is sampled high at the
+``N``\ th rising edge of ``cfg_clk`` after the edge that first samples
+``cfg_req``. A bridged access is one of the second and third rows.
 
 Registers
 ---------
@@ -84,12 +89,18 @@ Address  Name               Access Content
 ======== ================== ====== ===========================================
 0x0000   ID                 R      0x534D5801
 0x0001   STATUS             R      bit 0 busy, bit 1 header_overflow, bit 2
-                                   illegal_input, bits 5:4 current pass,
-                                   bit 8 clk domain in reset
-0x0002   CLEAR              W      write 1 to bits 1 and 2 to clear them
-0x0003   SEGMENTS           R      segment count of the last window
-0x0004   PASS_SWITCH        R      cycles in_ready was held before the first
-                                   data beat of the last pass
+                                   illegal_input, bits 5:4 current pass (the
+                                   last pass while none runs, 0 after
+                                   ``rst_n``), bit 8 clk domain in reset
+0x0002   CLEAR              W      write 1 to bits 1 and 2 to clear them,
+                                   reads 0
+0x0003   SEGMENTS           R      segments described so far while a pass
+                                   runs, the window's count once it ends, 0
+                                   after ``rst_n``
+0x0004   PASS_SWITCH        R      cycles of the last pass switch: restarts
+                                   at 0 when a pass ends, counts every cycle
+                                   of the switch and holds when it ends, 0
+                                   after ``rst_n`` until the first switch
 0x1000+k LSE[k]             R      FP32 log-sum-exp of segment k (k < 1024)
 0x2000+k DOT[k]             R      FP32 dot of segment k (k < 1024)
 ======== ================== ====== ===========================================
@@ -114,9 +125,9 @@ is written when its pair is complete. The window's last result completes its
 pair at once, with minus infinity (``LSE``) or zero (``DOT``) in the other
 half, so ``LSE[k]`` and ``DOT[k]`` for ``k`` from the segment count up to the
 next even number read as those values. Entries beyond that keep older
-values. After ``rst_n`` the banks hold whatever they held before, and they
-are undefined after power-up, until the next statistics and backward passes
-write them.
+values. The banks keep their values through ``rst_n``, and only the entries
+that a pass cut by the reset was writing are undefined. After power-up they
+are undefined until the next statistics and backward passes write them.
 
 Resets
 ------
@@ -131,11 +142,28 @@ beat offered in the first cycles after          not taken until ``in_ready``
 ``rst_n`` rises                                 rises. The earliest edge that
                                                 takes a beat is the fifth
                                                 rising edge of ``clk`` after
-                                                ``rst_n`` rises
-access that needs the clk domain while          completes with ``cfg_rdata``
-``rst_n`` is low                                0 and no write, except that a
+                                                ``rst_n`` rises, and
+                                                ``in_ready`` is high at that
+                                                edge when nothing else holds
+                                                it
+output beat due when ``rst_n`` falls            ``out_valid`` and ``out_data``
+                                                reset synchronously through
+                                                the synchronizer and the
+                                                reset register, so a beat due
+                                                at the first two rising edges
+                                                after ``rst_n`` falls can
+                                                still leave (with the results
+                                                of beats taken before the
+                                                reset, or random state after
+                                                power-up). ``out_valid`` is
+                                                low from the third edge
+access that needs the clk domain while          completes in the cfg_clk
+``rst_n`` is low                                domain with ``cfg_rdata`` 0
+                                                and no write, except that a
                                                 read of ``STATUS`` returns
-                                                0x100
+                                                0x100, with the latency of
+                                                the first row of the latency
+                                                table
 access in flight when ``rst_n`` falls           completes, either normally or
                                                 as above (order free)
 access that starts within three cfg_clk cycles  completes either normally or

@@ -1608,33 +1608,42 @@ Passes
 
 The first header beat of a pass opens its window. A window can start with a
 statistics pass after any pass, and the other passes must follow their
-predecessor. Once the last data beat of a pass is on the input bus, and every
-offset is decoded and every descriptor sent, the decoder waits four cycles
-for the statistics sender to take the last descriptor. It then waits until
-the sender reports that every value of the pass and the end marker have left,
-and for 16 more cycles. ``in_ready`` is low all this time, also for the
-header beats of the next pass, and the number of cycles is kept in
-``PASS_SWITCH``. The first pass after a reset does not wait.
+predecessor. After ``rst_n`` a window starts with a statistics pass, and a
+normalize, backward or gradient beat before one is a beat of a pass out of
+order. A statistics header beat that comes once the statistics pass has ended
+and ``in_ready`` has risen again opens a new window, and one that comes
+earlier is a header beat after the last one of its pass. Once the last data
+beat of a pass is on the input bus, and every offset is decoded and every
+descriptor sent, the decoder waits four cycles for the statistics sender to
+take the last descriptor. It then waits until the sender reports that every
+value of the pass and the end marker have left, and for 16 more cycles.
+``in_ready`` is low all this time, also for the header beats of the next pass,
+and the number of cycles is kept in ``PASS_SWITCH``. The first pass after a
+reset does not wait.
 
 Windows without rows
 ^^^^^^^^^^^^^^^^^^^^
 
-A window may consist of empty segments only. Each of its passes is then its
-header beats alone, and every pass still ends and is followed by the next
-one as usual. Because such a pass has no data beat, the decoder puts one
-marker beat on the input bus once the pass's last header beat is decoded.
-The marker has ``valid``, ``first`` and ``last`` set, an all-zero tile tag
-and no rows, so no tile captures it, and every tile sees the pass begin and
-end as in a pass in which it has no rows. The window's log-sum-exp values
-read as minus infinity and its dots as zero, normalize and gradient give no
-output beat, and the next window is handled as usual.
+A window may consist of empty segments only, up to 1,024 of them. Each of its
+passes is then its header beats alone, and every pass still ends and is
+followed by the next one as usual. Because such a pass has no data beat, the
+decoder puts one marker beat on the input bus once the pass's last header beat
+is decoded. The marker has ``valid``, ``first`` and ``last`` set, an all-zero
+tile tag and no rows, so no tile captures it, and every tile sees the pass
+begin and end as in a pass in which it has no rows. The window's log-sum-exp
+values read as minus infinity and its dots as zero, normalize and gradient
+give no output beat, and the next window is handled as usual.
 
 Illegal input
 ~~~~~~~~~~~~~
 
 The decoder sets ``STATUS.illegal_input`` or ``STATUS.header_overflow`` for
 input that breaks the rules, and both stay set until you clear them through
-``CLEAR``. Where it can, it keeps the window consistent and the input
+``CLEAR``. A flag shows in ``STATUS`` three ``clk`` edges after the edge that
+takes the beat that breaks the rule, because the decoder registers the event,
+then the flag, and the control port registers its copy. More than 1,024
+segments are flagged when the emitter numbers segment 1,024, by the end of the
+pass at the latest. Where it can, it keeps the window consistent and the input
 flowing.
 
 ============================================= ===============================
@@ -1643,6 +1652,8 @@ Input                                         Outcome
 data beat with no open window                 dropped, ``illegal_input``
 data beat after the last one of its pass      dropped, ``illegal_input``
 data or header beat of a pass out of order    dropped, ``illegal_input``
+                                              only, however many header
+                                              beats are outstanding
 header beat after the last one of its pass    dropped, ``illegal_input``
 header beat while four are outstanding        dropped, ``header_overflow``
 nonzero reserved bits                         beat used with the bits
@@ -1660,7 +1671,9 @@ beat opens a refilled local index
 ============================================= ===============================
 
 A dropped data beat does not reach the input bus, and the next data beat of
-the window takes its place. More than 1,024 segments and a late header beat
+the window takes its place. After a dropped header beat the pass sees other
+segments than the window's other passes, so its outputs and the window's
+results are undefined. More than 1,024 segments and a late header beat
 leave the window's results undefined, and after a late header beat the pass
 may not end until a reset. The outputs of a data beat taken without its
 refills may leave late or use the statistics of another segment. A reserved
@@ -1746,8 +1759,9 @@ completes at the edge after a reset asserts.
 
 ``rst_n`` alone clears every valid bit, counter and state machine of the clk
 domain and the tiles, drops any window in flight and holds ``in_ready`` low.
-It does not clear the macros, so results read before the next statistics pass
-are undefined. The control port keeps working. A control access that needs
+It does not clear the macros, so the result banks keep their values through
+``rst_n``, and only the entries that a pass cut by the reset was writing are
+undefined. The control port keeps working. A control access that needs
 the clk domain while it is in reset completes with read data 0 and no write.
 
 ``cfg_rst_n`` alone clears the control port's registers and the cfg_clk side
