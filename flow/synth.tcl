@@ -27,6 +27,13 @@ hierarchy -check -top $design
 techmap -map $::env(FLOW_DIR)/smx_clock_gate_map.v
 hierarchy -top $design
 
+# Map arrays to registers one entry a word
+# Left to synth, memory_share merges the write ports of neighbouring entries
+# into one wide port, which packed two entries of the block buffer's
+# beat_close into one word, so its registers lost their RTL names.
+yosys proc
+memory -nowiden
+
 # Build generic logic
 synth -top $design -noabc -booth -extra-map $::env(LCU_MAP_FILE)
 chformal -remove
