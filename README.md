@@ -29,7 +29,9 @@ of its testbench at both levels. With a wider channel between the fragment
 banks, the tile (RTL of 67577d0, unchanged since) is placed at -0.075 ns,
 routed globally at -0.109 ns with no overflow, and detailed-routed with no
 violation (run smx_tile-b33abca1-e51e). The top at ef89538 is placed at
--0.198 ns (run record `runs/revision2.rst`). No revision-2 layout has a
+-0.198 ns on tile views that estimated the tile's clock wires on M5, while
+its tree is built on M3 (run record `runs/revision2.rst`), so that figure
+is not taken on the tree's own parasitics. No revision-2 layout has a
 sign-off run yet, so every layout figure below that names the sixth pass or
 earlier is revision 1's (run records in `runs/`).
 
@@ -49,7 +51,7 @@ earlier is revision 1's (run records in `runs/`).
 | Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
 | Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.075 ns after the place stage (TNS -8.0 ns), -0.109 ns at the end of the global-route stage (TNS -38 ns, no overflow), -0.136 ns extracted after detailed routing (0 violations); -0.081 ns at the 8.1 um bank channel; revision 1: -0.176 ns | run smx_tile-b33abca1-e51e (tile RTL of 67577d0 at dd62ec6); run smx_tile-b33abca1-7a6c; run smx_tile-28f91758-c759 |
-| Top placed WNS at SS | -0.045 ns or better | revision 2: -0.198 ns after the place stage (TNS -21.5 ns) on the tile's tree views, worst from the descriptor emitter into a result bank's address; -0.298 ns at 2623fcc; revision 1: -0.606 ns on clock-tree views | run smx_top-9ca4e532-02ea (ef89538); run smx_top-abb573b9-01d8; run smx_top-0f0f28c9-fed4 |
+| Top placed WNS at SS | -0.045 ns or better | revision 2: -0.198 ns after the place stage (TNS -21.5 ns) on the tile's tree views with its clock wires estimated on M5 instead of the tree's M3, worst from the descriptor emitter into a result bank's address; -0.298 ns at 2623fcc; revision 1: -0.606 ns on clock-tree views | run smx_top-9ca4e532-02ea (ef89538); run smx_top-abb573b9-01d8; run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
 | Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
@@ -83,7 +85,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
   -0.136 ns at SS (met at TT and FF) and hold -0.2 ps at FF, passes drc
   and lvs, and finds 20 block-buffer registers that no longer pair with
   the RTL (`runs/revision2.rst`). The
-  placed top reads -0.198 ns (TNS -21.5 ns), worst from the descriptor
+  placed top reads -0.198 ns (TNS -21.5 ns) on tile views whose clock
+  wires were estimated on M5 instead of the tree's M3, worst from the descriptor
   emitter into a result bank's address, and the lane backlog is its slowest
   own logic (970 ps on the synthesized netlist before the two late-row
   fixes, which lengthen its count updates).
