@@ -150,6 +150,40 @@ proc fence_buffers {block} {
   puts "place: $moved buffers moved off the tiles, $grouped joined a fence"
 }
 
+# Buffer the ports that meet logic
+# Sign-off wants a buffer at each port that switches. A port that reaches
+# only flops, buffers or inverters has one in effect, but one that meets a
+# gate (the tile's fragment bus slot, the top's control port) gets a BUFx2
+# at its pin, as buffer_ports would give every port.
+set port_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set meets_logic 0
+  set constant 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      set constant 1
+    } elseif {![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic || $constant} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y]
+  incr port_buffers
+}
+puts "place: $port_buffers ports buffered"
+estimate_parasitics -placement
+
 if {$top_level} {
   fence_buffers $block
 }
