@@ -154,9 +154,11 @@ proc fence_buffers {block} {
 # Sign-off wants a buffer at each port that switches. A port that reaches
 # only flops, buffers or inverters has one in effect, but one that meets a
 # gate (the tile's fragment bus slot, the top's control port) gets a BUFx2
-# at its pin, as buffer_ports would give every port.
+# at its pin, as buffer_ports would give every port. The buffers are made in
+# the database, since insert_buffer crashes on a net that a port drives.
 set port_buffers 0
-set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
@@ -175,10 +177,26 @@ foreach bterm [$block getBTerms] {
   if {!$meets_logic || $constant} {
     continue
   }
+
+  # Put the buffer at the pin, between the port and the rest of its net
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
+  set inner_net [odb::dbNet_create $block "port_net_$name"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
   incr port_buffers
 }
 puts "place: $port_buffers ports buffered"
