@@ -52,8 +52,8 @@ earlier is revision 1's (run records in `runs/`).
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
 | Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.075 ns after the place stage (TNS -8.0 ns), -0.109 ns at the end of the global-route stage (TNS -38 ns, no overflow), -0.136 ns extracted after detailed routing (0 violations); -0.081 ns at the 8.1 um bank channel; revision 1: -0.176 ns | run smx_tile-b33abca1-e51e (tile RTL of 67577d0 at dd62ec6); run smx_tile-b33abca1-7a6c; run smx_tile-28f91758-c759 |
 | Top placed WNS at SS | -0.045 ns or better | revision 2: -0.198 ns after the place stage (TNS -21.5 ns) on the tile's tree views with its clock wires estimated on M5 instead of the tree's M3, worst from the descriptor emitter into a result bank's address; -0.298 ns at 2623fcc; revision 1: -0.606 ns on clock-tree views | run smx_top-9ca4e532-02ea (ef89538); run smx_top-abb573b9-01d8; run smx_top-0f0f28c9-fed4 |
-| Tile routed setup and hold | -0.045 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
-| Top routed setup and hold | -0.045 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
+| Tile routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 1: -0.325 ns at SS, -0.075 ns at FF | sixth-pass tile sign-off (`runs/signoff_tile_pass6.txt`) |
+| Top routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
 | Port-register skew | 44.4 ps | revision 2 on global routes: 28.3 ps at SS, 12.1 ps at FF from the mean; revision 1 routed: tile 86.1 ps, top 84.7 ps | run smx_tile-b33abca1-e51e; sixth-pass sign-off |
 | Clock slew at TT | 60 ps | revision 1 routed: 74.5 ps on 20 tile pins; new clock structure: 40.6 ps | sixth-pass sign-off; `runs/clock_tile.rst` |
