@@ -40,6 +40,22 @@ def make_window(rng, lengths, fill_padding=False, large=0.02):
     return model.Window(offsets, values, gradients, fill_padding)
 
 
+def repaired_window(rng, sent, large=0.02):
+    """Build a window whose header beats carry the offsets sent, which break the header rules."""
+    offsets = model.repaired_offsets(sent)
+    rows = offsets[-1]
+    values = [random_value(rng, large) for _ in range(rows)]
+    gradients = [random_gradient(rng) for _ in range(rows)]
+    return model.Window(offsets, values, gradients, sent_offsets=list(sent))
+
+
+def offsets_of(lengths):
+    offsets = [0]
+    for length in lengths:
+        offsets.append(offsets[-1] + length)
+    return offsets
+
+
 def touched_counts(lengths):
     window = make_window(random.Random(0), lengths)
     return [len(segments) for segments in model.local_indices(window)]
@@ -71,8 +87,7 @@ def one_row(rng):
 
 def no_rows(rng):
     # Windows of empty segments before, between and after ordinary windows.
-    # Thirty-one segments fill the four header beats that a window without
-    # data beats can send.
+    # Thirty-one segments fill four header beats.
     return [
         make_window(rng, [0]),
         make_window(rng, [0] * 8),
@@ -697,6 +712,84 @@ def full_queue(rng):
     return [make_window(rng, [5] + [1] * 5 + [4] + [1] * 9 + [41])]
 
 
+def empty_run_160(rng):
+    # Twenty-one header beats end in rows 16 to 31 or in the three segments
+    # after the run, so all of them come ahead of data beat 1
+    return [make_window(rng, [15, 5, 5] + [0] * 160 + [10] * 3)]
+
+
+def empty_pair_779(rng):
+    # A run of 128 empty segments starts at row 436 in data beat 27 and a run
+    # of 129 at row 448, the first row of data beat 28
+    lengths = [4] * 109 + [0] * 128 + [12] + [0] * 129
+    lengths += [rng.randint(4, 8) for _ in range(779 - len(lengths))]
+    offsets = offsets_of(lengths)
+    if offsets[109] != 436 or offsets[238] != 448:
+        raise AssertionError("empty_pair_779 lost its runs")
+    return [make_window(rng, lengths)]
+
+
+def empty_tail_128(rng):
+    # The window ends in 128 empty segments, and 30 more lie a few rows before
+    return [make_window(rng, [40, 5] + [0] * 30 + [2] + [0] * 128)]
+
+
+def fours_empty_200(rng):
+    # The window ends on a beat boundary, so its 26 header beats of the end
+    # offset all come ahead of the last data beat
+    return [make_window(rng, [4] * 40 + [0] * 200)]
+
+
+def mixed_empty_200(rng):
+    return [make_window(rng, [rng.randint(1, 9) for _ in range(50)] + [0] * 200)]
+
+
+def empty_1024(rng):
+    # A window of 129 header beats and no data beat between two ordinary windows
+    return [make_window(rng, [rng.randint(1, 40) for _ in range(12)]), make_window(rng, [0] * 1024),
+            make_window(rng, [rng.randint(1, 40) for _ in range(12)])]
+
+
+def first_offset_2(rng):
+    # Offsets 0, 1, 5 and 9 sent as 2, 1, 5 and 9, so that offset 1 lies
+    # below offset 0 as sent but not as repaired
+    window = repaired_window(rng, [2, 1, 5, 9])
+    window.values = [0x3F80] * window.row_count
+    return [window]
+
+
+def first_offset_1000(rng):
+    sent = offsets_of([rng.randint(1, 30) for _ in range(60)])
+    sent[0] = 1000
+    return [repaired_window(rng, sent)]
+
+
+def first_offset_3(rng):
+    sent = offsets_of([1] * 162)
+    sent[0] = 3
+    return [repaired_window(rng, sent)]
+
+
+def lowered_pair(rng):
+    # Offsets 21 and 22 of a window of ten-row segments sent as 150 and 170,
+    # below offset 20 (200) and rising between them, in header beat 2
+    sent = offsets_of([10] * 60)
+    sent[21:23] = [150, 170]
+    return [repaired_window(rng, sent)]
+
+
+def lowered_across(rng):
+    # The first window lowers offsets 23 and 24, the last of header beat 2
+    # and the first of header beat 3. The second lowers offsets 22 and 23,
+    # the top two of header beat 2, and offset 24 to a value between them
+    # and offset 21.
+    first = offsets_of([10] * 60)
+    first[23:25] = [150, 170]
+    second = offsets_of([10] * 60)
+    second[22:25] = [150, 160, 200]
+    return [repaired_window(rng, first), repaired_window(rng, second)]
+
+
 def random_small(rng):
     windows = []
     for _ in range(4):
@@ -773,6 +866,22 @@ CASES = {
                    "segment"),
     "random_small": (random_small, 14, "four windows of random lengths from 0 to 200 rows, "
                      "with subnormal inputs and filler rows"),
+    "empty_run_160": (empty_run_160, 35, "segments of 15, 5 and 5 rows, 160 empty segments and three segments of "
+                      "10 rows, 21 header beats ahead of data beat 1"),
+    "empty_pair_779": (empty_pair_779, 36, "779 segments with runs of 128 and 129 empty segments that start at "
+                       "rows 436 and 448, in data beats 27 and 28"),
+    "empty_tail_128": (empty_tail_128, 37, "segments of 40 and 5 rows, 30 empty segments, a two-row segment and "
+                       "128 empty segments at the end"),
+    "fours_empty_200": (fours_empty_200, 38, "40 four-row segments and 200 empty segments at the end"),
+    "mixed_empty_200": (mixed_empty_200, 39, "50 segments of one to nine rows and 200 empty segments at the end"),
+    "empty_1024": (empty_1024, 40, "a window of 1,024 empty segments between two windows of 12 segments"),
+    "first_offset_2": (first_offset_2, 41, "offsets 0, 1, 5 and 9 sent as 2, 1, 5 and 9, every value 1.0"),
+    "first_offset_1000": (first_offset_1000, 42, "60 segments of one to 30 rows with offset 0 sent as 1,000"),
+    "first_offset_3": (first_offset_3, 43, "162 one-row segments with offset 0 sent as 3"),
+    "lowered_pair": (lowered_pair, 44, "60 ten-row segments with offsets 21 and 22 sent as 150 and 170, below "
+                     "offset 20 (200)"),
+    "lowered_across": (lowered_across, 45, "two windows of 60 ten-row segments, one with offsets 23 and 24 "
+                       "lowered across a header beat boundary, one with offsets 22 to 24 lowered"),
 }
 
 
@@ -824,12 +933,23 @@ sends each header beat as early as the four outstanding header beats allow,
 and the testbench uses the same order.
 
 A window whose segments are all empty has no data beats, so each of its
-passes is its header beats alone. Such windows in the cases have at most 31
-segments, so that every header beat fits the four outstanding ones. When a
+passes is its header beats alone, sent back to back. Their offsets are all 0,
+so none of them is outstanding, and ``empty_1024`` sends 129 of them. When a
 window ends on a beat boundary, an offset at the end no longer holds its
 header beat once the last data beat is next, so a run of empty segments at
 the end can bring more than four header beats ahead of that beat, as in
 ``boundary_tail``.
+
+Repaired offsets
+----------------
+
+The cases ``first_offset_2``, ``first_offset_1000``, ``first_offset_3``,
+``lowered_pair`` and ``lowered_across`` send offsets that break the header
+rules. The engine takes offset 0 as 0 and replaces an offset below the one
+before it, as repaired, by that offset, so the repaired offsets never
+decrease. The expected outputs and results are those of the window with the
+repaired offsets, and the source order follows them too. The testbench
+expects ``STATUS.illegal_input`` after each window of these cases.
 
 Rows beyond the end of the window in the last data beat are zero, except in
 ``random_small``, where they hold filler that the engine must ignore.

@@ -316,12 +316,30 @@ class SegmentStatistics:
 
 # Windows and slices
 
+def repaired_offsets(sent):
+    """Return the offsets that the engine uses for the offsets as sent.
+
+    Offset 0 is taken as 0, and an offset below the one before it as
+    repaired is replaced by that offset, so the repaired offsets never
+    decrease.
+    """
+    repaired = [0]
+    for offset in sent[1:]:
+        repaired.append(max(offset, repaired[-1]))
+    return repaired
+
+
 @dataclass
 class Window:
     offsets: list
     values: list
     gradients: list
     fill_padding: bool = False
+    sent_offsets: list = None
+
+    @property
+    def header_offsets(self):
+        return self.offsets if self.sent_offsets is None else self.sent_offsets
 
     @property
     def segment_count(self):
@@ -340,6 +358,8 @@ class Window:
             raise ValueError("offsets decrease")
         if len(self.values) != self.row_count or len(self.gradients) != self.row_count:
             raise ValueError("row data does not match the offsets")
+        if repaired_offsets(self.header_offsets) != self.offsets:
+            raise ValueError("offsets as sent do not repair to the offsets of the window")
 
     def segment_of_rows(self):
         owner = [0] * self.row_count
@@ -520,7 +540,7 @@ def data_count(window, pass_index):
 
 
 def header_beat(window, pass_index, header):
-    offsets = window.offsets[HEADER_OFFSETS * header:HEADER_OFFSETS * (header + 1)]
+    offsets = window.header_offsets[HEADER_OFFSETS * header:HEADER_OFFSETS * (header + 1)]
     last = 1 if header == header_count(window) - 1 else 0
     beat = 1 << 256 | pass_index << 257 | last << 259 | (len(offsets) - 1) << 260
     for i, offset in enumerate(offsets):
@@ -566,17 +586,17 @@ def schedule_pass(window, pass_index):
     Header beat h goes out as soon as fewer than four headers are
     outstanding, that is for h < 4 at once and otherwise once every offset of
     header h - 4 lies at or before the last row of the next data beat. The
-    decoder folds those offsets before that beat arrives.
+    decoder folds those offsets before that beat arrives. The offsets are
+    taken as repaired.
 
-    A window without rows sends its header beats only, so it can hold no more
-    than the four outstanding header beats.
+    A window without rows sends its header beats only, back to back. Each of
+    them holds only offsets of 0, which no data beat has to wait for, so
+    none of them is outstanding.
     """
     rows_per_beat = ROWS_PER_BEAT[pass_index]
     headers = header_count(window)
     beats = data_count(window, pass_index)
     if beats == 0:
-        if headers > MAX_OUTSTANDING_HEADERS:
-            raise AssertionError(f"window without rows needs {headers} header beats")
         return [("header", h) for h in range(headers)]
     order = []
     sent = 0
@@ -673,17 +693,18 @@ def parse_beats(beats):
                     count = (beat >> 260 & 7) + 1
                     offsets.extend(beat >> (32 * i) & 0xFFFFFFFF for i in range(count))
                     last_seen = bool(beat >> 259 & 1)
-                    if last_seen and offsets[-1] == 0:
+                    if last_seen and repaired_offsets(offsets)[-1] == 0:
                         break
                 else:
                     data.append(beat & ((1 << 256) - 1))
                     rows = ROWS_PER_BEAT[pass_index] * len(data)
-                    if last_seen and rows >= offsets[-1]:
+                    if last_seen and rows >= repaired_offsets(offsets)[-1]:
                         break
             passes.append((offsets, data, beats[pass_start:position]))
 
         # Recover rows from the statistics and backward passes
-        offsets = passes[PASS_STATISTICS][0]
+        sent_offsets = passes[PASS_STATISTICS][0]
+        offsets = repaired_offsets(sent_offsets)
         row_count = offsets[-1]
         values = []
         for word in passes[PASS_STATISTICS][1]:
@@ -692,12 +713,13 @@ def parse_beats(beats):
         for word in passes[PASS_BACKWARD][1]:
             gradients.extend(word >> (32 * lane + 16) & 0xFFFF for lane in range(8))
         padded = any(values[row_count:])
-        window = Window(offsets, values[:row_count], gradients[:row_count], padded)
+        window = Window(offsets, values[:row_count], gradients[:row_count], padded,
+                        None if sent_offsets == offsets else sent_offsets)
         window.check()
 
         # Check that every pass repeats the window in source order
         for pass_index in range(4):
-            if passes[pass_index][0] != offsets:
+            if passes[pass_index][0] != sent_offsets:
                 raise ValueError(f"window {len(windows)}: offsets differ in pass {pass_index}")
         expected = window_beats(window)
         sent = [beat for _, _, pass_beats in passes for beat in pass_beats]

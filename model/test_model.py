@@ -243,13 +243,41 @@ class Beats(unittest.TestCase):
         for pass_index in range(4):
             self.assertEqual(model.schedule_pass(empty, pass_index), [("header", 0), ("header", 1)])
         self.assertEqual(model.output_beats(empty, results), [])
-        with self.assertRaises(AssertionError):
-            model.window_beats(window_of([0] * 32, []))
+
+        # Check that a window of 1,024 empty segments sends its 129 header beats back to back
+        longest = window_of([0] * 1024, [])
+        self.assertEqual(model.schedule_pass(longest, model.PASS_STATISTICS), [("header", h) for h in range(129)])
+        self.assertEqual(len(model.window_beats(longest)), 4 * 129)
 
         # Check that the next window parses after a window of header beats only
         after = window_of([3, 0, 70], [1.0] * 73)
         parsed = model.parse_beats(model.window_beats(empty) + model.window_beats(after))
         self.assertEqual([w.offsets for w in parsed], [empty.offsets, after.offsets])
+
+    def test_repaired_offsets(self):
+        self.assertEqual(model.repaired_offsets([2, 1, 5, 9]), [0, 1, 5, 9])
+        self.assertEqual(model.repaired_offsets([1000, 15, 20]), [0, 15, 20])
+        self.assertEqual(model.repaired_offsets([0, 200, 150, 170, 230]), [0, 200, 200, 200, 230])
+        self.assertEqual(model.repaired_offsets([0, 210, 150, 160, 200, 250]), [0, 210, 210, 210, 210, 250])
+
+    def test_repaired_window(self):
+        sent = [0] + [10 * k for k in range(1, 21)] + [150, 170] + [10 * k for k in range(23, 31)]
+        offsets = model.repaired_offsets(sent)
+        window = model.Window(offsets, [bf16_of(1.0)] * offsets[-1], [bf16_of(0.5)] * offsets[-1],
+                              sent_offsets=sent)
+        self.assertNotEqual(window.header_offsets, window.offsets)
+
+        # Check that the header beats carry the offsets as sent
+        header = model.header_beat(window, model.PASS_STATISTICS, 2)
+        self.assertEqual([header >> (32 * i) & 0xFFFFFFFF for i in range(8)], sent[16:24])
+
+        # Check that the window parses back with both lists of offsets
+        parsed = model.parse_beats(model.window_beats(window))
+        self.assertEqual((parsed[0].offsets, parsed[0].header_offsets), (offsets, sent))
+        results = model.run_window(window)
+        self.assertEqual(results.lse[20:22], [model.LSE_EMPTY] * 2)
+        with self.assertRaises(ValueError):
+            model.Window(sent, window.values, window.gradients).check()
 
     def test_hex_round_trip(self):
         rng = random.Random(8)
