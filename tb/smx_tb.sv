@@ -222,6 +222,7 @@ module smx_tb;
     bit           last_data;
     bit           last_of_window;
     int           index;
+    int           number;
   } beat_t;
 
   typedef struct {
@@ -491,9 +492,9 @@ module smx_tb;
     end else if (in_valid) begin
       held_edges++;
       if (held_edges == longint'(HOLD_LIMIT) && rst_n)
-        abort_run($sformatf("in_ready held low for %0d cycles at edge %0d, offering %s beat %0d of window %0d in pass %0d",
-                            HOLD_LIMIT, edge_now, beat_kind(source_beat), source_beat.index,
-                            source_beat.window, source_beat.data[258:257]));
+        abort_run($sformatf("in_ready held low for %0d cycles at edge %0d, offering %s beat %0d of pass %0d (beat %0d of window %0d)",
+                            HOLD_LIMIT, edge_now, beat_kind(source_beat), source_beat.number,
+                            source_beat.data[258:257], source_beat.index, source_beat.window));
     end
 
     // Check the output beat
@@ -685,6 +686,7 @@ module smx_tb;
     int output_count;
     int first_result;
     int segments;
+    bit repaired;
   } span_t;
 
   logic [287:0] file_in [MAX_IN_BEATS];
@@ -696,6 +698,7 @@ module smx_tb;
 
   int          window_count = 0;
   int          expected_segments = 0;
+  bit          expected_repair = 1'b0;
   int          last_segments = 0;
   logic [63:0] expected_results [MAX_SEGMENTS];
 
@@ -722,6 +725,9 @@ module smx_tb;
     int pass;
     int outputs_seen;
     int results_seen;
+    int count;
+    longint offset;
+    longint highest;
     span_t span;
 
     stem = {case_dir, "/", name};
@@ -760,14 +766,27 @@ module smx_tb;
         span.output_count = 0;
         span.first_result = results_seen;
         span.segments = -1;
+        span.repaired = 1'b0;
+        highest = 0;
       end
       span.beat_count++;
       if (!file_in[i][256] && (pass == PASS_NORMALIZE || pass == PASS_GRADIENT)) begin
         span.output_count++;
         outputs_seen++;
       end
-      if (file_in[i][256] && pass == PASS_STATISTICS)
-        span.segments += int'(file_in[i][262:260]) + 1;
+
+      // Mark a window whose offsets the engine must repair
+      if (file_in[i][256] && pass == PASS_STATISTICS) begin
+        count = int'(file_in[i][262:260]) + 1;
+        for (int k = 0; k < count; k++) begin
+          offset = longint'(file_in[i][32*k +: 32]);
+          if ((span.segments == -1 && k == 0 && offset != 0) || offset < highest)
+            span.repaired = 1'b1;
+          if (offset > highest)
+            highest = offset;
+        end
+        span.segments += count;
+      end
       previous_pass = pass;
     end
     case_spans.push_back(span);
@@ -809,6 +828,7 @@ module smx_tb;
                              input bit check, input bit rate_window = 1'b0);
     int pass_beats [4];
     int data_index [4];
+    int header_index [4];
     int out_index;
     beat_t beat;
     int pass;
@@ -821,6 +841,7 @@ module smx_tb;
     for (int p = 0; p < 4; p++) begin
       pass_beats[p] = 0;
       data_index[p] = 0;
+      header_index[p] = 0;
     end
     foreach (beats[i]) begin
       pass = int'(beats[i][258:257]);
@@ -855,6 +876,9 @@ module smx_tb;
       beat.last_data = 1'b0;
       beat.last_of_window = (i == beats.size() - 1);
       beat.index = i;
+      beat.number = beats[i][256] ? header_index[pass] : data_index[pass];
+      if (beats[i][256])
+        header_index[pass]++;
       if (!beats[i][256]) begin
         if (block_gaps) begin
           beat.gap = block_gap(pass, data_index[pass]);
@@ -881,6 +905,32 @@ module smx_tb;
     window_count++;
   endtask
 
+  // Find the first and last offset of each header beat as the engine uses
+  // them, with offset 0 taken as 0 and each offset raised to the one before
+  // it. For a legal window these are the offsets as sent.
+  function automatic void header_bounds(ref logic [287:0] headers [$], ref longint first [$], ref longint last [$]);
+    longint highest;
+    longint offset;
+    int count;
+    first.delete();
+    last.delete();
+    highest = 0;
+    foreach (headers[h]) begin
+      count = int'(headers[h][262:260]) + 1;
+      for (int i = 0; i < count; i++) begin
+        offset = longint'(headers[h][32*i +: 32]);
+        if (h == 0 && i == 0)
+          offset = 0;
+        if (offset < highest)
+          offset = highest;
+        highest = offset;
+        if (i == 0)
+          first.push_back(offset);
+      end
+      last.push_back(highest);
+    end
+  endfunction
+
   // Send each header beat of a pass as early as the four outstanding header
   // beats allow. Header beat h may go ahead of data beat j once every
   // offset of header beat h - 4 lies at or before the last row of beat j,
@@ -889,33 +939,30 @@ module smx_tb;
     logic [287:0] ordered [$];
     logic [287:0] headers [$];
     logic [287:0] data [$];
+    longint first [$];
+    longint last [$];
     longint end_row;
     longint last_row;
     int rows_per_beat;
-    int count;
     int next_header;
 
     for (int p = 0; p < 4; p++) begin
       headers.delete();
       data.delete();
-      end_row = 0;
       foreach (beats[i]) begin
-        if (int'(beats[i][258:257]) == p && beats[i][256]) begin
+        if (int'(beats[i][258:257]) == p && beats[i][256])
           headers.push_back(beats[i]);
-          count = int'(beats[i][262:260]) + 1;
-          if (beats[i][259])
-            end_row = longint'(beats[i][32*(count-1) +: 32]);
-        end else if (int'(beats[i][258:257]) == p) begin
+        else if (int'(beats[i][258:257]) == p)
           data.push_back(beats[i]);
-        end
       end
+      header_bounds(headers, first, last);
+      end_row = (last.size() > 0) ? last[last.size() - 1] : 0;
       rows_per_beat = (p < PASS_BACKWARD) ? 16 : 8;
       next_header = 0;
       foreach (data[j]) begin
         while (next_header < headers.size()) begin
           if (next_header >= MAX_HEADERS) begin
-            count = int'(headers[next_header - MAX_HEADERS][262:260]) + 1;
-            last_row = longint'(headers[next_header - MAX_HEADERS][32*(count-1) +: 32]);
+            last_row = last[next_header - MAX_HEADERS];
             if (last_row > end_row - 1)
               last_row = end_row - 1;
             if (last_row > longint'(rows_per_beat * j + rows_per_beat - 1))
@@ -943,38 +990,31 @@ module smx_tb;
     logic [287:0] ordered [$];
     logic [287:0] headers [$];
     logic [287:0] data [$];
+    longint first [$];
+    longint last [$];
     longint end_row;
     longint first_row;
-    longint previous_row;
     int rows_per_beat;
-    int count;
     int next_header;
 
     for (int p = 0; p < 4; p++) begin
       headers.delete();
       data.delete();
-      end_row = 0;
       foreach (beats[i]) begin
-        if (int'(beats[i][258:257]) == p && beats[i][256]) begin
+        if (int'(beats[i][258:257]) == p && beats[i][256])
           headers.push_back(beats[i]);
-          count = int'(beats[i][262:260]) + 1;
-          if (beats[i][259])
-            end_row = longint'(beats[i][32*(count-1) +: 32]);
-        end else if (int'(beats[i][258:257]) == p) begin
+        else if (int'(beats[i][258:257]) == p)
           data.push_back(beats[i]);
-        end
       end
+      header_bounds(headers, first, last);
+      end_row = (last.size() > 0) ? last[last.size() - 1] : 0;
       rows_per_beat = (p < PASS_BACKWARD) ? 16 : 8;
       next_header = 0;
       foreach (data[j]) begin
         while (next_header < headers.size()) begin
-          first_row = longint'(headers[next_header][31:0]);
-          if (next_header > 0) begin
-            count = int'(headers[next_header - 1][262:260]) + 1;
-            previous_row = longint'(headers[next_header - 1][32*(count-1) +: 32]);
-            if (previous_row < first_row)
-              first_row = previous_row;
-          end
+          first_row = first[next_header];
+          if (next_header > 0 && last[next_header - 1] < first_row)
+            first_row = last[next_header - 1];
           if (first_row > end_row - 1)
             first_row = end_row - 1;
           if (first_row >= longint'(rows_per_beat * (j + 1)))
@@ -1005,6 +1045,7 @@ module smx_tb;
     for (int i = 0; i < span.output_count; i++)
       outputs.push_back(file_out[span.first_output + i]);
     expected_segments = span.segments;
+    expected_repair = span.repaired;
     for (int k = 0; k < span.segments; k++)
       expected_results[k] = file_results[span.first_result + k];
     window = window_count;
@@ -1013,6 +1054,8 @@ module smx_tb;
       mode = ", headers late";
     if (block_gaps)
       mode = {mode, ", gaps inside blocks"};
+    if (span.repaired)
+      mode = {mode, ", offsets to repair"};
     note($sformatf("window %0d: %s part %0d, %0d beats, %0d output beats, %0d segments%s", window, case_name, w,
                    span.beat_count, span.output_count, span.segments, mode));
     if (late_headers)
@@ -1269,6 +1312,21 @@ module smx_tb;
                    expected_segments, mismatches));
   endtask
 
+  // A window with offsets to repair must raise STATUS.illegal_input, which
+  // is then cleared for the idle check
+  task automatic check_repair_flag(int window);
+    logic [31:0] status;
+    if (!expected_repair)
+      return;
+    cfg_read(ADDR_STATUS, status);
+    if (!status[STATUS_ILLEGAL_INPUT])
+      fail($sformatf("window %0d: STATUS reads %08h, illegal_input not set after offsets that need repair", window,
+                     status));
+    else
+      note($sformatf("window %0d: illegal_input set for its repaired offsets", window));
+    cfg_write(ADDR_CLEAR, 32'h4);
+  endtask
+
   // Run every window of a case, one after another
   task automatic run_case(string name, int gap_max);
     int window;
@@ -1278,6 +1336,7 @@ module smx_tb;
       wait_results(window);
       check_results();
       wait_idle($sformatf("window %0d", window));
+      check_repair_flag(window);
       check_idle_status(expected_segments);
     end
   endtask
@@ -1745,6 +1804,9 @@ module smx_tb;
     print_latency_figures();
   endtask
 
+  string repair_cases [$] = '{"first_offset_2", "first_offset_1000", "first_offset_3", "lowered_pair",
+                              "lowered_across"};
+
   task automatic run_illegal();
     logic [287:0] beats [$];
     int offsets [$];
@@ -1851,7 +1913,67 @@ module smx_tb;
     #(clk_period * 16.0);
     clk_reset_release("one_block", window);
     finish_window(window);
+
+    run_repairs(repair_cases);
+    run_overflows(PASS_NORMALIZE, PASS_GRADIENT);
     print_latency_figures();
+  endtask
+
+  // Move header beat 4 of a pass to just after header beat 3, ahead of the
+  // data beat that would release header beat 0, so that it comes while
+  // four are outstanding. The source does not send it again.
+  function automatic void header_early(ref logic [287:0] beats [$], input int pass);
+    logic [287:0] moved;
+    int header;
+    int third;
+    int fourth;
+    header = 0;
+    third = -1;
+    fourth = -1;
+    foreach (beats[i]) begin
+      if (beats[i][256] && int'(beats[i][258:257]) == pass) begin
+        if (header == 3)
+          third = i;
+        if (header == 4)
+          fourth = i;
+        header++;
+      end
+    end
+    if (third < 0 || fourth < 0 || fourth == third + 1) begin
+      fail($sformatf("pass %0d has no data beat between header beats 3 and 4", pass));
+      return;
+    end
+    moved = beats[fourth];
+    beats.delete(fourth);
+    beats.insert(third + 1, moved);
+  endfunction
+
+  // Offer a header beat while four are outstanding in the normalize,
+  // backward and gradient passes. The engine takes and drops it, so the
+  // pass sees fewer segments and its outputs and the window's results are
+  // undefined. Only the flag and the next window are checked.
+  task automatic run_overflows(int first_pass, int last_pass);
+    logic [287:0] beats [$];
+    for (int pass = first_pass; pass <= last_pass; pass++) begin
+      load_case("aligned_four");
+      beats.delete();
+      for (int i = 0; i < case_spans[0].beat_count; i++)
+        beats.push_back(file_in[case_spans[0].first_beat + i]);
+      early_headers(beats);
+      header_early(beats, pass);
+      run_unchecked(beats, $sformatf("aligned_four with header beat 4 of pass %0d sent while four are outstanding",
+                                     pass));
+      expect_flag(STATUS_HEADER_OVERFLOW, $sformatf("a fifth outstanding header beat in pass %0d", pass));
+      cfg_write(ADDR_CLEAR, 32'h6);
+      ignore_stray = 1'b0;
+      run_case("aligned_four", 0);
+    end
+  endtask
+
+  // Windows whose offsets the engine repairs, each followed by its flag check
+  task automatic run_repairs(string names [$]);
+    foreach (names[n])
+      run_case(names[n], 0);
   endtask
 
   // Headers read across into a short last header beat, dots at the top of
@@ -1928,6 +2050,7 @@ module smx_tb;
     string list;
     string names [$];
     string chained [$];
+    int only_pass;
     clear_measurements();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1959,7 +2082,8 @@ module smx_tb;
           names = '{"empty_runs", "last_empty", "boundary_tail", "short_segments", "ones_then_long", "mixed_ones",
                    "full_queue"};
         end else if (names.size() == 0 && seed == 3) begin
-          names = '{"idle_tile", "no_rows"};
+          names = '{"idle_tile", "no_rows", "empty_1024", "empty_run_160", "empty_pair_779", "empty_tail_128",
+                   "fours_empty_200", "mixed_empty_200"};
         end else if (names.size() == 0) begin
           abort_run($sformatf("review has no case group for seed %0d", seed));
         end
@@ -1985,6 +2109,21 @@ module smx_tb;
       end
       "illegal": begin
         run_illegal();
+      end
+      "repairs": begin
+        if (names.size() == 0)
+          names = repair_cases;
+        power_on();
+        run_repairs(names);
+        print_latency_figures();
+      end
+      "overflow": begin
+        power_on();
+        if ($value$plusargs("pass=%d", only_pass))
+          run_overflows(only_pass, only_pass);
+        else
+          run_overflows(PASS_NORMALIZE, PASS_GRADIENT);
+        print_latency_figures();
       end
       "corners": begin
         run_corners();
