@@ -96,13 +96,6 @@ beats come ahead of it (for example 160 segments of four rows and 32 empty
 ones in a wide pass). None of them is outstanding once the last data beat is
 next, and the decoder takes them all.
 
-A window may end in at most 128 empty segments. Their descriptors wait in
-the merge's descriptor queue of 32 groups and in the header FIFO until the
-last data beat has arrived, and a longer run can fill both first. The
-decoder then holds ``in_ready`` low for good and the input stops. In runs
-outside the test list, windows of one-row segments stopped from 136 empty
-segments at the end and windows of four-row segments from 144.
-
 Header beats take input cycles of their own, and the engine never refuses a
 data beat because a header beat came just before it. Within a pass it
 accepts a data beat in every cycle in which you offer one, as long as the
@@ -1071,6 +1064,26 @@ accepted before the hold takes effect. Windows of one-row segments reach 22
 (short_refills case), with the input held. That they always suffice is not
 proven. The FIFO's overflow assertion is the check, and it has not fired in
 the top bench.
+
+The merge also keeps the descriptors of the statistics and backward passes
+in a FIFO of 128 entries until each segment's fragments have all arrived. A
+run of empty segments takes one entry, whatever its length. It is closed by
+the next segment or by the window's last descriptor, and at the head of the
+FIFO it moves into a register of its own, from which the merge issues up to
+four of its segments a cycle. The emitter describes only while the FIFO has
+four free entries besides the descriptors on their way, and the FIFO holds
+back one entry from the room that it reports, because the three descriptors
+of a cycle store four entries when they close a run.
+
+The segments that wait for a data beat not yet accepted end on the first
+row of the next data beat or later. Those that end up to the first row after
+it number at most 17 in a wide pass and 9 in a narrow one, and the others end
+at offsets of the four outstanding header beats, so at most 49 segments wait.
+With a run ahead of each and one at the window's end they take at most 99
+entries. The FIFO therefore never stops the emitter, and with it the header
+FIFO and the input, ahead of the data beat that the header rules put next.
+Segments whose fragments come from beats already accepted leave without
+further input.
 
 Header beats
 ~~~~~~~~~~~~

@@ -1,24 +1,28 @@
 // Merge descriptor FIFO
 
 module smx_descriptor_fifo #(
-  parameter int WIDTH      = 7,
   parameter int BANK_DEPTH = 32
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
-  input  logic [2:0]            push_count,
-  input  logic [3:0][WIDTH-1:0] push_data,
-  input  logic [2:0]            pop_count,
-  output logic [3:0][WIDTH-1:0] head_data,
-  output logic [2:0]            head_count,
-  output logic [5:0]            space,
-  output logic                  empty
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic [2:0]       push_count,
+  input  logic [3:0][13:0] push_data,
+  input  logic [2:0]       pop_count,
+  output logic [3:0][6:0]  head_data,
+  output logic [2:0]       head_count,
+  output logic [5:0]       space,
+  output logic             empty
 );
 
+  // An entry is {kind, last, empty, run, payload}. A segment keeps its
+  // first tile and extra tile count in the payload's low bits, and a run
+  // of two or more empty segments keeps its length less one.
+  localparam int WIDTH         = 14;
   localparam int DEPTH         = 4 * BANK_DEPTH;
   localparam int POINTER_WIDTH = $clog2(BANK_DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int RUN           = 10;
 
   logic [1:0]                  head_bank;
   logic [1:0]                  tail_bank;
@@ -29,8 +33,22 @@ module smx_descriptor_fifo #(
   logic [5:0]                  space_next;
   logic [3:0]                  write_enable;
   logic [3:0][WIDTH-1:0]       write_word;
+  logic [2:0]                  entry_pop;
   logic [3:0]                  pop_enable;
   logic [WIDTH-1:0]            bank_head [4];
+  logic [3:0][WIDTH-1:0]       stored;
+  logic [3:0]                  stored_valid;
+  logic [2:0]                  stored_count;
+
+  // run being issued
+  logic                        run_active;
+  logic [RUN:0]                run_left;
+  logic                        run_last;
+  logic                        run_kind;
+  logic                        run_load;
+  logic [4:0][RUN:0]           run_after;
+  logic [4:0]                  run_ends;
+  logic [2:0]                  run_count;
 
   // interleave entries over four banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -44,7 +62,7 @@ module smx_descriptor_fifo #(
     assign head_offset = 2'(bank) - head_bank;
     assign write_enable[bank] = 3'(tail_offset) < push_count;
     assign write_word[bank] = push_data[tail_offset];
-    assign pop_enable[bank] = 3'(head_offset) < pop_count;
+    assign pop_enable[bank] = 3'(head_offset) < entry_pop;
     // read the oldest entry through a one-hot select
     always_comb begin
       bank_head[bank] = '0;
@@ -87,32 +105,90 @@ module smx_descriptor_fifo #(
     end
   end
 
-  // present the four oldest entries
+  // line up the four oldest entries
   for (genvar position = 0; position < 4; position++) begin : g_head
     always_comb begin
-      head_data[position] = '0;
+      stored[position] = '0;
       for (int bank = 0; bank < 4; bank++) begin
-        head_data[position] = head_data[position] |
-                              (bank_head[bank] & {WIDTH{2'(head_bank + 2'(position)) == 2'(bank)}});
+        stored[position] = stored[position] |
+                           (bank_head[bank] & {WIDTH{2'(head_bank + 2'(position)) == 2'(bank)}});
+      end
+    end
+    assign stored_valid[position] = total > COUNT_WIDTH'(position);
+  end
+
+  // Show the entries up to the first run. A run at the head moves into the
+  // run registers instead, which costs one cycle a run but keeps the view's
+  // count and the run's own count on flops.
+  always_comb begin
+    stored_count = 3'd0;
+    for (int position = 0; position < 4; position++) begin
+      if (stored_valid[position] && !stored[position][10] && stored_count == 3'(position)) begin
+        stored_count = 3'(position + 1);
       end
     end
   end
 
-  assign head_count = (total > COUNT_WIDTH'(4)) ? 3'd4 : 3'(total);
-  assign empty = total == '0;
+  assign run_load = !run_active && stored_valid[0] && stored[0][10];
+
+  // present a run as up to four empty segments
+  assign run_count = (run_left > (RUN + 1)'(4)) ? 3'd4 : 3'(run_left);
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      if (run_active) begin
+        head_data[position] = {run_kind, run_last && run_left == (RUN + 1)'(position + 1), 1'b1, 4'b0000};
+      end else begin
+        head_data[position] = {stored[position][13:11], stored[position][3:0]};
+      end
+    end
+  end
+
+  assign head_count = run_active ? run_count : stored_count;
+  assign empty = total == '0 && !run_active;
 
   // The pop count arrives late, so every outcome is prepared beforehand.
+  // Pops from a run leave the stored entries alone.
+  for (genvar popped = 0; popped <= 4; popped++) begin : g_run_after
+    assign run_after[popped] = run_left - (RUN + 1)'(popped);
+    assign run_ends[popped]  = run_left == (RUN + 1)'(popped);
+  end
+
+  assign entry_pop = run_active ? 3'd0 : (pop_count | {2'b00, run_load});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_active <= 1'b0;
+    end else if (run_active) begin
+      run_active <= !run_ends[pop_count];
+    end else begin
+      run_active <= run_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_load) begin
+      run_left <= {1'b0, stored[0][RUN-1:0]} + (RUN + 1)'(1);
+      run_last <= stored[0][12];
+      run_kind <= stored[0][13];
+    end else if (run_active) begin
+      run_left <= run_after[pop_count];
+    end
+  end
+
   assign total_pushed = total + COUNT_WIDTH'(push_count);
   for (genvar popped = 0; popped <= 4; popped++) begin : g_after
     assign total_after[popped] = total_pushed - COUNT_WIDTH'(popped);
   end
 
   // Report the space before this cycle's pops, which errs on the safe side
-  // and keeps the port off the issue loop.
-  assign free = COUNT_WIDTH'(DEPTH) - total_pushed;
+  // and keeps the port off the issue loop. One entry is held back, because
+  // the descriptors of a cycle can store one entry more than their count
+  // when they end a run of empty segments that arrived earlier.
+  assign free = (total_pushed < COUNT_WIDTH'(DEPTH)) ? COUNT_WIDTH'(DEPTH - 1) - total_pushed : '0;
 
   // clamp the report to the port
-  if (DEPTH > 63) begin : g_clamp
+  if (DEPTH > 64) begin : g_clamp
     assign space_next = (free > COUNT_WIDTH'(63)) ? 6'd63 : 6'(free);
   end else begin : g_direct
     assign space_next = 6'(free);
@@ -126,20 +202,22 @@ module smx_descriptor_fifo #(
       total     <= '0;
       space     <= '0;
     end else begin
-      head_bank <= head_bank + pop_count[1:0];
+      head_bank <= head_bank + entry_pop[1:0];
       tail_bank <= tail_bank + push_count[1:0];
-      total     <= total_after[pop_count];
+      total     <= total_after[entry_pop];
       space     <= space_next;
     end
   end
 
-  // check the depth
+  // check the depth and the runs
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (total_pushed <= COUNT_WIDTH'(DEPTH) + COUNT_WIDTH'(pop_count))
+      assert (total_pushed <= COUNT_WIDTH'(DEPTH) + COUNT_WIDTH'(entry_pop))
         else $error("descriptor FIFO overflow");
       assert (pop_count <= head_count)
         else $error("descriptor FIFO underflow");
+      assert (!run_load || (stored[0][11] && stored[0][RUN-1:0] != '0))
+        else $error("descriptor FIFO run of fewer than two empty segments");
     end
   end
 

@@ -48,8 +48,13 @@ module smx_merge (
   localparam bit JOIN_FLIPPED   = 1'(JOIN_LATENCY % 2);
   localparam bit RESULT_FLIPPED = 1'((DEPTH - 1) % 2);
 
-  // descriptor fields from kind down to count - 1
-  localparam int DESC_WIDTH = 7;
+  // A stored entry is {kind, last, empty, run, payload}, as the descriptor
+  // FIFO reads it.
+  localparam int ENTRY_WIDTH = 14;
+
+  // A legal window has at most 1,024 segments, so a run's length less one
+  // fits the payload's 10 bits.
+  localparam logic [10:0] RUN_LIMIT = 11'd1024;
 
   logic                                advance;
   logic                                pipe_clk;
@@ -67,11 +72,14 @@ module smx_merge (
 
   logic                                push_kind;
   logic                                push_enable;
+  logic [2:0]                          push_described;
   logic [2:0]                          push_count;
-  logic [3:0][DESC_WIDTH-1:0]          push_entry;
+  logic [3:0][ENTRY_WIDTH-1:0]         push_entry;
   logic [9:0]                          push_segment;
+  logic [10:0]                         run_pending;
+  logic [10:0]                         run_next;
 
-  logic [3:0][DESC_WIDTH-1:0]          stored_entry;
+  logic [3:0][6:0]                     stored_entry;
   logic [2:0]                          stored_count;
   logic [2:0]                          stored_pop;
   logic                                descriptors_empty;
@@ -152,13 +160,56 @@ module smx_merge (
   // keep the descriptors of the statistics and backward passes
   assign push_kind = desc_pass == PASS_BACKWARD;
   assign push_enable = desc_pass == PASS_STATISTICS || desc_pass == PASS_BACKWARD;
-  assign push_count = push_enable ?
+  assign push_described = push_enable ?
       3'(desc_valid[0]) + 3'(desc_valid[1]) + 3'(desc_valid[2]) + 3'(desc_valid[3]) : 3'd0;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_push
-    logic [1:0] extra;
-    assign extra = desc_empty[lane] ? 2'd0 : 2'(desc_count[lane] - 3'd1);
-    assign push_entry[lane] = {push_kind, desc_last[lane], desc_empty[lane], desc_first_tile[lane], extra};
+  function automatic logic [ENTRY_WIDTH-1:0] run_entry(input logic kind, input logic last, input logic [10:0] length);
+    return {kind, last, 1'b1, length != 11'd1, 10'(length - 11'd1)};
+  endfunction
+
+  // Store a run of empty segments as one entry, closed by the next segment
+  // or by the window's last descriptor, so that a long run behind a segment
+  // that needs the next data beat cannot fill the FIFO and stop the input.
+  // Three descriptors and the run that they close store four entries at
+  // most. A run beyond 1,024 comes only from an illegal window and is cut
+  // short.
+  always_comb begin
+    logic [10:0] run;
+    logic [2:0]  count;
+    run        = run_pending;
+    count      = 3'd0;
+    push_entry = '0;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (push_enable && desc_valid[lane]) begin
+        if (desc_empty[lane]) begin
+          run = (run == RUN_LIMIT) ? run : run + 11'd1;
+          if (desc_last[lane]) begin
+            push_entry[count[1:0]] = run_entry(push_kind, 1'b1, run);
+            count = count + 3'd1;
+            run   = '0;
+          end
+        end else begin
+          if (run != '0) begin
+            push_entry[count[1:0]] = run_entry(push_kind, 1'b0, run);
+            count = count + 3'd1;
+          end
+          push_entry[count[1:0]] = {push_kind, desc_last[lane], 2'b00, 6'd0, desc_first_tile[lane],
+                                    2'(desc_count[lane] - 3'd1)};
+          count = count + 3'd1;
+          run   = '0;
+        end
+      end
+    end
+    push_count = count;
+    run_next   = run;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_pending <= '0;
+    end else begin
+      run_pending <= run_next;
+    end
   end
 
   // Keep 128 entries. The sender walks its descriptors as they arrive, so
@@ -167,7 +218,6 @@ module smx_merge (
   // 41 edges in the statistics pass of 1,024 five-row segments, and 128 at
   // one.
   smx_descriptor_fifo #(
-    .WIDTH      (DESC_WIDTH),
     .BANK_DEPTH (32)
   ) u_descriptors (
     .clk        (clk),
@@ -290,8 +340,8 @@ module smx_merge (
       merge_idle <= 1'b0;
     end else begin
       merge_hold <= hold_tile != 4'd0;
-      merge_idle <= descriptors_empty && window_empty && &tile_empty && slot_valid == 4'd0 && !shared_valid &&
-                    pipe_valid == '0;
+      merge_idle <= descriptors_empty && run_pending == '0 && window_empty && &tile_empty && slot_valid == 4'd0 &&
+                    !shared_valid && pipe_valid == '0;
     end
   end
 
@@ -306,20 +356,19 @@ module smx_merge (
             else $error("descriptor count out of range");
         end
       end
-      assert (desc_valid == 4'd0 || desc_valid == 4'd1 || desc_valid == 4'd3 ||
-              desc_valid == 4'd7 || desc_valid == 4'd15)
-        else $error("descriptor valid is not a prefix");
+      assert (desc_valid == 4'd0 || desc_valid == 4'd1 || desc_valid == 4'd3 || desc_valid == 4'd7)
+        else $error("descriptor valid is not a prefix of three lanes");
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       push_segment <= '0;
-    end else if (push_count != 3'd0) begin
+    end else if (push_described != 3'd0) begin
       if ((desc_last & desc_valid) != 4'd0) begin
         push_segment <= '0;
       end else begin
-        push_segment <= push_segment + 10'(push_count);
+        push_segment <= push_segment + 10'(push_described);
       end
     end
   end
