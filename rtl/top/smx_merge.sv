@@ -77,6 +77,12 @@ module smx_merge (
   logic [3:0][ENTRY_WIDTH-1:0]         push_entry;
   logic [9:0]                          push_segment;
   logic [10:0]                         run_pending;
+  logic                                run_open;
+  logic [2:0]                          push_segment_lane;
+  logic [2:0]                          push_final_lane;
+  logic [2:0]                          push_close_lane;
+  logic [2:0]                          push_placed;
+  logic [3:0][10:0]                    run_plus;
   logic [10:0]                         run_next;
 
   logic [3:0][6:0]                     stored_entry;
@@ -167,48 +173,89 @@ module smx_merge (
     return {kind, last, 1'b1, length != 11'd1, 10'(length - 11'd1)};
   endfunction
 
+  // The pending run plus the empty lanes of this cycle, formed ahead so
+  // that no add stands behind another
+  for (genvar added = 0; added <= 3; added++) begin : g_run_plus
+    logic [11:0] sum;
+    assign sum = 12'(run_pending) + 12'(added);
+    assign run_plus[added] = (sum > 12'(RUN_LIMIT)) ? RUN_LIMIT : sum[10:0];
+  end
+
   // Store a run of empty segments as one entry, closed by the next segment
   // or by the window's last descriptor, so that a long run behind a segment
   // that needs the next data beat cannot fill the FIFO and stop the input.
   // Three descriptors and the run that they close store four entries at
-  // most. A run beyond 1,024 comes only from an illegal window and is cut
-  // short.
+  // most. The entries and their places follow from the lanes' flags alone,
+  // and only the lengths need the pending run. A run beyond 1,024 comes only
+  // from an illegal window and is cut short.
   always_comb begin
-    logic [10:0] run;
+    logic [1:0]  empties;
+    logic        closed;
+    logic [10:0] length;
     logic [2:0]  count;
-    run        = run_pending;
+    empties    = 2'd0;
+    length     = '0;
+    closed     = 1'b0;
     count      = 3'd0;
     push_entry = '0;
     for (int lane = 0; lane < 3; lane++) begin
       if (push_enable && desc_valid[lane]) begin
         if (desc_empty[lane]) begin
-          run = (run == RUN_LIMIT) ? run : run + 11'd1;
+          empties = empties + 2'd1;
           if (desc_last[lane]) begin
-            push_entry[count[1:0]] = run_entry(push_kind, 1'b1, run);
-            count = count + 3'd1;
-            run   = '0;
+            length = closed ? 11'(empties) : run_plus[empties];
+            push_entry[count[1:0]] = run_entry(push_kind, 1'b1, length);
+            count   = count + 3'd1;
+            empties = 2'd0;
+            closed  = 1'b1;
           end
         end else begin
-          if (run != '0) begin
-            push_entry[count[1:0]] = run_entry(push_kind, 1'b0, run);
+          if (empties != 2'd0 || (!closed && run_open)) begin
+            length = closed ? 11'(empties) : run_plus[empties];
+            push_entry[count[1:0]] = run_entry(push_kind, 1'b0, length);
             count = count + 3'd1;
           end
           push_entry[count[1:0]] = {push_kind, desc_last[lane], 2'b00, 6'd0, desc_first_tile[lane],
                                     2'(desc_count[lane] - 3'd1)};
-          count = count + 3'd1;
-          run   = '0;
+          count   = count + 3'd1;
+          empties = 2'd0;
+          closed  = 1'b1;
         end
       end
     end
-    push_count = count;
-    run_next   = run;
+    push_placed = count;
+    run_next    = closed ? 11'(empties) : run_plus[empties];
+  end
+
+  // Count the entries from the lanes' flags, which the FIFO's occupancy
+  // needs early. A lane stores its segment and the run that the segment
+  // closes, or the run that its last empty descriptor ends. A segment
+  // closes a run when the lane before it is empty, and lane 0's when a run
+  // is pending. The pass's enable is applied last.
+  always_comb begin
+    logic [2:0]      empty_lane;
+    logic [2:0][1:0] lane_entries;
+    for (int lane = 0; lane < 3; lane++) begin
+      empty_lane[lane]        = desc_valid[lane] && desc_empty[lane];
+      push_segment_lane[lane] = desc_valid[lane] && !desc_empty[lane];
+      push_final_lane[lane]   = empty_lane[lane] && desc_last[lane];
+    end
+    push_close_lane[0] = push_segment_lane[0] && run_open;
+    push_close_lane[1] = push_segment_lane[1] && empty_lane[0];
+    push_close_lane[2] = push_segment_lane[2] && empty_lane[1];
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_entries[lane] = push_segment_lane[lane] ? 2'd1 + 2'(push_close_lane[lane]) : 2'(push_final_lane[lane]);
+    end
+    push_count = push_enable ? 3'(lane_entries[0]) + 3'(lane_entries[1]) + 3'(lane_entries[2]) : 3'd0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       run_pending <= '0;
+      run_open    <= 1'b0;
     end else begin
       run_pending <= run_next;
+      run_open    <= run_next != '0;
     end
   end
 
@@ -358,6 +405,8 @@ module smx_merge (
       end
       assert (desc_valid == 4'd0 || desc_valid == 4'd1 || desc_valid == 4'd3 || desc_valid == 4'd7)
         else $error("descriptor valid is not a prefix of three lanes");
+      assert (push_placed == push_count)
+        else $error("merge stores %0d entries but counts %0d", push_placed, push_count);
     end
   end
 
