@@ -1946,6 +1946,20 @@ Changes since the freeze:
   counts arrives at 1,410 ps instead of 1,231 ps, and its answers at 1,181 ps
   instead of 1,110 ps, which is within the spread of about 90 ps seen between
   builds with the same check logic.
+* Merge and its descriptor FIFO (``smx_merge``, ``smx_descriptor_fifo``):
+  a run of empty segments is stored as one entry and issued from a register
+  of its own (see Flow control). A window of 166 segments with 160 empty
+  ones from row 25 stopped the input for good, with ``in_ready`` low against
+  the header beat that the header rules put ahead of the second data beat,
+  because every empty descriptor took an entry of the FIFO and its 128
+  entries filled behind segments that needed that data beat. Windows that
+  end in up to 1,000 empty segments and windows of 1,024 empty segments,
+  run outside the test list, pass as well. Synthesized alone with the
+  flow's settings (Yosys and ABC to the LVT cells at SS, OpenSTA at SS with
+  an ideal clock and the inputs at the edge), the merge has 45,865 cells and
+  6,874 um2 instead of 42,546 cells and 6,353 um2, its worst path arrives at
+  777 ps instead of 732 ps, and the path into the FIFO's read pointers at
+  777 ps instead of 675 ps.
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at

@@ -22,9 +22,11 @@ reasons listed there: refills that reach the tiles sooner and a store of the
 window's last segments in the statistics sender, shorter paths in the tile's
 block buffer, lanes, statistics cache and fragment store and in the top's
 decoder, beat builder, lane backlog and statistics sender, a fix for windows
-that end on a beat boundary before a run of empty segments, and a fix for
-backward slices whose five terms need 30 bits, and two fixes of the lane
-backlog for windows that had made a row late. Revision 2 passes every run
+that end on a beat boundary before a run of empty segments, a fix for
+backward slices whose five terms need 30 bits, two fixes of the lane
+backlog for windows that had made a row late, and runs of empty segments
+kept as one entry of the merge's descriptor FIFO, since long runs had
+stopped the input. Revision 2 passes every run
 of its testbench at both levels. With a wider channel between the fragment
 banks, the tile (RTL of 67577d0, unchanged since) is placed at -0.075 ns,
 routed globally at -0.109 ns with no overflow, and detailed-routed with no
@@ -106,8 +108,6 @@ Every miss stands in `signoff/pending` with its figure and cause:
   prefetch queue behind a slowly draining slice has been built. Two compares of
   the decoder have corners that no run reaches, and the sender's fast-path
   partial load is not reached (verification, Known misses).
-- A window may end in at most 128 empty segments; longer runs of empty
-  segments fill the merge queue and the header FIFO and stop the input.
 - The tile's tree pads 929 inputs with 1,024 buffers, nearly all on the
   input stations' and the lanes' bus inputs.
 - Everything after global routing (detailed routing, ECO, sign-off, flat
