@@ -96,13 +96,6 @@ beats come ahead of it (for example 160 segments of four rows and 32 empty
 ones in a wide pass). None of them is outstanding once the last data beat is
 next, and the decoder takes them all.
 
-A window may end in at most 128 empty segments. Their descriptors wait in
-the merge's descriptor queue of 32 groups and in the header FIFO until the
-last data beat has arrived, and a longer run can fill both first. The
-decoder then holds ``in_ready`` low for good and the input stops. In runs
-outside the test list, windows of one-row segments stopped from 136 empty
-segments at the end and windows of four-row segments from 144.
-
 Header beats take input cycles of their own, and the engine never refuses a
 data beat because a header beat came just before it. Within a pass it
 accepts a data beat in every cycle in which you offer one, as long as the
@@ -1072,6 +1065,26 @@ accepted before the hold takes effect. Windows of one-row segments reach 22
 proven. The FIFO's overflow assertion is the check, and it has not fired in
 the top bench.
 
+The merge also keeps the descriptors of the statistics and backward passes
+in a FIFO of 128 entries until each segment's fragments have all arrived. A
+run of empty segments takes one entry, whatever its length. It is closed by
+the next segment or by the window's last descriptor, and at the head of the
+FIFO it moves into a register of its own, from which the merge issues up to
+four of its segments a cycle. The emitter describes only while the FIFO has
+four free entries besides the descriptors on their way, and the FIFO holds
+back one entry from the room that it reports, because the three descriptors
+of a cycle store four entries when they close a run.
+
+The segments that wait for a data beat not yet accepted end on the first
+row of the next data beat or later. Those that end up to the first row after
+it number at most 17 in a wide pass and 9 in a narrow one, and the others end
+at offsets of the four outstanding header beats, so at most 49 segments wait.
+With a run ahead of each and one at the window's end they take at most 99
+entries. The FIFO therefore never stops the emitter, and with it the header
+FIFO and the input, ahead of the data beat that the header rules put next.
+Segments whose fragments come from beats already accepted leave without
+further input.
+
 Header beats
 ~~~~~~~~~~~~
 
@@ -1933,6 +1946,20 @@ Changes since the freeze:
   counts arrives at 1,410 ps instead of 1,231 ps, and its answers at 1,181 ps
   instead of 1,110 ps, which is within the spread of about 90 ps seen between
   builds with the same check logic.
+* Merge and its descriptor FIFO (``smx_merge``, ``smx_descriptor_fifo``):
+  a run of empty segments is stored as one entry and issued from a register
+  of its own (see Flow control). A window of 166 segments with 160 empty
+  ones from row 25 stopped the input for good, with ``in_ready`` low against
+  the header beat that the header rules put ahead of the second data beat,
+  because every empty descriptor took an entry of the FIFO and its 128
+  entries filled behind segments that needed that data beat. Windows that
+  end in up to 1,000 empty segments and windows of 1,024 empty segments,
+  run outside the test list, pass as well. Synthesized alone with the
+  flow's settings (Yosys and ABC to the LVT cells at SS, OpenSTA at SS with
+  an ideal clock and the inputs at the edge), the merge has 45,865 cells and
+  6,874 um2 instead of 42,546 cells and 6,353 um2, its worst path arrives at
+  777 ps instead of 732 ps, and the path into the FIFO's read pointers at
+  777 ps instead of 675 ps.
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at
