@@ -86,7 +86,10 @@ low for 5,000 cycles while a beat is offered, when an access gets no
 20,000 cycles, or when the watchdog expires after 300 us of simulated time.
 
 You can select cases with ``+cases=NAME,NAME`` in the review, refill, latency,
-stalls and gaps runs, and chain them without pauses with ``+back_to_back``.
+stalls, gaps and repairs runs, and chain them without pauses with
+``+back_to_back``. ``+test=repairs`` runs the windows with replaced offsets
+alone, and ``+test=overflow`` the dropped header beat alone (``+pass=N`` for
+one pass).
 The option ``+case_dir=PATH`` reads the case files from another folder.
 
 The bench sends each header beat as early as the four outstanding header beats
@@ -153,9 +156,12 @@ Runs
        boundary_tail, short_segments, ones_then_long, mixed_ones, full_queue
    * - ``+test=review +seed=3``
      - a window whose last row is the only row of tile 1, a window that
-       leaves tile 1 idle, and windows without rows before and between
-       ordinary windows
-     - idle_tile, no_rows
+       leaves tile 1 idle, windows without rows before and between
+       ordinary windows, runs of 128 to 200 empty segments waiting for one
+       data beat (inside a window, two close together, and at its end), and
+       a window of 1,024 empty segments
+     - idle_tile, no_rows, empty_run_160, empty_pair_779, empty_tail_128,
+       fours_empty_200, mixed_empty_200, empty_1024
    * - ``+test=refill``
      - 1,024-segment windows with 272 local indices a tile, a refill pair
        split over header beats, 512 local indices in tile 0, and 320 local
@@ -176,8 +182,14 @@ Runs
    * - ``+test=illegal``
      - illegal input, header overflow and more than 1,024 segments, each
        followed by ``CLEAR`` and a fresh window, and writes that must leave
-       the error flags set
-     - one_block, cross_tiles
+       the error flags set; offsets that the engine replaces (offset 0 sent
+       as 2, 3 and 1,000, two lowered offsets in a row, lowered offsets
+       across a header beat boundary), whose results must be exact and whose
+       ``STATUS.illegal_input`` must be set; a header beat dropped as an
+       overflow in the normalize, backward and gradient passes, with the
+       next window exact
+     - one_block, cross_tiles, first_offset_2, first_offset_3,
+       first_offset_1000, lowered_pair, lowered_across, aligned_four
    * - ``+test=corners``
      - folds that read across into a short last header beat, dots with
        exponent field 254, a log-sum-exp that rounds up to 128.0, gradients
@@ -420,6 +432,12 @@ of its pass, with the window's outputs and results unchanged          ``SEGMENTS
 end as its only offset
 seven header beats ahead of    ``STATUS.header_overflow``, every      ``CLEAR``, ``rst_n``, fresh
 the first data beat            header beat accepted                   window
+offset 0 not zero, lowered     ``STATUS.illegal_input``, outputs and  ``CLEAR``, next case
+offsets in a row or across a   results exact for the offsets as
+header beat boundary           replaced
+fifth outstanding header beat  ``STATUS.header_overflow``, every      ``CLEAR``, next window exact
+in the normalize, backward or  header beat accepted, no assertion
+gradient pass                  of the design
 ============================== ====================================== ===============================
 
 Before the first ``CLEAR``, the bench writes 6 to ``STATUS``, ``SEGMENTS``,
@@ -665,17 +683,29 @@ written, local 0``, with early and with late header beats.
   after each window.
 * Windows of more than 64 segments are read back at 64 of their segments.
 * Windows of more than 1,024 segments are sent only as a statistics pass.
-  Nonzero reserved bits, a header beat after a data beat with its start, an
-  offset 0 that is not zero and a data beat ahead of the header beat that
-  the second header rule puts before it are not sent.
+  Nonzero reserved bits, a header beat after a data beat with its start
+  and a data beat ahead of the header beat that the second header rule puts
+  before it are not sent.
 * The lane backlog is not followed cycle by cycle. The bench checks only
   that no row leaves late and that no full-rate pass is held, so a backlog
   that holds other windows more than it needs goes unnoticed, as long as
   the latency holds.
 * ``in_ready`` is not checked against a rule in windows of segments shorter
   than four rows, where the Specification allows holds.
-* No case holds a run of more than 124 empty segments. Longer runs, up to
-  windows of 1,024 empty segments, have been run only outside the test list.
+* The bench puts header beat ``h`` ahead of data beat ``j`` only when every
+  offset of header beat ``h - 4`` lies at or before the last row of beat
+  ``j``. The header rules also allow an offset at the first row after that
+  beat, so where such an offset ends a header beat, the bench sends the next
+  header beat one data beat later than the rules allow. In empty_pair_779
+  the stall that the case was written for therefore showed at a data beat,
+  not at a header beat.
+* A header beat dropped as an overflow is tested only as a beat that is not
+  sent again, not as a copy of a beat that is also sent, and the outputs and
+  results of the pass that lost it are not compared (they are undefined).
+* Random windows with lowered offsets are not generated. The one-unit result
+  error and the early ``in_ready`` that such windows showed in the normalize
+  pass before the offsets were compared as replaced have no case of their
+  own.
 * No run reaches the statistics sender's partial load of a group that it
   walks as the group arrives (the fast path that stops for lack of room in a
   tile's refill queue, or for two slots that need one bank at different
