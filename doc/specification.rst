@@ -1098,22 +1098,27 @@ earliest. You therefore keep full rate when each header beat leads the first
 data beat that holds one of its starts by seven cycles, and when the
 window's first four header beats come ahead of its first data beat.
 
-The input stage registers three facts of a header beat together with the beat:
+The input stage registers these facts of a header beat together with the beat:
 whether it opens or extends a window, from terms that the decoder gives it in
 the cycle before, which of the offsets within its count lie below the offset
-before them, and whether its first offset lies below the window's last offset.
-For the last, it compares the first offset with every offset of the beat in
-the port register and with the decoder's last offset, and the decoder picks
-the compare with whichever of them is the last offset after the edge. The
-decoder's terms cannot change at an edge that takes a header beat, because a
-window's opening header beat and the pass switch hold ``in_ready`` low at the
-next edge, and the last flag of a header beat that is being written is part of
-them. The decoder recomputes the flags and the first offset's compare in
-simulation and stops on a difference. The input stage also registers the
-beat's count one-hot, for the selects of the top offset. The beat builder
-forms its own copy of the FIFO write from the decoder's terms and the FIFO's
-freeing, because the write drives more loads than one gate can reach in the
-cycle.
+before them, which offsets lie below each earlier one, and which lie below the
+decoder's last offset and below the highest offset of the beat in the port
+register. Only compares are registered, because a compare from ``in_data``
+takes nearly all of its cycle. The decoder replaces each offset by the highest
+offset of the beat up to it, or by the offset before the beat where that is
+higher, so that the offsets as used never fall. The offset before the beat is
+the last offset after the edge that takes it, which is the maximum of the
+decoder's last offset and the highest offset of a header beat written at that
+edge, or that highest offset alone after a window's opening beat, and the
+decoder picks the compares that apply. The decoder's terms cannot change at an
+edge that takes a header beat, because a window's opening header beat and the
+pass switch hold ``in_ready`` low at the next edge, and the last flag of a
+header beat that is being written is part of them. The decoder recomputes the
+flags and the offsets as used in simulation and stops on a difference. The
+input stage also registers the beat's count one-hot, for the selects of the
+top offset. The beat builder forms its own copy of the FIFO write from the
+decoder's terms and the FIFO's freeing, because the write drives more loads
+than one gate can reach in the cycle.
 
 The window's first data beat is never taken at the edge right after a header
 beat. When the first four header beats come back to back, the last of them
@@ -1673,7 +1678,10 @@ nonzero reserved bits                         beat used with the bits
                                               ignored, ``illegal_input``
 offset 0 not zero                             taken as 0, ``illegal_input``
 offset below the one before it                replaced by the offset before
-                                              it, ``illegal_input``
+                                              it as replaced, so the offsets
+                                              as used never fall (200, 150,
+                                              170, 230 become 200, 200, 200,
+                                              230), ``illegal_input``
 more than 1,024 segments                      segment numbers wrap at 1,024,
                                               ``illegal_input``
 header beat after a data beat with its start  start not sent,

@@ -1,38 +1,40 @@
 // West port register
 
 module smx_input_stage (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         rst_sync_n,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            rst_sync_n,
 
-  input  logic         in_valid,
-  input  logic [287:0] in_data,
-  output logic         in_ready,
+  input  logic            in_valid,
+  input  logic [287:0]    in_data,
+  output logic            in_ready,
 
-  input  logic         ready_idle,
-  input  logic         ready_data,
-  input  logic         ready_header,
-  input  logic [3:0]   opens_pass,
-  input  logic         extends_ok,
-  input  logic [31:0]  last_offset,
-  input  logic         early_idle,
-  input  logic         early_data,
-  input  logic         expect_data,
-  input  logic [1:0]   expect_pass,
-  input  logic [28:0]  bus_fields,
-  input  logic         bus_marker,
+  input  logic            ready_idle,
+  input  logic            ready_data,
+  input  logic            ready_header,
+  input  logic [3:0]      opens_pass,
+  input  logic            extends_ok,
+  input  logic [31:0]     last_offset,
+  input  logic            early_idle,
+  input  logic            early_data,
+  input  logic            expect_data,
+  input  logic [1:0]      expect_pass,
+  input  logic [28:0]     bus_fields,
+  input  logic            bus_marker,
 
-  output logic [287:0] port_data,
-  output logic [7:1]   port_falls,
-  output logic [7:0]   port_top,
-  output logic [8:0]   port_below,
-  output logic         port_header,
-  output logic         port_opens,
-  output logic         port_extends,
-  output logic         port_data_accept,
-  output logic         port_data_drop,
-  output logic         port_data_early,
-  output logic [285:0] ibus
+  output logic [287:0]    port_data,
+  output logic [7:1]      port_falls,
+  output logic [7:0]      port_top,
+  output logic [7:0][7:0] port_peak,
+  output logic [7:0]      port_below_last,
+  output logic [7:0]      port_below_peak,
+  output logic            port_header,
+  output logic            port_opens,
+  output logic            port_extends,
+  output logic            port_data_accept,
+  output logic            port_data_drop,
+  output logic            port_data_early,
+  output logic [285:0]    ibus
 );
 
   import smx_pkg::*;
@@ -58,20 +60,92 @@ module smx_input_stage (
     port_data <= in_data;
   end
 
-  // Compare each offset of a header beat with the one before it, and the
-  // first offset with every offset of the beat now in the register and with
-  // the decoder's last offset, as the beat is sampled, so that the
-  // decoder's repair of a falling offset starts at flops. A fall beyond the
-  // beat's count is not flagged, which keeps the count off the 224 selects
-  // of the repair.
+  // Compare the offsets of a header beat with each other, with the
+  // decoder's last offset and with the highest offset of the beat now in
+  // the register, as the beat is sampled, so that the decoder's repair
+  // starts at flops. Only the compares are registered, because a compare
+  // from in_data takes nearly all of its cycle.
+  logic [31:0]      last_peak;
+  logic [7:0]       peak_at_top;
+  logic [7:0][31:0] offset_in;
+  logic [7:0][7:0]  lower;
+  logic [7:0]       below_last;
+  logic [7:0]       below_peak;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      offset_in[i] = in_data[32 * i +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower <= '0;
+    for (int i = 1; i < 8; i++) begin
+      for (int j = 0; j < i; j++) begin
+        lower[i][j] <= offset_in[i] < offset_in[j];
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      below_last[j] <= offset_in[j] < last_offset;
+      below_peak[j] <= offset_in[j] < last_peak;
+    end
+  end
+
+  // flag the falls within the beat's count
   always_ff @(posedge clk) begin
     for (int i = 1; i < 8; i++) begin
-      port_falls[i] <= 3'(i) <= in_data[IN_COUNT_LSB +: 3] && in_data[32 * i +: 32] < in_data[32 * (i - 1) +: 32];
+      port_falls[i] <= 3'(i) <= in_data[IN_COUNT_LSB +: 3] && offset_in[i] < offset_in[i - 1];
     end
+  end
+
+  // Name for each offset i the offset that is highest up to it, the last
+  // of equal ones, with offset 0 of a window's opening beat taken as 0. An
+  // offset is a record when no earlier offset lies above it, and it stays
+  // the highest while every later one lies below it.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [7:0] above;
+      logic [7:0] below_it;
+      logic       record;
+      for (int l = 0; l < 8; l++) begin
+        above[l]    = lower[j][l] && !(l == 0 && port_opens);
+        below_it[l] = lower[l][j] && !(j == 0 && port_opens);
+      end
+      record = !(|above);
+      for (int i = 0; i < 8; i++) begin
+        logic [7:0] later;
+        for (int l = 0; l < 8; l++) begin
+          later[l] = l > j && l <= i;
+        end
+        port_peak[i][j] = j <= i && record && &(below_it | ~later);
+      end
+    end
+  end
+
+  // Find the offsets up to which all lie below the last offset or the peak.
+  always_comb begin
     for (int i = 0; i < 8; i++) begin
-      port_below[i] <= in_data[31:0] < port_data[32 * i +: 32];
+      port_below_last[i] = &(below_last | ~(8'hFF >> (7 - i)));
+      port_below_peak[i] = &(below_peak | ~(8'hFF >> (7 - i)));
     end
-    port_below[8] <= in_data[31:0] < last_offset;
+  end
+
+  // pick the highest offset of the beat in the register
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [7:0] column;
+      for (int i = 0; i < 8; i++) begin
+        column[i] = port_peak[i][j];
+      end
+      peak_at_top[j] = |(port_top & column) && !(j == 0 && port_opens);
+    end
+    for (int b = 0; b < 32; b++) begin
+      logic [7:0] bits;
+      for (int j = 0; j < 8; j++) begin
+        bits[j] = port_data[32 * j + b];
+      end
+      last_peak[b] = |(peak_at_top & bits);
+    end
   end
 
   // Keep the beat's count one-hot as well, for the selects of its top

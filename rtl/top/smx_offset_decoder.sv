@@ -16,7 +16,9 @@ module smx_offset_decoder
   input  logic [287:0]     port_data,
   input  logic [7:1]       port_falls,
   input  logic [7:0]       port_top,
-  input  logic [8:0]       port_below,
+  input  logic [7:0][7:0]  port_peak,
+  input  logic [7:0]       port_below_last,
+  input  logic [7:0]       port_below_peak,
   output logic [31:0]      last_offset,
 
   output logic             ready_idle,
@@ -72,12 +74,13 @@ module smx_offset_decoder
   logic        previous_valid;
   logic [1:0]  previous_pass;
   logic        last_header_seen;
-  logic [9:0]  top_choice;
-  logic [9:0]  top_choice_written;
-  logic        first_falls;
+  logic        compare_last;
+  logic        compare_peak;
+  logic [7:0]  offset_below;
 
   // header beat in the port register
   logic [7:0][31:0] header_raw;
+  logic [7:0][31:0] header_peak;
   logic [7:0][31:0] header_clean;
   logic [1:0]       header_pass;
   logic [2:0]       header_count;
@@ -376,53 +379,44 @@ module smx_offset_decoder
       reach_partial <= header_pass[1] ? header_top[2:0] != 3'd0 : header_top[3:0] != 4'd0;
     end
   end
-  // The input stage compares a beat's first offset with every offset of the
-  // beat before it and with the last offset (port_below), as it loads the
-  // port register. Name the top offset of a header beat written now among
-  // these (its offsets, the last offset, zero), so that the compare with
-  // the last offset as it stands after the write is picked a cycle later.
-  always_comb begin
-    top_choice = '0;
-    if (header_count != 3'd0) begin
-      top_choice[header_count - 3'(port_falls[header_count])] = 1'b1;
-    end else if (header_opens) begin
-      top_choice[9] = 1'b1;
-    end else if (first_falls) begin
-      top_choice[8] = 1'b1;
-    end else begin
-      top_choice[0] = 1'b1;
-    end
-  end
 
+  // The offset before a header beat, as used, is the last offset after the
+  // edge that takes the beat, or 0 in a window's opening beat. The input
+  // stage compares the beat's offsets with the last offset as it stands at
+  // that edge and with the highest offset of the beat in the port register.
+  // Register which compares apply: both after a header beat written at that
+  // edge, the second alone after an opening beat, the first otherwise.
   always_ff @(posedge clk) begin
     if (rst) begin
-      top_choice_written <= '0;
+      compare_last <= 1'b1;
+      compare_peak <= 1'b0;
     end else begin
-      top_choice_written <= header_write ? top_choice : 10'b01_0000_0000;
+      compare_last <= !(header_write && header_opens);
+      compare_peak <= header_write;
     end
   end
 
-  assign first_falls = |(top_choice_written[8:0] & port_below);
+  assign offset_below = {8{!header_opens}} &
+                        (({8{compare_last}} & port_below_last) | ({8{compare_peak}} & port_below_peak));
 
-  // Replace a bad offset by the offset before it, so that the tiles and
-  // the merge still see the same segments. The input stage has compared
-  // the offsets already (port_falls, port_below).
+  // Replace each offset by the highest offset up to it, or by the last
+  // offset where all of them lie below it, so that the offsets as used
+  // never fall and the tiles and the merge still see the same segments.
   always_comb begin
-    header_clean      = header_raw;
-    header_bad_offset = 1'b0;
-    if (header_opens) begin
-      header_clean[0]   = 32'd0;
-      header_bad_offset = header_raw[0] != 32'd0;
-    end else if (first_falls) begin
-      header_clean[0]   = last_offset;
-      header_bad_offset = 1'b1;
-    end
-    for (int i = 1; i < 8; i++) begin
-      if (port_falls[i]) begin
-        header_clean[i]   = header_raw[i - 1];
-        header_bad_offset = 1'b1;
+    logic [7:0][31:0] offset;
+    offset    = header_raw;
+    offset[0] = header_opens ? 32'd0 : header_raw[0];
+    for (int i = 0; i < 8; i++) begin
+      for (int b = 0; b < 32; b++) begin
+        logic [7:0] bits;
+        for (int j = 0; j < 8; j++) begin
+          bits[j] = offset[j][b];
+        end
+        header_peak[i][b] = |(port_peak[i] & bits);
       end
+      header_clean[i] = offset_below[i] ? last_offset : header_peak[i];
     end
+    header_bad_offset = (header_opens ? header_raw[0] != 32'd0 : offset_below[0]) | (|port_falls);
   end
 
   smx_header_fifo u_header_fifo (
@@ -1096,9 +1090,17 @@ module smx_offset_decoder
         else $error("offset decoder: one-hot count %b of a header beat is wrong", port_top);
       assert (!header_write || !entry_undescribed[fifo_write_slot])
         else $error("offset decoder: header written over an entry that the emitter still reads");
-      assert (!port_header || header_opens || first_falls == (header_raw[0] < last_offset))
-        else $error("offset decoder: first offset %0d compared wrongly with the last offset %0d", header_raw[0],
-                    last_offset);
+      if (port_header) begin
+        logic [31:0] highest;
+        highest = header_opens ? 32'd0 : last_offset;
+        for (int i = 0; i <= int'(header_count); i++) begin
+          if (!(i == 0 && header_opens) && header_raw[i] > highest) begin
+            highest = header_raw[i];
+          end
+          assert (header_clean[i] == highest)
+            else $error("offset decoder: offset %0d used as %0d instead of %0d", i, header_clean[i], highest);
+        end
+      end
       assert (port_opens == (port_header && state == IDLE &&
                              (header_pass == PASS_STATISTICS ||
                               (previous_valid && header_pass == previous_pass + 2'd1))))

@@ -46,7 +46,9 @@ module smx_top (
   logic [287:0]     port_data;
   logic [7:1]       port_falls;
   logic [7:0]       port_top;
-  logic [8:0]       port_below;
+  logic [7:0][7:0]  port_peak;
+  logic [7:0]       port_below_last;
+  logic [7:0]       port_below_peak;
   logic [31:0]      last_offset;
   logic             port_header;
   logic             port_opens;
@@ -162,7 +164,9 @@ module smx_top (
     .port_data        (port_data),
     .port_falls       (port_falls),
     .port_top         (port_top),
-    .port_below       (port_below),
+    .port_peak        (port_peak),
+    .port_below_last  (port_below_last),
+    .port_below_peak  (port_below_peak),
     .port_header      (port_header),
     .port_opens       (port_opens),
     .port_extends     (port_extends),
@@ -185,7 +189,9 @@ module smx_top (
     .port_data            (port_data),
     .port_falls           (port_falls),
     .port_top             (port_top),
-    .port_below           (port_below),
+    .port_peak            (port_peak),
+    .port_below_last      (port_below_last),
+    .port_below_peak      (port_below_peak),
     .last_offset          (last_offset),
     .ready_idle           (ready_idle),
     .ready_data           (ready_data),
