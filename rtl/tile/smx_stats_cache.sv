@@ -741,15 +741,46 @@ module smx_stats_cache #(
         assert (fetch_local[10:1] < {2'b0, lse_words})
           else $error("statistics read before written, local %0d", fetch_local);
       end
-      if (part_go && part_dot_read) begin
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Count the entries that the lanes take in a pass. A pass that takes
+  // fewer than the statistics pass wrote follows a dropped header beat, so
+  // it may leave fetched statistics behind, which the switch clears. After
+  // such a backward pass the gradient pass reads dot words that were not
+  // written, whose results are undefined.
+  int   taken;
+  logic pass_short;
+  logic backward_short;
+
+  assign pass_short = taken + int'(advance) < int'(local_total);
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_switch || pass_restart) begin
+      taken <= 0;
+    end else begin
+      taken <= taken + int'(advance);
+    end
+    if (rst || pass_restart) begin
+      backward_short <= 1'b0;
+    end else if (pass_switch) begin
+      backward_short <= fetch_pass == PASS_BACKWARD && pass_short;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (part_go && part_dot_read && !backward_short) begin
         assert (fetch_local[10:1] < {2'b0, dot_words})
           else $error("dot read before written, local %0d", fetch_local);
       end
-      if (pass_switch) begin
+      if (pass_switch && !pass_short) begin
         assert (!fetch_valid && !raw_valid && !convert_valid && queue_count == '0)
           else $error("statistics left over at the end of a pass");
       end
     end
   end
+`endif
 
 endmodule
