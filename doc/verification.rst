@@ -715,12 +715,14 @@ written, local 0``, with early and with late header beats.
   the stop needs 13, and it never found the bank conflict. Variants of
   crowded_tile with two-, three- and eight-row segments came no closer. It
   was not shown that the path cannot be reached.
-* The decoder's kept compares have two corners that no run reaches. A copy
-  of the decoder with the joining beat's refill threshold moved from 256 to
-  250, and one that picked the wrong first-offset compare, both passed the
-  top bench, because no run sends a joining beat with a local index of 250
-  to 255, or a first offset below the one before it right after a header
-  beat.
+* The decoder's kept compares have two corners that no run reaches. A copy of
+  the decoder with the joining beat's refill threshold moved from 256 to 250
+  passed the top bench, because no run sends a joining beat with a local index
+  of 250 to 255. A copy that never used the compare with the highest offset of
+  the header beat written at the same edge passed the illegal, review and
+  corners runs (with the decoder's own check of the offsets as used taken
+  out), because no run sends a header beat right after another one with an
+  offset below that beat's highest offset.
 
 Faults that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
