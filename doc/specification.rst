@@ -1960,14 +1960,34 @@ Changes since the freeze:
   ones from row 25 stopped the input for good, with ``in_ready`` low against
   the header beat that the header rules put ahead of the second data beat,
   because every empty descriptor took an entry of the FIFO and its 128
-  entries filled behind segments that needed that data beat. Windows that
-  end in up to 1,000 empty segments and windows of 1,024 empty segments,
-  run outside the test list, pass as well. Synthesized alone with the
-  flow's settings (Yosys and ABC to the LVT cells at SS, OpenSTA at SS with
-  an ideal clock and the inputs at the edge), the merge has 45,865 cells and
-  6,874 um2 instead of 42,546 cells and 6,353 um2, its worst path arrives at
-  777 ps instead of 732 ps, and the path into the FIFO's read pointers at
-  777 ps instead of 675 ps.
+  entries filled behind segments that needed that data beat. The cases
+  empty_run_160, empty_pair_779, empty_tail_128, fours_empty_200,
+  mixed_empty_200 and empty_1024 (``+test=review +seed=3``) hold such runs.
+  Synthesized alone with the flow's settings (Yosys and ABC to the LVT cells
+  at SS, OpenSTA at SS with an ideal clock and the inputs at the edge), the
+  merge has 45,865 cells and 6,874 um2 instead of 42,546 cells and 6,353
+  um2, its worst path arrives at 777 ps instead of 732 ps, and the path into
+  the FIFO's read pointers at 777 ps instead of 675 ps.
+* Input stage and decoder (``smx_input_stage``, ``smx_offset_decoder``):
+  each offset is replaced by the highest offset before it as replaced (see
+  Header beats and Illegal input). The repair had compared each offset with
+  the one before it as sent, so offset 0 sent as 2 gave two segments the
+  wrong rows, offset 0 sent as 3 or 1,000 overflowed a fragment FIFO or
+  stopped the input, and two lowered offsets in a row stopped the input.
+  The cases first_offset_2, first_offset_3, first_offset_1000, lowered_pair
+  and lowered_across (``+test=illegal``) hold them. Synthesized as a probe of
+  the input stage and the decoder with the flow's settings, the offsets as
+  used arrive at 460 ps instead of 259 ps (11 cells from the registers
+  instead of 7), the worst path through them into the descriptor emitter
+  reads -83 to -96 ps of slack instead of -0.7 ps, and the in_data compares
+  -27 ps instead of +8.8 ps; the two blocks have 48,405 cells instead of
+  45,099.
+* Statistics cache (``smx_stats_cache``), simulation only: its checks for
+  statistics left over at a pass switch and for dot words read before they
+  were written allow a pass that takes fewer entries than the statistics
+  pass wrote, which follows a header beat dropped as an overflow
+  (``+test=illegal``). The code is under ``SYNTHESIS``, so the tile's
+  netlist does not change.
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at
