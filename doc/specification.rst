@@ -1986,8 +1986,10 @@ Changes since the freeze:
   statistics left over at a pass switch and for dot words read before they
   were written allow a pass that takes fewer entries than the statistics
   pass wrote, which follows a header beat dropped as an overflow
-  (``+test=illegal``). The code is under ``SYNTHESIS``, so the tile's
-  netlist does not change.
+  (``+test=illegal``). The code is under ``SYNTHESIS`` and adds no logic,
+  but the flow's synthesis of the tile, which repeats exactly, gives 109,150
+  cells instead of 109,076 once the two empty branches leave the checks'
+  block.
 
 With these changes the top bench (``signoff run signoff/smx_top.toml -D
 tile=rtl --only bench``) holds ``in_ready`` inside the passes of review_r3 at
