@@ -151,11 +151,13 @@ proc fence_buffers {block} {
 }
 
 # Buffer the ports that meet logic
-# Sign-off wants a buffer at each port that switches. A port that reaches
-# only flops, buffers or inverters has one in effect, but one that meets a
-# gate (the tile's fragment bus slot, the top's control port) gets a BUFx2
-# at its pin, as buffer_ports would give every port. The buffers are made in
-# the database, since insert_buffer crashes on a net that a port drives.
+# Sign-off wants a buffer at each port that switches. A port that meets a
+# gate (the tile's fragment bus slot, the top's control port) gets a BUFx2 at
+# its pin, as buffer_ports would give every port. Ports that reach only
+# flops, buffers or inverters are left out, although sign-off counted 75
+# such tile inputs as unbuffered (run smx_tile-c72b066c-ed3a). The buffers
+# are made in the database, since insert_buffer crashes on a net that a
+# port drives.
 set port_buffers 0
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]

@@ -74,3 +74,5 @@ smx_top-9ca4e532-02ea,smx_top,"place stage, ef89538 on the tree views of run smx
 smx_tile-b33abca1-e51e,smx_tile,"place stage, 16.2 um bank channel, tile RTL of 67577d0 at dd62ec6 (runs/revision2.rst)",-0.075,-7.951,-0.026,0.0995,not routed,36067.7,15923.3,115154,47.7,24.8
 smx_tile-b33abca1-e51e,smx_tile,"global route after the stage's setup repair, dd62ec6 (runs/revision2.rst)",-0.109,-37.614,-0.009,0,not routed,36067.7,not read,not read,not read,not read
 smx_tile-b33abca1-e51e,smx_tile,"detailed route, extracted, before the ECO, dd62ec6 (runs/revision2.rst)",-0.136,not read,0.002,0,0 router violations,36067.7,not read,not read,not read,not read
+smx_tile-c72b066c-ed3a,smx_tile,place,-0.077,-13.965,-0.025,0.0986,not routed,36067.7,15966.0,115023,47.8,24.1
+smx_top-90bae6b7-e2f7,smx_top,place,-0.241,-41.726,-0.031,0.0987,not routed,190970.9,21967.1,155023,90.3,23.8
