@@ -122,11 +122,13 @@ TILE_FLOW_VIEWS := $(BUILD_DIR)/smx_tile/views_cts/smx_tile.lef \
 # Passes of the detailed router
 # The value is the router's -droute_end_iter, the number of the last pass,
 # and the router stops earlier once it has no violation. The revision-2 tile
-# routed clean after pass 8 in 1 h 57 min on 12 threads, with a peak of
-# 40.8 GB, so run it with the machine to itself (run record, revision 2).
+# routed clean after pass 8 in 51 min on 12 threads, with a peak of 40.9 GB,
+# so run it with the machine to itself (run record, revision 2).
 ROUTE_PASSES ?= 64
 # The ECO on the routed database: threshold-voltage swaps alone (0), or
-# also buffers, hold pads and a detailed route of the changed nets (1)
+# also buffers, hold pads and a detailed route of the changed nets (1). The
+# second needs more than the 47 GB of the build machine on the tile, whose
+# ECO route was killed for memory at 44.3 GB (run record, revision 2).
 ECO_REROUTE ?= 0
 # The rerouting ECO's detailed route, which also takes up the violations left
 ECO_ROUTE_PASSES ?= 8
