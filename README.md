@@ -90,10 +90,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
   pins over the slew limit and 75 input ports that reach port registers
   with no buffer. The top is placed at -0.241 ns on the routed tile's views
   (run smx_top-90bae6b7-e2f7), worst in the lane backlog, its slowest own
-  logic. The offset repair put the repaired offsets 200 ps later in a
-  synthesis probe (-83 to -96 ps into the descriptor emitter), and the
-  merge's run entries take its read pointers from 675 to 777 ps; neither
-  path has been read in the placed top.
+  logic. In that placement the repaired offsets reach the descriptor
+  emitter's field count at -177.7 ps (from the input stage's below_peak
+  compares), the merge's run register at -45.5 ps and its descriptor
+  read pointers at -13.2 ps.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
