@@ -184,12 +184,14 @@ Runs
        followed by ``CLEAR`` and a fresh window, and writes that must leave
        the error flags set; offsets that the engine replaces (offset 0 sent
        as 2, 3 and 1,000, two lowered offsets in a row, lowered offsets
-       across a header beat boundary), whose results must be exact and whose
+       across a header beat boundary, a whole header beat and the first
+       seven offsets of one lowered), whose results must be exact and whose
        ``STATUS.illegal_input`` must be set; a header beat dropped as an
        overflow in the normalize, backward and gradient passes, with the
        next window exact
      - one_block, cross_tiles, first_offset_2, first_offset_3,
-       first_offset_1000, lowered_pair, lowered_across, aligned_four
+       first_offset_1000, lowered_pair, lowered_across, lowered_beat,
+       aligned_four
    * - ``+test=corners``
      - folds that read across into a short last header beat, dots with
        exponent field 254, a log-sum-exp that rounds up to 128.0, gradients
@@ -1112,3 +1114,18 @@ on tail_slices, with gradient outputs that differ from the model from edge
 copy with the fault behind a plusarg let some slices of short_segments and
 random_small end at a beat boundary, and no result changed. The workload's
 segments of four rows or more give no three-row slice inside a block.
+
+lowered_beat in the illegal run was written for a survivor of the top's
+draw, bit 6 of ``below_last`` stuck at 0 in the input stage's
+``port_below_last``. No other case reaches it, because none lowers more than
+three offsets in a row. The first of its two windows of 40 ten-row segments
+sends all eight offsets of header beat 4 below offset 31 (310), and the
+second sends the first seven below it. Header beat 4 follows data beats, so
+only the compare with the last offset applies. A copy of the RTL with the
+fault made by hand and the design's assertions left out (``SYNTHESIS``
+defined) fails ``+test=repairs +cases=lowered_beat`` in the first window,
+and each window alone as well, with ``BENCH FAIL in_ready held low for 5000
+cycles at edge 5129, offering header beat 0 of pass 1 (beat 31 of window
+0)``. With the assertions in, the decoder's own check stops the copy at
+95 ns with ``offset decoder: offset 6 used as 210 instead of 310``. The case
+passes on the RTL, and the top bench passes 16 of 16 items with it.

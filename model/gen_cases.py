@@ -790,6 +790,17 @@ def lowered_across(rng):
     return [repaired_window(rng, first), repaired_window(rng, second)]
 
 
+def lowered_beat(rng):
+    # Header beat 4 follows data beats, so its offsets are compared with
+    # offset 31 (310) alone. The first window sends all eight of its offsets
+    # below it, and the second the first seven, with offset 39 kept at 390.
+    first = offsets_of([10] * 40)
+    first[32:40] = range(150, 230, 10)
+    second = offsets_of([10] * 40)
+    second[32:39] = range(150, 220, 10)
+    return [repaired_window(rng, first), repaired_window(rng, second)]
+
+
 def random_small(rng):
     windows = []
     for _ in range(4):
@@ -882,6 +893,8 @@ CASES = {
                      "offset 20 (200)"),
     "lowered_across": (lowered_across, 45, "two windows of 60 ten-row segments, one with offsets 23 and 24 "
                        "lowered across a header beat boundary, one with offsets 22 to 24 lowered"),
+    "lowered_beat": (lowered_beat, 46, "two windows of 40 ten-row segments, with offsets 32 to 39 and offsets 32 "
+                     "to 38 sent below offset 31 (310)"),
 }
 
 
@@ -944,12 +957,12 @@ Repaired offsets
 ----------------
 
 The cases ``first_offset_2``, ``first_offset_1000``, ``first_offset_3``,
-``lowered_pair`` and ``lowered_across`` send offsets that break the header
-rules. The engine takes offset 0 as 0 and replaces an offset below the one
-before it, as repaired, by that offset, so the repaired offsets never
-decrease. The expected outputs and results are those of the window with the
-repaired offsets, and the source order follows them too. The testbench
-expects ``STATUS.illegal_input`` after each window of these cases.
+``lowered_pair``, ``lowered_across`` and ``lowered_beat`` send offsets that
+break the header rules. The engine takes offset 0 as 0 and replaces an
+offset below the one before it, as repaired, by that offset, so the repaired
+offsets never decrease. The expected outputs and results are those of the
+window with the repaired offsets, and the source order follows them too. The
+testbench expects ``STATUS.illegal_input`` after each window of these cases.
 
 Rows beyond the end of the window in the last data beat are zero, except in
 ``random_small``, where they hold filler that the engine must ignore.

@@ -1805,7 +1805,7 @@ module smx_tb;
   endtask
 
   string repair_cases [$] = '{"first_offset_2", "first_offset_1000", "first_offset_3", "lowered_pair",
-                              "lowered_across"};
+                              "lowered_across", "lowered_beat"};
 
   task automatic run_illegal();
     logic [287:0] beats [$];
