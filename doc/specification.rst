@@ -1975,7 +1975,8 @@ Changes since the freeze:
   wrong rows, offset 0 sent as 3 or 1,000 overflowed a fragment FIFO or
   stopped the input, and two lowered offsets in a row stopped the input.
   The cases first_offset_2, first_offset_3, first_offset_1000, lowered_pair
-  and lowered_across (``+test=illegal``) hold them. Synthesized as a probe of
+  and lowered_across (``+test=illegal``) hold them, and lowered_beat lowers a
+  whole header beat below the offset before it. Synthesized as a probe of
   the input stage and the decoder with the flow's settings, the offsets as
   used arrive at 460 ps instead of 259 ps (11 cells from the registers
   instead of 7), the worst path through them into the descriptor emitter
