@@ -48,9 +48,9 @@ revision 1's (run records in `runs/`, mainly `runs/revision2.rst`).
 | Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), CI rehearsal at ffba5b4 |
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, ffba5b4 |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, ffba5b4 |
-| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle; the twelve runs take 46 s at the top and 48 s at the tile against an aim of 40 s | `signoff run --only bench`, ffba5b4 |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 15 of 20; tile 26 of 30 and 14 of 20 | `--only mutants`, ffba5b4 |
-| Line and branch coverage | 90% | top 99.55% and 98.84%, tile 99.26% and 98.86% | `--only coverage`, ffba5b4 |
+| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle; the twelve runs take about 46 s at the top and 48 s at the tile against an aim of 40 s | `signoff run --only bench`, ffba5b4 and 40d27d0 |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 15 of 20; tile 26 of 30 and 14 of 20 | `--only mutants`, 40d27d0 |
+| Line and branch coverage | 90% | top 99.55% and 98.84%, tile 99.26% and 98.86% | `--only coverage`, 40d27d0 |
 | Tile cells | 156,000 at most | 109,150 (109,076 at f317c29, whose layout is current; 103,257 at the freeze) | flow synthesis, 254c28d and f317c29 |
 | Top cells | 160,000 at most | 147,369 (120,837 at the freeze) | flow synthesis, 254c28d |
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
@@ -93,7 +93,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
   logic. In that placement the repaired offsets reach the descriptor
   emitter's field count at -177.7 ps (from the input stage's below_peak
   compares), the merge's run register at -45.5 ps and its descriptor
-  read pointers at -13.2 ps.
+  read pointers at -13.2 ps. Its tree stage reads -376.4 ps and leaves
+  2,660 inputs short of hold beyond the west region's pad budget.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
