@@ -94,7 +94,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
   emitter's field count at -177.7 ps (from the input stage's below_peak
   compares), the merge's run register at -45.5 ps and its descriptor
   read pointers at -13.2 ps. Its tree stage reads -376.4 ps and leaves
-  2,660 inputs short of hold beyond the west region's pad budget.
+  2,660 inputs short of hold beyond the west region's pad budget, and its
+  first global route overflows 10,351 times (-616.9 ps).
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
