@@ -139,6 +139,14 @@ puts "clock_top: channels at [join [lmap x $channels {format %.1f [expr {$x / 10
 set east_net [odb::dbNet_create $block clk_top_east_region]
 $east_net setSigType CLOCK
 set east_sinks 0
+# The strip's sinks, the tile reset registers in the row north of the tiles,
+# leave the west region's tree as well. On its net they stretched the tree
+# builder's tree over the strip: its root stood in the first channel, 210 um
+# east of the region, and the region's registers saw the clock 737 ps after
+# the region's root at SS, so the tiles' branches took 127 delay buffers,
+# whose delay falls from SS to FF more than the region's wires do (run
+# smx_top-90bae6b7-e2f7).
+set strip_sinks {}
 foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "smx_tile"} {
@@ -147,9 +155,12 @@ foreach iterm [$clock_port_net getITerms] {
     $iterm disconnect
     $iterm connect $east_net
     incr east_sinks
+  } elseif {[[$inst getBBox] xMin] >= $west_edge} {
+    $iterm disconnect
+    lappend strip_sinks $iterm
   }
 }
-puts "clock_top: [llength [$clock_port_net getITerms]] west and $east_sinks east clock sinks"
+puts "clock_top: [llength [$clock_port_net getITerms]] west, $east_sinks east and [llength $strip_sinks] strip clock sinks"
 
 # Build the west region's tree as the tile's is built
 # Each gate copy and each group of free registers has its leaf driver, each
@@ -414,6 +425,73 @@ foreach pad $pads choice $best {
 }
 set pad_count [tcl::mathop::+ {*}[lmap pad $pads {llength $pad}]]
 puts "clock_top: $pad_count delay buffers in the branches"
+
+# Clock each strip sink from its tile's driver through delay buffers
+# A tile reset register launches into its tile's rst pin and captures the
+# west region's synchronized reset, so it is clocked with the tile's
+# registers: a chain from the tile's clock driver as long as the tile's
+# insertion delay at SS. One buffer, then a second, measure what a buffer
+# adds there; the rest follow at that rate.
+proc top_clock_strip_arrival {iterm corner} {
+  estimate_parasitics -placement
+  return [lindex [top_clock_arrivals [list [sta::find_pin [$iterm getInst]/[[$iterm getMTerm] getName]]] $corner] 0]
+}
+set strip_chains {}
+foreach iterm $strip_sinks {
+  set x [[[$iterm getInst] getBBox] xMin]
+  set owner ""
+  foreach tile $tiles driver $tile_drivers {
+    set box [$tile getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      set owner [list $tile $driver]
+    }
+  }
+  if {$owner eq ""} {
+    error "clock_top: strip sink [[$iterm getInst] getName] stands over no tile"
+  }
+  lassign $owner tile driver
+  set box [[$iterm getInst] getBBox]
+  set buffer [top_clock_buffer $delay_buffer clk_top_strip_[llength $strip_chains]_0 [top_clock_output $driver] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  $iterm connect [top_clock_output $buffer]
+  lappend strip_chains [list $iterm $tile [list $buffer]]
+}
+if {[llength $strip_chains] > 0} {
+  set first [lmap chain $strip_chains {top_clock_strip_arrival [lindex $chain 0] slow}]
+  foreach chain $strip_chains index [lsearch -all $strip_chains *] {
+    lassign $chain iterm tile buffers
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set box [$inst getBBox]
+    set buffer [top_clock_buffer $delay_buffer clk_top_strip_${index}_1 [top_clock_output [lindex $buffers end]] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+    $iterm connect [top_clock_output $buffer]
+    lset strip_chains $index 2 [concat $buffers [list $buffer]]
+  }
+  foreach chain $strip_chains index [lsearch -all $strip_chains *] {
+    lassign $chain iterm tile buffers
+    set second [top_clock_strip_arrival $iterm slow]
+    set step [expr {max(5.0, $second - [lindex $first $index])}]
+    set clock_pin [lindex [top_clock_arrivals [list [get_pins [$tile getName]/clk]] slow] 0]
+    set target [expr {$clock_pin + [dict get $tile_insertion slow]}]
+    set more [expr {max(0, int(round(($target - $second) / $step)))}]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    for {set i 0} {$i < $more} {incr i} {
+      $iterm disconnect
+      set buffer [top_clock_buffer $delay_buffer clk_top_strip_${index}_[llength $buffers] [top_clock_output [lindex $buffers end]] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+      $iterm connect [top_clock_output $buffer]
+      lappend buffers $buffer
+    }
+    lset strip_chains $index 2 $buffers
+  }
+  foreach chain $strip_chains {
+    lassign $chain iterm tile buffers
+    foreach corner {slow fast} {
+      set clock_pin [lindex [top_clock_arrivals [list [get_pins [$tile getName]/clk]] $corner] 0]
+      set arrival [top_clock_strip_arrival $iterm $corner]
+      puts "clock_top: $corner [[$iterm getInst] getName] at [format %.1f $arrival] ps on [llength $buffers] delay buffers, [$tile getName]'s registers at [format %.1f [expr {$clock_pin + [dict get $tile_insertion $corner]}]] ps"
+    }
+  }
+}
 
 # Report the arrivals at both corners and the worst clock slew
 estimate_parasitics -placement
