@@ -434,7 +434,11 @@ puts "clock_top: $pad_count delay buffers in the branches"
 # adds there; the rest follow at that rate.
 proc top_clock_strip_arrival {iterm corner} {
   estimate_parasitics -placement
-  return [lindex [top_clock_arrivals [list [sta::find_pin [$iterm getInst]/[[$iterm getMTerm] getName]]] $corner] 0]
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock_top: no timing pin for [[$iterm getInst] getName]"
+  }
+  return [lindex [top_clock_arrivals [list $pin] $corner] 0]
 }
 set strip_chains {}
 foreach iterm $strip_sinks {
