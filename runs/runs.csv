@@ -76,3 +76,6 @@ smx_tile-b33abca1-e51e,smx_tile,"global route after the stage's setup repair, dd
 smx_tile-b33abca1-e51e,smx_tile,"detailed route, extracted, before the ECO, dd62ec6 (runs/revision2.rst)",-0.136,not read,0.002,0,0 router violations,36067.7,not read,not read,not read,not read
 smx_tile-c72b066c-ed3a,smx_tile,place,-0.077,-13.965,-0.025,0.0986,not routed,36067.7,15966.0,115023,47.8,24.1
 smx_top-90bae6b7-e2f7,smx_top,place,-0.241,-41.726,-0.031,0.0987,not routed,190970.9,21967.1,155023,90.3,23.8
+smx_top-90bae6b7-e2f7,smx_top,"tree stage after its setup repair, strip sinks on their tiles' chains, 67a3a9e (runs/revision2.rst)",-0.252,-148.495,not read,not read,not routed,190970.9,not read,not read,not read,not read
+smx_top-90bae6b7-e2f7,smx_top,"first global route after the tree, 67a3a9e (runs/revision2.rst)",-0.491,-347.205,-0.055,4547,not routed,190970.9,not read,not read,not read,not read
+smx_top-90bae6b7-e2f7,smx_top,"end of the global-route stage, 67a3a9e (runs/revision2.rst)",-0.341,-171.259,-0.066,9964,not routed,190970.9,not read,not read,not read,not read
