@@ -13,15 +13,8 @@ source $::env(FLOW_DIR)/layers.tcl
 # view selects stand in the north-west, overflowed its M2 and M4 tracks 5,588
 # times on a global route of the placement, and with it 2,451 times, most of
 # them at the cache macro's pins (revision-2 congestion record).
-# The top's west region is placed without padding. With a site either side
-# of each cell its cells filled the region (28,196 of 28,406 um2, density 1.0),
-# so the routability mode had no room to spread the hot spot between the
-# merge's fragment FIFOs and u_tile0's fragment-bus pins, where the first
-# global route after the tree overflowed (4,547 times, nearly all at x 125 to
-# 175 um and y 0 to 75 um; run smx_top-90bae6b7-e2f7 with the strip's clock
-# chains).
 if {$::env(DESIGN) eq "smx_top"} {
-  global_placement -routability_driven -density $placement_density
+  global_placement -routability_driven -density $placement_density -pad_left 1 -pad_right 1
 } else {
   global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
     -timing_driven_net_reweight_overflow {30} -density $placement_density -pad_left 1 -pad_right 1
