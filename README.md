@@ -105,7 +105,9 @@ Every miss stands in `signoff/pending` with its figure and cause:
   at x 125 to 175 um and y 0 to 75 um, where the merge's fragment FIFOs
   meet the first tile's fragment-bus pins; the placement alone routes
   globally with one overflow, and the west region's cells fill its free
-  area at global placement. The top is not routed in detail.
+  area at global placement; placed without the cells' padding, so that
+  the placer could spread them, it overflowed 76,124 times after the tree
+  (run smx_top-90bae6b7-86c3). The top is not routed in detail.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
