@@ -107,7 +107,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
   globally with one overflow, and the west region's cells fill its free
   area at global placement; placed without the cells' padding, so that
   the placer could spread them, it overflowed 76,124 times after the tree
-  (run smx_top-90bae6b7-86c3). The top is not routed in detail.
+  (run smx_top-90bae6b7-86c3). Of the 4,996 padded inputs 4,222 are scan
+  inputs: the top, unlike the tile, does not stitch its scan chains again
+  along the leaf groups after its tree, which was not tried. The top is not
+  routed in detail.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
