@@ -84,3 +84,7 @@ smx_top-90bae6b7-86c3,smx_top,"trial: first global route after the tree, no padd
 smx_top-90bae6b7-e2f7,smx_top,"tree stage after its setup repair, scan chains stitched again along the leaf groups, 7c0c2a6 (runs/revision2.rst)",-0.253,-143.845,not read,not read,not routed,190970.9,not read,not read,not read,not read
 smx_top-90bae6b7-e2f7,smx_top,"first global route after the tree, chains along the leaf groups, 7c0c2a6 (runs/revision2.rst)",-0.284,-224.340,-0.047,13,not routed,190970.9,not read,not read,not read,not read
 smx_top-90bae6b7-e2f7,smx_top,"global route after the stage's repair_design, chains along the leaf groups, 7c0c2a6; stopped in repair_timing (runs/revision2.rst)",-0.291,-280.671,-0.062,23,not routed,190970.9,not read,not read,not read,not read
+smx_top-ce689c5f-9733,smx_top,place,-0.244,-51.594,-0.030,0.0999,not routed,192335.2,22685.1,160972,90.0,23.7
+smx_top-ce689c5f-9733,smx_top,"tree stage after its setup repair, 1d05516 (runs/revision2.rst)",-0.260,-150.809,not read,not read,not routed,192335.2,not read,not read,not read,not read
+smx_top-ce689c5f-9733,smx_top,"first global route after the tree, 1d05516 (runs/revision2.rst)",-0.294,-222.706,-0.041,177,not routed,192335.2,not read,not read,not read,not read
+smx_top-ce689c5f-9733,smx_top,"end of the global-route stage, 1d05516 (runs/revision2.rst)",-0.264,-164.171,-0.038,228,not routed,192335.2,not read,not read,not read,not read

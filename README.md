@@ -17,7 +17,8 @@ no stations on the input bus and output chain).
 The design is **not signed off**, and release 1.0 has not been made. The RTL
 is revision 2, frozen at commit ddfba6b with a tile die of 205.794 x 179.280
 um and a top die of 1,030.212 x 187.920 um (specification, RTL freeze). The
-flow keeps those outlines, and the RTL has changed since the freeze for the
+flow keeps the tile's outline and widens the top's west region by 7.344 um
+(die 1,037.556 x 187.920 um, dbf15cf), and the RTL has changed since the freeze for the
 reasons listed there: refills that reach the tiles sooner and a store of the
 window's last segments in the statistics sender, shorter paths in the tile's
 block buffer, lanes, statistics cache and fragment store and in the top's
@@ -26,8 +27,10 @@ that end on a beat boundary before a run of empty segments, a fix for
 backward slices whose five terms need 30 bits, two fixes of the lane
 backlog for windows that had made a row late, runs of empty segments
 kept as one entry of the merge's descriptor FIFO, since long runs had
-stopped the input, and offsets repaired against the offsets before them as
-replaced. Revision 2 passes every run of its testbench at both levels. The
+stopped the input, a view of that FIFO that shows the merge up to four
+segments a cycle across entries and runs, since runs after short segments
+had overflowed a fragment FIFO, and offsets repaired against the offsets
+before them as replaced. Revision 2 passes every run of its testbench at both levels. The
 tile (flow netlist of f317c29, whose tile RTL differs from the current one
 only in simulation checks) is placed at -0.081 ns, routed globally at -0.080
 ns with no overflow and detailed-routed with no violation, and reads -0.117
@@ -53,16 +56,16 @@ names the sixth pass or earlier is revision 1's (run records in `runs/`, mainly 
 | Statistics and normalize rate | 16 values a cycle | 16.000, 16.000 | bench `+test=workload` (1,024 segments of 4 to 128 rows), CI rehearsal at ffba5b4 |
 | Backward and gradient rate | 8 pairs a cycle | 8.000, 8.000 | bench `+test=workload`, ffba5b4 |
 | Element latency, every lane | 20 cycles, equal | 20 to 20 in every run | every bench run, ffba5b4 |
-| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle; the twelve runs take about 46 s at the top and 48 s at the tile against an aim of 40 s | `signoff run --only bench`, ffba5b4 and 40d27d0 |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 15 of 20; tile 26 of 30 and 14 of 20 | `--only mutants`, 40d27d0 |
-| Line and branch coverage | 90% | top 99.55% and 98.84%, tile 99.26% and 98.86% | `--only coverage`, 40d27d0 |
+| Bench runs | all pass | 16 of 16 items at the top, 15 of 15 at the tile; review_r3 at 16.000 values and 8.000 pairs a cycle; the twelve runs took 61 s at the top and 59 s at the tile beside the other CI jobs, against an aim of 40 s | `signoff run --only bench` in a CI rehearsal at 1d05516 |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 15 of 20; tile 26 of 30 and 14 of 20 | `--only mutants`, CI rehearsal at 1d05516 |
+| Line and branch coverage | 90% | top 99.56% and 98.91%, tile 99.26% and 98.86% | `--only coverage`, CI rehearsal at 1d05516 |
 | Tile cells | 156,000 at most | 109,150 (109,076 at f317c29, whose layout is current; 103,257 at the freeze) | flow synthesis, 254c28d and f317c29 |
-| Top cells | 160,000 at most | 147,369 (120,837 at the freeze) | flow synthesis, 254c28d |
+| Top cells | 160,000 at most | 153,084 (120,837 at the freeze) | flow synthesis, 1d05516 (run smx_top-ce689c5f-9733) |
 | Tile die area | 37,000 um2 at most | 36,895 um2 (205.794 x 179.280 um) | floorplan of revision 2, ddfba6b |
-| Top die area | 195,000 um2 at most | 193,597 um2 (1,030.212 x 187.920 um) | floorplan of revision 2, ddfba6b |
+| Top die area | 195,000 um2 at most | 194,977 um2 (1,037.556 x 187.920 um; 193,597 um2 at the freeze) | floorplan, dbf15cf |
 | Strip aspect | about 6:1 | 5.48:1 (revision 1 routed: 11.65:1) | `make targets-aspect` on the revision-2 floorplan |
 | Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.081 ns after the place stage (TNS -14.0 ns), -0.080 ns at the end of the global-route stage (TNS -34.4 ns, no overflow); -0.075 ns in run smx_tile-b33abca1-e51e; revision 1: -0.176 ns | run smx_tile-c72b066c-ed3a (f317c29); run smx_tile-b33abca1-e51e; run smx_tile-28f91758-c759 |
-| Top placed WNS at SS | -0.045 ns or better | revision 2: -0.241 ns after the place stage (TNS -41.7 ns) on the routed tile's views, worst in the lane backlog; -0.198 ns at ef89538 on tile views with clock wires estimated on M5; revision 1: -0.606 ns on clock-tree views | run smx_top-90bae6b7-e2f7 (254c28d); run smx_top-9ca4e532-02ea; run smx_top-0f0f28c9-fed4 |
+| Top placed WNS at SS | -0.045 ns or better | revision 2: -0.244 ns after the place stage (TNS -51.6 ns) on the routed tile's views, worst in the lane backlog; -0.241 ns at 254c28d before the descriptor FIFO's view across runs; -0.198 ns at ef89538 on tile views with clock wires estimated on M5; revision 1: -0.606 ns on clock-tree views | run smx_top-ce689c5f-9733 (1d05516); run smx_top-90bae6b7-e2f7; run smx_top-9ca4e532-02ea; run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: setup -0.117 ns at SS (1,157 endpoints), met at TT and FF; hold -0.16 ps at FF (one scan input); revision 1: -0.325 ns at SS, -0.075 ns at FF | tile sign-off run on smx_tile-c72b066c-ed3a (`runs/signoff_tile_rev2.txt`); sixth pass |
 | Top routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: not detailed-routed; -0.341 ns and hold -0.066 ns at the end of the global-route stage, with 9,964 overflows; revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | tree and global-route stages of run smx_top-90bae6b7-e2f7 at 67a3a9e (`runs/revision2.rst`); fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
@@ -71,7 +74,7 @@ names the sixth pass or earlier is revision 1's (run records in `runs/`, mainly 
 | Hold pads of the tile's tree | a few hundred | revision 2: 935 pads on 829 inputs (1,159 on 888 in run smx_tile-b33abca1-e51e) | run smx_tile-c72b066c-ed3a; `runs/clock_tile.rst` |
 | Detailed route, DRC, LVS | clean | revision 2 tile: 0 router violations, drc and lvs pass (drc on 80 of 399 windows); revision 1 top: 1,897 router leftovers, 220 DRC markers, 134 shorts | tile sign-off run on smx_tile-c72b066c-ed3a; third-pass top sign-off |
 | Tile utilization | 48% on M1 to M5 | revision 2: 47.8% after the place stage, 50.3% routed (16,793 um2 of cells); revision 1 routed: 51.9% | run smx_tile-c72b066c-ed3a; `make targets`, sixth pass |
-| SLVT share | 35% at most | revision 2: tile 26.0% routed, top 23.8% placed; revision 1: tile 2.4%, top 0.3% | runs smx_tile-c72b066c-ed3a and smx_top-90bae6b7-e2f7; `make targets`, sixth pass |
+| SLVT share | 35% at most | revision 2: tile 26.0% routed, top 23.7% placed; revision 1: tile 2.4%, top 0.3% | runs smx_tile-c72b066c-ed3a and smx_top-ce689c5f-9733; `make targets`, sixth pass |
 | Top channels | 12 um at most | revision 2: 4 um; revision 1 routed: 8.05 um | floorplan; `make targets` |
 | Clock skew, port offset | 88.8 ps, 44.4 ps | revision 1: tile 163 ps, top 236 ps, flat 286 ps; port offset flat 194 ps | `make targets`, sixth pass |
 | IR drop split | tile 1%, top 2% | revision 2 tile: 0.43% on VDD and 0.73% on VSS; revision 1 top: 1.06% and 0.92% | tile sign-off run on smx_tile-c72b066c-ed3a; fifth pass |
@@ -114,7 +117,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
-  frozen at 172.64 um for 147,369 cells.
+  179.984 um wide for 153,084 cells (172.64 um at the freeze, where global
+  placement stopped at 105% of the region on the current RTL).
 - The tile's mutant draw at ffba5b4 catches 26 of 30 faults over all and 14
   of 20 in control logic, exactly at both bars; survivor 21 (a bit of the
   dot refill count) still has no test, and the verification document gives
