@@ -17,12 +17,10 @@ set block [ord::get_db_block]
 # of 3,770 unrouted and about 7,500 new nets had not ended after 13 minutes on
 # the fourth pass's tile, which kept overflow from its global route.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-if {$::env(DESIGN) eq "smx_tile"} {
-  set_global_routing_layer_adjustment M2 0.30
-  set_global_routing_layer_adjustment M3 0.20
-  set_global_routing_layer_adjustment M4 0.10
-  set_global_routing_layer_adjustment M5 0.05
-}
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.05
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -32,13 +32,17 @@ puts "global_route: non-default rule taken off $ndr_nets nets"
 # of them on M2 next to the cells' pins, while M5 carried 3% of the wire
 # (third pass). M2 and M3 are held back more, so that the guides leave the
 # pins room and climb to M5. M4 carries the bus band and keeps a tenth: held
-# back by a fifth, with M2 by half, it overflowed 3,169 times.
-if {$::env(DESIGN) eq "smx_tile"} {
-  set_global_routing_layer_adjustment M2 0.30
-  set_global_routing_layer_adjustment M3 0.20
-  set_global_routing_layer_adjustment M4 0.10
-  set_global_routing_layer_adjustment M5 0.05
-}
+# back by a fifth, with M2 by half, it overflowed 3,169 times. The top takes
+# the same: with every layer held back by a quarter, its first pass of the
+# detailed router counted 137,066 violations at 70% and held 44.6 GB on 12
+# threads when the kernel stopped it, and with these settings the first
+# global route of the same tree overflows 61 times instead of 177, only at the
+# output pins in the die's north-east corner but for one grid cell (run
+# smx_top-ce689c5f-9733).
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.05
 proc grt_route {report} {
   global_route \
     -congestion_report_file $report \
