@@ -40,12 +40,17 @@ slack (setup -0.117 ns at SS, hold -0.16 ps at FF at one scan input) and
 electrical (three slews, 75 unbuffered ports), and its rtl check passes
 against the current RTL (`runs/signoff_tile_rev2.txt`). The tile's gate-level
 simulation passes 24 of 24 items (`signoff run --only gatesim` at fd1b584 on
-that layout). The top at 254c28d is placed at -0.241 ns on the routed tile's
-views (run smx_top-90bae6b7-e2f7); with the tree stage of 67a3a9e, whose
-west region no longer shares its tree with the tile reset registers, it
-reads -0.252 ns after the tree with 7,905 hold pads, and its global routes
-overflow 4,547 times, 9,964 after the stage's repairs, all in one corner
-next to the first tile's fragment-bus pins. The top has no detailed routes
+that layout). The top at 1d05516 (run smx_top-ce689c5f-9733, on the routed tile's
+views) is placed at -0.244 ns and reads -0.260 ns after its tree, whose stage
+now stitches the west region's scan chains along the tree's leaf groups
+(3,266 hold pads on 936 inputs; 7,905 on 4,996 with the chains
+stitched by location in run smx_top-90bae6b7-e2f7), and -0.264
+ns at the end of its global-route stage with 228 overflows. Its detailed
+route on those guides held 44.6 GB at 70% of its first pass (137,066
+violations) and was stopped by the kernel, so the flow now holds the top's
+M2 to M5 back as the tile's, with which the first global route of the same
+tree overflows 61 times; the global-route stage is being run again with
+those settings. The top has no detailed routes
 and no sign-off run on revision 2, so every top layout figure below that
 names the sixth pass or earlier is revision 1's (run records in `runs/`, mainly `runs/revision2.rst`).
 
@@ -67,7 +72,7 @@ names the sixth pass or earlier is revision 1's (run records in `runs/`, mainly 
 | Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.081 ns after the place stage (TNS -14.0 ns), -0.080 ns at the end of the global-route stage (TNS -34.4 ns, no overflow); -0.075 ns in run smx_tile-b33abca1-e51e; revision 1: -0.176 ns | run smx_tile-c72b066c-ed3a (f317c29); run smx_tile-b33abca1-e51e; run smx_tile-28f91758-c759 |
 | Top placed WNS at SS | -0.045 ns or better | revision 2: -0.244 ns after the place stage (TNS -51.6 ns) on the routed tile's views, worst in the lane backlog; -0.241 ns at 254c28d before the descriptor FIFO's view across runs; -0.198 ns at ef89538 on tile views with clock wires estimated on M5; revision 1: -0.606 ns on clock-tree views | run smx_top-ce689c5f-9733 (1d05516); run smx_top-90bae6b7-e2f7; run smx_top-9ca4e532-02ea; run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: setup -0.117 ns at SS (1,157 endpoints), met at TT and FF; hold -0.16 ps at FF (one scan input); revision 1: -0.325 ns at SS, -0.075 ns at FF | tile sign-off run on smx_tile-c72b066c-ed3a (`runs/signoff_tile_rev2.txt`); sixth pass |
-| Top routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: not detailed-routed; -0.341 ns and hold -0.066 ns at the end of the global-route stage, with 9,964 overflows; revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | tree and global-route stages of run smx_top-90bae6b7-e2f7 at 67a3a9e (`runs/revision2.rst`); fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
+| Top routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: not detailed-routed; -0.264 ns and hold -0.038 ns at the end of the global-route stage, with 228 overflows; revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | global-route stage of run smx_top-ce689c5f-9733 at 1d05516 (`runs/revision2.rst`); fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
 | Port-register skew | 44.4 ps | revision 2 routed tile: 21.2, 16.2 and 17.1 ps from the mean at SS, TT and FF; revision 1 routed top: 84.7 ps | tile sign-off run on smx_tile-c72b066c-ed3a; sixth-pass sign-off |
 | Clock slew at TT | 60 ps | revision 2 routed tile: 39.2 ps; revision 1 routed: 74.5 ps on 20 tile pins | tile sign-off run on smx_tile-c72b066c-ed3a; sixth-pass sign-off |
@@ -96,24 +101,18 @@ Every miss stands in `signoff/pending` with its figure and cause:
   route, was killed for memory at 44.3 GB: the tile's detailed route needs
   40.9 GB even alone, on a 47 GB machine. The routed tile also has three
   pins over the slew limit and 75 input ports that reach port registers
-  with no buffer. The top is placed at -0.241 ns on the routed tile's views
-  (run smx_top-90bae6b7-e2f7), worst in the lane backlog, its slowest own
-  logic. In that placement the repaired offsets reach the descriptor
-  emitter's field count at -177.7 ps (from the input stage's below_peak
-  compares), the merge's run register at -45.5 ps and its descriptor
-  read pointers at -13.2 ps. With the tree stage of 67a3a9e it reads
-  -0.252 ns after the tree (TNS -148.5 ns), pads 4,996 inputs with 7,905
-  hold buffers, and its global routes overflow 4,547 times at first and
-  9,964 times after the stage's repairs (-0.341 ns, hold -0.066 ns), all
-  at x 125 to 175 um and y 0 to 75 um, where the merge's fragment FIFOs
-  meet the first tile's fragment-bus pins; the placement alone routes
-  globally with one overflow, and the west region's cells fill its free
-  area at global placement; placed without the cells' padding, so that
-  the placer could spread them, it overflowed 76,124 times after the tree
-  (run smx_top-90bae6b7-86c3). Of the 4,996 padded inputs 4,222 are scan
-  inputs: the top, unlike the tile, does not stitch its scan chains again
-  along the leaf groups after its tree, which was not tried. The top is not
-  routed in detail.
+  with no buffer. The top is placed at -0.244 ns on the routed tile's views
+  (run smx_top-ce689c5f-9733, 1d05516), worst at the input stage's ready and
+  the lane backlog's chosen and ahead registers; it
+  reads -0.260 ns after its tree and -0.264 ns (TNS -164.2 ns, 4,294
+  endpoints) at the end of its global-route stage, where its guides
+  overflow 228 times, most at the output pins in the die's north-east
+  corner. Its detailed route on those guides was stopped by the kernel at
+  44.6 GB in its first pass, with 137,066 violations at 70%; the west
+  region's cells and hold pads use 78.2% of its area after the tree, against
+  47.8% in the tile. The flow now holds the top's M2 to M5 back as the
+  tile's (61 overflows at the first global route of the same tree). The top
+  is not routed in detail.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
