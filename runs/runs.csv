@@ -88,3 +88,5 @@ smx_top-ce689c5f-9733,smx_top,place,-0.244,-51.594,-0.030,0.0999,not routed,1923
 smx_top-ce689c5f-9733,smx_top,"tree stage after its setup repair, 1d05516 (runs/revision2.rst)",-0.260,-150.809,not read,not read,not routed,192335.2,not read,not read,not read,not read
 smx_top-ce689c5f-9733,smx_top,"first global route after the tree, 1d05516 (runs/revision2.rst)",-0.294,-222.706,-0.041,177,not routed,192335.2,not read,not read,not read,not read
 smx_top-ce689c5f-9733,smx_top,"end of the global-route stage, 1d05516 (runs/revision2.rst)",-0.264,-164.171,-0.038,228,not routed,192335.2,not read,not read,not read,not read
+smx_top-ce689c5f-9733,smx_top,"first global route after the tree, M2 to M5 held back as the tile's, e880bd3 (runs/revision2.rst)",-0.354,-231.774,-0.054,61,not routed,192335.2,not read,not read,not read,not read
+smx_top-ce689c5f-9733,smx_top,"end of the global-route stage, M2 to M5 held back as the tile's, e880bd3 (runs/revision2.rst)",-0.256,-114.852,-0.053,73,not routed,192335.2,not read,not read,not read,not read

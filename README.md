@@ -48,9 +48,10 @@ stitched by location in run smx_top-90bae6b7-e2f7), and -0.264
 ns at the end of its global-route stage with 228 overflows. Its detailed
 route on those guides held 44.6 GB at 70% of its first pass (137,066
 violations) and was stopped by the kernel, so the flow now holds the top's
-M2 to M5 back as the tile's, with which the first global route of the same
-tree overflows 61 times; the global-route stage is being run again with
-those settings. The top has no detailed routes
+M2 to M5 back as the tile's: with them the global-route stage of the same
+tree ends at -0.256 ns (TNS -114.9 ns) with 73 overflows, 25 of the 28
+overflowing grid cells at the output pins in the die's north-east corner.
+The top has no detailed routes
 and no sign-off run on revision 2, so every top layout figure below that
 names the sixth pass or earlier is revision 1's (run records in `runs/`, mainly `runs/revision2.rst`).
 
@@ -72,7 +73,7 @@ names the sixth pass or earlier is revision 1's (run records in `runs/`, mainly 
 | Tile placed WNS at SS | -0.045 ns or better | revision 2: -0.081 ns after the place stage (TNS -14.0 ns), -0.080 ns at the end of the global-route stage (TNS -34.4 ns, no overflow); -0.075 ns in run smx_tile-b33abca1-e51e; revision 1: -0.176 ns | run smx_tile-c72b066c-ed3a (f317c29); run smx_tile-b33abca1-e51e; run smx_tile-28f91758-c759 |
 | Top placed WNS at SS | -0.045 ns or better | revision 2: -0.244 ns after the place stage (TNS -51.6 ns) on the routed tile's views, worst in the lane backlog; -0.241 ns at 254c28d before the descriptor FIFO's view across runs; -0.198 ns at ef89538 on tile views with clock wires estimated on M5; revision 1: -0.606 ns on clock-tree views | run smx_top-ce689c5f-9733 (1d05516); run smx_top-90bae6b7-e2f7; run smx_top-9ca4e532-02ea; run smx_top-0f0f28c9-fed4 |
 | Tile routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: setup -0.117 ns at SS (1,157 endpoints), met at TT and FF; hold -0.16 ps at FF (one scan input); revision 1: -0.325 ns at SS, -0.075 ns at FF | tile sign-off run on smx_tile-c72b066c-ed3a (`runs/signoff_tile_rev2.txt`); sixth pass |
-| Top routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: not detailed-routed; -0.264 ns and hold -0.038 ns at the end of the global-route stage, with 228 overflows; revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | global-route stage of run smx_top-ce689c5f-9733 at 1d05516 (`runs/revision2.rst`); fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
+| Top routed setup and hold at SS, TT and FF | 0 ns, 0 ns | revision 2: not detailed-routed; -0.256 ns and hold -0.053 ns at the end of the global-route stage, with 73 overflows; revision 1: -1.094 ns at SS, -0.193 ns at SS hold, shift hold -0.567 ns | global-route stage of run smx_top-ce689c5f-9733 at e880bd3 (`runs/revision2.rst`); fifth-pass partial sign-off (`runs/backend_pass5.rst`) |
 | Flat timing | met | revision 1: -1.377 ns (input bus into u_tile3), output chain -1.045 ns | `make flat-final`, sixth pass |
 | Port-register skew | 44.4 ps | revision 2 routed tile: 21.2, 16.2 and 17.1 ps from the mean at SS, TT and FF; revision 1 routed top: 84.7 ps | tile sign-off run on smx_tile-c72b066c-ed3a; sixth-pass sign-off |
 | Clock slew at TT | 60 ps | revision 2 routed tile: 39.2 ps; revision 1 routed: 74.5 ps on 20 tile pins | tile sign-off run on smx_tile-c72b066c-ed3a; sixth-pass sign-off |
@@ -111,8 +112,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
   44.6 GB in its first pass, with 137,066 violations at 70%; the west
   region's cells and hold pads use 78.2% of its area after the tree, against
   47.8% in the tile. The flow now holds the top's M2 to M5 back as the
-  tile's (61 overflows at the first global route of the same tree). The top
-  is not routed in detail.
+  tile's: the same tree's global-route stage then ends at -0.256 ns (TNS
+  -114.9 ns, hold -0.053 ns) with 73 overflows, nearly all where the
+  floorplan stands the 272 output pins on consecutive M4 tracks in a 38 um
+  band of the east edge. The top is not routed in detail.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
