@@ -115,7 +115,11 @@ Every miss stands in `signoff/pending` with its figure and cause:
   tile's: the same tree's global-route stage then ends at -0.256 ns (TNS
   -114.9 ns, hold -0.053 ns) with 73 overflows, nearly all where the
   floorplan stands the 272 output pins on consecutive M4 tracks in a 38 um
-  band of the east edge. The top is not routed in detail.
+  band of the east edge. A detailed route of that database counted 55,095
+  violations and held 30.8 GB at 10% of its first pass on 8 threads (48,304
+  and 31.2 GB before the change), so the guides did not lower the
+  router's first-pass count; the west region's density is the likely cause,
+  not yet tested. The top is not routed in detail.
 - The tile's cells hold 47.8% of the frozen core after placement and 50.3%
   routed, above the 48% target; the core that the derivation gives for
   them would break the 37,000 um2 die limit. The top's west region is
